@@ -1,0 +1,179 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second time later. Each row is a fault that
+was shown with a concrete case, what it would have cost, and what now covers
+it. Bench runs are named by their plusargs (``test=inject``); runs of the
+flow are under ``runs/``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - About eight drain words are in flight when a ``res_ready`` stall is
+       seen, so a skid buffer of one or two words overflows at every stall.
+     - high
+     - A 16-word result FIFO; a drain read is issued only when an entry is
+       free after counting the reads in flight.
+     - ``test=stalls``: random stalls starting in every cycle of the drain,
+       checked word by word.
+   * - R2
+     - A pixel above 127 loaded as int8 reads as negative, so bright areas
+       flip sign and the model would hide it.
+     - high
+     - The loader writes the pixel minus 128 (bit 7 inverted), in the
+       specification and the model.
+     - ``test=random`` images over 0 to 255 with saturated areas.
+   * - R3
+     - A fixed goal of 15.5 MACs per cycle fails at ``LANES = 3`` and
+       ``LANES = 5`` gains nothing.
+     - medium
+     - The goal is 3.875 per lane, restated when ``LANES`` is set; the
+       workload's ``C_out`` is a multiple of ``LANES``.
+     - ``test=workload`` prints ``FIGURE macs_per_cycle``.
+   * - R4
+     - The pixel-domain camera port could not learn the capture window or the
+       start, since no crossing carried them.
+     - medium
+     - The camera port forwards every active pixel with frame and line flags;
+       the line writer applies the window in the core domain.
+     - ``test=window``: several ``x0`` and first lines, a start armed
+       mid-frame, lines outside the window.
+   * - R5
+     - A 3x3 layer with ``C_in = 16`` sums 144 products and can wrap the
+       20-bit accumulator; the rounding add at shift 15 overflows 20 bits.
+     - medium
+     - The wrap-free rule (weight magnitudes per output channel at most
+       4,095) in the specification and the model, a sticky wrap flag per
+       lane, a 21-bit rounding add.
+     - ``test=wrap``: at the limit, one past it, and shift 15 near full
+       scale.
+   * - R6
+     - ``cam_rst_n`` alone clears one FIFO pointer, so the core reads stale
+       entries; ``core_rst_n`` alone sees phantom entries.
+     - high
+     - Both pointers held clear while either reset is asserted, each reset
+       synchronized into the other domain; partial lines dropped.
+     - ``test=resets``: each reset alone mid-line at 100 ns, then a strip
+       checked against the model.
+   * - R7
+     - A reloaded copy differs from the vote for a cycle after its reset and
+       flags itself again at every boundary.
+     - high
+     - Compares masked while a copy reloads; a gated bank compares only
+       while in use; each log is the copy's own and not voted.
+     - ``test=inject``: one upset, one reload, no further flag, then an
+       upset in another copy that is corrected without ``UNCORR``.
+   * - R8
+     - One upset in a single broadcast register, corrected word, sequencer
+       state or drain register reaches all twelve copies alike.
+     - high
+     - Three sets from the decoders on, set ``k`` feeding copy ``k`` of every
+       partition; byte parity from the drain vote to the port.
+     - ``test=inject`` with ``INJ_TOP`` on each set; the voter-driver trace
+       of the netlist.
+   * - R9
+     - Voting only two copies at a reload gives no majority where the third
+       copy's SRAM word is bad, and a single-port macro cannot read and
+       write in one cycle.
+     - medium
+     - The reload reads all three words, votes them and writes the vote, in
+       two cycles a word; three differing reads raise ``UNCORR``.
+     - ``test=inject``: a register upset in one copy with an SRAM upset in
+       another; a case with three differing reads.
+   * - R10
+     - The row of spine macros blocks the nets that must reach the far
+       partitions.
+     - high
+     - Mirrored partitions with pin clusters at the die centre; line
+       buffers and weight store at the spine's ends.
+     - Top placement and global route; the floorplan check of macro places
+       and pin clusters.
+   * - R11
+     - The strip between the stacked line buffers cannot hold its logic in a
+       466 um spine.
+     - high
+     - The spine grows to about 600 um and only the camera port and line
+       writer stay in the strip.
+     - Top placement: local density and overflow in the strip.
+   * - R12
+     - Direct stacks from the followpins to TopMetal1 land on reserved
+       Metal5 tracks for three rail phases in four.
+     - high
+     - A Metal4 bar under each TopMetal1 strap; Via4 and TopVia1 only
+       between reserved tracks.
+     - The grid check of the sign-off command and the reserved-track
+       measurement at both levels.
+   * - R13
+     - The platform's 0.48 um Metal5 tracks would give a reserved period of
+       1.92 um that does not fit the partition grid.
+     - medium
+     - Metal5 tracks at 0.42 um with offset 0 at both levels; partition
+       origins on the 1.68 um grid.
+     - The reserved-track measurement on the assembled top in all four
+       orientations.
+   * - R14
+     - The skew and insertion splits left no margin against 0.7 ns and
+       5.1 ns.
+     - medium
+     - 0.25 ns in a partition, 0.10 ns between partition pins, 0.15 ns for
+       the top's sinks; insertion 2.2 ns and 2.4 ns with 0.5 ns kept.
+     - The flat clock measurement after each clock tree.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With one core reset synchronizer, one upset of its last flop resets
+       all twelve copies, the sequencers and the configuration together, with
+       no disagreement to log.
+     - high
+     - Three synchronizers, one per set; a reset pin per copy at each
+       partition; logic that is not triplicated is reset from their
+       majority.
+     - ``test=inject`` with ``INJ_TOP`` target 2 on each set.
+   * - S2
+     - The three top sets share the spine centre with no separation, so one
+       strike can upset two sets; identical decoders behind one read register
+       could also be merged by synthesis.
+     - high
+     - Separate placement regions for the three sets with 20 um strips;
+       registers kept; each partition's three input sets traced back to
+       distinct registers after synthesis and routing.
+     - The top floorplan; the set trace script (not built yet).
+   * - S3
+     - A reload busy bit from the single common part, or a single result
+       FIFO pointer, can be upset and corrupt results with correct parity.
+     - high
+     - Reloads are sequenced by the three voted sequencers, so no busy bit
+       returns; the result FIFO's pointers, occupancy and in-flight count are
+       held three times and voted.
+     - ``test=inject``; ``test=stalls``.
+   * - S4
+     - Unwritten SRAM words differ between the copies after power-up, so a
+       padded tap's read or a read register never loaded raises false
+       disagreements in all three copies.
+     - medium
+     - Padded taps issue no read; the read register compares only in the
+       cycle after a read.
+     - ``test=random`` on RTL; gate-level runs from random starts.

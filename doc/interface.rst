@@ -1,0 +1,479 @@
+==================================
+Convolution engine: interface
+==================================
+
+This is what the convolution engine shows at its ports and registers. The
+operating model, pipeline and protection behind it are in ``doc/plan.rst``.
+
+Top-level ports
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 120 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cam_pclk``
+     - in
+     - 1
+     -
+     - pixel clock from the camera, 50 MHz
+   * - ``cam_rst_n``
+     - in
+     - 1
+     - async
+     - camera reset, active low
+   * - ``cam_vsync``, ``cam_href``
+     - in
+     - 1
+     - ``cam_pclk``
+     - frame and line valid
+   * - ``cam_data``
+     - in
+     - 8
+     - ``cam_pclk``
+     - pixel, sampled on the rising edge
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     -
+     - AHB-Lite clock (60 MHz) and reset, active low
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hwdata``, ``hready``
+     - in
+     - 1, 32, 2, 1, 3, 3, 4, 32, 1
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - out
+     - 1, 1, 32
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - interrupt, level, active high
+   * - ``res_data``, ``res_parity``, ``res_last``, ``res_valid``
+     - out
+     - 32, 4, 1, 1
+     - ``core_clk``
+     - result stream
+   * - ``res_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - result stream ready
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable, test mode (reset bypass)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36
+     -
+     - scan chains; partition ``p`` owns ``8p`` to ``8p+7``, the top 32 to 35
+
+In functional use ``scan_en`` and ``test_mode`` are 0.
+
+Camera port
+-----------
+
+The camera port follows the usual raster form with blanking intervals
+(VGA 640x480 raster and ROM assignment, section VGASynchro). A frame
+begins with a cycle in which ``cam_vsync`` is 1. A line is a run of
+consecutive cycles with ``cam_href`` 1 and ``cam_vsync`` 0; the first line
+after ``cam_vsync`` is line 0, and its first pixel is column 0. Pixels past
+column 1535 are dropped. Blanking between lines and frames may be as short
+as one cycle.
+
+A line is captured when a capture is armed, its line number lies in
+``first_line`` to ``first_line + S - 1`` of the first frame that starts after
+``CTRL.START``, and it arrives whole. Every other line that ends is dropped
+and counted in ``DROPPED``. The camera port never stalls the camera.
+
+Each captured line must be loaded into the tiles before the line after next
+begins. Loading takes about ``4*W + 8`` core cycles, so a line of ``N``
+pixels plus blanking must last longer than that many core cycles; for any
+``W`` up to 256 and lines of at least ``W`` pixels this holds at 50 MHz.
+
+Register port
+-------------
+
+An AHB-Lite slave. Transfers are single 32-bit words (``hsize = 2``) at
+word-aligned addresses. ``haddr[11:2]`` selects the register and the upper
+bits are ignored. ``hburst`` and ``hprot`` are ignored; a burst is taken as
+single transfers. Every transfer inserts wait states (``hreadyout`` low)
+while it crosses into the core domain and back, about four ``hclk`` cycles
+and four ``core_clk`` cycles.
+
+An access answers with the two-cycle ``ERROR`` response (``hresp`` 1, first
+with ``hreadyout`` 0 and then 1) and changes nothing when:
+
+* the core domain is in reset, or has not yet left it;
+* ``hsize`` is not 2, or the address is not mapped;
+* it writes a read-only register;
+* it writes a configuration, layer or weight register, or ``CTRL.START``,
+  while ``STATUS.BUSY`` is 1.
+
+A read of a write-only register returns 0. ``IDLE`` and ``BUSY`` transfers
+get a zero-wait ``OKAY``.
+
+Result stream
+-------------
+
+A word moves when ``res_valid`` and ``res_ready`` are both 1 on a rising edge
+of ``core_clk``. ``res_valid`` stays 1, and ``res_data``, ``res_parity`` and
+``res_last`` stay stable, until the word moves. ``res_ready`` may fall or
+rise in any cycle, for any number of cycles; no word is lost or repeated.
+``res_parity[b]`` is the XOR of ``res_data[8b+7:8b]`` (even parity over the
+byte and its bit). ``res_last`` is 1 on the last word of a strip.
+
+The words come in this order: partition 0 to 3, and within a partition,
+lines ``y = 0`` to ``S-1``, columns ``x = h`` to ``h + Wt - 1`` of the tile,
+and groups ``j = 0`` to ``G_out - 1`` of the last layer, channel ``4j + i``
+in byte ``i``. A strip yields ``4 * S * Wt * G_out`` words.
+
+Registers
+=========
+
+Offsets are from the block's base. Fields not listed read as 0 and are
+ignored on write. Configuration registers are held three times and voted;
+they reset to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5743_4E01
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - [0] ``START``, [1] ``CLEAR``: writing 1 acts once
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - see below
+   * - 0x00C
+     - ``IRQ_EN``
+     - RW
+     - [4:0] enables for ``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``,
+       ``WS_DED``
+   * - 0x010
+     - ``CAPTURE``
+     - RW
+     - [10:0] ``first_line``, [21:16] ``S`` (1 to 32; 0 reads back as 0
+       and counts as 1)
+   * - 0x014
+     - ``TILE``
+     - RW
+     - [10:0] ``x0``, [24:16] ``Wt`` (1 to 256), [29:28] ``h``
+   * - 0x018
+     - ``PROGRAM``
+     - RW
+     - [2:0] number of layers minus 1 (1 to 8 layers)
+   * - 0x020
+     - ``DROPPED``
+     - RO
+     - [15:0] lines dropped, saturating
+   * - 0x024
+     - ``SEC_COUNT``
+     - RO
+     - [15:0] corrected line buffer words, [31:16] corrected weight words
+       (each half-word code counts once), saturating
+   * - 0x040 + 4i
+     - ``LAYER0`` to ``LAYER7``
+     - RW
+     - [0] ``k3`` (1: 3x3), [2:1] ``C_in/4 - 1``, [4:3] ``C_out/4 - 1``,
+       [8:5] ``shift``, [9] ``relu``, [24:16] ``weight_base``
+   * - 0x080
+     - ``WADDR``
+     - RW
+     - [8:0] weight word address
+   * - 0x084 to 0x090
+     - ``WDATA0`` to ``WDATA3``
+     - WO
+     - bytes ``4k`` to ``4k+3`` of the weight word; writing ``WDATA3``
+       writes the word at ``WADDR`` and increments ``WADDR``
+   * - 0x0A0
+     - ``INJ_COPY``
+     - WO
+     - [0] go, [2:1] partition, [4:3] copy, [5] SRAM write word instead of a
+       register, [9:6] group, [16:10] bit
+   * - 0x0A4
+     - ``INJ_STORE``
+     - WO
+     - [0] arm, [1] target (0 line buffer, 1 weight store), [8:2] bit a,
+       [15:9] bit b, [16] flip bit b too
+   * - 0x0A8
+     - ``INJ_TOP``
+     - WO
+     - [0] go, [2:1] set, [4:3] target, [11:5] bit
+   * - 0x100 + 16p + 4k
+     - ``LOG`` of partition ``p``, copy ``k``
+     - RO
+     - [0] flag, [8:1] count, [12:9] first boundary, [13] first recorded
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``BUSY``
+     - set by ``START``, cleared when the last word has left the result FIFO
+   * - 1
+     - ``DONE``
+     - sticky, set when ``BUSY`` falls; cleared by ``START`` or ``CLEAR``
+   * - 2
+     - ``UNCORR``
+     - sticky: two copies of one partition flagged at a reload, or a read
+       with no two copies agreeing
+   * - 3
+     - ``WRAP``
+     - sticky: an accumulator add overflowed in some lane
+   * - 4
+     - ``LB_SEC``
+     - sticky: a line buffer word was corrected
+   * - 5
+     - ``LB_DED``
+     - sticky: a line buffer word had a double error
+   * - 6
+     - ``WS_SEC``
+     - sticky: a weight word was corrected
+   * - 7
+     - ``WS_DED``
+     - sticky: a weight word had a double error
+   * - 8
+     - ``RELOADED``
+     - sticky: a reload has run
+   * - 9
+     - ``PARITY``
+     - sticky: the result stream saw a byte parity error
+   * - 10
+     - ``OVERRUN``
+     - sticky: a captured line arrived while both line buffers were busy
+
+``CLEAR`` clears bits 1 to 10 of ``STATUS``, ``DROPPED``, ``SEC_COUNT`` and
+every copy's count, first boundary and wrap flags. ``irq`` is 1 while any of
+``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``, ``WS_DED`` is set together with
+its enable.
+
+Injection
+---------
+
+``INJ_COPY`` with go = 1 upsets copy ``k`` of partition ``p`` once, a few
+cycles after the write completes. With bit 5 clear, bit ``bit`` of register
+group ``group`` takes the inverse of its next value for one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - register
+     - bits
+   * - 0
+     - command register
+     - [8:0] address, [11:9] operation, [12] pad, [14:13] select,
+       [15] last, [16] first, [17] valid
+   * - 1
+     - configuration register
+     - [3:0] shift, [4] ReLU
+   * - 2
+     - weight register
+     - [127:0]
+   * - 3
+     - control delay line
+     - implementation's layout; any bit
+   * - 4
+     - activation read register
+     - [31:0]
+   * - 5
+     - multiplier input
+     - [7:0] activation byte, [39:8] lane weights
+   * - 6
+     - products
+     - lane ``l`` in [16l+15:16l]
+   * - 7
+     - accumulators
+     - lane ``l`` in [20l+19:20l]
+   * - 8
+     - result register
+     - [31:0]
+
+A bit number beyond a group's width, or a group above 8, does nothing. With
+bit 5 set, bit ``bit`` (0 to 31) of the copy's next SRAM write word is
+inverted, so the copy's SRAM keeps a wrong word until it is rewritten.
+
+``INJ_STORE`` with arm = 1 inverts bit ``a`` (and bit ``b`` when bit 16 is
+set) of the next word written to the chosen store, once. For the line
+buffer, bits 0 to 23 are data and 24 to 29 check bits; for the weight store,
+bits 0 to 63 are the data of the low code, 64 to 71 its check bits. A bit
+number out of range does nothing.
+
+``INJ_TOP`` with go = 1 upsets set ``s``, a few cycles after the write
+completes: target 0 inverts bit ``bit`` (0 to 127) of the set's weight
+broadcast register for one cycle, target 1 bit ``bit`` (0 to 17, the
+command register layout above) of its command broadcast register, target 2
+forces the set's core reset synchronizer output low for one cycle, and
+target 3 inverts bit ``bit`` of the set's sequencer state for one cycle
+(the implementation lists its layout in ``rtl/layer_seq.sv``).
+
+With one set or one copy upset, the results still equal the reference
+model. Only the copy of the same index in the touched partitions is flagged,
+and it is reloaded at the next tile boundary.
+
+Partition ports
+===============
+
+Set ``k`` (0 to 2) of every group below sits in slice ``k`` of its vector and
+drives copy ``u_copy<k>`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - reset of the common part: the majority of the top's three core reset
+       synchronizers
+   * - ``copy_rst_n``
+     - in
+     - 3
+     - bit ``k`` resets copy ``k``, from synchronizer ``k``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains
+   * - ``part_index``
+     - in
+     - 2
+     - partition number, tied by the top
+   * - ``cmd_valid``, ``cmd_first``, ``cmd_last``, ``cmd_pad``
+     - in
+     - 3 each
+     - beat, first and last beat of an accumulation, zero activation
+   * - ``cmd_sel``
+     - in
+     - 6
+     - 2 per set: channel in the activation word and beat in the weight word
+   * - ``cmd_op``
+     - in
+     - 9
+     - 3 per set: port operation (``doc/plan.rst``, Other port operations)
+   * - ``cmd_addr``
+     - in
+     - 27
+     - 9 per set: SRAM word address
+   * - ``wgt_valid``
+     - in
+     - 3
+     - ``wgt_data`` holds a word to register
+   * - ``wgt_data``
+     - in
+     - 384
+     - 128 per set: weight word, or four load words (partition ``q`` takes
+       bits ``32q+31:32q``)
+   * - ``cfg_shift``, ``cfg_relu``
+     - in
+     - 12, 3
+     - running layer's requantization shift and ReLU
+   * - ``cfg_clear``
+     - in
+     - 3
+     - clear logs and wrap flags (one cycle)
+   * - ``cfg_inj_valid``, ``cfg_inj_part``, ``cfg_inj_copy``,
+       ``cfg_inj_sram``, ``cfg_inj_bit``
+     - in
+     - 3, 6, 6, 3, 33
+     - injection strobe (one cycle) and target; ``cfg_inj_bit`` is
+       ``{group[3:0], bit[6:0]}``
+   * - ``rd_valid``, ``rd_data``, ``rd_parity``
+     - out
+     - 1, 32, 4
+     - voted drain word, four cycles after the ``DRAIN`` command, with even
+       byte parity
+   * - ``st_flag``, ``st_uncorr``
+     - out
+     - 3, 3
+     - each copy's reload flag and uncorrectable indication
+   * - ``st_wrap``
+     - out
+     - 4
+     - voted sticky wrap flag of each lane
+   * - ``st_count``, ``st_first``
+     - out
+     - 24, 15
+     - per copy: the 8-bit count and ``{recorded, boundary[3:0]}``
+
+Every partition output comes straight from a register.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - configuration, layer or weight write while ``BUSY``
+     - ``ERROR`` response, nothing changes
+   * - ``START`` while ``BUSY``
+     - ``ERROR`` response, the running strip goes on
+   * - ``CLEAR`` while ``BUSY``
+     - accepted; counts and sticky bits clear, ``BUSY`` stays
+   * - injection write while ``BUSY``
+     - accepted
+   * - register access while the core domain is in reset
+     - ``ERROR`` response
+   * - camera lines while no capture is armed
+     - dropped and counted in ``DROPPED``
+   * - camera reset during a capture
+     - the line in progress is dropped; the capture restarts at the next
+       frame start with line ``first_line``
+   * - a flag raised during a drain
+     - the drain goes on; the voted words are correct while one copy is bad,
+       and the reload runs at the next strip's first boundary
+   * - two flagged copies in one partition at a boundary
+     - ``UNCORR`` set, both reloaded from the vote, results may be wrong
+   * - ``res_ready`` low for any number of cycles
+     - the drain pauses; no word is lost, repeated or reordered
+   * - ``CLEAR`` and a new disagreement in one cycle
+     - the disagreement is counted after the clear (count 1)
+   * - ``INJ_STORE`` armed twice before a write
+     - the second arm replaces the first

@@ -1,0 +1,563 @@
+======================================
+Convolution engine: design specification
+======================================
+
+The convolution engine runs int8 convolution layers on strips of camera
+lines for cloud and ship detection on board an Earth-observation satellite.
+It is built for upsets: every unit that holds layer state exists three times
+and is voted bit by bit at every pipeline boundary. The block is closed in
+IHP SG13G2 at 120 MHz and holds four partitions (``conv_partition``,
+instances ``u_part0`` to ``u_part3``) and a top level (``conv_engine``) with
+the camera port, two line buffers, the weight store, the register port, three
+layer sequencers and the result stream. It has 17 SRAMs.
+
+Ports, registers and what the host sees are in the interface specification
+(``doc/interface.rst``). This document gives the operating model, the
+pipeline, the protection scheme, the clocks and resets, and the floorplan.
+
+Operating model
+===============
+
+The host writes the weights, the layer program and the strip geometry over
+the register port, then writes ``CTRL.START``. The engine then:
+
+#. waits for the next frame start on the camera port and captures ``S``
+   lines, starting at line ``first_line`` of the frame;
+#. loads each captured line into the input tiles of all twelve copies while
+   the camera delivers the next one;
+#. runs the program's layers, one after the other, on the four tiles;
+#. drains the output tiles, partition 0 first, on the result stream;
+#. clears ``STATUS.BUSY`` and sets ``STATUS.DONE``.
+
+Strip and tile geometry
+-----------------------
+
+A tile is ``W = Wt + 2h`` pixels wide and ``S`` lines tall. Partition ``q``
+holds the camera columns ``x0 + q*Wt - h`` to ``x0 + (q+1)*Wt + h - 1``.
+The halo ``h`` (0 to 3) gives each partition the columns that its
+neighbours own, so that after ``L`` 3x3 layers the centre ``Wt`` columns are
+exact while ``h >= L``. Columns that lie before column 0 or past the end of
+the captured line load as zero activations.
+
+A tile word holds four channels of one pixel, channel ``4j + i`` in byte
+``i``. A pixel with ``C`` channels takes ``G = C/4`` consecutive words. The
+word of pixel ``(y, x)`` and group ``j`` lies at
+
+``half + (y*W + x)*G + j``
+
+where ``half`` is 0 or 256. Every tile must fit in 256 words, so
+``W*S*G <= 256`` for every layer's input and output. The host keeps to this
+rule; the reference model rejects a program that breaks it.
+
+The first layer reads the loaded tile, which has ``G = 1``: channel 0 holds
+the pixel minus 128 (the pixel with bit 7 inverted), and channels 1 to 3 are
+zero. A bright pixel of 255 therefore loads as +127 and a dark pixel of 0 as
+-128, so the first layer stays monotonic in brightness.
+
+Layers
+------
+
+A layer is a 1x1 or 3x3 convolution with stride 1 and zero padding at the
+tile edge. ``C_in`` and ``C_out`` are 4, 8, 12 or 16. The first layer has
+``C_in = 4``. Layer ``i`` reads half ``i mod 2`` and writes half
+``(i+1) mod 2``, so the load writes half 0.
+
+For output pixel ``(y, x)`` and output channel ``o``
+
+``acc = sum over taps (dy, dx) and input channels c of
+w[o][t][c] * a[y+dy][x+dx][c]``
+
+with ``a`` taken as zero outside the tile. The taps of a 3x3 layer are
+numbered ``t = (dy+1)*3 + (dx+1)``; a 1x1 layer has the single tap
+``t = 0`` with ``dy = dx = 0``.
+
+The sum is kept in a 20-bit two's complement accumulator that wraps. It
+cannot wrap while, for every output channel, the sum of the magnitudes of
+its weights is at most 4,095, since an activation is at most 128 in
+magnitude and ``4095 * 128 < 2^19``. The host keeps to this rule. Each lane
+also sets a sticky wrap flag on a signed overflow of its add
+(``STATUS.WRAP``), and the reference model wraps exactly as the hardware
+does.
+
+Requantization takes the 20-bit sum ``A``, the layer's shift ``s`` (0 to 15)
+and its ReLU bit:
+
+#. ``v = A`` for ``s = 0``, else ``v = (A + 2^(s-1)) >>> s``, computed in
+   21 bits so that the rounding add cannot overflow;
+#. ``v`` saturates to the range -128 to 127;
+#. with ReLU on, a negative ``v`` becomes 0.
+
+The result is one int8 channel of the output pixel.
+
+Layer walk and MAC lanes
+------------------------
+
+``LANES`` (in ``conv_pkg``) is 4. Each copy has four MAC lanes, so one beat
+computes four output channels at once. For each output pixel in raster
+order, for each group ``g`` of four output channels, for each tap ``t``, for
+each input word ``j`` and each channel ``i`` within it, one beat multiplies
+the activation byte ``a[.][.][4j+i]`` by the four weights
+``w[4g+l][t][4j+i]`` (``l = 0..3``) and adds the products into the four
+accumulators. Four beats use one activation word, so a copy reads its SRAM
+once in every four cycles and the three other port cycles are free for the
+writes.
+
+The weight word is 128 bits, byte ``k`` in bits ``8k+7:8k``. It holds four
+beats of four lane weights: beat ``i`` uses bytes ``4i`` to ``4i+3``, lane
+``l`` byte ``4i + l``. A layer's weights are the words
+``weight_base + (g*T + t)*G_in + j`` in walk order, where ``T`` is 1 or 9
+and ``G_in = C_in/4``. The weight store is read once per four beats, so the
+weights are read again for every output pixel. A layer uses
+``G_out * T * G_in`` words, at most 144, and all layers of a program share
+the 512 words.
+
+A layer of ``P = W*S`` pixels takes ``P * G_out * T * C_in`` beats, one per
+core cycle, plus a gap of about 14 cycles at the end (pipeline drain and the
+last write). With all lanes busy the block retires 4 partitions x 4 lanes =
+16 voted MACs per core cycle. ``C_out`` is always a multiple of four, so the
+lanes are never idle. The goal is 15.5 MACs per cycle over a program's
+layers (3.875 per lane). A value of 5 for ``LANES`` would gain nothing over
+4, since no ``C_out`` between 4 and 16 fills five lanes; 3 and 6 would need
+another weight word packing and are not built.
+
+Pipeline
+========
+
+Cycle numbers below count from the cycle ``n`` in which a command stands at
+the partition pins. Every register in the table is voted as described
+under Protection, so "the vote of R" means the bitwise majority of the three
+copies' R.
+
+Copy pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register (boundary number)
+     - loads
+   * - n+1
+     - command register ``cmd_r`` (0), config register ``cfg_r`` (1),
+       weight register ``wgt_r`` (2, loads only when ``wgt_valid``)
+     - the pins of the copy's own set
+   * - n+2
+     - SRAM access; control delay line (3)
+     - SRAM address, enables and data from the vote of ``cmd_r``
+   * - n+3
+     - activation read register ``rd_r`` (4), only after a read
+     - ``A_DOUT``, at the macro's pins
+   * - n+4
+     - multiplier input: activation byte, four lane weights (5)
+     - byte ``sel`` of the vote of ``rd_r`` (zero when padded), lane weights
+       of beat ``sel`` from the vote of ``wgt_r``
+   * - n+5
+     - products, four 16-bit (6)
+     - signed 8x8 products of the voted multiplier input
+   * - n+6
+     - accumulators, four 20-bit, and wrap flags (7)
+     - ``(first ? 0 : vote(acc)) + vote(product)``, held when no beat
+   * - n+7
+     - result register, 32 bits (8), after a last beat
+     - requantized vote of the accumulators, lane ``l`` in byte ``l``
+
+A block of four beats reads its activation word at its first beat, so
+``rd_r`` holds the word for all four. The weight word of a block whose first
+beat stands at the pins in cycle ``n0`` must stand on ``wgt_data`` with
+``wgt_valid`` in cycle ``n0 + 2``. ``wgt_r`` then holds it from edge
+``n0+3`` to ``n0+7``, which covers the multiplier-input loads of the block's
+four beats.
+
+A ``WRITE`` at the pins in cycle ``m`` writes the vote of the result
+register at edge ``m+2``. For a group whose last beat stands at the pins in
+cycle ``n``, the sequencer issues the ``WRITE`` in a cycle ``m`` with
+``n+6 <= m <= n+9`` and no ``READ``. Exactly one of these four cycles starts
+a block, so such a cycle always exists.
+
+Weight broadcast
+----------------
+
+The weight path has a fixed latency and reaches all twelve copies in the
+same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - weight store read issued (address at the macros' pins)
+   * - 1
+     - read registers at the three macros (single)
+   * - 2
+     - three decoded and corrected words, one per protection set
+   * - 3
+     - three broadcast registers near the die centre, driving the partition
+       pins
+   * - 4
+     - ``wgt_r`` of every copy
+   * - 5
+     - multiplier input of every copy
+
+The weight reaches every MAC input five cycles after the weight SRAM read,
+within the limit of six. The sequencer therefore reads the word of a block
+whose first beat is at the pins in cycle ``n0`` at edge ``n0 - 1``.
+
+Other port operations
+---------------------
+
+``cmd_op`` selects what the copy's SRAM does. The MAC fields
+(``cmd_valid``, ``cmd_first``, ``cmd_last``, ``cmd_sel``, ``cmd_pad``) are
+independent of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - action, for a command at the pins in cycle ``n``
+   * - 0
+     - ``NONE``
+     - no access
+   * - 1
+     - ``READ``
+     - read ``cmd_addr`` at edge ``n+2`` into ``rd_r`` at ``n+3`` (a block's
+       activation word)
+   * - 2
+     - ``WRITE``
+     - write the vote of the result register at ``cmd_addr``, edge ``n+2``
+   * - 3
+     - ``LOAD``
+     - write ``wgt_data`` bits ``32q+31:32q`` (``q`` = ``part_index``), which
+       stand on the pins in cycle ``n`` with ``wgt_valid``, at ``cmd_addr``,
+       edge ``n+2``
+   * - 4
+     - ``DRAIN``
+     - read ``cmd_addr``; the partition shows the vote of the three reads on
+       ``rd_data`` with ``rd_valid`` in cycle ``n+4``
+   * - 5
+     - ``RL_READ``
+     - read ``cmd_addr`` for the reload
+   * - 6
+     - ``RL_WRITE``
+     - a copy that is reloading writes the vote of ``rd_r`` at ``cmd_addr``,
+       edge ``n+2``; the others do nothing
+   * - 7
+     - ``RL_MARK``
+     - ``cmd_sel[0] = 0`` starts a reload, ``1`` ends it
+
+The SRAM is single-port, so the sequencer never issues two accesses for one
+cycle: every command carries at most one operation.
+
+Protection
+==========
+
+Voting inside a partition
+-------------------------
+
+Each partition holds three copies (``u_copy0`` to ``u_copy2``) of the MAC
+datapath, each with its own SRAM. Every register of a copy feeds a bitwise
+majority voter in each of the three copies, and each copy computes its next
+state from its own voter's output. A register that holds keeps the vote,
+not its own value, so an upset is scrubbed in the next cycle. The only
+registers that load without recirculating are the weight register and the
+activation read register, which are rewritten before each use.
+
+Each copy compares its own registers with the vote, boundary by boundary,
+and keeps a log of its own, which is not voted, since a voted flag would be
+outvoted in the next cycle:
+
+* a sticky flag, which asks for a reload;
+* a count of the cycles with a disagreement, saturating at 255;
+* the number of the first boundary that disagreed (the lowest number in the
+  first cycle), with a bit saying that it has been recorded.
+
+A compare counts only while its register holds a value that is in use:
+
+* ``wgt_r`` in the cycles in which a beat loads the multiplier input from it;
+* ``rd_r`` in the cycle after a read loaded it, and never for a padded tap,
+  whose read is not issued;
+* every boundary is masked in a copy while it is reloading.
+
+This keeps a copy whose SRAM holds random data after power-up, or whose
+read register was never loaded, from flagging itself. A read in which no two
+of the three words agree sets ``st_uncorr`` in every copy that sees it.
+
+``cfg_clear`` clears the count, the recorded boundary and the wrap flags.
+The flag itself is cleared only by the start of a reload.
+
+Reload
+------
+
+At every tile boundary (after the last write of a layer, before the next
+layer or the drain), each sequencer copy reads the twelve ``st_flag`` bits.
+If any is set, the sequencer runs a reload in all four partitions at once:
+
+#. ``RL_MARK`` start. A copy whose flag is set starts reloading: it clears
+   its flag and masks its compares. If two copies of one partition are
+   flagged, ``STATUS.UNCORR`` is set, since no majority can be trusted.
+#. For each word ``a`` of the live tile (the next layer's input, or the
+   output tile before the drain), ``RL_READ`` in every copy, then
+   ``RL_WRITE`` in the reloading copy, which writes the bitwise vote of the
+   three reads. Two reads and two writes go in a group of four cycles
+   (``RL_READ a``, ``RL_READ a+1``, ``RL_WRITE a``, ``RL_WRITE a+1``), so a
+   word takes two cycles and a full tile 512.
+#. ``RL_MARK`` end, at least three cycles after the last write. The copy
+   stops reloading and its compares count again.
+
+Where the other two copies agree, the reloading copy's own word cannot
+change the vote. A word whose three reads all differ sets ``st_uncorr``.
+
+Upsets outside the copies
+-------------------------
+
+A single register upset outside the copies must not reach all twelve copies
+alike, where no voter could see it. So everything between an SRAM output
+register, which its SEC-DED code covers, and the copies exists three times:
+
+* three decoders read the single line buffer and weight store read
+  registers, and give three corrected words;
+* the three layer sequencer copies are voted with each other, each
+  computing its next state from the vote, and copy ``k`` drives command set
+  ``k``;
+* the weight and load words pass through three broadcast registers, one per
+  set;
+* the configuration registers are held three times and refreshed from their
+  vote every cycle;
+* the core reset has three synchronizers, one per set, and each partition
+  has a reset pin per copy. Logic that is not triplicated is reset from the
+  majority of the three;
+* the result FIFO's pointers, occupancy and in-flight count are held three
+  times and voted.
+
+Set ``k`` feeds copy ``k`` of every partition, so an upset in one set is
+outvoted in every partition and flags only copy ``k``. The three sets are
+placed in separate regions of the top, so that one particle cannot upset two
+of them.
+
+The drain vote in each partition's common part computes byte parity, which
+travels with the data to the result port; the result stream checks it. The
+camera FIFO and the register port's handshake are single: an upset there
+changes one pixel or one register access. This is a known limit.
+
+SEC-DED
+-------
+
+* Line buffers: a (30,24) code, 24 data bits (three pixels) and six check
+  bits (a Hamming code with an overall parity bit) in bits 29:0 of a 32-bit
+  word; bits 31:30 are written as zero and ignored.
+* Weight store: two (72,64) codes per 128-bit word. Data bits 63:0 go to the
+  first 512x64 macro, bits 127:64 to the second, and the two 8-bit check
+  fields to the 512x16 macro (low half in bits 7:0).
+
+A single error is corrected and counted; a double error is detected, sets a
+sticky status bit and leaves the data uncorrected. The codes are written on
+every write and decoded on every read, in each of the three decoders.
+
+Error injection
+---------------
+
+Injection, set over the register port, lets the testbench upset the design
+from its ports:
+
+* one bit of one copy's register, in one partition, for one cycle (the
+  register takes the inverted next value);
+* one bit of one copy's next SRAM write word;
+* one or two bits of the next line buffer or weight store write word,
+  data or check bits;
+* one bit of one set's weight or command broadcast register, or one cycle
+  of one core reset synchronizer output.
+
+The register groups and bit numbers are in ``doc/interface.rst``.
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - reaches
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.333 ns (120 MHz)
+     - partitions and all core logic
+   * - ``pix_clk``
+     - ``cam_pclk``
+     - 20 ns (50 MHz), asynchronous
+     - camera port and the write side of the pixel FIFO
+   * - ``fab_clk``
+     - ``hclk``
+     - 16.667 ns (60 MHz), asynchronous
+     - AHB-Lite port and its side of the handshake
+
+Crossings:
+
+* pixel to core: an 8-entry asynchronous FIFO with Gray pointers. Both
+  pointers are held clear while either ``cam_rst_n`` or the core reset is
+  asserted; each reset is synchronized into the other domain.
+* fabric to core: a four-phase request and acknowledge handshake through
+  two-flop synchronizers, the address and data held stable while the request
+  is up.
+* ``irq``: a level raised in the core domain, synchronized into the fabric
+  domain.
+
+Each reset asserts asynchronously and is released through a ``reset_sync``
+in its own domain. ``test_mode`` selects the raw reset port instead of the
+synchronizer output.
+
+What a reset of one domain alone does
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - all core logic: configuration, sequencers, copies' registers, logs,
+       status, the result FIFO, both FIFO pointers, the core side of the
+       handshake
+     - SRAM contents (the weights stay, but the configuration must be
+       written again)
+   * - ``cam_rst_n``
+     - camera port, both pixel FIFO pointers; the line writer drops the line
+       in progress
+     - everything else; an armed capture restarts at the next frame start
+   * - ``hresetn``
+     - AHB port and the handshake on both sides
+     - everything else; an access cut by the reset may or may not have been
+       performed
+
+Every reset must be held asserted for at least 100 ns, five periods of the
+slowest clock (``pix_clk``). Assertion acts at once in the reset's own
+domain and within two cycles of each domain it is synchronized into; 100 ns
+covers two cycles of every clock and the handshake's four phases with room
+to spare. While the logic behind a port is in reset, the port accepts no
+transfer: the register port answers with an error response, the camera port
+drops pixels and ``res_valid`` stays low.
+
+Scan
+====
+
+In the ``shift`` mode all three clock ports carry the 25 MHz scan clock and
+``scan_en`` and ``test_mode`` are 1. Every flop is a scan flop
+(``sg13g2_sdfrbp``), and clock gates (``sg13g2_slgcp_1``) take ``scan_en``
+on their test input. Each partition has eight chains (``scan_in[7:0]``),
+kept within one copy's region where possible, and the top has four of its
+own, so the block's ports carry 36 chains: partition ``p`` owns chains
+``8p`` to ``8p+7`` and the top chains 32 to 35. A chain changes clock domain
+only through a lockup latch (``sg13g2_dllrq_1``), and no chain ends on a
+synchronizer's first stage.
+
+Floorplan
+=========
+
+Sizes here are the plan's estimates; the outline is fixed from the first
+synthesized netlist of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - partition cells
+     - 17,000, about 250,000 um2 with scan
+   * - partition macros
+     - 3 x 416.64 x 191.34 um = 239,000 um2
+   * - partition core at 52%
+     - about 940,000 um2, 1188 x 792 um (3:2)
+   * - top's own cells
+     - 12,000, about 170,000 um2
+   * - top macros
+     - 2 x 512x32, 2 x 512x64, 1 x 512x16, 505,000 um2
+   * - die
+     - about 2410 x 2190 um
+
+Utilization is the area of the standard cells and macros over the core
+area, as placed before the clock tree, without padding.
+
+Partition
+---------
+
+* A 3:2 rectangle at 52% utilization. Its height is a multiple of 15.12 um
+  (rows of 3.78 um and the reserved-track period of 1.68 um) and its width
+  and strap offset are symmetric under mirroring, so mirrored instances keep
+  rows, tracks, reserved tracks and TopMetal1 straps on the top's grid.
+* Three copy bands, exclusive regions stacked from the pin edge, copy 0
+  nearest it, with a 20 um strip between neighbours that holds no copy cell.
+  Each band holds its copy's SRAM at its west end, pin edge towards the
+  band's logic.
+* The common part lies in a band of about 30 um along the pin edge.
+* All ports sit in a cluster at the east end of the pin edge, with the clock
+  pin.
+
+Top
+---
+
+* ``u_part0`` above the spine at the west (R0), ``u_part1`` above at the
+  east (MY), ``u_part2`` below at the west (MX), ``u_part3`` below at the
+  east (R180), so every pin cluster faces the spine next to the die centre.
+  The channel between partitions is 20 um, within the limit of 30 um.
+* The spine, about 600 um tall, holds the two line buffers stacked at its
+  west end with the camera port and line writer between them, and the weight
+  store at its east end (the two 512x64 macros stacked, the 512x16 beside
+  them) with the read registers and decoders between them. The centre holds
+  the register port, the configuration, the three sequencers, the broadcast
+  registers and the tile loader, in three set regions with 20 um strips
+  between them.
+* The clock pin is on the west edge at the spine. The trunk runs along the
+  spine to the centre, where short branches reach the four partition clock
+  pins.
+
+Power grid and layers
+---------------------
+
+* Signals use Metal1 to Metal5. The grid is Metal1 followpins, TopMetal1
+  vertical straps and Metal5 straps over the SRAMs, whose supply pins run
+  vertically on Metal4. TopMetal2 is the chip's; the block draws none.
+* One Metal5 track in four across the whole outline is reserved for chip
+  routing and blocked at both levels. Metal5 tracks are laid at 0.42 um with
+  offset 0, and partition origins lie on the top's 1.68 um grid.
+* Rows are 3.78 um, nine Metal5 tracks, so successive rails step through
+  every phase of the reserved-track period. A direct stack from a rail to
+  TopMetal1 would land on or beside a reserved track for most rails, so each
+  TopMetal1 strap has a narrow Metal4 bar under it: the rails join the bar
+  through Via1 to Via3, and Via4 and TopVia1 sit only on the middle tracks
+  between reserved ones.
+* Partition and top use the same TopMetal1 pitch and offset; the top's
+  straps run over the partitions' and join them.
+* Clock trunk nets, from the block pin to the last buffer level, route on
+  Metal4 and Metal5 with a non-default rule, around the reserved tracks.
+* Scan flops, clock gates and four-input muxes get one site of padding on
+  each side. The kit has no full-adder cell, so that part of the rule
+  matches no cell.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - split
+   * - clock insertion, 5.1 ns
+     - top trunk to the partition clock pins at most 2.2 ns, partition pin to
+       its registers and SRAM clocks at most 2.4 ns, 0.5 ns kept
+   * - core skew, 0.7 ns
+     - inside a partition 0.25 ns, between the four partition pins 0.10 ns,
+       the top's own sinks within 0.15 ns of the partitions' mean; worst pair
+       0.50 ns
+   * - static IR drop, 3%
+     - partition 1.0%, top 2.0%
+   * - cells
+     - partition 17,000, top 12,000, 80,000 in all
+
+The core period of 8.333 ns leaves about 7.7 ns for logic and wire at the
+slow corner after 0.25 ns of setup uncertainty and 5% derates. The SRAM
+read (6.4 to 6.6 ns clock to ``A_DOUT``) therefore ends in a register at the
+macro's pins, and the accumulator loop (the other copies' accumulators up to
+about 520 um away, the vote, the 20-bit add and the hold mux) is about 5 ns.
