@@ -307,7 +307,11 @@ group ``group`` takes the inverse of its next value for one cycle:
      - [127:0]
    * - 3
      - control delay line
-     - implementation's layout; any bit
+     - at ``n+2``: [0] valid, [1] first, [2] last, [4:3] select, [5] pad,
+       [6] read issued, [7] drain; at ``n+3``: [8] valid, [9] first,
+       [10] last, [12:11] select, [13] pad, [14] fresh read, [15] drain data
+       ready; at ``n+4``: [16] valid, [17] first, [18] last; at ``n+5``:
+       [19] valid, [20] first, [21] last; at ``n+6``: [22] result load
    * - 4
      - activation read register
      - [31:0]
@@ -324,7 +328,10 @@ group ``group`` takes the inverse of its next value for one cycle:
      - result register
      - [31:0]
 
-A bit number beyond a group's width, or a group above 8, does nothing. With
+A bit number beyond a group's width, or a group above 8, does nothing. The
+weight register and the activation read register load only when they are
+rewritten, so an upset aimed at them is applied at their next load, where
+the compare that follows sees it. With
 bit 5 set, bit ``bit`` (0 to 31) of the copy's next SRAM write word is
 inverted, so the copy's SRAM keeps a wrong word until it is rewritten.
 

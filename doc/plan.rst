@@ -277,14 +277,26 @@ A compare counts only while its register holds a value that is in use:
 * ``wgt_r`` in the cycles in which a beat loads the multiplier input from it;
 * ``rd_r`` in the cycle after a read loaded it, and never for a padded tap,
   whose read is not issued;
-* every boundary is masked in a copy while it is reloading.
+* every boundary is masked in a copy while it is reloading, while its
+  ``copy_rst_n`` is asserted and in the first cycle after it is released,
+  when its registers still hold their reset values.
+
+The boundaries are numbered as in the pipeline table, with 3 for the control
+delay line and 9 for the reload state, a voted record of which copies are
+reloading, loaded at the reload start from the three copies' flags.
 
 This keeps a copy whose SRAM holds random data after power-up, or whose
 read register was never loaded, from flagging itself. A read in which no two
 of the three words agree sets ``st_uncorr`` in every copy that sees it.
 
-``cfg_clear`` clears the count, the recorded boundary and the wrap flags.
-The flag itself is cleared only by the start of a reload.
+``cfg_clear`` clears the count, the recorded boundary and the wrap flags,
+one cycle after it stands at the pins. The flag itself is cleared only by the
+start of a reload. A reset of one copy alone clears its log; the vote
+restores its registers at the first edge.
+
+``cfg_shift`` and ``cfg_relu`` are read by the result register's load, so
+they must keep the layer's value until cycle ``n+5`` after the layer's last
+beat.
 
 Reload
 ------
