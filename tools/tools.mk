@@ -1,0 +1,40 @@
+# SYNTHESIS AND LAYOUT
+SYNTHESIS := nice gatesyn
+LAYOUT := nice laypnr -exit
+EQUIVALENCE := nice eqcheck
+
+KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach size,512x16 512x32 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+SYNTH_KEEP_conv_partition := mac_copy
+SYNTH_KEEP_conv_engine := layer_seq broadcast_set
+SYNTH_BLOCKS_conv_engine := build/flow/conv_partition/abstract
+
+$(FLOW_BUILD)/synth.v: $(RTL_FILES) constraints/$(LEVEL)/func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_KEEP='$(SYNTH_KEEP_$(LEVEL))' SYNTH_BLOCKS='$(SYNTH_BLOCKS_$(LEVEL))' $(SYNTHESIS) tools/synth.tcl $(LEVEL) $(@D) constraints/$(LEVEL)/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|OUT-012|SEQ-011' $(@D)/synth.log
+
+# EQUIVALENCE
+# The checker refuses inputs in its own folder and paths through links, so it runs in the real build
+# folder with the reference, netlist and stages one folder below.
+EQUIVALENCE_STAGE ?= 6_place
+EQUIVALENCE_CLOCKS_conv_partition := core_clk
+EQUIVALENCE_CLOCKS_conv_engine := core_clk cam_pclk hclk
+EQUIVALENCE_DIR = $(shell mkdir -p $(FLOW_BUILD) && realpath $(FLOW_BUILD))/eqcheck
+
+.PHONY: equivalence
+equivalence: $(FLOW_BUILD)/$(EQUIVALENCE_STAGE).odb
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/ref $(EQUIVALENCE_DIR)/net
+	STAGE_DB=$(FLOW_BUILD)/$(EQUIVALENCE_STAGE).odb NETLIST=$(EQUIVALENCE_DIR)/net/net.v \
+	    $(LAYOUT) tools/eqcheck_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
+	$(SYNTHESIS) ref --top $(LEVEL) $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIVALENCE_DIR)/ref/findings.txt -o $(EQUIVALENCE_DIR)/ref/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1
+	cp -r $(FLOW_BUILD)/stages $(EQUIVALENCE_DIR)/stages
+	sed -e 's|@TOP@|$(LEVEL)|g' -e 's|@LIBS@|$(foreach lib,$(KIT_LIBS),'\''$(lib)'\'',)|' \
+	    -e 's|@CLOCKS@|$(foreach clock,$(EQUIVALENCE_CLOCKS_$(LEVEL)),'\''$(clock)'\'',)|' \
+	    -e 's|,\]|]|g' tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep Verdict run.log | cut -c1-240; exit $$status
