@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] settings/kit.tcl]
+set build_dir [file normalize $::env(BUILD_DIR)]
+set stage $::env(STAGE)
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_def $build_dir/$stage.def
+
+save_image -width 1200 -display_option {Layers/TopMetal1 false} -display_option {Layers/Metal5 false} -display_option {Layers/Metal4 false} $build_dir/placed.png
+exit

@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/regions.tcl
+open_stage 5_scan_stitch
+set_placement_padding -masters $padded_masters -left 1 -right 1
+set_routing_layers -signal $route_layers
+
+# REPAIR
+# scan_en and test_mode are held by case analysis in this mode, and still need their buffer trees.
+estimate_parasitics -placement
+repair_design -case_ports
+puts "regions: [assign_new_cells] new cells joined a region"
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement
+save_stage 6_place
+write_def $build_dir/6_place.def
+
+# REPORTS
+estimate_parasitics -placement
+set timing $build_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $timing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place_electrical.rpt
+set routable [check_routability -report_file $build_dir/place_congestion.rpt]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double([$block getDefUnits])**2}]
+set cell_area 0.0
+set members {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double([$block getDefUnits])**2}]
+    set group [$inst getGroup]
+    dict incr members [expr {$group eq "NULL" ? "free" : [$group getName]}]
+}
+set summary [open $build_dir/place.rpt w]
+puts $summary "worst setup slack      [format %.3f [worst_slack -max]] ns"
+puts $summary "total negative slack   [format %.3f [total_negative_slack -max]] ns"
+puts $summary "worst hold slack       [format %.3f [worst_slack -min]] ns (ideal clocks)"
+puts $summary "utilization            [format %.1f [expr {100 * $cell_area / $core_area}]]% of the core, cells and macros as placed"
+puts $summary "routing estimate       [expr {$routable ? {no overflow} : {overflow, see place_congestion.rpt}}]"
+dict for {name count} $members { puts $summary "cells in [format %-14s $name] $count" }
+close $summary
+puts [exec cat $build_dir/place.rpt]

@@ -1,0 +1,56 @@
+# KIT FILES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_master.lef]
+set corner_libs(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                           $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set corner_libs(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                          $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+set corner_libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                           $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set rc_script $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+
+# ROWS AND TRACKS
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set route_layers Metal2-Metal5
+
+# One Metal5 track in four belongs to chip routing, at every multiple of this period.
+set reserved_layer Metal5
+set reserved_period 1.68
+
+# Outline heights step by whole rows and whole reserved periods at once.
+set height_step 15.12
+
+# POWER GRID
+# VDD straps stand at the offset plus whole pitches and VSS straps half a pitch further. A width of
+# twice the offset plus whole pitches maps the straps of each net onto themselves under mirroring.
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_pitch 50.4
+set strap_offset 12.48
+set strap_width 3.0
+set bar_layer Metal4
+set bar_width 0.8
+
+# Stacks and SRAM straps sit on the middle track of every third reserved period.
+set stack_period 3
+set sram_strap_width 0.8
+set sram_strap_period 3
+
+# PLACEMENT
+# One free site on each side of these cells. The kit has no full-adder cell, so that part of the
+# rule names no master.
+set padded_masters {sg13g2_sdfrbp* sg13g2_slgcp* sg13g2_lgcp* sg13g2_mux4*}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+set thread_count 8
