@@ -101,6 +101,13 @@ after ``cam_vsync`` is line 0, and its first pixel is column 0. Pixels past
 column 1535 are dropped. Blanking between lines and frames may be as short
 as one cycle.
 
+A line that ends with the rising edge of ``cam_vsync`` is whole. A frame
+that starts before the window's last line restarts the capture, and the
+capture ends when the window's last line ends, whether it was stored or
+dropped. Lines cut by a camera reset count in ``DROPPED``; lines that arrive
+while the camera port waits for its first frame start after a reset are not
+seen and not counted.
+
 A line is captured when a capture is armed, its line number lies in
 ``first_line`` to ``first_line + S - 1`` of the first frame that starts after
 ``CTRL.START``, and it arrives whole. Every other line that ends is dropped
@@ -118,20 +125,21 @@ An AHB-Lite slave. Transfers are single 32-bit words (``hsize = 2``) at
 word-aligned addresses. ``haddr[11:2]`` selects the register and the upper
 bits are ignored. ``hburst`` and ``hprot`` are ignored; a burst is taken as
 single transfers. Every transfer inserts wait states (``hreadyout`` low)
-while it crosses into the core domain and back, about four ``hclk`` cycles
-and four ``core_clk`` cycles.
+while it crosses into the core domain and back, six ``hclk`` cycles at the
+nominal clocks.
 
 An access answers with the two-cycle ``ERROR`` response (``hresp`` 1, first
 with ``hreadyout`` 0 and then 1) and changes nothing when:
 
 * the core domain is in reset, or has not yet left it;
-* ``hsize`` is not 2, or the address is not mapped;
+* ``hsize`` is not 2, or the address is not mapped or not word-aligned;
 * it writes a read-only register;
 * it writes a configuration, layer or weight register, or ``CTRL.START``,
   while ``STATUS.BUSY`` is 1.
 
 A read of a write-only register returns 0. ``IDLE`` and ``BUSY`` transfers
-get a zero-wait ``OKAY``.
+get a zero-wait ``OKAY``. ``hresetn`` is released in step with ``hclk``, as
+AHB-Lite provides, and a transfer in the first cycle after it is served.
 
 Result stream
 -------------

@@ -418,7 +418,11 @@ Crossings:
 
 Each reset asserts asynchronously and is released through a ``reset_sync``
 in its own domain. ``test_mode`` selects the raw reset port instead of the
-synchronizer output.
+synchronizer output. The one exception is the AHB port itself: the fabric
+releases ``hresetn`` in step with ``hclk``, as AHB-Lite provides, and a master
+may start a transfer in the first cycle after it. The port's registers take
+``hresetn`` directly, so that transfer is not lost in a synchronizer; the
+rest of the fabric domain uses the synchronized reset.
 
 What a reset of one domain alone does
 -------------------------------------

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and counts them; a failed step does not stop the later ones.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+signoff_step() {
+  local log=$1
+  shift
+  mkdir -p build/ci
+  nice signoff run "$@" 2>&1 | tee "build/ci/$log.log" | tail -40
+  local status=${PIPESTATUS[0]}
+  grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "build/ci/$log.log" && [ "$status" -eq 0 ]
+}
+
+# FUNCTION
+step "partition bench" signoff_step bench_partition signoff/conv_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_conv_partition
+step "top bench" signoff_step bench_top signoff/conv_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_conv_engine
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+step "partition flow" make --no-print-directory LEVEL=conv_partition scan_stitch
+step "partition equivalence" make --no-print-directory LEVEL=conv_partition equivalence EQUIVALENCE_STAGE=5_scan_stitch
+step "partition floorplan rules" make --no-print-directory LEVEL=conv_partition check_floorplan FLOORPLAN_STAGE=5_scan_stitch
+
+# CONSTRAINTS BEFORE ROUTING
+step "partition early" signoff_step early_partition signoff/conv_partition.toml --early build/flow/conv_partition/5_scan_stitch.def --out build/signoff/ci_early_conv_partition
+step "top synthesis" make --no-print-directory ci-top-synthesis
+step "top early" signoff_step early_top signoff/conv_engine.toml --early build/flow/conv_engine/synth.v --out build/signoff/ci_early_conv_engine
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

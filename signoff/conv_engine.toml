@@ -1,0 +1,42 @@
+include = "signoff/conv_engine.limits.toml"
+design = "designs/conv_engine.json"
+
+[files]
+synth = "build/flow/conv_engine/synth.v"
+def = "build/flow/conv_engine/final.def"
+gds = "build/flow/conv_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/conv_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conv_engine/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "conv_partition"
+lef = "build/flow/conv_partition/abstract/conv_partition.lef"
+gds = "build/flow/conv_partition/final.gds"
+lib = { slow = "build/flow/conv_partition/abstract/conv_partition_slow.lib", typical = "build/flow/conv_partition/abstract/conv_partition_typ.lib", fast = "build/flow/conv_partition/abstract/conv_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cam_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through reset synchronizers"

@@ -1,0 +1,42 @@
+include = "signoff/conv_partition.limits.toml"
+design = "designs/conv_partition.json"
+
+[files]
+synth = "build/flow/conv_partition/synth.v"
+def = "build/flow/conv_partition/final.def"
+gds = "build/flow/conv_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/conv_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conv_partition/shift.sdc"]
+
+# Partition port budgets: the top registers every input next to the pin cluster and
+# takes every output into a register, so 30% of the period is left on each side.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan and stitched after global placement"
