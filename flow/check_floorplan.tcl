@@ -22,92 +22,8 @@ proc overlaps {box region} {
     expr {[$box xMin] < $x_high && [$box xMax] > $x_low && [$box yMin] < $y_high && [$box yMax] > $y_low}
 }
 
-# UTILIZATION
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area [odb::dbDoubleProperty_getValue [odb::dbDoubleProperty_find $block netlist_cell_area]]
-set macro_area [odb::dbDoubleProperty_getValue [odb::dbDoubleProperty_find $block netlist_macro_area]]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    fail "utilization [format %.2f [expr {100 * $utilization}]]% of the netlist, target [expr {100 * $target_utilization}]%"
-} else {
-    pass "utilization [format %.2f [expr {100 * $utilization}]]% of the netlist"
-}
-
-# OUTLINE
-set die [$block getDieArea]
-set width [um [$die dx]]
-set height [um [$die dy]]
-set steps [expr {$height / $height_step}]
-if {abs($steps - round($steps)) > 1e-6} { fail "height [format %.2f $height] um is no multiple of $height_step um" }
-set pitches [expr {($width - 2 * $strap_offset) / $strap_pitch}]
-if {abs($pitches - round($pitches)) > 1e-6} { fail "width [format %.2f $width] um does not mirror the strap grid" }
-set aspect [expr {$width / $height}]
-if {abs($aspect - $target_aspect) > 0.05} { fail "aspect [format %.3f $aspect], target $target_aspect" }
-pass "outline [format %.2f $width] x [format %.2f $height] um, aspect [format %.3f $aspect]"
-
-# REGIONS
-set bands {}
-foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    dict set bands [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[$region getRegionType] ne "EXCLUSIVE"} { fail "region [$region getName] is not exclusive" }
-}
-for {set copy 0} {$copy < $copy_count} {incr copy} {
-    if {![dict exists $bands copy$copy]} { fail "no region for copy $copy"; continue }
-    if {$copy > 0} {
-        set gap [um [expr {[lindex [dict get $bands copy$copy] 1] - [lindex [dict get $bands copy[expr {$copy - 1}]] 3]}]]
-        if {$gap < $separation_height} { fail "strip between copy [expr {$copy - 1}] and copy $copy is [format %.2f $gap] um" }
-    }
-}
-if {[lindex [dict get $bands copy0] 1] > [lindex [dict get $bands copy1] 1]} { fail "copy 0 is not nearest the pin edge" }
-
-# CELLS IN THEIR BANDS
-# Every cell of a copy's netlist belongs to that copy's region. Buffers and inverters that repair
-# adds inside a copy's hierarchy may serve another copy's loads, so they go by their region alone.
-# Each region's cells lie inside its band, and a band holds no other cell.
-set misplaced 0
-set intruders 0
-set strays 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set name [$inst getName]
-    set group [$inst getGroup]
-    set own [expr {$group eq "NULL" ? "" : [$group getName]}]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^u_copy(\d+)/} $name -> copy] && ![regexp {^sg13g2_(buf|inv|dlygate)} $master] && $own ne "copy$copy"} {
-        if {[incr strays] <= 5} { fail "$name of copy $copy is in region '$own'" }
-    }
-    if {$own ne "" && ![inside $box [dict get $bands $own]]} {
-        if {[incr misplaced] <= 5} { fail "$name of region $own lies outside its band" }
-    }
-    dict for {band region} $bands {
-        if {$band ne $own && [overlaps $box $region]} {
-            if {[incr intruders] <= 5} { fail "$name (region '$own') lies in band $band" }
-        }
-    }
-}
-if {$misplaced + $intruders + $strays == 0} { pass "every copy cell in its own band, no other cell in a band" }
-
-# SRAMS AND KEEP-OUTS
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {![regexp {^u_copy(\d+)/} $name -> copy]} { fail "macro $name belongs to no copy"; continue }
-    if {[$inst getOrient] ne $macro_orientation} { fail "$name is [$inst getOrient], pins must face south ($macro_orientation)" }
-    if {[$box xMin] != [$die xMin]} { fail "$name is not at the west edge" }
-    if {![inside $box [dict get $bands copy$copy]]} { fail "$name lies outside band $copy" }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
-    set keep_out [list [expr {[$box xMin] - [dbu_value $macro_halo_side]}] [expr {[$box yMin] - [dbu_value $macro_halo_pins]}] \
-                      [expr {[$box xMax] + [dbu_value $macro_halo_side]}] [expr {[$box yMax] + [dbu_value $macro_halo_pins]}]]
-    set crowding 0
-    foreach other [$block getInsts] {
-        if {$other eq $inst || [[$other getMaster] isBlock]} continue
-        if {[overlaps [$other getBBox] $keep_out]} { incr crowding }
-    }
-    if {$crowding} { fail "$crowding cells inside the keep-out of $name" } else { pass "$name at [join [lmap v [$inst getLocation] {format %.2f [um $v]}] {, }] $macro_orientation, keep-out clear" }
-}
+# LEVEL CHECKS
+source $flow_dir/[expr {[info exists partition_places] ? "check_top.tcl" : "check_partition.tcl"}]
 
 # PADDING
 # Padded cells keep one free site on each side in their row.
@@ -134,35 +50,6 @@ dict for {y cells} $rows {
     }
 }
 if {!$crowded} { pass "padded cells keep a free site on each side" }
-
-# PINS
-set pin_count 0
-set set_span {}
-foreach term [$block getBTerms] {
-    if {[$term getSigType] in {POWER GROUND}} continue
-    set name [$term getName]
-    foreach pin [$term getBPins] {
-        foreach box [$pin getBoxes] {
-            incr pin_count
-            set layer [[$box getTechLayer] getName]
-            if {[$box yMin] != [$die yMin]} { fail "pin $name is not on the south edge" }
-            if {[$box xMin] < [$die xMin] + [$die dx] / 2} { fail "pin $name lies outside the east half" }
-            if {$layer ni [concat $pin_layers $clock_pin_layer]} { fail "pin $name is on $layer" }
-            if {[regexp {^(cmd|wgt|cfg)_} $name] && [regexp {\[(\d+)\]$} $name -> bit]} {
-                set base [regsub {\[\d+\]$} $name {}]
-                set width [llength [lsearch -all -glob [lmap t [$block getBTerms] {$t getName}] "$base\\\[*"]]
-                set set [expr {$bit / ($width / $copy_count)}]
-                dict lappend set_span $set [$box xMin]
-            }
-        }
-    }
-}
-for {set set 1} {$set < $copy_count} {incr set} {
-    if {[tcl::mathfunc::max {*}[dict get $set_span [expr {$set - 1}]]] > [tcl::mathfunc::min {*}[dict get $set_span $set]]} {
-        fail "pins of set [expr {$set - 1}] and set $set interleave"
-    }
-}
-pass "$pin_count signal pins checked on the south edge"
 
 # SCAN CHAINS
 # A chain is followed from its scan input through buffer trees to the next scan data pin, through
@@ -194,37 +81,67 @@ proc chain_successors {net} {
     }
     return $found
 }
+# The domain of a flop is the clock port behind its clock pin, through gates, buffers and inverters.
+proc clock_root {iterm} {
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set term [$net get1stBTerm]
+            return [expr {$term eq "NULL" ? "" : [$term getName]}]
+        }
+        set input ""
+        foreach candidate [[$driver getInst] getITerms] {
+            if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {CLK A}} { set input $candidate }
+        }
+        if {$input eq ""} { return "" }
+        set iterm $input
+    }
+}
+set unlatched 0
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set on_chains 0
 set lengths {}
+set port_offset [expr {[info exists scan_port_offset] ? $scan_port_offset : 0}]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [expr {$chain + $port_offset}]
+    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
     set length 0
     set last ""
+    set last_domain ""
+    set latched 0
     set ends 0
     while {$net ne "NULL" && $length <= $scan_flops} {
         set next [chain_successors $net]
         if {[llength $next] != 1} {
-            fail "chain $chain forks or stops after [expr {$last eq {} ? {its input} : [$last getName]}]: [llength $next] successors"
+            fail "chain $port forks or stops after [expr {$last eq {} ? {its input} : [$last getName]}]: [llength $next] successors"
             break
         }
         lassign [lindex $next 0] kind object
         if {$kind eq "port"} {
-            set ends [expr {$object eq "scan_out\[$chain\]"}]
+            set ends [expr {$object eq "scan_out\[$port\]"}]
             break
         }
+        if {$kind eq "latch"} { set latched 1 }
         if {$kind eq "flop"} {
+            set domain [clock_root [$object findITerm CLK]]
+            if {$last ne "" && $domain ne $last_domain && !$latched} {
+                if {[incr unlatched] <= 5} { fail "chain $port enters $domain at [$object getName] without a lockup latch" }
+            }
             incr length
             set last $object
+            set last_domain $domain
+            set latched 0
         }
         set net [[$object findITerm Q] getNet]
     }
-    if {!$ends} { fail "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\]" }
+    if {!$ends} { fail "chain $port from scan_in\[$port\] does not reach scan_out\[$port\]" }
     foreach pattern $sync_first_stages {
-        if {$last ne "" && [string match $pattern [$last getName]]} { fail "chain $chain ends on [$last getName]" }
+        if {$last ne "" && [string match $pattern [$last getName]]} { fail "chain $port ends on [$last getName]" }
     }
     lappend lengths $length
     incr on_chains $length

@@ -95,6 +95,8 @@ set strap_half [dbu [expr {$sram_strap_width / 2}]]
 set sram_step [dbu [expr {$sram_strap_period * $reserved_period}]]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    # At the top the partitions bring their own grid.
+    if {[info exists partition_master] && [[$inst getMaster] getName] eq $partition_master} continue
     set bbox [$inst getBBox]
     set pins {}
     foreach iterm [$inst getITerms] {

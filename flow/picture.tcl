@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings/kit.tcl]
+source [file join [file dirname [info script]] settings/$::env(LEVEL).tcl]
 set build_dir [file normalize $::env(BUILD_DIR)]
 set stage $::env(STAGE)
 

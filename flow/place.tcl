@@ -28,10 +28,13 @@ set routable [check_routability -report_file $build_dir/place_congestion.rpt]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double([$block getDefUnits])**2}]
+# At the top only the spine holds rows, and the partitions are not counted.
+if {[info exists spine_height]} { set core_area [expr {[$core dx] / double([$block getDefUnits]) * $spine_height}] }
 set cell_area 0.0
 set members {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[info exists partition_master] && [$master getName] eq $partition_master} continue
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double([$block getDefUnits])**2}]
     set group [$inst getGroup]
     dict incr members [expr {$group eq "NULL" ? "free" : [$group getName]}]

@@ -1,6 +1,7 @@
 # New cells from repair and the clock tree belong to no region. Each joins the region of its loads
-# where they all lie in one region (ports count as the common region); cells whose loads lie in
-# several regions stay free and are placed outside the copy bands.
+# where they all lie in one region (ports count as the common region). Cells whose loads lie in
+# several regions stay free and are placed outside the copy bands, or at the top join the region
+# that the settings name.
 proc assign_new_cells {} {
     set block [ord::get_db_block]
     set common [$block findGroup common]
@@ -35,6 +36,17 @@ proc assign_new_cells {} {
             }
         }
         set free $waiting
+    }
+
+    # At the top every row lies in a region, so the rest join the region named in the settings.
+    if {[info exists ::free_cell_region]} {
+        set group [$block findGroup $::free_cell_region]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+                $group addInst $inst
+                incr assigned
+            }
+        }
     }
     return $assigned
 }

@@ -91,16 +91,19 @@ proc output_net {inst} {
     }
     return $net
 }
+# The top's own chains follow the partitions' on the block ports.
+set port_offset [expr {[info exists scan_port_offset] ? $scan_port_offset : 0}]
 set tie_master [$db findMaster $tie_high]
 set latch_master [$db findMaster $lockup_latch]
 set latches 0
 set report [open $build_dir/scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set members [lindex $chains $chain]
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set port [expr {$chain + $port_offset}]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        set previous [odb::dbNet_create $block "scan_in_$port"]
         $scan_in connect $previous
     }
     set previous_domain ""
@@ -134,7 +137,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set group [$inst getGroup]
         dict incr regions [expr {$group eq "NULL" ? "common" : [$group getName]}]
     }
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
         $scan_out disconnect
@@ -145,15 +148,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$port"]
     [$buffer findITerm A] connect $previous
-    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    set out_net [odb::dbNet_create $block "scan_out_$port"]
     [$buffer findITerm X] connect $out_net
     $scan_out connect $out_net
-    $buffer setLocation [[$scan_out getBBox] xMin] [[$block getCoreArea] yMin]
+    set pin_box [$scan_out getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$block findGroup common] addInst $buffer
-    puts $report "chain $chain  [llength $members] flops  $regions"
+    puts $report "chain $port  [llength $members] flops  $regions"
 }
 puts $report "lockup latches  $latches"
 close $report
@@ -161,7 +168,9 @@ puts [exec cat $build_dir/scan_chains.rpt]
 
 # CONSTRAINT CHECK
 # With every scan input joined, an unconstrained endpoint, a port without a delay or an unclocked
-# register stops the flow.
+# register stops the flow. Timing is brought up first, so that notes on abstract views stay out of
+# the check's output.
+report_worst_slack -max
 with_output_to_variable gaps { check_setup -verbose }
 if {[string trim $gaps] ne ""} {
     puts $gaps

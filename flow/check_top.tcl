@@ -1,0 +1,223 @@
+# OUTLINE
+set die [$block getDieArea]
+set partition [[ord::get_db] findMaster $partition_master]
+set partition_width [$partition getWidth]
+set partition_height [$partition getHeight]
+set spine_bottom $partition_height
+set spine_top [expr {$partition_height + [dbu_value $spine_height]}]
+set period [dbu_value $reserved_period]
+if {[$die dy] != 2 * $partition_height + [dbu_value $spine_height]} { fail "die height [format %.2f [um [$die dy]]] um does not hold two partitions and the spine" }
+if {[$die dy] % [dbu_value $height_step]} { fail "die height [format %.2f [um [$die dy]]] um is no multiple of $height_step um" }
+pass "outline [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, spine [format %.2f [um $spine_bottom]] to [format %.2f [um $spine_top]] um"
+
+# UTILIZATION
+# No target at the top: the figure is the spine's, with the netlist's cells and SRAMs.
+set cell_area [odb::dbDoubleProperty_getValue [odb::dbDoubleProperty_find $block netlist_cell_area]]
+set macro_area [odb::dbDoubleProperty_getValue [odb::dbDoubleProperty_find $block netlist_macro_area]]
+pass "spine utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / ([um [$die dx]] * $spine_height)}]]% of the netlist"
+
+# PARTITIONS
+# Each partition sits at its corner in its own orientation, with its origin on the reserved-track
+# grid and every signal pin on the spine edge, in the half nearest the die centre.
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set columns {}
+foreach {name column row orientation} $partition_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { fail "no partition $name"; continue }
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} { fail "$name is [$inst getOrient], expected $orientation" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
+    if {$column eq "west" && [$box xMin] != [$die xMin]} { fail "$name is not at the west edge" }
+    if {$column eq "east" && [$box xMax] != [$die xMax]} { fail "$name is not at the east edge" }
+    if {$row eq "south" && [$box yMax] != $spine_bottom} { fail "$name does not end at the spine" }
+    if {$row eq "north" && [$box yMin] != $spine_top} { fail "$name does not start at the spine" }
+    if {[$box xMin] % $period || [$box yMin] % $period} { fail "$name lies off the $reserved_period um grid" }
+    dict lappend columns $row [list [$box xMin] [$box xMax]]
+    set edge [expr {$row eq "south" ? [$box yMax] : [$box yMin]}]
+    set outside 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {([$pin yMin] != $edge && [$pin yMax] != $edge) || abs(([$pin xMin] + [$pin xMax]) / 2 - $centre) > $partition_width / 2} { incr outside }
+    }
+    if {$outside} { fail "$outside pins of $name lie off the spine edge or away from the die centre" } else { pass "$name at [format %.2f [um [$box xMin]]], [format %.2f [um [$box yMin]]] $orientation, pins face the spine" }
+}
+dict for {row spans} $columns {
+    set spans [lsort -integer -index 0 $spans]
+    set channel [um [expr {[lindex $spans 1 0] - [lindex $spans 0 1]}]]
+    if {$channel > $channel_limit} { fail "$row channel [format %.2f $channel] um, limit $channel_limit um" } else { pass "$row channel [format %.2f $channel] um" }
+}
+
+# PARTITION STRAPS
+# Every TopMetal1 supply pin of a partition lies under a top strap of its own net.
+set straps {}
+foreach net_name [list $power_net $ground_net] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} { dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+    }
+}
+set unjoined 0
+set joined 0
+foreach {name column row orientation} $partition_places {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getName] ne $strap_layer} continue
+            set covered 0
+            foreach strap [dict get $straps [$net getName]] {
+                if {[inside $rect $strap]} { set covered 1 }
+            }
+            if {$covered} { incr joined } elseif {[incr unjoined] <= 5} { fail "$name [$net getName] strap at [format %.2f [um [$rect xMin]]] um has no top strap over it" }
+        }
+    }
+}
+if {!$unjoined} { pass "$joined partition straps under top straps of their net" }
+
+# SPINE SRAMS
+# The stacked pairs face their strips: a macro at the spine's south edge is mirrored, one at its
+# north edge is not.
+proc spine_macros {pattern master} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+set line_buffers [spine_macros $line_buffer_pattern $line_buffer_master]
+set weight_data [spine_macros $weight_data_pattern $weight_data_master]
+set weight_check [spine_macros $weight_check_pattern $weight_check_master]
+if {[llength $line_buffers] != 2} { fail "[llength $line_buffers] line buffers found" }
+if {[llength $weight_data] != 2} { fail "[llength $weight_data] weight data macros found" }
+if {[llength $weight_check] != 1} { fail "[llength $weight_check] check macros found" }
+foreach inst [concat $line_buffers $weight_data $weight_check] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} { fail "$name lies outside the spine"; continue }
+    if {[$box yMin] == $spine_bottom && [$inst getOrient] ne "MX"} { fail "$name at the south edge is [$inst getOrient], its pins must face north (MX)" }
+    if {[$box yMax] == $spine_top && [$inst getOrient] ne "R0"} { fail "$name at the north edge is [$inst getOrient], its pins must face south (R0)" }
+    if {[$box yMin] != $spine_bottom && [$box yMax] != $spine_top} { fail "$name touches neither spine edge" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
+    if {$inst in $line_buffers && [$box xMin] != [$die xMin]} { fail "line buffer $name is not at the west edge" }
+    if {$inst in $weight_data && [$box xMax] != [$die xMax]} { fail "weight macro $name is not at the east edge" }
+    set keep_out [list [expr {[$box xMin] - [dbu_value $macro_halo_side]}] [expr {[$box yMin] - [dbu_value $macro_halo_pins]}] \
+                      [expr {[$box xMax] + [dbu_value $macro_halo_side]}] [expr {[$box yMax] + [dbu_value $macro_halo_pins]}]]
+    set crowding 0
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} continue
+        if {[overlaps [$other getBBox] $keep_out]} { incr crowding }
+    }
+    if {$crowding} { fail "$crowding cells inside the keep-out of $name" } else { pass "$name at [join [lmap v [$inst getLocation] {format %.2f [um $v]}] {, }] [$inst getOrient], keep-out clear" }
+}
+foreach check $weight_check {
+    foreach buffer $line_buffers {
+        set box [$buffer getBBox]
+        if {[$box yMin] == [[$check getBBox] yMin] && [$box xMax] != [[$check getBBox] xMin]} { fail "[$check getName] does not abut [$buffer getName]" }
+    }
+}
+foreach pair [list $line_buffers $weight_data] {
+    if {[llength $pair] == 2 && [[[lindex $pair 0] getBBox] xMin] != [[[lindex $pair 1] getBBox] xMin]} { fail "[[lindex $pair 0] getName] and [[lindex $pair 1] getName] are not stacked" }
+}
+
+# PINS
+# West and east ports lie on their edge, within the spine's strips, on the pin layers. Metal5 pins
+# keep off the reserved tracks.
+proc port_side {name} {
+    set base [regsub {\[\d+\]$} $name {}]
+    if {$base eq "core_clk" || $base in [concat {*}$::west_pins_below {*}$::west_pins_above]} { return west }
+    if {$base in [concat {*}$::east_pins]} { return east }
+    return ""
+}
+set pin_count 0
+set pin_faults 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    set side [port_side $name]
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            incr pin_count
+            set layer [[$box getTechLayer] getName]
+            set fault ""
+            if {$side eq ""} { set fault "belongs to no edge" }
+            if {$side eq "west" && [$box xMin] != [$die xMin]} { set fault "is not on the west edge" }
+            if {$side eq "east" && [$box xMax] != [$die xMax]} { set fault "is not on the east edge" }
+            if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} { set fault "lies outside the spine" }
+            if {$layer ni [concat $pin_layers $clock_pin_layer]} { set fault "is on $layer" }
+            if {$layer eq $reserved_layer} {
+                set track [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $period) * $period}]
+                if {[$box yMin] < $track + [dbu_value 0.31] && [$box yMax] > $track - [dbu_value 0.31]} { set fault "lies on a reserved track" }
+            }
+            if {$fault ne "" && [incr pin_faults] <= 5} { fail "pin $name $fault" }
+        }
+    }
+}
+if {!$pin_faults} { pass "$pin_count signal pins on the west and east edges of the spine" }
+
+# SET REGIONS
+# Each set has an exclusive region, and regions of different sets stand at least the separation
+# apart, so no cell of one set comes nearer than that to a cell of another. Every cell named in a
+# set's hierarchy belongs to that set's region, and every region's cells lie inside it.
+proc box_gap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {max(0, max($bx0 - $ax1, $ax0 - $bx1))}]
+    set dy [expr {max(0, max($by0 - $ay1, $ay0 - $by1))}]
+    expr {hypot($dx, $dy)}
+}
+set region_boxes {}
+foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} { fail "region [$region getName] is not exclusive" }
+    foreach box [$region getBoundaries] { dict lappend region_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+for {set set 0} {$set < $set_count} {incr set} {
+    if {![dict exists $region_boxes set$set]} { fail "no region for set $set"; continue }
+    for {set other 0} {$other < $set} {incr other} {
+        if {![dict exists $region_boxes set$other]} continue
+        set gap 1e12
+        foreach a [dict get $region_boxes set$set] {
+            foreach b [dict get $region_boxes set$other] { set gap [expr {min($gap, [box_gap $a $b])}] }
+        }
+        if {$gap < [dbu_value $separation_height]} { fail "sets $other and $set are [format %.2f [um $gap]] um apart" } else { pass "sets $other and $set are [format %.2f [um $gap]] um apart" }
+    }
+}
+proc set_by_name {name} {
+    for {set set 0} {$set < $::set_count} {incr set} {
+        foreach pattern $::set_hierarchy {
+            if {[regexp [format $pattern $set] $name]} { return $set }
+        }
+    }
+    return ""
+}
+set strays 0
+set misplaced 0
+set intruders 0
+set members {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set group [$inst getGroup]
+    set own [expr {$group eq "NULL" ? "" : [$group getName]}]
+    dict incr members [expr {$own eq "" ? "none" : $own}]
+    set set [set_by_name $name]
+    if {$set ne "" && $own ne "set$set"} {
+        if {[incr strays] <= 5} { fail "$name of set $set is in region '$own'" }
+    }
+    set box [$inst getBBox]
+    if {$own ne ""} {
+        set within 0
+        foreach region [dict get $region_boxes $own] { if {[inside $box $region]} { set within 1 } }
+        if {!$within && [incr misplaced] <= 5} { fail "$name of region $own lies outside it" }
+    }
+    dict for {name_of_region boxes} $region_boxes {
+        if {$name_of_region eq $own || ![string match set* $name_of_region]} continue
+        foreach region $boxes {
+            if {[overlaps $box $region] && [incr intruders] <= 5} { fail "$name (region '$own') lies in region $name_of_region" }
+        }
+    }
+}
+if {$strays + $misplaced + $intruders == 0} { pass "set cells in their regions, no other cell in a set region ([join [lmap {key value} $members {list $key $value}] {, }])" }

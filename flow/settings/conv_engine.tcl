@@ -1,0 +1,101 @@
+# CONSTRAINTS
+set constraints(func) constraints/conv_engine/func.sdc
+set constraints(shift) constraints/conv_engine/shift.sdc
+
+# VIEWS
+# The partition comes in as its abstract, timed at the corner of the session.
+set abstract_dir build/flow/conv_partition/abstract
+set partition_master conv_partition
+set sram_masters {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+foreach master $sram_masters { lappend cell_lefs $sram_dir/lef/$master.lef }
+lappend cell_lefs $abstract_dir/$partition_master.lef
+foreach {corner sram_corner library_corner} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C fast fast_1p32V_m55C fast_1p32V_m40C} {
+    set corner_libs($corner) [list $platform_dir/lib/sg13g2_stdcell_$library_corner.lib]
+    foreach master $sram_masters { lappend corner_libs($corner) $sram_dir/lib/${master}_$sram_corner.lib }
+    lappend corner_libs($corner) $abstract_dir/${partition_master}_$corner.lib
+}
+
+# FLOORPLAN
+# Partitions by instance: column, row and orientation. Every pin cluster then faces the spine
+# next to the die centre.
+set partition_places {
+    u_part0 west north R0
+    u_part1 east north MY
+    u_part2 west south MX
+    u_part3 east south R180
+}
+set channel_min 20.0
+set channel_limit 30.0
+set spine_height 604.8
+
+set macro_halo_side 10.0
+set macro_halo_pins 6.0
+
+# Spine SRAMs by master and hierarchy. Stacked pairs go south to north in name order.
+set line_buffer_pattern {u_line_buffers.*}
+set line_buffer_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set weight_data_pattern {u_weight_store.u_data_*}
+set weight_data_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set weight_check_pattern {u_weight_store.u_check*}
+set weight_check_master RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# Common logic between the set bands and the weight store: the read registers' fan-out to the
+# three decoders, the drain path and the result stream's voted pointers.
+set common_column_width 240.0
+
+# SET REGIONS
+# Set k is its sequencer, its broadcast registers, and the per-set blocks of the configuration,
+# the decoders and the core reset synchronizers. Unnamed gates join the set whose registers alone
+# they feed. The database keeps the escaped brackets of flattened generate blocks. The result
+# stream's voted pointers stay beside its FIFO, since the 3.3 ns output budget leaves no time for
+# the way from the bands.
+set set_count 3
+set separation_height 20.0
+set set_hierarchy {
+    {^u_seq%d/}
+    {^u_broadcast%d/}
+    {^u_reg_file\.g_set\\?\[%d\\?\]\.}
+    {^u_weight_store\.g_set\\?\[%d\\?\]\.}
+    {^u_tile_loader\.g_set\\?\[%d\\?\]\.}
+    {^u_reset_control\.g_core\\?\[%d\\?\]\.}
+}
+set set_pins {cmd_ wgt_ cfg_ copy_rst_n}
+
+# PINS
+# Edge groups by port name, listed from south to north. The core clock sits alone between the two
+# west lists, at the spine's centre line.
+set pin_layers {Metal3 Metal5}
+set clock_pin_layer Metal5
+set pin_length 0.8
+set pin_group_gap 2.52
+set west_pins_below {
+    {cam_pclk cam_rst_n cam_vsync cam_href cam_data}
+}
+set west_pins_above {
+    {core_rst_n}
+    {scan_en test_mode scan_in}
+    {hclk hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata hready hreadyout hresp hrdata irq}
+}
+set east_pins {
+    {res_ready res_valid res_last res_data res_parity}
+    {scan_out}
+}
+
+# GLOBAL PLACEMENT
+set place_density 0.60
+
+# REPAIR
+# Buffers whose loads lie in several regions join the common one, which takes the strips.
+set free_cell_region common
+
+# SCAN
+# Chains 32 to 35 are the top's own. Synchronizer first stages are all named meta_q.
+set scan_chain_count 4
+set scan_port_offset 32
+set scan_column_width 40.0
+set scan_region_order {common set0 set1 set2}
+set sync_first_stages {*meta_q*}
+set scan_out_buffer sg13g2_buf_2
+set lockup_latch sg13g2_dllrq_1
+set tie_high sg13g2_tiehi
