@@ -84,7 +84,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "conv_partition"
   ],
   "flow": {
     "config": "flow/settings/conv_engine.tcl",

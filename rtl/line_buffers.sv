@@ -24,8 +24,10 @@ module line_buffers (
   logic [6:0] inject_bit_a_q;
   logic [6:0] inject_bit_b_q;
   logic inject_double_q;
-  logic read_pending_q;
-  logic read_buffer_q;
+  logic [2:0] read_pending_q;
+  logic [2:0] read_buffer_q;
+  logic read_pending;
+  logic read_buffer_voted;
 
   logic [29:0] codeword;
   logic [29:0] flip;
@@ -101,17 +103,26 @@ module line_buffers (
   );
 
   // READ REGISTER
+  // The enable and buffer select of the read register are held three times and voted, since one
+  // upset there would hand the same stale word to all three sets.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending_q <= 1'b0;
-      read_buffer_q <= 1'b0;
-      read_word <= '0;
+      read_pending_q <= '0;
+      read_buffer_q <= '0;
     end else begin
-      read_pending_q <= read;
-      read_buffer_q <= read_buffer;
-      if (read_pending_q) begin
-        read_word <= read_data[read_buffer_q];
-      end
+      read_pending_q <= {3{read}};
+      read_buffer_q <= {3{read_buffer}};
+    end
+  end
+
+  assign read_pending = (read_pending_q[0] & read_pending_q[1]) | (read_pending_q[0] & read_pending_q[2]) | (read_pending_q[1] & read_pending_q[2]);
+  assign read_buffer_voted = (read_buffer_q[0] & read_buffer_q[1]) | (read_buffer_q[0] & read_buffer_q[2]) | (read_buffer_q[1] & read_buffer_q[2]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else if (read_pending) begin
+      read_word <= read_data[read_buffer_voted];
     end
   end
 

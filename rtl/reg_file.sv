@@ -371,7 +371,7 @@ module reg_file
     case (access_address)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_STATUS: read_value = {21'd0, overrun_q, parity_q, reloaded_q, ws_ded_q, ws_sec_q,
-                                 lb_ded_q, lb_sec_q, wrap, uncorr_q, done_q, busy_voted};
+                                 lb_ded_q, lb_sec_q, wrap, uncorr_q, done_q, busy_last_q};
       ADDR_IRQ_EN: read_value = {27'd0, shown.irq_enable};
       ADDR_CAPTURE: read_value = {10'd0, shown.lines, 5'd0, shown.first_line};
       ADDR_TILE: read_value = {2'd0, shown.halo, 3'd0, shown.tile_width, 5'd0, shown.x0};
