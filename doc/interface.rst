@@ -114,7 +114,7 @@ A line is captured when a capture is armed, its line number lies in
 and counted in ``DROPPED``. The camera port never stalls the camera.
 
 Each captured line must be loaded into the tiles before the line after next
-begins. Loading takes about ``4*W + 8`` core cycles, so a line of ``N``
+begins. Loading takes ``4*W + 12`` core cycles, so a line of ``N``
 pixels plus blanking must last longer than that many core cycles; for any
 ``W`` up to 256 and lines of at least ``W`` pixels this holds at 50 MHz.
 
@@ -207,8 +207,8 @@ they reset to 0.
    * - 0x024
      - ``SEC_COUNT``
      - RO
-     - [15:0] corrected line buffer words, [31:16] corrected weight words
-       (each half-word code counts once), saturating
+     - [15:0] corrected line buffer reads, [31:16] corrected weight reads
+       (each 72-bit code counts once per read), saturating
    * - 0x040 + 4i
      - ``LAYER0`` to ``LAYER7``
      - RW
@@ -354,8 +354,10 @@ completes: target 0 inverts bit ``bit`` (0 to 127) of the set's weight
 broadcast register for one cycle, target 1 bit ``bit`` (0 to 17, the
 command register layout above) of its command broadcast register, target 2
 forces the set's core reset synchronizer output low for one cycle, and
-target 3 inverts bit ``bit`` of the set's sequencer state for one cycle
-(the implementation lists its layout in ``rtl/layer_seq.sv``).
+target 3 inverts bit ``bit`` (0 to 127) of the set's sequencer state for one
+cycle (the implementation lists its layout in ``rtl/layer_seq.sv``). A
+weight broadcast upset is applied at the register's next load, as for the
+copies' weight register.
 
 With one set or one copy upset, the results still equal the reference
 model. Only the copy of the same index in the touched partitions is flagged,

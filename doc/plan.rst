@@ -247,7 +247,11 @@ independent of it.
      - ``cmd_sel[0] = 0`` starts a reload, ``1`` ends it
 
 The SRAM is single-port, so the sequencer never issues two accesses for one
-cycle: every command carries at most one operation.
+cycle: every command carries at most one operation. Commands go to all four
+partitions alike, so a ``DRAIN`` reads the same word in every partition and
+the top keeps the word of the partition being drained. A ``DRAIN`` decided
+by the sequencer in cycle ``d`` stands at the partition pins in ``d+1`` and
+its word reaches the result stream in ``d+6``.
 
 Protection
 ==========
@@ -308,12 +312,13 @@ If any is set, the sequencer runs a reload in all four partitions at once:
 #. ``RL_MARK`` start. A copy whose flag is set starts reloading: it clears
    its flag and masks its compares. If two copies of one partition are
    flagged, ``STATUS.UNCORR`` is set, since no majority can be trusted.
-#. For each word ``a`` of the live tile (the next layer's input, or the
+#. For each word ``a`` that the layer wrote (the next layer's input, or the
    output tile before the drain), ``RL_READ`` in every copy, then
    ``RL_WRITE`` in the reloading copy, which writes the bitwise vote of the
    three reads. Two reads and two writes go in a group of four cycles
    (``RL_READ a``, ``RL_READ a+1``, ``RL_WRITE a``, ``RL_WRITE a+1``), so a
-   word takes two cycles and a full tile 512.
+   word takes two cycles and a full tile 512. Words that the layer did not
+   write are not read, so they cannot raise ``st_uncorr``.
 #. ``RL_MARK`` end, at least three cycles after the last write. The copy
    stops reloading and its compares count again.
 
