@@ -7,5 +7,6 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_def $build_dir/$stage.def
 
-save_image -width 1200 -display_option {Layers/TopMetal1 false} -display_option {Layers/Metal5 false} -display_option {Layers/Metal4 false} $build_dir/placed.png
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width -display_option {Layers/TopMetal1 false} -display_option {Layers/Metal5 false} -display_option {Layers/Metal4 false} $build_dir/placed.png
 exit

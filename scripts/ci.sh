@@ -35,14 +35,16 @@ signoff_step() {
 step "partition bench" signoff_step bench_partition signoff/conv_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_conv_partition
 step "top bench" signoff_step bench_top signoff/conv_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_conv_engine
 
-# PARTITION THROUGH GLOBAL PLACEMENT
-step "partition flow" make --no-print-directory LEVEL=conv_partition scan_stitch
-step "partition equivalence" make --no-print-directory LEVEL=conv_partition equivalence EQUIVALENCE_STAGE=5_scan_stitch
-step "partition floorplan rules" make --no-print-directory LEVEL=conv_partition check_floorplan FLOORPLAN_STAGE=5_scan_stitch
+# PARTITION THROUGH PLACEMENT
+step "partition flow" make --no-print-directory LEVEL=conv_partition place
+step "partition equivalence" make --no-print-directory LEVEL=conv_partition equivalence
+step "partition floorplan rules" make --no-print-directory LEVEL=conv_partition check_floorplan
+step "partition voter drivers" make --no-print-directory LEVEL=conv_partition check_sets
 
 # CONSTRAINTS BEFORE ROUTING
-step "partition early" signoff_step early_partition signoff/conv_partition.toml --early build/flow/conv_partition/5_scan_stitch.def --out build/signoff/ci_early_conv_partition
-step "top synthesis" make --no-print-directory ci-top-synthesis
+step "partition early" signoff_step early_partition signoff/conv_partition.toml --early build/flow/conv_partition/6_place.def --out build/signoff/ci_early_conv_partition
+step "partition views" make --no-print-directory LEVEL=conv_partition abstract ABSTRACT_STAGE=6_place
+step "top synthesis" make --no-print-directory LEVEL=conv_engine synth check_sets_synth
 step "top early" signoff_step early_top signoff/conv_engine.toml --early build/flow/conv_engine/synth.v --out build/signoff/ci_early_conv_engine
 
 for name in "${failures[@]}"; do

@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+One row per layout run that decided something. Slacks are at the slow
+corner with 5% derates and the specification's uncertainties; before the
+clock tree they use ideal clocks and placement parasitics, so they are
+estimates. Area is the standard-cell area as placed, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``2026-12-25-placed``
+     - ``conv_partition``
+     - 373f412
+     - placement
+     - +0.835
+     - 0
+     - +0.062 (ideal clocks)
+     - none (estimate)
+     - not routed
+     - 242,563 as synthesized
+   * - ``2026-12-25-placed``
+     - ``conv_engine``
+     - ebfb26f
+     - placement, global route
+     - +0.645
+     - 0
+     - -0.535 (ideal clocks)
+     - 0
+     - not routed
+     - see record
