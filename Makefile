@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 LEVEL ?= conv_partition
 include flow.mk
+include checks.mk
 
 SIGNOFF := nice signoff
 SIGNOFF_OUT := build/signoff

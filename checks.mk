@@ -1,0 +1,157 @@
+include tools/simulation.mk
+
+CHECKS_DIR := build/checks
+CHECK_SEED ?= 1
+PARTITION_BUILD := build/flow/conv_partition
+ENGINE_BUILD := build/flow/conv_engine
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+ENGINE_RTL := $(call design_files,conv_engine)
+PARTITION_RTL := $(call design_files,conv_partition)
+
+# KIT MODELS
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS := $(foreach size,512x16 512x32 512x64,$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+    $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+
+# The shift runs use models made from the library's cell functions. Their flops take the new value
+# only after the edge has passed through the whole clock tree, so the result does not depend on the
+# order in which a zero-delay tree is evaluated. The library gives the clock gates only as a state
+# table, so they have models of their own.
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIBERTY_CELL_MODELS := $(CHECKS_DIR)/cells/sg13g2_stdcell.v
+SHIFT_CELL_MODELS := $(LIBERTY_CELL_MODELS) tests/clock_gate_cells.v
+
+$(LIBERTY_CELL_MODELS): $(CELL_LIBERTY)
+	mkdir -p $(@D)
+	TMPDIR=/tmp nice yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(@D)/cells.log 2>&1 \
+	    || { tail -5 $(@D)/cells.log; exit 1; }
+
+# LAYOUT NETLISTS
+# Each level is taken in its latest stage, which is the finished layout where there is one and the
+# placed and stitched one before. The top runs with the partition's netlist in its four instances.
+latest_stage = $(if $(wildcard $(1)/10_finish.odb),10_finish,6_place)
+LAYOUT_STAGE_conv_partition ?= $(call latest_stage,$(PARTITION_BUILD))
+LAYOUT_STAGE_conv_engine ?= $(call latest_stage,$(ENGINE_BUILD))
+PARTITION_NETLIST := $(CHECKS_DIR)/netlists/conv_partition_$(LAYOUT_STAGE_conv_partition).v
+ENGINE_NETLIST := $(CHECKS_DIR)/netlists/conv_engine_$(LAYOUT_STAGE_conv_engine).v
+
+# Explicit rules, because make would delete a layout database that a pattern rule had reached.
+define stage_netlist
+$(CHECKS_DIR)/netlists/$(1)_$(2).v: build/flow/$(1)/$(2).odb
+	mkdir -p $$(@D)
+	$$(call write_netlist,$$<,$$@)
+endef
+$(eval $(call stage_netlist,conv_partition,$(LAYOUT_STAGE_conv_partition)))
+$(foreach stage,$(sort $(LAYOUT_STAGE_conv_engine) 6_place),$(eval $(call stage_netlist,conv_engine,$(stage))))
+
+# Every check passes only with exit status 0 and the bench's or script's own pass line.
+check_result = status=$$?; grep -E '^(ERROR|$(1))|ID read|^chain' $(2) | head -60; \
+    grep -q '^$(1) PASS' $(2) && exit $$status; exit 1
+
+# A bad input must fail with the check's own failure line, not with a crash.
+check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
+    if grep -q '^$(1) FAIL' $(2); then echo "bad input rejected: $(3)"; else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
+
+.PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
+.PHONY: flat_timing reset_xcheck_bad scan_shift_bad flat_timing_bad
+
+checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing
+checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad
+
+# RESET X CHECK
+XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
+
+reset_xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(call simulate,reset_xcheck_tb,$(ENGINE_RTL) tests/reset_xcheck_tb.sv,$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(XCHECK_DIR)/rtl.log); \
+	    $(call check_result,RESET XCHECK,$(XCHECK_DIR)/rtl.log)
+
+# The top's synthesized netlist with the partitions as RTL.
+reset_xcheck_synth: $(ENGINE_BUILD)/synth.v
+	mkdir -p $(XCHECK_DIR)
+	$(call simulate_netlist,reset_xcheck_tb,$(PARTITION_RTL) $< tests/reset_xcheck_tb.sv,$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(XCHECK_DIR)/synth.log); \
+	    $(call check_result,RESET XCHECK,$(XCHECK_DIR)/synth.log)
+
+# The netlists of the layouts that the scan shift runs.
+reset_xcheck_layout: $(ENGINE_NETLIST) $(PARTITION_NETLIST)
+	mkdir -p $(XCHECK_DIR)
+	$(call simulate_netlist,reset_xcheck_tb,$^ tests/reset_xcheck_tb.sv,$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(XCHECK_DIR)/layout.log); \
+	    $(call check_result,RESET XCHECK,$(XCHECK_DIR)/layout.log)
+
+# The register port's state register loses its reset in a copy of the RTL.
+XCHECK_BAD_DIR := $(CHECKS_DIR)/reset_xcheck_bad
+
+reset_xcheck_bad:
+	mkdir -p $(XCHECK_BAD_DIR)
+	sed '0,/state_q <= IDLE;/{/state_q <= IDLE;/d}' rtl/ahb_port.sv > $(XCHECK_BAD_DIR)/ahb_port.sv
+	! cmp -s rtl/ahb_port.sv $(XCHECK_BAD_DIR)/ahb_port.sv
+	$(call simulate,reset_xcheck_tb,$(patsubst rtl/ahb_port.sv,$(XCHECK_BAD_DIR)/ahb_port.sv,$(ENGINE_RTL)) tests/reset_xcheck_tb.sv,$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(XCHECK_BAD_DIR)/rtl.log); \
+	    $(call check_rejects,RESET XCHECK,$(XCHECK_BAD_DIR)/rtl.log,register port state without reset)
+
+# SCAN SHIFT
+# Lengths come from the stitching report, one hexadecimal number a line. The partition's eight
+# chains stand for chains 8p to 8p+7 of the top. Every scan flop of a netlist must be in a chain.
+chain_lengths = awk '$$1 == "chain" {printf "%x\n", $$3}' $(1)
+chain_flops = awk '$$1 == "chain" {sum += $$3} END {print sum}' $(1)
+define scan_flops_chained
+	flops=$$(grep -c '^ *sg13g2_sdfrbp' $(1)); chained=$$($(call chain_flops,$(2))); \
+	    echo "$(1): $$flops scan flops, $$chained in the chains of $(2)"; [ "$$flops" -eq "$$chained" ]
+endef
+
+scan_shift: scan_shift_partition scan_shift_engine
+
+scan_shift_partition: $(PARTITION_NETLIST) $(SHIFT_CELL_MODELS) $(PARTITION_BUILD)/scan_chains.rpt
+	mkdir -p $(CHECKS_DIR)/scan_partition
+	$(call scan_flops_chained,$(PARTITION_NETLIST),$(PARTITION_BUILD)/scan_chains.rpt)
+	$(call chain_lengths,$(PARTITION_BUILD)/scan_chains.rpt) > $(CHECKS_DIR)/scan_partition/lengths.hex
+	$(call simulate,scan_partition_tb,$(PARTITION_NETLIST) tests/scan_shift_checker.sv tests/scan_partition_tb.sv,$(SRAM_MODELS) $(SHIFT_CELL_MODELS), \
+	    +lengths=$(CHECKS_DIR)/scan_partition/lengths.hex,$(CHECK_SEED),$(CHECKS_DIR)/scan_partition/sim.log); \
+	    $(call check_result,SCAN SHIFT,$(CHECKS_DIR)/scan_partition/sim.log)
+
+scan_shift_engine: $(ENGINE_NETLIST) $(PARTITION_NETLIST) $(SHIFT_CELL_MODELS) $(PARTITION_BUILD)/scan_chains.rpt $(ENGINE_BUILD)/scan_chains.rpt
+	mkdir -p $(CHECKS_DIR)/scan_engine
+	$(call scan_flops_chained,$(PARTITION_NETLIST),$(PARTITION_BUILD)/scan_chains.rpt)
+	$(call scan_flops_chained,$(ENGINE_NETLIST),$(ENGINE_BUILD)/scan_chains.rpt)
+	for partition in 0 1 2 3; do $(call chain_lengths,$(PARTITION_BUILD)/scan_chains.rpt); done > $(CHECKS_DIR)/scan_engine/lengths.hex
+	$(call chain_lengths,$(ENGINE_BUILD)/scan_chains.rpt) >> $(CHECKS_DIR)/scan_engine/lengths.hex
+	$(call simulate,scan_engine_tb,$(ENGINE_NETLIST) $(PARTITION_NETLIST) tests/scan_shift_checker.sv tests/scan_engine_tb.sv,$(SRAM_MODELS) $(SHIFT_CELL_MODELS), \
+	    +lengths=$(CHECKS_DIR)/scan_engine/lengths.hex,$(CHECK_SEED),$(CHECKS_DIR)/scan_engine/sim.log); \
+	    $(call check_result,SCAN SHIFT,$(CHECKS_DIR)/scan_engine/sim.log)
+
+# The scan inputs of two flops are exchanged in a copy of the partition netlist.
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan_shift_bad
+
+scan_shift_bad: $(PARTITION_NETLIST) $(SHIFT_CELL_MODELS) $(PARTITION_BUILD)/scan_chains.rpt
+	mkdir -p $(SCAN_BAD_DIR)
+	python3 tests/swap_scan_inputs.py $(PARTITION_NETLIST) $(SCAN_BAD_DIR)/swapped.v
+	$(call chain_lengths,$(PARTITION_BUILD)/scan_chains.rpt) > $(SCAN_BAD_DIR)/lengths.hex
+	$(call simulate,scan_partition_tb,$(SCAN_BAD_DIR)/swapped.v tests/scan_shift_checker.sv tests/scan_partition_tb.sv,$(SRAM_MODELS) $(SHIFT_CELL_MODELS), \
+	    +lengths=$(SCAN_BAD_DIR)/lengths.hex,$(CHECK_SEED),$(SCAN_BAD_DIR)/sim.log); \
+	    $(call check_rejects,SCAN SHIFT,$(SCAN_BAD_DIR)/sim.log,two scan inputs exchanged)
+
+# FLAT TIMING
+# The script names the routed netlists and parasitics that it lacks and fails.
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+
+flat_timing:
+	mkdir -p $(FLAT_DIR)
+	REPORT=$(FLAT_DIR)/flat_timing.rpt $(LAYOUT) flow/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|pass|func|shift|mode|Found) ' $(FLAT_DIR)/flat_timing.log; \
+	    grep -q '^pass flat timing' $(FLAT_DIR)/flat_timing.log && exit $$status; exit 1
+
+# The placed top before its clock tree, with parasitics of one port net only.
+FLAT_BAD_DIR := $(CHECKS_DIR)/flat_timing_bad
+
+flat_timing_bad: $(CHECKS_DIR)/netlists/conv_engine_6_place.v
+	mkdir -p $(FLAT_BAD_DIR)
+	printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "conv_engine"' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER []' \
+	    '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '*D_NET res_ready 0.001' '*CONN' '*P res_ready I' \
+	    '*CAP' '1 res_ready 0.001' '*END' > $(FLAT_BAD_DIR)/port_only.spef
+	TOP_NETLIST=$< TOP_SPEF=$(FLAT_BAD_DIR)/port_only.spef REPORT=$(FLAT_BAD_DIR)/flat_timing.rpt \
+	    $(LAYOUT) flow/flat_timing.tcl > $(FLAT_BAD_DIR)/flat_timing.log 2>&1; \
+	    grep -E '^(FAIL|pass|func|shift|mode|Found) ' $(FLAT_BAD_DIR)/flat_timing.log; \
+	    if grep -q '^FAIL flat timing: negative slack' $(FLAT_BAD_DIR)/flat_timing.log; then \
+	        echo "bad input rejected: top without clock tree and parasitics"; \
+	    else echo "FAIL bad input not rejected: top without clock tree and parasitics"; exit 1; fi
