@@ -93,7 +93,9 @@ module reset_control (
   // CORE READY FOR THE REGISTER PORT
   // The level is taken from a core register and synchronized as data, because the register port
   // samples it every cycle and must not see an asynchronous edge.
-  assign alive_rst_n = core_rst_n_major & fab_core_rst_n;
+  // Only a core reset takes the core out of service. After hresetn alone the request of a new
+  // transfer is a held level, which the core side of the handshake sees once it leaves reset.
+  assign alive_rst_n = core_rst_n_major;
 
   always_ff @(posedge core_clk or negedge alive_rst_n) begin
     if (!alive_rst_n) begin
@@ -103,9 +105,11 @@ module reset_control (
     end
   end
 
+  // The synchronizer is cleared by the core reset itself, so the register port refuses at once when
+  // the core enters reset; its input is still low when that reset is released.
   sync_2ff #(.WIDTH(1)) u_core_alive_sync (
     .clk  (hclk),
-    .rst_n(fab_rst_n),
+    .rst_n(alive_rst_n),
     .d    (core_alive_q),
     .q    (core_alive_fab)
   );
