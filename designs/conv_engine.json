@@ -78,7 +78,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=stalls",
+      "+test=window",
+      "+test=wrap",
+      "+test=inject",
+      "+test=inject_top",
+      "+test=secded",
+      "+test=resets",
+      "+test=errors"
     ]
   },
   "macros": [

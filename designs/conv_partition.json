@@ -64,7 +64,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=stalls",
+      "+test=window",
+      "+test=wrap",
+      "+test=inject",
+      "+test=inject_top",
+      "+test=secded",
+      "+test=resets",
+      "+test=errors"
     ]
   },
   "macros": [

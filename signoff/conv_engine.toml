@@ -40,3 +40,9 @@ scheme = "reset"
 from = ["core_rst_n", "cam_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through reset synchronizers"
+
+# Power over the workload run's layers, between the figures that the run prints
+[power]
+workload = "test=workload"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"

@@ -1,0 +1,2215 @@
+// Self-checking top-level testbench of the convolution engine.
+module conv_engine_tb;
+
+  import conv_model_pkg::*;
+
+  localparam bit [1:0] TRANS_IDLE = 2'd0;
+  localparam bit [1:0] TRANS_BUSY = 2'd1;
+  localparam bit [1:0] TRANS_NONSEQ = 2'd2;
+
+  localparam int FRAME_LINES = 48;
+  localparam int FRAME_PIXELS = 1600;
+  localparam int ACCESS_TIMEOUT = 400;          // hclk cycles
+  localparam real RESET_NS = 100.0;             // minimum reset length
+  localparam int LAYER_GAP = 14;                // cycles between layers, as planned
+
+  localparam int TARGET_LINE_BUFFER = 0;
+  localparam int TARGET_WEIGHT_STORE = 1;
+
+  localparam int TOP_WEIGHT = 0;
+  localparam int TOP_COMMAND = 1;
+  localparam int TOP_RESET = 2;
+  localparam int TOP_SEQUENCER = 3;
+
+  // CLOCK PERIODS
+  real core_period_ns = 8.333;
+  real pixel_period_ns = 20.0;
+  real fabric_period_ns = 16.7;                 // 0.2% off 16.667 ns, so its phase to core_clk drifts
+
+  // DUT PORTS
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cam_pclk = 1'b0;
+  logic cam_rst_n = 1'b1;
+  logic cam_vsync = 1'b0;
+  logic cam_href = 1'b0;
+  logic [7:0] cam_data = 8'h00;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b1;
+  logic hsel = 1'b0;
+  logic [31:0] haddr = 32'h0;
+  logic [1:0] htrans = TRANS_IDLE;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [2:0] hburst = 3'd0;
+  logic [3:0] hprot = 4'b0011;
+  logic [31:0] hwdata = 32'h0;
+  wire hready;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+  wire irq;
+  wire [31:0] res_data;
+  wire [3:0] res_parity;
+  wire res_last;
+  wire res_valid;
+  logic res_ready = 1'b1;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = 36'h0;
+  wire [35:0] scan_out;
+
+  // Single slave on the bus, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  conv_engine dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cam_pclk   (cam_pclk),
+    .cam_rst_n  (cam_rst_n),
+    .cam_vsync  (cam_vsync),
+    .cam_href   (cam_href),
+    .cam_data   (cam_data),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .irq        (irq),
+    .res_data   (res_data),
+    .res_parity (res_parity),
+    .res_last   (res_last),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #(1.3ns);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period_ns * 0.5 * 1ns);
+      core_clk = 1'b0;
+      #(core_period_ns * 0.5 * 1ns);
+    end
+  end
+
+  initial begin
+    #(3.7ns);
+    forever begin
+      cam_pclk = 1'b1;
+      #(pixel_period_ns * 0.5 * 1ns);
+      cam_pclk = 1'b0;
+      #(pixel_period_ns * 0.5 * 1ns);
+    end
+  end
+
+  initial begin
+    #(6.1ns);
+    forever begin
+      hclk = 1'b1;
+      #(fabric_period_ns * 0.5 * 1ns);
+      hclk = 1'b0;
+      #(fabric_period_ns * 0.5 * 1ns);
+    end
+  end
+
+  // FAILURE
+  bit finished = 1'b0;
+
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime / 1ns);
+      $error("%s", reason);
+      $finish;
+    end
+  endtask
+
+  real watchdog_us = 5000.0;
+
+  initial begin
+    #(1us);
+    while ($realtime < watchdog_us * 1us)
+      #(10us);
+    fail($sformatf("watchdog, run longer than %0.0f us", watchdog_us));
+  end
+
+  // CORE CYCLE COUNT
+  longint core_cycles = 0;
+  int core_reset_cycles = 0;
+
+  always @(posedge core_clk)
+    core_cycles <= core_cycles + 1;
+
+  task automatic wait_cycle(input longint target);
+    while (core_cycles < target)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // RESULT READY
+  int ready_mode = 0;                           // 0 ready, 1 random, 2 alternate, 3 held low, 4 phased stalls
+  int stall_phase = 0;
+  int drain_cycle = 0;                          // core cycles since the strip's first res_valid
+  bit drain_started = 1'b0;
+  int stall_left = 0;
+  int run_left = 0;
+  int stall_starts = 0;
+
+  // RESULT STREAM MONITOR
+  conv_model model;
+  bit monitor_on = 1'b0;
+  bit expect_stream = 1'b0;
+  bit check_values = 1'b1;
+  bit [31:0] expected_words[$];
+  int strip_words = 0;
+  int word_index = 0;
+  bit last_seen = 1'b0;
+  longint first_word_cycle = 0;
+  longint last_word_cycle = 0;
+  bit held = 1'b0;
+  bit [36:0] held_word = 37'h0;
+
+  function automatic string word_place(int index);
+    int groups;
+    int per_line;
+    int per_part;
+    int rest;
+    groups = model.cout[model.layer_count - 1] / 4;
+    per_line = model.tile_width * groups;
+    per_part = model.strip_height() * per_line;
+    rest = index % per_part;
+    return $sformatf("partition %0d line %0d column %0d group %0d", index / per_part, rest / per_line,
+                     model.halo + (rest % per_line) / groups, rest % groups);
+  endfunction
+
+  task automatic take_word();
+    bit [31:0] expected;
+    if (!expect_stream)
+      fail($sformatf("result word %h while no strip runs", res_data));
+    if (expected_words.size() == 0)
+      fail($sformatf("result word %0d (%h) past the end of the strip", word_index, res_data));
+    expected = expected_words.pop_front();
+    if (word_index == 0)
+      first_word_cycle = core_cycles;
+    if (check_values && res_data !== expected)
+      fail($sformatf("result word %0d is %h, model %h (%s)", word_index, res_data, expected, word_place(word_index)));
+    if (res_last !== (expected_words.size() == 0))
+      fail($sformatf("res_last is %b on word %0d of %0d", res_last, word_index, strip_words));
+    word_index++;
+    if (res_last === 1'b1) begin
+      last_seen = 1'b1;
+      last_word_cycle = core_cycles;
+    end
+  endtask
+
+  task automatic watch_result_port();
+    if (core_rst_n !== 1'b1) begin
+      held = 1'b0;
+      if (core_reset_cycles > 1 && res_valid !== 1'b0)
+        fail("res_valid is not low while core_rst_n is asserted");
+      return;
+    end
+    if (res_valid !== 1'b0 && res_valid !== 1'b1)
+      fail("res_valid is unknown");
+    if (held && (res_valid !== 1'b1 || {res_last, res_parity, res_data} !== held_word))
+      fail($sformatf("result word %0d changed while res_ready was low", word_index));
+    held = 1'b0;
+    if (res_valid === 1'b1) begin
+      drain_started = 1'b1;
+      if ($isunknown({res_last, res_parity, res_data}))
+        fail("result word has unknown bits");
+      if (res_parity !== byte_parity(res_data))
+        fail($sformatf("res_parity %b does not match word %h", res_parity, res_data));
+      if (res_ready === 1'b1)
+        take_word();
+      else begin
+        held = 1'b1;
+        held_word = {res_last, res_parity, res_data};
+      end
+    end
+  endtask
+
+  task automatic wait_result_valid();
+    longint limit = core_cycles + 200000;
+    while (res_valid !== 1'b1) begin
+      @(negedge core_clk);
+      if (core_cycles > limit)
+        fail("no result word appeared");
+    end
+  endtask
+
+  task automatic wait_words(input int count);
+    longint limit = core_cycles + 200000;
+    while (word_index < count) begin
+      @(negedge core_clk);
+      if (core_cycles > limit)
+        fail($sformatf("only %0d of %0d words arrived", word_index, count));
+    end
+  endtask
+
+  // Outputs are sampled at the falling edge, half a cycle clear of the edge that moves them
+  always @(negedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      core_reset_cycles = core_reset_cycles + 1;
+    else
+      core_reset_cycles = 0;
+    if (monitor_on && !finished)
+      watch_result_port();
+  end
+
+  function automatic int stall_length();
+    int pick = $urandom_range(99, 0);
+    if (pick < 40)
+      return $urandom_range(3, 1);
+    if (pick < 70)
+      return $urandom_range(12, 4);
+    if (pick < 90)
+      return $urandom_range(40, 13);
+    return $urandom_range(200, 41);
+  endfunction
+
+  always @(posedge core_clk) begin
+    #(core_period_ns * 0.2 * 1ns);
+    case (ready_mode)
+      0: res_ready = 1'b1;
+      1: begin
+        if (stall_left > 0) begin
+          res_ready = 1'b0;
+          stall_left--;
+        end else if (run_left > 0) begin
+          res_ready = 1'b1;
+          run_left--;
+        end else begin
+          stall_left = stall_length() - 1;
+          run_left = $urandom_range(6, 0);
+          res_ready = 1'b0;
+          stall_starts++;
+        end
+      end
+      2: res_ready = ~res_ready;
+      4: begin
+        if (stall_left > 0) begin
+          res_ready = 1'b0;
+          stall_left--;
+        end else if (drain_started && drain_cycle % 4 == stall_phase) begin
+          stall_left = (($urandom_range(19, 0) == 0) ? $urandom_range(60, 17) : $urandom_range(3, 1)) - 1;
+          res_ready = 1'b0;
+          stall_starts++;
+        end else
+          res_ready = 1'b1;
+      end
+      default: res_ready = 1'b0;
+    endcase
+    if (drain_started)
+      drain_cycle++;
+  end
+
+  // PIN DRIVERS
+  // Every DUT input is driven by a process of the module, and the class only posts requests. The
+  // simulator orders logic fed by ports that a class method writes as if those ports changed only at
+  // clock edges, which broke the netlist as synthesis reads it.
+
+  // REGISTER PORT DRIVER
+  event bus_start;
+  event bus_end;
+  bit bus_immediate = 1'b0;
+  bit bus_select = 1'b0;
+  bit bus_write = 1'b0;
+  bit [31:0] bus_address = 32'h0;
+  bit [31:0] bus_wdata = 32'h0;
+  bit [2:0] bus_size = 3'd2;
+  bit [1:0] bus_trans = TRANS_IDLE;
+  bit [31:0] bus_rdata = 32'h0;
+  bit bus_error = 1'b0;
+  bit bus_done = 1'b0;
+  int bus_waits = 0;
+
+  task automatic drive_transfer(input bit immediate, input bit select, input bit write, input bit [31:0] address,
+                                input bit [31:0] wdata, input bit [2:0] size, input bit [1:0] trans,
+                                output bit [31:0] rdata, output bit error, output bit done, output int waits);
+    bit error_first;
+    error_first = 1'b0;
+    rdata = 32'h0;
+    error = 1'b0;
+    done = 1'b0;
+    waits = 0;
+
+    // address phase, held until an edge with hready high
+    if (!immediate) begin
+      @(posedge hclk);
+      #(fabric_period_ns * 0.2 * 1ns);
+    end
+    hsel = select;
+    haddr = address;
+    htrans = trans;
+    hwrite = write;
+    hsize = size;
+    forever begin
+      @(negedge hclk);
+      if (hresetn !== 1'b1) begin
+        hsel = 1'b0;
+        htrans = TRANS_IDLE;
+        return;
+      end
+      if (hreadyout === 1'b1)
+        break;
+      if (++waits > ACCESS_TIMEOUT)
+        fail($sformatf("address phase to %03h held for %0d cycles", address, waits));
+    end
+    @(posedge hclk);
+    #(fabric_period_ns * 0.2 * 1ns);
+    hsel = 1'b0;
+    htrans = TRANS_IDLE;
+    hwrite = 1'b0;
+    hwdata = write ? wdata : 32'h0;
+
+    // data phase
+    waits = 0;
+    forever begin
+      @(negedge hclk);
+      if (hresetn !== 1'b1)
+        return;
+      if ($isunknown({hreadyout, hresp}))
+        fail("hreadyout or hresp unknown");
+      if (hreadyout === 1'b1) begin
+        error = hresp;
+        if (error && !error_first)
+          fail($sformatf("ERROR to %03h without its first cycle", address));
+        if (!error && error_first)
+          fail($sformatf("ERROR to %03h ended with OKAY", address));
+        if (!write && !error && $isunknown(hrdata))
+          fail($sformatf("read of %03h returned unknown bits", address));
+        rdata = hrdata;
+        break;
+      end
+      if (error_first)
+        fail($sformatf("second ERROR cycle to %03h missing", address));
+      error_first = hresp;
+      if (++waits > ACCESS_TIMEOUT)
+        fail($sformatf("access to %03h not answered after %0d cycles", address, waits));
+    end
+    done = 1'b1;
+  endtask
+
+  initial forever begin
+    @(bus_start);
+    drive_transfer(bus_immediate, bus_select, bus_write, bus_address, bus_wdata, bus_size, bus_trans, bus_rdata,
+                   bus_error, bus_done, bus_waits);
+    -> bus_end;
+  end
+
+  // CAMERA DRIVER
+  localparam int CAMERA_IDLE = 0;
+  localparam int CAMERA_FRAME_START = 1;
+  localparam int CAMERA_LINES = 2;
+  localparam int CAMERA_FRAME = 3;
+
+  bit [7:0] frame_pixels[FRAME_LINES][FRAME_PIXELS];
+  int frame_length[FRAME_LINES];
+  int frame_gap[FRAME_LINES];
+  int frame_line_count = 0;
+  int frame_vsync = 1;
+  int frame_lead = 2;
+  int camera_line = -1;
+  int camera_pixel = -1;
+  int capture_last_line = -1;                   // the frame line whose end starts the strip's timing
+  longint capture_end_cycle = 0;
+  int lines_sent = 0;
+  bit camera_abort = 1'b0;                      // the camera stops its frame, as a camera reset would
+
+  event camera_start;
+  event camera_end;
+  int camera_command = CAMERA_IDLE;
+  int camera_from = 0;
+  int camera_to = 0;
+
+  initial begin
+    foreach (frame_length[y]) begin
+      frame_length[y] = 0;
+      frame_gap[y] = 0;
+    end
+  end
+
+  task automatic drive_idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge cam_pclk);
+      cam_href = 1'b0;
+      cam_vsync = 1'b0;
+      cam_data = 8'($urandom);
+    end
+  endtask
+
+  realtime pixel_fall = 0.0;
+
+  always @(negedge cam_pclk)
+    pixel_fall = $realtime;
+
+  // Pixels change at falling edges only, so a request that comes between edges waits for one
+  task automatic drive_lines(input int from, input int to);
+    if ($realtime != pixel_fall)
+      @(negedge cam_pclk);
+    for (int y = from; y < to; y++) begin
+      camera_line = y;
+      for (int x = 0; x < frame_length[y] && !camera_abort; x++) begin
+        camera_pixel = x;
+        cam_href = 1'b1;
+        cam_data = frame_pixels[y][x];
+        @(negedge cam_pclk);
+      end
+      if (camera_abort) begin
+        cam_href = 1'b0;
+        break;
+      end
+      cam_href = 1'b0;
+      cam_data = 8'($urandom);
+      camera_pixel = -1;
+      lines_sent++;
+      if (y == capture_last_line)
+        capture_end_cycle = core_cycles;
+      repeat (frame_gap[y]) begin
+        @(negedge cam_pclk);
+        cam_data = 8'($urandom);
+      end
+    end
+    camera_line = -1;
+  endtask
+
+  task automatic drive_frame_start();
+    @(negedge cam_pclk);
+    cam_vsync = 1'b1;
+    cam_href = 1'b0;
+    repeat (frame_vsync) @(negedge cam_pclk);
+    cam_vsync = 1'b0;
+    repeat (frame_lead) @(negedge cam_pclk);
+  endtask
+
+  initial forever begin
+    @(camera_start);
+    case (camera_command)
+      CAMERA_IDLE: drive_idle(camera_to);
+      CAMERA_FRAME_START: drive_frame_start();
+      CAMERA_LINES: drive_lines(camera_from, camera_to);
+      default: begin
+        drive_frame_start();
+        drive_lines(camera_from, camera_to);
+      end
+    endcase
+    -> camera_end;
+  end
+
+  // RESET DRIVER
+  event reset_change;
+  bit [2:0] reset_held = 3'b000;                // core, camera, register port
+
+  initial forever begin
+    @(reset_change);
+    core_rst_n = !reset_held[0];
+    cam_rst_n = !reset_held[1];
+    hresetn = !reset_held[2];
+  end
+
+  // Procedures of the bench sit in a class, so that the simulator builds each once instead of at every call
+  class bench;
+
+    // REGISTER PORT
+    task ahb_transfer(input bit immediate, input bit select, input bit write, input bit [31:0] address,
+                      input bit [31:0] wdata, input bit [2:0] size, input bit [1:0] trans,
+                      output bit [31:0] rdata, output bit error, output bit done, output int waits);
+      bus_immediate = immediate;
+      bus_select = select;
+      bus_write = write;
+      bus_address = address;
+      bus_wdata = wdata;
+      bus_size = size;
+      bus_trans = trans;
+      -> bus_start;
+      @(bus_end);
+      rdata = bus_rdata;
+      error = bus_error;
+      done = bus_done;
+      waits = bus_waits;
+    endtask
+
+    task access(input bit write, input bit [31:0] address, input bit [31:0] wdata,
+                output bit [31:0] rdata, output bit error);
+      bit done;
+      int waits;
+      ahb_transfer(1'b0, 1'b1, write, address, wdata, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+      if (!done)
+        fail($sformatf("access to %03h cut by hresetn", address));
+    endtask
+
+    task reg_write(input bit [31:0] address, input bit [31:0] value);
+      bit [31:0] rdata;
+      bit error;
+      access(1'b1, address, value, rdata, error);
+      if (error)
+        fail($sformatf("write of %h to %03h answered ERROR", value, address));
+    endtask
+
+    task reg_read(input bit [31:0] address, output bit [31:0] value);
+      bit error;
+      access(1'b0, address, 32'h0, value, error);
+      if (error)
+        fail($sformatf("read of %03h answered ERROR", address));
+    endtask
+
+    task reg_check(input bit [31:0] address, input bit [31:0] expected, input string what);
+      bit [31:0] value;
+      reg_read(address, value);
+      if (value !== expected)
+        fail($sformatf("%s: %03h reads %h, expected %h", what, address, value, expected));
+    endtask
+
+    task expect_error(input bit write, input bit [31:0] address, input bit [31:0] value, input string what);
+      bit [31:0] rdata;
+      bit error;
+      access(write, address, value, rdata, error);
+      if (!error)
+        fail($sformatf("%s: %s of %03h answered OKAY, expected ERROR", what, write ? "write" : "read", address));
+    endtask
+
+    task read_status(output bit [31:0] status);
+      reg_read(REG_STATUS, status);
+    endtask
+
+    task read_log(input int part, input int copy, output bit [31:0] value);
+      reg_read(REG_LOG + 16 * part + 4 * copy, value);
+    endtask
+
+    // The core answers ERROR until it has left reset
+    task wait_core_ready();
+      bit [31:0] value;
+      bit error;
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        access(1'b0, REG_ID, 32'h0, value, error);
+        if (!error) begin
+          if (value !== ID_VALUE)
+            fail($sformatf("ID reads %h", value));
+          return;
+        end
+      end
+      fail("register port still answers ERROR after 40 reads");
+    endtask
+
+    // INJECTION WORDS
+    function bit [31:0] inject_copy_value(int part, int copy, bit sram, int group, int bit_index);
+      bit [31:0] value = 32'h1;
+      value[2:1] = part[1:0];
+      value[4:3] = copy[1:0];
+      value[5] = sram;
+      value[9:6] = group[3:0];
+      value[16:10] = bit_index[6:0];
+      return value;
+    endfunction
+
+    function bit [31:0] inject_store_value(int target, int bit_a, int bit_b, bit both);
+      bit [31:0] value = 32'h1;
+      value[1] = target[0];
+      value[8:2] = bit_a[6:0];
+      value[15:9] = bit_b[6:0];
+      value[16] = both;
+      return value;
+    endfunction
+
+    function bit [31:0] inject_top_value(int set, int target, int bit_index);
+      bit [31:0] value = 32'h1;
+      value[2:1] = set[1:0];
+      value[4:3] = target[1:0];
+      value[11:5] = bit_index[6:0];
+      return value;
+    endfunction
+
+    // CAMERA
+    function new();
+      for (int slot = 0; slot < 4; slot++)
+        slot_reloads[slot] = 0;
+    endfunction
+
+    task camera_request(input int command, input int from, input int to);
+      camera_command = command;
+      camera_from = from;
+      camera_to = to;
+      -> camera_start;
+      @(camera_end);
+    endtask
+
+    task camera_idle(input int cycles);
+      camera_request(CAMERA_IDLE, 0, cycles);
+    endtask
+
+    task send_frame_start();
+      camera_request(CAMERA_FRAME_START, 0, 0);
+    endtask
+
+    task send_lines(input int from, input int to);
+      camera_request(CAMERA_LINES, from, to);
+    endtask
+
+    task send_frame();
+      camera_request(CAMERA_FRAME, 0, frame_line_count);
+    endtask
+
+    task wait_camera(input int line, input int pixel);
+      while (camera_line != line || camera_pixel != pixel)
+        @(negedge cam_pclk);
+    endtask
+
+    // The frame's cycle k, counted from its first line, as send_frame() drives it
+    task wait_frame_cycle(input int k);
+      @(negedge cam_pclk);
+      repeat (frame_vsync + frame_lead + k) @(negedge cam_pclk);
+    endtask
+
+    function void set_line(int y, int length, int span);
+      frame_length[y] = length;
+      frame_gap[y] = line_gap(span, length);
+      fill_line(y, length);
+    endfunction
+
+    // A captured line must be loaded, about 4*W+8 core cycles, before the line after next begins
+    function int line_gap(int span, int length);
+      real needed_ns;
+      int cycles;
+      needed_ns = 1.3 * (4 * span + 8) * core_period_ns + 200.0;
+      cycles = int'(needed_ns / pixel_period_ns) + 1;
+      return (cycles - length > 3) ? cycles - length : 3;
+    endfunction
+
+    function bit [7:0] pick_pixel(int kind, int x);
+      case (kind)
+        0, 1: return 8'd0;
+        2, 3: return 8'd255;
+        4: return 8'(x * 9);
+        5: return 8'(127 + $urandom_range(2, 0));
+        6: return 8'($urandom_range(3, 0));
+        7: return 8'(252 + $urandom_range(3, 0));
+        default: return 8'($urandom);
+      endcase
+    endfunction
+
+    // Runs of dark, bright, ramp and random pixels, so saturated areas occur in every strip
+    function void fill_line(int y, int length);
+      int x = 0;
+      while (x < length) begin
+        int run = $urandom_range(24, 1);
+        int kind = $urandom_range(11, 0);
+        for (int k = 0; k < run && x < length; k++) begin
+          frame_pixels[y][x] = pick_pixel(kind, x);
+          x++;
+        end
+      end
+      for (int k = length; k < FRAME_PIXELS; k++)
+        frame_pixels[y][k] = 8'($urandom);
+    endfunction
+
+    function int full_line(conv_model m);
+      int length = m.x0 + 4 * m.tile_width + m.halo + $urandom_range(5, 0);
+      return (length > FRAME_PIXELS) ? FRAME_PIXELS : length;
+    endfunction
+
+    // Lines outside the window are short, and short_lines percent of the captured lines end inside it
+    function void build_frame(conv_model m, int lines_after, int short_lines);
+      int span = m.tile_span();
+      frame_line_count = m.first_line + m.strip_height() + lines_after;
+      frame_vsync = $urandom_range(2, 1);
+      frame_lead = $urandom_range(5, 2);
+      for (int y = 0; y < frame_line_count; y++) begin
+        if (y >= m.first_line && y < m.first_line + m.strip_height()) begin
+          frame_length[y] = full_line(m);
+          if ($urandom_range(99, 0) < short_lines)
+            frame_length[y] = $urandom_range(frame_length[y], 1);
+          frame_gap[y] = line_gap(span, frame_length[y]);
+        end else begin
+          frame_length[y] = $urandom_range(6, 1);
+          frame_gap[y] = $urandom_range(4, 1);
+        end
+        fill_line(y, frame_length[y]);
+      end
+      capture_last_line = m.first_line + m.strip_height() - 1;
+    endfunction
+
+    function void take_captured_lines(conv_model m);
+      for (int y = 0; y < m.strip_height(); y++) begin
+        int source = m.first_line + y;
+        m.line_length[y] = frame_length[source];
+        for (int x = 0; x < LINE_PIXELS; x++)
+          m.pixels[y][x] = frame_pixels[source][x];
+      end
+    endfunction
+
+    // WEIGHTS
+    // Full-range weights scaled into the wrap-free rule, or with at_limit summing to exactly 4095
+    function void layer_weights(conv_model m, int layer, bit at_limit);
+      int count = m.taps(layer) * m.cin[layer];
+      for (int o = 0; o < m.cout[layer]; o++) begin
+        int w[144];
+        int sum = 0;
+        int limit = 0;
+        for (int k = 0; k < count; k++) begin
+          w[k] = $urandom_range(255, 0) - 128;
+          sum += (w[k] < 0) ? -w[k] : w[k];
+        end
+        if (sum > WRAP_FREE_LIMIT)
+          for (int k = 0; k < count; k++)
+            w[k] = w[k] * WRAP_FREE_LIMIT / sum;
+        sum = 0;
+        for (int k = 0; k < count; k++)
+          sum += (w[k] < 0) ? -w[k] : w[k];
+        if (at_limit) begin
+          while (sum < WRAP_FREE_LIMIT && limit < 100000) begin
+            int k = $urandom_range(count - 1, 0);
+            if (w[k] >= 0 && w[k] < 127) begin
+              w[k]++;
+              sum++;
+            end else if (w[k] < 0 && w[k] > -128) begin
+              w[k]--;
+              sum++;
+            end
+            limit++;
+          end
+        end
+        for (int k = 0; k < count; k++)
+          m.set_weight(layer, o, k / m.cin[layer], k % m.cin[layer], w[k]);
+      end
+    endfunction
+
+    // Shift each layer so that its outputs spread over the int8 range, now and then an extreme one
+    function void choose_shifts(conv_model m, bit extremes);
+      for (int i = 0; i < m.layer_count; i++) begin
+        int peak;
+        int shift;
+        m.shift[i] = 0;
+        m.run_layers(i + 1);
+        peak = m.acc_peak[i];
+        shift = $clog2(peak + 1) - 7 + $urandom_range(2, 0);
+        if (extremes && $urandom_range(9, 0) == 0)
+          shift = $urandom_range(15, 0);
+        if (shift < 0)
+          shift = 0;
+        if (shift > 15)
+          shift = 15;
+        m.shift[i] = shift;
+      end
+    endfunction
+
+    function int weight_total(conv_model m);
+      int total = 0;
+      for (int i = 0; i < m.layer_count; i++)
+        total += m.weight_words(i);
+      return total;
+    endfunction
+
+    function longint beats_total(conv_model m);
+      longint total = 0;
+      for (int i = 0; i < m.layer_count; i++)
+        total += m.layer_beats(i);
+      return total;
+    endfunction
+
+    // PROGRAMMING
+    task write_program(conv_model m);
+      reg_write(REG_CAPTURE, m.capture_value());
+      reg_write(REG_TILE, m.tile_value());
+      reg_write(REG_PROGRAM, m.program_value());
+      for (int i = 0; i < m.layer_count; i++)
+        reg_write(REG_LAYER + 4 * i, m.layer_value(i));
+    endtask
+
+    // WADDR increments on WDATA3, so a run of words needs one address write
+    task write_weights(conv_model m);
+      bit used[WEIGHT_WORDS];
+      int next = -1;
+      foreach (used[a])
+        used[a] = 1'b0;
+      for (int i = 0; i < m.layer_count; i++)
+        for (int k = 0; k < m.weight_words(i); k++)
+          used[(m.weight_base[i] + k) % WEIGHT_WORDS] = 1'b1;
+      for (int a = 0; a < WEIGHT_WORDS; a++) begin
+        if (used[a]) begin
+          if (next != a)
+            reg_write(REG_WADDR, a);
+          for (int k = 0; k < 4; k++)
+            reg_write(REG_WDATA + 4 * k, m.weights[a][32*k +: 32]);
+          next = a + 1;
+        end
+      end
+    endtask
+
+    // STRIPS
+    task expect_results(conv_model m, input bit allow_illegal);
+      string problem;
+      take_captured_lines(m);
+      problem = m.check();
+      if (problem != "" && !allow_illegal)
+        fail({"the bench built an illegal program: ", problem});
+      m.run();
+      expected_words = m.words;
+      strip_words = m.words.size();
+      word_index = 0;
+      last_seen = 1'b0;
+      check_values = 1'b1;
+      drain_started = 1'b0;
+      drain_cycle = 0;
+      stall_starts = 0;
+      expect_stream = 1'b1;
+    endtask
+
+    task start_strip(input bit clear);
+      if (clear)
+        reg_write(REG_CTRL, 32'h2);
+      reg_write(REG_CTRL, 32'h1);
+    endtask
+
+    function longint strip_budget(conv_model m);
+      longint budget = beats_total(m) + 1200 * m.layer_count + 4000;
+      budget += longint'(m.result_words()) * ((ready_mode == 0) ? 4 : 60);
+      return budget;
+    endfunction
+
+    task wait_strip_end(conv_model m);
+      longint limit = core_cycles + strip_budget(m);
+      while (!last_seen) begin
+        @(posedge core_clk);
+        if (core_cycles > limit)
+          fail($sformatf("strip not finished after %0d core cycles, %0d of %0d words", strip_budget(m), word_index,
+                         strip_words));
+      end
+      wait_not_busy();
+      expect_stream = 1'b0;
+    endtask
+
+    task wait_not_busy();
+      bit [31:0] status;
+      for (int poll = 0; poll < 50; poll++) begin
+        read_status(status);
+        if (!status[ST_BUSY])
+          return;
+      end
+      fail("STATUS.BUSY still set 50 reads after the last word");
+    endtask
+
+    task check_status(input bit [10:0] care, input bit [10:0] value, input string what);
+      bit [31:0] status;
+      read_status(status);
+      if ((status[10:0] & care) !== (value & care))
+        fail($sformatf("%s: STATUS %03h, expected %03h under mask %03h", what, status[10:0], value, care));
+    endtask
+
+    function bit [10:0] clean_status(conv_model m);
+      bit [10:0] value = 11'h0;
+      value[ST_DONE] = 1'b1;
+      value[ST_WRAP] = m.wrap;
+      return value;
+    endfunction
+
+    task finish_strip(conv_model m, input bit [10:0] care, input bit [10:0] value, input string what);
+      wait_strip_end(m);
+      check_status(care, value, what);
+      $display("%s: %0d words%s, %0d stalls, %0d core cycles from the last line", what, word_index,
+               check_values ? " as the model" : "", stall_starts, last_word_cycle - capture_end_cycle);
+    endtask
+
+    task run_strip(conv_model m, input bit weights, input string what);
+      build_frame(m, $urandom_range(2, 0), 0);
+      if (weights)
+        write_weights(m);
+      write_program(m);
+      expect_results(m, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+      finish_strip(m, 11'h7FF, clean_status(m), what);
+    endtask
+
+    // RESETS
+    task drop_expectations();
+      expect_stream = 1'b0;
+      expected_words.delete();
+      held = 1'b0;
+    endtask
+
+    task hold_resets(input bit core, input bit camera, input bit fabric);
+      if (core)
+        drop_expectations();
+      reset_held |= {fabric, camera, core};
+      -> reset_change;
+    endtask
+
+    task release_resets(input bit core, input bit camera, input bit fabric);
+      reset_held &= ~{fabric, camera, core};
+      -> reset_change;
+    endtask
+
+    task pulse_resets(input bit core, input bit camera, input bit fabric, input real length_ns);
+      hold_resets(core, camera, fabric);
+      #(length_ns * 1ns);
+      release_resets(core, camera, fabric);
+    endtask
+
+    // A write in the first hclk cycle after a reset ends is either refused with ERROR and changes nothing,
+    // or answered OKAY and performed.
+    task probe_first_access(input bit [4:0] old_enable, input bit core_was_reset, input string what);
+      bit [31:0] rdata;
+      bit [31:0] now;
+      bit error;
+      bit done;
+      int waits;
+      bit [4:0] marker;
+      marker = ~old_enable;
+      ahb_transfer(1'b1, 1'b1, 1'b1, REG_IRQ_EN, {27'h0, marker}, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+      if (!done)
+        fail({what, ": access after reset cut off"});
+      wait_core_ready();
+      reg_read(REG_IRQ_EN, now);
+      if (!error && now[4:0] !== marker)
+        fail($sformatf("%s: write in the first cycle after reset answered OKAY but IRQ_EN reads %h", what, now));
+      if (error && now[4:0] !== (core_was_reset ? 5'h0 : old_enable))
+        fail($sformatf("%s: write in the first cycle after reset answered ERROR but IRQ_EN reads %h", what, now));
+      $display("%s: first access after reset %s", what, error ? "ERROR" : "OKAY");
+    endtask
+
+    // The resets fall just after time 0, before the first clock edge, so that they act as edges
+    task power_on(input real length_ns);
+      #(0.1ns);
+      hold_resets(1'b1, 1'b1, 1'b1);
+      #(length_ns * 0.5 * 1ns);
+      monitor_on = 1'b1;
+      #(length_ns * 0.5 * 1ns);
+      release_resets(1'b1, 1'b1, 1'b1);
+      repeat (4) @(posedge hclk);
+      wait_core_ready();
+      check_reset_values("after power-on reset");
+    endtask
+
+    task check_reset_values(input string what);
+      reg_check(REG_STATUS, 32'h0, what);
+      reg_check(REG_IRQ_EN, 32'h0, what);
+      reg_check(REG_CAPTURE, 32'h0, what);
+      reg_check(REG_TILE, 32'h0, what);
+      reg_check(REG_PROGRAM, 32'h0, what);
+      reg_check(REG_LAYER, 32'h0, what);
+      reg_check(REG_DROPPED, 32'h0, what);
+      reg_check(REG_SEC_COUNT, 32'h0, what);
+      for (int p = 0; p < PARTS; p++)
+        for (int k = 0; k < 3; k++)
+          reg_check(REG_LOG + 16 * p + 4 * k, 32'h0, what);
+      if (irq !== 1'b0)
+        fail({what, ": irq is not low"});
+    endtask
+
+    task check_irq(input bit expected, input string what);
+      repeat (6) @(posedge hclk);
+      if (irq !== expected)
+        fail($sformatf("%s: irq is %b, expected %b", what, irq, expected));
+    endtask
+
+    // PROGRAMS
+    function void set_geometry(conv_model m, int x0, int tile_width, int halo, int lines, int first_line);
+      m.x0 = x0;
+      m.tile_width = tile_width;
+      m.halo = halo;
+      m.lines = lines;
+      m.first_line = first_line;
+    endfunction
+
+    function void set_layer(conv_model m, int layer, bit k3, int cin, int cout, int shift, bit relu, int base);
+      m.k3[layer] = k3;
+      m.cin[layer] = cin;
+      m.cout[layer] = cout;
+      m.shift[layer] = shift;
+      m.relu[layer] = relu;
+      m.weight_base[layer] = base;
+    endfunction
+
+    function void random_program(conv_model m, longint beat_budget);
+      int channels = 4;
+      int groups = 1;
+      int base;
+      int lines_max;
+      int width_max;
+      m.layer_count = $urandom_range(4, 1);
+      for (int i = 0; i < m.layer_count; i++) begin
+        m.k3[i] = $urandom_range(1, 0);
+        m.cin[i] = channels;
+        m.cout[i] = 4 * $urandom_range(4, 1);
+        m.relu[i] = $urandom_range(1, 0);
+        channels = m.cout[i];
+        if (m.cout[i] / 4 > groups)
+          groups = m.cout[i] / 4;
+      end
+      for (int i = m.layer_count - 1; i >= 0 && weight_total(m) > WEIGHT_WORDS; i--)
+        m.k3[i] = 1'b0;
+      base = $urandom_range(WEIGHT_WORDS - weight_total(m), 0);
+      for (int i = 0; i < m.layer_count; i++) begin
+        m.weight_base[i] = base;
+        base += m.weight_words(i);
+      end
+
+      m.halo = $urandom_range(3, 0);
+      lines_max = 256 / (groups * (1 + 2 * m.halo));
+      if (lines_max > MAX_LINES)
+        lines_max = MAX_LINES;
+      m.lines = ($urandom_range(1, 0) == 1) ? $urandom_range(4 < lines_max ? 4 : lines_max, 1)
+                                              : $urandom_range(lines_max, 1);
+      width_max = 256 / (m.lines * groups) - 2 * m.halo;
+      m.tile_width = ($urandom_range(3, 0) == 0) ? width_max : $urandom_range(width_max, 1);
+      while (beats_total(m) > beat_budget) begin
+        if (m.lines > 1)
+          m.lines--;
+        else if (m.tile_width > 1)
+          m.tile_width = m.tile_width / 2;
+        else if (m.layer_count > 1)
+          m.layer_count--;
+        else
+          break;
+      end
+      if (m.lines == 1 && $urandom_range(3, 0) == 0)
+        m.lines = 0;
+      m.first_line = $urandom_range(4, 0);
+      case ($urandom_range(9, 0))
+        0, 1, 2, 3, 4: m.x0 = $urandom_range(8, 0);
+        5, 6, 7: m.x0 = $urandom_range(300, 0);
+        default: m.x0 = $urandom_range(1500 - 4 * m.tile_width, 0);
+      endcase
+      for (int i = 0; i < m.layer_count; i++)
+        layer_weights(m, i, $urandom_range(3, 0) == 0);
+    endfunction
+
+    // WORKLOAD
+    task test_workload();
+      longint cycles_short;
+      longint cycles_long;
+      longint macs;
+      real figure;
+      realtime busy_from;
+
+      set_geometry(model, 40, 14, 1, 4, 2);
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b1, 4, 16, 7, 1'b1, 0);
+      set_layer(model, 1, 1'b1, 16, 16, 7, 1'b0, 36);
+      set_layer(model, 2, 1'b1, 16, 16, 7, 1'b0, 36);
+      layer_weights(model, 0, 1'b0);
+      layer_weights(model, 1, 1'b0);
+      build_frame(model, 1, 0);
+      take_captured_lines(model);
+      model.layer_count = 3;
+      choose_shifts(model, 1'b0);
+      model.layer_count = 2;
+      write_weights(model);
+
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      busy_from = $realtime;
+      send_frame();
+      finish_strip(model, 11'h7FF, clean_status(model), "workload, two layers");
+      cycles_short = last_word_cycle - capture_end_cycle;
+
+      model.layer_count = 3;
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+      finish_strip(model, 11'h7FF, clean_status(model), "workload, three layers");
+      cycles_long = last_word_cycle - capture_end_cycle;
+
+      macs = model.layer_macs(2);
+      figure = real'(macs) / real'(cycles_long - cycles_short);
+      $display("workload: %0d MACs in %0d extra core cycles (%0d and %0d from the last line to the last word)",
+               macs, cycles_long - cycles_short, cycles_short, cycles_long);
+      $display("FIGURE macs_per_cycle %0.3f", figure);
+      $display("FIGURE busy_from_ns %0.1f", busy_from / 1ns);
+      $display("FIGURE busy_to_ns %0.1f", $realtime / 1ns);
+    endtask
+
+    // RANDOM PROGRAMS
+    task test_random(input int strips, input longint beat_budget);
+      for (int n = 0; n < strips; n++) begin
+        random_program(model, beat_budget);
+        build_frame(model, $urandom_range(2, 0), 20);
+        take_captured_lines(model);
+        choose_shifts(model, 1'b1);
+        ready_mode = ($urandom_range(1, 0) == 1) ? 1 : 0;
+        $display("strip %0d: %0d layers, Wt %0d, h %0d, S %0d, x0 %0d, line %0d, %0d beats, ready mode %0d", n,
+                 model.layer_count, model.tile_width, model.halo, model.strip_height(), model.x0, model.first_line,
+                 beats_total(model), ready_mode);
+        for (int i = 0; i < model.layer_count; i++)
+          $display("  layer %0d: %s %0d -> %0d, shift %0d, relu %0d, base %0d", i, model.k3[i] ? "3x3" : "1x1",
+                   model.cin[i], model.cout[i], model.shift[i], model.relu[i], model.weight_base[i]);
+        write_weights(model);
+        write_program(model);
+        expect_results(model, 1'b0);
+        start_strip(1'b1);
+        send_frame();
+        finish_strip(model, 11'h7FF, clean_status(model), $sformatf("random strip %0d", n));
+      end
+      ready_mode = 0;
+    endtask
+
+    // STALLS
+    task test_stalls();
+      set_geometry(model, 5, 16, 1, 3, 1);
+      model.layer_count = 1;
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0, 0);
+      set_layer(model, 1, 1'b0, 16, 8, 0, 1'b0, 4);
+      layer_weights(model, 0, 1'b0);
+      layer_weights(model, 1, 1'b0);
+      build_frame(model, 1, 0);
+      take_captured_lines(model);
+      model.layer_count = 2;
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+
+      model.layer_count = 1;
+      ready_mode = 1;
+      run_strip(model, 1'b0, "random stalls");
+
+      // a stall starts in every fourth cycle of the drain, in each of the four phases
+      ready_mode = 4;
+      for (int phase = 0; phase < 4; phase++) begin
+        stall_phase = phase;
+        run_strip(model, 1'b0, $sformatf("stalls in drain cycles %0d mod 4", phase));
+      end
+
+      // ready low before the first word, so the FIFO and the reads in flight fill up
+      ready_mode = 3;
+      build_frame(model, 1, 0);
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+      wait_result_valid();
+      wait_core(300);
+      ready_mode = 2;
+      wait_words(strip_words / 3);
+      ready_mode = 1;
+      finish_strip(model, 11'h7FF, clean_status(model), "held, alternate, then random stalls");
+
+      model.layer_count = 2;
+      ready_mode = 1;
+      run_strip(model, 1'b0, "stalls on a drain from half 0");
+      ready_mode = 0;
+    endtask
+
+    // CAPTURE WINDOW
+    int dropped_expected = 0;
+
+    task check_dropped(input string what);
+      camera_idle(40);
+      reg_check(REG_DROPPED, dropped_expected, what);
+    endtask
+
+    task idle_lines(input int count);
+      frame_line_count = count;
+      for (int y = 0; y < count; y++) begin
+        frame_length[y] = $urandom_range(12, 1);
+        frame_gap[y] = $urandom_range(5, 1);
+        fill_line(y, frame_length[y]);
+      end
+      capture_last_line = -1;
+      send_frame();
+      dropped_expected += count;
+    endtask
+
+    task window_strip(input string what);
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b0);
+      send_frame();
+      dropped_expected += frame_line_count - model.strip_height();
+      finish_strip(model, 11'h7FF & ~(11'h1 << ST_WRAP), clean_status(model), what);
+      idle_lines(3);
+      check_dropped(what);
+    endtask
+
+    task test_window();
+      model.layer_count = 1;
+      set_layer(model, 0, 1'b1, 4, 4, 0, 1'b0, 10);
+      layer_weights(model, 0, 1'b0);
+      write_weights(model);
+      reg_write(REG_CTRL, 32'h2);
+      dropped_expected = 0;
+      idle_lines(4);
+      check_dropped("lines before any START");
+
+      // columns before column 0
+      set_geometry(model, 1, 10, 3, 2, 0);
+      build_frame(model, 2, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      window_strip("x0 below h");
+
+      // columns past the end of short lines
+      set_geometry(model, 200, 20, 2, 3, 5);
+      build_frame(model, 1, 0);
+      set_line(5, 250, model.tile_span());
+      set_line(7, 221, model.tile_span());
+      window_strip("x0 200, lines ending inside the window");
+
+      // columns past 1535
+      set_geometry(model, 1500, 10, 1, 1, 1);
+      model.k3[0] = 1'b0;
+      build_frame(model, 0, 0);
+      set_line(1, 1545, model.tile_span());
+      window_strip("window past column 1535");
+      model.k3[0] = 1'b1;
+
+      // S written as 0 counts as 1
+      set_geometry(model, 0, 30, 0, 0, 3);
+      build_frame(model, 2, 0);
+      window_strip("S of 0");
+
+      // START armed mid-frame, so that the rest of that frame is dropped and the next one captured
+      set_geometry(model, 37, 12, 0, 2, 2);
+      build_frame(model, 2, 0);
+      capture_last_line = -1;
+      write_program(model);
+      send_frame_start();
+      send_lines(0, 3);
+      start_strip(1'b0);
+      send_lines(3, frame_line_count);
+      dropped_expected += frame_line_count;
+      build_frame(model, 1, 0);
+      expect_results(model, 1'b0);
+      send_frame();
+      dropped_expected += frame_line_count - model.strip_height();
+      finish_strip(model, 11'h7FF & ~(11'h1 << ST_WRAP), clean_status(model), "START armed mid-frame");
+      check_dropped("START armed mid-frame");
+    endtask
+
+    // WRAP AND REQUANTIZATION
+    // Layer 0 turns every dark pixel into -128 in all 16 channels, layer 1 is the 3x3 layer under test.
+    task wrap_strip(input int shift, input bit illegal, input string what);
+      set_geometry(model, 3, 4, 1, 3, 0);
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0, 0);
+      for (int o = 0; o < 16; o++)
+        for (int c = 0; c < 4; c++)
+          model.set_weight(0, o, 0, c, (c == 0) ? 127 : 0);
+      model.shift[1] = shift;
+      build_frame(model, 0, 0);
+      for (int y = 0; y < model.strip_height(); y++)
+        for (int x = 0; x < frame_length[y]; x++)
+          frame_pixels[y][x] = (y == 2 && x >= 14 && x < 17) ? 8'd255 : 8'd0;
+      write_weights(model);
+      write_program(model);
+      expect_results(model, illegal);
+      start_strip(1'b1);
+      send_frame();
+      finish_strip(model, 11'h7FF, clean_status(model), what);
+      $display("%s: WRAP %0d as the model", what, model.wrap);
+    endtask
+
+    // Magnitudes of one output channel, spread over its 144 weights to sum exactly to total
+    function void spread_weights(conv_model m, int o, int first_tap, int last_tap, int total, int sign);
+      int count = (last_tap - first_tap + 1) * 16;
+      for (int k = 0; k < count; k++) begin
+        int value = total / count + ((k < total % count) ? 1 : 0);
+        m.set_weight(1, o, first_tap + k / 16, k % 16, sign * value);
+      end
+    endfunction
+
+    task test_wrap();
+      set_layer(model, 1, 1'b1, 16, 4, 15, 1'b0, 4);
+
+      // sums of +(2^19 - 128) and -(2^19 - 128) at the limit, rounded at shift 15
+      spread_weights(model, 0, 0, 8, 4095, -1);
+      spread_weights(model, 1, 0, 8, 4095, 1);
+      spread_weights(model, 2, 0, 8, 1000, 1);
+      spread_weights(model, 3, 0, 8, 4000, -1);
+      wrap_strip(15, 1'b0, "wrap-free limit, shift 15");
+      if (model.wrap)
+        fail("model wraps at the wrap-free limit");
+
+      // one past the limit, where channel 0 reaches +2^19 and wraps and channel 1 reaches -2^19 exactly
+      spread_weights(model, 0, 0, 8, 4096, -1);
+      spread_weights(model, 1, 0, 8, 4096, 1);
+      reg_write(REG_IRQ_EN, 32'h4);
+      wrap_strip(15, 1'b1, "one past the limit");
+      if (!model.wrap)
+        fail("model does not wrap one past the limit");
+      check_irq(1'b1, "WRAP with its enable");
+      reg_write(REG_CTRL, 32'h2);
+      check_irq(1'b0, "WRAP cleared");
+      reg_write(REG_IRQ_EN, 32'h0);
+
+      // a partial sum overflows in the walk order and the final sum is back in range
+      spread_weights(model, 0, 0, 4, 4200, -1);
+      spread_weights(model, 0, 5, 8, 2000, 1);
+      spread_weights(model, 1, 0, 8, 4095, 1);
+      wrap_strip(0, 1'b1, "partial overflow in walk order");
+      if (!model.wrap)
+        fail("model misses the partial overflow");
+
+      // the same sums in the other order stay in range at every partial add
+      spread_weights(model, 0, 0, 4, 2000, 1);
+      spread_weights(model, 0, 5, 8, 4200, -1);
+      wrap_strip(0, 1'b1, "no partial overflow in walk order");
+      if (model.wrap)
+        fail("model flags a wrap that the walk order never reaches");
+    endtask
+
+    // INJECTION SCHEDULE
+    // Upsets land in the middle of a chosen layer. Layer starts are estimated from the end of the last
+    // captured line, with the load and drain latency measured on a clean strip of the same program.
+    longint load_latency = 0;
+
+    function longint layer_middle(conv_model m, int layer, int reloads_before);
+      longint cycle = capture_end_cycle + load_latency;
+      for (int k = 0; k < layer; k++)
+        cycle += m.layer_beats(k) + LAYER_GAP;
+      cycle += reloads_before * (2 * m.pixel_count() * 4 + 40);
+      return cycle + m.layer_beats(layer) / 2;
+    endfunction
+
+    task inject_program();
+      set_geometry(model, 9, 6, 1, 2, 1);
+      model.layer_count = 4;
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1, 0);
+      for (int i = 1; i < 4; i++)
+        set_layer(model, i, 1'b0, 16, 16, 0, i[0], 36 + 16 * (i - 1));
+      for (int i = 0; i < 4; i++)
+        layer_weights(model, i, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      write_program(model);
+    endtask
+
+    task calibrate_schedule();
+      longint layers = 0;
+      run_strip(model, 1'b0, "clean strip of the injection program");
+      for (int i = 0; i < model.layer_count; i++)
+        layers += model.layer_beats(i) + LAYER_GAP;
+      load_latency = (first_word_cycle - capture_end_cycle - layers) / 2;
+      if (load_latency < 0)
+        load_latency = 0;
+      $display("schedule: %0d cycles from the last line to the first word, %0d in layers", first_word_cycle -
+               capture_end_cycle, layers);
+    endtask
+
+    // Expected log of one copy
+    int log_min[PARTS][3];
+    int log_max[PARTS][3];
+    int log_first[PARTS][3];                      // -1 any, else the first boundary
+
+    function void clear_log_expectations();
+      for (int p = 0; p < PARTS; p++)
+        for (int k = 0; k < 3; k++) begin
+          log_min[p][k] = 0;
+          log_max[p][k] = 0;
+          log_first[p][k] = -1;
+        end
+    endfunction
+
+    // One disagreeing cycle per upset, except the weight register, which is compared in each of the up to
+    // four beats that use the upset word.
+    function void expect_copy_upset(int part, int copy, int group);
+      int low = 1;
+      int high = (group == 2) ? 4 : 1;
+      if (log_max[part][copy] == 0 && low > 0)
+        log_first[part][copy] = group;
+      else if (log_max[part][copy] == 0 || log_min[part][copy] == 0)
+        log_first[part][copy] = -1;
+      log_min[part][copy] += low;
+      log_max[part][copy] += high;
+    endfunction
+
+    function void expect_any_upset(int part, int copy, int min_count, int first);
+      if (log_max[part][copy] == 0 && min_count > 0)
+        log_first[part][copy] = first;
+      else if (log_max[part][copy] == 0 || log_min[part][copy] == 0)
+        log_first[part][copy] = -1;
+      log_min[part][copy] += min_count;
+      log_max[part][copy] = 255;
+    endfunction
+
+    task check_logs(input string what);
+      bit [31:0] value;
+      for (int p = 0; p < PARTS; p++)
+        for (int k = 0; k < 3; k++) begin
+          int count;
+          read_log(p, k, value);
+          count = value[8:1];
+          if (value[0])
+            fail($sformatf("%s: partition %0d copy %0d still flagged after the strip", what, p, k));
+          if (count < log_min[p][k] || count > log_max[p][k])
+            fail($sformatf("%s: partition %0d copy %0d counted %0d disagreements, expected %0d to %0d", what, p, k,
+                           count, log_min[p][k], log_max[p][k]));
+          if (value[13] !== (count > 0))
+            fail($sformatf("%s: partition %0d copy %0d first-recorded bit %0d with count %0d", what, p, k, value[13],
+                           count));
+          if (count > 0 && log_first[p][k] >= 0 && value[12:9] !== log_first[p][k])
+            fail($sformatf("%s: partition %0d copy %0d first boundary %0d, expected %0d", what, p, k, value[12:9],
+                           log_first[p][k]));
+          if (count > 0)
+            $display("%s: partition %0d copy %0d count %0d first boundary %0d", what, p, k, count, value[12:9]);
+        end
+    endtask
+
+    // One strip with upsets in the middle of chosen layers, on the frame of the clean strip.
+    // Each slot lists its injection register writes and the reloads expected before its layer.
+    bit [31:0] slot_address[4][$];
+    bit [31:0] slot_value[4][$];
+    int slot_reloads[4];
+
+    task injected_strip(input bit [10:0] care, input bit [10:0] value, input bit check_data,
+                                  input string what);
+      expect_results(model, 1'b0);
+      check_values = check_data;
+      start_strip(1'b1);
+      send_frame();
+      for (int slot = 0; slot < 4; slot++) begin
+        if (slot_address[slot].size() > 0) begin
+          wait_cycle(layer_middle(model, slot, slot_reloads[slot]) - 30);
+          for (int n = 0; n < slot_address[slot].size(); n++)
+            reg_write(slot_address[slot][n], slot_value[slot][n]);
+        end
+      end
+      finish_strip(model, care, value, what);
+      check_logs(what);
+      for (int slot = 0; slot < 4; slot++) begin
+        slot_address[slot].delete();
+        slot_value[slot].delete();
+        slot_reloads[slot] = 0;
+      end
+      clear_log_expectations();
+    endtask
+
+    task schedule(input int slot, input bit [31:0] address, input bit [31:0] value);
+      slot_address[slot].push_back(address);
+      slot_value[slot].push_back(value);
+    endtask
+
+    task copy_upset(input int slot, input int part, input int copy, input int group, input int bit_index);
+      schedule(slot, REG_INJ_COPY, inject_copy_value(part, copy, 1'b0, group, bit_index));
+      expect_copy_upset(part, copy, group);
+    endtask
+
+    task top_upset(input int slot, input int set, input int target, input int bit_index);
+      schedule(slot, REG_INJ_TOP, inject_top_value(set, target, bit_index));
+      for (int p = 0; p < PARTS; p++) begin
+        if (target == TOP_COMMAND)
+          expect_any_upset(p, set, 1, 0);
+        else
+          expect_any_upset(p, set, 0, -1);
+        // a copy reset clears the copy's log
+        if (target == TOP_RESET) begin
+          log_min[p][set] = 0;
+          log_first[p][set] = -1;
+        end
+      end
+    endtask
+
+    function bit [10:0] status_with(bit [10:0] base, int index, bit value);
+      base[index] = value;
+      return base;
+    endfunction
+
+    task test_inject();
+      int bits[9] = '{3, 0, 77, 0, 13, 20, 5, 19, 30};
+      bit [10:0] reloaded;
+      clear_log_expectations();
+      inject_program();
+      calibrate_schedule();
+      reloaded = status_with(clean_status(model), ST_RELOADED, 1'b1);
+
+      // every register group, one copy per partition per layer, then another copy of the same partition
+      copy_upset(0, 0, 0, 0, bits[0]);
+      copy_upset(0, 1, 1, 1, bits[1]);
+      copy_upset(0, 2, 2, 2, bits[2]);
+      copy_upset(0, 3, 0, 3, bits[3]);
+      copy_upset(1, 0, 1, 4, bits[4]);
+      copy_upset(1, 1, 2, 5, bits[5]);
+      copy_upset(1, 2, 0, 6, bits[6]);
+      copy_upset(1, 3, 1, 7, bits[7]);
+      copy_upset(2, 0, 2, 8, bits[8]);
+      copy_upset(2, 1, 0, 7, 0);
+      copy_upset(2, 2, 1, 0, 8);
+      copy_upset(2, 3, 2, 1, 4);
+      slot_reloads[1] = 1;
+      slot_reloads[2] = 2;
+      injected_strip(11'h7FF, reloaded, 1'b1, "register upsets in each group");
+
+      // an SRAM word upset in one copy while another copy of the partition is reloaded
+      for (int p = 0; p < 3; p++) begin
+        schedule(0, REG_INJ_COPY, inject_copy_value(p, p, 1'b1, 0, 5 + 7 * p));
+        expect_any_upset(p, p, 1, 4);
+        copy_upset(0, p, (p + 1) % 3, 7, 2 + p);
+      end
+      slot_reloads[1] = 1;
+      slot_reloads[2] = 1;
+      injected_strip(11'h7FF, reloaded, 1'b1, "SRAM word upset beside a reload");
+
+      // two copies of one partition flagged at one boundary
+      reg_write(REG_IRQ_EN, 32'h2);
+      schedule(0, REG_INJ_COPY, inject_copy_value(3, 0, 1'b0, 7, 11));
+      schedule(0, REG_INJ_COPY, inject_copy_value(3, 1, 1'b0, 0, 2));
+      expect_any_upset(3, 0, 1, -1);
+      expect_any_upset(3, 1, 1, -1);
+      injected_strip(11'h7FF & ~(11'h1 << ST_WRAP), status_with(reloaded, ST_UNCORR, 1'b1) & ~(11'h1 << ST_WRAP), 1'b0,
+                     "two copies flagged");
+      check_irq(1'b1, "UNCORR with its enable");
+      reg_write(REG_CTRL, 32'h2);
+      check_irq(1'b0, "UNCORR cleared");
+      reg_write(REG_IRQ_EN, 32'h0);
+
+      // three different reads of the first load word, upset in two copies
+      reg_write(REG_INJ_COPY, inject_copy_value(2, 0, 1'b1, 0, 3));
+      reg_write(REG_INJ_COPY, inject_copy_value(2, 1, 1'b1, 0, 9));
+      expect_any_upset(2, 0, 0, -1);
+      expect_any_upset(2, 1, 0, -1);
+      injected_strip(11'h7FF & ~(11'h1 << ST_WRAP) & ~(11'h1 << ST_RELOADED),
+                     status_with(clean_status(model), ST_UNCORR, 1'b1) & ~(11'h1 << ST_WRAP), 1'b0,
+                     "three different reads");
+
+      injected_strip(11'h7FF, clean_status(model), 1'b1, "clean strip after the uncorrectable ones");
+
+      // a flag raised during the drain waits for the first boundary of the next strip
+      expect_results(model, 1'b0);
+      ready_mode = 3;
+      start_strip(1'b1);
+      send_frame();
+      wait_result_valid();
+      reg_write(REG_INJ_COPY, inject_copy_value(1, 2, 1'b0, 0, 6));
+      wait_core(20);
+      ready_mode = 0;
+      finish_strip(model, 11'h7FF, clean_status(model), "upset during the drain");
+      reg_check(REG_LOG + 16 * 1 + 4 * 2, 32'h0000_2003, "copy flagged during the drain");
+      injected_strip(11'h7FF, reloaded, 1'b1, "strip after a flag raised in the drain");
+    endtask
+
+    task test_inject_top();
+      bit [10:0] reloaded;
+      clear_log_expectations();
+      inject_program();
+      calibrate_schedule();
+      reloaded = status_with(clean_status(model), ST_RELOADED, 1'b1);
+
+      top_upset(0, 0, TOP_COMMAND, 4);
+      top_upset(1, 1, TOP_WEIGHT, 9);
+      top_upset(2, 2, TOP_SEQUENCER, 0);
+      top_upset(3, 1, TOP_RESET, 0);
+      slot_reloads[1] = 1;
+      slot_reloads[2] = 2;
+      slot_reloads[3] = 2;
+      injected_strip(11'h7FF & ~(11'h1 << ST_RELOADED), clean_status(model), 1'b1, "top upsets, first round");
+
+      top_upset(0, 1, TOP_COMMAND, 17);
+      top_upset(1, 2, TOP_WEIGHT, 100);
+      top_upset(2, 0, TOP_SEQUENCER, 3);
+      top_upset(3, 2, TOP_COMMAND, 10);
+      slot_reloads[1] = 1;
+      slot_reloads[2] = 2;
+      slot_reloads[3] = 2;
+      injected_strip(11'h7FF, reloaded, 1'b1, "top upsets, second round");
+
+      top_upset(0, 0, TOP_WEIGHT, 64);
+      top_upset(1, 1, TOP_SEQUENCER, 1);
+      top_upset(2, 2, TOP_RESET, 0);
+      top_upset(3, 0, TOP_SEQUENCER, 5);
+      injected_strip(11'h7FF & ~(11'h1 << ST_RELOADED), clean_status(model), 1'b1, "top upsets, third round");
+    endtask
+
+    // SEC-DED
+    task secded_strip(input bit [31:0] arm, input bit rewrite_weights, input bit [10:0] care,
+                                input bit [10:0] value, input bit check_data, input string what);
+      build_frame(model, 0, 0);
+      write_program(model);
+      expect_results(model, 1'b0);
+      check_values = check_data;
+      reg_write(REG_CTRL, 32'h2);
+      if (arm != 0)
+        reg_write(REG_INJ_STORE, arm);
+      if (rewrite_weights)
+        write_weights(model);
+      start_strip(1'b0);
+      send_frame();
+      finish_strip(model, care, value, what);
+    endtask
+
+    task check_sec_count(input int line_low, input int weight_low, input string what);
+      bit [31:0] value;
+      reg_read(REG_SEC_COUNT, value);
+      if (line_low == 0 && value[15:0] != 0 || value[15:0] < line_low)
+        fail($sformatf("%s: line buffer corrections %0d, expected %s", what, value[15:0], line_low ? "some" : "none"));
+      if (weight_low == 0 && value[31:16] != 0 || value[31:16] < weight_low)
+        fail($sformatf("%s: weight corrections %0d, expected %s", what, value[31:16], weight_low ? "some" : "none"));
+      $display("%s: SEC_COUNT %0d line buffer, %0d weight", what, value[15:0], value[31:16]);
+    endtask
+
+    task test_secded();
+      bit [10:0] clean;
+      bit [10:0] no_data;
+      set_geometry(model, 1, 6, 1, 2, 0);
+      model.layer_count = 1;
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 20);
+      layer_weights(model, 0, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      clean = clean_status(model);
+      no_data = 11'h7FF & ~(11'h1 << ST_WRAP);
+
+      // single errors in the line buffer
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 5, 0, 1'b0), 1'b0, 11'h7FF,
+                   status_with(clean, ST_LB_SEC, 1'b1), 1'b1, "line buffer data bit");
+      check_sec_count(1, 0, "line buffer data bit");
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 27, 0, 1'b0), 1'b0, 11'h7FF,
+                   status_with(clean, ST_LB_SEC, 1'b1), 1'b1, "line buffer check bit");
+      check_sec_count(1, 0, "line buffer check bit");
+
+      // a second arm replaces the first
+      reg_write(REG_INJ_STORE, inject_store_value(TARGET_LINE_BUFFER, 2, 9, 1'b1));
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 11, 0, 1'b0), 1'b0, 11'h7FF,
+                   status_with(clean, ST_LB_SEC, 1'b1), 1'b1, "second arm replaces the first");
+      check_sec_count(1, 0, "second arm replaces the first");
+
+      // a bit number out of range does nothing
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 40, 0, 1'b0), 1'b0, 11'h7FF, clean, 1'b1,
+                   "line buffer bit 40");
+      check_sec_count(0, 0, "line buffer bit 40");
+
+      // single errors in the weight store, each strip writing the weights again
+      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 40, 0, 1'b0), 1'b1, 11'h7FF,
+                   status_with(clean, ST_WS_SEC, 1'b1), 1'b1, "weight data bit");
+      check_sec_count(0, 1, "weight data bit");
+      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 69, 0, 1'b0), 1'b1, 11'h7FF,
+                   status_with(clean, ST_WS_SEC, 1'b1), 1'b1, "weight check bit");
+      check_sec_count(0, 1, "weight check bit");
+      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 12, 100, 1'b1), 1'b1, 11'h7FF,
+                   status_with(clean, ST_WS_SEC, 1'b1), 1'b1, "weight bit b out of range");
+      check_sec_count(0, 1, "weight bit b out of range");
+      write_weights(model);
+
+      // double errors are detected, raise irq with their enables, and are left uncorrected
+      reg_write(REG_IRQ_EN, 32'h08);
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 1, 20, 1'b1), 1'b0, no_data,
+                   status_with(11'h2, ST_LB_DED, 1'b1), 1'b0, "line buffer double error");
+      check_irq(1'b1, "LB_DED with its enable");
+      check_sec_count(0, 0, "line buffer double error");
+      reg_write(REG_IRQ_EN, 32'h10);
+      check_irq(1'b0, "LB_DED without its enable");
+      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 3, 66, 1'b1), 1'b1, no_data,
+                   status_with(11'h2, ST_WS_DED, 1'b1), 1'b0, "weight double error");
+      check_irq(1'b1, "WS_DED with its enable");
+      check_sec_count(0, 0, "weight double error");
+      reg_write(REG_IRQ_EN, 32'h0);
+
+      // a single error in every bit of the line buffer code, in the first word of each captured line
+      set_geometry(model, 1, 6, 1, 30, 0);
+      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0, 60);
+      layer_weights(model, 0, 1'b0);
+      write_weights(model);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame_start();
+      for (int y = 0; y < 30; y++) begin
+        reg_write(REG_INJ_STORE, inject_store_value(TARGET_LINE_BUFFER, y, 0, 1'b0));
+        send_lines(y, y + 1);
+      end
+      finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_LB_SEC, 1'b1), "every line buffer bit");
+      check_sec_count(1, 0, "every line buffer bit");
+
+      // a single error in every bit of the low weight code, one word each
+      set_geometry(model, 1, 6, 1, 1, 0);
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b0, 100);
+      set_layer(model, 1, 1'b1, 16, 8, 0, 1'b0, 136);
+      layer_weights(model, 0, 1'b0);
+      layer_weights(model, 1, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      reg_write(REG_WADDR, 100);
+      for (int n = 0; n < 108; n++) begin
+        reg_write(REG_INJ_STORE, inject_store_value(TARGET_WEIGHT_STORE, n % 72, 0, 1'b0));
+        for (int k = 0; k < 4; k++)
+          reg_write(REG_WDATA + 4 * k, model.weights[100 + n][32*k +: 32]);
+      end
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+      finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_WS_SEC, 1'b1), "every weight code bit");
+      check_sec_count(0, 1, "every weight code bit");
+
+      write_weights(model);
+      secded_strip(32'h0, 1'b0, 11'h7FF, clean_status(model), 1'b1, "clean strip after the upsets");
+      check_sec_count(0, 0, "clean strip");
+    endtask
+
+    // RESETS
+    task reset_program();
+      set_geometry(model, 4, 6, 1, 2, 1);
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b1, 0);
+      set_layer(model, 1, 1'b0, 8, 8, 0, 1'b0, 18);
+      layer_weights(model, 0, 1'b0);
+      layer_weights(model, 1, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+    endtask
+
+    task test_resets();
+      bit [31:0] rdata;
+      bit error;
+      bit done;
+      int waits;
+
+      reset_program();
+      write_weights(model);
+      run_strip(model, 1'b0, "before the resets");
+
+      // core reset alone, while the layers run
+      build_frame(model, 0, 0);
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+      wait_core(200);
+      #(($urandom_range(999, 0) / 1000.0) * core_period_ns * 1ns);
+      pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+      probe_first_access(5'h0, 1'b1, "core reset during layers");
+      reg_write(REG_IRQ_EN, 32'h0);
+      check_reset_values("core reset during layers");
+      run_strip(model, 1'b0, "after a core reset, weights kept");
+
+      // core reset alone, with words waiting in the result FIFO
+      build_frame(model, 0, 0);
+      write_program(model);
+      expect_results(model, 1'b0);
+      ready_mode = 3;
+      start_strip(1'b1);
+      send_frame();
+      wait_result_valid();
+      wait_core(40);
+      pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+      ready_mode = 0;
+      probe_first_access(5'h0, 1'b1, "core reset during the drain");
+      reg_write(REG_IRQ_EN, 32'h0);
+      wait_core(100);
+      run_strip(model, 1'b0, "after a core reset in the drain");
+
+      // camera reset alone in the middle of a captured line, with the capture taken from the next frame
+      build_frame(model, 1, 0);
+      write_program(model);
+      start_strip(1'b1);
+      fork
+        send_frame();
+        begin
+          wait_camera(model.first_line + 1, 7);
+          #(($urandom_range(999, 0) / 1000.0) * pixel_period_ns * 1ns);
+          pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+          ahb_transfer(1'b1, 1'b1, 1'b0, REG_STATUS, 32'h0, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+          if (error || rdata[ST_BUSY] !== 1'b1)
+            fail($sformatf("first access after a camera reset: %s, STATUS %h", error ? "ERROR" : "OKAY", rdata));
+        end
+      join
+      build_frame(model, 0, 0);
+      expect_results(model, 1'b0);
+      send_frame();
+      finish_strip(model, 11'h7FF, clean_status(model), "camera reset in a captured line");
+
+      // camera reset with a frame starting in the first pixel cycle after it. That frame comes twice,
+      // since the port may still be leaving reset at its start.
+      build_frame(model, 1, 0);
+      write_program(model);
+      start_strip(1'b1);
+      fork
+        send_frame();
+        begin
+          wait_camera(model.first_line, 3);
+          @(posedge cam_pclk);
+          #(pixel_period_ns * 0.3 * 1ns);
+          camera_abort = 1'b1;
+          pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+        end
+      join
+      camera_abort = 1'b0;
+      build_frame(model, 0, 0);
+      frame_vsync = 1;
+      expect_results(model, 1'b0);
+      send_frame();
+      send_frame();
+      finish_strip(model, 11'h7FF, clean_status(model), "frame start right after a camera reset");
+
+      // register port reset alone, with a status read in flight while the layers run
+      build_frame(model, 0, 0);
+      write_program(model);
+      reg_write(REG_IRQ_EN, 32'h1);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+      wait_core(100);
+      fork
+        ahb_transfer(1'b0, 1'b1, 1'b0, REG_STATUS, 32'h0, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+        begin
+          repeat (2) @(posedge hclk);
+          #(fabric_period_ns * 0.5 * 1ns);
+          pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+        end
+      join
+      if (done)
+        fail("status read completed across a register port reset");
+      probe_first_access(5'h1, 1'b0, "register port reset");
+      finish_strip(model, 11'h7FF, clean_status(model), "register port reset during layers");
+      reg_check(REG_CAPTURE, model.capture_value(), "CAPTURE kept over a register port reset");
+      reg_check(REG_TILE, model.tile_value(), "TILE kept over a register port reset");
+      reg_write(REG_IRQ_EN, 32'h1);
+      check_irq(1'b1, "DONE with its enable after a register port reset");
+      reg_write(REG_IRQ_EN, 32'h0);
+
+      // all three together in the middle of a captured line
+      build_frame(model, 0, 0);
+      write_program(model);
+      start_strip(1'b1);
+      fork
+        send_frame();
+        begin
+          wait_camera(model.first_line, 5);
+          #(($urandom_range(999, 0) / 1000.0) * 7.0 * 1ns);
+          camera_abort = 1'b1;
+          pulse_resets(1'b1, 1'b1, 1'b1, RESET_NS);
+          probe_first_access(5'h0, 1'b1, "all resets together");
+        end
+      join
+      camera_abort = 1'b0;
+      reg_write(REG_IRQ_EN, 32'h0);
+      check_reset_values("all resets together");
+      run_strip(model, 1'b0, "after all resets together");
+
+      reset_sweeps();
+      set_geometry(model, 4, 6, 1, 2, 1);
+      model.layer_count = 2;
+      run_strip(model, 1'b0, "after the reset sweeps");
+    endtask
+
+    // Resets at each cycle of a transfer between clocks
+    task reset_sweeps();
+      bit [31:0] rdata;
+      bit [31:0] now;
+      bit error;
+      bit done;
+      int waits;
+      bit [4:0] old_enable;
+      bit [4:0] new_enable;
+
+      // register port reset at each hclk cycle of a write
+      old_enable = 5'h0;
+      for (int k = 0; k < 12; k++) begin
+        new_enable = 5'(k + 1);
+        fork
+          ahb_transfer(1'b0, 1'b1, 1'b1, REG_IRQ_EN, {27'h0, new_enable}, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+          begin
+            @(posedge hclk);
+            repeat (k) @(posedge hclk);
+            #(($urandom_range(999, 0) / 1000.0) * fabric_period_ns * 1ns);
+            pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+          end
+        join
+        $display("register port reset in cycle %0d of a write: %s", k, done ? (error ? "ERROR" : "OKAY") : "cut");
+        wait_core_ready();
+        reg_read(REG_IRQ_EN, now);
+        if (now[4:0] !== old_enable && now[4:0] !== new_enable)
+          fail($sformatf("register port reset in cycle %0d of a write: IRQ_EN reads %h", k, now));
+        if (done && !error && now[4:0] !== new_enable)
+          fail($sformatf("register port reset in cycle %0d: OKAY write not performed", k));
+        old_enable = now[4:0];
+      end
+
+      // core reset at each core cycle of a write
+      for (int k = 0; k < 26; k++) begin
+        new_enable = 5'(k + 3);
+        fork
+          ahb_transfer(1'b0, 1'b1, 1'b1, REG_IRQ_EN, {27'h0, new_enable}, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+          begin
+            @(posedge hclk);
+            repeat (k) @(posedge core_clk);
+            #(($urandom_range(999, 0) / 1000.0) * core_period_ns * 1ns);
+            pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+          end
+        join
+        if (!done)
+          fail("write cut although hresetn stayed high");
+        $display("core reset in core cycle %0d of a write: %s", k, error ? "ERROR" : "OKAY");
+        wait_core_ready();
+        reg_read(REG_IRQ_EN, now);
+        if (now[4:0] !== 5'h0 && (error || now[4:0] !== new_enable))
+          fail($sformatf("core reset in cycle %0d of a write answered %s: IRQ_EN reads %h", k, error ? "ERROR" : "OKAY",
+                         now));
+      end
+      reg_write(REG_IRQ_EN, 32'h0);
+
+      // camera reset at each pixel cycle of a captured line, on one frame sent again and again, so that a
+      // line cut at its very end may be taken or dropped
+      set_geometry(model, 2, 2, 1, 1, 0);
+      model.layer_count = 1;
+      write_program(model);
+      build_frame(model, 0, 0);
+      set_line(0, 24, model.tile_span());
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      for (int k = -2; k < 28; k++) begin
+        fork
+          send_frame();
+          begin
+            wait_frame_cycle(k);
+            #(($urandom_range(999, 0) / 1000.0) * pixel_period_ns * 1ns);
+            pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+          end
+        join
+        camera_idle(3);
+      end
+      send_frame();
+      finish_strip(model, 11'h7FF, clean_status(model), "camera resets at each pixel of a line");
+
+      // core reset at each pixel cycle of a captured line
+      for (int k = -2; k < 28; k++) begin
+        write_program(model);
+        start_strip(1'b1);
+        fork
+          send_frame();
+          begin
+            wait_frame_cycle(k);
+            #(($urandom_range(999, 0) / 1000.0) * pixel_period_ns * 1ns);
+            pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+          end
+        join
+        wait_core_ready();
+      end
+    endtask
+
+    // REGISTER PORT ERRORS
+    task test_errors();
+      bit [31:0] rdata;
+      bit error;
+      bit done;
+      int waits;
+      bit [31:0] status;
+
+      reg_check(REG_ID, ID_VALUE, "ID");
+      reg_check(32'h0000_1000, ID_VALUE, "upper address bits ignored");
+
+      // field masks of the read-write registers
+      reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
+      reg_check(REG_IRQ_EN, 32'h0000_001F, "IRQ_EN fields");
+      reg_write(REG_CAPTURE, 32'hFFFF_FFFF);
+      reg_check(REG_CAPTURE, 32'h003F_07FF, "CAPTURE fields");
+      reg_write(REG_TILE, 32'hFFFF_FFFF);
+      reg_check(REG_TILE, 32'h31FF_07FF, "TILE fields");
+      reg_write(REG_PROGRAM, 32'hFFFF_FFFF);
+      reg_check(REG_PROGRAM, 32'h0000_0007, "PROGRAM fields");
+      reg_write(REG_LAYER + 28, 32'hFFFF_FFFF);
+      reg_check(REG_LAYER + 28, 32'h01FF_03FF, "LAYER7 fields");
+      reg_write(REG_WADDR, 32'hFFFF_FFFF);
+      reg_check(REG_WADDR, 32'h0000_01FF, "WADDR fields");
+      reg_write(REG_IRQ_EN, 32'h0);
+
+      // write-only registers read as 0
+      reg_check(REG_CTRL, 32'h0, "CTRL reads 0");
+      for (int k = 0; k < 4; k++)
+        reg_check(REG_WDATA + 4 * k, 32'h0, "WDATA reads 0");
+      reg_check(REG_INJ_COPY, 32'h0, "INJ_COPY reads 0");
+      reg_check(REG_INJ_STORE, 32'h0, "INJ_STORE reads 0");
+      reg_check(REG_INJ_TOP, 32'h0, "INJ_TOP reads 0");
+
+      // unmapped addresses, wrong sizes, read-only registers
+      expect_error(1'b0, 32'h01C, 32'h0, "unmapped");
+      expect_error(1'b1, 32'h030, 32'h5, "unmapped");
+      expect_error(1'b0, 32'h0AC, 32'h0, "unmapped");
+      expect_error(1'b1, 32'h3FC, 32'h5, "unmapped");
+      expect_error(1'b1, REG_ID, 32'h0, "write to ID");
+      expect_error(1'b1, REG_STATUS, 32'h7FF, "write to STATUS");
+      expect_error(1'b1, REG_DROPPED, 32'h0, "write to DROPPED");
+      expect_error(1'b1, REG_SEC_COUNT, 32'h0, "write to SEC_COUNT");
+      expect_error(1'b1, REG_LOG + 20, 32'h0, "write to LOG");
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2)
+          continue;
+        ahb_transfer(1'b0, 1'b1, 1'b1, REG_IRQ_EN, 32'h1F, 3'(size), TRANS_NONSEQ, rdata, error, done, waits);
+        if (!error)
+          fail($sformatf("write with hsize %0d answered OKAY", size));
+        ahb_transfer(1'b0, 1'b1, 1'b0, REG_ID, 32'h0, 3'(size), TRANS_NONSEQ, rdata, error, done, waits);
+        if (!error)
+          fail($sformatf("read with hsize %0d answered OKAY", size));
+      end
+      reg_check(REG_IRQ_EN, 32'h0, "IRQ_EN after refused writes");
+
+      // IDLE and BUSY transfers, and transfers with hsel low
+      ahb_transfer(1'b0, 1'b1, 1'b1, REG_IRQ_EN, 32'h1F, 3'd2, TRANS_IDLE, rdata, error, done, waits);
+      if (error || waits != 0)
+        fail("IDLE transfer not answered with a zero-wait OKAY");
+      ahb_transfer(1'b0, 1'b1, 1'b1, REG_IRQ_EN, 32'h1F, 3'd2, TRANS_BUSY, rdata, error, done, waits);
+      if (error || waits != 0)
+        fail("BUSY transfer not answered with a zero-wait OKAY");
+      ahb_transfer(1'b0, 1'b0, 1'b1, REG_IRQ_EN, 32'h1F, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+      if (error || waits != 0)
+        fail("unselected transfer not answered with a zero-wait OKAY");
+      reg_check(REG_IRQ_EN, 32'h0, "IRQ_EN after IDLE, BUSY and unselected writes");
+
+      // access while the core domain is in reset
+      hold_resets(1'b1, 1'b0, 1'b0);
+      #(200ns);
+      expect_error(1'b0, REG_ID, 32'h0, "read during core reset");
+      expect_error(1'b1, REG_IRQ_EN, 32'h1, "write during core reset");
+      release_resets(1'b1, 1'b0, 1'b0);
+      wait_core_ready();
+      check_reset_values("after core reset with refused accesses");
+
+      // writes while BUSY
+      set_geometry(model, 20, 24, 2, 3, 1);
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 0);
+      set_layer(model, 1, 1'b1, 8, 8, 0, 1'b1, 100);
+      layer_weights(model, 0, 1'b0);
+      layer_weights(model, 1, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      write_program(model);
+      reg_write(REG_IRQ_EN, 32'h1);
+      reg_write(REG_WADDR, 32'h55);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      check_irq(1'b0, "irq while BUSY");
+      read_status(status);
+      if (status[ST_BUSY] !== 1'b1 || status[ST_DONE] !== 1'b0)
+        fail($sformatf("STATUS %h after START", status));
+      expect_error(1'b1, REG_CTRL, 32'h1, "START while BUSY");
+      expect_error(1'b1, REG_CAPTURE, 32'h0, "CAPTURE while BUSY");
+      expect_error(1'b1, REG_TILE, 32'h0, "TILE while BUSY");
+      expect_error(1'b1, REG_PROGRAM, 32'h0, "PROGRAM while BUSY");
+      expect_error(1'b1, REG_LAYER + 4, 32'h0, "LAYER1 while BUSY");
+      expect_error(1'b1, REG_WADDR, 32'h0, "WADDR while BUSY");
+      expect_error(1'b1, REG_WDATA, 32'h0, "WDATA0 while BUSY");
+      expect_error(1'b1, REG_WDATA + 12, 32'h0, "WDATA3 while BUSY");
+      reg_write(REG_INJ_COPY, 32'h0);
+      reg_write(REG_INJ_STORE, 32'h0);
+      reg_write(REG_INJ_TOP, 32'h0);
+      reg_write(REG_CTRL, 32'h2);
+      read_status(status);
+      if (status[ST_BUSY] !== 1'b1)
+        fail("CLEAR while BUSY ended the strip");
+      send_frame();
+      reg_write(REG_CTRL, 32'h2);
+      finish_strip(model, 11'h7FF & ~(11'h1 << ST_WRAP), clean_status(model), "strip with refused writes");
+      reg_check(REG_CAPTURE, model.capture_value(), "CAPTURE after refused writes");
+      reg_check(REG_TILE, model.tile_value(), "TILE after refused writes");
+      reg_check(REG_PROGRAM, model.program_value(), "PROGRAM after refused writes");
+      reg_check(REG_LAYER + 4, model.layer_value(1), "LAYER1 after refused writes");
+      reg_check(REG_WADDR, 32'h55, "WADDR after refused writes");
+
+      // irq follows DONE and its enable
+      check_irq(1'b1, "DONE with its enable");
+      reg_write(REG_IRQ_EN, 32'h0);
+      check_irq(1'b0, "DONE without its enable");
+      reg_write(REG_IRQ_EN, 32'h1);
+      check_irq(1'b1, "enable set after DONE");
+      reg_write(REG_CTRL, 32'h2);
+      check_irq(1'b0, "DONE cleared");
+      check_status(11'h7FF, 11'h0, "STATUS after CLEAR");
+      reg_write(REG_IRQ_EN, 32'h0);
+
+      // the engine still runs a strip
+      run_strip(model, 1'b0, "strip after the refused accesses");
+    endtask
+
+  endclass
+
+  // MAIN
+  bench run;
+
+  initial begin
+    string test;
+    int seed;
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    model = new();
+    run = new();
+
+    run.power_on((test == "resets") ? RESET_NS : 2.5 * RESET_NS);
+    case (test)
+      "workload": begin
+        watchdog_us = 4000.0;
+        run.test_workload();
+      end
+      "random": begin
+        watchdog_us = 4000.0;
+        run.test_random(8, 15000);
+      end
+      "stalls": begin
+        watchdog_us = 2000.0;
+        run.test_stalls();
+      end
+      "window": begin
+        watchdog_us = 2000.0;
+        run.test_window();
+      end
+      "wrap": begin
+        watchdog_us = 2000.0;
+        run.test_wrap();
+      end
+      "inject": begin
+        watchdog_us = 3000.0;
+        run.test_inject();
+      end
+      "inject_top": begin
+        watchdog_us = 3000.0;
+        run.test_inject_top();
+      end
+      "secded": begin
+        watchdog_us = 3000.0;
+        run.test_secded();
+      end
+      "resets": begin
+        watchdog_us = 3000.0;
+        run.test_resets();
+      end
+      "errors": begin
+        watchdog_us = 2000.0;
+        run.test_errors();
+      end
+      default: fail($sformatf("no test named %s", test));
+    endcase
+
+    wait_core(20);
+    if (expected_words.size() != 0)
+      fail($sformatf("%0d result words never arrived", expected_words.size()));
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
