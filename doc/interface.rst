@@ -285,6 +285,9 @@ they reset to 0.
      - ``OVERRUN``
      - sticky: a captured line arrived while both line buffers were busy
 
+``irq`` is 0 while ``hresetn`` is asserted and shows the core's state again
+a few ``hclk`` cycles after it ends.
+
 ``CLEAR`` clears bits 1 to 10 of ``STATUS``, ``DROPPED``, ``SEC_COUNT`` and
 every copy's count, first boundary and wrap flags. ``irq`` is 1 while any of
 ``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``, ``WS_DED`` is set together with
@@ -360,8 +363,13 @@ weight broadcast upset is applied at the register's next load, as for the
 copies' weight register.
 
 With one set or one copy upset, the results still equal the reference
-model. Only the copy of the same index in the touched partitions is flagged,
-and it is reloaded at the next tile boundary.
+model, and no copy of another index is flagged. A register upset in a copy,
+or a set upset that reaches the copies' compared registers, flags the copy
+of the same index in the touched partitions, which is reloaded at the next
+tile boundary. A set upset that lands on a load word is outvoted when the
+copies write their vote of it and is logged nowhere, since the weight
+register is compared only at beats. A second ``INJ_COPY`` request to a copy
+whose first is still pending replaces it.
 
 Partition ports
 ===============

@@ -197,6 +197,28 @@ package conv_model_pkg;
       return sum;
     endfunction
 
+    // READS OF ONE STORED WORD
+    // Every column of every partition that lies inside the line reads its line buffer word once
+    function int line_word_reads(int y, int word);
+      int count = 0;
+      for (int q = 0; q < PARTS; q++)
+        for (int x = 0; x < tile_span(); x++) begin
+          int column = tile_column(q, x);
+          if (column >= 0 && column < line_length[y] && column < LINE_PIXELS && column / 3 == word)
+            count++;
+        end
+      return count;
+    endfunction
+
+    // A layer reads each of its weight words once for every pixel of the tile
+    function int weight_word_reads(int address);
+      int count = 0;
+      for (int i = 0; i < layer_count; i++)
+        if (address >= weight_base[i] && address < weight_base[i] + weight_words(i))
+          count += pixel_count();
+      return count;
+    endfunction
+
     // PROGRAM RULES
     function string check();
       int span = tile_span();

@@ -417,6 +417,28 @@ module conv_engine_tb;
     -> bus_end;
   end
 
+  // LINE ACCOUNTING
+  // What DROPPED must count, followed from the lines as they are driven. After a reset the port waits for
+  // the next frame start, and a frame that starts before the window's last line restarts the capture.
+  int lines_dropped = 0;
+  bit port_waiting = 1'b1;
+  bit capture_armed = 1'b0;
+  bit capture_open = 1'b0;                      // the frame being driven is the capture frame
+  int capture_first = 0;
+  int capture_last = 0;
+
+  function automatic void count_line_end(int y);
+    if (port_waiting)
+      return;
+    if (capture_open && y >= capture_first && y <= capture_last) begin
+      if (y == capture_last) begin
+        capture_armed = 1'b0;
+        capture_open = 1'b0;
+      end
+    end else
+      lines_dropped++;
+  endfunction
+
   // CAMERA DRIVER
   localparam int CAMERA_IDLE = 0;
   localparam int CAMERA_FRAME_START = 1;
@@ -433,7 +455,7 @@ module conv_engine_tb;
   int camera_pixel = -1;
   int capture_last_line = -1;                   // the frame line whose end starts the strip's timing
   longint capture_end_cycle = 0;
-  int lines_sent = 0;
+  int lines_sent = 0;                           // lines driven to their end, counted at the end of href
   bit camera_abort = 1'b0;                      // the camera stops its frame, as a camera reset would
 
   event camera_start;
@@ -482,7 +504,14 @@ module conv_engine_tb;
       cam_href = 1'b0;
       cam_data = 8'($urandom);
       camera_pixel = -1;
+
+      // a gap of -1 ends the line with the rising edge of the next frame's vsync
+      if (frame_gap[y] < 0) begin
+        cam_vsync = 1'b1;
+        vsync_early = 1'b1;
+      end
       lines_sent++;
+      count_line_end(y);
       if (y == capture_last_line)
         capture_end_cycle = core_cycles;
       repeat (frame_gap[y]) begin
@@ -493,17 +522,26 @@ module conv_engine_tb;
     camera_line = -1;
   endtask
 
+  bit vsync_early = 1'b0;
+
   task automatic drive_frame_start();
-    @(negedge cam_pclk);
+    if (!vsync_early)
+      @(negedge cam_pclk);
+    vsync_early = 1'b0;
     cam_vsync = 1'b1;
+    port_waiting = 1'b0;
+    capture_open = capture_armed;
     cam_href = 1'b0;
     repeat (frame_vsync) @(negedge cam_pclk);
     cam_vsync = 1'b0;
     repeat (frame_lead) @(negedge cam_pclk);
   endtask
 
+  bit camera_busy = 1'b0;
+
   initial forever begin
     @(camera_start);
+    camera_busy = 1'b1;
     case (camera_command)
       CAMERA_IDLE: drive_idle(camera_to);
       CAMERA_FRAME_START: drive_frame_start();
@@ -513,18 +551,31 @@ module conv_engine_tb;
         drive_lines(camera_from, camera_to);
       end
     endcase
+    camera_busy = 1'b0;
     -> camera_end;
   end
 
   // RESET DRIVER
   event reset_change;
   bit [2:0] reset_held = 3'b000;                // core, camera, register port
+  bit bypass_held = 1'b0;                       // test_mode with scan_en low
 
   initial forever begin
     @(reset_change);
+    if (reset_held[1] && cam_rst_n && !port_waiting && camera_pixel >= 0)
+      lines_dropped++;
+    if (reset_held[0]) begin
+      capture_armed = 1'b0;
+      capture_open = 1'b0;
+    end
+    if (reset_held[1:0] != 2'b00) begin
+      port_waiting = 1'b1;
+      capture_open = 1'b0;
+    end
     core_rst_n = !reset_held[0];
     cam_rst_n = !reset_held[1];
     hresetn = !reset_held[2];
+    test_mode = bypass_held;
   end
 
   // Procedures of the bench sit in a class, so that the simulator builds each once instead of at every call
@@ -564,7 +615,16 @@ module conv_engine_tb;
       access(1'b1, address, value, rdata, error);
       if (error)
         fail($sformatf("write of %h to %03h answered ERROR", value, address));
+      note_write(address, value);
     endtask
+
+    // The bench keeps its own image of what a write changes, for the checks at the end of each strip
+    function void note_write(bit [31:0] address, bit [31:0] value);
+      if (address[11:0] == REG_IRQ_EN[11:0])
+        irq_enable = value[4:0];
+      if (address[11:0] == REG_CTRL[11:0] && value[1])
+        note_clear();
+    endfunction
 
     task reg_read(input bit [31:0] address, output bit [31:0] value);
       bit error;
@@ -643,6 +703,7 @@ module conv_engine_tb;
     function new();
       for (int slot = 0; slot < 4; slot++)
         slot_reloads[slot] = 0;
+      note_core_reset(1'b0);
     endfunction
 
     task camera_request(input int command, input int from, input int to);
@@ -855,6 +916,129 @@ module conv_engine_tb;
       end
     endtask
 
+    // EXPECTED COUNTS
+    // Counts run from the last CLEAR or core reset. Flags are what each copy must show at the end of a strip.
+    bit [4:0] irq_enable = 5'h0;
+    int dropped_mark = 0;                         // lines_dropped at the last clear
+    bit dropped_known = 1'b1;
+    int line_corrections = 0;                     // -1 where the bench cannot tell
+    int weight_corrections = 0;
+    int log_min[PARTS][3];
+    int log_max[PARTS][3];
+    int log_first[PARTS][3];                      // -1 any, else the first boundary
+    int flag_expected[PARTS][3];                  // 0 clear, 1 set, -1 either
+
+    function void clear_log_expectations();
+      for (int p = 0; p < PARTS; p++)
+        for (int k = 0; k < 3; k++) begin
+          log_min[p][k] = 0;
+          log_max[p][k] = 0;
+          log_first[p][k] = -1;
+        end
+    endfunction
+
+    // The log expectations are set before the strip's CLEAR and dropped after its checks
+    function void note_clear();
+      dropped_mark = lines_dropped;
+      dropped_known = 1'b1;
+      line_corrections = 0;
+      weight_corrections = 0;
+    endfunction
+
+    // A core reset in the middle of a frame leaves the camera port waiting for the next frame start
+    function void note_core_reset(bit frame_cut);
+      note_clear();
+      clear_log_expectations();
+      irq_enable = 5'h0;
+      dropped_known = !frame_cut;
+      for (int p = 0; p < PARTS; p++)
+        for (int k = 0; k < 3; k++)
+          flag_expected[p][k] = 0;
+    endfunction
+
+    function int dropped_now();
+      return lines_dropped - dropped_mark;
+    endfunction
+
+    // One disagreeing cycle per upset, except the weight register, which is compared in each of the four
+    // beats that use the upset word.
+    function void expect_copy_upset(int part, int copy, int group);
+      expect_count(part, copy, (group == 2) ? 4 : 1, group);
+    endfunction
+
+    function void expect_count(int part, int copy, int count, int first);
+      if (log_max[part][copy] == 0 && count > 0)
+        log_first[part][copy] = first;
+      else if (log_max[part][copy] != log_min[part][copy])
+        log_first[part][copy] = -1;
+      log_min[part][copy] += count;
+      log_max[part][copy] += count;
+    endfunction
+
+    function void expect_any_upset(int part, int copy, int min_count, int first);
+      if (log_max[part][copy] == 0 && min_count > 0)
+        log_first[part][copy] = first;
+      else if (log_max[part][copy] == 0 || log_min[part][copy] == 0)
+        log_first[part][copy] = -1;
+      log_min[part][copy] += min_count;
+      log_max[part][copy] = 255;
+    endfunction
+
+    task check_logs(input string what);
+      bit [31:0] value;
+      for (int p = 0; p < PARTS; p++)
+        for (int k = 0; k < 3; k++) begin
+          int count;
+          int high;
+          read_log(p, k, value);
+          count = value[8:1];
+          high = (log_max[p][k] > 255) ? 255 : log_max[p][k];
+          if (value[31:14] !== 18'h0)
+            fail($sformatf("%s: LOG of partition %0d copy %0d reads %h", what, p, k, value));
+          if (flag_expected[p][k] >= 0 && value[0] !== flag_expected[p][k][0])
+            fail($sformatf("%s: partition %0d copy %0d flag %0d, expected %0d", what, p, k, value[0],
+                           flag_expected[p][k]));
+          if (count < log_min[p][k] && !(log_min[p][k] > 255 && count == 255) || count > high)
+            fail($sformatf("%s: partition %0d copy %0d counted %0d disagreements, expected %0d to %0d", what, p, k,
+                           count, log_min[p][k], log_max[p][k]));
+          if (value[13] !== (count > 0))
+            fail($sformatf("%s: partition %0d copy %0d first-recorded bit %0d with count %0d", what, p, k, value[13],
+                           count));
+          if (count == 0 && value[12:9] !== 4'h0)
+            fail($sformatf("%s: partition %0d copy %0d shows boundary %0d with count 0", what, p, k, value[12:9]));
+          if (count > 0 && log_first[p][k] >= 0 && value[12:9] !== log_first[p][k])
+            fail($sformatf("%s: partition %0d copy %0d first boundary %0d, expected %0d", what, p, k, value[12:9],
+                           log_first[p][k]));
+          if (count > 0 || value[0])
+            $display("%s: partition %0d copy %0d flag %0d count %0d first boundary %0d", what, p, k, value[0], count,
+                     value[12:9]);
+        end
+    endtask
+
+    task check_counts(input string what);
+      bit [31:0] value;
+      if (dropped_known) begin
+        reg_read(REG_DROPPED, value);
+        if (value !== dropped_now())
+          fail($sformatf("%s: DROPPED reads %0d, expected %0d", what, value, dropped_now()));
+      end
+      reg_read(REG_SEC_COUNT, value);
+      if (line_corrections >= 0 && value[15:0] !== line_corrections)
+        fail($sformatf("%s: %0d line buffer corrections, expected %0d", what, value[15:0], line_corrections));
+      if (weight_corrections >= 0 && value[31:16] !== weight_corrections)
+        fail($sformatf("%s: %0d weight corrections, expected %0d", what, value[31:16], weight_corrections));
+      if (value != 0)
+        $display("%s: SEC_COUNT %0d line buffer, %0d weight", what, value[15:0], value[31:16]);
+    endtask
+
+    // irq is the OR of the enabled events, seen through a synchronizer
+    task check_irq_level(input bit [31:0] status, input string what);
+      bit expected;
+      expected = |(irq_enable & {status[ST_WS_DED], status[ST_LB_DED], status[ST_WRAP], status[ST_UNCORR],
+                                 status[ST_DONE]});
+      check_irq(expected, what);
+    endtask
+
     // STRIPS
     task expect_results(conv_model m, input bit allow_illegal);
       string problem;
@@ -878,6 +1062,10 @@ module conv_engine_tb;
       if (clear)
         reg_write(REG_CTRL, 32'h2);
       reg_write(REG_CTRL, 32'h1);
+      capture_first = model.first_line;
+      capture_last = model.first_line + model.strip_height() - 1;
+      capture_armed = 1'b1;
+      capture_open = 1'b0;
     endtask
 
     function longint strip_budget(conv_model m);
@@ -911,8 +1099,9 @@ module conv_engine_tb;
     task check_status(input bit [10:0] care, input bit [10:0] value, input string what);
       bit [31:0] status;
       read_status(status);
-      if ((status[10:0] & care) !== (value & care))
-        fail($sformatf("%s: STATUS %03h, expected %03h under mask %03h", what, status[10:0], value, care));
+      if ((status[10:0] & care) !== (value & care) || status[31:11] !== 21'h0)
+        fail($sformatf("%s: STATUS %03h, expected %03h under mask %03h", what, status, value, care));
+      last_status = status;
     endtask
 
     function bit [10:0] clean_status(conv_model m);
@@ -922,9 +1111,19 @@ module conv_engine_tb;
       return value;
     endfunction
 
+    // Every strip ends with the full status, every copy's log, the counts and irq checked
+    bit [31:0] last_status = 32'h0;
+
     task finish_strip(conv_model m, input bit [10:0] care, input bit [10:0] value, input string what);
       wait_strip_end(m);
       check_status(care, value, what);
+      check_logs(what);
+      check_counts(what);
+      check_irq_level(last_status, what);
+      clear_log_expectations();
+      for (int p = 0; p < PARTS; p++)
+        for (int k = 0; k < 3; k++)
+          flag_expected[p][k] = 0;
       $display("%s: %0d words%s, %0d stalls, %0d core cycles from the last line", what, word_index,
                check_values ? " as the model" : "", stall_starts, last_word_cycle - capture_end_cycle);
     endtask
@@ -948,10 +1147,23 @@ module conv_engine_tb;
     endtask
 
     task hold_resets(input bit core, input bit camera, input bit fabric);
-      if (core)
+      if (core) begin
         drop_expectations();
+        note_core_reset(camera_busy);
+      end
+      if (camera && camera_busy)
+        dropped_known = 1'b0;
       reset_held |= {fabric, camera, core};
       -> reset_change;
+
+      // assertion acts at once, with no clock edge, once the power-on reset has set a known state
+      #(1ns);
+      if (!monitor_on)
+        return;
+      if (core && res_valid !== 1'b0)
+        fail("res_valid not low at once when core_rst_n is asserted");
+      if (fabric && (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0))
+        fail($sformatf("hreadyout %b, hresp %b, irq %b at once when hresetn is asserted", hreadyout, hresp, irq));
     endtask
 
     task release_resets(input bit core, input bit camera, input bit fabric);
@@ -961,8 +1173,16 @@ module conv_engine_tb;
 
     task pulse_resets(input bit core, input bit camera, input bit fabric, input real length_ns);
       hold_resets(core, camera, fabric);
-      #(length_ns * 1ns);
+      #((length_ns - 1.0) * 1ns);
+      if (fabric && (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0))
+        fail($sformatf("hreadyout %b, hresp %b, irq %b while hresetn is asserted", hreadyout, hresp, irq));
       release_resets(core, camera, fabric);
+    endtask
+
+    task set_bypass(input bit value);
+      bypass_held = value;
+      -> reset_change;
+      wait_core(4);
     endtask
 
     // A write in the first hclk cycle after a reset ends is either refused with ERROR and changes nothing,
@@ -980,6 +1200,7 @@ module conv_engine_tb;
         fail({what, ": access after reset cut off"});
       wait_core_ready();
       reg_read(REG_IRQ_EN, now);
+      irq_enable = now[4:0];
       if (!error && now[4:0] !== marker)
         fail($sformatf("%s: write in the first cycle after reset answered OKAY but IRQ_EN reads %h", what, now));
       if (error && now[4:0] !== (core_was_reset ? 5'h0 : old_enable))
@@ -1006,14 +1227,16 @@ module conv_engine_tb;
       reg_check(REG_CAPTURE, 32'h0, what);
       reg_check(REG_TILE, 32'h0, what);
       reg_check(REG_PROGRAM, 32'h0, what);
-      reg_check(REG_LAYER, 32'h0, what);
+      for (int i = 0; i < MAX_LAYERS; i++)
+        reg_check(REG_LAYER + 4 * i, 32'h0, what);
+      reg_check(REG_WADDR, 32'h0, what);
       reg_check(REG_DROPPED, 32'h0, what);
       reg_check(REG_SEC_COUNT, 32'h0, what);
       for (int p = 0; p < PARTS; p++)
         for (int k = 0; k < 3; k++)
           reg_check(REG_LOG + 16 * p + 4 * k, 32'h0, what);
-      if (irq !== 1'b0)
-        fail({what, ": irq is not low"});
+      if (irq !== 1'b0 || res_valid !== 1'b0 || hreadyout !== 1'b1)
+        fail($sformatf("%s: irq %b, res_valid %b, hreadyout %b", what, irq, res_valid, hreadyout));
     endtask
 
     task check_irq(input bit expected, input string what);
@@ -1210,12 +1433,69 @@ module conv_engine_tb;
       ready_mode = 0;
     endtask
 
-    // CAPTURE WINDOW
-    int dropped_expected = 0;
+    // DRAIN VOTE
+    // Every word is 0000FFFF, so that a read register upset of any bit in one copy must be outvoted in the
+    // drain. The drain pauses with the FIFO full, an upset is asked for, and ready pulses for two or three
+    // words, so the upset lands on a read of the partition being drained. A single word would free no
+    // credit for a new read while the FIFO is full. The tile has 63 words, so the reloads that follow copy
+    // an odd number of words.
+    task drain_program();
+      set_geometry(model, 0, 21, 0, 3, 0);
+      model.layer_count = 1;
+      set_layer(model, 0, 1'b0, 4, 4, 7, 1'b0, 400);
+      for (int o = 0; o < 4; o++)
+        for (int c = 0; c < 4; c++)
+          model.set_weight(0, o, 0, c, (o < 2 && c == 0) ? -1 : 0);
+      write_weights(model);
+      write_program(model);
+    endtask
 
+    task drain_round(input int round, input bit reload);
+      int per_part;
+      build_frame(model, 0, 0);
+      for (int y = 0; y < frame_line_count; y++)
+        for (int x = 0; x < FRAME_PIXELS; x++)
+          frame_pixels[y][x] = 8'd255;
+      expect_results(model, 1'b0);
+      per_part = strip_words / PARTS;
+      start_strip(1'b1);
+      send_frame();
+      for (int p = 0; p < PARTS; p++) begin
+        int k = (p + round) % 3;
+        ready_mode = 0;
+        wait_words(p * per_part + 1);
+        ready_mode = 3;
+        for (int n = 0; n < 8; n++) begin
+          wait_core(30);
+          reg_write(REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 4, (8 * p + n + 11 * round) % 32));
+          ready_mode = 0;
+          wait_core(2 + n % 2);
+          ready_mode = 3;
+        end
+        expect_count(p, k, 8, 4);
+        flag_expected[p][k] = 1;
+      end
+      ready_mode = 0;
+      finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_RELOADED, reload),
+                   $sformatf("read upsets in the drain, round %0d", round));
+    endtask
+
+    task test_drain_votes();
+      drain_program();
+      for (int round = 0; round < 3; round++)
+        drain_round(round, round > 0);
+      build_frame(model, 0, 0);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+      finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_RELOADED, 1'b1),
+                   "reload of the copies flagged in the drain");
+    endtask
+
+    // CAPTURE WINDOW
     task check_dropped(input string what);
       camera_idle(40);
-      reg_check(REG_DROPPED, dropped_expected, what);
+      reg_check(REG_DROPPED, dropped_now(), what);
     endtask
 
     task idle_lines(input int count);
@@ -1227,7 +1507,6 @@ module conv_engine_tb;
       end
       capture_last_line = -1;
       send_frame();
-      dropped_expected += count;
     endtask
 
     task window_strip(input string what);
@@ -1235,7 +1514,6 @@ module conv_engine_tb;
       expect_results(model, 1'b0);
       start_strip(1'b0);
       send_frame();
-      dropped_expected += frame_line_count - model.strip_height();
       finish_strip(model, 11'h7FF & ~(11'h1 << ST_WRAP), clean_status(model), what);
       idle_lines(3);
       check_dropped(what);
@@ -1247,7 +1525,6 @@ module conv_engine_tb;
       layer_weights(model, 0, 1'b0);
       write_weights(model);
       reg_write(REG_CTRL, 32'h2);
-      dropped_expected = 0;
       idle_lines(4);
       check_dropped("lines before any START");
 
@@ -1278,6 +1555,23 @@ module conv_engine_tb;
       build_frame(model, 2, 0);
       window_strip("S of 0");
 
+      // the window's last line ends with the next frame's vsync, and is whole
+      set_geometry(model, 3, 10, 1, 2, 1);
+      build_frame(model, 0, 0);
+      frame_gap[2] = -1;
+      window_strip("last line ended by vsync");
+
+      // a short line ends while the line before it is still being loaded, so both buffers are full
+      set_geometry(model, 0, 60, 2, 3, 0);
+      model.k3[0] = 1'b0;
+      build_frame(model, 0, 0);
+      set_line(0, 250, model.tile_span());
+      frame_gap[0] = 1;
+      set_line(1, 10, model.tile_span());
+      frame_gap[1] = 2 * frame_gap[1];
+      window_strip("both line buffers full");
+      model.k3[0] = 1'b1;
+
       // START armed mid-frame, so that the rest of that frame is dropped and the next one captured
       set_geometry(model, 37, 12, 0, 2, 2);
       build_frame(model, 2, 0);
@@ -1287,11 +1581,9 @@ module conv_engine_tb;
       send_lines(0, 3);
       start_strip(1'b0);
       send_lines(3, frame_line_count);
-      dropped_expected += frame_line_count;
       build_frame(model, 1, 0);
       expect_results(model, 1'b0);
       send_frame();
-      dropped_expected += frame_line_count - model.strip_height();
       finish_strip(model, 11'h7FF & ~(11'h1 << ST_WRAP), clean_status(model), "START armed mid-frame");
       check_dropped("START armed mid-frame");
     endtask
@@ -1373,12 +1665,15 @@ module conv_engine_tb;
     // captured line, with the load and drain latency measured on a clean strip of the same program.
     longint load_latency = 0;
 
-    function longint layer_middle(conv_model m, int layer, int reloads_before);
+    function longint layer_start(conv_model m, int layer, int reloads_before);
       longint cycle = capture_end_cycle + load_latency;
       for (int k = 0; k < layer; k++)
         cycle += m.layer_beats(k) + LAYER_GAP;
-      cycle += reloads_before * (2 * m.pixel_count() * 4 + 40);
-      return cycle + m.layer_beats(layer) / 2;
+      return cycle + reloads_before * (2 * m.pixel_count() * 4 + 40);
+    endfunction
+
+    function longint layer_middle(conv_model m, int layer, int reloads_before);
+      return layer_start(m, layer, reloads_before) + m.layer_beats(layer) / 2;
     endfunction
 
     task inject_program();
@@ -1408,70 +1703,12 @@ module conv_engine_tb;
                capture_end_cycle, layers);
     endtask
 
-    // Expected log of one copy
-    int log_min[PARTS][3];
-    int log_max[PARTS][3];
-    int log_first[PARTS][3];                      // -1 any, else the first boundary
-
-    function void clear_log_expectations();
-      for (int p = 0; p < PARTS; p++)
-        for (int k = 0; k < 3; k++) begin
-          log_min[p][k] = 0;
-          log_max[p][k] = 0;
-          log_first[p][k] = -1;
-        end
-    endfunction
-
-    // One disagreeing cycle per upset, except the weight register, which is compared in each of the up to
-    // four beats that use the upset word.
-    function void expect_copy_upset(int part, int copy, int group);
-      int low = 1;
-      int high = (group == 2) ? 4 : 1;
-      if (log_max[part][copy] == 0 && low > 0)
-        log_first[part][copy] = group;
-      else if (log_max[part][copy] == 0 || log_min[part][copy] == 0)
-        log_first[part][copy] = -1;
-      log_min[part][copy] += low;
-      log_max[part][copy] += high;
-    endfunction
-
-    function void expect_any_upset(int part, int copy, int min_count, int first);
-      if (log_max[part][copy] == 0 && min_count > 0)
-        log_first[part][copy] = first;
-      else if (log_max[part][copy] == 0 || log_min[part][copy] == 0)
-        log_first[part][copy] = -1;
-      log_min[part][copy] += min_count;
-      log_max[part][copy] = 255;
-    endfunction
-
-    task check_logs(input string what);
-      bit [31:0] value;
-      for (int p = 0; p < PARTS; p++)
-        for (int k = 0; k < 3; k++) begin
-          int count;
-          read_log(p, k, value);
-          count = value[8:1];
-          if (value[0])
-            fail($sformatf("%s: partition %0d copy %0d still flagged after the strip", what, p, k));
-          if (count < log_min[p][k] || count > log_max[p][k])
-            fail($sformatf("%s: partition %0d copy %0d counted %0d disagreements, expected %0d to %0d", what, p, k,
-                           count, log_min[p][k], log_max[p][k]));
-          if (value[13] !== (count > 0))
-            fail($sformatf("%s: partition %0d copy %0d first-recorded bit %0d with count %0d", what, p, k, value[13],
-                           count));
-          if (count > 0 && log_first[p][k] >= 0 && value[12:9] !== log_first[p][k])
-            fail($sformatf("%s: partition %0d copy %0d first boundary %0d, expected %0d", what, p, k, value[12:9],
-                           log_first[p][k]));
-          if (count > 0)
-            $display("%s: partition %0d copy %0d count %0d first boundary %0d", what, p, k, count, value[12:9]);
-        end
-    endtask
-
     // One strip with upsets in the middle of chosen layers, on the frame of the clean strip.
     // Each slot lists its injection register writes and the reloads expected before its layer.
     bit [31:0] slot_address[4][$];
     bit [31:0] slot_value[4][$];
     int slot_reloads[4];
+    bit slot_early = 1'b0;                        // from the start of the layer instead of its middle
 
     task injected_strip(input bit [10:0] care, input bit [10:0] value, input bit check_data,
                                   input string what);
@@ -1481,19 +1718,20 @@ module conv_engine_tb;
       send_frame();
       for (int slot = 0; slot < 4; slot++) begin
         if (slot_address[slot].size() > 0) begin
-          wait_cycle(layer_middle(model, slot, slot_reloads[slot]) - 30);
+          if (slot_early)
+            wait_cycle(layer_start(model, slot, slot_reloads[slot]) + 80);
+          else
+            wait_cycle(layer_middle(model, slot, slot_reloads[slot]) - 30);
           for (int n = 0; n < slot_address[slot].size(); n++)
             reg_write(slot_address[slot][n], slot_value[slot][n]);
         end
       end
       finish_strip(model, care, value, what);
-      check_logs(what);
       for (int slot = 0; slot < 4; slot++) begin
         slot_address[slot].delete();
         slot_value[slot].delete();
         slot_reloads[slot] = 0;
       end
-      clear_log_expectations();
     endtask
 
     task schedule(input int slot, input bit [31:0] address, input bit [31:0] value);
@@ -1525,6 +1763,101 @@ module conv_engine_tb;
       base[index] = value;
       return base;
     endfunction
+
+    // EVERY GROUP OF EVERY COPY
+    // Round r upsets copy (p + r) mod 3 of partition p, so that one copy per partition is flagged at each
+    // boundary. Layer 0 takes groups 0 to 2 and layer 1 the rest. Layer 2 upsets SRAM words, each read
+    // once per output group by the 1x1 layer 3, with register fields that must be ignored. Layer 3 takes
+    // upsets that must do nothing.
+    int group_width[9] = '{18, 5, 128, 23, 32, 40, 64, 80, 32};
+
+    task round_program();
+      set_geometry(model, 6, 8, 1, 3, 1);
+      model.layer_count = 4;
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1, 200);
+      for (int i = 1; i < 4; i++)
+        set_layer(model, i, 1'b0, 16, 16, 0, i[0], 236 + 16 * (i - 1));
+      for (int i = 0; i < 4; i++)
+        layer_weights(model, i, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      write_program(model);
+    endtask
+
+    task group_round(input int round, input bit pending, input string what);
+      for (int p = 0; p < PARTS; p++) begin
+        int k = (p + round) % 3;
+        if (pending)
+          expect_count(p, k, 1, 4);
+        for (int group = 0; group < 9; group++)
+          copy_upset((group < 3) ? 0 : 1, p, k, group, $urandom_range(group_width[group] - 1, 0));
+        for (int group = 0; group < 9; group++) begin
+          int width = (group_width[group] < 32) ? group_width[group] : 32;
+          schedule(2, REG_INJ_COPY, inject_copy_value(p, k, 1'b1, group, $urandom_range(width - 1, 0)));
+          expect_count(p, k, 4, 4);
+        end
+        schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 9 + $urandom_range(6, 0), $urandom_range(127, 0)));
+        schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 1, $urandom_range(127, 5)));
+        schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 4, $urandom_range(127, 32)));
+        schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b1, 0, $urandom_range(127, 32)));
+      end
+      slot_reloads[1] = 1;
+      slot_reloads[2] = 2;
+      slot_reloads[3] = 2;
+      slot_early = 1'b1;
+      injected_strip(11'h7FF, status_with(clean_status(model), ST_RELOADED, 1'b1), 1'b1, what);
+      slot_early = 1'b0;
+    endtask
+
+    // A read register upset asked for while idle waits for the first read of the next strip, and a later
+    // request to another copy must not replace it
+    task pending_upsets(input int round);
+      for (int p = 0; p < PARTS; p++)
+        reg_write(REG_INJ_COPY, inject_copy_value(p, (p + round) % 3, 1'b0, 4, $urandom_range(31, 0)));
+      reg_write(REG_INJ_COPY, inject_copy_value(0, (round + 1) % 3, 1'b0, 12, 3));
+    endtask
+
+    task test_group_rounds();
+      clear_log_expectations();
+      round_program();
+      calibrate_schedule();
+      for (int round = 0; round < 3; round++) begin
+        if (round > 0)
+          pending_upsets(round);
+        group_round(round, round > 0, $sformatf("every group, round %0d", round));
+      end
+    endtask
+
+    // COUNT SATURATION
+    // Sixteen SRAM words of layer 0 upset in one copy per partition. The 3x3 layer 1 reads each of them at
+    // least 16 times, so every count must stop at 255.
+    task test_saturation();
+      set_geometry(model, 5, 8, 1, 4, 0);
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1, 300);
+      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b0, 336);
+      layer_weights(model, 0, 1'b0);
+      layer_weights(model, 1, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+
+      // layer 0 has started once its tile is loaded, and runs for 5760 cycles
+      wait_cycle(capture_end_cycle + 300);
+      for (int n = 0; n < 16; n++)
+        for (int p = 0; p < PARTS; p++)
+          reg_write(REG_INJ_COPY, inject_copy_value(p, p % 3, 1'b1, 0, $urandom_range(31, 0)));
+      for (int p = 0; p < PARTS; p++)
+        expect_count(p, p % 3, 300, 4);
+      finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_RELOADED, 1'b1), "count saturation");
+    endtask
 
     task test_inject();
       int bits[9] = '{3, 0, 77, 0, 13, 20, 5, 19, 30};
@@ -1594,8 +1927,9 @@ module conv_engine_tb;
       reg_write(REG_INJ_COPY, inject_copy_value(1, 2, 1'b0, 0, 6));
       wait_core(20);
       ready_mode = 0;
+      expect_count(1, 2, 1, 0);
+      flag_expected[1][2] = 1;
       finish_strip(model, 11'h7FF, clean_status(model), "upset during the drain");
-      reg_check(REG_LOG + 16 * 1 + 4 * 2, 32'h0000_2003, "copy flagged during the drain");
       injected_strip(11'h7FF, reloaded, 1'b1, "strip after a flag raised in the drain");
     endtask
 
@@ -1632,8 +1966,9 @@ module conv_engine_tb;
     endtask
 
     // SEC-DED
-    task secded_strip(input bit [31:0] arm, input bit rewrite_weights, input bit [10:0] care,
-                                input bit [10:0] value, input bit check_data, input string what);
+    // The armed upset lands in the first word written, word 0 of line 0 or the first weight word
+    task secded_strip(input bit [31:0] arm, input bit rewrite_weights, input int line_reads, input int weight_reads,
+                      input bit [10:0] care, input bit [10:0] value, input bit check_data, input string what);
       build_frame(model, 0, 0);
       write_program(model);
       expect_results(model, 1'b0);
@@ -1643,24 +1978,18 @@ module conv_engine_tb;
         reg_write(REG_INJ_STORE, arm);
       if (rewrite_weights)
         write_weights(model);
+      line_corrections = line_reads ? model.line_word_reads(0, 0) : 0;
+      weight_corrections = weight_reads ? model.weight_word_reads(model.weight_base[0]) : 0;
       start_strip(1'b0);
       send_frame();
       finish_strip(model, care, value, what);
     endtask
 
-    task check_sec_count(input int line_low, input int weight_low, input string what);
-      bit [31:0] value;
-      reg_read(REG_SEC_COUNT, value);
-      if (line_low == 0 && value[15:0] != 0 || value[15:0] < line_low)
-        fail($sformatf("%s: line buffer corrections %0d, expected %s", what, value[15:0], line_low ? "some" : "none"));
-      if (weight_low == 0 && value[31:16] != 0 || value[31:16] < weight_low)
-        fail($sformatf("%s: weight corrections %0d, expected %s", what, value[31:16], weight_low ? "some" : "none"));
-      $display("%s: SEC_COUNT %0d line buffer, %0d weight", what, value[15:0], value[31:16]);
-    endtask
-
     task test_secded();
       bit [10:0] clean;
       bit [10:0] no_data;
+      bit [10:0] line_sec;
+      bit [10:0] weight_sec;
       set_geometry(model, 1, 6, 1, 2, 0);
       model.layer_count = 1;
       set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 20);
@@ -1671,50 +2000,43 @@ module conv_engine_tb;
       write_weights(model);
       clean = clean_status(model);
       no_data = 11'h7FF & ~(11'h1 << ST_WRAP);
+      line_sec = status_with(clean, ST_LB_SEC, 1'b1);
+      weight_sec = status_with(clean, ST_WS_SEC, 1'b1);
 
       // single errors in the line buffer
-      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 5, 0, 1'b0), 1'b0, 11'h7FF,
-                   status_with(clean, ST_LB_SEC, 1'b1), 1'b1, "line buffer data bit");
-      check_sec_count(1, 0, "line buffer data bit");
-      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 27, 0, 1'b0), 1'b0, 11'h7FF,
-                   status_with(clean, ST_LB_SEC, 1'b1), 1'b1, "line buffer check bit");
-      check_sec_count(1, 0, "line buffer check bit");
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 5, 0, 1'b0), 1'b0, 1, 0, 11'h7FF, line_sec, 1'b1,
+                   "line buffer data bit");
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 27, 0, 1'b0), 1'b0, 1, 0, 11'h7FF, line_sec, 1'b1,
+                   "line buffer check bit");
 
       // a second arm replaces the first
       reg_write(REG_INJ_STORE, inject_store_value(TARGET_LINE_BUFFER, 2, 9, 1'b1));
-      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 11, 0, 1'b0), 1'b0, 11'h7FF,
-                   status_with(clean, ST_LB_SEC, 1'b1), 1'b1, "second arm replaces the first");
-      check_sec_count(1, 0, "second arm replaces the first");
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 11, 0, 1'b0), 1'b0, 1, 0, 11'h7FF, line_sec, 1'b1,
+                   "second arm replaces the first");
 
       // a bit number out of range does nothing
-      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 40, 0, 1'b0), 1'b0, 11'h7FF, clean, 1'b1,
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 40, 0, 1'b0), 1'b0, 0, 0, 11'h7FF, clean, 1'b1,
                    "line buffer bit 40");
-      check_sec_count(0, 0, "line buffer bit 40");
 
       // single errors in the weight store, each strip writing the weights again
-      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 40, 0, 1'b0), 1'b1, 11'h7FF,
-                   status_with(clean, ST_WS_SEC, 1'b1), 1'b1, "weight data bit");
-      check_sec_count(0, 1, "weight data bit");
-      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 69, 0, 1'b0), 1'b1, 11'h7FF,
-                   status_with(clean, ST_WS_SEC, 1'b1), 1'b1, "weight check bit");
-      check_sec_count(0, 1, "weight check bit");
-      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 12, 100, 1'b1), 1'b1, 11'h7FF,
-                   status_with(clean, ST_WS_SEC, 1'b1), 1'b1, "weight bit b out of range");
-      check_sec_count(0, 1, "weight bit b out of range");
+      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 40, 0, 1'b0), 1'b1, 0, 1, 11'h7FF, weight_sec, 1'b1,
+                   "weight data bit");
+      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 69, 0, 1'b0), 1'b1, 0, 1, 11'h7FF, weight_sec, 1'b1,
+                   "weight check bit");
+      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 12, 100, 1'b1), 1'b1, 0, 1, 11'h7FF, weight_sec, 1'b1,
+                   "weight bit b out of range");
       write_weights(model);
 
       // double errors are detected, raise irq with their enables, and are left uncorrected
       reg_write(REG_IRQ_EN, 32'h08);
-      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 1, 20, 1'b1), 1'b0, no_data,
+      secded_strip(inject_store_value(TARGET_LINE_BUFFER, 1, 20, 1'b1), 1'b0, 0, 0, no_data,
                    status_with(11'h2, ST_LB_DED, 1'b1), 1'b0, "line buffer double error");
       check_irq(1'b1, "LB_DED with its enable");
-      check_sec_count(0, 0, "line buffer double error");
       reg_write(REG_IRQ_EN, 32'h10);
       check_irq(1'b0, "LB_DED without its enable");
-      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 3, 66, 1'b1), 1'b1, no_data,
+      secded_strip(inject_store_value(TARGET_WEIGHT_STORE, 3, 66, 1'b1), 1'b1, 0, 0, no_data,
                    status_with(11'h2, ST_WS_DED, 1'b1), 1'b0, "weight double error");
       check_irq(1'b1, "WS_DED with its enable");
-      check_sec_count(0, 0, "weight double error");
       reg_write(REG_IRQ_EN, 32'h0);
 
       // a single error in every bit of the line buffer code, in the first word of each captured line
@@ -1728,13 +2050,14 @@ module conv_engine_tb;
       write_program(model);
       expect_results(model, 1'b0);
       start_strip(1'b1);
+      for (int y = 0; y < 30; y++)
+        line_corrections += model.line_word_reads(y, 0);
       send_frame_start();
       for (int y = 0; y < 30; y++) begin
         reg_write(REG_INJ_STORE, inject_store_value(TARGET_LINE_BUFFER, y, 0, 1'b0));
         send_lines(y, y + 1);
       end
       finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_LB_SEC, 1'b1), "every line buffer bit");
-      check_sec_count(1, 0, "every line buffer bit");
 
       // a single error in every bit of the low weight code, one word each
       set_geometry(model, 1, 6, 1, 1, 0);
@@ -1755,13 +2078,48 @@ module conv_engine_tb;
       write_program(model);
       expect_results(model, 1'b0);
       start_strip(1'b1);
+      for (int n = 0; n < 108; n++)
+        weight_corrections += model.weight_word_reads(100 + n);
       send_frame();
       finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_WS_SEC, 1'b1), "every weight code bit");
-      check_sec_count(0, 1, "every weight code bit");
 
       write_weights(model);
-      secded_strip(32'h0, 1'b0, 11'h7FF, clean_status(model), 1'b1, "clean strip after the upsets");
-      check_sec_count(0, 0, "clean strip");
+      secded_strip(32'h0, 1'b0, 0, 0, 11'h7FF, clean_status(model), 1'b1, "clean strip after the upsets");
+    endtask
+
+    // LOAD WORD UPSETS
+    // One set's load word upset on top of a corrected line buffer error. Each line is loaded column by
+    // column after it ends, so an upset asked for during a line lands on that line's column 0, which is
+    // camera column 0 in partition 0 and camera column 4 in partition 1. Line 0 carries a line buffer error
+    // in pixel 0 and the set 0 upset on the same bit. Line 1 has pixels 4 and 5 differing only in bit 7,
+    // and set 0 upsets bit 7 of partition 1's byte. The other two sets outvote set 0 in both places.
+    task test_load_upsets();
+      set_geometry(model, 0, 4, 0, 2, 0);
+      model.layer_count = 1;
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 440);
+      layer_weights(model, 0, 1'b0);
+      build_frame(model, 0, 0);
+      set_line(0, 100, model.tile_span());
+      set_line(1, 100, model.tile_span());
+      frame_pixels[1][5] = frame_pixels[1][4] ^ 8'h80;
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      reg_write(REG_INJ_STORE, inject_store_value(TARGET_LINE_BUFFER, 3, 0, 1'b0));
+      line_corrections = model.line_word_reads(0, 0);
+      fork
+        send_frame();
+        begin
+          wait_camera(0, 10);
+          reg_write(REG_INJ_TOP, inject_top_value(0, TOP_WEIGHT, 3));
+          wait_camera(1, 40);
+          reg_write(REG_INJ_TOP, inject_top_value(0, TOP_WEIGHT, 39));
+        end
+      join
+      finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_LB_SEC, 1'b1), "load word upsets");
     endtask
 
     // RESETS
@@ -1905,10 +2263,43 @@ module conv_engine_tb;
       check_reset_values("all resets together");
       run_strip(model, 1'b0, "after all resets together");
 
+      fifo_positions();
       reset_sweeps();
       set_geometry(model, 4, 6, 1, 2, 1);
       model.layer_count = 2;
       run_strip(model, 1'b0, "after the reset sweeps");
+    endtask
+
+    // Camera resets with the pixel FIFO pointers at each of their 16 positions. A frame of one line of L
+    // pixels moves the pointers by L + 2 entries (frame marker, pixels, line end). The port leaves reset
+    // within four pixel cycles, and the frame after the second reset has a single blank cycle after its
+    // frame start.
+    task fifo_positions();
+      set_geometry(model, 1, 2, 1, 2, 0);
+      model.layer_count = 1;
+      write_program(model);
+      for (int length = 1; length <= 16; length++) begin
+        pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+        camera_idle(4);
+        frame_line_count = 1;
+        frame_vsync = 1;
+        frame_lead = 2;
+        frame_length[0] = length;
+        frame_gap[0] = 2;
+        fill_line(0, length);
+        send_frame();
+        camera_idle(4);
+        pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+        camera_idle(4);
+        build_frame(model, 0, 0);
+        frame_vsync = 1;
+        frame_lead = 1;
+        expect_results(model, 1'b0);
+        start_strip(1'b1);
+        send_frame();
+        finish_strip(model, 11'h7FF, clean_status(model), $sformatf("capture after a camera reset at FIFO position %0d",
+                                                                   (length + 2) % 16));
+      end
     endtask
 
     // Resets at each cycle of a transfer between clocks
@@ -2004,6 +2395,38 @@ module conv_engine_tb;
         join
         wait_core_ready();
       end
+    endtask
+
+    // TEST MODE
+    // With test_mode high and scan_en low every reset comes straight from its port. Each reset must still
+    // act at once and clear what it clears, and the engine must run a strip as in functional mode.
+    task test_bypass();
+      set_bypass(1'b1);
+      reg_write(REG_IRQ_EN, 32'h1);
+      run_strip(model, 1'b0, "strip in test mode");
+      check_irq(1'b1, "DONE with its enable in test mode");
+
+      // register port reset: irq falls with hresetn and comes back, since DONE and its enable are kept
+      pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+      probe_first_access(5'h1, 1'b0, "register port reset in test mode");
+      reg_write(REG_IRQ_EN, 32'h1);
+      check_irq(1'b1, "DONE with its enable after a register port reset in test mode");
+
+      // camera reset between frames, then a strip
+      pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+      camera_idle(4);
+      run_strip(model, 1'b0, "strip after a camera reset in test mode");
+
+      // core reset: refused while held, cleared after
+      hold_resets(1'b1, 1'b0, 1'b0);
+      #(RESET_NS * 1ns);
+      expect_error(1'b0, REG_ID, 32'h0, "read during core reset in test mode");
+      release_resets(1'b1, 1'b0, 1'b0);
+      wait_core_ready();
+      check_reset_values("after core reset in test mode");
+      set_bypass(1'b0);
+      write_program(model);
+      run_strip(model, 1'b0, "strip after leaving test mode");
     endtask
 
     // REGISTER PORT ERRORS
@@ -2133,6 +2556,8 @@ module conv_engine_tb;
       check_irq(1'b0, "DONE without its enable");
       reg_write(REG_IRQ_EN, 32'h1);
       check_irq(1'b1, "enable set after DONE");
+      pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+      check_irq(1'b1, "DONE with its enable after a register port reset");
       reg_write(REG_CTRL, 32'h2);
       check_irq(1'b0, "DONE cleared");
       check_status(11'h7FF, 11'h0, "STATUS after CLEAR");
@@ -2172,6 +2597,7 @@ module conv_engine_tb;
       "stalls": begin
         watchdog_us = 2000.0;
         run.test_stalls();
+        run.test_drain_votes();
       end
       "window": begin
         watchdog_us = 2000.0;
@@ -2183,6 +2609,8 @@ module conv_engine_tb;
       end
       "inject": begin
         watchdog_us = 3000.0;
+        run.test_group_rounds();
+        run.test_saturation();
         run.test_inject();
       end
       "inject_top": begin
@@ -2192,6 +2620,7 @@ module conv_engine_tb;
       "secded": begin
         watchdog_us = 3000.0;
         run.test_secded();
+        run.test_load_upsets();
       end
       "resets": begin
         watchdog_us = 3000.0;
@@ -2200,6 +2629,7 @@ module conv_engine_tb;
       "errors": begin
         watchdog_us = 2000.0;
         run.test_errors();
+        run.test_bypass();
       end
       default: fail($sformatf("no test named %s", test));
     endcase
