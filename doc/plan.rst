@@ -501,6 +501,32 @@ synthesized netlist of each level.
 Utilization is the area of the standard cells and macros over the core
 area, as placed before the clock tree, without padding.
 
+Outlines at RTL freeze
+----------------------
+
+The outlines are derived from the netlists synthesized at RTL freeze
+(``runs/2026-12-25-placed.rst``).
+
+Partition: the netlist holds 242,622 um2 of standard cells and three SRAMs
+of 239,160 um2, 481,782 um2 in all. At 52% that asks for 926,502 um2 of
+core. A 3:2 rectangle of that area is about 1179 x 786 um. The height is
+rounded to 52 steps of 15.12 um, 786.24 um, and the core keeps one row at
+each edge clear, 778.68 um of rows. The width is two strap offsets of
+12.48 um plus 23 TopMetal1 pitches of 50.4 um, 1184.16 um, so VDD and VSS
+straps map onto themselves under mirroring. The core is then
+1184.16 x 778.68 um at 52.25% utilization, aspect 1.506.
+
+Inside it, from the pin edge: the common band of 34.02 um (8 rows), copy 0
+(62 rows, 234.36 um), a 22.68 um strip (6 rows), copy 1, a strip and copy 2.
+The strips are 22.68 um, the smallest whole number of rows above 20 um.
+
+Top: two partition widths and a channel of 25.44 um give 2393.76 um; the
+channel is the smallest at least 20 um for which the east partitions start a
+whole number of strap pitches from the west ones (1209.6 um = 24 x 50.4 um),
+and stays under 30 um. Two partition heights and a spine of 604.8 um
+(40 x 15.12 um) give 2177.28 um. The die is 2393.76 x 2177.28 um, and the
+core is the whole die, since no ring is drawn.
+
 Partition
 ---------
 

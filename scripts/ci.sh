@@ -32,8 +32,8 @@ signoff_step() {
 }
 
 # FUNCTION
-step "partition bench" signoff_step bench_partition signoff/conv_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_conv_partition
-step "top bench" signoff_step bench_top signoff/conv_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_conv_engine
+step "partition bench" signoff_step bench_partition signoff/conv_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_partition
+step "top bench" signoff_step bench_top signoff/conv_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_engine
 
 # PARTITION THROUGH PLACEMENT
 step "partition flow" make --no-print-directory LEVEL=conv_partition place
