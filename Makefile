@@ -42,4 +42,4 @@ early: top
 	$(SIGNOFF) run signoff/conv_engine.toml --early build/flow/conv_engine/6_place.def --out $(SIGNOFF_OUT)/early_conv_engine
 
 ci:
-	bash scripts/ci_steps.sh
+	bash scripts/ci.sh
