@@ -1,6 +1,7 @@
 # SYNTHESIS AND LAYOUT
 SYNTHESIS := nice gatesyn
-LAYOUT := nice laypnr -exit
+# Steps that only laypnr offers are sourced from hooks/ by the flow's tool_hook.
+LAYOUT := LAYOUT_HOOKS=tools/hooks nice laypnr -exit
 EQUIVALENCE := nice eqcheck
 
 KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
