@@ -19,6 +19,7 @@ FLOW_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD)
 PICTURE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(shell id -u) nice openroad -no_splash -exit
 
 .PHONY: synth floorplan scan_swap pdn place_global scan_stitch place check_floorplan check_sets check_sets_synth place_report picture abstract
+.PHONY: cts route_global route_detail finish gds layout measure measure_clock measure_trunks measure_reserved measure_top_metal eco
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -27,6 +28,12 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 place_global: $(FLOW_BUILD)/4_global_place.odb
 scan_stitch: $(FLOW_BUILD)/5_scan_stitch.odb
 place: $(FLOW_BUILD)/6_place.odb
+cts: $(FLOW_BUILD)/7_cts.odb
+route_global: $(FLOW_BUILD)/8_route_global.odb
+route_detail: $(FLOW_BUILD)/9_route_detail.odb
+finish: $(FLOW_BUILD)/10_finish.odb
+gds: $(FLOW_BUILD)/final.gds
+layout: gds abstract
 
 # STAGES
 # Each stage reads the checkpoint before it and writes its own, with a log and reports beside it.
@@ -40,6 +47,51 @@ $(eval $(call layout_stage,3_pdn,2_scan_swap.odb,pdn))
 $(eval $(call layout_stage,4_global_place,3_pdn.odb,place_global))
 $(eval $(call layout_stage,5_scan_stitch,4_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,6_place,5_scan_stitch.odb,place,flow/regions.tcl))
+STAGE_HOOKS := $(wildcard tools/hooks/*.tcl)
+$(eval $(call layout_stage,7_cts,6_place.odb,cts,flow/scenes.tcl flow/regions.tcl flow/clock_nets.tcl $(STAGE_HOOKS)))
+$(eval $(call layout_stage,8_route_global,7_cts.odb,route_global,flow/scenes.tcl flow/regions.tcl $(STAGE_HOOKS)))
+$(eval $(call layout_stage,9_route_detail,8_route_global.odb,route_detail,flow/scenes.tcl $(STAGE_HOOKS)))
+$(eval $(call layout_stage,10_finish,9_route_detail.odb,finish,flow/scenes.tcl $(STAGE_HOOKS)))
+$(FLOW_BUILD)/10_finish.def: $(FLOW_BUILD)/10_finish.odb ;
+
+# ANTENNA CHECK
+# Sign-off's own antenna check, run by OpenROAD on the routed DEF, for the ECO round.
+OPENROAD := nice openroad -no_splash -exit
+$(FLOW_BUILD)/antenna.rpt: $(FLOW_BUILD)/10_finish.def flow/antenna_check.tcl
+	LEVEL=$(LEVEL) DEF=$< REPORT=$@ $(OPENROAD) flow/antenna_check.tcl > $(FLOW_BUILD)/antenna_check.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/antenna_check.log; exit 1; }
+
+# ECO
+# A round on the routed database for what still fails: setup, hold and limits against the ECO's
+# margins (with a sign-off run's parasitics where ECO_SPEF_DIR names its folder), and a diode beside
+# each pin that the antenna check marks. It writes the final views.
+ECO_SPEF_DIR ?=
+ECO_ANTENNA_REPORT ?= $(FLOW_BUILD)/antenna.rpt
+eco: $(FLOW_BUILD)/11_eco.odb
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/10_finish.odb $(ECO_ANTENNA_REPORT) flow/eco.tcl flow/scenes.tcl flow/regions.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS)
+	$(FLOW_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ANTENNA_REPORT=$(ECO_ANTENNA_REPORT) $(LAYOUT) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
+	grep -E '^(eco|antennas):' $(FLOW_BUILD)/eco.log
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/11_eco.odb ;
+
+# GDS
+# The final DEF with the kit's cell and SRAM layouts, and at the top the partition's own GDS.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS_conv_partition := RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAMS_conv_engine := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach sram,$(SRAMS_$(LEVEL)),$(SRAM_DIR)/lef/$(sram).lef)
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach sram,$(SRAMS_$(LEVEL)),$(SRAM_DIR)/gds/$(sram).gds)
+GDS_LEFS_conv_engine := $(filter %.lef,$(PARTITION_VIEWS))
+GDS_CELLS_conv_engine := build/flow/conv_partition/final.gds
+KLAYOUT := QT_QPA_PLATFORM=offscreen nice klayout -zz
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py $(GDS_CELLS_$(LEVEL))
+	$(KLAYOUT) -r flow/gds.py -rd design=$(LEVEL) -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ \
+	    -rd technology=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd 'lef_files=$(GDS_LEFS) $(GDS_LEFS_$(LEVEL))' -rd 'cell_gds=$(GDS_CELLS) $(GDS_CELLS_$(LEVEL))' \
+	    > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
 
 # CHECKS AND VIEWS
 check_floorplan: $(FLOW_BUILD)/6_place.odb
@@ -65,9 +117,39 @@ picture: $(FLOW_BUILD)/6_place.odb
 	LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD) STAGE=6_place $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	test -s $(FLOW_BUILD)/placed.png
 
-ABSTRACT_STAGE ?= 6_place
+ABSTRACT_STAGE ?= 11_eco
 abstract: $(FLOW_BUILD)/$(ABSTRACT_STAGE).odb
 	for corner in slow typ fast; do \
 	    $(FLOW_ENV) CORNER=$$corner STAGE=$(ABSTRACT_STAGE) $(LAYOUT) flow/abstract.tcl > $(FLOW_BUILD)/abstract_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_BUILD)/abstract_$$corner.log; exit 1; }; \
 	done
+
+# MEASUREMENTS
+# Targets of the specification that sign-off does not measure, on the final layout: clock insertion
+# and skew at each corner (flat across the partitions at the top), trunk wire below Metal4, shapes
+# on the reserved Metal5 tracks, and TopMetal2. Each prints its figure and fails above its limit.
+MEASURE_DEF ?= $(FLOW_BUILD)/final.def
+MEASURE_GDS ?= $(FLOW_BUILD)/final.gds
+
+measure: measure_clock measure_trunks measure_reserved measure_top_metal
+
+measure_clock: $(MEASURE_DEF)
+	status=0; for corner in slow typ fast; do \
+	    LEVEL=$(LEVEL) CORNER=$$corner DEF=$(MEASURE_DEF) NETLIST=$(FLOW_BUILD)/final.v SPEF=$(FLOW_BUILD)/final.spef \
+	    PARTITION_NETLIST=build/flow/conv_partition/final.v PARTITION_SPEF=build/flow/conv_partition/final.spef \
+	    $(LAYOUT) flow/measure_clock.tcl > $(FLOW_BUILD)/measure_clock_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(clock|earliest|latest|pass|FAIL)' $(FLOW_BUILD)/measure_clock_$$corner.log; \
+	done; exit $$status
+
+measure_trunks: $(MEASURE_DEF)
+	LEVEL=$(LEVEL) DEF=$(MEASURE_DEF) $(LAYOUT) flow/measure_trunks.tcl > $(FLOW_BUILD)/measure_trunks.log 2>&1; \
+	    status=$$?; grep -E '^(trunk|pass|FAIL)|um on' $(FLOW_BUILD)/measure_trunks.log; exit $$status
+
+measure_reserved: $(MEASURE_DEF)
+	LEVEL=$(LEVEL) DEF=$(MEASURE_DEF) $(LAYOUT) flow/measure_reserved.tcl > $(FLOW_BUILD)/measure_reserved.log 2>&1; \
+	    status=$$?; grep -E '^(Metal|pass|FAIL)|^  ' $(FLOW_BUILD)/measure_reserved.log; exit $$status
+
+measure_top_metal: $(MEASURE_GDS)
+	$(KLAYOUT) -r flow/measure_top_metal.py -rd gds_file=$(MEASURE_GDS) -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd 'layers=TopVia2 TopMetal2' > $(FLOW_BUILD)/measure_top_metal.log 2>&1; \
+	    status=$$?; cat $(FLOW_BUILD)/measure_top_metal.log; exit $$status

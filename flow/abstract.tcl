@@ -1,28 +1,55 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-set corner $::env(CORNER)
 set stage $::env(STAGE)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/kit.tcl
 source $flow_dir/settings/$level.tcl
+set corner $::env(CORNER)
 set_thread_count $thread_count
 
 # One corner a session: with several loaded, a fast view takes the slow corner's clock-to-output.
 foreach lib $corner_libs($corner) { read_liberty $lib }
 read_db $build_dir/$stage.odb
+set routed [expr {[[[[ord::get_db_block] findBTerm core_clk] getNet] getWire] ne "NULL"}]
 
-# The view is written without port drivers, whose delay would enter every arc.
+# The view is written without port drivers, whose delay would enter every arc. A routed partition
+# has its tree, so the port budgets follow it.
 set ::abstract_view 1
+set ::clock_tree_built $routed
 read_sdc $constraints(func)
-source $rc_script
-if {[string match *route* $stage]} {
+if {$routed} {
+    foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
     extract_parasitics -for_timing -ext_model_file $extraction_rules
 } else {
+    source $rc_script
     estimate_parasitics -placement
 }
 
 file mkdir $build_dir/abstract
 write_timing_model -library_name ${level}_$corner $build_dir/abstract/${level}_$corner.lib
+
+# LEF
+# Every layer in use is blocked over the partition but the strap layer. Its straps are the supply
+# pins, and the top's own straps land on them. The partition is built to be mirrored both ways, as
+# the top places it, and the LEF says so.
 if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
+    set lef $build_dir/abstract/$level.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set input [open $lef]
+    set lines [split [read $input] \n]
+    close $input
+    set output [open $lef w]
+    set obstruction 0
+    set skipping 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set obstruction 1 }
+        if {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} { set skipping [expr {$layer eq $strap_layer}] }
+        if {$obstruction && [regexp {^\s*END\s*$} $line]} {
+            set obstruction 0
+            set skipping 0
+        }
+        if {!$skipping} { puts $output $line }
+        if {[regexp {^\s*SIZE\s} $line]} { puts $output "  SYMMETRY X Y ;" }
+    }
+    close $output
 }

@@ -99,3 +99,24 @@ set sync_first_stages {*meta_q*}
 set scan_out_buffer sg13g2_buf_2
 set lockup_latch sg13g2_dllrq_1
 set tie_high sg13g2_tiehi
+
+# CLOCK TREE
+# The top's own share: 2.2 ns from the clock pin to the partition clock pins, and the top's sinks
+# within 0.15 ns of the partitions' mean. The measurement runs flat, against the whole limits.
+set clock_insertion_budget 5.1
+set clock_skew_budget 0.7
+set clock_max_skew 0.10
+set clock_ports {core_clk cam_pclk hclk}
+
+# The pixel and fabric trees are delayed to the core tree's mean for shift mode, where one tester
+# clock drives all three ports.
+set main_clock core_clk
+set balanced_clocks {cam_pclk hclk}
+set balance_cell sg13g2_dlygate4sd3_1
+set balance_cell_delay 0.66
+set balance_cell_limit 6
+
+# TIMING REPAIR
+# The broadcast and drain nets cross the spine, and a tight slew limit buffers them into more wire
+# than the spine's horizontal tracks hold. The top keeps to a looser one.
+set repair_max_slew 1.5

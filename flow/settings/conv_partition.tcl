@@ -36,3 +36,12 @@ set sync_first_stages {}
 set scan_out_buffer sg13g2_buf_2
 set lockup_latch sg13g2_dllrq_1
 set tie_high sg13g2_tiehi
+
+# CLOCK TREE
+# Partition share of the core clock budgets: 2.4 ns of insertion and 0.25 ns of skew. The tree
+# builder's bound leaves part of the skew budget for routing.
+set clock_insertion_budget 2.4
+set clock_skew_budget 0.25
+set clock_max_skew 0.14
+set clock_ports {core_clk}
+set balanced_clocks {}

@@ -13,6 +13,9 @@ set corner_libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
                            $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+# Ohms per cut, as the technology LEF gives them. The RC script sets a tenth of these for its
+# estimates, so extraction puts them back.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ROWS AND TRACKS
 set site_name CoreSite
@@ -54,3 +57,39 @@ set sram_strap_period 3
 set padded_masters {sg13g2_sdfrbp* sg13g2_slgcp* sg13g2_lgcp* sg13g2_mux4*}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
 set thread_count 8
+
+# CLOCK TREE
+# The library's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks.
+set clock_cluster_size 8
+set clock_root_buffer sg13g2_buf_16
+set trunk_layers Metal4-Metal5
+set trunk_rule clock_trunk
+set trunk_rule_width {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
+set trunk_rule_spacing {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
+
+# TIMING REPAIR
+# Hold into the SRAMs (0.74 ns of hold time at the slow corner) needs 0.1 ns of margin to survive
+# extraction. The same margin everywhere costs about 170 buffers in a partition.
+set setup_margin 0.05
+set hold_margin 0.10
+set repair_max_slew 0.6
+
+# GLOBAL ROUTE
+# Capacity cuts by layer. Metal2 carries most pin access, so it keeps the most room free.
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# FINISH
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+# Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Slack that an ECO round on the routed database must leave in every scene.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
+
+# MEASUREMENTS
+# Trunk wire below Metal4 counts as pin access within this distance of a pin of its net. It covers
+# the via stack and the jog of up to ten Metal4 tracks that the router makes to land beside a pin.
+set trunk_pin_access 5.0

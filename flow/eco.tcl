@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/scenes.tcl
+source $flow_dir/regions.tcl
+open_scenes 10_finish
+set_routing_layers -signal $route_layers -clock $trunk_layers
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# PARASITICS
+# A sign-off run's own files where ECO_SPEF_DIR names their folder (one SPEF a corner, named after
+# the corner of the libraries, such as slow_1p08V_125C.spef), else a fresh extraction with the kit's
+# via resistance.
+foreach {layer ohms} $cut_resistance { [$tech findLayer $layer] setResistance $ohms }
+proc read_parasitics {} {
+    if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+        # Every scene of a corner, in both modes, takes that corner's file.
+        foreach scene [sta::scenes] {
+            set scene_name [$scene name]
+            foreach corner $::timing_corners {
+                if {![string match *$corner $scene_name]} continue
+                regexp {(slow|typ|fast)_\S+$} [file rootname [file tail [lindex $::corner_libs($corner) 0]]] name
+                read_spef -corner $scene_name $::env(ECO_SPEF_DIR)/$name.spef
+            }
+        }
+    } else {
+        extract_parasitics -ext_model_file $::extraction_rules
+        write_spef $::build_dir/eco.spef
+        read_spef $::build_dir/eco.spef
+    }
+}
+read_parasitics
+report_scenes before
+
+# WHAT FAILS
+# Setup and hold below the ECO's margins in any scene, and slew, load or fanout over their limits.
+proc failing {} {
+    set found {}
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        if {[worst_slack -max -scene $name] < $::eco_setup_margin} { dict set found setup 1 }
+        if {[worst_slack -min -scene $name] < $::eco_hold_margin} { dict set found hold 1 }
+    }
+    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    if {[string match *VIOLATED* $limits]} { dict set found limits 1 }
+    return [dict keys $found]
+}
+set repairs [failing]
+
+# SIGN-OFF ANTENNAS
+# Sign-off's antenna check flags nets into the partitions' input pins that the router's own check
+# passes. Each pin that its report (ECO_ANTENNA_REPORT) marks gets a diode in the row nearest to
+# it, in the region that holds that spot.
+proc nearest_row_spot {x y} {
+    set best {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x >= [$box xMax]} continue
+        set distance [expr {abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set site [[$row getSite] getWidth]
+            set best [list $distance [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]]
+        }
+    }
+    if {$best eq ""} { error "eco: no row reaches x = $x" }
+    lrange $best 1 2
+}
+proc region_at {x y} {
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return [$::block findGroup [$region getName]]
+            }
+        }
+    }
+    return NULL
+}
+set flagged {}
+if {[info exists ::env(ECO_ANTENNA_REPORT)] && $::env(ECO_ANTENNA_REPORT) ne ""} {
+    set report [open $::env(ECO_ANTENNA_REPORT)]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} { set current [string map {\\ {}} $pin] }
+        if {[string match *VIOLATED* $line] && [info exists current]} { dict set flagged $current 1 }
+    }
+    close $report
+}
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+foreach mterm [$diode_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} { set diode_pin [$mterm getName] }
+}
+set diode_nets {}
+set new_cells {}
+set diodes 0
+foreach pin [dict keys $flagged] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for the flagged pin $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diodes]]
+    [$diode findITerm $diode_pin] connect $net
+    set box [$iterm getBBox]
+    lassign [nearest_row_spot [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set group [region_at $x $y]
+    if {$group ne "NULL"} { $group addInst $diode }
+    dict set diode_nets [$net getName] $net
+    dict set new_cells [$diode getName] 1
+}
+if {[dict size $flagged]} { lappend repairs antennas }
+puts "eco: [dict size $flagged] pins flagged by the antenna report"
+puts "eco: repairs for [expr {[llength $repairs] ? [join $repairs {, }] : {nothing}}]"
+
+if {[llength $repairs]} {
+    # NETLIST EDITS
+    # Every cell standing now is locked, so that only new and resized cells move. The nets whose
+    # pins change lose their wires and are routed again.
+    remove_fillers
+    proc pin_record {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        return [lsort $pins]
+    }
+    set standing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend standing $inst
+        }
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} { dict set pins_before [$net getName] [pin_record $net] }
+    }
+    global_route -start_incremental
+    foreach net [dict values $diode_nets] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+    tool_hook repair
+    if {"limits" in $repairs} { repair_design }
+    if {"setup" in $repairs} { repair_timing -setup -setup_margin $eco_setup_margin }
+    if {"hold" in $repairs} { repair_timing -hold -hold_margin $eco_hold_margin }
+    puts "regions: [assign_new_cells] new cells joined a region"
+    detailed_placement
+    foreach inst $standing { $inst setPlacementStatus PLACED }
+
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [pin_record $net]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
+    puts "eco: $changed nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+}
+
+# ANTENNAS
+# Nets routed again can break the antenna rules anew.
+set antennas [check_antennas]
+if {$antennas > 0} {
+    unset_dont_use $antenna_diode
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
+}
+puts "antennas: $antennas violations"
+
+# FILL AND VIEWS
+if {[llength $repairs]} {
+    filler_placement $fill_cells
+    global_connect
+}
+check_placement
+save_stage 11_eco
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_power.v
+
+# REPORTS
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_scenes after
+set timing $build_dir/eco_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $timing
+report_checks -path_delay min -group_path_count 10 -format end >> $timing

@@ -1,0 +1,83 @@
+set level $::env(LEVEL)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings/kit.tcl
+source $flow_dir/settings/$level.tcl
+set corner $::env(CORNER)
+
+# A partition is read from its DEF and extracted. The top is timed flat from the netlists and SPEF
+# files of both levels, so that every register inside the partitions counts too.
+set ::clock_tree_built 1
+if {[info exists partition_master]} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs { if {[file rootname [file tail $lef]] ne $partition_master} { read_lef $lef } }
+    foreach lib $corner_libs($corner) { if {![string match ${partition_master}_* [file tail $lib]]} { read_liberty $lib } }
+    read_verilog $::env(PARTITION_NETLIST)
+    read_verilog $::env(NETLIST)
+    link_design -hier $level
+    read_sdc $constraints(func)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+    foreach {instance column row orientation} $partition_places { read_spef -path $instance $::env(PARTITION_SPEF) }
+    set parasitics "flat, extracted"
+} else {
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach lib $corner_libs($corner) { read_liberty $lib }
+    read_def $::env(DEF)
+    read_sdc $constraints(func)
+    set_propagated_clock [all_clocks]
+    set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+    if {[$clock_net getWire] ne "NULL"} {
+        foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+        extract_parasitics -for_timing -ext_model_file $extraction_rules
+        set parasitics extracted
+    } else {
+        source $rc_script
+        estimate_parasitics -placement
+        set parasitics estimated
+    }
+}
+report_worst_slack -max
+
+# SINKS
+# Every flop and SRAM clock pin on core_clk. Clock gates and lockup latches are no sinks.
+set sinks {}
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        puts "FAIL [get_full_name $pin] has no clock arrival"
+        exit 1
+    }
+    lappend sinks [list [expr {[$path arrival] * 1e9}] [get_full_name $pin]]
+}
+if {![llength $sinks]} {
+    puts "FAIL no clock sink found"
+    exit 1
+}
+set sinks [lsort -real -index 0 $sinks]
+lassign [lindex $sinks 0] earliest earliest_pin
+lassign [lindex $sinks end] latest latest_pin
+set skew [expr {$latest - $earliest}]
+set macros 0
+foreach sink $sinks { if {[string match *A_CLK [lindex $sink 1]]} { incr macros } }
+
+# RESULT
+# Late arrivals at this corner, with the constraints' derates, so insertion and skew are both read
+# on the pessimistic side.
+puts "clock core_clk, corner $corner, $parasitics parasitics, [llength $sinks] sinks ($macros SRAM clock pins)"
+puts [format "earliest %.3f ns at %s" $earliest $earliest_pin]
+puts [format "latest   %.3f ns at %s" $latest $latest_pin]
+set failures 0
+if {$latest > $clock_insertion_budget} {
+    puts [format "FAIL insertion %.3f ns, limit %.2f ns" $latest $clock_insertion_budget]
+    incr failures
+} else {
+    puts [format "pass insertion %.3f ns, limit %.2f ns" $latest $clock_insertion_budget]
+}
+if {$skew > $clock_skew_budget} {
+    puts [format "FAIL skew %.3f ns, limit %.2f ns" $skew $clock_skew_budget]
+    incr failures
+} else {
+    puts [format "pass skew %.3f ns, limit %.2f ns" $skew $clock_skew_budget]
+}
+exit [expr {$failures > 0}]
