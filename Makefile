@@ -11,7 +11,7 @@ SIGNOFF_OUT := build/signoff
 PARTITION_FLOW = $(MAKE) --no-print-directory LEVEL=conv_partition
 TOP_FLOW = $(MAKE) --no-print-directory LEVEL=conv_engine
 
-.PHONY: help lock bench early ci partition top signoff signoff-partition signoff-top
+.PHONY: help lock bench early ci partition top signoff signoff-partition signoff-top handoff
 
 help:
 	@echo "make ci                 checks of every landing (see README)"
@@ -19,6 +19,7 @@ help:
 	@echo "make partition / top    a level through placement"
 	@echo "make early              constraints and taps of both placed levels"
 	@echo "make signoff            every level from a clean checkout, then the sign-off"
+	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of the block"
 
 lock:
 	$(SIGNOFF) lock
@@ -43,3 +44,32 @@ early: top
 
 ci:
 	bash scripts/ci.sh
+
+# ROUTED LEVELS AND SIGN-OFF
+# The partition is finished and its views written before the top reads them. One whole sign-off
+# runs at a time.
+routed:
+	$(PARTITION_FLOW) layout
+	$(TOP_FLOW) layout
+
+signoff-partition:
+	$(PARTITION_FLOW) layout measure
+	$(SIGNOFF) run signoff/conv_partition.toml --out $(SIGNOFF_OUT)/conv_partition
+
+signoff-top: signoff-partition
+	$(TOP_FLOW) layout measure
+	$(SIGNOFF) run signoff/conv_engine.toml --out $(SIGNOFF_OUT)/conv_engine
+
+signoff: signoff-top
+	$(MAKE) --no-print-directory checks
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+handoff: routed
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp build/flow/conv_engine/final.gds build/flow/conv_engine/final.v build/flow/conv_engine/final.spef $(HANDOFF)/
+	cp build/flow/conv_engine/abstract/conv_engine.lef build/flow/conv_engine/abstract/conv_engine_*.lib $(HANDOFF)/
+	cp constraints/conv_engine/func.sdc $(HANDOFF)/conv_engine_func.sdc
+	cp constraints/conv_engine/shift.sdc $(HANDOFF)/conv_engine_shift.sdc
+	ls -l $(HANDOFF)
