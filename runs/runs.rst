@@ -40,3 +40,23 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 0
      - not routed
      - see record
+   * - ``conv_partition_full``
+     - ``conv_partition``
+     - before 1eac50f
+     - GDS, whole sign-off
+     - +0.808
+     - 0
+     - +0.046
+     - 0
+     - 0 (router and kit deck)
+     - 290,854 placed
+   * - ``conv_engine_full``
+     - ``conv_engine``
+     - before 1eac50f
+     - GDS, sign-off stopped in DRC
+     - +1.192
+     - 0
+     - +0.179
+     - 0
+     - not finished
+     - not read
