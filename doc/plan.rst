@@ -501,11 +501,12 @@ synthesized netlist of each level.
 Utilization is the area of the standard cells and macros over the core
 area, as placed before the clock tree, without padding.
 
-Outlines at RTL freeze
-----------------------
+Outlines
+--------
 
-The outlines are derived from the netlists synthesized at RTL freeze
-(``runs/2026-12-25-placed.rst``).
+The outlines are derived from the first synthesized netlists
+(``runs/2026-12-25-placed.rst``). RTL freeze has not been declared yet; the
+outlines below are the ones it will fix unless the netlists change.
 
 Partition: the netlist holds 242,622 um2 of standard cells and three SRAMs
 of 239,160 um2, 481,782 um2 in all. At 52% that asks for 926,502 um2 of
