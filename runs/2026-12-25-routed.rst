@@ -69,11 +69,23 @@ Run on the routed top of 17:29. The timing groups finished before DRC:
      - +26.093
      - +0.154
 
-The top is timed with the partition's Liberty views, so these slacks leave
-out paths inside the partitions. The kit deck's extra DRC rules then ran
-for over 55 minutes, one core each on the 85 MB GDS, and the run was
-stopped with no verdict. The same happened at 16:08. DRC, and so the
-top's verdict, is open.
+These are the first lines of the slow and fast reports; the sign-off
+figures over all groups were setup +0.248 ns and hold +0.048 ns. The top is
+timed with the partition's Liberty views, so these slacks leave out paths
+inside the partitions. The kit deck's extra DRC rules then ran for over
+45 minutes, one core each on the 85 MB GDS, and the run was stopped with no
+verdict. The same happened at 16:08. Of the checks that finished, placement,
+grid, antenna, electrical, slack, clocks, macros, IR drop (0.11%), power,
+gatesim, rtl, equiv, bench and coverage passed. Routing and LVS failed on
+one VDD to VSS short on TopMetal1 at (1196.31, 1381.80) um, where the top's
+grid puts a TopVia1 stack on a short VDD Metal4 stub under a VSS strap.
+Structure failed on three lockup latches, 28 unread inputs and the scan_out
+ties; crossings failed on 177 crossings not yet listed.
+
+A DRC-only run without the extra rules showed TM1.a (4 markers) at the same
+stub, and 6,144 metal1_pin_Offgrid markers on 1 nm offset pin shapes inside
+the kit's SRAM layout in the partitions, which the partition's own run
+passes as a black box.
 
 The project's measurements on the routed top (flat, with the partitions'
 netlists and parasitics):

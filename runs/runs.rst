@@ -54,9 +54,9 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - ``conv_engine``
      - before 1eac50f
      - GDS, sign-off stopped in DRC
-     - +1.192
+     - +0.248
      - 0
-     - +0.179
+     - +0.048
      - 0
      - not finished
      - not read

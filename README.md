@@ -11,9 +11,10 @@ stream. 17 SRAMs, about 99,000 cells as synthesized (four partitions of 19,468 a
 ![Top level, routed](runs/conv_engine_routed.png)
 
 **Status: not signed off.** Both levels are routed to GDS. The partition's
-whole sign-off run failed only items that are now fixed or listed; no whole
+whole sign-off run failed only items that are now fixed or listed. No whole
 sign-off run of the top has finished (the kit deck's extra DRC rules ran
-past an hour and the run was stopped). `signoff/pending` and `tb/pending`
+past 45 minutes and the run was stopped); its other checks show a VDD to VSS
+short in the top's grid, unlisted crossings and structure items. `signoff/pending` and `tb/pending`
 list every open item with its figure.
 
 ## Targets and measured results
@@ -27,7 +28,7 @@ commit (1eac50f), which holds later changes too (antenna check, ECO round);
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | core clock, partition | 8.333 ns, slack >= 0 | setup +0.808 ns, hold +0.046 ns over all modes and corners | before 1eac50f, `conv_partition_full` (whole run) |
-| core clock, top | 8.333 ns, slack >= 0 | func slow setup +1.19 ns, hold +0.60 ns; fast hold +0.18 ns | before 1eac50f, `conv_engine_full` (stopped in DRC) |
+| core clock, top | 8.333 ns, slack >= 0 | setup +0.248 ns, hold +0.048 ns over all modes and corners | before 1eac50f, `conv_engine_full` (stopped in DRC) |
 | throughput | >= 15.5 MACs per cycle | 15.994 | 08e3200, bench `test=workload` |
 | cells, partition | 17,000 planned, 34,000 ceiling | 18,525 logic cells | before 1eac50f, `conv_partition_full` |
 | cells, top's own | 12,000 planned, 24,000 ceiling | 21,072 synthesized | ebfb26f, `runs/2026-12-25-placed.rst` |
@@ -38,7 +39,7 @@ commit (1eac50f), which holds later changes too (antenna check, ECO round);
 | trunk wire on Metal1 to Metal3 | 0 | 0 um at both levels | before 1eac50f, `measure_trunks` |
 | block shapes on reserved Metal5 tracks | 0 | 0 at both levels | before 1eac50f, `measure_reserved` |
 | TopMetal2 | none | 0 shapes at both levels | before 1eac50f, `measure_top_metal` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.129% | before 1eac50f, `conv_partition_full` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.129%, top 0.11% | before 1eac50f, `conv_partition_full` |
 | mutants | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 23/30 (listed), 17/20 | 1eac50f, CI run of a fresh clone |
 | coverage | 90% lines and branches | 100% / 100% partition, 100% / 99.31% top | 1eac50f, CI run of a fresh clone |
 
