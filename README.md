@@ -14,8 +14,8 @@ stream. 17 SRAMs, about 99,000 cells as synthesized (four partitions of 19,468 a
 whole sign-off run failed only items that are now fixed or listed. No whole
 sign-off run of the top has finished (the kit deck's extra DRC rules ran
 past 45 minutes and the run was stopped); its other checks show a VDD to VSS
-short in the top's grid, unlisted crossings and structure items. `signoff/pending` and `tb/pending`
-list every open item with its figure.
+short in the top's grid, unlisted crossings and structure items.
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and measured results
 
