@@ -5,6 +5,19 @@ RTL_FILES := $(if $(wildcard $(DESIGN_JSON)), \
     $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)), \
     rtl/conv_pkg.sv $(filter-out rtl/conv_pkg.sv,$(wildcard rtl/*.sv)))
 
+# CONTENT STAMPS
+# A result is made again when the content of its inputs changes, not their dates, so that a fresh
+# checkout over a kept build folder redoes nothing that is current. Each result depends on a stamp
+# beside it, which holds the checksums of its inputs and is written again only when they differ.
+.PHONY: FORCE
+FORCE:
+define content_stamp
+$(1): $(1).inputs
+$(1).inputs: FORCE $(2)
+	@mkdir -p $$(@D); md5sum $(2) > $$@.new; if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+stamped = $(eval $(call content_stamp,$(1),$(2)))
+
 include tools/tools.mk
 
 FLOW_SETTINGS := flow/open.tcl flow/settings/kit.tcl flow/settings/$(LEVEL).tcl
@@ -38,7 +51,8 @@ layout: gds abstract
 # STAGES
 # Each stage reads the checkpoint before it and writes its own, with a log and reports beside it.
 define layout_stage
-$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2) flow/$(3).tcl $(FLOW_SETTINGS) $(4)
+$(call stamped,$(FLOW_BUILD)/$(1).odb,$(FLOW_BUILD)/$(2) flow/$(3).tcl $(FLOW_SETTINGS) $(4))
+$(FLOW_BUILD)/$(1).odb:
 	$(FLOW_ENV) $(LAYOUT) flow/$(3).tcl > $(FLOW_BUILD)/$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(3).log; exit 1; }
 endef
 $(eval $(call layout_stage,1_floorplan,synth.v,$(FLOORPLAN_SCRIPT),constraints/$(LEVEL)/func.sdc $(LEVEL_INPUTS_$(LEVEL))))
@@ -57,7 +71,8 @@ $(FLOW_BUILD)/10_finish.def: $(FLOW_BUILD)/10_finish.odb ;
 # ANTENNA CHECK
 # Sign-off's own antenna check, run by OpenROAD on the routed DEF, for the ECO round.
 OPENROAD := nice openroad -no_splash -exit
-$(FLOW_BUILD)/antenna.rpt: $(FLOW_BUILD)/10_finish.def flow/antenna_check.tcl
+$(call stamped,$(FLOW_BUILD)/antenna.rpt,$(FLOW_BUILD)/10_finish.def flow/antenna_check.tcl)
+$(FLOW_BUILD)/antenna.rpt: $(FLOW_BUILD)/10_finish.def
 	LEVEL=$(LEVEL) DEF=$< REPORT=$@ $(OPENROAD) flow/antenna_check.tcl > $(FLOW_BUILD)/antenna_check.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/antenna_check.log; exit 1; }
 
@@ -68,7 +83,8 @@ $(FLOW_BUILD)/antenna.rpt: $(FLOW_BUILD)/10_finish.def flow/antenna_check.tcl
 ECO_SPEF_DIR ?=
 ECO_ANTENNA_REPORT ?= $(FLOW_BUILD)/antenna.rpt
 eco: $(FLOW_BUILD)/11_eco.odb
-$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/10_finish.odb $(ECO_ANTENNA_REPORT) flow/eco.tcl flow/scenes.tcl flow/regions.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS)
+$(call stamped,$(FLOW_BUILD)/11_eco.odb,$(FLOW_BUILD)/10_finish.odb $(ECO_ANTENNA_REPORT) flow/eco.tcl flow/scenes.tcl flow/regions.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS))
+$(FLOW_BUILD)/11_eco.odb:
 	$(FLOW_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ANTENNA_REPORT=$(ECO_ANTENNA_REPORT) $(LAYOUT) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
 	grep -E '^(eco|antennas):' $(FLOW_BUILD)/eco.log
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/11_eco.odb ;
@@ -87,7 +103,8 @@ GDS_LEFS_conv_engine := $(filter %.lef,$(PARTITION_VIEWS))
 GDS_CELLS_conv_engine := build/flow/conv_partition/final.gds
 KLAYOUT := QT_QPA_PLATFORM=offscreen nice klayout -zz
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py $(GDS_CELLS_$(LEVEL))
+$(call stamped,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/final.def flow/gds.py $(GDS_CELLS_$(LEVEL)))
+$(FLOW_BUILD)/final.gds:
 	$(KLAYOUT) -r flow/gds.py -rd design=$(LEVEL) -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ \
 	    -rd technology=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd 'lef_files=$(GDS_LEFS) $(GDS_LEFS_$(LEVEL))' -rd 'cell_gds=$(GDS_CELLS) $(GDS_CELLS_$(LEVEL))' \
@@ -117,12 +134,18 @@ picture: $(FLOW_BUILD)/6_place.odb
 	LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD) STAGE=6_place $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	test -s $(FLOW_BUILD)/placed.png
 
+# One session a corner. The LEF is written in the typical corner's session.
 ABSTRACT_STAGE ?= 11_eco
-abstract: $(FLOW_BUILD)/$(ABSTRACT_STAGE).odb
-	for corner in slow typ fast; do \
-	    $(FLOW_ENV) CORNER=$$corner STAGE=$(ABSTRACT_STAGE) $(LAYOUT) flow/abstract.tcl > $(FLOW_BUILD)/abstract_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_BUILD)/abstract_$$corner.log; exit 1; }; \
-	done
+ABSTRACT_DIR := $(FLOW_BUILD)/abstract
+abstract: $(ABSTRACT_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).lib)
+$(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_DIR)/$(LEVEL)_typ.lib ;
+define abstract_view
+$(call stamped,$(ABSTRACT_DIR)/$(LEVEL)_$(1).lib,$(FLOW_BUILD)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(FLOW_SETTINGS) constraints/$(LEVEL)/func.sdc)
+$(ABSTRACT_DIR)/$(LEVEL)_$(1).lib:
+	$(FLOW_ENV) CORNER=$(1) STAGE=$(ABSTRACT_STAGE) $(LAYOUT) flow/abstract.tcl > $(FLOW_BUILD)/abstract_$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/abstract_$(1).log; exit 1; }
+endef
+$(foreach corner,slow typ fast,$(eval $(call abstract_view,$(corner))))
 
 # MEASUREMENTS
 # Targets of the specification that sign-off does not measure, on the final layout: clock insertion
