@@ -11,7 +11,8 @@ SYNTH_KEEP_conv_partition := mac_copy
 SYNTH_KEEP_conv_engine := layer_seq broadcast_set secded_72_64_decoder secded_30_24_decoder
 SYNTH_BLOCKS_conv_engine := build/flow/conv_partition/abstract
 
-$(FLOW_BUILD)/synth.v: $(RTL_FILES) constraints/$(LEVEL)/func.sdc tools/synth.tcl
+$(call stamped,$(FLOW_BUILD)/synth.v,$(RTL_FILES) constraints/$(LEVEL)/func.sdc tools/synth.tcl)
+$(FLOW_BUILD)/synth.v:
 	mkdir -p $(@D)
 	SYNTH_KEEP='$(SYNTH_KEEP_$(LEVEL))' SYNTH_BLOCKS='$(SYNTH_BLOCKS_$(LEVEL))' $(SYNTHESIS) tools/synth.tcl $(LEVEL) $(@D) constraints/$(LEVEL)/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
