@@ -62,7 +62,11 @@ set cut_offset [dbu 0.42]
 set pad_half_width [expr {$cut_offset + [dbu 0.31]}]
 set metal5 [$tech findLayer Metal5]
 set stacks 0
-foreach net_name [list $power_net $ground_net] {
+set stray_bars 0
+# A stack goes only on a bar that lies under a strap of its own net. pdngen also leaves short Metal4
+# pieces beside macros, off the strap positions, and a stack there would reach the other net's strap.
+set stack_reach [expr {$strap_width / 2 - [um $pad_half_width]}]
+foreach net_name [list $power_net $ground_net] shift [list 0 [expr {$strap_pitch / 2}]] {
     set net [$block findNet $net_name]
     set wire [odb::dbSWire_create $net ROUTED]
     set bars {}
@@ -75,6 +79,11 @@ foreach net_name [list $power_net $ground_net] {
     foreach bar $bars {
         lassign $bar x_low y_low x_high y_high
         set x [expr {($x_low + $x_high) / 2}]
+        set from_strap [expr {fmod([um $x] - $strap_offset - $shift + 100 * $strap_pitch, $strap_pitch)}]
+        if {min($from_strap, $strap_pitch - $from_strap) > $stack_reach} {
+            incr stray_bars
+            continue
+        }
         set first [expr {int(ceil(($y_low + $pad_half_height - [dbu $middle]) / double($step)))}]
         for {set y [expr {$first * $step + [dbu $middle]}]} {$y + $pad_half_height <= $y_high} {incr y $step} {
             odb::dbSBox_create $wire $bar_via $x $y STRIPE
@@ -139,6 +148,7 @@ foreach inst [$block getInsts] {
 set report [open $build_dir/pdn.rpt w]
 puts $report "TopMetal1 straps       $straps"
 puts $report "strap to bar stacks    $stacks"
+puts $report "bars off the straps     $stray_bars (no stack)"
 puts $report "SRAM Metal5 straps     $sram_straps"
 close $report
 puts [exec cat $build_dir/pdn.rpt]

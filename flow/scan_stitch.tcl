@@ -93,6 +93,27 @@ proc output_net {inst} {
 }
 # The top's own chains follow the partitions' on the block ports.
 set port_offset [expr {[info exists scan_port_offset] ? $scan_port_offset : 0}]
+# The RTL ties scan_out low, and synthesis may put buffers between the tie and the port. Once the
+# port leaves the net, the tie and every buffer that now drives nothing else are removed, so that the
+# chain's buffer is the port's only driver.
+proc remove_constant_driver {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} return
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            return
+        }
+        if {![string match sg13g2_buf* $master]} return
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 set tie_master [$db findMaster $tie_high]
 set latch_master [$db findMaster $lockup_latch]
 set latches 0
@@ -141,12 +162,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
         $scan_out disconnect
-        set pins [$old getITerms]
-        if {[llength $pins] == 1} {
-            set tie [[lindex $pins 0] getInst]
-            if {[string match sg13g2_tie* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+        remove_constant_driver $old
     }
     set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$port"]
     [$buffer findITerm A] connect $previous
