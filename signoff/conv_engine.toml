@@ -1,10 +1,14 @@
-include = "signoff/conv_engine.limits.toml"
+include = ["signoff/conv_engine.limits.toml", "signoff/conv_engine.crossings.toml"]
 design = "designs/conv_engine.json"
 
+# The layout folder; another may be named with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/conv_engine/synth.v"
-def = "build/flow/conv_engine/final.def"
-gds = "build/flow/conv_engine/final.gds"
+synth = "$flow/conv_engine/synth.v"
+def = "$flow/conv_engine/final.def"
+gds = "$flow/conv_engine/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +29,9 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "conv_partition"
-lef = "build/flow/conv_partition/abstract/conv_partition.lef"
-gds = "build/flow/conv_partition/final.gds"
-lib = { slow = "build/flow/conv_partition/abstract/conv_partition_slow.lib", typical = "build/flow/conv_partition/abstract/conv_partition_typ.lib", fast = "build/flow/conv_partition/abstract/conv_partition_fast.lib" }
+lef = "$flow/conv_partition/abstract/conv_partition.lef"
+gds = "$flow/conv_partition/final.gds"
+lib = { slow = "$flow/conv_partition/abstract/conv_partition_slow.lib", typical = "$flow/conv_partition/abstract/conv_partition_typ.lib", fast = "$flow/conv_partition/abstract/conv_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,10 +1,14 @@
 include = "signoff/conv_partition.limits.toml"
 design = "designs/conv_partition.json"
 
+# The layout folder; another may be named with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/conv_partition/synth.v"
-def = "build/flow/conv_partition/final.def"
-gds = "build/flow/conv_partition/final.gds"
+synth = "$flow/conv_partition/synth.v"
+def = "$flow/conv_partition/final.def"
+gds = "$flow/conv_partition/final.gds"
 
 [[mode]]
 name = "func"

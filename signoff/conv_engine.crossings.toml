@@ -1,0 +1,83 @@
+# NETLIST STRUCTURE
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Scan lockup latches (sg13g2_dllrq_1 with RESET_B tied high) where a top chain leaves one clock domain for another. Each is clocked by the domain that it leaves and is closed while that clock is high, so the first flop of the next domain still takes the old bit when its own clock arrives late."
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot"]
+reason = "The register port ignores hburst and hprot and takes a burst as single transfers (Convolution engine: interface, Register port)."
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "Only haddr[11:2] selects a register and the upper address bits are ignored (Convolution engine: interface, Register port). haddr[1:0] is read for the alignment check."
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, and a burst is taken as single transfers (Convolution engine: interface, Register port). IDLE and BUSY are both recognized by htrans[1] being 0."
+
+# PIXEL TO CORE
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.write_gray_q"]
+reason = "Gray-coded write pointer of the pixel FIFO, taken from a register so that one bit changes per push, through a two-flop synchronizer into the core domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.read_gray_q"]
+reason = "Gray-coded read pointer of the pixel FIFO, taken from a register so that one bit changes per pop, through a two-flop synchronizer into the pixel domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_fifo.entry_q"]
+reason = "An entry is written at the pixel clock edge that advances the write pointer, and the line writer uses it only once the synchronized write pointer shows it, at least two core cycles later. The write side reuses the entry only after the synchronized read pointer has passed it."
+
+# FABRIC AND CORE HANDSHAKE
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_port.request", "u_register_handshake.acknowledge"]
+reason = "Four-phase request and acknowledge handshake. Each level comes from a register and crosses through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.request_write", "u_ahb_port.request_address", "u_ahb_port.request_wdata"]
+reason = "The access fields are loaded no later than the edge that raises the request and are held until the synchronized acknowledge ends the transfer. The core side captures them once, when it first sees the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_handshake.acknowledge_error", "u_register_handshake.acknowledge_rdata"]
+reason = "The response fields are loaded at the edge that raises the acknowledge and change only at the next response, which needs a new request. The fabric side takes them when it first sees the synchronized acknowledge."
+
+# INTERRUPT AND CORE STATE
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.irq_core"]
+reason = "Level interrupt from a core register through a two-flop synchronizer into the fabric domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.core_alive_q"]
+reason = "Level from a core register that shows the core out of reset, through a two-flop synchronizer into the fabric domain."
+
+# RESETS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cam_rst_n"]
+modes = ["func"]
+gated_by = ["u_reg_file.g_set[*].top_valid_q", "u_reg_file.g_set[*].top_target_q"]
+reason = "The core and camera reset pins assert asynchronously and are released through a reset synchronizer in every domain that they clear. The camera reset also reaches the core as a level through a two-flop synchronizer. Reset injection forces one core reset synchronizer low for one cycle from core registers of the same domain, through a gate between its two stages."
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_control.u_fab_core_sync.*"]
+modes = ["func"]
+reason = "hresetn clears the core side of the handshake asynchronously and is released through a reset synchronizer in the core domain."
