@@ -57,16 +57,21 @@ module register_handshake (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      acknowledge_error <= 1'b0;
-      acknowledge_rdata <= '0;
     end else begin
       if (response_valid) begin
         acknowledge <= 1'b1;
-        acknowledge_error <= response_error;
-        acknowledge_rdata <= response_rdata;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The response fields have no reset. A core reset must not clear them while the fabric side takes
+  // them behind an acknowledge that was already on its way.
+  always_ff @(posedge clk) begin
+    if (response_valid) begin
+      acknowledge_error <= response_error;
+      acknowledge_rdata <= response_rdata;
     end
   end
 

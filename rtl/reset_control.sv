@@ -105,11 +105,11 @@ module reset_control (
     end
   end
 
-  // The synchronizer is cleared by the core reset itself, so the register port refuses at once when
-  // the core enters reset; its input is still low when that reset is released.
+  // The synchronizer has no reset, so that the register port never sees an asynchronous edge. A
+  // core reset reaches the port as data within two fabric cycles, and hresetn alone leaves it set.
   sync_2ff #(.WIDTH(1)) u_core_alive_sync (
     .clk  (hclk),
-    .rst_n(alive_rst_n),
+    .rst_n(1'b1),
     .d    (core_alive_q),
     .q    (core_alive_fab)
   );
