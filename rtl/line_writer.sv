@@ -76,8 +76,11 @@ module line_writer (
       pixel_q <= '0;
     end else begin
       entry_valid_q <= ~fifo_empty & ~camera_reset;
-      kind_q <= fifo_data[9:8];
-      pixel_q <= fifo_data[7:0];
+      // An empty FIFO's word may be in the middle of a write, so it is not taken
+      if (!fifo_empty) begin
+        kind_q <= fifo_data[9:8];
+        pixel_q <= fifo_data[7:0];
+      end
     end
   end
 

@@ -47,12 +47,12 @@ reason = "Four-phase request and acknowledge handshake. Each level comes from a 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_port.request_write", "u_ahb_port.request_address", "u_ahb_port.request_wdata"]
-reason = "The access fields are loaded no later than the edge that raises the request and are held until the synchronized acknowledge ends the transfer. The core side captures them once, when it first sees the synchronized request."
+reason = "The access fields are loaded no later than the edge that raises the request and stay unchanged until the transfer has ended. Only hresetn, which resets the core side as well, clears them earlier. The core side captures them once, when it first sees the synchronized request."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_handshake.acknowledge_error", "u_register_handshake.acknowledge_rdata"]
-reason = "The response fields are loaded at the edge that raises the acknowledge and change only at the next response, which needs a new request. The fabric side takes them when it first sees the synchronized acknowledge."
+reason = "The response fields are loaded at the edge that raises the acknowledge, and only the next response, which needs a new request, changes them. They have no reset, so a core reset leaves them in place. The fabric side takes them when it first sees the synchronized acknowledge."
 
 # INTERRUPT AND CORE STATE
 

@@ -1,4 +1,5 @@
 include = ["signoff/conv_engine.limits.toml", "signoff/conv_engine.crossings.toml"]
+patience = 4
 design = "designs/conv_engine.json"
 
 # The layout folder; another may be named with -D flow=FOLDER
@@ -38,12 +39,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in after the floorplan and stitched after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cam_rst_n"]
-modes = ["func"]
-reason = "outside reset pins, asserted asynchronously and released through reset synchronizers"
 
 # Power over the workload run's layers, between the figures that the run prints
 [power]
