@@ -52,16 +52,22 @@ routed:
 	$(PARTITION_FLOW) layout
 	$(TOP_FLOW) layout
 
+# The project's own checks of a level: floorplan rules, voter and set drivers on the routed
+# database, and the measurements of the final layout.
+LEVEL_CHECKS := layout measure check_floorplan check_sets_routed
+
 signoff-partition:
-	$(PARTITION_FLOW) layout measure
+	$(PARTITION_FLOW) $(LEVEL_CHECKS)
 	$(SIGNOFF) run signoff/conv_partition.toml --out $(SIGNOFF_OUT)/conv_partition
 
 signoff-top: signoff-partition
-	$(TOP_FLOW) layout measure
+	$(TOP_FLOW) $(LEVEL_CHECKS)
 	$(SIGNOFF) run signoff/conv_engine.toml --out $(SIGNOFF_OUT)/conv_engine
 
+# Flat timing, the reset X check and the scan shift, then each own check on its bad input
 signoff: signoff-top
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks_bad
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff

@@ -55,10 +55,10 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
     if grep -q '^$(1) FAIL' $(2); then echo "bad input rejected: $(3)"; else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
 
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
-.PHONY: flat_timing reset_xcheck_bad scan_shift_bad flat_timing_bad
+.PHONY: flat_timing reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing
-checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad
+checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
@@ -155,3 +155,16 @@ flat_timing_bad: $(CHECKS_DIR)/netlists/conv_engine_6_place.v
 	    if grep -q '^FAIL flat timing: negative slack' $(FLAT_BAD_DIR)/flat_timing.log; then \
 	        echo "bad input rejected: top without clock tree and parasitics"; \
 	    else echo "FAIL bad input not rejected: top without clock tree and parasitics"; exit 1; fi
+
+# RESERVED TRACKS IN THE GDS
+# A Metal5 wire along one reserved track, added to a copy of the partition's GDS.
+RESERVED_BAD_DIR := $(CHECKS_DIR)/reserved_gds_bad
+
+reserved_gds_bad: $(PARTITION_BUILD)/final.gds
+	mkdir -p $(RESERVED_BAD_DIR)
+	$(KLAYOUT) -r tests/add_reserved_wire.py -rd gds_file=$< -rd out_file=$(RESERVED_BAD_DIR)/wired.gds
+	$(MAKE) --no-print-directory LEVEL=conv_partition MEASURE_GDS=$(RESERVED_BAD_DIR)/wired.gds measure_reserved_gds \
+	    > $(RESERVED_BAD_DIR)/measure.log 2>&1; \
+	    grep -E '^(pass|FAIL)' $(RESERVED_BAD_DIR)/measure.log; \
+	    if grep -q '^FAIL shapes on reserved' $(RESERVED_BAD_DIR)/measure.log; then echo "bad input rejected: wire on a reserved track"; \
+	    else echo "FAIL bad input not rejected: wire on a reserved track"; exit 1; fi

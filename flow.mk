@@ -31,8 +31,8 @@ LEVEL_INPUTS_conv_engine := $(PARTITION_VIEWS)
 FLOW_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD)
 PICTURE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(shell id -u) nice openroad -no_splash -exit
 
-.PHONY: synth floorplan scan_swap pdn place_global scan_stitch place check_floorplan check_sets check_sets_synth place_report picture abstract
-.PHONY: cts route_global route_detail finish gds layout measure measure_clock measure_trunks measure_reserved measure_top_metal eco
+.PHONY: synth floorplan scan_swap pdn place_global scan_stitch place check_floorplan check_sets check_sets_synth check_sets_routed place_report picture abstract
+.PHONY: cts route_global route_detail finish gds layout measure measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal eco
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -126,6 +126,10 @@ check_sets: $(FLOW_BUILD)/6_place.odb
 	$(FLOW_ENV) $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_sets.log; exit $$status
 
+check_sets_routed: $(FLOW_BUILD)/11_eco.odb
+	$(FLOW_ENV) CHECK_DB=$< $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets_routed.log 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_sets_routed.log; exit $$status
+
 check_sets_synth: $(FLOW_BUILD)/synth.v
 	$(FLOW_ENV) CHECK_NETLIST=$(FLOW_BUILD)/synth.v $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets_synth.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_sets_synth.log; exit $$status
@@ -154,7 +158,7 @@ $(foreach corner,slow typ fast,$(eval $(call abstract_view,$(corner))))
 MEASURE_DEF ?= $(FLOW_BUILD)/final.def
 MEASURE_GDS ?= $(FLOW_BUILD)/final.gds
 
-measure: measure_clock measure_trunks measure_reserved measure_top_metal
+measure: measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal
 
 measure_clock: $(MEASURE_DEF)
 	status=0; for corner in slow typ fast; do \
@@ -171,6 +175,13 @@ measure_trunks: $(MEASURE_DEF)
 measure_reserved: $(MEASURE_DEF)
 	LEVEL=$(LEVEL) DEF=$(MEASURE_DEF) $(LAYOUT) flow/measure_reserved.tcl > $(FLOW_BUILD)/measure_reserved.log 2>&1; \
 	    status=$$?; grep -E '^(Metal|pass|FAIL)|^  ' $(FLOW_BUILD)/measure_reserved.log; exit $$status
+
+# The same tracks in the level's GDS, at the top with the partitions' own shapes in all four
+# orientations.
+measure_reserved_gds: $(MEASURE_GDS)
+	$(KLAYOUT) -r flow/measure_reserved_gds.py -rd gds_file=$(MEASURE_GDS) -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd layer=Metal5 -rd period=1.68 -rd width=0.2 > $(FLOW_BUILD)/measure_reserved_gds.log 2>&1; \
+	    status=$$?; cat $(FLOW_BUILD)/measure_reserved_gds.log; exit $$status
 
 measure_top_metal: $(MEASURE_GDS)
 	$(KLAYOUT) -r flow/measure_top_metal.py -rd gds_file=$(MEASURE_GDS) -rd map_file=$(PLATFORM_DIR)/sg13g2.map \

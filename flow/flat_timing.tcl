@@ -71,7 +71,27 @@ read_spef [dict get $flat_files top_parasitics]
 foreach partition $partitions {
     read_spef -path [get_full_name $partition] [dict get $flat_files partition_parasitics]
 }
-with_output_to_variable annotation { report_parasitic_annotation }
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+
+# A driver without parasitics is allowed only where its net has no load, as on the line buffers'
+# two unused data outputs.
+set loaded_drivers {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} {
+        puts "FAIL flat timing: unparsed line of the annotation report: $name"
+        exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend loaded_drivers $name }
+}
+if {[llength $loaded_drivers]} {
+    puts "FAIL flat timing: drivers of loaded nets without parasitics: [join $loaded_drivers {, }]"
+    exit 1
+}
 
 # SLACK BY MODE AND CORNER
 # The functional scenes carry the corner names and the shift scenes their own.

@@ -1,0 +1,9 @@
+import pya
+
+# A Metal5 wire along the reserved track at y = 16.80 um, added to a copy of a level's GDS.
+layout = pya.Layout()
+layout.read(globals()["gds_file"])
+top = layout.top_cell()
+wire = pya.DBox(20.0, 16.70, 60.0, 16.90).to_itype(layout.dbu)
+top.shapes(layout.layer(67, 0)).insert(wire)
+layout.write(globals()["out_file"])
