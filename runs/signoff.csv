@@ -1,0 +1,17 @@
+name,figure,value
+conv_partition,bench_busy_from_ns,113875
+conv_partition,bench_busy_to_ns,1.22931e+06
+conv_partition,bench_cycles,147525
+conv_partition,bench_macs_per_cycle,15.994
+conv_partition,cell_area_um2,308103
+conv_partition,core_area_um2,922082
+conv_partition,die_area_um2,931034
+conv_partition,excepted_endpoints,0
+conv_partition,exceptions,4
+conv_partition,hold_slack_ns,0.05901
+conv_partition,period_ns,8.333
+conv_partition,power_mw,16.2004
+conv_partition,setup_slack_ns,0.800842
+conv_partition,synth_cells,19465
+conv_partition,timed_endpoints,8984
+conv_partition,wire_length_um,1.97092e+06
