@@ -56,9 +56,11 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
 .PHONY: flat_timing reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad
+.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing
-checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad
+checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad \
+    measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
@@ -156,6 +158,16 @@ flat_timing_bad: $(CHECKS_DIR)/netlists/conv_engine_6_place.v
 	        echo "bad input rejected: top without clock tree and parasitics"; \
 	    else echo "FAIL bad input not rejected: top without clock tree and parasitics"; exit 1; fi
 
+# LAYOUT CHECKS
+# The flow's own target runs on each bad input, in the folder of that input, so that the level's
+# build folder keeps the logs of its real checks. The target must end with an error and print every
+# failure line named after the log, which a crash does not.
+layout_check = $(MAKE) --no-print-directory LEVEL=$(1) FLOW_BUILD=$(2) $(3) > $(2)/make.log 2>&1; status=$$?
+layout_rejects = grep -E '^(pass|FAIL)' $(1) | head -20; missing=0; \
+    for line in $(2); do grep -q "^FAIL .*$$line" $(1) || missing=1; done; \
+    if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then echo "bad input rejected: $(3)"; \
+    else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
+
 # RESERVED TRACKS IN THE GDS
 # A Metal5 wire along one reserved track, added to a copy of the partition's GDS.
 RESERVED_BAD_DIR := $(CHECKS_DIR)/reserved_gds_bad
@@ -163,8 +175,82 @@ RESERVED_BAD_DIR := $(CHECKS_DIR)/reserved_gds_bad
 reserved_gds_bad: $(PARTITION_BUILD)/final.gds
 	mkdir -p $(RESERVED_BAD_DIR)
 	$(KLAYOUT) -r tests/add_reserved_wire.py -rd gds_file=$< -rd out_file=$(RESERVED_BAD_DIR)/wired.gds
-	$(MAKE) --no-print-directory LEVEL=conv_partition MEASURE_GDS=$(RESERVED_BAD_DIR)/wired.gds measure_reserved_gds \
-	    > $(RESERVED_BAD_DIR)/measure.log 2>&1; \
-	    grep -E '^(pass|FAIL)' $(RESERVED_BAD_DIR)/measure.log; \
-	    if grep -q '^FAIL shapes on reserved' $(RESERVED_BAD_DIR)/measure.log; then echo "bad input rejected: wire on a reserved track"; \
-	    else echo "FAIL bad input not rejected: wire on a reserved track"; exit 1; fi
+	$(call layout_check,conv_partition,$(RESERVED_BAD_DIR),MEASURE_GDS=$(RESERVED_BAD_DIR)/wired.gds measure_reserved_gds); \
+	    $(call layout_rejects,$(RESERVED_BAD_DIR)/measure_reserved_gds.log,'shapes on reserved',wire on a reserved track)
+
+# FLOORPLAN
+# A copy of the placed partition with three faults: a scan flop moved against its neighbour, the
+# netlist area grown by a tenth after the outline was fixed, and the band of copy 1 one row deeper
+# into the strip below it. The -o option keeps make from building the copy again from earlier stages.
+FLOORPLAN_BAD_DIR := $(CHECKS_DIR)/check_floorplan_bad
+
+check_floorplan_bad: $(PARTITION_BUILD)/6_place.odb
+	mkdir -p $(FLOORPLAN_BAD_DIR)
+	STAGE_DB=$< BAD_DB=$(FLOORPLAN_BAD_DIR)/6_place.odb $(LAYOUT) tests/floorplan_faults.tcl > $(FLOORPLAN_BAD_DIR)/faults.log 2>&1 \
+	    || { tail -5 $(FLOORPLAN_BAD_DIR)/faults.log; exit 1; }
+	$(call layout_check,conv_partition,$(FLOORPLAN_BAD_DIR),-o $(FLOORPLAN_BAD_DIR)/6_place.odb check_floorplan); \
+	    $(call layout_rejects,$(FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'utilization' 'strip between copy 0 and copy 1',three floorplan faults)
+
+# VOTER AND SET DRIVERS
+# In a copy of the placed partition, copy 0 reads one register of copy 2 where it read copy 1, and
+# that register of copy 1 joins the region of copy 0.
+SETS_BAD_DIR := $(CHECKS_DIR)/check_sets_bad
+
+check_sets_bad: $(PARTITION_BUILD)/6_place.odb
+	mkdir -p $(SETS_BAD_DIR)
+	STAGE_DB=$< BAD_DB=$(SETS_BAD_DIR)/6_place.odb $(LAYOUT) tests/voter_faults.tcl > $(SETS_BAD_DIR)/faults.log 2>&1 \
+	    || { tail -5 $(SETS_BAD_DIR)/faults.log; exit 1; }
+	$(call layout_check,conv_partition,$(SETS_BAD_DIR),-o $(SETS_BAD_DIR)/6_place.odb check_sets); \
+	    $(call layout_rejects,$(SETS_BAD_DIR)/check_sets.log,'copy 0 votes' 'voted registers lie outside',two voter faults)
+
+# The set pins exist only at the top. In a copy of the placed top, one command pin of set 1 on
+# u_part0 is joined to the net of set 0.
+SETS_TOP_BAD_DIR := $(CHECKS_DIR)/check_sets_top_bad
+
+check_sets_top_bad: $(ENGINE_BUILD)/6_place.odb
+	mkdir -p $(SETS_TOP_BAD_DIR)
+	STAGE_DB=$< BAD_DB=$(SETS_TOP_BAD_DIR)/6_place.odb $(LAYOUT) tests/cross_set_pin.tcl > $(SETS_TOP_BAD_DIR)/faults.log 2>&1 \
+	    || { tail -5 $(SETS_TOP_BAD_DIR)/faults.log; exit 1; }
+	$(call layout_check,conv_engine,$(SETS_TOP_BAD_DIR),-o $(SETS_TOP_BAD_DIR)/6_place.odb check_sets); \
+	    $(call layout_rejects,$(SETS_TOP_BAD_DIR)/check_sets.log,'of set 1 comes from' 'distinct drivers',set 1 pin driven from set 0)
+
+# CLOCK TREE
+# The root buffer and one leaf buffer of the partition's tree become delay cells in a copy of the
+# final DEF. The first delays every sink, the second only the flops of one leaf.
+CLOCK_BAD_DIR := $(CHECKS_DIR)/measure_clock_bad
+
+measure_clock_bad: $(PARTITION_BUILD)/final.def
+	mkdir -p $(CLOCK_BAD_DIR)
+	sed -E 's/^( +- (clkbuf_0_core_clk|clkbuf_leaf_0_core_clk)) sg13g2_buf_16 /\1 sg13g2_dlygate4sd3_1 /' $< > $(CLOCK_BAD_DIR)/delayed.def
+	! cmp -s $< $(CLOCK_BAD_DIR)/delayed.def
+	$(call layout_check,conv_partition,$(CLOCK_BAD_DIR),MEASURE_DEF=$(CLOCK_BAD_DIR)/delayed.def measure_clock); \
+	    $(call layout_rejects,$(CLOCK_BAD_DIR)/measure_clock_slow.log,'insertion' 'skew',delay cells in the clock tree)
+
+# CLOCK TRUNKS
+# The first Metal4 segment of at least 20 um in the root net of the tree goes to Metal2.
+TRUNKS_BAD_DIR := $(CHECKS_DIR)/measure_trunks_bad
+
+measure_trunks_bad: $(PARTITION_BUILD)/final.def
+	mkdir -p $(TRUNKS_BAD_DIR)
+	awk -v net=clknet_0_core_clk -f tests/lower_trunk.awk $< > $(TRUNKS_BAD_DIR)/lowered.def
+	$(call layout_check,conv_partition,$(TRUNKS_BAD_DIR),MEASURE_DEF=$(TRUNKS_BAD_DIR)/lowered.def measure_trunks); \
+	    $(call layout_rejects,$(TRUNKS_BAD_DIR)/measure_trunks.log,'trunk wire on Metal1 to Metal3',trunk segment on Metal2)
+
+# RESERVED TRACKS IN THE DEF
+# One Metal5 signal wire moves onto the nearest reserved track.
+RESERVED_DEF_BAD_DIR := $(CHECKS_DIR)/measure_reserved_bad
+
+measure_reserved_bad: $(PARTITION_BUILD)/final.def
+	mkdir -p $(RESERVED_DEF_BAD_DIR)
+	awk -v period=1.68 -f tests/move_onto_reserved.awk $< > $(RESERVED_DEF_BAD_DIR)/moved.def
+	$(call layout_check,conv_partition,$(RESERVED_DEF_BAD_DIR),MEASURE_DEF=$(RESERVED_DEF_BAD_DIR)/moved.def measure_reserved); \
+	    $(call layout_rejects,$(RESERVED_DEF_BAD_DIR)/measure_reserved.log,'block shapes on reserved',signal wire on a reserved track)
+
+# TOPMETAL2
+TOP_METAL_BAD_DIR := $(CHECKS_DIR)/measure_top_metal_bad
+
+measure_top_metal_bad: $(PARTITION_BUILD)/final.gds
+	mkdir -p $(TOP_METAL_BAD_DIR)
+	$(KLAYOUT) -r tests/add_top_metal.py -rd gds_file=$< -rd out_file=$(TOP_METAL_BAD_DIR)/top_metal.gds
+	$(call layout_check,conv_partition,$(TOP_METAL_BAD_DIR),MEASURE_GDS=$(TOP_METAL_BAD_DIR)/top_metal.gds measure_top_metal); \
+	    $(call layout_rejects,$(TOP_METAL_BAD_DIR)/measure_top_metal.log,'shapes on TopVia2',TopMetal2 box)

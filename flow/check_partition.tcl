@@ -25,8 +25,13 @@ pass "outline [format %.2f $width] x [format %.2f $height] um, aspect [format %.
 # REGIONS
 set bands {}
 foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    dict set bands [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    # A band is one box; any further box counts into its extent, so the strip test sees it
+    set boxes [$region getBoundaries]
+    if {[llength $boxes] != 1} { fail "region [$region getName] has [llength $boxes] boxes, one band expected" }
+    set extent [list [lmap box $boxes {$box xMin}] [lmap box $boxes {$box yMin}] [lmap box $boxes {$box xMax}] [lmap box $boxes {$box yMax}]]
+    lassign $extent x_low y_low x_high y_high
+    dict set bands [$region getName] [list [tcl::mathfunc::min {*}$x_low] [tcl::mathfunc::min {*}$y_low] \
+                                          [tcl::mathfunc::max {*}$x_high] [tcl::mathfunc::max {*}$y_high]]
     if {[$region getRegionType] ne "EXCLUSIVE"} { fail "region [$region getName] is not exclusive" }
 }
 for {set copy 0} {$copy < $copy_count} {incr copy} {
