@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/scenes.tcl
 source $flow_dir/regions.tcl
-open_scenes 10_finish
+open_scenes [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "10_finish"}]
 set_routing_layers -signal $route_layers -clock $trunk_layers
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -90,6 +90,9 @@ foreach mterm [$diode_master getMTerms] {
 set diode_nets {}
 set new_cells {}
 set diodes 0
+foreach inst [$block getInsts] {
+    if {[regexp {^eco_diode_(\d+)$} [$inst getName] -> number]} { set diodes [expr {max($diodes, $number)}] }
+}
 foreach pin [dict keys $flagged] {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
