@@ -106,7 +106,9 @@ that starts before the window's last line restarts the capture, and the
 capture ends when the window's last line ends, whether it was stored or
 dropped. Lines cut by a camera reset count in ``DROPPED``; lines that arrive
 while the camera port waits for its first frame start after a reset are not
-seen and not counted.
+seen and not counted. The camera port leaves reset on the second rising
+edge of ``cam_pclk`` after ``cam_rst_n`` rises, so a frame must start at
+least four ``cam_pclk`` cycles after that, or it is not seen.
 
 A line is captured when a capture is armed, its line number lies in
 ``first_line`` to ``first_line + S - 1`` of the first frame that starts after

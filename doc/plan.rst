@@ -504,9 +504,13 @@ area, as placed before the clock tree, without padding.
 Outlines
 --------
 
-The outlines are derived from the first synthesized netlists
-(``runs/2026-12-25-placed.rst``). RTL freeze has not been declared yet; the
-outlines below are the ones it will fix unless the netlists change.
+RTL freeze is declared with the RTL of commit d0e388d. From here on an RTL
+change needs a reason from a report, a review row or a failing test, named in
+its commit and its run record. The partition's RTL has not changed since its
+first synthesis, so its frozen netlist gives the same figures as the first
+one (``runs/2026-12-25-placed.rst``), and the outlines below are fixed in the
+flow's settings. The top's outline follows from the partitions, the channels
+and the spine, and not from its own netlist.
 
 Partition: the netlist holds 242,622 um2 of standard cells and three SRAMs
 of 239,160 um2, 481,782 um2 in all. At 52% that asks for 926,502 um2 of

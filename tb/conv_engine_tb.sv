@@ -156,6 +156,11 @@ module conv_engine_tb;
   always @(posedge core_clk)
     core_cycles <= core_cycles + 1;
 
+  realtime core_rise = 0.0;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
   task automatic wait_cycle(input longint target);
     while (core_cycles < target)
       @(posedge core_clk);
@@ -1586,6 +1591,20 @@ module conv_engine_tb;
       send_frame();
       finish_strip(model, 11'h7FF & ~(11'h1 << ST_WRAP), clean_status(model), "START armed mid-frame");
       check_dropped("START armed mid-frame");
+
+      // START armed after a frame start and before that frame's first line, which lies in the window
+      set_geometry(model, 37, 12, 0, 2, 0);
+      build_frame(model, 1, 0);
+      capture_last_line = -1;
+      write_program(model);
+      send_frame_start();
+      start_strip(1'b0);
+      send_lines(0, frame_line_count);
+      build_frame(model, 1, 0);
+      expect_results(model, 1'b0);
+      send_frame();
+      finish_strip(model, 11'h7FF & ~(11'h1 << ST_WRAP), clean_status(model), "START armed before the first line");
+      check_dropped("START armed before the first line");
     endtask
 
     // WRAP AND REQUANTIZATION
@@ -2264,6 +2283,7 @@ module conv_engine_tb;
       run_strip(model, 1'b0, "after all resets together");
 
       fifo_positions();
+      early_frames();
       reset_sweeps();
       set_geometry(model, 4, 6, 1, 2, 1);
       model.layer_count = 2;
@@ -2299,6 +2319,71 @@ module conv_engine_tb;
         send_frame();
         finish_strip(model, 11'h7FF, clean_status(model), $sformatf("capture after a camera reset at FIFO position %0d",
                                                                    (length + 2) % 16));
+      end
+    endtask
+
+    function real core_phase_distance(real a, real b);
+      real d = (a > b) ? a - b : b - a;
+      return (d > core_period_ns - d) ? core_period_ns - d : d;
+    endfunction
+
+    // Camera resets with no capture armed. cam_rst_n rises 3 ns before a rising edge of cam_pclk, and the
+    // next frame's cam_vsync is first sampled high at the fifth rising edge after it, when the port has
+    // left reset and must see the frame. Before each reset a one-line frame leaves the pixel FIFO pointers
+    // at one of their 16 positions, and the release is placed at each of the five alignments that the
+    // falling edge of cam_pclk takes to core_clk. The lines of both frames are dropped and counted.
+    task early_frames();
+      real offset[5];
+      real target;
+      int chosen;
+      int length;
+      string what;
+
+      capture_last_line = -1;
+      for (int position = 0; position < 16; position++) begin
+        for (int alignment = 0; alignment < 5; alignment++) begin
+          length = (position + 14) % 16;
+          if (length == 0)
+            length = 16;
+          pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+          camera_idle(4);
+          frame_line_count = 1;
+          frame_vsync = 1;
+          frame_lead = 2;
+          frame_length[0] = length;
+          frame_gap[0] = 2;
+          fill_line(0, length);
+          send_frame();
+          camera_idle(4);
+
+          // the falling edges repeat their offsets to core_clk every five pixel cycles
+          for (int k = 0; k < 5; k++) begin
+            @(negedge cam_pclk);
+            offset[k] = ($realtime - core_rise) / 1ns;
+          end
+          target = (alignment + 0.5) * core_period_ns / 5.0;
+          chosen = 0;
+          for (int k = 1; k < 5; k++)
+            if (core_phase_distance(offset[k], target) < core_phase_distance(offset[chosen], target))
+              chosen = k;
+          repeat (chosen + 1) @(negedge cam_pclk);
+          #(pixel_period_ns * 0.35 * 1ns);
+          pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+
+          camera_idle(3);
+          frame_line_count = 2;
+          frame_vsync = 1;
+          frame_lead = 1;
+          for (int y = 0; y < 2; y++) begin
+            frame_length[y] = 6;
+            frame_gap[y] = 1;
+            fill_line(y, 6);
+          end
+          send_frame();
+          camera_idle(4);
+          what = $sformatf("frame right after a camera reset, FIFO position %0d, alignment %0d", position, alignment);
+          reg_check(REG_DROPPED, dropped_now(), what);
+        end
       end
     endtask
 
