@@ -8,10 +8,10 @@ KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
     $(foreach size,512x16 512x32 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 
 SYNTH_KEEP_conv_partition := mac_copy
-SYNTH_KEEP_conv_engine := layer_seq broadcast_set secded_72_64_decoder secded_30_24_decoder
+SYNTH_KEEP_conv_engine := layer_seq broadcast_set secded_72_64_decoder secded_30_24_decoder majority_voter
 SYNTH_BLOCKS_conv_engine := build/flow/conv_partition/abstract
 
-$(call stamped,$(FLOW_BUILD)/synth.v,$(RTL_FILES) constraints/$(LEVEL)/func.sdc tools/synth.tcl)
+$(call stamped,$(FLOW_BUILD)/synth.v,$(RTL_FILES) constraints/$(LEVEL)/func.sdc tools/synth.tcl tools/tools.mk)
 $(FLOW_BUILD)/synth.v:
 	mkdir -p $(@D)
 	SYNTH_KEEP='$(SYNTH_KEEP_$(LEVEL))' SYNTH_BLOCKS='$(SYNTH_BLOCKS_$(LEVEL))' $(SYNTHESIS) tools/synth.tcl $(LEVEL) $(@D) constraints/$(LEVEL)/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
