@@ -56,10 +56,10 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
 .PHONY: flat_timing reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad
-.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
+.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing
-checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad \
+checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
     measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
 
 # RESET X CHECK
@@ -254,3 +254,16 @@ measure_top_metal_bad: $(PARTITION_BUILD)/final.gds
 	$(KLAYOUT) -r tests/add_top_metal.py -rd gds_file=$< -rd out_file=$(TOP_METAL_BAD_DIR)/top_metal.gds
 	$(call layout_check,conv_partition,$(TOP_METAL_BAD_DIR),MEASURE_GDS=$(TOP_METAL_BAD_DIR)/top_metal.gds measure_top_metal); \
 	    $(call layout_rejects,$(TOP_METAL_BAD_DIR)/measure_top_metal.log,'shapes on TopVia2',TopMetal2 box)
+
+# SHARED VOTERS
+# The top synthesized without its voters kept apart, where synthesis merges the three result FIFO
+# voters into gates that serve every copy.
+VOTERS_BAD_DIR := $(CHECKS_DIR)/check_sets_voters_bad
+
+check_sets_voters_bad:
+	mkdir -p $(VOTERS_BAD_DIR)
+	$(MAKE) --no-print-directory LEVEL=conv_engine FLOW_BUILD=$(VOTERS_BAD_DIR) \
+	    SYNTH_KEEP_conv_engine='layer_seq broadcast_set secded_72_64_decoder secded_30_24_decoder' $(VOTERS_BAD_DIR)/synth.v
+	LEVEL=conv_engine BUILD_DIR=$(ENGINE_BUILD) CHECK_NETLIST=$(VOTERS_BAD_DIR)/synth.v $(LAYOUT) flow/check_sets.tcl \
+	    > $(VOTERS_BAD_DIR)/check_sets.log 2>&1; status=$$?; \
+	    $(call layout_rejects,$(VOTERS_BAD_DIR)/check_sets.log,'combine two copies',voters merged by synthesis)

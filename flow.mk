@@ -62,7 +62,9 @@ $(eval $(call layout_stage,4_global_place,3_pdn.odb,place_global))
 $(eval $(call layout_stage,5_scan_stitch,4_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,6_place,5_scan_stitch.odb,place,flow/regions.tcl))
 STAGE_HOOKS := $(wildcard tools/hooks/*.tcl)
-$(eval $(call layout_stage,7_cts,6_place.odb,cts,flow/scenes.tcl flow/regions.tcl flow/clock_nets.tcl $(STAGE_HOOKS)))
+# The top's tree reads the partition's mean register arrival.
+CTS_INPUTS_conv_engine := build/flow/conv_partition/abstract/conv_partition_slow.clock
+$(eval $(call layout_stage,7_cts,6_place.odb,cts,flow/scenes.tcl flow/regions.tcl flow/clock_nets.tcl $(STAGE_HOOKS) $(CTS_INPUTS_$(LEVEL))))
 $(eval $(call layout_stage,8_route_global,7_cts.odb,route_global,flow/scenes.tcl flow/regions.tcl $(STAGE_HOOKS)))
 $(eval $(call layout_stage,9_route_detail,8_route_global.odb,route_detail,flow/scenes.tcl $(STAGE_HOOKS)))
 $(eval $(call layout_stage,10_finish,9_route_detail.odb,finish,flow/scenes.tcl $(STAGE_HOOKS)))
@@ -132,8 +134,9 @@ place_report: $(FLOW_BUILD)/6_place.odb
 	$(FLOW_ENV) $(LAYOUT) flow/place_report.tcl > $(FLOW_BUILD)/place_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/place_report.log; exit 1; }
 	cat $(FLOW_BUILD)/place_report.rpt
 
-# Voter drivers in a partition, set drivers of the partition pins at the top. The first runs on the
-# placed design, the second on the synthesized netlist.
+# Voter drivers in a partition; at the top the set drivers of the partition pins, and the result
+# FIFO's control copies (three drivers a vote, own regions, no gate shared between copies). The
+# first runs on the placed design, the second on the synthesized netlist, the third on the routed one.
 check_sets: $(FLOW_BUILD)/6_place.odb
 	$(FLOW_ENV) $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_sets.log; exit $$status
@@ -162,6 +165,7 @@ $(ABSTRACT_DIR)/$(LEVEL)_$(1).lib:
 	    || { tail -20 $(FLOW_BUILD)/abstract_$(1).log; exit 1; }
 endef
 $(foreach corner,slow typ fast,$(eval $(call abstract_view,$(corner))))
+$(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).clock): $(ABSTRACT_DIR)/$(LEVEL)_%.clock: $(ABSTRACT_DIR)/$(LEVEL)_%.lib ;
 
 # MEASUREMENTS
 # Targets of the specification that sign-off does not measure, on the final layout: clock insertion

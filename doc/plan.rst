@@ -350,7 +350,11 @@ register, which its SEC-DED code covers, and the copies exists three times:
 Set ``k`` feeds copy ``k`` of every partition, so an upset in one set is
 outvoted in every partition and flags only copy ``k``. The three sets are
 placed in separate regions of the top, so that one particle cannot upset two
-of them.
+of them. The result FIFO's three control copies stand in three small regions
+of their own beside the result pins, 22.68 um apart, since the set bands lie
+too far from the FIFO for the 3.3 ns output budget. Each voter is kept as a
+module of its own in synthesis, so that a copy's vote and next state share no
+gate with another copy's.
 
 The drain vote in each partition's common part computes byte parity, which
 travels with the data to the result port; the result stream checks it. The

@@ -140,6 +140,104 @@ if {![info exists partition_places]} {
     }
     if {$checked == 0} { fail "no set pins found" }
     if {!$faults && $checked} { pass "$checked set pins of [expr {[llength $partition_places] / 4}] partitions, each from a register of its own set, three distinct registers a bit" }
+
+    # RESULT COPY VOTERS
+    # Copy k of the result FIFO's control state steps from its own vote, so the input cone of each of
+    # its registers reaches the same register in all three copies, and each of those lies in its own
+    # copy's region. A gate of those cones that reads a copy register and serves two copies is a
+    # shared voter or next-state gate, which one upset can carry into several copies.
+    set copy_pattern [string map {%d {(\d+)}} $result_copy_pattern](.*)$
+    proc input_cone {iterm} {
+        set registers {}
+        set gates {}
+        set stack [list [$iterm getNet]]
+        set seen {}
+        while {[llength $stack]} {
+            set net [lindex $stack end]
+            set stack [lreplace $stack end end]
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[is_register $inst]} {
+                lappend registers $inst
+                continue
+            }
+            lappend gates $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { lappend stack [$input getNet] }
+            }
+        }
+        list $registers $gates
+    }
+    set copies {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] && [regexp $copy_pattern [$inst getName] -> copy local]} { dict set copies $copy $local $inst }
+    }
+    set voted 0
+    set faults 0
+    set strays 0
+    set served {}
+    dict for {copy registers} $copies {
+        dict for {local inst} $registers {
+            lassign [input_cone [$inst findITerm D]] sources gates
+            set drivers {}
+            foreach source $sources {
+                if {[regexp $copy_pattern [$source getName] -> driver driver_local] && $driver_local eq $local} { lappend drivers $driver }
+            }
+            set drivers [lsort -unique $drivers]
+            incr voted
+            if {$drivers ne {0 1 2} && [incr faults] <= 10} { fail "result copy $copy votes $local from copies [join $drivers {, }]" }
+            if {![in_region $inst result$copy] && [incr strays] <= 5} { fail "[$inst getName] lies outside region result$copy" }
+            foreach gate $gates { dict set served $gate $copy 1 }
+        }
+    }
+    if {$voted == 0} { fail "no register of the result control found" }
+    if {$voted && !$faults} { pass "$voted result control registers, each voted from all three copies" }
+    if {$voted && !$strays && [llength [$block getRegions]]} { pass "every result control register in its own copy's region" }
+
+    # A buffer of one copy's register may serve every copy's voter, since an upset there is one
+    # copy's. A gate that combines two copies and serves two copies is a shared vote.
+    set shared {}
+    dict for {gate users} $served {
+        if {[dict size $users] < 2} continue
+        set read {}
+        foreach input [$gate getITerms] {
+            if {![$input isInputSignal]} continue
+            foreach source [lindex [input_cone $input] 0] {
+                if {[regexp $copy_pattern [$source getName]  -> source_copy]} { dict set read $source_copy 1 }
+            }
+        }
+        if {[dict size $read] >= 2} { dict set shared [$gate getName] 1 }
+    }
+    if {[dict size $shared]} {
+        fail "[dict size $shared] gates that combine two copies of the result control serve two or three copies, such as [lindex [lsort [dict keys $shared]] 0]"
+    } elseif {$voted} {
+        pass "no gate that combines copies of the result control serves two copies"
+    }
+
+    # Nearest registers of two copies, on a placed design.
+    if {$voted && [[lindex [dict values [dict get $copies 0]] 0] isPlaced]} {
+        for {set copy 1} {$copy < $set_count} {incr copy} {
+            for {set other 0} {$other < $copy} {incr other} {
+                set gap 1e12
+                foreach a [dict values [dict get $copies $copy]] {
+                    foreach b [dict values [dict get $copies $other]] {
+                        set box_a [$a getBBox]
+                        set box_b [$b getBBox]
+                        set dx [expr {max(0, max([$box_b xMin] - [$box_a xMax], [$box_a xMin] - [$box_b xMax]))}]
+                        set dy [expr {max(0, max([$box_b yMin] - [$box_a yMax], [$box_a yMin] - [$box_b yMax]))}]
+                        set gap [expr {min($gap, hypot($dx, $dy))}]
+                    }
+                }
+                set gap [expr {$gap / [$block getDefUnits]}]
+                set text "result copies $other and $copy: nearest registers [format %.2f $gap] um apart"
+                if {$gap < $separation_height} { fail $text } else { pass $text }
+            }
+        }
+    }
 }
 
 puts "set check: $failures failures"

@@ -159,9 +159,11 @@ foreach term [$block getBTerms] {
 if {!$pin_faults} { pass "$pin_count signal pins on the west and east edges of the spine" }
 
 # SET REGIONS
-# Each set has an exclusive region, and regions of different sets stand at least the separation
-# apart, so no cell of one set comes nearer than that to a cell of another. Every cell named in a
-# set's hierarchy belongs to that set's region, and every region's cells lie inside it.
+# Each set has two exclusive regions: its band and the box of its copy of the result FIFO's control
+# state. Regions of different sets stand at least the separation apart, so no cell of one set comes
+# nearer than that to a cell of another. Every cell named in a set's hierarchy belongs to that
+# set's region, and every region's cells lie inside it. Buffers and inverters that repair adds
+# inside a set's hierarchy may serve loads in several regions, so they go by their region alone.
 proc box_gap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -174,21 +176,38 @@ foreach region [$block getRegions] {
     if {[$region getRegionType] ne "EXCLUSIVE"} { fail "region [$region getName] is not exclusive" }
     foreach box [$region getBoundaries] { dict lappend region_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
+set set_regions {}
 for {set set 0} {$set < $set_count} {incr set} {
-    if {![dict exists $region_boxes set$set]} { fail "no region for set $set"; continue }
-    for {set other 0} {$other < $set} {incr other} {
-        if {![dict exists $region_boxes set$other]} continue
-        set gap 1e12
-        foreach a [dict get $region_boxes set$set] {
-            foreach b [dict get $region_boxes set$other] { set gap [expr {min($gap, [box_gap $a $b])}] }
-        }
-        if {$gap < [dbu_value $separation_height]} { fail "sets $other and $set are [format %.2f [um $gap]] um apart" } else { pass "sets $other and $set are [format %.2f [um $gap]] um apart" }
+    foreach kind {set result} {
+        if {[dict exists $region_boxes $kind$set]} { dict lappend set_regions $set $kind$set } else { fail "no region $kind$set" }
     }
 }
-proc set_by_name {name} {
+for {set set 0} {$set < $set_count} {incr set} {
+    for {set other 0} {$other < $set} {incr other} {
+        if {![dict exists $set_regions $set] || ![dict exists $set_regions $other]} continue
+        set gap 1e12
+        foreach name [dict get $set_regions $set] {
+            foreach other_name [dict get $set_regions $other] {
+                foreach a [dict get $region_boxes $name] {
+                    foreach b [dict get $region_boxes $other_name] {
+                        set distance [box_gap $a $b]
+                        if {$distance < $gap} {
+                            set gap $distance
+                            set nearest "$other_name and $name"
+                        }
+                    }
+                }
+            }
+        }
+        set text "sets $other and $set are [format %.2f [um $gap]] um apart, nearest $nearest"
+        if {$gap < [dbu_value $separation_height]} { fail $text } else { pass $text }
+    }
+}
+proc region_by_name {name} {
     for {set set 0} {$set < $::set_count} {incr set} {
+        if {[regexp [format $::result_copy_pattern $set] $name]} { return result$set }
         foreach pattern $::set_hierarchy {
-            if {[regexp [format $pattern $set] $name]} { return $set }
+            if {[regexp [format $pattern $set] $name]} { return set$set }
         }
     }
     return ""
@@ -203,9 +222,10 @@ foreach inst [$block getInsts] {
     set group [$inst getGroup]
     set own [expr {$group eq "NULL" ? "" : [$group getName]}]
     dict incr members [expr {$own eq "" ? "none" : $own}]
-    set set [set_by_name $name]
-    if {$set ne "" && $own ne "set$set"} {
-        if {[incr strays] <= 5} { fail "$name of set $set is in region '$own'" }
+    set expected [region_by_name $name]
+    set repair [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+    if {$expected ne "" && $own ne $expected && !$repair} {
+        if {[incr strays] <= 5} { fail "$name of region $expected is in region '$own'" }
     }
     set box [$inst getBBox]
     if {$own ne ""} {
@@ -214,7 +234,7 @@ foreach inst [$block getInsts] {
         if {!$within && [incr misplaced] <= 5} { fail "$name of region $own lies outside it" }
     }
     dict for {name_of_region boxes} $region_boxes {
-        if {$name_of_region eq $own || ![string match set* $name_of_region]} continue
+        if {$name_of_region eq $own || ![regexp {^(set|result)\d+$} $name_of_region]} continue
         foreach region $boxes {
             if {[overlaps $box $region] && [incr intruders] <= 5} { fail "$name (region '$own') lies in region $name_of_region" }
         }

@@ -155,32 +155,68 @@ for {set set 0} {$set < $set_count} {incr set} {
     set y [expr {$band_bottom($set) - $separation_rows * $row_height}]
 }
 
-# REGIONS
-# Cells outside the sets form the common region: the spine west and east of the bands, the rows
-# over the check macro and the strips between the bands.
-proc make_region {name boxes} {
-    set region [odb::dbRegion_create $::block $name]
-    $region setRegionType EXCLUSIVE
-    foreach box $boxes {
-        lassign $box x_low y_low x_high y_high
-        odb::dbBox_create $region [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]
+# PINS
+# Pins sit on the track grid of the edge, alternating between Metal3 and Metal5 so that Metal5 takes
+# odd tracks only and keeps off the reserved ones (every fourth track, starting at 0). The wider
+# clock pin takes the middle track between two reserved ones, with a gap on each side.
+proc pin_groups {lists} {
+    set groups {}
+    foreach bases $lists {
+        set names {}
+        foreach base $bases {
+            set bits {}
+            foreach term [$::block getBTerms] {
+                set name [$term getName]
+                if {[regsub {\[\d+\]$} $name {}] eq $base} { lappend bits $name }
+            }
+            if {![llength $bits]} { error "no port named $base" }
+            lappend names {*}[lsort -dictionary $bits]
+        }
+        lappend groups $names
     }
-    return [odb::dbGroup_create $region $name]
+    return $groups
 }
-set common_boxes [list [list 0 $spine_bottom $centre_west $spine_top] [list $centre_east $spine_bottom $die_width $spine_top]]
-for {set set 0} {$set < $set_count} {incr set} {
-    set group($set) [make_region set$set [list [list $band_west($set) $band_bottom($set) $centre_east $band_top($set)]]]
-    if {$band_west($set) > $centre_west} { lappend common_boxes [list $centre_west $band_bottom($set) $band_west($set) $band_top($set)] }
-    if {$set > 0} { lappend common_boxes [list $centre_west $band_top($set) $centre_east $band_bottom([expr {$set - 1}])] }
+proc place_edge {groups x first} {
+    set slot $first
+    foreach names $groups {
+        foreach name $names {
+            set layer [lindex $::pin_layers [expr {$slot % 2}]]
+            place_pin -pin_name $name -layer $layer -location [list $x [expr {$slot * $::track_pitch_y}]] -pin_size [list $::pin_length 0.2]
+            lappend ::placed $name
+            incr slot
+        }
+        incr slot [expr {round($::pin_group_gap / $::track_pitch_y)}]
+    }
+    return $slot
 }
-set group(common) [make_region common $common_boxes]
+set placed {}
+set gap_slots [expr {round($pin_group_gap / $track_pitch_y)}]
+set centre_slot [expr {4 * int(($spine_bottom + $spine_height / 2) / $reserved_period) + 2}]
+place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [expr {$pin_length / 2}] [expr {$centre_slot * $track_pitch_y}]] -pin_size [list $pin_length 0.4]
+lappend placed core_clk
+
+set below [pin_groups $west_pins_below]
+set count [expr {[llength [concat {*}$below]] + [llength $below] * $gap_slots}]
+place_edge $below [expr {$pin_length / 2}] [expr {$centre_slot - $count}]
+set west_end [place_edge [pin_groups $west_pins_above] [expr {$pin_length / 2}] [expr {$centre_slot + 1 + $gap_slots}]]
+set east_groups [pin_groups $east_pins]
+set count [expr {[llength [concat {*}$east_groups]] + [llength $east_groups] * $gap_slots}]
+set east_end [place_edge $east_groups [expr {$die_width - $pin_length / 2}] [expr {$centre_slot - $count / 2}]]
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND} || $name in $placed} continue
+    puts "floorplan: port $name belongs to no pin group"
+    exit 1
+}
 
 # SET MEMBERSHIP
 # Registers and kept modules go by name. An unnamed gate goes by the registers and pins that it
 # feeds, through other gates: those of one set alone put it in that set. Partition inputs of a
-# per-set group count for the set of their slice.
+# per-set group count for the set of their slice. Copy k of the result FIFO's control state is an
+# owner of its own within set k, so a gate that only its next state reads stays beside it.
 proc set_by_name {name} {
     for {set set 0} {$set < $::set_count} {incr set} {
+        if {[regexp [format $::result_copy_pattern $set] $name]} { return result$set }
         foreach pattern $::set_hierarchy {
             if {[regexp [format $pattern $set] $name]} { return $set }
         }
@@ -239,71 +275,111 @@ while {[llength $stack]} {
 }
 set shared 0
 set shared_all 0
+set members {}
 foreach inst [$block getInsts] {
     set kind [cell_kind [$inst getMaster]]
     if {$kind eq "block"} continue
     set owner [set_by_name [$inst getName]]
     if {$owner eq "common" && $kind ne "register" && [dict exists $owners $inst]} {
-        set sets [lsearch -all -inline -not [dict keys [dict get $owners $inst]] common]
-        if {[llength $sets] == 1 && [dict size [dict get $owners $inst]] == 1} { set owner [lindex $sets 0] }
+        set found [dict keys [dict get $owners $inst]]
+        set sets [lsort -unique [lmap name [lsearch -all -inline -not $found common] {regsub {^result} $name {}}]]
+        if {[llength $found] == 1} { set owner [lindex $found 0] }
         if {[llength $sets] > 1} { incr shared }
         if {[llength $sets] == $set_count} { incr shared_all }
     }
-    $group($owner) addInst $inst
+    dict lappend members $owner $inst
 }
 
-# PINS
-# Pins sit on the track grid of the edge, alternating between Metal3 and Metal5 so that Metal5 takes
-# odd tracks only and keeps off the reserved ones (every fourth track, starting at 0). The wider
-# clock pin takes the middle track between two reserved ones, with a gap on each side.
-proc pin_groups {lists} {
-    set groups {}
-    foreach bases $lists {
-        set names {}
-        foreach base $bases {
-            set bits {}
-            foreach term [$::block getBTerms] {
-                set name [$term getName]
-                if {[regsub {\[\d+\]$} $name {}] eq $base} { lappend bits $name }
-            }
-            if {![llength $bits]} { error "no port named $base" }
-            lappend names {*}[lsort -dictionary $bits]
-        }
-        lappend groups $names
+# RESULT COPY REGIONS
+# Each copy's next state waits on its own sequencer, at the east end of its set band, and feeds the
+# result FIFO in the strip between the weight data macros. Three square boxes are therefore stacked
+# at the east edge of the common column, beside the weight macros' keep-out, the middle box level
+# with the result pins and set 0 at the top, with a separation strip between neighbours. The west
+# part of the column stays free for the register file's read logic, which gathers between its set
+# copies. A box takes the largest copy at result_copy_utilization, its registers counted as the
+# padded scan flops that replace them.
+proc placed_area {inst} {
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_dfrbp(q?)_(\d+)$} [$master getName] -> q_only drive]} {
+        set master [$::db findMaster sg13g2_sdfrbp${q_only}_$drive]
     }
-    return $groups
-}
-proc place_edge {groups x first} {
-    set slot $first
-    foreach names $groups {
-        foreach name $names {
-            set layer [lindex $::pin_layers [expr {$slot % 2}]]
-            place_pin -pin_name $name -layer $layer -location [list $x [expr {$slot * $::track_pitch_y}]] -pin_size [list $::pin_length 0.2]
-            lappend ::placed $name
-            incr slot
-        }
-        incr slot [expr {round($::pin_group_gap / $::track_pitch_y)}]
+    set width [um [$master getWidth]]
+    foreach pattern $::padded_masters {
+        if {[string match $pattern [$master getName]]} { set width [expr {$width + 2 * $::site_width}] }
     }
-    return $slot
+    expr {$width * [um [$master getHeight]]}
 }
-set placed {}
-set gap_slots [expr {round($pin_group_gap / $track_pitch_y)}]
-set centre_slot [expr {4 * int(($spine_bottom + $spine_height / 2) / $reserved_period) + 2}]
-place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [expr {$pin_length / 2}] [expr {$centre_slot * $track_pitch_y}]] -pin_size [list $pin_length 0.4]
-lappend placed core_clk
+set copy_area 0.0
+for {set set 0} {$set < $set_count} {incr set} {
+    if {![dict exists $members result$set]} { error "no cell of result copy $set matches its pattern" }
+    set area 0.0
+    foreach inst [dict get $members result$set] { set area [expr {$area + [placed_area $inst]}] }
+    set copy_area [expr {max($copy_area, $area)}]
+}
+set box_area [expr {$copy_area / $result_copy_utilization}]
+set copy_rows [expr {int(ceil(sqrt($box_area) / $row_height))}]
+set copy_width [expr {ceil($box_area / ($copy_rows * $row_height) / $site_width) * $site_width}]
 
-set below [pin_groups $west_pins_below]
-set count [expr {[llength [concat {*}$below]] + [llength $below] * $gap_slots}]
-place_edge $below [expr {$pin_length / 2}] [expr {$centre_slot - $count}]
-set west_end [place_edge [pin_groups $west_pins_above] [expr {$pin_length / 2}] [expr {$centre_slot + 1 + $gap_slots}]]
-set east_groups [pin_groups $east_pins]
-set count [expr {[llength [concat {*}$east_groups]] + [llength $east_groups] * $gap_slots}]
-set east_end [place_edge $east_groups [expr {$die_width - $pin_length / 2}] [expr {$centre_slot - $count / 2}]]
-foreach term [$block getBTerms] {
-    set name [$term getName]
-    if {[$term getSigType] in {POWER GROUND} || $name in $placed} continue
-    puts "floorplan: port $name belongs to no pin group"
-    exit 1
+set result_y {}
+foreach name [concat {*}[pin_groups [list $result_pins]]] {
+    set box [[$block findBTerm $name] getBBox]
+    lappend result_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pin_centre [expr {([tcl::mathfunc::min {*}$result_y] + [tcl::mathfunc::max {*}$result_y]) / 2}]
+set stack_rows [expr {$set_count * $copy_rows + ($set_count - 1) * $separation_rows}]
+set middle_row [expr {round(($pin_centre - $spine_bottom) / $row_height - $copy_rows / 2.0)}]
+set stack_low [expr {$middle_row - ($set_count - 1) / 2 * ($copy_rows + $separation_rows)}]
+set stack_low [expr {min(max($stack_low, 0), $spine_rows - $stack_rows)}]
+set copy_west [expr {floor(($data_x - $macro_halo_side) / $site_width + 1e-6) * $site_width - $copy_width}]
+if {$copy_west - $centre_east < $separation_height} { error "the common column is too narrow for the result copies" }
+for {set set 0} {$set < $set_count} {incr set} {
+    set row [expr {$stack_low + ($set_count - 1 - $set) * ($copy_rows + $separation_rows)}]
+    set copy_box($set) [list $copy_west [expr {$spine_bottom + $row * $row_height}] \
+        [expr {$copy_west + $copy_width}] [expr {$spine_bottom + ($row + $copy_rows) * $row_height}]]
+}
+
+# REGIONS
+# Cells outside the sets form the common region: the spine west and east of the bands, the rows
+# over the check macro and the strips between the bands, less the result copies' boxes.
+proc make_region {name boxes} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        lassign $box x_low y_low x_high y_high
+        odb::dbBox_create $region [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]
+    }
+    return [odb::dbGroup_create $region $name]
+}
+proc cut_boxes {boxes hole} {
+    lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+    set pieces {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$hole_x0 >= $x1 || $hole_x1 <= $x0 || $hole_y0 >= $y1 || $hole_y1 <= $y0} {
+            lappend pieces $box
+            continue
+        }
+        set low [expr {max($y0, $hole_y0)}]
+        set high [expr {min($y1, $hole_y1)}]
+        if {$hole_y0 > $y0} { lappend pieces [list $x0 $y0 $x1 $hole_y0] }
+        if {$hole_y1 < $y1} { lappend pieces [list $x0 $hole_y1 $x1 $y1] }
+        if {$hole_x0 > $x0} { lappend pieces [list $x0 $low $hole_x0 $high] }
+        if {$hole_x1 < $x1} { lappend pieces [list $hole_x1 $low $x1 $high] }
+    }
+    return $pieces
+}
+set common_boxes [list [list 0 $spine_bottom $centre_west $spine_top] [list $centre_east $spine_bottom $die_width $spine_top]]
+for {set set 0} {$set < $set_count} {incr set} {
+    set group(set$set) [make_region set$set [list [list $band_west($set) $band_bottom($set) $centre_east $band_top($set)]]]
+    if {$band_west($set) > $centre_west} { lappend common_boxes [list $centre_west $band_bottom($set) $band_west($set) $band_top($set)] }
+    if {$set > 0} { lappend common_boxes [list $centre_west $band_top($set) $centre_east $band_bottom([expr {$set - 1}])] }
+    set group(result$set) [make_region result$set [list $copy_box($set)]]
+    set common_boxes [cut_boxes $common_boxes $copy_box($set)]
+}
+set group(common) [make_region common $common_boxes]
+dict for {owner insts} $members {
+    set name [expr {[string is integer $owner] ? "set$owner" : $owner}]
+    foreach inst $insts { $group($name) addInst $inst }
 }
 
 # REPORT
@@ -320,8 +396,9 @@ foreach name [concat $line_buffers $weight_data $weight_check] {
     set inst [$block findInst $name]
     puts $report "macro                  $name at [join [lmap v [$inst getLocation] {format %.2f [um $v]}] {, }] [$inst getOrient]"
 }
+puts $report "result copies          boxes of $copy_rows rows by [format %.2f $copy_width] um, strips of $separation_rows rows, result pins centred at y [format %.2f $pin_centre] um"
 puts $report "set bands              strips of $separation_rows rows ([format %.2f [expr {$separation_rows * $row_height}]] um), common column [format %.2f $centre_east] to [format %.2f $data_x] um"
-foreach name [concat [lsort -integer [lsearch -all -inline -not [array names group] common]] common] {
+foreach name [lsort [array names group]] {
     set area 0.0
     set registers 0
     foreach inst [$group($name) getInsts] {
@@ -329,11 +406,15 @@ foreach name [concat [lsort -integer [lsearch -all -inline -not [array names gro
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
         if {[cell_kind $master] eq "register"} { incr registers }
     }
-    if {$name eq "common"} {
-        puts $report "common                 [llength [$group($name) getInsts]] cells, $registers registers, [format %.1f $area] um2"
+    set cells "[llength [$group($name) getInsts]] cells, $registers registers, [format %.1f $area] um2"
+    if {[regexp {^set(\d+)$} $name -> set]} {
+        set band_area [expr {($centre_east - $band_west($set)) * ($band_top($set) - $band_bottom($set))}]
+        puts $report "set $set band             x [format %.2f $band_west($set)] to [format %.2f $centre_east], y [format %.2f $band_bottom($set)] to [format %.2f $band_top($set)] um, $band_rows($set) rows, $cells, [format %.1f [expr {100 * $area / $band_area}]]% of the band"
+    } elseif {[regexp {^result(\d+)$} $name -> set]} {
+        lassign $copy_box($set) x_low y_low x_high y_high
+        puts $report "result copy $set          x [format %.2f $x_low] to [format %.2f $x_high], y [format %.2f $y_low] to [format %.2f $y_high] um, $copy_rows rows, $cells, [format %.1f [expr {100 * $area / ($x_high - $x_low) / ($y_high - $y_low)}]]% of the box"
     } else {
-        set band_area [expr {($centre_east - $band_west($name)) * ($band_top($name) - $band_bottom($name))}]
-        puts $report "set $name band             x [format %.2f $band_west($name)] to [format %.2f $centre_east], y [format %.2f $band_bottom($name)] to [format %.2f $band_top($name)] um, $band_rows($name) rows, [llength [$group($name) getInsts]] cells, $registers registers, [format %.1f $area] um2, [format %.1f [expr {100 * $area / $band_area}]]% of the band"
+        puts $report "common                 $cells"
     }
 }
 puts $report "gates feeding two sets $shared, of them $shared_all all three (placed in the common region)"

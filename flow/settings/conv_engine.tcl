@@ -27,7 +27,10 @@ set partition_places {
 }
 set channel_min 20.0
 set channel_limit 30.0
-set spine_height 604.8
+# Each voter of the sets is kept apart in synthesis, which puts about 560 more cells into each set
+# band; the spine is two height steps above the first plan's 604.8 um, so that the bands stay under
+# half full and global routing keeps its margin.
+set spine_height 635.04
 
 set macro_halo_side 10.0
 set macro_halo_pins 6.0
@@ -41,15 +44,13 @@ set weight_check_pattern {u_weight_store.u_check*}
 set weight_check_master RM_IHPSG13_1P_512x16_c2_bm_bist
 
 # Common logic between the set bands and the weight store: the read registers' fan-out to the
-# three decoders, the drain path and the result stream's voted pointers.
+# three decoders and the drain path.
 set common_column_width 240.0
 
 # SET REGIONS
 # Set k is its sequencer, its broadcast registers, and the per-set blocks of the configuration,
 # the decoders and the core reset synchronizers. Unnamed gates join the set whose registers alone
-# they feed. The database keeps the escaped brackets of flattened generate blocks. The result
-# stream's voted pointers stay beside its FIFO, since the 3.3 ns output budget leaves no time for
-# the way from the bands.
+# they feed. The database keeps the escaped brackets of flattened generate blocks.
 set set_count 3
 set separation_height 20.0
 set set_hierarchy {
@@ -61,6 +62,13 @@ set set_hierarchy {
     {^u_reset_control\.g_core\\?\[%d\\?\]\.}
 }
 set set_pins {cmd_ wgt_ cfg_ copy_rst_n}
+
+# RESULT COPY REGIONS
+# Copy k of the result FIFO's control state belongs to set k, but stays beside the FIFO in a small
+# region of its own, because the 3.3 ns output budget leaves no time for the way from the bands.
+# Each region holds its copy's registers and the gates that only its next state reads.
+set result_copy_pattern {^u_result_stream\.g_set\\?\[%d\\?\]\.}
+set result_copy_utilization 0.5
 
 # PINS
 # Edge groups by port name, listed from south to north. The core clock sits alone between the two
@@ -77,10 +85,8 @@ set west_pins_above {
     {scan_en test_mode scan_in}
     {hclk hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata hready hreadyout hresp hrdata irq}
 }
-set east_pins {
-    {res_ready res_valid res_last res_data res_parity}
-    {scan_out}
-}
+set result_pins {res_ready res_valid res_last res_data res_parity}
+set east_pins [list $result_pins {scan_out}]
 
 # GLOBAL PLACEMENT
 set place_density 0.60
@@ -94,7 +100,7 @@ set free_cell_region common
 set scan_chain_count 4
 set scan_port_offset 32
 set scan_column_width 40.0
-set scan_region_order {common set0 set1 set2}
+set scan_region_order {common result0 result1 result2 set0 set1 set2}
 set sync_first_stages {*meta_q*}
 set scan_out_buffer sg13g2_buf_2
 set lockup_latch sg13g2_dllrq_1
@@ -105,6 +111,9 @@ set tie_high sg13g2_tiehi
 # within 0.15 ns of the partitions' mean. The measurement runs flat, against the whole limits.
 set clock_insertion_budget 5.1
 set clock_skew_budget 0.7
+set trunk_insertion_budget 2.2
+set trunk_spread_budget 0.10
+set top_sink_budget 0.15
 set clock_max_skew 0.10
 set clock_ports {core_clk cam_pclk hclk}
 
@@ -115,6 +124,10 @@ set balanced_clocks {cam_pclk hclk}
 set balance_cell sg13g2_dlygate4sd3_1
 set balance_cell_delay 0.66
 set balance_cell_limit 6
+# Buffers ahead of each partition's clock pin hold the partitions' mean register arrival to the top's
+set entry_cell sg13g2_buf_8
+set entry_cell_delay 0.10
+set entry_cell_limit 3
 
 # TIMING REPAIR
 # The broadcast and drain nets cross the spine, and a tight slew limit buffers them into more wire
