@@ -26,6 +26,19 @@ if {$routed} {
 }
 
 file mkdir $build_dir/abstract
+
+# Mean late arrival at the registers and SRAM clock pins, which the top's tree balances against
+set total 0.0
+set sinks [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins]
+foreach pin $sinks {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { error "abstract: [get_full_name $pin] has no clock arrival" }
+    set total [expr {$total + [$path arrival] * 1e9}]
+}
+set clock_file [open $build_dir/abstract/${level}_$corner.clock w]
+puts $clock_file [format "mean_arrival_ns %.4f over %d sinks" [expr {$total / [llength $sinks]}] [llength $sinks]]
+close $clock_file
+
 write_timing_model -library_name ${level}_$corner $build_dir/abstract/${level}_$corner.lib
 
 # LEF

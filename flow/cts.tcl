@@ -53,6 +53,47 @@ if {[llength $balanced_clocks]} {
     detailed_placement
 }
 
+# PARTITION CLOCK ENTRIES
+# The partitions' registers sit behind their own trees, whose mean arrival the partition's views
+# give. Buffers ahead of each partition clock pin bring that mean to the top's own registers.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    error "cts: net [$net getName] has no driver"
+}
+if {[info exists partition_master]} {
+    set clock_file [open $abstract_dir/${partition_master}_slow.clock]
+    regexp {mean_arrival_ns\s+(\S+)} [read $clock_file] -> internal
+    close $clock_file
+    set partitions [lmap {name column row orientation} $partition_places { set name }]
+    set added 0
+    while {$added < $entry_cell_limit} {
+        estimate_parasitics -placement
+        set total 0.0
+        foreach name $partitions {
+            set pin [get_pins $name/core_clk]
+            set total [expr {$total + [[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival] * 1e9}]
+        }
+        set gap [expr {[mean_flop_arrival $main_clock slow] - $total / [llength $partitions] - $internal}]
+        if {$gap < $entry_cell_delay / 2} break
+        # Each buffer stands beside the one that drives it, so that the four branches keep their wires.
+        foreach name $partitions {
+            set net [get_name [get_nets -of_objects [get_pins $name/core_clk]]]
+            insert_buffer -net $net -load_pins [list $name/core_clk] -buffer_cell $entry_cell \
+                -buffer_name ${name}_clock_entry -net_name ${name}_clock_entry
+            set entry [net_driver [[[$block findInst $name] findITerm core_clk] getNet]]
+            set feeder [net_driver [[$entry findITerm A] getNet]]
+            $entry setLocation {*}[$feeder getLocation]
+            $entry setPlacementStatus PLACED
+        }
+        incr added
+    }
+    puts "partition clock entries: $added $entry_cell ahead of each pin, [format %.3f $gap] ns left"
+    if {$added} {
+        puts "regions: [assign_new_cells] entry cells joined a region"
+        detailed_placement
+    }
+}
+
 # TRUNK NETS
 create_ndr -name $trunk_rule -width $trunk_rule_width -spacing $trunk_rule_spacing
 set trunks [trunk_nets]

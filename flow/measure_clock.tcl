@@ -80,4 +80,63 @@ if {$skew > $clock_skew_budget} {
 } else {
     puts [format "pass skew %.3f ns, limit %.2f ns" $skew $clock_skew_budget]
 }
+
+# TRUNK AND TOP SINKS
+# At the top, the trunk ends at each partition's clock entry, the first cell pin behind its clock
+# port. The top's own sinks are held to the mean arrival of the sinks inside the partitions.
+if {[info exists partition_master]} {
+    set entries {}
+    foreach {instance column row orientation} $partition_places {
+        set entry {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/core_clk]] {
+            if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+                set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+                if {$path ne "NULL"} { lappend entry [expr {[$path arrival] * 1e9}] }
+            }
+        }
+        if {![llength $entry]} {
+            puts "FAIL no clock entry found behind $instance/core_clk"
+            exit 1
+        }
+        set arrival [tcl::mathfunc::min {*}$entry]
+        lappend entries $arrival
+        puts [format "partition %s clock entry %.3f ns" $instance $arrival]
+    }
+    set trunk [tcl::mathfunc::max {*}$entries]
+    set spread [expr {$trunk - [tcl::mathfunc::min {*}$entries]}]
+    set verdict [expr {$trunk > $trunk_insertion_budget ? "FAIL" : "pass"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    puts [format "%s trunk insertion %.3f ns, limit %.2f ns" $verdict $trunk $trunk_insertion_budget]
+    set verdict [expr {$spread > $trunk_spread_budget ? "FAIL" : "pass"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    puts [format "%s trunk spread %.3f ns, limit %.2f ns" $verdict $spread $trunk_spread_budget]
+
+    set inside {}
+    set own {}
+    foreach sink $sinks {
+        lassign $sink arrival pin
+        if {[regexp {^u_part\d+/} $pin]} { lappend inside $arrival } else { lappend own [list $arrival $pin] }
+    }
+    set total 0.0
+    foreach arrival $inside { set total [expr {$total + $arrival}] }
+    set mean [expr {$total / [llength $inside]}]
+    set worst 0.0
+    set worst_pin ""
+    set outside {}
+    foreach sink $own {
+        lassign $sink arrival pin
+        if {abs($arrival - $mean) > $top_sink_budget} { dict incr outside [regsub {[.\[/].*} $pin {}] }
+        if {abs($arrival - $mean) > abs($worst)} {
+            set worst [expr {$arrival - $mean}]
+            set worst_pin $pin
+        }
+    }
+    set verdict [expr {abs($worst) > $top_sink_budget ? "FAIL" : "pass"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    puts [format "%s top sinks within %.3f ns of the partitions' mean %.3f ns (%d sinks, worst %s), limit %.2f ns" \
+              $verdict [expr {abs($worst)}] $mean [llength $own] $worst_pin $top_sink_budget]
+    set offsets [lsort -real [lmap sink $own { expr {[lindex $sink 0] - $mean} }]]
+    puts [format "  top sinks from %+.3f to %+.3f ns of the mean" [lindex $offsets 0] [lindex $offsets end]]
+    dict for {hierarchy count} $outside { puts "  $count sinks of $hierarchy outside the limit" }
+}
 exit [expr {$failures > 0}]
