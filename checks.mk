@@ -56,11 +56,11 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
 .PHONY: flat_timing reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad
-.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
+.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing
 checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
-    measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
+    measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
@@ -267,3 +267,16 @@ check_sets_voters_bad:
 	LEVEL=conv_engine BUILD_DIR=$(ENGINE_BUILD) CHECK_NETLIST=$(VOTERS_BAD_DIR)/synth.v $(LAYOUT) flow/check_sets.tcl \
 	    > $(VOTERS_BAD_DIR)/check_sets.log 2>&1; status=$$?; \
 	    $(call layout_rejects,$(VOTERS_BAD_DIR)/check_sets.log,'combine two copies',voters merged by synthesis)
+
+# TOP CLOCK
+# The clock entry buffer of u_part0 becomes a delay cell in a copy of the top's netlist, which
+# delays one partition's trunk branch and the partitions' mean arrival.
+CLOCK_TOP_BAD_DIR := $(CHECKS_DIR)/measure_clock_top_bad
+
+measure_clock_top_bad: $(ENGINE_BUILD)/final.def
+	mkdir -p $(CLOCK_TOP_BAD_DIR)
+	cp $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.spef $(CLOCK_TOP_BAD_DIR)/
+	sed -E 's/^( *)sg13g2_buf_8( u_part0_clock_entry[0-9]* )/\1sg13g2_dlygate4sd3_1\2/' $(ENGINE_BUILD)/final.v > $(CLOCK_TOP_BAD_DIR)/final.v
+	! cmp -s $(ENGINE_BUILD)/final.v $(CLOCK_TOP_BAD_DIR)/final.v
+	$(call layout_check,conv_engine,$(CLOCK_TOP_BAD_DIR),-o $(CLOCK_TOP_BAD_DIR)/final.def measure_clock); \
+	    $(call layout_rejects,$(CLOCK_TOP_BAD_DIR)/measure_clock_slow.log,'trunk spread',delay cell ahead of one partition)

@@ -8,7 +8,7 @@ These notes are for the chip team that places the convolution engine
 Outline and pins
 ================
 
-* The block is 2393.76 x 2177.28 um. Its origin and every internal grid
+* The block is 2393.76 x 2207.52 um. Its origin and every internal grid
   (rows of 3.78 um, TopMetal1 straps at a pitch of 50.4 um with offset
   12.48 um, Metal5 tracks at 0.42 um with offset 0) are on the chip's
   1.68 um grid, so the block may be placed at any multiple of 1.68 um.

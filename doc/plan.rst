@@ -532,9 +532,15 @@ The strips are 22.68 um, the smallest whole number of rows above 20 um.
 Top: two partition widths and a channel of 25.44 um give 2393.76 um; the
 channel is the smallest at least 20 um for which the east partitions start a
 whole number of strap pitches from the west ones (1209.6 um = 24 x 50.4 um),
-and stays under 30 um. Two partition heights and a spine of 604.8 um
-(40 x 15.12 um) give 2177.28 um. The die is 2393.76 x 2177.28 um, and the
+and stays under 30 um. Two partition heights and a spine of 635.04 um
+(42 x 15.12 um) give 2207.52 um. The die is 2393.76 x 2207.52 um, and the
 core is the whole die, since no ring is drawn.
+
+The spine was first 604.8 um (40 steps), which held the set bands at 48.5%.
+Keeping each voter apart in synthesis put about 560 cells more into each
+band (51.5%), and detailed routing no longer closed. Two more steps bring
+the bands back to 48 to 49% and global route congestion from 7,592 to 2,190
+overflowing edges, and the route closes.
 
 Partition
 ---------
@@ -558,7 +564,7 @@ Top
   east (MY), ``u_part2`` below at the west (MX), ``u_part3`` below at the
   east (R180), so every pin cluster faces the spine next to the die centre.
   The channel between partitions is 20 um, within the limit of 30 um.
-* The spine, about 600 um tall, holds the two line buffers stacked at its
+* The spine, about 635 um tall, holds the two line buffers stacked at its
   west end with the camera port and line writer between them, and the weight
   store at its east end (the two 512x64 macros stacked, the 512x16 beside
   them) with the read registers and decoders between them. The centre holds
