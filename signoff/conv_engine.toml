@@ -45,9 +45,3 @@ reason = "scan flops, chains and lockup latches are put in after the floorplan a
 workload = "test=workload"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
-
-# The kit deck's extra rules take over an hour on the top's 5.2 mm2, and a release of over 10,000
-# cells leaves them out. Runs of the top leave them out as well; a DRC run with them is recorded
-# on its own (runs/).
-[decks]
-extra_rules = false
