@@ -143,20 +143,30 @@ flat_timing:
 	    status=$$?; grep -E '^(FAIL|pass|func|shift|mode|Found) ' $(FLAT_DIR)/flat_timing.log; \
 	    grep -q '^pass flat timing' $(FLAT_DIR)/flat_timing.log && exit $$status; exit 1
 
-# The placed top before its clock tree, with parasitics of one port net only.
+# Two bad inputs. The placed top before its clock tree, with parasitics of one port net only,
+# leaves loaded nets without parasitics. The finished top with every wire resistance inside the
+# partitions fifty times its extracted value misses setup.
 FLAT_BAD_DIR := $(CHECKS_DIR)/flat_timing_bad
 
-flat_timing_bad: $(CHECKS_DIR)/netlists/conv_engine_6_place.v
+flat_timing_bad: $(CHECKS_DIR)/netlists/conv_engine_6_place.v $(PARTITION_BUILD)/final.spef
 	mkdir -p $(FLAT_BAD_DIR)
 	printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "conv_engine"' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER []' \
 	    '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '*D_NET res_ready 0.001' '*CONN' '*P res_ready I' \
 	    '*CAP' '1 res_ready 0.001' '*END' > $(FLAT_BAD_DIR)/port_only.spef
-	TOP_NETLIST=$< TOP_SPEF=$(FLAT_BAD_DIR)/port_only.spef REPORT=$(FLAT_BAD_DIR)/flat_timing.rpt \
-	    $(LAYOUT) flow/flat_timing.tcl > $(FLAT_BAD_DIR)/flat_timing.log 2>&1; \
-	    grep -E '^(FAIL|pass|func|shift|mode|Found) ' $(FLAT_BAD_DIR)/flat_timing.log; \
-	    if grep -q '^FAIL flat timing: negative slack' $(FLAT_BAD_DIR)/flat_timing.log; then \
+	TOP_NETLIST=$< TOP_SPEF=$(FLAT_BAD_DIR)/port_only.spef REPORT=$(FLAT_BAD_DIR)/port_only.rpt \
+	    $(LAYOUT) flow/flat_timing.tcl > $(FLAT_BAD_DIR)/port_only.log 2>&1; \
+	    grep -E '^(FAIL|pass)' $(FLAT_BAD_DIR)/port_only.log | cut -c1-160; \
+	    if grep -q '^FAIL flat timing: drivers of loaded nets without parasitics' $(FLAT_BAD_DIR)/port_only.log; then \
 	        echo "bad input rejected: top without clock tree and parasitics"; \
 	    else echo "FAIL bad input not rejected: top without clock tree and parasitics"; exit 1; fi
+	awk '/^\*RES/ {res = 1; print; next} /^\*(CAP|CONN|END)/ {res = 0} res && NF == 4 {$$4 = $$4 * 50} {print}' \
+	    $(PARTITION_BUILD)/final.spef > $(FLAT_BAD_DIR)/resistive.spef
+	PARTITION_SPEF=$(FLAT_BAD_DIR)/resistive.spef REPORT=$(FLAT_BAD_DIR)/resistive.rpt \
+	    $(LAYOUT) flow/flat_timing.tcl > $(FLAT_BAD_DIR)/resistive.log 2>&1; \
+	    grep -E '^(FAIL|pass|func|shift|mode) ' $(FLAT_BAD_DIR)/resistive.log; \
+	    if grep -q '^FAIL flat timing: negative slack' $(FLAT_BAD_DIR)/resistive.log; then \
+	        echo "bad input rejected: partition wires fifty times as resistive"; \
+	    else echo "FAIL bad input not rejected: partition wires fifty times as resistive"; exit 1; fi
 
 # LAYOUT CHECKS
 # The flow's own target runs on each bad input, in the folder of that input, so that the level's

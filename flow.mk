@@ -31,7 +31,7 @@ LEVEL_INPUTS_conv_engine := $(PARTITION_VIEWS)
 FLOW_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD)
 PICTURE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(shell id -u) nice openroad -no_splash -exit
 
-.PHONY: synth floorplan scan_swap pdn place_global scan_stitch place check_floorplan check_sets check_sets_synth check_sets_routed place_report picture abstract
+.PHONY: synth floorplan scan_swap pdn place_global scan_stitch place check_floorplan check_sets check_sets_synth check_sets_routed place_report picture picture_routed abstract
 .PHONY: cts route_global route_detail finish gds layout measure measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal eco
 
 synth: $(FLOW_BUILD)/synth.v
@@ -152,6 +152,11 @@ check_sets_synth: $(FLOW_BUILD)/synth.v
 picture: $(FLOW_BUILD)/6_place.odb
 	LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD) STAGE=6_place $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	test -s $(FLOW_BUILD)/placed.png
+
+picture_routed: $(FLOW_BUILD)/final.def
+	LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD) STAGE=final PICTURE_FILE=$(FLOW_BUILD)/routed.png $(PICTURE) flow/picture.tcl \
+	    > $(FLOW_BUILD)/picture_routed.log 2>&1
+	test -s $(FLOW_BUILD)/routed.png
 
 # One session a corner. The LEF is written in the typical corner's session.
 ABSTRACT_STAGE ?= 11_eco

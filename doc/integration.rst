@@ -15,8 +15,9 @@ Outline and pins
 * Camera, register port, clocks, resets, ``scan_en``, ``test_mode`` and
   ``scan_in`` are on the west edge, with ``core_clk`` at the spine's centre
   line. The result stream and ``scan_out`` are on the east edge.
-* Signal pins are on Metal2 to Metal4. The block routes signals on Metal1 to
-  Metal5 only and draws nothing on TopMetal2, which belongs to the chip.
+* Signal pins are on Metal3 and Metal5, off the reserved Metal5 tracks. The
+  block routes signals on Metal1 to Metal5 only and draws nothing on
+  TopMetal2, which belongs to the chip.
 
 Reserved tracks
 ===============

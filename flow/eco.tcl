@@ -9,7 +9,7 @@ set tech [ord::get_db_tech]
 # PARASITICS
 # A sign-off run's own files where ECO_SPEF_DIR names their folder (one SPEF a corner, named after
 # the corner of the libraries, such as slow_1p08V_125C.spef), else a fresh extraction with the kit's
-# via resistance.
+# via resistance, its capacitance scaled for each corner.
 foreach {layer ohms} $cut_resistance { [$tech findLayer $layer] setResistance $ohms }
 proc read_parasitics {} {
     if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
@@ -25,7 +25,24 @@ proc read_parasitics {} {
     } else {
         extract_parasitics -ext_model_file $::extraction_rules
         write_spef $::build_dir/eco.spef
-        read_spef $::build_dir/eco.spef
+        set input [open $::build_dir/eco.spef]
+        set nominal [read $input]
+        close $input
+        set written {}
+        foreach scene [sta::scenes] {
+            set scene_name [$scene name]
+            foreach corner $::timing_corners {
+                if {![string match *$corner $scene_name]} continue
+                set scaled $::build_dir/eco_$corner.spef
+                if {![dict exists $written $corner]} {
+                    dict set written $corner 1
+                    set output [open $scaled w]
+                    puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $::capacitance_scale $corner] PF"]
+                    close $output
+                }
+                read_spef -corner $scene_name $scaled
+            }
+        }
     }
 }
 read_parasitics

@@ -8,5 +8,6 @@ foreach lef $cell_lefs { read_lef $lef }
 read_def $build_dir/$stage.def
 
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
-save_image -width $width -display_option {Layers/TopMetal1 false} -display_option {Layers/Metal5 false} -display_option {Layers/Metal4 false} $build_dir/placed.png
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$build_dir/placed.png"}]
+save_image -width $width -display_option {Layers/TopMetal1 false} -display_option {Layers/Metal5 false} -display_option {Layers/Metal4 false} $picture
 exit

@@ -85,9 +85,13 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# Slack that an ECO round on the routed database must leave in every scene.
-set eco_setup_margin 0.0
-set eco_hold_margin 0.02
+# Slack that an ECO round on the routed database must leave in every scene. The extraction rules
+# are nominal, and sign-off reads their capacitance 1.12 times at the slow corner and 0.88 times at
+# the fast one, so the ECO does the same. Its slack still read 0.03 ns above sign-off's hold and up
+# to 0.47 ns above its setup on the first routed top, hence the margins.
+set eco_setup_margin 0.10
+set eco_hold_margin 0.05
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # MEASUREMENTS
 # Trunk wire below Metal4 counts as pin access within this distance of a pin of its net. It covers
