@@ -29,9 +29,9 @@ $(LIBERTY_CELL_MODELS): $(CELL_LIBERTY)
 	    || { tail -5 $(@D)/cells.log; exit 1; }
 
 # LAYOUT NETLISTS
-# Each level is taken in its latest stage, which is the finished layout where there is one and the
-# placed and stitched one before. The top runs with the partition's netlist in its four instances.
-latest_stage = $(if $(wildcard $(1)/10_finish.odb),10_finish,6_place)
+# Each level is taken in its latest stage: the layout after its ECO rounds where there is one, the
+# finished layout, or the placed and stitched one before. The top runs with the partition's netlist in its four instances.
+latest_stage = $(if $(wildcard $(1)/11_eco.odb),11_eco,$(if $(wildcard $(1)/10_finish.odb),10_finish,6_place))
 LAYOUT_STAGE_conv_partition ?= $(call latest_stage,$(PARTITION_BUILD))
 LAYOUT_STAGE_conv_engine ?= $(call latest_stage,$(ENGINE_BUILD))
 PARTITION_NETLIST := $(CHECKS_DIR)/netlists/conv_partition_$(LAYOUT_STAGE_conv_partition).v

@@ -159,16 +159,21 @@ Second review
      - high
      - Separate placement regions for the three sets with 20 um strips;
        registers kept; each partition's three input sets traced back to
-       distinct registers after synthesis and routing.
-     - The top floorplan; the set trace script (not built yet).
+       distinct registers after synthesis and routing. Every voter is kept
+       as a module in synthesis, so no gate combines two copies and serves
+       two.
+     - ``make check_floorplan`` (region separation) and ``make check_sets``,
+       ``check_sets_synth`` and ``check_sets_routed`` (set drivers).
    * - S3
      - A reload busy bit from the single common part, or a single result
        FIFO pointer, can be upset and corrupt results with correct parity.
      - high
      - Reloads are sequenced by the three voted sequencers, so no busy bit
        returns; the result FIFO's pointers, occupancy and in-flight count are
-       held three times and voted.
-     - ``test=inject``; ``test=stalls``.
+       held three times and voted, in three regions 22.68 um apart.
+     - ``test=inject``; ``test=stalls``; ``make check_sets`` (three drivers a
+       vote, own regions, no shared gate). No port reaches one copy of the
+       result FIFO's pointers, so no bench run upsets it (open).
    * - S4
      - Unwritten SRAM words differ between the copies after power-up, so a
        padded tap's read or a read register never loaded raises false

@@ -2,7 +2,8 @@
 Runs
 ====
 
-One row per layout run that decided something. Slacks are at the slow
+One row per layout run that decided something; the whole runs are in
+``2026-12-25-signoff.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
 estimates. Area is the standard-cell area as placed, macros excluded.
@@ -60,3 +61,23 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 0
      - not finished
      - not read
+   * - ``conv_partition``
+     - ``conv_partition``
+     - a039ea4
+     - GDS, whole sign-off, PASS
+     - +0.801
+     - 0
+     - +0.059
+     - 0
+     - 0 (router and kit deck)
+     - 308,103 placed
+   * - ``conv_engine``
+     - ``conv_engine``
+     - a039ea4
+     - GDS, whole sign-off, OPEN on mutants
+     - +0.513
+     - 0
+     - +0.048
+     - 0
+     - 0 (router and kit deck with its extra rules)
+     - 504,361 placed

@@ -5,43 +5,57 @@ vision SoC, in IHP SG13G2 at 120 MHz. Four hardened partitions each hold three
 voted copies of a four-lane MAC array with its own 512x32 activation SRAM; the
 top level holds the camera port, two SEC-DED line buffers, the SEC-DED weight
 store, the AHB-Lite register port, three voted layer sequencers and the result
-stream. 17 SRAMs, about 99,000 cells as synthesized (four partitions of 19,468 and
-21,072 of the top's own).
+stream. 17 SRAMs, about 100,000 cells as synthesized (four partitions of 19,465 and
+22,397 of the top's own).
 
 ![Top level, routed](runs/conv_engine_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The partition's
-whole sign-off run failed only items that are now fixed or listed. No whole
-sign-off run of the top has finished (the kit deck's extra DRC rules ran
-past 45 minutes and the run was stopped); its other checks show a VDD to VSS
-short in the top's grid, unlisted crossings and structure items.
-`signoff/pending` lists every open item with its figure.
+**Status: not signed off.** Both levels are routed to GDS and run through the
+whole sign-off. The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN:
+every check passes but the mutants, where the bench catches 24 of 30 against
+26 needed. `signoff/pending` lists that item and the project's own open items,
+each with its figure and cause; `runs/2026-12-25-signoff.rst` has the runs.
+
+**RTL freeze** is declared with the RTL of commit d0e388d. An RTL change from
+here on needs a reason from a report, a review row or a failing test, named in
+its commit and run record. The outlines that it fixes are derived in
+`doc/plan.rst` (Outlines): the partition 1184.16 x 786.24 um (core
+1184.16 x 778.68 um, 52.25%), the top 2393.76 x 2207.52 um (core = die).
 
 ## Targets and measured results
 
-Runs are named by their folder under `build/signoff/` or the flow's report;
-`runs/2026-12-25-routed.rst` has the excerpts. The routed figures were made
-with the back-end scripts while they were being written, before their first
-commit (1eac50f), which holds later changes too (antenna check, ECO round);
-`make signoff` is to make them again from that commit.
+Whole runs are named by their folder under `build/signoff/`, made from a
+clean worktree of the commit named; `runs/signoff.csv` holds their figures.
+Measurements are the project's own make targets on the same layouts.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| core clock, partition | 8.333 ns, slack >= 0 | setup +0.808 ns, hold +0.046 ns over all modes and corners | before 1eac50f, `conv_partition_full` (whole run) |
-| core clock, top | 8.333 ns, slack >= 0 | setup +0.248 ns, hold +0.048 ns over all modes and corners | before 1eac50f, `conv_engine_full` (stopped in DRC) |
-| throughput | >= 15.5 MACs per cycle | 15.994 | 08e3200, bench `test=workload` |
-| cells, partition | 17,000 planned, 34,000 ceiling | 18,525 logic cells | before 1eac50f, `conv_partition_full` |
-| cells, top's own | 12,000 planned, 24,000 ceiling | 21,072 synthesized | ebfb26f, `runs/2026-12-25-placed.rst` |
-| partition utilization | 52% | 52.25% at the floorplan | 373f412, `runs/2026-12-25-placed.rst` |
-| channel between partitions | <= 30 um | 25.44 um | ebfb26f, `runs/2026-12-25-placed.rst` |
-| clock insertion, flat | <= 5.1 ns | 2.405 ns (slow) | before 1eac50f, `measure_clock` on the routed top |
-| core skew, flat | <= 0.7 ns | 0.308 ns (slow) | before 1eac50f, `measure_clock` on the routed top |
-| trunk wire on Metal1 to Metal3 | 0 | 0 um at both levels | before 1eac50f, `measure_trunks` |
-| block shapes on reserved Metal5 tracks | 0 | 0 at both levels | before 1eac50f, `measure_reserved` |
-| TopMetal2 | none | 0 shapes at both levels | before 1eac50f, `measure_top_metal` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.129%, top 0.11% | before 1eac50f, `conv_partition_full` |
-| mutants | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 23/30 (listed), 17/20 | 1eac50f, CI run of a fresh clone |
-| coverage | 90% lines and branches | 100% / 100% partition, 100% / 99.31% top | 1eac50f, CI run of a fresh clone |
+| core clock, partition | 8.333 ns, slack >= 0 | setup +0.801 ns, hold +0.059 ns over both modes and corners | a039ea4, `conv_partition` (PASS) |
+| core clock, top | 8.333 ns, slack >= 0 | setup +0.513 ns, hold +0.048 ns over both modes and corners | a039ea4, `conv_engine` (OPEN on mutants) |
+| flat timing across the hierarchy | slack >= 0 | setup +0.611 ns, hold +0.071 ns | a039ea4, `make flat_timing` |
+| throughput | >= 15.5 MACs per cycle | 15.994 | a039ea4, bench `test=workload` in both runs |
+| cells, partition | 17,000 planned, 34,000 ceiling | 18,525 logic cells, 19,465 synthesized | a039ea4, `conv_partition` |
+| cells, top's own | 12,000 planned, 24,000 ceiling | 22,397 synthesized | a039ea4, `conv_engine` |
+| partition utilization | 52% | 52.25% at the floorplan | a039ea4, `make check_floorplan` |
+| channel between partitions | <= 30 um | 25.44 um | a039ea4, `make check_floorplan` |
+| partition clock tree | <= 2.4 ns, skew <= 0.25 ns | 1.299 ns, 0.182 ns (slow) | a039ea4, `make measure_clock` |
+| top trunk to the partition pins | <= 2.2 ns, <= 0.10 ns apart | 1.139 ns, 0.061 ns (slow) | a039ea4, `make measure_clock` |
+| top's own sinks against the partitions' mean | within 0.15 ns | 0.130 ns (slow) | a039ea4, `make measure_clock` |
+| clock insertion, flat | <= 5.1 ns | 2.451 ns (slow) | a039ea4, `make measure_clock` |
+| core skew, flat | <= 0.7 ns | 0.268 ns (slow) | a039ea4, `make measure_clock` |
+| trunk wire on Metal1 to Metal3 | 0 | 0 um at both levels | a039ea4, `make measure_trunks` |
+| block shapes on reserved Metal5 tracks | 0 | 0 at both levels and in the assembled top GDS | a039ea4, `make measure_reserved measure_reserved_gds` |
+| TopMetal2 | none | 0 shapes at both levels | a039ea4, `make measure_top_metal` |
+| copy and set separation | >= 20 um | 22.68 um (copy bands, set bands, result copies) | a039ea4, `make check_floorplan check_sets_routed` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.095%, top 0.124% | a039ea4, `conv_partition`, `conv_engine` |
+| DRC, LVS | clean | clean at both levels, the kit deck's extra rules included | a039ea4, `conv_partition`, `conv_engine` |
+| mutants | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 24/30 (open), 17/20 | a039ea4, `conv_partition`, `conv_engine` |
+| coverage | 90% lines and branches | 100% / 100% partition, 100% / 99.32% top | a039ea4, `conv_partition`, `conv_engine` |
+
+The IR drop is read with every TopMetal1 strap pin as a supply, which is how
+the chip's TopMetal2 grid reaches the block; the chip's own drop comes on top.
+The SDC sets no clock-path transition limit, so no clock-slew script of our
+own stands beside sign-off's electrical check.
 
 ## Layout of the repository
 
@@ -69,7 +83,7 @@ its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: lock, design, bench and mutants at both levels, the partition through placement with equivalence, floorplan and voter checks, and the early constraint checks of both levels |
 | `make partition`, `make top` | a level through placement, with its picture |
-| `make routed`, `make signoff` | both levels to GDS; the same, then the sign-off and the project's own checks |
+| `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, flat timing, the reset X check, the scan shift and every check's bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block under `build/handoff` |
 | `make bench` | the testbench at both levels through the sign-off command |
 
