@@ -74,7 +74,11 @@ HANDOFF := build/handoff
 handoff: routed
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp build/flow/conv_engine/final.gds build/flow/conv_engine/final.v build/flow/conv_engine/final.spef $(HANDOFF)/
+	cp build/flow/conv_engine/final.gds $(HANDOFF)/conv_engine.gds
+	cp build/flow/conv_engine/final.v $(HANDOFF)/conv_engine.v
+	cp build/flow/conv_engine/final.spef $(HANDOFF)/conv_engine.spef
+	cp build/flow/conv_partition/final.v $(HANDOFF)/conv_partition.v
+	cp build/flow/conv_partition/final.spef $(HANDOFF)/conv_partition.spef
 	cp build/flow/conv_engine/abstract/conv_engine.lef build/flow/conv_engine/abstract/conv_engine_*.lib $(HANDOFF)/
 	cp constraints/conv_engine/func.sdc $(HANDOFF)/conv_engine_func.sdc
 	cp constraints/conv_engine/shift.sdc $(HANDOFF)/conv_engine_shift.sdc

@@ -75,7 +75,25 @@ Port timing
 Hand-off views
 ==============
 
-``make handoff`` builds the routed GDS, the LEF abstract with its pin order,
-Liberty views at the slow, typical and fast corners, the final netlist, the
-extracted SPEF and the SDC of each mode. None of them is committed; they
-are rebuilt from the repository.
+``make handoff`` builds, under ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``conv_engine.gds``
+     - the routed block with the four partitions merged in
+   * - ``conv_engine.lef``
+     - the abstract, with its pin order
+   * - ``conv_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views, each written in a session of its own corner
+   * - ``conv_engine.v``, ``conv_engine.spef``
+     - the top's final netlist and its extracted parasitics
+   * - ``conv_partition.v``, ``conv_partition.spef``
+     - the same for the partition, which the top instantiates four times
+       (``read_spef -path`` for each instance in a flat analysis)
+   * - ``conv_engine_func.sdc``, ``conv_engine_shift.sdc``
+     - the constraints of each mode
+
+None of them is committed; they are rebuilt from the repository.
