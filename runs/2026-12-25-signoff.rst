@@ -173,6 +173,18 @@ Top, a039ea4::
    PASS  levels       1 of 1 items passed
    SIGNOFF OPEN conv_engine (not signed off): 29 passed
 
+Clean checkout
+==============
+
+``make signoff`` on a fresh clone of 122e0ef, with an empty build folder,
+rebuilt both levels from the RTL to GDS in 41 minutes at 8 threads, and gave
+the same verdicts and figures: ``SIGNOFF PASS conv_partition`` (29 passed,
+the record within 2% of ``runs/signoff.csv``), ``SIGNOFF OPEN conv_engine``
+(30 passed, mutants open), setup +0.801 and +0.513 ns, hold +0.059 and
++0.048 ns. Every project check passed there, and all 14 bad inputs were
+rejected. ``make ci`` on another fresh clone of 122e0ef gave "10 passed,
+0 failed" in 8.4 minutes.
+
 Project checks on the final layouts
 ===================================
 
