@@ -15,6 +15,8 @@ whole sign-off. The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN:
 every check passes but the mutants, where the bench catches 24 of 30 against
 26 needed. `signoff/pending` lists that item and the project's own open items,
 each with its figure and cause; `runs/2026-12-25-signoff.rst` has the runs.
+`make signoff` on a fresh clone of 122e0ef rebuilt both levels and gave the
+same verdicts and figures in 41 minutes.
 
 **RTL freeze** is declared with the RTL of commit d0e388d. An RTL change from
 here on needs a reason from a report, a review row or a failing test, named in
