@@ -287,8 +287,10 @@ they reset to 0.
      - ``OVERRUN``
      - sticky: a captured line arrived while both line buffers were busy
 
-``irq`` is 0 while ``hresetn`` is asserted and shows the core's state again
-a few ``hclk`` cycles after it ends.
+``irq`` is 0 while ``hresetn`` is asserted. After a release in step with
+``hclk`` it stays 0 over the first three rising edges of ``hclk`` and shows
+the core's state again from the fourth, since the release passes a two-stage
+reset synchronizer and the level a two-stage synchronizer.
 
 ``CLEAR`` clears bits 1 to 10 of ``STATUS``, ``DROPPED``, ``SEC_COUNT`` and
 every copy's count, first boundary and wrap flags. ``irq`` is 1 while any of

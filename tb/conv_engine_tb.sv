@@ -2154,6 +2154,28 @@ module conv_engine_tb;
       choose_shifts(model, 1'b0);
     endtask
 
+    // hresetn rises 1 ns after a rising edge of hclk, as from a bus master clocked by hclk, so that the
+    // edges after the release can be counted. irq must stay low over three of them and follow the core
+    // from the fourth.
+    task irq_after_release(input bit expected, input string what);
+      hold_resets(1'b0, 1'b0, 1'b1);
+      #((RESET_NS - 1.0) * 1ns);
+      @(posedge hclk);
+      #(1ns);
+      if (irq !== 1'b0)
+        fail($sformatf("%s: irq is %b while hresetn is asserted", what, irq));
+      release_resets(1'b0, 1'b0, 1'b1);
+
+      for (int k = 1; k <= 4; k++) begin
+        @(posedge hclk);
+        #(fabric_period_ns * 0.2 * 1ns);
+        if (irq !== (k == 4 ? expected : 1'b0))
+          fail($sformatf("%s: irq is %b after rising edge %0d of hclk past the release of hresetn, expected %b",
+                         what, irq, k, k == 4 ? expected : 1'b0));
+      end
+      wait_core_ready();
+    endtask
+
     task test_resets();
       bit [31:0] rdata;
       bit error;
@@ -2261,7 +2283,12 @@ module conv_engine_tb;
       reg_check(REG_TILE, model.tile_value(), "TILE kept over a register port reset");
       reg_write(REG_IRQ_EN, 32'h1);
       check_irq(1'b1, "DONE with its enable after a register port reset");
+
+      // irq over the first hclk edges after a register port reset
+      irq_after_release(1'b1, "DONE with its enable");
       reg_write(REG_IRQ_EN, 32'h0);
+      check_irq(1'b0, "DONE without its enable");
+      irq_after_release(1'b0, "DONE without its enable");
 
       // all three together in the middle of a captured line
       build_frame(model, 0, 0);
@@ -2569,6 +2596,13 @@ module conv_engine_tb;
           fail($sformatf("read with hsize %0d answered OKAY", size));
       end
       reg_check(REG_IRQ_EN, 32'h0, "IRQ_EN after refused writes");
+
+      // addresses off word alignment
+      for (int offset = 1; offset < 4; offset++) begin
+        expect_error(1'b1, REG_IRQ_EN + offset, 32'h1F, "write off word alignment");
+        expect_error(1'b0, REG_ID + offset, 32'h0, "read off word alignment");
+        reg_check(REG_IRQ_EN, 32'h0, $sformatf("IRQ_EN after a write to %03h", REG_IRQ_EN + offset));
+      end
 
       // IDLE and BUSY transfers, and transfers with hsel low
       ahb_transfer(1'b0, 1'b1, 1'b1, REG_IRQ_EN, 32'h1F, 3'd2, TRANS_IDLE, rdata, error, done, waits);
