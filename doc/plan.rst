@@ -421,7 +421,11 @@ Crossings:
   asserted; each reset is synchronized into the other domain.
 * fabric to core: a four-phase request and acknowledge handshake through
   two-flop synchronizers, the address and data held stable while the request
-  is up.
+  is up. ``hresetn`` does not reach the core side. The request falls with it,
+  and the core side finishes its four phases within the minimum reset. The
+  address and data have no reset, so a request that the core side has
+  already seen is carried out whole, and the register file never sees an
+  access cleared between two of its edges.
 * ``irq``: a level raised in the core domain, synchronized into the fabric
   domain.
 
@@ -453,9 +457,9 @@ What a reset of one domain alone does
        in progress
      - everything else; an armed capture restarts at the next frame start
    * - ``hresetn``
-     - AHB port and the handshake on both sides
+     - AHB port, and the request that it raises
      - everything else; an access cut by the reset may or may not have been
-       performed
+       performed, but never in part
 
 Every reset must be held asserted for at least 100 ns, five periods of the
 slowest clock (``pix_clk``). Assertion acts at once in the reset's own

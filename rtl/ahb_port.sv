@@ -60,9 +60,6 @@ module ahb_port (
     if (!rst_n) begin
       state_q <= IDLE;
       request <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_wdata <= '0;
       hrdata <= '0;
     end else begin
       case (state_q)
@@ -73,7 +70,6 @@ module ahb_port (
           end else if (!acknowledge_sync) begin
             state_q <= CROSS;
             request <= 1'b1;
-            request_wdata <= hwdata;
           end
         end
         CROSS: begin
@@ -92,13 +88,24 @@ module ahb_port (
         default: begin
           if (transfer) begin
             state_q <= refused ? ERROR_FIRST : DATA;
-            request_write <= hwrite;
-            request_address <= haddr[11:2];
           end else begin
             state_q <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // REQUEST FIELDS
+  // No reset: hresetn may fall while the core side takes the fields of a request it has already
+  // seen, and they must then still hold that access.
+  always_ff @(posedge hclk) begin
+    if ((state_q == IDLE || state_q == ERROR_LAST) && transfer) begin
+      request_write <= hwrite;
+      request_address <= haddr[11:2];
+    end
+    if (state_q == DATA && !core_reset_fab && !acknowledge_sync) begin
+      request_wdata <= hwdata;
     end
   end
 

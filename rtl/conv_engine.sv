@@ -56,7 +56,6 @@ module conv_engine
   logic       fifo_core_rst_n;
   logic       camera_reset_core;
   logic       fab_rst_n;
-  logic       fab_core_rst_n;
   logic       core_reset_fab;
   logic [2:0] inject_reset_low;
 
@@ -75,7 +74,6 @@ module conv_engine
     .fifo_core_rst_n  (fifo_core_rst_n),
     .camera_reset_core(camera_reset_core),
     .fab_rst_n        (fab_rst_n),
-    .fab_core_rst_n   (fab_core_rst_n),
     .core_reset_fab   (core_reset_fab)
   );
 
@@ -152,9 +150,12 @@ module conv_engine
     .acknowledge_rdata(acknowledge_rdata)
   );
 
+  // hresetn does not reach the core side. The request falls with it, and the core side finishes
+  // its four phases within the minimum reset, so the register file never sees an access cut
+  // between two of its edges.
   register_handshake u_register_handshake (
     .clk              (core_clk),
-    .rst_n            (fab_core_rst_n),
+    .rst_n            (core_rst_n_major),
     .request          (request),
     .request_write    (request_write),
     .request_address  (request_address),

@@ -1,7 +1,7 @@
 // Core side of the register port handshake, giving one register access per request.
 module register_handshake (
   input  logic        clk,
-  input  logic        rst_n,                // fab_core_rst_n
+  input  logic        rst_n,                // core_rst_n_major
 
   input  logic        request,              // from the fabric side, not yet synchronized
   input  logic        request_write,

@@ -15,12 +15,10 @@ module reset_control (
   output logic       fifo_core_rst_n,
   output logic       camera_reset_core,
   output logic       fab_rst_n,
-  output logic       fab_core_rst_n,
   output logic       core_reset_fab
 );
 
   logic pix_source_n;
-  logic fab_core_source_n;
   logic alive_rst_n;
   logic core_alive_q;
   logic camera_reset_raw;
@@ -78,16 +76,6 @@ module reset_control (
     .test_mode(test_mode),
     .force_low(1'b0),
     .rst_n_out(fab_rst_n)
-  );
-
-  assign fab_core_source_n = hresetn & core_rst_n;
-
-  reset_sync u_fab_core_sync (
-    .clk      (core_clk),
-    .rst_n    (fab_core_source_n),
-    .test_mode(test_mode),
-    .force_low(1'b0),
-    .rst_n_out(fab_core_rst_n)
   );
 
   // CORE READY FOR THE REGISTER PORT

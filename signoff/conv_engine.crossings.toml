@@ -47,7 +47,7 @@ reason = "Four-phase request and acknowledge handshake. Each level comes from a 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_port.request_write", "u_ahb_port.request_address", "u_ahb_port.request_wdata"]
-reason = "The access fields are loaded no later than the edge that raises the request and stay unchanged until the transfer has ended. Only hresetn, which resets the core side as well, clears them earlier. The core side captures them once, when it first sees the synchronized request."
+reason = "The access fields are loaded no later than the edge that raises the request and stay unchanged until the transfer has ended. They have no reset, so hresetn leaves them in place while the core side may still take a request that it has already seen. The core side captures them once, when it first sees the synchronized request."
 
 [[crossing]]
 scheme = "qualified"
@@ -74,10 +74,3 @@ from = ["core_rst_n", "cam_rst_n"]
 modes = ["func"]
 gated_by = ["u_reg_file.g_set[*].top_valid_q", "u_reg_file.g_set[*].top_target_q"]
 reason = "The core and camera reset pins assert asynchronously and are released through a reset synchronizer in every domain that they clear. The camera reset also reaches the core as a level through a two-flop synchronizer. Reset injection forces one core reset synchronizer low for one cycle from core registers of the same domain, through a gate between its two stages."
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_reset_control.u_fab_core_sync.*"]
-modes = ["func"]
-reason = "hresetn clears the core side of the handshake asynchronously and is released through a reset synchronizer in the core domain."

@@ -48,8 +48,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The raw camera reset also clears the core side of the pixel FIFO at once, through a core reset
 # synchronizer. The bound counts from the port's own 9 ns budget, so it is one pixel period.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports cam_rst_n] -to [get_clocks core_clk]
-# The raw fabric reset clears the core side of the handshake the same way, within one fabric period.
-set_max_delay 16.667 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # CAMERA PORT
 # Timed against the pixel clock at the pin, as the camera launches from that edge.
