@@ -237,7 +237,8 @@ measure_clock_bad: $(PARTITION_BUILD)/final.def
 	    $(call layout_rejects,$(CLOCK_BAD_DIR)/measure_clock_slow.log,'insertion' 'skew',delay cells in the clock tree)
 
 # CLOCK TRUNKS
-# The first Metal4 segment of at least 20 um in the root net of the tree goes to Metal2.
+# The first Metal4 segment of at least 20 um in the root net of the tree goes to Metal2, and in a
+# second copy the root net loses its non-default rule.
 TRUNKS_BAD_DIR := $(CHECKS_DIR)/measure_trunks_bad
 
 measure_trunks_bad: $(PARTITION_BUILD)/final.def
@@ -245,6 +246,10 @@ measure_trunks_bad: $(PARTITION_BUILD)/final.def
 	awk -v net=clknet_0_core_clk -f tests/lower_trunk.awk $< > $(TRUNKS_BAD_DIR)/lowered.def
 	$(call layout_check,conv_partition,$(TRUNKS_BAD_DIR),MEASURE_DEF=$(TRUNKS_BAD_DIR)/lowered.def measure_trunks); \
 	    $(call layout_rejects,$(TRUNKS_BAD_DIR)/measure_trunks.log,'trunk wire on Metal1 to Metal3',trunk segment on Metal2)
+	sed -e '/^    - clknet_0_core_clk /s/ + NONDEFAULTRULE clock_trunk//' $< > $(TRUNKS_BAD_DIR)/bare.def
+	cmp -s $< $(TRUNKS_BAD_DIR)/bare.def && { echo "measure_trunks_bad: no rule removed"; exit 1; } || true
+	$(call layout_check,conv_partition,$(TRUNKS_BAD_DIR),MEASURE_DEF=$(TRUNKS_BAD_DIR)/bare.def measure_trunks); \
+	    $(call layout_rejects,$(TRUNKS_BAD_DIR)/measure_trunks.log,'trunk nets without the',root net without its rule)
 
 # RESERVED TRACKS IN THE DEF
 # One Metal5 signal wire moves onto the nearest reserved track.

@@ -73,6 +73,7 @@ set total_length 0
 set low_length 0
 set stray_vias 0
 set offenders {}
+set bare {}
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net $trunks {
@@ -81,6 +82,8 @@ foreach net $trunks {
         puts "FAIL trunk net [$net getName] is not routed"
         exit 1
     }
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} { lappend bare [$net getName] }
     set boxes [access_boxes $net]
     set net_length 0
     $iterator begin $wire
@@ -114,4 +117,8 @@ foreach offender [lrange [lsort -integer -decreasing -index 0 $offenders] 0 9] {
 set failed [expr {$low_length > 0 || $stray_vias > 0}]
 puts [format "%s trunk wire on Metal1 to Metal3 beyond pin access %.2f um in %d nets, %d low vias away from pins, limit 0" \
           [expr {$failed ? "FAIL" : "pass"}] [expr {double($low_length) / $dbu}] [llength $offenders] $stray_vias]
-exit $failed
+
+# The global router drops the rule from nets in crowded places, with a warning only.
+foreach name [lrange $bare 0 9] { puts "  $name has no $trunk_rule rule" }
+puts [format "%s trunk nets without the %s rule: %d, limit 0" [expr {[llength $bare] ? "FAIL" : "pass"}] $trunk_rule [llength $bare]]
+exit [expr {$failed || [llength $bare] > 0}]
