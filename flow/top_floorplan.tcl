@@ -118,6 +118,12 @@ place_macro -macro_name $weight_check -location [list $line_buffer_width $spine_
 set check [$block findInst $weight_check]
 foreach name [concat $line_buffers $weight_data $weight_check] { [$block findInst $name] setPlacementStatus FIRM }
 
+# ROUTING CORNER
+foreach {x_low y_low x_high y_high kind} $corner_blockage {
+    set blockage [odb::dbBlockage_create $block [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]]
+    if {$kind eq "soft"} { $blockage setSoft }
+}
+
 # ROWS
 # Rows stay in the spine only, so the channels between partitions carry wires alone.
 cut_rows -halo_width_x $macro_halo_side -halo_width_y $macro_halo_pins

@@ -35,6 +35,11 @@ set spine_height 635.04
 set macro_halo_side 10.0
 set macro_halo_pins 6.0
 
+# The sequencers' vote nets and the check macro's nets turn round its north-east corner, which
+# global route loaded to 150% of what the detailed router fills, and routing stopped there with
+# shorts. A soft blockage keeps global placement out of it and leaves the tracks to those nets.
+set corner_blockage {653.44 960.0 773.44 1080.0 soft}
+
 # Spine SRAMs by master and hierarchy. Stacked pairs go south to north in name order.
 set line_buffer_pattern {u_line_buffers.*}
 set line_buffer_master RM_IHPSG13_1P_512x32_c2_bm_bist
