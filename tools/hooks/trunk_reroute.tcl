@@ -1,18 +1,16 @@
 # laypnr's detailed router can drop a trunk net whose non-default rule it cannot keep beside crowded
-# pins onto Metal2 and Metal3 (DRT-9860). Such a net loses the rule and is routed again, which keeps
-# it on Metal4 and Metal5.
+# pins onto Metal2 and Metal3 (DRT-9860). Such a net is routed again ahead of the others, with its
+# rule, which keeps it on Metal4 and Metal5.
 with_output_to_variable routing { report_net_routing -violators }
 set missed {}
 foreach line [split $routing \n] {
     if {[regexp {^(\S+) \S+-\S+ ([\d.]+) } $line -> name off] && $off > 0} { lappend missed $name }
 }
 if {[llength $missed]} {
-    puts "trunks: [llength $missed] off their layers, routed again without their rule: $missed"
+    puts "trunks: [llength $missed] off their layers, routed again first with their rule: $missed"
     global_route -start_incremental
     foreach name $missed {
-        set net [[ord::get_db_block] findNet $name]
-        $net setNonDefaultRule NULL
-        odb::dbWire_destroy [$net getWire]
+        odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
     }
     global_route -end_incremental
     detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 -first_nets $missed
