@@ -514,7 +514,9 @@ Outlines
 
 RTL freeze is declared with the RTL of commit d0e388d. From here on an RTL
 change needs a reason from a report, a review row or a failing test, named in
-its commit and its run record. The partition's RTL has not changed since its
+its commit and its run record. One top-level change has been made since, in
+ccf8a27: ``hresetn`` no longer resets the core side of the register
+handshake (``runs/2026-12-26-signoff.rst``). The partition's RTL has not changed since its
 first synthesis, so its frozen netlist gives the same figures as the first
 one (``runs/2026-12-25-placed.rst``), and the outlines below are fixed in the
 flow's settings. The top's outline follows from the partitions, the channels

@@ -3,7 +3,7 @@ Runs
 ====
 
 One row per layout run that decided something; the whole runs are in
-``2026-12-25-signoff.rst``. Slacks are at the slow
+``2026-12-25-signoff.rst`` and ``2026-12-26-signoff.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
 estimates. Area is the standard-cell area as placed, macros excluded.
@@ -81,3 +81,53 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 0
      - 0 (router and kit deck with its extra rules)
      - 504,361 placed
+   * - trial, no blockage
+     - ``conv_engine``
+     - ccf8a27
+     - detailed route, stopped
+     - +0.496 (global route)
+     - 0
+     - +0.096
+     - 139% at the corner, 152% after repair
+     - about 2,000 shorts and spacing faults left
+     - not read
+   * - trial, hard corner blockage
+     - ``conv_engine``
+     - ccf8a27 and the blockage
+     - detailed route, stopped
+     - +0.193 (global route)
+     - 0
+     - +0.184
+     - 136%, 147% after repair
+     - 200 left after six iterations
+     - not read
+   * - trial, soft corner blockage
+     - ``conv_engine``
+     - ccf8a27 and the blockage
+     - GDS, ECO, own checks
+     - +0.540 (ECO)
+     - 0
+     - +0.096 (ECO)
+     - 139%, 136% after repair
+     - 0 (router)
+     - not read
+   * - ``conv_partition``
+     - ``conv_partition``
+     - 9b7290b
+     - GDS, whole sign-off, PASS
+     - +0.801
+     - 0
+     - +0.059
+     - 0
+     - 0 (router and kit deck)
+     - 308,100 placed
+   * - ``conv_engine``
+     - ``conv_engine``
+     - 9b7290b
+     - GDS, whole sign-off, PASS
+     - +0.184
+     - 0
+     - +0.090
+     - 0
+     - 0 (router and kit deck with its extra rules)
+     - 498,990 placed

@@ -3,19 +3,19 @@ conv_engine,bench_busy_from_ns,113875
 conv_engine,bench_busy_to_ns,1.22931e+06
 conv_engine,bench_cycles,147525
 conv_engine,bench_macs_per_cycle,15.994
-conv_engine,cell_area_um2,504361
+conv_engine,cell_area_um2,498987
 conv_engine,core_area_um2,1.52013e+06
 conv_engine,die_area_um2,5.28427e+06
-conv_engine,excepted_endpoints,225
-conv_engine,exceptions,14
-conv_engine,hold_slack_ns,0.048401
-conv_engine,max_delays_ns,45
+conv_engine,excepted_endpoints,219
+conv_engine,exceptions,13
+conv_engine,hold_slack_ns,0.090232
+conv_engine,max_delays_ns,28.333
 conv_engine,period_ns,8.333
-conv_engine,power_mw,90.5082
-conv_engine,setup_slack_ns,0.513039
-conv_engine,synth_cells,22397
-conv_engine,timed_endpoints,29088
-conv_engine,wire_length_um,3.70356e+06
+conv_engine,power_mw,88.1104
+conv_engine,setup_slack_ns,0.184054
+conv_engine,synth_cells,21866
+conv_engine,timed_endpoints,29118
+conv_engine,wire_length_um,3.68773e+06
 conv_partition,bench_busy_from_ns,113875
 conv_partition,bench_busy_to_ns,1.22931e+06
 conv_partition,bench_cycles,147525

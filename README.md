@@ -6,21 +6,22 @@ voted copies of a four-lane MAC array with its own 512x32 activation SRAM; the
 top level holds the camera port, two SEC-DED line buffers, the SEC-DED weight
 store, the AHB-Lite register port, three voted layer sequencers and the result
 stream. 17 SRAMs, about 100,000 cells as synthesized (four partitions of 19,465 and
-22,397 of the top's own).
+21,866 of the top's own).
 
 ![Top level, routed](runs/conv_engine_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and run through the
-whole sign-off. The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN:
-every check passes but the mutants, where the bench catches 24 of 30 against
-26 needed. `signoff/pending` lists that item and the project's own open items,
-each with its figure and cause; `runs/2026-12-25-signoff.rst` has the runs.
-`make signoff` on a fresh clone of 122e0ef rebuilt both levels and gave the
-same verdicts and figures in 41 minutes.
+**Status: signed off.** Both levels are routed to GDS and give SIGNOFF PASS
+in the whole sign-off, in both modes at the slow and fast corners, from a
+clean worktree of 9b7290b (`runs/2026-12-26-signoff.rst`). `signoff/pending`
+keeps two of the project's own items, each with its cause. Three mutants of
+the top survive within the bar; the run record lists them.
 
 **RTL freeze** is declared with the RTL of commit d0e388d. An RTL change from
 here on needs a reason from a report, a review row or a failing test, named in
-its commit and run record. The outlines that it fixes are derived in
+its commit and run record. One change has been made since: ccf8a27 takes
+`hresetn` out of the core side of the register handshake, for the crossing
+review's finding that an assertion near a core clock edge could write part of
+a register. The outlines that it fixes are derived in
 `doc/plan.rst` (Outlines): the partition 1184.16 x 786.24 um (core
 1184.16 x 778.68 um, 52.25%), the top 2393.76 x 2207.52 um (core = die).
 
@@ -32,27 +33,28 @@ Measurements are the project's own make targets on the same layouts.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| core clock, partition | 8.333 ns, slack >= 0 | setup +0.801 ns, hold +0.059 ns over both modes and corners | a039ea4, `conv_partition` (PASS) |
-| core clock, top | 8.333 ns, slack >= 0 | setup +0.513 ns, hold +0.048 ns over both modes and corners | a039ea4, `conv_engine` (OPEN on mutants) |
-| flat timing across the hierarchy | slack >= 0 | setup +0.611 ns, hold +0.071 ns | a039ea4, `make flat_timing` |
-| throughput | >= 15.5 MACs per cycle | 15.994 | a039ea4, bench `test=workload` in both runs |
-| cells, partition | 17,000 planned, 34,000 ceiling | 18,525 logic cells, 19,465 synthesized | a039ea4, `conv_partition` |
-| cells, top's own | 12,000 planned, 24,000 ceiling | 22,397 synthesized | a039ea4, `conv_engine` |
-| partition utilization | 52% | 52.25% at the floorplan | a039ea4, `make check_floorplan` |
-| channel between partitions | <= 30 um | 25.44 um | a039ea4, `make check_floorplan` |
-| partition clock tree | <= 2.4 ns, skew <= 0.25 ns | 1.299 ns, 0.182 ns (slow) | a039ea4, `make measure_clock` |
-| top trunk to the partition pins | <= 2.2 ns, <= 0.10 ns apart | 1.139 ns, 0.061 ns (slow) | a039ea4, `make measure_clock` |
-| top's own sinks against the partitions' mean | within 0.15 ns | 0.130 ns (slow) | a039ea4, `make measure_clock` |
-| clock insertion, flat | <= 5.1 ns | 2.451 ns (slow) | a039ea4, `make measure_clock` |
-| core skew, flat | <= 0.7 ns | 0.268 ns (slow) | a039ea4, `make measure_clock` |
-| trunk wire on Metal1 to Metal3 | 0 | 0 um at both levels | a039ea4, `make measure_trunks` |
-| block shapes on reserved Metal5 tracks | 0 | 0 at both levels and in the assembled top GDS | a039ea4, `make measure_reserved measure_reserved_gds` |
-| TopMetal2 | none | 0 shapes at both levels | a039ea4, `make measure_top_metal` |
-| copy and set separation | >= 20 um | 22.68 um (copy bands, set bands, result copies) | a039ea4, `make check_floorplan check_sets_routed` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.095%, top 0.124% | a039ea4, `conv_partition`, `conv_engine` |
-| DRC, LVS | clean | clean at both levels, the kit deck's extra rules included | a039ea4, `conv_partition`, `conv_engine` |
-| mutants | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 24/30 (open), 17/20 | a039ea4, `conv_partition`, `conv_engine` |
-| coverage | 90% lines and branches | 100% / 100% partition, 100% / 99.32% top | a039ea4, `conv_partition`, `conv_engine` |
+| core clock, partition | 8.333 ns, slack >= 0 | setup +0.801 ns, hold +0.059 ns over both modes and corners | 9b7290b, `conv_partition` (PASS) |
+| core clock, top | 8.333 ns, slack >= 0 | setup +0.184 ns, hold +0.090 ns over both modes and corners | 9b7290b, `conv_engine` (PASS) |
+| flat timing across the hierarchy | slack >= 0 | setup +0.540 ns, hold +0.071 ns | 9b7290b, `make flat_timing` |
+| throughput | >= 15.5 MACs per cycle | 15.994 | 9b7290b, bench `test=workload` in both runs |
+| cells, partition | 17,000 planned, 34,000 ceiling | 18,525 logic cells, 19,465 synthesized | a039ea4, `conv_partition`; same netlist at 9b7290b |
+| cells, top's own | 12,000 planned, 24,000 ceiling | 21,866 synthesized | 9b7290b, `conv_engine` |
+| partition utilization | 52% | 52.25% at the floorplan | 9b7290b, `make check_floorplan` |
+| channel between partitions | <= 30 um | 25.44 um | 9b7290b, `make check_floorplan` |
+| partition clock tree | <= 2.4 ns, skew <= 0.25 ns | 1.299 ns, 0.182 ns (slow) | 9b7290b, `make measure_clock` |
+| top trunk to the partition pins | <= 2.2 ns, <= 0.10 ns apart | 0.957 ns, 0.048 ns (slow) | 9b7290b, `make measure_clock` |
+| top's own sinks against the partitions' mean | within 0.15 ns | 0.145 ns (slow) | 9b7290b, `make measure_clock` |
+| clock insertion, flat | <= 5.1 ns | 2.277 ns (slow) | 9b7290b, `make measure_clock` |
+| core skew, flat | <= 0.7 ns | 0.275 ns (slow) | 9b7290b, `make measure_clock` |
+| trunk wire on Metal1 to Metal3 | 0 | 0 um at both levels | 9b7290b, `make measure_trunks` |
+| trunk nets without the non-default rule | 0 | 0 at both levels (2 at a039ea4) | 9b7290b, `make measure_trunks` |
+| block shapes on reserved Metal5 tracks | 0 | 0 at both levels and in the assembled top GDS | 9b7290b, `make measure_reserved measure_reserved_gds` |
+| TopMetal2 | none | 0 shapes at both levels | 9b7290b, `make measure_top_metal` |
+| copy and set separation | >= 20 um | 22.68 um (copy bands, set bands, result copies) | 9b7290b, `make check_floorplan check_sets_routed` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.095%, top 0.157% | 9b7290b, `conv_partition`, `conv_engine` |
+| DRC, LVS | clean | clean at both levels, the kit deck's extra rules included | 9b7290b, `conv_partition`, `conv_engine` |
+| mutants | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 27/30, 17/20 | 9b7290b, `conv_partition`, `conv_engine` |
+| coverage | 90% lines and branches | 100% / 100% partition, 100% / 99.32% top | 9b7290b, `conv_partition`, `conv_engine` |
 
 The IR drop is read with every TopMetal1 strap pin as a supply, which is how
 the chip's TopMetal2 grid reaches the block; the chip's own drop comes on top.
