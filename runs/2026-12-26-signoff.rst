@@ -176,7 +176,11 @@ Not met, and not checked
   paths are the loop through ``u_seq2``'s state register and the register
   port's address into the configuration copies. The flow's ECO and the flat
   timing, both on the flow's own extraction, read +0.540 ns on the same
-  layout, so sign-off's extraction is again 0.36 ns harsher there; the cause
-  was not found in this session.
+  layout. On the ``u_seq2`` path sign-off's data arrival is 9.54 ns against
+  the flat timing's 9.08 ns, through the same cells: single-drive gates there
+  drive nets of 60 to 72 fF with slews up to 1.28 ns in sign-off's
+  extraction. Why the flow's extraction reads those nets lighter was not
+  found in this session, so the flow's own slack is not a safe stand-in for
+  sign-off's at the top.
 * The corner blockage is soft: repair and legalization may still put cells
   there.
