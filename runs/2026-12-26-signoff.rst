@@ -159,6 +159,18 @@ wire on Metal1 to Metal3, 0 trunk nets without the rule, 0 shapes on the
 reserved tracks and on TopMetal2, the reset X check on the RTL, synthesis
 and layout netlists, and the scan shift through all 36 chains.
 
+Clean checkout
+==============
+
+``make signoff`` on a fresh clone of f3e9f19, which holds this record and
+the recorded figures, with an empty build folder, rebuilt both levels from
+the RTL to GDS and gave ``SIGNOFF PASS conv_partition`` (29 passed) and
+``SIGNOFF PASS conv_engine`` (31 passed, the record compared within 2% of
+``runs/signoff.csv``) in 40.5 minutes at 8 threads. Every project check
+passed there and all 15 bad inputs were rejected; ``make handoff`` then
+wrote the hand-off views. ``make ci`` on another fresh clone of f3e9f19,
+with an empty home, gave "10 passed, 0 failed" in 8.0 minutes.
+
 Not met, and not checked
 ========================
 
