@@ -143,9 +143,10 @@ flat_timing:
 	    status=$$?; grep -E '^(FAIL|pass|func|shift|mode|Found) ' $(FLAT_DIR)/flat_timing.log; \
 	    grep -q '^pass flat timing' $(FLAT_DIR)/flat_timing.log && exit $$status; exit 1
 
-# Two bad inputs. The placed top before its clock tree, with parasitics of one port net only,
+# Three bad inputs. The placed top before its clock tree, with parasitics of one port net only,
 # leaves loaded nets without parasitics. The finished top with every wire resistance inside the
-# partitions fifty times its extracted value misses setup.
+# partitions fifty times its extracted value misses setup. Partition parasitics whose capacitance
+# unit is already scaled would be scaled twice.
 FLAT_BAD_DIR := $(CHECKS_DIR)/flat_timing_bad
 
 flat_timing_bad: $(CHECKS_DIR)/netlists/conv_engine_6_place.v $(PARTITION_BUILD)/final.spef
@@ -167,6 +168,13 @@ flat_timing_bad: $(CHECKS_DIR)/netlists/conv_engine_6_place.v $(PARTITION_BUILD)
 	    if grep -q '^FAIL flat timing: negative slack' $(FLAT_BAD_DIR)/resistive.log; then \
 	        echo "bad input rejected: partition wires fifty times as resistive"; \
 	    else echo "FAIL bad input not rejected: partition wires fifty times as resistive"; exit 1; fi
+	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PARTITION_BUILD)/final.spef > $(FLAT_BAD_DIR)/scaled.spef
+	PARTITION_SPEF=$(FLAT_BAD_DIR)/scaled.spef REPORT=$(FLAT_BAD_DIR)/scaled.rpt \
+	    $(LAYOUT) flow/flat_timing.tcl > $(FLAT_BAD_DIR)/scaled.log 2>&1; \
+	    grep -E '^(FAIL|pass) ' $(FLAT_BAD_DIR)/scaled.log; \
+	    if grep -q '^FAIL flat timing: .* has no nominal capacitance unit' $(FLAT_BAD_DIR)/scaled.log; then \
+	        echo "bad input rejected: partition parasitics already scaled"; \
+	    else echo "FAIL bad input not rejected: partition parasitics already scaled"; exit 1; fi
 
 # LAYOUT CHECKS
 # The flow's own target runs on each bad input, in the folder of that input, so that the level's

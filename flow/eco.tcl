@@ -11,8 +11,8 @@ set tech [ord::get_db_tech]
 # the corner of the libraries, such as slow_1p08V_125C.spef), else a fresh extraction with the kit's
 # via resistance, its capacitance scaled for each corner.
 foreach {layer ohms} $cut_resistance { [$tech findLayer $layer] setResistance $ohms }
-proc read_parasitics {} {
-    if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+proc read_parasitics {{fresh 0}} {
+    if {!$fresh && [info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
         # Every scene of a corner, in both modes, takes that corner's file.
         foreach scene [sta::scenes] {
             set scene_name [$scene name]
@@ -202,9 +202,10 @@ write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_power.v
 
 # REPORTS
+# final.spef is nominal. The report reads a fresh extraction scaled for each corner, as the repair did.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_parasitics 1
 report_scenes after
 set timing $build_dir/eco_timing.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $timing

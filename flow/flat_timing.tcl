@@ -67,9 +67,32 @@ foreach mode $modes {
 set_mode func
 
 # PARASITICS
-read_spef [dict get $flat_files top_parasitics]
-foreach partition $partitions {
-    read_spef -path [get_full_name $partition] [dict get $flat_files partition_parasitics]
+# The extraction is nominal. Each corner reads a copy whose capacitance unit carries the corner's
+# scale, as sign-off's extraction does, in both modes.
+proc scaled_copy {file label corner} {
+    set input [open $file]
+    set nominal [read $input]
+    close $input
+    set scale [dict get $::capacitance_scale $corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+        puts "FAIL flat timing: $file has no nominal capacitance unit to scale"
+        exit 1
+    }
+    set copy [file join [file dirname $::report_file] ${label}_$corner.spef]
+    set output [open $copy w]
+    puts -nonewline $output $scaled
+    close $output
+    return $copy
+}
+foreach corner $corners {
+    set top_copy [scaled_copy [dict get $flat_files top_parasitics] top $corner]
+    set partition_copy [scaled_copy [dict get $flat_files partition_parasitics] partition $corner]
+    foreach scene [list $corner shift_$corner] {
+        read_spef -corner $scene $top_copy
+        foreach partition $partitions {
+            read_spef -corner $scene -path [get_full_name $partition] $partition_copy
+        }
+    }
 }
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 
