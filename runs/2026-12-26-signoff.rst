@@ -152,12 +152,42 @@ the kit deck's extra rules.
 
 The project's own checks on the same layouts (``make measure check_floorplan
 check_sets_routed`` at both levels and ``make checks``) all passed: flat
-timing +0.540 ns setup and +0.071 ns hold, flat insertion 2.277 ns and skew
-0.275 ns, top trunk 0.957 ns with 0.048 ns between the partition pins, the
+timing +0.540 ns setup and +0.071 ns hold on nominal parasitics (see
+below), flat insertion 2.277 ns and skew 0.275 ns, top trunk 0.957 ns with 0.048 ns between the partition pins, the
 top's sinks within 0.145 ns of the partitions' mean (limit 0.15), 0 trunk
 wire on Metal1 to Metal3, 0 trunk nets without the rule, 0 shapes on the
 reserved tracks and on TopMetal2, the reset X check on the RTL, synthesis
 and layout netlists, and the scan shift through all 36 chains.
+
+Flat timing at the corners' capacitance
+=======================================
+
+The flat timing and the ECO's closing report read the flow's nominal
+extraction at every corner, and gave +0.540 ns of setup at the slow corner
+where sign-off gave +0.184 ns. Read with sign-off's own SPEF, the same
+timer gives +0.18 ns on the same layout: the two extractions agree net by
+net (``u_seq2``'s nets of 57 and 62 fF and about 400 ohm in both), and the
+difference is sign-off's capacitance scale of 1.12 at the slow corner. The
+repair itself already read scaled copies. The flat timing now reads a copy
+of each level's SPEF scaled for its corner (1.12 slow, 0.88 fast), in both
+modes, and the ECO's closing report reads the same scaled extraction as its
+repair. The flat figures on the layout of 9b7290b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - nominal parasitics
+     - scaled for the corner
+   * - setup, slow corner
+     - +0.540 ns
+     - +0.119 ns
+   * - hold, fast corner
+     - +0.071 ns
+     - +0.054 ns
+
+The flat figure in "Excerpts" above was read before this change. The
+README gives the right column.
 
 Clean checkout
 ==============
@@ -186,13 +216,6 @@ Not met, and not checked
   ``camera_reset_window``.
 * Setup at the top fell from +0.513 to +0.184 ns in sign-off. The worst
   paths are the loop through ``u_seq2``'s state register and the register
-  port's address into the configuration copies. The flow's ECO and the flat
-  timing, both on the flow's own extraction, read +0.540 ns on the same
-  layout. On the ``u_seq2`` path sign-off's data arrival is 9.54 ns against
-  the flat timing's 9.08 ns, through the same cells: single-drive gates there
-  drive nets of 60 to 72 fF with slews up to 1.28 ns in sign-off's
-  extraction. Why the flow's extraction reads those nets lighter was not
-  found in this session, so the flow's own slack is not a safe stand-in for
-  sign-off's at the top.
+  port's address into the configuration copies.
 * The corner blockage is soft: repair and legalization may still put cells
   there.

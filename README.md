@@ -37,7 +37,7 @@ Measurements are the project's own make targets on the same layouts.
 |---|---|---|---|
 | core clock, partition | 8.333 ns, slack >= 0 | setup +0.801 ns, hold +0.059 ns over both modes and corners | 9b7290b, `conv_partition` (PASS) |
 | core clock, top | 8.333 ns, slack >= 0 | setup +0.184 ns, hold +0.090 ns over both modes and corners | 9b7290b, `conv_engine` (PASS) |
-| flat timing across the hierarchy | slack >= 0 | setup +0.540 ns, hold +0.071 ns | 9b7290b, `make flat_timing` |
+| flat timing across the hierarchy | slack >= 0 | setup +0.119 ns (slow), hold +0.054 ns (fast), parasitics scaled for the corner | 9b7290b layout, `make flat_timing` of ab75fd4 |
 | throughput | >= 15.5 MACs per cycle | 15.994 | 9b7290b, bench `test=workload` in both runs |
 | cells, partition | 17,000 planned, 34,000 ceiling | 18,525 logic cells, 19,465 synthesized | a039ea4, `conv_partition`; same netlist at 9b7290b |
 | cells, top's own | 12,000 planned, 24,000 ceiling | 21,866 synthesized | 9b7290b, `conv_engine` |
