@@ -201,6 +201,12 @@ passed there and all 15 bad inputs were rejected; ``make handoff`` then
 wrote the hand-off views. ``make ci`` on another fresh clone of f3e9f19,
 with an empty home, gave "10 passed, 0 failed" in 8.0 minutes.
 
+After the flat timing change, ``make signoff`` on a fresh clone of 6552f9a
+gave the same two verdicts and figures in 40.0 minutes, flat timing +0.119 ns
+setup and +0.054 ns hold, and all 16 bad inputs rejected; ``make handoff``
+wrote the 11 hand-off files. ``make ci`` on a fresh clone of 6552f9a gave
+"10 passed, 0 failed" in 6.2 minutes.
+
 Not met, and not checked
 ========================
 

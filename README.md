@@ -15,8 +15,9 @@ in the whole sign-off, in both modes at the slow and fast corners, from a
 clean worktree of 9b7290b (`runs/2026-12-26-signoff.rst`). `signoff/pending`
 keeps two of the project's own items, each with its cause. Three mutants of
 the top survive within the bar; the run record lists them. `make signoff` on a
-fresh clone of f3e9f19 rebuilt both levels and gave the same verdicts and
-figures in 40.5 minutes, and `make handoff` wrote the hand-off views.
+fresh clone of 6552f9a rebuilt both levels and gave the same verdicts and
+figures in 40.0 minutes, every own check passed and all 16 bad inputs were
+rejected, and `make handoff` wrote the hand-off views.
 
 **RTL freeze** is declared with the RTL of commit d0e388d. An RTL change from
 here on needs a reason from a report, a review row or a failing test, named in
