@@ -76,7 +76,13 @@ ir_drop_pct = 2.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# Voted MACs per core cycle while layers run, from the workload run's FIGURE macs_per_cycle
+# Voted MACs per core cycle and lane while layers run: FIGURE macs_per_cycle over FIGURE lanes
 [[goal]]
-figure = "bench_macs_per_cycle"
-min = 15.5
+figure = "macs_per_lane"
+value = "bench_macs_per_cycle / bench_lanes"
+min = 3.875
+
+# Outline of the frozen design, partitions at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5284274

@@ -32,3 +32,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline of the frozen design at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 931034
