@@ -3,7 +3,7 @@ Integration notes
 =================
 
 These notes are for the chip team that places the convolution engine
-(``conv_engine``). The ports and registers are in ``doc/interface.rst``.
+(``conv_engine``). The ports and registers are in "Convolution engine: interface".
 
 Outline and pins
 ================

@@ -3,7 +3,8 @@ Convolution engine: interface
 ==================================
 
 This is what the convolution engine shows at its ports and registers. The
-operating model, pipeline and protection behind it are in ``doc/plan.rst``.
+operating model, pipeline and protection behind it are in "Convolution
+engine: design specification".
 
 Top-level ports
 ===============
@@ -313,7 +314,7 @@ group ``group`` takes the inverse of its next value for one cycle:
    * - 0
      - command register
      - [8:0] address, [11:9] operation, [12] pad, [14:13] select,
-       [15] last, [16] first, [17] valid
+       [15] last, [16] first, [17] valid, [19:18] write-back byte offset
    * - 1
      - configuration register
      - [3:0] shift, [4] ReLU
@@ -332,7 +333,7 @@ group ``group`` takes the inverse of its next value for one cycle:
      - [31:0]
    * - 5
      - multiplier input
-     - [7:0] activation byte, [39:8] lane weights
+     - [7:0] activation byte, [31:8] lane weights
    * - 6
      - products
      - lane ``l`` in [16l+15:16l]
@@ -340,8 +341,9 @@ group ``group`` takes the inverse of its next value for one cycle:
      - accumulators
      - lane ``l`` in [20l+19:20l]
    * - 8
-     - result register
-     - [31:0]
+     - result register and previous result
+     - lane ``l`` of the result in [8l+7:8l], of the previous result in
+       [8l+31:8l+24]
 
 A bit number beyond a group's width, or a group above 8, does nothing. The
 weight register and the activation read register load only when they are
@@ -421,10 +423,15 @@ drives copy ``u_copy<k>`` only.
      - in
      - 6
      - 2 per set: channel in the activation word and beat in the weight word
+   * - ``cmd_pack``
+     - in
+     - 6
+     - 2 per set: first byte of a ``WRITE`` word in the result register and
+       previous result (design specification, Write-back)
    * - ``cmd_op``
      - in
      - 9
-     - 3 per set: port operation (``doc/plan.rst``, Other port operations)
+     - 3 per set: port operation (design specification, Other port operations)
    * - ``cmd_addr``
      - in
      - 27
@@ -463,7 +470,7 @@ drives copy ``u_copy<k>`` only.
      - each copy's reload flag and uncorrectable indication
    * - ``st_wrap``
      - out
-     - 4
+     - 3
      - voted sticky wrap flag of each lane
    * - ``st_count``, ``st_first``
      - out

@@ -11,8 +11,8 @@ instances ``u_part0`` to ``u_part3``) and a top level (``conv_engine``) with
 the camera port, two line buffers, the weight store, the register port, three
 layer sequencers and the result stream. It has 17 SRAMs.
 
-Ports, registers and what the host sees are in the interface specification
-(``doc/interface.rst``). This document gives the operating model, the
+Ports, registers and what the host sees are in "Convolution engine:
+interface". This document gives the operating model, the
 pipeline, the protection scheme, the clocks and resets, and the floorplan.
 
 Operating model
@@ -92,33 +92,140 @@ The result is one int8 channel of the output pixel.
 Layer walk and MAC lanes
 ------------------------
 
-``LANES`` (in ``conv_pkg``) is 4. Each copy has four MAC lanes, so one beat
-computes four output channels at once. For each output pixel in raster
-order, for each group ``g`` of four output channels, for each tap ``t``, for
-each input word ``j`` and each channel ``i`` within it, one beat multiplies
-the activation byte ``a[.][.][4j+i]`` by the four weights
-``w[4g+l][t][4j+i]`` (``l = 0..3``) and adds the products into the four
-accumulators. Four beats use one activation word, so a copy reads its SRAM
-once in every four cycles and the three other port cycles are free for the
-writes.
+``LANES`` (in ``conv_pkg``) is 3. Each copy has three MAC lanes, so one beat
+computes three output channels at once. A layer's output channels fall into
+``G3 = ceil(C_out/3)`` lane groups, group ``g`` holding channels ``3g`` to
+``3g+2``. For each output pixel in raster order, for each lane group ``g``,
+for each tap ``t``, for each input word ``j`` and each channel ``i`` within
+it, one beat multiplies the activation byte ``a[.][.][4j+i]`` by the three
+weights ``w[3g+l][t][4j+i]`` (``l = 0..2``) and adds the products into the
+three accumulators. Four beats use one activation word, so a copy reads its
+SRAM once in every four cycles and the three other port cycles are free for
+the writes.
 
 The weight word is 128 bits, byte ``k`` in bits ``8k+7:8k``. It holds four
-beats of four lane weights: beat ``i`` uses bytes ``4i`` to ``4i+3``, lane
-``l`` byte ``4i + l``. A layer's weights are the words
+beats of three lane weights: beat ``i`` uses bytes ``3i`` to ``3i+2``, lane
+``l`` byte ``3i + l``. Bytes 12 to 15 are not read, so one weight word still
+serves exactly one activation word. A layer's weights are the words
 ``weight_base + (g*T + t)*G_in + j`` in walk order, where ``T`` is 1 or 9
 and ``G_in = C_in/4``. The weight store is read once per four beats, so the
-weights are read again for every output pixel. A layer uses
-``G_out * T * G_in`` words, at most 144, and all layers of a program share
-the 512 words.
+weights are read again for every output pixel.
 
-A layer of ``P = W*S`` pixels takes ``P * G_out * T * C_in`` beats, one per
+A lane whose channel ``3g+l`` is ``C_out`` or more is idle. Its weight bytes
+must be zero, so that its accumulator stays at zero and raises no wrap flag,
+and its result is never written. The host keeps to this rule, and the
+reference model rejects a weight word that breaks it.
+
+Weight store capacity
+~~~~~~~~~~~~~~~~~~~~~
+
+A layer uses ``G3 * T * G_in`` words, and all layers of a program share the
+512 words. Every layer must end at or below word 511
+(``weight_base + G3*T*G_in <= 512``); the base is 9 bits wide and an address
+past 511 would wrap onto word 0. The host keeps to this rule, and the
+reference model rejects a layer that breaks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``G3``
+     - words, 1x1
+     - words, 3x3
+   * - ``C_in`` 4, ``C_out`` 4 / 8 / 12 / 16
+     - 2 / 3 / 4 / 6
+     - 2 / 3 / 4 / 6
+     - 18 / 27 / 36 / 54
+   * - ``C_in`` 16, ``C_out`` 16
+     - 6
+     - 24
+     - 216
+
+The largest layer is a 16-to-16 3x3 layer of 216 words. The largest
+program of 3x3 layers at full width is a 4-to-16 layer and two 16-to-16
+layers (54 + 432 = 486 words), which leaves 26 words for 1x1 layers, such
+as one 16-to-16 (24 words). A 4-to-16 layer and three 16-to-16 3x3 layers
+need 702 words and do not fit.
+
+Throughput and lane use
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A layer of ``P = W*S`` pixels takes ``P * G3 * T * C_in`` beats, one per
 core cycle, plus a gap of about 14 cycles at the end (pipeline drain and the
-last write). With all lanes busy the block retires 4 partitions x 4 lanes =
-16 voted MACs per core cycle. ``C_out`` is always a multiple of four, so the
-lanes are never idle. The goal is 15.5 MACs per cycle over a program's
-layers (3.875 per lane). A value of 5 for ``LANES`` would gain nothing over
-4, since no ``C_out`` between 4 and 16 fills five lanes; 3 and 6 would need
-another weight word packing and are not built.
+last write). With all lanes busy the block retires 4 partitions x 3 lanes =
+12 voted MACs per core cycle. The goal is 3.875 MACs per cycle and lane
+(11.625 for the block) over a program's layers. Only a ``C_out`` of 12 fills
+every lane slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``C_out``
+     - lane groups
+     - lane use
+     - time against four lanes
+   * - 4
+     - 2
+     - 67%
+     - 2.0 times
+   * - 8
+     - 3
+     - 89%
+     - 1.5 times
+   * - 12
+     - 4
+     - 100%
+     - 1.33 times
+   * - 16
+     - 6
+     - 89%
+     - 1.5 times
+
+``LANES`` was set from the first synthesis to come nearest the planned size
+(Budgets). Four lanes gave 19,465 cells a partition against 17,000, and a
+lane costs about 900 cells a copy. Other weight packings were not taken.
+Five beats a word would put two words in one four-beat block, and a byte
+stream across words would need a second voted 128-bit register in each copy.
+
+Write-back
+~~~~~~~~~~
+
+A tile word holds four channels, and a lane group three, so output words
+are assembled from two consecutive lane groups. The copy keeps the
+previous group's result beside the result register. A ``WRITE``
+with ``cmd_pack = s`` writes bytes ``s`` to ``s+3`` of the six bytes
+``{result, previous result}``, the previous result in bytes 0 to 2. Group
+``g`` with ``g mod 4 != 0`` completes word ``floor(3g/4)`` of its pixel,
+which the sequencer writes with ``s = (g mod 4) - 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group ``g``
+     - word written
+     - ``cmd_pack``
+     - channels from the previous group, from this group
+   * - 0, 4
+     - none
+     - -
+     - -
+   * - 1, 5
+     - 0, 3
+     - 0
+     - 3 (``3g-3`` to ``3g-1``), 1 (``3g``)
+   * - 2
+     - 1
+     - 1
+     - 2 (4, 5), 2 (6, 7)
+   * - 3
+     - 2
+     - 2
+     - 1 (8), 3 (9 to 11)
+
+``C_out`` is a multiple of four, so the pixel's last group always completes
+its last word, and the bytes of idle lanes fall after it and are never
+written. The first group of the next pixel writes nothing, so nothing of one
+pixel reaches the next.
 
 Pipeline
 ========
@@ -148,18 +255,20 @@ Copy pipeline
      - activation read register ``rd_r`` (4), only after a read
      - ``A_DOUT``, at the macro's pins
    * - n+4
-     - multiplier input: activation byte, four lane weights (5)
+     - multiplier input: activation byte, three lane weights (5)
      - byte ``sel`` of the vote of ``rd_r`` (zero when padded), lane weights
        of beat ``sel`` from the vote of ``wgt_r``
    * - n+5
-     - products, four 16-bit (6)
+     - products, three 16-bit (6)
      - signed 8x8 products of the voted multiplier input
    * - n+6
-     - accumulators, four 20-bit, and wrap flags (7)
+     - accumulators, three 20-bit, and wrap flags (7)
      - ``(first ? 0 : vote(acc)) + vote(product)``, held when no beat
    * - n+7
-     - result register, 32 bits (8), after a last beat
-     - requantized vote of the accumulators, lane ``l`` in byte ``l``
+     - result register, 24 bits, and previous result, 24 bits (8), after a
+       last beat
+     - requantized vote of the accumulators, lane ``l`` in byte ``l``; the
+       previous result takes the vote of the result register
 
 A block of four beats reads its activation word at its first beat, so
 ``rd_r`` holds the word for all four. The weight word of a block whose first
@@ -168,11 +277,13 @@ beat stands at the pins in cycle ``n0`` must stand on ``wgt_data`` with
 ``n0+3`` to ``n0+7``, which covers the multiplier-input loads of the block's
 four beats.
 
-A ``WRITE`` at the pins in cycle ``m`` writes the vote of the result
-register at edge ``m+2``. For a group whose last beat stands at the pins in
-cycle ``n``, the sequencer issues the ``WRITE`` in a cycle ``m`` with
-``n+6 <= m <= n+9`` and no ``READ``. Exactly one of these four cycles starts
-a block, so such a cycle always exists.
+A ``WRITE`` at the pins in cycle ``m`` writes four bytes of the vote of the
+result register and previous result, chosen by ``cmd_pack``, at edge
+``m+2``. For a group whose last beat stands at the pins in cycle ``n`` and
+that completes a word, the sequencer issues the ``WRITE`` in a cycle ``m``
+with ``n+6 <= m <= n+9`` and no ``READ``. Exactly one of these four cycles
+starts a block, so such a cycle always exists. The next group's result load
+comes at edge ``n+11`` at the earliest, no earlier than the write.
 
 Weight broadcast
 ----------------
@@ -225,7 +336,8 @@ independent of it.
        activation word)
    * - 2
      - ``WRITE``
-     - write the vote of the result register at ``cmd_addr``, edge ``n+2``
+     - write bytes ``cmd_pack`` to ``cmd_pack+3`` of the vote of the result
+       register and previous result (Write-back) at ``cmd_addr``, edge ``n+2``
    * - 3
      - ``LOAD``
      - write ``wgt_data`` bits ``32q+31:32q`` (``q`` = ``part_index``), which
@@ -389,7 +501,8 @@ from its ports:
 * one bit of one set's weight or command broadcast register, or one cycle
   of one core reset synchronizer output.
 
-The register groups and bit numbers are in ``doc/interface.rst``.
+The register groups and bit numbers are in "Convolution engine: interface",
+section Injection.
 
 Clocks, resets and crossings
 ============================
@@ -516,9 +629,9 @@ RTL freeze is declared with the RTL of commit d0e388d. From here on an RTL
 change needs a reason from a report, a review row or a failing test, named in
 its commit and its run record. One top-level change has been made since, in
 ccf8a27: ``hresetn`` no longer resets the core side of the register
-handshake (``runs/2026-12-26-signoff.rst``). The partition's RTL has not changed since its
+handshake (run record of the first whole sign-off). The partition's RTL has not changed since its
 first synthesis, so its frozen netlist gives the same figures as the first
-one (``runs/2026-12-25-placed.rst``), and the outlines below are fixed in the
+one (run record of the first placement), and the outlines below are fixed in the
 flow's settings. The top's outline follows from the partitions, the channels
 and the spine, and not from its own netlist.
 
