@@ -176,7 +176,7 @@ they reset to 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5743_4E01
+     - 0x5743_4E02 (three lanes, weight words of four beats of three bytes)
    * - 0x004
      - ``CTRL``
      - WO
@@ -298,6 +298,22 @@ every copy's count, first boundary and wrap flags. ``irq`` is 1 while any of
 ``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``, ``WS_DED`` is set together with
 its enable.
 
+Weight words
+------------
+
+A weight word is written through ``WADDR`` and ``WDATA0`` to ``WDATA3``.
+Beat ``i`` of a word uses bytes ``3i`` to ``3i+2``, lane ``l`` byte
+``3i + l``, and bytes 12 to 15 feed no lane (write them as 0). A layer's
+words lie at ``weight_base + (g*T + t)*G_in + j`` for lane group ``g`` of
+three output channels, tap ``t`` and input word ``j`` ("Convolution engine:
+design specification", Layer walk and MAC lanes). The host must keep two
+rules, which the reference model checks:
+
+* every layer ends at or below word 511, since an address past it wraps onto
+  word 0 without any error;
+* a lane whose output channel ``3g + l`` is ``C_out`` or more has zero
+  weights, or it may set ``STATUS.WRAP``.
+
 Injection
 ---------
 
@@ -360,7 +376,7 @@ number out of range does nothing.
 
 ``INJ_TOP`` with go = 1 upsets set ``s``, a few cycles after the write
 completes: target 0 inverts bit ``bit`` (0 to 127) of the set's weight
-broadcast register for one cycle, target 1 bit ``bit`` (0 to 17, the
+broadcast register for one cycle, target 1 bit ``bit`` (0 to 19, the
 command register layout above) of its command broadcast register, target 2
 forces the set's core reset synchronizer output low for one cycle, and
 target 3 inverts bit ``bit`` (0 to 127) of the set's sequencer state for one

@@ -99,22 +99,26 @@ computes three output channels at once. A layer's output channels fall into
 for each tap ``t``, for each input word ``j`` and each channel ``i`` within
 it, one beat multiplies the activation byte ``a[.][.][4j+i]`` by the three
 weights ``w[3g+l][t][4j+i]`` (``l = 0..2``) and adds the products into the
-three accumulators. Four beats use one activation word, so a copy reads its
+three accumulators. The output pixel takes ``G_out = C_out/4`` tile words. Four beats use one activation word, so a copy reads its
 SRAM once in every four cycles and the three other port cycles are free for
 the writes.
 
 The weight word is 128 bits, byte ``k`` in bits ``8k+7:8k``. It holds four
 beats of three lane weights: beat ``i`` uses bytes ``3i`` to ``3i+2``, lane
-``l`` byte ``3i + l``. Bytes 12 to 15 are not read, so one weight word still
-serves exactly one activation word. A layer's weights are the words
+``l`` byte ``3i + l``. Bytes 12 to 15 feed no lane, so one weight word still
+serves exactly one activation word. The weight register stays 128 bits and
+is compared whole at beats, since ``LOAD`` takes bits ``32q+31:32q`` of the
+same register for partition ``q``. A layer's weights are the words
 ``weight_base + (g*T + t)*G_in + j`` in walk order, where ``T`` is 1 or 9
 and ``G_in = C_in/4``. The weight store is read once per four beats, so the
 weights are read again for every output pixel.
 
 A lane whose channel ``3g+l`` is ``C_out`` or more is idle. Its weight bytes
-must be zero, so that its accumulator stays at zero and raises no wrap flag,
-and its result is never written. The host keeps to this rule, and the
-reference model rejects a weight word that breaks it.
+must be zero, so that its accumulator stays at zero and raises no wrap flag.
+Its result is never written, so a nonzero byte there can only set
+``STATUS.WRAP``. The host keeps to this rule, and the reference model rejects
+a program in which a layer reads a nonzero byte for an idle lane. Layers may
+share weight words only where this holds for each of them.
 
 Weight store capacity
 ~~~~~~~~~~~~~~~~~~~~~
@@ -153,9 +157,13 @@ Throughput and lane use
 A layer of ``P = W*S`` pixels takes ``P * G3 * T * C_in`` beats, one per
 core cycle, plus a gap of about 14 cycles at the end (pipeline drain and the
 last write). With all lanes busy the block retires 4 partitions x 3 lanes =
-12 voted MACs per core cycle. The goal is 3.875 MACs per cycle and lane
-(11.625 for the block) over a program's layers. Only a ``C_out`` of 12 fills
-every lane slot:
+12 voted MACs per core cycle. The goal is 11.625 MACs per core cycle over
+a program's layers, 96.9% of that peak, or 3.875 for each lane index (one
+lane in each of the four partitions). Only MACs of channels below ``C_out``
+count. Only a ``C_out`` of 12 fills every lane slot, so the goal is
+measured on layers of 12 output channels. Narrower or wider layers cannot
+meet it: with ``C_out`` of 4 the block retires at most 8.0 useful MACs a
+cycle, and with 8 or 16 at most 10.67.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +233,9 @@ which the sequencer writes with ``s = (g mod 4) - 1``:
 ``C_out`` is a multiple of four, so the pixel's last group always completes
 its last word, and the bytes of idle lanes fall after it and are never
 written. The first group of the next pixel writes nothing, so nothing of one
-pixel reaches the next.
+pixel reaches the next. The sequencer never issues ``cmd_pack = 3``. A copy
+given it writes bytes 3 to 5, the result register alone, with zero in the
+top byte. Other operations ignore ``cmd_pack``.
 
 Pipeline
 ========

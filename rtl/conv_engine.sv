@@ -47,7 +47,7 @@ module conv_engine
   output logic [35:0] scan_out
 );
 
-  localparam int SEQ_STATE_W = 140;
+  localparam int SEQ_STATE_W = 143;
 
   // RESETS
   logic [2:0] core_rst_n_set;
@@ -201,7 +201,7 @@ module conv_engine
   logic               parity_error;
   logic [3:0][2:0]    st_flag;
   logic [3:0][2:0]    st_uncorr;
-  logic [3:0][3:0]    st_wrap;
+  logic [3:0][LANES-1:0] st_wrap;
   logic [3:0][23:0]   st_count;
   logic [3:0][14:0]   st_first;
   logic               irq_core;
@@ -651,6 +651,7 @@ module conv_engine
   logic [2:0]   pin_cmd_last;
   logic [2:0]   pin_cmd_pad;
   logic [5:0]   pin_cmd_sel;
+  logic [5:0]   pin_cmd_pack;
   logic [8:0]   pin_cmd_op;
   logic [26:0]  pin_cmd_addr;
   logic [383:0] pin_wgt_data;
@@ -665,6 +666,7 @@ module conv_engine
     assign pin_cmd_last[set] = cmd_set[set].last;
     assign pin_cmd_pad[set] = cmd_set[set].pad;
     assign pin_cmd_sel[2*set +: 2] = cmd_set[set].sel;
+    assign pin_cmd_pack[2*set +: 2] = cmd_set[set].pack;
     assign pin_cmd_op[3*set +: 3] = cmd_set[set].op;
     assign pin_cmd_addr[ADDR_W*set +: ADDR_W] = cmd_set[set].addr;
     assign pin_wgt_data[WGT_W*set +: WGT_W] = wgt_data_set[set];
@@ -693,6 +695,7 @@ module conv_engine
     .cmd_last     (pin_cmd_last),
     .cmd_pad      (pin_cmd_pad),
     .cmd_sel      (pin_cmd_sel),
+    .cmd_pack     (pin_cmd_pack),
     .cmd_op       (pin_cmd_op),
     .cmd_addr     (pin_cmd_addr),
     .wgt_valid    (wgt_valid_set),
@@ -729,6 +732,7 @@ module conv_engine
     .cmd_last     (pin_cmd_last),
     .cmd_pad      (pin_cmd_pad),
     .cmd_sel      (pin_cmd_sel),
+    .cmd_pack     (pin_cmd_pack),
     .cmd_op       (pin_cmd_op),
     .cmd_addr     (pin_cmd_addr),
     .wgt_valid    (wgt_valid_set),
@@ -765,6 +769,7 @@ module conv_engine
     .cmd_last     (pin_cmd_last),
     .cmd_pad      (pin_cmd_pad),
     .cmd_sel      (pin_cmd_sel),
+    .cmd_pack     (pin_cmd_pack),
     .cmd_op       (pin_cmd_op),
     .cmd_addr     (pin_cmd_addr),
     .wgt_valid    (wgt_valid_set),
@@ -801,6 +806,7 @@ module conv_engine
     .cmd_last     (pin_cmd_last),
     .cmd_pad      (pin_cmd_pad),
     .cmd_sel      (pin_cmd_sel),
+    .cmd_pack     (pin_cmd_pack),
     .cmd_op       (pin_cmd_op),
     .cmd_addr     (pin_cmd_addr),
     .wgt_valid    (wgt_valid_set),

@@ -19,6 +19,7 @@ module conv_partition
   input  logic [COPIES-1:0]         cmd_last,
   input  logic [COPIES-1:0]         cmd_pad,
   input  logic [2*COPIES-1:0]       cmd_sel,
+  input  logic [2*COPIES-1:0]       cmd_pack,
   input  logic [3*COPIES-1:0]       cmd_op,
   input  logic [ADDR_W*COPIES-1:0]  cmd_addr,
 
@@ -51,7 +52,7 @@ module conv_partition
 
   // Same sum as the state layout in mac_copy
   localparam int STATE_W = CMD_W + 6 + WGT_W + 23 + WORD_W + 8 + 8 * LANES + 16 * LANES
-                           + ACC_W * LANES + LANES + 8 * LANES + COPIES;
+                           + ACC_W * LANES + LANES + 16 * LANES + COPIES;
 
   // Chains are stitched into the netlist after floorplanning
   assign scan_out = '0;
@@ -65,6 +66,7 @@ module conv_partition
     assign cmd[copy].first = cmd_first[copy];
     assign cmd[copy].last = cmd_last[copy];
     assign cmd[copy].sel = cmd_sel[2*copy +: 2];
+    assign cmd[copy].pack = cmd_pack[2*copy +: 2];
     assign cmd[copy].pad = cmd_pad[copy];
     assign cmd[copy].op = cmd_op[3*copy +: 3];
     assign cmd[copy].addr = cmd_addr[ADDR_W*copy +: ADDR_W];

@@ -2,7 +2,7 @@
 package conv_pkg;
 
   // MAC lanes per copy
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   localparam int COPIES = 3;
   localparam int PARTS = 4;
@@ -24,6 +24,7 @@ package conv_pkg;
 
   // Command to one copy, as it stands at the partition pins
   typedef struct packed {
+    logic [1:0] pack;         // first byte of a WRITE word, from the previous result up
     logic valid;
     logic first;
     logic last;
@@ -59,6 +60,7 @@ package conv_pkg;
 
   // Injection request to the copies of one set
   typedef struct packed {
+    logic [1:0] pack;         // first byte of a WRITE word, from the previous result up
     logic valid;
     logic [1:0] part;
     logic [1:0] copy;

@@ -2,7 +2,7 @@
 module layer_seq
   import conv_pkg::*;
 #(
-  parameter int STATE_W = 140
+  parameter int STATE_W = 143
 ) (
   input  logic               clk,
   input  logic               rst_n,             // own core reset synchronizer
@@ -69,26 +69,27 @@ module layer_seq
   //   [15]      k3: the running layer is 3x3
   //   [20:16]   line: output line y, loaded line, drained line
   //   [29:21]   column: output column x, loaded column, drained column
-  //   [31:30]   group: output group g
-  //   [33:32]   tap_row: dy + 1
-  //   [35:34]   tap_col: dx + 1
-  //   [37:36]   word: input word j, drained group
-  //   [39:38]   beat: channel in the word, partition being loaded, reload step
-  //   [47:40]   address: read offset of the block, reload word, drain word
-  //   [55:48]   pixel_start: read offset of the pixel's first tap
-  //   [63:56]   row_step: offset from the last tap of a row to the first of the next
-  //   [72:64]   fetch_address: next weight word to read
-  //   [81:73]   fetch_last: last weight word of the layer's pixel, first its word count less one
-  //   [90:82]   write_count: output words written in the layer
-  //   [99:91]   load_address: next tile word to load
-  //   [100]     buffer: line buffer being loaded
-  //   [102:101] part: partition being drained
-  //   [108:103] write_delay: last beats issued 1 to 6 cycles ago
-  //   [111:109] fetch_delay: weight reads issued 1 to 3 cycles ago
-  //   [116:112] load_delay: columns requested 1 to 5 cycles ago
-  //   [126:117] drain_pipe: partition of the drains issued 1 to 5 cycles ago
-  //   [138:127] uncorr_seen: st_uncorr of the previous cycle
-  //   [139]     fetch_request: read the weight word at fetch_address in this cycle
+  //   [32:30]   group: lane group g
+  //   [34:33]   tap_row: dy + 1
+  //   [36:35]   tap_col: dx + 1
+  //   [38:37]   word: input word j, drained group
+  //   [40:39]   beat: channel in the word, partition being loaded, reload step
+  //   [48:41]   address: read offset of the block, reload word, drain word
+  //   [56:49]   pixel_start: read offset of the pixel's first tap
+  //   [64:57]   row_step: offset from the last tap of a row to the first of the next
+  //   [73:65]   fetch_address: next weight word to read
+  //   [82:74]   fetch_last: last weight word of the layer's pixel, first its word count less one
+  //   [91:83]   write_count: output words written in the layer
+  //   [93:92]   write_word: word of the pixel that the next WRITE completes
+  //   [102:94]  load_address: next tile word to load
+  //   [103]     buffer: line buffer being loaded
+  //   [105:104] part: partition being drained
+  //   [111:106] write_delay: last beats of word-completing groups issued 1 to 6 cycles ago
+  //   [114:112] fetch_delay: weight reads issued 1 to 3 cycles ago
+  //   [119:115] load_delay: columns requested 1 to 5 cycles ago
+  //   [129:120] drain_pipe: partition of the drains issued 1 to 5 cycles ago
+  //   [141:130] uncorr_seen: st_uncorr of the previous cycle
+  //   [142]     fetch_request: read the weight word at fetch_address in this cycle
   typedef struct packed {
     logic            fetch_request;
     logic [11:0]     uncorr_seen;
@@ -99,6 +100,7 @@ module layer_seq
     logic [1:0]      part;
     logic            buffer;
     logic [8:0]      load_address;
+    logic [1:0]      write_word;
     logic [8:0]      write_count;
     logic [8:0]      fetch_last;
     logic [8:0]      fetch_address;
@@ -109,7 +111,7 @@ module layer_seq
     logic [1:0]      word;
     logic [1:0]      tap_col;
     logic [1:0]      tap_row;
-    logic [1:0]      group;
+    logic [2:0]      group;
     logic [8:0]      column;
     logic [4:0]      line;
     logic            k3;
@@ -187,7 +189,7 @@ module layer_seq
   // CURRENT LAYER
   layer_t     layer;
   logic [2:0] in_groups;
-  logic [2:0] out_groups;
+  logic [2:0] lane_groups;
   logic [4:0] group_pairs;
   logic [7:0] blocks;
   logic [7:0] row_words;
@@ -197,10 +199,20 @@ module layer_seq
   assign layer = configuration.layer[voted.layer];
   assign in_half = voted.layer[0];
 
+  // Lane groups of three channels: C_out of 4, 8, 12, 16 takes 2, 3, 4, 6
+  function automatic logic [2:0] lane_group_last(logic [1:0] cout_groups);
+    case (cout_groups)
+      2'd0: return 3'd1;
+      2'd1: return 3'd2;
+      2'd2: return 3'd3;
+      default: return 3'd5;
+    endcase
+  endfunction
+
   // Weight words per pixel, taken at setup from the layer select
   assign in_groups = {1'b0, layer.cin_groups} + 3'd1;
-  assign out_groups = {1'b0, layer.cout_groups} + 3'd1;
-  assign group_pairs = {2'd0, in_groups} * {2'd0, out_groups};
+  assign lane_groups = lane_group_last(layer.cout_groups) + 3'd1;
+  assign group_pairs = {2'd0, in_groups} * {2'd0, lane_groups};
   assign blocks = layer.k3 ? ({group_pairs, 3'd0} + {3'd0, group_pairs}) : {3'd0, group_pairs};
 
   // Tile offsets are taken modulo 256, since every issued address lies inside the tile
@@ -224,17 +236,20 @@ module layer_seq
   logic layer_end;
   logic beat_first;
   logic beat_last;
+  logic word_complete;
   logic pad;
 
   assign word_last = voted.word == voted.cin_groups;
   assign tap_last = !voted.k3 || ((voted.tap_row == 2'd2) && (voted.tap_col == 2'd2));
   assign group_end = word_last && tap_last;
-  assign pixel_end = group_end && (voted.group == voted.cout_groups);
+  assign pixel_end = group_end && (voted.group == lane_group_last(voted.cout_groups));
   assign column_last = voted.column == width_last;
   assign layer_end = pixel_end && column_last && strip_line_last;
   assign beat_first = (voted.beat == 2'd0) && (voted.word == 2'd0)
                       && (!voted.k3 || ((voted.tap_row == 2'd0) && (voted.tap_col == 2'd0)));
   assign beat_last = (voted.beat == 2'd3) && group_end;
+  // Every group but the first of four ends an output word
+  assign word_complete = voted.group[1:0] != 2'd0;
 
   assign pad = voted.k3 && (((voted.tap_row == 2'd0) && (voted.line == 5'd0))
                             || ((voted.tap_row == 2'd2) && strip_line_last)
@@ -305,7 +320,7 @@ module layer_seq
     next = voted;
 
     // DELAY LINES
-    next.write_delay = {voted.write_delay[4:0], (voted.phase == PH_BEATS) && beat_last};
+    next.write_delay = {voted.write_delay[4:0], (voted.phase == PH_BEATS) && beat_last && word_complete};
     next.fetch_delay = {voted.fetch_delay[1:0], fetch_now};
     next.fetch_request = (voted.phase == PH_SETUP_WEIGHTS)
                          || ((voted.phase == PH_BEATS) && (voted.beat == 2'd2) && !layer_end);
@@ -315,6 +330,7 @@ module layer_seq
 
     if (write_now) begin
       next.write_count = voted.write_count + 9'd1;
+      next.write_word = (voted.write_word == voted.cout_groups) ? 2'd0 : voted.write_word + 2'd1;
     end
 
     if (load_now) begin
@@ -390,12 +406,13 @@ module layer_seq
         next.phase = PH_SETUP_WEIGHTS;
         next.line = 5'd0;
         next.column = 9'd0;
-        next.group = 2'd0;
+        next.group = 3'd0;
         next.tap_row = 2'd0;
         next.tap_col = 2'd0;
         next.word = 2'd0;
         next.beat = 2'd0;
         next.write_count = 9'd0;
+        next.write_word = 2'd0;
         next.k3 = layer.k3;
         next.cin_groups = layer.cin_groups;
         next.cout_groups = layer.cout_groups;
@@ -436,13 +453,13 @@ module layer_seq
             next.word = 2'd0;
             next.tap_row = 2'd0;
             next.tap_col = 2'd0;
-            next.group = voted.group + 2'd1;
+            next.group = voted.group + 3'd1;
             next.address = voted.pixel_start;
           end else begin
             next.word = 2'd0;
             next.tap_row = 2'd0;
             next.tap_col = 2'd0;
-            next.group = 2'd0;
+            next.group = 3'd0;
             next.pixel_start = voted.pixel_start + {6'd0, voted.cin_groups} + 8'd1;
             next.address = voted.pixel_start + {6'd0, voted.cin_groups} + 8'd1;
             if (!column_last) begin
@@ -566,6 +583,12 @@ module layer_seq
   end
 
   // COMMAND
+  // Words 0, 1, 2 of a pixel start at byte 0, 1, 2 of the previous group's result, and word 3
+  // at byte 0 again
+  logic [1:0] write_pack;
+
+  assign write_pack = (voted.write_word == 2'd3) ? 2'd0 : voted.write_word;
+
   always_comb begin
     command = '0;
     case (voted.phase)
@@ -581,6 +604,7 @@ module layer_seq
         end else if (write_now) begin
           command.op = OP_WRITE;
           command.addr = {!in_half, voted.write_count[7:0]};
+          command.pack = write_pack;
         end
       end
 
@@ -588,6 +612,7 @@ module layer_seq
         if (write_now) begin
           command.op = OP_WRITE;
           command.addr = {!in_half, voted.write_count[7:0]};
+          command.pack = write_pack;
         end
       end
 

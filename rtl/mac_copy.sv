@@ -5,7 +5,7 @@ module mac_copy
   localparam int CONTROL_W = 23,   // control_t
   localparam int MULTIPLIER_W = 8 + 8 * LANES,
   localparam int STATE_W = CMD_W + 6 + WGT_W + CONTROL_W + WORD_W + MULTIPLIER_W + 16 * LANES
-                           + ACC_W * LANES + LANES + 8 * LANES + COPIES
+                           + ACC_W * LANES + LANES + 16 * LANES + COPIES
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -52,7 +52,7 @@ module mac_copy
   localparam int ACCUMULATOR_LSB = PRODUCT_LSB + 16 * LANES;
   localparam int WRAP_LSB = ACCUMULATOR_LSB + ACC_W * LANES;
   localparam int RESULT_LSB = WRAP_LSB + LANES;
-  localparam int RELOAD_LSB = RESULT_LSB + 8 * LANES;
+  localparam int RELOAD_LSB = RESULT_LSB + 16 * LANES;
 
   // CONTROL DELAY LINE
   typedef struct packed {
@@ -100,7 +100,7 @@ module mac_copy
   logic [16*LANES-1:0] product_q;
   logic [ACC_W*LANES-1:0] accumulator_q;
   logic [LANES-1:0] wrap_q;
-  logic [8*LANES-1:0] result_q;
+  logic [16*LANES-1:0] result_q;          // {previous result, result}
   logic [COPIES-1:0] reload_q;
   logic settled_q;
   logic inject_valid_q;
@@ -120,7 +120,7 @@ module mac_copy
   logic [16*LANES-1:0] product_voted;
   logic [ACC_W*LANES-1:0] accumulator_voted;
   logic [LANES-1:0] wrap_voted;
-  logic [8*LANES-1:0] result_voted;
+  logic [16*LANES-1:0] result_voted;
   logic [COPIES-1:0] reload_voted;
 
   assign state = {reload_q, result_q, wrap_q, accumulator_q, product_q, multiplier_q, read_q,
@@ -145,7 +145,7 @@ module mac_copy
   assign product_voted = voted[PRODUCT_LSB +: 16*LANES];
   assign accumulator_voted = voted[ACCUMULATOR_LSB +: ACC_W*LANES];
   assign wrap_voted = voted[WRAP_LSB +: LANES];
-  assign result_voted = voted[RESULT_LSB +: 8*LANES];
+  assign result_voted = voted[RESULT_LSB +: 16*LANES];
   assign reload_voted = voted[RELOAD_LSB +: COPIES];
 
   // INJECTION
@@ -159,7 +159,7 @@ module mac_copy
   logic [MULTIPLIER_W-1:0] multiplier_flip;
   logic [16*LANES-1:0] product_flip;
   logic [ACC_W*LANES-1:0] accumulator_flip;
-  logic [8*LANES-1:0] result_flip;
+  logic [16*LANES-1:0] result_flip;
   logic [WORD_W-1:0] sram_flip;
   logic inject_waits;
   logic sram_read;
@@ -181,7 +181,7 @@ module mac_copy
   assign multiplier_flip = inject_group[5] ? inject_bits[MULTIPLIER_W-1:0] : '0;
   assign product_flip = inject_group[6] ? inject_bits[16*LANES-1:0] : '0;
   assign accumulator_flip = inject_group[7] ? inject_bits[ACC_W*LANES-1:0] : '0;
-  assign result_flip = inject_group[8] ? inject_bits[8*LANES-1:0] : '0;
+  assign result_flip = inject_group[8] ? inject_bits[16*LANES-1:0] : '0;
   assign sram_flip = (inject_valid_q && inject_sram_q) ? inject_bits[WORD_W-1:0] : '0;
 
   // A request on the weight or read register waits for that register's next
@@ -249,6 +249,7 @@ module mac_copy
 
   // SRAM PORT
   logic reloading;
+  logic [16*LANES+7:0] result_bytes;
   logic [WORD_W-1:0] write_word;
   logic [WORD_W-1:0] sram_data;
 
@@ -257,9 +258,12 @@ module mac_copy
   assign sram_write = (cmd_voted.op == OP_WRITE) || (cmd_voted.op == OP_LOAD)
                       || ((cmd_voted.op == OP_RL_WRITE) && reloading);
 
+  // A WRITE takes four bytes of the last two group results, the previous one in the low bytes
+  assign result_bytes = {8'd0, result_voted[0 +: 8*LANES], result_voted[8*LANES +: 8*LANES]};
+
   always_comb begin
     case (cmd_voted.op)
-      OP_WRITE: write_word = result_voted;
+      OP_WRITE: write_word = result_bytes[8 * cmd_voted.pack +: WORD_W];
       OP_LOAD: write_word = weight_voted[WORD_W * part_index +: WORD_W];
       default: write_word = read_voted;
     endcase
@@ -379,8 +383,10 @@ module mac_copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_q <= '0;
+    end else if (control_voted.result_load) begin
+      result_q <= {result_voted[0 +: 8*LANES], requantized} ^ result_flip;
     end else begin
-      result_q <= (control_voted.result_load ? requantized : result_voted) ^ result_flip;
+      result_q <= result_voted ^ result_flip;
     end
   end
 
@@ -433,7 +439,7 @@ module mac_copy
     mismatch[5] = |difference[MULTIPLIER_LSB +: MULTIPLIER_W];
     mismatch[6] = |difference[PRODUCT_LSB +: 16*LANES];
     mismatch[7] = |difference[ACCUMULATOR_LSB +: ACC_W*LANES + LANES];
-    mismatch[8] = |difference[RESULT_LSB +: 8*LANES];
+    mismatch[8] = |difference[RESULT_LSB +: 16*LANES];
     mismatch[9] = |difference[RELOAD_LSB +: COPIES];
   end
 

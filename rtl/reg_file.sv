@@ -50,12 +50,12 @@ module reg_file
   input  logic [3:0][2:0] st_flag,
   input  logic [3:0][23:0] st_count,
   input  logic [3:0][14:0] st_first,
-  input  logic [3:0][3:0] st_wrap,
+  input  logic [3:0][LANES-1:0] st_wrap,
 
   output logic            irq_core
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5743_4e01;
+  localparam logic [31:0] ID_VALUE = 32'h5743_4e02;
 
   // Word indexes, byte offset over 4
   localparam logic [9:0] ADDR_ID = 10'h000;
