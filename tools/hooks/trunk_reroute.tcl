@@ -1,6 +1,7 @@
 # laypnr's detailed router can drop a trunk net whose non-default rule it cannot keep beside crowded
 # pins onto Metal2 and Metal3 (DRT-9860). Such a net is routed again ahead of the others, with its
-# rule, which keeps it on Metal4 and Metal5.
+# rule, which keeps it on Metal4 and Metal5. The router's own antenna cure is skipped in that
+# route, since its jumpers moved a trunk net off its layers again; the flow's diode repair follows.
 with_output_to_variable routing { report_net_routing -violators }
 set missed {}
 foreach line [split $routing \n] {
@@ -13,6 +14,6 @@ if {[llength $missed]} {
         odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
     }
     global_route -end_incremental
-    detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 -first_nets $missed
+    detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 -first_nets $missed -skip_antennas
     report_net_routing -violators
 }
