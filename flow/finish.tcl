@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/scenes.tcl
+source $flow_dir/clock_nets.tcl
 open_scenes 9_route_detail
 set_routing_layers -signal $route_layers -clock $trunk_layers
 
@@ -8,14 +9,19 @@ tool_hook trunk_reroute
 
 # ANTENNAS
 # The router cures what it can at the end of its run. What is left gets diodes and a second route.
+# The trunks are held, since a cure that moves a trunk net takes it off its layers; a trunk net with
+# a violation gets a diode instead.
+set trunks [lmap net [trunk_nets] { get_nets [$net getName] }]
+set_dont_touch $trunks
 set antennas [check_antennas -report_file $build_dir/finish_antenna.rpt]
 if {$antennas > 0} {
     unset_dont_use $antenna_diode
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin -diode_only
     detailed_placement
     detailed_route -output_drc $build_dir/finish_drc.rpt -verbose 0
     set antennas [check_antennas -report_file $build_dir/finish_antenna.rpt]
 }
+unset_dont_touch $trunks
 puts "antennas: $antennas violations"
 
 # FILL

@@ -44,7 +44,10 @@ for {set steps [expr {int($ideal_height / $height_step) - 2}]} {$steps <= int($i
     foreach count [list [expr {$pitches - 1}] $pitches [expr {$pitches + 1}]] {
         set width [expr {2 * $strap_offset + $count * $strap_pitch}]
         set utilization [expr {($cell_area + $macro_area) / ($width * ($height - 2 * $row_height))}]
-        set miss [expr {abs($utilization - $target_utilization) / $utilization_tolerance + abs($width / $height - $target_aspect) / 0.05}]
+        set aspect_miss [expr {abs($width / $height - $target_aspect)}]
+        # Outlines beyond the floorplan check's aspect tolerance are not taken
+        if {$aspect_miss > 0.05} continue
+        set miss [expr {abs($utilization - $target_utilization) / $utilization_tolerance + $aspect_miss / 0.05}]
         if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $width $height] }
     }
 }

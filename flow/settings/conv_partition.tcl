@@ -7,7 +7,7 @@ set target_utilization 0.52
 set target_aspect 1.5
 set utilization_tolerance 0.01
 # The outline is fixed at RTL freeze, from the frozen netlist at 52%
-set fixed_outline {1184.16 786.24}
+set fixed_outline {1133.76 771.12}
 set common_band_height 30.0
 set separation_height 20.0
 set copy_count 3
