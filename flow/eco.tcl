@@ -188,6 +188,11 @@ if {$antennas > 0} {
     detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
     set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
 }
+
+# TRUNK LAYERS
+# A trunk net that got a diode above is routed again, and the router may leave it off its layers.
+tool_hook trunk_reroute
+set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
 puts "antennas: $antennas violations"
 
 # FILL AND VIEWS

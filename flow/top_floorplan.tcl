@@ -99,16 +99,16 @@ set weight_check [find_macros $weight_check_pattern $weight_check_master]
 if {[llength $line_buffers] != 2 || [llength $weight_data] != 2 || [llength $weight_check] != 1} {
     error "expected two line buffers, two weight data macros and one check macro"
 }
-proc place_pair {names x} {
+proc place_pair {names x gap} {
     lassign $names south north
     set height [um [[[$::block findInst $south] getMaster] getHeight]]
-    place_macro -macro_name $south -location [list $x $::spine_bottom] -orientation MX -exact
-    place_macro -macro_name $north -location [list $x [expr {$::spine_top - $height}]] -orientation R0 -exact
+    place_macro -macro_name $south -location [list $x [expr {$::spine_bottom + $gap}]] -orientation MX -exact
+    place_macro -macro_name $north -location [list $x [expr {$::spine_top - $gap - $height}]] -orientation R0 -exact
 }
-place_pair $line_buffers 0.0
+place_pair $line_buffers 0.0 0.0
 set data_width [um [[[$block findInst [lindex $weight_data 0]] getMaster] getWidth]]
 set data_x [expr {$die_width - $data_width}]
-place_pair $weight_data $data_x
+place_pair $weight_data $data_x $weight_data_gap
 
 # The check macro abuts the south line buffer and is mirrored like it, pins north. At the east end
 # it would either lie under the pin cluster of an east partition or close the mouth of the weight
@@ -119,10 +119,11 @@ set check [$block findInst $weight_check]
 foreach name [concat $line_buffers $weight_data $weight_check] { [$block findInst $name] setPlacementStatus FIRM }
 
 # ROUTING CORNER
-foreach {x_low y_low x_high y_high kind} $corner_blockage {
-    set blockage [odb::dbBlockage_create $block [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]]
-    if {$kind eq "soft"} { $blockage setSoft }
-}
+lassign $corner_blockage reach_east reach_north kind
+set check_box [$check getBBox]
+set blockage [odb::dbBlockage_create $block [$check_box xMax] [$check_box yMax] \
+    [expr {[$check_box xMax] + [dbu $reach_east]}] [expr {[$check_box yMax] + [dbu $reach_north]}]]
+if {$kind eq "soft"} { $blockage setSoft }
 
 # ROWS
 # Rows stay in the spine only, so the channels between partitions carry wires alone.

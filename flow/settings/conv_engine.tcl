@@ -27,18 +27,22 @@ set partition_places {
 }
 set channel_min 20.0
 set channel_limit 30.0
-# Each voter of the sets is kept apart in synthesis, which puts about 560 more cells into each set
-# band; the spine is two height steps above the first plan's 604.8 um, so that the bands stay under
-# half full and global routing keeps its margin.
-set spine_height 635.04
+# The set bands must stay under half full for detailed routing to close. With three-lane partitions
+# the die is about 100 um narrower than the first plan's, so the spine takes 48 height steps.
+set spine_height 725.76
+# The east partitions' pin clusters reach about 30 um under the weight data macros, whose corners
+# at the spine edges then overflowed in global route. The macros stand eight rows in from the edges,
+# so those pins route north into the spine first.
+set weight_data_gap 30.24
 
 set macro_halo_side 10.0
 set macro_halo_pins 6.0
 
 # The sequencers' vote nets and the check macro's nets turn round its north-east corner, which
 # global route loaded to 150% of what the detailed router fills, and routing stopped there with
-# shorts. A soft blockage keeps global placement out of it and leaves the tracks to those nets.
-set corner_blockage {653.44 960.0 773.44 1080.0 soft}
+# shorts. A soft blockage keeps global placement out of it and leaves the tracks to those nets: its
+# reach east and north of the corner, and its kind.
+set corner_blockage {120.0 120.0 soft}
 
 # Spine SRAMs by master and hierarchy. Stacked pairs go south to north in name order.
 set line_buffer_pattern {u_line_buffers.*}
