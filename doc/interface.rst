@@ -494,7 +494,9 @@ Where requests meet
      - dropped and counted in ``DROPPED``
    * - camera reset during a capture
      - the line in progress is dropped; the capture restarts at the next
-       frame start with line ``first_line``
+       frame start with line ``first_line``. A line whose last pixel came
+       less than eight ``cam_pclk`` cycles before ``cam_rst_n`` fell may be
+       stored or dropped.
    * - a flag raised during a drain
      - the drain goes on; the voted words are correct while one copy is bad,
        and the reload runs at the next strip's first boundary

@@ -416,9 +416,8 @@ Clocks, resets and crossings
 
 Crossings:
 
-* pixel to core: an 8-entry asynchronous FIFO with Gray pointers. Both
-  pointers are held clear while either ``cam_rst_n`` or the core reset is
-  asserted; each reset is synchronized into the other domain.
+* pixel to core: an 8-entry asynchronous FIFO with Gray pointers, described
+  below with its resets.
 * fabric to core: a four-phase request and acknowledge handshake through
   two-flop synchronizers, the address and data held stable while the request
   is up. ``hresetn`` does not reach the core side. The request falls with it,
@@ -437,6 +436,65 @@ may start a transfer in the first cycle after it. The port's registers take
 ``hresetn`` directly, so that transfer is not lost in a synchronizer; the
 rest of the fabric domain uses the synchronized reset.
 
+Pixel FIFO and its resets
+-------------------------
+
+The camera port and the write side of the pixel FIFO run on ``pix_clk``.
+They are reset by ``cam_rst_n`` or by the core reset, asserted at once and
+released through the pixel domain's ``reset_sync``. The read side and the
+line writer run on ``core_clk`` and only the core reset clears them at once.
+The camera reset reaches them as a level through a two-flop synchronizer
+(``camera_reset_core``), and they act on it at a core clock edge:
+
+* while the level is 1, the FIFO shows empty and the line writer takes no
+  word;
+* in the first cycle of the level the line writer drops the line in
+  progress, and the edge that ends that cycle clears the read pointer. It
+  stays 0 until the level falls.
+
+We keep the camera reset off the read side's asynchronous reset because the
+line writer runs on through a camera reset. An asynchronous clear of the
+read pointer or of a word inside a flop's setup and hold window could let
+the line writer take a garbled word as valid, and a garbled end marker
+could close a cut line as whole.
+
+The write pointer is still cleared at once by the camera reset. For a cycle
+its image in the core can then show a mix of old and new bits, which would
+read as stale words. The write pointer therefore crosses through four core
+stages (a two-flop synchronizer and two more registers), two more than the
+camera reset level. The level is then up no later than the first wrong
+pointer, as long as ``cam_rst_n`` reaches its synchronizer less than two
+core periods after the write pointer changes (16.7 ns less the flop's setup
+and hold window). The functional constraints hold the path from the pin to
+that synchronizer to 11 ns (a 20 ns maximum delay less the 9 ns input
+delay), and the write pointer changes only after the pin, so this holds
+with more than 5 ns to spare.
+
+The stored words have no reset. A push reserves its slot at one ``pix_clk``
+edge and stores the word at the next, the edge that also moves the
+published pointer, through a one-hot register of slot enables. A reset at
+any phase can only clear those enables, so no slot that holds an unread
+word is ever written, and every word that the core can see stays intact
+until the read pointer is cleared.
+
+When ``cam_rst_n`` is released, the write side leaves reset at the second
+``pix_clk`` edge and the level falls two or three core cycles after the
+pin, in either order. The write pointer and its image in the core have been
+0 since about 45 ns after the assertion, and the read pointer since the
+first cycle of the level, so the first word written after the reset is the
+first word read.
+
+Clearing the read pointer changes several bits of its Gray code at once. It
+happens within 40 ns of the assertion, while the write side is still held in
+reset together with its own image of the read pointer, so the step is never
+taken as a pointer.
+
+The core reset clears both sides at once, the write side and the camera
+port through the pixel domain's ``reset_sync``. This is safe because the
+same edge clears every core register that reads the FIFO, the write
+pointer's image included, and it clears the write side even while the camera
+holds its clock.
+
 What a reset of one domain alone does
 -------------------------------------
 
@@ -448,14 +506,16 @@ What a reset of one domain alone does
      - keeps
    * - ``core_rst_n``
      - all core logic: configuration, sequencers, copies' registers, logs,
-       status, the result FIFO, both FIFO pointers, the core side of the
-       handshake
+       status, the result FIFO, both sides of the pixel FIFO, the camera
+       port, the core side of the handshake
      - SRAM contents (the weights stay, but the configuration must be
        written again)
    * - ``cam_rst_n``
-     - camera port, both pixel FIFO pointers; the line writer drops the line
-       in progress
-     - everything else; an armed capture restarts at the next frame start
+     - the camera port and the pixel FIFO's write side at once. Two or three
+       core cycles later the line writer drops the line in progress and the
+       FIFO's read pointer is cleared.
+     - everything else. Words written before the reset may still be taken
+       in those cycles. An armed capture restarts at the next frame start.
    * - ``hresetn``
      - AHB port, and the request that it raises
      - everything else; an access cut by the reset may or may not have been
@@ -463,9 +523,11 @@ What a reset of one domain alone does
 
 Every reset must be held asserted for at least 100 ns, five periods of the
 slowest clock (``pix_clk``). Assertion acts at once in the reset's own
-domain and within two cycles of each domain it is synchronized into; 100 ns
-covers two cycles of every clock and the handshake's four phases with room
-to spare. While the logic behind a port is in reset, the port accepts no
+domain, and the core reset also acts at once in the pixel domain. In every
+other domain that a reset reaches through a synchronizer, it acts at the
+second or third clock edge. 100 ns covers two cycles of every clock, the
+handshake's four phases and the 45 ns in which the pixel FIFO settles after
+a camera reset, with room to spare. While the logic behind a port is in reset, the port accepts no
 transfer: the register port answers with an error response, the camera port
 drops pixels and ``res_valid`` stays low.
 

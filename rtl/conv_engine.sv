@@ -53,7 +53,6 @@ module conv_engine
   logic [2:0] core_rst_n_set;
   logic       core_rst_n_major;
   logic       pix_rst_n;
-  logic       fifo_core_rst_n;
   logic       camera_reset_core;
   logic       fab_rst_n;
   logic       core_reset_fab;
@@ -71,7 +70,6 @@ module conv_engine
     .core_rst_n_set   (core_rst_n_set),
     .core_rst_n_major (core_rst_n_major),
     .pix_rst_n        (pix_rst_n),
-    .fifo_core_rst_n  (fifo_core_rst_n),
     .camera_reset_core(camera_reset_core),
     .fab_rst_n        (fab_rst_n),
     .core_reset_fab   (core_reset_fab)
@@ -103,7 +101,8 @@ module conv_engine
     .write_data (fifo_write_data),
     .full       (fifo_full),
     .read_clk   (core_clk),
-    .read_rst_n (fifo_core_rst_n),
+    .read_rst_n (core_rst_n_major),
+    .read_clear (camera_reset_core),
     .read       (fifo_read),
     .read_data  (fifo_read_data),
     .empty      (fifo_empty)

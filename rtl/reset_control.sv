@@ -12,7 +12,6 @@ module reset_control (
   output logic [2:0] core_rst_n_set,
   output logic       core_rst_n_major,
   output logic       pix_rst_n,
-  output logic       fifo_core_rst_n,
   output logic       camera_reset_core,
   output logic       fab_rst_n,
   output logic       core_reset_fab
@@ -40,7 +39,9 @@ module reset_control (
                           | (core_rst_n_set[0] & core_rst_n_set[2])
                           | (core_rst_n_set[1] & core_rst_n_set[2]);
 
-  // PIXEL FIFO
+  // PIXEL DOMAIN
+  // The core reset clears the pixel domain at once, since it also clears every core register that
+  // reads the pixel FIFO, and this works with the camera clock stopped.
   assign pix_source_n = cam_rst_n & core_rst_n;
 
   reset_sync u_pix_sync (
@@ -51,15 +52,9 @@ module reset_control (
     .rst_n_out(pix_rst_n)
   );
 
-  reset_sync u_fifo_core_sync (
-    .clk      (core_clk),
-    .rst_n    (pix_source_n),
-    .test_mode(test_mode),
-    .force_low(1'b0),
-    .rst_n_out(fifo_core_rst_n)
-  );
-
   // CAMERA RESET SEEN IN CORE
+  // The camera reset reaches the core only as this level. The core side of the pixel FIFO and the
+  // line writer act on it at a core clock edge, because they run on while the camera is in reset.
   assign camera_reset_raw = ~cam_rst_n;
 
   sync_2ff #(.WIDTH(1)) u_camera_reset_sync (

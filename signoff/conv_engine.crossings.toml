@@ -25,17 +25,18 @@ reason = "htrans[0] only tells SEQ from NONSEQ, and a burst is taken as single t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pixel_fifo.write_gray_q"]
-reason = "Gray-coded write pointer of the pixel FIFO, taken from a register so that one bit changes per push, through a two-flop synchronizer into the core domain."
+stages = 4
+reason = "Gray-coded write pointer of the pixel FIFO, taken from a register so that one bit changes per push, through four stages into the core domain. A camera reset clears the pointer at once, and the two stages more than the camera reset's own synchronizer make the core see that reset no later than any pointer that the clear garbles (Convolution engine: design specification, Pixel FIFO and its resets)."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pixel_fifo.read_gray_q"]
-reason = "Gray-coded read pointer of the pixel FIFO, taken from a register so that one bit changes per pop, through a two-flop synchronizer into the pixel domain."
+reason = "Gray-coded read pointer of the pixel FIFO, taken from a register so that one bit changes per pop, through a two-flop synchronizer into the pixel domain. The camera reset clears it in one step at a core clock edge, within 40 ns of the reset, while the write side and its synchronizer are still held in reset."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_pixel_fifo.entry_q"]
-reason = "An entry is written at the pixel clock edge that advances the write pointer, and the line writer uses it only once the synchronized write pointer shows it, at least two core cycles later. The write side reuses the entry only after the synchronized read pointer has passed it."
+reason = "An entry is written at the pixel clock edge that advances the write pointer, and the line writer uses it only once the synchronized write pointer shows it, at least four core cycles later. The write side reuses the entry only after the synchronized read pointer has passed it. Entries have no reset and their write enables come straight from registers, so no reset changes an entry that the core may read."
 
 # FABRIC AND CORE HANDSHAKE
 
@@ -73,4 +74,4 @@ scheme = "reset"
 from = ["core_rst_n", "cam_rst_n"]
 modes = ["func"]
 gated_by = ["u_reg_file.g_set[*].top_valid_q", "u_reg_file.g_set[*].top_target_q"]
-reason = "The core and camera reset pins assert asynchronously and are released through a reset synchronizer in every domain that they clear. The camera reset also reaches the core as a level through a two-flop synchronizer. Reset injection forces one core reset synchronizer low for one cycle from core registers of the same domain, through a gate between its two stages."
+reason = "The core reset pin asserts asynchronously in the core and pixel domains and is released through a reset synchronizer in each. The camera reset pin does the same in the pixel domain only, and reaches the core as a level through a two-flop synchronizer, on which the core side of the pixel FIFO and the line writer act at a clock edge. Reset injection forces one core reset synchronizer low for one cycle from core registers of the same domain, through a gate between its two stages."
