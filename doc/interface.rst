@@ -238,7 +238,8 @@ they reset to 0.
    * - 0x0A8
      - ``INJ_TOP``
      - WO
-     - [0] go, [2:1] set, [4:3] target, [11:5] bit
+     - [0] go, [2:1] set, [4:3] target bits 1 and 0, [11:5] bit, [12] target
+       bit 2
    * - 0x100 + 16p + 4k
      - ``LOG`` of partition ``p``, copy ``k``
      - RO
@@ -365,6 +366,37 @@ target 3 inverts bit ``bit`` (0 to 127) of the set's sequencer state for one
 cycle (the implementation lists its layout in ``rtl/layer_seq.sv``). A
 weight broadcast upset is applied at the register's next load, as for the
 copies' weight register.
+
+Bit 12 is the target's high bit, so the target is ``{[12], [4:3]}``.
+Target 4 inverts bit ``bit`` of copy ``s`` of the result FIFO's control for
+one cycle. Targets 5 to 7 and set 3 do nothing.
+
+Each copy of the result FIFO's control holds the whole state below, and a
+bit number above 19 does nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [19:16]
+     - write pointer
+   * - [15:12]
+     - read pointer
+   * - [11:7]
+     - occupancy, 0 to 16
+   * - [6:2]
+     - ``DRAIN`` reads issued whose words have not arrived
+   * - [1]
+     - the FIFO holds a word (``res_valid``)
+   * - [0]
+     - the strip's last ``DRAIN`` has been issued and its word has not
+       arrived
+
+The upset copy takes the inverted next value for one cycle. Every copy
+steps from the vote of all three, so the other two outvote it at the next
+edge, and nothing at the result stream or in the drain changes. The control
+has no disagreement log and no status bit, so the upset is logged nowhere.
 
 With one set or one copy upset, the results still equal the reference
 model, and no copy of another index is flagged. A register upset in a copy,

@@ -386,8 +386,9 @@ from its ports:
 * one bit of one copy's next SRAM write word;
 * one or two bits of the next line buffer or weight store write word,
   data or check bits;
-* one bit of one set's weight or command broadcast register, or one cycle
-  of one core reset synchronizer output.
+* one bit of one set's weight or command broadcast register or sequencer
+  state, or one cycle of one core reset synchronizer output;
+* one bit of one copy of the result FIFO's control, for one cycle.
 
 The register groups and bit numbers are in ``doc/interface.rst``.
 

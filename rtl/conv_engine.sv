@@ -179,6 +179,7 @@ module conv_engine
   logic [2:0]         top_inject_valid;
   logic [2:0][1:0]    top_inject_target;
   logic [2:0][6:0]    top_inject_bit;
+  logic [2:0]         result_inject_valid;
   logic               store_inject_arm;
   logic               store_inject_target;
   logic [6:0]         store_inject_bit_a;
@@ -223,6 +224,7 @@ module conv_engine
     .top_inject_valid   (top_inject_valid),
     .top_inject_target  (top_inject_target),
     .top_inject_bit     (top_inject_bit),
+    .result_inject_valid(result_inject_valid),
     .store_inject_arm   (store_inject_arm),
     .store_inject_target(store_inject_target),
     .store_inject_bit_a (store_inject_bit_a),
@@ -853,6 +855,8 @@ module conv_engine
     .drain_last   (drain_last),
     .drain_credit (drain_credit),
     .empty        (stream_empty),
+    .inject_valid (result_inject_valid),
+    .inject_bit   (top_inject_bit),
     .arrive_valid (arrive_valid),
     .arrive_data  (arrive_data),
     .arrive_parity(arrive_parity),

@@ -23,6 +23,7 @@ module reg_file
   output logic [2:0]      top_inject_valid,
   output logic [2:0][1:0] top_inject_target,
   output logic [2:0][6:0] top_inject_bit,
+  output logic [2:0]      result_inject_valid,  // INJ_TOP target 4
 
   // STORE INJECTION
   output logic            store_inject_arm,
@@ -171,6 +172,7 @@ module reg_file
     logic top_valid_q;
     logic [1:0] top_target_q;
     logic [6:0] top_bit_q;
+    logic result_valid_q;
 
     majority_voter #(.WIDTH($bits(config_t))) u_voter (
       .in_a (config_q[0]),
@@ -223,11 +225,13 @@ module reg_file
         top_valid_q <= 1'b0;
         top_target_q <= '0;
         top_bit_q <= '0;
+        result_valid_q <= 1'b0;
       end else begin
         start_q <= start_now;
         clear_q <= clear_now;
         copy_inject_q.valid <= 1'b0;
         top_valid_q <= 1'b0;
+        result_valid_q <= 1'b0;
         if (accepted_write && (access_address == ADDR_INJ_COPY) && access_wdata[0]) begin
           copy_inject_q.valid <= 1'b1;
           copy_inject_q.part <= access_wdata[2:1];
@@ -236,8 +240,10 @@ module reg_file
           copy_inject_q.group <= access_wdata[9:6];
           copy_inject_q.bit_index <= access_wdata[16:10];
         end
+        // Bit 12 is the target's high bit. Targets 5 to 7 do nothing.
         if (accepted_write && (access_address == ADDR_INJ_TOP) && access_wdata[0]) begin
-          top_valid_q <= access_wdata[2:1] == 2'(set);
+          top_valid_q <= (access_wdata[2:1] == 2'(set)) & ~access_wdata[12];
+          result_valid_q <= (access_wdata[2:1] == 2'(set)) & access_wdata[12] & (access_wdata[4:3] == 2'd0);
           top_target_q <= access_wdata[4:3];
           top_bit_q <= access_wdata[11:5];
         end
@@ -252,6 +258,7 @@ module reg_file
     assign top_inject_valid[set] = top_valid_q;
     assign top_inject_target[set] = top_target_q;
     assign top_inject_bit[set] = top_bit_q;
+    assign result_inject_valid[set] = result_valid_q;
   end
 
   // STORE INJECTION

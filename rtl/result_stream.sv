@@ -9,6 +9,9 @@ module result_stream (
   output logic [2:0]  drain_credit,     // per set: another DRAIN may be issued
   output logic [2:0]  empty,            // per set: nothing stored and nothing in flight
 
+  input  logic [2:0]  inject_valid,     // per set: invert one bit of its copy for one cycle
+  input  logic [2:0][6:0] inject_bit,
+
   input  logic        arrive_valid,
   input  logic [31:0] arrive_data,
   input  logic [3:0]  arrive_parity,
@@ -36,6 +39,8 @@ module result_stream (
     logic [31:0] data;
   } entry_t;
 
+  localparam int CONTROL_W = $bits(control_t);
+
   control_t control_q [3];
   control_t control_voted [3];
   entry_t entry_q [16];
@@ -52,6 +57,7 @@ module result_stream (
     logic push;
     logic pop;
     logic [5:0] committed;
+    logic [CONTROL_W-1:0] flip;
 
     majority_voter #(.WIDTH($bits(control_t))) u_voter (
       .in_a (control_q[0]),
@@ -75,11 +81,14 @@ module result_stream (
                         | (drain_issue[set] & drain_last[set]);
     end
 
+    // A bit number past the control's width shifts the bit out, so nothing is inverted
+    assign flip = inject_valid[set] ? (CONTROL_W'(1) << inject_bit[set]) : '0;
+
     always_ff @(posedge clk or negedge set_rst_n[set]) begin
       if (!set_rst_n[set]) begin
         copy_q <= '0;
       end else begin
-        copy_q <= next;
+        copy_q <= next ^ flip;
       end
     end
 
