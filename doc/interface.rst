@@ -239,7 +239,8 @@ they reset to 0.
    * - 0x0A8
      - ``INJ_TOP``
      - WO
-     - [0] go, [2:1] set, [4:3] target, [11:5] bit
+     - [0] go, [2:1] set, [4:3] target bits 1 and 0, [11:5] bit, [12] target
+       bit 2
    * - 0x100 + 16p + 4k
      - ``LOG`` of partition ``p``, copy ``k``
      - RO
@@ -384,6 +385,37 @@ cycle (the implementation lists its layout in ``rtl/layer_seq.sv``). A
 weight broadcast upset is applied at the register's next load, as for the
 copies' weight register.
 
+Bit 12 is the target's high bit, so the target is ``{[12], [4:3]}``.
+Target 4 inverts bit ``bit`` of copy ``s`` of the result FIFO's control for
+one cycle. Targets 5 to 7 and set 3 do nothing.
+
+Each copy of the result FIFO's control holds the whole state below, and a
+bit number above 19 does nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [19:16]
+     - write pointer
+   * - [15:12]
+     - read pointer
+   * - [11:7]
+     - occupancy, 0 to 16
+   * - [6:2]
+     - ``DRAIN`` reads issued whose words have not arrived
+   * - [1]
+     - the FIFO holds a word (``res_valid``)
+   * - [0]
+     - the strip's last ``DRAIN`` has been issued and its word has not
+       arrived
+
+The upset copy takes the inverted next value for one cycle. Every copy
+steps from the vote of all three, so the other two outvote it at the next
+edge, and nothing at the result stream or in the drain changes. The control
+has no disagreement log and no status bit, so the upset is logged nowhere.
+
 With one set or one copy upset, the results still equal the reference
 model, and no copy of another index is flagged. A register upset in a copy,
 or a set upset that reaches the copies' compared registers, flags the copy
@@ -517,7 +549,9 @@ Where requests meet
      - dropped and counted in ``DROPPED``
    * - camera reset during a capture
      - the line in progress is dropped; the capture restarts at the next
-       frame start with line ``first_line``
+       frame start with line ``first_line``. A line whose last pixel came
+       less than eight ``cam_pclk`` cycles before ``cam_rst_n`` fell may be
+       stored or dropped.
    * - a flag raised during a drain
      - the drain goes on; the voted words are correct while one copy is bad,
        and the reload runs at the next strip's first boundary

@@ -53,7 +53,6 @@ module conv_engine
   logic [2:0] core_rst_n_set;
   logic       core_rst_n_major;
   logic       pix_rst_n;
-  logic       fifo_core_rst_n;
   logic       camera_reset_core;
   logic       fab_rst_n;
   logic       core_reset_fab;
@@ -71,7 +70,6 @@ module conv_engine
     .core_rst_n_set   (core_rst_n_set),
     .core_rst_n_major (core_rst_n_major),
     .pix_rst_n        (pix_rst_n),
-    .fifo_core_rst_n  (fifo_core_rst_n),
     .camera_reset_core(camera_reset_core),
     .fab_rst_n        (fab_rst_n),
     .core_reset_fab   (core_reset_fab)
@@ -103,7 +101,8 @@ module conv_engine
     .write_data (fifo_write_data),
     .full       (fifo_full),
     .read_clk   (core_clk),
-    .read_rst_n (fifo_core_rst_n),
+    .read_rst_n (core_rst_n_major),
+    .read_clear (camera_reset_core),
     .read       (fifo_read),
     .read_data  (fifo_read_data),
     .empty      (fifo_empty)
@@ -180,6 +179,7 @@ module conv_engine
   logic [2:0]         top_inject_valid;
   logic [2:0][1:0]    top_inject_target;
   logic [2:0][6:0]    top_inject_bit;
+  logic [2:0]         result_inject_valid;
   logic               store_inject_arm;
   logic               store_inject_target;
   logic [6:0]         store_inject_bit_a;
@@ -224,6 +224,7 @@ module conv_engine
     .top_inject_valid   (top_inject_valid),
     .top_inject_target  (top_inject_target),
     .top_inject_bit     (top_inject_bit),
+    .result_inject_valid(result_inject_valid),
     .store_inject_arm   (store_inject_arm),
     .store_inject_target(store_inject_target),
     .store_inject_bit_a (store_inject_bit_a),
@@ -860,6 +861,8 @@ module conv_engine
     .drain_last   (drain_last),
     .drain_credit (drain_credit),
     .empty        (stream_empty),
+    .inject_valid (result_inject_valid),
+    .inject_bit   (top_inject_bit),
     .arrive_valid (arrive_valid),
     .arrive_data  (arrive_data),
     .arrive_parity(arrive_parity),
