@@ -2,7 +2,8 @@
 package conv_model_pkg;
 
   localparam int PARTS = 4;
-  localparam int LANES = 4;
+  localparam int LANES = conv_pkg::LANES;          // lanes a copy, the design's own value
+  localparam int LANE_SLOTS = LANES * ((16 + LANES - 1) / LANES);   // channels of the widest layer's lane groups
   localparam int MAX_LAYERS = 8;
   localparam int MAX_LINES = 32;
   localparam int LINE_PIXELS = 1536;
@@ -31,7 +32,7 @@ package conv_model_pkg;
   localparam bit [31:0] REG_INJ_TOP = 32'h0A8;
   localparam bit [31:0] REG_LOG = 32'h100;
 
-  localparam bit [31:0] ID_VALUE = 32'h5743_4E01;
+  localparam bit [31:0] ID_VALUE = 32'h5743_4E02;
 
   // STATUS BITS
   localparam int ST_BUSY = 0;
@@ -140,8 +141,12 @@ package conv_model_pkg;
       return k3[layer] ? 9 : 1;
     endfunction
 
+    function int lane_groups(int layer);
+      return (cout[layer] + LANES - 1) / LANES;
+    endfunction
+
     function int weight_words(int layer);
-      return (cout[layer] / 4) * taps(layer) * (cin[layer] / 4);
+      return lane_groups(layer) * taps(layer) * (cin[layer] / 4);
     endfunction
 
     function int pixel_count();
@@ -149,9 +154,10 @@ package conv_model_pkg;
     endfunction
 
     function longint layer_beats(int layer);
-      return longint'(pixel_count()) * (cout[layer] / 4) * taps(layer) * cin[layer];
+      return longint'(pixel_count()) * lane_groups(layer) * taps(layer) * cin[layer];
     endfunction
 
+    // Idle lanes do no useful work and are not counted
     function longint layer_macs(int layer);
       return longint'(PARTS) * pixel_count() * cout[layer] * taps(layer) * cin[layer];
     endfunction
@@ -165,26 +171,41 @@ package conv_model_pkg;
     endfunction
 
     // WEIGHT STORE LAYOUT
+    // Beat i of a word takes bytes LANES*i up, lane l byte LANES*i + l. An address past the last word
+    // wraps onto word 0, as the 9-bit address does.
     function int weight_address(int layer, int o, int t, int c);
-      return weight_base[layer] + ((o / 4) * taps(layer) + t) * (cin[layer] / 4) + c / 4;
+      return (weight_base[layer] + ((o / LANES) * taps(layer) + t) * (cin[layer] / 4) + c / 4) % WEIGHT_WORDS;
+    endfunction
+
+    function int weight_byte(int o, int c);
+      return LANES * (c % 4) + o % LANES;
     endfunction
 
     function int weight_value(int layer, int o, int t, int c);
       byte value;
-      int address;
-      int position;
-      address = weight_address(layer, o, t, c) % WEIGHT_WORDS;
-      position = 4 * (c % 4) + o % 4;
-      value = weights[address][8*position +: 8];
+      value = weights[weight_address(layer, o, t, c)][8*weight_byte(o, c) +: 8];
       return value;
     endfunction
 
     function void set_weight(int layer, int o, int t, int c, int value);
-      int address;
-      int position;
-      address = weight_address(layer, o, t, c) % WEIGHT_WORDS;
-      position = 4 * (c % 4) + o % 4;
-      weights[address][8*position +: 8] = value[7:0];
+      weights[weight_address(layer, o, t, c)][8*weight_byte(o, c) +: 8] = value[7:0];
+    endfunction
+
+    // Every byte of the layer's words, idle lanes and unused bytes included
+    function void clear_weights(int layer);
+      for (int k = 0; k < weight_words(layer); k++)
+        weights[(weight_base[layer] + k) % WEIGHT_WORDS] = '0;
+    endfunction
+
+    // The first nonzero byte that the layer reads for an idle lane
+    function string idle_lane_byte(int layer);
+      for (int o = cout[layer]; o < LANES * lane_groups(layer); o++)
+        for (int t = 0; t < taps(layer); t++)
+          for (int c = 0; c < cin[layer]; c++)
+            if (weight_value(layer, o, t, c) != 0)
+              return $sformatf("layer %0d reads nonzero byte %0d of word %0d for idle channel %0d", layer,
+                               weight_byte(o, c), weight_address(layer, o, t, c), o);
+      return "";
     endfunction
 
     function int magnitude_sum(int layer, int o);
@@ -247,7 +268,10 @@ package conv_model_pkg;
         if (shift[i] < 0 || shift[i] > 15)
           return $sformatf("layer %0d shift %0d", i, shift[i]);
         if (weight_base[i] < 0 || weight_base[i] + weight_words(i) > WEIGHT_WORDS)
-          return $sformatf("layer %0d weights run past the store", i);
+          return $sformatf("layer %0d weights end at word %0d, past %0d", i, weight_base[i] + weight_words(i) - 1,
+                           WEIGHT_WORDS - 1);
+        if (idle_lane_byte(i) != "")
+          return idle_lane_byte(i);
         for (int o = 0; o < cout[i]; o++) begin
           int sum = magnitude_sum(i, o);
           if (sum > WRAP_FREE_LIMIT)
@@ -305,27 +329,30 @@ package conv_model_pkg;
     endfunction
 
     // ONE LAYER, IN THE ENGINE'S WALK ORDER
+    // Idle lanes run too, so that a nonzero weight there sets the wrap flag as it would in the engine, but
+    // their results go nowhere.
     function void run_layer(int layer);
       int span = tile_span();
       int height = strip_height();
+      int groups = lane_groups(layer);
       int groups_in = cin[layer] / 4;
       int groups_out = cout[layer] / 4;
       int source = (layer % 2) * HALF_WORDS;
       int target = ((layer + 1) % 2) * HALF_WORDS;
-      int table_w[16][9][16];
+      int table_w[LANE_SLOTS][9][16];
       acc_peak[layer] = 0;
 
-      for (int o = 0; o < cout[layer]; o++)
+      for (int o = 0; o < LANES * groups; o++)
         for (int t = 0; t < taps(layer); t++)
           for (int c = 0; c < cin[layer]; c++)
             table_w[o][t][c] = weight_value(layer, o, t, c);
 
       for (int q = 0; q < PARTS; q++)
         for (int y = 0; y < height; y++)
-          for (int x = 0; x < span; x++)
-            for (int g = 0; g < groups_out; g++) begin
+          for (int x = 0; x < span; x++) begin
+            bit [7:0] result[LANE_SLOTS];
+            for (int g = 0; g < groups; g++) begin
               int acc[LANES];
-              bit [31:0] result = '0;
               for (int l = 0; l < LANES; l++)
                 acc[l] = 0;
               for (int t = 0; t < taps(layer); t++) begin
@@ -339,7 +366,7 @@ package conv_model_pkg;
                   for (int i = 0; i < 4; i++) begin
                     byte activation = word[8*i +: 8];
                     for (int l = 0; l < LANES; l++) begin
-                      longint sum = longint'(acc[l]) + table_w[4*g + l][t][4*j + i] * activation;
+                      longint sum = longint'(acc[l]) + table_w[LANES*g + l][t][4*j + i] * activation;
                       if (sum > ACC_MAX || sum < ACC_MIN)
                         wrap = 1;
                       acc[l] = wrap20(sum);
@@ -347,15 +374,18 @@ package conv_model_pkg;
                   end
                 end
               end
-              for (int l = 0; l < LANES; l++) begin
+              for (int l = 0; l < LANES && LANES * g + l < cout[layer]; l++) begin
                 int v = requantize(acc[l], shift[layer], relu[layer]);
                 int magnitude = (acc[l] < 0) ? -acc[l] : acc[l];
                 if (magnitude > acc_peak[layer])
                   acc_peak[layer] = magnitude;
-                result[8*l +: 8] = v[7:0];
+                result[LANES*g + l] = v[7:0];
               end
-              tile[q][target + (y * span + x) * groups_out + g] = result;
             end
+            for (int j = 0; j < groups_out; j++)
+              tile[q][target + (y * span + x) * groups_out + j] = {result[4*j+3], result[4*j+2], result[4*j+1],
+                                                                   result[4*j]};
+          end
     endfunction
 
     // RESULT STREAM ORDER

@@ -824,9 +824,11 @@ module conv_engine_tb;
     endfunction
 
     // WEIGHTS
-    // Full-range weights scaled into the wrap-free rule, or with at_limit summing to exactly 4095
+    // Full-range weights scaled into the wrap-free rule, or with at_limit summing to exactly 4095. The
+    // layer's words are cleared first, so that idle lanes and bytes 12 to 15 read zero.
     function void layer_weights(conv_model m, int layer, bit at_limit);
       int count = m.taps(layer) * m.cin[layer];
+      m.clear_weights(layer);
       for (int o = 0; o < m.cout[layer]; o++) begin
         int w[144];
         int sum = 0;
@@ -1259,19 +1261,25 @@ module conv_engine_tb;
       m.first_line = first_line;
     endfunction
 
-    function void set_layer(conv_model m, int layer, bit k3, int cin, int cout, int shift, bit relu, int base);
+    function void set_layer(conv_model m, int layer, bit k3, int cin, int cout, int shift, bit relu);
       m.k3[layer] = k3;
       m.cin[layer] = cin;
       m.cout[layer] = cout;
       m.shift[layer] = shift;
       m.relu[layer] = relu;
-      m.weight_base[layer] = base;
+    endfunction
+
+    // Layers 0 to count-1 take their words one after another from word first
+    function void place_layers(conv_model m, int count, int first);
+      for (int i = 0; i < count; i++) begin
+        m.weight_base[i] = first;
+        first += m.weight_words(i);
+      end
     endfunction
 
     function void random_program(conv_model m, longint beat_budget);
       int channels = 4;
       int groups = 1;
-      int base;
       int lines_max;
       int width_max;
       m.layer_count = $urandom_range(4, 1);
@@ -1286,11 +1294,7 @@ module conv_engine_tb;
       end
       for (int i = m.layer_count - 1; i >= 0 && weight_total(m) > WEIGHT_WORDS; i--)
         m.k3[i] = 1'b0;
-      base = $urandom_range(WEIGHT_WORDS - weight_total(m), 0);
-      for (int i = 0; i < m.layer_count; i++) begin
-        m.weight_base[i] = base;
-        base += m.weight_words(i);
-      end
+      place_layers(m, m.layer_count, $urandom_range(WEIGHT_WORDS - weight_total(m), 0));
 
       m.halo = $urandom_range(3, 0);
       lines_max = 256 / (groups * (1 + 2 * m.halo));
@@ -1323,6 +1327,8 @@ module conv_engine_tb;
     endfunction
 
     // WORKLOAD
+    // Layers of 12 output channels fill every lane. The third layer's MACs over the cycles that it adds to the
+    // strip give the figure, since both strips drain the same words.
     task test_workload();
       longint cycles_short;
       longint cycles_long;
@@ -1331,19 +1337,19 @@ module conv_engine_tb;
       realtime busy_from;
 
       set_geometry(model, 40, 14, 1, 4, 2);
-      model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 16, 7, 1'b1, 0);
-      set_layer(model, 1, 1'b1, 16, 16, 7, 1'b0, 36);
-      set_layer(model, 2, 1'b1, 16, 16, 7, 1'b0, 36);
-      layer_weights(model, 0, 1'b0);
-      layer_weights(model, 1, 1'b0);
+      set_layer(model, 0, 1'b1, 4, 12, 7, 1'b1);
+      set_layer(model, 1, 1'b1, 12, 12, 7, 1'b1);
+      set_layer(model, 2, 1'b1, 12, 12, 7, 1'b0);
+      place_layers(model, 3, 0);
+      model.layer_count = 3;
+      for (int i = 0; i < 3; i++)
+        layer_weights(model, i, 1'b0);
       build_frame(model, 1, 0);
       take_captured_lines(model);
-      model.layer_count = 3;
       choose_shifts(model, 1'b0);
-      model.layer_count = 2;
       write_weights(model);
 
+      model.layer_count = 2;
       write_program(model);
       expect_results(model, 1'b0);
       start_strip(1'b1);
@@ -1364,6 +1370,9 @@ module conv_engine_tb;
       figure = real'(macs) / real'(cycles_long - cycles_short);
       $display("workload: %0d MACs in %0d extra core cycles (%0d and %0d from the last line to the last word)",
                macs, cycles_long - cycles_short, cycles_short, cycles_long);
+      $display("workload: %0d beats planned for the layer, %0.3f MACs a cycle for each of %0d lanes",
+               model.layer_beats(2), figure / conv_pkg::LANES, conv_pkg::LANES);
+      $display("FIGURE lanes %0d", conv_pkg::LANES);
       $display("FIGURE macs_per_cycle %0.3f", figure);
       $display("FIGURE busy_from_ns %0.1f", busy_from / 1ns);
       $display("FIGURE busy_to_ns %0.1f", $realtime / 1ns);
@@ -1397,8 +1406,9 @@ module conv_engine_tb;
     task test_stalls();
       set_geometry(model, 5, 16, 1, 3, 1);
       model.layer_count = 1;
-      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0, 0);
-      set_layer(model, 1, 1'b0, 16, 8, 0, 1'b0, 4);
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0);
+      set_layer(model, 1, 1'b0, 16, 8, 0, 1'b0);
+      place_layers(model, 2, 0);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 1, 0);
@@ -1447,7 +1457,8 @@ module conv_engine_tb;
     task drain_program();
       set_geometry(model, 0, 21, 0, 3, 0);
       model.layer_count = 1;
-      set_layer(model, 0, 1'b0, 4, 4, 7, 1'b0, 400);
+      set_layer(model, 0, 1'b0, 4, 4, 7, 1'b0);
+      place_layers(model, 1, 400);
       for (int o = 0; o < 4; o++)
         for (int c = 0; c < 4; c++)
           model.set_weight(0, o, 0, c, (o < 2 && c == 0) ? -1 : 0);
@@ -1524,11 +1535,21 @@ module conv_engine_tb;
       check_dropped(what);
     endtask
 
+    // The 1x1 kernel takes words of its own. Its second word, lane group 1, would otherwise be a word of
+    // the 3x3 kernel with nonzero bytes in the lanes that are idle for the 1x1 one.
+    function void window_kernel(bit k3);
+      model.k3[0] = k3;
+      place_layers(model, 1, k3 ? 10 : 28);
+    endfunction
+
     task test_window();
       model.layer_count = 1;
-      set_layer(model, 0, 1'b1, 4, 4, 0, 1'b0, 10);
-      layer_weights(model, 0, 1'b0);
-      write_weights(model);
+      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0);
+      for (int k3 = 0; k3 < 2; k3++) begin
+        window_kernel(k3);
+        layer_weights(model, 0, 1'b0);
+        write_weights(model);
+      end
       reg_write(REG_CTRL, 32'h2);
       idle_lines(4);
       check_dropped("lines before any START");
@@ -1549,11 +1570,11 @@ module conv_engine_tb;
 
       // columns past 1535
       set_geometry(model, 1500, 10, 1, 1, 1);
-      model.k3[0] = 1'b0;
+      window_kernel(1'b0);
       build_frame(model, 0, 0);
       set_line(1, 1545, model.tile_span());
       window_strip("window past column 1535");
-      model.k3[0] = 1'b1;
+      window_kernel(1'b1);
 
       // S written as 0 counts as 1
       set_geometry(model, 0, 30, 0, 0, 3);
@@ -1568,14 +1589,14 @@ module conv_engine_tb;
 
       // a short line ends while the line before it is still being loaded, so both buffers are full
       set_geometry(model, 0, 60, 2, 3, 0);
-      model.k3[0] = 1'b0;
+      window_kernel(1'b0);
       build_frame(model, 0, 0);
       set_line(0, 250, model.tile_span());
       frame_gap[0] = 1;
       set_line(1, 10, model.tile_span());
       frame_gap[1] = 2 * frame_gap[1];
       window_strip("both line buffers full");
-      model.k3[0] = 1'b1;
+      window_kernel(1'b1);
 
       // START armed mid-frame, so that the rest of that frame is dropped and the next one captured
       set_geometry(model, 37, 12, 0, 2, 2);
@@ -1612,7 +1633,6 @@ module conv_engine_tb;
     task wrap_strip(input int shift, input bit illegal, input string what);
       set_geometry(model, 3, 4, 1, 3, 0);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0, 0);
       for (int o = 0; o < 16; o++)
         for (int c = 0; c < 4; c++)
           model.set_weight(0, o, 0, c, (c == 0) ? 127 : 0);
@@ -1640,7 +1660,9 @@ module conv_engine_tb;
     endfunction
 
     task test_wrap();
-      set_layer(model, 1, 1'b1, 16, 4, 15, 1'b0, 4);
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0);
+      set_layer(model, 1, 1'b1, 16, 4, 15, 1'b0);
+      place_layers(model, 2, 0);
 
       // sums of +(2^19 - 128) and -(2^19 - 128) at the limit, rounded at shift 15
       spread_weights(model, 0, 0, 8, 4095, -1);
@@ -1698,9 +1720,10 @@ module conv_engine_tb;
     task inject_program();
       set_geometry(model, 9, 6, 1, 2, 1);
       model.layer_count = 4;
-      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1, 0);
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1);
       for (int i = 1; i < 4; i++)
-        set_layer(model, i, 1'b0, 16, 16, 0, i[0], 36 + 16 * (i - 1));
+        set_layer(model, i, 1'b0, 16, 16, 0, i[0]);
+      place_layers(model, 4, 0);
       for (int i = 0; i < 4; i++)
         layer_weights(model, i, 1'b0);
       build_frame(model, 0, 0);
@@ -1786,16 +1809,18 @@ module conv_engine_tb;
     // EVERY GROUP OF EVERY COPY
     // Round r upsets copy (p + r) mod 3 of partition p, so that one copy per partition is flagged at each
     // boundary. Layer 0 takes groups 0 to 2 and layer 1 the rest. Layer 2 upsets SRAM words, each read
-    // once per output group by the 1x1 layer 3, with register fields that must be ignored. Layer 3 takes
-    // upsets that must do nothing.
-    int group_width[9] = '{18, 5, 128, 23, 32, 40, 64, 80, 32};
+    // once per lane group by the 1x1 layer 3, with register fields that must be ignored. Layer 3 takes
+    // upsets that must do nothing. The SRAM upsets go to the partitions in turn, because a copy's writes
+    // can lie 32 cycles apart and a second request before the first has landed would replace it.
+    int group_width[9] = '{20, 5, 128, 23, 32, 32, 48, 60, 48};
 
     task round_program();
       set_geometry(model, 6, 8, 1, 3, 1);
       model.layer_count = 4;
-      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1, 200);
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1);
       for (int i = 1; i < 4; i++)
-        set_layer(model, i, 1'b0, 16, 16, 0, i[0], 236 + 16 * (i - 1));
+        set_layer(model, i, 1'b0, 16, 16, 0, i[0]);
+      place_layers(model, 4, 200);
       for (int i = 0; i < 4; i++)
         layer_weights(model, i, 1'b0);
       build_frame(model, 0, 0);
@@ -1812,16 +1837,18 @@ module conv_engine_tb;
           expect_count(p, k, 1, 4);
         for (int group = 0; group < 9; group++)
           copy_upset((group < 3) ? 0 : 1, p, k, group, $urandom_range(group_width[group] - 1, 0));
-        for (int group = 0; group < 9; group++) begin
-          int width = (group_width[group] < 32) ? group_width[group] : 32;
-          schedule(2, REG_INJ_COPY, inject_copy_value(p, k, 1'b1, group, $urandom_range(width - 1, 0)));
-          expect_count(p, k, 4, 4);
-        end
         schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 9 + $urandom_range(6, 0), $urandom_range(127, 0)));
         schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 1, $urandom_range(127, 5)));
         schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 4, $urandom_range(127, 32)));
         schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b1, 0, $urandom_range(127, 32)));
       end
+      for (int group = 0; group < 9; group++)
+        for (int p = 0; p < PARTS; p++) begin
+          int k = (p + round) % 3;
+          int width = (group_width[group] < 32) ? group_width[group] : 32;
+          schedule(2, REG_INJ_COPY, inject_copy_value(p, k, 1'b1, group, $urandom_range(width - 1, 0)));
+          expect_count(p, k, model.lane_groups(3), 4);
+        end
       slot_reloads[1] = 1;
       slot_reloads[2] = 2;
       slot_reloads[3] = 2;
@@ -1855,8 +1882,9 @@ module conv_engine_tb;
     task test_saturation();
       set_geometry(model, 5, 8, 1, 4, 0);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1, 300);
-      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b0, 336);
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1);
+      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b0);
+      place_layers(model, 2, 0);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 0, 0);
@@ -2011,7 +2039,8 @@ module conv_engine_tb;
       bit [10:0] weight_sec;
       set_geometry(model, 1, 6, 1, 2, 0);
       model.layer_count = 1;
-      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 20);
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0);
+      place_layers(model, 1, 20);
       layer_weights(model, 0, 1'b0);
       build_frame(model, 0, 0);
       take_captured_lines(model);
@@ -2060,7 +2089,8 @@ module conv_engine_tb;
 
       // a single error in every bit of the line buffer code, in the first word of each captured line
       set_geometry(model, 1, 6, 1, 30, 0);
-      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0, 60);
+      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0);
+      place_layers(model, 1, 60);
       layer_weights(model, 0, 1'b0);
       write_weights(model);
       build_frame(model, 0, 0);
@@ -2081,15 +2111,16 @@ module conv_engine_tb;
       // a single error in every bit of the low weight code, one word each
       set_geometry(model, 1, 6, 1, 1, 0);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b0, 100);
-      set_layer(model, 1, 1'b1, 16, 8, 0, 1'b0, 136);
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b0);
+      set_layer(model, 1, 1'b1, 16, 8, 0, 1'b0);
+      place_layers(model, 2, 100);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 0, 0);
       take_captured_lines(model);
       choose_shifts(model, 1'b0);
       reg_write(REG_WADDR, 100);
-      for (int n = 0; n < 108; n++) begin
+      for (int n = 0; n < weight_total(model); n++) begin
         reg_write(REG_INJ_STORE, inject_store_value(TARGET_WEIGHT_STORE, n % 72, 0, 1'b0));
         for (int k = 0; k < 4; k++)
           reg_write(REG_WDATA + 4 * k, model.weights[100 + n][32*k +: 32]);
@@ -2097,7 +2128,7 @@ module conv_engine_tb;
       write_program(model);
       expect_results(model, 1'b0);
       start_strip(1'b1);
-      for (int n = 0; n < 108; n++)
+      for (int n = 0; n < weight_total(model); n++)
         weight_corrections += model.weight_word_reads(100 + n);
       send_frame();
       finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_WS_SEC, 1'b1), "every weight code bit");
@@ -2115,7 +2146,8 @@ module conv_engine_tb;
     task test_load_upsets();
       set_geometry(model, 0, 4, 0, 2, 0);
       model.layer_count = 1;
-      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 440);
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0);
+      place_layers(model, 1, 440);
       layer_weights(model, 0, 1'b0);
       build_frame(model, 0, 0);
       set_line(0, 100, model.tile_span());
@@ -2145,8 +2177,9 @@ module conv_engine_tb;
     task reset_program();
       set_geometry(model, 4, 6, 1, 2, 1);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b1, 0);
-      set_layer(model, 1, 1'b0, 8, 8, 0, 1'b0, 18);
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b1);
+      set_layer(model, 1, 1'b0, 8, 8, 0, 1'b0);
+      place_layers(model, 2, 0);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 0, 0);
@@ -2628,8 +2661,9 @@ module conv_engine_tb;
       // writes while BUSY
       set_geometry(model, 20, 24, 2, 3, 1);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 0);
-      set_layer(model, 1, 1'b1, 8, 8, 0, 1'b1, 100);
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0);
+      set_layer(model, 1, 1'b1, 8, 8, 0, 1'b1);
+      place_layers(model, 2, 100);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 0, 0);
