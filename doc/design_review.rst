@@ -251,7 +251,7 @@ the change (V5 to V12).
      - medium
      - The range is 0 to 19; the broadcast register's injection is bounded
        by the command width.
-     - ``test=inject`` with target 1 on a ``cmd_pack`` bit.
+     - ``test=inject_top`` with target 1 on both ``cmd_pack`` bits.
    * - V7
      - The outlines and the freeze text still describe the four-lane
        partition, whose cells fill the present core to about 49% at three

@@ -1402,6 +1402,147 @@ module conv_engine_tb;
       ready_mode = 0;
     endtask
 
+    // LANE GROUPS AND WRITE-BACK
+    // Programs end in each width, so that the drain shows every word of 4, 8, 12 and 16 channels: lane
+    // groups 0 to 5, the byte offsets 0 to 2 of a write, and idle lanes in the last group of 4, 8 and 16.
+    // The 1x1 layers with C_in of 4 have groups of four beats, the shortest. The first word must come
+    // after the last line's load and the planned beats and gaps of the layers, at most LEAD_SLACK cycles
+    // later and within LEAD_SPREAD cycles of the first strip's lead. A lane group too many is then seen even
+    // where it writes nothing or its writes land on words that are written again.
+    localparam int LEAD_SLACK = 40;
+    localparam int LEAD_SPREAD = 8;
+    longint lead_first = -1;
+
+    function longint lead_cycles(conv_model m);
+      longint layers = 0;
+      for (int i = 0; i < m.layer_count; i++)
+        layers += m.layer_beats(i) + LAYER_GAP;
+      return first_word_cycle - capture_end_cycle - layers;
+    endfunction
+
+    // Layer i takes widths[i] channels to widths[i+1], as a 3x3 layer where bit i of kernels is set
+    task lanes_strip(input int widths[], input bit [7:0] kernels, input string what);
+      int count = widths.size() - 1;
+      string layers = "";
+      longint lead;
+      int load;
+      model.layer_count = count;
+      for (int i = 0; i < count; i++) begin
+        set_layer(model, i, kernels[i], widths[i], widths[i + 1], 0, $urandom_range(1, 0));
+        layers = {layers, $sformatf(" %0d-%0d %s", widths[i], widths[i + 1], kernels[i] ? "3x3" : "1x1")};
+      end
+      place_layers(model, count, $urandom_range(64, 0));
+      for (int i = 0; i < count; i++)
+        layer_weights(model, i, $urandom_range(1, 0));
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      if (model.wrap)
+        fail({what, ": the model wraps on weights within the wrap-free rule"});
+      run_strip(model, 1'b1, {what, ",", layers});
+      lead = lead_cycles(model);
+      load = 4 * model.tile_span() + 12;
+      $display("%s: first word %0d cycles after the planned layers, %0d of them the last line's load", what, lead,
+               load);
+      if (lead < load || lead > load + LEAD_SLACK)
+        fail($sformatf("%s: first word %0d cycles after the planned layers, expected %0d to %0d", what, lead, load,
+                       load + LEAD_SLACK));
+      if (lead_first < 0)
+        lead_first = lead;
+      else if (lead > lead_first + LEAD_SPREAD || lead < lead_first - LEAD_SPREAD)
+        fail($sformatf("%s: first word %0d cycles after the planned layers, against %0d in the first strip", what,
+                       lead, lead_first));
+    endtask
+
+    task test_lanes();
+      set_geometry(model, 7, 4, 1, 4, 1);
+      lanes_strip('{4, 4}, 8'b0, "four channels");
+      lanes_strip('{4, 8}, 8'b0, "eight channels");
+      lanes_strip('{4, 12}, 8'b0, "twelve channels");
+      lanes_strip('{4, 16}, 8'b0, "sixteen channels");
+      lanes_strip('{4, 16, 8, 4}, 8'b101, "narrowing");
+      lanes_strip('{4, 8, 16}, 8'b11, "widening");
+      lanes_strip('{4, 12, 16, 12, 8}, 8'b1, "every input width");
+      lanes_strip('{4, 16, 16, 16}, 8'b10, "sixteen channels, two deep");
+    endtask
+
+    // WEIGHT STORE CAPACITY
+    // The reason must name the rule under test, since a layer past word 511 also reads word 0 again
+    task expect_rejected(input string what, input string reason);
+      string problem = model.check();
+      bit named = 1'b0;
+      for (int k = 0; k + reason.len() <= problem.len(); k++)
+        if (problem.substr(k, k + reason.len() - 1) == reason)
+          named = 1'b1;
+      if (!named)
+        fail($sformatf("the model does not reject %s with a reason naming \"%s\": \"%s\"", what, reason, problem));
+      $display("capacity: the model rejects %s: %s", what, problem);
+    endtask
+
+    task expect_accepted(input string what);
+      string problem = model.check();
+      if (problem != "")
+        fail({"the model rejects ", what, ": ", problem});
+      $display("capacity: the model accepts %s", what);
+    endtask
+
+    // The largest layer ends at word 511, then the largest program that fits ends there too. The model
+    // must reject a layer one word further and a program that reads a nonzero byte for an idle lane.
+    task test_capacity();
+      set_geometry(model, 3, 6, 1, 2, 0);
+
+      // largest layer
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b1);
+      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b0);
+      place_layers(model, 1, 0);
+      model.weight_base[1] = WEIGHT_WORDS - model.weight_words(1);
+      for (int i = 0; i < 2; i++)
+        layer_weights(model, i, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      $display("capacity: %0d words from word %0d", model.weight_words(1), model.weight_base[1]);
+      run_strip(model, 1'b1, "largest layer, ending at word 511");
+      model.weight_base[1]++;
+      expect_rejected("a layer ending at word 512", "past 511");
+
+      // largest program
+      model.layer_count = 4;
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1);
+      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b1);
+      set_layer(model, 2, 1'b1, 16, 16, 0, 1'b0);
+      set_layer(model, 3, 1'b0, 16, 16, 0, 1'b0);
+      place_layers(model, 4, WEIGHT_WORDS - 510);
+      if (weight_total(model) != 510)
+        fail($sformatf("largest program takes %0d words, planned 510", weight_total(model)));
+      for (int i = 0; i < 4; i++)
+        layer_weights(model, i, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      run_strip(model, 1'b1, "largest program, 510 words ending at word 511");
+
+      // word 511 holds lane group 5 of the 1x1 layer, where lanes 1 and 2 are idle
+      model.weights[WEIGHT_WORDS - 1][8 * 1 +: 8] = 8'h01;
+      expect_rejected("a nonzero idle-lane byte", "for idle channel 16");
+      model.weights[WEIGHT_WORDS - 1][8 * 1 +: 8] = 8'h00;
+      expect_accepted("the same program with the byte cleared");
+
+      // two layers on the same words, then the second one widened so that its channels 4 and 5 lie in
+      // the first one's idle lanes
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0);
+      set_layer(model, 1, 1'b0, 4, 4, 0, 1'b0);
+      place_layers(model, 1, 0);
+      model.weight_base[1] = model.weight_base[0];
+      layer_weights(model, 1, 1'b0);
+      expect_accepted("two 4-to-4 layers on the same words");
+      model.cout[1] = 8;
+      layer_weights(model, 1, 1'b0);
+      expect_rejected("a 4-to-8 layer on the words of a 4-to-4 one", "for idle channel");
+    endtask
+
     // STALLS
     task test_stalls();
       set_geometry(model, 5, 16, 1, 3, 1);
@@ -1927,8 +2068,12 @@ module conv_engine_tb;
       copy_upset(2, 1, 0, 7, 0);
       copy_upset(2, 2, 1, 0, 8);
       copy_upset(2, 3, 2, 1, 4);
+
+      // byte 13 of the weight register feeds no lane, yet the register is compared whole
+      copy_upset(3, 0, 0, 2, 110);
       slot_reloads[1] = 1;
       slot_reloads[2] = 2;
+      slot_reloads[3] = 3;
       injected_strip(11'h7FF, reloaded, 1'b1, "register upsets in each group");
 
       // an SRAM word upset in one copy while another copy of the partition is reloaded
@@ -2010,6 +2155,16 @@ module conv_engine_tb;
       top_upset(2, 2, TOP_RESET, 0);
       top_upset(3, 0, TOP_SEQUENCER, 5);
       injected_strip(11'h7FF & ~(11'h1 << ST_RELOADED), clean_status(model), 1'b1, "top upsets, third round");
+
+      // write-back byte offset, bits 18 and 19 of the command
+      top_upset(0, 2, TOP_COMMAND, 19);
+      top_upset(1, 0, TOP_COMMAND, 18);
+      top_upset(2, 1, TOP_COMMAND, 19);
+      top_upset(3, 2, TOP_COMMAND, 18);
+      slot_reloads[1] = 1;
+      slot_reloads[2] = 2;
+      slot_reloads[3] = 3;
+      injected_strip(11'h7FF, reloaded, 1'b1, "top upsets of the write-back byte offset");
     endtask
 
     // SEC-DED
@@ -2742,6 +2897,14 @@ module conv_engine_tb;
       "workload": begin
         watchdog_us = 4000.0;
         run.test_workload();
+      end
+      "lanes": begin
+        watchdog_us = 2000.0;
+        run.test_lanes();
+      end
+      "capacity": begin
+        watchdog_us = 3000.0;
+        run.test_capacity();
       end
       "random": begin
         watchdog_us = 4000.0;
