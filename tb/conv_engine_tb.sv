@@ -824,9 +824,11 @@ module conv_engine_tb;
     endfunction
 
     // WEIGHTS
-    // Full-range weights scaled into the wrap-free rule, or with at_limit summing to exactly 4095
+    // Full-range weights scaled into the wrap-free rule, or with at_limit summing to exactly 4095. The
+    // layer's words are cleared first, so that idle lanes and bytes 12 to 15 read zero.
     function void layer_weights(conv_model m, int layer, bit at_limit);
       int count = m.taps(layer) * m.cin[layer];
+      m.clear_weights(layer);
       for (int o = 0; o < m.cout[layer]; o++) begin
         int w[144];
         int sum = 0;
@@ -1259,19 +1261,25 @@ module conv_engine_tb;
       m.first_line = first_line;
     endfunction
 
-    function void set_layer(conv_model m, int layer, bit k3, int cin, int cout, int shift, bit relu, int base);
+    function void set_layer(conv_model m, int layer, bit k3, int cin, int cout, int shift, bit relu);
       m.k3[layer] = k3;
       m.cin[layer] = cin;
       m.cout[layer] = cout;
       m.shift[layer] = shift;
       m.relu[layer] = relu;
-      m.weight_base[layer] = base;
+    endfunction
+
+    // Layers 0 to count-1 take their words one after another from word first
+    function void place_layers(conv_model m, int count, int first);
+      for (int i = 0; i < count; i++) begin
+        m.weight_base[i] = first;
+        first += m.weight_words(i);
+      end
     endfunction
 
     function void random_program(conv_model m, longint beat_budget);
       int channels = 4;
       int groups = 1;
-      int base;
       int lines_max;
       int width_max;
       m.layer_count = $urandom_range(4, 1);
@@ -1286,11 +1294,7 @@ module conv_engine_tb;
       end
       for (int i = m.layer_count - 1; i >= 0 && weight_total(m) > WEIGHT_WORDS; i--)
         m.k3[i] = 1'b0;
-      base = $urandom_range(WEIGHT_WORDS - weight_total(m), 0);
-      for (int i = 0; i < m.layer_count; i++) begin
-        m.weight_base[i] = base;
-        base += m.weight_words(i);
-      end
+      place_layers(m, m.layer_count, $urandom_range(WEIGHT_WORDS - weight_total(m), 0));
 
       m.halo = $urandom_range(3, 0);
       lines_max = 256 / (groups * (1 + 2 * m.halo));
@@ -1323,6 +1327,8 @@ module conv_engine_tb;
     endfunction
 
     // WORKLOAD
+    // Layers of 12 output channels fill every lane. The third layer's MACs over the cycles that it adds to the
+    // strip give the figure, since both strips drain the same words.
     task test_workload();
       longint cycles_short;
       longint cycles_long;
@@ -1331,19 +1337,19 @@ module conv_engine_tb;
       realtime busy_from;
 
       set_geometry(model, 40, 14, 1, 4, 2);
-      model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 16, 7, 1'b1, 0);
-      set_layer(model, 1, 1'b1, 16, 16, 7, 1'b0, 36);
-      set_layer(model, 2, 1'b1, 16, 16, 7, 1'b0, 36);
-      layer_weights(model, 0, 1'b0);
-      layer_weights(model, 1, 1'b0);
+      set_layer(model, 0, 1'b1, 4, 12, 7, 1'b1);
+      set_layer(model, 1, 1'b1, 12, 12, 7, 1'b1);
+      set_layer(model, 2, 1'b1, 12, 12, 7, 1'b0);
+      place_layers(model, 3, 0);
+      model.layer_count = 3;
+      for (int i = 0; i < 3; i++)
+        layer_weights(model, i, 1'b0);
       build_frame(model, 1, 0);
       take_captured_lines(model);
-      model.layer_count = 3;
       choose_shifts(model, 1'b0);
-      model.layer_count = 2;
       write_weights(model);
 
+      model.layer_count = 2;
       write_program(model);
       expect_results(model, 1'b0);
       start_strip(1'b1);
@@ -1364,6 +1370,9 @@ module conv_engine_tb;
       figure = real'(macs) / real'(cycles_long - cycles_short);
       $display("workload: %0d MACs in %0d extra core cycles (%0d and %0d from the last line to the last word)",
                macs, cycles_long - cycles_short, cycles_short, cycles_long);
+      $display("workload: %0d beats planned for the layer, %0.3f MACs a cycle for each of %0d lanes",
+               model.layer_beats(2), figure / conv_pkg::LANES, conv_pkg::LANES);
+      $display("FIGURE lanes %0d", conv_pkg::LANES);
       $display("FIGURE macs_per_cycle %0.3f", figure);
       $display("FIGURE busy_from_ns %0.1f", busy_from / 1ns);
       $display("FIGURE busy_to_ns %0.1f", $realtime / 1ns);
@@ -1393,12 +1402,154 @@ module conv_engine_tb;
       ready_mode = 0;
     endtask
 
+    // LANE GROUPS AND WRITE-BACK
+    // Programs end in each width, so that the drain shows every word of 4, 8, 12 and 16 channels: lane
+    // groups 0 to 5, the byte offsets 0 to 2 of a write, and idle lanes in the last group of 4, 8 and 16.
+    // The 1x1 layers with C_in of 4 have groups of four beats, the shortest. The first word must come
+    // after the last line's load and the planned beats and gaps of the layers, at most LEAD_SLACK cycles
+    // later and within LEAD_SPREAD cycles of the first strip's lead. A lane group too many is then seen even
+    // where it writes nothing or its writes land on words that are written again.
+    localparam int LEAD_SLACK = 40;
+    localparam int LEAD_SPREAD = 8;
+    longint lead_first = -1;
+
+    function longint lead_cycles(conv_model m);
+      longint layers = 0;
+      for (int i = 0; i < m.layer_count; i++)
+        layers += m.layer_beats(i) + LAYER_GAP;
+      return first_word_cycle - capture_end_cycle - layers;
+    endfunction
+
+    // Layer i takes widths[i] channels to widths[i+1], as a 3x3 layer where bit i of kernels is set
+    task lanes_strip(input int widths[], input bit [7:0] kernels, input string what);
+      int count = widths.size() - 1;
+      string layers = "";
+      longint lead;
+      int load;
+      model.layer_count = count;
+      for (int i = 0; i < count; i++) begin
+        set_layer(model, i, kernels[i], widths[i], widths[i + 1], 0, $urandom_range(1, 0));
+        layers = {layers, $sformatf(" %0d-%0d %s", widths[i], widths[i + 1], kernels[i] ? "3x3" : "1x1")};
+      end
+      place_layers(model, count, $urandom_range(64, 0));
+      for (int i = 0; i < count; i++)
+        layer_weights(model, i, $urandom_range(1, 0));
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      if (model.wrap)
+        fail({what, ": the model wraps on weights within the wrap-free rule"});
+      run_strip(model, 1'b1, {what, ",", layers});
+      lead = lead_cycles(model);
+      load = 4 * model.tile_span() + 12;
+      $display("%s: first word %0d cycles after the planned layers, %0d of them the last line's load", what, lead,
+               load);
+      if (lead < load || lead > load + LEAD_SLACK)
+        fail($sformatf("%s: first word %0d cycles after the planned layers, expected %0d to %0d", what, lead, load,
+                       load + LEAD_SLACK));
+      if (lead_first < 0)
+        lead_first = lead;
+      else if (lead > lead_first + LEAD_SPREAD || lead < lead_first - LEAD_SPREAD)
+        fail($sformatf("%s: first word %0d cycles after the planned layers, against %0d in the first strip", what,
+                       lead, lead_first));
+    endtask
+
+    task test_lanes();
+      set_geometry(model, 7, 4, 1, 4, 1);
+      lanes_strip('{4, 4}, 8'b0, "four channels");
+      lanes_strip('{4, 8}, 8'b0, "eight channels");
+      lanes_strip('{4, 12}, 8'b0, "twelve channels");
+      lanes_strip('{4, 16}, 8'b0, "sixteen channels");
+      lanes_strip('{4, 16, 8, 4}, 8'b101, "narrowing");
+      lanes_strip('{4, 8, 16}, 8'b11, "widening");
+      lanes_strip('{4, 12, 16, 12, 8}, 8'b1, "every input width");
+      lanes_strip('{4, 16, 16, 16}, 8'b10, "sixteen channels, two deep");
+    endtask
+
+    // WEIGHT STORE CAPACITY
+    // The reason must name the rule under test, since a layer past word 511 also reads word 0 again
+    task expect_rejected(input string what, input string reason);
+      string problem = model.check();
+      bit named = 1'b0;
+      for (int k = 0; k + reason.len() <= problem.len(); k++)
+        if (problem.substr(k, k + reason.len() - 1) == reason)
+          named = 1'b1;
+      if (!named)
+        fail($sformatf("the model does not reject %s with a reason naming \"%s\": \"%s\"", what, reason, problem));
+      $display("capacity: the model rejects %s: %s", what, problem);
+    endtask
+
+    task expect_accepted(input string what);
+      string problem = model.check();
+      if (problem != "")
+        fail({"the model rejects ", what, ": ", problem});
+      $display("capacity: the model accepts %s", what);
+    endtask
+
+    // The largest layer ends at word 511, then the largest program that fits ends there too. The model
+    // must reject a layer one word further and a program that reads a nonzero byte for an idle lane.
+    task test_capacity();
+      set_geometry(model, 3, 6, 1, 2, 0);
+
+      // largest layer
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b1);
+      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b0);
+      place_layers(model, 1, 0);
+      model.weight_base[1] = WEIGHT_WORDS - model.weight_words(1);
+      for (int i = 0; i < 2; i++)
+        layer_weights(model, i, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      $display("capacity: %0d words from word %0d", model.weight_words(1), model.weight_base[1]);
+      run_strip(model, 1'b1, "largest layer, ending at word 511");
+      model.weight_base[1]++;
+      expect_rejected("a layer ending at word 512", "past 511");
+
+      // largest program
+      model.layer_count = 4;
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1);
+      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b1);
+      set_layer(model, 2, 1'b1, 16, 16, 0, 1'b0);
+      set_layer(model, 3, 1'b0, 16, 16, 0, 1'b0);
+      place_layers(model, 4, WEIGHT_WORDS - 510);
+      if (weight_total(model) != 510)
+        fail($sformatf("largest program takes %0d words, planned 510", weight_total(model)));
+      for (int i = 0; i < 4; i++)
+        layer_weights(model, i, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      run_strip(model, 1'b1, "largest program, 510 words ending at word 511");
+
+      // word 511 holds lane group 5 of the 1x1 layer, where lanes 1 and 2 are idle
+      model.weights[WEIGHT_WORDS - 1][8 * 1 +: 8] = 8'h01;
+      expect_rejected("a nonzero idle-lane byte", "for idle channel 16");
+      model.weights[WEIGHT_WORDS - 1][8 * 1 +: 8] = 8'h00;
+      expect_accepted("the same program with the byte cleared");
+
+      // two layers on the same words, then the second one widened so that its channels 4 and 5 lie in
+      // the first one's idle lanes
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0);
+      set_layer(model, 1, 1'b0, 4, 4, 0, 1'b0);
+      place_layers(model, 1, 0);
+      model.weight_base[1] = model.weight_base[0];
+      layer_weights(model, 1, 1'b0);
+      expect_accepted("two 4-to-4 layers on the same words");
+      model.cout[1] = 8;
+      layer_weights(model, 1, 1'b0);
+      expect_rejected("a 4-to-8 layer on the words of a 4-to-4 one", "for idle channel");
+    endtask
+
     // STALLS
     task test_stalls();
       set_geometry(model, 5, 16, 1, 3, 1);
       model.layer_count = 1;
-      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0, 0);
-      set_layer(model, 1, 1'b0, 16, 8, 0, 1'b0, 4);
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0);
+      set_layer(model, 1, 1'b0, 16, 8, 0, 1'b0);
+      place_layers(model, 2, 0);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 1, 0);
@@ -1447,7 +1598,8 @@ module conv_engine_tb;
     task drain_program();
       set_geometry(model, 0, 21, 0, 3, 0);
       model.layer_count = 1;
-      set_layer(model, 0, 1'b0, 4, 4, 7, 1'b0, 400);
+      set_layer(model, 0, 1'b0, 4, 4, 7, 1'b0);
+      place_layers(model, 1, 400);
       for (int o = 0; o < 4; o++)
         for (int c = 0; c < 4; c++)
           model.set_weight(0, o, 0, c, (o < 2 && c == 0) ? -1 : 0);
@@ -1524,11 +1676,21 @@ module conv_engine_tb;
       check_dropped(what);
     endtask
 
+    // The 1x1 kernel takes words of its own. Its second word, lane group 1, would otherwise be a word of
+    // the 3x3 kernel with nonzero bytes in the lanes that are idle for the 1x1 one.
+    function void window_kernel(bit k3);
+      model.k3[0] = k3;
+      place_layers(model, 1, k3 ? 10 : 28);
+    endfunction
+
     task test_window();
       model.layer_count = 1;
-      set_layer(model, 0, 1'b1, 4, 4, 0, 1'b0, 10);
-      layer_weights(model, 0, 1'b0);
-      write_weights(model);
+      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0);
+      for (int k3 = 0; k3 < 2; k3++) begin
+        window_kernel(k3);
+        layer_weights(model, 0, 1'b0);
+        write_weights(model);
+      end
       reg_write(REG_CTRL, 32'h2);
       idle_lines(4);
       check_dropped("lines before any START");
@@ -1549,11 +1711,11 @@ module conv_engine_tb;
 
       // columns past 1535
       set_geometry(model, 1500, 10, 1, 1, 1);
-      model.k3[0] = 1'b0;
+      window_kernel(1'b0);
       build_frame(model, 0, 0);
       set_line(1, 1545, model.tile_span());
       window_strip("window past column 1535");
-      model.k3[0] = 1'b1;
+      window_kernel(1'b1);
 
       // S written as 0 counts as 1
       set_geometry(model, 0, 30, 0, 0, 3);
@@ -1568,14 +1730,14 @@ module conv_engine_tb;
 
       // a short line ends while the line before it is still being loaded, so both buffers are full
       set_geometry(model, 0, 60, 2, 3, 0);
-      model.k3[0] = 1'b0;
+      window_kernel(1'b0);
       build_frame(model, 0, 0);
       set_line(0, 250, model.tile_span());
       frame_gap[0] = 1;
       set_line(1, 10, model.tile_span());
       frame_gap[1] = 2 * frame_gap[1];
       window_strip("both line buffers full");
-      model.k3[0] = 1'b1;
+      window_kernel(1'b1);
 
       // START armed mid-frame, so that the rest of that frame is dropped and the next one captured
       set_geometry(model, 37, 12, 0, 2, 2);
@@ -1612,7 +1774,6 @@ module conv_engine_tb;
     task wrap_strip(input int shift, input bit illegal, input string what);
       set_geometry(model, 3, 4, 1, 3, 0);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0, 0);
       for (int o = 0; o < 16; o++)
         for (int c = 0; c < 4; c++)
           model.set_weight(0, o, 0, c, (c == 0) ? 127 : 0);
@@ -1640,7 +1801,9 @@ module conv_engine_tb;
     endfunction
 
     task test_wrap();
-      set_layer(model, 1, 1'b1, 16, 4, 15, 1'b0, 4);
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0);
+      set_layer(model, 1, 1'b1, 16, 4, 15, 1'b0);
+      place_layers(model, 2, 0);
 
       // sums of +(2^19 - 128) and -(2^19 - 128) at the limit, rounded at shift 15
       spread_weights(model, 0, 0, 8, 4095, -1);
@@ -1698,9 +1861,10 @@ module conv_engine_tb;
     task inject_program();
       set_geometry(model, 9, 6, 1, 2, 1);
       model.layer_count = 4;
-      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1, 0);
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1);
       for (int i = 1; i < 4; i++)
-        set_layer(model, i, 1'b0, 16, 16, 0, i[0], 36 + 16 * (i - 1));
+        set_layer(model, i, 1'b0, 16, 16, 0, i[0]);
+      place_layers(model, 4, 0);
       for (int i = 0; i < 4; i++)
         layer_weights(model, i, 1'b0);
       build_frame(model, 0, 0);
@@ -1786,16 +1950,18 @@ module conv_engine_tb;
     // EVERY GROUP OF EVERY COPY
     // Round r upsets copy (p + r) mod 3 of partition p, so that one copy per partition is flagged at each
     // boundary. Layer 0 takes groups 0 to 2 and layer 1 the rest. Layer 2 upsets SRAM words, each read
-    // once per output group by the 1x1 layer 3, with register fields that must be ignored. Layer 3 takes
-    // upsets that must do nothing.
-    int group_width[9] = '{18, 5, 128, 23, 32, 40, 64, 80, 32};
+    // once per lane group by the 1x1 layer 3, with register fields that must be ignored. Layer 3 takes
+    // upsets that must do nothing. The SRAM upsets go to the partitions in turn, because a copy's writes
+    // can lie 32 cycles apart and a second request before the first has landed would replace it.
+    int group_width[9] = '{20, 5, 128, 23, 32, 32, 48, 60, 48};
 
     task round_program();
       set_geometry(model, 6, 8, 1, 3, 1);
       model.layer_count = 4;
-      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1, 200);
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1);
       for (int i = 1; i < 4; i++)
-        set_layer(model, i, 1'b0, 16, 16, 0, i[0], 236 + 16 * (i - 1));
+        set_layer(model, i, 1'b0, 16, 16, 0, i[0]);
+      place_layers(model, 4, 200);
       for (int i = 0; i < 4; i++)
         layer_weights(model, i, 1'b0);
       build_frame(model, 0, 0);
@@ -1812,16 +1978,18 @@ module conv_engine_tb;
           expect_count(p, k, 1, 4);
         for (int group = 0; group < 9; group++)
           copy_upset((group < 3) ? 0 : 1, p, k, group, $urandom_range(group_width[group] - 1, 0));
-        for (int group = 0; group < 9; group++) begin
-          int width = (group_width[group] < 32) ? group_width[group] : 32;
-          schedule(2, REG_INJ_COPY, inject_copy_value(p, k, 1'b1, group, $urandom_range(width - 1, 0)));
-          expect_count(p, k, 4, 4);
-        end
         schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 9 + $urandom_range(6, 0), $urandom_range(127, 0)));
         schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 1, $urandom_range(127, 5)));
         schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b0, 4, $urandom_range(127, 32)));
         schedule(3, REG_INJ_COPY, inject_copy_value(p, k, 1'b1, 0, $urandom_range(127, 32)));
       end
+      for (int group = 0; group < 9; group++)
+        for (int p = 0; p < PARTS; p++) begin
+          int k = (p + round) % 3;
+          int width = (group_width[group] < 32) ? group_width[group] : 32;
+          schedule(2, REG_INJ_COPY, inject_copy_value(p, k, 1'b1, group, $urandom_range(width - 1, 0)));
+          expect_count(p, k, model.lane_groups(3), 4);
+        end
       slot_reloads[1] = 1;
       slot_reloads[2] = 2;
       slot_reloads[3] = 2;
@@ -1855,8 +2023,9 @@ module conv_engine_tb;
     task test_saturation();
       set_geometry(model, 5, 8, 1, 4, 0);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1, 300);
-      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b0, 336);
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1);
+      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b0);
+      place_layers(model, 2, 0);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 0, 0);
@@ -1899,8 +2068,12 @@ module conv_engine_tb;
       copy_upset(2, 1, 0, 7, 0);
       copy_upset(2, 2, 1, 0, 8);
       copy_upset(2, 3, 2, 1, 4);
+
+      // byte 13 of the weight register feeds no lane, yet the register is compared whole
+      copy_upset(3, 0, 0, 2, 110);
       slot_reloads[1] = 1;
       slot_reloads[2] = 2;
+      slot_reloads[3] = 3;
       injected_strip(11'h7FF, reloaded, 1'b1, "register upsets in each group");
 
       // an SRAM word upset in one copy while another copy of the partition is reloaded
@@ -1982,6 +2155,16 @@ module conv_engine_tb;
       top_upset(2, 2, TOP_RESET, 0);
       top_upset(3, 0, TOP_SEQUENCER, 5);
       injected_strip(11'h7FF & ~(11'h1 << ST_RELOADED), clean_status(model), 1'b1, "top upsets, third round");
+
+      // write-back byte offset, bits 18 and 19 of the command
+      top_upset(0, 2, TOP_COMMAND, 19);
+      top_upset(1, 0, TOP_COMMAND, 18);
+      top_upset(2, 1, TOP_COMMAND, 19);
+      top_upset(3, 2, TOP_COMMAND, 18);
+      slot_reloads[1] = 1;
+      slot_reloads[2] = 2;
+      slot_reloads[3] = 3;
+      injected_strip(11'h7FF, reloaded, 1'b1, "top upsets of the write-back byte offset");
     endtask
 
     // SEC-DED
@@ -2011,7 +2194,8 @@ module conv_engine_tb;
       bit [10:0] weight_sec;
       set_geometry(model, 1, 6, 1, 2, 0);
       model.layer_count = 1;
-      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 20);
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0);
+      place_layers(model, 1, 20);
       layer_weights(model, 0, 1'b0);
       build_frame(model, 0, 0);
       take_captured_lines(model);
@@ -2060,7 +2244,8 @@ module conv_engine_tb;
 
       // a single error in every bit of the line buffer code, in the first word of each captured line
       set_geometry(model, 1, 6, 1, 30, 0);
-      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0, 60);
+      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0);
+      place_layers(model, 1, 60);
       layer_weights(model, 0, 1'b0);
       write_weights(model);
       build_frame(model, 0, 0);
@@ -2081,15 +2266,16 @@ module conv_engine_tb;
       // a single error in every bit of the low weight code, one word each
       set_geometry(model, 1, 6, 1, 1, 0);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b0, 100);
-      set_layer(model, 1, 1'b1, 16, 8, 0, 1'b0, 136);
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b0);
+      set_layer(model, 1, 1'b1, 16, 8, 0, 1'b0);
+      place_layers(model, 2, 100);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 0, 0);
       take_captured_lines(model);
       choose_shifts(model, 1'b0);
       reg_write(REG_WADDR, 100);
-      for (int n = 0; n < 108; n++) begin
+      for (int n = 0; n < weight_total(model); n++) begin
         reg_write(REG_INJ_STORE, inject_store_value(TARGET_WEIGHT_STORE, n % 72, 0, 1'b0));
         for (int k = 0; k < 4; k++)
           reg_write(REG_WDATA + 4 * k, model.weights[100 + n][32*k +: 32]);
@@ -2097,7 +2283,7 @@ module conv_engine_tb;
       write_program(model);
       expect_results(model, 1'b0);
       start_strip(1'b1);
-      for (int n = 0; n < 108; n++)
+      for (int n = 0; n < weight_total(model); n++)
         weight_corrections += model.weight_word_reads(100 + n);
       send_frame();
       finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_WS_SEC, 1'b1), "every weight code bit");
@@ -2115,7 +2301,8 @@ module conv_engine_tb;
     task test_load_upsets();
       set_geometry(model, 0, 4, 0, 2, 0);
       model.layer_count = 1;
-      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 440);
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0);
+      place_layers(model, 1, 440);
       layer_weights(model, 0, 1'b0);
       build_frame(model, 0, 0);
       set_line(0, 100, model.tile_span());
@@ -2145,8 +2332,9 @@ module conv_engine_tb;
     task reset_program();
       set_geometry(model, 4, 6, 1, 2, 1);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b1, 0);
-      set_layer(model, 1, 1'b0, 8, 8, 0, 1'b0, 18);
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b1);
+      set_layer(model, 1, 1'b0, 8, 8, 0, 1'b0);
+      place_layers(model, 2, 0);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 0, 0);
@@ -2628,8 +2816,9 @@ module conv_engine_tb;
       // writes while BUSY
       set_geometry(model, 20, 24, 2, 3, 1);
       model.layer_count = 2;
-      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0, 0);
-      set_layer(model, 1, 1'b1, 8, 8, 0, 1'b1, 100);
+      set_layer(model, 0, 1'b1, 4, 8, 0, 1'b0);
+      set_layer(model, 1, 1'b1, 8, 8, 0, 1'b1);
+      place_layers(model, 2, 100);
       layer_weights(model, 0, 1'b0);
       layer_weights(model, 1, 1'b0);
       build_frame(model, 0, 0);
@@ -2708,6 +2897,14 @@ module conv_engine_tb;
       "workload": begin
         watchdog_us = 4000.0;
         run.test_workload();
+      end
+      "lanes": begin
+        watchdog_us = 2000.0;
+        run.test_lanes();
+      end
+      "capacity": begin
+        watchdog_us = 3000.0;
+        run.test_capacity();
       end
       "random": begin
         watchdog_us = 4000.0;
