@@ -4,7 +4,6 @@ SHELL := /bin/bash
 
 LEVEL ?= conv_partition
 include flow.mk
-include checks.mk
 
 SIGNOFF := nice signoff
 SIGNOFF_OUT := build/signoff
@@ -19,7 +18,10 @@ help:
 	@echo "make partition / top    a level through placement"
 	@echo "make early              constraints and taps of both placed levels"
 	@echo "make signoff            every level from a clean checkout, then the sign-off"
-	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of the block"
+	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF, SDC and pin tables of the block"
+	@echo "make pin_tables         pin tables of the final DEFs into doc/integration.rst"
+	@echo "make pin_tables_check   fails where those tables differ from the final DEFs"
+	@echo "make handoff_bad        each check of the hand-off views on its bad input"
 
 lock:
 	$(SIGNOFF) lock
@@ -70,16 +72,126 @@ signoff: signoff-top
 	$(MAKE) --no-print-directory checks_bad
 
 # HAND-OFF VIEWS
+# Every view is made from the routed databases by the committed scripts, in a folder made anew.
+# Logs and scratch files of the sessions stay in the work folder.
 HANDOFF := build/handoff
+HANDOFF_WORK := build/flow/handoff
+HANDOFF_LEVELS := conv_engine conv_partition
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+local)
+STA := nice sta -no_splash -exit
+kit_setting = $(shell echo 'source flow/settings/kit.tcl; puts [$(1)]' | tclsh)
+GDS_BLOCKS_conv_engine := conv_partition
+STREAM_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .v _power.v _pins.rst \
+        $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib)) \
+    $(foreach measure,trunks reserved reserved_gds top_metal,$(HANDOFF)/reports/$(level)_$(measure).rpt)) \
+    $(HANDOFF)/conv_engine.lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/conv_engine_$(mode).sdc)
+
+.PHONY: handoff_views pin_tables pin_tables_check
+
 handoff: routed
 	rm -rf $(HANDOFF)
+	$(MAKE) --no-print-directory handoff_views
+
+handoff_views: $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py $(HANDOFF) --commit '$(HANDOFF_COMMIT)' \
+	    --databases $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/11_eco.odb)
+	ls -l $(HANDOFF) $(HANDOFF)/reports
+
+# Layouts, netlists and parasitics of each level. The extraction is nominal, and each corner's copy
+# carries the capacitance scale that sign-off reads at that corner.
+define handoff_level
+$(HANDOFF)/$(1).gds: build/flow/$(1)/final.gds scripts/handoff_gds.py
+	mkdir -p $(HANDOFF)/reports
+	python3 scripts/handoff_gds.py $$< $$@ --report $(HANDOFF)/reports/$(1)_gds.rpt --top $(1) \
+	    --macros $(SRAMS_$(1)) $(GDS_BLOCKS_$(1)) --blocks $(GDS_BLOCKS_$(1)) --map $(STREAM_MAP)
+$(HANDOFF)/$(1).v: build/flow/$(1)/final.v
 	mkdir -p $(HANDOFF)
-	cp build/flow/conv_engine/final.gds $(HANDOFF)/conv_engine.gds
-	cp build/flow/conv_engine/final.v $(HANDOFF)/conv_engine.v
-	cp build/flow/conv_engine/final.spef $(HANDOFF)/conv_engine.spef
-	cp build/flow/conv_partition/final.v $(HANDOFF)/conv_partition.v
-	cp build/flow/conv_partition/final.spef $(HANDOFF)/conv_partition.spef
-	cp build/flow/conv_engine/abstract/conv_engine.lef build/flow/conv_engine/abstract/conv_engine_*.lib $(HANDOFF)/
-	cp constraints/conv_engine/func.sdc $(HANDOFF)/conv_engine_func.sdc
-	cp constraints/conv_engine/shift.sdc $(HANDOFF)/conv_engine_shift.sdc
-	ls -l $(HANDOFF)
+	cp $$< $$@
+$(HANDOFF)/$(1)_power.v: build/flow/$(1)/final_power.v
+	mkdir -p $(HANDOFF)
+	cp $$< $$@
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/$(1)_%.spef: build/flow/$(1)/final.spef scripts/scale_spef.py
+	mkdir -p $(HANDOFF)
+	python3 scripts/scale_spef.py $$< $$@ --corner $$* --scale $$(call kit_setting,dict get [set capacitance_scale] $$*)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The partition's views as the top was signed off with them, so that the top's netlist reads alone.
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/conv_partition_$(corner).lib): $(HANDOFF)/conv_partition_%.lib: build/flow/conv_partition/abstract/conv_partition_%.lib
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# CONSTRAINTS
+# Each mode is read with the top's parasitics at every corner and written out with its values
+# resolved, then read alone in a clean timer session with the hand-off netlist and Liberty.
+HANDOFF_CHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach sram,$(SRAMS_conv_engine),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(HANDOFF)/conv_partition_slow.lib
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/conv_engine_$(mode).sdc): $(HANDOFF)/conv_engine_%.sdc: constraints/conv_engine/%.sdc \
+        flow/handoff_sdc.tcl flow/check_sdc.tcl $(HANDOFF)/conv_engine.v $(HANDOFF)/conv_partition_slow.lib \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/conv_engine_$(corner).spef)
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/reports
+	MODE=$* OUTPUT=$@ NETLIST=$(HANDOFF)/conv_engine.v SPEF_PATTERN=$(HANDOFF)/conv_engine_%s.spef COMMIT='$(HANDOFF_COMMIT)' \
+	    $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	SDC=$@ NETLIST=$(HANDOFF)/conv_engine.v LIBERTY='$(HANDOFF_CHECK_LIBS)' $(STA) flow/check_sdc.tcl \
+	    > $(HANDOFF)/reports/conv_engine_$*_sdc.log 2>&1; status=$$?; \
+	    grep -E '^(pass|FAIL|Warning|Error)|commands' $(HANDOFF)/reports/conv_engine_$*_sdc.log; \
+	    if [ $$status -ne 0 ] || grep -qE '^(Warning|Error)' $(HANDOFF)/reports/conv_engine_$*_sdc.log; then rm -f $@; exit 1; fi
+
+# TIMING VIEWS
+# One session a corner, flat through the partitions, from the functional constraints above. The
+# insertion delay that the view's clock tree paths give is held to the one measured in the session.
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/conv_engine_$(corner).lib): $(HANDOFF)/conv_engine_%.lib: $(HANDOFF)/conv_engine_func.sdc \
+        $(HANDOFF)/conv_engine.v $(HANDOFF)/conv_partition.v $(HANDOFF)/conv_engine_%.spef $(HANDOFF)/conv_partition_%.spef \
+        flow/handoff_liberty.tcl scripts/check_liberty_clock.py
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/reports
+	CORNER=$* LIBERTY=$@ INSERTION=$(HANDOFF)/reports/conv_engine_insertion_$*.rpt SDC=$< WORK_DIR=$(HANDOFF_WORK) \
+	    TOP_NETLIST=$(HANDOFF)/conv_engine.v PARTITION_NETLIST=$(HANDOFF)/conv_partition.v \
+	    TOP_SPEF=$(HANDOFF)/conv_engine_$*.spef PARTITION_SPEF=$(HANDOFF)/conv_partition_$*.spef \
+	    $(LAYOUT) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
+	python3 scripts/check_liberty_clock.py $@ $(HANDOFF)/reports/conv_engine_insertion_$*.rpt \
+	    | tee -a $(HANDOFF)/reports/conv_engine_insertion_$*.rpt || { rm -f $@; exit 1; }
+
+# ABSTRACT
+# The flow's abstract with the reserved tracks opened in the Metal5 obstruction, held to the
+# assembled layout.
+$(HANDOFF)/conv_engine.lef: build/flow/conv_engine/abstract/conv_engine.lef $(HANDOFF)/conv_engine.gds scripts/handoff_lef.py
+	python3 scripts/handoff_lef.py $< $@ --report $(HANDOFF)/reports/conv_engine_lef.rpt --gds $(HANDOFF)/conv_engine.gds \
+	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --map $(STREAM_MAP) --commit '$(HANDOFF_COMMIT)' \
+	    --layer $(call kit_setting,set reserved_layer) --period $(call kit_setting,set reserved_period) \
+	    --strap-layer $(call kit_setting,set strap_layer) || { rm -f $@; exit 1; }
+
+# PIN TABLES
+# The edge of each pin as the floorplan placed it, and the table of the final DEF held to it.
+# pin_tables writes the tables into the integration notes, and pin_tables_check fails where the
+# notes differ from the DEF.
+$(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/pin_plan.txt): build/flow/%/pin_plan.txt: build/flow/%/1_floorplan.odb flow/pin_plan.tcl
+	STAGE_DB=$< PLAN=$@ $(LAYOUT) flow/pin_plan.tcl > build/flow/$*/pin_plan.log 2>&1 || { tail -5 build/flow/$*/pin_plan.log; exit 1; }
+
+$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_pins.rst): $(HANDOFF)/%_pins.rst: build/flow/%/final.def build/flow/%/pin_plan.txt scripts/pin_table.py
+	mkdir -p $(HANDOFF)
+	python3 scripts/pin_table.py $< --plan build/flow/$*/pin_plan.txt --level $* --write $@
+
+pin_tables: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def build/flow/$(level)/pin_plan.txt)
+	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/pin_table.py build/flow/$(level)/final.def \
+	    --plan build/flow/$(level)/pin_plan.txt --level $(level) --update doc/integration.rst &&) true
+
+pin_tables_check: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def build/flow/$(level)/pin_plan.txt)
+	status=0; $(foreach level,$(HANDOFF_LEVELS),python3 scripts/pin_table.py build/flow/$(level)/final.def \
+	    --plan build/flow/$(level)/pin_plan.txt --level $(level) --check doc/integration.rst || status=1;) exit $$status
+
+# RULE MEASUREMENTS
+# The flow's own measurements on the final DEF and on the hand-off GDS, with their result lines.
+define handoff_measure
+$(HANDOFF)/reports/$(1)_$(2).rpt: build/flow/$(1)/final.def $(HANDOFF)/$(1).gds
+	mkdir -p $(HANDOFF)/reports
+	$(MAKE) -s --no-print-directory LEVEL=$(1) MEASURE_GDS=$(HANDOFF)/$(1).gds measure_$(2) > $$@ || { cat $$@; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach measure,trunks reserved reserved_gds top_metal,$(eval $(call handoff_measure,$(level),$(measure)))))
+
+# The checks name hand-off views among their inputs.
+include checks.mk

@@ -57,10 +57,11 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
 .PHONY: flat_timing reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad
 .PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
+.PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing
 checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
-    measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
+    measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad handoff_bad
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
@@ -303,3 +304,75 @@ measure_clock_top_bad: $(ENGINE_BUILD)/final.def
 	! cmp -s $(ENGINE_BUILD)/final.v $(CLOCK_TOP_BAD_DIR)/final.v
 	$(call layout_check,conv_engine,$(CLOCK_TOP_BAD_DIR),-o $(CLOCK_TOP_BAD_DIR)/final.def measure_clock); \
 	    $(call layout_rejects,$(CLOCK_TOP_BAD_DIR)/measure_clock_slow.log,'trunk spread',delay cell ahead of one partition)
+
+# HAND-OFF VIEWS
+# Each check of the hand-off views runs on a bad copy of its input and must end with an error and
+# its own failure line.
+HANDOFF_BAD_DIR := $(CHECKS_DIR)/handoff_bad
+handoff_rejects = status=$$?; grep -E '^(pass|FAIL)' $(1) | head -12; \
+    if [ $$status -ne 0 ] && grep -q '^FAIL .*$(2)' $(1); then echo "bad input rejected: $(3)"; \
+    else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
+
+handoff_bad: handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
+
+# One SRAM of the top loses its layout, as a reference left empty.
+handoff_gds_bad: $(ENGINE_BUILD)/final.gds
+	mkdir -p $(HANDOFF_BAD_DIR)
+	$(KLAYOUT) -r tests/clear_cell.py -rd gds_file=$< -rd cell=$(lastword $(SRAMS_conv_engine)) -rd out_file=$(HANDOFF_BAD_DIR)/cleared.gds
+	python3 scripts/handoff_gds.py $(HANDOFF_BAD_DIR)/cleared.gds $(HANDOFF_BAD_DIR)/cleared_copy.gds \
+	    --report $(HANDOFF_BAD_DIR)/cleared_gds.rpt --top conv_engine --macros $(SRAMS_conv_engine) conv_partition \
+	    --blocks conv_partition --map $(STREAM_MAP) > $(HANDOFF_BAD_DIR)/cleared_gds.log 2>&1; \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/cleared_gds.log,holds no layout,an SRAM without its layout)
+
+# A Metal5 wire 0.15 um beside a reserved track, which leaves the track itself free but takes the
+# spacing that a chip wire on it needs, and a TopMetal1 box between two straps, where the abstract
+# has no obstruction.
+handoff_abstract = python3 scripts/handoff_lef.py $(ENGINE_BUILD)/abstract/conv_engine.lef $(HANDOFF_BAD_DIR)/$(1).lef \
+    --report $(HANDOFF_BAD_DIR)/$(1)_lef.rpt --gds $(HANDOFF_BAD_DIR)/$(1).gds --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+    --map $(STREAM_MAP) --commit bad --layer $(call kit_setting,set reserved_layer) \
+    --period $(call kit_setting,set reserved_period) --strap-layer $(call kit_setting,set strap_layer) \
+    > $(HANDOFF_BAD_DIR)/$(1)_lef.log 2>&1
+
+handoff_lef_bad: $(ENGINE_BUILD)/final.gds $(ENGINE_BUILD)/abstract/conv_engine.lef
+	mkdir -p $(HANDOFF_BAD_DIR)
+	$(KLAYOUT) -r tests/add_wire_beside_track.py -rd gds_file=$< -rd out_file=$(HANDOFF_BAD_DIR)/beside.gds
+	$(call handoff_abstract,beside); \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/beside_lef.log,block shapes within spacing,a wire beside a reserved track)
+	$(KLAYOUT) -r tests/add_strap_layer_box.py -rd gds_file=$< -rd out_file=$(HANDOFF_BAD_DIR)/strap_layer.gds
+	$(call handoff_abstract,strap_layer); \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/strap_layer_lef.log,outside the supply pins,a TopMetal1 box between straps)
+
+# The slow view with its latest-sink clock tree path taken out.
+handoff_liberty_bad: $(HANDOFF)/conv_engine_slow.lib
+	mkdir -p $(HANDOFF_BAD_DIR)
+	sed -e 's/timing_type : max_clock_tree_path;/timing_type : combinational;/' $< > $(HANDOFF_BAD_DIR)/no_tree_path.lib
+	! cmp -s $< $(HANDOFF_BAD_DIR)/no_tree_path.lib
+	python3 scripts/check_liberty_clock.py $(HANDOFF_BAD_DIR)/no_tree_path.lib $(HANDOFF)/reports/conv_engine_insertion_slow.rpt \
+	    > $(HANDOFF_BAD_DIR)/no_tree_path.log 2>&1; \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/no_tree_path.log,miss the flat insertion,a view without its latest clock tree path)
+
+# The source constraints, which source the sign-off helper and use variables, and a hand-off copy
+# that names a port the block lacks.
+handoff_sdc_bad: $(HANDOFF)/conv_engine_func.sdc $(HANDOFF)/conv_engine.v $(HANDOFF)/conv_partition_slow.lib
+	mkdir -p $(HANDOFF_BAD_DIR)
+	SDC=constraints/conv_engine/func.sdc NETLIST=$(HANDOFF)/conv_engine.v LIBERTY='$(HANDOFF_CHECK_LIBS)' $(STA) flow/check_sdc.tcl \
+	    > $(HANDOFF_BAD_DIR)/source_sdc.log 2>&1; \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/source_sdc.log,does not stand alone,constraints that source a helper)
+	sed -e 's/get_ports {res_ready}/get_ports {res_ready_in}/' $< > $(HANDOFF_BAD_DIR)/renamed.sdc
+	! cmp -s $< $(HANDOFF_BAD_DIR)/renamed.sdc
+	SDC=$(HANDOFF_BAD_DIR)/renamed.sdc NETLIST=$(HANDOFF)/conv_engine.v LIBERTY='$(HANDOFF_CHECK_LIBS)' $(STA) flow/check_sdc.tcl \
+	    > $(HANDOFF_BAD_DIR)/renamed_sdc.log 2>&1; \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/renamed_sdc.log,warnings or errors in a clean session,a port name the block lacks)
+
+# A top pin moved to the opposite edge, and a partition pin moved along its own edge, which keeps
+# the plan but no longer matches the table in the integration notes.
+pin_table_bad: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def build/flow/$(level)/pin_plan.txt)
+	mkdir -p $(HANDOFF_BAD_DIR)
+	python3 tests/move_pin.py $(ENGINE_BUILD)/final.def $(HANDOFF_BAD_DIR)/across.def across
+	python3 scripts/pin_table.py $(HANDOFF_BAD_DIR)/across.def --plan $(ENGINE_BUILD)/pin_plan.txt --level conv_engine \
+	    --write $(HANDOFF_BAD_DIR)/across.rst > $(HANDOFF_BAD_DIR)/across.log 2>&1; \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/across.log,planned on the,a top pin on the wrong edge)
+	python3 tests/move_pin.py $(PARTITION_BUILD)/final.def $(HANDOFF_BAD_DIR)/along.def along
+	python3 scripts/pin_table.py $(HANDOFF_BAD_DIR)/along.def --plan $(PARTITION_BUILD)/pin_plan.txt --level conv_partition \
+	    --check doc/integration.rst > $(HANDOFF_BAD_DIR)/along.log 2>&1; \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/along.log,differs from,a partition pin moved along its edge)
