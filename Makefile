@@ -92,9 +92,10 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 
 .PHONY: handoff_views pin_tables pin_tables_check
 
+# The commit is read once and handed down, so that every view names the same one.
 handoff: routed
 	rm -rf $(HANDOFF)
-	$(MAKE) --no-print-directory handoff_views
+	$(MAKE) --no-print-directory handoff_views HANDOFF_COMMIT='$(HANDOFF_COMMIT)'
 
 handoff_views: $(HANDOFF_FILES)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --commit '$(HANDOFF_COMMIT)' \
@@ -158,12 +159,16 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/conv_engine_$(corner).lib): $(HAN
 
 # ABSTRACT
 # The flow's abstract with the reserved tracks opened in the Metal5 obstruction, held to the
-# assembled layout.
-$(HANDOFF)/conv_engine.lef: build/flow/conv_engine/abstract/conv_engine.lef $(HANDOFF)/conv_engine.gds scripts/handoff_lef.py
+# assembled layout. The router's own check then takes a chip wire along a reserved track across it.
+$(HANDOFF)/conv_engine.lef: build/flow/conv_engine/abstract/conv_engine.lef $(HANDOFF)/conv_engine.gds scripts/handoff_lef.py \
+        flow/check_abstract_route.tcl
 	python3 scripts/handoff_lef.py $< $@ --report $(HANDOFF)/reports/conv_engine_lef.rpt --gds $(HANDOFF)/conv_engine.gds \
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --map $(STREAM_MAP) --commit '$(HANDOFF_COMMIT)' \
 	    --layer $(call kit_setting,set reserved_layer) --period $(call kit_setting,set reserved_period) \
 	    --strap-layer $(call kit_setting,set strap_layer) || { rm -f $@; exit 1; }
+	LEF=$@ WORK_DIR=$(HANDOFF_WORK)/route_check $(OPENROAD) flow/check_abstract_route.tcl > $(HANDOFF_WORK)/route_check.log 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL|router check)' $(HANDOFF_WORK)/route_check.log | tee $(HANDOFF)/reports/conv_engine_lef_route.rpt; \
+	    grep -q '^pass' $(HANDOFF)/reports/conv_engine_lef_route.rpt && [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
 # PIN TABLES
 # The edge of each pin as the floorplan placed it, and the table of the final DEF held to it.

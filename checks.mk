@@ -326,7 +326,8 @@ handoff_gds_bad: $(ENGINE_BUILD)/final.gds
 
 # A Metal5 wire 0.15 um beside a reserved track, which leaves the track itself free but takes the
 # spacing that a chip wire on it needs, and a TopMetal1 box between two straps, where the abstract
-# has no obstruction.
+# has no obstruction. The router check then runs on the flow's own abstract, which blocks Metal5
+# over the whole block.
 handoff_abstract = python3 scripts/handoff_lef.py $(ENGINE_BUILD)/abstract/conv_engine.lef $(HANDOFF_BAD_DIR)/$(1).lef \
     --report $(HANDOFF_BAD_DIR)/$(1)_lef.rpt --gds $(HANDOFF_BAD_DIR)/$(1).gds --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
     --map $(STREAM_MAP) --commit bad --layer $(call kit_setting,set reserved_layer) \
@@ -341,6 +342,9 @@ handoff_lef_bad: $(ENGINE_BUILD)/final.gds $(ENGINE_BUILD)/abstract/conv_engine.
 	$(KLAYOUT) -r tests/add_strap_layer_box.py -rd gds_file=$< -rd out_file=$(HANDOFF_BAD_DIR)/strap_layer.gds
 	$(call handoff_abstract,strap_layer); \
 	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/strap_layer_lef.log,outside the supply pins,a TopMetal1 box between straps)
+	LEF=$(ENGINE_BUILD)/abstract/conv_engine.lef WORK_DIR=$(HANDOFF_BAD_DIR)/route_check $(OPENROAD) flow/check_abstract_route.tcl \
+	    > $(HANDOFF_BAD_DIR)/route_check.log 2>&1; \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/route_check.log,breaks the rules,the flow's abstract with Metal5 blocked whole)
 
 # The slow view with its latest-sink clock tree path taken out.
 handoff_liberty_bad: $(HANDOFF)/conv_engine_slow.lib

@@ -42,6 +42,14 @@ shape against a wire on each reserved track, with the spacing of the
 shape's own width class (0.21 um below 0.39 um of width, 0.24 um below
 10 um and 0.60 um above).
 
+The hand-off also places the abstract in a small chip and runs the
+detailed router's design rule check on two Metal5 wires across it: one on
+the reserved track nearest the middle, which must pass, and one on the
+signal track beside it, which must be flagged. OpenROAD's global router
+takes a macro's obstruction by whole routing cells, so it does not see the
+slots and routes such a net round the block. A chip net on a reserved track
+must therefore be given its route guides or be drawn as a fixed wire.
+
 Power
 =====
 

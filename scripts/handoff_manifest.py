@@ -29,6 +29,8 @@ CONTENTS = [
     (r"reports/(?P<level>conv_engine|conv_partition)_gds\.rpt", "cells of the {level} GDS and the check that each holds its layout", "{level}.gds"),
     (r"reports/conv_engine_lef\.rpt", "pins, supply straps, obstructions, and the layout in the reserved slots",
      "conv_engine.lef and conv_engine.gds"),
+    (r"reports/conv_engine_lef_route\.rpt", "the router's check of a chip wire along a reserved track across the abstract",
+     "conv_engine.lef"),
     (r"reports/conv_engine_insertion_(?P<corner>\w+)\.rpt", "core_clk insertion at the {corner} corner and its check "
                                                            "against the timing view", "the session of conv_engine_{corner}.lib"),
     (r"reports/conv_engine_(?P<mode>func|shift)_sdc\.log", "the {mode} constraints read alone in a clean timer session",
