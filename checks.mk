@@ -355,13 +355,13 @@ handoff_liberty_bad: $(HANDOFF)/conv_engine_slow.lib
 	    > $(HANDOFF_BAD_DIR)/no_tree_path.log 2>&1; \
 	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/no_tree_path.log,miss the flat insertion,a view without its latest clock tree path)
 
-# The source constraints, which source the sign-off helper and use variables, and a hand-off copy
-# that names a port the block lacks.
+# The source constraints, which source sign-off's port budget procedures and use variables, and a
+# hand-off copy that names a port the block lacks.
 handoff_sdc_bad: $(HANDOFF)/conv_engine_func.sdc $(HANDOFF)/conv_engine.v $(HANDOFF)/conv_partition_slow.lib
 	mkdir -p $(HANDOFF_BAD_DIR)
 	SDC=constraints/conv_engine/func.sdc NETLIST=$(HANDOFF)/conv_engine.v LIBERTY='$(HANDOFF_CHECK_LIBS)' $(STA) flow/check_sdc.tcl \
 	    > $(HANDOFF_BAD_DIR)/source_sdc.log 2>&1; \
-	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/source_sdc.log,does not stand alone,constraints that source a helper)
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/source_sdc.log,does not stand alone,constraints that source outside procedures)
 	sed -e 's/get_ports {res_ready}/get_ports {res_ready_in}/' $< > $(HANDOFF_BAD_DIR)/renamed.sdc
 	! cmp -s $< $(HANDOFF_BAD_DIR)/renamed.sdc
 	SDC=$(HANDOFF_BAD_DIR)/renamed.sdc NETLIST=$(HANDOFF)/conv_engine.v LIBERTY='$(HANDOFF_CHECK_LIBS)' $(STA) flow/check_sdc.tcl \

@@ -1,0 +1,137 @@
+==========================================
+2026-12-26: hand-off views for integration
+==========================================
+
+``make handoff`` used to copy eleven files. Its SDC sourced procedures of the
+installed sign-off command, so it could not be read without that
+installation, its LEF blocked Metal5 over the whole block, reserved tracks
+included, and its Liberty came from the flow's abstract of the top. We now
+build every view from the routed databases with committed scripts, check
+each one, and write a manifest. The run below is ``make handoff`` at
+ce84426 on a copy of the routed and ECO'd layouts of both levels
+(``11_eco.odb`` of the top written 01:07 UTC, MD5
+1a22651a..., of the partition 01:06 UTC, MD5 c98bfa18...). It took 3 min 50 s
+and wrote 40 files and the manifest. ``make handoff_bad`` then rejected all
+nine bad inputs, and ``make pin_tables_check`` passed.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - before
+     - after
+   * - SDC
+     - the source files, which source those procedures and use their port
+       budgets by variable
+     - 770 lines for ``func``, every value resolved; reads alone with
+       0 warnings and a clean ``check_setup``
+   * - LEF
+     - Metal1 to Metal5 blocked over the outline
+     - Metal5 in 1314 strips with 1315 reserved tracks open; 0 layout
+       shapes within spacing of a reserved wire; the router passes a chip
+       wire on a reserved track
+   * - Liberty
+     - the flow's abstract: partitions as views, nominal capacitance at
+       every corner; ``core_clk`` tree paths 1.845 to 2.106 ns at slow
+     - flat through the partitions at each corner's capacitance;
+       1.913 to 2.202 ns at slow, equal to the measured arrivals
+   * - SPEF
+     - nominal only
+     - both levels at slow, typical and fast
+   * - pin tables
+     - none
+     - 243 top pins and 621 partition pins, each on its planned edge
+   * - rule measurements
+     - in the build folder only
+     - in ``reports/``: trunk wire 0 um and reserved-track shapes 0 at
+       both levels
+
+Constraints
+===========
+
+The first version read the constraints inside ``with_output_to_variable``,
+which also swallows an error. Its body named a variable of the script that
+it could not see, so ``read_sdc`` never ran, no clock was created, and the
+timer wrote an SDC of four lines that passed. The script now catches the
+error itself and fails on it, or where no clock exists. The flow's own
+``read_constraints`` reads the constraints the same way. The clean session
+of the ``func`` file:
+
+.. code-block:: text
+
+   read Liberty .../sg13g2_stdcell_slow_1p08V_125C.lib
+   read Liberty .../RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+   read Liberty .../RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+   read Liberty .../RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+   read Liberty build/handoff/conv_partition_slow.lib
+   read netlist build/handoff/conv_engine.v, conv_engine linked with 76364 instances
+   read_sdc build/handoff/conv_engine_func.sdc: 0 warnings or errors
+   check_setup -verbose: no unconstrained endpoint, unclocked register, loop or other gap
+   build/handoff/conv_engine_func.sdc: 747 commands, 3 clocks, 7 exceptions, 0 warnings
+   pass build/handoff/conv_engine_func.sdc stands alone and reads without a warning
+
+The ``shift`` file gave 740 commands, 0 warnings and a clean
+``check_setup``. The core and fabric port budgets count from
+``u_result_stream.entry_q[7][6]`` and ``u_ahb_port.hrdata[14]``, the
+registers nearest the mean arrival at all three corners.
+
+Insertion delay
+===============
+
+Each view carries the earliest and latest ``core_clk`` arrival over all
+9,474 core sinks (17 SRAM clock pins) as its clock tree paths. The check
+compares the first entry of each table with the arrivals measured in the
+same session, without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - latest (ns)
+     - flow's abstract (ns)
+   * - slow
+     - 1.913
+     - 2.202
+     - 1.845 to 2.106
+   * - typ
+     - 1.212
+     - 1.384
+     - 1.212 to 1.384
+   * - fast
+     - 0.821
+     - 0.932
+     - 0.854 to 0.972
+
+The typical figures agree. At slow and fast the flow's abstract was
+extracted at nominal capacitance, so it is 0.07 to 0.10 ns early at slow
+and 0.03 to 0.04 ns late at fast. The partition's abstract, which the top
+is built and signed off with, is written the same way.
+
+Reserved tracks
+===============
+
+The layout keeps every Metal5 shape at its spacing from a wire on a reserved
+track, so the slots in the LEF are the wire and 0.21 um on each side. The
+router's check passes a wire along the track at y 1103.76 um and flags one
+on the signal track beside it, and on the flow's own abstract it flags the
+first as a short. With a net between two chip pins on the reserved track
+at y 1008 um of the block, OpenROAD's global router went round the block
+(4,478 um against 2,433 um straight) for slots of 0.62, 0.68 and 0.8 um, and
+went straight through once 4 um was open. It takes a macro's obstructions by whole
+routing cells, so the chip must guide or draw its nets on these tracks.
+
+Not done
+========
+
+* No view of the shift mode. The timing views come from ``func`` alone.
+* The timing views leave out the exceptions that end on a clock, so their
+  crossing arcs may be tighter than the block's constraints.
+* The SDC files were read alone at the slow corner only.
+* The Liberty has no ``pg_pin`` groups, only a voltage map.
+* No LEF of the partition is handed off, and the hand-off GDS was not run
+  through DRC or LVS again. They are the files that sign-off checked.
+* ``pin_tables_check`` is not part of CI, which has no routed DEF.
