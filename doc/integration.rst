@@ -168,10 +168,11 @@ Timing views
   the top and the partitions and their parasitics at that corner.
 * The arcs hold the block's 5% early and late derates, so the chip must not
   derate the block's instance again. Common-path pessimism removal is on.
-* The view leaves out the exceptions that end on a clock: the crossings
-  between the three clocks and the camera reset into the core domain. Those
-  arcs are timed as single-cycle paths, so they may be tighter than the
-  block's own constraints.
+* The view leaves out the exceptions that end on a clock. Inside the block
+  they cover the crossings between the three clocks, for which a view has
+  no arcs. ``cam_rst_n`` also enters the core domain, and its setup and hold
+  arcs against ``core_clk`` are timed as single-cycle paths, tighter than
+  the 20 ns bound of the block's constraints.
 * The views cover the functional mode. The shift mode is timed at block
   level with its own constraints.
 
