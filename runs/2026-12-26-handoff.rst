@@ -78,6 +78,10 @@ The ``shift`` file gave 740 commands, 0 warnings and a clean
 ``u_result_stream.entry_q[7][6]`` and ``u_ahb_port.hrdata[14]``, the
 registers nearest the mean arrival at all three corners.
 
+As a one-off comparison, the source and the hand-off ``func`` files were each
+read in a timer session with the top's slow parasitics. Both gave the same
+ten worst endpoints with the same slacks, the port paths included.
+
 Insertion delay
 ===============
 
