@@ -45,8 +45,10 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # RESET PORTS INTO OTHER DOMAINS
-# The raw camera reset also clears the core side of the pixel FIFO at once, through a core reset
-# synchronizer. The bound counts from the port's own 9 ns budget, so it is one pixel period.
+# The raw camera reset clears the pixel FIFO's write pointer at once and reaches the core side only
+# through a two-stage synchronizer, while the pointer passes four. The reset must therefore reach its
+# synchronizer within two core periods of the pointer's change. The bound counts from the port's own
+# 9 ns budget, so 11 ns remain.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports cam_rst_n] -to [get_clocks core_clk]
 
 # CAMERA PORT
