@@ -19,6 +19,7 @@ endef
 stamped = $(eval $(call content_stamp,$(1),$(2)))
 
 include tools/tools.mk
+include tools/units.mk
 
 FLOW_SETTINGS := flow/open.tcl flow/settings/kit.tcl flow/settings/$(LEVEL).tcl
 
