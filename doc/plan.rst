@@ -808,10 +808,66 @@ Budgets
    * - static IR drop, 3%
      - partition 1.0%, top 2.0%
    * - cells
-     - partition 17,000, top 12,000, 80,000 in all
+     - partition 17,000; top 22,300 from its synthesis (first planned
+       12,000); about 91,800 in all against the first plan's 80,000
 
 The core period of 8.333 ns leaves about 7.7 ns for logic and wire at the
 slow corner after 0.25 ns of setup uncertainty and 5% derates. The SRAM
 read (6.4 to 6.6 ns clock to ``A_DOUT``) therefore ends in a register at the
 macro's pins, and the accumulator loop (the other copies' accumulators up to
 about 520 um away, the vote, the 20-bit add and the hold mux) is about 5 ns.
+
+Cell counts
+-----------
+
+``LANES`` is the one sizing knob of the partition. At three lanes a
+partition synthesizes to 17,386 standard cells against the planned 17,000,
+where four lanes gave 19,465.
+
+The top's first estimate of 12,000 cells did not count the triplication of
+the sequencer, the broadcast registers and the result FIFO control, nor the
+protection of the weight store and line buffers. Its planned size is
+therefore taken from its synthesis, unit by unit, with no function padded or
+cut. The table comes from a synthesis that keeps every unit apart
+(``make unit_cells``), whose total is 2.6% above the flat netlist's 22,277
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - what drives the count
+   * - three layer sequencers
+     - 6,402
+     - 143-bit voted state each, walk counters, tile address adders
+   * - register file
+     - 4,982
+     - three voted copies of the configuration and eight layer descriptors
+   * - weight store
+     - 3,037
+     - SECDED decoders, one per set, and the read registers
+   * - three broadcast sets
+     - 2,223
+     - weight and command broadcast registers, 148 bits each
+   * - result stream
+     - 1,964
+     - 16-entry FIFO of 37 bits and three voted control copies
+   * - tile loader
+     - 1,853
+     - column and partition address arithmetic
+   * - line writer, pixel FIFO, line buffers
+     - 1,408
+     - capture window, Gray pointers, SECDED encoders
+   * - register port, handshake, camera port, resets, voters
+     - 663
+     -
+   * - glue at the top
+     - 321
+     - port buffers and partition pin fan-out
+   * - total
+     - 22,853
+     -
+
+With four partitions of 17,386 cells and the top's 22,277, the block holds
+91,821 cells as synthesized, against the first plan's 80,000.
