@@ -56,12 +56,12 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
 .PHONY: flat_timing reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad
-.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
+.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing
 checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
-    measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad handoff_bad
+    measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad handoff_bad
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
@@ -209,6 +209,17 @@ check_floorplan_bad: $(PARTITION_BUILD)/6_place.odb
 	    || { tail -5 $(FLOORPLAN_BAD_DIR)/faults.log; exit 1; }
 	$(call layout_check,conv_partition,$(FLOORPLAN_BAD_DIR),-o $(FLOORPLAN_BAD_DIR)/6_place.odb check_floorplan); \
 	    $(call layout_rejects,$(FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'utilization' 'strip between copy 0 and copy 1',three floorplan faults)
+
+# PADDING ON THE FINAL LAYOUT
+# A copy of the routed partition's DEF with one scan flop moved against its neighbour.
+PADDING_BAD_DIR := $(CHECKS_DIR)/measure_padding_bad
+
+measure_padding_bad: $(PARTITION_BUILD)/final.def
+	mkdir -p $(PADDING_BAD_DIR)
+	LEVEL=conv_partition BUILD_DIR=$(PADDING_BAD_DIR) DEF=$< BAD_DEF=$(PADDING_BAD_DIR)/final.def $(LAYOUT) tests/padding_fault.tcl \
+	    > $(PADDING_BAD_DIR)/fault.log 2>&1 || { tail -5 $(PADDING_BAD_DIR)/fault.log; exit 1; }
+	$(call layout_check,conv_partition,$(PADDING_BAD_DIR),-o $(PADDING_BAD_DIR)/final.def MEASURE_DEF=$(PADDING_BAD_DIR)/final.def measure_padding); \
+	    $(call layout_rejects,$(PADDING_BAD_DIR)/measure_padding.log,'padding',scan flop against its neighbour)
 
 # VOTER AND SET DRIVERS
 # In a copy of the placed partition, copy 0 reads one register of copy 2 where it read copy 1, and

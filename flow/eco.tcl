@@ -3,6 +3,7 @@ source $flow_dir/scenes.tcl
 source $flow_dir/regions.tcl
 open_scenes [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "10_finish"}]
 set_routing_layers -signal $route_layers -clock $trunk_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

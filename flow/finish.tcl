@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/scenes.tcl
 source $flow_dir/clock_nets.tcl
 open_scenes 9_route_detail
+set_placement_padding -masters $padded_masters -left 1 -right 1
 set_routing_layers -signal $route_layers -clock $trunk_layers
 
 # TRUNK LAYERS
