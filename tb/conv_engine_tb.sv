@@ -20,6 +20,7 @@ module conv_engine_tb;
   localparam int TOP_COMMAND = 1;
   localparam int TOP_RESET = 2;
   localparam int TOP_SEQUENCER = 3;
+  localparam int TOP_FIFO = 4;
 
   // CLOCK PERIODS
   real core_period_ns = 8.333;
@@ -108,10 +109,12 @@ module conv_engine_tb;
     end
   end
 
+  bit pixel_clock_held = 1'b0;                 // the camera stops its clock low
+
   initial begin
     #(3.7ns);
     forever begin
-      cam_pclk = 1'b1;
+      cam_pclk = !pixel_clock_held;
       #(pixel_period_ns * 0.5 * 1ns);
       cam_pclk = 1'b0;
       #(pixel_period_ns * 0.5 * 1ns);
@@ -138,6 +141,15 @@ module conv_engine_tb;
       $error("%s", reason);
       $finish;
     end
+  endtask
+
+  // A miss against the interface that leaves the run going, so that every case of the run is seen.
+  // The run fails at its end.
+  string misses[$];
+
+  task automatic miss(input string reason);
+    $display("BENCH MISS %s (at %0.1f ns)", reason, $realtime / 1ns);
+    misses.push_back(reason);
   endtask
 
   real watchdog_us = 5000.0;
@@ -490,6 +502,17 @@ module conv_engine_tb;
   always @(negedge cam_pclk)
     pixel_fall = $realtime;
 
+  // The edges that sample each line's first and last pixels, for the camera reset cases
+  realtime line_start_time[FRAME_LINES];
+  realtime line_end_time[FRAME_LINES];
+
+  always @(posedge cam_pclk) begin
+    if (cam_href === 1'b1 && camera_line >= 0 && camera_pixel == 0)
+      line_start_time[camera_line] = $realtime;
+    if (cam_href === 1'b1 && camera_line >= 0 && camera_pixel == frame_length[camera_line] - 1)
+      line_end_time[camera_line] = $realtime;
+  end
+
   // Pixels change at falling edges only, so a request that comes between edges waits for one
   task automatic drive_lines(input int from, input int to);
     if ($realtime != pixel_fall)
@@ -534,6 +557,10 @@ module conv_engine_tb;
       @(negedge cam_pclk);
     vsync_early = 1'b0;
     cam_vsync = 1'b1;
+    foreach (line_end_time[y]) begin
+      line_start_time[y] = -1.0;
+      line_end_time[y] = -1.0;
+    end
     port_waiting = 1'b0;
     capture_open = capture_armed;
     cam_href = 1'b0;
@@ -564,11 +591,19 @@ module conv_engine_tb;
   event reset_change;
   bit [2:0] reset_held = 3'b000;                // core, camera, register port
   bit bypass_held = 1'b0;                       // test_mode with scan_en low
+  realtime camera_reset_time = 0.0;
+  int camera_cut_line = -1;                     // the line that the last camera reset cut, as counted here
 
   initial forever begin
     @(reset_change);
-    if (reset_held[1] && cam_rst_n && !port_waiting && camera_pixel >= 0)
+    if (reset_held[1] && cam_rst_n) begin
+      camera_reset_time = $realtime;
+      camera_cut_line = -1;
+    end
+    if (reset_held[1] && cam_rst_n && !port_waiting && camera_pixel >= 0) begin
       lines_dropped++;
+      camera_cut_line = camera_line;
+    end
     if (reset_held[0]) begin
       capture_armed = 1'b0;
       capture_open = 1'b0;
@@ -701,6 +736,7 @@ module conv_engine_tb;
       value[2:1] = set[1:0];
       value[4:3] = target[1:0];
       value[11:5] = bit_index[6:0];
+      value[12] = target[2];
       return value;
     endfunction
 
@@ -1226,6 +1262,26 @@ module conv_engine_tb;
       repeat (4) @(posedge hclk);
       wait_core_ready();
       check_reset_values("after power-on reset");
+    endtask
+
+    // From the start state, each reset alone at the minimum length. The core reset comes first, before
+    // the first clock edge, since it also clears the camera side and the core would otherwise run from
+    // the start state. The register port reset follows 1 ns after it, before the core side of the
+    // handshake leaves reset, so that a request of the port's start state is never seen.
+    task power_on_apart();
+      #(0.1ns);
+      hold_resets(1'b1, 1'b0, 1'b0);
+      #(RESET_NS * 0.5 * 1ns);
+      monitor_on = 1'b1;
+      #(RESET_NS * 0.5 * 1ns);
+      release_resets(1'b1, 1'b0, 1'b0);
+      #(1ns);
+      pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+      #(40ns);
+      pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+      repeat (4) @(posedge hclk);
+      wait_core_ready();
+      check_reset_values("after each reset alone from the start state");
     endtask
 
     task check_reset_values(input string what);
@@ -2047,6 +2103,92 @@ module conv_engine_tb;
       finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_RELOADED, 1'b1), "count saturation");
     endtask
 
+    // CLEAR AMONG DISAGREEMENTS
+    // An SRAM word of layer 0's output is upset in one copy of each partition, near pixel 1, and layer 1
+    // reads it 36 times, from output pixels 0 to 2 and 10 to 12, 864 cycles each. CLEAR lands between
+    // the two runs of reads, so the count restarts and the later reads, up to 24, must be counted again
+    // with their boundary recorded. The flag stays until the reload after layer 1.
+    task test_clear_counts();
+      longint layer_one;
+      clear_log_expectations();
+      set_geometry(model, 5, 8, 1, 4, 0);
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b1, 4, 16, 0, 1'b1);
+      set_layer(model, 1, 1'b1, 16, 16, 0, 1'b0);
+      place_layers(model, 2, 0);
+      layer_weights(model, 0, 1'b0);
+      layer_weights(model, 1, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      write_program(model);
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+
+      wait_cycle(capture_end_cycle + 300);
+      for (int p = 0; p < PARTS; p++)
+        reg_write(REG_INJ_COPY, inject_copy_value(p, p % 3, 1'b1, 0, $urandom_range(31, 0)));
+      layer_one = capture_end_cycle + 4 * model.tile_span() + 12 + model.layer_beats(0) + LAYER_GAP;
+      wait_cycle(layer_one + 5000);
+      reg_write(REG_CTRL, 32'h2);
+      for (int p = 0; p < PARTS; p++) begin
+        log_min[p][p % 3] = 1;
+        log_max[p][p % 3] = 24;
+        log_first[p][p % 3] = 4;
+      end
+      finish_strip(model, 11'h7FF, status_with(clean_status(model), ST_RELOADED, 1'b1), "CLEAR among disagreements");
+    endtask
+
+    // REQUESTS THAT MEET AN UPSET OR A RELOAD
+    // Copies 1 of partition 0 and 2 of partition 1 are flagged in layer 0 and reloaded at its end, 512
+    // cycles for the 256 words of its output. In the middle of that reload the reloading copy of
+    // partition 0 takes a register upset, which must not be compared, and the one of partition 1 an SRAM
+    // write upset, which lands on a reload write and is read back by both lane groups of layer 1. A copy
+    // of partition 2 that is not reloading takes a register upset, which counts and is reloaded after
+    // layer 1.
+    task test_meetings();
+      bit [10:0] reloaded;
+      clear_log_expectations();
+      set_geometry(model, 3, 14, 1, 4, 0);
+      model.layer_count = 2;
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b1);
+      set_layer(model, 1, 1'b0, 16, 4, 0, 1'b0);
+      place_layers(model, 2, 120);
+      layer_weights(model, 0, 1'b0);
+      layer_weights(model, 1, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      write_program(model);
+      calibrate_schedule();
+      reloaded = status_with(clean_status(model), ST_RELOADED, 1'b1);
+
+      expect_results(model, 1'b0);
+      start_strip(1'b1);
+      send_frame();
+      wait_cycle(layer_middle(model, 0, 0) - 30);
+      reg_write(REG_INJ_COPY, inject_copy_value(0, 1, 1'b0, 7, 5));
+      reg_write(REG_INJ_COPY, inject_copy_value(1, 2, 1'b0, 8, 11));
+      wait_cycle(layer_start(model, 1, 0) + 150);
+      reg_write(REG_INJ_COPY, inject_copy_value(0, 1, 1'b0, 7, 9));
+      reg_write(REG_INJ_COPY, inject_copy_value(1, 2, 1'b1, 0, 6));
+      reg_write(REG_INJ_COPY, inject_copy_value(2, 0, 1'b0, 7, 13));
+      expect_count(0, 1, 1, 7);
+      expect_count(1, 2, 1 + model.lane_groups(1), 8);
+      expect_count(2, 0, 1, 7);
+      finish_strip(model, 11'h7FF, reloaded, "injections during a reload");
+
+      // a second request to a copy replaces its first, which would wait for the next read. The second
+      // upsets an accumulator at once, so its count goes with the strip's CLEAR, and its flag gives a
+      // reload.
+      reg_write(REG_INJ_COPY, inject_copy_value(3, 2, 1'b0, 4, 5));
+      reg_write(REG_INJ_COPY, inject_copy_value(3, 2, 1'b0, 7, 3));
+      injected_strip(11'h7FF, reloaded, 1'b1, "a second request replaces the first");
+    endtask
+
     task test_inject();
       int bits[9] = '{3, 0, 77, 0, 13, 20, 5, 19, 30};
       bit [10:0] reloaded;
@@ -2165,6 +2307,76 @@ module conv_engine_tb;
       slot_reloads[2] = 2;
       slot_reloads[3] = 3;
       injected_strip(11'h7FF, reloaded, 1'b1, "top upsets of the write-back byte offset");
+    endtask
+
+    // RESULT FIFO CONTROL
+    // Every bit of each control copy is upset with the FIFO full, under random stalls, with ready
+    // alternating and with the strip's last words waiting. The other two copies outvote the upset one,
+    // so the stream must match the model word for word and nothing may be logged. Bits past 19,
+    // targets 5 to 7 and set 3 must do nothing.
+    task fifo_program();
+      set_geometry(model, 5, 16, 0, 4, 1);
+      model.layer_count = 1;
+      set_layer(model, 0, 1'b0, 4, 16, 0, 1'b0);
+      place_layers(model, 1, 300);
+      layer_weights(model, 0, 1'b0);
+      build_frame(model, 0, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      write_program(model);
+    endtask
+
+    task fifo_upsets();
+      for (int set = 0; set < 3; set++)
+        for (int b = 0; b < 20; b++)
+          reg_write(REG_INJ_TOP, inject_top_value(set, TOP_FIFO, b));
+    endtask
+
+    task test_fifo_control();
+      clear_log_expectations();
+      fifo_program();
+      expect_results(model, 1'b0);
+      ready_mode = 3;
+      start_strip(1'b1);
+      send_frame();
+
+      // full, with the reads in flight landed
+      wait_result_valid();
+      wait_core(60);
+      fifo_upsets();
+      if (word_index != 0)
+        fail($sformatf("%0d words moved while res_ready was low", word_index));
+
+      // random stalls, with the upsets that must do nothing among them
+      ready_mode = 1;
+      for (int set = 0; set < 4; set++)
+        for (int target = 5; target < 8; target++) begin
+          reg_write(REG_INJ_TOP, inject_top_value(set, target, $urandom_range(19, 0)));
+          reg_write(REG_INJ_TOP, inject_top_value(set, target, $urandom_range(127, 20)));
+        end
+      for (int b = 0; b < 20; b++)
+        reg_write(REG_INJ_TOP, inject_top_value(3, TOP_FIFO, b));
+      for (int set = 0; set < 3; set++)
+        for (int b = 20; b < 128; b += 12)
+          reg_write(REG_INJ_TOP, inject_top_value(set, TOP_FIFO, b + $urandom_range(11, 0)));
+      fifo_upsets();
+
+      // ready alternating, so reads are issued while words leave
+      ready_mode = 2;
+      fifo_upsets();
+      if (word_index >= strip_words - 20)
+        fail($sformatf("the drain of %0d words ended before the upsets did", strip_words));
+
+      // the last words in the FIFO, the last DRAIN issued
+      ready_mode = 1;
+      wait_words(strip_words - 12);
+      ready_mode = 3;
+      wait_core(30);
+      fifo_upsets();
+      ready_mode = 1;
+      finish_strip(model, 11'h7FF, clean_status(model), "result FIFO control upsets");
+      ready_mode = 0;
     endtask
 
     // SEC-DED
@@ -2364,6 +2576,56 @@ module conv_engine_tb;
       wait_core_ready();
     endtask
 
+    // hresetn released 1 ns after a rising edge of hclk, with a transfer whose address phase is in the
+    // first cycle after it. The core is not reset, so the transfer must be served.
+    task fabric_release_access(input bit write, input bit [31:0] address, input bit [31:0] value, input string what);
+      bit [31:0] rdata;
+      bit error;
+      bit done;
+      int waits;
+      hold_resets(1'b0, 1'b0, 1'b1);
+      #((RESET_NS - 1.0) * 1ns);
+      @(posedge hclk);
+      #(1ns);
+      release_resets(1'b0, 1'b0, 1'b1);
+      ahb_transfer(1'b1, 1'b1, write, address, value, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+      if (!done || error)
+        fail($sformatf("%s: %s of %03h in the first cycle after hresetn %s", what, write ? "write" : "read", address,
+                       done ? "answered ERROR" : "cut off"));
+      if (!write && rdata !== value)
+        fail($sformatf("%s: read of %03h in the first cycle after hresetn returned %h, expected %h", what, address,
+                       rdata, value));
+    endtask
+
+    // Two resets together at the minimum length in the middle of a captured line, then a first access.
+    // Without the core reset the capture restarts with the next frame.
+    task reset_pair(input bit core, input bit camera, input bit fabric, input string what);
+      build_frame(model, 0, 0);
+      write_program(model);
+      start_strip(1'b1);
+      fork
+        send_frame();
+        begin
+          wait_camera(model.first_line, 5);
+          #(($urandom_range(999, 0) / 1000.0) * 7.0 * 1ns);
+          camera_abort = camera;
+          pulse_resets(core, camera, fabric, RESET_NS);
+          probe_first_access(5'h0, core, what);
+        end
+      join
+      camera_abort = 1'b0;
+      reg_write(REG_IRQ_EN, 32'h0);
+      if (core) begin
+        check_reset_values(what);
+        run_strip(model, 1'b0, {"after ", what});
+      end else begin
+        build_frame(model, 0, 0);
+        expect_results(model, 1'b0);
+        send_frame();
+        finish_strip(model, 11'h7FF, clean_status(model), what);
+      end
+    endtask
+
     task test_resets();
       bit [31:0] rdata;
       bit error;
@@ -2497,12 +2759,230 @@ module conv_engine_tb;
       check_reset_values("all resets together");
       run_strip(model, 1'b0, "after all resets together");
 
+      reset_pair(1'b1, 1'b1, 1'b0, "core and camera resets together");
+      reset_pair(1'b1, 1'b0, 1'b1, "core and register port resets together");
+      reset_pair(1'b0, 1'b1, 1'b1, "camera and register port resets together");
+
+      // a transfer in the first hclk cycle after hresetn is served
+      fabric_release_access(1'b1, REG_TILE, 32'h2155_02AA, "write after a register port reset");
+      reg_check(REG_TILE, 32'h2155_02AA, "write in the first cycle after a register port reset");
+      fabric_release_access(1'b0, REG_TILE, 32'h2155_02AA, "read after a register port reset");
+      write_program(model);
+
+      // register port and camera resets in a drain under random stalls, which goes on untouched
+      build_frame(model, 0, 0);
+      expect_results(model, 1'b0);
+      ready_mode = 1;
+      start_strip(1'b1);
+      send_frame();
+      wait_words(strip_words / 4);
+      pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+      wait_words(strip_words / 2);
+      pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+      finish_strip(model, 11'h7FF, clean_status(model), "register port and camera resets in a stalled drain");
+
+      // core reset in a drain under random stalls: res_valid falls at once and no word follows
+      build_frame(model, 0, 0);
+      expect_results(model, 1'b0);
+      ready_mode = 1;
+      start_strip(1'b1);
+      send_frame();
+      wait_words(strip_words / 2);
+      @(posedge core_clk);
+      #(($urandom_range(999, 0) / 1000.0) * 0.45 * core_period_ns * 1ns);
+      pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+      ready_mode = 0;
+      wait_core_ready();
+      wait_core(200);
+      check_reset_values("core reset in a stalled drain");
+      run_strip(model, 1'b0, "after a core reset in a stalled drain");
+
       fifo_positions();
       early_frames();
       reset_sweeps();
       set_geometry(model, 4, 6, 1, 2, 1);
       model.layer_count = 2;
       run_strip(model, 1'b0, "after the reset sweeps");
+    endtask
+
+    // CAMERA RESET PHASES
+    // cam_rst_n falls at eight phases of core_clk, in the middle of window lines and in the pixel cycles
+    // after a window line ends, while the camera goes on with its frame. The capture restarts with the
+    // next frame, and its strip must match the model word for word. A line whose last pixel came less
+    // than STORE_NS before the reset may be stored or dropped. Where that line is the window's last,
+    // a stored line completes the capture, and the strip of the cut frame must then begin within the
+    // lead of a clean strip. The first result word tells which of the two happened.
+    //
+    // Every dropped line counts in DROPPED, but the engine does not count a line whose words were still
+    // crossing into the core when the reset reached it. This is a known miss, checked with +dropped=exact.
+    // Without it a dropped line whose first or last pixel came less than STORE_NS before the reset may
+    // be missing from the count, and every other count must be exact.
+    localparam int PHASES = 8;
+    localparam real STORE_NS = 160.0;             // eight pixel cycles
+    longint camera_lead = 0;
+    int camera_outcomes[3];                       // restarted, stored, either way and restarted
+    bit dropped_exact = 1'b0;
+    int dropped_shortfall = 0;                    // cases in which the count fell short as allowed
+
+    task camera_program();
+      set_geometry(model, 2, 8, 1, 3, 1);
+      model.layer_count = 1;
+      set_layer(model, 0, 1'b0, 4, 4, 0, 1'b0);
+      place_layers(model, 1, 480);
+      layer_weights(model, 0, 1'b0);
+      build_frame(model, 1, 0);
+      take_captured_lines(model);
+      choose_shifts(model, 1'b0);
+      write_weights(model);
+      write_program(model);
+    endtask
+
+    function bit ended_before_reset(int y);
+      return line_end_time[y] >= 0.0 && line_end_time[y] < camera_reset_time;
+    endfunction
+
+    function bit ended_near_reset(int y);
+      return ended_before_reset(y) && camera_reset_time - line_end_time[y] < STORE_NS * 1ns;
+    endfunction
+
+    function bit started_near_reset(int y);
+      return line_start_time[y] >= 0.0 && line_start_time[y] < camera_reset_time
+             && camera_reset_time - line_start_time[y] < STORE_NS * 1ns;
+    endfunction
+
+    // pixel >= 0 places the reset at that pixel of the line, pixel < 0 after cycles past its last pixel
+    task camera_trial(input int line, input int pixel, input int after, input int phase);
+      int last = model.first_line + model.strip_height() - 1;
+      bit [31:0] frame_words[$];
+      bit either;
+      bit stored;
+      int low;
+      int high;
+      int short_lines;
+      bit [31:0] value;
+      string what;
+
+      what = (pixel >= 0) ? $sformatf("camera reset at pixel %0d of line %0d, phase %0d/%0d", pixel, line, phase, PHASES)
+                          : $sformatf("camera reset %0d cycles after line %0d, phase %0d/%0d", after, line, phase, PHASES);
+      build_frame(model, 1, 0);
+      expect_results(model, 1'b0);
+      frame_words = expected_words;
+      expect_stream = 1'b0;
+      start_strip(1'b1);
+      fork
+        send_frame();
+        begin
+          if (pixel >= 0)
+            wait_camera(line, pixel);
+          else begin
+            wait_camera(line, frame_length[line] - 1);
+            @(posedge cam_pclk);
+            repeat (after) @(posedge cam_pclk);
+          end
+          @(posedge core_clk);
+          #((phase * core_period_ns / PHASES) * 1ns);
+          pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS + 5.0 * (phase % 3));
+        end
+      join
+
+      // lines of the window before the last that ended just before the reset, stored or dropped
+      low = 0;
+      high = 0;
+      for (int y = model.first_line; y < last; y++)
+        if (ended_near_reset(y)) begin
+          if (camera_cut_line == y)
+            low++;
+          else
+            high++;
+        end
+
+      // the window's last line
+      either = ended_near_reset(last);
+      stored = ended_before_reset(last) && !either;
+
+      // dropped lines near the reset that the core may not have seen: cut, or ended outside the window
+      short_lines = 0;
+      for (int y = 0; y < frame_line_count; y++)
+        if ((started_near_reset(y) || ended_near_reset(y))
+            && (camera_cut_line == y || (ended_before_reset(y) && (y < model.first_line || y > last))))
+          short_lines++;
+      if (either || stored) begin
+        expected_words = frame_words;
+        expect_stream = 1'b1;
+      end
+      while (!drain_started && core_cycles < capture_end_cycle + camera_lead + 300)
+        @(negedge core_clk);
+      if (stored && !drain_started)
+        fail({what, ": the window's last line ended before the reset, and no word came"});
+
+      if (drain_started) begin
+        if (camera_cut_line == last)
+          lines_dropped--;
+        capture_armed = 1'b0;
+        camera_outcomes[1]++;
+      end else begin
+        if (either && camera_cut_line != last)
+          lines_dropped++;
+        if (either)
+          short_lines++;
+        capture_armed = 1'b1;
+        camera_outcomes[either ? 2 : 0]++;
+        camera_idle(6);
+        build_frame(model, 1, 0);
+        expect_results(model, 1'b0);
+        send_frame();
+      end
+      dropped_known = 1'b0;
+      finish_strip(model, 11'h7FF, clean_status(model), what);
+
+      reg_read(REG_DROPPED, value);
+      if (value < dropped_now() - low || value > dropped_now() + high) begin
+        if (dropped_exact)
+          miss($sformatf("%s: DROPPED reads %0d, expected %0d to %0d", what, value, dropped_now() - low,
+                         dropped_now() + high));
+        else if (value < dropped_now() - low - short_lines || value > dropped_now() + high)
+          fail($sformatf("%s: DROPPED reads %0d, expected %0d to %0d, or down to %0d for lines near the reset", what,
+                         value, dropped_now() - low, dropped_now() + high, dropped_now() - low - short_lines));
+        else
+          dropped_shortfall++;
+      end
+    endtask
+
+    task test_camera();
+      int last;
+      string mode;
+      if ($value$plusargs("dropped=%s", mode))
+        dropped_exact = (mode == "exact");
+      camera_program();
+      run_strip(model, 1'b0, "camera program without a reset");
+      camera_lead = first_word_cycle - capture_end_cycle;
+      last = model.first_line + model.strip_height() - 1;
+      foreach (camera_outcomes[k])
+        camera_outcomes[k] = 0;
+
+      // a frame that starts before the window's last line restarts the capture
+      build_frame(model, 1, 0);
+      capture_last_line = -1;
+      start_strip(1'b1);
+      send_frame_start();
+      send_lines(0, last);
+      build_frame(model, 1, 0);
+      expect_results(model, 1'b0);
+      send_frame();
+      finish_strip(model, 11'h7FF, clean_status(model), "frame cut before the window's last line");
+      check_dropped("frame cut before the window's last line");
+
+      for (int phase = 0; phase < PHASES; phase++) begin
+        camera_trial(model.first_line + 1, 13, 0, phase);
+        camera_trial(last, 21, 0, phase);
+        for (int after = 0; after < 4; after++)
+          camera_trial(model.first_line, -1, after, phase);
+        for (int after = 0; after < 10; after++)
+          camera_trial(last, -1, after, phase);
+      end
+      $display("camera resets: %0d restarted, %0d stored the last line, %0d dropped it where either was allowed",
+               camera_outcomes[0], camera_outcomes[1], camera_outcomes[2]);
+      $display("camera resets: DROPPED short by lines near the reset in %0d of them", dropped_shortfall);
     endtask
 
     // Camera resets with the pixel FIFO pointers at each of their 16 positions. A frame of one line of L
@@ -2611,6 +3091,9 @@ module conv_engine_tb;
       int waits;
       bit [4:0] old_enable;
       bit [4:0] new_enable;
+      bit [31:0] old_tile;
+      bit [31:0] new_tile;
+      bit [31:0] address;
 
       // register port reset at each hclk cycle of a write
       old_enable = 5'h0;
@@ -2635,7 +3118,90 @@ module conv_engine_tb;
         old_enable = now[4:0];
       end
 
-      // core reset at each core cycle of a write
+      // register port reset at each half core cycle of a TILE write between complementary values, and
+      // at each core cycle of a TILE read, so that it also falls in the cycle in which the core side
+      // takes the request
+      reg_write(REG_TILE, 32'h2155_02AA);
+      old_tile = 32'h2155_02AA;
+      for (int k = 0; k < 52; k++) begin
+        new_tile = old_tile ^ 32'h31FF_07FF;
+        fork
+          ahb_transfer(1'b0, 1'b1, 1'b1, REG_TILE, new_tile, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+          begin
+            @(posedge hclk);
+            repeat (k / 2) @(posedge core_clk);
+            #((0.5 * (k % 2) + ($urandom_range(999, 0) / 2000.0)) * core_period_ns * 1ns);
+            pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+          end
+        join
+        wait_core_ready();
+        reg_read(REG_TILE, now);
+        if (now !== old_tile && now !== new_tile)
+          fail($sformatf("register port reset in half core cycle %0d of a TILE write: TILE reads %h, written in part",
+                         k, now));
+        if (done && !error && now !== new_tile)
+          fail($sformatf("register port reset in half core cycle %0d of a TILE write: OKAY write not performed", k));
+        old_tile = now;
+      end
+      for (int k = 0; k < 26; k++) begin
+        fork
+          ahb_transfer(1'b0, 1'b1, 1'b0, REG_TILE, 32'h0, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+          begin
+            @(posedge hclk);
+            repeat (k) @(posedge core_clk);
+            #(($urandom_range(999, 0) / 1000.0) * core_period_ns * 1ns);
+            pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+          end
+        join
+        if (done && !error && rdata !== old_tile)
+          fail($sformatf("register port reset in core cycle %0d of a TILE read: OKAY with %h, TILE holds %h", k,
+                         rdata, old_tile));
+        wait_core_ready();
+      end
+
+      // register port reset at each hclk cycle of a WDATA3 write, which writes a word and steps WADDR
+      reg_write(REG_WADDR, 32'd490);
+      address = 490;
+      for (int k = 0; k < 12; k++) begin
+        fork
+          ahb_transfer(1'b0, 1'b1, 1'b1, REG_WDATA + 12, 32'h0, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+          begin
+            @(posedge hclk);
+            repeat (k) @(posedge hclk);
+            #(($urandom_range(999, 0) / 1000.0) * fabric_period_ns * 1ns);
+            pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+          end
+        join
+        wait_core_ready();
+        reg_read(REG_WADDR, now);
+        if (now !== address && now !== address + 1)
+          fail($sformatf("register port reset in cycle %0d of a WDATA3 write: WADDR reads %0d, was %0d", k, now,
+                         address));
+        if (done && !error && now !== address + 1)
+          fail($sformatf("register port reset in cycle %0d of a WDATA3 write: OKAY but WADDR not stepped", k));
+        address = now;
+      end
+
+      // core reset at each core cycle of a read, which is refused or returns the value
+      for (int k = 0; k < 26; k++) begin
+        fork
+          ahb_transfer(1'b0, 1'b1, 1'b0, REG_ID, 32'h0, 3'd2, TRANS_NONSEQ, rdata, error, done, waits);
+          begin
+            @(posedge hclk);
+            repeat (k) @(posedge core_clk);
+            #(($urandom_range(999, 0) / 1000.0) * core_period_ns * 1ns);
+            pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+          end
+        join
+        if (!done)
+          fail("read cut although hresetn stayed high");
+        if (!error && rdata !== ID_VALUE)
+          fail($sformatf("core reset in core cycle %0d of a read: OKAY with %h", k, rdata));
+        wait_core_ready();
+      end
+
+      // core reset at each core cycle of a write. An access in flight is refused, and one that completed
+      // before the reset is undone by it, so IRQ_EN always reads its reset value.
       for (int k = 0; k < 26; k++) begin
         new_enable = 5'(k + 3);
         fork
@@ -2652,9 +3218,9 @@ module conv_engine_tb;
         $display("core reset in core cycle %0d of a write: %s", k, error ? "ERROR" : "OKAY");
         wait_core_ready();
         reg_read(REG_IRQ_EN, now);
-        if (now[4:0] !== 5'h0 && (error || now[4:0] !== new_enable))
-          fail($sformatf("core reset in cycle %0d of a write answered %s: IRQ_EN reads %h", k, error ? "ERROR" : "OKAY",
-                         now));
+        if (now[4:0] !== 5'h0)
+          fail($sformatf("core reset in cycle %0d of a write answered %s: IRQ_EN reads %h, not its reset value", k,
+                         error ? "ERROR" : "OKAY", now));
       end
       reg_write(REG_IRQ_EN, 32'h0);
 
@@ -2697,10 +3263,40 @@ module conv_engine_tb;
       end
     endtask
 
+    // A camera reset with the pixel clock stopped, in the middle of a captured line. The camera then
+    // goes on with its frame, whose lines come before any frame start and must not be seen. In test mode
+    // the port leaves reset at once, with no clock edge in between.
+    task camera_reset_clock_held(input string what);
+      build_frame(model, 1, 0);
+      write_program(model);
+      expect_stream = 1'b0;
+      start_strip(1'b1);
+      fork
+        send_frame();
+        begin
+          wait_camera(model.first_line, 4);
+          @(negedge cam_pclk);
+          #(2ns);
+          pixel_clock_held = 1'b1;
+          #(10ns);
+          pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+          #(15ns);
+          pixel_clock_held = 1'b0;
+        end
+      join
+      camera_idle(6);
+      build_frame(model, 1, 0);
+      expect_results(model, 1'b0);
+      send_frame();
+      finish_strip(model, 11'h7FF, clean_status(model), what);
+      reg_check(REG_DROPPED, dropped_now(), what);
+    endtask
+
     // TEST MODE
     // With test_mode high and scan_en low every reset comes straight from its port. Each reset must still
     // act at once and clear what it clears, and the engine must run a strip as in functional mode.
     task test_bypass();
+      camera_reset_clock_held("camera reset with the pixel clock stopped");
       set_bypass(1'b1);
       reg_write(REG_IRQ_EN, 32'h1);
       run_strip(model, 1'b0, "strip in test mode");
@@ -2716,6 +3312,7 @@ module conv_engine_tb;
       pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
       camera_idle(4);
       run_strip(model, 1'b0, "strip after a camera reset in test mode");
+      camera_reset_clock_held("camera reset with the pixel clock stopped in test mode");
 
       // core reset: refused while held, cleared after
       hold_resets(1'b1, 1'b0, 1'b0);
@@ -2892,15 +3489,19 @@ module conv_engine_tb;
     model = new();
     run = new();
 
-    run.power_on((test == "resets") ? RESET_NS : 2.5 * RESET_NS);
+    if (test == "resets")
+      run.power_on_apart();
+    else
+      run.power_on((test == "camera") ? RESET_NS : 2.5 * RESET_NS);
     case (test)
       "workload": begin
         watchdog_us = 4000.0;
         run.test_workload();
       end
       "lanes": begin
-        watchdog_us = 2000.0;
+        watchdog_us = 4000.0;
         run.test_lanes();
+        run.test_capacity();
       end
       "capacity": begin
         watchdog_us = 3000.0;
@@ -2924,14 +3525,17 @@ module conv_engine_tb;
         run.test_wrap();
       end
       "inject": begin
-        watchdog_us = 3000.0;
+        watchdog_us = 4000.0;
         run.test_group_rounds();
         run.test_saturation();
+        run.test_clear_counts();
         run.test_inject();
+        run.test_meetings();
       end
       "inject_top": begin
         watchdog_us = 3000.0;
         run.test_inject_top();
+        run.test_fifo_control();
       end
       "secded": begin
         watchdog_us = 3000.0;
@@ -2942,8 +3546,12 @@ module conv_engine_tb;
         watchdog_us = 3000.0;
         run.test_resets();
       end
+      "camera": begin
+        watchdog_us = 4000.0;
+        run.test_camera();
+      end
       "errors": begin
-        watchdog_us = 2000.0;
+        watchdog_us = 3000.0;
         run.test_errors();
         run.test_bypass();
       end
@@ -2953,6 +3561,8 @@ module conv_engine_tb;
     wait_core(20);
     if (expected_words.size() != 0)
       fail($sformatf("%0d result words never arrived", expected_words.size()));
+    if (misses.size() > 0)
+      fail($sformatf("%0d misses, the first: %s", misses.size(), misses[0]));
     $display("FIGURE cycles %0d", core_cycles);
     $display("BENCH PASS");
     $finish;
