@@ -80,15 +80,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=lanes",
       "+test=stalls",
       "+test=window",
       "+test=wrap",
       "+test=inject",
       "+test=inject_top",
       "+test=secded",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=camera +verilator+rand+reset+2",
       "+test=errors"
     ]
   },
