@@ -66,7 +66,9 @@ First review
      - Both pointers held clear while either reset is asserted, each reset
        synchronized into the other domain; partial lines dropped.
      - ``test=resets``: each reset alone mid-line at 100 ns, then a strip
-       checked against the model.
+       checked against the model. ``test=camera``: camera resets at eight
+       phases of ``core_clk`` in lines, after line ends and after the
+       window's last line, each followed by a whole strip.
    * - R7
      - A reloaded copy differs from the vote for a cycle after its reset and
        flags itself again at every boundary.
@@ -81,8 +83,8 @@ First review
      - high
      - Three sets from the decoders on, set ``k`` feeding copy ``k`` of every
        partition; byte parity from the drain vote to the port.
-     - ``test=inject`` with ``INJ_TOP`` on each set; the voter-driver trace
-       of the netlist.
+     - ``test=inject_top`` with ``INJ_TOP`` on each set; the voter-driver
+       trace of the netlist.
    * - R9
      - Voting only two copies at a reload gives no majority where the third
        copy's SRAM word is bad, and a single-port macro cannot read and
@@ -151,7 +153,7 @@ Second review
      - Three synchronizers, one per set; a reset pin per copy at each
        partition; logic that is not triplicated is reset from their
        majority.
-     - ``test=inject`` with ``INJ_TOP`` target 2 on each set.
+     - ``test=inject_top`` with ``INJ_TOP`` target 2 on each set.
    * - S2
      - The three top sets share the spine centre with no separation, so one
        strike can upset two sets; identical decoders behind one read register
@@ -171,9 +173,11 @@ Second review
      - Reloads are sequenced by the three voted sequencers, so no busy bit
        returns; the result FIFO's pointers, occupancy and in-flight count are
        held three times and voted, in three regions 22.68 um apart.
-     - ``test=inject``; ``test=stalls``; ``make check_sets`` (three drivers a
-       vote, own regions, no shared gate). No port reaches one copy of the
-       result FIFO's pointers, so no bench run upsets it (open).
+     - ``test=inject``; ``test=stalls``; ``test=inject_top`` with
+       ``INJ_TOP`` target 4 on every bit of each result FIFO control copy,
+       with the FIFO full, under stalls and with the strip's last words
+       waiting; ``make check_sets`` (three drivers a vote, own regions, no
+       shared gate).
    * - S4
      - Unwritten SRAM words differ between the copies after power-up, so a
        padded tap's read or a read register never loaded raises false
@@ -181,7 +185,8 @@ Second review
      - medium
      - Padded taps issue no read; the read register compares only in the
        cycle after a read.
-     - ``test=random`` on RTL; gate-level runs from random starts.
+     - ``test=random`` on RTL; ``test=resets`` and ``test=camera`` on RTL
+       from a random start; gate-level runs from random starts.
 
 Third review
 ============
@@ -218,7 +223,7 @@ the change (V5 to V12).
      - Four beats of three bytes a word; capacity rules and the largest
        layer and program in the specification; the model rejects a layer
        past word 511; the bench derives its bases from the layer sizes.
-     - ``test=capacity``, ``test=lanes``.
+     - ``test=lanes``, which also runs the capacity cases.
    * - V3
      - With the block's mean at 4.6 ns and result sinks at 4.75 ns, a
        ``res_ready`` path that sign-off passes at zero slack misses by
@@ -292,4 +297,5 @@ the change (V5 to V12).
      - low
      - The model rejects a program in which a layer reads a nonzero byte
        for an idle lane.
-     - ``test=capacity`` (a program the model must reject).
+     - The capacity cases of ``test=lanes`` (a program the model must
+       reject).

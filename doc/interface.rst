@@ -535,31 +535,94 @@ Where requests meet
 
    * - case
      - outcome
+     - bench run
    * - configuration, layer or weight write while ``BUSY``
      - ``ERROR`` response, nothing changes
+     - ``test=errors``
    * - ``START`` while ``BUSY``
      - ``ERROR`` response, the running strip goes on
+     - ``test=errors``
    * - ``CLEAR`` while ``BUSY``
      - accepted; counts and sticky bits clear, ``BUSY`` stays
+     - ``test=errors``, ``test=inject``
    * - injection write while ``BUSY``
      - accepted
+     - ``test=errors``, ``test=inject``, ``test=inject_top``
    * - register access while the core domain is in reset
      - ``ERROR`` response
+     - ``test=errors``, ``test=resets``
+   * - core reset during a register access
+     - ``ERROR`` response, unless the access completed before the reset. A
+       write is never performed in part, and a read that answers ``OKAY``
+       returns the register's value.
+     - ``test=resets``
+   * - ``hresetn`` during a register access
+     - the access is cut, and has been performed whole or not at all; the
+       next transfer is served
+     - ``test=resets``
+   * - a transfer in the first ``hclk`` cycle after ``hresetn`` is released
+     - served, as any other transfer
+     - ``test=resets``
    * - camera lines while no capture is armed
      - dropped and counted in ``DROPPED``
+     - ``test=window``
+   * - ``START`` in the middle of a frame
+     - the rest of that frame is dropped and counted, and the capture takes
+       the next frame
+     - ``test=window``
+   * - a frame that starts before the window's last line
+     - the capture restarts with line ``first_line`` of the new frame
+     - ``test=camera``
    * - camera reset during a capture
      - the line in progress is dropped; the capture restarts at the next
        frame start with line ``first_line``. A line whose last pixel came
        less than eight ``cam_pclk`` cycles before ``cam_rst_n`` fell may be
        stored or dropped.
+     - ``test=camera``, ``test=resets``. ``DROPPED`` misses lines whose
+       words had not reached the core side of the pixel FIFO when the reset
+       did; ``+dropped=exact`` fails on this.
+   * - camera reset after the window's last line has ended, while it is
+       loaded into the tiles
+     - the strip runs on that frame if the line was stored (always where it
+       ended eight or more ``cam_pclk`` cycles before the reset), and
+       otherwise on the next frame
+     - ``test=camera``
+   * - ``hresetn`` or ``cam_rst_n`` during a drain under ``res_ready``
+       stalls
+     - the drain goes on; no word is lost, repeated or changed
+     - ``test=resets``
+   * - core reset during a drain
+     - ``res_valid`` falls at once, the words held and in flight are lost,
+       ``BUSY`` clears, and no word follows until the next strip
+     - ``test=resets``
    * - a flag raised during a drain
      - the drain goes on; the voted words are correct while one copy is bad,
        and the reload runs at the next strip's first boundary
+     - ``test=inject``
    * - two flagged copies in one partition at a boundary
      - ``UNCORR`` set, both reloaded from the vote, results may be wrong
+     - ``test=inject``
+   * - ``INJ_COPY`` during a reload
+     - a register upset of a reloading copy is neither compared nor logged;
+       an SRAM upset of a reloading copy lands on a reload write and
+       disagrees when the word is next read; an upset of another copy is
+       logged and that copy is reloaded at the next boundary
+     - ``test=inject``
+   * - a second ``INJ_COPY`` to a copy whose first is still pending
+     - the second replaces the first; a request to another copy does not
+     - ``test=inject``
    * - ``res_ready`` low for any number of cycles
      - the drain pauses; no word is lost, repeated or reordered
+     - ``test=stalls``
+   * - ``INJ_TOP`` target 4 with the result FIFO full, under ``res_ready``
+       stalls or in the middle of a drain
+     - the other two control copies outvote the upset one; the stream is
+       unchanged and nothing is logged
+     - ``test=inject_top``
    * - ``CLEAR`` and a new disagreement in one cycle
      - the disagreement is counted after the clear (count 1)
+     - ``test=inject`` clears among disagreements that recur every few
+       hundred cycles; the single cycle is not aimed at
    * - ``INJ_STORE`` armed twice before a write
      - the second arm replaces the first
+     - ``test=secded``
