@@ -2265,6 +2265,30 @@ module conv_engine_tb;
       flag_expected[1][2] = 1;
       finish_strip(model, 11'h7FF, clean_status(model), "upset during the drain");
       injected_strip(11'h7FF, reloaded, 1'b1, "strip after a flag raised in the drain");
+      weight_phases(reloaded);
+    endtask
+
+    // WEIGHT REGISTER UPSETS AT BOTH BLOCK PHASES
+    // An upset of a copy's weight register waits for the register's next load and is then compared in
+    // the four beats of that block, in whatever cycle of the block it was asked for. A write starts at
+    // an hclk edge, two core cycles apart, so each copy takes three upsets in layer 0, the third one
+    // hclk cycle later than the second, and they start at both phases of the four-cycle block.
+    task weight_phases(input bit [10:0] reloaded);
+      for (int round = 0; round < 3; round++) begin
+        expect_results(model, 1'b0);
+        start_strip(1'b1);
+        send_frame();
+        wait_cycle(layer_start(model, 0, 0) + 200);
+        for (int p = 0; p < PARTS; p++)
+          for (int n = 0; n < 3; n++) begin
+            if (n == 2)
+              @(posedge hclk);
+            reg_write(REG_INJ_COPY, inject_copy_value(p, (p + round) % 3, 1'b0, 2, $urandom_range(127, 0)));
+            expect_copy_upset(p, (p + round) % 3, 2);
+          end
+        finish_strip(model, 11'h7FF, reloaded, $sformatf("weight register upsets at both block phases, round %0d",
+                                                       round));
+      end
     endtask
 
     task test_inject_top();
