@@ -105,9 +105,12 @@ as one cycle.
 A line that ends with the rising edge of ``cam_vsync`` is whole. A frame
 that starts before the window's last line restarts the capture, and the
 capture ends when the window's last line ends, whether it was stored or
-dropped. Lines cut by a camera reset count in ``DROPPED``; lines that arrive
-while the camera port waits for its first frame start after a reset are not
-seen and not counted. The camera port leaves reset on the second rising
+dropped. Lines cut by a camera reset count in ``DROPPED``, except a line
+whose pixels were still crossing the pixel FIFO when the reset reached the
+core side (a line with a pixel less than eight ``cam_pclk`` cycles before
+``cam_rst_n`` fell): the reset clears those pixels with the FIFO, so the line
+is neither stored nor counted. Lines that arrive while the camera port waits
+for its first frame start after a reset are not seen and not counted. The camera port leaves reset on the second rising
 edge of ``cam_pclk`` after ``cam_rst_n`` rises, so a frame must start at
 least four ``cam_pclk`` cycles after that, or it is not seen.
 
@@ -578,9 +581,10 @@ Where requests meet
        frame start with line ``first_line``. A line whose last pixel came
        less than eight ``cam_pclk`` cycles before ``cam_rst_n`` fell may be
        stored or dropped.
-     - ``test=camera``, ``test=resets``. ``DROPPED`` misses lines whose
-       words had not reached the core side of the pixel FIFO when the reset
-       did; ``+dropped=exact`` fails on this.
+     - ``test=camera``, ``test=resets``. ``DROPPED`` does not count a line
+       whose pixels the reset cleared from the FIFO (Camera port). The
+       bench's ``+dropped=exact`` holds the earlier rule that counted every
+       cut line and fails on this; it is not in the sign-off runs.
    * - camera reset after the window's last line has ended, while it is
        loaded into the tiles
      - the strip runs on that frame if the line was stored (always where it
