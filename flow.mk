@@ -33,7 +33,7 @@ FLOW_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD)
 PICTURE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(shell id -u) nice openroad -no_splash -exit
 
 .PHONY: synth floorplan scan_swap pdn place_global scan_stitch place check_floorplan check_sets check_sets_synth check_sets_routed place_report picture picture_routed abstract
-.PHONY: cts route_global route_detail finish gds layout measure measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal measure_padding eco
+.PHONY: cts route_global route_detail finish gds layout measure measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal measure_padding measure_cells eco
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -180,7 +180,7 @@ $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).clock): $(ABST
 MEASURE_DEF ?= $(FLOW_BUILD)/final.def
 MEASURE_GDS ?= $(FLOW_BUILD)/final.gds
 
-measure: measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal measure_padding
+measure: measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal measure_padding measure_cells
 
 measure_clock: $(MEASURE_DEF)
 	status=0; for corner in slow typ fast; do \
@@ -198,6 +198,11 @@ measure_padding: $(MEASURE_DEF)
 	$(FLOW_ENV) DEF=$(MEASURE_DEF) PARTITION_LEF=build/flow/conv_partition/abstract/conv_partition.lef \
 	    $(LAYOUT) flow/measure_padding.tcl > $(FLOW_BUILD)/measure_padding.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|^  ' $(FLOW_BUILD)/measure_padding.log; exit $$status
+
+measure_cells: $(MEASURE_DEF)
+	$(FLOW_ENV) DEF=$(MEASURE_DEF) PARTITION_LEF=build/flow/conv_partition/abstract/conv_partition.lef \
+	    $(LAYOUT) flow/measure_cells.tcl > $(FLOW_BUILD)/measure_cells.log 2>&1; \
+	    status=$$?; grep -E '^(cells|FAIL)|^  ' $(FLOW_BUILD)/measure_cells.log; exit $$status
 
 measure_reserved: $(MEASURE_DEF)
 	LEVEL=$(LEVEL) DEF=$(MEASURE_DEF) $(LAYOUT) flow/measure_reserved.tcl > $(FLOW_BUILD)/measure_reserved.log 2>&1; \
