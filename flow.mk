@@ -62,12 +62,13 @@ $(eval $(call layout_stage,4_global_place,3_pdn.odb,place_global))
 $(eval $(call layout_stage,5_scan_stitch,4_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,6_place,5_scan_stitch.odb,place,flow/regions.tcl))
 STAGE_HOOKS := $(wildcard tools/hooks/*.tcl)
+SCENES := flow/scenes.tcl flow/pessimism.tcl
 # The top's tree reads the partition's mean register arrival.
 CTS_INPUTS_conv_engine := build/flow/conv_partition/abstract/conv_partition_slow.clock
-$(eval $(call layout_stage,7_cts,6_place.odb,cts,flow/scenes.tcl flow/regions.tcl flow/clock_nets.tcl $(STAGE_HOOKS) $(CTS_INPUTS_$(LEVEL))))
-$(eval $(call layout_stage,8_route_global,7_cts.odb,route_global,flow/scenes.tcl flow/regions.tcl $(STAGE_HOOKS)))
-$(eval $(call layout_stage,9_route_detail,8_route_global.odb,route_detail,flow/scenes.tcl $(STAGE_HOOKS)))
-$(eval $(call layout_stage,10_finish,9_route_detail.odb,finish,flow/scenes.tcl $(STAGE_HOOKS)))
+$(eval $(call layout_stage,7_cts,6_place.odb,cts,$(SCENES) flow/regions.tcl flow/clock_nets.tcl $(STAGE_HOOKS) $(CTS_INPUTS_$(LEVEL))))
+$(eval $(call layout_stage,8_route_global,7_cts.odb,route_global,$(SCENES) flow/regions.tcl $(STAGE_HOOKS)))
+$(eval $(call layout_stage,9_route_detail,8_route_global.odb,route_detail,$(SCENES) $(STAGE_HOOKS)))
+$(eval $(call layout_stage,10_finish,9_route_detail.odb,finish,$(SCENES) $(STAGE_HOOKS)))
 $(FLOW_BUILD)/10_finish.def: $(FLOW_BUILD)/10_finish.odb ;
 
 # ANTENNA CHECK
@@ -88,7 +89,7 @@ ECO_SPEF_DIR ?=
 ECO_ANTENNA_REPORT ?= $(FLOW_BUILD)/antenna.rpt
 ECO_ROUNDS ?= 3
 eco: $(FLOW_BUILD)/11_eco.odb
-$(call stamped,$(FLOW_BUILD)/11_eco.odb,$(FLOW_BUILD)/10_finish.odb $(ECO_ANTENNA_REPORT) flow/eco.tcl flow/antenna_check.tcl flow/scenes.tcl flow/regions.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS))
+$(call stamped,$(FLOW_BUILD)/11_eco.odb,$(FLOW_BUILD)/10_finish.odb $(ECO_ANTENNA_REPORT) flow/eco.tcl flow/antenna_check.tcl $(SCENES) flow/regions.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS))
 $(FLOW_BUILD)/11_eco.odb:
 	from=10_finish; report=$(ECO_ANTENNA_REPORT); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -164,7 +165,7 @@ ABSTRACT_DIR := $(FLOW_BUILD)/abstract
 abstract: $(ABSTRACT_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).lib)
 $(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_DIR)/$(LEVEL)_typ.lib ;
 define abstract_view
-$(call stamped,$(ABSTRACT_DIR)/$(LEVEL)_$(1).lib,$(FLOW_BUILD)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(FLOW_SETTINGS) constraints/$(LEVEL)/func.sdc)
+$(call stamped,$(ABSTRACT_DIR)/$(LEVEL)_$(1).lib,$(FLOW_BUILD)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/pessimism.tcl $(FLOW_SETTINGS) constraints/$(LEVEL)/func.sdc)
 $(ABSTRACT_DIR)/$(LEVEL)_$(1).lib:
 	$(FLOW_ENV) CORNER=$(1) STAGE=$(ABSTRACT_STAGE) $(LAYOUT) flow/abstract.tcl > $(FLOW_BUILD)/abstract_$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/abstract_$(1).log; exit 1; }

@@ -4,6 +4,7 @@ set stage $::env(STAGE)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/kit.tcl
 source $flow_dir/settings/$level.tcl
+source $flow_dir/pessimism.tcl
 set corner $::env(CORNER)
 set_thread_count $thread_count
 
@@ -16,7 +17,9 @@ set routed [expr {[[[[ord::get_db_block] findBTerm core_clk] getNet] getWire] ne
 # has its tree, so the port budgets follow it.
 set ::abstract_view 1
 set ::clock_tree_built $routed
+enable_pessimism_removal
 read_sdc $constraints(func)
+if {![pessimism_removal_on]} { error "abstract: common-path pessimism removal is off after the constraints" }
 if {$routed} {
     foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
     extract_parasitics -for_timing -ext_model_file $extraction_rules

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/kit.tcl
 source $flow_dir/settings/conv_engine.tcl
+source $flow_dir/pessimism.tcl
 set_thread_count $thread_count
 
 # INPUTS
@@ -49,11 +50,16 @@ if {[llength $partitions] != 4} {
 # Port budgets count from the mean arrival of the built tree, as in the flow after the clock tree.
 set clock_tree_built 1
 set modes {func shift}
+enable_pessimism_removal
 foreach mode $modes {
     with_output_to_variable messages { read_sdc -mode $mode $constraints($mode) }
     puts -nonewline $messages
     if {[regexp {not found} $messages]} {
         puts "FAIL flat timing: the $mode constraints name objects that the netlists lack"
+        exit 1
+    }
+    if {![pessimism_removal_on]} {
+        puts "FAIL flat timing: common-path pessimism removal is off after the $mode constraints"
         exit 1
     }
 }

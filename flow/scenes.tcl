@@ -3,11 +3,13 @@
 # functional mode keeps the corner names as its scenes, and the shift mode gets its own two.
 set timing_corners {slow fast}
 set timing_modes {func shift}
+source [file join [file dirname [info script]] pessimism.tcl]
 
 proc read_mode_constraints {mode} {
     with_output_to_variable messages { read_sdc -mode $mode $::constraints($mode) }
     puts -nonewline $messages
     if {[regexp {not found} $messages]} { error "the $mode constraints name objects that the design lacks" }
+    if {![pessimism_removal_on]} { error "common-path pessimism removal is off after the $mode constraints" }
 }
 
 proc open_scenes {stage {tree_built 1}} {
@@ -16,6 +18,7 @@ proc open_scenes {stage {tree_built 1}} {
         foreach lib $::corner_libs($corner) { read_liberty -corner $corner $lib }
     }
     read_db $::build_dir/$stage.odb
+    enable_pessimism_removal
 
     # Port budgets count from the mean arrival of the built tree.
     set ::clock_tree_built $tree_built
