@@ -31,35 +31,9 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size -root_buf $clock_
 puts "regions: [assign_new_cells] clock cells joined a region"
 detailed_placement
 
-# CLOCK BALANCE
-# In shift mode one tester clock drives every clock port, so the smaller trees are delayed at their
-# root to the main tree's mean arrival. Their functional paths cross asynchronously and do not care,
-# but hold between the domains in shift mode would otherwise cost delay cells on functional paths.
-foreach port $balanced_clocks {
-    set clock [port_clock $port]
-    set added 0
-    while {$added < $balance_cell_limit} {
-        estimate_parasitics -placement
-        set gap [expr {[mean_flop_arrival $main_clock slow] - [mean_flop_arrival $clock slow]}]
-        if {$gap < $balance_cell_delay / 2} break
-        set root [get_name [get_nets -of_objects [get_ports $port]]]
-        insert_buffer -net $root -buffer_cell $balance_cell -buffer_name ${port}_balance -net_name ${port}_balance
-        incr added
-    }
-    puts "clock balance: $added $balance_cell behind $port, [format %.3f $gap] ns left to $main_clock"
-}
-if {[llength $balanced_clocks]} {
-    puts "regions: [assign_new_cells] balance cells joined a region"
-    detailed_placement
-}
-
 # PARTITION CLOCK ENTRIES
 # The partitions' registers sit behind their own trees, whose mean arrival the partition's views
 # give. Buffers ahead of each partition clock pin bring that mean to the top's own registers.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-    error "cts: net [$net getName] has no driver"
-}
 if {[info exists partition_master]} {
     set clock_file [open $abstract_dir/${partition_master}_slow.clock]
     regexp {mean_arrival_ns\s+(\S+)} [read $clock_file] -> internal
@@ -92,6 +66,72 @@ if {[info exists partition_master]} {
         puts "regions: [assign_new_cells] entry cells joined a region"
         detailed_placement
     }
+}
+
+# ROOT DELAY
+# The neighbours' trees are balanced to the insertion limit, so the core tree is delayed at its
+# root, ahead of the first branch. Every core path shares the delay, and pessimism removal takes
+# its derates off again.
+if {[info exists main_clock_target]} {
+    lassign [delay_clock_root $main_clock $main_clock_target] added gap
+    puts "root delay: $added cells behind $main_clock, [format %.3f $gap] ns left to [format %.2f $main_clock_target] ns"
+    puts "regions: [assign_new_cells] root delay cells joined a region"
+    detailed_placement
+}
+
+# RESULT STREAM SINKS
+# The result stream's registers face the neighbours' clock at the ports, so they sit at the top of
+# the tree. Each branch that reaches only them gets buffers ahead of it, a round at a time, while a
+# whole buffer fits below the target.
+proc sink_arrivals {pins} {
+    assign_new_cells
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin $pins { dict set arrivals [get_full_name $pin] [expr {[clock_pin_arrival $pin] * 1e9}] }
+    return $arrivals
+}
+if {[info exists result_clock_target]} {
+    set result_pins [result_stream_sinks $main_clock]
+    set clock_root [[$block findBTerm $main_clock] getNet]
+    for {set round 0} {$round < $result_lift_limit} {incr round} {
+        set arrivals [sink_arrivals $result_pins]
+        set lifted 0
+        foreach branch [own_branches $clock_root $arrivals $result_lift_spread] {
+            lassign $branch branch_net loads sinks
+            if {$result_clock_target - [mean_arrival $sinks $arrivals] < $result_lift_step} continue
+            set pins [lmap load $loads { get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }]
+            insert_buffer -net [$branch_net getName] -load_pins $pins -buffer_cell $result_lift_cell \
+                -buffer_name result_clock_lift -net_name result_clock_lift
+            incr lifted
+        }
+        set times [dict values $arrivals]
+        puts [format "result stream sinks: %d from %.3f to %.3f ns, %d branches lifted" [dict size $arrivals] \
+                  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lifted]
+        if {!$lifted} break
+    }
+
+    # What is left below the target is less than one buffer, and sizing takes it up.
+    lassign [size_result_lifts $result_pins $result_clock_target sink_arrivals] sized turns nested
+    set arrivals [sink_arrivals $result_pins]
+    set times [dict values $arrivals]
+    puts [format "result stream sinks: %d from %.3f to %.3f ns after sizing %d lifts in %d turns, %d nested ones kept" \
+              [dict size $arrivals] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sized $turns $nested]
+    set lifts [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] result_clock_lift*]]
+    puts "result stream lift: $lifts cells"
+}
+
+# CLOCK BALANCE
+# In shift mode one tester clock drives every clock port, so the smaller trees are delayed at their
+# root to the main tree's mean arrival. Their functional paths cross asynchronously and do not care,
+# but hold between the domains in shift mode would otherwise cost delay cells on functional paths.
+foreach port $balanced_clocks {
+    lassign [delay_clock_root $port [mean_flop_arrival $main_clock slow]] added gap
+    puts "clock balance: $added cells behind $port, [format %.3f $gap] ns left to $main_clock"
+}
+if {[llength $balanced_clocks]} {
+    puts "regions: [assign_new_cells] balance cells joined a region"
+    detailed_placement
 }
 
 # TRUNK NETS

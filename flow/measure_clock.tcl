@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/kit.tcl
 source $flow_dir/settings/$level.tcl
+source $flow_dir/clock_nets.tcl
 set corner $::env(CORNER)
 
 # A partition is read from its DEF and extracted. The top is timed flat from the netlists and SPEF
@@ -68,17 +69,51 @@ puts "clock core_clk, corner $corner, $parasitics parasitics, [llength $sinks] s
 puts [format "earliest %.3f ns at %s" $earliest $earliest_pin]
 puts [format "latest   %.3f ns at %s" $latest $latest_pin]
 set failures 0
-if {$latest > $clock_insertion_budget} {
-    puts [format "FAIL insertion %.3f ns, limit %.2f ns" $latest $clock_insertion_budget]
-    incr failures
-} else {
-    puts [format "pass insertion %.3f ns, limit %.2f ns" $latest $clock_insertion_budget]
+proc verdict {failed text} {
+    if {$failed} { incr ::failures }
+    puts "[expr {$failed ? "FAIL" : "pass"}] $text"
 }
-if {$skew > $clock_skew_budget} {
-    puts [format "FAIL skew %.3f ns, limit %.2f ns" $skew $clock_skew_budget]
-    incr failures
-} else {
-    puts [format "pass skew %.3f ns, limit %.2f ns" $skew $clock_skew_budget]
+verdict [expr {$latest > $clock_insertion_budget}] [format "insertion %.3f ns, limit %.2f ns" $latest $clock_insertion_budget]
+verdict [expr {$skew > $clock_skew_budget}] [format "skew %.3f ns, limit %.2f ns" $skew $clock_skew_budget]
+
+# The floor of the mean and the result stream's window hold at the slow corner, where the
+# neighbours' balance is given.
+set total 0.0
+foreach sink $sinks { set total [expr {$total + [lindex $sink 0]}] }
+set mean [expr {$total / [llength $sinks]}]
+set judged [expr {[info exists clock_budget_corner] && $corner eq $clock_budget_corner}]
+if {[info exists clock_mean_floor]} {
+    set limit [format "floor %.2f ns at the %s corner" $clock_mean_floor $clock_budget_corner]
+    if {$judged} {
+        verdict [expr {$mean < $clock_mean_floor}] [format "mean insertion %.3f ns, %s" $mean $limit]
+    } else {
+        puts [format "mean insertion %.3f ns (%s)" $mean $limit]
+    }
+}
+if {[info exists result_clock_window]} {
+    set result_sinks [result_stream_sinks core_clk]
+    if {![llength $result_sinks]} {
+        puts "FAIL no result stream sink found"
+        exit 1
+    }
+    set times [lsort -real [lmap pin $result_sinks { expr {[clock_pin_arrival $pin] * 1e9} }]]
+    lassign $result_clock_window low high
+    set text [format "result stream sinks %.3f to %.3f ns (%d sinks), window %.2f to %.2f ns at the %s corner" \
+                  [lindex $times 0] [lindex $times end] [llength $times] $low $high $clock_budget_corner]
+    if {$judged} {
+        verdict [expr {[lindex $times 0] < $low || [lindex $times end] > $high}] $text
+        set below 0
+        set above 0
+        foreach time $times {
+            if {$time < $low} { incr below }
+            if {$time > $high} { incr above }
+        }
+        if {$below || $above} { puts "  $below below the window, $above above it" }
+    } else {
+        puts $text
+    }
+    set result_names {}
+    foreach pin $result_sinks { dict set result_names [get_full_name $pin] 1 }
 }
 
 # TRUNK AND TOP SINKS
@@ -104,18 +139,19 @@ if {[info exists partition_master]} {
     }
     set trunk [tcl::mathfunc::max {*}$entries]
     set spread [expr {$trunk - [tcl::mathfunc::min {*}$entries]}]
-    set verdict [expr {$trunk > $trunk_insertion_budget ? "FAIL" : "pass"}]
-    if {$verdict eq "FAIL"} { incr failures }
-    puts [format "%s trunk insertion %.3f ns, limit %.2f ns" $verdict $trunk $trunk_insertion_budget]
-    set verdict [expr {$spread > $trunk_spread_budget ? "FAIL" : "pass"}]
-    if {$verdict eq "FAIL"} { incr failures }
-    puts [format "%s trunk spread %.3f ns, limit %.2f ns" $verdict $spread $trunk_spread_budget]
+    puts [format "trunk insertion %.3f ns, the root delay included" $trunk]
+    verdict [expr {$spread > $trunk_spread_budget}] [format "trunk spread %.3f ns, limit %.2f ns" $spread $trunk_spread_budget]
 
     set inside {}
     set own {}
+    # The result stream's sinks keep to their own window instead.
     foreach sink $sinks {
         lassign $sink arrival pin
-        if {[regexp {^u_part\d+/} $pin]} { lappend inside $arrival } else { lappend own [list $arrival $pin] }
+        if {[regexp {^u_part\d+/} $pin]} {
+            lappend inside $arrival
+        } elseif {![info exists result_names] || ![dict exists $result_names $pin]} {
+            lappend own [list $arrival $pin]
+        }
     }
     set total 0.0
     foreach arrival $inside { set total [expr {$total + $arrival}] }
@@ -131,10 +167,8 @@ if {[info exists partition_master]} {
             set worst_pin $pin
         }
     }
-    set verdict [expr {abs($worst) > $top_sink_budget ? "FAIL" : "pass"}]
-    if {$verdict eq "FAIL"} { incr failures }
-    puts [format "%s top sinks within %.3f ns of the partitions' mean %.3f ns (%d sinks, worst %s), limit %.2f ns" \
-              $verdict [expr {abs($worst)}] $mean [llength $own] $worst_pin $top_sink_budget]
+    verdict [expr {abs($worst) > $top_sink_budget}] [format "top sinks within %.3f ns of the partitions' mean %.3f ns (%d sinks, worst %s), limit %.2f ns" \
+              [expr {abs($worst)}] $mean [llength $own] $worst_pin $top_sink_budget]
     set offsets [lsort -real [lmap sink $own { expr {[lindex $sink 0] - $mean} }]]
     puts [format "  top sinks from %+.3f to %+.3f ns of the mean" [lindex $offsets 0] [lindex $offsets end]]
     dict for {hierarchy count} $outside { puts "  $count sinks of $hierarchy outside the limit" }

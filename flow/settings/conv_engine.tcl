@@ -112,23 +112,51 @@ set lockup_latch sg13g2_dllrq_1
 set tie_high sg13g2_tiehi
 
 # CLOCK TREE
-# The top's own share: 2.2 ns from the clock pin to the partition clock pins, and the top's sinks
-# within 0.15 ns of the partitions' mean. The measurement runs flat, against the whole limits.
+# The neighbours are balanced to 5.1 ns, and the core tree sits just under them. Every core register
+# and SRAM clock pin, flat across the partitions, at most 5.1 ns at the slow corner, their mean at
+# least 4.6 ns. Inside that, the trunk reaches the four partition pins within 0.10 ns of each other
+# and the top's own sinks lie within 0.15 ns of the partitions' mean.
 set clock_insertion_budget 5.1
+set clock_mean_floor 4.6
 set clock_skew_budget 0.7
-set trunk_insertion_budget 2.2
+set clock_budget_corner slow
 set trunk_spread_budget 0.10
 set top_sink_budget 0.15
 set clock_max_skew 0.10
 set clock_ports {core_clk cam_pclk hclk}
 
+# ROOT DELAY
+# Estimated at the clock tree, the top's mean register arrival comes out about 0.15 ns under the
+# routed and extracted one, so the target keeps that much and half the skew below the limit.
+set main_clock core_clk
+set main_clock_target 4.60
+set root_delay_cell sg13g2_dlygate4sd3_1
+set root_delay_step 0.59
+set root_trim_cell sg13g2_buf_2
+set root_trim_step 0.10
+set root_delay_limit 12
+
+# RESULT STREAM SINKS
+# The result stream's registers, its FIFO control copies included, sit in a window at the top of
+# the tree, so that neither res_ready setup nor res_* hold is lost against the neighbours' clock.
+# Their branches came out 0.10 to 0.22 ns later routed than estimated, one branch from another,
+# which is wider than the window allows. The target is held low enough to keep every sink under
+# the insertion limit.
+set result_ports {res_*}
+set neighbour_latency 5.1
+set result_stream_pattern {^u_result_stream[./]}
+set result_clock_window {4.95 5.1}
+set result_clock_target 4.83
+set result_lift_cell sg13g2_buf_2
+set result_lift_step 0.115
+set result_lift_spread 0.03
+set result_lift_limit 4
+set result_lift_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set result_lift_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+
 # The pixel and fabric trees are delayed to the core tree's mean for shift mode, where one tester
 # clock drives all three ports.
-set main_clock core_clk
 set balanced_clocks {cam_pclk hclk}
-set balance_cell sg13g2_dlygate4sd3_1
-set balance_cell_delay 0.66
-set balance_cell_limit 6
 # Buffers ahead of each partition's clock pin hold the partitions' mean register arrival to the top's
 set entry_cell sg13g2_buf_8
 set entry_cell_delay 0.10
