@@ -55,11 +55,11 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
     if grep -q '^$(1) FAIL' $(2); then echo "bad input rejected: $(3)"; else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
 
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
-.PHONY: flat_timing reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad
+.PHONY: flat_timing result_stream_timing reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
 .PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
 
-checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing
-checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
+checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing
+checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
     measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad
 
 # RESET X CHECK
@@ -175,6 +175,42 @@ flat_timing_bad: $(CHECKS_DIR)/netlists/conv_engine_6_place.v $(PARTITION_BUILD)
 	    if grep -q '^FAIL flat timing: .* has no nominal capacitance unit' $(FLAT_BAD_DIR)/scaled.log; then \
 	        echo "bad input rejected: partition parasitics already scaled"; \
 	    else echo "FAIL bad input not rejected: partition parasitics already scaled"; exit 1; fi
+
+# RESULT STREAM
+# res_* and res_ready against a clock with the neighbours' latency, flat at both corners. The
+# script names the inputs that it lacks and fails.
+RESULT_DIR := $(CHECKS_DIR)/result_stream
+result_stream_lines = grep -E '^(FAIL|pass|tree|neighbours|budgets|worst) |^res_' $(1)
+
+result_stream_timing:
+	mkdir -p $(RESULT_DIR)
+	REPORT=$(RESULT_DIR)/result_stream.rpt $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_DIR)/result_stream.log 2>&1; \
+	    status=$$?; $(call result_stream_lines,$(RESULT_DIR)/result_stream.log); \
+	    grep -q '^pass result stream timing' $(RESULT_DIR)/result_stream.log && exit $$status; exit 1
+
+# Two bad inputs, made by edits of the routed top's netlist and constraints. Every delay cell of
+# the core clock's root delay becomes a buffer, which leaves the tree about 2 ns early, near where
+# it stood before it was balanced to the neighbours. A copy of the functional constraints turns
+# pessimism removal off at its end.
+RESULT_BAD_DIR := $(CHECKS_DIR)/result_stream_bad
+
+result_stream_timing_bad: $(ENGINE_BUILD)/final.v
+	mkdir -p $(RESULT_BAD_DIR)
+	sed -E 's/^( *)sg13g2_dlygate4sd[0-9]_1( core_clk_delay[0-9]* )/\1sg13g2_buf_2\2/' $< > $(RESULT_BAD_DIR)/early_tree.v
+	! cmp -s $< $(RESULT_BAD_DIR)/early_tree.v
+	TOP_NETLIST=$(RESULT_BAD_DIR)/early_tree.v REPORT=$(RESULT_BAD_DIR)/early_tree.rpt \
+	    $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_BAD_DIR)/early_tree.log 2>&1; \
+	    $(call result_stream_lines,$(RESULT_BAD_DIR)/early_tree.log); \
+	    if grep -q '^FAIL result stream timing: negative slack' $(RESULT_BAD_DIR)/early_tree.log; then \
+	        echo "bad input rejected: core tree without its root delay"; \
+	    else echo "FAIL bad input not rejected: core tree without its root delay"; exit 1; fi
+	{ cat constraints/conv_engine/func.sdc; echo 'set ::sta_crpr_enabled 0'; } > $(RESULT_BAD_DIR)/no_removal.sdc
+	CONSTRAINTS=$(RESULT_BAD_DIR)/no_removal.sdc REPORT=$(RESULT_BAD_DIR)/no_removal.rpt \
+	    $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_BAD_DIR)/no_removal.log 2>&1; \
+	    $(call result_stream_lines,$(RESULT_BAD_DIR)/no_removal.log); \
+	    if grep -q '^FAIL result stream timing: common-path pessimism removal is off' $(RESULT_BAD_DIR)/no_removal.log; then \
+	        echo "bad input rejected: constraints that turn pessimism removal off"; \
+	    else echo "FAIL bad input not rejected: constraints that turn pessimism removal off"; exit 1; fi
 
 # LAYOUT CHECKS
 # The flow's own target runs on each bad input, in the folder of that input, so that the level's
