@@ -128,7 +128,9 @@ First review
        5.1 ns.
      - medium
      - 0.25 ns in a partition, 0.10 ns between partition pins, 0.15 ns for
-       the top's sinks; insertion 2.2 ns and 2.4 ns with 0.5 ns kept.
+       the top's sinks (worst pair 0.50 ns). After the balance to the
+       neighbours (S5), insertion is at most 5.1 ns flat with its mean at
+       least 4.6 ns, and at most 2.4 ns inside a partition.
      - The flat clock measurement after each clock tree.
 
 Second review
@@ -182,3 +184,25 @@ Second review
      - Padded taps issue no read; the read register compares only in the
        cycle after a read.
      - ``test=random`` on RTL; gate-level runs from random starts.
+   * - S5
+     - The CPU and memory subsystem beside the block are balanced to
+       5.1 ns, while the block's core sinks sat at about 2.3 ns. Sign-off
+       times the ports from the block's own mean arrival, so against the
+       neighbours ``res_ready`` had about 2.8 ns less setup and ``res_*``
+       about 2.8 ns less hold than it showed. Against a clock with the
+       neighbours' latency that tree reads -1.13 ns of ``res_ready`` setup
+       and -2.27 ns of ``res_data`` hold at the slow corner.
+     - high
+     - Root delay between the core clock port and the trunk, ahead of any
+       branch, so that every core sink is at most 5.1 ns and their mean at
+       least 4.6 ns. The result stream's registers are lifted into 4.95 to
+       5.1 ns by buffers ahead of their own branches. Pessimism removal is
+       turned on explicitly in every timing run, which stops where it is
+       off, since 2.7 ns of shared delay with 5% derates would otherwise
+       cost about 0.27 ns on every core path. The pixel and fabric trees
+       follow the core tree's mean for shift mode.
+     - ``make measure_clock`` (insertion, mean and the result window) and
+       ``make result_stream_timing``, both corners against the neighbours'
+       clock, with the removal credit of one core path in its report.
+       ``make result_stream_timing_bad``: the tree without its root delay
+       and constraints that turn removal off both fail.

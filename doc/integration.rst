@@ -41,10 +41,22 @@ Clocks and resets
 * ``core_clk`` 120 MHz, ``cam_pclk`` 50 MHz from the camera, ``hclk`` 60 MHz
   from the fabric; the three are asynchronous to each other. In scan shift
   all three carry the 25 MHz scan clock.
-* Insertion delay from the ``core_clk`` pin to every core register and SRAM
-  clock pin is at most 5.1 ns, so the CPU and memory subsystem beside the
-  block can be balanced to that figure. Skew within the core domain is at
-  most 0.7 ns.
+* The CPU and memory subsystem beside the block are balanced to 5.1 ns at
+  the slow corner, and the block's core tree is placed just under them.
+  Every core register and SRAM clock pin is at most 5.1 ns from the
+  ``core_clk`` pin, their mean at least 4.6 ns, and skew within the core
+  domain at most 0.7 ns. The result stream's registers are held to 4.95 to
+  5.1 ns.
+* Most of the block's insertion is root delay beside the clock pin, which
+  every core path shares. The block is timed with common-path pessimism
+  removal, and chip timing must use it too. Without it the shared delay
+  costs about 0.27 ns of setup on every core path.
+* ``res_*`` and ``res_ready`` are timed against the neighbours' clock with
+  the 5% derates on the block's whole tree. At the fast corner the
+  neighbours' latency is taken as 5.1 ns times the ratio of the block's own
+  mean core arrival, fast over slow (about 0.43). This is an assumption of
+  the hand-off, which holds only where the neighbours' tree scales between
+  the corners as the block's does, and the chip team must confirm it.
 * ``core_rst_n`` and ``cam_rst_n`` may assert and release asynchronously;
   the block synchronizes their release. ``hresetn`` must be released in step
   with ``hclk``, as AHB-Lite provides. Each reset must be held for at least

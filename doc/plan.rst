@@ -577,9 +577,9 @@ Top
   the register port, the configuration, the three sequencers, the broadcast
   registers and the tile loader, in three set regions with 20 um strips
   between them.
-* The clock pin is on the west edge at the spine. The trunk runs along the
-  spine to the centre, where short branches reach the four partition clock
-  pins.
+* The clock pin is on the west edge at the spine, with the root delay
+  beside it in the common region. The trunk runs along the spine to the
+  centre, where short branches reach the four partition clock pins.
 
 Power grid and layers
 ---------------------
@@ -613,16 +613,46 @@ Budgets
    * - budget
      - split
    * - clock insertion, 5.1 ns
-     - top trunk to the partition clock pins at most 2.2 ns, partition pin to
-       its registers and SRAM clocks at most 2.4 ns, 0.5 ns kept
+     - every core register and SRAM clock pin at most 5.1 ns and their mean
+       at least 4.6 ns, flat across the partitions; about 2.7 ns of it is
+       root delay ahead of the trunk's first branch, the partition pin to its
+       own registers and SRAM clocks at most 2.4 ns
+   * - result stream sinks
+     - 4.95 to 5.1 ns, the result FIFO's control copies included
    * - core skew, 0.7 ns
      - inside a partition 0.25 ns, between the four partition pins 0.10 ns,
-       the top's own sinks within 0.15 ns of the partitions' mean; worst pair
-       0.50 ns
+       the top's own sinks within 0.15 ns of the partitions' mean except the
+       result stream's, which keep to their window
    * - static IR drop, 3%
      - partition 1.0%, top 2.0%
    * - cells
      - partition 17,000, top 12,000, 80,000 in all
+
+Clock figures are late arrivals at the slow corner with the 5% derates,
+over the extracted layout.
+
+The CPU and memory subsystem beside the block are balanced to 5.1 ns, so
+the core tree is placed just under that figure. The added delay sits at the
+root, between the clock pin and the tree's root buffer, where every core
+path shares it. With 5% early and late derates and no common-path pessimism
+removal, 2.7 ns of shared delay would cost about 0.27 ns of setup at the
+slow corner and 0.12 ns of hold at the fast corner on every core path.
+Removal is therefore turned on in every timing run of the flow, in the flat
+timing and in the timing views, and each of them stops when it finds it
+off.
+
+Only the result stream meets the neighbours' clock. A result register
+anywhere in the 0.7 ns skew window would lose up to 0.6 ns of ``res_ready``
+setup or 0.2 ns of ``res_*`` hold against them, so its registers sit in a
+window at the top of the tree. The ports are also timed at both corners
+against a clock that carries the neighbours' latency: 5.1 ns at the slow
+corner, and at the fast corner 5.1 ns times the block's own tree ratio
+(mean arrival fast over slow). The 5% derates stay on the block's whole
+tree there, since none of it is shared with the neighbours.
+
+In ``shift`` mode one tester clock drives all three clock ports, so the
+``cam_pclk`` and ``hclk`` trees are delayed at their roots to the core
+tree's mean arrival as well.
 
 The core period of 8.333 ns leaves about 7.7 ns for logic and wire at the
 slow corner after 0.25 ns of setup uncertainty and 5% derates. The SRAM
