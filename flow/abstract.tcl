@@ -21,8 +21,22 @@ enable_pessimism_removal
 read_sdc $constraints(func)
 if {![pessimism_removal_on]} { error "abstract: common-path pessimism removal is off after the constraints" }
 if {$routed} {
+    # The extraction is nominal; the view reads a copy whose capacitance unit carries the corner's
+    # scale, as sign-off's extraction of the partition does.
     foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    extract_parasitics -ext_model_file $extraction_rules
+    set nominal_file $build_dir/abstract_$corner.spef
+    write_spef $nominal_file
+    set input [open $nominal_file]
+    set nominal [read $input]
+    close $input
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $capacitance_scale $corner] PF" scaled]} {
+        error "abstract: $nominal_file has no nominal capacitance unit to scale"
+    }
+    set output [open $nominal_file w]
+    puts -nonewline $output $scaled
+    close $output
+    read_spef $nominal_file
 } else {
     source $rc_script
     estimate_parasitics -placement

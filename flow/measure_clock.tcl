@@ -6,8 +6,25 @@ source $flow_dir/clock_nets.tcl
 set corner $::env(CORNER)
 
 # A partition is read from its DEF and extracted. The top is timed flat from the netlists and SPEF
-# files of both levels, so that every register inside the partitions counts too.
+# files of both levels, so that every register inside the partitions counts too. Every extraction is
+# nominal, and each is read as a copy whose capacitance unit carries the corner's scale, as sign-off
+# and the flat timing read it.
 set ::clock_tree_built 1
+proc read_scaled {file label {path ""}} {
+    set input [open $file]
+    set nominal [read $input]
+    close $input
+    set scale [dict get $::capacitance_scale $::corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+        puts "FAIL clock: $file has no nominal capacitance unit to scale"
+        exit 1
+    }
+    set copy $::env(BUILD_DIR)/measure_clock_${label}_$::corner.spef
+    set output [open $copy w]
+    puts -nonewline $output $scaled
+    close $output
+    if {$path eq ""} { read_spef $copy } else { read_spef -path $path $copy }
+}
 if {[info exists partition_master]} {
     read_lef $tech_lef
     foreach lef $cell_lefs { if {[file rootname [file tail $lef]] ne $partition_master} { read_lef $lef } }
@@ -17,9 +34,9 @@ if {[info exists partition_master]} {
     link_design -hier $level
     read_sdc $constraints(func)
     set_propagated_clock [all_clocks]
-    read_spef $::env(SPEF)
-    foreach {instance column row orientation} $partition_places { read_spef -path $instance $::env(PARTITION_SPEF) }
-    set parasitics "flat, extracted"
+    read_scaled $::env(SPEF) top
+    foreach {instance column row orientation} $partition_places { read_scaled $::env(PARTITION_SPEF) partition $instance }
+    set parasitics "flat, extracted, capacitance scaled for the corner"
 } else {
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
@@ -30,8 +47,10 @@ if {[info exists partition_master]} {
     set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
     if {[$clock_net getWire] ne "NULL"} {
         foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-        extract_parasitics -for_timing -ext_model_file $extraction_rules
-        set parasitics extracted
+        extract_parasitics -ext_model_file $extraction_rules
+        write_spef $::env(BUILD_DIR)/measure_clock_nominal_$corner.spef
+        read_scaled $::env(BUILD_DIR)/measure_clock_nominal_$corner.spef level
+        set parasitics "extracted, capacitance scaled for the corner"
     } else {
         source $rc_script
         estimate_parasitics -placement

@@ -131,9 +131,10 @@ set clock_ports {core_clk cam_pclk hclk}
 
 # ROOT DELAY
 # Estimated at the clock tree, the top's mean register arrival comes out about 0.15 ns under the
-# routed and extracted one, so the target keeps that much and half the skew below the limit.
+# routed and extracted one, and the slow corner's capacitance scale adds about 0.09 ns more, so the
+# target keeps that much and half the skew below the limit.
 set main_clock core_clk
-set main_clock_target 4.60
+set main_clock_target 4.51
 set root_delay_cell sg13g2_dlygate4sd3_1
 set root_delay_step 0.59
 set root_trim_cell sg13g2_buf_2
@@ -150,7 +151,7 @@ set result_ports {res_*}
 set neighbour_latency 5.1
 set result_stream_pattern {^u_result_stream[./]}
 set result_clock_window {4.95 5.1}
-set result_clock_target 4.83
+set result_clock_target 4.74
 set result_lift_cell sg13g2_buf_2
 set result_lift_step 0.115
 set result_lift_spread 0.03
