@@ -698,41 +698,42 @@ area, as placed before the clock tree, without padding.
 Outlines
 --------
 
-RTL freeze is declared with the RTL of commit d0e388d. From here on an RTL
-change needs a reason from a report, a review row or a failing test, named in
-its commit and its run record. One top-level change has been made since, in
-ccf8a27: ``hresetn`` no longer resets the core side of the register
-handshake (run record of the first whole sign-off). The partition's RTL has not changed since its
-first synthesis, so its frozen netlist gives the same figures as the first
-one (run record of the first placement), and the outlines below are fixed in the
-flow's settings. The top's outline follows from the partitions, the channels
-and the spine, and not from its own netlist.
+RTL freeze is declared again with the RTL of commit 5e6dbd6, which has three
+lanes, the camera reset that reaches the pixel FIFO's core side only through
+its synchronizer, and the result FIFO's upset target. From here on an RTL
+change needs a reason from a report, a review row or a failing test, named
+in its commit and its run record. The first freeze (commit d0e388d, four
+lanes) ended with the sizing rule of Revision 2 of the plan and the two
+pending rows that the reset and upset changes close. The outlines below are
+derived from the frozen netlists and fixed in the flow's settings.
 
-Partition: the netlist holds 242,622 um2 of standard cells and three SRAMs
-of 239,160 um2, 481,782 um2 in all. At 52% that asks for 926,502 um2 of
-core. A 3:2 rectangle of that area is about 1179 x 786 um. The height is
-rounded to 52 steps of 15.12 um, 786.24 um, and the core keeps one row at
-each edge clear, 778.68 um of rows. The width is two strap offsets of
-12.48 um plus 23 TopMetal1 pitches of 50.4 um, 1184.16 um, so VDD and VSS
-straps map onto themselves under mirroring. The core is then
-1184.16 x 778.68 um at 52.25% utilization, aspect 1.506.
+Partition: the netlist holds 219,009 um2 of standard cells and three SRAMs
+of 239,160 um2, 458,169 um2 in all. At 52% that asks for 881,094 um2 of
+core. The outline search takes heights in steps of 15.12 um and widths of
+two strap offsets of 12.48 um plus whole TopMetal1 pitches of 50.4 um, so
+VDD and VSS straps map onto themselves under mirroring, and keeps the aspect
+within 0.05 of 3:2. It picks 51 steps and 22 pitches, 1133.76 x 771.12 um.
+The core keeps one row at each edge clear, 763.56 um of rows, at 52.93%
+utilization and aspect 1.470.
 
-Inside it, from the pin edge: the common band of 34.02 um (8 rows), copy 0
-(62 rows, 234.36 um), a 22.68 um strip (6 rows), copy 1, a strip and copy 2.
+Inside it, from the pin edge: the common band of 37.8 um (10 rows), copy 0
+(60 rows, 226.8 um), a 22.68 um strip (6 rows), copy 1, a strip and copy 2.
 The strips are 22.68 um, the smallest whole number of rows above 20 um.
 
-Top: two partition widths and a channel of 25.44 um give 2393.76 um; the
+Top: two partition widths and a channel of 25.44 um give 2292.96 um; the
 channel is the smallest at least 20 um for which the east partitions start a
-whole number of strap pitches from the west ones (1209.6 um = 24 x 50.4 um),
-and stays under 30 um. Two partition heights and a spine of 635.04 um
-(42 x 15.12 um) give 2207.52 um. The die is 2393.76 x 2207.52 um, and the
-core is the whole die, since no ring is drawn.
+whole number of strap pitches from the west ones (1159.2 um = 23 x 50.4 um),
+and stays under 30 um. Two partition heights and a spine of 725.76 um
+(48 x 15.12 um) give 2268.00 um. The die is 2292.96 x 2268.00 um,
+5,200,433 um2, and the core is the whole die, since no ring is drawn.
 
-The spine was first 604.8 um (40 steps), which held the set bands at 48.5%.
-Keeping each voter apart in synthesis put about 560 cells more into each
-band (51.5%), and detailed routing no longer closed. Two more steps bring
-the bands back to 48 to 49% and global route congestion from 7,592 to 2,190
-overflowing edges, and the route closes.
+The first plan's spine of 635.04 um held the set bands at 48 to 49% with
+the wider four-lane partitions. With the die about 100 um narrower the same
+spine put them at 55%, so it takes six more steps, and the bands are at 48.1
+to 48.4%. The east partitions' pin clusters now reach 29 um under the weight
+data macros, whose corners at the spine edges overflowed in global route.
+The macros stand eight rows (30.24 um) in from the spine edges, and global
+route passes with no gcell edge short of tracks.
 
 Partition
 ---------
@@ -745,7 +746,7 @@ Partition
   nearest it, with a 20 um strip between neighbours that holds no copy cell.
   Each band holds its copy's SRAM at its west end, pin edge towards the
   band's logic.
-* The common part lies in a band of about 30 um along the pin edge.
+* The common part lies in a band of at least 30 um along the pin edge.
 * All ports sit in a cluster at the east end of the pin edge, with the clock
   pin.
 
@@ -755,7 +756,8 @@ Top
 * ``u_part0`` above the spine at the west (R0), ``u_part1`` above at the
   east (MY), ``u_part2`` below at the west (MX), ``u_part3`` below at the
   east (R180), so every pin cluster faces the spine next to the die centre.
-  The channel between partitions is 20 um, within the limit of 30 um.
+  The channel between partitions is at least 20 um (25.44 um), within the
+  limit of 30 um.
 * The spine, about 635 um tall, holds the two line buffers stacked at its
   west end with the camera port and line writer between them, and the weight
   store at its east end (the two 512x64 macros stacked, the 512x16 beside
