@@ -21,6 +21,67 @@ foreach inst [$block getInsts] {
 puts "port buffers: $port_buffers in the common region"
 detailed_placement
 
+# PARTITION BRANCHES
+# A net that reaches partition pins and many top registers, such as a core reset, reaches the pins
+# through the fanout tree that placement built for all its loads, which crossed the spine through
+# 30 buffers. The partition pins are taken off that tree onto a buffer of their own, beside the
+# tree's root driver.
+proc tree_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return [list $net $driver] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+proc tree_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            incr loads [tree_loads [[$inst findITerm X] getNet]]
+        } else {
+            incr loads
+        }
+    }
+    return $loads
+}
+if {[info exists partition_places]} {
+    set buffer_master [[ord::get_db] findMaster $partition_branch_cell]
+    set branch_loads {}
+    foreach {name column row orientation} $partition_places {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            lassign [tree_root $net] root driver
+            if {$root eq $net || $driver eq "" || [tree_loads $root] <= $partition_branch_fanout} continue
+            dict lappend branch_loads [$root getName] $iterm
+        }
+    }
+    set branches 0
+    dict for {root_name iterms} $branch_loads {
+        set root [$block findNet $root_name]
+        lassign [tree_root $root] root driver
+        set buffer [odb::dbInst_create $block $buffer_master partition_branch_$branches]
+        set branch [odb::dbNet_create $block partition_branch_$branches]
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm X] connect $branch
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        incr branches
+    }
+    puts "partition branches: $branches nets reach the partition pins through a buffer of their own"
+    if {$branches} {
+        puts "regions: [assign_new_cells] branch buffers joined a region"
+        detailed_placement
+    }
+}
+
 # CLOCK TREE
 # Trunk nets get their own rule below, so the builder adds none.
 estimate_parasitics -placement

@@ -167,6 +167,10 @@ set entry_cell sg13g2_buf_8
 set entry_cell_delay 0.10
 set entry_cell_limit 3
 
+# PARTITION BRANCHES
+set partition_branch_fanout 16
+set partition_branch_cell sg13g2_buf_8
+
 # TIMING REPAIR
 # The broadcast and drain nets cross the spine, and a tight slew limit buffers them into more wire
 # than the spine's horizontal tracks hold. The top keeps to a looser one.
