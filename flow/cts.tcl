@@ -108,7 +108,7 @@ if {[info exists partition_master]} {
             set pin [get_pins $name/core_clk]
             set total [expr {$total + [[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival] * 1e9}]
         }
-        set gap [expr {[mean_flop_arrival $main_clock slow] - $total / [llength $partitions] - $internal}]
+        set gap [expr {[mean_flop_arrival $main_clock slow] + $entry_lead - $total / [llength $partitions] - $internal}]
         if {$gap < $entry_cell_delay / 2} break
         # Each buffer stands beside the one that drives it, so that the four branches keep their wires.
         foreach name $partitions {

@@ -134,7 +134,7 @@ set clock_ports {core_clk cam_pclk hclk}
 # routed and extracted one, and the slow corner's capacitance scale adds about 0.09 ns more, so the
 # target keeps that much and half the skew below the limit.
 set main_clock core_clk
-set main_clock_target 4.51
+set main_clock_target 4.43
 set root_delay_cell sg13g2_dlygate4sd3_1
 set root_delay_step 0.59
 set root_trim_cell sg13g2_buf_2
@@ -151,7 +151,7 @@ set result_ports {res_*}
 set neighbour_latency 5.1
 set result_stream_pattern {^u_result_stream[./]}
 set result_clock_window {4.95 5.1}
-set result_clock_target 4.74
+set result_clock_target 4.62
 set result_lift_cell sg13g2_buf_2
 set result_lift_step 0.115
 set result_lift_spread 0.03
@@ -166,6 +166,9 @@ set balanced_clocks {cam_pclk hclk}
 set entry_cell sg13g2_buf_8
 set entry_cell_delay 0.10
 set entry_cell_limit 3
+# Routed, the top's own sinks come out up to 0.2 ns later than the partitions' mean at the slow
+# corner, against 0.03 ns earlier, so the partitions are held that much later than the estimate.
+set entry_lead 0.08
 
 # PARTITION BRANCHES
 set partition_branch_fanout 16
