@@ -129,6 +129,18 @@ foreach pin [dict keys $flagged] {
     dict set new_cells [$diode getName] 1
 }
 if {[dict size $flagged]} { lappend repairs antennas }
+
+# RESULT STREAM CLOCK
+# The result stream's branches are trimmed into their window on the routed arrivals.
+set trim_plan {}
+if {[info exists result_clock_window]} {
+    source $flow_dir/clock_trim.tcl
+    trim_report before
+    set trim_plan [trim_plan]
+    if {$trim_stuck} { puts "eco: $trim_stuck result branches late behind a shared driver, left as they are" }
+    if {[llength $trim_plan]} { lappend repairs clock }
+}
+
 puts "eco: [dict size $flagged] pins flagged by the antenna report"
 puts "eco: repairs for [expr {[llength $repairs] ? [join $repairs {, }] : {nothing}}]"
 
@@ -159,6 +171,11 @@ if {[llength $repairs]} {
     global_route -start_incremental
     foreach net [dict values $diode_nets] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
     tool_hook repair
+    if {"clock" in $repairs} {
+        puts "eco: clock trim changed [trim_result_clock $trim_plan] cells"
+        reread_parasitics
+        foreach repair [failing] { if {$repair ni $repairs} { lappend repairs $repair } }
+    }
     if {"limits" in $repairs} { repair_design }
     if {"setup" in $repairs} { repair_timing -setup -setup_margin $eco_setup_margin }
     if {"hold" in $repairs} { repair_timing -hold -hold_margin $eco_hold_margin }
@@ -213,6 +230,7 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
 read_parasitics 1
 report_scenes after
+if {[info exists result_clock_window]} { trim_report after }
 set timing $build_dir/eco_timing.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $timing
 report_checks -path_delay min -group_path_count 10 -format end >> $timing

@@ -158,6 +158,15 @@ set result_lift_spread 0.03
 set result_lift_limit 4
 set result_lift_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set result_lift_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+# After routing, the ECO trims each branch into the window with a margin on both sides, which
+# covers what the estimated wires of a new trim cell miss. The first cell is the one inserted.
+# Delay cells drive two sinks at most. A branch's own inverters keep to inverters, and sizing
+# reaches four cells up from its sinks.
+set result_trim_margin 0.02
+set result_trim_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set result_trim_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+set result_trim_delay_fanout 2
+set result_trim_levels 4
 
 # The pixel and fabric trees are delayed to the core tree's mean for shift mode, where one tester
 # clock drives all three ports.
