@@ -8,7 +8,7 @@ These notes are for the chip team that places the convolution engine
 Outline and pins
 ================
 
-* The block is 2393.76 x 2207.52 um. Its origin and every internal grid
+* The block is 2292.96 x 2268.00 um. Its origin and every internal grid
   (rows of 3.78 um, TopMetal1 straps at a pitch of 50.4 um with offset
   12.48 um, Metal5 tracks at 0.42 um with offset 0) are on the chip's
   1.68 um grid, so the block may be placed at any multiple of 1.68 um.
@@ -95,7 +95,57 @@ Clocks and resets
 * ``core_rst_n`` and ``cam_rst_n`` may assert and release asynchronously;
   the block synchronizes their release. ``hresetn`` must be released in step
   with ``hclk``, as AHB-Lite provides. Each reset must be held for at least
-  100 ns.
+  100 ns, five periods of the pixel clock.
+
+Each reset may be used alone. What it clears is given in "Convolution
+engine: design specification" (What a reset of one domain alone does); in
+short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - all core logic, the result FIFO, both sides of the pixel FIFO and the
+       camera port
+     - SRAM contents; the configuration must be written again
+   * - ``cam_rst_n``
+     - the camera port and the pixel FIFO's write side at once, its core side
+       through a synchronizer; the line in progress is dropped
+     - everything else; an armed capture restarts at the next frame start
+   * - ``hresetn``
+     - the AHB-Lite port and its request
+     - everything else
+
+While the logic behind a port is in reset the port takes no transfer: the
+register port answers ``ERROR``, the camera port drops pixels and
+``res_valid`` stays low.
+
+Scan
+====
+
+* 36 chains: ``scan_in[35:0]`` on the west edge and ``scan_out[35:0]`` on
+  the east edge. Partition ``p`` holds chains ``8p`` to ``8p+7`` of 167 flops
+  each, and the top holds chains 32 to 35 of 1,011 flops each, so a shift
+  takes 1,011 scan clock cycles.
+* In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and all three
+  clock ports carry the scan clock, at most 25 MHz. ``test_mode`` also makes
+  every reset synchronizer pass its raw reset port, so the resets are
+  controlled from the pins during test.
+* In functional use both are 0. A chain changes clock domain only through a
+  lockup latch.
+
+What the block leaves to the chip
+=================================
+
+* TopMetal2 over the whole outline. The block draws nothing on it, and the
+  chip's grid on it reaches the block's TopMetal1 straps.
+* The reserved Metal5 tracks, one in four, for the chip's own routing over
+  the block.
+* The balance of its neighbours' clock to 5.1 ns, and the supply drop of
+  its own grid within its budget.
 
 Port timing
 ===========
