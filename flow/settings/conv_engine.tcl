@@ -151,7 +151,7 @@ set result_ports {res_*}
 set neighbour_latency 5.1
 set result_stream_pattern {^u_result_stream[./]}
 set result_clock_window {4.95 5.1}
-set result_clock_target 4.62
+set result_clock_target 4.68
 set result_lift_cell sg13g2_buf_2
 set result_lift_step 0.115
 set result_lift_spread 0.03
@@ -184,6 +184,9 @@ set partition_branch_fanout 16
 set partition_branch_cell sg13g2_buf_8
 
 # TIMING REPAIR
+# The weight macros' data inputs missed hold at the fast corner by 0.01 ns after the ECO's repair at
+# the kit's margin of 0.05 ns, so the top's ECO keeps more.
+set eco_hold_margin 0.08
 # The broadcast and drain nets cross the spine, and a tight slew limit buffers them into more wire
 # than the spine's horizontal tracks hold. The top keeps to a looser one.
 set repair_max_slew 1.5
