@@ -94,13 +94,18 @@ set weight_check [spine_macros $weight_check_pattern $weight_check_master]
 if {[llength $line_buffers] != 2} { fail "[llength $line_buffers] line buffers found" }
 if {[llength $weight_data] != 2} { fail "[llength $weight_data] weight data macros found" }
 if {[llength $weight_check] != 1} { fail "[llength $weight_check] check macros found" }
+# The weight data macros stand their gap in from the spine edges, the others on them.
+set data_gap [dbu_value $weight_data_gap]
 foreach inst [concat $line_buffers $weight_data $weight_check] {
     set name [$inst getName]
     set box [$inst getBBox]
+    set gap [expr {$inst in $weight_data ? $data_gap : 0}]
+    set south [expr {$spine_bottom + $gap}]
+    set north [expr {$spine_top - $gap}]
     if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} { fail "$name lies outside the spine"; continue }
-    if {[$box yMin] == $spine_bottom && [$inst getOrient] ne "MX"} { fail "$name at the south edge is [$inst getOrient], its pins must face north (MX)" }
-    if {[$box yMax] == $spine_top && [$inst getOrient] ne "R0"} { fail "$name at the north edge is [$inst getOrient], its pins must face south (R0)" }
-    if {[$box yMin] != $spine_bottom && [$box yMax] != $spine_top} { fail "$name touches neither spine edge" }
+    if {[$box yMin] == $south && [$inst getOrient] ne "MX"} { fail "$name at the south edge is [$inst getOrient], its pins must face north (MX)" }
+    if {[$box yMax] == $north && [$inst getOrient] ne "R0"} { fail "$name at the north edge is [$inst getOrient], its pins must face south (R0)" }
+    if {[$box yMin] != $south && [$box yMax] != $north} { fail "$name stands neither at the south nor the north edge of the spine, less its gap" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
     if {$inst in $line_buffers && [$box xMin] != [$die xMin]} { fail "line buffer $name is not at the west edge" }
     if {$inst in $weight_data && [$box xMax] != [$die xMax]} { fail "weight macro $name is not at the east edge" }
