@@ -63,7 +63,7 @@ if {[info exists partition_places]} {
     dict for {root_name iterms} $branch_loads {
         set root [$block findNet $root_name]
         lassign [tree_root $root] root driver
-        set buffer [odb::dbInst_create $block $buffer_master partition_branch_$branches]
+        set buffer [odb::dbInst_create $block $buffer_master partition_branch_buffer_$branches]
         set branch [odb::dbNet_create $block partition_branch_$branches]
         [$buffer findITerm A] connect $root
         [$buffer findITerm X] connect $branch
