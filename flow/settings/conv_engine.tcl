@@ -163,7 +163,9 @@ set result_lift_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 # Delay cells drive two sinks at most. A branch's own inverters keep to inverters, and sizing
 # reaches four cells up from its sinks.
 set result_trim_margin 0.02
-set result_trim_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# A leaf buffer sized down to sg13g2_buf_1 drove nine register clock pins at 154 ps of slew at the
+# typical corner, over sign-off's 150 ps, so the trim does not take it.
+set result_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set result_trim_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set result_trim_delay_fanout 2
 set result_trim_levels 4
