@@ -131,3 +131,73 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 0
      - 0 (router and kit deck with its extra rules)
      - 498,990 placed
+   * - three lanes, first outline
+     - ``conv_partition``
+     - e614077
+     - GDS, own checks
+     - +0.784 (ECO)
+     - 0
+     - +0.090 (ECO)
+     - 0
+     - 0 (router)
+     - trunk net on Metal2 and Metal3 after the antenna repair; aspect 1.442
+   * - ``conv_partition``
+     - ``conv_partition``
+     - 457c99e
+     - GDS, whole sign-off, PASS
+     - +0.669
+     - 0
+     - +0.087
+     - 0
+     - 0 (router and kit deck)
+     - 279,000 placed
+   * - spine of 48 steps
+     - ``conv_engine``
+     - f3f76e9
+     - global route
+     - not read
+     - not read
+     - not read
+     - 76 gcell edges short, trunk rule dropped on 78 nets
+     - not run
+     - weight macros' corners over the east partitions' pins
+   * - weight macros eight rows in
+     - ``conv_engine``
+     - f3f76e9
+     - GDS, ECO, own checks
+     - +0.248 (ECO)
+     - 0
+     - +0.052 (ECO)
+     - 0 edges short
+     - 0 (router)
+     - trunk net off its layers after the ECO's diode
+   * - root delay, scaled clock measurement
+     - ``conv_engine``
+     - 40a295f
+     - GDS, ECO, own checks
+     - -0.885 (ECO)
+     - -1.413
+     - +0.056 (ECO)
+     - 0 edges short
+     - 0 (router)
+     - a reset reached ``u_part3`` through 30 buffers; insertion 5.121 ns
+   * - partition branches
+     - ``conv_engine``
+     - 457c99e
+     - GDS, ECO, own checks
+     - +0.348 (ECO)
+     - 0
+     - +0.057 (ECO)
+     - 0 edges short
+     - 0 (router)
+     - insertion 5.146 ns, top sinks 0.200 ns from the partitions' mean
+   * - clock trim, lower targets
+     - ``conv_engine``
+     - a6309ec
+     - GDS, ECO, whole sign-off stopped
+     - +0.336 (ECO)
+     - 0
+     - +0.083 (ECO)
+     - 0 edges short
+     - 0 (router)
+     - sign-off's clock slew 154 ps at typical on a trimmed leaf buffer

@@ -1,34 +1,37 @@
 name,figure,value
-conv_engine,bench_busy_from_ns,113875
-conv_engine,bench_busy_to_ns,1.22931e+06
-conv_engine,bench_cycles,147525
-conv_engine,bench_macs_per_cycle,15.994
-conv_engine,cell_area_um2,498987
-conv_engine,core_area_um2,1.52013e+06
-conv_engine,die_area_um2,5.28427e+06
-conv_engine,excepted_endpoints,219
+conv_engine,bench_busy_from_ns,157061
+conv_engine,bench_busy_to_ns,1.03868e+06
+conv_engine,bench_cycles,124651
+conv_engine,bench_lanes,3
+conv_engine,bench_macs_per_cycle,11.993
+conv_engine,cell_area_um2,520515
+conv_engine,core_area_um2,1.66414e+06
+conv_engine,die_area_um2,5.20043e+06
+conv_engine,excepted_endpoints,213
 conv_engine,exceptions,13
-conv_engine,hold_slack_ns,0.090232
+conv_engine,hold_slack_ns,0.077052
+conv_engine,macs_per_lane,3.99767
 conv_engine,max_delays_ns,28.333
 conv_engine,period_ns,8.333
-conv_engine,power_mw,88.1104
-conv_engine,setup_slack_ns,0.184054
-conv_engine,synth_cells,21866
-conv_engine,timed_endpoints,29118
-conv_engine,wire_length_um,3.68773e+06
-conv_partition,bench_busy_from_ns,113875
-conv_partition,bench_busy_to_ns,1.22931e+06
-conv_partition,bench_cycles,147525
-conv_partition,bench_macs_per_cycle,15.994
-conv_partition,cell_area_um2,308103
-conv_partition,core_area_um2,922082
-conv_partition,die_area_um2,931034
+conv_engine,power_mw,78.7545
+conv_engine,setup_slack_ns,0.514015
+conv_engine,synth_cells,22277
+conv_engine,timed_endpoints,29280
+conv_engine,wire_length_um,4.10082e+06
+conv_partition,bench_busy_from_ns,157061
+conv_partition,bench_busy_to_ns,1.03868e+06
+conv_partition,bench_cycles,124651
+conv_partition,bench_lanes,3
+conv_partition,bench_macs_per_cycle,11.993
+conv_partition,cell_area_um2,278997
+conv_partition,core_area_um2,865694
+conv_partition,die_area_um2,874265
 conv_partition,excepted_endpoints,0
 conv_partition,exceptions,4
-conv_partition,hold_slack_ns,0.05901
+conv_partition,hold_slack_ns,0.08652
 conv_partition,period_ns,8.333
-conv_partition,power_mw,16.2004
-conv_partition,setup_slack_ns,0.800842
-conv_partition,synth_cells,19465
-conv_partition,timed_endpoints,8984
-conv_partition,wire_length_um,1.97092e+06
+conv_partition,power_mw,13.844
+conv_partition,setup_slack_ns,0.668742
+conv_partition,synth_cells,17386
+conv_partition,timed_endpoints,8490
+conv_partition,wire_length_um,1.89609e+06
