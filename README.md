@@ -2,67 +2,95 @@
 
 The triple-modular-redundant int8 convolution engine of a radiation-tolerant
 vision SoC, in IHP SG13G2 at 120 MHz. Four hardened partitions each hold three
-voted copies of a four-lane MAC array with its own 512x32 activation SRAM; the
+voted copies of a three-lane MAC array with its own 512x32 activation SRAM; the
 top level holds the camera port, two SEC-DED line buffers, the SEC-DED weight
 store, the AHB-Lite register port, three voted layer sequencers and the result
-stream. 17 SRAMs, about 100,000 cells as synthesized (four partitions of 19,465 and
-21,866 of the top's own).
+stream. 17 SRAMs; 91,821 cells as synthesized (four partitions of 17,386 and
+22,277 of the top's own), 117,500 as placed.
 
 ![Top level, routed](runs/conv_engine_routed.png)
 
-**Status: signed off.** Both levels are routed to GDS and give SIGNOFF PASS
-in the whole sign-off, in both modes at the slow and fast corners, from a
-clean worktree of 9b7290b (`runs/2026-12-26-signoff.rst`). `signoff/pending`
-keeps two of the project's own items, each with its cause. Three mutants of
-the top survive within the bar; the run record lists them. `make signoff` on a
-fresh clone of 6552f9a rebuilt both levels and gave the same verdicts and
-figures in 40.0 minutes, every own check passed and all 16 bad inputs were
-rejected, and `make handoff` wrote the hand-off views.
+**Status: both levels give SIGNOFF PASS; two own checks are open.** The
+whole sign-off, in both modes at the slow and fast corners, passes at
+`conv_partition` (457c99e) and `conv_engine` (b946a72), run from a clean
+worktree with `--record` (`runs/2026-12-26-three-lanes.rst`). Two of the
+project's own clock measurements are not met and stand in `signoff/pending`:
+11 of the result stream's 653 clock pins lie below their window, and the
+top's own sinks lie 0.164 ns from the partitions' mean at the slow corner
+against 0.15 ns. Release 1.0 has not been made: the fresh-clone `make signoff`
+and the `--release` runs that it needs are listed under Open items.
 
-**RTL freeze** is declared with the RTL of commit d0e388d. An RTL change from
-here on needs a reason from a report, a review row or a failing test, named in
-its commit and run record. One change has been made since: ccf8a27 takes
-`hresetn` out of the core side of the register handshake, for the crossing
-review's finding that an assertion near a core clock edge could write part of
-a register. The outlines that it fixes are derived in
-`doc/plan.rst` (Outlines): the partition 1184.16 x 786.24 um (core
-1184.16 x 778.68 um, 52.25%), the top 2393.76 x 2207.52 um (core = die).
+**RTL freeze** is declared again with the RTL of commit 5e6dbd6 (three lanes,
+the camera reset through its synchronizer, the result FIFO's upset target).
+An RTL change from here on needs a reason from a report, a review row or a
+failing test, named in its commit and run record. The outlines that it fixes
+are derived in the design specification (Outlines): the partition
+1133.76 x 771.12 um (core 1133.76 x 763.56 um, 52.93%), the top
+2292.96 x 2268.00 um (core = die).
 
 ## Targets and measured results
 
 Whole runs are named by their folder under `build/signoff/`, made from a
-clean worktree of the commit named; `runs/signoff.csv` holds their figures.
+clean worktree of the commit named, with `--record`; `runs/signoff.csv` holds
+their figures and `runs/2026-12-26-three-lanes.rst` their excerpts.
 Measurements are the project's own make targets on the same layouts.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| core clock, partition | 8.333 ns, slack >= 0 | setup +0.801 ns, hold +0.059 ns over both modes and corners | 9b7290b, `conv_partition` (PASS) |
-| core clock, top | 8.333 ns, slack >= 0 | setup +0.184 ns, hold +0.090 ns over both modes and corners | 9b7290b, `conv_engine` (PASS) |
-| flat timing across the hierarchy | slack >= 0 | setup +0.119 ns (slow), hold +0.054 ns (fast), parasitics scaled for the corner | 9b7290b layout, `make flat_timing` of ab75fd4 |
-| throughput | >= 15.5 MACs per cycle | 15.994 | 9b7290b, bench `test=workload` in both runs |
-| cells, partition | 17,000 planned, 34,000 ceiling | 18,525 logic cells, 19,465 synthesized | a039ea4, `conv_partition`; same netlist at 9b7290b |
-| cells, top's own | 12,000 planned, 24,000 ceiling | 21,866 synthesized | 9b7290b, `conv_engine` |
-| partition utilization | 52% | 52.25% at the floorplan | 9b7290b, `make check_floorplan` |
-| channel between partitions | <= 30 um | 25.44 um | 9b7290b, `make check_floorplan` |
-| partition clock tree | <= 2.4 ns, skew <= 0.25 ns | 1.299 ns, 0.182 ns (slow) | 9b7290b, `make measure_clock` |
-| top trunk to the partition pins | <= 2.2 ns, <= 0.10 ns apart | 0.957 ns, 0.048 ns (slow) | 9b7290b, `make measure_clock` |
-| top's own sinks against the partitions' mean | within 0.15 ns | 0.145 ns (slow) | 9b7290b, `make measure_clock` |
-| clock insertion, flat | <= 5.1 ns | 2.277 ns (slow) | 9b7290b, `make measure_clock` |
-| core skew, flat | <= 0.7 ns | 0.275 ns (slow) | 9b7290b, `make measure_clock` |
-| trunk wire on Metal1 to Metal3 | 0 | 0 um at both levels | 9b7290b, `make measure_trunks` |
-| trunk nets without the non-default rule | 0 | 0 at both levels (2 at a039ea4) | 9b7290b, `make measure_trunks` |
-| block shapes on reserved Metal5 tracks | 0 | 0 at both levels and in the assembled top GDS | 9b7290b, `make measure_reserved measure_reserved_gds` |
-| TopMetal2 | none | 0 shapes at both levels | 9b7290b, `make measure_top_metal` |
-| copy and set separation | >= 20 um | 22.68 um (copy bands, set bands, result copies) | 9b7290b, `make check_floorplan check_sets_routed` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.095%, top 0.157% | 9b7290b, `conv_partition`, `conv_engine` |
-| DRC, LVS | clean | clean at both levels, the kit deck's extra rules included | 9b7290b, `conv_partition`, `conv_engine` |
-| mutants | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 27/30, 17/20 | 9b7290b, `conv_partition`, `conv_engine` |
-| coverage | 90% lines and branches | 100% / 100% partition, 100% / 99.32% top | 9b7290b, `conv_partition`, `conv_engine` |
+| core clock, partition | 8.333 ns, slack >= 0 | setup +0.669 ns, hold +0.087 ns over both modes and corners | 457c99e, `conv_partition` (PASS) |
+| core clock, top | 8.333 ns, slack >= 0 | setup +0.514 ns, hold +0.077 ns over both modes and corners | b946a72, `conv_engine` (PASS) |
+| flat timing across the hierarchy | slack >= 0 | setup +0.348 ns (slow), hold +0.083 ns (fast), parasitics scaled for the corner | b946a72, `make flat_timing` |
+| result stream against the neighbours' clock | slack >= 0 at both corners | worst setup +0.861 ns (`res_data`, slow), worst hold +0.036 ns (`res_data`, fast), fast-to-slow ratio 0.427 | b946a72, `make result_stream_timing` |
+| throughput per lane | >= 3.875 MACs per cycle and lane | 3.998 (11.993 voted MACs a cycle, 3 lanes) | 457c99e and b946a72, bench `test=workload` |
+| cells, partition | 17,000 planned, 34,000 ceiling | 17,386 synthesized, 21,774 as placed | 457c99e, `conv_partition`, `make measure_cells` |
+| cells, top's own | 22,300 from its synthesis (first plan 12,000), 24,000 ceiling | 22,277 synthesized, 30,404 as placed | b946a72, `conv_engine`, `make measure_cells` |
+| cells, in all | 80,000 first planned | 91,821 synthesized, 117,500 as placed | the two rows above |
+| SRAMs | 17 | 17 (3 a partition, 5 at the top) | b946a72, `make check_floorplan` |
+| die area | <= 931,034 um2 partition, <= 5,284,274 um2 top | 874,265 um2, 5,200,433 um2 | 457c99e, b946a72 (goals) |
+| partition utilization | 52% | 52.93% at the floorplan | 457c99e, `make check_floorplan` |
+| channel between partitions | <= 30 um | 25.44 um | b946a72, `make check_floorplan` |
+| partition clock tree | <= 2.4 ns, skew <= 0.25 ns | 1.278 ns, 0.144 ns (slow) | 457c99e, `make measure_clock` |
+| clock insertion, flat | <= 5.1 ns, mean >= 4.6 ns | 5.074 ns, mean 4.787 ns (slow) | b946a72, `make measure_clock` |
+| core skew, flat | <= 0.7 ns | 0.425 ns (slow) | b946a72, `make measure_clock` |
+| result stream clock pins | 4.95 to 5.1 ns | 4.840 to 5.074 ns, 11 of 653 below (open) | b946a72, `make measure_clock` |
+| top's own sinks against the partitions' mean | within 0.15 ns | 0.164 ns at slow (open), 0.075 ns typical, 0.076 ns fast | b946a72, `make measure_clock` |
+| trunk to the partition pins | <= 0.10 ns apart | 0.060 ns (slow), trunk 3.7 ns with the root delay | b946a72, `make measure_clock` |
+| pessimism removal | on in every timing run | credit 0.338 ns on the worst core setup path | b946a72, `make result_stream_timing` |
+| trunk wire on Metal1 to Metal3 | 0 | 0 um at both levels, 0 trunk nets without the rule | 457c99e, b946a72, `make measure_trunks` |
+| block shapes on reserved Metal5 tracks | 0 | 0 at both levels and in the assembled GDS of each | 457c99e, b946a72, `make measure_reserved measure_reserved_gds` |
+| TopMetal2 | none | 0 shapes at both levels | 457c99e, b946a72, `make measure_top_metal` |
+| padding, final layout after ECO and fill | 0 cells closer than one site | 0 of 1,351 padded cells (partition), 0 of 4,238 (top) | 457c99e, b946a72, `make measure_padding` |
+| copy and set separation | >= 20 um | 22.68 um (copy bands, set bands), result copies 30.24 um | 457c99e, b946a72, `make check_floorplan check_sets_routed` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.101%, top 0.134% | 457c99e, b946a72, whole runs |
+| power, workload | none | partition 13.8 mW, block 78.8 mW | whole runs |
+| DRC, LVS | clean | clean at both levels, the kit deck's extra rules included | 457c99e, b946a72, whole runs |
+| scan | 36 chains | 36 chains shift through (1,267 cycles), partition chains of 167, top chains of 1,011 | b946a72, `make checks` |
+| mutants | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 29/30, 17/20 | 457c99e, b946a72, whole runs |
+| coverage | 90% lines and branches | 100% / 100% partition, top 100% / 99.34% | 457c99e, b946a72, whole runs |
 
 The IR drop is read with every TopMetal1 strap pin as a supply, which is how
 the chip's TopMetal2 grid reaches the block; the chip's own drop comes on top.
-The SDC sets no clock-path transition limit, so no clock-slew script of our
-own stands beside sign-off's electrical check.
+Clock figures are at the slow corner with each corner's capacitance scale, as
+sign-off reads the extraction.
+
+## Open items
+
+`signoff/pending` holds the project's own items that are not met, each with
+its figure and cause:
+
+* `result_stream_window`: 11 of 653 result stream clock pins at 4.840 to
+  4.95 ns at the slow corner, below the window of 4.95 to 5.1 ns. The routed
+  result branches miss the tree builder's estimate by 0.10 to 0.22 ns branch
+  by branch, and the ECO's clock trim finds no size that moves its last two
+  branches inside its margins.
+* `top_sink_spread`: the top's own sinks from -0.073 to +0.164 ns of the
+  partitions' mean at the slow corner, against 0.15 ns (0.075 ns at typical
+  and fast). The partition clock entries step by about 0.10 ns, so one more
+  would put the earliest top sinks near -0.17 ns.
+
+Not done yet: `make signoff` from a fresh clone at this commit, the
+`--release` runs of release 1.0, and `make handoff` on the final layouts with
+its run record (the hand-off scripts were run on the four-lane layouts).
 
 ## Layout of the repository
 
@@ -72,9 +100,10 @@ own stands beside sign-off's electrical check.
 | `tb/`, `model/` | the self-checking top-level testbench and the bit-exact reference model |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | one Tcl script per layout stage, settings by level under `flow/settings/` |
-| `tools/` | everything that names a particular tool: synthesis script, make include, notes and versions |
+| `scripts/`, `tests/` | hand-off and report scripts; the scripted faults of the bad inputs |
+| `tools/` | everything that names a particular tool: synthesis script, make includes, hooks, notes and versions |
 | `signoff/` | sign-off configuration of each level, the specification's locked limits, `pending` |
-| `designs/` | each level's design description for the sign-off command |
+| `designs/` | each level's design description and bench runs for the sign-off command |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 
@@ -83,15 +112,16 @@ own stands beside sign-off's electrical check.
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD-flow-scripts'
 platform files under `$FLOW_HOME`, Verilator, OpenROAD, KLayout, and the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
-names with their versions. Sign-off is the installed `signoff` command; only
-its SIGNOFF PASS counts as signed off.
+names with their versions and the step that each runs. Sign-off is the
+installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench and mutants at both levels, the partition through placement with equivalence, floorplan and voter checks, and the early constraint checks of both levels |
 | `make partition`, `make top` | a level through placement, with its picture |
-| `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, flat timing, the reset X check, the scan shift and every check's bad input |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block under `build/handoff` |
+| `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, flat timing, the result stream against the neighbours' clock, the reset X check, the scan shift and every check's bad input |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the block under `build/handoff`, with a manifest and the rule reports |
+| `make unit_cells` | cells of each top-level unit, from a synthesis that keeps the units apart |
 | `make bench` | the testbench at both levels through the sign-off command |
 
 `build/` holds every result and is rebuilt from committed files.
