@@ -284,881 +284,886 @@ Generated from the final DEF by ``scripts/pin_table.py`` (``make pin_tables``). 
 =============  =========  ====  ======  =============
 pin            direction  edge  layer   position (um)
 =============  =========  ====  ======  =============
-cam_pclk       input      west  Metal3  1097.040
-cam_rst_n      input      west  Metal5  1097.460
-cam_vsync      input      west  Metal3  1097.880
-cam_href       input      west  Metal5  1098.300
-cam_data[0]    input      west  Metal3  1098.720
-cam_data[1]    input      west  Metal5  1099.140
-cam_data[2]    input      west  Metal3  1099.560
-cam_data[3]    input      west  Metal5  1099.980
-cam_data[4]    input      west  Metal3  1100.400
-cam_data[5]    input      west  Metal5  1100.820
-cam_data[6]    input      west  Metal3  1101.240
-cam_data[7]    input      west  Metal5  1101.660
-core_clk       input      west  Metal5  1104.600
-core_rst_n     input      west  Metal5  1107.540
-scan_en        input      west  Metal3  1110.480
-test_mode      input      west  Metal5  1110.900
-scan_in[0]     input      west  Metal3  1111.320
-scan_in[1]     input      west  Metal5  1111.740
-scan_in[2]     input      west  Metal3  1112.160
-scan_in[3]     input      west  Metal5  1112.580
-scan_in[4]     input      west  Metal3  1113.000
-scan_in[5]     input      west  Metal5  1113.420
-scan_in[6]     input      west  Metal3  1113.840
-scan_in[7]     input      west  Metal5  1114.260
-scan_in[8]     input      west  Metal3  1114.680
-scan_in[9]     input      west  Metal5  1115.100
-scan_in[10]    input      west  Metal3  1115.520
-scan_in[11]    input      west  Metal5  1115.940
-scan_in[12]    input      west  Metal3  1116.360
-scan_in[13]    input      west  Metal5  1116.780
-scan_in[14]    input      west  Metal3  1117.200
-scan_in[15]    input      west  Metal5  1117.620
-scan_in[16]    input      west  Metal3  1118.040
-scan_in[17]    input      west  Metal5  1118.460
-scan_in[18]    input      west  Metal3  1118.880
-scan_in[19]    input      west  Metal5  1119.300
-scan_in[20]    input      west  Metal3  1119.720
-scan_in[21]    input      west  Metal5  1120.140
-scan_in[22]    input      west  Metal3  1120.560
-scan_in[23]    input      west  Metal5  1120.980
-scan_in[24]    input      west  Metal3  1121.400
-scan_in[25]    input      west  Metal5  1121.820
-scan_in[26]    input      west  Metal3  1122.240
-scan_in[27]    input      west  Metal5  1122.660
-scan_in[28]    input      west  Metal3  1123.080
-scan_in[29]    input      west  Metal5  1123.500
-scan_in[30]    input      west  Metal3  1123.920
-scan_in[31]    input      west  Metal5  1124.340
-scan_in[32]    input      west  Metal3  1124.760
-scan_in[33]    input      west  Metal5  1125.180
-scan_in[34]    input      west  Metal3  1125.600
-scan_in[35]    input      west  Metal5  1126.020
-hclk           input      west  Metal3  1128.960
-hresetn        input      west  Metal5  1129.380
-hsel           input      west  Metal3  1129.800
-haddr[0]       input      west  Metal5  1130.220
-haddr[1]       input      west  Metal3  1130.640
-haddr[2]       input      west  Metal5  1131.060
-haddr[3]       input      west  Metal3  1131.480
-haddr[4]       input      west  Metal5  1131.900
-haddr[5]       input      west  Metal3  1132.320
-haddr[6]       input      west  Metal5  1132.740
-haddr[7]       input      west  Metal3  1133.160
-haddr[8]       input      west  Metal5  1133.580
-haddr[9]       input      west  Metal3  1134.000
-haddr[10]      input      west  Metal5  1134.420
-haddr[11]      input      west  Metal3  1134.840
-haddr[12]      input      west  Metal5  1135.260
-haddr[13]      input      west  Metal3  1135.680
-haddr[14]      input      west  Metal5  1136.100
-haddr[15]      input      west  Metal3  1136.520
-haddr[16]      input      west  Metal5  1136.940
-haddr[17]      input      west  Metal3  1137.360
-haddr[18]      input      west  Metal5  1137.780
-haddr[19]      input      west  Metal3  1138.200
-haddr[20]      input      west  Metal5  1138.620
-haddr[21]      input      west  Metal3  1139.040
-haddr[22]      input      west  Metal5  1139.460
-haddr[23]      input      west  Metal3  1139.880
-haddr[24]      input      west  Metal5  1140.300
-haddr[25]      input      west  Metal3  1140.720
-haddr[26]      input      west  Metal5  1141.140
-haddr[27]      input      west  Metal3  1141.560
-haddr[28]      input      west  Metal5  1141.980
-haddr[29]      input      west  Metal3  1142.400
-haddr[30]      input      west  Metal5  1142.820
-haddr[31]      input      west  Metal3  1143.240
-htrans[0]      input      west  Metal5  1143.660
-htrans[1]      input      west  Metal3  1144.080
-hwrite         input      west  Metal5  1144.500
-hsize[0]       input      west  Metal3  1144.920
-hsize[1]       input      west  Metal5  1145.340
-hsize[2]       input      west  Metal3  1145.760
-hburst[0]      input      west  Metal5  1146.180
-hburst[1]      input      west  Metal3  1146.600
-hburst[2]      input      west  Metal5  1147.020
-hprot[0]       input      west  Metal3  1147.440
-hprot[1]       input      west  Metal5  1147.860
-hprot[2]       input      west  Metal3  1148.280
-hprot[3]       input      west  Metal5  1148.700
-hwdata[0]      input      west  Metal3  1149.120
-hwdata[1]      input      west  Metal5  1149.540
-hwdata[2]      input      west  Metal3  1149.960
-hwdata[3]      input      west  Metal5  1150.380
-hwdata[4]      input      west  Metal3  1150.800
-hwdata[5]      input      west  Metal5  1151.220
-hwdata[6]      input      west  Metal3  1151.640
-hwdata[7]      input      west  Metal5  1152.060
-hwdata[8]      input      west  Metal3  1152.480
-hwdata[9]      input      west  Metal5  1152.900
-hwdata[10]     input      west  Metal3  1153.320
-hwdata[11]     input      west  Metal5  1153.740
-hwdata[12]     input      west  Metal3  1154.160
-hwdata[13]     input      west  Metal5  1154.580
-hwdata[14]     input      west  Metal3  1155.000
-hwdata[15]     input      west  Metal5  1155.420
-hwdata[16]     input      west  Metal3  1155.840
-hwdata[17]     input      west  Metal5  1156.260
-hwdata[18]     input      west  Metal3  1156.680
-hwdata[19]     input      west  Metal5  1157.100
-hwdata[20]     input      west  Metal3  1157.520
-hwdata[21]     input      west  Metal5  1157.940
-hwdata[22]     input      west  Metal3  1158.360
-hwdata[23]     input      west  Metal5  1158.780
-hwdata[24]     input      west  Metal3  1159.200
-hwdata[25]     input      west  Metal5  1159.620
-hwdata[26]     input      west  Metal3  1160.040
-hwdata[27]     input      west  Metal5  1160.460
-hwdata[28]     input      west  Metal3  1160.880
-hwdata[29]     input      west  Metal5  1161.300
-hwdata[30]     input      west  Metal3  1161.720
-hwdata[31]     input      west  Metal5  1162.140
-hready         input      west  Metal3  1162.560
-hreadyout      output     west  Metal5  1162.980
-hresp          output     west  Metal3  1163.400
-hrdata[0]      output     west  Metal5  1163.820
-hrdata[1]      output     west  Metal3  1164.240
-hrdata[2]      output     west  Metal5  1164.660
-hrdata[3]      output     west  Metal3  1165.080
-hrdata[4]      output     west  Metal5  1165.500
-hrdata[5]      output     west  Metal3  1165.920
-hrdata[6]      output     west  Metal5  1166.340
-hrdata[7]      output     west  Metal3  1166.760
-hrdata[8]      output     west  Metal5  1167.180
-hrdata[9]      output     west  Metal3  1167.600
-hrdata[10]     output     west  Metal5  1168.020
-hrdata[11]     output     west  Metal3  1168.440
-hrdata[12]     output     west  Metal5  1168.860
-hrdata[13]     output     west  Metal3  1169.280
-hrdata[14]     output     west  Metal5  1169.700
-hrdata[15]     output     west  Metal3  1170.120
-hrdata[16]     output     west  Metal5  1170.540
-hrdata[17]     output     west  Metal3  1170.960
-hrdata[18]     output     west  Metal5  1171.380
-hrdata[19]     output     west  Metal3  1171.800
-hrdata[20]     output     west  Metal5  1172.220
-hrdata[21]     output     west  Metal3  1172.640
-hrdata[22]     output     west  Metal5  1173.060
-hrdata[23]     output     west  Metal3  1173.480
-hrdata[24]     output     west  Metal5  1173.900
-hrdata[25]     output     west  Metal3  1174.320
-hrdata[26]     output     west  Metal5  1174.740
-hrdata[27]     output     west  Metal3  1175.160
-hrdata[28]     output     west  Metal5  1175.580
-hrdata[29]     output     west  Metal3  1176.000
-hrdata[30]     output     west  Metal5  1176.420
-hrdata[31]     output     west  Metal3  1176.840
-irq            output     west  Metal5  1177.260
-res_ready      input      east  Metal5  1086.540
-res_valid      output     east  Metal3  1086.960
-res_last       output     east  Metal5  1087.380
-res_data[0]    output     east  Metal3  1087.800
-res_data[1]    output     east  Metal5  1088.220
-res_data[2]    output     east  Metal3  1088.640
-res_data[3]    output     east  Metal5  1089.060
-res_data[4]    output     east  Metal3  1089.480
-res_data[5]    output     east  Metal5  1089.900
-res_data[6]    output     east  Metal3  1090.320
-res_data[7]    output     east  Metal5  1090.740
-res_data[8]    output     east  Metal3  1091.160
-res_data[9]    output     east  Metal5  1091.580
-res_data[10]   output     east  Metal3  1092.000
-res_data[11]   output     east  Metal5  1092.420
-res_data[12]   output     east  Metal3  1092.840
-res_data[13]   output     east  Metal5  1093.260
-res_data[14]   output     east  Metal3  1093.680
-res_data[15]   output     east  Metal5  1094.100
-res_data[16]   output     east  Metal3  1094.520
-res_data[17]   output     east  Metal5  1094.940
-res_data[18]   output     east  Metal3  1095.360
-res_data[19]   output     east  Metal5  1095.780
-res_data[20]   output     east  Metal3  1096.200
-res_data[21]   output     east  Metal5  1096.620
-res_data[22]   output     east  Metal3  1097.040
-res_data[23]   output     east  Metal5  1097.460
-res_data[24]   output     east  Metal3  1097.880
-res_data[25]   output     east  Metal5  1098.300
-res_data[26]   output     east  Metal3  1098.720
-res_data[27]   output     east  Metal5  1099.140
-res_data[28]   output     east  Metal3  1099.560
-res_data[29]   output     east  Metal5  1099.980
-res_data[30]   output     east  Metal3  1100.400
-res_data[31]   output     east  Metal5  1100.820
-res_parity[0]  output     east  Metal3  1101.240
-res_parity[1]  output     east  Metal5  1101.660
-res_parity[2]  output     east  Metal3  1102.080
-res_parity[3]  output     east  Metal5  1102.500
-scan_out[0]    output     east  Metal3  1105.440
-scan_out[1]    output     east  Metal5  1105.860
-scan_out[2]    output     east  Metal3  1106.280
-scan_out[3]    output     east  Metal5  1106.700
-scan_out[4]    output     east  Metal3  1107.120
-scan_out[5]    output     east  Metal5  1107.540
-scan_out[6]    output     east  Metal3  1107.960
-scan_out[7]    output     east  Metal5  1108.380
-scan_out[8]    output     east  Metal3  1108.800
-scan_out[9]    output     east  Metal5  1109.220
-scan_out[10]   output     east  Metal3  1109.640
-scan_out[11]   output     east  Metal5  1110.060
-scan_out[12]   output     east  Metal3  1110.480
-scan_out[13]   output     east  Metal5  1110.900
-scan_out[14]   output     east  Metal3  1111.320
-scan_out[15]   output     east  Metal5  1111.740
-scan_out[16]   output     east  Metal3  1112.160
-scan_out[17]   output     east  Metal5  1112.580
-scan_out[18]   output     east  Metal3  1113.000
-scan_out[19]   output     east  Metal5  1113.420
-scan_out[20]   output     east  Metal3  1113.840
-scan_out[21]   output     east  Metal5  1114.260
-scan_out[22]   output     east  Metal3  1114.680
-scan_out[23]   output     east  Metal5  1115.100
-scan_out[24]   output     east  Metal3  1115.520
-scan_out[25]   output     east  Metal5  1115.940
-scan_out[26]   output     east  Metal3  1116.360
-scan_out[27]   output     east  Metal5  1116.780
-scan_out[28]   output     east  Metal3  1117.200
-scan_out[29]   output     east  Metal5  1117.620
-scan_out[30]   output     east  Metal3  1118.040
-scan_out[31]   output     east  Metal5  1118.460
-scan_out[32]   output     east  Metal3  1118.880
-scan_out[33]   output     east  Metal5  1119.300
-scan_out[34]   output     east  Metal3  1119.720
-scan_out[35]   output     east  Metal5  1120.140
+cam_pclk       input      west  Metal3  1127.280
+cam_rst_n      input      west  Metal5  1127.700
+cam_vsync      input      west  Metal3  1128.120
+cam_href       input      west  Metal5  1128.540
+cam_data[0]    input      west  Metal3  1128.960
+cam_data[1]    input      west  Metal5  1129.380
+cam_data[2]    input      west  Metal3  1129.800
+cam_data[3]    input      west  Metal5  1130.220
+cam_data[4]    input      west  Metal3  1130.640
+cam_data[5]    input      west  Metal5  1131.060
+cam_data[6]    input      west  Metal3  1131.480
+cam_data[7]    input      west  Metal5  1131.900
+core_clk       input      west  Metal5  1134.840
+core_rst_n     input      west  Metal5  1137.780
+scan_en        input      west  Metal3  1140.720
+test_mode      input      west  Metal5  1141.140
+scan_in[0]     input      west  Metal3  1141.560
+scan_in[1]     input      west  Metal5  1141.980
+scan_in[2]     input      west  Metal3  1142.400
+scan_in[3]     input      west  Metal5  1142.820
+scan_in[4]     input      west  Metal3  1143.240
+scan_in[5]     input      west  Metal5  1143.660
+scan_in[6]     input      west  Metal3  1144.080
+scan_in[7]     input      west  Metal5  1144.500
+scan_in[8]     input      west  Metal3  1144.920
+scan_in[9]     input      west  Metal5  1145.340
+scan_in[10]    input      west  Metal3  1145.760
+scan_in[11]    input      west  Metal5  1146.180
+scan_in[12]    input      west  Metal3  1146.600
+scan_in[13]    input      west  Metal5  1147.020
+scan_in[14]    input      west  Metal3  1147.440
+scan_in[15]    input      west  Metal5  1147.860
+scan_in[16]    input      west  Metal3  1148.280
+scan_in[17]    input      west  Metal5  1148.700
+scan_in[18]    input      west  Metal3  1149.120
+scan_in[19]    input      west  Metal5  1149.540
+scan_in[20]    input      west  Metal3  1149.960
+scan_in[21]    input      west  Metal5  1150.380
+scan_in[22]    input      west  Metal3  1150.800
+scan_in[23]    input      west  Metal5  1151.220
+scan_in[24]    input      west  Metal3  1151.640
+scan_in[25]    input      west  Metal5  1152.060
+scan_in[26]    input      west  Metal3  1152.480
+scan_in[27]    input      west  Metal5  1152.900
+scan_in[28]    input      west  Metal3  1153.320
+scan_in[29]    input      west  Metal5  1153.740
+scan_in[30]    input      west  Metal3  1154.160
+scan_in[31]    input      west  Metal5  1154.580
+scan_in[32]    input      west  Metal3  1155.000
+scan_in[33]    input      west  Metal5  1155.420
+scan_in[34]    input      west  Metal3  1155.840
+scan_in[35]    input      west  Metal5  1156.260
+hclk           input      west  Metal3  1159.200
+hresetn        input      west  Metal5  1159.620
+hsel           input      west  Metal3  1160.040
+haddr[0]       input      west  Metal5  1160.460
+haddr[1]       input      west  Metal3  1160.880
+haddr[2]       input      west  Metal5  1161.300
+haddr[3]       input      west  Metal3  1161.720
+haddr[4]       input      west  Metal5  1162.140
+haddr[5]       input      west  Metal3  1162.560
+haddr[6]       input      west  Metal5  1162.980
+haddr[7]       input      west  Metal3  1163.400
+haddr[8]       input      west  Metal5  1163.820
+haddr[9]       input      west  Metal3  1164.240
+haddr[10]      input      west  Metal5  1164.660
+haddr[11]      input      west  Metal3  1165.080
+haddr[12]      input      west  Metal5  1165.500
+haddr[13]      input      west  Metal3  1165.920
+haddr[14]      input      west  Metal5  1166.340
+haddr[15]      input      west  Metal3  1166.760
+haddr[16]      input      west  Metal5  1167.180
+haddr[17]      input      west  Metal3  1167.600
+haddr[18]      input      west  Metal5  1168.020
+haddr[19]      input      west  Metal3  1168.440
+haddr[20]      input      west  Metal5  1168.860
+haddr[21]      input      west  Metal3  1169.280
+haddr[22]      input      west  Metal5  1169.700
+haddr[23]      input      west  Metal3  1170.120
+haddr[24]      input      west  Metal5  1170.540
+haddr[25]      input      west  Metal3  1170.960
+haddr[26]      input      west  Metal5  1171.380
+haddr[27]      input      west  Metal3  1171.800
+haddr[28]      input      west  Metal5  1172.220
+haddr[29]      input      west  Metal3  1172.640
+haddr[30]      input      west  Metal5  1173.060
+haddr[31]      input      west  Metal3  1173.480
+htrans[0]      input      west  Metal5  1173.900
+htrans[1]      input      west  Metal3  1174.320
+hwrite         input      west  Metal5  1174.740
+hsize[0]       input      west  Metal3  1175.160
+hsize[1]       input      west  Metal5  1175.580
+hsize[2]       input      west  Metal3  1176.000
+hburst[0]      input      west  Metal5  1176.420
+hburst[1]      input      west  Metal3  1176.840
+hburst[2]      input      west  Metal5  1177.260
+hprot[0]       input      west  Metal3  1177.680
+hprot[1]       input      west  Metal5  1178.100
+hprot[2]       input      west  Metal3  1178.520
+hprot[3]       input      west  Metal5  1178.940
+hwdata[0]      input      west  Metal3  1179.360
+hwdata[1]      input      west  Metal5  1179.780
+hwdata[2]      input      west  Metal3  1180.200
+hwdata[3]      input      west  Metal5  1180.620
+hwdata[4]      input      west  Metal3  1181.040
+hwdata[5]      input      west  Metal5  1181.460
+hwdata[6]      input      west  Metal3  1181.880
+hwdata[7]      input      west  Metal5  1182.300
+hwdata[8]      input      west  Metal3  1182.720
+hwdata[9]      input      west  Metal5  1183.140
+hwdata[10]     input      west  Metal3  1183.560
+hwdata[11]     input      west  Metal5  1183.980
+hwdata[12]     input      west  Metal3  1184.400
+hwdata[13]     input      west  Metal5  1184.820
+hwdata[14]     input      west  Metal3  1185.240
+hwdata[15]     input      west  Metal5  1185.660
+hwdata[16]     input      west  Metal3  1186.080
+hwdata[17]     input      west  Metal5  1186.500
+hwdata[18]     input      west  Metal3  1186.920
+hwdata[19]     input      west  Metal5  1187.340
+hwdata[20]     input      west  Metal3  1187.760
+hwdata[21]     input      west  Metal5  1188.180
+hwdata[22]     input      west  Metal3  1188.600
+hwdata[23]     input      west  Metal5  1189.020
+hwdata[24]     input      west  Metal3  1189.440
+hwdata[25]     input      west  Metal5  1189.860
+hwdata[26]     input      west  Metal3  1190.280
+hwdata[27]     input      west  Metal5  1190.700
+hwdata[28]     input      west  Metal3  1191.120
+hwdata[29]     input      west  Metal5  1191.540
+hwdata[30]     input      west  Metal3  1191.960
+hwdata[31]     input      west  Metal5  1192.380
+hready         input      west  Metal3  1192.800
+hreadyout      output     west  Metal5  1193.220
+hresp          output     west  Metal3  1193.640
+hrdata[0]      output     west  Metal5  1194.060
+hrdata[1]      output     west  Metal3  1194.480
+hrdata[2]      output     west  Metal5  1194.900
+hrdata[3]      output     west  Metal3  1195.320
+hrdata[4]      output     west  Metal5  1195.740
+hrdata[5]      output     west  Metal3  1196.160
+hrdata[6]      output     west  Metal5  1196.580
+hrdata[7]      output     west  Metal3  1197.000
+hrdata[8]      output     west  Metal5  1197.420
+hrdata[9]      output     west  Metal3  1197.840
+hrdata[10]     output     west  Metal5  1198.260
+hrdata[11]     output     west  Metal3  1198.680
+hrdata[12]     output     west  Metal5  1199.100
+hrdata[13]     output     west  Metal3  1199.520
+hrdata[14]     output     west  Metal5  1199.940
+hrdata[15]     output     west  Metal3  1200.360
+hrdata[16]     output     west  Metal5  1200.780
+hrdata[17]     output     west  Metal3  1201.200
+hrdata[18]     output     west  Metal5  1201.620
+hrdata[19]     output     west  Metal3  1202.040
+hrdata[20]     output     west  Metal5  1202.460
+hrdata[21]     output     west  Metal3  1202.880
+hrdata[22]     output     west  Metal5  1203.300
+hrdata[23]     output     west  Metal3  1203.720
+hrdata[24]     output     west  Metal5  1204.140
+hrdata[25]     output     west  Metal3  1204.560
+hrdata[26]     output     west  Metal5  1204.980
+hrdata[27]     output     west  Metal3  1205.400
+hrdata[28]     output     west  Metal5  1205.820
+hrdata[29]     output     west  Metal3  1206.240
+hrdata[30]     output     west  Metal5  1206.660
+hrdata[31]     output     west  Metal3  1207.080
+irq            output     west  Metal5  1207.500
+res_ready      input      east  Metal5  1116.780
+res_valid      output     east  Metal3  1117.200
+res_last       output     east  Metal5  1117.620
+res_data[0]    output     east  Metal3  1118.040
+res_data[1]    output     east  Metal5  1118.460
+res_data[2]    output     east  Metal3  1118.880
+res_data[3]    output     east  Metal5  1119.300
+res_data[4]    output     east  Metal3  1119.720
+res_data[5]    output     east  Metal5  1120.140
+res_data[6]    output     east  Metal3  1120.560
+res_data[7]    output     east  Metal5  1120.980
+res_data[8]    output     east  Metal3  1121.400
+res_data[9]    output     east  Metal5  1121.820
+res_data[10]   output     east  Metal3  1122.240
+res_data[11]   output     east  Metal5  1122.660
+res_data[12]   output     east  Metal3  1123.080
+res_data[13]   output     east  Metal5  1123.500
+res_data[14]   output     east  Metal3  1123.920
+res_data[15]   output     east  Metal5  1124.340
+res_data[16]   output     east  Metal3  1124.760
+res_data[17]   output     east  Metal5  1125.180
+res_data[18]   output     east  Metal3  1125.600
+res_data[19]   output     east  Metal5  1126.020
+res_data[20]   output     east  Metal3  1126.440
+res_data[21]   output     east  Metal5  1126.860
+res_data[22]   output     east  Metal3  1127.280
+res_data[23]   output     east  Metal5  1127.700
+res_data[24]   output     east  Metal3  1128.120
+res_data[25]   output     east  Metal5  1128.540
+res_data[26]   output     east  Metal3  1128.960
+res_data[27]   output     east  Metal5  1129.380
+res_data[28]   output     east  Metal3  1129.800
+res_data[29]   output     east  Metal5  1130.220
+res_data[30]   output     east  Metal3  1130.640
+res_data[31]   output     east  Metal5  1131.060
+res_parity[0]  output     east  Metal3  1131.480
+res_parity[1]  output     east  Metal5  1131.900
+res_parity[2]  output     east  Metal3  1132.320
+res_parity[3]  output     east  Metal5  1132.740
+scan_out[0]    output     east  Metal3  1135.680
+scan_out[1]    output     east  Metal5  1136.100
+scan_out[2]    output     east  Metal3  1136.520
+scan_out[3]    output     east  Metal5  1136.940
+scan_out[4]    output     east  Metal3  1137.360
+scan_out[5]    output     east  Metal5  1137.780
+scan_out[6]    output     east  Metal3  1138.200
+scan_out[7]    output     east  Metal5  1138.620
+scan_out[8]    output     east  Metal3  1139.040
+scan_out[9]    output     east  Metal5  1139.460
+scan_out[10]   output     east  Metal3  1139.880
+scan_out[11]   output     east  Metal5  1140.300
+scan_out[12]   output     east  Metal3  1140.720
+scan_out[13]   output     east  Metal5  1141.140
+scan_out[14]   output     east  Metal3  1141.560
+scan_out[15]   output     east  Metal5  1141.980
+scan_out[16]   output     east  Metal3  1142.400
+scan_out[17]   output     east  Metal5  1142.820
+scan_out[18]   output     east  Metal3  1143.240
+scan_out[19]   output     east  Metal5  1143.660
+scan_out[20]   output     east  Metal3  1144.080
+scan_out[21]   output     east  Metal5  1144.500
+scan_out[22]   output     east  Metal3  1144.920
+scan_out[23]   output     east  Metal5  1145.340
+scan_out[24]   output     east  Metal3  1145.760
+scan_out[25]   output     east  Metal5  1146.180
+scan_out[26]   output     east  Metal3  1146.600
+scan_out[27]   output     east  Metal5  1147.020
+scan_out[28]   output     east  Metal3  1147.440
+scan_out[29]   output     east  Metal5  1147.860
+scan_out[30]   output     east  Metal3  1148.280
+scan_out[31]   output     east  Metal5  1148.700
+scan_out[32]   output     east  Metal3  1149.120
+scan_out[33]   output     east  Metal5  1149.540
+scan_out[34]   output     east  Metal3  1149.960
+scan_out[35]   output     east  Metal5  1150.380
 =============  =========  ====  ======  =============
 
 .. pin table conv_engine end
 
 .. pin table conv_partition begin
 
-Generated from the final DEF by ``scripts/pin_table.py`` (``make pin_tables``). ``conv_partition`` has 621 signal pins: 621 on the south edge. Positions are pin centres from the block's origin, along each edge from south to north or from west to east.
+Generated from the final DEF by ``scripts/pin_table.py`` (``make pin_tables``). ``conv_partition`` has 626 signal pins: 626 on the south edge. Positions are pin centres from the block's origin, along each edge from south to north or from west to east.
 
 ================  =========  =====  ======  =============
 pin               direction  edge   layer   position (um)
 ================  =========  =====  ======  =============
-cmd_addr[0]       input      south  Metal2  809.760
-cmd_addr[1]       input      south  Metal4  810.240
-cmd_addr[2]       input      south  Metal2  810.720
-cmd_addr[3]       input      south  Metal4  811.200
-cmd_addr[4]       input      south  Metal2  811.680
-cmd_addr[5]       input      south  Metal4  812.160
-cmd_addr[6]       input      south  Metal2  812.640
-cmd_addr[7]       input      south  Metal4  813.120
-cmd_addr[8]       input      south  Metal2  813.600
-cmd_first[0]      input      south  Metal4  814.080
-cmd_last[0]       input      south  Metal2  814.560
-cmd_op[0]         input      south  Metal4  815.040
-cmd_op[1]         input      south  Metal2  815.520
-cmd_op[2]         input      south  Metal4  816.000
-cmd_pad[0]        input      south  Metal2  816.480
-cmd_sel[0]        input      south  Metal4  816.960
-cmd_sel[1]        input      south  Metal2  817.440
-cmd_valid[0]      input      south  Metal4  817.920
-wgt_data[0]       input      south  Metal2  822.240
-wgt_data[1]       input      south  Metal4  822.720
-wgt_data[2]       input      south  Metal2  823.200
-wgt_data[3]       input      south  Metal4  823.680
-wgt_data[4]       input      south  Metal2  824.160
-wgt_data[5]       input      south  Metal4  824.640
-wgt_data[6]       input      south  Metal2  825.120
-wgt_data[7]       input      south  Metal4  825.600
-wgt_data[8]       input      south  Metal2  826.080
-wgt_data[9]       input      south  Metal4  826.560
-wgt_data[10]      input      south  Metal2  827.040
-wgt_data[11]      input      south  Metal4  827.520
-wgt_data[12]      input      south  Metal2  828.000
-wgt_data[13]      input      south  Metal4  828.480
-wgt_data[14]      input      south  Metal2  828.960
-wgt_data[15]      input      south  Metal4  829.440
-wgt_data[16]      input      south  Metal2  829.920
-wgt_data[17]      input      south  Metal4  830.400
-wgt_data[18]      input      south  Metal2  830.880
-wgt_data[19]      input      south  Metal4  831.360
-wgt_data[20]      input      south  Metal2  831.840
-wgt_data[21]      input      south  Metal4  832.320
-wgt_data[22]      input      south  Metal2  832.800
-wgt_data[23]      input      south  Metal4  833.280
-wgt_data[24]      input      south  Metal2  833.760
-wgt_data[25]      input      south  Metal4  834.240
-wgt_data[26]      input      south  Metal2  834.720
-wgt_data[27]      input      south  Metal4  835.200
-wgt_data[28]      input      south  Metal2  835.680
-wgt_data[29]      input      south  Metal4  836.160
-wgt_data[30]      input      south  Metal2  836.640
-wgt_data[31]      input      south  Metal4  837.120
-wgt_data[32]      input      south  Metal2  837.600
-wgt_data[33]      input      south  Metal4  838.080
-wgt_data[34]      input      south  Metal2  838.560
-wgt_data[35]      input      south  Metal4  839.040
-wgt_data[36]      input      south  Metal2  839.520
-wgt_data[37]      input      south  Metal4  840.000
-wgt_data[38]      input      south  Metal2  840.480
-wgt_data[39]      input      south  Metal4  840.960
-wgt_data[40]      input      south  Metal2  841.440
-wgt_data[41]      input      south  Metal4  841.920
-wgt_data[42]      input      south  Metal2  842.400
-wgt_data[43]      input      south  Metal4  842.880
-wgt_data[44]      input      south  Metal2  845.280
-wgt_data[45]      input      south  Metal4  845.760
-wgt_data[46]      input      south  Metal2  846.240
-wgt_data[47]      input      south  Metal4  846.720
-wgt_data[48]      input      south  Metal2  847.200
-wgt_data[49]      input      south  Metal4  847.680
-wgt_data[50]      input      south  Metal2  848.160
-wgt_data[51]      input      south  Metal4  848.640
-wgt_data[52]      input      south  Metal2  849.120
-wgt_data[53]      input      south  Metal4  849.600
-wgt_data[54]      input      south  Metal2  850.080
-wgt_data[55]      input      south  Metal4  850.560
-wgt_data[56]      input      south  Metal2  851.040
-wgt_data[57]      input      south  Metal4  851.520
-wgt_data[58]      input      south  Metal2  852.000
-wgt_data[59]      input      south  Metal4  852.480
-wgt_data[60]      input      south  Metal2  852.960
-wgt_data[61]      input      south  Metal4  853.440
-wgt_data[62]      input      south  Metal2  853.920
-wgt_data[63]      input      south  Metal4  854.400
-wgt_data[64]      input      south  Metal2  854.880
-wgt_data[65]      input      south  Metal4  855.360
-wgt_data[66]      input      south  Metal2  855.840
-wgt_data[67]      input      south  Metal4  856.320
-wgt_data[68]      input      south  Metal2  856.800
-wgt_data[69]      input      south  Metal4  857.280
-wgt_data[70]      input      south  Metal2  857.760
-wgt_data[71]      input      south  Metal4  858.240
-wgt_data[72]      input      south  Metal2  858.720
-wgt_data[73]      input      south  Metal4  859.200
-wgt_data[74]      input      south  Metal2  859.680
-wgt_data[75]      input      south  Metal4  860.160
-wgt_data[76]      input      south  Metal2  860.640
-wgt_data[77]      input      south  Metal4  861.120
-wgt_data[78]      input      south  Metal2  861.600
-wgt_data[79]      input      south  Metal4  862.080
-wgt_data[80]      input      south  Metal2  862.560
-wgt_data[81]      input      south  Metal4  863.040
-wgt_data[82]      input      south  Metal2  863.520
-wgt_data[83]      input      south  Metal4  864.000
-wgt_data[84]      input      south  Metal2  864.480
-wgt_data[85]      input      south  Metal4  864.960
-wgt_data[86]      input      south  Metal2  865.440
-wgt_data[87]      input      south  Metal4  865.920
-wgt_data[88]      input      south  Metal2  866.400
-wgt_data[89]      input      south  Metal4  866.880
-wgt_data[90]      input      south  Metal2  867.360
-wgt_data[91]      input      south  Metal4  867.840
-wgt_data[92]      input      south  Metal2  870.240
-wgt_data[93]      input      south  Metal4  870.720
-wgt_data[94]      input      south  Metal2  871.200
-wgt_data[95]      input      south  Metal4  871.680
-wgt_data[96]      input      south  Metal2  872.160
-wgt_data[97]      input      south  Metal4  872.640
-wgt_data[98]      input      south  Metal2  873.120
-wgt_data[99]      input      south  Metal4  873.600
-wgt_data[100]     input      south  Metal2  874.080
-wgt_data[101]     input      south  Metal4  874.560
-wgt_data[102]     input      south  Metal2  875.040
-wgt_data[103]     input      south  Metal4  875.520
-wgt_data[104]     input      south  Metal2  876.000
-wgt_data[105]     input      south  Metal4  876.480
-wgt_data[106]     input      south  Metal2  876.960
-wgt_data[107]     input      south  Metal4  877.440
-wgt_data[108]     input      south  Metal2  877.920
-wgt_data[109]     input      south  Metal4  878.400
-wgt_data[110]     input      south  Metal2  878.880
-wgt_data[111]     input      south  Metal4  879.360
-wgt_data[112]     input      south  Metal2  879.840
-wgt_data[113]     input      south  Metal4  880.320
-wgt_data[114]     input      south  Metal2  880.800
-wgt_data[115]     input      south  Metal4  881.280
-wgt_data[116]     input      south  Metal2  881.760
-wgt_data[117]     input      south  Metal4  882.240
-wgt_data[118]     input      south  Metal2  882.720
-wgt_data[119]     input      south  Metal4  883.200
-wgt_data[120]     input      south  Metal2  883.680
-wgt_data[121]     input      south  Metal4  884.160
-wgt_data[122]     input      south  Metal2  884.640
-wgt_data[123]     input      south  Metal4  885.120
-wgt_data[124]     input      south  Metal2  885.600
-wgt_data[125]     input      south  Metal4  886.080
-wgt_data[126]     input      south  Metal2  886.560
-wgt_data[127]     input      south  Metal4  887.040
-wgt_valid[0]      input      south  Metal2  887.520
-cfg_clear[0]      input      south  Metal4  890.400
-cfg_inj_bit[0]    input      south  Metal2  890.880
-cfg_inj_bit[1]    input      south  Metal4  891.360
-cfg_inj_bit[2]    input      south  Metal2  891.840
-cfg_inj_bit[3]    input      south  Metal4  892.320
-cfg_inj_bit[4]    input      south  Metal2  892.800
-cfg_inj_bit[5]    input      south  Metal4  893.280
-cfg_inj_bit[6]    input      south  Metal2  895.680
-cfg_inj_bit[7]    input      south  Metal4  896.160
-cfg_inj_bit[8]    input      south  Metal2  896.640
-cfg_inj_bit[9]    input      south  Metal4  897.120
-cfg_inj_bit[10]   input      south  Metal2  897.600
-cfg_inj_copy[0]   input      south  Metal4  898.080
-cfg_inj_copy[1]   input      south  Metal2  898.560
-cfg_inj_part[0]   input      south  Metal4  899.040
-cfg_inj_part[1]   input      south  Metal2  899.520
-cfg_inj_sram[0]   input      south  Metal4  900.000
-cfg_inj_valid[0]  input      south  Metal2  900.480
-cfg_relu[0]       input      south  Metal4  900.960
-cfg_shift[0]      input      south  Metal2  901.440
-cfg_shift[1]      input      south  Metal4  901.920
-cfg_shift[2]      input      south  Metal2  902.400
-cfg_shift[3]      input      south  Metal4  902.880
-cmd_addr[9]       input      south  Metal2  905.760
-cmd_addr[10]      input      south  Metal4  906.240
-cmd_addr[11]      input      south  Metal2  906.720
-cmd_addr[12]      input      south  Metal4  907.200
-cmd_addr[13]      input      south  Metal2  907.680
-cmd_addr[14]      input      south  Metal4  908.160
-cmd_addr[15]      input      south  Metal2  908.640
-cmd_addr[16]      input      south  Metal4  909.120
-cmd_addr[17]      input      south  Metal2  909.600
-cmd_first[1]      input      south  Metal4  910.080
-cmd_last[1]       input      south  Metal2  910.560
-cmd_op[3]         input      south  Metal4  911.040
-cmd_op[4]         input      south  Metal2  911.520
-cmd_op[5]         input      south  Metal4  912.000
-cmd_pad[1]        input      south  Metal2  912.480
-cmd_sel[2]        input      south  Metal4  912.960
-cmd_sel[3]        input      south  Metal2  913.440
-cmd_valid[1]      input      south  Metal4  913.920
-wgt_data[128]     input      south  Metal2  916.800
-wgt_data[129]     input      south  Metal4  917.280
-wgt_data[130]     input      south  Metal2  917.760
-wgt_data[131]     input      south  Metal4  918.240
-wgt_data[132]     input      south  Metal2  918.720
-wgt_data[133]     input      south  Metal4  920.640
-wgt_data[134]     input      south  Metal2  921.120
-wgt_data[135]     input      south  Metal4  921.600
-wgt_data[136]     input      south  Metal2  922.080
-wgt_data[137]     input      south  Metal4  922.560
-wgt_data[138]     input      south  Metal2  923.040
-wgt_data[139]     input      south  Metal4  923.520
-wgt_data[140]     input      south  Metal2  924.000
-wgt_data[141]     input      south  Metal4  924.480
-wgt_data[142]     input      south  Metal2  924.960
-wgt_data[143]     input      south  Metal4  925.440
-wgt_data[144]     input      south  Metal2  925.920
-wgt_data[145]     input      south  Metal4  926.400
-wgt_data[146]     input      south  Metal2  926.880
-wgt_data[147]     input      south  Metal4  927.360
-wgt_data[148]     input      south  Metal2  927.840
-wgt_data[149]     input      south  Metal4  928.320
-wgt_data[150]     input      south  Metal2  928.800
-wgt_data[151]     input      south  Metal4  929.280
-wgt_data[152]     input      south  Metal2  929.760
-wgt_data[153]     input      south  Metal4  930.240
-wgt_data[154]     input      south  Metal2  930.720
-wgt_data[155]     input      south  Metal4  931.200
-wgt_data[156]     input      south  Metal2  931.680
-wgt_data[157]     input      south  Metal4  932.160
-wgt_data[158]     input      south  Metal2  932.640
-wgt_data[159]     input      south  Metal4  933.120
-wgt_data[160]     input      south  Metal2  933.600
-wgt_data[161]     input      south  Metal4  934.080
-wgt_data[162]     input      south  Metal2  934.560
-wgt_data[163]     input      south  Metal4  935.040
-wgt_data[164]     input      south  Metal2  935.520
-wgt_data[165]     input      south  Metal4  936.000
-wgt_data[166]     input      south  Metal2  936.480
-wgt_data[167]     input      south  Metal4  936.960
-wgt_data[168]     input      south  Metal2  937.440
-wgt_data[169]     input      south  Metal4  937.920
-wgt_data[170]     input      south  Metal2  938.400
-wgt_data[171]     input      south  Metal4  938.880
-wgt_data[172]     input      south  Metal2  939.360
-wgt_data[173]     input      south  Metal4  939.840
-wgt_data[174]     input      south  Metal2  940.320
-wgt_data[175]     input      south  Metal4  940.800
-wgt_data[176]     input      south  Metal2  941.280
-wgt_data[177]     input      south  Metal4  941.760
-wgt_data[178]     input      south  Metal2  942.240
-wgt_data[179]     input      south  Metal4  942.720
-wgt_data[180]     input      south  Metal2  943.200
-wgt_data[181]     input      south  Metal4  943.680
-wgt_data[182]     input      south  Metal2  946.080
-wgt_data[183]     input      south  Metal4  946.560
-wgt_data[184]     input      south  Metal2  947.040
-wgt_data[185]     input      south  Metal4  947.520
-wgt_data[186]     input      south  Metal2  948.000
-wgt_data[187]     input      south  Metal4  948.480
-wgt_data[188]     input      south  Metal2  948.960
-wgt_data[189]     input      south  Metal4  949.440
-wgt_data[190]     input      south  Metal2  949.920
-wgt_data[191]     input      south  Metal4  950.400
-wgt_data[192]     input      south  Metal2  950.880
-wgt_data[193]     input      south  Metal4  951.360
-wgt_data[194]     input      south  Metal2  951.840
-wgt_data[195]     input      south  Metal4  952.320
-wgt_data[196]     input      south  Metal2  952.800
-wgt_data[197]     input      south  Metal4  953.280
-wgt_data[198]     input      south  Metal2  953.760
-wgt_data[199]     input      south  Metal4  954.240
-wgt_data[200]     input      south  Metal2  954.720
-wgt_data[201]     input      south  Metal4  955.200
-wgt_data[202]     input      south  Metal2  955.680
-wgt_data[203]     input      south  Metal4  956.160
-wgt_data[204]     input      south  Metal2  956.640
-wgt_data[205]     input      south  Metal4  957.120
-wgt_data[206]     input      south  Metal2  957.600
-wgt_data[207]     input      south  Metal4  958.080
-wgt_data[208]     input      south  Metal2  958.560
-wgt_data[209]     input      south  Metal4  959.040
-wgt_data[210]     input      south  Metal2  959.520
-wgt_data[211]     input      south  Metal4  960.000
-wgt_data[212]     input      south  Metal2  960.480
-wgt_data[213]     input      south  Metal4  960.960
-wgt_data[214]     input      south  Metal2  961.440
-wgt_data[215]     input      south  Metal4  961.920
-wgt_data[216]     input      south  Metal2  962.400
-wgt_data[217]     input      south  Metal4  962.880
-wgt_data[218]     input      south  Metal2  963.360
-wgt_data[219]     input      south  Metal4  963.840
-wgt_data[220]     input      south  Metal2  964.320
-wgt_data[221]     input      south  Metal4  964.800
-wgt_data[222]     input      south  Metal2  965.280
-wgt_data[223]     input      south  Metal4  965.760
-wgt_data[224]     input      south  Metal2  966.240
-wgt_data[225]     input      south  Metal4  966.720
-wgt_data[226]     input      south  Metal2  967.200
-wgt_data[227]     input      south  Metal4  967.680
-wgt_data[228]     input      south  Metal2  968.160
-wgt_data[229]     input      south  Metal4  968.640
-wgt_data[230]     input      south  Metal2  971.520
-wgt_data[231]     input      south  Metal4  972.000
-wgt_data[232]     input      south  Metal2  972.480
-wgt_data[233]     input      south  Metal4  972.960
-wgt_data[234]     input      south  Metal2  973.440
-wgt_data[235]     input      south  Metal4  973.920
-wgt_data[236]     input      south  Metal2  974.400
-wgt_data[237]     input      south  Metal4  974.880
-wgt_data[238]     input      south  Metal2  975.360
-wgt_data[239]     input      south  Metal4  975.840
-wgt_data[240]     input      south  Metal2  976.320
-wgt_data[241]     input      south  Metal4  976.800
-wgt_data[242]     input      south  Metal2  977.280
-wgt_data[243]     input      south  Metal4  977.760
-wgt_data[244]     input      south  Metal2  978.240
-wgt_data[245]     input      south  Metal4  978.720
-wgt_data[246]     input      south  Metal2  979.200
-wgt_data[247]     input      south  Metal4  979.680
-wgt_data[248]     input      south  Metal2  980.160
-wgt_data[249]     input      south  Metal4  980.640
-wgt_data[250]     input      south  Metal2  981.120
-wgt_data[251]     input      south  Metal4  981.600
-wgt_data[252]     input      south  Metal2  982.080
-wgt_data[253]     input      south  Metal4  982.560
-wgt_data[254]     input      south  Metal2  983.040
-wgt_data[255]     input      south  Metal4  983.520
-wgt_valid[1]      input      south  Metal2  984.000
-cfg_clear[1]      input      south  Metal4  986.880
-cfg_inj_bit[11]   input      south  Metal2  987.360
-cfg_inj_bit[12]   input      south  Metal4  987.840
-cfg_inj_bit[13]   input      south  Metal2  988.320
-cfg_inj_bit[14]   input      south  Metal4  988.800
-cfg_inj_bit[15]   input      south  Metal2  989.280
-cfg_inj_bit[16]   input      south  Metal4  989.760
-cfg_inj_bit[17]   input      south  Metal2  990.240
-cfg_inj_bit[18]   input      south  Metal4  990.720
-cfg_inj_bit[19]   input      south  Metal2  991.200
-cfg_inj_bit[20]   input      south  Metal4  991.680
-cfg_inj_bit[21]   input      south  Metal2  992.160
-cfg_inj_copy[2]   input      south  Metal4  992.640
-cfg_inj_copy[3]   input      south  Metal2  993.120
-cfg_inj_part[2]   input      south  Metal4  993.600
-cfg_inj_part[3]   input      south  Metal2  994.080
-cfg_inj_sram[1]   input      south  Metal4  996.480
-cfg_inj_valid[1]  input      south  Metal2  996.960
-cfg_relu[1]       input      south  Metal4  997.440
-cfg_shift[4]      input      south  Metal2  997.920
-cfg_shift[5]      input      south  Metal4  998.400
-cfg_shift[6]      input      south  Metal2  998.880
-cfg_shift[7]      input      south  Metal4  999.360
-cmd_addr[18]      input      south  Metal2  1002.240
-cmd_addr[19]      input      south  Metal4  1002.720
-cmd_addr[20]      input      south  Metal2  1003.200
-cmd_addr[21]      input      south  Metal4  1003.680
-cmd_addr[22]      input      south  Metal2  1004.160
-cmd_addr[23]      input      south  Metal4  1004.640
-cmd_addr[24]      input      south  Metal2  1005.120
-cmd_addr[25]      input      south  Metal4  1005.600
-cmd_addr[26]      input      south  Metal2  1006.080
-cmd_first[2]      input      south  Metal4  1006.560
-cmd_last[2]       input      south  Metal2  1007.040
-cmd_op[6]         input      south  Metal4  1007.520
-cmd_op[7]         input      south  Metal2  1008.000
-cmd_op[8]         input      south  Metal4  1008.480
-cmd_pad[2]        input      south  Metal2  1008.960
-cmd_sel[4]        input      south  Metal4  1009.440
-cmd_sel[5]        input      south  Metal2  1009.920
-cmd_valid[2]      input      south  Metal4  1010.400
-wgt_data[256]     input      south  Metal2  1013.280
-wgt_data[257]     input      south  Metal4  1013.760
-wgt_data[258]     input      south  Metal2  1014.240
-wgt_data[259]     input      south  Metal4  1014.720
-wgt_data[260]     input      south  Metal2  1015.200
-wgt_data[261]     input      south  Metal4  1015.680
-wgt_data[262]     input      south  Metal2  1016.160
-wgt_data[263]     input      south  Metal4  1016.640
-wgt_data[264]     input      south  Metal2  1017.120
-wgt_data[265]     input      south  Metal4  1017.600
-wgt_data[266]     input      south  Metal2  1018.080
-wgt_data[267]     input      south  Metal4  1018.560
-wgt_data[268]     input      south  Metal2  1019.040
-wgt_data[269]     input      south  Metal4  1021.440
-wgt_data[270]     input      south  Metal2  1021.920
-wgt_data[271]     input      south  Metal4  1022.400
-wgt_data[272]     input      south  Metal2  1022.880
-wgt_data[273]     input      south  Metal4  1023.360
-wgt_data[274]     input      south  Metal2  1023.840
-wgt_data[275]     input      south  Metal4  1024.320
-wgt_data[276]     input      south  Metal2  1024.800
-wgt_data[277]     input      south  Metal4  1025.280
-wgt_data[278]     input      south  Metal2  1025.760
-wgt_data[279]     input      south  Metal4  1026.240
-wgt_data[280]     input      south  Metal2  1026.720
-wgt_data[281]     input      south  Metal4  1027.200
-wgt_data[282]     input      south  Metal2  1027.680
-wgt_data[283]     input      south  Metal4  1028.160
-wgt_data[284]     input      south  Metal2  1028.640
-wgt_data[285]     input      south  Metal4  1029.120
-wgt_data[286]     input      south  Metal2  1029.600
-wgt_data[287]     input      south  Metal4  1030.080
-wgt_data[288]     input      south  Metal2  1030.560
-wgt_data[289]     input      south  Metal4  1031.040
-wgt_data[290]     input      south  Metal2  1031.520
-wgt_data[291]     input      south  Metal4  1032.000
-wgt_data[292]     input      south  Metal2  1032.480
-wgt_data[293]     input      south  Metal4  1032.960
-wgt_data[294]     input      south  Metal2  1033.440
-wgt_data[295]     input      south  Metal4  1033.920
-wgt_data[296]     input      south  Metal2  1034.400
-wgt_data[297]     input      south  Metal4  1034.880
-wgt_data[298]     input      south  Metal2  1035.360
-wgt_data[299]     input      south  Metal4  1035.840
-wgt_data[300]     input      south  Metal2  1036.320
-wgt_data[301]     input      south  Metal4  1036.800
-wgt_data[302]     input      south  Metal2  1037.280
-wgt_data[303]     input      south  Metal4  1037.760
-wgt_data[304]     input      south  Metal2  1038.240
-wgt_data[305]     input      south  Metal4  1038.720
-wgt_data[306]     input      south  Metal2  1039.200
-wgt_data[307]     input      south  Metal4  1039.680
-wgt_data[308]     input      south  Metal2  1040.160
-wgt_data[309]     input      south  Metal4  1040.640
-wgt_data[310]     input      south  Metal2  1041.120
-wgt_data[311]     input      south  Metal4  1041.600
-wgt_data[312]     input      south  Metal2  1042.080
-wgt_data[313]     input      south  Metal4  1042.560
-wgt_data[314]     input      south  Metal2  1043.040
-wgt_data[315]     input      south  Metal4  1043.520
-wgt_data[316]     input      south  Metal2  1044.000
-wgt_data[317]     input      south  Metal4  1044.480
-wgt_data[318]     input      south  Metal2  1046.880
-wgt_data[319]     input      south  Metal4  1047.360
-wgt_data[320]     input      south  Metal2  1047.840
-wgt_data[321]     input      south  Metal4  1048.320
-wgt_data[322]     input      south  Metal2  1048.800
-wgt_data[323]     input      south  Metal4  1049.280
-wgt_data[324]     input      south  Metal2  1049.760
-wgt_data[325]     input      south  Metal4  1050.240
-wgt_data[326]     input      south  Metal2  1050.720
-wgt_data[327]     input      south  Metal4  1051.200
-wgt_data[328]     input      south  Metal2  1051.680
-wgt_data[329]     input      south  Metal4  1052.160
-wgt_data[330]     input      south  Metal2  1052.640
-wgt_data[331]     input      south  Metal4  1053.120
-wgt_data[332]     input      south  Metal2  1053.600
-wgt_data[333]     input      south  Metal4  1054.080
-wgt_data[334]     input      south  Metal2  1054.560
-wgt_data[335]     input      south  Metal4  1055.040
-wgt_data[336]     input      south  Metal2  1055.520
-wgt_data[337]     input      south  Metal4  1056.000
-wgt_data[338]     input      south  Metal2  1056.480
-wgt_data[339]     input      south  Metal4  1056.960
-wgt_data[340]     input      south  Metal2  1057.440
-wgt_data[341]     input      south  Metal4  1057.920
-wgt_data[342]     input      south  Metal2  1058.400
-wgt_data[343]     input      south  Metal4  1058.880
-wgt_data[344]     input      south  Metal2  1059.360
-wgt_data[345]     input      south  Metal4  1059.840
-wgt_data[346]     input      south  Metal2  1060.320
-wgt_data[347]     input      south  Metal4  1060.800
-wgt_data[348]     input      south  Metal2  1061.280
-wgt_data[349]     input      south  Metal4  1061.760
-wgt_data[350]     input      south  Metal2  1062.240
-wgt_data[351]     input      south  Metal4  1062.720
-wgt_data[352]     input      south  Metal2  1063.200
-wgt_data[353]     input      south  Metal4  1063.680
-wgt_data[354]     input      south  Metal2  1064.160
-wgt_data[355]     input      south  Metal4  1064.640
-wgt_data[356]     input      south  Metal2  1065.120
-wgt_data[357]     input      south  Metal4  1065.600
-wgt_data[358]     input      south  Metal2  1066.080
-wgt_data[359]     input      south  Metal4  1066.560
-wgt_data[360]     input      south  Metal2  1067.040
-wgt_data[361]     input      south  Metal4  1067.520
-wgt_data[362]     input      south  Metal2  1068.000
-wgt_data[363]     input      south  Metal4  1068.480
-wgt_data[364]     input      south  Metal2  1068.960
-wgt_data[365]     input      south  Metal4  1069.440
-wgt_data[366]     input      south  Metal2  1072.320
-wgt_data[367]     input      south  Metal4  1072.800
-wgt_data[368]     input      south  Metal2  1073.280
-wgt_data[369]     input      south  Metal4  1073.760
-wgt_data[370]     input      south  Metal2  1074.240
-wgt_data[371]     input      south  Metal4  1074.720
-wgt_data[372]     input      south  Metal2  1075.200
-wgt_data[373]     input      south  Metal4  1075.680
-wgt_data[374]     input      south  Metal2  1076.160
-wgt_data[375]     input      south  Metal4  1076.640
-wgt_data[376]     input      south  Metal2  1077.120
-wgt_data[377]     input      south  Metal4  1077.600
-wgt_data[378]     input      south  Metal2  1078.080
-wgt_data[379]     input      south  Metal4  1078.560
-wgt_data[380]     input      south  Metal2  1079.040
-wgt_data[381]     input      south  Metal4  1079.520
-wgt_data[382]     input      south  Metal2  1080.000
-wgt_data[383]     input      south  Metal4  1080.480
-wgt_valid[2]      input      south  Metal2  1080.960
-cfg_clear[2]      input      south  Metal4  1083.840
-cfg_inj_bit[22]   input      south  Metal2  1084.320
-cfg_inj_bit[23]   input      south  Metal4  1084.800
-cfg_inj_bit[24]   input      south  Metal2  1085.280
-cfg_inj_bit[25]   input      south  Metal4  1085.760
-cfg_inj_bit[26]   input      south  Metal2  1086.240
-cfg_inj_bit[27]   input      south  Metal4  1086.720
-cfg_inj_bit[28]   input      south  Metal2  1087.200
-cfg_inj_bit[29]   input      south  Metal4  1087.680
-cfg_inj_bit[30]   input      south  Metal2  1088.160
-cfg_inj_bit[31]   input      south  Metal4  1088.640
-cfg_inj_bit[32]   input      south  Metal2  1089.120
-cfg_inj_copy[4]   input      south  Metal4  1089.600
-cfg_inj_copy[5]   input      south  Metal2  1090.080
-cfg_inj_part[4]   input      south  Metal4  1090.560
-cfg_inj_part[5]   input      south  Metal2  1091.040
-cfg_inj_sram[2]   input      south  Metal4  1091.520
-cfg_inj_valid[2]  input      south  Metal2  1092.000
-cfg_relu[2]       input      south  Metal4  1092.480
-cfg_shift[8]      input      south  Metal2  1092.960
-cfg_shift[9]      input      south  Metal4  1093.440
-cfg_shift[10]     input      south  Metal2  1093.920
-cfg_shift[11]     input      south  Metal4  1094.400
-scan_out[0]       output     south  Metal2  1097.280
-scan_out[1]       output     south  Metal4  1097.760
-scan_out[2]       output     south  Metal2  1098.240
-scan_out[3]       output     south  Metal4  1098.720
-scan_out[4]       output     south  Metal2  1099.200
-scan_out[5]       output     south  Metal4  1099.680
-scan_out[6]       output     south  Metal2  1100.160
-scan_out[7]       output     south  Metal4  1100.640
-scan_in[0]        input      south  Metal2  1103.520
-scan_in[1]        input      south  Metal4  1104.000
-scan_in[2]        input      south  Metal2  1104.480
-scan_in[3]        input      south  Metal4  1104.960
-scan_in[4]        input      south  Metal2  1105.440
-scan_in[5]        input      south  Metal4  1105.920
-scan_in[6]        input      south  Metal2  1106.400
-scan_in[7]        input      south  Metal4  1106.880
-scan_en           input      south  Metal2  1109.760
-test_mode         input      south  Metal4  1112.640
-part_index[0]     input      south  Metal2  1115.520
-part_index[1]     input      south  Metal4  1116.000
-copy_rst_n[0]     input      south  Metal2  1118.880
-copy_rst_n[1]     input      south  Metal4  1119.360
-copy_rst_n[2]     input      south  Metal2  1119.840
-core_rst_n        input      south  Metal4  1124.640
-rd_data[0]        output     south  Metal2  1127.520
-rd_data[1]        output     south  Metal4  1128.000
-rd_data[2]        output     south  Metal2  1128.480
-rd_data[3]        output     south  Metal4  1128.960
-rd_data[4]        output     south  Metal2  1129.440
-rd_data[5]        output     south  Metal4  1129.920
-rd_data[6]        output     south  Metal2  1130.400
-rd_data[7]        output     south  Metal4  1130.880
-rd_data[8]        output     south  Metal2  1131.360
-rd_data[9]        output     south  Metal4  1131.840
-rd_data[10]       output     south  Metal2  1132.320
-rd_data[11]       output     south  Metal4  1132.800
-rd_data[12]       output     south  Metal2  1133.280
-rd_data[13]       output     south  Metal4  1133.760
-rd_data[14]       output     south  Metal2  1134.240
-rd_data[15]       output     south  Metal4  1134.720
-rd_data[16]       output     south  Metal2  1135.200
-rd_data[17]       output     south  Metal4  1135.680
-rd_data[18]       output     south  Metal2  1136.160
-rd_data[19]       output     south  Metal4  1136.640
-rd_data[20]       output     south  Metal2  1137.120
-rd_data[21]       output     south  Metal4  1137.600
-rd_data[22]       output     south  Metal2  1138.080
-rd_data[23]       output     south  Metal4  1138.560
-rd_data[24]       output     south  Metal2  1139.040
-rd_data[25]       output     south  Metal4  1139.520
-rd_data[26]       output     south  Metal2  1140.000
-rd_data[27]       output     south  Metal4  1140.480
-rd_data[28]       output     south  Metal2  1140.960
-rd_data[29]       output     south  Metal4  1141.440
-rd_data[30]       output     south  Metal2  1141.920
-rd_data[31]       output     south  Metal4  1142.400
-rd_parity[0]      output     south  Metal2  1142.880
-rd_parity[1]      output     south  Metal4  1143.360
-rd_parity[2]      output     south  Metal2  1143.840
-rd_parity[3]      output     south  Metal4  1144.320
-rd_valid          output     south  Metal2  1144.800
-st_count[0]       output     south  Metal4  1147.680
-st_count[1]       output     south  Metal2  1148.160
-st_count[2]       output     south  Metal4  1148.640
-st_count[3]       output     south  Metal2  1149.120
-st_count[4]       output     south  Metal4  1149.600
-st_count[5]       output     south  Metal2  1150.080
-st_count[6]       output     south  Metal4  1150.560
-st_count[7]       output     south  Metal2  1151.040
-st_count[8]       output     south  Metal4  1151.520
-st_count[9]       output     south  Metal2  1152.000
-st_count[10]      output     south  Metal4  1152.480
-st_count[11]      output     south  Metal2  1152.960
-st_count[12]      output     south  Metal4  1153.440
-st_count[13]      output     south  Metal2  1153.920
-st_count[14]      output     south  Metal4  1154.400
-st_count[15]      output     south  Metal2  1154.880
-st_count[16]      output     south  Metal4  1155.360
-st_count[17]      output     south  Metal2  1155.840
-st_count[18]      output     south  Metal4  1156.320
-st_count[19]      output     south  Metal2  1156.800
-st_count[20]      output     south  Metal4  1157.280
-st_count[21]      output     south  Metal2  1157.760
-st_count[22]      output     south  Metal4  1158.240
-st_count[23]      output     south  Metal2  1158.720
-st_first[0]       output     south  Metal4  1159.200
-st_first[1]       output     south  Metal2  1159.680
-st_first[2]       output     south  Metal4  1160.160
-st_first[3]       output     south  Metal2  1160.640
-st_first[4]       output     south  Metal4  1161.120
-st_first[5]       output     south  Metal2  1161.600
-st_first[6]       output     south  Metal4  1162.080
-st_first[7]       output     south  Metal2  1162.560
-st_first[8]       output     south  Metal4  1163.040
-st_first[9]       output     south  Metal2  1163.520
-st_first[10]      output     south  Metal4  1164.000
-st_first[11]      output     south  Metal2  1164.480
-st_first[12]      output     south  Metal4  1164.960
-st_first[13]      output     south  Metal2  1165.440
-st_first[14]      output     south  Metal4  1165.920
-st_flag[0]        output     south  Metal2  1166.400
-st_flag[1]        output     south  Metal4  1166.880
-st_flag[2]        output     south  Metal2  1167.360
-st_uncorr[0]      output     south  Metal4  1167.840
-st_uncorr[1]      output     south  Metal2  1168.320
-st_uncorr[2]      output     south  Metal4  1168.800
-st_wrap[0]        output     south  Metal2  1169.280
-st_wrap[1]        output     south  Metal4  1169.760
-st_wrap[2]        output     south  Metal2  1170.240
-st_wrap[3]        output     south  Metal4  1170.720
-core_clk          input      south  Metal4  1173.600
+cmd_addr[0]       input      south  Metal4  757.920
+cmd_addr[1]       input      south  Metal2  758.400
+cmd_addr[2]       input      south  Metal4  758.880
+cmd_addr[3]       input      south  Metal2  759.360
+cmd_addr[4]       input      south  Metal4  759.840
+cmd_addr[5]       input      south  Metal2  760.320
+cmd_addr[6]       input      south  Metal4  760.800
+cmd_addr[7]       input      south  Metal2  761.280
+cmd_addr[8]       input      south  Metal4  761.760
+cmd_first[0]      input      south  Metal2  762.240
+cmd_last[0]       input      south  Metal4  762.720
+cmd_op[0]         input      south  Metal2  763.200
+cmd_op[1]         input      south  Metal4  763.680
+cmd_op[2]         input      south  Metal2  764.160
+cmd_pack[0]       input      south  Metal4  764.640
+cmd_pack[1]       input      south  Metal2  765.120
+cmd_pad[0]        input      south  Metal4  765.600
+cmd_sel[0]        input      south  Metal2  766.080
+cmd_sel[1]        input      south  Metal4  766.560
+cmd_valid[0]      input      south  Metal2  767.040
+wgt_data[0]       input      south  Metal4  770.400
+wgt_data[1]       input      south  Metal2  770.880
+wgt_data[2]       input      south  Metal4  771.360
+wgt_data[3]       input      south  Metal2  771.840
+wgt_data[4]       input      south  Metal4  772.320
+wgt_data[5]       input      south  Metal2  772.800
+wgt_data[6]       input      south  Metal4  773.280
+wgt_data[7]       input      south  Metal2  773.760
+wgt_data[8]       input      south  Metal4  774.240
+wgt_data[9]       input      south  Metal2  774.720
+wgt_data[10]      input      south  Metal4  775.200
+wgt_data[11]      input      south  Metal2  775.680
+wgt_data[12]      input      south  Metal4  776.160
+wgt_data[13]      input      south  Metal2  776.640
+wgt_data[14]      input      south  Metal4  777.120
+wgt_data[15]      input      south  Metal2  777.600
+wgt_data[16]      input      south  Metal4  778.080
+wgt_data[17]      input      south  Metal2  778.560
+wgt_data[18]      input      south  Metal4  779.040
+wgt_data[19]      input      south  Metal2  779.520
+wgt_data[20]      input      south  Metal4  780.000
+wgt_data[21]      input      south  Metal2  780.480
+wgt_data[22]      input      south  Metal4  780.960
+wgt_data[23]      input      south  Metal2  781.440
+wgt_data[24]      input      south  Metal4  781.920
+wgt_data[25]      input      south  Metal2  782.400
+wgt_data[26]      input      south  Metal4  782.880
+wgt_data[27]      input      south  Metal2  783.360
+wgt_data[28]      input      south  Metal4  783.840
+wgt_data[29]      input      south  Metal2  784.320
+wgt_data[30]      input      south  Metal4  784.800
+wgt_data[31]      input      south  Metal2  785.280
+wgt_data[32]      input      south  Metal4  785.760
+wgt_data[33]      input      south  Metal2  786.240
+wgt_data[34]      input      south  Metal4  786.720
+wgt_data[35]      input      south  Metal2  787.200
+wgt_data[36]      input      south  Metal4  787.680
+wgt_data[37]      input      south  Metal2  788.160
+wgt_data[38]      input      south  Metal4  788.640
+wgt_data[39]      input      south  Metal2  789.120
+wgt_data[40]      input      south  Metal4  789.600
+wgt_data[41]      input      south  Metal2  790.080
+wgt_data[42]      input      south  Metal4  790.560
+wgt_data[43]      input      south  Metal2  791.040
+wgt_data[44]      input      south  Metal4  791.520
+wgt_data[45]      input      south  Metal2  792.000
+wgt_data[46]      input      south  Metal4  792.480
+wgt_data[47]      input      south  Metal2  794.880
+wgt_data[48]      input      south  Metal4  795.360
+wgt_data[49]      input      south  Metal2  795.840
+wgt_data[50]      input      south  Metal4  796.320
+wgt_data[51]      input      south  Metal2  796.800
+wgt_data[52]      input      south  Metal4  797.280
+wgt_data[53]      input      south  Metal2  797.760
+wgt_data[54]      input      south  Metal4  798.240
+wgt_data[55]      input      south  Metal2  798.720
+wgt_data[56]      input      south  Metal4  799.200
+wgt_data[57]      input      south  Metal2  799.680
+wgt_data[58]      input      south  Metal4  800.160
+wgt_data[59]      input      south  Metal2  800.640
+wgt_data[60]      input      south  Metal4  801.120
+wgt_data[61]      input      south  Metal2  801.600
+wgt_data[62]      input      south  Metal4  802.080
+wgt_data[63]      input      south  Metal2  802.560
+wgt_data[64]      input      south  Metal4  803.040
+wgt_data[65]      input      south  Metal2  803.520
+wgt_data[66]      input      south  Metal4  804.000
+wgt_data[67]      input      south  Metal2  804.480
+wgt_data[68]      input      south  Metal4  804.960
+wgt_data[69]      input      south  Metal2  805.440
+wgt_data[70]      input      south  Metal4  805.920
+wgt_data[71]      input      south  Metal2  806.400
+wgt_data[72]      input      south  Metal4  806.880
+wgt_data[73]      input      south  Metal2  807.360
+wgt_data[74]      input      south  Metal4  807.840
+wgt_data[75]      input      south  Metal2  808.320
+wgt_data[76]      input      south  Metal4  808.800
+wgt_data[77]      input      south  Metal2  809.280
+wgt_data[78]      input      south  Metal4  809.760
+wgt_data[79]      input      south  Metal2  810.240
+wgt_data[80]      input      south  Metal4  810.720
+wgt_data[81]      input      south  Metal2  811.200
+wgt_data[82]      input      south  Metal4  811.680
+wgt_data[83]      input      south  Metal2  812.160
+wgt_data[84]      input      south  Metal4  812.640
+wgt_data[85]      input      south  Metal2  813.120
+wgt_data[86]      input      south  Metal4  813.600
+wgt_data[87]      input      south  Metal2  814.080
+wgt_data[88]      input      south  Metal4  814.560
+wgt_data[89]      input      south  Metal2  815.040
+wgt_data[90]      input      south  Metal4  815.520
+wgt_data[91]      input      south  Metal2  816.000
+wgt_data[92]      input      south  Metal4  816.480
+wgt_data[93]      input      south  Metal2  816.960
+wgt_data[94]      input      south  Metal4  817.440
+wgt_data[95]      input      south  Metal2  817.920
+wgt_data[96]      input      south  Metal4  820.320
+wgt_data[97]      input      south  Metal2  820.800
+wgt_data[98]      input      south  Metal4  821.280
+wgt_data[99]      input      south  Metal2  821.760
+wgt_data[100]     input      south  Metal4  822.240
+wgt_data[101]     input      south  Metal2  822.720
+wgt_data[102]     input      south  Metal4  823.200
+wgt_data[103]     input      south  Metal2  823.680
+wgt_data[104]     input      south  Metal4  824.160
+wgt_data[105]     input      south  Metal2  824.640
+wgt_data[106]     input      south  Metal4  825.120
+wgt_data[107]     input      south  Metal2  825.600
+wgt_data[108]     input      south  Metal4  826.080
+wgt_data[109]     input      south  Metal2  826.560
+wgt_data[110]     input      south  Metal4  827.040
+wgt_data[111]     input      south  Metal2  827.520
+wgt_data[112]     input      south  Metal4  828.000
+wgt_data[113]     input      south  Metal2  828.480
+wgt_data[114]     input      south  Metal4  828.960
+wgt_data[115]     input      south  Metal2  829.440
+wgt_data[116]     input      south  Metal4  829.920
+wgt_data[117]     input      south  Metal2  830.400
+wgt_data[118]     input      south  Metal4  830.880
+wgt_data[119]     input      south  Metal2  831.360
+wgt_data[120]     input      south  Metal4  831.840
+wgt_data[121]     input      south  Metal2  832.320
+wgt_data[122]     input      south  Metal4  832.800
+wgt_data[123]     input      south  Metal2  833.280
+wgt_data[124]     input      south  Metal4  833.760
+wgt_data[125]     input      south  Metal2  834.240
+wgt_data[126]     input      south  Metal4  834.720
+wgt_data[127]     input      south  Metal2  835.200
+wgt_valid[0]      input      south  Metal4  835.680
+cfg_clear[0]      input      south  Metal2  838.560
+cfg_inj_bit[0]    input      south  Metal4  839.040
+cfg_inj_bit[1]    input      south  Metal2  839.520
+cfg_inj_bit[2]    input      south  Metal4  840.000
+cfg_inj_bit[3]    input      south  Metal2  840.480
+cfg_inj_bit[4]    input      south  Metal4  840.960
+cfg_inj_bit[5]    input      south  Metal2  841.440
+cfg_inj_bit[6]    input      south  Metal4  841.920
+cfg_inj_bit[7]    input      south  Metal2  842.400
+cfg_inj_bit[8]    input      south  Metal4  842.880
+cfg_inj_bit[9]    input      south  Metal2  845.280
+cfg_inj_bit[10]   input      south  Metal4  845.760
+cfg_inj_copy[0]   input      south  Metal2  846.240
+cfg_inj_copy[1]   input      south  Metal4  846.720
+cfg_inj_part[0]   input      south  Metal2  847.200
+cfg_inj_part[1]   input      south  Metal4  847.680
+cfg_inj_sram[0]   input      south  Metal2  848.160
+cfg_inj_valid[0]  input      south  Metal4  848.640
+cfg_relu[0]       input      south  Metal2  849.120
+cfg_shift[0]      input      south  Metal4  849.600
+cfg_shift[1]      input      south  Metal2  850.080
+cfg_shift[2]      input      south  Metal4  850.560
+cfg_shift[3]      input      south  Metal2  851.040
+cmd_addr[9]       input      south  Metal4  853.920
+cmd_addr[10]      input      south  Metal2  854.400
+cmd_addr[11]      input      south  Metal4  854.880
+cmd_addr[12]      input      south  Metal2  855.360
+cmd_addr[13]      input      south  Metal4  855.840
+cmd_addr[14]      input      south  Metal2  856.320
+cmd_addr[15]      input      south  Metal4  856.800
+cmd_addr[16]      input      south  Metal2  857.280
+cmd_addr[17]      input      south  Metal4  857.760
+cmd_first[1]      input      south  Metal2  858.240
+cmd_last[1]       input      south  Metal4  858.720
+cmd_op[3]         input      south  Metal2  859.200
+cmd_op[4]         input      south  Metal4  859.680
+cmd_op[5]         input      south  Metal2  860.160
+cmd_pack[2]       input      south  Metal4  860.640
+cmd_pack[3]       input      south  Metal2  861.120
+cmd_pad[1]        input      south  Metal4  861.600
+cmd_sel[2]        input      south  Metal2  862.080
+cmd_sel[3]        input      south  Metal4  862.560
+cmd_valid[1]      input      south  Metal2  863.040
+wgt_data[128]     input      south  Metal4  865.920
+wgt_data[129]     input      south  Metal2  866.400
+wgt_data[130]     input      south  Metal4  866.880
+wgt_data[131]     input      south  Metal2  867.360
+wgt_data[132]     input      south  Metal4  867.840
+wgt_data[133]     input      south  Metal2  870.240
+wgt_data[134]     input      south  Metal4  870.720
+wgt_data[135]     input      south  Metal2  871.200
+wgt_data[136]     input      south  Metal4  871.680
+wgt_data[137]     input      south  Metal2  872.160
+wgt_data[138]     input      south  Metal4  872.640
+wgt_data[139]     input      south  Metal2  873.120
+wgt_data[140]     input      south  Metal4  873.600
+wgt_data[141]     input      south  Metal2  874.080
+wgt_data[142]     input      south  Metal4  874.560
+wgt_data[143]     input      south  Metal2  875.040
+wgt_data[144]     input      south  Metal4  875.520
+wgt_data[145]     input      south  Metal2  876.000
+wgt_data[146]     input      south  Metal4  876.480
+wgt_data[147]     input      south  Metal2  876.960
+wgt_data[148]     input      south  Metal4  877.440
+wgt_data[149]     input      south  Metal2  877.920
+wgt_data[150]     input      south  Metal4  878.400
+wgt_data[151]     input      south  Metal2  878.880
+wgt_data[152]     input      south  Metal4  879.360
+wgt_data[153]     input      south  Metal2  879.840
+wgt_data[154]     input      south  Metal4  880.320
+wgt_data[155]     input      south  Metal2  880.800
+wgt_data[156]     input      south  Metal4  881.280
+wgt_data[157]     input      south  Metal2  881.760
+wgt_data[158]     input      south  Metal4  882.240
+wgt_data[159]     input      south  Metal2  882.720
+wgt_data[160]     input      south  Metal4  883.200
+wgt_data[161]     input      south  Metal2  883.680
+wgt_data[162]     input      south  Metal4  884.160
+wgt_data[163]     input      south  Metal2  884.640
+wgt_data[164]     input      south  Metal4  885.120
+wgt_data[165]     input      south  Metal2  885.600
+wgt_data[166]     input      south  Metal4  886.080
+wgt_data[167]     input      south  Metal2  886.560
+wgt_data[168]     input      south  Metal4  887.040
+wgt_data[169]     input      south  Metal2  887.520
+wgt_data[170]     input      south  Metal4  888.000
+wgt_data[171]     input      south  Metal2  888.480
+wgt_data[172]     input      south  Metal4  888.960
+wgt_data[173]     input      south  Metal2  889.440
+wgt_data[174]     input      south  Metal4  889.920
+wgt_data[175]     input      south  Metal2  890.400
+wgt_data[176]     input      south  Metal4  890.880
+wgt_data[177]     input      south  Metal2  891.360
+wgt_data[178]     input      south  Metal4  891.840
+wgt_data[179]     input      south  Metal2  892.320
+wgt_data[180]     input      south  Metal4  892.800
+wgt_data[181]     input      south  Metal2  893.280
+wgt_data[182]     input      south  Metal4  895.680
+wgt_data[183]     input      south  Metal2  896.160
+wgt_data[184]     input      south  Metal4  896.640
+wgt_data[185]     input      south  Metal2  897.120
+wgt_data[186]     input      south  Metal4  897.600
+wgt_data[187]     input      south  Metal2  898.080
+wgt_data[188]     input      south  Metal4  898.560
+wgt_data[189]     input      south  Metal2  899.040
+wgt_data[190]     input      south  Metal4  899.520
+wgt_data[191]     input      south  Metal2  900.000
+wgt_data[192]     input      south  Metal4  900.480
+wgt_data[193]     input      south  Metal2  900.960
+wgt_data[194]     input      south  Metal4  901.440
+wgt_data[195]     input      south  Metal2  901.920
+wgt_data[196]     input      south  Metal4  902.400
+wgt_data[197]     input      south  Metal2  902.880
+wgt_data[198]     input      south  Metal4  903.360
+wgt_data[199]     input      south  Metal2  903.840
+wgt_data[200]     input      south  Metal4  904.320
+wgt_data[201]     input      south  Metal2  904.800
+wgt_data[202]     input      south  Metal4  905.280
+wgt_data[203]     input      south  Metal2  905.760
+wgt_data[204]     input      south  Metal4  906.240
+wgt_data[205]     input      south  Metal2  906.720
+wgt_data[206]     input      south  Metal4  907.200
+wgt_data[207]     input      south  Metal2  907.680
+wgt_data[208]     input      south  Metal4  908.160
+wgt_data[209]     input      south  Metal2  908.640
+wgt_data[210]     input      south  Metal4  909.120
+wgt_data[211]     input      south  Metal2  909.600
+wgt_data[212]     input      south  Metal4  910.080
+wgt_data[213]     input      south  Metal2  910.560
+wgt_data[214]     input      south  Metal4  911.040
+wgt_data[215]     input      south  Metal2  911.520
+wgt_data[216]     input      south  Metal4  912.000
+wgt_data[217]     input      south  Metal2  912.480
+wgt_data[218]     input      south  Metal4  912.960
+wgt_data[219]     input      south  Metal2  913.440
+wgt_data[220]     input      south  Metal4  913.920
+wgt_data[221]     input      south  Metal2  914.400
+wgt_data[222]     input      south  Metal4  914.880
+wgt_data[223]     input      south  Metal2  915.360
+wgt_data[224]     input      south  Metal4  915.840
+wgt_data[225]     input      south  Metal2  916.320
+wgt_data[226]     input      south  Metal4  916.800
+wgt_data[227]     input      south  Metal2  917.280
+wgt_data[228]     input      south  Metal4  917.760
+wgt_data[229]     input      south  Metal2  918.240
+wgt_data[230]     input      south  Metal4  918.720
+wgt_data[231]     input      south  Metal2  920.640
+wgt_data[232]     input      south  Metal4  921.120
+wgt_data[233]     input      south  Metal2  921.600
+wgt_data[234]     input      south  Metal4  922.080
+wgt_data[235]     input      south  Metal2  922.560
+wgt_data[236]     input      south  Metal4  923.040
+wgt_data[237]     input      south  Metal2  923.520
+wgt_data[238]     input      south  Metal4  924.000
+wgt_data[239]     input      south  Metal2  924.480
+wgt_data[240]     input      south  Metal4  924.960
+wgt_data[241]     input      south  Metal2  925.440
+wgt_data[242]     input      south  Metal4  925.920
+wgt_data[243]     input      south  Metal2  926.400
+wgt_data[244]     input      south  Metal4  926.880
+wgt_data[245]     input      south  Metal2  927.360
+wgt_data[246]     input      south  Metal4  927.840
+wgt_data[247]     input      south  Metal2  928.320
+wgt_data[248]     input      south  Metal4  928.800
+wgt_data[249]     input      south  Metal2  929.280
+wgt_data[250]     input      south  Metal4  929.760
+wgt_data[251]     input      south  Metal2  930.240
+wgt_data[252]     input      south  Metal4  930.720
+wgt_data[253]     input      south  Metal2  931.200
+wgt_data[254]     input      south  Metal4  931.680
+wgt_data[255]     input      south  Metal2  932.160
+wgt_valid[1]      input      south  Metal4  932.640
+cfg_clear[1]      input      south  Metal2  935.520
+cfg_inj_bit[11]   input      south  Metal4  936.000
+cfg_inj_bit[12]   input      south  Metal2  936.480
+cfg_inj_bit[13]   input      south  Metal4  936.960
+cfg_inj_bit[14]   input      south  Metal2  937.440
+cfg_inj_bit[15]   input      south  Metal4  937.920
+cfg_inj_bit[16]   input      south  Metal2  938.400
+cfg_inj_bit[17]   input      south  Metal4  938.880
+cfg_inj_bit[18]   input      south  Metal2  939.360
+cfg_inj_bit[19]   input      south  Metal4  939.840
+cfg_inj_bit[20]   input      south  Metal2  940.320
+cfg_inj_bit[21]   input      south  Metal4  940.800
+cfg_inj_copy[2]   input      south  Metal2  941.280
+cfg_inj_copy[3]   input      south  Metal4  941.760
+cfg_inj_part[2]   input      south  Metal2  942.240
+cfg_inj_part[3]   input      south  Metal4  942.720
+cfg_inj_sram[1]   input      south  Metal2  943.200
+cfg_inj_valid[1]  input      south  Metal4  943.680
+cfg_relu[1]       input      south  Metal2  946.080
+cfg_shift[4]      input      south  Metal4  946.560
+cfg_shift[5]      input      south  Metal2  947.040
+cfg_shift[6]      input      south  Metal4  947.520
+cfg_shift[7]      input      south  Metal2  948.000
+cmd_addr[18]      input      south  Metal4  950.880
+cmd_addr[19]      input      south  Metal2  951.360
+cmd_addr[20]      input      south  Metal4  951.840
+cmd_addr[21]      input      south  Metal2  952.320
+cmd_addr[22]      input      south  Metal4  952.800
+cmd_addr[23]      input      south  Metal2  953.280
+cmd_addr[24]      input      south  Metal4  953.760
+cmd_addr[25]      input      south  Metal2  954.240
+cmd_addr[26]      input      south  Metal4  954.720
+cmd_first[2]      input      south  Metal2  955.200
+cmd_last[2]       input      south  Metal4  955.680
+cmd_op[6]         input      south  Metal2  956.160
+cmd_op[7]         input      south  Metal4  956.640
+cmd_op[8]         input      south  Metal2  957.120
+cmd_pack[4]       input      south  Metal4  957.600
+cmd_pack[5]       input      south  Metal2  958.080
+cmd_pad[2]        input      south  Metal4  958.560
+cmd_sel[4]        input      south  Metal2  959.040
+cmd_sel[5]        input      south  Metal4  959.520
+cmd_valid[2]      input      south  Metal2  960.000
+wgt_data[256]     input      south  Metal4  962.880
+wgt_data[257]     input      south  Metal2  963.360
+wgt_data[258]     input      south  Metal4  963.840
+wgt_data[259]     input      south  Metal2  964.320
+wgt_data[260]     input      south  Metal4  964.800
+wgt_data[261]     input      south  Metal2  965.280
+wgt_data[262]     input      south  Metal4  965.760
+wgt_data[263]     input      south  Metal2  966.240
+wgt_data[264]     input      south  Metal4  966.720
+wgt_data[265]     input      south  Metal2  967.200
+wgt_data[266]     input      south  Metal4  967.680
+wgt_data[267]     input      south  Metal2  968.160
+wgt_data[268]     input      south  Metal4  968.640
+wgt_data[269]     input      south  Metal2  971.520
+wgt_data[270]     input      south  Metal4  972.000
+wgt_data[271]     input      south  Metal2  972.480
+wgt_data[272]     input      south  Metal4  972.960
+wgt_data[273]     input      south  Metal2  973.440
+wgt_data[274]     input      south  Metal4  973.920
+wgt_data[275]     input      south  Metal2  974.400
+wgt_data[276]     input      south  Metal4  974.880
+wgt_data[277]     input      south  Metal2  975.360
+wgt_data[278]     input      south  Metal4  975.840
+wgt_data[279]     input      south  Metal2  976.320
+wgt_data[280]     input      south  Metal4  976.800
+wgt_data[281]     input      south  Metal2  977.280
+wgt_data[282]     input      south  Metal4  977.760
+wgt_data[283]     input      south  Metal2  978.240
+wgt_data[284]     input      south  Metal4  978.720
+wgt_data[285]     input      south  Metal2  979.200
+wgt_data[286]     input      south  Metal4  979.680
+wgt_data[287]     input      south  Metal2  980.160
+wgt_data[288]     input      south  Metal4  980.640
+wgt_data[289]     input      south  Metal2  981.120
+wgt_data[290]     input      south  Metal4  981.600
+wgt_data[291]     input      south  Metal2  982.080
+wgt_data[292]     input      south  Metal4  982.560
+wgt_data[293]     input      south  Metal2  983.040
+wgt_data[294]     input      south  Metal4  983.520
+wgt_data[295]     input      south  Metal2  984.000
+wgt_data[296]     input      south  Metal4  984.480
+wgt_data[297]     input      south  Metal2  984.960
+wgt_data[298]     input      south  Metal4  985.440
+wgt_data[299]     input      south  Metal2  985.920
+wgt_data[300]     input      south  Metal4  986.400
+wgt_data[301]     input      south  Metal2  986.880
+wgt_data[302]     input      south  Metal4  987.360
+wgt_data[303]     input      south  Metal2  987.840
+wgt_data[304]     input      south  Metal4  988.320
+wgt_data[305]     input      south  Metal2  988.800
+wgt_data[306]     input      south  Metal4  989.280
+wgt_data[307]     input      south  Metal2  989.760
+wgt_data[308]     input      south  Metal4  990.240
+wgt_data[309]     input      south  Metal2  990.720
+wgt_data[310]     input      south  Metal4  991.200
+wgt_data[311]     input      south  Metal2  991.680
+wgt_data[312]     input      south  Metal4  992.160
+wgt_data[313]     input      south  Metal2  992.640
+wgt_data[314]     input      south  Metal4  993.120
+wgt_data[315]     input      south  Metal2  993.600
+wgt_data[316]     input      south  Metal4  994.080
+wgt_data[317]     input      south  Metal2  996.480
+wgt_data[318]     input      south  Metal4  996.960
+wgt_data[319]     input      south  Metal2  997.440
+wgt_data[320]     input      south  Metal4  997.920
+wgt_data[321]     input      south  Metal2  998.400
+wgt_data[322]     input      south  Metal4  998.880
+wgt_data[323]     input      south  Metal2  999.360
+wgt_data[324]     input      south  Metal4  999.840
+wgt_data[325]     input      south  Metal2  1000.320
+wgt_data[326]     input      south  Metal4  1000.800
+wgt_data[327]     input      south  Metal2  1001.280
+wgt_data[328]     input      south  Metal4  1001.760
+wgt_data[329]     input      south  Metal2  1002.240
+wgt_data[330]     input      south  Metal4  1002.720
+wgt_data[331]     input      south  Metal2  1003.200
+wgt_data[332]     input      south  Metal4  1003.680
+wgt_data[333]     input      south  Metal2  1004.160
+wgt_data[334]     input      south  Metal4  1004.640
+wgt_data[335]     input      south  Metal2  1005.120
+wgt_data[336]     input      south  Metal4  1005.600
+wgt_data[337]     input      south  Metal2  1006.080
+wgt_data[338]     input      south  Metal4  1006.560
+wgt_data[339]     input      south  Metal2  1007.040
+wgt_data[340]     input      south  Metal4  1007.520
+wgt_data[341]     input      south  Metal2  1008.000
+wgt_data[342]     input      south  Metal4  1008.480
+wgt_data[343]     input      south  Metal2  1008.960
+wgt_data[344]     input      south  Metal4  1009.440
+wgt_data[345]     input      south  Metal2  1009.920
+wgt_data[346]     input      south  Metal4  1010.400
+wgt_data[347]     input      south  Metal2  1010.880
+wgt_data[348]     input      south  Metal4  1011.360
+wgt_data[349]     input      south  Metal2  1011.840
+wgt_data[350]     input      south  Metal4  1012.320
+wgt_data[351]     input      south  Metal2  1012.800
+wgt_data[352]     input      south  Metal4  1013.280
+wgt_data[353]     input      south  Metal2  1013.760
+wgt_data[354]     input      south  Metal4  1014.240
+wgt_data[355]     input      south  Metal2  1014.720
+wgt_data[356]     input      south  Metal4  1015.200
+wgt_data[357]     input      south  Metal2  1015.680
+wgt_data[358]     input      south  Metal4  1016.160
+wgt_data[359]     input      south  Metal2  1016.640
+wgt_data[360]     input      south  Metal4  1017.120
+wgt_data[361]     input      south  Metal2  1017.600
+wgt_data[362]     input      south  Metal4  1018.080
+wgt_data[363]     input      south  Metal2  1018.560
+wgt_data[364]     input      south  Metal4  1019.040
+wgt_data[365]     input      south  Metal2  1021.440
+wgt_data[366]     input      south  Metal4  1021.920
+wgt_data[367]     input      south  Metal2  1022.400
+wgt_data[368]     input      south  Metal4  1022.880
+wgt_data[369]     input      south  Metal2  1023.360
+wgt_data[370]     input      south  Metal4  1023.840
+wgt_data[371]     input      south  Metal2  1024.320
+wgt_data[372]     input      south  Metal4  1024.800
+wgt_data[373]     input      south  Metal2  1025.280
+wgt_data[374]     input      south  Metal4  1025.760
+wgt_data[375]     input      south  Metal2  1026.240
+wgt_data[376]     input      south  Metal4  1026.720
+wgt_data[377]     input      south  Metal2  1027.200
+wgt_data[378]     input      south  Metal4  1027.680
+wgt_data[379]     input      south  Metal2  1028.160
+wgt_data[380]     input      south  Metal4  1028.640
+wgt_data[381]     input      south  Metal2  1029.120
+wgt_data[382]     input      south  Metal4  1029.600
+wgt_data[383]     input      south  Metal2  1030.080
+wgt_valid[2]      input      south  Metal4  1030.560
+cfg_clear[2]      input      south  Metal2  1033.440
+cfg_inj_bit[22]   input      south  Metal4  1033.920
+cfg_inj_bit[23]   input      south  Metal2  1034.400
+cfg_inj_bit[24]   input      south  Metal4  1034.880
+cfg_inj_bit[25]   input      south  Metal2  1035.360
+cfg_inj_bit[26]   input      south  Metal4  1035.840
+cfg_inj_bit[27]   input      south  Metal2  1036.320
+cfg_inj_bit[28]   input      south  Metal4  1036.800
+cfg_inj_bit[29]   input      south  Metal2  1037.280
+cfg_inj_bit[30]   input      south  Metal4  1037.760
+cfg_inj_bit[31]   input      south  Metal2  1038.240
+cfg_inj_bit[32]   input      south  Metal4  1038.720
+cfg_inj_copy[4]   input      south  Metal2  1039.200
+cfg_inj_copy[5]   input      south  Metal4  1039.680
+cfg_inj_part[4]   input      south  Metal2  1040.160
+cfg_inj_part[5]   input      south  Metal4  1040.640
+cfg_inj_sram[2]   input      south  Metal2  1041.120
+cfg_inj_valid[2]  input      south  Metal4  1041.600
+cfg_relu[2]       input      south  Metal2  1042.080
+cfg_shift[8]      input      south  Metal4  1042.560
+cfg_shift[9]      input      south  Metal2  1043.040
+cfg_shift[10]     input      south  Metal4  1043.520
+cfg_shift[11]     input      south  Metal2  1044.000
+scan_out[0]       output     south  Metal4  1046.880
+scan_out[1]       output     south  Metal2  1047.360
+scan_out[2]       output     south  Metal4  1047.840
+scan_out[3]       output     south  Metal2  1048.320
+scan_out[4]       output     south  Metal4  1048.800
+scan_out[5]       output     south  Metal2  1049.280
+scan_out[6]       output     south  Metal4  1049.760
+scan_out[7]       output     south  Metal2  1050.240
+scan_in[0]        input      south  Metal4  1053.120
+scan_in[1]        input      south  Metal2  1053.600
+scan_in[2]        input      south  Metal4  1054.080
+scan_in[3]        input      south  Metal2  1054.560
+scan_in[4]        input      south  Metal4  1055.040
+scan_in[5]        input      south  Metal2  1055.520
+scan_in[6]        input      south  Metal4  1056.000
+scan_in[7]        input      south  Metal2  1056.480
+scan_en           input      south  Metal4  1059.360
+test_mode         input      south  Metal2  1062.240
+part_index[0]     input      south  Metal4  1065.120
+part_index[1]     input      south  Metal2  1065.600
+copy_rst_n[0]     input      south  Metal4  1068.480
+copy_rst_n[1]     input      south  Metal2  1068.960
+copy_rst_n[2]     input      south  Metal4  1069.440
+core_rst_n        input      south  Metal2  1074.240
+rd_data[0]        output     south  Metal4  1077.120
+rd_data[1]        output     south  Metal2  1077.600
+rd_data[2]        output     south  Metal4  1078.080
+rd_data[3]        output     south  Metal2  1078.560
+rd_data[4]        output     south  Metal4  1079.040
+rd_data[5]        output     south  Metal2  1079.520
+rd_data[6]        output     south  Metal4  1080.000
+rd_data[7]        output     south  Metal2  1080.480
+rd_data[8]        output     south  Metal4  1080.960
+rd_data[9]        output     south  Metal2  1081.440
+rd_data[10]       output     south  Metal4  1081.920
+rd_data[11]       output     south  Metal2  1082.400
+rd_data[12]       output     south  Metal4  1082.880
+rd_data[13]       output     south  Metal2  1083.360
+rd_data[14]       output     south  Metal4  1083.840
+rd_data[15]       output     south  Metal2  1084.320
+rd_data[16]       output     south  Metal4  1084.800
+rd_data[17]       output     south  Metal2  1085.280
+rd_data[18]       output     south  Metal4  1085.760
+rd_data[19]       output     south  Metal2  1086.240
+rd_data[20]       output     south  Metal4  1086.720
+rd_data[21]       output     south  Metal2  1087.200
+rd_data[22]       output     south  Metal4  1087.680
+rd_data[23]       output     south  Metal2  1088.160
+rd_data[24]       output     south  Metal4  1088.640
+rd_data[25]       output     south  Metal2  1089.120
+rd_data[26]       output     south  Metal4  1089.600
+rd_data[27]       output     south  Metal2  1090.080
+rd_data[28]       output     south  Metal4  1090.560
+rd_data[29]       output     south  Metal2  1091.040
+rd_data[30]       output     south  Metal4  1091.520
+rd_data[31]       output     south  Metal2  1092.000
+rd_parity[0]      output     south  Metal4  1092.480
+rd_parity[1]      output     south  Metal2  1092.960
+rd_parity[2]      output     south  Metal4  1093.440
+rd_parity[3]      output     south  Metal2  1093.920
+rd_valid          output     south  Metal4  1094.400
+st_count[0]       output     south  Metal2  1097.280
+st_count[1]       output     south  Metal4  1097.760
+st_count[2]       output     south  Metal2  1098.240
+st_count[3]       output     south  Metal4  1098.720
+st_count[4]       output     south  Metal2  1099.200
+st_count[5]       output     south  Metal4  1099.680
+st_count[6]       output     south  Metal2  1100.160
+st_count[7]       output     south  Metal4  1100.640
+st_count[8]       output     south  Metal2  1101.120
+st_count[9]       output     south  Metal4  1101.600
+st_count[10]      output     south  Metal2  1102.080
+st_count[11]      output     south  Metal4  1102.560
+st_count[12]      output     south  Metal2  1103.040
+st_count[13]      output     south  Metal4  1103.520
+st_count[14]      output     south  Metal2  1104.000
+st_count[15]      output     south  Metal4  1104.480
+st_count[16]      output     south  Metal2  1104.960
+st_count[17]      output     south  Metal4  1105.440
+st_count[18]      output     south  Metal2  1105.920
+st_count[19]      output     south  Metal4  1106.400
+st_count[20]      output     south  Metal2  1106.880
+st_count[21]      output     south  Metal4  1107.360
+st_count[22]      output     south  Metal2  1107.840
+st_count[23]      output     south  Metal4  1108.320
+st_first[0]       output     south  Metal2  1108.800
+st_first[1]       output     south  Metal4  1109.280
+st_first[2]       output     south  Metal2  1109.760
+st_first[3]       output     south  Metal4  1110.240
+st_first[4]       output     south  Metal2  1110.720
+st_first[5]       output     south  Metal4  1111.200
+st_first[6]       output     south  Metal2  1111.680
+st_first[7]       output     south  Metal4  1112.160
+st_first[8]       output     south  Metal2  1112.640
+st_first[9]       output     south  Metal4  1113.120
+st_first[10]      output     south  Metal2  1113.600
+st_first[11]      output     south  Metal4  1114.080
+st_first[12]      output     south  Metal2  1114.560
+st_first[13]      output     south  Metal4  1115.040
+st_first[14]      output     south  Metal2  1115.520
+st_flag[0]        output     south  Metal4  1116.000
+st_flag[1]        output     south  Metal2  1116.480
+st_flag[2]        output     south  Metal4  1116.960
+st_uncorr[0]      output     south  Metal2  1117.440
+st_uncorr[1]      output     south  Metal4  1117.920
+st_uncorr[2]      output     south  Metal2  1118.400
+st_wrap[0]        output     south  Metal4  1118.880
+st_wrap[1]        output     south  Metal2  1119.360
+st_wrap[2]        output     south  Metal4  1119.840
+core_clk          input      south  Metal4  1123.200
 ================  =========  =====  ======  =============
 
 .. pin table conv_partition end

@@ -128,6 +128,39 @@ at y 1008 um of the block, OpenROAD's global router went round the block
 went straight through once 4 um was open. It takes a macro's obstructions by whole
 routing cells, so the chip must guide or draw its nets on these tracks.
 
+Three-lane layouts
+==================
+
+``make handoff`` ran again at 55bfd35 on the layouts of the whole runs of
+457c99e (partition) and b946a72 (top). It wrote 24 files, the manifest and
+17 reports, and every check of the views passed. Both SDC files read alone
+without a warning (``func``: 747 commands, 3 clocks, 7 exceptions; ``shift``:
+740 commands, 3 clocks), and ``check_setup`` reports no gap. The block's
+views carry the core clock's insertion, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - latest (ns)
+   * - slow
+     - 4.396
+     - 4.801
+   * - typical
+     - 2.779
+     - 3.023
+   * - fast
+     - 1.868
+     - 2.045
+
+The partition's timing views now read each corner's scaled extraction, so
+the note above on their nominal capacitance applies to the four-lane views
+only. ``measure_clock`` reads the arrivals with the constraints' 5% late
+derate, which is why it gives 5.074 ns where the slow view gives 4.801 ns.
+The pin tables in the integration notes were written again from these
+layouts (``make pin_tables``).
+
 Not done
 ========
 

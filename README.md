@@ -71,7 +71,8 @@ Measurements are the project's own make targets on the same layouts.
 The IR drop is read with every TopMetal1 strap pin as a supply, which is how
 the chip's TopMetal2 grid reaches the block; the chip's own drop comes on top.
 Clock figures are at the slow corner with each corner's capacitance scale, as
-sign-off reads the extraction.
+sign-off reads the extraction, and with the constraints' 5% late derate; the
+hand-off views give them without it (4.801 ns latest at the slow corner).
 
 ## Open items
 
