@@ -55,21 +55,28 @@ routed:
 	$(TOP_FLOW) layout
 
 # The project's own checks of a level: floorplan rules, voter and set drivers on the routed
-# database, and the measurements of the final layout.
-LEVEL_CHECKS := layout measure check_floorplan check_sets_routed
+# database, and the measurements of the final layout. A failing own check does not stop the sign-off
+# run of its level; the failures are listed in OWN_FAILED, and make signoff fails at the end.
+OWN_CHECKS := measure check_floorplan check_sets_routed
+OWN_FAILED := $(SIGNOFF_OUT)/own_checks_failed
 
 signoff-partition:
-	$(PARTITION_FLOW) $(LEVEL_CHECKS)
+	mkdir -p $(SIGNOFF_OUT); rm -f $(OWN_FAILED)
+	$(PARTITION_FLOW) layout
+	$(PARTITION_FLOW) -k $(OWN_CHECKS) || echo "conv_partition own checks" >> $(OWN_FAILED)
 	$(SIGNOFF) run signoff/conv_partition.toml --out $(SIGNOFF_OUT)/conv_partition
 
 signoff-top: signoff-partition
-	$(TOP_FLOW) $(LEVEL_CHECKS)
+	$(TOP_FLOW) layout
+	$(TOP_FLOW) -k $(OWN_CHECKS) || echo "conv_engine own checks" >> $(OWN_FAILED)
 	$(SIGNOFF) run signoff/conv_engine.toml --out $(SIGNOFF_OUT)/conv_engine
 
 # Flat timing, the reset X check and the scan shift, then each own check on its bad input
 signoff: signoff-top
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory checks_bad
+	$(MAKE) --no-print-directory -k checks || echo "checks" >> $(OWN_FAILED)
+	$(MAKE) --no-print-directory -k checks_bad || echo "bad inputs" >> $(OWN_FAILED)
+	@if [ -s $(OWN_FAILED) ]; then echo "FAIL own checks failed:"; cat $(OWN_FAILED); exit 1; fi
+	@echo "pass every own check and every bad input"
 
 # HAND-OFF VIEWS
 # Every view is made from the routed databases by the committed scripts, in a folder made anew.
