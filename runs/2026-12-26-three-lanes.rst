@@ -204,6 +204,42 @@ trim in the ECO, and lower targets for the core and result trees with the
 partitions held later. The window and the top-sink spread stay in
 ``signoff/pending`` with their best figures.
 
+Rebuilt from committed files
+============================
+
+``make signoff`` on a fresh clone of 55bfd35 rebuilt the partition byte for
+byte (same DEF and views) and gave SIGNOFF PASS again, with the record
+compared. It synthesized the top to a different netlist: the top's
+synthesis reads the partition's timing views, but its stamp did not list
+them, so the top recorded at b946a72 had been synthesized at 03:20 against
+the views of nominal capacitance. The stamp now lists them. The clone's make
+stopped at the top's own clock measurements, before the top's sign-off; the
+Makefile now runs each level's sign-off whatever its own checks give and
+fails at the end.
+
+The clone's top was copied into the build folder of main (only the
+synthesis ran again, to the same netlist) and run through the whole
+sign-off at 7cd6945. Timing passes (setup and hold in every scene of the
+flow's ECO report: +0.181 ns and +0.081 ns; flat timing +0.176 ns and
++0.081 ns), but sign-off's antenna check fails on one net::
+
+    FAIL  antenna      0 of 1 items passed, 58 s
+            fail nets: 1 nets break an antenna rule: net46750 on Metal2 at
+            u_part3/wgt_data[43] (ratio 264.70, at most 200.00)
+
+The ECO's three rounds placed two diodes on that net, which join it away
+from the Metal2 segment at the pin and leave the ratio unchanged. The own
+clock measurements on this layout are further off: 76 result stream pins
+below the window, and the top's own sinks from -0.187 to +0.008 ns of the
+partitions' mean at the slow corner. Between the two netlists of the same
+RTL the top's sinks moved by about 0.1 ns against the partitions, so the
+entry lead tuned on one overshoots on the other. These stand in
+``signoff/pending`` with their figures. The rest of that run: the whole run at 7cd6945 gave SIGNOFF FAIL with 29
+passed and only the antenna check failed (setup +0.237 ns, hold +0.071 ns,
+IR drop 0.114%, 79.2 mW, 3.998 MACs a cycle and lane, mutants 29/30 and
+17/20, DRC and LVS clean). The resynthesized top holds 22,253 cells, 24 fewer
+than the netlist of the recorded run. It was not recorded, since it fails.
+
 What was not run or is open
 ===========================
 
