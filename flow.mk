@@ -85,12 +85,12 @@ $(FLOW_BUILD)/antenna.rpt: $(FLOW_BUILD)/10_finish.def
 # margins (with a sign-off run's parasitics where ECO_SPEF_DIR names its folder), and a diode beside
 # each pin that the antenna check marks. Rerouted nets can break the antenna rule anew, so the
 # check runs again on each round's DEF and another round follows while it marks a pin or the round
-# trimmed the result stream's clock, up to ECO_ROUNDS. The last round writes the final views.
+# trimmed the result stream's clock or the partitions' clock entries, up to ECO_ROUNDS. The last round writes the final views.
 ECO_SPEF_DIR ?=
 ECO_ANTENNA_REPORT ?= $(FLOW_BUILD)/antenna.rpt
 ECO_ROUNDS ?= 3
 eco: $(FLOW_BUILD)/11_eco.odb
-$(call stamped,$(FLOW_BUILD)/11_eco.odb,$(FLOW_BUILD)/10_finish.odb $(ECO_ANTENNA_REPORT) flow/eco.tcl flow/clock_trim.tcl flow/clock_nets.tcl flow/antenna_check.tcl $(SCENES) flow/regions.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS))
+$(call stamped,$(FLOW_BUILD)/11_eco.odb,$(FLOW_BUILD)/10_finish.odb $(ECO_ANTENNA_REPORT) flow/eco.tcl flow/clock_trim.tcl flow/entry_trim.tcl flow/clock_nets.tcl flow/antenna_check.tcl $(SCENES) flow/regions.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS) $(CTS_INPUTS_$(LEVEL)))
 $(FLOW_BUILD)/11_eco.odb:
 	from=10_finish; report=$(ECO_ANTENNA_REPORT); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -101,7 +101,7 @@ $(FLOW_BUILD)/11_eco.odb:
 	    LEVEL=$(LEVEL) DEF=$(FLOW_BUILD)/final.def REPORT=$$report $(OPENROAD) flow/antenna_check.tcl \
 	        > $(FLOW_BUILD)/antenna_check_eco_$$round.log 2>&1 || { tail -20 $(FLOW_BUILD)/antenna_check_eco_$$round.log; exit 1; }; \
 	    marked=$$(grep -c VIOLATED $$report); echo "round $$round antenna check: $$marked marks"; \
-	    trimmed=$$(grep -c '^eco: clock trim changed [1-9]' $(FLOW_BUILD)/eco_$$round.log); \
+	    trimmed=$$(grep -cE '^eco: (clock trim changed [1-9]|partition clock entries changed)' $(FLOW_BUILD)/eco_$$round.log); \
 	    [ "$$marked" -eq 0 ] && [ "$$trimmed" -eq 0 ] && break; from=11_eco; \
 	done; cp $(FLOW_BUILD)/eco_$$round.log $(FLOW_BUILD)/eco.log
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/11_eco.odb ;

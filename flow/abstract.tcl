@@ -45,16 +45,18 @@ if {$routed} {
 file mkdir $build_dir/abstract
 
 # Mean late arrival at the registers and SRAM clock pins, which the top's tree balances against
-set total 0.0
 set sinks [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins]
-foreach pin $sinks {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} { error "abstract: [get_full_name $pin] has no clock arrival" }
-    set total [expr {$total + [$path arrival] * 1e9}]
+proc mean_sink_arrival {sinks} {
+    set total 0.0
+    foreach pin $sinks {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} { error "abstract: [get_full_name $pin] has no clock arrival" }
+        set total [expr {$total + [$path arrival] * 1e9}]
+    }
+    expr {$total / [llength $sinks]}
 }
 set clock_file [open $build_dir/abstract/${level}_$corner.clock w]
-puts $clock_file [format "mean_arrival_ns %.4f over %d sinks" [expr {$total / [llength $sinks]}] [llength $sinks]]
-close $clock_file
+puts $clock_file [format "mean_arrival_ns %.4f over %d sinks" [mean_sink_arrival $sinks] [llength $sinks]]
 
 write_timing_model -library_name ${level}_$corner $build_dir/abstract/${level}_$corner.lib
 
@@ -83,3 +85,12 @@ if {$corner eq "typ"} {
     }
     close $output
 }
+
+# The mean moves with the edge at the clock pin, which the top's entry wire slows: about 0.06 ns at
+# 0.1 ns of transition at the slow corner. The top's tree reads the mean at the transition that it
+# gives the pin, from these lines, written once the views above are.
+foreach transition $clock_view_transitions {
+    set_input_transition $transition [get_ports core_clk]
+    puts $clock_file [format "mean_arrival_ns_at_transition %.3f %.4f" $transition [mean_sink_arrival $sinks]]
+}
+close $clock_file

@@ -258,3 +258,26 @@ proc size_result_lifts {pins target measure} {
     dict for {inst master} $masters { if {[[$inst getMaster] getName] ne $master} { lappend changed $inst } }
     list [dict size $masters] $rounds [dict size $nested] $changed
 }
+
+# Mean register arrival inside a partition behind its clock pin, at the slow corner, in ns: its
+# slow view's figure at the pin's present edge, between the transitions that the view gives.
+proc partition_internal_mean {pin} {
+    set name $::abstract_dir/${::partition_master}_slow.clock
+    set file [open $name]
+    set table {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^mean_arrival_ns_at_transition\s+(\S+)\s+(\S+)$} $line -> transition mean]} { lappend table [list $transition $mean] }
+    }
+    close $file
+    if {[llength $table] < 2} { error "$name has no table of the mean arrival against the clock pin's transition" }
+    set slew [get_property $pin slew_max]
+    set table [lsort -real -index 0 $table]
+    if {$slew < [lindex $table 0 0] || $slew > [lindex $table end 0]} {
+        error [format "%s: transition %.3f ns at %s lies outside the view's table" $name $slew [get_full_name $pin]]
+    }
+    foreach low [lrange $table 0 end-1] high [lrange $table 1 end] {
+        lassign $low t0 m0
+        lassign $high t1 m1
+        if {$slew <= $t1} { return [expr {$m0 + ($m1 - $m0) * ($slew - $t0) / ($t1 - $t0)}] }
+    }
+}

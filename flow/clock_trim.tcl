@@ -75,6 +75,16 @@ proc trim_report {label} {
               $label [lindex $times 0] [lindex $times end] [llength $times] $below $above]
 }
 
+# The slowest trim cell that may drive the given number of sinks: the last delay cell where delay
+# cells may drive them, else the first cell, the smallest buffer.
+proc slowest_trim_cell {sinks} {
+    if {$sinks <= $::result_trim_delay_fanout} {
+        set delays [lsearch -all -inline $::result_trim_cells *dly*]
+        if {[llength $delays]} { return [lindex $delays end] }
+    }
+    lindex $::result_trim_cells 0
+}
+
 # Branches whose sinks leave the window, by the routed arrivals.
 proc trim_plan {} {
     lassign $::result_clock_window low high
@@ -94,6 +104,10 @@ proc trim_plan {} {
             if {$master ni [concat $::result_trim_cells $::result_trim_inverters]} {
                 set chain {}
             } elseif {$first < $low && [string match sg13g2_inv* $master]} {
+                set chain {}
+            } elseif {$first < $low && $master eq [slowest_trim_cell [llength $members]]} {
+                # Already the slowest cell that may drive these sinks: a further trim cell goes in
+                # between it and them.
                 set chain {}
             }
         }
@@ -168,14 +182,46 @@ proc trim_pass {movers} {
     return $best
 }
 
+# A trim cell of the given master ahead of the given sink pins, at their centre. Returns it.
+proc trim_insert {members master} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set x 0.0
+    set y 0.0
+    foreach pin $members {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $members]
+    insert_buffer -load_pins $members -buffer_cell $master -buffer_name clock_trim -net_name clock_trim \
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+    sta::sta_to_db_inst [net_driver_cell [get_nets -of_objects [lindex $members 0]]]
+}
+
+# Takes a trim cell out: its loads move onto its input net.
+proc trim_bypass {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 proc trim_result_clock {plan} {
     lassign $::result_clock_window low high
-    set ::trim_floor [expr {$low + $::result_trim_margin}]
-    set ::trim_ceiling [expr {$high - $::result_trim_margin}]
+    lassign $::result_trim_margins low_margin high_margin
+    set ::trim_floor [expr {$low + $low_margin}]
+    set ::trim_ceiling [expr {$high - $high_margin}]
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
 
     set ::trim_pins [result_stream_sinks $::main_clock]
+    set pin_objects {}
+    foreach pin $::trim_pins { dict set pin_objects [get_full_name $pin] $pin }
     estimate_parasitics -placement
     set ::trim_base [trim_arrivals $::trim_pins]
 
@@ -189,18 +235,7 @@ proc trim_result_clock {plan} {
             set inst [sta::sta_to_db_inst [lindex $chain 0 0]]
             dict set masters $inst [[$inst getMaster] getName]
         } else {
-            set x 0.0
-            set y 0.0
-            foreach pin $members {
-                set box [[sta::sta_to_db_pin $pin] getBBox]
-                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-            }
-            set count [llength $members]
-            insert_buffer -load_pins $members -buffer_cell [lindex $::result_trim_cells 0] \
-                -buffer_name clock_trim -net_name clock_trim \
-                -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
-            set chain [list [list [net_driver_cell [get_nets -of_objects [lindex $members 0]]]]]
+            set chain [list [list [sta::db_inst_to_sta [trim_insert $members [lindex $::result_trim_cells 0]]]]]
             incr added
         }
         set inst [sta::sta_to_db_inst [lindex $chain 0 0]]
@@ -226,6 +261,43 @@ proc trim_result_clock {plan} {
         set best [dict merge $best [trim_pass $upper]]
     }
 
+    # SECOND PASS
+    # A branch that no size brought inside the margins gets one more trim cell ahead of its sinks
+    # where it is early; where it is late behind a trim cell of its own, that cell comes out if the
+    # branch then misses by less.
+    estimate_parasitics -placement
+    set estimate [trim_arrivals $::trim_pins]
+    set cascade {}
+    set removed 0
+    foreach mover $movers {
+        lassign $mover inst members chain
+        lassign [trim_prediction $members $estimate] score first last
+        if {[lindex $score 0] == 0} continue
+        set pins [lmap name $members { dict get $pin_objects $name }]
+        if {$first < $::trim_floor} {
+            lappend cascade [list [trim_insert $pins [lindex $::result_trim_cells 0]] $members]
+            incr added
+        } elseif {[string match clock_trim* [$inst getName]]} {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set location [$inst getLocation]
+            trim_bypass $inst
+            estimate_parasitics -placement
+            set without [trim_prediction $members [trim_arrivals $::trim_pins]]
+            set choice [expr {[dict exists $best $inst] ? [dict get $best $inst] : ""}]
+            dict unset best $inst
+            if {[lindex $without 0 0] < [lindex $score 0]} {
+                puts [format "trim: %s taken out, %.3f to %.3f ns expected" $name [lindex $without 1] [lindex $without 2]]
+                incr removed
+            } else {
+                set back [trim_insert $pins $master]
+                $back setLocation {*}$location
+                if {$choice ne ""} { dict set best $back $choice }
+            }
+        }
+    }
+    if {[llength $cascade]} { set best [dict merge $best [trim_pass $cascade]] }
+
     # RESULT
     set resized 0
     set missed 0
@@ -235,15 +307,20 @@ proc trim_result_clock {plan} {
         if {[dict exists $masters $inst] && [dict get $masters $inst] ne $cell} { incr resized }
         puts [format "trim: %s %s, %.3f to %.3f ns expected" [$inst getName] $cell $first $last]
     }
+    estimate_parasitics -placement
+    set estimate [trim_arrivals $::trim_pins]
     foreach mover $movers {
         lassign $mover inst members chain
-        foreach cell [concat [list $inst] [lmap link $chain { sta::sta_to_db_inst [lindex $link 0] }]] {
-            if {[dict exists $best $cell]} { set last_choice [dict get $best $cell] }
-        }
-        if {[lindex $last_choice 1 0] > 0} { incr missed }
+        if {[lindex [trim_prediction $members $estimate] 0 0] > 0} { incr missed }
     }
 
-    # Each net that now drives a trim cell has become a trunk net.
+    puts "eco: clock trim: $added cells added, $resized resized, $removed taken out, $missed branches expected outside the margins, [rule_new_trunks] new trunk nets"
+    return [expr {$added + $resized + $removed}]
+}
+
+# Each net that now drives a new clock cell has become a trunk net, and takes the trunk rule and
+# layers. Returns their number.
+proc rule_new_trunks {} {
     set ::trunks {}
     foreach net [trunk_nets] {
         if {[$net getNonDefaultRule] ne "NULL"} continue
@@ -251,8 +328,7 @@ proc trim_result_clock {plan} {
         lappend ::trunks $net
     }
     tool_hook trunk_layers
-    puts "eco: clock trim: $added cells added, $resized resized, $missed branches expected outside the margins, [llength $::trunks] new trunk nets"
-    return [expr {$added + $resized}]
+    llength $::trunks
 }
 
 # Nets kept from the routed design take their extracted values again, and the new ones keep the

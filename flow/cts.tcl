@@ -94,11 +94,9 @@ detailed_placement
 
 # PARTITION CLOCK ENTRIES
 # The partitions' registers sit behind their own trees, whose mean arrival the partition's views
-# give. Buffers ahead of each partition clock pin bring that mean to the top's own registers.
+# give at the edge that the pin sees. Buffers ahead of each partition clock pin bring that mean to
+# the top's own registers. The ECO sets them again on the routed arrivals.
 if {[info exists partition_master]} {
-    set clock_file [open $abstract_dir/${partition_master}_slow.clock]
-    regexp {mean_arrival_ns\s+(\S+)} [read $clock_file] -> internal
-    close $clock_file
     set partitions [lmap {name column row orientation} $partition_places { set name }]
     set added 0
     while {$added < $entry_cell_limit} {
@@ -106,9 +104,9 @@ if {[info exists partition_master]} {
         set total 0.0
         foreach name $partitions {
             set pin [get_pins $name/core_clk]
-            set total [expr {$total + [[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival] * 1e9}]
+            set total [expr {$total + [[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival] * 1e9 + [partition_internal_mean $pin]}]
         }
-        set gap [expr {[mean_flop_arrival $main_clock slow] + $entry_lead - $total / [llength $partitions] - $internal}]
+        set gap [expr {[mean_flop_arrival $main_clock slow] + $entry_lead - $total / [llength $partitions]}]
         if {$gap < $entry_cell_delay / 2} break
         # Each buffer stands beside the one that drives it, so that the four branches keep their wires.
         foreach name $partitions {

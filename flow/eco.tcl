@@ -141,6 +141,15 @@ if {[info exists result_clock_window]} {
     if {[llength $trim_plan]} { lappend repairs clock }
 }
 
+# PARTITION CLOCK ENTRIES
+# The partitions' mean is set again against the top's own sinks on the routed arrivals.
+set entry_change 0
+if {[info exists partition_master]} {
+    source $flow_dir/entry_trim.tcl
+    set entry_change [entry_plan]
+    if {$entry_change && "clock" ni $repairs} { lappend repairs clock }
+}
+
 puts "eco: [dict size $flagged] pins flagged by the antenna report"
 puts "eco: repairs for [expr {[llength $repairs] ? [join $repairs {, }] : {nothing}}]"
 
@@ -172,7 +181,8 @@ if {[llength $repairs]} {
     foreach net [dict values $diode_nets] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
     tool_hook repair
     if {"clock" in $repairs} {
-        puts "eco: clock trim changed [trim_result_clock $trim_plan] cells"
+        if {$entry_change && [trim_entries]} { puts "eco: partition clock entries changed, [rule_new_trunks] new trunk nets" }
+        if {[llength $trim_plan]} { puts "eco: clock trim changed [trim_result_clock $trim_plan] cells" }
         reread_parasitics
         foreach repair [failing] { if {$repair ni $repairs} { lappend repairs $repair } }
     }

@@ -1,8 +1,59 @@
 source [file join [file dirname [info script]] open.tcl]
 
+# PARTITION ANTENNA MODEL
+# The router's antenna check counts a partition input's gate area only from the layer that the
+# partition's LEF names for it, where the gate joins inside the partition, often one or two layers
+# above the pin. Sign-off's check counts the top's wire from the pin's own layer: a 240 um Metal2 run
+# from a Metal2 pin broke the rule there (ratio 265 against 200) while the router's check passed it.
+# The layout reads a copy of the LEF whose gate areas stand on each pin's port layer, so that the
+# router's repairs see at least what sign-off sees. Sign-off, the views and the hand-off read the
+# partition's own LEF.
+proc antenna_on_pin_layer {source target} {
+    set input [open $source]
+    set lines [split [read $input] \n]
+    close $input
+    set output [open $target w]
+    set moved 0
+    set pin {}
+    foreach line $lines {
+        if {![llength $pin] && ![regexp {^\s*PIN\s+\S+} $line]} {
+            puts $output $line
+            continue
+        }
+        if {![llength $pin]} {
+            set layer ""
+            set port 0
+        }
+        lappend pin $line
+        if {[regexp {^\s*PORT\s*$} $line]} { set port 1 }
+        if {$port && $layer eq "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> found]} { set layer $found }
+        if {[regexp {^\s*END\s+\S+} $line]} {
+            if {$layer eq ""} { error "floorplan: a pin of $source has no port layer" }
+            foreach entry $pin {
+                if {[regexp {^(\s*ANTENNAGATEAREA\s+\S+\s+LAYER\s+)(\S+)(.*)$} $entry -> head gate tail] && $gate ne $layer} {
+                    set entry $head$layer$tail
+                    incr moved
+                }
+                puts $output $entry
+            }
+            set pin {}
+        }
+    }
+    close $output
+    if {[llength $pin]} { error "floorplan: $source ends inside a pin" }
+    return $moved
+}
+
 # NETLIST
 read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
+foreach lef $cell_lefs {
+    if {[file tail $lef] eq "$partition_master.lef"} {
+        set copy $build_dir/${partition_master}_antenna.lef
+        puts "floorplan: [antenna_on_pin_layer $lef $copy] partition gate areas moved onto their pin layers"
+        set lef $copy
+    }
+    read_lef $lef
+}
 read_corner_libs slow
 read_verilog $build_dir/synth.v
 link_design $level

@@ -158,14 +158,19 @@ set result_lift_spread 0.03
 set result_lift_limit 4
 set result_lift_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set result_lift_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
-# After routing, the ECO trims each branch into the window with a margin on both sides, which
-# covers what the estimated wires of a new trim cell miss. The first cell is the one inserted.
+# After routing, the ECO trims each branch into the window with a margin on each side, which
+# covers what the estimated wires of a new trim cell miss: routed, trimmed branches came out up to
+# 0.055 ns later than predicted, and the window's top is also the insertion limit, so the upper
+# margin is the wider. The first cell is the one inserted.
 # Delay cells drive two sinks at most. A branch's own inverters keep to inverters, and sizing
 # reaches four cells up from its sinks.
-set result_trim_margin 0.02
+set result_trim_margins {0.03 0.05}
 # A leaf buffer sized down to sg13g2_buf_1 drove nine register clock pins at 154 ps of slew at the
 # typical corner, over sign-off's 150 ps, so the trim does not take it.
-set result_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# An early branch whose leaf is already the slowest cell that may drive its sinks gets a further
+# trim cell ahead of them; the sizes reach the tree's largest buffer, which the cells above a branch
+# often are.
+set result_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set result_trim_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set result_trim_delay_fanout 2
 set result_trim_levels 4
@@ -177,9 +182,16 @@ set balanced_clocks {cam_pclk hclk}
 set entry_cell sg13g2_buf_8
 set entry_cell_delay 0.10
 set entry_cell_limit 3
-# Routed, the top's own sinks come out up to 0.2 ns later than the partitions' mean at the slow
-# corner, against 0.03 ns earlier, so the partitions are held that much later than the estimate.
-set entry_lead 0.08
+# Routed, the top's own sinks came out 0.1 ns later than the partitions' mean on one netlist and
+# 0.1 ns earlier on the next, against the estimate here, so the tree step aims at the estimate and
+# the ECO sets the entries again on the routed arrivals.
+set entry_lead 0.0
+# The ECO changes the entries where a top sink lies within this margin of the limit or beyond it:
+# entry cells of another size (none slower, which would slow the edge at the partition pin), a cell
+# ahead of each entry cell, or one entry cell fewer.
+set entry_trim_margin 0.03
+set entry_trim_sizes {sg13g2_buf_8 sg13g2_buf_16}
+set entry_trim_ahead {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
 
 # PARTITION BRANCHES
 set partition_branch_fanout 16

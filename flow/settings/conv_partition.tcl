@@ -46,4 +46,6 @@ set clock_insertion_budget 2.4
 set clock_skew_budget 0.25
 set clock_max_skew 0.14
 set clock_ports {core_clk}
+# The views give the mean register arrival at these transitions of the clock pin's edge, in ns.
+set clock_view_transitions {0.0 0.05 0.1 0.15 0.2 0.3}
 set balanced_clocks {}
