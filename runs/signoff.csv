@@ -4,20 +4,20 @@ conv_engine,bench_busy_to_ns,1.03868e+06
 conv_engine,bench_cycles,124651
 conv_engine,bench_lanes,3
 conv_engine,bench_macs_per_cycle,11.993
-conv_engine,cell_area_um2,520515
+conv_engine,cell_area_um2,522937
 conv_engine,core_area_um2,1.66414e+06
 conv_engine,die_area_um2,5.20043e+06
 conv_engine,excepted_endpoints,213
 conv_engine,exceptions,13
-conv_engine,hold_slack_ns,0.077052
+conv_engine,hold_slack_ns,0.112581
 conv_engine,macs_per_lane,3.99767
 conv_engine,max_delays_ns,28.333
 conv_engine,period_ns,8.333
-conv_engine,power_mw,78.7545
-conv_engine,setup_slack_ns,0.514015
-conv_engine,synth_cells,22277
+conv_engine,power_mw,79.3195
+conv_engine,setup_slack_ns,0.252093
+conv_engine,synth_cells,22253
 conv_engine,timed_endpoints,29280
-conv_engine,wire_length_um,4.10082e+06
+conv_engine,wire_length_um,3.95136e+06
 conv_partition,bench_busy_from_ns,157061
 conv_partition,bench_busy_to_ns,1.03868e+06
 conv_partition,bench_cycles,124651
