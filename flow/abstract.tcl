@@ -88,9 +88,12 @@ if {$corner eq "typ"} {
 
 # The mean moves with the edge at the clock pin, which the top's entry wire slows: about 0.06 ns at
 # 0.1 ns of transition at the slow corner. The top's tree reads the mean at the transition that it
-# gives the pin, from these lines, written once the views above are.
-foreach transition $clock_view_transitions {
-    set_input_transition $transition [get_ports core_clk]
-    puts $clock_file [format "mean_arrival_ns_at_transition %.3f %.4f" $transition [mean_sink_arrival $sinks]]
+# gives the pin, from these lines, written once the views above are. A level whose settings give no
+# transitions is read by no level above it here, and its file keeps the first line alone.
+if {[info exists clock_view_transitions]} {
+    foreach transition $clock_view_transitions {
+        set_input_transition $transition [get_ports core_clk]
+        puts $clock_file [format "mean_arrival_ns_at_transition %.3f %.4f" $transition [mean_sink_arrival $sinks]]
+    }
 }
 close $clock_file
