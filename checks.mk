@@ -282,13 +282,16 @@ check_sets_top_bad: $(ENGINE_BUILD)/6_place.odb
 
 # CLOCK TREE
 # The root buffer and one leaf buffer of the partition's tree become delay cells in a copy of the
-# final DEF. The first delays every sink, the second only the flops of one leaf.
+# final layout, with their nets routed again. The first delays every sink, the second only the
+# flops of one leaf.
 CLOCK_BAD_DIR := $(CHECKS_DIR)/measure_clock_bad
 
 measure_clock_bad: $(PARTITION_BUILD)/final.def
 	mkdir -p $(CLOCK_BAD_DIR)
-	sed -E 's/^( +- (clkbuf_0_core_clk|clkbuf_leaf_0_core_clk)) sg13g2_buf_16 /\1 sg13g2_dlygate4sd3_1 /' $< > $(CLOCK_BAD_DIR)/delayed.def
-	! cmp -s $< $(CLOCK_BAD_DIR)/delayed.def
+	LEVEL=conv_partition BUILD_DIR=$(CLOCK_BAD_DIR) DEF=$< BAD_DEF=$(CLOCK_BAD_DIR)/delayed.def \
+	    DELAY_CELLS='clkbuf_0_core_clk clkbuf_leaf_0_core_clk' DELAY_MASTER=sg13g2_dlygate4sd3_1 \
+	    $(LAYOUT) tests/clock_delay_fault.tcl > $(CLOCK_BAD_DIR)/fault.log 2>&1 || { tail -5 $(CLOCK_BAD_DIR)/fault.log; exit 1; }
+	grep '^clock delay:' $(CLOCK_BAD_DIR)/fault.log
 	$(call layout_check,conv_partition,$(CLOCK_BAD_DIR),MEASURE_DEF=$(CLOCK_BAD_DIR)/delayed.def measure_clock); \
 	    $(call layout_rejects,$(CLOCK_BAD_DIR)/measure_clock_slow.log,'insertion' 'skew',delay cells in the clock tree)
 
@@ -302,7 +305,7 @@ measure_trunks_bad: $(PARTITION_BUILD)/final.def
 	awk -v net=clknet_0_core_clk -f tests/lower_trunk.awk $< > $(TRUNKS_BAD_DIR)/lowered.def
 	$(call layout_check,conv_partition,$(TRUNKS_BAD_DIR),MEASURE_DEF=$(TRUNKS_BAD_DIR)/lowered.def measure_trunks); \
 	    $(call layout_rejects,$(TRUNKS_BAD_DIR)/measure_trunks.log,'trunk wire on Metal1 to Metal3',trunk segment on Metal2)
-	sed -e '/^    - clknet_0_core_clk /s/ + NONDEFAULTRULE clock_trunk//' $< > $(TRUNKS_BAD_DIR)/bare.def
+	sed -e '/^    - clknet_0_core_clk /,/;/s/ + NONDEFAULTRULE clock_trunk//' $< > $(TRUNKS_BAD_DIR)/bare.def
 	cmp -s $< $(TRUNKS_BAD_DIR)/bare.def && { echo "measure_trunks_bad: no rule removed"; exit 1; } || true
 	$(call layout_check,conv_partition,$(TRUNKS_BAD_DIR),MEASURE_DEF=$(TRUNKS_BAD_DIR)/bare.def measure_trunks); \
 	    $(call layout_rejects,$(TRUNKS_BAD_DIR)/measure_trunks.log,'trunk nets without the',root net without its rule)
@@ -340,14 +343,14 @@ check_sets_voters_bad:
 	    $(call layout_rejects,$(VOTERS_BAD_DIR)/check_sets.log,'combine two copies',voters merged by synthesis)
 
 # TOP CLOCK
-# The clock entry buffer of u_part0 becomes a delay cell in a copy of the top's netlist, which
-# delays one partition's trunk branch and the partitions' mean arrival.
+# The buffer that drives u_part0's clock pin becomes a delay cell in a copy of the top's netlist,
+# which delays one partition's trunk branch and the partitions' mean arrival.
 CLOCK_TOP_BAD_DIR := $(CHECKS_DIR)/measure_clock_top_bad
 
 measure_clock_top_bad: $(ENGINE_BUILD)/final.def
 	mkdir -p $(CLOCK_TOP_BAD_DIR)
 	cp $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.spef $(CLOCK_TOP_BAD_DIR)/
-	sed -E 's/^( *)sg13g2_buf_8( u_part0_clock_entry[0-9]* )/\1sg13g2_dlygate4sd3_1\2/' $(ENGINE_BUILD)/final.v > $(CLOCK_TOP_BAD_DIR)/final.v
+	python3 tests/delay_entry.py $(ENGINE_BUILD)/final.v $(CLOCK_TOP_BAD_DIR)/final.v u_part0
 	! cmp -s $(ENGINE_BUILD)/final.v $(CLOCK_TOP_BAD_DIR)/final.v
 	$(call layout_check,conv_engine,$(CLOCK_TOP_BAD_DIR),-o $(CLOCK_TOP_BAD_DIR)/final.def measure_clock); \
 	    $(call layout_rejects,$(CLOCK_TOP_BAD_DIR)/measure_clock_slow.log,'trunk spread',delay cell ahead of one partition)
