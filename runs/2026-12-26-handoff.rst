@@ -161,6 +161,18 @@ derate, which is why it gives 5.074 ns where the slow view gives 4.801 ns.
 The pin tables in the integration notes were written again from these
 layouts (``make pin_tables``).
 
+Release layouts
+===============
+
+``make handoff`` ran once more on the fresh clone of the release, 7dcc2b8,
+whose top was laid out again (same partition). Every check of the views
+passed, the SDC files read alone with 0 warnings (747 and 740 commands), and
+the views give the core clock's insertion without derates as 4.385 to
+4.820 ns at slow, 2.772 to 3.049 ns typical and 1.881 to 2.085 ns fast
+(``measure_clock`` reads 5.092 ns at slow with the 5% late derate). The pin
+tables did not change (``make pin_tables_check``). The release record gives
+the rest.
+
 Not done
 ========
 

@@ -3,7 +3,8 @@ Runs
 ====
 
 One row per layout run that decided something; the whole runs are in
-``2026-12-25-signoff.rst`` and ``2026-12-26-signoff.rst``. Slacks are at the slow
+``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
 estimates. Area is the standard-cell area as placed, macros excluded.
@@ -201,3 +202,13 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 0 edges short
      - 0 (router)
      - sign-off's clock slew 154 ps at typical on a trimmed leaf buffer
+   * - antenna model, entry and result trim
+     - ``conv_engine``
+     - 6a71d03
+     - GDS, ECO, own checks, whole sign-off PASS at 2755ab5
+     - +0.226 (ECO)
+     - 0
+     - +0.109 (ECO)
+     - 0 edges short
+     - 0 (router and kit deck)
+     - 522,940 placed
