@@ -201,7 +201,8 @@ Second review
      - Root delay between the core clock port and the trunk, ahead of any
        branch, so that every core sink is at most 5.1 ns and their mean at
        least 4.6 ns. The result stream's registers are lifted into 4.95 to
-       5.1 ns by buffers ahead of their own branches. Pessimism removal is
+       5.1 ns by buffers ahead of their own branches, trimmed after routing
+       by the ECO on the extracted arrivals. Pessimism removal is
        turned on explicitly in every timing run, which stops where it is
        off, since 2.7 ns of shared delay with 5% derates would otherwise
        cost about 0.27 ns on every core path. The pixel and fabric trees
