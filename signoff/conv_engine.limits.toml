@@ -82,7 +82,7 @@ figure = "macs_per_lane"
 value = "bench_macs_per_cycle / bench_lanes"
 min = 3.875
 
-# Outline of the frozen design, partitions at 52% utilization
+# Outline at RTL freeze, three lanes, partitions at 52% utilization: 2292.96 x 2268.00 um
 [[goal]]
 figure = "die_area_um2"
-max = 5284274
+max = 5200434

@@ -33,7 +33,7 @@ ir_drop_pct = 1.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# Outline of the frozen design at 52% utilization
+# Outline at RTL freeze, three lanes, 52% utilization: 1133.76 x 771.12 um
 [[goal]]
 figure = "die_area_um2"
-max = 931034
+max = 874266
