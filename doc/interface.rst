@@ -179,7 +179,8 @@ they reset to 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5743_4E02 (three lanes, weight words of four beats of three bytes)
+     - 0x5743_4E03 in release 1.1, 0x5743_4E02 in release 1.0 (three
+       lanes, weight words of four beats of three bytes)
    * - 0x004
      - ``CTRL``
      - WO
@@ -192,7 +193,7 @@ they reset to 0.
      - ``IRQ_EN``
      - RW
      - [4:0] enables for ``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``,
-       ``WS_DED``
+       ``WS_DED``; [5] enable for ``TOP_LOG`` (release 1.1)
    * - 0x010
      - ``CAPTURE``
      - RW
@@ -215,6 +216,12 @@ they reset to 0.
      - RO
      - [15:0] corrected line buffer reads, [31:16] corrected weight reads
        (each 72-bit code counts once per read), saturating
+   * - 0x028
+     - ``TOP_LOG``
+     - RO
+     - release 1.1: [0], [1], [2] flag of set 0, 1, 2; [15:8], [23:16],
+       [31:24] count of set 0, 1, 2 (see Disagreement log). Release 1.0
+       answers ``ERROR``
    * - 0x040 + 4i
      - ``LAYER0`` to ``LAYER7``
      - RW
@@ -243,7 +250,7 @@ they reset to 0.
      - ``INJ_TOP``
      - WO
      - [0] go, [2:1] set, [4:3] target bits 1 and 0, [11:5] bit, [12] target
-       bit 2
+       bit 2, [13] hold (release 1.1)
    * - 0x100 + 16p + 4k
      - ``LOG`` of partition ``p``, copy ``k``
      - RO
@@ -291,6 +298,10 @@ they reset to 0.
    * - 10
      - ``OVERRUN``
      - sticky: a captured line arrived while both line buffers were busy
+   * - 11
+     - ``TOP_LOG``
+     - release 1.1: the OR of the three flags of ``TOP_LOG``, with no
+       register of its own
 
 ``irq`` is 0 while ``hresetn`` is asserted. After a release in step with
 ``hclk`` it stays 0 over the first three rising edges of ``hclk`` and shows
@@ -298,9 +309,10 @@ the core's state again from the fourth, since the release passes a two-stage
 reset synchronizer and the level a two-stage synchronizer.
 
 ``CLEAR`` clears bits 1 to 10 of ``STATUS``, ``DROPPED``, ``SEC_COUNT`` and
-every copy's count, first boundary and wrap flags. ``irq`` is 1 while any of
-``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``, ``WS_DED`` is set together with
-its enable.
+every copy's count, first boundary and wrap flags, and in release 1.1 the
+flags and counts of ``TOP_LOG`` one cycle later. ``irq`` is 1 while any of
+``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``, ``WS_DED`` and ``TOP_LOG``
+(``STATUS`` bit 11) is set together with its enable.
 
 Weight words
 ------------
@@ -390,7 +402,20 @@ copies' weight register.
 
 Bit 12 is the target's high bit, so the target is ``{[12], [4:3]}``.
 Target 4 inverts bit ``bit`` of copy ``s`` of the result FIFO's control for
-one cycle. Targets 5 to 7 and set 3 do nothing.
+one cycle. In release 1.1, target 5 inverts bit ``128 + bit`` of the set's
+sequencer state for ``bit`` 0 to 14, and the set's sequencer ``busy``
+register for ``bit`` 15; a larger bit number does nothing. Targets 6 and 7
+and set 3 do nothing (in release 1.0, targets 5 to 7).
+
+Hold (bit 13, release 1.1): with go and hold set, the chosen bit is
+inverted in every cycle instead of one, until the next write to
+``INJ_TOP`` of any value. The first inversion comes in the same cycle as
+without hold, and the last in the acceptance cycle of that next write, so
+the copy takes its last wrong value at the edge that ends it. A write with
+go clear ends a hold and upsets nothing. Target 2 acts once with or without
+hold, because the forced reset clears the set's own injection registers,
+the hold among them. A held weight broadcast upset is applied at every load
+of the register while the hold lasts.
 
 Each copy of the result FIFO's control holds the whole state below, and a
 bit number above 19 does nothing:
@@ -416,8 +441,30 @@ bit number above 19 does nothing:
 
 The upset copy takes the inverted next value for one cycle. Every copy
 steps from the vote of all three, so the other two outvote it at the next
-edge, and nothing at the result stream or in the drain changes. The control
-has no disagreement log and no status bit, so the upset is logged nowhere.
+edge, and nothing at the result stream or in the drain changes. In release
+1.0 the control has no disagreement log and no status bit, so the upset is
+logged nowhere. In release 1.1 it is counted in ``TOP_LOG``.
+
+Disagreement log
+----------------
+
+In release 1.1 the log of set ``k`` in ``TOP_LOG`` covers set ``k``'s copy
+of the sequencer state (143 bits), of the sequencer ``busy`` register, and
+of the result FIFO control (20 bits), each against its vote. A cycle in
+which any of these bits differs from its vote is a disagreement of set
+``k``. Each rising edge of ``core_clk`` adds the cycle that it ends: a
+disagreement sets the flag and adds 1 to the count, which saturates at
+255. ``CLEAR`` reaches the logs one cycle after its acceptance cycle (one
+cycle after it clears ``STATUS``), and the edge that ends that cycle loads
+each flag and count with that cycle's disagreement alone. Flags and counts
+are 0 after reset.
+
+Without injection every copy equals its vote, and the flags stay 0. A
+single ``INJ_TOP`` upset of target 3, 4 or 5 to set ``k`` counts exactly 1
+in set ``k``'s log and nothing in the others. A target 0 or 1 upset lands in
+a broadcast register and shows in the partition copies' logs, not here.
+A held upset counts one per cycle until the hold ends, and saturates at
+255. A held ``busy`` counts whether the sequencers run or not.
 
 With one set or one copy upset, the results still equal the reference
 model, and no copy of another index is flagged. A register upset in a copy,

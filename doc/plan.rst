@@ -515,6 +515,105 @@ from its ports:
 The register groups and bit numbers are in "Convolution engine: interface",
 section Injection.
 
+Disagreement log of the top (release 1.1)
+-----------------------------------------
+
+Each partition copy has its own log, but release 1.0 kept no record of a
+top-level copy that left its vote. An upset of a sequencer copy or of a
+result FIFO control copy was outvoted at the next edge and left no trace,
+and a copy held at a wrong value (``u_seq2.busy`` stuck at 1, say) was
+outvoted for ever without software knowing that the top had lost a copy's
+protection. Release 1.1 adds a disagreement log for each set of the top.
+
+Set ``k`` compares its own copy of three groups with the vote of that group
+in every core cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - bits
+     - copy of set ``k``
+     - vote
+   * - sequencer state
+     - 143
+     - ``u_seq<k>`` state register
+     - the vote that ``u_seq<k>`` computes its next state from
+   * - sequencer ``busy``
+     - 1
+     - ``u_seq<k>`` ``busy`` register
+     - majority of the three ``busy`` registers, which the register file
+       uses for ``STATUS.BUSY``
+   * - result FIFO control
+     - 20
+     - control copy ``k``
+     - the vote that copy ``k`` steps from
+
+The log of set ``k`` holds a sticky flag and an 8-bit count. Call a cycle a
+disagreement of set ``k`` when any of its 164 compared bits differs from
+its vote in that cycle. At each clock edge the log adds the cycle that the
+edge ends: the flag is set by a disagreement and the count goes up by one,
+saturating at 255. When the edge ends the cycle in which the registered
+``CLEAR`` strobe reaches the log, the flag and the count are loaded with
+that cycle's disagreement alone (1 or 0). ``CLEAR`` clears the sticky bits
+of ``STATUS`` at the end of its acceptance cycle and the logs one cycle
+later, the same strobe that clears the partition copies' logs. A
+disagreement in the cycle in which the clear reaches the logs is therefore
+counted, and one in the cycle before is not.
+
+The logs are read in ``TOP_LOG``. ``STATUS`` bit 11 is the OR of the three
+flags, formed from the flags with no register of its own, so that it reads
+0 once the logs are cleared. A registered copy would be loaded from flags
+still at 1 in the cycle between the two clears and read 1 after every
+``CLEAR``. ``IRQ_EN`` bit 5 enables it onto ``irq``.
+
+A single upset of a copy gives its set a count of 1. A copy held at a wrong
+value counts every cycle and saturates, so a count above a few cycles
+points to a stuck copy rather than an upset. A stuck ``busy`` shows only in
+the ``busy`` compare: its sequencer state still equals the vote, since every
+copy steps from the vote.
+
+Groups left out:
+
+* The configuration copies in the register file reload from their vote in
+  every cycle, and each feeds only its own set. A configuration copy that
+  matters to the walk makes its sequencer copy leave the vote, which the
+  sequencer compare logs. The other configuration fields reach the
+  partitions through the broadcast registers or the register file's read
+  data, where they are outvoted or read from copy 0's vote.
+* The broadcast registers feed copy ``k`` of every partition, and a wrong
+  word or command there makes the partition copies of index ``k`` disagree
+  with their vote, which their own logs record.
+* The injection strobes, the reset synchronizers and the logs themselves
+  are left out. A stuck set reset holds its sequencer copy at 0, which the
+  sequencer compare logs once the walk leaves state 0.
+
+The log is a diagnostic and is not voted. It is reset by the majority of
+the three core reset synchronizers, so that an injected reset of set ``k``
+does not clear the log that would show it. An upset of a log register
+changes only what ``TOP_LOG``, ``STATUS`` bit 11 and ``irq`` report, until
+the next ``CLEAR``. A false flag with a count of 1 cannot be told from a
+single upset of a copy. An upset of the count's top bits can show a count
+far above the number of disagreements. It never reaches the voted state or
+the results.
+
+Release 1.1 also extends ``INJ_TOP`` so that injection reaches every
+compared bit. Target 5 reaches sequencer state bits 128 to 142 (bit numbers
+0 to 14) and ``busy`` (bit number 15), which target 3 (bits 0 to 127) and
+target 4 (the 20 control bits) leave out. A hold option inverts the chosen
+bit in every cycle until the next ``INJ_TOP`` write, so that the testbench
+can hold a copy at a wrong value from the ports. Fields and timing are in
+"Convolution engine: interface", section Injection. ``ID`` reads
+0x5743_4E03 in release 1.1, against 0x5743_4E02 in release 1.0.
+
+The change is made as an ECO on the released top layout, so its logic is
+shaped by what can be added to it. Registers whose function changes keep
+their fan-in and get gates at their inputs: the read data and error
+response registers, ``irq``, the injection strobes of each set, and the
+sequencer state bits 128 to 142 and ``busy``. New registers are the three
+logs (9 each), a hold and a target 5 strobe for each set, and a copy of the
+``IRQ_EN`` bit 5 for each set.
+
 Clocks, resets and crossings
 ============================
 
