@@ -1,6 +1,10 @@
 LEVEL ?= conv_partition
-FLOW_BUILD := build/flow/$(LEVEL)
-DESIGN_JSON := designs/$(LEVEL).json
+# A variant of a level, such as an ECO of its released layout, has a design description and a
+# build folder of its own. The level's settings and constraints stay the same.
+VARIANT ?=
+FLOW_NAME := $(LEVEL)$(if $(VARIANT),_$(VARIANT))
+FLOW_BUILD := build/flow/$(FLOW_NAME)
+DESIGN_JSON := designs/$(FLOW_NAME).json
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)), \
     $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)), \
     rtl/conv_pkg.sv $(filter-out rtl/conv_pkg.sv,$(wildcard rtl/*.sv)))
