@@ -415,7 +415,9 @@ the copy takes its last wrong value at the edge that ends it. A write with
 go clear ends a hold and upsets nothing. Target 2 acts once with or without
 hold, because the forced reset clears the set's own injection registers,
 the hold among them. A held weight broadcast upset is applied at every load
-of the register while the hold lasts.
+of the register while the hold lasts. When the hold of target 0 ends
+between two loads, the next load is still upset once, as after a single
+upset.
 
 Each copy of the result FIFO's control holds the whole state below, and a
 bit number above 19 does nothing:
@@ -461,8 +463,23 @@ are 0 after reset.
 
 Without injection every copy equals its vote, and the flags stay 0. A
 single ``INJ_TOP`` upset of target 3, 4 or 5 to set ``k`` counts exactly 1
-in set ``k``'s log and nothing in the others. A target 0 or 1 upset lands in
-a broadcast register and shows in the partition copies' logs, not here.
+in set ``k``'s log and nothing in the others. A target 2 upset counts 0 to 3
+in set ``k``'s log and nothing in the others: the set's sequencer copy and
+control copy sit at their reset values for the reset cycle and the one
+after it, which differs from the vote unless the walk is at its reset
+state, and a configuration copy that is still 0 in the first cycle after
+the release can turn the sequencer copy's next state once more. A target 0
+or 1 upset lands in a broadcast register and is not counted here: a command
+or weight word upset shows in the partition copies' logs, and a load word
+upset is outvoted when the copies write their vote of it and is logged
+nowhere.
+
+A disagreement that lasts, such as a held upset or a stuck copy, sets the
+flag again in the cycle in which a ``CLEAR`` reaches the logs, so
+``STATUS`` bit 11 and, with its enable, ``irq`` stay at 1 after the
+``CLEAR``. Software that takes the interrupt clears ``IRQ_EN`` bit 5 when
+the count shows a lasting disagreement. A release 1.0 driver that writes 1
+to the bits of ``IRQ_EN`` that release 1.0 ignores enables this source.
 A held upset counts one per cycle until the hold ends, and saturates at
 255. A held ``busy`` counts whether the sequencers run or not.
 
@@ -668,12 +685,26 @@ Where requests meet
    * - ``INJ_TOP`` target 4 with the result FIFO full, under ``res_ready``
        stalls or in the middle of a drain
      - the other two control copies outvote the upset one; the stream is
-       unchanged and nothing is logged
+       unchanged. Release 1.0 logs nothing; release 1.1 counts 1 in the
+       set's ``TOP_LOG`` count and sets its flag
      - ``test=inject_top``
-   * - ``CLEAR`` and a new disagreement in one cycle
+   * - ``CLEAR`` and a new disagreement of a partition copy in one cycle
      - the disagreement is counted after the clear (count 1)
      - ``test=inject`` clears among disagreements that recur every few
        hundred cycles; the single cycle is not aimed at
+   * - ``CLEAR`` and a disagreement of the top in the cycles around it
+       (release 1.1)
+     - a disagreement in the ``CLEAR`` write's acceptance cycle is lost; one
+       in the next cycle, when the clear reaches the logs, is counted
+       (count 1), and so is every later one
+     - ``test=inject_top``, with a copy held across the ``CLEAR``
+   * - a held disagreement and ``CLEAR`` with ``IRQ_EN`` bit 5 set
+       (release 1.1)
+     - the flag sets again in the cycle in which the clear reaches the
+       logs, so ``STATUS`` bit 11 and ``irq`` stay at 1; software clears
+       ``IRQ_EN`` bit 5 to stop the interrupt, for instance once a count
+       has saturated
+     - ``test=inject_top``
    * - ``INJ_STORE`` armed twice before a write
      - the second arm replaces the first
      - ``test=secded``

@@ -581,9 +581,17 @@ Groups left out:
   sequencer compare logs. The other configuration fields reach the
   partitions through the broadcast registers or the register file's read
   data, where they are outvoted or read from copy 0's vote.
-* The broadcast registers feed copy ``k`` of every partition, and a wrong
-  word or command there makes the partition copies of index ``k`` disagree
-  with their vote, which their own logs record.
+* The broadcast registers feed copy ``k`` of every partition. A wrong
+  weight word or command there makes the partition copies of index ``k``
+  disagree with their vote, which their own logs record. A wrong load word
+  is outvoted when the copies write their vote of it, and is logged
+  nowhere.
+* The tile loader's per-set copies, and the configuration fields that only
+  they read (``x0``, ``first_line``), are left out. A stuck copy there gives
+  wrong load words or line buffer reads for set ``k``, which are outvoted
+  for ever and logged nowhere. Covering them would need about 45 more
+  compares a set, in bands that are at their bound (see Floorplan). This
+  is a known limit of release 1.1.
 * The injection strobes, the reset synchronizers and the logs themselves
   are left out. A stuck set reset holds its sequencer copy at 0, which the
   sequencer compare logs once the walk leaves state 0.
@@ -612,7 +620,11 @@ their fan-in and get gates at their inputs: the read data and error
 response registers, ``irq``, the injection strobes of each set, and the
 sequencer state bits 128 to 142 and ``busy``. New registers are the three
 logs (9 each), a hold and a target 5 strobe for each set, and a copy of the
-``IRQ_EN`` bit 5 for each set.
+``IRQ_EN`` bit 5 for each set, 36 in all. They are scan flops on
+``core_clk`` like every other register of the top, and the ECO splices
+them into the top's own chains (32 to 35) next to where they are placed,
+which lengthens those chains. The scan shift simulation runs again on the
+ECO's netlist with the new lengths.
 
 Clocks, resets and crossings
 ============================
