@@ -10,10 +10,11 @@ SIGNOFF_OUT := build/signoff
 PARTITION_FLOW = $(MAKE) --no-print-directory LEVEL=conv_partition
 TOP_FLOW = $(MAKE) --no-print-directory LEVEL=conv_engine
 
-.PHONY: help lock bench early ci partition top signoff signoff-partition signoff-top handoff
+.PHONY: help lock bench early ci docs partition top signoff signoff-partition signoff-top handoff
 
 help:
 	@echo "make ci                 checks of every landing (see README)"
+	@echo "make docs               every document under doc/ and runs/ through docutils"
 	@echo "make bench              lock, design and bench checks at both levels"
 	@echo "make partition / top    a level through placement"
 	@echo "make early              constraints and taps of both placed levels"
@@ -46,6 +47,23 @@ early: top
 
 ci:
 	bash scripts/ci.sh
+
+# DOCUMENTS
+# Warnings halt docutils, so a broken heading or table fails here rather than rendering short.
+DOCS := $(sort $(shell find doc runs -name '*.rst'))
+
+docs:
+	@if [ -z "$(DOCS)" ]; then echo "FAIL no documents under doc/ or runs/"; exit 1; fi
+	@passed=0; failed=0; \
+	for file in $(DOCS); do \
+	  if python3 -m docutils --halt=warning --report=warning "$$file" /dev/null 2>&1; then \
+	    echo "pass $$file"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$file"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "docs: $$passed passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ]
 
 # ROUTED LEVELS AND SIGN-OFF
 # The partition is finished and its views written before the top reads them. One whole sign-off

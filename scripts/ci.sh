@@ -31,6 +31,9 @@ signoff_step() {
   grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "build/ci/$log.log" && [ "$status" -eq 0 ]
 }
 
+# DOCUMENTS
+step "documents" make --no-print-directory docs
+
 # FUNCTION
 step "partition bench" signoff_step bench_partition signoff/conv_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_partition
 step "top bench" signoff_step bench_top signoff/conv_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_engine

@@ -119,14 +119,15 @@ be weak:
 ## Building
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD-flow-scripts'
-platform files under `$FLOW_HOME`, Verilator, OpenROAD, KLayout, and the
+platform files under `$FLOW_HOME`, Verilator, OpenROAD, KLayout, docutils, and the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
 names with their versions and the step that each runs. Sign-off is the
 installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the partition through placement with equivalence, floorplan and voter checks, and the early constraint checks of both levels |
+| `make ci` | the test command: the documents through docutils, lock, design, bench and mutants at both levels, the partition through placement with equivalence, floorplan and voter checks, and the early constraint checks of both levels |
+| `make docs` | every reStructuredText file under `doc/` and `runs/` through docutils, a warning failing its file |
 | `make partition`, `make top` | a level through placement, with its picture |
 | `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, flat timing, the result stream against the neighbours' clock, the reset X check, the scan shift and every check's bad input |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the block under `build/handoff`, with a manifest and the rule reports |
