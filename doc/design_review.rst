@@ -214,4 +214,113 @@ Second review
        and constraints that turn removal off both fail.
 
 Third review
-=====
+============
+
+The plan's revision to three lanes and a balanced core tree was read for
+failing cases (V1 to V4), and the specification's change to three lanes
+was reviewed before the RTL by a reader who had only the specification and
+the change (V5 to V12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - At three lanes a 16-to-16 3x3 layer on 64 pixels takes 55,296 cycles
+       for 589,824 MACs, 3.56 a lane against 3.875. Of the widths 4, 8, 12
+       and 16 only 12 fills three lanes.
+     - high
+     - The goal is measured on layers of 12 output channels; the
+       specification gives the lane use of every width.
+     - ``test=workload`` prints ``FIGURE lanes`` and
+       ``FIGURE macs_per_cycle``; the sign-off goal ``macs_per_lane``.
+   * - V2
+     - Five beats a word needs two words in one four-beat block. With four
+       beats of three bytes, a 4-to-16 and three 16-to-16 3x3 layers need
+       702 words against 512, a 9-bit base of 400 wraps silently, and fixed
+       weight bases in the workload overlap.
+     - medium
+     - Four beats of three bytes a word; capacity rules and the largest
+       layer and program in the specification; the model rejects a layer
+       past word 511; the bench derives its bases from the layer sizes.
+     - ``test=lanes``, which also runs the capacity cases.
+   * - V3
+     - With the block's mean at 4.6 ns and result sinks at 4.75 ns, a
+       ``res_ready`` path that sign-off passes at zero slack misses by
+       0.59 ns against neighbours at 5.1 ns, and a result register at 4.4 ns
+       misses ``res_*`` hold at the fast corner by about 0.2 ns.
+     - medium
+     - The result stream's sinks lie in a window of 4.95 to 5.1 ns.
+     - ``make measure_clock`` (result-sink window) and the result-stream
+       timing script.
+   * - V4
+     - Without common-path pessimism removal the 2.7 ns root delay costs
+       0.27 ns setup and 0.12 ns hold on every core path, more than the
+       top's margins.
+     - medium
+     - Removal turned on explicitly in the flow, the flat timing and the
+       views, with a check that fails when it is off.
+     - The run record shows one path's removal credit.
+   * - V5
+     - The goal of 3.875 MACs a cycle "and lane" cannot be met by one lane,
+       which retires one MAC a cycle, and with ``C_out`` of 4, 8 or 16 the
+       block retires at most 8.0 or 10.67 useful MACs a cycle against 11.625.
+     - high
+     - The specification defines the figure per lane index (one lane in
+       each partition), counts only channels below ``C_out``, and gives the
+       cap of the other widths.
+     - ``test=workload``; the sign-off goal ``macs_per_lane``.
+   * - V6
+     - ``INJ_TOP`` target 1 reached bits 0 to 17 of the command register,
+       so the new ``cmd_pack`` bits could not be upset.
+     - medium
+     - The range is 0 to 19; the broadcast register's injection is bounded
+       by the command width.
+     - ``test=inject_top`` with target 1 on both ``cmd_pack`` bits.
+   * - V7
+     - The outlines and the freeze text still describe the four-lane
+       partition, whose cells fill the present core to about 49% at three
+       lanes against 52%.
+     - medium
+     - The outlines are derived again from the three-lane netlist and the
+       freeze is declared again.
+     - Design specification, Outlines; ``make check_floorplan``.
+   * - V8
+     - Weight bytes 12 to 15 were called "not read", so an implementation
+       might trim the weight register or not compare them, yet ``LOAD``
+       takes bits 127 to 96 for partition 3.
+     - medium
+     - The register stays 128 bits and is compared whole at beats.
+     - ``test=inject`` (weight register upsets), every run's line loads.
+   * - V9
+     - ``cmd_pack = 3`` selected bytes 3 to 6 of a six-byte source.
+     - low
+     - Defined: bytes 3 to 5 and a zero byte. The sequencer never issues it.
+     - The specification, Write-back.
+   * - V10
+     - ``G_out`` lost its definition, so a bench could read the words per
+       pixel as the lane groups ``G3``.
+     - low
+     - ``G_out = C_out/4`` is defined beside ``G3``.
+     - ``test=lanes`` (``C_out`` of 16, six groups, four words a pixel).
+   * - V11
+     - Weight words packed for four lanes load without error under the same
+       ``ID`` and give wrong results; the host's new rules were only in the
+       specification.
+     - low
+     - ``ID`` is 0x5743_4E02; the interface states the weight word format
+       and the host's rules.
+     - ``test=errors`` reads ``ID``.
+   * - V12
+     - A rule on a "weight word" with idle-lane bytes depends on the layer
+       that reads it, and layers may share words.
+     - low
+     - The model rejects a program in which a layer reads a nonzero byte
+       for an idle lane.
+     - The capacity cases of ``test=lanes`` (a program the model must
+       reject).

@@ -1,6 +1,6 @@
-======================================
+========================================
 Convolution engine: design specification
-======================================
+========================================
 
 The convolution engine runs int8 convolution layers on strips of camera
 lines for cloud and ship detection on board an Earth-observation satellite.

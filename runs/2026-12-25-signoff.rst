@@ -1,6 +1,6 @@
-=============================================
+==============================================
 2026-12-25: whole sign-off runs of both levels
-=============================================
+==============================================
 
 Both levels were rebuilt from synthesis to GDS and run through the whole
 sign-off, in ``func`` and ``shift`` at the slow and fast corners, each from a
