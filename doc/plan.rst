@@ -671,8 +671,8 @@ synchronizer's first stage.
 Floorplan
 =========
 
-Sizes here are the plan's estimates; the outline is fixed from the first
-synthesized netlist of each level.
+Sizes here are the first plan's estimates, made before any synthesis. The
+outlines are derived from the frozen netlists (Outlines).
 
 .. list-table::
    :header-rows: 1
@@ -729,7 +729,7 @@ and stays under 30 um. Two partition heights and a spine of 725.76 um
 
 The first plan's spine of 635.04 um held the set bands at 48 to 49% with
 the wider four-lane partitions. With the die about 100 um narrower the same
-spine put them at 55%, so it takes six more steps, and the bands are at 48.1
+spine put them at 55%, so it takes six more steps, and the bands are at 48.2
 to 48.4%. The east partitions' pin clusters now reach 29 um under the weight
 data macros, whose corners at the spine edges overflowed in global route.
 The macros stand eight rows (30.24 um) in from the spine edges, and global
@@ -758,13 +758,15 @@ Top
   east (R180), so every pin cluster faces the spine next to the die centre.
   The channel between partitions is at least 20 um (25.44 um), within the
   limit of 30 um.
-* The spine, about 635 um tall, holds the two line buffers stacked at its
-  west end with the camera port and line writer between them, and the weight
-  store at its east end (the two 512x64 macros stacked, the 512x16 beside
-  them) with the read registers and decoders between them. The centre holds
-  the register port, the configuration, the three sequencers, the broadcast
-  registers and the tile loader, in three set regions with 20 um strips
-  between them.
+* The spine, 725.76 um tall, holds the two line buffers stacked at its west
+  end with the camera port and line writer between them, and the weight
+  store's two 512x64 macros stacked at its east end with the read registers
+  and decoders between them. The 512x16 check macro abuts the south line
+  buffer, because at the east end it would lie under an east partition's pin
+  cluster or close the way from the read registers to the decoders. The
+  centre holds the register port, the configuration, the three sequencers,
+  the broadcast registers and the tile loader, in three set regions with
+  20 um strips between them.
 * The clock pin is on the west edge at the spine, with the root delay
   beside it in the common region. The trunk runs along the spine to the
   centre, where short branches reach the four partition clock pins.
