@@ -7,8 +7,8 @@ include flow.mk
 
 SIGNOFF := nice signoff
 SIGNOFF_OUT := build/signoff
-PARTITION_FLOW = $(MAKE) --no-print-directory LEVEL=conv_partition
-TOP_FLOW = $(MAKE) --no-print-directory LEVEL=conv_engine
+PARTITION_FLOW = $(MAKE) --no-print-directory LEVEL=conv_partition VARIANT=
+TOP_FLOW = $(MAKE) --no-print-directory LEVEL=conv_engine VARIANT=
 
 .PHONY: help lock bench early ci docs partition top signoff signoff-partition signoff-top handoff
 
@@ -99,9 +99,15 @@ signoff: signoff-top
 # HAND-OFF VIEWS
 # Every view is made from the routed databases by the committed scripts, in a folder made anew.
 # Logs and scratch files of the sessions stay in the work folder.
+# The views are release 1.1's: the top's ECO layout (variant eco1) on the released partition.
+# HANDOFF_TOP_VARIANT= gives release 1.0's.
+HANDOFF_TOP_VARIANT ?= eco1
 HANDOFF := build/handoff
 HANDOFF_WORK := build/flow/handoff
 HANDOFF_LEVELS := conv_engine conv_partition
+handoff_variant = $(if $(filter conv_engine,$(1)),$(HANDOFF_TOP_VARIANT))
+handoff_build = build/flow/$(1)$(if $(call handoff_variant,$(1)),_$(call handoff_variant,$(1)))
+handoff_stage = $(if $(call handoff_variant,$(1)),12_$(call handoff_variant,$(1)),11_eco)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+local)
@@ -119,28 +125,29 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 
 # The commit is read once and handed down, so that every view names the same one.
 handoff: routed
+	$(if $(HANDOFF_TOP_VARIANT),$(TOP_FLOW) VARIANT=$(HANDOFF_TOP_VARIANT) layout)
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory handoff_views HANDOFF_COMMIT='$(HANDOFF_COMMIT)'
 
 handoff_views: $(HANDOFF_FILES)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --commit '$(HANDOFF_COMMIT)' \
-	    --databases $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/11_eco.odb)
+	    --databases $(foreach level,$(HANDOFF_LEVELS),$(call handoff_build,$(level))/$(call handoff_stage,$(level)).odb)
 	ls -l $(HANDOFF) $(HANDOFF)/reports
 
 # Layouts, netlists and parasitics of each level. The extraction is nominal, and each corner's copy
 # carries the capacitance scale that sign-off reads at that corner.
 define handoff_level
-$(HANDOFF)/$(1).gds: build/flow/$(1)/final.gds scripts/handoff_gds.py
+$(HANDOFF)/$(1).gds: $(call handoff_build,$(1))/final.gds scripts/handoff_gds.py
 	mkdir -p $(HANDOFF)/reports
 	python3 scripts/handoff_gds.py $$< $$@ --report $(HANDOFF)/reports/$(1)_gds.rpt --top $(1) \
 	    --macros $(SRAMS_$(1)) $(GDS_BLOCKS_$(1)) --blocks $(GDS_BLOCKS_$(1)) --map $(STREAM_MAP)
-$(HANDOFF)/$(1).v: build/flow/$(1)/final.v
+$(HANDOFF)/$(1).v: $(call handoff_build,$(1))/final.v
 	mkdir -p $(HANDOFF)
 	cp $$< $$@
-$(HANDOFF)/$(1)_power.v: build/flow/$(1)/final_power.v
+$(HANDOFF)/$(1)_power.v: $(call handoff_build,$(1))/final_power.v
 	mkdir -p $(HANDOFF)
 	cp $$< $$@
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/$(1)_%.spef: build/flow/$(1)/final.spef scripts/scale_spef.py
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/$(1)_%.spef: $(call handoff_build,$(1))/final.spef scripts/scale_spef.py
 	mkdir -p $(HANDOFF)
 	python3 scripts/scale_spef.py $$< $$@ --corner $$* --scale $$(call kit_setting,dict get [set capacitance_scale] $$*)
 endef
@@ -185,7 +192,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/conv_engine_$(corner).lib): $(HAN
 # ABSTRACT
 # The flow's abstract with the reserved tracks opened in the Metal5 obstruction, held to the
 # assembled layout. The router's own check then takes a chip wire along a reserved track across it.
-$(HANDOFF)/conv_engine.lef: build/flow/conv_engine/abstract/conv_engine.lef $(HANDOFF)/conv_engine.gds scripts/handoff_lef.py \
+$(HANDOFF)/conv_engine.lef: $(call handoff_build,conv_engine)/abstract/conv_engine.lef $(HANDOFF)/conv_engine.gds scripts/handoff_lef.py \
         flow/check_abstract_route.tcl
 	python3 scripts/handoff_lef.py $< $@ --report $(HANDOFF)/reports/conv_engine_lef.rpt --gds $(HANDOFF)/conv_engine.gds \
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --map $(STREAM_MAP) --commit '$(HANDOFF_COMMIT)' \
@@ -202,9 +209,13 @@ $(HANDOFF)/conv_engine.lef: build/flow/conv_engine/abstract/conv_engine.lef $(HA
 $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/pin_plan.txt): build/flow/%/pin_plan.txt: build/flow/%/1_floorplan.odb flow/pin_plan.tcl
 	STAGE_DB=$< PLAN=$@ $(LAYOUT) flow/pin_plan.tcl > build/flow/$*/pin_plan.log 2>&1 || { tail -5 build/flow/$*/pin_plan.log; exit 1; }
 
-$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_pins.rst): $(HANDOFF)/%_pins.rst: build/flow/%/final.def build/flow/%/pin_plan.txt scripts/pin_table.py
+# An ECO keeps the pins, so its table is held to the released floorplan's plan.
+define handoff_pins
+$(HANDOFF)/$(1)_pins.rst: $(call handoff_build,$(1))/final.def build/flow/$(1)/pin_plan.txt scripts/pin_table.py
 	mkdir -p $(HANDOFF)
-	python3 scripts/pin_table.py $< --plan build/flow/$*/pin_plan.txt --level $* --write $@
+	python3 scripts/pin_table.py $$< --plan build/flow/$(1)/pin_plan.txt --level $(1) --write $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_pins,$(level))))
 
 pin_tables: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def build/flow/$(level)/pin_plan.txt)
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/pin_table.py build/flow/$(level)/final.def \
@@ -217,9 +228,9 @@ pin_tables_check: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.de
 # RULE MEASUREMENTS
 # The flow's own measurements on the final DEF and on the hand-off GDS, with their result lines.
 define handoff_measure
-$(HANDOFF)/reports/$(1)_$(2).rpt: build/flow/$(1)/final.def $(HANDOFF)/$(1).gds
+$(HANDOFF)/reports/$(1)_$(2).rpt: $(call handoff_build,$(1))/final.def $(HANDOFF)/$(1).gds
 	mkdir -p $(HANDOFF)/reports
-	$(MAKE) -s --no-print-directory LEVEL=$(1) MEASURE_GDS=$(HANDOFF)/$(1).gds measure_$(2) > $$@ || { cat $$@; exit 1; }
+	$(MAKE) -s --no-print-directory LEVEL=$(1) VARIANT=$(call handoff_variant,$(1)) MEASURE_GDS=$(HANDOFF)/$(1).gds measure_$(2) > $$@ || { cat $$@; exit 1; }
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach measure,trunks reserved reserved_gds top_metal,$(eval $(call handoff_measure,$(level),$(measure)))))
 
