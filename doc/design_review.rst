@@ -324,3 +324,128 @@ the change (V5 to V12).
        for an idle lane.
      - The capacity cases of ``test=lanes`` (a program the model must
        reject).
+
+Fourth review
+=============
+
+The change of release 1.1, a disagreement log of the top's voted state made
+as an ECO on the released layout, was read for failing cases before its
+patch was written (E1 to E5, from the job's own reading, already fixed in
+the change as specified), and then by a reader who had only the
+specification and the change (E6 to E11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``busy`` of each sequencer is a register outside the 143-bit voted
+       state, voted only in the register file. With ``u_seq2.busy`` stuck
+       at 1 and every sequencer idle, set 2's state equals the vote in
+       every cycle, so a log of the state alone counts nothing.
+     - high
+     - The log covers each sequencer's state, its ``busy`` and the result
+       FIFO control; ``INJ_TOP`` target 5 reaches ``busy``.
+     - ``test=inject_top``: ``busy`` of each set held by the hold option,
+       flag and count checked.
+   * - E2
+     - Resynthesizing the cones of the read data mux, ``ID``, ``IRQ_EN``,
+       ``irq`` and the injection decode leaves the old cones dead (with a
+       wider injection field, the sequencers' whole next-state logic, 6,402
+       cells), which breaks ``[frozen]`` placement or leaves cells that
+       serve no function.
+     - high
+     - Changed registers are patched by gates added at their inputs; a
+       spare injection target replaces a wider bit field; a removed start
+       cell is listed under ``except`` and counted by a goal.
+     - The ECO configuration's ``[frozen]`` check and its ``cells_added``
+       and ``cells_removed`` goals.
+   * - E3
+     - The set bands stand at 48.2 to 48.4% against the 50% bound; a set's
+       log is about 3,900 um2 (2.3 points), and its compares tap some 860
+       state and vote nets near a corner that global route already loads to
+       150%.
+     - medium
+     - Each band's utilization with the patch and the tapped nets are
+       computed before the first ECO run, and the compares' place is chosen
+       from them, with the reason in the specification.
+     - The ECO's placement and global-route reports and its
+       ``nets_rerouted`` goal; the ECO run record.
+   * - E4
+     - Sign-off takes at most twelve bench runs and all are used, and
+       ``INJ_TOP`` inverts a bit for one cycle, so no held fault can be made
+       from the ports.
+     - medium
+     - New cases go into existing runs; a hold option inverts the chosen
+       bit in every cycle until the next ``INJ_TOP`` write.
+     - ``test=inject_top`` with the hold option on every covered group.
+   * - E5
+     - ``STATUS`` sticky bits clear in the write's acceptance cycle and the
+       sets' registered clear one cycle later, so a registered summary bit
+       would be set again from flags still at 1 and read 1 after every
+       ``CLEAR``.
+     - medium
+     - The summary is the OR of the three flags with no register of its
+       own; the interface gives the outcome of a ``CLEAR`` from the cycle in
+       which the clear reaches the logs.
+     - ``test=inject_top``: ``CLEAR`` with a copy held across it.
+   * - E6
+     - An ``INJ_TOP`` target 0 upset while the sequencer waits for its
+       first line lands on a load word, which the copies write as their
+       vote, so neither ``TOP_LOG`` nor a partition log counts it; a stuck
+       flop of a tile loader copy is outvoted for ever and logged nowhere,
+       against the specification's claim that broadcast upsets reach the
+       partition logs.
+     - medium
+     - No compare added: covering the tile loader would take about 45 more
+       compares a set in bands at their bound. The specification lists the
+       load words, the tile loader and the fields only it reads as left
+       out, a known limit of release 1.1.
+     - The specification, Disagreement log of the top (groups left out).
+   * - E7
+     - The 36 new flops had no scan plan: on a chain they need existing
+       chain links rewired, off a chain they break the scan rule.
+     - medium
+     - They join the top's own chains next to where they are placed, and
+       the scan shift simulation runs on the ECO netlist with the new
+       lengths.
+     - ``make VARIANT=eco1 checks`` (scan shift) on the ECO layout.
+   * - E8
+     - The interface's table of meeting requests still said that a target 4
+       upset logs nothing, and gave no outcome for a top disagreement in
+       the ``CLEAR`` window, where the acceptance cycle's disagreement is
+       lost.
+     - low
+     - Target 4's row gives the count of 1; a row gives the ``CLEAR``
+       window of the top's logs.
+     - ``test=inject_top`` (target 4 with the FIFO full, ``CLEAR`` with a
+       held copy).
+   * - E9
+     - A held target 0 upset that ends between two loads still sets the
+       broadcast's pending upset, so the next load, possibly of the next
+       strip, is upset once more.
+     - low
+     - Stated in the interface, as after a single upset.
+     - The interface, Injection.
+   * - E10
+     - The specification gave counts for targets 3 to 5 only, so a bench
+       could not check what target 2 logs (0 to 3 cycles, depending on the
+       walk's state and the configuration copy's first cycle).
+     - low
+     - The interface gives 0 to 3 in the set's own log and nothing in the
+       others.
+     - ``test=inject_top`` (target 2 upsets).
+   * - E11
+     - A lasting disagreement sets its flag again when a ``CLEAR`` reaches
+       the logs, so ``irq`` stays at 1 after the handler's ``CLEAR``; a
+       release 1.0 driver that writes 1 to ``IRQ_EN``'s unused bits enables
+       it without knowing.
+     - low
+     - Stated in the interface: software clears ``IRQ_EN`` bit 5 when the
+       count shows a lasting disagreement.
+     - ``test=inject_top`` (a held copy with the enable set).
