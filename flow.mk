@@ -201,10 +201,13 @@ measure_padding: $(MEASURE_DEF)
 	    $(LAYOUT) flow/measure_padding.tcl > $(FLOW_BUILD)/measure_padding.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|^  ' $(FLOW_BUILD)/measure_padding.log; exit $$status
 
+# The growth from the synthesized netlist, by class.
+MEASURE_NETLIST ?= $(FLOW_BUILD)/synth.v
+
 measure_cells: $(MEASURE_DEF)
-	$(FLOW_ENV) DEF=$(MEASURE_DEF) PARTITION_LEF=build/flow/conv_partition/abstract/conv_partition.lef \
+	$(FLOW_ENV) DEF=$(MEASURE_DEF) NETLIST=$(MEASURE_NETLIST) PARTITION_LEF=build/flow/conv_partition/abstract/conv_partition.lef \
 	    $(LAYOUT) flow/measure_cells.tcl > $(FLOW_BUILD)/measure_cells.log 2>&1; \
-	    status=$$?; grep -E '^(cells|FAIL)|^  ' $(FLOW_BUILD)/measure_cells.log; exit $$status
+	    status=$$?; grep -E '^(cells|growth|sources|pass|FAIL)|^  ' $(FLOW_BUILD)/measure_cells.log; exit $$status
 
 measure_reserved: $(MEASURE_DEF)
 	LEVEL=$(LEVEL) DEF=$(MEASURE_DEF) $(LAYOUT) flow/measure_reserved.tcl > $(FLOW_BUILD)/measure_reserved.log 2>&1; \
