@@ -57,11 +57,12 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
 .PHONY: flat_timing result_stream_timing reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
 .PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
+.PHONY: measure_cells_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing
 checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
-    measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad handoff_bad
+    measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
@@ -256,6 +257,25 @@ measure_padding_bad: $(PARTITION_BUILD)/final.def
 	    > $(PADDING_BAD_DIR)/fault.log 2>&1 || { tail -5 $(PADDING_BAD_DIR)/fault.log; exit 1; }
 	$(call layout_check,conv_partition,$(PADDING_BAD_DIR),-o $(PADDING_BAD_DIR)/final.def MEASURE_DEF=$(PADDING_BAD_DIR)/final.def measure_padding); \
 	    $(call layout_rejects,$(PADDING_BAD_DIR)/measure_padding.log,'padding',scan flop against its neighbour)
+
+# CELLS BY CLASS
+# A copy of the routed partition's DEF in which one fanout buffer takes a name that no step of the
+# flow gives, and a copy of its synthesized netlist in which one gate is named anew, so that the
+# layout's gate no longer matches it.
+CELLS_BAD_DIR := $(CHECKS_DIR)/measure_cells_bad
+
+measure_cells_bad: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/synth.v
+	mkdir -p $(CELLS_BAD_DIR)
+	name=$$(awk '$$1 == "-" && $$2 ~ /^fanout[0-9]+$$/ {print $$2; exit}' $<); \
+	    sed -E "s/(^|[^[:alnum:]_/])$$name([^[:alnum:]_]|$$)/\1spare_$$name\2/g" $< > $(CELLS_BAD_DIR)/renamed.def
+	! cmp -s $< $(CELLS_BAD_DIR)/renamed.def
+	$(call layout_check,conv_partition,$(CELLS_BAD_DIR),MEASURE_DEF=$(CELLS_BAD_DIR)/renamed.def MEASURE_NETLIST=$(PARTITION_BUILD)/synth.v measure_cells); \
+	    $(call layout_rejects,$(CELLS_BAD_DIR)/measure_cells.log,'fit no class',added buffer with a name of no flow step)
+	cp $< $(CELLS_BAD_DIR)/layout.def
+	awk '!renamed && $$1 == "sg13g2_nand2_1" {$$2 = "spare" $$2; renamed = 1} {print}' $(PARTITION_BUILD)/synth.v > $(CELLS_BAD_DIR)/renamed.v
+	! cmp -s $(PARTITION_BUILD)/synth.v $(CELLS_BAD_DIR)/renamed.v
+	$(call layout_check,conv_partition,$(CELLS_BAD_DIR),MEASURE_DEF=$(CELLS_BAD_DIR)/layout.def MEASURE_NETLIST=$(CELLS_BAD_DIR)/renamed.v measure_cells); \
+	    $(call layout_rejects,$(CELLS_BAD_DIR)/measure_cells.log,'fit no class',netlist with a gate of another name)
 
 # VOTER AND SET DRIVERS
 # In a copy of the placed partition, copy 0 reads one register of copy 2 where it read copy 1, and
