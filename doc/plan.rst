@@ -814,8 +814,10 @@ Budgets
    * - static IR drop, 3%
      - partition 1.0%, top 2.0%
    * - cells
-     - partition 17,000; top 22,300 from its synthesis (first planned
-       12,000); about 91,800 in all against the first plan's 80,000
+     - partition 17,000 synthesized and 21,800 as placed, top 22,300 from
+       its synthesis (first planned 12,000) and 31,300 as placed, in all
+       about 91,800 synthesized and 118,500 as placed against the first
+       plan's 80,000
 
 Clock figures are late arrivals at the slow corner with the 5% derates,
 over the extracted layout.
@@ -852,6 +854,15 @@ about 520 um away, the vote, the 20-bit add and the hold mux) is about 5 ns.
 Cell counts
 -----------
 
+The first plan's 80,000 cells are counted as placed, as the standard cells
+of the final layouts of four partitions and the top, without fill, decap
+and tap cells and without the SRAMs. Synthesis gives the first count of
+each level, and placement, the clock trees, the repairs and the ECO add to
+it.
+
+As synthesized
+~~~~~~~~~~~~~~
+
 ``LANES`` is the one sizing knob of the partition. At three lanes a
 partition synthesizes to 17,386 standard cells against the planned 17,000,
 where four lanes gave 19,465.
@@ -861,8 +872,8 @@ the sequencer, the broadcast registers and the result FIFO control, nor the
 protection of the weight store and line buffers. Its planned size is
 therefore taken from its synthesis, unit by unit, with no function padded or
 cut. The table comes from a synthesis that keeps every unit apart
-(``make unit_cells``), whose total is 2.6% above the flat netlist's 22,277
-cells.
+(``make unit_cells``), whose total was 2.6% above the flat netlist of its
+time (22,277 cells). The released flat netlist holds 22,253.
 
 .. list-table::
    :header-rows: 1
@@ -901,5 +912,239 @@ cells.
      - 22,853
      -
 
-With four partitions of 17,386 cells and the top's 22,277, the block holds
-91,821 cells as synthesized, against the first plan's 80,000.
+With four partitions of 17,386 cells and the top's 22,253, the block holds
+91,797 cells as synthesized, against the first plan's 80,000.
+
+As placed
+~~~~~~~~~
+
+The growth from synthesis to the final layout is measured on the released
+layouts (partition at 457c99e, top at 2755ab5) with ``make
+measure_cells``. It takes every cell of the final DEF that the level's
+synthesized netlist lacks and classes it by the name and master that the
+flow gave it. Synthesis buffers that a repair took out count against the
+growth. The measurement fails when a cell fits no class or the classes do
+not add up to the difference of the two counts. The scan flops replace
+synthesis flops under their own names (1,336 in a partition, 4,044 at the
+top), so the swap adds no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - partition
+     - top
+     - block
+     - what drives it
+   * - fanout buffers
+     - 1,433
+     - 1,483
+     - 7,215
+     - the library's fanout limit of 8, and at the top 4 buffers that take
+       the partition pins off the core resets' trees
+   * - slew, load, capacitance and wire length buffers
+     - 1,374
+     - 2,959
+     - 8,455
+     - the repair's slew limit of 0.6 ns (partition) and 1.5 ns (top), and
+       the weight broadcast across the spine
+   * - setup rebuffering
+     - 712
+     - 1,739
+     - 4,587
+     - setup repair to its margin, and at the top the two tie nets of the
+       SRAMs' test pins
+   * - port buffers
+     - 617
+     - 175
+     - 2,643
+     - a buffer beside every switching port
+   * - scan-out buffers
+     - 3
+     - 2
+     - 14
+     - one on each scan chain's output port
+   * - clock tree buffers and inverters
+     - 253
+     - 1,420
+     - 2,432
+     - leaves of at most 8 sinks, clock gates, the balance of the top's own
+       sinks to the partitions
+   * - root delay cells
+     - 0
+     - 6
+     - 6
+     - the core tree held just under the neighbours' 5.1 ns
+   * - clock balance cells
+     - 0
+     - 19
+     - 19
+     - the pixel and fabric trees delayed to the core tree for shift mode
+   * - partition clock entry cells
+     - 0
+     - 4
+     - 4
+     - the partitions' mean held within 0.15 ns of the top's own sinks
+   * - result stream lift cells
+     - 0
+     - 104
+     - 104
+     - the result stream's sinks lifted towards their window at the tree
+   * - result branch trim cells
+     - 0
+     - 171
+     - 171
+     - the result branches trimmed into 4.95 to 5.1 ns after routing
+   * - hold buffers
+     - 16
+     - 1,075
+     - 1,139
+     - the repairs' hold margins, and at the top the result window, the
+       weight SRAMs' data pins and the camera inputs
+   * - tie cells
+     - 330
+     - 60
+     - 1,380
+     - a tie of its own for each constant pin, in the partition those of
+       the SRAMs' test port
+   * - lockup latches and their ties
+     - 0
+     - 6
+     - 6
+     - chains that change clock domain
+   * - antenna diodes
+     - 0
+     - 66
+     - 66
+     - the antenna rule with the repair's ratio margin, and 2 at partition
+       pins that sign-off's check flags
+   * - synthesis buffers taken out
+     - -350
+     - -319
+     - -1,719
+     - setup repair and the scan-out stitching
+   * - growth
+     - 4,388
+     - 8,970
+     - 26,522
+     -
+
+The block column is four partitions and the top. A partition grows by a
+quarter and the top by two fifths.
+
+We take the planned size as placed from the synthesized size and the
+growth by class, rounded up to the next hundred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - growth
+     - as placed
+     - planned as placed
+   * - partition
+     - 17,386
+     - 4,388
+     - 21,774
+     - 21,800
+   * - top's own cells
+     - 22,253
+     - 8,970
+     - 31,223
+     - 31,300
+   * - block, four partitions and the top
+     - 91,797
+     - 26,522
+     - 118,319
+     - 118,500
+
+The first plan's 80,000 missed the synthesized size by 11,797 cells, most
+of them at the top, and left out the growth.
+
+What drives the growth
+~~~~~~~~~~~~~~~~~~~~~~
+
+The measurement also follows every repair tree up to the net that
+synthesis gave it, and every chain of hold buffers down to the cell that it
+delays. The figures in parentheses are its counts.
+
+* Fanout. The library allows 8 loads on a net, so every wider net becomes a
+  tree. In the partition the largest trees start at copy registers, which
+  their own copy's logic and the voters of all three copies read: the
+  weight registers (354), the accumulators (156) and the results (144). At
+  the top they start at the register file's configuration copies (422) and
+  the sequencers' state (143).
+* Slew and load. The repair works to 0.6 ns in the partition and to 1.5 ns
+  at the top, under the library's 2.5 ns. In the partition the copy reset
+  (287) and ``scan_en`` (212) reach every register of the copies. At the
+  top the broadcast registers' weight bits (627) reach the set pins of all
+  four partitions, which is the weight broadcast to twelve copies across
+  the spine, and ``scan_en`` (506) reaches all 4,044 scan flops. The wire
+  length buffers are mostly on the scan inputs (55).
+* Setup rebuffering. Setup repair after the clock tree, to a margin of
+  0.05 ns, takes buffers out and puts others in (806 out and 732 in at the
+  partition). Besides the copies' gates (239), its largest trees in the
+  partition start at the SRAM read registers (194). At the top 347 of its
+  cells sit on the two tie nets of the SRAMs' test pins, because 711 of
+  the pins on those nets found no room for ties of their own and stayed on
+  the two ties from synthesis.
+* Clock trees. Leaves drive at most 8 sinks, the library's fanout limit.
+  The partition's 1,339 sinks take 201 leaves and 253 cells in all. The
+  top's three trees hold 1,420 cells for its 4,044 registers, where leaves
+  of eight would need about 510. The core tree alone has 947 leaves for
+  3,825 sinks, about four a leaf: each of the 192 clock gates starts a
+  subtree of its own, and the result stream's 653 sinks are kept on
+  branches of their own for their window. Its paths are 5 to 14 levels
+  deep, as it balances the sinks behind the gates and inside the
+  partitions (whose own trees take about 1.3 ns) against the others.
+* Root delay, balance, entry, lift and trim cells. These hold the clock
+  budgets: the core tree just under the neighbours' 5.1 ns, the other two
+  trees at the core tree's mean in shift mode, the partitions against the
+  top's own sinks, and the result stream's sinks in their window.
+* Hold. The repairs keep 0.10 ns of hold slack at the clock tree and
+  0.08 ns in the top's ECO, and after routing only the fast corner still
+  missed it. At the top the chains end at the result FIFO entries (201),
+  whose clocks sit at the top of the tree, at the data pins of the two
+  weight data SRAMs (126 and 119) and at the camera port's data registers
+  (103). The camera's inputs are timed at the pin, while the port's
+  registers sit behind the pixel tree's balance delay, and the worst of
+  them missed hold by 4.339 ns before the repair. The clock tree step
+  inserted 402 hold buffers, global route 194 and the first ECO round 479,
+  after the trim had lifted the result sinks that sat below their window
+  (526).
+* Tie cells. The placement's repair gives each constant pin of the SRAMs'
+  test port a tie cell of its own (330 in a partition).
+
+Which classes can be cut
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two classes hold neither a limit nor a margin, and together they are about
+1,600 cells of the block:
+
+* The partition's tie cells, 1,320 in the block. The test pins are static,
+  and neighbouring pins of one macro can share a tie.
+* The 347 buffers on the top's two tie nets, which a tie beside each
+  macro's test pins would replace.
+
+Neither was tried, and both need the placement's repair to keep ties that
+it now splits or buffers.
+
+The port buffers hold no timing margin either. They give every pin of the
+hand-off views the load and drive of one small buffer, whatever the
+placement does inside, so they stay.
+
+The other classes cannot be cut without giving something up:
+
+* Fanout buffers and the leaf size of the clock trees keep the library's
+  fanout limit.
+* Slew and load buffers keep the repair's slew limits below the library's,
+  which are margin for routed wire.
+* Setup rebuffering and the hold buffers keep the setup and hold margins
+  of the repairs and the ECO. The camera port's hold chains would go only
+  with another way to balance the pixel tree for shift mode.
+* Root delay, balance, entry, lift and trim cells keep the clock budgets
+  and the result stream's window with its trim margins.
+* Antenna diodes keep the antenna rule and its ratio margin, lockup
+  latches keep the scan chains shifting across clock domains, and the
+  scan-out buffers drive the scan ports.
