@@ -41,9 +41,9 @@ Measurements are the project's own make targets on the same layouts.
 | flat timing across the hierarchy | slack >= 0 | setup +0.162 ns (slow), hold +0.093 ns (fast), parasitics scaled for the corner | 2755ab5, `make flat_timing` |
 | result stream against the neighbours' clock | slack >= 0 at both corners | worst setup +0.920 ns (`res_data`, slow), worst hold +0.043 ns (`res_data`, fast), fast-to-slow ratio 0.434 | 2755ab5, `make result_stream_timing` |
 | throughput per lane | >= 3.875 MACs per cycle and lane | 3.998 (11.993 voted MACs a cycle, 3 lanes) | 457c99e and 2755ab5, bench `test=workload` |
-| cells, partition | 17,000 planned, 34,000 ceiling | 17,386 synthesized, 21,774 as placed | 457c99e, `conv_partition`, `make measure_cells` |
-| cells, top's own | 22,300 from its synthesis (first plan 12,000), 24,000 ceiling | 22,253 synthesized, 31,223 as placed | 2755ab5, `conv_engine`, `make measure_cells` |
-| cells, in all | 80,000 first planned | 91,797 synthesized, 118,319 as placed | the two rows above |
+| cells, partition | plan 17,000 synthesized and 21,800 as placed, ceiling 34,000 synthesized | 17,386 synthesized, 21,774 as placed | 457c99e, `conv_partition` (synthesized), `make measure_cells` at 2fa71a8 on its final layout (as placed) |
+| cells, top's own | plan 22,300 from its synthesis (first plan 12,000) and 31,300 as placed, ceiling 24,000 synthesized | 22,253 synthesized, 31,223 as placed | 2755ab5, `conv_engine` (synthesized), `make measure_cells` at 2fa71a8 on its final layout (as placed) |
+| cells, in all | plan 91,800 synthesized and 118,500 as placed (first plan 80,000 as placed) | 91,797 synthesized, 118,319 as placed | the two rows above |
 | SRAMs | 17 | 17 (3 a partition, 5 at the top) | 2755ab5, `make check_floorplan` |
 | die area | <= 931,034 um2 partition, <= 5,284,274 um2 top | 874,265 um2, 5,200,433 um2 | 457c99e, 2755ab5 (goals) |
 | partition utilization | 52% | 52.93% at the floorplan | 457c99e, `make check_floorplan` |
