@@ -963,7 +963,8 @@ top), so the swap adds no cell.
      - 3
      - 2
      - 14
-     - one on each scan chain's output port
+     - the scan stitching's buffers at the scan outputs, those that setup
+       repair kept
    * - clock tree buffers and inverters
      - 253
      - 1,420
