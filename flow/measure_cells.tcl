@@ -280,7 +280,7 @@ foreach {class label names masters} $classes {
 
 if {[llength $unclassed]} {
     foreach cell [lrange $unclassed 0 9] { puts "  unclassed: $cell" }
-    fail "cells that fit no class: [llength $unclassed]"
+    fail "cells that fit no class, [llength $unclassed] in all"
 }
 if {$total != $growth} { fail "the classes add up to $total, the layout holds $growth cells more than synthesis" }
 puts "pass cells: the classes add up to the growth of $growth cells"
