@@ -1120,8 +1120,8 @@ delays. The figures in parentheses are its counts.
 Which classes can be cut
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two classes hold neither a limit nor a margin, and together they are about
-1,600 cells of the block:
+Two classes hold neither a limit nor a margin. Together they are 1,667
+cells of the block, less the few shared ties that would replace them:
 
 * The partition's tie cells, 1,320 in the block. The test pins are static,
   and neighbouring pins of one macro can share a tie.
@@ -1139,8 +1139,8 @@ The other classes cannot be cut without giving something up:
 
 * Fanout buffers and the leaf size of the clock trees keep the library's
   fanout limit.
-* Slew and load buffers keep the repair's slew limits below the library's,
-  which are margin for routed wire.
+* Slew and load buffers keep the repair's slew limits, which are set below
+  the library's 2.5 ns and so hold a margin of their own.
 * Setup rebuffering and the hold buffers keep the setup and hold margins
   of the repairs and the ECO. The camera port's hold chains would go only
   with another way to balance the pixel tree for shift mode.
