@@ -1121,7 +1121,7 @@ Which classes can be cut
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two classes hold neither a limit nor a margin. Together they are 1,667
-cells of the block, less the few shared ties that would replace them:
+cells of the block, less the few ties that would serve groups of pins:
 
 * The partition's tie cells, 1,320 in the block. The test pins are static,
   and neighbouring pins of one macro can share a tie.
