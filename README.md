@@ -45,7 +45,7 @@ Measurements are the project's own make targets on the same layouts.
 | cells, top's own | plan 22,300 from its synthesis (first plan 12,000) and 31,300 as placed, ceiling 24,000 synthesized | 22,253 synthesized, 31,223 as placed | 2755ab5, `conv_engine` (synthesized), `make measure_cells` at 2fa71a8 on its final layout (as placed) |
 | cells, in all | plan 91,800 synthesized and 118,500 as placed (first plan 80,000 as placed) | 91,797 synthesized, 118,319 as placed | the two rows above |
 | SRAMs | 17 | 17 (3 a partition, 5 at the top) | 2755ab5, `make check_floorplan` |
-| die area | <= 931,034 um2 partition, <= 5,284,274 um2 top | 874,265 um2, 5,200,433 um2 | 457c99e, 2755ab5 (goals) |
+| die area | <= 874,266 um2 partition, <= 5,200,434 um2 top (outlines at RTL freeze) | 874,265 um2, 5,200,433 um2 | 457c99e, 2755ab5 (goals) |
 | partition utilization | 52% | 52.93% at the floorplan | 457c99e, `make check_floorplan` |
 | channel between partitions | <= 30 um | 25.44 um | 2755ab5, `make check_floorplan` |
 | partition clock tree | <= 2.4 ns, skew <= 0.25 ns | 1.278 ns, 0.144 ns (slow) | 457c99e, `make measure_clock` |
