@@ -55,12 +55,12 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
     if grep -q '^$(1) FAIL' $(2); then echo "bad input rejected: $(3)"; else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
 
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
-.PHONY: flat_timing result_stream_timing reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
+.PHONY: flat_timing result_stream_timing path_groups path_groups_bad reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
 .PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
 
-checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing
-checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
+checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
+checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
     measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad handoff_bad
 
 # RESET X CHECK
@@ -212,6 +212,55 @@ result_stream_timing_bad: $(ENGINE_BUILD)/final.v
 	    if grep -q '^FAIL result stream timing: common-path pessimism removal is off' $(RESULT_BAD_DIR)/no_removal.log; then \
 	        echo "bad input rejected: constraints that turn pessimism removal off"; \
 	    else echo "FAIL bad input not rejected: constraints that turn pessimism removal off"; exit 1; fi
+
+# PATH GROUPS
+# The worst path of each group at each level, read from the level's whole sign-off run under
+# PATH_GROUPS_RUNS. Every group named for a mode and check must have a path at every corner. An ECO
+# configuration of a level (NAME_ecoN) expects the level's groups.
+PATH_GROUPS_DIR := $(CHECKS_DIR)/path_groups
+PATH_GROUPS_RUNS ?= $(SIGNOFF_OUT)
+PATH_GROUPS_LEVELS ?= conv_partition conv_engine
+PATH_GROUPS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PATH_GROUPS_COMMON := registers,inputs,outputs,asynchronous,scan
+PATH_GROUPS_conv_partition := $(foreach mode,func shift,$(foreach check,setup hold,$(mode):$(check):$(PATH_GROUPS_COMMON)))
+# Only the functional mode bounds the crossings, and their hold is not checked.
+PATH_GROUPS_conv_engine := func:setup:$(PATH_GROUPS_COMMON),crossings func:hold:$(PATH_GROUPS_COMMON) \
+    shift:setup:$(PATH_GROUPS_COMMON) shift:hold:$(PATH_GROUPS_COMMON)
+path_groups_expected = $(or $(PATH_GROUPS_$(1)),$(PATH_GROUPS_$(firstword $(subst _eco, ,$(1)))))
+path_groups_run = python3 scripts/path_groups.py $(1) --level $(2) --corners $(PATH_GROUPS_CORNERS) \
+    --expect $(call path_groups_expected,$(2)) > $(3) 2>&1
+
+path_groups:
+	mkdir -p $(PATH_GROUPS_DIR)
+	status=0; $(foreach level,$(PATH_GROUPS_LEVELS),$(call path_groups_run,$(PATH_GROUPS_RUNS)/$(level),$(level),$(PATH_GROUPS_DIR)/$(level).rpt); \
+	    code=$$?; cat $(PATH_GROUPS_DIR)/$(level).rpt; grep -q '^pass path groups' $(PATH_GROUPS_DIR)/$(level).rpt && [ $$code -eq 0 ] || status=1;) \
+	    exit $$status
+
+# Two copies of the partition's run folder, made of links to its files but for one corner's rows.
+# In one the rows stop in the middle of a line. In the other the recovery and removal rows are gone,
+# which leaves the asynchronous group of that corner without a path.
+PATH_GROUPS_BAD_DIR := $(CHECKS_DIR)/path_groups_bad
+PATH_GROUPS_BAD_RUN := $(PATH_GROUPS_RUNS)/conv_partition
+PATH_GROUPS_BAD_ROWS := timing/func/slow_1p08V_125C/sta.tsv
+path_groups_copy = rm -rf $(PATH_GROUPS_BAD_DIR)/$(1); mkdir -p $(PATH_GROUPS_BAD_DIR)/$(1); \
+    cp -rs $(abspath $(PATH_GROUPS_BAD_RUN)/timing $(PATH_GROUPS_BAD_RUN)/layout) $(PATH_GROUPS_BAD_DIR)/$(1)/; \
+    rm $(PATH_GROUPS_BAD_DIR)/$(1)/$(PATH_GROUPS_BAD_ROWS)
+path_groups_rejects = status=$$?; grep -E '^(pass|FAIL)' $(1); \
+    if [ $$status -ne 0 ] && grep -qE '^FAIL path groups: .*($(2))' $(1); then echo "bad input rejected: $(3)"; \
+    else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
+
+path_groups_bad:
+	$(call path_groups_copy,cut)
+	head -c $$(( $$(stat -c %s $(PATH_GROUPS_BAD_RUN)/$(PATH_GROUPS_BAD_ROWS)) / 2 )) $(PATH_GROUPS_BAD_RUN)/$(PATH_GROUPS_BAD_ROWS) \
+	    > $(PATH_GROUPS_BAD_DIR)/cut/$(PATH_GROUPS_BAD_ROWS)
+	$(call path_groups_run,$(PATH_GROUPS_BAD_DIR)/cut,conv_partition,$(PATH_GROUPS_BAD_DIR)/cut.log); \
+	    $(call path_groups_rejects,$(PATH_GROUPS_BAD_DIR)/cut.log,line cut off|has no end row,rows cut off in the middle)
+	$(call path_groups_copy,no_recovery)
+	grep -vP '^slack\t(max|min)\t(recovery|removal)\t' $(PATH_GROUPS_BAD_RUN)/$(PATH_GROUPS_BAD_ROWS) \
+	    > $(PATH_GROUPS_BAD_DIR)/no_recovery/$(PATH_GROUPS_BAD_ROWS)
+	! cmp -s $(PATH_GROUPS_BAD_RUN)/$(PATH_GROUPS_BAD_ROWS) $(PATH_GROUPS_BAD_DIR)/no_recovery/$(PATH_GROUPS_BAD_ROWS)
+	$(call path_groups_run,$(PATH_GROUPS_BAD_DIR)/no_recovery,conv_partition,$(PATH_GROUPS_BAD_DIR)/no_recovery.log); \
+	    $(call path_groups_rejects,$(PATH_GROUPS_BAD_DIR)/no_recovery.log,no path in .*asynchronous,rows without recovery and removal)
 
 # LAYOUT CHECKS
 # The flow's own target runs on each bad input, in the folder of that input, so that the level's
