@@ -22,6 +22,7 @@ help:
 	@echo "make pin_tables         pin tables of the final DEFs into doc/integration.rst"
 	@echo "make pin_tables_check   fails where those tables differ from the final DEFs"
 	@echo "make handoff_bad        each check of the hand-off views on its bad input"
+	@echo "make path_groups        worst path of each group from the levels' sign-off runs"
 
 lock:
 	$(SIGNOFF) lock
