@@ -74,6 +74,42 @@ Clock figures are at the slow corner with each corner's capacitance scale, as
 sign-off reads the extraction, and with the constraints' 5% late derate; the
 hand-off views give them without it (4.820 ns latest at the slow corner).
 
+### Worst path of each group
+
+The top's setup slack of +0.252 ns is a scan path that does not exist with
+`scan_en` at 0, so the two slack rows above do not give the margin of the
+functional logic. `make path_groups` reads each level's whole sign-off run
+and names the worst path of each group. The rows below come from the runs
+`conv_partition` and `conv_engine` of `make signoff` on a fresh clone of
+7dcc2b8, in the functional mode. `runs/2026-12-26-path-groups.rst` defines
+the groups and gives the shift mode, which has more than 16 ns of setup and
+the same hold.
+
+| level, run | group | setup slow / fast (ns) | hold slow / fast (ns) | worst setup path (slow) | worst hold path (fast) |
+|---|---|---|---|---|---|
+| partition, `conv_partition` | registers | +0.669 / +5.154 | +0.403 / +0.087 | `u_copy0/multiplier_q[16]` to `u_copy1/gen_lane[1].u_lane.product_q[15]` | `u_copy0/cmd_q[7]` to the SRAM's `A_ADDR[7]` in `u_copy0` |
+| | inputs | +1.142 / +3.901 | +0.332 / +0.098 | `part_index[0]` to the SRAM's `A_DIN[25]` in `u_copy1` | `part_index[1]` to the SRAM's `A_DIN[31]` in `u_copy0` |
+| | outputs | +4.183 / +5.115 | +0.527 / +0.166 | `u_copy1/u_log.count_q[3]` to `st_count[11]` | `rd_data[26]` to its port |
+| | asynchronous | +1.797 / +4.028 | +0.387 / +0.125 | `copy_rst_n[2]` to `u_copy2/read_q[16]`, recovery | `copy_rst_n[0]` to `u_copy0/u_log.uncorr_q`, removal |
+| | scan | +3.078 / +4.522 | +0.366 / +0.104 | `u_copy2/read_q[2]` to `scan_out[7]` | `u_copy2/gen_lane[1].u_lane.accumulator_q[5]` to the scan input of `u_copy2/read_q[31]` |
+| top, `conv_engine` | registers | +0.456 / +5.170 | +0.387 / +0.113 | `u_part0/st_flag[0]` to `u_reg_file.response_rdata[0]` | `u_reg_file.weight_data[56]` to `A_DIN[56]` of `u_weight_store.u_data_low` |
+| | inputs | +1.500 / +3.140 | +0.393 / +0.124 | `res_ready` to `u_result_stream.g_set[2].copy_q[10]` | `haddr[10]` to `u_ahb_port.request_address[8]` |
+| | outputs | +0.667 / +3.184 | +0.588 / +0.198 | `u_result_stream.g_set[2].copy_q[15]` to `res_data[5]` | `u_ahb_port.hrdata[29]` to `hrdata[29]` |
+| | crossings | +4.621 / +6.985 | not checked | `u_ahb_port.request_address[2]` (`fab_clk`) to `u_register_handshake.access_address[2]` | none |
+| | asynchronous | +0.270 / +3.664 | +0.444 / +0.123 | `core_rst_n` to `u_reset_control.u_pix_sync.meta_q`, recovery | `hresetn` to `u_ahb_port.hrdata[22]`, removal |
+| | scan | +0.252 / +3.668 | +0.372 / +0.118 | `scan_in[32]` to the scan input of `u_cam_port.data_q[2]` | `u_result_stream.entry_q[14][13]` to the scan input of `u_result_stream.entry_q[11][8]` |
+
+The functional margin of the top is thus +0.456 ns, from the partition's
+status flag into the register file, and the core reset into the pixel
+domain keeps +0.270 ns. Each sign-off row holds the worst path to its
+endpoint only, so a path of one group can hide behind a worse one of
+another group at the same endpoint. Apart from the crossings, no figure at
+the slow corner's setup or the fast corner's hold can hide a lower path,
+and the crossings' figures are confirmed by sign-off's own report of the
+bounded paths. The registers may hide lower paths at the fast corner's
+setup (down to +3.901 ns in the partition and +3.140 ns at the top) and at
+the partition's slow hold (down to +0.356 ns).
+
 ## Release 1.0
 
 | item | result | commit, run |
@@ -128,7 +164,8 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: lock, design, bench and mutants at both levels, the partition through placement with equivalence, floorplan and voter checks, and the early constraint checks of both levels |
 | `make partition`, `make top` | a level through placement, with its picture |
-| `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, flat timing, the result stream against the neighbours' clock, the reset X check, the scan shift and every check's bad input |
+| `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, flat timing, the result stream against the neighbours' clock, the reset X check, the scan shift, the worst path of each group and every check's bad input |
+| `make path_groups` | the worst path of each group at both levels, read from the whole sign-off runs under `build/signoff` (`PATH_GROUPS_RUNS` names another folder, `PATH_GROUPS_LEVELS` other runs) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the block under `build/handoff`, with a manifest and the rule reports |
 | `make unit_cells` | cells of each top-level unit, from a synthesis that keeps the units apart |
 | `make bench` | the testbench at both levels through the sign-off command |
