@@ -4,7 +4,8 @@ Runs
 
 One row per layout run that decided something; the whole runs are in
 ``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
-``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``. Slacks are at the slow
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, and the worst
+path of each group in the release runs in ``2026-12-26-path-groups.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
 estimates. Area is the standard-cell area as placed, macros excluded.
@@ -212,3 +213,23 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 0 edges short
      - 0 (router and kit deck)
      - 522,940 placed
+   * - ``make signoff``, fresh clone
+     - ``conv_partition``
+     - 7dcc2b8
+     - GDS, whole sign-off, PASS, groups read
+     - +0.669
+     - 0
+     - +0.087
+     - 0
+     - 0 (router and kit deck)
+     - worst path functional (registers)
+   * - ``make signoff``, fresh clone
+     - ``conv_engine``
+     - 7dcc2b8
+     - GDS, whole sign-off, PASS, groups read
+     - +0.252 (scan)
+     - 0
+     - +0.113
+     - 0 edges short
+     - 0 (router and kit deck with its extra rules)
+     - functional: registers +0.456, reset into the pixel domain +0.270
