@@ -9,6 +9,9 @@ KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 
 SYNTH_KEEP_conv_partition := mac_copy
 SYNTH_KEEP_conv_engine := layer_seq broadcast_set secded_72_64_decoder secded_30_24_decoder majority_voter
+# A variant keeps its own list where it has one. Release 1.1 keeps the sets' logs apart like the voters.
+SYNTH_KEEP_conv_engine_eco1 := $(SYNTH_KEEP_conv_engine) vote_log
+SYNTH_KEEP = $(or $(SYNTH_KEEP_$(FLOW_NAME)),$(SYNTH_KEEP_$(LEVEL)))
 SYNTH_BLOCKS_conv_engine := build/flow/conv_partition/abstract
 # Synthesis reads the blocks' views, so a new view makes the netlist again.
 SYNTH_VIEWS_conv_engine := $(addprefix $(SYNTH_BLOCKS_conv_engine)/conv_partition,.lef _slow.lib)
@@ -16,7 +19,7 @@ SYNTH_VIEWS_conv_engine := $(addprefix $(SYNTH_BLOCKS_conv_engine)/conv_partitio
 $(call stamped,$(FLOW_BUILD)/synth.v,$(RTL_FILES) constraints/$(LEVEL)/func.sdc tools/synth.tcl tools/tools.mk $(SYNTH_VIEWS_$(LEVEL)))
 $(FLOW_BUILD)/synth.v:
 	mkdir -p $(@D)
-	SYNTH_KEEP='$(SYNTH_KEEP_$(LEVEL))' SYNTH_BLOCKS='$(SYNTH_BLOCKS_$(LEVEL))' $(SYNTHESIS) tools/synth.tcl $(LEVEL) $(@D) constraints/$(LEVEL)/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	SYNTH_KEEP='$(SYNTH_KEEP)' SYNTH_BLOCKS='$(SYNTH_BLOCKS_$(LEVEL))' $(SYNTHESIS) tools/synth.tcl $(LEVEL) $(@D) constraints/$(LEVEL)/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|OUT-012|SEQ-011' $(@D)/synth.log
 
