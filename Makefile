@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 LEVEL ?= conv_partition
 include flow.mk
+include eco.mk
 
 SIGNOFF := nice signoff
 SIGNOFF_OUT := build/signoff
@@ -15,6 +16,8 @@ TOP_FLOW = $(MAKE) --no-print-directory LEVEL=conv_engine
 help:
 	@echo "make ci                 checks of every landing (see README)"
 	@echo "make bench              lock, design and bench checks at both levels"
+	@echo "make eco1_sources       release 1.1 sources: the released ones with the patches of eco/"
+	@echo "make eco1_bench         lock, design and bench checks of release 1.1 at the top"
 	@echo "make partition / top    a level through placement"
 	@echo "make early              constraints and taps of both placed levels"
 	@echo "make signoff            every level from a clean checkout, then the sign-off"
