@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 LEVEL ?= conv_partition
 include flow.mk
+include eco.mk
 
 SIGNOFF := nice signoff
 SIGNOFF_OUT := build/signoff
@@ -16,6 +17,8 @@ help:
 	@echo "make ci                 checks of every landing (see README)"
 	@echo "make docs               every document under doc/ and runs/ through docutils"
 	@echo "make bench              lock, design and bench checks at both levels"
+	@echo "make eco1_sources       release 1.1 sources: the released ones with the patches of eco/"
+	@echo "make eco1_bench         lock, design and bench checks of release 1.1 at the top"
 	@echo "make partition / top    a level through placement"
 	@echo "make early              constraints and taps of both placed levels"
 	@echo "make signoff            every level from a clean checkout, then the sign-off"
