@@ -108,7 +108,43 @@ $(FLOW_BUILD)/11_eco.odb:
 	    trimmed=$$(grep -cE '^eco: (clock trim changed [1-9]|partition clock entries changed)' $(FLOW_BUILD)/eco_$$round.log); \
 	    [ "$$marked" -eq 0 ] && [ "$$trimmed" -eq 0 ] && break; from=11_eco; \
 	done; cp $(FLOW_BUILD)/eco_$$round.log $(FLOW_BUILD)/eco.log
+
+# RELEASE 1.1 ECO
+# The variant eco1 starts from the released top's routed database and adds the disagreement logs
+# and the register file's patch, both synthesized alone, to it in one stage. Its final views come
+# from that stage, and the antenna check of the ECO rounds then runs on its DEF.
+ifeq ($(VARIANT),eco1)
+ROUTED_STAGE := 12_eco1
+ECO1_START := build/flow/$(LEVEL)/11_eco.odb
+ECO1_PARTS := $(FLOW_BUILD)/parts/vote_log/synth.v $(FLOW_BUILD)/parts/eco1_glue/synth.v
+.PHONY: eco1 eco1_room
+eco1: $(FLOW_BUILD)/12_eco1.odb
+$(call stamped,$(FLOW_BUILD)/12_eco1.odb,$(ECO1_START) $(ECO1_PARTS) flow/eco1.tcl flow/eco1_parts.tcl flow/settings/$(LEVEL)_eco1.tcl \
+    $(SCENES) flow/regions.tcl flow/clock_nets.tcl flow/antenna_check.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS))
+$(FLOW_BUILD)/12_eco1.odb:
+	$(FLOW_ENV) ECO1_START=$(ECO1_START) ECO1_PARTS=$(FLOW_BUILD)/parts $(LAYOUT) flow/eco1.tcl > $(FLOW_BUILD)/eco1.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/eco1.log; exit 1; }
+	grep -E '^(eco1|antennas):' $(FLOW_BUILD)/eco1.log
+	LEVEL=$(LEVEL) DEF=$(FLOW_BUILD)/final.def REPORT=$(FLOW_BUILD)/antenna_eco1.rpt $(OPENROAD) flow/antenna_check.tcl \
+	    > $(FLOW_BUILD)/antenna_check_eco1.log 2>&1 || { tail -20 $(FLOW_BUILD)/antenna_check_eco1.log; exit 1; }
+	marked=$$(grep -c VIOLATED $(FLOW_BUILD)/antenna_eco1.rpt); echo "antenna check: $$marked marks"; \
+	    if [ "$$marked" -ne 0 ]; then rm -f $@; exit 1; fi
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/12_eco1.odb ;
+
+# Band use as the floorplan measures it, with the patch's synthesized cells added, and the common
+# column beside each band and result copy as placed.
+eco1_room: $(ECO1_PARTS)
+	rm -f $(FLOW_BUILD)/room.rpt
+	for stage in 1_floorplan 11_eco; do \
+	    LEVEL=$(LEVEL) ROOM_DB=build/flow/$(LEVEL)/$$stage.odb LOG_NETLIST=$(word 1,$(ECO1_PARTS)) GLUE_NETLIST=$(word 2,$(ECO1_PARTS)) \
+	    REPORT=$(FLOW_BUILD)/room.rpt $(LAYOUT) flow/eco1_room.tcl > $(FLOW_BUILD)/room_$$stage.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/room_$$stage.log; exit 1; }; \
+	done
+	cat $(FLOW_BUILD)/room.rpt
+else
+ROUTED_STAGE := 11_eco
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/11_eco.odb ;
+endif
 
 # GDS
 # The final DEF with the kit's cell and SRAM layouts, and at the top the partition's own GDS.
@@ -148,7 +184,7 @@ check_sets: $(FLOW_BUILD)/6_place.odb
 	$(FLOW_ENV) $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_sets.log; exit $$status
 
-check_sets_routed: $(FLOW_BUILD)/11_eco.odb
+check_sets_routed: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
 	$(FLOW_ENV) CHECK_DB=$< $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets_routed.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_sets_routed.log; exit $$status
 
@@ -166,7 +202,7 @@ picture_routed: $(FLOW_BUILD)/final.def
 	test -s $(FLOW_BUILD)/routed.png
 
 # One session a corner. The LEF is written in the typical corner's session.
-ABSTRACT_STAGE ?= 11_eco
+ABSTRACT_STAGE ?= $(ROUTED_STAGE)
 ABSTRACT_DIR := $(FLOW_BUILD)/abstract
 abstract: $(ABSTRACT_DIR)/$(LEVEL).lef $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).lib)
 $(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_DIR)/$(LEVEL)_typ.lib ;
