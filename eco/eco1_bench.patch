@@ -284,7 +284,227 @@
        for (int p = 0; p < PARTS; p++)
          for (int k = 0; k < 3; k++)
            reg_check(REG_LOG + 16 * p + 4 * k, 32'h0, what);
-@@ -2336,8 +2455,9 @@
+@@ -2333,11 +2452,229 @@
+       injected_strip(11'h7FF, reloaded, 1'b1, "top upsets of the write-back byte offset");
+     endtask
+ 
++    // TOP LOG, EVERY COMPARED BIT WHILE IDLE
++    // One upset of each of the 164 compared bits of a set, among writes that must do nothing: bits past
++    // the width of targets 4 and 5, targets 6 and 7, and set 3. The set counts exactly 164 and the
++    // others nothing, STATUS bit 11 is set, and irq follows IRQ_EN bit 5 alone.
++    task every_bit_idle();
++      for (int set = 0; set < 3; set++) begin
++        string what = $sformatf("every compared bit of set %0d, idle", set);
++        reg_write(REG_CTRL, 32'h2);
++        for (int b = 0; b < 128; b++)
++          reg_write(REG_INJ_TOP, inject_top_value(set, TOP_SEQUENCER, b));
++        for (int b = 0; b < 128; b += (b <= BUSY_BIT) ? 1 : $urandom_range(16, 1))
++          reg_write(REG_INJ_TOP, inject_top_value(set, TOP_SEQUENCER_HIGH, b));
++        for (int b = 0; b < 128; b += (b < FIFO_BITS) ? 1 : $urandom_range(16, 1))
++          reg_write(REG_INJ_TOP, inject_top_value(set, TOP_FIFO, b));
++        for (int target = 3; target < 8; target++)
++          reg_write(REG_INJ_TOP, inject_top_value(3, target, $urandom_range(15, 0)));
++        for (int target = 6; target < 8; target++)
++          reg_write(REG_INJ_TOP, inject_top_value(set, target, $urandom_range(127, 0)));
++        if (top_min[set] != SEQUENCER_BITS + 1 + FIFO_BITS)
++          fail($sformatf("%s: the bench counts %0d upsets", what, top_min[set]));
++        check_top_log(what);
++        check_status(11'h7FF, 11'h0, what);
++        reg_write(REG_IRQ_EN, 32'h1F);
++        check_irq(1'b0, {what, ", every enable but bit 5"});
++        reg_write(REG_IRQ_EN, 32'h20);
++        reg_check(REG_IRQ_EN, 32'h20, what);
++        check_irq(1'b1, {what, ", IRQ_EN bit 5"});
++        reg_write(REG_CTRL, 32'h2);
++        check_status(11'h7FF, 11'h0, {what, ", after CLEAR"});
++        check_top_log({what, ", after CLEAR"});
++        check_irq(1'b0, {what, ", after CLEAR"});
++        reg_write(REG_IRQ_EN, 32'h0);
++      end
++    endtask
++
++    // A write whose acceptance the bench can place on a core edge. With the port idle for ten hclk cycles
++    // the request rises one hclk cycle after the address phase, and the first core edge after that takes
++    // it. A request within 0.5 ns of a core edge is not placed, since either edge may take it.
++    task placed_write(input bit [31:0] address, input bit [31:0] value, output longint core_edge, output bit placed);
++      real offset;
++      real period;
++      real phase;
++      longint steps;
++      repeat (10) @(posedge hclk);
++      reg_write(address, value);
++      period = core_rise_period / 1ns;
++      offset = (bus_address_time + fabric_rise_period - bus_address_rise) / 1ns;
++      steps = longint'($floor(offset / period));
++      phase = offset - steps * period;
++      core_edge = bus_address_rises + steps + 1;
++      placed = phase > 0.5 && phase < period - 0.5;
++    endtask
++
++    // CLEAR WITH A COPY HELD ACROSS IT
++    // A copy is held until its count saturates, then CLEAR and the write that ends the hold are placed
++    // on core edges. The CLEAR's acceptance cycle is lost, the next cycle is counted, and so is every
++    // cycle up to the one after the ending write's acceptance, which still shows the last wrong value.
++    // STATUS bit 11 and irq stay at 1 through the CLEAR, and irq falls once IRQ_EN bit 5 is cleared.
++    task held_across_clear(input int set, input int target, input int bit_index);
++      string what;
++      what = $sformatf("set %0d target %0d bit %0d held across CLEAR", set, target, bit_index);
++      for (int attempt = 0; attempt < 4; attempt++) begin
++        longint clear_edge;
++        longint end_edge;
++        bit clear_placed;
++        bit end_placed;
++        bit placed;
++        int count;
++        reg_write(REG_CTRL, 32'h2);
++        reg_write(REG_IRQ_EN, 32'h20);
++        reg_write(REG_INJ_TOP, inject_top_value(set, target, bit_index, 1'b1));
++        wait_core(300);
++        check_top_log({what, ", saturated"});
++        check_status(11'h7FF, 11'h0, {what, ", saturated"});
++        check_irq(1'b1, {what, ", saturated"});
++        wait_core(300);
++        check_top_log({what, ", still saturated"});
++
++        placed_write(REG_CTRL, 32'h2, clear_edge, clear_placed);
++        check_status(11'h7FF, 11'h0, {what, ", after CLEAR"});
++        check_irq(1'b1, {what, ", after CLEAR"});
++        repeat ($urandom_range(7, 0)) @(posedge hclk);
++        placed_write(REG_INJ_TOP, 32'h0, end_edge, end_placed);
++        placed = clear_placed && end_placed;
++        count = int'(end_edge - clear_edge) + 1;
++        expect_top_count(set, placed ? count : count - 1, placed ? count : count + 1);
++        $display("%s: %0d core cycles from CLEAR to the end of the hold, placed %0d", what, count - 1, placed);
++        check_top_log({what, ", hold ended"});
++        wait_core(100);
++        check_top_log({what, ", 100 cycles after the hold"});
++        expect_error(1'b1, REG_TOP_LOG, 32'h0, "write to TOP_LOG");
++        check_top_log({what, ", after a write to TOP_LOG"});
++        check_irq(1'b1, {what, ", flag left set"});
++        reg_write(REG_IRQ_EN, 32'h0);
++        check_irq(1'b0, {what, ", IRQ_EN bit 5 cleared"});
++
++        reg_write(REG_IRQ_EN, 32'h20);
++        reg_write(REG_CTRL, 32'h2);
++        check_status(11'h7FF, 11'h0, {what, ", cleared after the hold"});
++        check_top_log({what, ", cleared after the hold"});
++        check_irq(1'b0, {what, ", cleared after the hold"});
++        reg_write(REG_IRQ_EN, 32'h0);
++        if (placed)
++          return;
++      end
++      miss({what, ": no attempt placed both writes on core edges"});
++    endtask
++
++    // UPSETS OF EVERY GROUP IN THE MIDDLE OF A LAYER
++    // Set s takes its upsets in layer s, and set 0 again in layer 3. Each counts exactly 1 in its own
++    // set. The first strip has IRQ_EN bit 5 alone, the second every enable but bit 5.
++    task every_group_running();
++      for (int round = 0; round < 2; round++) begin
++        for (int slot = 0; slot < 4; slot++) begin
++          int set = slot % 3;
++          for (int n = 0; n < 4; n++)
++            top_upset(slot, set, TOP_SEQUENCER, $urandom_range(127, 0));
++          for (int n = 0; n < 2; n++)
++            top_upset(slot, set, TOP_SEQUENCER_HIGH, $urandom_range(BUSY_BIT - 1, 0));
++          top_upset(slot, set, TOP_SEQUENCER_HIGH, BUSY_BIT);
++          for (int n = 0; n < 3; n++)
++            top_upset(slot, set, TOP_FIFO, $urandom_range(FIFO_BITS - 1, 0));
++        end
++        reg_write(REG_IRQ_EN, (round == 0) ? 32'h20 : 32'h1E);
++        injected_strip(11'h7FF & ~(11'h1 << ST_RELOADED), clean_status(model), 1'b1,
++                       $sformatf("upsets of every group in the middle of a layer, IRQ_EN %02h", irq_enable));
++      end
++      reg_write(REG_IRQ_EN, 32'h0);
++    endtask
++
++    // COPIES HELD WHILE THE ENGINE RUNS
++    // busy of one set is held from idle, through the strip's CLEAR and START, to the middle of layer 1.
++    // A sequencer state bit of another set is then held to the middle of layer 3, and a control bit of
++    // the third set for most of the drain, under random stalls. Every hold lasts over 300 cycles, so
++    // each set counts 255, and the results must still equal the model.
++    task held_running();
++      for (int round = 0; round < 3; round++) begin
++        int busy_set = round;
++        int state_set = (round + 1) % 3;
++        int fifo_set = (round + 2) % 3;
++        int target = (round == 1) ? TOP_SEQUENCER_HIGH : TOP_SEQUENCER;
++        int bit_index = (round == 1) ? $urandom_range(BUSY_BIT - 1, 0) : $urandom_range(127, 0);
++        string what = $sformatf("busy of set %0d, state bit of set %0d and control of set %0d held", busy_set,
++                                state_set, fifo_set);
++
++        reg_write(REG_INJ_TOP, inject_top_value(busy_set, TOP_SEQUENCER_HIGH, BUSY_BIT, 1'b1));
++        wait_core(300);
++        check_top_log($sformatf("busy of set %0d held while idle", busy_set));
++        expect_results(model, 1'b0);
++        start_strip(1'b1);
++        send_frame();
++
++        wait_cycle(layer_middle(model, 1, 0));
++        reg_write(REG_INJ_TOP, inject_top_value(state_set, target, bit_index, 1'b1));
++        for (int p = 0; p < PARTS; p++)
++          expect_any_upset(p, state_set, 0, -1);
++        wait_cycle(layer_middle(model, 3, 0));
++        reg_write(REG_INJ_TOP, 32'h0);
++
++        wait_result_valid();
++        ready_mode = 1;
++        reg_write(REG_INJ_TOP, inject_top_value(fifo_set, TOP_FIFO, $urandom_range(FIFO_BITS - 1, 0), 1'b1));
++        wait_words(strip_words - 4);
++        reg_write(REG_INJ_TOP, 32'h0);
++        for (int set = 0; set < 3; set++)
++          if (top_min[set] < 256)
++            fail($sformatf("%s: the hold of set %0d was too short to saturate", what, set));
++        finish_strip(model, 11'h7FF & ~(11'h1 << ST_RELOADED), clean_status(model), what);
++        ready_mode = 0;
++      end
++    endtask
++
++    // A held weight broadcast upset reaches the partition copies of its set at every load, and once
++    // more after the hold ends, but the broadcast registers are not compared by the top's logs
++    task held_broadcast();
++      int set = $urandom_range(2, 0);
++      expect_results(model, 1'b0);
++      start_strip(1'b1);
++      send_frame();
++      wait_cycle(layer_middle(model, 1, 0));
++      reg_write(REG_INJ_TOP, inject_top_value(set, TOP_WEIGHT, $urandom_range(127, 0), 1'b1));
++      for (int p = 0; p < PARTS; p++)
++        expect_any_upset(p, set, 0, -1);
++      wait_cycle(layer_middle(model, 2, 1));
++      reg_write(REG_INJ_TOP, 32'h0);
++      finish_strip(model, 11'h7FF & ~(11'h1 << ST_RELOADED), clean_status(model),
++                   $sformatf("weight broadcast of set %0d held", set));
++    endtask
++
++    // A set reset counts 0 to 3 in its own log and nothing in the others, and acts once with hold
++    task set_resets_idle();
++      reg_write(REG_CTRL, 32'h2);
++      for (int set = 0; set < 3; set++) begin
++        string what = $sformatf("set %0d reset while idle", set);
++        if (set == 1)
++          what = {what, ", with hold"};
++        reg_write(REG_INJ_TOP, inject_top_value(set, TOP_RESET, $urandom_range(127, 0), set == 1));
++        wait_core(300);
++        check_top_log(what);
++      end
++    endtask
++
++    task test_top_log();
++      reg_write(REG_CTRL, 32'h2);
++      check_top_log("TOP_LOG after CLEAR");
++      every_bit_idle();
++      held_across_clear(0, TOP_SEQUENCER, $urandom_range(127, 0));
++      held_across_clear(0, TOP_SEQUENCER_HIGH, BUSY_BIT);
++      held_across_clear(1, TOP_SEQUENCER_HIGH, $urandom_range(BUSY_BIT - 1, 0));
++      held_across_clear(1, TOP_SEQUENCER_HIGH, BUSY_BIT);
++      held_across_clear(2, TOP_FIFO, $urandom_range(FIFO_BITS - 1, 0));
++      held_across_clear(2, TOP_SEQUENCER_HIGH, BUSY_BIT);
++      every_group_running();
++      held_running();
++      held_broadcast();
++    endtask
++
      // RESULT FIFO CONTROL
      // Every bit of each control copy is upset with the FIFO full, under random stalls, with ready
      // alternating and with the strip's last words waiting. The other two copies outvote the upset one,
@@ -296,7 +516,7 @@
      task fifo_program();
        set_geometry(model, 5, 16, 0, 4, 1);
        model.layer_count = 1;
-@@ -2368,6 +2488,9 @@
+@@ -2368,6 +2705,9 @@
        // full, with the reads in flight landed
        wait_result_valid();
        wait_core(60);
@@ -306,7 +526,7 @@
        fifo_upsets();
        if (word_index != 0)
          fail($sformatf("%0d words moved while res_ready was low", word_index));
-@@ -2375,10 +2498,15 @@
+@@ -2375,10 +2715,15 @@
        // random stalls, with the upsets that must do nothing among them
        ready_mode = 1;
        for (int set = 0; set < 4; set++)
@@ -324,7 +544,7 @@
        for (int b = 0; b < 20; b++)
          reg_write(REG_INJ_TOP, inject_top_value(3, TOP_FIFO, b));
        for (int set = 0; set < 3; set++)
-@@ -3362,7 +3490,7 @@
+@@ -3362,7 +3707,7 @@
  
        // field masks of the read-write registers
        reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
@@ -333,7 +553,7 @@
        reg_write(REG_CAPTURE, 32'hFFFF_FFFF);
        reg_check(REG_CAPTURE, 32'h003F_07FF, "CAPTURE fields");
        reg_write(REG_TILE, 32'hFFFF_FFFF);
-@@ -3393,6 +3521,9 @@
+@@ -3393,6 +3738,9 @@
        expect_error(1'b1, REG_DROPPED, 32'h0, "write to DROPPED");
        expect_error(1'b1, REG_SEC_COUNT, 32'h0, "write to SEC_COUNT");
        expect_error(1'b1, REG_LOG + 20, 32'h0, "write to LOG");
@@ -343,7 +563,20 @@
        for (int size = 0; size < 8; size++) begin
          if (size == 2)
            continue;
-@@ -3584,6 +3715,7 @@
+@@ -3556,9 +3904,11 @@
+         run.test_meetings();
+       end
+       "inject_top": begin
+-        watchdog_us = 3000.0;
++        watchdog_us = 4000.0;
+         run.test_inject_top();
++        run.test_top_log();
+         run.test_fifo_control();
++        run.set_resets_idle();
+       end
+       "secded": begin
+         watchdog_us = 3000.0;
+@@ -3584,6 +3934,7 @@
      wait_core(20);
      if (expected_words.size() != 0)
        fail($sformatf("%0d result words never arrived", expected_words.size()));
