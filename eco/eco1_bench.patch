@@ -143,7 +143,7 @@
        dropped_known = !frame_cut;
        for (int p = 0; p < PARTS; p++)
          for (int k = 0; k < 3; k++)
-@@ -1027,6 +1057,88 @@
+@@ -1027,6 +1057,94 @@
        log_max[part][copy] = 255;
      endfunction
  
@@ -212,6 +212,7 @@
 +
 +    task check_top_log(input string what);
 +      bit [31:0] value;
++      bit [31:0] status;
 +      note_held_cycles();
 +      reg_read(REG_TOP_LOG, value);
 +      if (value[7:3] !== 5'h0)
@@ -227,12 +228,17 @@
 +      end
 +      if (value != 0)
 +        $display("%s: TOP_LOG counts %0d, %0d, %0d", what, value[15:8], value[23:16], value[31:24]);
++
++      // STATUS bit 11 against the flags just read, which only a CLEAR can take back to 0
++      read_status(status);
++      if (status[ST_TOP_LOG] !== (|value[2:0]))
++        fail($sformatf("%s: STATUS bit 11 is %0d with TOP_LOG flags %03b", what, status[ST_TOP_LOG], value[2:0]));
 +    endtask
 +
      task check_logs(input string what);
        bit [31:0] value;
        for (int p = 0; p < PARTS; p++)
-@@ -1077,8 +1189,8 @@
+@@ -1077,8 +1195,8 @@
      // irq is the OR of the enabled events, seen through a synchronizer
      task check_irq_level(input bit [31:0] status, input string what);
        bit expected;
@@ -243,7 +249,7 @@
        check_irq(expected, what);
      endtask
  
-@@ -1141,9 +1253,14 @@
+@@ -1141,9 +1259,14 @@
  
      task check_status(input bit [10:0] care, input bit [10:0] value, input string what);
        bit [31:0] status;
@@ -259,7 +265,7 @@
        last_status = status;
      endtask
  
-@@ -1161,6 +1278,7 @@
+@@ -1161,6 +1284,7 @@
        wait_strip_end(m);
        check_status(care, value, what);
        check_logs(what);
@@ -267,7 +273,7 @@
        check_counts(what);
        check_irq_level(last_status, what);
        clear_log_expectations();
-@@ -1243,7 +1361,7 @@
+@@ -1243,7 +1367,7 @@
          fail({what, ": access after reset cut off"});
        wait_core_ready();
        reg_read(REG_IRQ_EN, now);
@@ -276,7 +282,7 @@
        if (!error && now[4:0] !== marker)
          fail($sformatf("%s: write in the first cycle after reset answered OKAY but IRQ_EN reads %h", what, now));
        if (error && now[4:0] !== (core_was_reset ? 5'h0 : old_enable))
-@@ -1295,6 +1413,7 @@
+@@ -1295,6 +1419,7 @@
        reg_check(REG_WADDR, 32'h0, what);
        reg_check(REG_DROPPED, 32'h0, what);
        reg_check(REG_SEC_COUNT, 32'h0, what);
@@ -284,7 +290,7 @@
        for (int p = 0; p < PARTS; p++)
          for (int k = 0; k < 3; k++)
            reg_check(REG_LOG + 16 * p + 4 * k, 32'h0, what);
-@@ -2333,11 +2452,229 @@
+@@ -2333,11 +2458,233 @@
        injected_strip(11'h7FF, reloaded, 1'b1, "top upsets of the write-back byte offset");
      endtask
  
@@ -477,13 +483,17 @@
 +                   $sformatf("weight broadcast of set %0d held", set));
 +    endtask
 +
-+    // A set reset counts 0 to 3 in its own log and nothing in the others, and acts once with hold
++    // A set reset adds 0 to 3 to its own log and nothing to the others, and acts once with hold. Each set
++    // first takes a few upsets, because a log cleared by its own set's reset would still read 0 to 3.
 +    task set_resets_idle();
 +      reg_write(REG_CTRL, 32'h2);
 +      for (int set = 0; set < 3; set++) begin
 +        string what = $sformatf("set %0d reset while idle", set);
 +        if (set == 1)
 +          what = {what, ", with hold"};
++        for (int n = 0; n < set + 5; n++)
++          reg_write(REG_INJ_TOP, inject_top_value(set, TOP_SEQUENCER, $urandom_range(127, 0)));
++        check_top_log({what, ", before the reset"});
 +        reg_write(REG_INJ_TOP, inject_top_value(set, TOP_RESET, $urandom_range(127, 0), set == 1));
 +        wait_core(300);
 +        check_top_log(what);
@@ -516,7 +526,7 @@
      task fifo_program();
        set_geometry(model, 5, 16, 0, 4, 1);
        model.layer_count = 1;
-@@ -2368,6 +2705,9 @@
+@@ -2368,6 +2715,9 @@
        // full, with the reads in flight landed
        wait_result_valid();
        wait_core(60);
@@ -526,7 +536,7 @@
        fifo_upsets();
        if (word_index != 0)
          fail($sformatf("%0d words moved while res_ready was low", word_index));
-@@ -2375,10 +2715,15 @@
+@@ -2375,10 +2725,15 @@
        // random stalls, with the upsets that must do nothing among them
        ready_mode = 1;
        for (int set = 0; set < 4; set++)
@@ -544,7 +554,7 @@
        for (int b = 0; b < 20; b++)
          reg_write(REG_INJ_TOP, inject_top_value(3, TOP_FIFO, b));
        for (int set = 0; set < 3; set++)
-@@ -3362,7 +3707,7 @@
+@@ -3362,7 +3717,7 @@
  
        // field masks of the read-write registers
        reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
@@ -553,7 +563,7 @@
        reg_write(REG_CAPTURE, 32'hFFFF_FFFF);
        reg_check(REG_CAPTURE, 32'h003F_07FF, "CAPTURE fields");
        reg_write(REG_TILE, 32'hFFFF_FFFF);
-@@ -3393,6 +3738,9 @@
+@@ -3393,6 +3748,9 @@
        expect_error(1'b1, REG_DROPPED, 32'h0, "write to DROPPED");
        expect_error(1'b1, REG_SEC_COUNT, 32'h0, "write to SEC_COUNT");
        expect_error(1'b1, REG_LOG + 20, 32'h0, "write to LOG");
@@ -563,7 +573,7 @@
        for (int size = 0; size < 8; size++) begin
          if (size == 2)
            continue;
-@@ -3556,9 +3904,11 @@
+@@ -3556,9 +3914,11 @@
          run.test_meetings();
        end
        "inject_top": begin
@@ -576,11 +586,12 @@
        end
        "secded": begin
          watchdog_us = 3000.0;
-@@ -3584,6 +3934,7 @@
+@@ -3584,6 +3944,8 @@
      wait_core(20);
      if (expected_words.size() != 0)
        fail($sformatf("%0d result words never arrived", expected_words.size()));
 +    run.check_top_log("end of the run");
++    run.check_status(11'h0, 11'h0, "end of the run");
      if (misses.size() > 0)
        fail($sformatf("%0d misses, the first: %s", misses.size(), misses[0]));
      $display("FIGURE cycles %0d", core_cycles);
