@@ -290,7 +290,7 @@
        for (int p = 0; p < PARTS; p++)
          for (int k = 0; k < 3; k++)
            reg_check(REG_LOG + 16 * p + 4 * k, 32'h0, what);
-@@ -2333,11 +2458,233 @@
+@@ -2333,11 +2458,238 @@
        injected_strip(11'h7FF, reloaded, 1'b1, "top upsets of the write-back byte offset");
      endtask
  
@@ -485,8 +485,10 @@
 +
 +    // A set reset adds 0 to 3 to its own log and nothing to the others, and acts once with hold. Each set
 +    // first takes a few upsets, because a log cleared by its own set's reset would still read 0 to 3.
++    // IRQ_EN, bit 5 included, is voted like the configuration and must come through every set reset.
 +    task set_resets_idle();
 +      reg_write(REG_CTRL, 32'h2);
++      reg_write(REG_IRQ_EN, 32'h3F);
 +      for (int set = 0; set < 3; set++) begin
 +        string what = $sformatf("set %0d reset while idle", set);
 +        if (set == 1)
@@ -497,7 +499,10 @@
 +        reg_write(REG_INJ_TOP, inject_top_value(set, TOP_RESET, $urandom_range(127, 0), set == 1));
 +        wait_core(300);
 +        check_top_log(what);
++        reg_check(REG_IRQ_EN, 32'h3F, what);
++        check_irq(1'b1, what);
 +      end
++      reg_write(REG_IRQ_EN, 32'h0);
 +    endtask
 +
 +    task test_top_log();
@@ -526,7 +531,7 @@
      task fifo_program();
        set_geometry(model, 5, 16, 0, 4, 1);
        model.layer_count = 1;
-@@ -2368,6 +2715,9 @@
+@@ -2368,6 +2720,9 @@
        // full, with the reads in flight landed
        wait_result_valid();
        wait_core(60);
@@ -536,7 +541,7 @@
        fifo_upsets();
        if (word_index != 0)
          fail($sformatf("%0d words moved while res_ready was low", word_index));
-@@ -2375,10 +2725,15 @@
+@@ -2375,10 +2730,15 @@
        // random stalls, with the upsets that must do nothing among them
        ready_mode = 1;
        for (int set = 0; set < 4; set++)
@@ -554,7 +559,7 @@
        for (int b = 0; b < 20; b++)
          reg_write(REG_INJ_TOP, inject_top_value(3, TOP_FIFO, b));
        for (int set = 0; set < 3; set++)
-@@ -3362,7 +3717,7 @@
+@@ -3362,7 +3722,7 @@
  
        // field masks of the read-write registers
        reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
@@ -563,7 +568,7 @@
        reg_write(REG_CAPTURE, 32'hFFFF_FFFF);
        reg_check(REG_CAPTURE, 32'h003F_07FF, "CAPTURE fields");
        reg_write(REG_TILE, 32'hFFFF_FFFF);
-@@ -3393,6 +3748,9 @@
+@@ -3393,6 +3753,9 @@
        expect_error(1'b1, REG_DROPPED, 32'h0, "write to DROPPED");
        expect_error(1'b1, REG_SEC_COUNT, 32'h0, "write to SEC_COUNT");
        expect_error(1'b1, REG_LOG + 20, 32'h0, "write to LOG");
@@ -573,7 +578,7 @@
        for (int size = 0; size < 8; size++) begin
          if (size == 2)
            continue;
-@@ -3556,9 +3914,11 @@
+@@ -3556,9 +3919,11 @@
          run.test_meetings();
        end
        "inject_top": begin
@@ -586,7 +591,7 @@
        end
        "secded": begin
          watchdog_us = 3000.0;
-@@ -3584,6 +3944,8 @@
+@@ -3584,6 +3949,8 @@
      wait_core(20);
      if (expected_words.size() != 0)
        fail($sformatf("%0d result words never arrived", expected_words.size()));
