@@ -310,7 +310,7 @@ reset synchronizer and the level a two-stage synchronizer.
 
 ``CLEAR`` clears bits 1 to 10 of ``STATUS``, ``DROPPED``, ``SEC_COUNT`` and
 every copy's count, first boundary and wrap flags, and in release 1.1 the
-flags and counts of ``TOP_LOG`` one cycle later. ``irq`` is 1 while any of
+flags and counts of ``TOP_LOG`` two cycles later. ``irq`` is 1 while any of
 ``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``, ``WS_DED`` and ``TOP_LOG``
 (``STATUS`` bit 11) is set together with its enable.
 
@@ -454,12 +454,12 @@ In release 1.1 the log of set ``k`` in ``TOP_LOG`` covers set ``k``'s copy
 of the sequencer state (143 bits), of the sequencer ``busy`` register, and
 of the result FIFO control (20 bits), each against its vote. A cycle in
 which any of these bits differs from its vote is a disagreement of set
-``k``. Each rising edge of ``core_clk`` adds the cycle that it ends: a
-disagreement sets the flag and adds 1 to the count, which saturates at
-255. ``CLEAR`` reaches the logs one cycle after its acceptance cycle (one
-cycle after it clears ``STATUS``), and the edge that ends that cycle loads
-each flag and count with that cycle's disagreement alone. Flags and counts
-are 0 after reset.
+``k``. A disagreement sets the flag and adds 1 to the count, which
+saturates at 255, one cycle after the cycle in which it happened.
+``CLEAR`` reaches the logs one cycle after its acceptance cycle (one cycle
+after it clears ``STATUS``), and one cycle later each flag and count is
+loaded with the disagreement of that cycle alone. Flags and counts are 0
+after reset.
 
 Without injection every copy equals its vote, and the flags stay 0. A
 single ``INJ_TOP`` upset of target 3, 4 or 5 to set ``k`` counts exactly 1
@@ -474,8 +474,8 @@ or weight word upset shows in the partition copies' logs, and a load word
 upset is outvoted when the copies write their vote of it and is logged
 nowhere.
 
-A disagreement that lasts, such as a held upset or a stuck copy, sets the
-flag again in the cycle in which a ``CLEAR`` reaches the logs, so
+A disagreement that lasts, such as a held upset or a stuck copy, is loaded
+into the flag again when a ``CLEAR`` reaches the logs, so
 ``STATUS`` bit 11 and, with its enable, ``irq`` stay at 1 after the
 ``CLEAR``. Software that takes the interrupt clears ``IRQ_EN`` bit 5 when
 the count shows a lasting disagreement. A release 1.0 driver that writes 1
@@ -700,8 +700,8 @@ Where requests meet
      - ``test=inject_top``, with a copy held across the ``CLEAR``
    * - a held disagreement and ``CLEAR`` with ``IRQ_EN`` bit 5 set
        (release 1.1)
-     - the flag sets again in the cycle in which the clear reaches the
-       logs, so ``STATUS`` bit 11 and ``irq`` stay at 1; software clears
+     - the flag is loaded with the disagreement of the cycle in which the
+       clear reaches the logs, so ``STATUS`` bit 11 and ``irq`` stay at 1; software clears
        ``IRQ_EN`` bit 5 to stop the interrupt, for instance once a count
        has saturated
      - ``test=inject_top``

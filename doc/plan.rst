@@ -551,20 +551,31 @@ in every core cycle:
 
 The log of set ``k`` holds a sticky flag and an 8-bit count. Call a cycle a
 disagreement of set ``k`` when any of its 164 compared bits differs from
-its vote in that cycle. At each clock edge the log adds the cycle that the
-edge ends: the flag is set by a disagreement and the count goes up by one,
-saturating at 255. When the edge ends the cycle in which the registered
-``CLEAR`` strobe reaches the log, the flag and the count are loaded with
-that cycle's disagreement alone (1 or 0). ``CLEAR`` clears the sticky bits
-of ``STATUS`` at the end of its acceptance cycle and the logs one cycle
-later, the same strobe that clears the partition copies' logs. A
-disagreement in the cycle in which the clear reaches the logs is therefore
-counted, and one in the cycle before is not.
+its vote in that cycle. The edge that ends a cycle registers whether it was
+a disagreement, and the next edge adds it: the flag is set and the count
+goes up by one, saturating at 255. The registered ``CLEAR`` strobe is
+delayed with it, so in the cycle after the strobe reaches the log, the flag
+and the count are loaded with the disagreement of the strobe's cycle alone
+(1 or 0). ``CLEAR`` clears the sticky bits of ``STATUS`` at the end of its
+acceptance cycle and the strobe reaches the logs one cycle later, the same
+strobe that clears the partition copies' logs. A disagreement in the cycle
+in which the strobe reaches the logs is therefore counted, and one in the
+cycle before is not. ``TOP_LOG`` shows each cycle one cycle after the
+partition logs would.
+
+The compare is registered because the votes settle late in the cycle on
+the released layout: a copy register drives the three voters of its bit
+across all three bands, and a vote drives its copies' next-state logic
+across its band. At the slow corner the votes of the released top settle
+about 3.7 ns after the clock, and the compares, their OR over a band and
+the saturating count behind it did not fit in the rest of the cycle
+(4.7 ns of setup missed in the ECO's first extracted layout, run record of
+release 1.1).
 
 The logs are read in ``TOP_LOG``. ``STATUS`` bit 11 is the OR of the three
 flags, formed from the flags with no register of its own, so that it reads
 0 once the logs are cleared. A registered copy would be loaded from flags
-still at 1 in the cycle between the two clears and read 1 after every
+still at 1 in the cycles between the two clears and read 1 after every
 ``CLEAR``. ``IRQ_EN`` bit 5 enables it onto ``irq``.
 
 A single upset of a copy gives its set a count of 1. A copy held at a wrong
@@ -619,8 +630,9 @@ shaped by what can be added to it. Registers whose function changes keep
 their fan-in and get gates at their inputs: the read data and error
 response registers, ``irq``, the injection strobes of each set, and the
 sequencer state bits 128 to 142 and ``busy``. New registers are the three
-logs (9 each), a hold and a target 5 strobe for each set, and a copy of the
-``IRQ_EN`` bit 5 for each set, 36 in all. They are scan flops on
+logs (11 each: flag, count, the registered compare and the delayed clear),
+a hold and a target 5 strobe for each set, and a copy of the ``IRQ_EN``
+bit 5 for each set, 42 in all. They are scan flops on
 ``core_clk`` like every other register of the top, and the ECO splices
 them into the top's own chains (32 to 35) next to where they are placed,
 which lengthens those chains. The scan shift simulation runs again on the

@@ -393,7 +393,7 @@
      // Two free entries are asked for, so a sequencer whose issue flag lags its decision by one
 --- /dev/null
 +++ b/rtl/vote_log.sv
-@@ -0,0 +1,40 @@
+@@ -0,0 +1,55 @@
 +// Disagreement log of one set of the top, kept out of the vote.
 +module vote_log #(
 +  parameter int WIDTH = 164
@@ -410,10 +410,25 @@
 +);
 +
 +  logic differ;
++  logic differ_q;
++  logic clear_q;
 +  logic flag_q;
 +  logic [7:0] count_q;
 +
 +  assign differ = |(copy ^ voted);
++
++  // COMPARE STAGE
++  // The votes settle late in the cycle, so the OR of the compares is registered before the count,
++  // and the clear strobe with it. A cycle's disagreement reaches the count one edge later.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      differ_q <= 1'b0;
++      clear_q <= 1'b0;
++    end else begin
++      differ_q <= differ;
++      clear_q <= clear;
++    end
++  end
 +
 +  // STICKY STATE
 +  // A disagreement in the clearing cycle still counts after the clear
@@ -421,12 +436,12 @@
 +    if (!rst_n) begin
 +      flag_q <= 1'b0;
 +      count_q <= 8'd0;
-+    end else if (clear) begin
-+      flag_q <= differ;
-+      count_q <= {7'd0, differ};
++    end else if (clear_q) begin
++      flag_q <= differ_q;
++      count_q <= {7'd0, differ_q};
 +    end else begin
-+      flag_q <= flag_q | differ;
-+      count_q <= (count_q == 8'hff) ? 8'hff : count_q + {7'd0, differ};
++      flag_q <= flag_q | differ_q;
++      count_q <= (count_q == 8'hff) ? 8'hff : count_q + {7'd0, differ_q};
 +    end
 +  end
 +
