@@ -119,10 +119,10 @@ ECO1_START := build/flow/$(LEVEL)/11_eco.odb
 ECO1_PARTS := $(FLOW_BUILD)/parts/vote_log/synth.v $(FLOW_BUILD)/parts/eco1_glue/synth.v
 .PHONY: eco1 eco1_room
 eco1: $(FLOW_BUILD)/12_eco1.odb
-$(call stamped,$(FLOW_BUILD)/12_eco1.odb,$(ECO1_START) $(ECO1_PARTS) flow/eco1.tcl flow/eco1_parts.tcl flow/settings/$(LEVEL)_eco1.tcl \
+$(call stamped,$(FLOW_BUILD)/12_eco1.odb,$(ECO1_START) $(ECO1_PARTS) $(FLOW_BUILD)/room.rpt flow/eco1.tcl flow/eco1_parts.tcl flow/settings/$(LEVEL)_eco1.tcl \
     $(SCENES) flow/regions.tcl flow/clock_nets.tcl flow/antenna_check.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS))
 $(FLOW_BUILD)/12_eco1.odb:
-	$(FLOW_ENV) ECO1_START=$(ECO1_START) ECO1_PARTS=$(FLOW_BUILD)/parts $(LAYOUT) flow/eco1.tcl > $(FLOW_BUILD)/eco1.log 2>&1 \
+	$(FLOW_ENV) ECO1_START=$(ECO1_START) ECO1_PARTS=$(FLOW_BUILD)/parts ECO1_ROOM=$(FLOW_BUILD)/room.rpt $(LAYOUT) flow/eco1.tcl > $(FLOW_BUILD)/eco1.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/eco1.log; exit 1; }
 	grep -E '^(eco1|antennas):' $(FLOW_BUILD)/eco1.log
 	LEVEL=$(LEVEL) DEF=$(FLOW_BUILD)/final.def REPORT=$(FLOW_BUILD)/antenna_eco1.rpt $(OPENROAD) flow/antenna_check.tcl \
@@ -133,14 +133,16 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_B
 
 # Band use as the floorplan measures it, with the patch's synthesized cells added, and the common
 # column beside each band and result copy as placed.
-eco1_room: $(ECO1_PARTS)
-	rm -f $(FLOW_BUILD)/room.rpt
+eco1_room: $(FLOW_BUILD)/room.rpt
+	cat $<
+$(call stamped,$(FLOW_BUILD)/room.rpt,$(ECO1_PARTS) build/flow/$(LEVEL)/1_floorplan.odb $(ECO1_START) flow/eco1_room.tcl flow/eco1_parts.tcl flow/settings/$(LEVEL)_eco1.tcl)
+$(FLOW_BUILD)/room.rpt:
+	rm -f $@
 	for stage in 1_floorplan 11_eco; do \
 	    LEVEL=$(LEVEL) ROOM_DB=build/flow/$(LEVEL)/$$stage.odb LOG_NETLIST=$(word 1,$(ECO1_PARTS)) GLUE_NETLIST=$(word 2,$(ECO1_PARTS)) \
 	    REPORT=$(FLOW_BUILD)/room.rpt $(LAYOUT) flow/eco1_room.tcl > $(FLOW_BUILD)/room_$$stage.log 2>&1 \
-	        || { tail -20 $(FLOW_BUILD)/room_$$stage.log; exit 1; }; \
+	        || { rm -f $@; tail -20 $(FLOW_BUILD)/room_$$stage.log; exit 1; }; \
 	done
-	cat $(FLOW_BUILD)/room.rpt
 else
 ROUTED_STAGE := 11_eco
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/11_eco.odb ;

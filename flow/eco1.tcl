@@ -135,6 +135,26 @@ proc is_majority {net sources} {
     return 1
 }
 
+# The net ahead of a chain of buffers and inverter pairs.
+proc buffered_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {![string match sg13g2_inv_* $master]} break
+        set inner [[$inst findITerm A] getNet]
+        set inner_driver [$inner getFirstOutput]
+        if {$inner_driver eq "NULL" || ![string match sg13g2_inv_* [[[$inner_driver getInst] getMaster] getName]]} break
+        set net [[[$inner_driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
 # VOTES
 # A voter is kept as hierarchy, so its outputs are the nets that its cells drive into the rest of
 # the design. Each must read exactly the three copies of one bit and compute their majority; the bit
@@ -143,13 +163,13 @@ proc traced_votes {prefix copy_pattern width} {
     set found {}
     set votes {}
     foreach inst [$::block getInsts] {
-        if {![string match $prefix* [$inst getName]]} continue
+        if {![string match $prefix* [string map {\\ {}} [$inst getName]]]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             set net [$iterm getNet]
             set leaves 0
             foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![string match $prefix* [[$load getInst] getName]]} { set leaves 1 }
+                if {[$load isInputSignal] && ![string match $prefix* [string map {\\ {}} [[$load getInst] getName]]]} { set leaves 1 }
             }
             if {[llength [$net getBTerms]]} { set leaves 1 }
             if {!$leaves} continue
@@ -169,16 +189,12 @@ proc traced_votes {prefix copy_pattern width} {
             dict lappend found [dict keys $bits] $net
         }
     }
-    # Repair buffers inside the voter carry a vote on; the net ahead of them is the vote.
+    # Repair buffers and inverter pairs carry a vote on; the net ahead of them is the vote.
     for {set bit 0} {$bit < $width} {incr bit} {
         if {![dict exists $found $bit]} { error "eco1: bit $bit of $prefix has no vote" }
         set roots {}
         foreach net [dict get $found $bit] {
-            while 1 {
-                set driver [[$net getFirstOutput] getInst]
-                if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-                set net [[$driver findITerm A] getNet]
-            }
+            set net [buffered_root $net]
             if {$net ni $roots} { lappend roots $net }
         }
         if {[llength $roots] != 1} { error "eco1: bit $bit of $prefix has [llength $roots] votes: [lmap net $roots { $net getName }]" }
@@ -394,13 +410,85 @@ proc log_binding {set port bit} {
     if {$port eq "rst_n"} { return [q_net_major] }
     log_input $set $port $bit
 }
+proc region_box {name} {
+    set box [lindex [[$::block findRegion $name] getBoundaries] 0]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# ORDER OF THE COMPARES
+# Each compare is an XNOR of one bit's copy and vote, and the log reads the compares only through
+# the OR of their differences, which is the same whichever bit each compare takes. Each set's
+# sequencer bits are handed to the compares in the order of the OR's tree, and taken along the band
+# in columns, so that the compares under one gate read bits that lie together.
+proc vote_driver_place {set bit} {
+    set net [expr {$bit < $::log_state_bits ? [dict get $::sequencer_votes $set $bit] : $::busy_vote}]
+    [[$net getFirstOutput] getInst] getLocation
+}
+proc compare_bit {pins} {
+    set bits {}
+    dict for {pin net} $pins {
+        lassign [part_port_bit $net] port bit
+        if {$port in {copy voted}} { dict set bits $bit $port }
+    }
+    if {[dict size $bits] != 1} { return "" }
+    lassign [dict keys $bits] bit
+    expr {$bit in $::result_bits ? "" : $bit}
+}
+proc tree_leaves {cells} {
+    set drivers [part_drivers $cells]
+    set order {}
+    set seen {}
+    set stack {}
+    foreach name [lsort -decreasing [dict keys $cells]] {
+        if {[is_register_master [lindex [dict get $cells $name] 0]]} { lappend stack $name }
+    }
+    while {[llength $stack]} {
+        set name [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        lassign [dict get $cells $name] master pins
+        if {[compare_bit $pins] ne ""} {
+            lappend order $name
+            continue
+        }
+        set inputs {}
+        dict for {pin net} $pins {
+            if {$pin ni {X Y Q} && [dict exists $drivers $net]} { lappend inputs [dict get $drivers $net] }
+        }
+        lappend stack {*}[lreverse $inputs]
+    }
+    return $order
+}
+set compare_order [tree_leaves $log_cells]
+set leaf_place {}
 for {set set 0} {$set < $set_count} {incr set} {
+    lassign [region_box set$set] band_low
+    set bits [lmap leaf $compare_order { compare_bit [lindex [dict get $log_cells $leaf] 1] }]
+    set keyed {}
+    foreach bit $bits {
+        lassign [vote_driver_place $set $bit] x y
+        set column [expr {int(($x - $band_low) / ($compare_column_width * $dbu))}]
+        lappend keyed [list $bit $column [expr {$column % 2 ? -$y : $y}]]
+    }
+    set sorted [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }]
+    set cells $log_cells
+    foreach leaf $compare_order bit $sorted {
+        lassign [dict get $cells $leaf] master pins
+        dict for {pin net} $pins {
+            lassign [part_port_bit $net] port
+            if {$port in {copy voted}} { dict set pins $pin "$port\[$bit\]" }
+        }
+        dict set cells $leaf [list $master $pins]
+        dict set leaf_place "[format $log_instance $set]/[escaped $leaf]" [vote_driver_place $set $bit]
+    }
     set classes {}
     dict for {name class} $log_classes {
-        dict set classes $name [expr {$class eq "core" ? "set$set" : "$class$set"}]
+        dict set classes $name $class$set
     }
-    make_part $log_cells $log_ports "[format $log_instance $set]/" "" [list log_binding $set] $classes
+    make_part $cells $log_ports "[format $log_instance $set]/" "" [list log_binding $set] $classes
 }
+note "compares: [llength $compare_order] of each log take their bits in the order of the OR's tree, along the band"
 set classes {}
 dict for {name owner} $glue_sets { dict set classes $name [expr {$owner eq "common" ? "common" : "set$owner"}] }
 make_part $glue_cells $glue_ports $glue_prefix $glue_register_prefix glue_binding $classes
@@ -433,13 +521,56 @@ proc buffered_copies {net} {
     set copies {}
     foreach load [$net getITerms] {
         set inst [$load getInst]
-        if {![$load isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} { lappend copies $output }
+        if {![$load isInputSignal]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { lappend copies $output }
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set inverted [[$inst findITerm Y] getNet]
+            if {$inverted eq "NULL"} continue
+            foreach second [$inverted getITerms] {
+                if {![$second isInputSignal] || ![string match sg13g2_inv_* [[[$second getInst] getMaster] getName]]} continue
+                set output [[[$second getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend copies $output }
+            }
+        }
     }
     return $copies
 }
+proc net_centre {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+proc moved_load {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        lassign [net_centre $net] driver_x driver_y
+    } else {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+    }
+    set farthest ""
+    set farthest_distance -1
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} continue
+        if {[[$load getMTerm] getName] eq "SCD"} { return $load }
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $farthest_distance} {
+            set farthest $load
+            set farthest_distance $distance
+        }
+    }
+    return $farthest
+}
 set tap_buffers 0
+set moved_loads 0
 set tapped {}
 dict for {net iterms} $taps {
     set target ""
@@ -449,11 +580,22 @@ dict for {net iterms} $taps {
             break
         }
     }
-    if {$target eq "" && [load_count $net] < $fanout_limit && [llength $iterms] <= $fanout_limit} {
+    # A net at the limit hands one released load to the buffer as well: a scan data pin where it
+    # has one, since the chain links keep wide margins, else the load farthest from the driver.
+    set moved {}
+    if {$target eq "" && [load_count $net] == $fanout_limit && [llength $iterms] < $fanout_limit} {
+        set moved [moved_load $net]
+    }
+    if {$target eq "" && ([load_count $net] < $fanout_limit || $moved ne "") && [llength $iterms] + [llength $moved] <= $fanout_limit} {
         set buffer [odb::dbInst_create $block [$db findMaster $tap_buffer] eco1_tap_buffer_[incr tap_buffers]]
+        if {$moved ne ""} {
+            $moved disconnect
+            incr moved_loads
+        }
         [$buffer findITerm A] connect $net
         set target [new_net eco1_tap_$tap_buffers]
         [$buffer findITerm X] connect $target
+        if {$moved ne ""} { $moved connect $target }
         dict set new_cells [$buffer getName] $buffer
         dict set place_class $buffer [dict get $place_class [[lindex $iterms 0] getInst]]
     }
@@ -461,7 +603,7 @@ dict for {net iterms} $taps {
     foreach iterm $iterms { $iterm connect $target }
     dict set tapped [$net getName] 1
 }
-note "taps: [dict size $tapped] released nets read by the patch, $tap_buffers buffers for the fanout limit"
+note "taps: [dict size $tapped] released nets read by the patch, $tap_buffers buffers for the fanout limit, $moved_loads released loads moved onto them"
 
 # SCAN FLOPS
 # As in the scan swap of the flow: each plain flop becomes the scan flop of the same drive under
@@ -491,24 +633,29 @@ dict for {name inst} $new_cells {
 note "scan flops: $swapped"
 
 # PLACES
-# A class of new cells has a box: the band of its set, the common column beside the band for the
-# sequencer compares, and the copy's box or the column beside it for the result compares. The
-# common patch goes where its nets lead. Each cell starts at the mean place of the cells that it
-# connects to, taken over the released cells' drivers and the other new cells, then held in its box.
-proc region_box {name} {
-    set box [lindex [[$::block findRegion $name] getBoundaries] 0]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
+# A class of new cells has a box: the band of its set for its patch and compares, the copy's box
+# for the result compares, and for the log's registers and the compares that the band has no room
+# for, the common column east of the band, level with it. The common patch goes where its nets
+# lead. Compares stand at the vote that they read, and a patch gate at the register that it feeds.
+# The other cells go to the mean place of the cells that they connect to.
 set column_west [lindex [region_box set0] 2]
 proc class_place {class} {
     if {$class eq "common"} { return {common {}} }
     regexp {^(\D+)(\d+)$} $class -> kind set
-    if {$kind eq "set"} { return [list set$set [region_box set$set]] }
-    set place [dict get $::compare_region $kind]
-    set copy [region_box result$set]
-    if {$kind eq "result" && $place eq "box"} { return [list result$set $copy] }
-    set rows [expr {$kind eq "result" ? $copy : [region_box set$set]}]
-    list common [list $::column_west [lindex $rows 1] [lindex $copy 0] [lindex $rows 3]]
+    switch -- $kind {
+        set - sequencer { return [list set$set [region_box set$set]] }
+        result { return [list result$set [region_box result$set]] }
+        core {
+            set band [region_box set$set]
+            return [list common [list $::column_west [lindex $band 1] [lindex [region_box result$set] 0] [lindex $band 3]]]
+        }
+    }
+    error "eco1: no place for class $class"
+}
+proc in_column {class} { string match core* $class }
+proc mean_point {points} {
+    list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
 }
 set anchors {}
 set links {}
@@ -527,41 +674,75 @@ dict for {name inst} $new_cells {
         }
     }
 }
+set fixed {}
+dict for {name place} $leaf_place {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco1: no compare $name" }
+    dict set fixed $inst $place
+}
+dict for {target net} $patches {
+    dict set fixed [[$net getFirstOutput] getInst] [$target getLocation]
+}
+
+# BAND USE
+# Each band takes its set's patch and its sequencer compares, which takes it past half full as the
+# room report measures it (see the specification, Placement of the logs). The excess is reported.
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
+set room {}
+set input [open $::env(ECO1_ROOM)]
+foreach line [split [read $input] \n] {
+    if {[regexp {^set (\d+) band .* room to 50% ([0-9.]+) um2} $line -> set area]} { dict set room $set $area }
+}
+close $input
+for {set set 0} {$set < $set_count} {incr set} {
+    if {![dict exists $room $set]} { error "eco1: the room report gives no room for set $set" }
+    set added 0.0
+    dict for {inst class} $place_class {
+        if {$class in [list set$set sequencer$set]} { set added [expr {$added + [cell_area $inst]}] }
+    }
+    note [format "band %d: %.1f um2 added against %.1f um2 of room to half full, %.1f um2 past it" \
+        $set $added [dict get $room $set] [expr {$added - [dict get $room $set]}]]
+}
+
+# Cells of the column are first placed as if in the band, then held at the column's edge next to
+# the band, level with where their nets lead.
+set margin [expr {round($band_margin * $dbu)}]
+proc clamp {point box} {
+    if {![llength $box]} { return $point }
+    lassign $point x y
+    lassign $box x_low y_low x_high y_high
+    list [expr {min(max($x, $x_low + $::margin), $x_high - $::margin)}] [expr {min(max($y, $y_low + $::margin), $y_high - $::margin)}]
+}
+set core_centre [list [expr {[[$block getCoreArea] xMax] / 2}] [expr {[[$block getCoreArea] yMax] / 2}]]
 set places {}
 dict for {inst class} $place_class {
-    lassign [class_place $class] group box
-    if {[dict exists $anchors $inst]} {
-        set points [dict get $anchors $inst]
-        dict set places $inst [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
-            [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
-    } elseif {[llength $box]} {
-        lassign $box x_low y_low x_high y_high
-        dict set places $inst [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]
+    if {[dict exists $fixed $inst]} {
+        dict set places $inst [dict get $fixed $inst]
+    } elseif {[dict exists $anchors $inst]} {
+        dict set places $inst [mean_point [dict get $anchors $inst]]
     } else {
-        dict set places $inst [list [expr {[[$block getCoreArea] xMax] / 2}] [expr {[[$block getCoreArea] yMax] / 2}]]
+        dict set places $inst $core_centre
     }
 }
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 30} {incr round} {
     dict for {inst class} $place_class {
+        if {[dict exists $fixed $inst]} continue
         set points {}
         if {[dict exists $anchors $inst]} { lappend points {*}[dict get $anchors $inst] }
         if {[dict exists $links $inst]} { foreach other [dict get $links $inst] { lappend points [dict get $places $other] } }
         if {![llength $points]} continue
-        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-        lassign [class_place $class] group box
-        if {[llength $box]} {
-            lassign $box x_low y_low x_high y_high
-            set margin [expr {round($band_margin * $dbu)}]
-            set x [expr {min(max($x, $x_low + $margin), $x_high - $margin)}]
-            set y [expr {min(max($y, $y_low + $margin), $y_high - $margin)}]
-        }
-        dict set places $inst [list $x $y]
+        set point [mean_point $points]
+        if {![in_column $class]} { set point [clamp $point [lindex [class_place $class] 1]] }
+        dict set places $inst $point
     }
 }
 dict for {inst class} $place_class {
     lassign [class_place $class] group box
     lassign [dict get $places $inst] x y
+    lassign [clamp [list $x $y] $box] x y
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     [$block findGroup $group] addInst $inst
@@ -571,23 +752,13 @@ dict for {inst class} $place_class {
     lassign [class_place $class] group box
     if {[[$inst getGroup] getName] ne $group} { error "eco1: [$inst getName] left region $group" }
 }
-note "placed: [dict size $place_class] new cells in their regions"
+note "placed: [dict size $place_class] new cells in their regions, [dict size $fixed] of them at the vote or register that they serve"
 
 # CLOCK, RESET AND SCAN ENABLE
 # A new register's clock pin joins the nearest leaf net of the core tree: a net that reaches only
 # register clock pins, and whose drivers lead back to core_clk through buffers and an even number
 # of inverters, with a load to spare under the limit. Reset and scan enable pins join the nearest
 # net with room of the buffer tree that carries the net named in the binding.
-proc net_centre {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-}
 proc core_leaf {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![is_register [$iterm getInst]]} { return 0 }
@@ -617,12 +788,8 @@ foreach net [$block getNets] {
 }
 if {![llength $leaves]} { error "eco1: no leaf net of core_clk found" }
 proc tree_nets {net} {
-    # Up to the first driver that is no buffer, then down through every buffer.
-    while 1 {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
+    # Up to the first driver that is no buffer or inverter pair, then down through every one.
+    set net [buffered_root $net]
     set tree {}
     set stack [list $net]
     while {[llength $stack]} {
@@ -651,21 +818,118 @@ proc nearest_with_room {nets inst reach} {
     }
     return $best
 }
+# Where no leaf with room lies within reach, a leaf buffer of the same cell as its neighbour's is
+# added on the neighbour's branch, so that its sinks see the same stages of the tree.
+proc leaf_with_room {inst} {
+    if {![catch {nearest_with_room $::leaves $inst $::leaf_reach} net]} { return $net }
+    lassign [$inst getLocation] x y
+    set nearest [lsort -real -index 1 [lmap net $::leaves {
+        lassign [net_centre $net] net_x net_y
+        list $net [expr {abs($x - $net_x) + abs($y - $net_y)}]
+    }]]
+    foreach entry $nearest {
+        lassign $entry net distance
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set branch [[[$driver getInst] findITerm A] getNet]
+        if {$branch eq "NULL" || [load_count $branch] >= $::fanout_limit} continue
+        set name eco1_clock_leaf_[incr ::leaf_buffers]
+        set buffer [odb::dbInst_create $::block [[$driver getInst] getMaster] $name]
+        [$buffer findITerm A] connect $branch
+        set leaf [new_net $name]
+        $leaf setSigType CLOCK
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set group [$inst getGroup]
+        if {$group ne "NULL"} { $group addInst $buffer }
+        dict set ::new_cells $name $buffer
+        lappend ::leaves $leaf
+        note "clock: leaf buffer $name ([[$buffer getMaster] getName]) on [$branch getName], beside the leaf [$net getName] at [format %.1f [expr {$distance / double($::dbu)}]] um"
+        return $leaf
+    }
+    error "eco1: no branch of the core tree with room near [$inst getName]"
+}
+# Where every net of a reset or scan enable tree is at the limit, the nearest net hands its load
+# farthest from the driver to a new buffer on it, which then takes the new pins.
+proc tree_net_with_room {root inst} {
+    set tree [dict get $::trees $root]
+    if {![catch {nearest_with_room $tree $inst 1e6} net]} { return $net }
+    lassign [$inst getLocation] x y
+    set net [lindex [lsort -real -index 1 [lmap net $tree {
+        lassign [net_centre $net] net_x net_y
+        list $net [expr {abs($x - $net_x) + abs($y - $net_y)}]
+    }]] 0 0]
+    set moved [moved_load $net]
+    set name eco1_tree_buffer_[incr ::tree_buffers]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::enable_buffer] $name]
+    $moved disconnect
+    [$buffer findITerm A] connect $net
+    set branch [new_net $name]
+    [$buffer findITerm X] connect $branch
+    $moved connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set group [$inst getGroup]
+    if {$group ne "NULL"} { $group addInst $buffer }
+    dict set ::new_cells $name $buffer
+    dict lappend ::trees $root $branch
+    note "tree: buffer $name on [$net getName], with its load [[$moved getInst] getName]/[[$moved getMTerm] getName]"
+    return $branch
+}
+set tree_buffers 0
+set leaf_buffers 0
 set trees {}
 set joined {}
 dict for {iterm entry} $special {
     lassign $entry pin net
     set inst [$iterm getInst]
     if {$net eq "clock"} {
-        set target [nearest_with_room $leaves $inst $leaf_reach]
+        set target [leaf_with_room $inst]
     } else {
         if {![dict exists $trees $net]} { dict set trees $net [tree_nets $net] }
-        set target [nearest_with_room [dict get $trees $net] $inst 1e6]
+        set target [tree_net_with_room $net $inst]
     }
     $iterm connect $target
     dict incr joined $pin
 }
-note "clock, reset and scan enable: [join [lmap {pin count} $joined { format "%d %s" $count $pin }] {, }] pins joined to nets with room"
+note "clock, reset and scan enable: [join [lmap {pin count} $joined { format "%d %s" $count $pin }] {, }] pins joined to nets with room, $leaf_buffers leaf buffers and $tree_buffers reset and scan enable buffers added"
+if {$leaf_buffers + $tree_buffers} { detailed_placement }
+
+# REPAIRS
+# The new nets that are too long for their drivers get buffers, and new paths that miss the clock
+# get larger cells. Setup repair only sizes, since its buffering splits released nets and its
+# last steps change the clock tree. Every released cell and net is untouchable meanwhile, so a repair
+# acts on the new cells and nets only. The placement's estimate of a released net's wire is longer
+# than its route, and repair would otherwise buffer some hundred released nets that pass as routed.
+proc new_cell_count {} {
+    set count 0
+    foreach inst [$::block getInsts] { if {![$inst isFixed] && [$inst getPlacementStatus] ne "LOCKED"} { incr count } }
+    return $count
+}
+set masters_before [lmap inst $standing { [$inst getMaster] getName }]
+set untouched {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $pins_before [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend untouched $net
+    }
+}
+foreach inst $standing { $inst setDoNotTouch 1 }
+set before [new_cell_count]
+estimate_parasitics -placement
+repair_design -max_wire_length $eco1_max_wire_length
+set after_design [new_cell_count]
+repair_timing -setup -setup_margin $eco1_setup_margin -sequence size -skip_last_gasp
+set after_timing [new_cell_count]
+foreach inst $standing { $inst setDoNotTouch 0 }
+foreach net $untouched { $net setDoNotTouch 0 }
+foreach inst $standing master $masters_before {
+    if {[[$inst getMaster] getName] ne $master} { error "eco1: repair changed the released cell [$inst getName]" }
+}
+puts "regions: [assign_new_cells] new cells joined a region"
+detailed_placement
+note "repairs: [expr {$after_design - $before}] buffers for limits and wire length, [expr {$after_timing - $after_design}] cells for setup"
 
 # SCAN CHAINS
 # A chain is followed from its scan input port through each register's output to the next scan
@@ -693,6 +957,8 @@ proc scan_successors {net} {
                 lappend found [list latch $inst]
             } elseif {[regexp {^sg13g2_(buf|dlygate\w*)_} $master]} {
                 lappend stack [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend stack [[$inst findITerm Y] getNet]
             }
         }
     }
@@ -704,7 +970,7 @@ proc scan_chain {port} {
     set latches 0
     while 1 {
         set next [scan_successors $net]
-        if {[llength $next] != 1} { error "eco1: chain $port splits or ends after [llength $members] flops ([llength $next] successors)" }
+        if {[llength $next] != 1} { error "eco1: chain $port splits or ends after [llength $members] flops ([llength $next] successors) at [$net getName]" }
         lassign [lindex $next 0] kind object
         if {$kind eq "port"} break
         if {$kind eq "latch"} {
@@ -808,8 +1074,44 @@ foreach net [$block getNets] {
     incr changed
 }
 note "routing: $changed nets routed again, [dict size $new_nets] of them new"
-global_route -end_incremental -verbose
-detailed_route -output_drc $build_dir/eco1_drc.rpt -verbose 1
+global_route -end_incremental -verbose -congestion_report_file $build_dir/eco1_congestion.rpt
+estimate_parasitics -global_routing
+set global_timing $build_dir/eco1_global_timing.rpt
+close [open $global_timing w]
+foreach scene {slow fast} delay {max min} {
+    report_checks -path_delay $delay -scenes $scene -group_path_count 10 -format end >> $global_timing
+}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $global_timing
+if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "global_route"} {
+    save_stage 12_eco1_global
+    exit
+}
+# A route that rests with violations left starts again from another seed. The supply grid's Via4
+# arrays count as minimum cut violations in every route of the released top too, and sign-off's
+# rule deck passes them, so they are not counted here.
+proc route_left {} {
+    detailed_route -check_only -output_drc $::build_dir/eco1_drc.rpt -verbose 0
+    set left 0
+    set kind ""
+    foreach line [split [exec cat $::build_dir/eco1_drc.rpt] \n] {
+        regexp {^violation type: (.*)$} $line -> kind
+        if {[regexp {on Layer (\S+)} $line -> layer] && !($kind eq "Minimum Cut" && $layer eq "Via4")} { incr left }
+    }
+    return $left
+}
+proc route_closed {} {
+    foreach seed [concat 0 $::route_seeds] {
+        if {$seed} {
+            note "routing: [route_left] violations left, routed again from seed $seed"
+            detailed_route -output_drc $::build_dir/eco1_drc.rpt -verbose 1 -or_seed $seed
+        } else {
+            detailed_route -output_drc $::build_dir/eco1_drc.rpt -verbose 1
+        }
+        if {![route_left]} return
+    }
+    error "eco1: [route_left] violations left after seeds $::route_seeds"
+}
+route_closed
 
 # ANTENNAS
 # Nets routed again can break the antenna rules anew. The released cells stay locked while the
@@ -822,9 +1124,11 @@ if {$antennas > 0} {
     puts "regions: [assign_new_cells] new cells joined a region"
     detailed_placement
     foreach inst $standing { $inst setPlacementStatus PLACED }
-    detailed_route -output_drc $build_dir/eco1_drc.rpt -verbose 1
+    route_closed
 }
 tool_hook trunk_reroute
+if {[route_left]} { route_closed }
+note "routing: 0 violations left"
 set antennas [check_antennas -report_file $build_dir/eco1_antenna.rpt]
 puts "antennas: $antennas violations"
 

@@ -18,7 +18,7 @@ proc read_part {file} {
         dict set ports $name [list $direction $width]
     }
     set cells {}
-    foreach {whole master name body} [regexp -all -inline {\m(sg13g2_\w+)\s+(\\\S+\s|\w+)\s*\(([^;]*)\);} $text] {
+    foreach {whole master name body} [regexp -all -inline {\m(sg13g2_\w+)\s+(\\\S+\s|[\w$]+)\s*\(([^;]*)\);} $text] {
         set pins {}
         foreach {match pin net} [regexp -all -inline {\.(\w+)\(\s*(\\\S+\s|[^\s)]+)\s*\)} $body] {
             dict set pins $pin [part_name $net]

@@ -9,10 +9,11 @@ set glue_prefix eco1_glue/
 set glue_register_prefix u_reg_file.
 
 # PLACES
-# Each log's registers and count stay in its set's band. Its sequencer compares stand in the common
-# column east of the band, level with it, and its result FIFO compares in that column west of the
-# copy's own box, since the bands would pass half full with all of them (see the room report).
-set compare_region {sequencer column result column}
+# Each set's patch and sequencer compares go into its band, the compares at the votes that they
+# read. The log's registers, count and last OR stand in the common column east of the band, level
+# with it, and the result FIFO compares in the copy's own box (see the room report).
+# Width of the columns in um along which the compares take their bits.
+set compare_column_width 50.0
 set band_margin 0.5
 
 # FANOUT
@@ -28,3 +29,14 @@ set tap_buffer sg13g2_buf_2
 set leaf_reach 60.0
 set leaf_buffer sg13g2_buf_4
 set enable_buffer sg13g2_buf_2
+
+# REPAIRS
+# The longest new wire without a buffer, in um, and the setup slack that sizing aims for on the new
+# paths, in ns. The count and flag nets reach read data registers along the whole spine, and a
+# shorter bound would buffer each of them several times.
+set eco1_max_wire_length 700
+set eco1_setup_margin 0.05
+
+# ROUTING
+# Seeds of the detailed router for routes that rest with violations left.
+set route_seeds {7 11 13}
