@@ -11,12 +11,19 @@ that had no upset must read 0. Every run reads ``TOP_LOG`` and ``STATUS`` at
 its end, and the twelve runs stay at twelve because the new cases went into
 ``test=inject_top`` and ``test=errors``.
 
-We ran the bench, coverage and mutant groups of sign-off on the patched
-design (``make eco1_sources`` first) and the bench group of release 1.0 on
-the released sources. Each fault of the log below was put into a scratch
-copy of the patched RTL outside the repository, and the bench group was run
-on a design description that named that copy together with this branch's
-bench.
+The RTL patch registers each log's compare. The OR of a set's compares
+(``differ_q``) and the clear strobe (``clear_q``) are registered once before
+the flag and the count, so ``TOP_LOG`` shows each cycle one cycle later, and
+the cycles that are counted around a ``CLEAR`` are those of the patch before
+it. The bench patch is unchanged by this (fdf8287), because it reads the
+logs only through the register port, whose transfers take six ``hclk``
+cycles.
+
+We ran the bench, coverage and mutant groups of sign-off again on the
+patched design with the RTL patch of 5535a3e (``make eco1_sources`` first).
+Each fault of the log below was put into a scratch copy of that patched RTL
+outside the repository, and the bench group was run on a design description
+that named that copy together with the bench of the patch.
 
 Cases
 =====
@@ -89,9 +96,11 @@ in two commits:
 Results
 =======
 
-Bench group on the patched design at fdf8287, ``signoff run
-signoff/conv_engine_eco1.toml --only lock,design,bench,coverage``. The
-simulator's time is per run, and the group took 43 s with the build.
+Bench group on the patched design with the RTL patch of 5535a3e and the
+bench patch of fdf8287, ``signoff run signoff/conv_engine_eco1.toml --only
+lock,design,bench,coverage``. The simulator's time is per run. The bench
+group took 38 s with the build and the coverage group 40 s. The core cycles
+of every run are those of the run before the compare was registered.
 
 .. list-table::
    :header-rows: 1
@@ -102,23 +111,23 @@ simulator's time is per run, and the group took 43 s with the build.
      - core cycles
    * - ``test=workload``
      - pass
-     - 1.15
+     - 1.03
      - 124,787
    * - ``test=random +seed=1``
      - pass
-     - 1.41
+     - 1.37
      - 139,305
    * - ``test=lanes``
      - pass
-     - 1.78
+     - 1.82
      - 207,391
    * - ``test=stalls``
      - pass
-     - 0.66
+     - 0.50
      - 57,727
    * - ``test=window``
      - pass
-     - 0.33
+     - 0.31
      - 36,392
    * - ``test=wrap``
      - pass
@@ -126,27 +135,27 @@ simulator's time is per run, and the group took 43 s with the build.
      - 48,910
    * - ``test=inject``
      - pass
-     - 2.71
+     - 2.76
      - 333,575
    * - ``test=inject_top``
      - pass
-     - 1.64
+     - 1.22
      - 147,278
    * - ``test=secded``
      - pass
-     - 0.64
+     - 0.70
      - 83,430
    * - ``test=resets``
      - pass
-     - 0.90
+     - 0.93
      - 109,594
    * - ``test=camera``
      - pass
-     - 1.80
+     - 1.90
      - 229,506
    * - ``test=errors``
      - pass
-     - 1.67
+     - 2.03
      - 216,557
 
 Every run other than ``test=inject_top`` ends with ``TOP_LOG`` at 0 and
@@ -156,19 +165,23 @@ its writes give::
    set 2 reset while idle: TOP_LOG counts 7, 8, 9
    end of the run: TOP_LOG counts 7, 8, 9
 
-Coverage of the patched top is 100% of lines (1,158 of 1,158) and 99.363%
-of branches (468 of 471). The three branches left are the saturation of
+Coverage of the patched top is 100% of lines (1,165 of 1,165) and 99.366%
+of branches (470 of 473). The three branches left are the saturation of
 ``DROPPED`` and the two ``SEC_COUNT`` counters at 65,535, code of release
 1.0.
 
-The release 1.0 bench, ``signoff run signoff/conv_engine.toml --only
-lock,design,bench``, passes its twelve runs on the released sources in 23 s.
+The release 1.0 bench was not run again, since neither the released
+sources nor their bench changed. It passed its twelve runs on them in 23 s
+in the run before.
 
 Faults in the log
 =================
 
-Each row is one fault in a scratch copy. All were run with the bench at
-fdf8287. The line is the first failure of the run, without its time.
+Each row is one fault in a scratch copy of the patched RTL of 5535a3e. The
+faults of the clear and the compare were made again on the registered
+compare and strobe, and the rest are those of the run before. All were run
+with the bench of fdf8287. The line is the first failure of the run,
+without its time.
 
 .. list-table::
    :header-rows: 1
@@ -178,23 +191,61 @@ fdf8287. The line is the first failure of the run, without its time.
      - first failing line
    * - count wraps at 255 instead of saturating
      - ``test=inject_top``
-     - set 0 target 3 bit 15 held across CLEAR, still saturated: TOP_LOG set
-       0 counted 164, expected 255 to 255
-   * - flag not sticky (the cycle's disagreement alone)
+     - set 0 target 3 bit 15 held across CLEAR, still saturated: TOP_LOG
+       set 0 counted 163, expected 255 to 255
+   * - flag not sticky (the registered compare alone)
      - ``test=inject_top``
      - top upsets, first round: STATUS bit 11 is 0, expected 1
-   * - clear reaches the logs a cycle late
+   * - ``clear_q`` registered once more, so the clear meets the cycle
+       after the strobe's
      - ``test=inject_top``
      - set 0 target 3 bit 15 held across CLEAR, hold ended: TOP_LOG set 0
        counted 68, expected 69 to 69
-   * - clear reaches the logs a cycle early (in the acceptance cycle)
+   * - ``clear_q`` bypassed, so the clear loads the compare of the
+       ``CLEAR``'s acceptance cycle
      - ``test=inject_top``
      - set 0 target 3 bit 15 held across CLEAR, hold ended: TOP_LOG set 0
        counted 70, expected 69 to 69
-   * - clear loads 0 and drops its own cycle's disagreement
+   * - the logs take the register file's unregistered clear, which
+       ``clear_q`` delays to the acceptance cycle's compare
+     - ``test=inject_top``
+     - set 0 target 3 bit 15 held across CLEAR, hold ended: TOP_LOG set 0
+       counted 70, expected 69 to 69
+   * - clear loads 0 and drops the disagreement of the strobe's cycle
      - ``test=inject_top``
      - set 0 target 3 bit 15 held across CLEAR, hold ended: TOP_LOG set 0
        counted 68, expected 69 to 69
+   * - ``differ_q`` bypassed in the counting branch only, so the cycle
+       after the strobe's is lost
+     - ``test=inject_top``
+     - set 0 target 3 bit 15 held across CLEAR, hold ended: TOP_LOG set 0
+       counted 68, expected 69 to 69
+   * - ``differ_q`` bypassed in both branches, ``clear_q`` kept
+     - ``test=inject_top``
+     - set 0 target 3 bit 15 held across CLEAR, hold ended: TOP_LOG set 0
+       counted 68, expected 69 to 69
+   * - ``differ_q`` bypassed in the clear branch only, so the strobe's
+       cycle is lost and the next counted twice
+     - none
+     - passes all twelve runs (see below)
+   * - compare stage removed, as in the patch before 5535a3e
+     - none
+     - passes all twelve runs (see below)
+   * - ``differ_q`` without reset
+     - none
+     - passes all twelve runs (see below)
+   * - ``clear_q`` without reset
+     - none
+     - passes all twelve runs (see below)
+   * - ``differ_q`` stuck at 0
+     - ``test=inject_top``
+     - top upsets, first round: STATUS bit 11 is 0, expected 1
+   * - ``clear_q`` stuck at 0
+     - ``test=inject_top``
+     - top upsets, second round: TOP_LOG set 1 counted 2, expected 0 to 0
+   * - ``clear_q`` stuck at 1
+     - ``test=inject_top``
+     - top upsets, first round: STATUS bit 11 is 0, expected 1
    * - ``busy`` of set 2 left out of the compare
      - ``test=inject_top``
      - every compared bit of set 2, idle: TOP_LOG set 2 counted 163,
@@ -213,12 +264,12 @@ fdf8287. The line is the first failure of the run, without its time.
      - top upsets, first round: STATUS bit 11 is 0, expected 1
    * - hold that stops after one cycle
      - ``test=inject_top``
-     - set 0 target 3 bit 15 held across CLEAR, still saturated: TOP_LOG set
-       0 counted 2, expected 255 to 255
+     - set 0 target 3 bit 15 held across CLEAR, still saturated: TOP_LOG
+       set 0 counted 2, expected 255 to 255
    * - hold ended only by a write with go set
      - ``test=inject_top``
      - set 0 target 3 bit 15 held across CLEAR, hold ended: TOP_LOG set 0
-       counted 85, expected 69 to 69
+       counted 84, expected 69 to 69
    * - target 5 bit 15 not reaching ``busy``
      - ``test=inject_top``
      - every compared bit of set 0, idle: TOP_LOG set 0 counted 163,
@@ -232,8 +283,10 @@ fdf8287. The line is the first failure of the run, without its time.
      - top upsets, first round: irq is 1, expected 0
    * - ``IRQ_EN`` bit 5 never enables ``irq``
      - ``test=inject_top``
-     - every compared bit of set 0, idle, IRQ_EN bit 5: irq is 0, expected 1
-   * - vote of ``IRQ_EN`` bit 5 with copy 0 inverted in one term (mutant 99)
+     - every compared bit of set 0, idle, IRQ_EN bit 5: irq is 0, expected
+       1
+   * - vote of ``IRQ_EN`` bit 5 with copy 0 inverted in one term (mutant
+       99 of the first mutant run)
      - ``test=inject_top``
      - set 1 reset while idle, with hold: 00c reads 0000001f, expected
        0000003f
@@ -247,16 +300,46 @@ fdf8287. The line is the first failure of the run, without its time.
      - all twelve
      - ID reads 57434e02
 
-With the bench as it was after the rebase (c23ea21), the same faults failed
-at the same checks, except two. The log reset by its
-own set's reset passed all twelve runs, and the vote of ``IRQ_EN`` bit 5 was
-not yet in the list. Both fail now.
+Four faults pass every run. None of them can be seen at the ports, for the
+reasons below, so no test was added for them.
+
+* ``differ_q`` bypassed in the clear branch differs from the patch only when
+  the disagreement of the strobe's cycle differs from that of the next
+  cycle. A disagreement of the top starts or ends only a few cycles after
+  an ``INJ_TOP`` write is accepted, or in the cycle after the acceptance of
+  the write that ends a hold. The register port serves one transfer at a
+  time, with six ``hclk`` cycles of wait states, and a scratch copy that
+  printed the closest pair of accesses saw them 17 core cycles apart in the
+  twelve runs. A ``CLEAR`` therefore never meets such a change. A scratch
+  copy that printed a line whenever the strobe met a change between the two
+  cycles printed nothing in the twelve runs, and printed 10 lines when made
+  to print for every disagreement in the strobe's cycle.
+* The compare stage removed counts the same cycles around a ``CLEAR`` and
+  shows each of them one core cycle earlier in ``TOP_LOG``, bit 11 and
+  ``irq``. ``TOP_LOG`` and ``STATUS`` are read through transfers of six
+  ``hclk`` cycles, and the interface gives the delay of an upset as a few
+  cycles, so the shift is not seen. The interface does put the fall of
+  ``irq`` after a ``CLEAR`` two core cycles later for the top's flags than
+  for ``DONE``, and a bench that compared the two could see the shift at
+  some phases of ``hclk``. That check was not written.
+* ``differ_q`` or ``clear_q`` without its reset takes 0 at the first core
+  edge of any core reset. The clock runs through the reset, which lasts at
+  least 100 ns. Every copy and its vote sit at the same reset value then,
+  so the compare is 0, and the register file's clear strobes are held at 0.
+  The
+  ``test=resets`` and ``test=camera`` runs start from a random state, and
+  both passed.
+
+The faults carried over from the run before failed at the same checks as
+there. The wrapping count read 164 there and reads 163 now, because each
+cycle reaches the count one cycle later.
 
 Mutants
 =======
 
-``signoff run signoff/conv_engine_eco1.toml --only mutants`` ran twice, in
-six to seven minutes each.
+``signoff run signoff/conv_engine_eco1.toml --only mutants`` ran twice on
+the patch before the compare was registered and once on the RTL patch of
+5535a3e, in six to seven minutes each.
 
 .. list-table::
    :header-rows: 1
@@ -264,19 +347,24 @@ six to seven minutes each.
    * - draw
      - 69d8a40
      - fdf8287
+     - 5535a3e
      - bar
    * - all modules
+     - 29 of 30
      - 29 of 30
      - 29 of 30
      - 26 of 30
    * - control logic
      - 17 of 20
      - 18 of 20
+     - 18 of 20
      - 14 of 20
 
-In both runs one mutant was proved equivalent and one was set aside by the
-command's rule for RAM pins. Three survivors stay, and none of them can
-change a port:
+In every run one mutant was proved equivalent (0, a term of
+``u_seq1.line_done``) and one was set aside by the command's rule for RAM
+pins. The draw of 5535a3e holds no mutant of the logs' new registers, and
+its three survivors are those of the run before. None of them can change a
+port:
 
 * 15, ``u_result_stream.entry_q[221]`` stuck at 0. This is the last-word
   flag of FIFO entry 5. A strip has ``4 * S * Wt * G_out`` words and the
@@ -292,9 +380,9 @@ change a port:
   in every cycle in which the FIFO shows a word, and the core reset holds
   the write side in reset too. A pointer goes to the core and back in about
   five ``pix_clk`` cycles at the specified clocks, so at most six of the
-  eight entries are taken and ``full`` never rises. A scratch copy that
-  printed a line whenever ``full`` was 1 printed nothing in the twelve
-  runs.
+  eight entries are taken and ``full`` never rises. A scratch copy of the
+  RTL of 5535a3e that printed a line whenever ``full`` was 1 printed
+  nothing in the twelve runs.
 
 Not run or open
 ===============
@@ -307,7 +395,10 @@ Not run or open
   run.
 * A single upset that lands in the cycle in which the clear reaches the
   logs is not aimed at, because the interface gives the upset's delay only
-  as a few cycles. The held copy covers both cycles around the clear.
+  as a few cycles, and no write can be accepted that close to a ``CLEAR``.
+  The held copy covers both cycles around the clear.
+* The one cycle by which the registered compare delays ``TOP_LOG``, bit 11
+  and ``irq`` is not checked at the ports.
 * A ``STATUS`` bit 11 that follows the flags one cycle late, without being
   sticky, differs for one cycle only and is not tested.
 * Each run uses its one seed. The tile loader's copies are outside the logs
