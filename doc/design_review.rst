@@ -408,7 +408,7 @@ specification and the change (E6 to E11).
        out, a known limit of release 1.1.
      - The specification, Disagreement log of the top (groups left out).
    * - E7
-     - The 36 new flops had no scan plan: on a chain they need existing
+     - The 42 new flops had no scan plan: on a chain they need existing
        chain links rewired, off a chain they break the scan rule.
      - medium
      - They join the top's own chains next to where they are placed, and
