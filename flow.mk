@@ -146,6 +146,11 @@ ROUTED_STAGE := 11_eco
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/11_eco.odb ;
 endif
 
+# A variant's ECO leaves one routed stage, which its checks read where the level's own read the
+# placed or the routed stage.
+VARIANT_STAGE := $(if $(VARIANT),$(ROUTED_STAGE))
+PLACED_CHECK_STAGE := $(or $(VARIANT_STAGE),6_place)
+
 # GDS
 # The final DEF with the kit's cell and SRAM layouts, and at the top the partition's own GDS.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -168,8 +173,10 @@ $(FLOW_BUILD)/final.gds:
 	    > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
 
 # CHECKS AND VIEWS
-check_floorplan: $(FLOW_BUILD)/6_place.odb
-	$(FLOW_ENV) $(LAYOUT) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
+# A variant has no placed stage of its own, so the floorplan rules are checked on its routed one,
+# with its chains held to its stitching report.
+check_floorplan: $(FLOW_BUILD)/$(PLACED_CHECK_STAGE).odb $(if $(VARIANT),$(FLOW_BUILD)/scan_chains.rpt)
+	$(FLOW_ENV) $(if $(VARIANT),CHECK_DB=$< CHAIN_REPORT=$(FLOW_BUILD)/scan_chains.rpt )$(LAYOUT) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # The ten worst endpoints of each path group, region use and a global route of the placed design.
