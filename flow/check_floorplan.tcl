@@ -13,6 +13,12 @@ proc fail {text} {
 }
 proc pass {text} { puts "pass $text" }
 proc dbu_value {value} { expr {round($value * $::dbu)} }
+# Fill, decap and tap cells of a finished layout only occupy rows, in any region.
+set filler_masters {sg13g2_fill_* sg13g2_decap_* *tap*}
+proc is_filler {master} {
+    foreach pattern $::filler_masters { if {[string match $pattern [$master getName]]} { return 1 } }
+    return 0
+}
 proc inside {box region} {
     lassign $region x_low y_low x_high y_high
     expr {[$box xMin] >= $x_low && [$box yMin] >= $y_low && [$box xMax] <= $x_high && [$box yMax] <= $y_high}
@@ -29,7 +35,7 @@ source $flow_dir/[expr {[info exists partition_places] ? "check_top.tcl" : "chec
 # Padded cells keep one free site on each side in their row.
 set rows {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {[[$inst getMaster] isBlock] || [is_filler [$inst getMaster]] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$inst getMaster] getName] [$inst getName]]
 }
@@ -146,8 +152,32 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend lengths $length
     incr on_chains $length
 }
+# An ECO splices its new flops into the chains beside where it places them, so a variant's chains
+# are held to the lengths of its stitching report, which the scan shift reads, instead of to one
+# another.
+proc reported_lengths {file} {
+    set input [open $file]
+    set lengths {}
+    foreach line [split [read $input] \n] {
+        if {[regexp {^chain\s+(\d+)\s+(\d+) flops} $line -> port length]} { dict set lengths $port $length }
+    }
+    close $input
+    return $lengths
+}
 if {$on_chains != $scan_flops} {
     fail "$on_chains flops on chains, $scan_flops scan flops in the design"
+} elseif {[info exists ::env(CHAIN_REPORT)]} {
+    set reported [reported_lengths $::env(CHAIN_REPORT)]
+    set differ 0
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set port [expr {$chain + $port_offset}]
+        set given [expr {[dict exists $reported $port] ? [dict get $reported $port] : "no length"}]
+        if {$given ne [lindex $lengths $chain]} {
+            fail "chain $port has [lindex $lengths $chain] flops, the stitching report gives $given"
+            incr differ
+        }
+    }
+    if {!$differ} { pass "$scan_chain_count chains of $lengths flops, as the stitching report gives" }
 } elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "chain lengths $lengths"
 } else {
@@ -165,6 +195,8 @@ set half [expr {[[$tech findLayer $reserved_layer] getWidth] / 2}]
 set period [dbu_value $reserved_period]
 set top_metal 0
 set on_reserved 0
+set iterator [odb::dbWireShapeItr]
+set wire_shape [odb::dbShape]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -179,8 +211,17 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] { if {[[$shape getTechLayer] getName] in {TopMetal1 TopMetal2 TopVia1 TopVia2}} { incr top_metal } }
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator next $wire_shape]} {
+        if {[$wire_shape isVia]} {
+            set via [$wire_shape getTechVia]
+            if {$via eq "NULL"} { set via [$wire_shape getVia] }
+            set layer [[$via getTopLayer] getName]
+        } else {
+            set layer [[$wire_shape getTechLayer] getName]
+        }
+        if {$layer in {TopMetal1 TopMetal2}} { incr top_metal }
     }
 }
 if {$top_metal} { fail "$top_metal shapes on TopMetal2 or signal shapes above Metal5" } else { pass "no TopMetal2, no signal above Metal5" }
