@@ -166,9 +166,8 @@ if {!$pin_faults} { pass "$pin_count signal pins on the west and east edges of t
 # SET REGIONS
 # Each set has two exclusive regions: its band and the box of its copy of the result FIFO's control
 # state. Regions of different sets stand at least the separation apart, so no cell of one set comes
-# nearer than that to a cell of another. Every cell named in a set's hierarchy belongs to that
-# set's region, and every region's cells lie inside it. Buffers and inverters that repair adds
-# inside a set's hierarchy may serve loads in several regions, so they go by their region alone.
+# nearer than that to a cell of another. Every region's cells lie inside it, and no other cell
+# lies in a set region.
 proc box_gap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -208,7 +207,26 @@ for {set set 0} {$set < $set_count} {incr set} {
         if {$gap < [dbu_value $separation_height]} { fail $text } else { pass $text }
     }
 }
+
+# MEMBERSHIP
+# As at the floorplan, registers and named cells go by name, and registers outside the sets are
+# common. An unnamed gate goes by the registers and pins that it feeds through other gates: those
+# of one set or result copy alone put it in that region, and any other mix in the common one. The
+# disagreement logs of release 1.1 are common logic, although each observes one set, because they
+# are not voted and are reset from the majority of the three synchronizers. Buffers, inverters and
+# delay cells that repair adds may serve loads in several regions, and diodes stand beside the pin
+# they protect, so these go by their region alone.
+set common_hierarchy {^u_vote_log\d+/}
+proc cell_kind {master} {
+    if {[$master isBlock]} { return block }
+    if {[is_filler $master]} { return filler }
+    set name [$master getName]
+    if {[regexp {^sg13g2_(s?df|dl[hl])} $name]} { return register }
+    if {[regexp {^sg13g2_s?lgcp} $name]} { return gate }
+    return logic
+}
 proc region_by_name {name} {
+    if {[regexp $::common_hierarchy $name]} { return common }
     for {set set 0} {$set < $::set_count} {incr set} {
         if {[regexp [format $::result_copy_pattern $set] $name]} { return result$set }
         foreach pattern $::set_hierarchy {
@@ -217,20 +235,79 @@ proc region_by_name {name} {
     }
     return ""
 }
+set bus_width {}
+foreach term [$partition getMTerms] { dict incr bus_width [regsub {\[\d+\]$} [$term getName] {}] }
+proc partition_pin_region {name} {
+    set base [regsub {\[\d+\]$} $name {}]
+    if {![regexp {\[(\d+)\]$} $name -> bit]} { return common }
+    foreach prefix $::set_pins {
+        if {[string match $prefix* $name]} { return set[expr {$bit / ([dict get $::bus_width $base] / $::set_count)}] }
+    }
+    return common
+}
+set stack {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [cell_kind $master]
+    if {$kind eq "register"} {
+        set owner [region_by_name [$inst getName]]
+        if {$owner eq ""} { set owner common }
+    } elseif {$kind eq "block"} {
+        set owner [expr {[$master getName] eq $partition_master ? "partition" : "common"}]
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin_owner [expr {$owner eq "partition" ? [partition_pin_region [[$iterm getMTerm] getName]] : $owner}]
+        lappend stack [list [$iterm getNet] $pin_owner]
+    }
+}
+foreach term [$block getBTerms] {
+    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} { lappend stack [list [$term getNet] common] }
+}
+set seen {}
+set loads {}
+while {[llength $stack]} {
+    lassign [lindex $stack end] net owner
+    set stack [lreplace $stack end end]
+    if {[dict exists $seen "$net $owner"]} continue
+    dict set seen "$net $owner" 1
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[cell_kind [$inst getMaster]] ni {logic gate}} continue
+    dict set loads $inst $owner 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend stack [list [$iterm getNet] $owner] }
+    }
+}
+
 set strays 0
 set misplaced 0
 set intruders 0
 set members {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    set kind [cell_kind $master]
+    if {$kind in {block filler}} continue
     set name [$inst getName]
     set group [$inst getGroup]
     set own [expr {$group eq "NULL" ? "" : [$group getName]}]
     dict incr members [expr {$own eq "" ? "none" : $own}]
     set expected [region_by_name $name]
-    set repair [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
-    if {$expected ne "" && $own ne $expected && !$repair} {
-        if {[incr strays] <= 5} { fail "$name of region $expected is in region '$own'" }
+    set reason "by name"
+    if {$expected eq "" && $kind eq "register"} {
+        set expected common
+    } elseif {$expected eq ""} {
+        set found [expr {[dict exists $loads $inst] ? [dict keys [dict get $loads $inst]] : {}}]
+        set expected [expr {[llength $found] == 1 ? [lindex $found 0] : "common"}]
+        set reason "by its loads"
+    }
+    set free [regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]
+    if {$own ne $expected && !$free} {
+        if {[incr strays] <= 5} { fail "$name of region $expected ($reason) is in region '$own'" }
     }
     set box [$inst getBBox]
     if {$own ne ""} {
