@@ -216,7 +216,7 @@ for {set set 0} {$set < $set_count} {incr set} {
 # are not voted and are reset from the majority of the three synchronizers. Buffers, inverters and
 # delay cells that repair adds may serve loads in several regions, and diodes stand beside the pin
 # they protect, so these go by their region alone.
-set common_hierarchy {^u_vote_log\d+/}
+set common_hierarchy {^u_vote_log\d+[./]}
 proc cell_kind {master} {
     if {[$master isBlock]} { return block }
     if {[is_filler $master]} { return filler }
