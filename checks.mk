@@ -1,12 +1,16 @@
 include tools/simulation.mk
 
-CHECKS_DIR := build/checks
+# A variant of the top, such as an ECO of its layout, is checked with its own design description,
+# layout and check folder, and the released partition.
+CHECKS_DIR := build/checks$(if $(VARIANT),_$(VARIANT))
 CHECK_SEED ?= 1
 PARTITION_BUILD := build/flow/conv_partition
-ENGINE_BUILD := build/flow/conv_engine
+ENGINE_NAME := conv_engine$(if $(VARIANT),_$(VARIANT))
+ENGINE_BUILD := build/flow/$(ENGINE_NAME)
 
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-ENGINE_RTL := $(call design_files,conv_engine)
+design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+ENGINE_DESIGN := designs/$(ENGINE_NAME).json
+ENGINE_RTL := $(call design_files,$(ENGINE_NAME))
 PARTITION_RTL := $(call design_files,conv_partition)
 
 # KIT MODELS
@@ -30,21 +34,22 @@ $(LIBERTY_CELL_MODELS): $(CELL_LIBERTY)
 
 # LAYOUT NETLISTS
 # Each level is taken in its latest stage: the layout after its ECO rounds where there is one, the
-# finished layout, or the placed and stitched one before. The top runs with the partition's netlist in its four instances.
+# finished layout, or the placed and stitched one before. A variant's is the stage that its ECO
+# leaves. The top runs with the partition's netlist in its four instances.
 latest_stage = $(if $(wildcard $(1)/11_eco.odb),11_eco,$(if $(wildcard $(1)/10_finish.odb),10_finish,6_place))
 LAYOUT_STAGE_conv_partition ?= $(call latest_stage,$(PARTITION_BUILD))
-LAYOUT_STAGE_conv_engine ?= $(call latest_stage,$(ENGINE_BUILD))
+LAYOUT_STAGE_conv_engine ?= $(or $(VARIANT_STAGE),$(call latest_stage,$(ENGINE_BUILD)))
 PARTITION_NETLIST := $(CHECKS_DIR)/netlists/conv_partition_$(LAYOUT_STAGE_conv_partition).v
 ENGINE_NETLIST := $(CHECKS_DIR)/netlists/conv_engine_$(LAYOUT_STAGE_conv_engine).v
 
 # Explicit rules, because make would delete a layout database that a pattern rule had reached.
 define stage_netlist
-$(CHECKS_DIR)/netlists/$(1)_$(2).v: build/flow/$(1)/$(2).odb
+$(CHECKS_DIR)/netlists/$(1)_$(2).v: $(3)/$(2).odb
 	mkdir -p $$(@D)
 	$$(call write_netlist,$$<,$$@)
 endef
-$(eval $(call stage_netlist,conv_partition,$(LAYOUT_STAGE_conv_partition)))
-$(foreach stage,$(sort $(LAYOUT_STAGE_conv_engine) 6_place),$(eval $(call stage_netlist,conv_engine,$(stage))))
+$(eval $(call stage_netlist,conv_partition,$(LAYOUT_STAGE_conv_partition),$(PARTITION_BUILD)))
+$(foreach stage,$(sort $(LAYOUT_STAGE_conv_engine) 6_place),$(eval $(call stage_netlist,conv_engine,$(stage),$(ENGINE_BUILD))))
 
 # Every check passes only with exit status 0 and the bench's or script's own pass line.
 check_result = status=$$?; grep -E '^(ERROR|$(1))|ID read|^chain' $(2) | head -60; \
@@ -67,7 +72,7 @@ checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
 
-reset_xcheck:
+reset_xcheck: $(ENGINE_DESIGN) $(ENGINE_RTL)
 	mkdir -p $(XCHECK_DIR)
 	$(call simulate,reset_xcheck_tb,$(ENGINE_RTL) tests/reset_xcheck_tb.sv,$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(XCHECK_DIR)/rtl.log); \
 	    $(call check_result,RESET XCHECK,$(XCHECK_DIR)/rtl.log)
@@ -136,12 +141,14 @@ scan_shift_bad: $(PARTITION_NETLIST) $(SHIFT_CELL_MODELS) $(PARTITION_BUILD)/sca
 	    $(call check_rejects,SCAN SHIFT,$(SCAN_BAD_DIR)/sim.log,two scan inputs exchanged)
 
 # FLAT TIMING
-# The script names the routed netlists and parasitics that it lacks and fails.
+# The script names the routed netlists and parasitics that it lacks and fails. Its defaults are
+# the released files, so a variant names its own top.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
+VARIANT_TOP_FILES := $(if $(VARIANT),TOP_NETLIST=$(ENGINE_BUILD)/final.v TOP_SPEF=$(ENGINE_BUILD)/final.spef )
 
 flat_timing:
 	mkdir -p $(FLAT_DIR)
-	REPORT=$(FLAT_DIR)/flat_timing.rpt $(LAYOUT) flow/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1; \
+	$(VARIANT_TOP_FILES)REPORT=$(FLAT_DIR)/flat_timing.rpt $(LAYOUT) flow/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|pass|func|shift|mode|Found) ' $(FLAT_DIR)/flat_timing.log; \
 	    grep -q '^pass flat timing' $(FLAT_DIR)/flat_timing.log && exit $$status; exit 1
 
@@ -186,7 +193,7 @@ result_stream_lines = grep -E '^(FAIL|pass|tree|neighbours|budgets|worst) |^res_
 
 result_stream_timing:
 	mkdir -p $(RESULT_DIR)
-	REPORT=$(RESULT_DIR)/result_stream.rpt $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_DIR)/result_stream.log 2>&1; \
+	$(VARIANT_TOP_FILES)REPORT=$(RESULT_DIR)/result_stream.rpt $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_DIR)/result_stream.log 2>&1; \
 	    status=$$?; $(call result_stream_lines,$(RESULT_DIR)/result_stream.log); \
 	    grep -q '^pass result stream timing' $(RESULT_DIR)/result_stream.log && exit $$status; exit 1
 
