@@ -63,6 +63,7 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: flat_timing result_stream_timing path_groups path_groups_bad reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
 .PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: measure_cells_bad
+.PHONY: check_floorplan_variant_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
@@ -302,6 +303,26 @@ check_floorplan_bad: $(PARTITION_BUILD)/6_place.odb
 	    || { tail -5 $(FLOORPLAN_BAD_DIR)/faults.log; exit 1; }
 	$(call layout_check,conv_partition,$(FLOORPLAN_BAD_DIR),-o $(FLOORPLAN_BAD_DIR)/6_place.odb check_floorplan); \
 	    $(call layout_rejects,$(FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'utilization' 'strip between copy 0 and copy 1',three floorplan faults)
+
+# FLOORPLAN OF A VARIANT
+# Run with VARIANT. The floorplan check reads the variant's routed stage, where fill stands in the
+# padding sites and the regions, and holds its chains to its stitching report. A copy of that stage
+# gets four faults: a scan flop moved against its neighbour, a gate of set 0 named into the log of
+# set 1 and left in set 0's band, another gate of set 0 put into the common region, and a TopMetal1
+# signal wire. A copy of the report gives chain 33 one flop more.
+VARIANT_FLOORPLAN_BAD_DIR := $(CHECKS_DIR)/check_floorplan_variant_bad
+
+check_floorplan_variant_bad: $(ENGINE_BUILD)/$(VARIANT_STAGE).odb $(ENGINE_BUILD)/scan_chains.rpt
+	mkdir -p $(VARIANT_FLOORPLAN_BAD_DIR)
+	LEVEL=conv_engine BUILD_DIR=$(VARIANT_FLOORPLAN_BAD_DIR) STAGE_DB=$< BAD_DB=$(VARIANT_FLOORPLAN_BAD_DIR)/$(VARIANT_STAGE).odb \
+	    $(LAYOUT) tests/variant_floorplan_faults.tcl > $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log 2>&1 \
+	    || { tail -5 $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log; exit 1; }
+	grep -E '^(padding|log cell|set gate|TopMetal1):' $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log
+	awk '$$1 == "chain" && $$2 == 33 {$$3 = $$3 + 1} {print}' $(ENGINE_BUILD)/scan_chains.rpt > $(VARIANT_FLOORPLAN_BAD_DIR)/scan_chains.rpt
+	! cmp -s $(ENGINE_BUILD)/scan_chains.rpt $(VARIANT_FLOORPLAN_BAD_DIR)/scan_chains.rpt
+	$(call layout_check,conv_engine VARIANT=$(VARIANT),$(VARIANT_FLOORPLAN_BAD_DIR),-o $(VARIANT_FLOORPLAN_BAD_DIR)/$(VARIANT_STAGE).odb check_floorplan); \
+	    $(call layout_rejects,$(VARIANT_FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'of region common (by name)' \
+	        'by its loads' 'signal shapes above Metal5' 'stitching report gives',five faults of a routed variant)
 
 # PADDING ON THE FINAL LAYOUT
 # A copy of the routed partition's DEF with one scan flop moved against its neighbour.
