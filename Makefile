@@ -11,7 +11,7 @@ SIGNOFF_OUT := build/signoff
 PARTITION_FLOW = $(MAKE) --no-print-directory LEVEL=conv_partition VARIANT=
 TOP_FLOW = $(MAKE) --no-print-directory LEVEL=conv_engine VARIANT=
 
-.PHONY: help lock bench early ci docs partition top signoff signoff-partition signoff-top handoff
+.PHONY: help lock bench early ci docs partition top signoff signoff-partition signoff-top handoff checks_eco1
 
 help:
 	@echo "make ci                 checks of every landing (see README)"
@@ -22,6 +22,7 @@ help:
 	@echo "make partition / top    a level through placement"
 	@echo "make early              constraints and taps of both placed levels"
 	@echo "make signoff            every level from a clean checkout, then the sign-off"
+	@echo "make checks_eco1        own checks, checks and variant bad input of the top's ECO layout"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF, SDC and pin tables of the block"
 	@echo "make pin_tables         pin tables of the final DEFs into doc/integration.rst"
 	@echo "make pin_tables_check   fails where those tables differ from the final DEFs"
@@ -99,6 +100,22 @@ signoff: signoff-top
 	$(MAKE) --no-print-directory -k checks_bad || echo "bad inputs" >> $(OWN_FAILED)
 	@if [ -s $(OWN_FAILED) ]; then echo "FAIL own checks failed:"; cat $(OWN_FAILED); exit 1; fi
 	@echo "pass every own check and every bad input"
+
+# RELEASE 1.1
+# The top's ECO layout, a variant of its level, with the released partition: the variant's own
+# checks and measurements, the checks above on its netlists, and the bad input of the floorplan
+# check that reads its routed stage. The checks run at the partition's level, as make checks does,
+# so that the variant's synthesized netlist is read as its ECO left it. Every part runs, and the
+# target fails at the end if one failed.
+ECO_VARIANT := eco1
+
+checks_eco1:
+	failed=""; \
+	$(TOP_FLOW) VARIANT=$(ECO_VARIANT) -k $(OWN_CHECKS) || failed="$$failed own checks,"; \
+	$(PARTITION_FLOW) VARIANT=$(ECO_VARIANT) -k checks || failed="$$failed checks,"; \
+	$(TOP_FLOW) VARIANT=$(ECO_VARIANT) check_floorplan_variant_bad || failed="$$failed bad input,"; \
+	if [ -n "$$failed" ]; then echo "FAIL $(ECO_VARIANT):$${failed%,}"; exit 1; fi; \
+	echo "pass every own check, check and bad input of $(ECO_VARIANT)"
 
 # HAND-OFF VIEWS
 # Every view is made from the routed databases by the committed scripts, in a folder made anew.
