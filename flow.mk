@@ -129,7 +129,7 @@ $(FLOW_BUILD)/12_eco1.odb:
 	    > $(FLOW_BUILD)/antenna_check_eco1.log 2>&1 || { tail -20 $(FLOW_BUILD)/antenna_check_eco1.log; exit 1; }
 	marked=$$(grep -c VIOLATED $(FLOW_BUILD)/antenna_eco1.rpt); echo "antenna check: $$marked marks"; \
 	    if [ "$$marked" -ne 0 ]; then rm -f $@; exit 1; fi
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/12_eco1.odb ;
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/scan_chains.rpt: $(FLOW_BUILD)/12_eco1.odb ;
 
 # Band use as the floorplan measures it, with the patch's synthesized cells added, and the common
 # column beside each band and result copy as placed.
@@ -174,9 +174,11 @@ $(FLOW_BUILD)/final.gds:
 
 # CHECKS AND VIEWS
 # A variant has no placed stage of its own, so the floorplan rules are checked on its routed one,
-# with its chains held to its stitching report.
-check_floorplan: $(FLOW_BUILD)/$(PLACED_CHECK_STAGE).odb $(if $(VARIANT),$(FLOW_BUILD)/scan_chains.rpt)
-	$(FLOW_ENV) $(if $(VARIANT),CHECK_DB=$< CHAIN_REPORT=$(FLOW_BUILD)/scan_chains.rpt )$(LAYOUT) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
+# with its chains held to its stitching report and its new cells to the places that its settings
+# give them.
+VARIANT_SETTINGS := $(if $(VARIANT),flow/settings/$(LEVEL)_$(VARIANT).tcl)
+check_floorplan: $(FLOW_BUILD)/$(PLACED_CHECK_STAGE).odb $(if $(VARIANT),$(FLOW_BUILD)/scan_chains.rpt $(VARIANT_SETTINGS))
+	$(FLOW_ENV) $(if $(VARIANT),CHECK_DB=$< CHAIN_REPORT=$(FLOW_BUILD)/scan_chains.rpt VARIANT_SETTINGS=$(VARIANT_SETTINGS) )$(LAYOUT) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # The ten worst endpoints of each path group, region use and a global route of the placed design.
@@ -229,7 +231,10 @@ $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).clock): $(ABST
 MEASURE_DEF ?= $(FLOW_BUILD)/final.def
 MEASURE_GDS ?= $(FLOW_BUILD)/final.gds
 
-measure: measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal measure_padding measure_cells
+# The cell growth is measured against the level's own synthesis. A variant's cells come from the
+# released layout and its ECO's parts, whose size the variant's sign-off goals bound, so it leaves
+# that measurement out.
+measure: measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal measure_padding $(if $(VARIANT),,measure_cells)
 
 measure_clock: $(MEASURE_DEF)
 	status=0; for corner in slow typ fast; do \

@@ -211,12 +211,9 @@ for {set set 0} {$set < $set_count} {incr set} {
 # MEMBERSHIP
 # As at the floorplan, registers and named cells go by name, and registers outside the sets are
 # common. An unnamed gate goes by the registers and pins that it feeds through other gates: those
-# of one set or result copy alone put it in that region, and any other mix in the common one. The
-# disagreement logs of release 1.1 are common logic, although each observes one set, because they
-# are not voted and are reset from the majority of the three synchronizers. Buffers, inverters and
-# delay cells that repair adds may serve loads in several regions, and diodes stand beside the pin
-# they protect, so these go by their region alone.
-set common_hierarchy {^u_vote_log\d+[./]}
+# of one set or result copy alone put it in that region, and any other mix in the common one.
+# Buffers, inverters and delay cells that repair adds may serve loads in several regions, and
+# diodes stand beside the pin they protect, so these go by their region alone.
 proc cell_kind {master} {
     if {[$master isBlock]} { return block }
     if {[is_filler $master]} { return filler }
@@ -226,7 +223,6 @@ proc cell_kind {master} {
     return logic
 }
 proc region_by_name {name} {
-    if {[regexp $::common_hierarchy $name]} { return common }
     for {set set 0} {$set < $::set_count} {incr set} {
         if {[regexp [format $::result_copy_pattern $set] $name]} { return result$set }
         foreach pattern $::set_hierarchy {
@@ -235,6 +231,121 @@ proc region_by_name {name} {
     }
     return ""
 }
+
+# DISAGREEMENT LOGS
+# Where a variant's settings name the logs (log_instance), the log of set k is judged by the ECO's
+# placement rule. A compare is a log gate whose inputs reach only the set's own copy and vote of
+# one group: the sequencer's state and busy, or the result FIFO control. It stands in the common
+# region, in the column between the band's east end and the copy's box, level with the band for
+# the sequencer and with the box for the result FIFO. The log's registers and its other gates stay
+# in the set's band. Inputs are traced back through the log's gates and through buffers to the
+# registers and voters that they read, and a log that reads another set's copy or vote fails.
+if {[info exists ::env(VARIANT_SETTINGS)]} { source $::env(VARIANT_SETTINGS) }
+set log_pattern [expr {[info exists log_instance] ? "^[string map {%d {(\d+)}} $log_instance]/" : ""}]
+proc log_set {name} {
+    if {$::log_pattern ne "" && [regexp $::log_pattern $name -> set]} { return $set }
+    return ""
+}
+# Names without the database's escapes and the suffix that synthesis gives a register's cell.
+proc plain {name} { regsub {\$.*$} [string map {\\ {}} $name] {} }
+proc log_input_kind {inst set} {
+    set name [plain [$inst getName]]
+    set result_copy [format $::result_copy_pattern $set]
+    if {[cell_kind [$inst getMaster]] eq "register"} {
+        if {[regexp "^u_seq$set/(state_q\\\[|busy\$)" $name]} { return sequencer }
+        if {[regexp "${result_copy}copy_q\\\[" [$inst getName]]} { return result }
+        if {[regexp {^u_seq\d+/(state_q\[|busy$)|^u_result_stream\.g_set\[\d+\]\.copy_q\[} $name]} { return foreign }
+        return other
+    }
+    if {[regexp "^u_seq$set/u_voter/" $name]} { return sequencer }
+    if {[regexp "${result_copy}u_voter/" [$inst getName]]} { return result }
+    if {[regexp {^u_seq\d+/u_voter/|^u_result_stream\.g_set\[\d+\]\.u_voter/} $name]} { return foreign }
+    # The busy vote is formed once for the three sets, from the three busy registers.
+    set registers {}
+    set stack [list $inst]
+    set seen {}
+    while {[llength $stack]} {
+        set gate [lindex $stack end]
+        set stack [lreplace $stack end end]
+        if {[dict exists $seen $gate]} continue
+        dict set seen $gate 1
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} { return other }
+            set source [$driver getInst]
+            switch [cell_kind [$source getMaster]] {
+                register { lappend registers [plain [$source getName]] }
+                logic { lappend stack $source }
+                default { return other }
+            }
+        }
+    }
+    if {[llength $registers] && [llength [lsearch -all -inline -not -regexp $registers {^u_seq\d+/busy$}]] == 0} { return sequencer }
+    return other
+}
+proc log_class {inst set} {
+    set kinds {}
+    set stack [list $inst]
+    set seen {}
+    while {[llength $stack]} {
+        set gate [lindex $stack end]
+        set stack [lreplace $stack end end]
+        if {[dict exists $seen $gate]} continue
+        dict set seen $gate 1
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                dict set kinds other 1
+                continue
+            }
+            set source [$driver getInst]
+            set kind [cell_kind [$source getMaster]]
+            set repair [regexp {^sg13g2_(buf|inv|dlygate)} [[$source getMaster] getName]]
+            if {$kind eq "logic" && ([log_set [$source getName]] eq $set || ($repair && [log_set [$source getName]] eq ""))} {
+                lappend stack $source
+            } elseif {$kind in {register logic}} {
+                dict set kinds [log_input_kind $source $set] 1
+            } else {
+                dict set kinds other 1
+            }
+        }
+    }
+    if {[dict exists $kinds foreign]} { return foreign }
+    if {[dict size $kinds] == 1 && [dict keys $kinds] in {sequencer result}} { return [dict keys $kinds] }
+    return core
+}
+proc region_box {name} {
+    set box [lindex [[$::block findRegion $name] getBoundaries] 0]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc log_column {class set} {
+    lassign [region_box set$set] band_west band_low band_east band_high
+    lassign [region_box result$set] copy_west copy_low copy_east copy_high
+    if {$class eq "sequencer"} { return [list $band_east $band_low $copy_west $band_high] }
+    list $band_east $copy_low $copy_west $copy_high
+}
+set log_counts {}
+set log_expected {}
+set log_faults 0
+if {$log_pattern ne ""} {
+    foreach inst [$block getInsts] {
+        set set [log_set [$inst getName]]
+        if {$set eq ""} continue
+        set kind [cell_kind [$inst getMaster]]
+        set class [expr {$kind eq "register" ? "register" : [log_class $inst $set]}]
+        dict set log_expected $inst [list $set $class]
+        dict incr log_counts "$set $class"
+        if {$class eq "foreign" && [incr log_faults] <= 5} { fail "[$inst getName] of the log of set $set reads another set's copy or vote" }
+    }
+    for {set set 0} {$set < $set_count} {incr set} {
+        foreach class {register sequencer result} {
+            if {![dict exists $log_counts "$set $class"]} { fail "the log of set $set has no [expr {$class eq "register" ? "register" : "$class compare"}]" }
+        }
+    }
+}
+
 set bus_width {}
 foreach term [$partition getMTerms] { dict incr bus_width [regsub {\[\d+\]$} [$term getName] {}] }
 proc partition_pin_region {name} {
@@ -298,18 +409,27 @@ foreach inst [$block getInsts] {
     dict incr members [expr {$own eq "" ? "none" : $own}]
     set expected [region_by_name $name]
     set reason "by name"
-    if {$expected eq "" && $kind eq "register"} {
+    set column {}
+    if {[dict exists $log_expected $inst]} {
+        lassign [dict get $log_expected $inst] set class
+        set expected [expr {$class in {sequencer result} ? "common" : "set$set"}]
+        set reason "log $class"
+        if {$class in {sequencer result}} { set column [log_column $class $set] }
+    } elseif {$expected eq "" && $kind eq "register"} {
         set expected common
     } elseif {$expected eq ""} {
         set found [expr {[dict exists $loads $inst] ? [dict keys [dict get $loads $inst]] : {}}]
         set expected [expr {[llength $found] == 1 ? [lindex $found 0] : "common"}]
         set reason "by its loads"
     }
-    set free [regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]
+    set free [expr {[regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]] && ![dict exists $log_expected $inst]}]
     if {$own ne $expected && !$free} {
         if {[incr strays] <= 5} { fail "$name of region $expected ($reason) is in region '$own'" }
     }
     set box [$inst getBBox]
+    if {[llength $column] && ![inside $box $column] && [incr log_faults] <= 5} {
+        fail "$name, a $class compare of set $set, lies outside the common column beside its set"
+    }
     if {$own ne ""} {
         set within 0
         foreach region [dict get $region_boxes $own] { if {[inside $box $region]} { set within 1 } }
@@ -321,5 +441,12 @@ foreach inst [$block getInsts] {
             if {[overlaps $box $region] && [incr intruders] <= 5} { fail "$name (region '$own') lies in region $name_of_region" }
         }
     }
+}
+if {[dict size $log_counts] && !$log_faults} {
+    set text {}
+    for {set set 0} {$set < $set_count} {incr set} {
+        lappend text "set $set [join [lmap class {register core sequencer result} {format {%d %s} [expr {[dict exists $log_counts "$set $class"] ? [dict get $log_counts "$set $class"] : 0}] $class}] {, }]"
+    }
+    pass "log cells by the ECO's rule ([join $text {; }])"
 }
 if {$strays + $misplaced + $intruders == 0} { pass "set cells in their regions, no other cell in a set region ([join [lmap {key value} $members {list $key $value}] {, }])" }
