@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
 }
 set moved ""
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [$inst isFixed] || [string match u_vote_log* [$inst getName]]} continue
     set box [$inst getBBox]
     set neighbour ""
     set fill {}
@@ -35,9 +35,8 @@ foreach inst [$block getInsts] {
 if {$moved eq ""} { error "no scan flop with a neighbour" }
 puts "padding: $moved"
 
-# LOG CELL AND SET GATE
-# Two gates of set 0 that go by their loads: the first takes a name in the disagreement log of set
-# 1 and stays in set 0's band, the second joins the common region where it stands.
+# SET GATE IN THE COMMON REGION
+# A gate of set 0 that goes by its loads joins the common region where it stands.
 proc named_in_set {name} {
     for {set set 0} {$set < $::set_count} {incr set} {
         if {[regexp [format $::result_copy_pattern $set] $name]} { return 1 }
@@ -45,21 +44,61 @@ proc named_in_set {name} {
     }
     return 0
 }
-set gates {}
+set regrouped ""
 foreach inst [[$block findGroup set0] getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_(s?df|dl[hl]|buf|inv|dlygate|antenna|fill|decap|tie)} $master] || [named_in_set [$inst getName]]} continue
-    lappend gates $inst
-    if {[llength $gates] == 2} break
+    if {[string match u_vote_log* [$inst getName]]} continue
+    set regrouped $inst
+    break
 }
-if {[llength $gates] < 2} { error "fewer than two unnamed gates in set 0" }
-lassign $gates renamed regrouped
-set old_name [$renamed getName]
-$renamed rename "u_vote_log1/$old_name"
-puts "log cell: $old_name renamed [$renamed getName], in region set0"
+if {$regrouped eq ""} { error "no unnamed gate in set 0" }
 [$regrouped getGroup] removeInst $regrouped
 [$block findGroup common] addInst $regrouped
 puts "set gate: [$regrouped getName] moved from region set0 to common"
+
+# LOG CELLS
+# The flag of the log of set 1 moves into the common column beside its band. A sequencer compare of
+# set 0, found as a log gate of the common region level with its band, moves into the band of set 1
+# and joins that region. A result compare of set 2, a log gate of the common region level with its
+# copy's box, moves up the column until it is level with the band instead.
+proc box_of {name} {
+    set box [lindex [[$::block findRegion $name] getBoundaries] 0]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc move_to {inst group x y} {
+    if {[[$inst getGroup] getName] ne $group} {
+        [$inst getGroup] removeInst $inst
+        [$::block findGroup $group] addInst $inst
+    }
+    $inst setLocation $x $y
+}
+proc log_gate_level_with {set region} {
+    lassign [box_of $region] x_low y_low x_high y_high
+    foreach inst [$::block getInsts] {
+        if {![string match u_vote_log$set/* [$inst getName]] || [regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        if {[[$inst getGroup] getName] eq "common" && [$box yMin] >= $y_low && [$box yMax] <= $y_high} { return $inst }
+    }
+    error "no log gate of set $set in the common region level with $region"
+}
+set micron [$block getDefUnits]
+set flag ""
+foreach inst [$block getInsts] { if {[string match {u_vote_log1/flag_q*} [$inst getName]]} { set flag $inst } }
+if {$flag eq ""} { error "no register u_vote_log1/flag_q" }
+lassign [box_of set1] x_low y_low x_high y_high
+move_to $flag common [expr {$x_high + 2 * $micron}] $y_low
+puts "log register: u_vote_log1/flag_q moved from region set1 into the common column"
+
+set compare [log_gate_level_with 0 set0]
+lassign [box_of set1] x_low y_low x_high y_high
+move_to $compare set1 [expr {($x_low + $x_high) / 2}] $y_low
+puts "sequencer compare: [$compare getName] moved into region set1"
+
+set compare [log_gate_level_with 2 result2]
+lassign [box_of set2] x_low y_low x_high y_high
+move_to $compare common [expr {$x_high + 2 * $micron}] $y_low
+puts "result compare: [$compare getName] moved level with the band of set 2"
 
 # SIGNAL WIRE ON TOPMETAL1
 # A net without wire gets a 10 um TopMetal1 segment at the die centre.
