@@ -63,12 +63,18 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: flat_timing result_stream_timing path_groups path_groups_bad reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
 .PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: measure_cells_bad
-.PHONY: check_floorplan_variant_bad
+.PHONY: check_floorplan_variant_bad scan_shift_variant_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
+ifeq ($(VARIANT),)
 checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
     measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad
+else
+# A variant shares the released partition, its RTL checks and its hand-off checks with release
+# 1.0, whose bad inputs cover them. Its own are those of the checks that read its layout.
+checks_bad: check_floorplan_variant_bad scan_shift_variant_bad result_stream_timing_bad measure_clock_top_bad
+endif
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
@@ -141,6 +147,20 @@ scan_shift_bad: $(PARTITION_NETLIST) $(SHIFT_CELL_MODELS) $(PARTITION_BUILD)/sca
 	    +lengths=$(SCAN_BAD_DIR)/lengths.hex,$(CHECK_SEED),$(SCAN_BAD_DIR)/sim.log); \
 	    $(call check_rejects,SCAN SHIFT,$(SCAN_BAD_DIR)/sim.log,two scan inputs exchanged)
 
+# A copy of a variant's top netlist in which the first new flop of the log of set 1 leaves its
+# chain, the next flop's scan input joined to the net ahead of it. The chain is then one flop
+# shorter than the stitching report gives.
+SCAN_VARIANT_BAD_DIR := $(CHECKS_DIR)/scan_shift_variant_bad
+
+scan_shift_variant_bad: $(ENGINE_NETLIST) $(PARTITION_NETLIST) $(SHIFT_CELL_MODELS) $(PARTITION_BUILD)/scan_chains.rpt $(ENGINE_BUILD)/scan_chains.rpt
+	mkdir -p $(SCAN_VARIANT_BAD_DIR)
+	python3 tests/bypass_scan_flop.py $(ENGINE_NETLIST) $(SCAN_VARIANT_BAD_DIR)/bypassed.v u_vote_log1/
+	for partition in 0 1 2 3; do $(call chain_lengths,$(PARTITION_BUILD)/scan_chains.rpt); done > $(SCAN_VARIANT_BAD_DIR)/lengths.hex
+	$(call chain_lengths,$(ENGINE_BUILD)/scan_chains.rpt) >> $(SCAN_VARIANT_BAD_DIR)/lengths.hex
+	$(call simulate,scan_engine_tb,$(SCAN_VARIANT_BAD_DIR)/bypassed.v $(PARTITION_NETLIST) tests/scan_shift_checker.sv tests/scan_engine_tb.sv,$(SRAM_MODELS) $(SHIFT_CELL_MODELS), \
+	    +lengths=$(SCAN_VARIANT_BAD_DIR)/lengths.hex,$(CHECK_SEED),$(SCAN_VARIANT_BAD_DIR)/sim.log); \
+	    $(call check_rejects,SCAN SHIFT,$(SCAN_VARIANT_BAD_DIR)/sim.log,a new flop taken out of its chain)
+
 # FLAT TIMING
 # The script names the routed netlists and parasitics that it lacks and fails. Its defaults are
 # the released files, so a variant names its own top.
@@ -208,14 +228,14 @@ result_stream_timing_bad: $(ENGINE_BUILD)/final.v
 	mkdir -p $(RESULT_BAD_DIR)
 	sed -E 's/^( *)sg13g2_dlygate4sd[0-9]_1( core_clk_delay[0-9]* )/\1sg13g2_buf_2\2/' $< > $(RESULT_BAD_DIR)/early_tree.v
 	! cmp -s $< $(RESULT_BAD_DIR)/early_tree.v
-	TOP_NETLIST=$(RESULT_BAD_DIR)/early_tree.v REPORT=$(RESULT_BAD_DIR)/early_tree.rpt \
+	$(VARIANT_TOP_FILES)TOP_NETLIST=$(RESULT_BAD_DIR)/early_tree.v REPORT=$(RESULT_BAD_DIR)/early_tree.rpt \
 	    $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_BAD_DIR)/early_tree.log 2>&1; \
 	    $(call result_stream_lines,$(RESULT_BAD_DIR)/early_tree.log); \
 	    if grep -q '^FAIL result stream timing: negative slack' $(RESULT_BAD_DIR)/early_tree.log; then \
 	        echo "bad input rejected: core tree without its root delay"; \
 	    else echo "FAIL bad input not rejected: core tree without its root delay"; exit 1; fi
 	{ cat constraints/conv_engine/func.sdc; echo 'set ::sta_crpr_enabled 0'; } > $(RESULT_BAD_DIR)/no_removal.sdc
-	CONSTRAINTS=$(RESULT_BAD_DIR)/no_removal.sdc REPORT=$(RESULT_BAD_DIR)/no_removal.rpt \
+	$(VARIANT_TOP_FILES)CONSTRAINTS=$(RESULT_BAD_DIR)/no_removal.sdc REPORT=$(RESULT_BAD_DIR)/no_removal.rpt \
 	    $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_BAD_DIR)/no_removal.log 2>&1; \
 	    $(call result_stream_lines,$(RESULT_BAD_DIR)/no_removal.log); \
 	    if grep -q '^FAIL result stream timing: common-path pessimism removal is off' $(RESULT_BAD_DIR)/no_removal.log; then \
@@ -228,7 +248,7 @@ result_stream_timing_bad: $(ENGINE_BUILD)/final.v
 # configuration of a level (NAME_ecoN) expects the level's groups.
 PATH_GROUPS_DIR := $(CHECKS_DIR)/path_groups
 PATH_GROUPS_RUNS ?= $(SIGNOFF_OUT)
-PATH_GROUPS_LEVELS ?= conv_partition conv_engine
+PATH_GROUPS_LEVELS ?= $(if $(VARIANT),$(ENGINE_NAME),conv_partition conv_engine)
 PATH_GROUPS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PATH_GROUPS_COMMON := registers,inputs,outputs,asynchronous,scan
 PATH_GROUPS_conv_partition := $(foreach mode,func shift,$(foreach check,setup hold,$(mode):$(check):$(PATH_GROUPS_COMMON)))
