@@ -22,7 +22,7 @@ help:
 	@echo "make partition / top    a level through placement"
 	@echo "make early              constraints and taps of both placed levels"
 	@echo "make signoff            every level from a clean checkout, then the sign-off"
-	@echo "make checks_eco1        own checks, checks and variant bad input of the top's ECO layout"
+	@echo "make checks_eco1        own checks, checks and bad inputs of the top's ECO layout"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF, SDC and pin tables of the block"
 	@echo "make pin_tables         pin tables of the final DEFs into doc/integration.rst"
 	@echo "make pin_tables_check   fails where those tables differ from the final DEFs"
@@ -94,28 +94,36 @@ signoff-top: signoff-partition
 	$(TOP_FLOW) -k $(OWN_CHECKS) || echo "conv_engine own checks" >> $(OWN_FAILED)
 	$(SIGNOFF) run signoff/conv_engine.toml --out $(SIGNOFF_OUT)/conv_engine
 
-# Flat timing, the reset X check and the scan shift, then each own check on its bad input
+# RELEASE 1.1
+# The top's ECO layout, a variant of its level, on the released partition. Its synthesized netlist
+# is the resynthesized RTL that the variant's sign-off proves the layout against.
+ECO_VARIANT := eco1
+ECO_NAME := conv_engine_$(ECO_VARIANT)
+ECO_FLOW = $(TOP_FLOW) VARIANT=$(ECO_VARIANT)
+
+# After both levels, the ECO layout is built, checked and signed off. A failure of the variant is
+# listed and does not stop the run, so that release 1.0's checks still follow. Flat timing, the
+# reset X check, the scan shift and each own check on its bad input then run for both top layouts.
 signoff: signoff-top
+	$(ECO_FLOW) synth layout || echo "$(ECO_NAME) layout" >> $(OWN_FAILED)
+	$(ECO_FLOW) -k $(OWN_CHECKS) || echo "$(ECO_NAME) own checks" >> $(OWN_FAILED)
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --out $(SIGNOFF_OUT)/$(ECO_NAME) || echo "$(ECO_NAME) sign-off" >> $(OWN_FAILED)
 	$(MAKE) --no-print-directory -k checks || echo "checks" >> $(OWN_FAILED)
 	$(MAKE) --no-print-directory -k checks_bad || echo "bad inputs" >> $(OWN_FAILED)
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) -k checks || echo "$(ECO_NAME) checks" >> $(OWN_FAILED)
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) -k checks_bad || echo "$(ECO_NAME) bad inputs" >> $(OWN_FAILED)
 	@if [ -s $(OWN_FAILED) ]; then echo "FAIL own checks failed:"; cat $(OWN_FAILED); exit 1; fi
 	@echo "pass every own check and every bad input"
 
-# RELEASE 1.1
-# The top's ECO layout, a variant of its level, with the released partition: the variant's own
-# checks and measurements, the checks above on its netlists, and the bad input of the floorplan
-# check that reads its routed stage. The checks run at the partition's level, as make checks does,
-# so that the variant's synthesized netlist is read as its ECO left it. Every part runs, and the
-# target fails at the end if one failed.
-ECO_VARIANT := eco1
-
+# The same checks of the ECO layout alone, on the layouts and sign-off run at hand. Every part runs,
+# and the target fails at the end if one failed.
 checks_eco1:
 	failed=""; \
-	$(TOP_FLOW) VARIANT=$(ECO_VARIANT) -k $(OWN_CHECKS) || failed="$$failed own checks,"; \
-	$(PARTITION_FLOW) VARIANT=$(ECO_VARIANT) -k checks || failed="$$failed checks,"; \
-	$(TOP_FLOW) VARIANT=$(ECO_VARIANT) check_floorplan_variant_bad || failed="$$failed bad input,"; \
-	if [ -n "$$failed" ]; then echo "FAIL $(ECO_VARIANT):$${failed%,}"; exit 1; fi; \
-	echo "pass every own check, check and bad input of $(ECO_VARIANT)"
+	$(ECO_FLOW) -k $(OWN_CHECKS) || failed="$$failed own checks,"; \
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) -k checks || failed="$$failed checks,"; \
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) -k checks_bad || failed="$$failed bad inputs,"; \
+	if [ -n "$$failed" ]; then echo "FAIL $(ECO_NAME):$${failed%,}"; exit 1; fi; \
+	echo "pass every own check, check and bad input of $(ECO_NAME)"
 
 # HAND-OFF VIEWS
 # Every view is made from the routed databases by the committed scripts, in a folder made anew.
