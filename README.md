@@ -162,12 +162,12 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the documents through docutils, lock, design, bench and mutants at both levels, the partition through placement with equivalence, floorplan and voter checks, and the early constraint checks of both levels |
+| `make ci` | the test command: the documents through docutils, lock, design, bench and mutants at both levels and of release 1.1's top, the partition through placement with equivalence, floorplan and voter checks, and the early constraint checks of both levels |
 | `make docs` | every reStructuredText file under `doc/` and `runs/` through docutils, a warning failing its file |
 | `make partition`, `make top` | a level through placement, with its picture |
-| `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, flat timing, the result stream against the neighbours' clock, the reset X check, the scan shift, the worst path of each group and every check's bad input |
+| `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, the top's release 1.1 ECO layout with its own checks and sign-off, and for both top layouts flat timing, the result stream against the neighbours' clock, the reset X check, the scan shift, the worst path of each group and every check's bad input |
 | `make path_groups` | the worst path of each group at both levels, read from the whole sign-off runs under `build/signoff` (`PATH_GROUPS_RUNS` names another folder, `PATH_GROUPS_LEVELS` other runs) |
-| `make checks_eco1` | release 1.1: the top's ECO layout (variant `eco1`, build folder `build/flow/conv_engine_eco1`) through its own checks and measurements, then the reset X checks, scan shift, flat timing and result stream timing on its netlists with the released partition, and the bad input of its floorplan check; `VARIANT=eco1` does the same for a single target |
+| `make checks_eco1` | release 1.1: the top's ECO layout (variant `eco1`, build folder `build/flow/conv_engine_eco1`) through its own checks and measurements, then the reset X checks, scan shift, flat timing, result stream timing and path groups on its netlists with the released partition, and its bad inputs; `VARIANT=eco1` does the same for a single target |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the block under `build/handoff`, with a manifest and the rule reports |
 | `make unit_cells` | cells of each top-level unit, from a synthesis that keeps the units apart |
 | `make bench` | the testbench at both levels through the sign-off command |
