@@ -253,12 +253,12 @@ proc log_input_kind {inst set} {
     set result_copy [format $::result_copy_pattern $set]
     if {[cell_kind [$inst getMaster]] eq "register"} {
         if {[regexp "^u_seq$set/(state_q\\\[|busy\$)" $name]} { return sequencer }
-        if {[regexp "${result_copy}copy_q\\\[" [$inst getName]]} { return result }
+        if {[regexp "${result_copy}copy_q\\\[" $name]} { return result }
         if {[regexp {^u_seq\d+/(state_q\[|busy$)|^u_result_stream\.g_set\[\d+\]\.copy_q\[} $name]} { return foreign }
         return other
     }
     if {[regexp "^u_seq$set/u_voter/" $name]} { return sequencer }
-    if {[regexp "${result_copy}u_voter/" [$inst getName]]} { return result }
+    if {[regexp "${result_copy}u_voter/" $name]} { return result }
     if {[regexp {^u_seq\d+/u_voter/|^u_result_stream\.g_set\[\d+\]\.u_voter/} $name]} { return foreign }
     # The busy vote is formed once for the three sets, from the three busy registers.
     set registers {}
@@ -320,14 +320,18 @@ proc region_box {name} {
     set box [lindex [[$::block findRegion $name] getBoundaries] 0]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-proc log_column {class set} {
+# Where the settings put the result compares into the copy's box instead, they belong to its region.
+proc log_place {class set} {
+    if {$class eq "result" && [info exists ::compare_region] && [dict get $::compare_region result] eq "box"} { return [list result$set {}] }
     lassign [region_box set$set] band_west band_low band_east band_high
     lassign [region_box result$set] copy_west copy_low copy_east copy_high
-    if {$class eq "sequencer"} { return [list $band_east $band_low $copy_west $band_high] }
-    list $band_east $copy_low $copy_west $copy_high
+    if {$class eq "sequencer"} { return [list common [list $band_east $band_low $copy_west $band_high]] }
+    list common [list $band_east $copy_low $copy_west $copy_high]
 }
 set log_counts {}
 set log_expected {}
+set log_off {}
+set log_example {}
 set log_faults 0
 if {$log_pattern ne ""} {
     foreach inst [$block getInsts] {
@@ -412,9 +416,9 @@ foreach inst [$block getInsts] {
     set column {}
     if {[dict exists $log_expected $inst]} {
         lassign [dict get $log_expected $inst] set class
-        set expected [expr {$class in {sequencer result} ? "common" : "set$set"}]
+        set expected set$set
         set reason "log $class"
-        if {$class in {sequencer result}} { set column [log_column $class $set] }
+        if {$class in {sequencer result}} { lassign [log_place $class $set] expected column }
     } elseif {$expected eq "" && $kind eq "register"} {
         set expected common
     } elseif {$expected eq ""} {
@@ -422,13 +426,16 @@ foreach inst [$block getInsts] {
         set expected [expr {[llength $found] == 1 ? [lindex $found 0] : "common"}]
         set reason "by its loads"
     }
-    set free [expr {[regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]] && ![dict exists $log_expected $inst]}]
-    if {$own ne $expected && !$free} {
-        if {[incr strays] <= 5} { fail "$name of region $expected ($reason) is in region '$own'" }
-    }
     set box [$inst getBBox]
-    if {[llength $column] && ![inside $box $column] && [incr log_faults] <= 5} {
-        fail "$name, a $class compare of set $set, lies outside the common column beside its set"
+    if {[dict exists $log_expected $inst]} {
+        # Log cells are reported by set and class below.
+        if {$own ne $expected} { incr strays }
+        if {$own ne $expected || ([llength $column] && ![inside $box $column])} {
+            if {![dict exists $log_off "$set $class"]} { dict set log_example "$set $class" "$name (region '$own')" }
+            dict incr log_off "$set $class"
+        }
+    } elseif {$own ne $expected && ![regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]} {
+        if {[incr strays] <= 5} { fail "$name of region $expected ($reason) is in region '$own'" }
     }
     if {$own ne ""} {
         set within 0
@@ -442,11 +449,18 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[dict size $log_counts] && !$log_faults} {
+dict for {key count} $log_off {
+    lassign $key set class
+    lassign [log_place $class $set] region column
+    set place [expr {$class in {register core foreign} ? "its band (region set$set)" : [llength $column] ? "the common column level with [expr {$class eq "sequencer" ? "band set$set" : "box result$set"}]" : "box result$set"}]
+    set kind [expr {$class eq "register" ? "registers" : $class in {core foreign} ? "$class gates" : "$class compares"}]
+    fail "log of set $set: $count of [dict get $log_counts $key] $kind away from $place, such as [dict get $log_example $key]"
+}
+if {[dict size $log_counts] && ![dict size $log_off] && !$log_faults} {
     set text {}
     for {set set 0} {$set < $set_count} {incr set} {
         lappend text "set $set [join [lmap class {register core sequencer result} {format {%d %s} [expr {[dict exists $log_counts "$set $class"] ? [dict get $log_counts "$set $class"] : 0}] $class}] {, }]"
     }
-    pass "log cells by the ECO's rule ([join $text {; }])"
+    pass "log cells at the ECO's places ([join $text {; }])"
 }
 if {$strays + $misplaced + $intruders == 0} { pass "set cells in their regions, no other cell in a set region ([join [lmap {key value} $members {list $key $value}] {, }])" }
