@@ -343,8 +343,8 @@ check_floorplan_variant_bad: $(ENGINE_BUILD)/$(VARIANT_STAGE).odb $(ENGINE_BUILD
 	! cmp -s $(ENGINE_BUILD)/scan_chains.rpt $(VARIANT_FLOORPLAN_BAD_DIR)/scan_chains.rpt
 	$(call layout_check,conv_engine VARIANT=$(VARIANT),$(VARIANT_FLOORPLAN_BAD_DIR),-o $(VARIANT_FLOORPLAN_BAD_DIR)/$(VARIANT_STAGE).odb check_floorplan); \
 	    $(call layout_rejects,$(VARIANT_FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'by its loads' \
-	        'of region set1 (log register)' '(log sequencer) is in region .set1' 'sequencer compare of set 0. lies outside' \
-	        'result compare of set 2. lies outside' 'signal shapes above Metal5' 'stitching report gives',seven faults of a routed variant)
+	        'log of set 1: .* registers away' 'log of set 0: .* sequencer compares away' 'log of set 2: .* result compares away' \
+	        'signal shapes above Metal5' 'stitching report gives',seven faults of a routed variant)
 
 # PADDING ON THE FINAL LAYOUT
 # A copy of the routed partition's DEF with one scan flop moved against its neighbour.

@@ -59,28 +59,38 @@ puts "set gate: [$regrouped getName] moved from region set0 to common"
 
 # LOG CELLS
 # The flag of the log of set 1 moves into the common column beside its band. A sequencer compare of
-# set 0, found as a log gate of the common region level with its band, moves into the band of set 1
-# and joins that region. A result compare of set 2, a log gate of the common region level with its
-# copy's box, moves up the column until it is level with the band instead.
+# set 0 moves into the band of set 1 and joins that region. A result compare of set 2 moves into the
+# common region level with its band, away from its copy's box. A compare is taken at the first level
+# of its log: a gate whose inputs come straight from the set's copy or voter, or through a buffer.
 proc box_of {name} {
     set box [lindex [[$::block findRegion $name] getBoundaries] 0]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 proc move_to {inst group x y} {
-    if {[[$inst getGroup] getName] ne $group} {
-        [$inst getGroup] removeInst $inst
-        [$::block findGroup $group] addInst $inst
-    }
+    if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+    [$::block findGroup $group] addInst $inst
     $inst setLocation $x $y
 }
-proc log_gate_level_with {set region} {
-    lassign [box_of $region] x_low y_low x_high y_high
+proc source_name {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [source_name [$inst findITerm A]] }
+    string map {\\ {}} [$inst getName]
+}
+proc first_compare {set pattern} {
     foreach inst [$::block getInsts] {
         if {![string match u_vote_log$set/* [$inst getName]] || [regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        if {[[$inst getGroup] getName] eq "common" && [$box yMin] >= $y_low && [$box yMax] <= $y_high} { return $inst }
+        set inputs 0
+        set matched 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            incr inputs
+            if {[regexp $pattern [source_name $iterm]]} { incr matched }
+        }
+        if {$inputs && $matched == $inputs} { return $inst }
     }
-    error "no log gate of set $set in the common region level with $region"
+    error "no compare of the log of set $set reads only $pattern"
 }
 set micron [$block getDefUnits]
 set flag ""
@@ -88,17 +98,17 @@ foreach inst [$block getInsts] { if {[string match {u_vote_log1/flag_q*} [$inst 
 if {$flag eq ""} { error "no register u_vote_log1/flag_q" }
 lassign [box_of set1] x_low y_low x_high y_high
 move_to $flag common [expr {$x_high + 2 * $micron}] $y_low
-puts "log register: u_vote_log1/flag_q moved from region set1 into the common column"
+puts "log register: u_vote_log1/flag_q moved from its band into the common column"
 
-set compare [log_gate_level_with 0 set0]
+set compare [first_compare 0 {^u_seq0/}]
 lassign [box_of set1] x_low y_low x_high y_high
 move_to $compare set1 [expr {($x_low + $x_high) / 2}] $y_low
 puts "sequencer compare: [$compare getName] moved into region set1"
 
-set compare [log_gate_level_with 2 result2]
+set compare [first_compare 2 {^u_result_stream\.g_set\[2\]\.}]
 lassign [box_of set2] x_low y_low x_high y_high
 move_to $compare common [expr {$x_high + 2 * $micron}] $y_low
-puts "result compare: [$compare getName] moved level with the band of set 2"
+puts "result compare: [$compare getName] moved into the common region level with the band of set 2"
 
 # SIGNAL WIRE ON TOPMETAL1
 # A net without wire gets a 10 um TopMetal1 segment at the die centre.
