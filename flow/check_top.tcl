@@ -235,11 +235,12 @@ proc region_by_name {name} {
 # DISAGREEMENT LOGS
 # Where a variant's settings name the logs (log_instance), the log of set k is judged by the ECO's
 # placement rule. A compare is a log gate whose inputs reach only the set's own copy and vote of
-# one group: the sequencer's state and busy, or the result FIFO control. It stands in the common
-# region, in the column between the band's east end and the copy's box, level with the band for
-# the sequencer and with the box for the result FIFO. The log's registers and its other gates stay
-# in the set's band. Inputs are traced back through the log's gates and through buffers to the
-# registers and voters that they read, and a log that reads another set's copy or vote fails.
+# one group: the sequencer's state and busy, or the result FIFO control. Sequencer compares stand in
+# the set's band and result compares in the copy's box. The log's registers and its other gates
+# (the count and the last OR gates) stand in the common region, in the column between the band's
+# east edge and the copy's box, level with the band. Inputs are traced back through the log's gates
+# and through buffers to the registers and voters that they read, and a log that reads another
+# set's copy or vote fails.
 if {[info exists ::env(VARIANT_SETTINGS)]} { source $::env(VARIANT_SETTINGS) }
 set log_pattern [expr {[info exists log_instance] ? "^[string map {%d {(\d+)}} $log_instance]/" : ""}]
 proc log_set {name} {
@@ -320,17 +321,24 @@ proc region_box {name} {
     set box [lindex [[$::block findRegion $name] getBoundaries] 0]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-# Where the settings put the result compares into the copy's box instead, they belong to its region.
+# How far a cell's box reaches out of a box, in database units.
+proc overhang {box region} {
+    lassign $region x_low y_low x_high y_high
+    expr {max(0, $x_low - [$box xMin], [$box xMax] - $x_high, $y_low - [$box yMin], [$box yMax] - $y_high)}
+}
 proc log_place {class set} {
-    if {$class eq "result" && [info exists ::compare_region] && [dict get $::compare_region result] eq "box"} { return [list result$set {}] }
+    switch -- $class {
+        sequencer { return [list set$set {}] }
+        result { return [list result$set {}] }
+    }
     lassign [region_box set$set] band_west band_low band_east band_high
-    lassign [region_box result$set] copy_west copy_low copy_east copy_high
-    if {$class eq "sequencer"} { return [list common [list $band_east $band_low $copy_west $band_high]] }
-    list common [list $band_east $copy_low $copy_west $copy_high]
+    lassign [region_box result$set] copy_west
+    list common [list $band_east $band_low $copy_west $band_high]
 }
 set log_counts {}
 set log_expected {}
 set log_off {}
+set log_out {}
 set log_example {}
 set log_faults 0
 if {$log_pattern ne ""} {
@@ -416,9 +424,8 @@ foreach inst [$block getInsts] {
     set column {}
     if {[dict exists $log_expected $inst]} {
         lassign [dict get $log_expected $inst] set class
-        set expected set$set
         set reason "log $class"
-        if {$class in {sequencer result}} { lassign [log_place $class $set] expected column }
+        lassign [log_place $class $set] expected column
     } elseif {$expected eq "" && $kind eq "register"} {
         set expected common
     } elseif {$expected eq ""} {
@@ -431,7 +438,11 @@ foreach inst [$block getInsts] {
         # Log cells are reported by set and class below.
         if {$own ne $expected} { incr strays }
         if {$own ne $expected || ([llength $column] && ![inside $box $column])} {
-            if {![dict exists $log_off "$set $class"]} { dict set log_example "$set $class" "$name (region '$own')" }
+            set out [expr {[llength $column] ? [um [overhang $box $column]] : 0.0}]
+            if {![dict exists $log_off "$set $class"] || $out > [dict get $log_out "$set $class"]} {
+                dict set log_example "$set $class" "$name (region '$own'[expr {$out > 0 ? [format {, %.2f um out} $out] : ""}])"
+                dict set log_out "$set $class" $out
+            }
             dict incr log_off "$set $class"
         }
     } elseif {$own ne $expected && ![regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]} {
@@ -451,10 +462,10 @@ foreach inst [$block getInsts] {
 }
 dict for {key count} $log_off {
     lassign $key set class
-    lassign [log_place $class $set] region column
-    set place [expr {$class in {register core foreign} ? "its band (region set$set)" : [llength $column] ? "the common column level with [expr {$class eq "sequencer" ? "band set$set" : "box result$set"}]" : "box result$set"}]
+    set place [dict get {register "the common column level with band" core "the common column level with band" foreign "the common column level with band" sequencer "band" result "box"} $class]
+    set place "$place [expr {$class eq "result" ? "result$set" : "set$set"}]"
     set kind [expr {$class eq "register" ? "registers" : $class in {core foreign} ? "$class gates" : "$class compares"}]
-    fail "log of set $set: $count of [dict get $log_counts $key] $kind away from $place, such as [dict get $log_example $key]"
+    fail "log of set $set: $count of [dict get $log_counts $key] $kind away from $place, farthest [dict get $log_example $key]"
 }
 if {[dict size $log_counts] && ![dict size $log_off] && !$log_faults} {
     set text {}
@@ -463,4 +474,66 @@ if {[dict size $log_counts] && ![dict size $log_off] && !$log_faults} {
     }
     pass "log cells at the ECO's places ([join $text {; }])"
 }
+
+# Each sequencer compare that reads a vote stands at that vote's driver, found through the buffers
+# and inverter pairs that carry the vote to it, or at the nearest point of the band where the vote
+# lies outside it (the busy vote). The bound is the width of the columns along which the ECO hands
+# the bits to the compares.
+proc vote_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set inner [[$inst findITerm A] getNet]
+            set inner_driver [$inner getFirstOutput]
+            if {$inner_driver ne "NULL" && [string match sg13g2_inv_* [[[$inner_driver getInst] getMaster] getName]]} {
+                set net [[[$inner_driver getInst] findITerm A] getNet]
+                continue
+            }
+        }
+        return $inst
+    }
+}
+set vote_distances {}
+if {[dict size $log_counts]} {
+    if {![info exists compare_column_width]} {
+        fail "the variant's settings give no compare column width to bound the compares' distance from their votes"
+        set compare_column_width 0.0
+    }
+    dict for {inst entry} $log_expected {
+        lassign $entry set class
+        if {$class ne "sequencer"} continue
+        lassign [$inst getLocation] x y
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set root [vote_root [$iterm getNet]]
+            if {$root eq "" || [log_set [$root getName]] ne "" || [cell_kind [$root getMaster]] ne "logic"} continue
+            lassign [$root getLocation] root_x root_y
+            lassign [region_box set$set] band_west band_low band_east band_high
+            set root_x [expr {min(max($root_x, $band_west), $band_east)}]
+            set root_y [expr {min(max($root_y, $band_low), $band_high)}]
+            dict lappend vote_distances $set [list [um [expr {abs($x - $root_x) + abs($y - $root_y)}]] [$inst getName] [$root getName]]
+        }
+    }
+}
+for {set set 0} {$set < $set_count && [dict size $log_counts]} {incr set} {
+    if {![dict exists $vote_distances $set]} {
+        fail "log of set $set: no sequencer compare reads a vote"
+        continue
+    }
+    set distances [lsort -real -decreasing -index 0 [dict get $vote_distances $set]]
+    lassign [lindex $distances 0] worst name root
+    set far 0
+    foreach entry $distances { if {[lindex $entry 0] > $compare_column_width} { incr far } }
+    set text [format "log of set %d: %d sequencer compares read a vote, farthest %.1f um from it (%s, vote %s), bound %.1f um" \
+        $set [llength $distances] $worst $name $root $compare_column_width]
+    if {$far} { fail "$text, $far beyond" } else { pass $text }
+}
+
 if {$strays + $misplaced + $intruders == 0} { pass "set cells in their regions, no other cell in a set region ([join [lmap {key value} $members {list $key $value}] {, }])" }
