@@ -327,10 +327,12 @@ check_floorplan_bad: $(PARTITION_BUILD)/6_place.odb
 # FLOORPLAN OF A VARIANT
 # Run with VARIANT. The floorplan check reads the variant's routed stage, where fill stands in the
 # padding sites and the regions, and holds its chains to its stitching report. A copy of that stage
-# gets six faults: a scan flop moved against its neighbour, a gate of set 0 put into the common
-# region, the flag of the log of set 1 moved out of its band into the common column, a sequencer
-# compare of set 0 moved into the band of set 1, a result compare of set 2 moved level with its
-# band, and a TopMetal1 signal wire. A copy of the report gives chain 33 one flop more.
+# gets nine faults: a scan flop moved against its neighbour, a gate of set 0 put into the common
+# region, the flag of the log of set 1 moved from the common column into its band, the flag of set
+# 0 moved down the column level with its copy's box, a sequencer compare of set 0 moved into the
+# band of set 1, a result compare of set 2 moved out of its copy's box level with its band, a
+# compare of set 2 moved to the far corner of its band from its vote, a patch gate of set 2 put into
+# the common region, and a TopMetal1 signal wire. A copy of the report gives chain 33 one flop more.
 VARIANT_FLOORPLAN_BAD_DIR := $(CHECKS_DIR)/check_floorplan_variant_bad
 
 check_floorplan_variant_bad: $(ENGINE_BUILD)/$(VARIANT_STAGE).odb $(ENGINE_BUILD)/scan_chains.rpt
@@ -338,13 +340,14 @@ check_floorplan_variant_bad: $(ENGINE_BUILD)/$(VARIANT_STAGE).odb $(ENGINE_BUILD
 	LEVEL=conv_engine BUILD_DIR=$(VARIANT_FLOORPLAN_BAD_DIR) STAGE_DB=$< BAD_DB=$(VARIANT_FLOORPLAN_BAD_DIR)/$(VARIANT_STAGE).odb \
 	    $(LAYOUT) tests/variant_floorplan_faults.tcl > $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log 2>&1 \
 	    || { tail -5 $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log; exit 1; }
-	grep -E '^(padding|set gate|log register|sequencer compare|result compare|TopMetal1):' $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log
+	grep -E '^(padding|set gate|log register|sequencer compare|result compare|vote compare|patch gate|TopMetal1):' $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log
 	awk '$$1 == "chain" && $$2 == 33 {$$3 = $$3 + 1} {print}' $(ENGINE_BUILD)/scan_chains.rpt > $(VARIANT_FLOORPLAN_BAD_DIR)/scan_chains.rpt
 	! cmp -s $(ENGINE_BUILD)/scan_chains.rpt $(VARIANT_FLOORPLAN_BAD_DIR)/scan_chains.rpt
 	$(call layout_check,conv_engine VARIANT=$(VARIANT),$(VARIANT_FLOORPLAN_BAD_DIR),-o $(VARIANT_FLOORPLAN_BAD_DIR)/$(VARIANT_STAGE).odb check_floorplan); \
-	    $(call layout_rejects,$(VARIANT_FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'by its loads' \
-	        'log of set 1: .* registers away' 'log of set 0: .* sequencer compares away' 'log of set 2: .* result compares away' \
-	        'signal shapes above Metal5' 'stitching report gives',seven faults of a routed variant)
+	    $(call layout_rejects,$(VARIANT_FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'of region set0 (by its loads)' \
+	        'log of set 1: .* registers away' 'log of set 0: .* registers away' 'log of set 0: .* sequencer compares away' \
+	        'log of set 2: .* result compares away' 'log of set 2: .* read a vote.* beyond' 'eco1_glue/.* of region set2 (by its loads)' \
+	        'signal shapes above Metal5' 'stitching report gives',ten faults of a routed variant)
 
 # PADDING ON THE FINAL LAYOUT
 # A copy of the routed partition's DEF with one scan flop moved against its neighbour.

@@ -58,10 +58,12 @@ if {$regrouped eq ""} { error "no unnamed gate in set 0" }
 puts "set gate: [$regrouped getName] moved from region set0 to common"
 
 # LOG CELLS
-# The flag of the log of set 1 moves into the common column beside its band. A sequencer compare of
-# set 0 moves into the band of set 1 and joins that region. A result compare of set 2 moves into the
-# common region level with its band, away from its copy's box. A compare is taken at the first level
-# of its log: a gate whose inputs come straight from the set's copy or voter, or through a buffer.
+# The flag of the log of set 1 moves from the common column into its band, and the flag of set 0
+# down the column, level with its copy's box instead of its band. A sequencer compare of set
+# 0 moves into the band of set 1 and joins that region. A result compare of set 2 moves from its
+# copy's box into the common column level with its band. A compare of set 2 that reads a vote moves
+# to the corner of its band farthest from that vote. A compare is taken at the first level of its
+# log: a gate whose inputs come straight from the set's copy or voter, or through a buffer.
 proc box_of {name} {
     set box [lindex [[$::block findRegion $name] getBoundaries] 0]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -71,12 +73,16 @@ proc move_to {inst group x y} {
     [$::block findGroup $group] addInst $inst
     $inst setLocation $x $y
 }
-proc source_name {iterm} {
+proc source_inst {iterm} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [source_name [$inst findITerm A]] }
-    string map {\\ {}} [$inst getName]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [source_inst [$inst findITerm A]] }
+    return $inst
+}
+proc source_name {iterm} {
+    set inst [source_inst $iterm]
+    expr {$inst eq "" ? "" : [string map {\\ {}} [$inst getName]]}
 }
 proc first_compare {set pattern} {
     foreach inst [$::block getInsts] {
@@ -92,13 +98,21 @@ proc first_compare {set pattern} {
     }
     error "no compare of the log of set $set reads only $pattern"
 }
+proc flag_of {set} {
+    foreach inst [$::block getInsts] { if {[string match "u_vote_log$set/flag_q*" [$inst getName]]} { return $inst } }
+    error "no register u_vote_log$set/flag_q"
+}
 set micron [$block getDefUnits]
-set flag ""
-foreach inst [$block getInsts] { if {[string match {u_vote_log1/flag_q*} [$inst getName]]} { set flag $inst } }
-if {$flag eq ""} { error "no register u_vote_log1/flag_q" }
+
+set flag [flag_of 1]
 lassign [box_of set1] x_low y_low x_high y_high
-move_to $flag common [expr {$x_high + 2 * $micron}] $y_low
-puts "log register: u_vote_log1/flag_q moved from its band into the common column"
+move_to $flag set1 [expr {$x_high - 20 * $micron}] $y_low
+puts "log register: [$flag getName] moved from the common column into region set1"
+
+set flag [flag_of 0]
+lassign [box_of result0] x_low y_low x_high y_high
+move_to $flag common [expr {$x_low - 20 * $micron}] $y_low
+puts "log register: [$flag getName] moved into the common region level with box result0"
 
 set compare [first_compare 0 {^u_seq0/}]
 lassign [box_of set1] x_low y_low x_high y_high
@@ -108,7 +122,35 @@ puts "sequencer compare: [$compare getName] moved into region set1"
 set compare [first_compare 2 {^u_result_stream\.g_set\[2\]\.}]
 lassign [box_of set2] x_low y_low x_high y_high
 move_to $compare common [expr {$x_high + 2 * $micron}] $y_low
-puts "result compare: [$compare getName] moved into the common region level with the band of set 2"
+puts "result compare: [$compare getName] moved into the common column level with the band of set 2"
+
+set compare [first_compare 2 {^u_seq2/}]
+set vote ""
+foreach iterm [$compare getITerms] {
+    if {[$iterm isInputSignal] && [string match u_seq2/u_voter/* [source_name $iterm]]} { set vote [source_inst $iterm] }
+}
+if {$vote eq ""} { error "compare [$compare getName] reads no vote of u_seq2/u_voter/" }
+lassign [$vote getLocation] vote_x vote_y
+lassign [box_of set2] x_low y_low x_high y_high
+set x [expr {$vote_x - $x_low > $x_high - $vote_x ? $x_low : $x_high - 20 * $micron}]
+set y [expr {$vote_y - $y_low > $y_high - $vote_y ? $y_low : $y_high - 10 * $micron}]
+move_to $compare set2 $x $y
+puts [format "vote compare: %s moved %.1f um from its vote %s, within region set2" [$compare getName] \
+    [expr {(abs($x - $vote_x) + abs($y - $vote_y)) / double($micron)}] [$vote getName]]
+
+# PATCH GATE IN THE COMMON REGION
+# A gate of the register file's patch in the band of set 2 joins the common region where it stands.
+set patch ""
+foreach inst [[$block findGroup set2] getInsts] {
+    if {[string match eco1_glue/* [$inst getName]] && ![regexp {^sg13g2_(s?df|dl[hl]|buf|inv)} [[$inst getMaster] getName]]} {
+        set patch $inst
+        break
+    }
+}
+if {$patch eq ""} { error "no gate of the patch in region set2" }
+[$patch getGroup] removeInst $patch
+[$block findGroup common] addInst $patch
+puts "patch gate: [$patch getName] moved from region set2 to common"
 
 # SIGNAL WIRE ON TOPMETAL1
 # A net without wire gets a 10 um TopMetal1 segment at the die centre.
