@@ -3,6 +3,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/kit.tcl
 source $flow_dir/settings/$level.tcl
 source $flow_dir/clock_nets.tcl
+set_thread_count $thread_count
 set corner $::env(CORNER)
 
 # A partition is read from its DEF and extracted. The top is timed flat from the netlists and SPEF
