@@ -166,9 +166,8 @@ if {!$pin_faults} { pass "$pin_count signal pins on the west and east edges of t
 # SET REGIONS
 # Each set has two exclusive regions: its band and the box of its copy of the result FIFO's control
 # state. Regions of different sets stand at least the separation apart, so no cell of one set comes
-# nearer than that to a cell of another. Every cell named in a set's hierarchy belongs to that
-# set's region, and every region's cells lie inside it. Buffers and inverters that repair adds
-# inside a set's hierarchy may serve loads in several regions, so they go by their region alone.
+# nearer than that to a cell of another. Every region's cells lie inside it, and no other cell
+# lies in a set region.
 proc box_gap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -208,6 +207,21 @@ for {set set 0} {$set < $set_count} {incr set} {
         if {$gap < [dbu_value $separation_height]} { fail $text } else { pass $text }
     }
 }
+
+# MEMBERSHIP
+# As at the floorplan, registers and named cells go by name, and registers outside the sets are
+# common. An unnamed gate goes by the registers and pins that it feeds through other gates: those
+# of one set or result copy alone put it in that region, and any other mix in the common one.
+# Buffers, inverters and delay cells that repair adds may serve loads in several regions, and
+# diodes stand beside the pin they protect, so these go by their region alone.
+proc cell_kind {master} {
+    if {[$master isBlock]} { return block }
+    if {[is_filler $master]} { return filler }
+    set name [$master getName]
+    if {[regexp {^sg13g2_(s?df|dl[hl])} $name]} { return register }
+    if {[regexp {^sg13g2_s?lgcp} $name]} { return gate }
+    return logic
+}
 proc region_by_name {name} {
     for {set set 0} {$set < $::set_count} {incr set} {
         if {[regexp [format $::result_copy_pattern $set] $name]} { return result$set }
@@ -217,22 +231,223 @@ proc region_by_name {name} {
     }
     return ""
 }
+
+# DISAGREEMENT LOGS
+# Where a variant's settings name the logs (log_instance), the log of set k is judged by the ECO's
+# placement rule. A compare is a log gate whose inputs reach only the set's own copy and vote of
+# one group: the sequencer's state and busy, or the result FIFO control. Sequencer compares stand in
+# the set's band and result compares in the copy's box. The log's registers and its other gates
+# (the count and the last OR gates) stand in the common region, in the column between the band's
+# east edge and the copy's box, level with the band. Inputs are traced back through the log's gates
+# and through buffers to the registers and voters that they read, and a log that reads another
+# set's copy or vote fails.
+if {[info exists ::env(VARIANT_SETTINGS)]} { source $::env(VARIANT_SETTINGS) }
+set log_pattern [expr {[info exists log_instance] ? "^[string map {%d {(\d+)}} $log_instance]/" : ""}]
+proc log_set {name} {
+    if {$::log_pattern ne "" && [regexp $::log_pattern $name -> set]} { return $set }
+    return ""
+}
+# Names without the database's escapes and the suffix that synthesis gives a register's cell.
+proc plain {name} { regsub {\$.*$} [string map {\\ {}} $name] {} }
+proc log_input_kind {inst set} {
+    set name [plain [$inst getName]]
+    set result_copy [format $::result_copy_pattern $set]
+    if {[cell_kind [$inst getMaster]] eq "register"} {
+        if {[regexp "^u_seq$set/(state_q\\\[|busy\$)" $name]} { return sequencer }
+        if {[regexp "${result_copy}copy_q\\\[" $name]} { return result }
+        if {[regexp {^u_seq\d+/(state_q\[|busy$)|^u_result_stream\.g_set\[\d+\]\.copy_q\[} $name]} { return foreign }
+        return other
+    }
+    if {[regexp "^u_seq$set/u_voter/" $name]} { return sequencer }
+    if {[regexp "${result_copy}u_voter/" $name]} { return result }
+    if {[regexp {^u_seq\d+/u_voter/|^u_result_stream\.g_set\[\d+\]\.u_voter/} $name]} { return foreign }
+    # The busy vote is formed once for the three sets, from the three busy registers.
+    set registers {}
+    set stack [list $inst]
+    set seen {}
+    while {[llength $stack]} {
+        set gate [lindex $stack end]
+        set stack [lreplace $stack end end]
+        if {[dict exists $seen $gate]} continue
+        dict set seen $gate 1
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} { return other }
+            set source [$driver getInst]
+            switch [cell_kind [$source getMaster]] {
+                register { lappend registers [plain [$source getName]] }
+                logic { lappend stack $source }
+                default { return other }
+            }
+        }
+    }
+    if {[llength $registers] && [llength [lsearch -all -inline -not -regexp $registers {^u_seq\d+/busy$}]] == 0} { return sequencer }
+    return other
+}
+proc log_class {inst set} {
+    set kinds {}
+    set stack [list $inst]
+    set seen {}
+    while {[llength $stack]} {
+        set gate [lindex $stack end]
+        set stack [lreplace $stack end end]
+        if {[dict exists $seen $gate]} continue
+        dict set seen $gate 1
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                dict set kinds other 1
+                continue
+            }
+            set source [$driver getInst]
+            set kind [cell_kind [$source getMaster]]
+            set repair [regexp {^sg13g2_(buf|inv|dlygate)} [[$source getMaster] getName]]
+            if {$kind eq "logic" && ([log_set [$source getName]] eq $set || ($repair && [log_set [$source getName]] eq ""))} {
+                lappend stack $source
+            } elseif {$kind in {register logic}} {
+                dict set kinds [log_input_kind $source $set] 1
+            } else {
+                dict set kinds other 1
+            }
+        }
+    }
+    if {[dict exists $kinds foreign]} { return foreign }
+    if {[dict size $kinds] == 1 && [dict keys $kinds] in {sequencer result}} { return [dict keys $kinds] }
+    return core
+}
+proc region_box {name} {
+    set box [lindex [[$::block findRegion $name] getBoundaries] 0]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+# How far a cell's box reaches out of a box, in database units.
+proc overhang {box region} {
+    lassign $region x_low y_low x_high y_high
+    expr {max(0, $x_low - [$box xMin], [$box xMax] - $x_high, $y_low - [$box yMin], [$box yMax] - $y_high)}
+}
+proc log_place {class set} {
+    switch -- $class {
+        sequencer { return [list set$set {}] }
+        result { return [list result$set {}] }
+    }
+    lassign [region_box set$set] band_west band_low band_east band_high
+    lassign [region_box result$set] copy_west
+    list common [list $band_east $band_low $copy_west $band_high]
+}
+set log_counts {}
+set log_expected {}
+set log_off {}
+set log_out {}
+set log_example {}
+set log_faults 0
+if {$log_pattern ne ""} {
+    foreach inst [$block getInsts] {
+        set set [log_set [$inst getName]]
+        if {$set eq ""} continue
+        set kind [cell_kind [$inst getMaster]]
+        set class [expr {$kind eq "register" ? "register" : [log_class $inst $set]}]
+        dict set log_expected $inst [list $set $class]
+        dict incr log_counts "$set $class"
+        if {$class eq "foreign" && [incr log_faults] <= 5} { fail "[$inst getName] of the log of set $set reads another set's copy or vote" }
+    }
+    for {set set 0} {$set < $set_count} {incr set} {
+        foreach class {register sequencer result} {
+            if {![dict exists $log_counts "$set $class"]} { fail "the log of set $set has no [expr {$class eq "register" ? "register" : "$class compare"}]" }
+        }
+    }
+}
+
+set bus_width {}
+foreach term [$partition getMTerms] { dict incr bus_width [regsub {\[\d+\]$} [$term getName] {}] }
+proc partition_pin_region {name} {
+    set base [regsub {\[\d+\]$} $name {}]
+    if {![regexp {\[(\d+)\]$} $name -> bit]} { return common }
+    foreach prefix $::set_pins {
+        if {[string match $prefix* $name]} { return set[expr {$bit / ([dict get $::bus_width $base] / $::set_count)}] }
+    }
+    return common
+}
+set stack {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [cell_kind $master]
+    if {$kind eq "register"} {
+        set owner [region_by_name [$inst getName]]
+        if {$owner eq ""} { set owner common }
+    } elseif {$kind eq "block"} {
+        set owner [expr {[$master getName] eq $partition_master ? "partition" : "common"}]
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin_owner [expr {$owner eq "partition" ? [partition_pin_region [[$iterm getMTerm] getName]] : $owner}]
+        lappend stack [list [$iterm getNet] $pin_owner]
+    }
+}
+foreach term [$block getBTerms] {
+    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} { lappend stack [list [$term getNet] common] }
+}
+set seen {}
+set loads {}
+while {[llength $stack]} {
+    lassign [lindex $stack end] net owner
+    set stack [lreplace $stack end end]
+    if {[dict exists $seen "$net $owner"]} continue
+    dict set seen "$net $owner" 1
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[cell_kind [$inst getMaster]] ni {logic gate}} continue
+    dict set loads $inst $owner 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend stack [list [$iterm getNet] $owner] }
+    }
+}
+
 set strays 0
 set misplaced 0
 set intruders 0
 set members {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    set kind [cell_kind $master]
+    if {$kind in {block filler}} continue
     set name [$inst getName]
     set group [$inst getGroup]
     set own [expr {$group eq "NULL" ? "" : [$group getName]}]
     dict incr members [expr {$own eq "" ? "none" : $own}]
     set expected [region_by_name $name]
-    set repair [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
-    if {$expected ne "" && $own ne $expected && !$repair} {
-        if {[incr strays] <= 5} { fail "$name of region $expected is in region '$own'" }
+    set reason "by name"
+    set column {}
+    if {[dict exists $log_expected $inst]} {
+        lassign [dict get $log_expected $inst] set class
+        set reason "log $class"
+        lassign [log_place $class $set] expected column
+    } elseif {$expected eq "" && $kind eq "register"} {
+        set expected common
+    } elseif {$expected eq ""} {
+        set found [expr {[dict exists $loads $inst] ? [dict keys [dict get $loads $inst]] : {}}]
+        set expected [expr {[llength $found] == 1 ? [lindex $found 0] : "common"}]
+        set reason "by its loads"
     }
     set box [$inst getBBox]
+    if {[dict exists $log_expected $inst]} {
+        # Log cells are reported by set and class below.
+        if {$own ne $expected} { incr strays }
+        if {$own ne $expected || ([llength $column] && ![inside $box $column])} {
+            set out [expr {[llength $column] ? [um [overhang $box $column]] : 0.0}]
+            if {![dict exists $log_off "$set $class"] || $out > [dict get $log_out "$set $class"]} {
+                dict set log_example "$set $class" "$name (region '$own'[expr {$out > 0 ? [format {, %.2f um out} $out] : ""}])"
+                dict set log_out "$set $class" $out
+            }
+            dict incr log_off "$set $class"
+        }
+    } elseif {$own ne $expected && ![regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]} {
+        if {[incr strays] <= 5} { fail "$name of region $expected ($reason) is in region '$own'" }
+    }
     if {$own ne ""} {
         set within 0
         foreach region [dict get $region_boxes $own] { if {[inside $box $region]} { set within 1 } }
@@ -245,4 +460,80 @@ foreach inst [$block getInsts] {
         }
     }
 }
+dict for {key count} $log_off {
+    lassign $key set class
+    set place [dict get {register "the common column level with band" core "the common column level with band" foreign "the common column level with band" sequencer "band" result "box"} $class]
+    set place "$place [expr {$class eq "result" ? "result$set" : "set$set"}]"
+    set kind [expr {$class eq "register" ? "registers" : $class in {core foreign} ? "$class gates" : "$class compares"}]
+    fail "log of set $set: $count of [dict get $log_counts $key] $kind away from $place, farthest [dict get $log_example $key]"
+}
+if {[dict size $log_counts] && ![dict size $log_off] && !$log_faults} {
+    set text {}
+    for {set set 0} {$set < $set_count} {incr set} {
+        lappend text "set $set [join [lmap class {register core sequencer result} {format {%d %s} [expr {[dict exists $log_counts "$set $class"] ? [dict get $log_counts "$set $class"] : 0}] $class}] {, }]"
+    }
+    pass "log cells at the ECO's places ([join $text {; }])"
+}
+
+# Each sequencer compare that reads a vote stands at that vote's driver, found through the buffers
+# and inverter pairs that carry the vote to it, or at the nearest point of the band where the vote
+# lies outside it (the busy vote). The bound is the width of the columns along which the ECO hands
+# the bits to the compares.
+proc vote_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set inner [[$inst findITerm A] getNet]
+            set inner_driver [$inner getFirstOutput]
+            if {$inner_driver ne "NULL" && [string match sg13g2_inv_* [[[$inner_driver getInst] getMaster] getName]]} {
+                set net [[[$inner_driver getInst] findITerm A] getNet]
+                continue
+            }
+        }
+        return $inst
+    }
+}
+set vote_distances {}
+if {[dict size $log_counts]} {
+    if {![info exists compare_column_width]} {
+        fail "the variant's settings give no compare column width to bound the compares' distance from their votes"
+        set compare_column_width 0.0
+    }
+    dict for {inst entry} $log_expected {
+        lassign $entry set class
+        if {$class ne "sequencer"} continue
+        lassign [$inst getLocation] x y
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set root [vote_root [$iterm getNet]]
+            if {$root eq "" || [log_set [$root getName]] ne "" || [cell_kind [$root getMaster]] ne "logic"} continue
+            lassign [$root getLocation] root_x root_y
+            lassign [region_box set$set] band_west band_low band_east band_high
+            set root_x [expr {min(max($root_x, $band_west), $band_east)}]
+            set root_y [expr {min(max($root_y, $band_low), $band_high)}]
+            dict lappend vote_distances $set [list [um [expr {abs($x - $root_x) + abs($y - $root_y)}]] [$inst getName] [$root getName]]
+        }
+    }
+}
+for {set set 0} {$set < $set_count && [dict size $log_counts]} {incr set} {
+    if {![dict exists $vote_distances $set]} {
+        fail "log of set $set: no sequencer compare reads a vote"
+        continue
+    }
+    set distances [lsort -real -decreasing -index 0 [dict get $vote_distances $set]]
+    lassign [lindex $distances 0] worst name root
+    set far 0
+    foreach entry $distances { if {[lindex $entry 0] > $compare_column_width} { incr far } }
+    set text [format "log of set %d: %d sequencer compares read a vote, farthest %.1f um from it (%s, vote %s), bound %.1f um" \
+        $set [llength $distances] $worst $name $root $compare_column_width]
+    if {$far} { fail "$text, $far beyond" } else { pass $text }
+}
+
 if {$strays + $misplaced + $intruders == 0} { pass "set cells in their regions, no other cell in a set region ([join [lmap {key value} $members {list $key $value}] {, }])" }
