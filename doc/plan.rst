@@ -638,6 +638,77 @@ them into the top's own chains (32 to 35) next to where they are placed,
 which lengthens those chains. The scan shift simulation runs again on the
 ECO's netlist with the new lengths.
 
+Placement of the logs
+---------------------
+
+Each log compares 164 bits of its set with their votes, and the copies and
+votes of the sequencer state lie across the whole band, about 600 to 840 um
+wide. Before the first ECO run we measured each band as the floorplan
+measures it, the synthesized area of its set over its area (``make
+VARIANT=eco1 eco1_room``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - released
+     - with the whole log and the set's patch
+     - room to half full
+   * - 0
+     - 48.2%
+     - 50.8%
+     - 2,997 um2
+   * - 1
+     - 48.3%
+     - 50.9%
+     - 2,868 um2
+   * - 2
+     - 48.4%
+     - 51.0%
+     - 2,633 um2
+
+A log is about 3,700 um2: 2,600 um2 of sequencer compares (164 XNOR gates
+and the OR behind them), 330 um2 of result FIFO compares and 760 um2 of
+registers and count. The set's register file patch adds about 700 um2.
+
+We tried three places for the compares, judged at global route and on the
+extracted layout:
+
+* All sequencer compares in the common column east of the band, level
+  with it (x 1268 to 1422 um). About 290 copy and vote nets of each set
+  then crossed the band's east edge, where global route had 2 to 4 free
+  tracks a gcell. It left 35,000 tracks of overflow, up to 423% at that
+  edge, and detailed routing stopped at 136,000 violations.
+* The compares in the band up to half full, and the rest, the easternmost
+  subtrees of the OR, in the column. The route closed, but a compare in the
+  column lengthened the released copy and vote nets that it read by up to
+  500 um, and the OR ran from the band to the column and back: setup missed
+  by 4.7 ns at the slow corner.
+* Every sequencer compare in the band, at the vote that it reads. The copy
+  net already reaches the voter of its bit, so a compare adds only stubs to
+  the released nets. The bits are handed to the compares in the order of
+  the OR's tree, taken along the band in 50 um columns, which is allowed
+  because the log reads the compares only through their OR. The gates
+  under one OR gate then read bits that lie together.
+
+We take the third. Legalizing in the dense bands moves some compares off
+their vote, and each must stay within 100 um of it, the distance beyond
+which the ECO puts the new loads of a released net behind a buffer beside
+its driver. The log's registers, its count and the OR gates that join the
+sequencer and result compares stand in the common column east of the band,
+level with it and at least 12 um inside it, and the result compares in the
+copy's own box (48.4 to 49.5% with them). The log is no part of the voted state, so its
+registers need no set region. The column keeps each log beside its own set,
+and the strips between the bands keep it 22.68 um from the other sets'
+logic.
+
+The bands then end at 50.2, 50.3 and 50.4% by the floorplan measure, past
+the half full that the floorplan keeps for routing the whole band. The ECO
+routes only the new and tapped nets around the released wires, and its
+route closes with no violation, so we accept the bands past the bound for
+release 1.1. A later floorplan with the logs in it would size the bands
+again.
+
 Clocks, resets and crossings
 ============================
 

@@ -477,8 +477,9 @@ if {[dict size $log_counts] && ![dict size $log_off] && !$log_faults} {
 
 # Each sequencer compare that reads a vote stands at that vote's driver, found through the buffers
 # and inverter pairs that carry the vote to it, or at the nearest point of the band where the vote
-# lies outside it (the busy vote). The bound is the width of the columns along which the ECO hands
-# the bits to the compares.
+# lies outside it (the busy vote). Legalizing in the dense bands moves some of them off that place.
+# The bound is the ECO's isolation distance, beyond which a new load of a released net would go
+# behind a buffer.
 proc vote_root {net} {
     while 1 {
         set driver [$net getFirstOutput]
@@ -502,9 +503,9 @@ proc vote_root {net} {
 }
 set vote_distances {}
 if {[dict size $log_counts]} {
-    if {![info exists compare_column_width]} {
-        fail "the variant's settings give no compare column width to bound the compares' distance from their votes"
-        set compare_column_width 0.0
+    if {![info exists isolation_distance]} {
+        fail "the variant's settings give no isolation distance to bound the compares' distance from their votes"
+        set isolation_distance 0.0
     }
     dict for {inst entry} $log_expected {
         lassign $entry set class
@@ -530,9 +531,9 @@ for {set set 0} {$set < $set_count && [dict size $log_counts]} {incr set} {
     set distances [lsort -real -decreasing -index 0 [dict get $vote_distances $set]]
     lassign [lindex $distances 0] worst name root
     set far 0
-    foreach entry $distances { if {[lindex $entry 0] > $compare_column_width} { incr far } }
+    foreach entry $distances { if {[lindex $entry 0] > $isolation_distance} { incr far } }
     set text [format "log of set %d: %d sequencer compares read a vote, farthest %.1f um from it (%s, vote %s), bound %.1f um" \
-        $set [llength $distances] $worst $name $root $compare_column_width]
+        $set [llength $distances] $worst $name $root $isolation_distance]
     if {$far} { fail "$text, $far beyond" } else { pass $text }
 }
 

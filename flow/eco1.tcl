@@ -31,7 +31,7 @@ proc pin_record {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]]
+        lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation]]
     }
     return [lsort $pins]
 }
@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
         lappend standing $inst
     }
 }
+set released_count [llength [$block getInsts]]
 set pins_before {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} { dict set pins_before [$net getName] [pin_record $net] }
@@ -710,11 +711,12 @@ for {set set 0} {$set < $set_count} {incr set} {
 # Cells of the column are first placed as if in the band, then held at the column's edge next to
 # the band, level with where their nets lead.
 set margin [expr {round($band_margin * $dbu)}]
-proc clamp {point box} {
+proc clamp {point box {margin ""}} {
     if {![llength $box]} { return $point }
+    if {$margin eq ""} { set margin $::margin }
     lassign $point x y
     lassign $box x_low y_low x_high y_high
-    list [expr {min(max($x, $x_low + $::margin), $x_high - $::margin)}] [expr {min(max($y, $y_low + $::margin), $y_high - $::margin)}]
+    list [expr {min(max($x, $x_low + $margin), $x_high - $margin)}] [expr {min(max($y, $y_low + $margin), $y_high - $margin)}]
 }
 set core_centre [list [expr {[[$block getCoreArea] xMax] / 2}] [expr {[[$block getCoreArea] yMax] / 2}]]
 set places {}
@@ -742,7 +744,9 @@ for {set round 0} {$round < 30} {incr round} {
 dict for {inst class} $place_class {
     lassign [class_place $class] group box
     lassign [dict get $places $inst] x y
-    lassign [clamp [list $x $y] $box] x y
+    # The column is no region of its own, so its cells start well inside it, where legalizing keeps
+    # them.
+    lassign [clamp [list $x $y] $box [expr {[in_column $class] ? round($column_margin * $dbu) : $margin}]] x y
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     [$block findGroup $group] addInst $inst
@@ -753,6 +757,46 @@ dict for {inst class} $place_class {
     if {[[$inst getGroup] getName] ne $group} { error "eco1: [$inst getName] left region $group" }
 }
 note "placed: [dict size $place_class] new cells in their regions, [dict size $fixed] of them at the vote or register that they serve"
+
+# ISOLATION
+# A released net whose new loads stand far from all its released pins hands them to a buffer beside
+# the driver, so that the released loads keep the wire that they were timed with. A compare beside
+# a voter that the net already reaches adds only a stub.
+set isolated 0
+foreach name [dict keys $tapped] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    lassign [$source getLocation] x y
+    set released_pins {}
+    foreach iterm [$net getITerms] {
+        if {![dict exists $place_class [$iterm getInst]]} { lappend released_pins [[$iterm getInst] getLocation] }
+    }
+    if {![llength $released_pins]} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![dict exists $place_class [$iterm getInst]]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set nearest [tcl::mathfunc::min {*}[lmap point $released_pins {
+            expr {abs([lindex $point 0] - $load_x) + abs([lindex $point 1] - $load_y)}
+        }]]
+        if {$nearest > $isolation_distance * $dbu} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set buffer_name eco1_isolation_[incr isolated]
+    set buffer [odb::dbInst_create $block [$db findMaster $isolation_buffer] $buffer_name]
+    [$buffer findITerm A] connect $net
+    set branch [new_net $buffer_name]
+    [$buffer findITerm X] connect $branch
+    foreach iterm $far { $iterm connect $branch }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[$source getGroup] ne "NULL"} { [$source getGroup] addInst $buffer }
+    dict set new_cells $buffer_name $buffer
+}
+if {$isolated} { detailed_placement }
+note "isolation: $isolated released nets hand their far new loads to a buffer beside the driver"
 
 # CLOCK, RESET AND SCAN ENABLE
 # A new register's clock pin joins the nearest leaf net of the core tree: a net that reaches only
@@ -898,35 +942,36 @@ if {$leaf_buffers + $tree_buffers} { detailed_placement }
 
 # REPAIRS
 # The new nets that are too long for their drivers get buffers, and new paths that miss the clock
-# get larger cells. Setup repair only sizes, since its buffering splits released nets and its
-# last steps change the clock tree. Every released cell and net is untouchable meanwhile, so a repair
+# get buffers and larger cells. Setup repair clones no gate, removes no buffer and leaves out its
+# last steps, which change the clock tree. Every released cell and net is untouchable meanwhile, so a repair
 # acts on the new cells and nets only. The placement's estimate of a released net's wire is longer
 # than its route, and repair would otherwise buffer some hundred released nets that pass as routed.
 proc new_cell_count {} {
-    set count 0
-    foreach inst [$::block getInsts] { if {![$inst isFixed] && [$inst getPlacementStatus] ne "LOCKED"} { incr count } }
-    return $count
+    expr {[llength [$::block getInsts]] - $::released_count}
 }
 set masters_before [lmap inst $standing { [$inst getMaster] getName }]
-set untouched {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $pins_before [$net getName]]} {
-        $net setDoNotTouch 1
-        lappend untouched $net
+proc untouchable {on {nets released}} {
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || ($nets eq "released" && [dict exists $::pins_before [$net getName]])} {
+            $net setDoNotTouch $on
+        }
+    }
+    foreach inst $::standing { $inst setDoNotTouch $on }
+}
+proc released_kept {} {
+    foreach inst $::standing master $::masters_before {
+        if {[[$inst getMaster] getName] ne $master} { error "eco1: repair changed the released cell [$inst getName]" }
     }
 }
-foreach inst $standing { $inst setDoNotTouch 1 }
+untouchable 1
 set before [new_cell_count]
 estimate_parasitics -placement
 repair_design -max_wire_length $eco1_max_wire_length
 set after_design [new_cell_count]
-repair_timing -setup -setup_margin $eco1_setup_margin -sequence size -skip_last_gasp
+repair_timing -setup -setup_margin $eco1_setup_margin -skip_last_gasp -skip_gate_cloning -skip_buffer_removal
 set after_timing [new_cell_count]
-foreach inst $standing { $inst setDoNotTouch 0 }
-foreach net $untouched { $net setDoNotTouch 0 }
-foreach inst $standing master $masters_before {
-    if {[[$inst getMaster] getName] ne $master} { error "eco1: repair changed the released cell [$inst getName]" }
-}
+untouchable 0
+released_kept
 puts "regions: [assign_new_cells] new cells joined a region"
 detailed_placement
 note "repairs: [expr {$after_design - $before}] buffers for limits and wire length, [expr {$after_timing - $after_design}] cells for setup"
@@ -1113,6 +1158,95 @@ proc route_closed {} {
 }
 route_closed
 
+# TIMING ROUNDS
+# The routed layout is extracted and read as sign-off reads it: the kit's via resistance and each
+# corner's capacitance scale. New paths that miss setup or hold then get buffers and larger cells,
+# on new nets only, and the nets whose pins changed are routed again.
+proc extracted_parasitics {} {
+    foreach {layer ohms} $::cut_resistance { [$::tech findLayer $layer] setResistance $ohms }
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $::build_dir/final.spef
+    set input [open $::build_dir/final.spef]
+    set nominal [read $input]
+    close $input
+    foreach corner $::timing_corners {
+        set output [open $::build_dir/eco1_$corner.spef w]
+        puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $::capacitance_scale $corner] PF"]
+        close $output
+    }
+    foreach scene [sta::scenes] {
+        foreach corner $::timing_corners {
+            if {[string match *$corner [$scene name]]} { read_spef -corner [$scene name] $::build_dir/eco1_$corner.spef }
+        }
+    }
+}
+proc electrical_misses {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin]} continue
+        set net [[get_pins $pin] net]
+        if {$net ne "" && [get_full_name $net] ni $nets} { lappend nets [get_full_name $net] }
+    }
+    return $nets
+}
+proc worst {delay} {
+    with_output_to_variable text { report_worst_slack -$delay -digits 3 }
+    if {![regexp {worst slack \S+ (\S+)} $text -> slack]} { error "eco1: no worst slack in '$text'" }
+    return $slack
+}
+for {set round 1} {1} {incr round} {
+    extracted_parasitics
+    set setup [worst max]
+    set hold [worst min]
+    set misses [electrical_misses]
+    note "timing round $round: worst setup $setup ns, worst hold $hold ns, [llength $misses] nets over a slew, load or fanout limit, [new_cell_count] cells added"
+    if {($setup >= 0 && $hold >= 0 && ![llength $misses]) || $round > $timing_rounds} break
+    set pins_round {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} { dict set pins_round [$net getName] [pin_record $net] }
+    }
+    foreach inst $standing { $inst setPlacementStatus LOCKED }
+    # A net over its limit, released or new, is the only one that its repair may change.
+    if {[llength $misses]} {
+        foreach net [$block getNets] { $net setDoNotTouch 1 }
+        foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
+        foreach name $misses {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            if {$net eq "NULL"} { set net [$block findNet $name] }
+            if {$net eq "NULL"} { error "eco1: no net $name" }
+            $net setDoNotTouch 0
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && ![dict exists $pins_before $name]} { [$driver getInst] setDoNotTouch 0 }
+        }
+        repair_design
+        foreach net [$block getNets] { $net setDoNotTouch 0 }
+        foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+    }
+    # On the extracted layout a released path that the new wires slowed may get buffers on its
+    # released nets. No released cell changes.
+    untouchable 1 new
+    if {$setup < 0} { repair_timing -setup -setup_margin $eco1_setup_margin -skip_last_gasp -skip_gate_cloning -skip_buffer_removal }
+    if {$hold < 0} { repair_timing -hold -hold_margin $eco1_hold_margin }
+    untouchable 0 new
+    released_kept
+    puts "regions: [assign_new_cells] new cells joined a region"
+    detailed_placement
+    foreach inst $standing { $inst setPlacementStatus PLACED }
+    global_route -start_incremental
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $pins_round [$net getName]] && [dict get $pins_round [$net getName]] eq [pin_record $net]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend rerouted [$net getName]
+        incr changed
+    }
+    global_route -end_incremental
+    note "timing round $round: $changed nets routed again"
+    route_closed
+}
+
 # ANTENNAS
 # Nets routed again can break the antenna rules anew. The released cells stay locked while the
 # diodes are placed.
@@ -1142,24 +1276,8 @@ write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_power.v
 
 # PARASITICS
-# final.spef is nominal. Timing reads it with the kit's via resistance and each corner's
-# capacitance scale, as sign-off does.
-foreach {layer ohms} $cut_resistance { [$tech findLayer $layer] setResistance $ohms }
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
-set input [open $build_dir/final.spef]
-set nominal [read $input]
-close $input
-foreach corner $timing_corners {
-    set output [open $build_dir/eco1_$corner.spef w]
-    puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $capacitance_scale $corner] PF"]
-    close $output
-}
-foreach scene [sta::scenes] {
-    foreach corner $timing_corners {
-        if {[string match *$corner [$scene name]]} { read_spef -corner [$scene name] $build_dir/eco1_$corner.spef }
-    }
-}
+# final.spef is nominal, and each corner's copy carries its capacitance scale.
+extracted_parasitics
 report_scenes after
 
 # REPORTS
@@ -1180,5 +1298,10 @@ foreach scene [sta::scenes] {
     report_checks -path_delay max -to [concat {*}$ends] -scenes $name -fields {slew cap fanout} -digits 3 >> $timing
     report_checks -path_delay min -to [concat {*}$ends] -scenes $name -fields {slew cap fanout} -digits 3 >> $timing
 }
+foreach scene [sta::scenes] {
+    report_checks -path_delay max -scenes [$scene name] -group_path_count 10 -format end >> $timing
+    report_checks -path_delay min -scenes [$scene name] -group_path_count 10 -format end >> $timing
+}
+note "final: worst setup [worst max] ns, worst hold [worst min] ns"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco1_electrical.rpt
 close $log

@@ -15,6 +15,8 @@ set glue_register_prefix u_reg_file.
 # Width of the columns in um along which the compares take their bits.
 set compare_column_width 50.0
 set band_margin 0.5
+# Distance in um that the column's cells start inside its edges.
+set column_margin 12.0
 
 # FANOUT
 # The library's limit of 8 binds every net. A tapped net at the limit hands the new loads to a
@@ -31,11 +33,20 @@ set leaf_buffer sg13g2_buf_4
 set enable_buffer sg13g2_buf_2
 
 # REPAIRS
-# The longest new wire without a buffer, in um, and the setup slack that sizing aims for on the new
-# paths, in ns. The count and flag nets reach read data registers along the whole spine, and a
-# shorter bound would buffer each of them several times.
+# The longest new wire without a buffer before routing, in um, and the setup and hold slack that
+# the repairs aim for on the new paths, in ns. The count and flag nets reach read data registers
+# along the whole spine, and a shorter bound would buffer each of them several times.
 set eco1_max_wire_length 700
 set eco1_setup_margin 0.05
+set eco1_hold_margin 0.05
+# Rounds of repair on the extracted layout.
+set timing_rounds 3
+
+# ISOLATION
+# A released net's new loads farther than this from its driver, in um, go behind a buffer of this
+# kind beside the driver.
+set isolation_distance 100.0
+set isolation_buffer sg13g2_buf_4
 
 # ROUTING
 # Seeds of the detailed router for routes that rest with violations left.
