@@ -696,8 +696,10 @@ their vote, and each must stay within 100 um of it, the distance beyond
 which the ECO puts the new loads of a released net behind a buffer beside
 its driver. The log's registers, its count and the OR gates that join the
 sequencer and result compares stand in the common column east of the band,
-level with it and at least 12 um inside it, and the result compares in the
-copy's own box (48.4 to 49.5% with them). The log is no part of the voted state, so its
+level with it. The column is no region of its own, so the ECO starts its
+cells 12 um inside it, and legalizing may leave one up to 10 um past its
+edge. The result compares stand in the copy's own box (48.4 to 49.5% with
+them). The log is no part of the voted state, so its
 registers need no set region. The column keeps each log beside its own set,
 and the strips between the bands keep it 22.68 um from the other sets'
 logic.

@@ -242,6 +242,8 @@ proc region_by_name {name} {
 # and through buffers to the registers and voters that they read, and a log that reads another
 # set's copy or vote fails.
 if {[info exists ::env(VARIANT_SETTINGS)]} { source $::env(VARIANT_SETTINGS) }
+# The column is no region, so legalizing can leave a log cell a little past its edge.
+if {![info exists column_tolerance]} { set column_tolerance 0.0 }
 set log_pattern [expr {[info exists log_instance] ? "^[string map {%d {(\d+)}} $log_instance]/" : ""}]
 proc log_set {name} {
     if {$::log_pattern ne "" && [regexp $::log_pattern $name -> set]} { return $set }
@@ -437,7 +439,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $log_expected $inst]} {
         # Log cells are reported by set and class below.
         if {$own ne $expected} { incr strays }
-        if {$own ne $expected || ([llength $column] && ![inside $box $column])} {
+        if {$own ne $expected || ([llength $column] && [um [overhang $box $column]] > $column_tolerance)} {
             set out [expr {[llength $column] ? [um [overhang $box $column]] : 0.0}]
             if {![dict exists $log_off "$set $class"] || $out > [dict get $log_out "$set $class"]} {
                 dict set log_example "$set $class" "$name (region '$own'[expr {$out > 0 ? [format {, %.2f um out} $out] : ""}])"

@@ -329,7 +329,9 @@ set taps {}
 set patches {}
 set special {}
 set place_class {}
+# A net never takes an instance's name, since the netlist could not hold both.
 proc new_net {name} {
+    if {[$::block findInst $name] ne "NULL"} { error "eco1: net $name would take an instance's name" }
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block $name]
@@ -787,7 +789,7 @@ foreach name [dict keys $tapped] {
     set buffer_name eco1_isolation_[incr isolated]
     set buffer [odb::dbInst_create $block [$db findMaster $isolation_buffer] $buffer_name]
     [$buffer findITerm A] connect $net
-    set branch [new_net $buffer_name]
+    set branch [new_net ${buffer_name}_net]
     [$buffer findITerm X] connect $branch
     foreach iterm $far { $iterm connect $branch }
     $buffer setLocation $x $y
@@ -880,7 +882,7 @@ proc leaf_with_room {inst} {
         set name eco1_clock_leaf_[incr ::leaf_buffers]
         set buffer [odb::dbInst_create $::block [[$driver getInst] getMaster] $name]
         [$buffer findITerm A] connect $branch
-        set leaf [new_net $name]
+        set leaf [new_net ${name}_net]
         $leaf setSigType CLOCK
         [$buffer findITerm X] connect $leaf
         $buffer setLocation $x $y
@@ -909,7 +911,7 @@ proc tree_net_with_room {root inst} {
     set buffer [odb::dbInst_create $::block [$::db findMaster $::enable_buffer] $name]
     $moved disconnect
     [$buffer findITerm A] connect $net
-    set branch [new_net $name]
+    set branch [new_net ${name}_net]
     [$buffer findITerm X] connect $branch
     $moved connect $branch
     $buffer setLocation $x $y

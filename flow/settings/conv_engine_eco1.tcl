@@ -15,8 +15,10 @@ set glue_register_prefix u_reg_file.
 # Width of the columns in um along which the compares take their bits.
 set compare_column_width 50.0
 set band_margin 0.5
-# Distance in um that the column's cells start inside its edges.
+# Distance in um that the column's cells start inside its edges, and how far past an edge the
+# floorplan check lets legalizing leave one.
 set column_margin 12.0
+set column_tolerance 10.0
 
 # FANOUT
 # The library's limit of 8 binds every net. A tapped net at the limit hands the new loads to a
