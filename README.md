@@ -6,17 +6,22 @@ voted copies of a three-lane MAC array with its own 512x32 activation SRAM; the
 top level holds the camera port, two SEC-DED line buffers, the SEC-DED weight
 store, the AHB-Lite register port, three voted layer sequencers and the result
 stream. 17 SRAMs; 91,797 cells as synthesized (four partitions of 17,386 and
-22,253 of the top's own), 118,319 as placed.
+22,253 of the top's own), 118,319 as placed. Release 1.1 adds a disagreement
+log of each set of the top's voted state, read in `TOP_LOG`, as an ECO on
+the released top layout (23,479 cells of the top's own as synthesized).
 
 ![Top level, routed](runs/conv_engine_routed.png)
 
-**Status: signed off, release 1.0.** Both levels give SIGNOFF PASS in the
-whole sign-off with `--record` (partition at 457c99e, top at 2755ab5), and
-`make signoff` on a fresh clone of 7dcc2b8 with an empty build folder rebuilt
-both levels byte for byte, passed both sign-offs with the record compared,
-passed every own check and rejected every bad input. The `--release` runs of
-both levels on that clone gave SIGNOFF PASS (see Release 1.0 below and
-`runs/2026-12-26-release.rst`). `signoff/pending` is empty.
+**Status: release 1.0 signed off; release 1.1 open on two of its own
+goals.** Release 1.0 (7dcc2b8) gives SIGNOFF PASS at both levels (see
+Release 1.0 below and `runs/2026-12-26-release.rst`). Release 1.1 keeps the
+released RTL and layouts and adds its change as patches under `eco/` and an
+ECO stage on the released top database; make still rebuilds release 1.0
+from the same files. The ECO layout meets every timing, layout and rule
+check of its sign-off configuration `signoff/conv_engine_eco1.toml`, with
+the locked limits of the top and a `[frozen]` table, and misses two of its
+own goals, which stand in `signoff/pending` (see Release 1.1 below and
+`runs/2026-12-26-eco1.rst`).
 
 **RTL freeze** is declared again with the RTL of commit 5e6dbd6 (three lanes,
 the camera reset through its synchronizer, the result FIFO's upset target).
@@ -110,6 +115,36 @@ bounded paths. The registers may hide lower paths at the fast corner's
 setup (down to +3.901 ns in the partition and +3.140 ns at the top) and at
 the partition's slow hold (down to +0.356 ns).
 
+## Release 1.1
+
+Release 1.1 adds the register `TOP_LOG` (0x028, read only): for each set of
+the top a sticky flag and an 8-bit saturating count of the cycles in which
+that set's copy of its sequencer state (143 bits), its sequencer `busy` and
+its result FIFO control (20 bits) differed from the vote. `STATUS` bit 11 is
+the OR of the flags, `IRQ_EN` bit 5 enables it onto `irq`, `CLEAR` clears
+the logs, `INJ_TOP` target 5 and a hold option reach every compared bit,
+and `ID` reads 0x5743_4E03. The design is in the specification
+(Disagreement log of the top, Placement of the logs) and the interface.
+
+| target of the ECO | limit or goal | measured | commit, run |
+|---|---|---|---|
+| core clock, setup and hold | slack >= 0 | +0.092 ns, +0.109 ns over all scenes (the ECO's extraction) | 4929592, ECO stage |
+| flat timing | slack >= 0 | setup +0.088 ns (slow), hold +0.093 ns (fast) | 4929592, `make checks_eco1` |
+| cells added | goal <= 1,103 | 1,205 (pending) | 4929592, ECO stage |
+| cells removed, cells moved | goal 0 | 0, 0 (`[frozen]` placement passed) | 4929592 |
+| nets rerouted | goal <= 3,350 | 9,650 released nets with changed wires and 1,205 new (pending) | 4929592, DEF against the released one |
+| synthesized cells of the top | ceiling 24,000 | 23,479, 4,086 registers | 4929592 |
+| set bands, floorplan measure | the floorplan's half full, taken past by the specification | 50.2, 50.3, 50.4% | 4929592, ECO stage |
+| clock insertion, skew, result stream pins, top sinks | as release 1.0 | 5.096 ns, 0.457 ns, 4.955 to 5.096 ns, 0.104 ns | 4929592, `make checks_eco1` |
+| scan | new flops on chains | 42 new scan flops in chains 33 to 35 (1,044, 1,017, 1,014 flops), all 36 chains shift | 4929592, `make checks_eco1` |
+
+| item | result | commit, run |
+|---|---|---|
+| version | 1.1 | 8f2777f |
+| `make signoff`, fresh clone, empty build folder | running at the time of writing | 8f2777f |
+| `signoff run --release`, `conv_engine_eco1` | not yet run | |
+| `make handoff` (views of the ECO layout) | not yet run | |
+
 ## Release 1.0
 
 | item | result | commit, run |
@@ -122,14 +157,33 @@ the partition's slow hold (down to +0.356 ns).
 
 ## Open items
 
-Nothing stands in `signoff/pending`. What was left unchecked or is known to
-be weak:
+`signoff/pending` holds two rows of release 1.1, both its own goals:
 
-* Four top mutants survive within the bar (29 of 30 and 17 of 20 caught):
-  the last-word bit of result FIFO entry 5, the missing reset of
-  `u_broadcast0.wgt_valid_q`, the pixel FIFO writing while full, and a
-  stuck `busy` in sequencer copy 2. Each was traced and none can be seen in
-  any use that the specification allows (run record, Mutants).
+* `conv_engine_eco1:goals:cells_added`: 1,205 cells added against 1,103.
+  The buffers that the extracted wires of the new nets and the far taps of
+  released nets need were not in the allowance set from synthesis.
+* `conv_engine_eco1:goals:nets_rerouted`: 9,650 released nets changed
+  their wires, besides 1,205 new ones, against 3,350. The incremental
+  global route and the detailed router move released wires around the
+  ECO's nets.
+
+What was left unchecked or is known to be weak:
+
+* Release 1.1 counts each cycle in `TOP_LOG` one cycle later than the
+  partition logs, since the compare is registered; no bench check sees that
+  latency at the ports. Four faults of the log pass the bench and are
+  argued unobservable at the ports (`runs/2026-12-26-eco1-bench.rst`).
+* The tile loader's per-set copies and the load words are left out of the
+  logs (specification, groups left out).
+* The ECO layout meets the result stream window by 5 ps (4.955 ns against
+  4.95 ns).
+* Three top mutants survive within the bar on release 1.1 and four on
+  release 1.0 (29 of 30 and 18 of 20, 29 of 30 and 17 of 20 caught): the
+  last-word bit of result FIFO entry 5, the missing reset of
+  `u_broadcast0.wgt_valid_q`, the pixel FIFO writing while full, and on
+  release 1.0 a stuck `busy` in sequencer copy 2, which release 1.1 logs.
+  Each was traced and none can be seen in any use that the specification
+  allows (run records, Mutants).
 * The camera reset fix rests on reasoning and a zero-delay RTL sweep; no
   gate-level run with delays was made.
 * The bench's random start state runs in two of the twelve sign-off runs,
@@ -148,7 +202,8 @@ be weak:
 | `scripts/`, `tests/` | hand-off and report scripts; the scripted faults of the bad inputs |
 | `tools/` | everything that names a particular tool: synthesis script, make includes, hooks, notes and versions |
 | `signoff/` | sign-off configuration of each level, the specification's locked limits, `pending` |
-| `designs/` | each level's design description and bench runs for the sign-off command |
+| `designs/` | each level's design description and bench runs for the sign-off command, and release 1.1's top (`conv_engine_eco1`) |
+| `eco/` | release 1.1: the RTL and bench patches that make applies to a copy under `build/eco1`, and the parts' constraints and gate patch |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 
