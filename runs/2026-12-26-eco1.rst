@@ -180,3 +180,6 @@ Top before and after
 
 The clock, flat timing and result stream figures are ``make checks_eco1``
 on the ECO layout of 4929592; release 1.0's are those of the README.
+
+``conv_engine_eco1_routed.png`` is the ECO layout drawn by ``make
+LEVEL=conv_engine VARIANT=eco1 picture_routed`` at 4929592.
