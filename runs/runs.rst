@@ -4,7 +4,7 @@ Runs
 
 One row per layout run that decided something; the whole runs are in
 ``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
-``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, and the worst
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, and the worst
 path of each group in the release runs in ``2026-12-26-path-groups.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
@@ -233,3 +233,43 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 0 edges short
      - 0 (router and kit deck with its extra rules)
      - functional: registers +0.456, reset into the pixel domain +0.270
+   * - ECO, every compare in the column
+     - ``conv_engine_eco1``
+     - before 7d4d9ef
+     - global and detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 35,237 over, 423% at most
+     - 136,079 (router rested)
+     - 1,013 added
+   * - ECO, compares up to the band's half, the rest in the column
+     - ``conv_engine_eco1``
+     - before 7d4d9ef
+     - GDS
+     - -5.768
+     - not read
+     - +0.48 (new paths)
+     - 3,468 over, 160% at most
+     - 3
+     - 1,013 added
+   * - ECO, compares at their votes, registered OR
+     - ``conv_engine_eco1``
+     - 7d4d9ef
+     - GDS
+     - -2.069
+     - not read
+     - +0.51 (new paths)
+     - 3,799 over, 132% at most
+     - 0
+     - 1,047 added
+   * - ECO, far loads behind buffers, repairs on the extracted layout
+     - ``conv_engine_eco1``
+     - 4929592
+     - GDS, own checks, sign-off groups but DRC and LVS
+     - +0.092
+     - 0
+     - +0.109
+     - 3,799 over, 132% at most
+     - 0
+     - 1,205 added
