@@ -160,7 +160,8 @@ handoff: routed
 
 handoff_views: $(HANDOFF_FILES)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --commit '$(HANDOFF_COMMIT)' \
-	    --databases $(foreach level,$(HANDOFF_LEVELS),$(call handoff_build,$(level))/$(call handoff_stage,$(level)).odb)
+	    --databases $(foreach level,$(HANDOFF_LEVELS),$(call handoff_build,$(level))/$(call handoff_stage,$(level)).odb) \
+	    --builds $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_build,$(level)))
 	ls -l $(HANDOFF) $(HANDOFF)/reports
 
 # Layouts, netlists and parasitics of each level. The extraction is nominal, and each corner's copy

@@ -8,24 +8,24 @@ import sys
 # File name patterns, contents and source. {corner} and {mode} stand for the name's own part.
 CONTENTS = [
     (r"conv_engine\.gds", "layout of the block with the four partitions and the five SRAMs in place",
-     "build/flow/conv_engine/final.gds"),
-    (r"conv_partition\.gds", "layout of the partition with its three SRAMs", "build/flow/conv_partition/final.gds"),
+     "{build_conv_engine}/final.gds"),
+    (r"conv_partition\.gds", "layout of the partition with its three SRAMs", "{build_conv_partition}/final.gds"),
     (r"conv_engine\.lef", "abstract: signal pins, supply straps on TopMetal1 as VDD and VSS pins, obstructions "
                           "by layer with the reserved Metal5 tracks open",
-     "build/flow/conv_engine/abstract/conv_engine.lef, held to conv_engine.gds"),
+     "{build_conv_engine}/abstract/conv_engine.lef, held to conv_engine.gds"),
     (r"conv_engine_(?P<corner>\w+)\.lib", "timing view at the {corner} corner, flat through the partitions, with the "
                                           "core_clk insertion delay as clock tree paths",
      "conv_engine_func.sdc, both netlists and both {corner} parasitics files"),
     (r"conv_partition_(?P<corner>\w+)\.lib", "timing view of the partition at the {corner} corner, as the top was "
-                                             "signed off with it", "build/flow/conv_partition/abstract/conv_partition_{corner}.lib"),
-    (r"(?P<level>conv_engine|conv_partition)\.v", "routed netlist of {level}", "build/flow/{level}/final.v"),
-    (r"(?P<level>conv_engine|conv_partition)_power\.v", "routed netlist of {level} with supply connections", "build/flow/{level}/final_power.v"),
+                                             "signed off with it", "{build_conv_partition}/abstract/conv_partition_{corner}.lib"),
+    (r"(?P<level>conv_engine|conv_partition)\.v", "routed netlist of {level}", "{build}/final.v"),
+    (r"(?P<level>conv_engine|conv_partition)_power\.v", "routed netlist of {level} with supply connections", "{build}/final_power.v"),
     (r"(?P<level>conv_engine|conv_partition)_(?P<corner>slow|typ|fast)\.spef", "parasitics of {level} at the {corner} corner",
-     "build/flow/{level}/final.spef, capacitance scaled"),
+     "{build}/final.spef, capacitance scaled"),
     (r"conv_engine_(?P<mode>func|shift)\.sdc", "constraints of the {mode} mode, every value resolved",
      "constraints/conv_engine/{mode}.sdc, conv_engine.v and the top's parasitics"),
     (r"(?P<level>conv_engine|conv_partition)_pins\.rst", "pin table of {level}: name, direction, edge, layer and position",
-     "build/flow/{level}/final.def, edges from build/flow/{level}/1_floorplan.odb"),
+     "{build}/final.def, edges from build/flow/{level}/1_floorplan.odb"),
     (r"reports/(?P<level>conv_engine|conv_partition)_gds\.rpt", "cells of the {level} GDS and the check that each holds its layout", "{level}.gds"),
     (r"reports/conv_engine_lef\.rpt", "pins, supply straps, obstructions, and the layout in the reserved slots",
      "conv_engine.lef and conv_engine.gds"),
@@ -36,7 +36,7 @@ CONTENTS = [
     (r"reports/conv_engine_(?P<mode>func|shift)_sdc\.log", "the {mode} constraints read alone in a clean timer session",
      "conv_engine_{mode}.sdc, conv_engine.v, kit and partition Liberty at the slow corner"),
     (r"reports/(?P<level>conv_engine|conv_partition)_(?P<measure>trunks|reserved)\.rpt", "measurement of {level}: {measure}",
-     "build/flow/{level}/final.def"),
+     "{build}/final.def"),
     (r"reports/(?P<level>conv_engine|conv_partition)_(?P<measure>reserved_gds|top_metal)\.rpt", "measurement of {level}: {measure}",
      "{level}.gds"),
 ]
@@ -57,13 +57,17 @@ def checksum(path):
     return digest.hexdigest()
 
 
-def describe(name):
+def describe(name, builds):
     for pattern, contents, source in CONTENTS:
         match = re.fullmatch(pattern, name)
         if match:
             parts = match.groupdict()
             if "measure" in parts:
                 parts["measure"] = MEASUREMENTS[parts["measure"]]
+            if "level" in parts:
+                parts["build"] = builds[parts["level"]]
+            for level, folder in builds.items():
+                parts["build_" + level] = folder
             return contents.format(**parts), source.format(**parts)
     return None
 
@@ -73,7 +77,9 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--databases", nargs="+", required=True)
+    parser.add_argument("--builds", nargs="+", required=True, help="LEVEL=FOLDER of each level's layout")
     arguments = parser.parse_args()
+    builds = dict(entry.split("=", 1) for entry in arguments.builds)
 
     files = []
     for root, _, names in os.walk(arguments.folder):
@@ -84,7 +90,7 @@ def main():
     rows = []
     unknown = []
     for relative in sorted(files):
-        described = describe(relative)
+        described = describe(relative, builds)
         if described is None:
             unknown.append(relative)
             continue
