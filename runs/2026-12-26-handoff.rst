@@ -184,3 +184,39 @@ Not done
 * No LEF of the partition is handed off, and the hand-off GDS was not run
   through DRC or LVS again. They are the files that sign-off checked.
 * ``pin_tables_check`` is not part of CI, which has no routed DEF.
+
+Release 1.1
+===========
+
+``make handoff`` now takes the top's views from the ECO layout
+(``build/flow/conv_engine_eco1``, database ``12_eco1.odb``) and the
+partition's from the released one; ``HANDOFF_TOP_VARIANT=`` gives release
+1.0's. We ran both on the same build at 4a0d767 and compared the files.
+The first manifest of release 1.1 named the released top's files as the
+sources of its views, though the views themselves came from the ECO layout
+(their MD5 equal the ECO's files); the manifest now names each view's own
+build folder (21720cd).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1 against release 1.0
+   * - ``conv_partition`` GDS, netlists, SPEF, Liberty, pin table
+     - the same files
+   * - ``conv_engine`` pin table, and the LEF's pins, supply straps and
+       obstructions
+     - the same; the LEF's pins differ only in the antenna metal areas of
+       the nets that the ECO routed again
+   * - ``conv_engine`` SDC of both modes
+     - the same, but for the commit in the header line
+   * - ``conv_engine`` GDS, netlists and SPEF
+     - the ECO layout: 42 more registers, 1,205 more cells
+   * - ``conv_engine`` Liberty, ``core_clk`` insertion
+     - 4.389 to 4.824 ns at slow (4.385 to 4.820), 2.781 to 3.051 ns at
+       typical (2.772 to 3.049), 1.885 to 2.086 ns at fast (1.881 to 2.085),
+       each equal to the measured arrivals within 0.005 ns
+   * - reserved tracks, TopMetal2, trunk layers
+     - 0 shapes on the reserved tracks and 0 on TopMetal2 in both; 1,011
+       trunk nets with 85,190 um of wire (84,812 um), none on Metal1 to
+       Metal3 beyond pin access
