@@ -32,9 +32,10 @@ conv_engine_eco1,hold_slack_ns,0.111758
 conv_engine_eco1,macs_per_lane,3.998
 conv_engine_eco1,max_delays_ns,28.333
 conv_engine_eco1,period_ns,8.333
-conv_engine_eco1,power_mw,24.4058
+conv_engine_eco1,power_mw,79.7818
 conv_engine_eco1,setup_slack_ns,0.191943
 conv_engine_eco1,synth_cells,23470
+conv_engine_eco1,timed_endpoints,29532
 conv_engine_eco1,wire_length_um,4.127e+06
 conv_partition,bench_busy_from_ns,157061
 conv_partition,bench_busy_to_ns,1.03868e+06

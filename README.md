@@ -128,13 +128,13 @@ and `ID` reads 0x5743_4E03. The design is in the specification
 
 | target of the ECO | limit or goal | measured | commit, run |
 |---|---|---|---|
-| core clock, setup and hold | slack >= 0 | +0.192 ns, +0.112 ns over both modes and corners | 21720cd, `eco1_record` (sign-off groups with figures, `--record --only`) |
+| core clock, setup and hold | slack >= 0 | +0.192 ns, +0.112 ns over both modes and corners | 3a2b2e1, `record_conv_engine_eco1` (whole run, `--record`, SIGNOFF OPEN on the two goals) |
 | flat timing | slack >= 0 | setup +0.088 ns (slow), hold +0.093 ns (fast) | 4929592, `make checks_eco1` |
 | cells added | goal <= 1,103 | 1,205 (pending) | 4929592, `eco1_goals` (`--only frozen,goals`) |
 | cells removed, cells moved | goal 0 | 0, 0 (`[frozen]` placement passed) | 4929592 |
 | nets rerouted | goal <= 3,350 | 10,837 (pending): 9,650 released nets with changed wires and 1,205 new | 4929592, `eco1_goals` (`--only frozen,goals`) |
-| synthesized cells of the top | ceiling 24,000 | 23,470, 4,086 registers | 21720cd, `eco1_record` |
-| power, workload | none | top's own 24.4 mW | 21720cd, `eco1_record` |
+| synthesized cells of the top | ceiling 24,000 | 23,470, 4,086 registers | 3a2b2e1, `record_conv_engine_eco1` |
+| power, workload | none | block 79.8 mW (79.3 mW in release 1.0) | 3a2b2e1, `record_conv_engine_eco1` |
 | set bands, floorplan measure | the floorplan's half full, taken past by the specification | 50.2, 50.3, 50.4% | 4929592, ECO stage |
 | clock insertion, skew, result stream pins, top sinks | as release 1.0 | 5.096 ns, 0.457 ns, 4.955 to 5.096 ns, 0.104 ns | 4929592, `make checks_eco1` |
 | scan | new flops on chains | 42 new scan flops in chains 33 to 35 (1,044, 1,017, 1,014 flops), all 36 chains shift | 4929592, `make checks_eco1` |
