@@ -183,3 +183,58 @@ on the ECO layout of 4929592; release 1.0's are those of the README.
 
 ``conv_engine_eco1_routed.png`` is the ECO layout drawn by ``make
 LEVEL=conv_engine VARIANT=eco1 picture_routed`` at 4929592.
+
+Sign-off
+========
+
+The ECO layout was built again from committed files on a fresh clone with
+an empty build folder, and its DEF came out byte for byte as in the work
+tree (MD5 dc414403...), as did release 1.0's top (8f78d08e...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+     - what failed or stands open
+   * - ``make signoff``, fresh clone, empty build folder (67 minutes)
+     - 8f2777f, brought to 3a2b2e1 while release 1.0's top was in sign-off
+       (records, README, the hand-off manifest script and a first record of
+       release 1.1's figures; no input of a layout changed)
+     - ``conv_partition`` PASS (29 passed), ``conv_engine`` PASS (30
+       passed), ``conv_engine_eco1`` FAIL (29 passed); every own check of
+       both top layouts passed, 37 bad inputs rejected
+     - release 1.1's record check: that first record came from the groups
+       with figures alone (``--record --only``), which left out the timed
+       endpoints and gave the top's power without the partitions' (24.4 mW
+       against 79.8 mW); open: the two goals
+   * - ``record_conv_engine_eco1``, whole run with ``--record``, same clone
+     - 3a2b2e1
+     - OPEN (29 passed)
+     - open: the two goals
+   * - ``make signoff``, fresh clone of the release commit in the
+       project's workspace, empty build folder (61.5 minutes)
+     - e02d5a7
+     - ``conv_partition`` PASS (30 passed), ``conv_engine`` PASS (31
+       passed), ``conv_engine_eco1`` OPEN (31 passed, lock and record
+       compared); every own check of both top layouts passed, 37 bad
+       inputs rejected
+     - open: the two goals
+   * - ``release_conv_engine_eco1``, ``--release``, same clone
+     - e02d5a7
+     - FAIL (31 passed)
+     - goals: the release bars take no open item
+   * - ``make handoff``, same clone
+     - e02d5a7
+     - 40 files and the manifest, 17 view checks passed
+     - nothing
+
+In the whole run: setup +0.192 ns and hold +0.112 ns over both modes and
+corners, DRC 0 markers of 862 rules, LVS clean, 0 antenna nets, IR drop
+0.121% (VDD) and 0.107% (VSS), 79.78 mW on the workload run, mutants 29 of
+30 and 18 of 20, coverage 100% of lines and 99.37% of branches,
+equivalence with the patched RTL's synthesis proved, ``[frozen]`` with 0
+changes of ports, pins, pin order, outline and placement. The clone outside
+the project's workspace had no ``../shared/lock`` to compare, so its lock
+check was not applicable; the release commit's clone stands beside it.

@@ -220,3 +220,8 @@ build folder (21720cd).
      - 0 shapes on the reserved tracks and 0 on TopMetal2 in both; 1,011
        trunk nets with 85,190 um of wire (84,812 um), none on Metal1 to
        Metal3 beyond pin access
+
+On the fresh clone of e02d5a7, after ``make signoff``, ``make handoff`` wrote
+the 40 files and the manifest in 2 min 42 s from the same ECO database
+(MD5 02eebbf7...), every one of its 17 view checks passed, and ``make
+pin_tables_check`` passed.

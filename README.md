@@ -14,7 +14,8 @@ the released top layout (23,479 cells of the top's own as synthesized).
 
 **Status: release 1.0 signed off; release 1.1 open on two of its own
 goals.** Release 1.0 (7dcc2b8) gives SIGNOFF PASS at both levels (see
-Release 1.0 below and `runs/2026-12-26-release.rst`). Release 1.1 keeps the
+Release 1.0 below and `runs/2026-12-26-release.rst`), and still does from a
+fresh clone of e02d5a7. Release 1.1 keeps the
 released RTL and layouts and adds its change as patches under `eco/` and an
 ECO stage on the released top database; make still rebuilds release 1.0
 from the same files. The ECO layout meets every timing, layout and rule
@@ -141,10 +142,16 @@ and `ID` reads 0x5743_4E03. The design is in the specification
 
 | item | result | commit, run |
 |---|---|---|
-| version | 1.1 | 8f2777f |
-| `make signoff`, fresh clone, empty build folder | running at the time of writing | 8f2777f |
-| `signoff run --release`, `conv_engine_eco1` | not yet run | |
-| `make handoff` (views of the ECO layout) | not yet run | |
+| version | 1.1 (not signed off) | e02d5a7 |
+| `make signoff`, fresh clone, empty build folder | `conv_partition` SIGNOFF PASS (30 passed), `conv_engine` (release 1.0) SIGNOFF PASS (31 passed), `conv_engine_eco1` SIGNOFF OPEN (31 passed, open: the two goals), lock and record compared; both top layouts byte for byte those of the work tree; every own check of both top layouts passed, 37 bad inputs rejected; 61.5 minutes | e02d5a7 |
+| `signoff run --release`, `conv_engine_eco1` | SIGNOFF FAIL: 31 passed, goals failed, since the release bars take no open item | e02d5a7, `build/signoff/release_conv_engine_eco1` on the same clone |
+| `make handoff` (views of the ECO layout) | 40 views and reports and the manifest in 2 min 42 s; all 17 view checks passed; pin tables match | e02d5a7, `build/handoff/MANIFEST.rst` on the same clone |
+| CI (`.ci/run`, fresh clone, empty home) | 13 passed, 0 failed, 12.2 minutes | b6de58a |
+
+Release 1.1 is therefore built, checked and handed off, but not signed off:
+its sign-off is OPEN on its two own goals and its `--release` run fails on
+them. `runs/2026-12-26-eco1.rst` has the ECO, its attempts and its runs;
+`runs/2026-12-26-handoff.rst` says what changed in the views against 1.0.
 
 ## Release 1.0
 
