@@ -120,3 +120,13 @@ Not run
 * The whole sign-off of the ECO layout. Only its slack group ran, for the
   path groups (setup +0.103 ns, hold +0.112 ns).
 * The hand-off views of the ECO layout (``make handoff``).
+
+Later changes
+=============
+
+After this run the floorplan check bounds a compare's distance from its vote
+by the ECO's isolation distance of 100 um, which the specification names,
+instead of the 50 um column width, and lets a log cell stand up to 10 um
+past the column's edge (specification, Placement of the logs). On the final
+ECO layout (4929592 and the fresh clone of e02d5a7) every own check passes,
+set 0's farthest compare at 94.7 um.
