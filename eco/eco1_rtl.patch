@@ -232,18 +232,19 @@
  
    logic busy_voted;
    logic wrap;
-@@ -107,6 +112,10 @@
+@@ -107,6 +112,11 @@
    logic guarded;
    logic refused;
    logic accepted_write;
 +  logic top_write;
 +  logic log_enable_write;
-+  logic log_enable_voted;
++  logic [2:0] log_enable_voted;
++  logic log_enable_shown;
 +  logic top_log_any;
    logic start_now;
    logic clear_now;
    logic write_config;
-@@ -133,7 +142,8 @@
+@@ -133,7 +143,8 @@
        ADDR_ID,
        ADDR_STATUS,
        ADDR_DROPPED,
@@ -253,7 +254,7 @@
        ADDR_CTRL: guarded = access_wdata[0];
        ADDR_CAPTURE,
        ADDR_TILE,
-@@ -154,6 +164,8 @@
+@@ -154,6 +165,8 @@
    // Writes that would change the running strip are refused while it runs
    assign refused = ~mapped | (access_write & (read_only | (guarded & busy_voted)));
    assign accepted_write = access_valid & access_write & ~refused;
@@ -262,7 +263,7 @@
    assign start_now = accepted_write & (access_address == ADDR_CTRL) & access_wdata[0];
    assign clear_now = accepted_write & (access_address == ADDR_CTRL) & access_wdata[1];
    assign write_config = accepted_write & (is_layer
-@@ -173,6 +185,9 @@
+@@ -173,6 +186,9 @@
      logic [1:0] top_target_q;
      logic [6:0] top_bit_q;
      logic result_valid_q;
@@ -272,7 +273,22 @@
  
      majority_voter #(.WIDTH($bits(config_t))) u_voter (
        .in_a (config_q[0]),
-@@ -226,12 +241,19 @@
+@@ -181,6 +197,14 @@
+       .voted(config_voted[set])
+     );
+ 
++    // IRQ_EN bit 5 is voted apart from config_t, which reaches the other units
++    majority_voter #(.WIDTH(1)) u_log_enable_voter (
++      .in_a (log_enable[0]),
++      .in_b (log_enable[1]),
++      .in_c (log_enable[2]),
++      .voted(log_enable_voted[set])
++    );
++
+     always_comb begin
+       config_next[set] = config_voted[set];
+       if (write_config) begin
+@@ -226,12 +250,19 @@
          top_target_q <= '0;
          top_bit_q <= '0;
          result_valid_q <= 1'b0;
@@ -294,7 +310,7 @@
          if (accepted_write && (access_address == ADDR_INJ_COPY) && access_wdata[0]) begin
            copy_inject_q.valid <= 1'b1;
            copy_inject_q.part <= access_wdata[2:1];
-@@ -240,13 +262,18 @@
+@@ -240,13 +271,18 @@
            copy_inject_q.group <= access_wdata[9:6];
            copy_inject_q.bit_index <= access_wdata[16:10];
          end
@@ -311,11 +327,11 @@
 +        if (top_write) begin
 +          hold_q <= access_wdata[0] & access_wdata[13] & (access_wdata[2:1] == 2'(set));
 +        end
-+        log_enable_q <= log_enable_write ? access_wdata[5] : log_enable_voted;
++        log_enable_q <= log_enable_write ? access_wdata[5] : log_enable_voted[set];
        end
      end
  
-@@ -259,8 +286,16 @@
+@@ -259,6 +295,8 @@
      assign top_inject_target[set] = top_target_q;
      assign top_inject_bit[set] = top_bit_q;
      assign result_inject_valid[set] = result_valid_q;
@@ -323,16 +339,8 @@
 +    assign log_enable[set] = log_enable_q;
    end
  
-+  // TOP LOG ENABLE
-+  // IRQ_EN bit 5 reloads from its vote like the configuration, but stays out of config_t, which
-+  // reaches the other units
-+  assign log_enable_voted = (log_enable[0] & log_enable[1]) | (log_enable[0] & log_enable[2])
-+                          | (log_enable[1] & log_enable[2]);
-+
    // STORE INJECTION
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -311,6 +346,7 @@
+@@ -311,6 +349,7 @@
    // STATUS
    // CLEAR acts before the events of its own cycle, so an event in that cycle stays recorded
    assign wrap = |st_wrap;
@@ -340,7 +348,15 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -377,14 +413,16 @@
+@@ -357,6 +396,7 @@
+ 
+   // READ DATA
+   assign shown = config_voted[0];
++  assign log_enable_shown = log_enable_voted[0];
+ 
+   always_comb begin
+     log_value = '0;
+@@ -377,14 +417,16 @@
      read_value = '0;
      case (access_address)
        ADDR_ID: read_value = ID_VALUE;
@@ -349,7 +365,7 @@
 -      ADDR_IRQ_EN: read_value = {27'd0, shown.irq_enable};
 +      ADDR_STATUS: read_value = {20'd0, top_log_any, overrun_q, parity_q, reloaded_q, ws_ded_q,
 +                                 ws_sec_q, lb_ded_q, lb_sec_q, wrap, uncorr_q, done_q, busy_last_q};
-+      ADDR_IRQ_EN: read_value = {26'd0, log_enable_voted, shown.irq_enable};
++      ADDR_IRQ_EN: read_value = {26'd0, log_enable_shown, shown.irq_enable};
        ADDR_CAPTURE: read_value = {10'd0, shown.lines, 5'd0, shown.first_line};
        ADDR_TILE: read_value = {2'd0, shown.halo, 3'd0, shown.tile_width, 5'd0, shown.x0};
        ADDR_PROGRAM: read_value = {29'd0, shown.last_layer};
@@ -360,13 +376,13 @@
        ADDR_WADDR: read_value = {23'd0, waddr_q};
        default: begin
          if (is_layer) begin
-@@ -423,7 +461,8 @@
+@@ -423,7 +465,8 @@
      if (!rst_n) begin
        irq_core <= 1'b0;
      end else begin
 -      irq_core <= |(shown.irq_enable & {ws_ded_q, lb_ded_q, wrap, uncorr_q, done_q});
 +      irq_core <= |(shown.irq_enable & {ws_ded_q, lb_ded_q, wrap, uncorr_q, done_q})
-+                  | (log_enable_voted & top_log_any);
++                  | (log_enable_shown & top_log_any);
      end
    end
  
