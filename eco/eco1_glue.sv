@@ -47,7 +47,8 @@ module eco1_glue (
   logic irq_enable_write;
   logic read;
   logic [2:0] log_enable;
-  logic log_enable_voted;
+  logic [2:0] log_enable_voted;
+  logic log_enable_shown;
   logic any_flag;
   logic [31:0] top_log;
   logic [31:0] added;
@@ -66,6 +67,14 @@ module eco1_glue (
     logic chosen;
     logic holding;
 
+    // Each copy reloads from a voter of its own, which synthesis keeps apart as a module
+    majority_voter #(.WIDTH(1)) u_log_enable_voter (
+      .in_a (log_enable[0]),
+      .in_b (log_enable[1]),
+      .in_c (log_enable[2]),
+      .voted(log_enable_voted[set])
+    );
+
     assign chosen = access_wdata[0] & (access_wdata[2:1] == 2'(set));
     assign holding = hold_q & ~top_write;
 
@@ -77,7 +86,7 @@ module eco1_glue (
       end else begin
         hold_q <= top_write ? (chosen & access_wdata[13]) : hold_q;
         high_valid_q <= (top_write & chosen & access_wdata[12] & (access_wdata[4:3] == 2'b01)) | (holding & high_valid_q);
-        log_enable_q <= irq_enable_write ? access_wdata[5] : log_enable_voted;
+        log_enable_q <= irq_enable_write ? access_wdata[5] : log_enable_voted[set];
       end
     end
 
@@ -91,7 +100,7 @@ module eco1_glue (
     assign busy_next[set] = busy_d[set] ^ (high_valid_q & (top_bit_q[set] == 7'd15));
   end
 
-  assign log_enable_voted = (log_enable[0] & log_enable[1]) | (log_enable[0] & log_enable[2]) | (log_enable[1] & log_enable[2]);
+  assign log_enable_shown = log_enable_voted[0];
 
   // READ DATA
   // Release 1.0 refuses a read of TOP_LOG with zero data, so its terms are ORed in and its error cleared.
@@ -105,11 +114,11 @@ module eco1_glue (
     end
     added[0] = added[0] | (read & (access_address == ADDR_ID));
     added[11] = added[11] | (read & (access_address == ADDR_STATUS) & any_flag);
-    added[5] = added[5] | (read & (access_address == ADDR_IRQ_EN) & log_enable_voted);
+    added[5] = added[5] | (read & (access_address == ADDR_IRQ_EN) & log_enable_shown);
   end
 
   assign rdata_next = rdata_d | added;
   assign error_next = error_d & ~(read & (access_address == ADDR_TOP_LOG));
-  assign irq_next = irq_d | (log_enable_voted & any_flag);
+  assign irq_next = irq_d | (log_enable_shown & any_flag);
 
 endmodule
