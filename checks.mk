@@ -63,7 +63,7 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: flat_timing result_stream_timing path_groups path_groups_bad reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
 .PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: measure_cells_bad
-.PHONY: check_floorplan_variant_bad scan_shift_variant_bad
+.PHONY: check_floorplan_variant_bad scan_shift_variant_bad check_sets_enable_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
@@ -73,7 +73,7 @@ checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing
 else
 # A variant shares the released partition, its RTL checks and its hand-off checks with release
 # 1.0, whose bad inputs cover them. Its own are those of the checks that read its layout.
-checks_bad: check_floorplan_variant_bad scan_shift_variant_bad result_stream_timing_bad measure_clock_top_bad
+checks_bad: check_floorplan_variant_bad scan_shift_variant_bad result_stream_timing_bad measure_clock_top_bad check_sets_enable_bad
 endif
 
 # RESET X CHECK
@@ -462,7 +462,20 @@ check_sets_voters_bad:
 	    SYNTH_KEEP_conv_engine='layer_seq broadcast_set secded_72_64_decoder secded_30_24_decoder' $(VOTERS_BAD_DIR)/synth.v
 	LEVEL=conv_engine BUILD_DIR=$(ENGINE_BUILD) CHECK_NETLIST=$(VOTERS_BAD_DIR)/synth.v $(LAYOUT) flow/check_sets.tcl \
 	    > $(VOTERS_BAD_DIR)/check_sets.log 2>&1; status=$$?; \
-	    $(call layout_rejects,$(VOTERS_BAD_DIR)/check_sets.log,'combine two copies',voters merged by synthesis)
+	    $(call layout_rejects,$(VOTERS_BAD_DIR)/check_sets.log,'combine two result control copies',voters merged by synthesis)
+
+# SHARED VOTE OF IRQ_EN BIT 5
+# Run with VARIANT. In a copy of the variant's routed stage, copies 1 and 2 of IRQ_EN bit 5 take
+# the next state of copy 0 at their D pins, as one vote of the three copies would leave them.
+ENABLE_BAD_DIR := $(CHECKS_DIR)/check_sets_enable_bad
+
+check_sets_enable_bad: $(ENGINE_BUILD)/$(VARIANT_STAGE).odb
+	mkdir -p $(ENABLE_BAD_DIR)
+	STAGE_DB=$< BAD_DB=$(ENABLE_BAD_DIR)/$(VARIANT_STAGE).odb $(LAYOUT) tests/shared_enable_vote.tcl > $(ENABLE_BAD_DIR)/faults.log 2>&1 \
+	    || { tail -5 $(ENABLE_BAD_DIR)/faults.log; exit 1; }
+	grep '^copy' $(ENABLE_BAD_DIR)/faults.log
+	$(call layout_check,conv_engine VARIANT=$(VARIANT),$(ENABLE_BAD_DIR),-o $(ENABLE_BAD_DIR)/$(VARIANT_STAGE).odb check_sets_routed); \
+	    $(call layout_rejects,$(ENABLE_BAD_DIR)/check_sets_routed.log,'combine two IRQ_EN bit 5 copies',copies of IRQ_EN bit 5 on one vote)
 
 # TOP CLOCK
 # The buffer that drives u_part0's clock pin becomes a delay cell in a copy of the top's netlist,

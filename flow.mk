@@ -189,8 +189,9 @@ place_report: $(FLOW_BUILD)/6_place.odb
 	cat $(FLOW_BUILD)/place_report.rpt
 
 # Voter drivers in a partition; at the top the set drivers of the partition pins, and the result
-# FIFO's control copies (three drivers a vote, own regions, no gate shared between copies). The
-# first runs on the placed design, the second on the synthesized netlist, the third on the routed one.
+# FIFO's control copies and, with the logs of release 1.1, the copies of IRQ_EN bit 5 (three
+# drivers a vote, own regions, no gate shared between copies). The first runs on the placed design,
+# the second on the synthesized netlist, the third on the routed one.
 check_sets: $(FLOW_BUILD)/6_place.odb
 	$(FLOW_ENV) $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_sets.log; exit $$status

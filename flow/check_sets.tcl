@@ -141,12 +141,11 @@ if {![info exists partition_places]} {
     if {$checked == 0} { fail "no set pins found" }
     if {!$faults && $checked} { pass "$checked set pins of [expr {[llength $partition_places] / 4}] partitions, each from a register of its own set, three distinct registers a bit" }
 
-    # RESULT COPY VOTERS
-    # Copy k of the result FIFO's control state steps from its own vote, so the input cone of each of
-    # its registers reaches the same register in all three copies, and each of those lies in its own
-    # copy's region. A gate of those cones that reads a copy register and serves two copies is a
-    # shared voter or next-state gate, which one upset can carry into several copies.
-    set copy_pattern [string map {%d {(\d+)}} $result_copy_pattern](.*)$
+    # COPY VOTERS
+    # Copy k of a voted group steps from its own vote, so the input cone of each of its registers
+    # reaches the same register in all three copies, and each of those lies in its own copy's
+    # region. A gate of those cones that reads a copy register and serves two copies is a shared
+    # voter or next-state gate, which one upset can carry into several copies.
     proc input_cone {iterm} {
         set registers {}
         set gates {}
@@ -172,54 +171,62 @@ if {![info exists partition_places]} {
         }
         list $registers $gates
     }
-    set copies {}
-    foreach inst [$block getInsts] {
-        if {[is_register $inst] && [regexp $copy_pattern [$inst getName] -> copy local]} { dict set copies $copy $local $inst }
-    }
-    set voted 0
-    set faults 0
-    set strays 0
-    set served {}
-    dict for {copy registers} $copies {
-        dict for {local inst} $registers {
-            lassign [input_cone [$inst findITerm D]] sources gates
-            set drivers {}
-            foreach source $sources {
-                if {[regexp $copy_pattern [$source getName] -> driver driver_local] && $driver_local eq $local} { lappend drivers $driver }
-            }
-            set drivers [lsort -unique $drivers]
-            incr voted
-            if {$drivers ne {0 1 2} && [incr faults] <= 10} { fail "result copy $copy votes $local from copies [join $drivers {, }]" }
-            if {![in_region $inst result$copy] && [incr strays] <= 5} { fail "[$inst getName] lies outside region result$copy" }
-            foreach gate $gates { dict set served $gate $copy 1 }
-        }
-    }
-    if {$voted == 0} { fail "no register of the result control found" }
-    if {$voted && !$faults} { pass "$voted result control registers, each voted from all three copies" }
-    if {$voted && !$strays && [llength [$block getRegions]]} { pass "every result control register in its own copy's region" }
 
-    # A buffer of one copy's register may serve every copy's voter, since an upset there is one
-    # copy's. A gate that combines two copies and serves two copies is a shared vote.
-    set shared {}
-    dict for {gate users} $served {
-        if {[dict size $users] < 2} continue
-        set read {}
-        foreach input [$gate getITerms] {
-            if {![$input isInputSignal]} continue
-            foreach source [lindex [input_cone $input] 0] {
-                if {[regexp $copy_pattern [$source getName]  -> source_copy]} { dict set read $source_copy 1 }
+    proc copy_votes {group copy_pattern region_prefix} {
+        set copies {}
+        foreach inst [$::block getInsts] {
+            if {[is_register $inst] && [regexp $copy_pattern [$inst getName] -> copy local]} { dict set copies $copy $local $inst }
+        }
+        set voted 0
+        set faults 0
+        set strays 0
+        set served {}
+        dict for {copy registers} $copies {
+            dict for {local inst} $registers {
+                lassign [input_cone [$inst findITerm D]] sources gates
+                set drivers {}
+                foreach source $sources {
+                    if {[regexp $copy_pattern [$source getName] -> driver driver_local] && $driver_local eq $local} { lappend drivers $driver }
+                }
+                set drivers [lsort -unique $drivers]
+                incr voted
+                if {$drivers ne {0 1 2} && [incr faults] <= 10} { fail "$group copy $copy votes $local from copies [join $drivers {, }]" }
+                if {![in_region $inst $region_prefix$copy] && [incr strays] <= 5} { fail "[$inst getName] lies outside region $region_prefix$copy" }
+                foreach gate $gates { dict set served $gate $copy 1 }
             }
         }
-        if {[dict size $read] >= 2} { dict set shared [$gate getName] 1 }
+        if {$voted == 0} { fail "no $group register found" }
+        if {$voted && !$faults} { pass "$voted $group registers, each voted from all three copies" }
+        if {$voted && !$strays && [llength [$::block getRegions]]} { pass "every $group register in its own copy's region" }
+
+        # A buffer of one copy's register may serve every copy's voter, since an upset there is one
+        # copy's. A gate that combines two copies and serves two copies is a shared vote.
+        set shared {}
+        dict for {gate users} $served {
+            if {[dict size $users] < 2} continue
+            set read {}
+            foreach input [$gate getITerms] {
+                if {![$input isInputSignal]} continue
+                foreach source [lindex [input_cone $input] 0] {
+                    if {[regexp $copy_pattern [$source getName] -> source_copy]} { dict set read $source_copy 1 }
+                }
+            }
+            if {[dict size $read] >= 2} { dict set shared [$gate getName] 1 }
+        }
+        if {[dict size $shared]} {
+            fail "[dict size $shared] gates that combine two $group copies serve two or three copies, such as [lindex [lsort [dict keys $shared]] 0]"
+        } elseif {$voted} {
+            pass "no gate that combines two $group copies serves two copies"
+        }
+        return $copies
     }
-    if {[dict size $shared]} {
-        fail "[dict size $shared] gates that combine two copies of the result control serve two or three copies, such as [lindex [lsort [dict keys $shared]] 0]"
-    } elseif {$voted} {
-        pass "no gate that combines copies of the result control serves two copies"
-    }
+
+    # RESULT COPY VOTERS
+    # Copy k of the result FIFO's control state stands in a region of its own beside the FIFO.
+    set copies [copy_votes "result control" [string map {%d {(\d+)}} $result_copy_pattern](.*)$ result]
 
     # Nearest registers of two copies, on a placed design.
-    if {$voted && [[lindex [dict values [dict get $copies 0]] 0] isPlaced]} {
+    if {[dict size $copies] == $set_count && [[lindex [dict values [dict get $copies 0]] 0] isPlaced]} {
         for {set copy 1} {$copy < $set_count} {incr copy} {
             for {set other 0} {$other < $copy} {incr other} {
                 set gap 1e12
@@ -237,6 +244,14 @@ if {![info exists partition_places]} {
                 if {$gap < $separation_height} { fail $text } else { pass $text }
             }
         }
+    }
+
+    # IRQ_EN BIT 5
+    # A top with the disagreement logs of release 1.1 holds a copy of IRQ_EN bit 5 in each set of
+    # the register file, in the set's region, and each copy reloads from a vote of its own.
+    set logs [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^u_vote_log\d+\\?/}]]
+    if {$logs} {
+        copy_votes "IRQ_EN bit 5" {^u_reg_file\.g_set\\?\[(\d+)\\?\]\.(log_enable_q)(?:\$.*)?$} set
     }
 }
 
