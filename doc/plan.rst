@@ -638,6 +638,17 @@ them into the top's own chains (32 to 35) next to where they are placed,
 which lengthens those chains. The scan shift simulation runs again on the
 ECO's netlist with the new lengths.
 
+The three copies of ``IRQ_EN`` bit 5 follow the rule of the configuration
+copies. Each set has its own ``majority_voter`` of the three copies, and its
+copy reloads from that vote unless ``IRQ_EN`` is written. The read of
+``IRQ_EN`` and the ``irq`` term take the vote of set 0, as the configuration
+fields do. In release 1.1 one vote served all three copies, so a transient
+on its output at a clock edge could load the same wrong value into every
+copy, which no later vote corrects. Release 1.2 gives each copy its vote in
+both the RTL patch and the gate patch. The register file's gate patch is
+synthesized alone, so its three voters are kept as modules there too, or
+synthesis would merge them into one gate and one multiplexer.
+
 Placement of the logs
 ---------------------
 
