@@ -7,7 +7,12 @@ set missed {}
 foreach line [split $routing \n] {
     if {[regexp {^(\S+) \S+-\S+ ([\d.]+) } $line -> name off] && $off > 0} { lappend missed $name }
 }
-if {[llength $missed]} {
+# A flow that holds the other wires in its routes defines reroute_trunks, which routes them its way.
+if {[llength $missed] && [info commands ::reroute_trunks] ne ""} {
+    puts "trunks: [llength $missed] off their layers, routed again with the other wires held: $missed"
+    ::reroute_trunks $missed
+    report_net_routing -violators
+} elseif {[llength $missed]} {
     puts "trunks: [llength $missed] off their layers, routed again first with their rule: $missed"
     global_route -start_incremental
     foreach name $missed {
