@@ -111,20 +111,39 @@ $(FLOW_BUILD)/11_eco.odb:
 
 # RELEASE 1.1 ECO
 # The variant eco1 starts from the released top's routed database and adds the disagreement logs
-# and the register file's patch, both synthesized alone, to it in one stage. Its final views come
-# from that stage, and the antenna check of the ECO rounds then runs on its DEF.
+# and the register file's patch, both synthesized alone, in five stages that each save a database:
+# the netlist patch, its placement, the first route, the timing rounds and the finish. The final
+# views come from the last, and the antenna check of the ECO rounds then runs on its DEF.
 ifeq ($(VARIANT),eco1)
 ROUTED_STAGE := 12_eco1
 ECO1_START := build/flow/$(LEVEL)/11_eco.odb
 ECO1_PARTS := $(FLOW_BUILD)/parts/vote_log/synth.v $(FLOW_BUILD)/parts/eco1_glue/synth.v
-.PHONY: eco1 eco1_room
+ECO1_COMMON := flow/eco1_common.tcl flow/eco1_parts.tcl flow/settings/$(LEVEL)_eco1.tcl $(SCENES) flow/regions.tcl flow/clock_nets.tcl \
+    $(FLOW_SETTINGS) $(STAGE_HOOKS)
+ECO1_ENV := $(FLOW_ENV) ECO1_START=$(ECO1_START) ECO1_PARTS=$(FLOW_BUILD)/parts ECO1_ROOM=$(FLOW_BUILD)/room.rpt
+.PHONY: eco1 eco1_room eco1_patch eco1_place eco1_route eco1_timing
 eco1: $(FLOW_BUILD)/12_eco1.odb
-$(call stamped,$(FLOW_BUILD)/12_eco1.odb,$(ECO1_START) $(ECO1_PARTS) $(FLOW_BUILD)/room.rpt flow/eco1.tcl flow/eco1_parts.tcl flow/settings/$(LEVEL)_eco1.tcl \
-    $(SCENES) flow/regions.tcl flow/clock_nets.tcl flow/antenna_check.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS))
+eco1_patch: $(FLOW_BUILD)/12_eco1_1_patch.odb
+eco1_place: $(FLOW_BUILD)/12_eco1_2_place.odb
+eco1_route: $(FLOW_BUILD)/12_eco1_3_route.odb
+eco1_timing: $(FLOW_BUILD)/12_eco1_4_timing.odb
+define eco1_stage
+$(call stamped,$(FLOW_BUILD)/$(1).odb,$(2) flow/eco1_$(3).tcl $(ECO1_COMMON))
+$(FLOW_BUILD)/$(1).odb:
+	rm -f $$@
+	$(ECO1_ENV) $(LAYOUT) flow/eco1_$(3).tcl > $(FLOW_BUILD)/eco1_$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/eco1_$(3).log; exit 1; }
+	grep -E '^eco1:' $(FLOW_BUILD)/eco1_$(3).log
+endef
+$(eval $(call eco1_stage,12_eco1_1_patch,$(ECO1_START) $(ECO1_PARTS),patch))
+$(FLOW_BUILD)/eco1_released.tcl $(FLOW_BUILD)/eco1_new.tcl: $(FLOW_BUILD)/12_eco1_1_patch.odb ;
+$(eval $(call eco1_stage,12_eco1_2_place,$(FLOW_BUILD)/12_eco1_1_patch.odb $(FLOW_BUILD)/room.rpt,place))
+$(eval $(call eco1_stage,12_eco1_3_route,$(FLOW_BUILD)/12_eco1_2_place.odb,route))
+$(eval $(call eco1_stage,12_eco1_4_timing,$(FLOW_BUILD)/12_eco1_3_route.odb,timing))
+$(call stamped,$(FLOW_BUILD)/12_eco1.odb,$(FLOW_BUILD)/12_eco1_4_timing.odb flow/eco1_finish.tcl $(ECO1_COMMON) flow/antenna_check.tcl)
 $(FLOW_BUILD)/12_eco1.odb:
-	$(FLOW_ENV) ECO1_START=$(ECO1_START) ECO1_PARTS=$(FLOW_BUILD)/parts ECO1_ROOM=$(FLOW_BUILD)/room.rpt $(LAYOUT) flow/eco1.tcl > $(FLOW_BUILD)/eco1.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/eco1.log; exit 1; }
-	grep -E '^(eco1|antennas):' $(FLOW_BUILD)/eco1.log
+	rm -f $@
+	$(ECO1_ENV) $(LAYOUT) flow/eco1_finish.tcl > $(FLOW_BUILD)/eco1_finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco1_finish.log; exit 1; }
+	grep -E '^(eco1|antennas):' $(FLOW_BUILD)/eco1_finish.log
 	LEVEL=$(LEVEL) DEF=$(FLOW_BUILD)/final.def REPORT=$(FLOW_BUILD)/antenna_eco1.rpt $(OPENROAD) flow/antenna_check.tcl \
 	    > $(FLOW_BUILD)/antenna_check_eco1.log 2>&1 || { tail -20 $(FLOW_BUILD)/antenna_check_eco1.log; exit 1; }
 	marked=$$(grep -c VIOLATED $(FLOW_BUILD)/antenna_eco1.rpt); echo "antenna check: $$marked marks"; \

@@ -50,6 +50,15 @@ set timing_rounds 3
 set isolation_distance 100.0
 set isolation_buffer sg13g2_buf_4
 
+# ROOM FOR THE ROUTE
+# Trial global routes in the placement stage, and the margin in um around each overflowing gcell
+# that new cells leave.
+set route_room_passes 4
+set room_margin 7.2
+
 # ROUTING
-# Seeds of the detailed router for routes that rest with violations left.
-set route_seeds {7 11 13}
+# Layer adjustment of the ECO's global routes, which hold every wire that they do not route (see the
+# ECO's run record, Route method).
+set held_layer_adjustment 0.0
+# Passes in which a route that rests with violations releases the held nets in them.
+set neighbour_passes 3
