@@ -134,6 +134,15 @@ single transfers. Every transfer inserts wait states (``hreadyout`` low)
 while it crosses into the core domain and back, six ``hclk`` cycles at the
 nominal clocks.
 
+The core domain carries out each transfer in one core cycle, its acceptance
+cycle. A write takes effect at the edge that ends it, and a read returns
+the values that the registers hold during it. When the address phase is
+sampled three or more ``hclk`` cycles after the previous transfer
+completed, the request to the core domain rises at the next rising edge of
+``hclk``, and the acceptance cycle begins at the third rising edge of
+``core_clk`` after the request rises. A request that rises within the
+setup and hold window of a ``core_clk`` edge can be taken one edge later.
+
 An access answers with the two-cycle ``ERROR`` response (``hresp`` 1, first
 with ``hreadyout`` 0 and then 1) and changes nothing when:
 
@@ -390,15 +399,17 @@ buffer, bits 0 to 23 are data and 24 to 29 check bits; for the weight store,
 bits 0 to 63 are the data of the low code, 64 to 71 its check bits. A bit
 number out of range does nothing.
 
-``INJ_TOP`` with go = 1 upsets set ``s``, a few cycles after the write
-completes: target 0 inverts bit ``bit`` (0 to 127) of the set's weight
-broadcast register for one cycle, target 1 bit ``bit`` (0 to 19, the
-command register layout above) of its command broadcast register, target 2
-forces the set's core reset synchronizer output low for one cycle, and
-target 3 inverts bit ``bit`` (0 to 127) of the set's sequencer state for one
-cycle (the implementation lists its layout in ``rtl/layer_seq.sv``). A
-weight broadcast upset is applied at the register's next load, as for the
-copies' weight register.
+``INJ_TOP`` with go = 1 upsets set ``s`` in the cycle after the write's
+acceptance cycle. The upset acts on the value that a register takes at the
+end of that cycle, so the register holds the wrong value in the second
+cycle after the acceptance cycle. Target 0 inverts bit ``bit`` (0 to 127)
+of the set's weight broadcast register for one cycle, target 1 bit ``bit``
+(0 to 19, the command register layout above) of its command broadcast
+register, target 2 forces the set's core reset synchronizer output low for
+one cycle, and target 3 inverts bit ``bit`` (0 to 127) of the set's
+sequencer state for one cycle (the implementation lists its layout in
+``rtl/layer_seq.sv``). A weight broadcast upset is applied at the
+register's next load, as for the copies' weight register.
 
 Bit 12 is the target's high bit, so the target is ``{[12], [4:3]}``.
 Target 4 inverts bit ``bit`` of copy ``s`` of the result FIFO's control for
@@ -454,12 +465,15 @@ In release 1.1 the log of set ``k`` in ``TOP_LOG`` covers set ``k``'s copy
 of the sequencer state (143 bits), of the sequencer ``busy`` register, and
 of the result FIFO control (20 bits), each against its vote. A cycle in
 which any of these bits differs from its vote is a disagreement of set
-``k``. A disagreement sets the flag and adds 1 to the count, which
-saturates at 255, one cycle after the cycle in which it happened.
-``CLEAR`` reaches the logs one cycle after its acceptance cycle (one cycle
-after it clears ``STATUS``), and one cycle later each flag and count is
-loaded with the disagreement of that cycle alone. Flags and counts are 0
-after reset.
+``k``. A disagreement in cycle ``n`` sets the flag and adds 1 to the
+count, which saturates at 255, at the end of cycle ``n+1``. A read of
+``TOP_LOG`` or ``STATUS`` shows it when its acceptance cycle is ``n+2`` or
+later. A ``CLEAR`` accepted in cycle ``c`` clears ``STATUS`` at the end of
+cycle ``c`` and reaches the logs in cycle ``c+1``. At the end of cycle
+``c+2`` each flag and count is loaded with the disagreement of cycle
+``c+1`` alone (1 or 0), and the disagreements from cycle ``c+2`` on are
+added to it as above. A disagreement in cycle ``c`` or earlier is lost to
+the cleared log. Flags and counts are 0 after reset.
 
 Without injection every copy equals its vote, and the flags stay 0. A
 single ``INJ_TOP`` upset of target 3, 4 or 5 to set ``k`` counts exactly 1
@@ -697,7 +711,8 @@ Where requests meet
      - a disagreement in the ``CLEAR`` write's acceptance cycle is lost; one
        in the next cycle, when the clear reaches the logs, is counted
        (count 1), and so is every later one
-     - ``test=inject_top``, with a copy held across the ``CLEAR``
+     - ``test=inject_top``, with a copy held across the ``CLEAR`` and
+       ``TOP_LOG`` read in known cycles before and after it
    * - a held disagreement and ``CLEAR`` with ``IRQ_EN`` bit 5 set
        (release 1.1)
      - the flag is loaded with the disagreement of the cycle in which the
