@@ -290,7 +290,7 @@
        for (int p = 0; p < PARTS; p++)
          for (int k = 0; k < 3; k++)
            reg_check(REG_LOG + 16 * p + 4 * k, 32'h0, what);
-@@ -2333,11 +2458,238 @@
+@@ -2333,11 +2458,331 @@
        injected_strip(11'h7FF, reloaded, 1'b1, "top upsets of the write-back byte offset");
      endtask
  
@@ -329,22 +329,32 @@
 +      end
 +    endtask
 +
-+    // A write whose acceptance the bench can place on a core edge. With the port idle for ten hclk cycles
-+    // the request rises one hclk cycle after the address phase, and the first core edge after that takes
-+    // it. A request within 0.5 ns of a core edge is not placed, since either edge may take it.
-+    task placed_write(input bit [31:0] address, input bit [31:0] value, output longint core_edge, output bit placed);
++    // A transfer whose acceptance cycle the bench can name. With the port idle for ten hclk cycles the
++    // request rises one hclk cycle after the address phase, and the acceptance cycle starts at the third
++    // core edge after that. A cycle is numbered by core_rises at its first edge. A request within 0.5 ns
++    // of a core edge is not placed, since either edge may take it.
++    task placed_access(input bit write, input bit [31:0] address, input bit [31:0] wdata, output bit [31:0] rdata,
++                       output longint accepted, output bit placed);
 +      real offset;
 +      real period;
 +      real phase;
 +      longint steps;
 +      repeat (10) @(posedge hclk);
-+      reg_write(address, value);
++      if (write)
++        reg_write(address, wdata);
++      else
++        reg_read(address, rdata);
 +      period = core_rise_period / 1ns;
 +      offset = (bus_address_time + fabric_rise_period - bus_address_rise) / 1ns;
 +      steps = longint'($floor(offset / period));
 +      phase = offset - steps * period;
-+      core_edge = bus_address_rises + steps + 1;
++      accepted = bus_address_rises + steps + 3;
 +      placed = phase > 0.5 && phase < period - 0.5;
++    endtask
++
++    task placed_write(input bit [31:0] address, input bit [31:0] value, output longint accepted, output bit placed);
++      bit [31:0] rdata;
++      placed_access(1'b1, address, value, rdata, accepted, placed);
 +    endtask
 +
 +    // CLEAR WITH A COPY HELD ACROSS IT
@@ -400,6 +410,80 @@
 +          return;
 +      end
 +      miss({what, ": no attempt placed both writes on core edges"});
++    endtask
++
++    // LOG LATENCY AT THE PORTS
++    // A copy is held from a placed INJ_TOP write and read back with placed reads of TOP_LOG, before and
++    // after a placed CLEAR. The held copy disagrees from the second cycle after the write's acceptance
++    // cycle, a disagreement shows in TOP_LOG from the second cycle after it, and a CLEAR accepted in
++    // cycle C loads the logs with the disagreement of cycle C + 1 at the end of cycle C + 2. So a read
++    // accepted in cycle R shows R - W - 3 after a hold written in cycle W, and R - C - 2 after the CLEAR.
++    // Each access that is not placed widens the expected count by one on both sides.
++    int latency_exact[2] = '{0, 0};               // exact reads after the hold's start and after CLEAR
++
++    task read_latency(input int set, input longint from_cycle, input int offset, input bit from_placed,
++                      input int kind, input string what);
++      bit [31:0] value;
++      longint accepted;
++      bit placed;
++      int expected;
++      int slack;
++      int count;
++      placed_access(1'b0, REG_TOP_LOG, 32'h0, value, accepted, placed);
++      expected = int'(accepted - from_cycle) - offset;
++      slack = int'(!placed) + int'(!from_placed);
++      if (slack == 0)
++        latency_exact[kind]++;
++      count = value[8 + 8 * set +: 8];
++      if (value[7:3] !== 5'h0)
++        fail($sformatf("%s: TOP_LOG reads %h", what, value));
++      if (count < expected - slack || count > expected + slack)
++        fail($sformatf("%s: TOP_LOG set %0d counted %0d %0d cycles after the %s, expected %0d to %0d", what, set,
++                       count, accepted - from_cycle, kind ? "CLEAR" : "hold's write", expected - slack,
++                       expected + slack));
++      for (int other = 0; other < 3; other++) begin
++        if (other != set && value[8 + 8 * other +: 8] !== 8'h0)
++          fail($sformatf("%s: TOP_LOG set %0d counted %0d", what, other, value[8 + 8 * other +: 8]));
++        if (value[other] !== (value[8 + 8 * other +: 8] != 0))
++          fail($sformatf("%s: TOP_LOG set %0d flag %0d with count %0d", what, other, value[other],
++                         value[8 + 8 * other +: 8]));
++      end
++    endtask
++
++    task log_latency(input int set, input int target, input int bit_index);
++      string what;
++      longint hold_cycle;
++      longint clear_cycle;
++      longint end_cycle;
++      bit hold_placed;
++      bit clear_placed;
++      bit end_placed;
++      int count;
++      what = $sformatf("latency of set %0d target %0d bit %0d", set, target, bit_index);
++      reg_write(REG_CTRL, 32'h2);
++      check_top_log({what, ", cleared"});
++
++      placed_write(REG_INJ_TOP, inject_top_value(set, target, bit_index, 1'b1), hold_cycle, hold_placed);
++      for (int n = 0; n < 3; n++) begin
++        repeat ($urandom_range(7, 0)) @(posedge hclk);
++        read_latency(set, hold_cycle, 3, hold_placed, 0, {what, ", held"});
++      end
++
++      placed_write(REG_CTRL, 32'h2, clear_cycle, clear_placed);
++      for (int n = 0; n < 3; n++) begin
++        repeat ($urandom_range(7, 0)) @(posedge hclk);
++        read_latency(set, clear_cycle, 2, clear_placed, 1, {what, ", held after CLEAR"});
++      end
++
++      placed_write(REG_INJ_TOP, 32'h0, end_cycle, end_placed);
++      count = int'(end_cycle - clear_cycle) + 1;
++      if (clear_placed && end_placed)
++        expect_top_count(set, count, count);
++      else
++        expect_top_count(set, count - 1, count + 1);
++      check_top_log({what, ", hold ended"});
++      reg_write(REG_CTRL, 32'h2);
++      check_top_log({what, ", cleared after the hold"});
 +    endtask
 +
 +    // UPSETS OF EVERY GROUP IN THE MIDDLE OF A LAYER
@@ -515,6 +599,15 @@
 +      held_across_clear(1, TOP_SEQUENCER_HIGH, BUSY_BIT);
 +      held_across_clear(2, TOP_FIFO, $urandom_range(FIFO_BITS - 1, 0));
 +      held_across_clear(2, TOP_SEQUENCER_HIGH, BUSY_BIT);
++      log_latency(0, TOP_SEQUENCER, $urandom_range(127, 0));
++      log_latency(1, TOP_FIFO, $urandom_range(FIFO_BITS - 1, 0));
++      log_latency(2, TOP_SEQUENCER_HIGH, BUSY_BIT);
++      log_latency($urandom_range(2, 0), TOP_SEQUENCER_HIGH, $urandom_range(BUSY_BIT - 1, 0));
++      $display("TOP_LOG latency: %0d exact reads after a hold's write and %0d after CLEAR", latency_exact[0],
++               latency_exact[1]);
++      if (latency_exact[0] < 2 || latency_exact[1] < 2)
++        miss($sformatf("TOP_LOG latency: %0d exact reads after a hold's write and %0d after CLEAR, expected 2 each",
++                       latency_exact[0], latency_exact[1]));
 +      every_group_running();
 +      held_running();
 +      held_broadcast();
@@ -531,7 +624,7 @@
      task fifo_program();
        set_geometry(model, 5, 16, 0, 4, 1);
        model.layer_count = 1;
-@@ -2368,6 +2720,9 @@
+@@ -2368,6 +2813,9 @@
        // full, with the reads in flight landed
        wait_result_valid();
        wait_core(60);
@@ -541,7 +634,7 @@
        fifo_upsets();
        if (word_index != 0)
          fail($sformatf("%0d words moved while res_ready was low", word_index));
-@@ -2375,10 +2730,15 @@
+@@ -2375,10 +2823,15 @@
        // random stalls, with the upsets that must do nothing among them
        ready_mode = 1;
        for (int set = 0; set < 4; set++)
@@ -559,7 +652,7 @@
        for (int b = 0; b < 20; b++)
          reg_write(REG_INJ_TOP, inject_top_value(3, TOP_FIFO, b));
        for (int set = 0; set < 3; set++)
-@@ -3362,7 +3722,7 @@
+@@ -3362,7 +3815,7 @@
  
        // field masks of the read-write registers
        reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
@@ -568,7 +661,7 @@
        reg_write(REG_CAPTURE, 32'hFFFF_FFFF);
        reg_check(REG_CAPTURE, 32'h003F_07FF, "CAPTURE fields");
        reg_write(REG_TILE, 32'hFFFF_FFFF);
-@@ -3393,6 +3753,9 @@
+@@ -3393,6 +3846,9 @@
        expect_error(1'b1, REG_DROPPED, 32'h0, "write to DROPPED");
        expect_error(1'b1, REG_SEC_COUNT, 32'h0, "write to SEC_COUNT");
        expect_error(1'b1, REG_LOG + 20, 32'h0, "write to LOG");
@@ -578,7 +671,7 @@
        for (int size = 0; size < 8; size++) begin
          if (size == 2)
            continue;
-@@ -3556,9 +3919,11 @@
+@@ -3556,9 +4012,11 @@
          run.test_meetings();
        end
        "inject_top": begin
@@ -591,7 +684,7 @@
        end
        "secded": begin
          watchdog_us = 3000.0;
-@@ -3584,6 +3949,8 @@
+@@ -3584,6 +4042,8 @@
      wait_core(20);
      if (expected_words.size() != 0)
        fail($sformatf("%0d result words never arrived", expected_words.size()));
