@@ -438,8 +438,8 @@
 +      if (value[7:3] !== 5'h0)
 +        fail($sformatf("%s: TOP_LOG reads %h", what, value));
 +      if (count < expected - slack || count > expected + slack)
-+        fail($sformatf("%s: TOP_LOG set %0d counted %0d %0d cycles after the %s, expected %0d to %0d", what, set,
-+                       count, accepted - from_cycle, kind ? "CLEAR" : "hold's write", expected - slack,
++        fail($sformatf("%s: TOP_LOG set %0d counted %0d, read %0d cycles after the %s, expected %0d to %0d", what,
++                       set, count, accepted - from_cycle, kind ? "CLEAR" : "hold's write", expected - slack,
 +                       expected + slack));
 +      for (int other = 0; other < 3; other++) begin
 +        if (other != set && value[8 + 8 * other +: 8] !== 8'h0)
