@@ -178,9 +178,10 @@ them. `runs/2026-12-26-eco1.rst` has the ECO, its attempts and its runs;
 What was left unchecked or is known to be weak:
 
 * Release 1.1 counts each cycle in `TOP_LOG` one cycle later than the
-  partition logs, since the compare is registered; no bench check sees that
-  latency at the ports. Four faults of the log pass the bench and are
-  argued unobservable at the ports (`runs/2026-12-26-eco1-bench.rst`).
+  partition logs, since the compare is registered. `test=inject_top` checks
+  that latency at the ports, and three faults of the log still pass the
+  bench, argued unobservable at the ports (run record "2026-12-27: TOP_LOG
+  latency at the ports").
 * The tile loader's per-set copies and the load words are left out of the
   logs (specification, groups left out).
 * The ECO layout meets the result stream window by 5 ps (4.955 ns against
