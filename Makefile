@@ -101,9 +101,10 @@ ECO_VARIANT := eco1
 ECO_NAME := conv_engine_$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) VARIANT=$(ECO_VARIANT)
 
-# After both levels, the ECO layout is built, checked and signed off. A failure of the variant is
-# listed and does not stop the run, so that release 1.0's checks still follow. Flat timing, the
-# reset X check, the scan shift and each own check on its bad input then run for both top layouts.
+# After both levels, the ECO layout is built, checked and run through sign-off. A failure of the
+# variant is listed and does not stop the run, so that release 1.0's checks still follow. Flat
+# timing, the reset X check, the scan shift and each own check on its bad input then run for both
+# top layouts.
 signoff: signoff-top
 	$(ECO_FLOW) synth layout || echo "$(ECO_NAME) layout" >> $(OWN_FAILED)
 	$(ECO_FLOW) -k $(OWN_CHECKS) || echo "$(ECO_NAME) own checks" >> $(OWN_FAILED)
@@ -129,14 +130,25 @@ checks_eco1:
 # Every view is made from the routed databases by the committed scripts, in a folder made anew.
 # Logs and scratch files of the sessions stay in the work folder.
 # The views are release 1.1's: the top's ECO layout (variant eco1) on the released partition.
-# HANDOFF_TOP_VARIANT= gives release 1.0's.
+# HANDOFF_TOP_VARIANT= HANDOFF_RELEASE=1.0 gives release 1.0's.
 HANDOFF_TOP_VARIANT ?= eco1
+HANDOFF_RELEASE ?= 1.1
 HANDOFF := build/handoff
 HANDOFF_WORK := build/flow/handoff
 HANDOFF_LEVELS := conv_engine conv_partition
 handoff_variant = $(if $(filter conv_engine,$(1)),$(HANDOFF_TOP_VARIANT))
-handoff_build = build/flow/$(1)$(if $(call handoff_variant,$(1)),_$(call handoff_variant,$(1)))
+handoff_configuration = $(1)$(if $(call handoff_variant,$(1)),_$(call handoff_variant,$(1)))
+handoff_build = build/flow/$(call handoff_configuration,$(1))
 handoff_stage = $(if $(call handoff_variant,$(1)),12_$(call handoff_variant,$(1)),11_eco)
+
+# Verdict of the last whole sign-off run of each configuration that a release's views come from.
+# The manifest names it, and the manifest check holds it to the pending list, the sign-off record
+# and any whole run under build/signoff.
+HANDOFF_VERDICTS_1.0 := conv_partition=PASS conv_engine=PASS
+HANDOFF_VERDICTS_1.1 := conv_partition=PASS conv_engine_eco1=OPEN
+manifest_check = python3 scripts/check_manifest.py $(1) --pending signoff/pending --record runs/signoff.csv \
+    --runs $(SIGNOFF_OUT) --levels $(HANDOFF_LEVELS)
+
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+local)
@@ -159,9 +171,14 @@ handoff: routed
 	$(MAKE) --no-print-directory handoff_views HANDOFF_COMMIT='$(HANDOFF_COMMIT)'
 
 handoff_views: $(HANDOFF_FILES)
-	python3 scripts/handoff_manifest.py $(HANDOFF) --commit '$(HANDOFF_COMMIT)' \
+	python3 scripts/handoff_manifest.py $(HANDOFF) --commit '$(HANDOFF_COMMIT)' --release $(HANDOFF_RELEASE) \
 	    --databases $(foreach level,$(HANDOFF_LEVELS),$(call handoff_build,$(level))/$(call handoff_stage,$(level)).odb) \
-	    --builds $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_build,$(level)))
+	    --builds $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_build,$(level))) \
+	    --configurations $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_configuration,$(level))) \
+	    --verdicts $(HANDOFF_VERDICTS_$(HANDOFF_RELEASE))
+	mkdir -p $(HANDOFF_WORK)
+	$(call manifest_check,$(HANDOFF)/MANIFEST.rst) > $(HANDOFF_WORK)/manifest_check.log 2>&1; \
+	    status=$$?; cat $(HANDOFF_WORK)/manifest_check.log; [ $$status -eq 0 ] || { rm -f $(HANDOFF)/MANIFEST.rst; exit 1; }
 	ls -l $(HANDOFF) $(HANDOFF)/reports
 
 # Layouts, netlists and parasitics of each level. The extraction is nominal, and each corner's copy
@@ -183,7 +200,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-# The partition's views as the top was signed off with them, so that the top's netlist reads alone.
+# The partition's views as the top's sign-off reads them, so that the top's netlist reads alone.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/conv_partition_$(corner).lib): $(HANDOFF)/conv_partition_%.lib: build/flow/conv_partition/abstract/conv_partition_%.lib
 	mkdir -p $(HANDOFF)
 	cp $< $@

@@ -16,8 +16,8 @@ CONTENTS = [
     (r"conv_engine_(?P<corner>\w+)\.lib", "timing view at the {corner} corner, flat through the partitions, with the "
                                           "core_clk insertion delay as clock tree paths",
      "conv_engine_func.sdc, both netlists and both {corner} parasitics files"),
-    (r"conv_partition_(?P<corner>\w+)\.lib", "timing view of the partition at the {corner} corner, as the top was "
-                                             "signed off with it", "{build_conv_partition}/abstract/conv_partition_{corner}.lib"),
+    (r"conv_partition_(?P<corner>\w+)\.lib", "timing view of the partition at the {corner} corner, the one that the "
+                                             "top's sign-off reads", "{build_conv_partition}/abstract/conv_partition_{corner}.lib"),
     (r"(?P<level>conv_engine|conv_partition)\.v", "routed netlist of {level}", "{build}/final.v"),
     (r"(?P<level>conv_engine|conv_partition)_power\.v", "routed netlist of {level} with supply connections", "{build}/final_power.v"),
     (r"(?P<level>conv_engine|conv_partition)_(?P<corner>slow|typ|fast)\.spef", "parasitics of {level} at the {corner} corner",
@@ -72,20 +72,51 @@ def describe(name, builds):
     return None
 
 
+def release_table(release, builds, configurations, verdicts):
+    lines = [f"The views are those of release {release}. Each level is named with the sign-off configuration "
+             "of its layout and the verdict of that configuration's last whole run.", "",
+             ".. list-table::", "   :header-rows: 1", "",
+             "   * - level", "     - layout", "     - sign-off configuration", "     - verdict"]
+    for level in sorted(builds):
+        configuration = configurations[level]
+        verdict = verdicts[configuration]
+        status = "signed off" if verdict == "PASS" else "not signed off"
+        lines += [f"   * - ``{level}``", f"     - ``{builds[level]}``", f"     - ``{configuration}``",
+                  f"     - SIGNOFF {verdict}, {status}"]
+    return lines + [""]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--commit", required=True)
-    parser.add_argument("--databases", nargs="+", required=True)
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--databases", nargs="*", default=[])
     parser.add_argument("--builds", nargs="+", required=True, help="LEVEL=FOLDER of each level's layout")
+    parser.add_argument("--configurations", nargs="+", required=True, help="LEVEL=NAME of each level's sign-off configuration")
+    parser.add_argument("--verdicts", nargs="+", required=True, help="NAME=VERDICT of the last whole sign-off run")
+    parser.add_argument("--output", help="manifest to write, MANIFEST.rst in the folder by default")
     arguments = parser.parse_args()
     builds = dict(entry.split("=", 1) for entry in arguments.builds)
+    configurations = dict(entry.split("=", 1) for entry in arguments.configurations)
+    verdicts = dict(entry.split("=", 1) for entry in arguments.verdicts)
 
+    # Release and verdicts
+    missing = [level for level in builds if configurations.get(level) not in verdicts]
+    if missing:
+        print(f"FAIL no sign-off configuration or verdict given for {' '.join(sorted(missing))}")
+        sys.exit(1)
+    unknown_verdicts = sorted(name for name, verdict in verdicts.items() if verdict not in ("PASS", "OPEN", "FAIL"))
+    if unknown_verdicts:
+        print(f"FAIL verdicts other than PASS, OPEN or FAIL: {' '.join(unknown_verdicts)}")
+        sys.exit(1)
+
+    output = os.path.abspath(arguments.output or os.path.join(arguments.folder, "MANIFEST.rst"))
     files = []
     for root, _, names in os.walk(arguments.folder):
         for name in names:
             relative = os.path.relpath(os.path.join(root, name), arguments.folder)
-            if relative != "MANIFEST.rst":
+            if relative != "MANIFEST.rst" and os.path.abspath(os.path.join(root, name)) != output:
                 files.append(relative)
     rows = []
     unknown = []
@@ -100,18 +131,22 @@ def main():
         sys.exit(1)
 
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
-    lines = ["=================", "Hand-off manifest", "=================", "",
-             f"Written by ``make handoff`` at commit {arguments.commit}, on {now}, from these layout databases:", ""]
+    lines = ["=================", "Hand-off manifest", "=================", ""]
+    lines += release_table(arguments.release, builds, configurations, verdicts)
+    origin = "from these layout databases:" if arguments.databases else "from no layout database."
+    lines += [f"Written by ``make handoff`` at commit {arguments.commit}, on {now}, {origin}", ""]
     for database in arguments.databases:
         stamp = datetime.datetime.fromtimestamp(os.path.getmtime(database), datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
         lines.append(f"* ``{database}``, written {stamp}, MD5 {checksum(database)}")
-    lines += ["", ".. list-table::", "   :header-rows: 1", "",
+    if arguments.databases:
+        lines.append("")
+    lines += [".. list-table::", "   :header-rows: 1", "",
               "   * - file", "     - contents", "     - made from", "     - MD5"]
     for relative, contents, source, digest in rows:
         lines += [f"   * - ``{relative}``", f"     - {contents}", f"     - {source}", f"     - {digest}"]
-    with open(os.path.join(arguments.folder, "MANIFEST.rst"), "w") as stream:
+    with open(output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"manifest of {len(rows)} files in {arguments.folder}/MANIFEST.rst")
+    print(f"manifest of {len(rows)} files of release {arguments.release} in {output}")
 
 
 if __name__ == "__main__":
