@@ -64,7 +64,7 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: measure_cells_bad
 .PHONY: check_floorplan_variant_bad scan_shift_variant_bad
-.PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
+.PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
 ifeq ($(VARIANT),)
@@ -485,7 +485,7 @@ handoff_rejects = status=$$?; grep -E '^(pass|FAIL)' $(1) | head -12; \
     if [ $$status -ne 0 ] && grep -q '^FAIL .*$(2)' $(1); then echo "bad input rejected: $(3)"; \
     else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
 
-handoff_bad: handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad
+handoff_bad: handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 
 # One SRAM of the top loses its layout, as a reference left empty.
 handoff_gds_bad: $(ENGINE_BUILD)/final.gds
@@ -552,3 +552,26 @@ pin_table_bad: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def b
 	python3 scripts/pin_table.py $(HANDOFF_BAD_DIR)/along.def --plan $(PARTITION_BUILD)/pin_plan.txt --level conv_partition \
 	    --check doc/integration.rst > $(HANDOFF_BAD_DIR)/along.log 2>&1; \
 	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/along.log,differs from,a partition pin moved along its edge)
+
+# Manifests of an empty folder with release 1.1's levels. The true one must pass. One claims SIGNOFF
+# PASS for the ECO's top, whose two goals stand in the pending list, and a copy of the true one
+# calls that top signed off beside its OPEN verdict.
+MANIFEST_BAD_DIR := $(HANDOFF_BAD_DIR)/manifest
+bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release 1.1 \
+    --builds conv_engine=build/flow/conv_engine_eco1 conv_partition=build/flow/conv_partition \
+    --configurations conv_engine=conv_engine_eco1 conv_partition=conv_partition \
+    --verdicts conv_partition=PASS conv_engine_eco1=$(1) --output $(MANIFEST_BAD_DIR)/$(2).rst
+
+handoff_manifest_bad:
+	rm -rf $(MANIFEST_BAD_DIR)
+	mkdir -p $(MANIFEST_BAD_DIR)/views
+	$(call bad_manifest,OPEN,true_claim)
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/true_claim.rst) > $(MANIFEST_BAD_DIR)/true_claim.log 2>&1 \
+	    || { cat $(MANIFEST_BAD_DIR)/true_claim.log; exit 1; }
+	$(call bad_manifest,PASS,pass_claim)
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/pass_claim.rst) > $(MANIFEST_BAD_DIR)/pass_claim.log 2>&1; \
+	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/pass_claim.log,pending list holds,SIGNOFF PASS claimed for the ECO's top)
+	sed -e 's/SIGNOFF OPEN, not signed off/SIGNOFF OPEN, signed off/' $(MANIFEST_BAD_DIR)/true_claim.rst > $(MANIFEST_BAD_DIR)/called.rst
+	! cmp -s $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/called.rst
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/called.rst) > $(MANIFEST_BAD_DIR)/called.log 2>&1; \
+	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/called.log,is called signed off,the ECO's top called signed off)
