@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and a second time later. Each row is a fault that
+requirements and the plan, and again before each later change of the
+architecture. Each row is a fault that
 was shown with a concrete case, what it would have cost, and what now covers
 it. Bench runs are named by their plusargs (``test=inject``); runs of the
 flow are under ``runs/``.
@@ -449,3 +450,93 @@ specification and the change (E6 to E11).
      - Stated in the interface: software clears ``IRQ_EN`` bit 5 when the
        count shows a lasting disagreement.
      - ``test=inject_top`` (a held copy with the enable set).
+
+Review of the release 1.2 job
+=============================
+
+Release 1.2 makes release 1.1's ECO again with the released wires held, so
+that the nets it reroutes come within the goal of 3,350. Its plan was read
+for failing cases before the work began (C1 to C5). Each row names the test or run that release 1.2 plans
+for it. The ECO run record of release 1.2 is cited by its sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Held wires alone cannot bring release 1.1's placement to detailed
+       routing. Every placement of release 1.1 that routed left 3,443 to
+       3,799 global-route tracks over while the router was free to rip up
+       released nets. Holding those wires leaves the router fewer choices,
+       so the overflow cannot fall, and the rule of no overflow before
+       detailed routing stops such an attempt at global route. Routed as
+       release 1.1 was, the router disturbs 39% more nets than the ECO
+       touches, which puts 2,450 touched nets at about 3,400 rerouted,
+       over the goal of 3,350.
+     - high
+     - Every attempt routes with one method, chosen first by running
+       release 1.1's own ECO stage to global route with held wires. The
+       attempts differ in placement or logic. An attempt that keeps
+       overflow is recorded at global route and counts as an attempt.
+     - The ECO run record of release 1.2, Route method (global route with
+       held wires, overflow by band and layer) and Attempts (overflow and
+       timing of each attempt).
+   * - C2
+     - The ECO stage routes up to six times (first, in each timing round,
+       in the antenna round, in the trunk reroute and at the end), and a
+       hold applied to the first route alone lets every later route move
+       released wires and clock trunks. New leaf buffers on full leaves
+       change the pins of trunk nets, which must route on Metal4 and Metal5
+       with their rule, where held neighbours cannot make way. A splice
+       that drops the router's vias leaves opens that only LVS finds.
+     - high
+     - Every route of the stage runs with the same held set. The spliced
+       DEF keeps its via and rule sections. Neighbours that a trunk needs
+       are released by name and counted.
+     - ``make measure_trunks``, sign-off's LVS and the ``nets_rerouted``
+       goal on each attempt. The ECO run record of release 1.2, Attempts
+       (nets whose wires changed, unreachable pins).
+   * - C3
+     - The register file patch cannot be split by set. The decode of the
+       single register port and the response registers serve all three
+       sets, each set's cells already stand in its band, and the bands
+       have 2,633 to 2,997 um2 of room against about 3,300 um2 that the
+       compares and the patch need. Each set's copy of ``IRQ_EN`` bit 5
+       also reloads from a single majority of the three copies, so a
+       transient on that net at a clock edge loads the same wrong value
+       into every copy. This breaks the rule that a copy's vote and next
+       state share no gate with another copy's.
+     - medium
+     - The split by set is dropped. Each copy of ``IRQ_EN`` bit 5 reloads
+       from its own vote, and the voter-driver check covers the patch's
+       copies.
+     - ``check_sets``, seen to fail on release 1.1's ECO netlist; the
+       bench's ``IRQ_EN`` cases. The ECO run record of release 1.2,
+       Attempts (cells by class).
+   * - C4
+     - The record check holds the main figures within 2% of the last
+       recorded run, a slack within 0.167 ns. A layout that keeps the
+       released wires changes wire length and slack against release 1.1's
+       record, so a run on a fresh clone would fail instead of staying
+       open, and no ``--release`` run could follow.
+     - medium
+     - A whole run with ``--record`` on the final layout is committed
+       first, with the sign-off record. The fresh-clone run and the
+       ``--release`` run follow it.
+     - The whole sign-off run with ``--record`` and its committed record;
+       the record check of the fresh-clone run.
+   * - C5
+     - A separate trial ECO in a quiet area cannot decide the route method.
+       Built apart from the flow, it is either a study that the project
+       does not keep or a run that make cannot rebuild. A quiet area also
+       shows neither the bands' congestion nor pins whose access lies under
+       held wires.
+     - medium
+     - Release 1.1's own ECO stage, run to global route with held wires,
+       decides the method.
+     - The ECO run record of release 1.2, Route method.
