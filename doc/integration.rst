@@ -172,10 +172,46 @@ Port timing
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed databases under
-``build/handoff``, with a manifest (``MANIFEST.rst``) that gives the
-commit, the databases and a checksum of every file. None of them is
-committed.
+``make handoff`` builds the views of release 1.1 from the routed databases
+under ``build/handoff``. The top's views come from its ECO layout (variant
+``eco1``) and the partition's from the layout that release 1.0 released and
+release 1.1 keeps. None of them is committed.
+
+Only the partition's views are signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout
+     - sign-off configuration
+     - verdict of its last whole run
+   * - ``conv_engine``
+     - release 1.1's ECO layout
+     - ``conv_engine_eco1``
+     - SIGNOFF OPEN, not signed off
+   * - ``conv_partition``
+     - release 1.0's layout
+     - ``conv_partition``
+     - SIGNOFF PASS, signed off
+
+The top's run is open on two of its own goals, the cells added and the nets
+rerouted by the ECO. Every timing, layout and rule check of that run passed,
+DRC and LVS included, but the top's views must not be taken as signed off.
+Release 1.0's top gave SIGNOFF PASS, and its views are built instead with
+this command:
+
+.. code-block:: text
+
+   make handoff HANDOFF_TOP_VARIANT= HANDOFF_RELEASE=1.0
+
+The manifest (``MANIFEST.rst``) names the release, each level's sign-off
+configuration and its verdict, then the commit, the databases and a
+checksum of every file. The verdicts are set in the Makefile beside the
+release. ``make handoff`` fails where the pending list, the sign-off record
+or a whole run of that configuration under ``build/signoff`` does not hold
+the verdict that the manifest claims, or where the manifest calls a level
+signed off without SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +219,8 @@ committed.
    * - file
      - contents
    * - ``conv_engine.gds``
-     - the block as signed off, with the four partitions and the five SRAMs
-       in place, each cell with its own layout
+     - the block's layout, with the four partitions and the five SRAMs in
+       place, each cell with its own layout
    * - ``conv_partition.gds``
      - the partition with its three SRAMs
    * - ``conv_engine.lef``
@@ -193,7 +229,7 @@ committed.
    * - ``conv_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views, one session a corner, flat through the partitions
    * - ``conv_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - the partition's views, as the top was signed off with them
+     - the partition's views, as the top's sign-off reads them
    * - ``conv_engine.v``, ``conv_partition.v``
      - routed netlists, and ``_power.v`` with the supply connections
    * - ``conv_engine_slow.spef``, ``_typ.spef``, ``_fast.spef``
@@ -210,9 +246,9 @@ committed.
 Layout and abstract
 -------------------
 
-* The GDS of each level is the one signed off. A check confirms that every
-  cell that the level places holds front-end layers, so that no partition
-  or SRAM is an empty reference.
+* The GDS of each level is the final layout that its sign-off run checked.
+  A check confirms that every cell that the level places holds front-end
+  layers, so that no partition or SRAM is an empty reference.
 * The kit's cells and SRAMs keep their own names, and the via cells made
   from the DEF are named ``VIA_*`` after the technology's vias. Where the
   chip merges this GDS with its own, a cell of the same name must hold the

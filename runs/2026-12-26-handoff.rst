@@ -113,7 +113,7 @@ same session, without derates.
 The typical figures agree. At slow and fast the flow's abstract was
 extracted at nominal capacitance, so it is 0.07 to 0.10 ns early at slow
 and 0.03 to 0.04 ns late at fast. The partition's abstract, which the top
-is built and signed off with, is written the same way.
+is built and timed with, is written the same way.
 
 Reserved tracks
 ===============

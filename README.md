@@ -150,7 +150,9 @@ and `ID` reads 0x5743_4E03. The design is in the specification
 
 Release 1.1 is therefore built, checked and handed off, but not signed off:
 its sign-off is OPEN on its two own goals and its `--release` run fails on
-them. `runs/2026-12-26-eco1.rst` has the ECO, its attempts and its runs;
+them. The hand-off manifest says so for each level (the top SIGNOFF OPEN,
+the partition SIGNOFF PASS), and `make handoff` fails where that claim
+differs from `signoff/pending` and `runs/signoff.csv`. `runs/2026-12-26-eco1.rst` has the ECO, its attempts and its runs;
 `runs/2026-12-26-handoff.rst` says what changed in the views against 1.0.
 
 ## Release 1.0
@@ -231,7 +233,7 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, the top's release 1.1 ECO layout with its own checks and sign-off, and for both top layouts flat timing, the result stream against the neighbours' clock, the reset X check, the scan shift, the worst path of each group and every check's bad input |
 | `make path_groups` | the worst path of each group at both levels, read from the whole sign-off runs under `build/signoff` (`PATH_GROUPS_RUNS` names another folder, `PATH_GROUPS_LEVELS` other runs) |
 | `make checks_eco1` | release 1.1: the top's ECO layout (variant `eco1`, build folder `build/flow/conv_engine_eco1`) through its own checks and measurements, then the reset X checks, scan shift, flat timing, result stream timing and path groups on its netlists with the released partition, and its bad inputs; `VARIANT=eco1` does the same for a single target |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the block under `build/handoff`, with a manifest and the rule reports |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the block under `build/handoff`, with the rule reports and a manifest that names the release and each level's sign-off verdict (`HANDOFF_RELEASE`, set beside `HANDOFF_TOP_VARIANT`) |
 | `make unit_cells` | cells of each top-level unit, from a synthesis that keeps the units apart |
 | `make bench` | the testbench at both levels through the sign-off command |
 
