@@ -553,22 +553,22 @@ pin_table_bad: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def b
 	    --check doc/integration.rst > $(HANDOFF_BAD_DIR)/along.log 2>&1; \
 	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/along.log,differs from,a partition pin moved along its edge)
 
-# Manifests of an empty folder with release 1.1's levels. The true one must pass. One claims SIGNOFF
-# PASS for the ECO's top, whose two goals stand in the pending list, and a copy of the true one
-# calls that top signed off beside its OPEN verdict.
+# Manifests of an empty folder with release 1.1's levels. The one with the Makefile's verdicts must
+# pass. One claims SIGNOFF PASS for the ECO's top, whose two goals stand in the pending list, and a
+# copy of the first calls that top signed off beside its OPEN verdict.
 MANIFEST_BAD_DIR := $(HANDOFF_BAD_DIR)/manifest
 bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release 1.1 \
     --builds conv_engine=build/flow/conv_engine_eco1 conv_partition=build/flow/conv_partition \
     --configurations conv_engine=conv_engine_eco1 conv_partition=conv_partition \
-    --verdicts conv_partition=PASS conv_engine_eco1=$(1) --output $(MANIFEST_BAD_DIR)/$(2).rst
+    --verdicts $(1) --output $(MANIFEST_BAD_DIR)/$(2).rst
 
 handoff_manifest_bad:
 	rm -rf $(MANIFEST_BAD_DIR)
 	mkdir -p $(MANIFEST_BAD_DIR)/views
-	$(call bad_manifest,OPEN,true_claim)
+	$(call bad_manifest,$(HANDOFF_VERDICTS_1.1),true_claim)
 	$(call manifest_check,$(MANIFEST_BAD_DIR)/true_claim.rst) > $(MANIFEST_BAD_DIR)/true_claim.log 2>&1 \
 	    || { cat $(MANIFEST_BAD_DIR)/true_claim.log; exit 1; }
-	$(call bad_manifest,PASS,pass_claim)
+	$(call bad_manifest,conv_partition=PASS conv_engine_eco1=PASS,pass_claim)
 	$(call manifest_check,$(MANIFEST_BAD_DIR)/pass_claim.rst) > $(MANIFEST_BAD_DIR)/pass_claim.log 2>&1; \
 	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/pass_claim.log,pending list holds,SIGNOFF PASS claimed for the ECO's top)
 	sed -e 's/SIGNOFF OPEN, not signed off/SIGNOFF OPEN, signed off/' $(MANIFEST_BAD_DIR)/true_claim.rst > $(MANIFEST_BAD_DIR)/called.rst

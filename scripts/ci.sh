@@ -34,6 +34,9 @@ signoff_step() {
 # DOCUMENTS
 step "documents" make --no-print-directory docs
 
+# HAND-OFF CLAIMS
+step "hand-off manifest check" make --no-print-directory handoff_manifest_bad
+
 # FUNCTION
 step "partition bench" signoff_step bench_partition signoff/conv_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_partition
 step "top bench" signoff_step bench_top signoff/conv_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_engine

@@ -227,7 +227,7 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the documents through docutils, lock, design, bench and mutants at both levels and of release 1.1's top, the partition through placement with equivalence, floorplan and voter checks, and the early constraint checks of both levels |
+| `make ci` | the test command: the documents through docutils, the hand-off manifest check on its true claim and its bad inputs, lock, design, bench and mutants at both levels and of release 1.1's top, the partition through placement with equivalence, floorplan and voter checks, and the early constraint checks of both levels |
 | `make docs` | every reStructuredText file under `doc/` and `runs/` through docutils, a warning failing its file |
 | `make partition`, `make top` | a level through placement, with its picture |
 | `make routed`, `make signoff` | both levels to GDS; the same from a clean checkout, then each level's own checks and whole sign-off, the top's release 1.1 ECO layout with its own checks and sign-off, and for both top layouts flat timing, the result stream against the neighbours' clock, the reset X check, the scan shift, the worst path of each group and every check's bad input |
