@@ -200,6 +200,12 @@ What was left unchecked or is known to be weak:
   through Verilator's random reset.
 * The fast-corner latency of the neighbours is an assumption of the
   hand-off (integration notes, Clocks and resets).
+* The hand-off manifest check holds each level's verdict to the present
+  `signoff/pending` and `runs/signoff.csv`, and to a whole run under
+  `build/signoff` only where one is there. The record holds figures and no
+  verdict, so without a run at hand a level with a recorded run and no
+  pending row passes as SIGNOFF PASS. The release name that the manifest
+  gives is not checked against anything.
 
 ## Layout of the repository
 
