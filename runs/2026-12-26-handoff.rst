@@ -225,3 +225,74 @@ On the fresh clone of e02d5a7, after ``make signoff``, ``make handoff`` wrote
 the 40 files and the manifest in 2 min 42 s from the same ECO database
 (MD5 02eebbf7...), every one of its 17 view checks passed, and ``make
 pin_tables_check`` passed.
+
+Release and verdict
+===================
+
+The manifest of release 1.1 named no release and no verdict, and the
+integration notes called the top's GDS "the block as signed off". The top's
+views come from the ECO layout, whose whole sign-off run is SIGNOFF OPEN on
+its two goals, so only the partition's views were signed off. The manifest
+now opens with the release and a table of each level's layout, sign-off
+configuration and verdict, and says "signed off" only beside SIGNOFF PASS.
+The verdicts are set in the Makefile beside ``HANDOFF_TOP_VARIANT``, one
+list a release. After writing the manifest, ``make handoff`` holds each
+claim to ``signoff/pending``, to ``runs/signoff.csv`` and to a whole run
+of the configuration under ``build/signoff`` where one is there, and fails
+and removes the manifest where one of them does not hold it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - manifest
+     - commit, databases, files
+     - release 1.1, ``conv_engine_eco1`` SIGNOFF OPEN (not signed off),
+       ``conv_partition`` SIGNOFF PASS (signed off), then as before
+   * - integration notes, top GDS
+     - "the block as signed off"
+     - the block's layout, with a table of the two levels' verdicts
+   * - claim held to the record
+     - no check
+     - manifest check in ``make handoff``, two bad inputs, also in CI
+
+``make handoff`` ran at 5d1eef3 (README edits not yet committed) in an
+empty build folder, on four cores. It built both levels, the ECO layout
+and the views in 15 min 17 s. The ECO database came out as in the release
+(``12_eco1.odb`` MD5 02eebbf7..., final DEF dc414403...), every view
+check passed, and the manifest check gave:
+
+.. code-block:: text
+
+   conv_engine_eco1: SIGNOFF OPEN, 2 pending rows, recorded
+   conv_partition: SIGNOFF PASS, 0 pending rows, recorded
+   pass manifest build/handoff/MANIFEST.rst: release 1.1, conv_engine_eco1 SIGNOFF OPEN, conv_partition SIGNOFF PASS as the record holds
+
+``make handoff HANDOFF_TOP_VARIANT= HANDOFF_RELEASE=1.0`` wrote release
+1.0's views in 2 min 47 s with both levels SIGNOFF PASS, and the check
+passed. ``make handoff_bad`` then rejected all eleven bad inputs, the two
+new ones among them:
+
+.. code-block:: text
+
+   FAIL conv_engine_eco1 claims SIGNOFF PASS, but the pending list holds 2 rows of it (conv_engine_eco1:goals:cells_added conv_engine_eco1:goals:nets_rerouted)
+   bad input rejected: SIGNOFF PASS claimed for the ECO's top
+   FAIL conv_engine_eco1 is called signed off with SIGNOFF OPEN
+   bad input rejected: the ECO's top called signed off
+
+Through make, ``handoff_views`` with release 1.0's verdicts on the ECO
+layout stopped with ``FAIL no sign-off configuration or verdict given for
+conv_engine``, and with ``conv_engine_eco1=PASS`` it failed on the pending
+rows and left no manifest. ``make pin_tables_check`` passed.
+
+What stays unchecked:
+
+* No whole sign-off run was made here, so the comparison with a run under
+  ``build/signoff`` was tried only on report files written for the test. A
+  report of verdict OPEN passed, FAIL failed, and PARTIAL was set aside
+  with a note.
+* The record holds figures and no verdict. Without a run at hand, a level
+  with a recorded run and no pending row passes as SIGNOFF PASS.
+* The release name is not checked against anything.
