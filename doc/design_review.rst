@@ -3,8 +3,7 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and again before each later change of the
-architecture. Each row is a fault that
+requirements and the plan, and four times later. Each row is a fault that
 was shown with a concrete case, what it would have cost, and what now covers
 it. Bench runs are named by their plusargs (``test=inject``); runs of the
 flow are under ``runs/``.
