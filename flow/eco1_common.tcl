@@ -255,28 +255,19 @@ proc route_left {label} {
     return $left
 }
 
-# Nets in the violations of a router's report, but for the supply grid's Via4 arrays.
-proc violation_nets {report} {
-    set nets {}
-    set kind ""
-    set sources {}
-    foreach line [split [exec cat $report] \n] {
-        regexp {^violation type: (.*)$} $line -> kind
-        if {[regexp {srcs: (.*)$} $line -> sources]} continue
-        if {[regexp {on Layer (\S+)} $line -> layer] && !($kind eq "Minimum Cut" && $layer eq "Via4")} {
-            foreach source $sources {
-                if {[regexp {^net:(.*)$} $source -> name]} { dict set nets $name 1 }
-            }
-        }
-    }
-    dict keys $nets
-}
-
-# Global route of the given nets with every other wire held. The given nets lose their wires first.
-# It returns the held nets, the overflow by place, and the overflowing gcells in um.
-proc global_route_held {nets label} {
+# Global route of the given nets with every other wire held. A given net that only gained pins since
+# the record keeps its wire, and the detailed route adds the branches to its new pins; the others lose
+# their wires. The global route then routes the nets without wire. It returns the held nets, the
+# overflow and the overflowing gcells.
+proc global_route_held {nets label records} {
+    set kept 0
     foreach net $nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[$net getWire] eq "NULL"} continue
+        if {[gained_pins_only $net $records]} {
+            incr kept
+        } else {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     set held [hold_wires $nets]
     foreach {layer adjustment} $::layer_adjustments { set_global_routing_layer_adjustment $layer $::held_layer_adjustment }
@@ -288,23 +279,143 @@ proc global_route_held {nets label} {
     if {[file exists $congestion]} {
         set tally [overflow_by_place $congestion]
         set input [open $congestion]
-        set gcells [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $input]]
+        set text [read $input]
         close $input
+        foreach {whole direction over x_low y_low x_high y_high} [regexp -all -inline {violation type: (\w+) congestion\s+srcs:[^\n]*\s+comment: [^\n]*congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+            lappend gcells [list $direction $over $x_low $y_low $x_high $y_high]
+        }
     } elseif {$failed} {
         release_wires $held
         error "eco1: the global route of $label stopped without a congestion report: $message"
     }
     set over [tcl::mathop::+ 0 {*}[dict values $tally]]
-    note "routing $label: [llength $nets] nets routed, [llength $held] held, global overflow $over tracks ([join [lmap {place count} $tally { format "%s %d" $place $count }] {, }])"
-    list $held $over [lmap {whole x_low y_low x_high y_high} $gcells { list $x_low $y_low $x_high $y_high }]
+    note "routing $label: [llength $nets] nets routed, $kept of them keep their wires, [llength $held] held, global overflow $over tracks ([join [lmap {place count} $tally { format "%s %d" $place $count }] {, }])"
+    list $held $over $gcells
+}
+
+# Areas of the violations in a router's report, but for the supply grid's Via4 arrays, in dbu.
+proc violation_areas {report} {
+    set areas {}
+    set kind ""
+    foreach line [split [exec cat $report] \n] {
+        regexp {^violation type: (.*)$} $line -> kind
+        if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $line -> x_low y_low x_high y_high layer]
+            && !($kind eq "Minimum Cut" && $layer eq "Via4")} {
+            lappend areas [lmap value [list $x_low $y_low $x_high $y_high] { expr {round($value * $::dbu)} }]
+        }
+    }
+    return $areas
+}
+
+# Held nets with wire on any routing layer within the neighbour margin of the given areas.
+proc near_held {held areas} {
+    set margin [expr {round($::neighbour_margin * $::dbu)}]
+    set grown [lmap area $areas {
+        lassign $area x_low y_low x_high y_high
+        list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]
+    }]
+    nets_over $held $grown {}
+}
+
+# Held nets with wire on the pin layers over a pin of a new cell, which would shut it in: they are
+# released by name before a detailed route, so that the router can move them where it must.
+proc pin_neighbours {held cells} {
+    set margin [expr {round($::pin_margin * $::dbu)}]
+    set areas {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set box [$iterm getBBox]
+            lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    nets_over $held $areas $::pin_layers
+}
+
+# Held nets with a shape that overlaps one of the areas, on the given layers (a via by its bottom
+# layer), or on any layer where none are given.
+proc nets_over {held areas layers} {
+    set grid [expr {round($::held_gcell * $::dbu)}]
+    set boxes {}
+    foreach area $areas {
+        lassign $area x_low y_low x_high y_high
+        for {set column [expr {$x_low / $grid}]} {$column <= $x_high / $grid} {incr column} {
+            for {set row [expr {$y_low / $grid}]} {$row <= $y_high / $grid} {incr row} { dict lappend boxes [list $column $row] $area }
+        }
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set found {}
+    foreach net $held {
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {[llength $layers] && $layer ni $layers} continue
+            set x_low [$shape xMin]
+            set y_low [$shape yMin]
+            set x_high [$shape xMax]
+            set y_high [$shape yMax]
+            set hit 0
+            for {set column [expr {$x_low / $grid}]} {!$hit && $column <= $x_high / $grid} {incr column} {
+                for {set row [expr {$y_low / $grid}]} {!$hit && $row <= $y_high / $grid} {incr row} {
+                    if {![dict exists $boxes [list $column $row]]} continue
+                    foreach area [dict get $boxes [list $column $row]] {
+                        lassign $area left bottom right top
+                        if {$x_low < $right && $x_high > $left && $y_low < $top && $y_high > $bottom} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Whether every pin that a net had in the record is still on it, at the same place.
+proc gained_pins_only {net records} {
+    set name [$net getName]
+    if {![dict exists $records $name]} { return 0 }
+    set now [pin_record $net]
+    foreach pin [dict get $records $name] {
+        if {$pin ni $now} { return 0 }
+    }
+    return 1
+}
+
+# The shapes of each released net's wire, to count the nets whose wires a route changed.
+proc wire_signatures {} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set signatures {}
+    foreach net [$::block getNets] {
+        if {![dict exists $::pins_before [$net getName]] || [$net getWire] eq "NULL"} continue
+        set boxes {}
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} { lappend boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] }
+        dict set signatures $net $boxes
+    }
+    return $signatures
 }
 
 # One route of the ECO: the given nets lose their wires, all others are held, and the given nets
 # are routed globally, then in detail. A global route that leaves overflow stops the stage before
 # detailed routing, with its congestion report.
-proc route_nets {nets label} {
-    lassign [global_route_held $nets $label] held over
-    if {$over} {
+proc route_nets {nets label records} {
+    set signatures [wire_signatures]
+    lassign [global_route_held $nets $label $records] held over
+    if {$over && !$::route_on_overflow} {
         release_wires $held
         save_stage 12_eco1_${label}_global
         error "eco1: the global route of $label left $over tracks of overflow; see eco1_${label}_congestion.rpt"
@@ -314,22 +425,35 @@ proc route_nets {nets label} {
         save_stage 12_eco1_${label}_global
         exit
     }
+    if {$over} { note "routing $label: detailed routing starts with $over tracks of global overflow" }
+    set cells {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![dict exists $::standing_set [$iterm getInst]]} { dict set cells [$iterm getInst] 1 }
+        }
+    }
+    set neighbours [pin_neighbours $held [dict keys $cells]]
+    release_wires $neighbours
+    lappend ::released_neighbours {*}[lmap net $neighbours { $net getName }]
+    note "routing $label: [llength $neighbours] held nets over the pins of new cells released by name"
     detailed_route -output_drc $::build_dir/eco1_${label}_drc.rpt -verbose 1
 
-    # Where the route rests with violations against held wires, those held nets are released by
-    # name and the route goes on, so that the router can move them; they count as routed again.
+    # Where the route rests with violations, the held nets with wire near them are released by name
+    # and the route goes on, so that the router can move them; they count as routed again if it does.
+    # The route goes on while the violations fall.
     set released {}
-    for {set pass 1} {$pass <= $::neighbour_passes} {incr pass} {
-        set neighbours {}
-        foreach name [violation_nets $::build_dir/eco1_${label}_drc.rpt] {
-            set net [$::block findNet $name]
-            if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend neighbours $net }
-        }
-        if {![llength $neighbours]} break
+    set left [llength [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
+    for {set pass 1} {$left && $pass <= $::neighbour_passes} {incr pass} {
+        set still {}
+        foreach net $held { if {[$net isSpecial]} { lappend still $net } }
+        set neighbours [near_held $still [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
         release_wires $neighbours
         lappend released {*}[lmap net $neighbours { $net getName }]
-        note "routing $label: pass $pass releases [llength $neighbours] held nets in the violations left: [lmap net [lrange $neighbours 0 9] { $net getName }]"
+        note "routing $label: pass $pass, $left violations, releases [llength $neighbours] held nets near them"
         detailed_route -output_drc $::build_dir/eco1_${label}_drc.rpt -verbose 1
+        set before $left
+        set left [llength [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
+        if {!$left || (![llength $neighbours] && $left >= $before)} break
     }
     lappend ::released_neighbours {*}$released
     release_wires $held
@@ -338,7 +462,25 @@ proc route_nets {nets label} {
         if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
     }
     if {[llength $unrouted]} { note "routing $label: [llength $unrouted] nets left without wire: [lrange $unrouted 0 9]" }
-    if {[route_left $label] || [llength $unrouted]} { error "eco1: the detailed route of $label left violations; see eco1_$::stage.rpt" }
+    set changed 0
+    set moved 0
+    dict for {net boxes} $signatures {
+        if {[$net getWire] eq "NULL"} continue
+        set now {}
+        set shape [odb::dbShape]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} { lappend now [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] }
+        if {$now ne $boxes} {
+            incr changed
+            if {$net ni $nets} { incr moved }
+        }
+    }
+    note "routing $label: $changed released nets have new wires, $moved of them released neighbours"
+    if {[route_left $label] || [llength $unrouted]} {
+        save_stage 12_eco1_${label}_failed
+        error "eco1: the detailed route of $label left violations; see eco1_$::stage.rpt"
+    }
     note "routing $label: 0 violations left"
 }
 

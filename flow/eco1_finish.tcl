@@ -15,13 +15,13 @@ if {$antennas > 0} {
     puts "regions: [assign_new_cells] new cells joined a region"
     detailed_placement
     lock_released PLACED
-    route_nets [changed_nets $pins_round] antennas
+    route_nets [changed_nets $pins_round] antennas $pins_round
 }
 
 # TRUNKS
 # A trunk net that the router left off its layers is routed again in the same way.
 proc reroute_trunks {names} {
-    route_nets [lmap name $names { $::block findNet $name }] trunks
+    route_nets [lmap name $names { $::block findNet $name }] trunks {}
 }
 tool_hook trunk_reroute
 if {[route_left final]} { error "eco1: violations left at the end; see eco1_final_drc.rpt" }

@@ -8,7 +8,7 @@ set changed [changed_nets $pins_before]
 set new 0
 foreach net $changed { if {![dict exists $pins_before [$net getName]]} { incr new } }
 note "routing: [llength $changed] nets whose pins changed, $new of them new"
-route_nets $changed first
+route_nets $changed first $pins_before
 
 save_stage 12_eco1_3_route
 close $log

@@ -40,7 +40,7 @@ for {set round 1} {1} {incr round} {
     puts "regions: [assign_new_cells] new cells joined a region"
     detailed_placement
     lock_released PLACED
-    route_nets [changed_nets $pins_round] round$round
+    route_nets [changed_nets $pins_round] round$round $pins_round
 }
 
 save_stage 12_eco1_4_timing

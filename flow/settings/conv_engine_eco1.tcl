@@ -60,5 +60,14 @@ set room_margin 7.2
 # Layer adjustment of the ECO's global routes, which hold every wire that they do not route (see the
 # ECO's run record, Route method).
 set held_layer_adjustment 0.0
-# Passes in which a route that rests with violations releases the held nets in them.
-set neighbour_passes 3
+# Whether a route goes on to detailed routing when its global route leaves overflow.
+set route_on_overflow [expr {[info exists ::env(ECO1_ROUTE_ON_OVERFLOW)] ? $::env(ECO1_ROUTE_ON_OVERFLOW) : 0}]
+# Held nets with wire or vias on these layers within this margin in um of a new cell are released
+# before each detailed route; the gcell in um sorts the search.
+set pin_layers {Metal1 Metal2}
+set pin_margin 0.1
+set held_gcell 7.2
+# Passes in which a route that rests with violations releases the held nets within this margin in
+# um of them.
+set neighbour_passes 8
+set neighbour_margin 0.5
