@@ -307,9 +307,9 @@ proc violation_areas {report} {
     return $areas
 }
 
-# Held nets with wire on any routing layer within the neighbour margin of the given areas.
-proc near_held {held areas} {
-    set margin [expr {round($::neighbour_margin * $::dbu)}]
+# Held nets with wire on any routing layer within a margin in um of the given areas.
+proc near_held {held areas margin} {
+    set margin [expr {round($margin * $::dbu)}]
     set grown [lmap area $areas {
         lassign $area x_low y_low x_high y_high
         list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]
@@ -441,19 +441,24 @@ proc route_nets {nets label records} {
     # Where the route rests with violations, the held nets with wire near them are released by name
     # and the route goes on, so that the router can move them; they count as routed again if it does.
     # The route goes on while the violations fall.
+    # Where no held net lies within the margin, the margin doubles.
     set released {}
+    set margin $::neighbour_margin
     set left [llength [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
     for {set pass 1} {$left && $pass <= $::neighbour_passes} {incr pass} {
         set still {}
         foreach net $held { if {[$net isSpecial]} { lappend still $net } }
-        set neighbours [near_held $still [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
+        set neighbours {}
+        while {![llength $neighbours] && $margin <= $::neighbour_margin_limit} {
+            set neighbours [near_held $still [violation_areas $::build_dir/eco1_${label}_drc.rpt] $margin]
+            if {![llength $neighbours]} { set margin [expr {$margin * 2}] }
+        }
+        if {![llength $neighbours]} break
         release_wires $neighbours
         lappend released {*}[lmap net $neighbours { $net getName }]
-        note "routing $label: pass $pass, $left violations, releases [llength $neighbours] held nets near them"
+        note "routing $label: pass $pass, $left violations, releases [llength $neighbours] held nets within $margin um of them"
         detailed_route -output_drc $::build_dir/eco1_${label}_drc.rpt -verbose 1
-        set before $left
         set left [llength [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
-        if {!$left || (![llength $neighbours] && $left >= $before)} break
     }
     lappend ::released_neighbours {*}$released
     release_wires $held

@@ -68,6 +68,7 @@ set pin_layers {Metal1 Metal2}
 set pin_margin 0.1
 set held_gcell 7.2
 # Passes in which a route that rests with violations releases the held nets within this margin in
-# um of them.
+# um of them, and the largest margin that it grows to where none lies that near.
 set neighbour_passes 8
 set neighbour_margin 0.5
+set neighbour_margin_limit 8.0
