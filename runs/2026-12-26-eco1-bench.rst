@@ -388,7 +388,7 @@ Not run or open
 ===============
 
 The log's latency at the ports and the faults that passed here are taken
-up again in the run record "2026-12-27: TOP_LOG latency at the ports".
+up again in the run record "2026-12-26: TOP_LOG latency at the ports".
 
 * Gate-level simulation, equivalence and the layout groups of the ECO were
   not part of this run.

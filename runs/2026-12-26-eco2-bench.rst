@@ -1,5 +1,5 @@
 =========================================
-2026-12-27: TOP_LOG latency at the ports
+2026-12-26: TOP_LOG latency at the ports
 =========================================
 
 Each log of the top registers the OR of its compares and the clear strobe

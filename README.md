@@ -182,7 +182,7 @@ What was left unchecked or is known to be weak:
 * Release 1.1 counts each cycle in `TOP_LOG` one cycle later than the
   partition logs, since the compare is registered. `test=inject_top` checks
   that latency at the ports, and three faults of the log still pass the
-  bench, argued unobservable at the ports (run record "2026-12-27: TOP_LOG
+  bench, argued unobservable at the ports (run record "2026-12-26: TOP_LOG
   latency at the ports").
 * The tile loader's per-set copies and the load words are left out of the
   logs (specification, groups left out).
