@@ -441,7 +441,8 @@ proc route_nets {nets label records} {
     # Where the route rests with violations, the held nets with wire near them are released by name
     # and the route goes on, so that the router can move them; they count as routed again if it does.
     # The route goes on while the violations fall.
-    # Where no held net lies within the margin, the margin doubles.
+    # Where no held net lies within the margin, the margin doubles; where none lies within the
+    # largest, the route goes on as it is while that removes violations.
     set released {}
     set margin $::neighbour_margin
     set left [llength [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
@@ -453,12 +454,14 @@ proc route_nets {nets label records} {
             set neighbours [near_held $still [violation_areas $::build_dir/eco1_${label}_drc.rpt] $margin]
             if {![llength $neighbours]} { set margin [expr {$margin * 2}] }
         }
-        if {![llength $neighbours]} break
+        if {![llength $neighbours]} { set margin $::neighbour_margin_limit }
         release_wires $neighbours
         lappend released {*}[lmap net $neighbours { $net getName }]
         note "routing $label: pass $pass, $left violations, releases [llength $neighbours] held nets within $margin um of them"
         detailed_route -output_drc $::build_dir/eco1_${label}_drc.rpt -verbose 1
+        set before $left
         set left [llength [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
+        if {![llength $neighbours] && $left >= $before} break
     }
     lappend ::released_neighbours {*}$released
     release_wires $held
