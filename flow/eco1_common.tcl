@@ -383,13 +383,16 @@ proc nets_over {held areas layers} {
     return $found
 }
 
-# Whether every pin that a net had in the record is still on it, at the same place.
+# Whether every pin that a net had in the record is still on it. A new cell that a repair resized
+# keeps its place, and the detailed route mends the branch to its pin.
 proc gained_pins_only {net records} {
     set name [$net getName]
     if {![dict exists $records $name]} { return 0 }
-    set now [pin_record $net]
+    set now {}
+    foreach pin [pin_record $net] { dict set now [lindex $pin 0]/[lindex $pin 2] [lindex $pin 3] }
     foreach pin [dict get $records $name] {
-        if {$pin ni $now} { return 0 }
+        set key [lindex $pin 0]/[lindex $pin 2]
+        if {![dict exists $now $key] || [dict get $now $key] ne [lindex $pin 3]} { return 0 }
     }
     return 1
 }

@@ -349,9 +349,13 @@ foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 # last steps, which change the clock tree. Every released cell and net is untouchable meanwhile, so a repair
 # acts on the new cells and nets only. The placement's estimate of a released net's wire is longer
 # than its route, and repair would otherwise buffer some hundred released nets that pass as routed.
+# The new nets are timed on a global route around the held wires, since the placement's estimate
+# missed their detours by up to 4 ns.
 untouchable 1
 set before [new_cell_count]
-estimate_parasitics -placement
+lassign [global_route_held [changed_nets $pins_before] repair $pins_before] held
+release_wires $held
+estimate_parasitics -global_routing
 repair_design -max_wire_length $eco1_max_wire_length
 set after_design [new_cell_count]
 repair_timing -setup -setup_margin $eco1_setup_margin -skip_last_gasp -skip_gate_cloning -skip_buffer_removal

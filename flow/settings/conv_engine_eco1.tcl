@@ -60,8 +60,10 @@ set room_margin 7.2
 # Layer adjustment of the ECO's global routes, which hold every wire that they do not route (see the
 # ECO's run record, Route method).
 set held_layer_adjustment 0.0
-# Whether a route goes on to detailed routing when its global route leaves overflow.
-set route_on_overflow [expr {[info exists ::env(ECO1_ROUTE_ON_OVERFLOW)] ? $::env(ECO1_ROUTE_ON_OVERFLOW) : 0}]
+# Whether a route goes on to detailed routing when its global route leaves overflow. Held wires
+# leave overflow in these bands whatever the placement (see the ECO's run record of release 1.2),
+# and the release needs a routed layout, so the route goes on and reports the overflow.
+set route_on_overflow 1
 # Held nets with wire or vias on these layers within this margin in um of a new cell are released
 # before each detailed route; the gcell in um sorts the search.
 set pin_layers {Metal1 Metal2}
@@ -69,6 +71,6 @@ set pin_margin 0.1
 set held_gcell 7.2
 # Passes in which a route that rests with violations releases the held nets within this margin in
 # um of them, and the largest margin that it grows to where none lies that near.
-set neighbour_passes 8
+set neighbour_passes 10
 set neighbour_margin 0.5
-set neighbour_margin_limit 8.0
+set neighbour_margin_limit 32.0
