@@ -416,6 +416,10 @@ proc wire_signatures {} {
 # are routed globally, then in detail. A global route that leaves overflow stops the stage before
 # detailed routing, with its congestion report.
 proc route_nets {nets label records} {
+    if {!$::held_routes} {
+        route_free $nets $label
+        return
+    }
     set signatures [wire_signatures]
     lassign [global_route_held $nets $label $records] held over
     if {$over && !$::route_on_overflow} {
@@ -489,6 +493,43 @@ proc route_nets {nets label records} {
     }
     note "routing $label: $changed released nets have new wires, $moved of them released neighbours"
     if {[route_left $label] || [llength $unrouted]} {
+        save_stage 12_eco1_${label}_failed
+        error "eco1: the detailed route of $label left violations; see eco1_$::stage.rpt"
+    }
+    note "routing $label: 0 violations left"
+}
+
+# A route in which the routers may move any wire: the given nets lose their wires, the global
+# route updates them and the nets around its congestion, and the detailed route goes on while it
+# removes violations.
+proc route_free {nets label} {
+    set signatures [wire_signatures]
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    foreach {layer adjustment} $::layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+    global_route -end_incremental -verbose -congestion_report_file $::build_dir/eco1_${label}_congestion.rpt
+    set left -1
+    for {set pass 1} {$pass <= $::neighbour_passes} {incr pass} {
+        detailed_route -output_drc $::build_dir/eco1_${label}_drc.rpt -verbose 1
+        set before $left
+        set left [llength [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
+        note "routing $label: [llength $nets] nets routed with every wire free, pass $pass, $left violations left"
+        if {!$left || ($before >= 0 && $left >= $before)} break
+    }
+    set changed 0
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    dict for {net boxes} $signatures {
+        if {[$net getWire] eq "NULL"} { incr changed; continue }
+        set now {}
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} { lappend now [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] }
+        if {$now ne $boxes} { incr changed }
+    }
+    note "routing $label: $changed released nets have new wires"
+    if {[route_left $label]} {
         save_stage 12_eco1_${label}_failed
         error "eco1: the detailed route of $label left violations; see eco1_$::stage.rpt"
     }

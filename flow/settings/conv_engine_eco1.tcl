@@ -57,6 +57,10 @@ set route_room_passes 4
 set room_margin 7.2
 
 # ROUTING
+# Whether the ECO's routes hold every wire that they do not route. The attempts of release 1.2 held
+# them; the release routes with every wire free (see the ECO's run record of release 1.2, Release
+# layout).
+set held_routes 0
 # Layer adjustment of the ECO's global routes, which hold every wire that they do not route (see the
 # ECO's run record, Route method).
 set held_layer_adjustment 0.0
