@@ -70,8 +70,12 @@ proc net_records {} {
     }
     return $records
 }
+# Released cells that the release left placed are locked while new cells are legalized, and placed
+# again afterwards; macros and partitions keep their own status.
 proc lock_released {status} {
-    foreach inst $::standing { $inst setPlacementStatus $status }
+    foreach inst $::standing before $::status_before {
+        if {$before eq "PLACED"} { $inst setPlacementStatus $status }
+    }
 }
 proc untouchable {on {nets released}} {
     foreach net [$::block getNets] {

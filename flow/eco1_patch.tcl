@@ -19,6 +19,7 @@ set output [open $build_dir/eco1_released.tcl w]
 puts $output [list set pins_before $pins_before]
 puts $output [list set standing_names [lmap inst $standing { $inst getName }]]
 puts $output [list set masters_before [lmap inst $standing { [$inst getMaster] getName }]]
+puts $output [list set status_before [lmap inst $standing { $inst getPlacementStatus }]]
 close $output
 
 # REGISTERS BY NAME
