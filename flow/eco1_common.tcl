@@ -516,7 +516,7 @@ proc route_free {nets label} {
     global_route -end_incremental -verbose -congestion_report_file $::build_dir/eco1_${label}_congestion.rpt
     set left -1
     for {set pass 1} {$pass <= $::neighbour_passes} {incr pass} {
-        detailed_route -output_drc $::build_dir/eco1_${label}_drc.rpt -verbose 1
+        detailed_route -output_drc $::build_dir/eco1_${label}_drc.rpt -verbose 1 -droute_time_limit $::route_time_limit
         set before $left
         set left [llength [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
         note "routing $label: [llength $nets] nets routed with every wire free, pass $pass, $left violations left"

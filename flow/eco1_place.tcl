@@ -137,30 +137,6 @@ dict for {inst class} $place_class {
 }
 note "placed: [dict size $place_class] new cells in their regions, [dict size $fixed] of them at the vote or register that they serve"
 
-# ROOM FOR THE ROUTE
-# The placement is judged by a global route of the changed nets with every other wire held, as the
-# route stage runs it. Each gcell that the route overflows, with a margin around it, is blocked
-# while the new cells are legalized again, so that those standing there move to sites under gcells
-# with spare tracks, and the route is tried again. The blockages go before the database is saved.
-set blockages {}
-for {set pass 1} {$pass <= $route_room_passes} {incr pass} {
-    lassign [global_route_held [changed_nets $pins_before] trial$pass $pins_before] held over gcells
-    release_wires $held
-    if {!$over} break
-    set margin [expr {round($room_margin * $dbu)}]
-    foreach entry $gcells {
-        lassign [lmap value [lrange $entry 2 end] { expr {round($value * $dbu)} }] x_low y_low x_high y_high
-        lappend blockages [odb::dbBlockage_create $block [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
-    }
-    set before [dict create]
-    foreach inst [new_instances] { dict set before $inst [$inst getLocation] }
-    detailed_placement
-    set moved 0
-    dict for {inst place} $before { if {[$inst getLocation] ne $place} { incr moved } }
-    note "room pass $pass: [llength $gcells] overflowing gcells blocked, $moved new cells moved out of them"
-}
-foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
-
 # ISOLATION
 # A released net whose new loads stand far from all its released pins hands them to a buffer beside
 # the driver, so that the released loads keep the wire that they were timed with. A compare beside
@@ -342,6 +318,33 @@ dict for {iterm entry} $special {
 }
 note "clock, reset and scan enable: [join [lmap {pin count} $joined { format "%d %s" $count $pin }] {, }] pins joined to nets with room, $leaf_buffers leaf buffers and $tree_buffers reset and scan enable buffers added"
 if {$leaf_buffers + $tree_buffers} { detailed_placement }
+
+# ROOM FOR THE ROUTE
+# The placement is judged by a global route of the changed nets with every other wire held, as the
+# route stage runs it. Each gcell that the route overflows, with a margin around it, is blocked
+# while the new cells are legalized again, so that those standing there move to sites under gcells
+# with spare tracks, and the route is tried again. The new registers stay at the clock leaves and
+# trees that they have joined. The blockages go before the database is saved.
+set blockages {}
+for {set pass 1} {$pass <= $route_room_passes} {incr pass} {
+    lassign [global_route_held [changed_nets $pins_before] trial$pass $pins_before] held over gcells
+    release_wires $held
+    if {!$over} break
+    set margin [expr {round($room_margin * $dbu)}]
+    foreach entry $gcells {
+        lassign [lmap value [lrange $entry 2 end] { expr {round($value * $dbu)} }] x_low y_low x_high y_high
+        lappend blockages [odb::dbBlockage_create $block [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
+    }
+    set before [dict create]
+    foreach inst [new_instances] { dict set before $inst [$inst getLocation] }
+    foreach inst [new_instances] { if {[is_register $inst]} { $inst setPlacementStatus LOCKED } }
+    detailed_placement
+    foreach inst [new_instances] { if {[is_register $inst]} { $inst setPlacementStatus PLACED } }
+    set moved 0
+    dict for {inst place} $before { if {[$inst getLocation] ne $place} { incr moved } }
+    note "room pass $pass: [llength $gcells] overflowing gcells blocked, $moved new cells moved out of them"
+}
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 
 # REPAIRS
 # The new nets that are too long for their drivers get buffers, and new paths that miss the clock

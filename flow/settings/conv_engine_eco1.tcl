@@ -61,6 +61,10 @@ set room_margin 7.2
 # them; the release routes with every wire free (see the ECO's run record of release 1.2, Release
 # layout).
 set held_routes 0
+# Seconds that a free detailed route may spend. The supply grid's Via4 markers make the router judge
+# early that a route does not close (see tools/README.rst); within this time it starts again while
+# that gains.
+set route_time_limit 1200
 # Layer adjustment of the ECO's global routes, which hold every wire that they do not route (see the
 # ECO's run record, Route method).
 set held_layer_adjustment 0.0
