@@ -40,7 +40,7 @@ $(FLOW_BUILD)/parts/$(1)/synth.v:
 	grep -E 'FLOW-040|SEQ-011' $$(@D)/synth.log
 endef
 $(eval $(call eco1_part,vote_log,$(ECO1_LOG_RTL)))
-$(eval $(call eco1_part,eco1_glue,rtl/majority_voter.sv eco/eco1_port_decode.sv eco/eco1_glue.sv,majority_voter eco1_port_decode))
+$(eval $(call eco1_part,eco1_glue,rtl/majority_voter.sv eco/eco1_glue.sv,majority_voter))
 endif
 
 # EQUIVALENCE
