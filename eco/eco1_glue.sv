@@ -37,15 +37,15 @@ module eco1_glue (
   output logic             irq_next
 );
 
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_STATUS = 10'h002;
+  localparam logic [9:0] ADDR_IRQ_EN = 10'h003;
+  localparam logic [9:0] ADDR_TOP_LOG = 10'h00a;
+  localparam logic [9:0] ADDR_INJ_TOP = 10'h02a;
+
   logic top_write;
-  logic [2:0] hold_value;
-  logic [2:0] high_start;
-  logic enable_set;
-  logic enable_clear;
-  logic read_id;
-  logic read_status;
-  logic read_irq_enable;
-  logic read_top_log;
+  logic irq_enable_write;
+  logic read;
   logic [2:0] log_enable;
   logic [2:0] log_enable_voted;
   logic log_enable_shown;
@@ -54,28 +54,17 @@ module eco1_glue (
   logic [31:0] added;
 
   // DECODE
-  // The port is decoded once, beside it, and each set reads a few strobes of its own.
-  eco1_port_decode u_decode (
-    .access_valid    (access_valid),
-    .access_write    (access_write),
-    .access_address  (access_address),
-    .access_wdata    (access_wdata),
-    .top_write       (top_write),
-    .hold_value      (hold_value),
-    .high_start      (high_start),
-    .enable_set      (enable_set),
-    .enable_clear    (enable_clear),
-    .read_id         (read_id),
-    .read_status     (read_status),
-    .read_irq_enable (read_irq_enable),
-    .read_top_log    (read_top_log)
-  );
+  // INJ_TOP and IRQ_EN are always accepted, so no refusal term is needed here.
+  assign top_write = access_valid & access_write & (access_address == ADDR_INJ_TOP);
+  assign irq_enable_write = access_valid & access_write & (access_address == ADDR_IRQ_EN);
+  assign read = access_valid & ~access_write;
 
   // PER SET
   for (genvar set = 0; set < 3; set++) begin : g_set
     logic hold_q;
     logic high_valid_q;
     logic log_enable_q;
+    logic chosen;
     logic holding;
 
     // Each copy reloads from a voter of its own, which synthesis keeps apart as a module
@@ -86,6 +75,7 @@ module eco1_glue (
       .voted(log_enable_voted[set])
     );
 
+    assign chosen = access_wdata[0] & (access_wdata[2:1] == 2'(set));
     assign holding = hold_q & ~top_write;
 
     always_ff @(posedge clk or negedge set_rst_n[set]) begin
@@ -94,9 +84,9 @@ module eco1_glue (
         high_valid_q <= 1'b0;
         log_enable_q <= 1'b0;
       end else begin
-        hold_q <= top_write ? hold_value[set] : hold_q;
-        high_valid_q <= high_start[set] | (holding & high_valid_q);
-        log_enable_q <= enable_set | (~enable_clear & log_enable_voted[set]);
+        hold_q <= top_write ? (chosen & access_wdata[13]) : hold_q;
+        high_valid_q <= (top_write & chosen & access_wdata[12] & (access_wdata[4:3] == 2'b01)) | (holding & high_valid_q);
+        log_enable_q <= irq_enable_write ? access_wdata[5] : log_enable_voted[set];
       end
     end
 
@@ -119,16 +109,16 @@ module eco1_glue (
 
   always_comb begin
     added = '0;
-    if (read_top_log) begin
+    if (read && (access_address == ADDR_TOP_LOG)) begin
       added = top_log;
     end
-    added[0] = added[0] | read_id;
-    added[11] = added[11] | (read_status & any_flag);
-    added[5] = added[5] | (read_irq_enable & log_enable_shown);
+    added[0] = added[0] | (read & (access_address == ADDR_ID));
+    added[11] = added[11] | (read & (access_address == ADDR_STATUS) & any_flag);
+    added[5] = added[5] | (read & (access_address == ADDR_IRQ_EN) & log_enable_shown);
   end
 
   assign rdata_next = rdata_d | added;
-  assign error_next = error_d & ~read_top_log;
+  assign error_next = error_d & ~(read & (access_address == ADDR_TOP_LOG));
   assign irq_next = irq_d | (log_enable_shown & any_flag);
 
 endmodule

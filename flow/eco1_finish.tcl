@@ -19,9 +19,13 @@ if {$antennas > 0} {
 }
 
 # TRUNKS
-# A trunk net that the router left off its layers is routed again in the same way.
-proc reroute_trunks {names} {
-    route_nets [lmap name $names { $::block findNet $name }] trunks {}
+# A trunk net that the router left off its layers is routed again. Where the routes hold wires, it
+# is routed in the same way; with every wire free, the hook routes it ahead of the others with its
+# rule.
+if {$held_routes} {
+    proc reroute_trunks {names} {
+        route_nets [lmap name $names { $::block findNet $name }] trunks {}
+    }
 }
 tool_hook trunk_reroute
 if {[route_left final]} { error "eco1: violations left at the end; see eco1_final_drc.rpt" }

@@ -140,11 +140,6 @@ proc glue_cell_sets {cells output_set} {
             dict set owners $name $set
             continue
         }
-        # The register port's decode stays with the port, whichever sets read its strobes.
-        if {[string match u_decode.* $name]} {
-            dict set owners $name common
-            continue
-        }
         set found {}
         set stack [lmap {pin net} $pins { expr {$pin in {X Y Q} ? $net : [continue]} }]
         set seen {}

@@ -52,8 +52,10 @@ set isolation_buffer sg13g2_buf_4
 
 # ROOM FOR THE ROUTE
 # Trial global routes in the placement stage, and the margin in um around each overflowing gcell
-# that new cells leave.
-set route_room_passes 4
+# that new cells leave. The passes moved compares beyond 100 um of their votes and the logs' cores
+# out of their column, against the specification's placement of the logs, and gained no overflow,
+# so the release runs none.
+set route_room_passes 0
 set room_margin 7.2
 
 # ROUTING
