@@ -223,13 +223,18 @@ proc tree_nets {net} {
     }
     return $tree
 }
-proc nearest_with_room {nets inst reach} {
+proc net_driver_place {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [net_centre $net] }
+    [$driver getInst] getLocation
+}
+proc nearest_with_room {nets inst reach {from net_centre}} {
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 1e18
     foreach net $nets {
         if {[load_count $net] >= $::fanout_limit} continue
-        lassign [net_centre $net] net_x net_y
+        lassign [$from $net] net_x net_y
         set distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
         if {$distance < $best_distance} {
             set best $net
@@ -273,14 +278,16 @@ proc leaf_with_room {inst} {
     }
     error "eco1: no branch of the core tree with room near [$inst getName]"
 }
-# Where every net of a reset or scan enable tree is at the limit, the nearest net hands its load
-# farthest from the driver to a new buffer on it, which then takes the new pins.
+# A reset or scan enable pin joins the tree net with room whose driver stands nearest, within reach.
+# Where none does, the net with the nearest driver hands its load farthest from the driver to a new
+# buffer beside the pin, which then takes the new pins. A net's mean place could lie far from its
+# driver: seven scan enable pins across three bands once joined a net driven 600 um away.
 proc tree_net_with_room {root inst} {
     set tree [dict get $::trees $root]
-    if {![catch {nearest_with_room $tree $inst 1e6} net]} { return $net }
+    if {![catch {nearest_with_room $tree $inst $::tree_reach net_driver_place} net]} { return $net }
     lassign [$inst getLocation] x y
     set net [lindex [lsort -real -index 1 [lmap net $tree {
-        lassign [net_centre $net] net_x net_y
+        lassign [net_driver_place $net] net_x net_y
         list $net [expr {abs($x - $net_x) + abs($y - $net_y)}]
     }]] 0 0]
     set moved [moved_load $net]

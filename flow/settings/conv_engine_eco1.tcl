@@ -33,6 +33,8 @@ set tap_buffer sg13g2_buf_2
 set leaf_reach 60.0
 set leaf_buffer sg13g2_buf_4
 set enable_buffer sg13g2_buf_2
+# Reach in um from a reset or scan enable pin to the driver of the tree net that it joins.
+set tree_reach 150.0
 
 # REPAIRS
 # The longest new wire without a buffer before routing, in um, and the setup and hold slack that
