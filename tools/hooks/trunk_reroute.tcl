@@ -7,6 +7,10 @@ set missed {}
 foreach line [split $routing \n] {
     if {[regexp {^(\S+) \S+-\S+ ([\d.]+) } $line -> name off] && $off > 0} { lappend missed $name }
 }
+# A flow may also name trunk nets to route again this way, such as those whose pins it changed.
+if {[info exists ::trunks_to_reroute]} {
+    foreach name $::trunks_to_reroute { if {$name ni $missed} { lappend missed $name } }
+}
 # A flow that holds the other wires in its routes defines reroute_trunks, which routes them its way.
 if {[llength $missed] && [info commands ::reroute_trunks] ne ""} {
     puts "trunks: [llength $missed] off their layers, routed again with the other wires held: $missed"
