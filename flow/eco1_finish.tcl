@@ -27,6 +27,15 @@ if {$held_routes} {
         route_nets [lmap name $names { $::block findNet $name }] trunks {}
     }
 }
+# Trunk nets whose pins the ECO changed (a new leaf buffer) go again ahead of the others with their
+# rule: routed with every wire free, one kept 1.64 um on Metal1 to Metal3 that the router's own
+# report passed.
+set trunk_names [lmap net [trunk_nets] { $net getName }]
+set trunks_to_reroute {}
+foreach net [changed_nets $pins_before] {
+    if {[$net getName] in $trunk_names} { lappend trunks_to_reroute [$net getName] }
+}
+note "trunks: [llength $trunks_to_reroute] trunk nets whose pins changed: $trunks_to_reroute"
 tool_hook trunk_reroute
 if {[route_left final]} { error "eco1: violations left at the end; see eco1_final_drc.rpt" }
 note "routing: 0 violations left"
