@@ -570,7 +570,7 @@ pin_table_bad: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def b
 # pass. One claims SIGNOFF PASS for the ECO's top, whose two goals stand in the pending list, and a
 # copy of the first calls that top signed off beside its OPEN verdict.
 MANIFEST_BAD_DIR := $(HANDOFF_BAD_DIR)/manifest
-bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release 1.1 \
+bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release 1.2 \
     --builds conv_engine=build/flow/conv_engine_eco1 conv_partition=build/flow/conv_partition \
     --configurations conv_engine=conv_engine_eco1 conv_partition=conv_partition \
     --verdicts $(1) --output $(MANIFEST_BAD_DIR)/$(2).rst
@@ -578,7 +578,7 @@ bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --c
 handoff_manifest_bad:
 	rm -rf $(MANIFEST_BAD_DIR)
 	mkdir -p $(MANIFEST_BAD_DIR)/views
-	$(call bad_manifest,$(HANDOFF_VERDICTS_1.1),true_claim)
+	$(call bad_manifest,$(HANDOFF_VERDICTS_1.2),true_claim)
 	$(call manifest_check,$(MANIFEST_BAD_DIR)/true_claim.rst) > $(MANIFEST_BAD_DIR)/true_claim.log 2>&1 \
 	    || { cat $(MANIFEST_BAD_DIR)/true_claim.log; exit 1; }
 	$(call bad_manifest,conv_partition=PASS conv_engine_eco1=PASS,pass_claim)

@@ -455,8 +455,9 @@ Review of the release 1.2 job
 
 Release 1.2 makes release 1.1's ECO again with the released wires held, so
 that the nets it reroutes come within the goal of 3,350. Its plan was read
-for failing cases before the work began (C1 to C5). Each row names the test or run that release 1.2 plans
-for it. The ECO run record of release 1.2 is cited by its sections.
+for failing cases before the work began (C1 to C5). Each row names the test
+or run that covers it and what it gave. The ECO run record of release 1.2
+is cited by its sections.
 
 .. list-table::
    :header-rows: 1
@@ -482,9 +483,10 @@ for it. The ECO run record of release 1.2 is cited by its sections.
        release 1.1's own ECO stage to global route with held wires. The
        attempts differ in placement or logic. An attempt that keeps
        overflow is recorded at global route and counts as an attempt.
-     - The ECO run record of release 1.2, Route method (global route with
-       held wires, overflow by band and layer) and Attempts (overflow and
-       timing of each attempt).
+     - The ECO run record of release 1.2, Route method (release 1.1's
+       placement with held wires: 396 tracks over without the layer
+       adjustments, 48 for the released nets alone) and Attempts (246 and
+       237 tracks over). No attempt reached zero, as the row foresaw.
    * - C2
      - The ECO stage routes up to six times (first, in each timing round,
        in the antenna round, in the trunk reroute and at the end), and a
@@ -497,9 +499,12 @@ for it. The ECO run record of release 1.2 is cited by its sections.
      - Every route of the stage runs with the same held set. The spliced
        DEF keeps its via and rule sections. Neighbours that a trunk needs
        are released by name and counted.
-     - ``make measure_trunks``, sign-off's LVS and the ``nets_rerouted``
-       goal on each attempt. The ECO run record of release 1.2, Attempts
-       (nets whose wires changed, unreachable pins).
+     - The ECO run record of release 1.2, Attempts: every route of the
+       stage held the same set, released neighbours by name and counted
+       them (5,264 to 6,460 in a first route). The router held a special
+       net's own wire, so no DEF was spliced. The release layout routes
+       with every wire free; ``make measure_trunks`` and sign-off's LVS and
+       ``nets_rerouted`` goal cover it.
    * - C3
      - The register file patch cannot be split by set. The decode of the
        single register port and the response registers serve all three
@@ -514,9 +519,9 @@ for it. The ECO run record of release 1.2 is cited by its sections.
      - The split by set is dropped. Each copy of ``IRQ_EN`` bit 5 reloads
        from its own vote, and the voter-driver check covers the patch's
        copies.
-     - ``check_sets``, seen to fail on release 1.1's ECO netlist; the
-       bench's ``IRQ_EN`` cases. The ECO run record of release 1.2,
-       Attempts (cells by class).
+     - ``check_sets``, seen to fail on release 1.1's ECO netlist and passed
+       on release 1.2's; the bench's ``IRQ_EN`` cases. The ECO run record of
+       release 1.2, Attempts (cells by class).
    * - C4
      - The record check holds the main figures within 2% of the last
        recorded run, a slack within 0.167 ns. A layout that keeps the
@@ -527,8 +532,9 @@ for it. The ECO run record of release 1.2 is cited by its sections.
      - A whole run with ``--record`` on the final layout is committed
        first, with the sign-off record. The fresh-clone run and the
        ``--release`` run follow it.
-     - The whole sign-off run with ``--record`` and its committed record;
-       the record check of the fresh-clone run.
+     - The whole sign-off run with ``--record`` on the release layout,
+       committed with ``runs/signoff.csv``, and the record check of the
+       fresh-clone run (README, Release 1.2).
    * - C5
      - A separate trial ECO in a quiet area cannot decide the route method.
        Built apart from the flow, it is either a study that the project
@@ -538,4 +544,5 @@ for it. The ECO run record of release 1.2 is cited by its sections.
      - medium
      - Release 1.1's own ECO stage, run to global route with held wires,
        decides the method.
-     - The ECO run record of release 1.2, Route method.
+     - The ECO run record of release 1.2, Route method: release 1.1's own
+       stage decided it, with no separate trial ECO.

@@ -172,10 +172,10 @@ Port timing
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 1.1 from the routed databases
+``make handoff`` builds the views of release 1.2 from the routed databases
 under ``build/handoff``. The top's views come from its ECO layout (variant
 ``eco1``) and the partition's from the layout that release 1.0 released and
-release 1.1 keeps. None of them is committed.
+releases 1.1 and 1.2 keep. None of them is committed.
 
 Only the partition's views are signed off:
 
@@ -187,7 +187,7 @@ Only the partition's views are signed off:
      - sign-off configuration
      - verdict of its last whole run
    * - ``conv_engine``
-     - release 1.1's ECO layout
+     - release 1.2's ECO layout
      - ``conv_engine_eco1``
      - SIGNOFF OPEN, not signed off
    * - ``conv_partition``
@@ -198,6 +198,8 @@ Only the partition's views are signed off:
 The top's run is open on two of its own goals, the cells added and the nets
 rerouted by the ECO. Every timing, layout and rule check of that run passed,
 DRC and LVS included, but the top's views must not be taken as signed off.
+The project's own trunk measurement also fails on one net of the top
+(release 1.2's ECO run record, What failed or went unchecked).
 Release 1.0's top gave SIGNOFF PASS, and its views are built instead with
 this command:
 

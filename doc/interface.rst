@@ -188,7 +188,7 @@ they reset to 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5743_4E03 in release 1.1, 0x5743_4E02 in release 1.0 (three
+     - 0x5743_4E03 in releases 1.1 and 1.2, 0x5743_4E02 in release 1.0 (three
        lanes, weight words of four beats of three bytes)
    * - 0x004
      - ``CTRL``

@@ -623,7 +623,11 @@ target 4 (the 20 control bits) leave out. A hold option inverts the chosen
 bit in every cycle until the next ``INJ_TOP`` write, so that the testbench
 can hold a copy at a wrong value from the ports. Fields and timing are in
 "Convolution engine: interface", section Injection. ``ID`` reads
-0x5743_4E03 in release 1.1, against 0x5743_4E02 in release 1.0.
+0x5743_4E03 in release 1.1, against 0x5743_4E02 in release 1.0. Release
+1.2 keeps 0x5743_4E03: its changes lie inside the vote of ``IRQ_EN`` bit 5
+and the gate patch's decode, nothing seen at the ports differs from release
+1.1, and software has no reason to tell the two apart. The hand-off
+manifest names the release of each view.
 
 The change is made as an ECO on the released top layout, so its logic is
 shaped by what can be added to it. Registers whose function changes keep
@@ -721,6 +725,38 @@ routes only the new and tapped nets around the released wires, and its
 route closes with no violation, so we accept the bands past the bound for
 release 1.1. A later floorplan with the logs in it would size the bands
 again.
+
+Routing the change
+------------------
+
+From release 1.2 the ECO runs in five stages, each with its own database
+(``make LEVEL=conv_engine VARIANT=eco1`` with the targets ``eco1_patch``,
+``eco1_place``, ``eco1_route``, ``eco1_timing`` and ``eco1``): the netlist
+patch, its placement, the first route, the timing rounds and the finish
+(antennas, trunks, fill and views). The placement stage times the new nets
+on a global route before its repairs.
+
+Release 1.2 first routed the change with every released wire held: each
+held net made special for the route, so that no router moves it, a tapped
+net keeping its wire while the router adds the branch, and held nets
+released by name only where a new pin or a violation needs them. That
+method is still in the stage (``held_routes``). It did not serve:
+
+* Release 1.1's own placement, routed globally with held wires, left 396
+  tracks of overflow, and the released nets that the ECO taps, routed again
+  alone on the released top with nothing added, left 48. Held wires cannot
+  bring these bands to a global route without overflow.
+* Routed on past that overflow, the detailed router released 4,000 to
+  5,400 held nets near its violations and moved nearly every one, so the
+  nets rerouted came out near release 1.1's. It laid them without global
+  guides, round the congestion, and a released path missed setup by
+  1.57 ns, which no repair of new cells could mend.
+
+The release therefore routes with every wire free, as release 1.1 did: the
+nets whose pins changed lose their wires, the global route updates them and
+the nets round its congestion, and the detailed router may move any wire.
+No route restarts from another seed. The measurements and the attempts are
+in the run record of release 1.2's ECO.
 
 Clocks, resets and crossings
 ============================

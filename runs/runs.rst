@@ -4,7 +4,7 @@ Runs
 
 One row per layout run that decided something; the whole runs are in
 ``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
-``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, and the worst
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, and the worst
 path of each group in the release runs in ``2026-12-26-path-groups.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
@@ -273,3 +273,53 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 3,799 over, 132% at most
      - 0
      - 1,205 added
+   * - release 1.2, release 1.1's placement, held wires, global route only
+     - ``conv_engine_eco1``
+     - e02d5a7 (stage to placement)
+     - global route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 3,287 over at the release's adjustments, 396 without
+     - not routed
+     - 1,118 at placement
+   * - release 1.2 attempt 1, room passes in placement, held wires
+     - ``conv_engine_eco1``
+     - 7a89276
+     - detailed route, past the overflow
+     - not extracted
+     - not extracted
+     - not extracted
+     - 246 over (290 before the passes)
+     - 5 (router rested), 5,264 released nets moved
+     - 1,127 at placement
+   * - release 1.2 attempt 2, port decoded once, held wires
+     - ``conv_engine_eco1``
+     - 2efa9e6
+     - first timing round, past the overflow
+     - -4.089
+     - not read
+     - +0.109
+     - 237 over
+     - 0 first route (5,431 moved), 5 in the round's route
+     - 1,122 at placement
+   * - release 1.2 attempt 2, repairs timed on a held global route
+     - ``conv_engine_eco1``
+     - 907fd39
+     - GDS, past the overflow
+     - -1.573
+     - not read
+     - +0.104
+     - 238 over
+     - 0, 6,460 released nets moved in the first route
+     - 1,136 added
+   * - release 1.2 layout, every wire free
+     - ``conv_engine_eco1``
+     - 03d644d
+     - GDS, own checks, whole sign-off
+     - +0.072
+     - 0
+     - +0.112
+     - held global route before repairs 310 over; free routes as release 1.1
+     - 0
+     - 1,147 added
