@@ -8,21 +8,23 @@ store, the AHB-Lite register port, three voted layer sequencers and the result
 stream. 17 SRAMs; 91,797 cells as synthesized (four partitions of 17,386 and
 22,253 of the top's own), 118,319 as placed. Release 1.1 adds a disagreement
 log of each set of the top's voted state, read in `TOP_LOG`, as an ECO on
-the released top layout (23,479 cells of the top's own as synthesized).
+the released top layout, and release 1.2 builds that ECO again (23,379
+cells of the top's own as synthesized).
 
-![Top level, routed](runs/conv_engine_routed.png)
+![Top level, routed, release 1.2](runs/conv_engine_eco1_routed.png)
 
-**Status: release 1.0 signed off; release 1.1 open on two of its own
-goals.** Release 1.0 (7dcc2b8) gives SIGNOFF PASS at both levels (see
-Release 1.0 below and `runs/2026-12-26-release.rst`), and still does from a
-fresh clone of e02d5a7. Release 1.1 keeps the
-released RTL and layouts and adds its change as patches under `eco/` and an
-ECO stage on the released top database; make still rebuilds release 1.0
-from the same files. The ECO layout meets every timing, layout and rule
-check of its sign-off configuration `signoff/conv_engine_eco1.toml`, with
-the locked limits of the top and a `[frozen]` table, and misses two of its
-own goals, which stand in `signoff/pending` (see Release 1.1 below and
-`runs/2026-12-26-eco1.rst`).
+**Status: release 1.0 signed off; releases 1.1 and 1.2 open on two of
+their own goals.** Release 1.0 (7dcc2b8) gives SIGNOFF PASS at both levels
+(see Release 1.0 below and `runs/2026-12-26-release.rst`). Releases 1.1 and
+1.2 keep the released RTL and layouts and add their change as patches under
+`eco/` and an ECO on the released top database; make still rebuilds release
+1.0 from the same files. Release 1.2 builds the change again in five ECO
+stages, gives each copy of `IRQ_EN` bit 5 its own vote, and checks the
+`TOP_LOG` latency at the ports. Its ECO layout meets timing and
+every electrical, clock and layout check that its whole sign-off run made,
+misses both of its own goals again, and is not signed off: that run, made
+without the partition's own run beside it, also failed DRC, LVS and the
+level check (see Release 1.2 below and `runs/2026-12-26-eco2.rst`).
 
 **RTL freeze** is declared again with the RTL of commit 5e6dbd6 (three lanes,
 the camera reset through its synchronizer, the result FIFO's upset target).
@@ -116,6 +118,39 @@ bounded paths. The registers may hide lower paths at the fast corner's
 setup (down to +3.901 ns in the partition and +3.140 ns at the top) and at
 the partition's slow hold (down to +0.356 ns).
 
+## Release 1.2
+
+Release 1.2 keeps the register map, the behaviour at the ports and `ID`
+(0x5743_4E03) of release 1.1 (specification, Disagreement log of the top).
+Each set's copy of `IRQ_EN` bit 5 reloads from a vote of its own, in the RTL
+patch and the gate patch, and the own set check covers those copies
+(`runs/2026-12-26-enable-votes.rst`). `test=inject_top` checks the
+`TOP_LOG` latency at the ports (`runs/2026-12-26-eco2-bench.rst`). The ECO
+runs in five stages with a database each; its attempts to hold the released
+wires, and why the release routes with every wire free, are in the
+specification (Routing the change) and `runs/2026-12-26-eco2.rst`.
+
+| target of the ECO | limit or goal | measured | commit, run |
+|---|---|---|---|
+| core clock, setup and hold | slack >= 0 | +0.120 ns, +0.114 ns over both modes and corners | 03d644d, `record_conv_engine_eco1` (whole run, SIGNOFF FAIL, see below) |
+| ECO stage timing, own extraction | slack >= 0 | setup +0.072 ns, hold +0.112 ns | 03d644d, ECO stage |
+| flat timing | slack >= 0 | setup +0.072 ns (slow), hold +0.093 ns (fast) | 03d644d, `make checks_eco1` |
+| cells added | goal <= 1,103 | 1,147 (pending) | 03d644d, `record_conv_engine_eco1` |
+| cells removed, cells moved | goal 0 | 0, 0 (`[frozen]` passed) | 03d644d, `record_conv_engine_eco1` |
+| nets rerouted | goal <= 3,350 | 10,575 (pending) | 03d644d, `record_conv_engine_eco1` |
+| held routes (attempts) | global route without overflow | 246 and 237 tracks over; 5,264 to 6,460 released nets moved by the first held route | 7a89276, 2efa9e6, 907fd39, ECO stage |
+| synthesized cells of the top | ceiling 24,000 | 23,379 | 03d644d, `record_conv_engine_eco1` |
+| clock insertion, skew, result stream pins, top sinks | as release 1.0 | 5.095 ns, 0.457 ns, 4.954 to 5.095 ns, 0.101 ns | 03d644d, `make checks_eco1` |
+| trunk wire on Metal1 to Metal3 beyond pin access | 0 | 1.64 um in one net (pending) | 03d644d, `make checks_eco1` |
+| own checks, checks and bad inputs of the ECO layout | pass | all pass but the trunk measurement; every bad input rejected | 03d644d, `make checks_eco1` |
+
+| item | result | commit, run |
+|---|---|---|
+| version | 1.2 (not signed off) | this commit |
+| whole sign-off run of `conv_engine_eco1` with `--record` | SIGNOFF FAIL: 27 passed; failed DRC (6,144 off-grid Metal1 pin shapes inside a partition instance), LVS (the partition not shown clean) and levels (no run of the partition's own beside it); open: goals. Run alone in the work tree after 95 minutes, without the partition's run that `make signoff` makes first; its figures lack the partitions' power (24.4 mW against 79.8 mW in release 1.1), so its record was not committed | 03d644d, `build/signoff/record_conv_engine_eco1` |
+| `make signoff` from a fresh clone, `--release`, `make handoff` | not run: the ECO layout was ready about three hours before the session's end, and a whole run of the top's ECO took 95 minutes on its own | |
+| CI (`.ci/run`, fresh clone, empty home) | see the run record | 1adfe15 |
+
 ## Release 1.1
 
 Release 1.1 adds the register `TOP_LOG` (0x028, read only): for each set of
@@ -167,15 +202,23 @@ differs from `signoff/pending` and `runs/signoff.csv`. `runs/2026-12-26-eco1.rst
 
 ## Open items
 
-`signoff/pending` holds two rows of release 1.1, both its own goals:
+`signoff/pending` holds three rows of release 1.2, two of them its own
+goals:
 
-* `conv_engine_eco1:goals:cells_added`: 1,205 cells added against 1,103.
-  The buffers that the extracted wires of the new nets and the far taps of
-  released nets need were not in the allowance set from synthesis.
-* `conv_engine_eco1:goals:nets_rerouted`: 9,650 released nets changed
-  their wires, besides 1,205 new ones, against 3,350. The incremental
-  global route and the detailed router move released wires around the
-  ECO's nets.
+* `conv_engine_eco1:goals:cells_added`: 1,147 cells added against 1,103.
+  The buffers beside the drivers of far loads and the repairs, about 150
+  cells, exceed the allowance of 103; no attempt reached the goal.
+* `conv_engine_eco1:goals:nets_rerouted`: 10,575 against 3,350. Held
+  routes left global overflow in every attempt and moved 5,264 to 6,460
+  released nets in a first route alone; the release routes with every
+  wire free.
+* `measure_trunks`: 1.64 um of Metal1 to Metal3 wire in one trunk net of
+  the ECO layout, at a new leaf buffer's input.
+
+Release 1.2 is not signed off. Its whole sign-off run was made without the
+partition's own run beside it, and failed DRC, LVS and the level check on
+that account as far as the messages say; no fresh-clone `make signoff`,
+`--release` run or `make handoff` of release 1.2 was made.
 
 What was left unchecked or is known to be weak:
 
