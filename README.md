@@ -149,7 +149,7 @@ specification (Routing the change) and `runs/2026-12-26-eco2.rst`.
 | version | 1.2 (not signed off) | this commit |
 | whole sign-off run of `conv_engine_eco1` with `--record` | SIGNOFF FAIL: 27 passed; failed DRC (6,144 off-grid Metal1 pin shapes inside a partition instance), LVS (the partition not shown clean) and levels (no run of the partition's own beside it); open: goals. Run alone in the work tree after 95 minutes, without the partition's run that `make signoff` makes first; its figures lack the partitions' power (24.4 mW against 79.8 mW in release 1.1), so its record was not committed | 03d644d, `build/signoff/record_conv_engine_eco1` |
 | `make signoff` from a fresh clone, `--release`, `make handoff` | not run: the ECO layout was ready about three hours before the session's end, and a whole run of the top's ECO took 95 minutes on its own | |
-| CI (`.ci/run`, fresh clone, empty home) | see the run record | 1adfe15 |
+| CI (`.ci/run`, fresh clone, empty home) | 14 passed, 0 failed | 1adfe15 |
 
 ## Release 1.1
 
