@@ -269,7 +269,11 @@ Setup +0.120 ns and hold +0.114 ns over both modes and corners. The LVS and
 level items ask for the partition's own run; the off-grid markers lie on
 Metal1 pin shapes inside the instance ``u_part1``, and release 1.1's whole
 run, made after the partition's, passed DRC. That the partition's run
-clears them was not shown. The run's figures lack the partitions' power
+clears them was not shown. The partition's own whole run, made afterwards
+in the same folder, gave SIGNOFF PASS (30 passed), and ``--only
+lvs,levels`` of the ECO layout then passed both (LVS 13 of 13, the
+partition taken as checked by its run); DRC was not run again. The run's
+figures lack the partitions' power
 (24.4 mW against 79.8 mW), so its record was not committed. The run took 95
 minutes, most of it in the DRC deck's extra rules.
 

@@ -148,6 +148,7 @@ specification (Routing the change) and `runs/2026-12-26-eco2.rst`.
 |---|---|---|
 | version | 1.2 (not signed off) | this commit |
 | whole sign-off run of `conv_engine_eco1` with `--record` | SIGNOFF FAIL: 27 passed; failed DRC (6,144 off-grid Metal1 pin shapes inside a partition instance), LVS (the partition not shown clean) and levels (no run of the partition's own beside it); open: goals. Run alone in the work tree after 95 minutes, without the partition's run that `make signoff` makes first; its figures lack the partitions' power (24.4 mW against 79.8 mW in release 1.1), so its record was not committed | 03d644d, `build/signoff/record_conv_engine_eco1` |
+| partition's own whole run, then `--only lvs,levels` of `conv_engine_eco1` | `conv_partition` SIGNOFF PASS (30 passed); LVS 13 of 13 and levels 1 of 1 passed for the ECO layout with that run beside it; DRC was not run again (its extra rules take over an hour) | cc8f4c6 work tree, layout of 03d644d, `build/signoff/conv_partition`, `build/signoff/eco1_lvs_levels` |
 | `make signoff` from a fresh clone, `--release`, `make handoff` | not run: the ECO layout was ready about three hours before the session's end, and a whole run of the top's ECO took 95 minutes on its own | |
 | CI (`.ci/run`, fresh clone, empty home) | 14 passed, 0 failed | 1adfe15 |
 
@@ -216,9 +217,11 @@ goals:
   the ECO layout, at a new leaf buffer's input.
 
 Release 1.2 is not signed off. Its whole sign-off run was made without the
-partition's own run beside it, and failed DRC, LVS and the level check on
-that account as far as the messages say; no fresh-clone `make signoff`,
-`--release` run or `make handoff` of release 1.2 was made.
+partition's own run beside it and failed DRC, LVS and the level check. With
+the partition's run made afterwards, LVS and the level check pass (`--only
+lvs,levels`); the DRC item (off-grid Metal1 pin shapes inside `u_part1`) was
+not run again. No fresh-clone `make signoff`, `--release` run or `make
+handoff` of release 1.2 was made.
 
 What was left unchecked or is known to be weak:
 
