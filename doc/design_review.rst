@@ -534,7 +534,7 @@ is cited by its sections.
        ``--release`` run follow it.
      - The whole sign-off run with ``--record`` on the release layout,
        committed with ``runs/signoff.csv``, and the record check of the
-       fresh-clone run (README, Release 1.2).
+       fresh-clone run (Release notes, Release 1.2).
    * - C5
      - A separate trial ECO in a quiet area cannot decide the route method.
        Built apart from the flow, it is either a study that the project

@@ -260,4 +260,4 @@ What was not run or is open
   was run by hand on ``test=resets`` and ``test=camera`` and is not in a
   committed target.
 * ``make signoff`` from a fresh clone and the ``--release`` runs were not
-  finished in this session; see the README.
+  finished in this session; see the release notes (Release 1.0).
