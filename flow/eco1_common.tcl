@@ -71,10 +71,14 @@ proc net_records {} {
     return $records
 }
 # Released cells that the release left placed are locked while new cells are legalized, and placed
-# again afterwards; macros and partitions keep their own status.
+# again afterwards; macros and partitions keep their own status. The new clock leaf buffers, turned
+# to face their trunks, are held with them.
 proc lock_released {status} {
     foreach inst $::standing before $::status_before {
         if {$before eq "PLACED"} { $inst setPlacementStatus $status }
+    }
+    foreach inst [$::block getInsts] {
+        if {[string match eco1_clock_leaf_* [$inst getName]]} { $inst setPlacementStatus $status }
     }
 }
 proc untouchable {on {nets released}} {
@@ -505,7 +509,8 @@ proc route_nets {nets label records} {
 
 # A route in which the routers may move any wire: the given nets lose their wires, the global
 # route updates them and the nets around its congestion, and the detailed route goes on while it
-# removes violations.
+# removes violations. Each detailed route is bounded by its iterations, not by time, so that the
+# layout repeats exactly at a fixed thread count.
 proc route_free {nets label} {
     set signatures [wire_signatures]
     global_route -start_incremental
@@ -516,7 +521,7 @@ proc route_free {nets label} {
     global_route -end_incremental -verbose -congestion_report_file $::build_dir/eco1_${label}_congestion.rpt
     set left -1
     for {set pass 1} {$pass <= $::neighbour_passes} {incr pass} {
-        detailed_route -output_drc $::build_dir/eco1_${label}_drc.rpt -verbose 1 -droute_time_limit $::route_time_limit
+        detailed_route -output_drc $::build_dir/eco1_${label}_drc.rpt -verbose 1 -droute_end_iter $::route_iterations
         set before $left
         set left [llength [violation_areas $::build_dir/eco1_${label}_drc.rpt]]
         note "routing $label: [llength $nets] nets routed with every wire free, pass $pass, $left violations left"

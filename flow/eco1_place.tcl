@@ -376,6 +376,61 @@ puts "regions: [assign_new_cells] new cells joined a region"
 detailed_placement
 note "repairs: [expr {$after_design - $before}] buffers for limits and wire length, [expr {$after_timing - $after_design}] cells for setup"
 
+# LEAF BUFFERS FACING THEIR TRUNK
+# A new leaf buffer's input joins a trunk net, whose wire the specification keeps on Metal4 and
+# Metal5 beyond pin access. Each leaf buffer takes the orientation of its row, or that mirrored about
+# the y axis, whichever puts its input pin nearer the trunk's wire on those layers, so that the
+# trunk drops to the pin within pin access. Release 1.2 left a buffer with its input on the side
+# away from the trunk, and the router joined them by a Metal3 jog of which 1.64 um lay beyond pin
+# access. The buffers then keep their places and orientations through the later legalizations.
+proc trunk_distance {iterm net} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best 1e18
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal4 Metal5}} continue
+            set dx [expr {max(0, [$shape xMin] - $x, $x - [$shape xMax])}]
+            set dy [expr {max(0, [$shape yMin] - $y, $y - [$shape yMax])}]
+            set best [expr {min($best, $dx + $dy)}]
+        }
+    }
+    if {$best == 1e18} {
+        lassign [net_driver_place $net] driver_x driver_y
+        set best [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    }
+    return $best
+}
+set mirrored {R0 MY MY R0 MX R180 R180 MX}
+foreach inst [new_instances] {
+    if {![string match eco1_clock_leaf_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set trunk [$input getNet]
+    set orientation [$inst getOrient]
+    set kept [trunk_distance $input $trunk]
+    set box [$inst getBBox]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $inst setOrient [dict get $mirrored $orientation]
+    $inst setLocation [lindex $outline 0] [lindex $outline 1]
+    set box [$inst getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $outline} { error "eco1: [$inst getName] left its site when turned" }
+    set flipped [trunk_distance $input $trunk]
+    if {$flipped < $kept} {
+        note [format "clock: leaf buffer %s turned to %s, its input %.1f um from the trunk's Metal4 and Metal5 wire against %.1f" \
+                  [$inst getName] [$inst getOrient] [expr {$flipped / double($dbu)}] [expr {$kept / double($dbu)}]]
+    } else {
+        $inst setOrient $orientation
+        $inst setLocation [lindex $outline 0] [lindex $outline 1]
+        note [format "clock: leaf buffer %s kept at %s, its input %.1f um from the trunk's Metal4 and Metal5 wire" \
+                  [$inst getName] $orientation [expr {$kept / double($dbu)}]]
+    }
+}
+
 # SCAN CHAINS
 # A chain is followed from its scan input port through each register's output to the next scan
 # data pin, through buffers, delay cells and lockup latches, to the scan output port.

@@ -65,10 +65,10 @@ set room_margin 7.2
 # them; the release routes with every wire free (see the ECO's run record of release 1.2, Release
 # layout).
 set held_routes 0
-# Seconds that a free detailed route may spend. The supply grid's Via4 markers make the router judge
-# early that a route does not close (see tools/README.rst); within this time it starts again while
-# that gains.
-set route_time_limit 1200
+# Iterations of each free detailed route, the router's own bound. A bound in seconds would make the
+# layout depend on the machine's speed and load. In release 1.3 the first route ends by the router's
+# own rule after 9 rounds and the later ones after 1 or 2; the stage fails where violations are left.
+set route_iterations 64
 # Layer adjustment of the ECO's global routes, which hold every wire that they do not route (see the
 # ECO's run record, Route method).
 set held_layer_adjustment 0.0
