@@ -129,10 +129,10 @@ checks_eco1:
 # HAND-OFF VIEWS
 # Every view is made from the routed databases by the committed scripts, in a folder made anew.
 # Logs and scratch files of the sessions stay in the work folder.
-# The views are release 1.2's: the top's ECO layout (variant eco1) on the released partition.
+# The views are release 1.3's: the top's ECO layout (variant eco1) on the released partition.
 # HANDOFF_TOP_VARIANT= HANDOFF_RELEASE=1.0 gives release 1.0's.
 HANDOFF_TOP_VARIANT ?= eco1
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 1.3
 HANDOFF := build/handoff
 HANDOFF_WORK := build/flow/handoff
 HANDOFF_LEVELS := conv_engine conv_partition
@@ -147,6 +147,7 @@ handoff_stage = $(if $(call handoff_variant,$(1)),12_$(call handoff_variant,$(1)
 HANDOFF_VERDICTS_1.0 := conv_partition=PASS conv_engine=PASS
 HANDOFF_VERDICTS_1.1 := conv_partition=PASS conv_engine_eco1=OPEN
 HANDOFF_VERDICTS_1.2 := conv_partition=PASS conv_engine_eco1=OPEN
+HANDOFF_VERDICTS_1.3 := conv_partition=PASS conv_engine_eco1=OPEN
 manifest_check = python3 scripts/check_manifest.py $(1) --pending signoff/pending --record runs/signoff.csv \
     --runs $(SIGNOFF_OUT) --levels $(HANDOFF_LEVELS)
 
