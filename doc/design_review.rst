@@ -546,3 +546,82 @@ is cited by its sections.
        decides the method.
      - The ECO run record of release 1.2, Route method: release 1.1's own
        stage decided it, with no separate trial ECO.
+
+Review of release 1.2
+=====================
+
+Release 1.2 was read against the specification after its runs (R1 to R5).
+Each row names its failing case, the fix that release 1.3 makes, and the
+run that covers it. The run record of release 1.3's ECO is cited by its
+sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The ECO layout keeps 1.64 um of Metal1 to Metal3 wire more than
+       5 um from a pin in the trunk net ``clknet_10_26__f_core_clk``. The
+       new leaf buffer ``eco1_clock_leaf_5`` had its input on the side away
+       from the trunk, and the router reached it by a 3.5 um Metal3 jog
+       under the VSS Metal4 strap beside the cell. The specification allows
+       no trunk wire there beyond pin access, so the row could not stand as
+       an open item.
+     - high
+     - Each new leaf buffer is turned so that its input faces the trunk's
+       Metal4 and Metal5 wire, and keeps its place and orientation through
+       the later legalizations. Every trunk net is measured again.
+     - ``make measure_trunks`` on release 1.3's ECO layout: 0 um in 1,011
+       trunk nets. On release 1.2's layout the same check fails with
+       1.64 um (run record of release 1.3's ECO, Trunks).
+   * - R2
+     - Release 1.2's whole run was made without the partition's own run
+       beside it. Its DRC then read each partition's GDS whole, and with it
+       the kit's SRAMs inside the partitions, which are black boxes only at
+       the level that places them: 6,144 off-grid Metal1 pin shapes, 1,536
+       in each partition, in the SRAMs' driver cells. The partition's GDS
+       was the file that its own run signs off. The DRC item was never
+       shown passing, and the record said the shapes lay in ``u_part1``
+       alone.
+     - medium
+     - The release's whole run follows the partition's own whole run, as
+       in ``make signoff``. The record states where the shapes lie.
+     - The whole run of release 1.3 with ``--record`` and the fresh-clone
+       ``make signoff`` (run record of release 1.3's ECO, Sign-off).
+   * - R3
+     - The free detailed route ran under a limit of 1,200 s of wall time
+       and started again while that gained, so the layout could depend on
+       the machine's speed and load, while the flow's runs are meant to
+       repeat exactly at a fixed thread count.
+     - medium
+     - No time limit. Each route is bounded by the router's iterations
+       (64), and the stage fails where a violation is left.
+     - The first route ends by the router's own rule after 9 rounds. A
+       second build of the ECO from the same commit gave the same DEF, and
+       the fresh clone compares its ECO layout byte for byte with the
+       recorded run's (run record of release 1.3's ECO, Sign-off).
+   * - R4
+     - The goals ``cells_added`` (1,103) and ``nets_rerouted`` (3,350) have
+       been missed by three attempts of different kinds, and a further
+       attempt would not change what limits them.
+     - low
+     - No further attempt in release 1.3. The two rows of
+       ``signoff/pending`` give the best routed figure, every attempt and
+       the limits. The README and the integration notes say that the ECO
+       keeps every released cell in place and routes the top's nets again,
+       and what that means for the chip's timing and extraction.
+     - ``signoff/pending``, the README's open items, and the integration
+       notes, Hand-off views.
+   * - R5
+     - The README ran to 293 lines, with three release sections between
+       the reader and the build commands.
+     - low
+     - The README opens with the design, one picture, the targets and a
+       release table, then the open items and the build. The release
+       sections move to the release notes.
+     - ``make docs``, and the README's length (under 150 lines).

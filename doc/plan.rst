@@ -626,8 +626,9 @@ can hold a copy at a wrong value from the ports. Fields and timing are in
 0x5743_4E03 in release 1.1, against 0x5743_4E02 in release 1.0. Release
 1.2 keeps 0x5743_4E03: its changes lie inside the vote of ``IRQ_EN`` bit 5
 and the gate patch's decode, nothing seen at the ports differs from release
-1.1, and software has no reason to tell the two apart. The hand-off
-manifest names the release of each view.
+1.1, and software has no reason to tell the two apart. Release 1.3 keeps it
+too: it changes the ECO's placement and routing only, and no RTL, gate or
+register. The hand-off manifest names the release of each view.
 
 The change is made as an ECO on the released top layout, so its logic is
 shaped by what can be added to it. Registers whose function changes keep
@@ -757,6 +758,19 @@ nets whose pins changed lose their wires, the global route updates them and
 the nets round its congestion, and the detailed router may move any wire.
 No route restarts from another seed. The measurements and the attempts are
 in the run record of release 1.2's ECO.
+
+Each detailed route is bounded by its iterations (64, the router's own
+bound) and not by time, so that the layout repeats exactly at the pinned
+thread count on any machine. A route that leaves a violation stops the
+stage.
+
+A new leaf buffer joins a trunk net, which must stay on Metal4 and Metal5
+beyond pin access. Each one is turned to its row's orientation or its
+mirror about the y axis, whichever puts its input nearer the trunk's
+wire, and keeps that place and orientation through the later
+legalizations. In release 1.2 a buffer with its input on the side away
+from the trunk was reached by a Metal3 jog under a supply strap, 1.64 um of
+it beyond pin access.
 
 Clocks, resets and crossings
 ============================
