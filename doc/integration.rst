@@ -172,10 +172,10 @@ Port timing
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 1.2 from the routed databases
+``make handoff`` builds the views of release 1.3 from the routed databases
 under ``build/handoff``. The top's views come from its ECO layout (variant
 ``eco1``) and the partition's from the layout that release 1.0 released and
-releases 1.1 and 1.2 keep. None of them is committed.
+releases 1.1 to 1.3 keep. None of them is committed.
 
 Only the partition's views are signed off:
 
@@ -187,7 +187,7 @@ Only the partition's views are signed off:
      - sign-off configuration
      - verdict of its last whole run
    * - ``conv_engine``
-     - release 1.2's ECO layout
+     - release 1.3's ECO layout
      - ``conv_engine_eco1``
      - SIGNOFF OPEN, not signed off
    * - ``conv_partition``
@@ -198,8 +198,6 @@ Only the partition's views are signed off:
 The top's run is open on two of its own goals, the cells added and the nets
 rerouted by the ECO. Every timing, layout and rule check of that run passed,
 DRC and LVS included, but the top's views must not be taken as signed off.
-The project's own trunk measurement also fails on one net of the top
-(release 1.2's ECO run record, What failed or went unchecked).
 Release 1.0's top gave SIGNOFF PASS, and its views are built instead with
 this command:
 
@@ -244,6 +242,27 @@ signed off without SIGNOFF PASS.
      - the pin tables below
    * - ``reports/``
      - the checks of the views and the rule measurements
+
+The ECO layout
+--------------
+
+The ECO keeps every released cell of the top in its place and with its
+cell, and keeps the outline, pins and pin order, the partitions and the
+SRAMs. It adds its cells in the room between them and routes the top's nets
+again wherever the router needs the tracks: about a third of the top's nets
+have wires that differ from release 1.0's. For the chip this means:
+
+* The floorplan, the abstract's pins and the supply connections of release
+  1.0 still hold, and the partition's views are unchanged.
+* Every view of the top must come from the same release. Its netlist, its
+  parasitics and its timing views differ from release 1.0's on paths that
+  the change does not touch, since their wires changed, so a chip that
+  mixes release 1.0's SPEF or Liberty with release 1.3's netlist times a
+  layout that does not exist.
+* The chip's timing and its extraction of the block, flat or through the
+  views, must be run again with release 1.3's files, and the slack at the
+  block's ports read again. The port budgets and the clock insertion that
+  the specification gives are met by the ECO layout as by release 1.0's.
 
 Layout and abstract
 -------------------

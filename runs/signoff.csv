@@ -23,20 +23,20 @@ conv_engine_eco1,bench_busy_to_ns,1.03938e+06
 conv_engine_eco1,bench_cycles,124787
 conv_engine_eco1,bench_lanes,3
 conv_engine_eco1,bench_macs_per_cycle,11.994
-conv_engine_eco1,cell_area_um2,539410
+conv_engine_eco1,cell_area_um2,539633
 conv_engine_eco1,core_area_um2,1.66414e+06
 conv_engine_eco1,die_area_um2,5.20043e+06
 conv_engine_eco1,excepted_endpoints,213
 conv_engine_eco1,exceptions,13
-conv_engine_eco1,hold_slack_ns,0.111758
+conv_engine_eco1,hold_slack_ns,0.111842
 conv_engine_eco1,macs_per_lane,3.998
 conv_engine_eco1,max_delays_ns,28.333
 conv_engine_eco1,period_ns,8.333
-conv_engine_eco1,power_mw,79.7818
-conv_engine_eco1,setup_slack_ns,0.191943
-conv_engine_eco1,synth_cells,23470
+conv_engine_eco1,power_mw,79.7886
+conv_engine_eco1,setup_slack_ns,0.238286
+conv_engine_eco1,synth_cells,23379
 conv_engine_eco1,timed_endpoints,29532
-conv_engine_eco1,wire_length_um,4.127e+06
+conv_engine_eco1,wire_length_um,4.13157e+06
 conv_partition,bench_busy_from_ns,157061
 conv_partition,bench_busy_to_ns,1.03868e+06
 conv_partition,bench_cycles,124651
