@@ -3,13 +3,77 @@ Release notes
 =============
 
 Release 1.0 is the signed-off block, with four partitions (``conv_partition``)
-and the top (``conv_engine``), built from the frozen RTL. Releases 1.1 and
-1.2 keep the released RTL and layouts and add their change as patches under
+and the top (``conv_engine``), built from the frozen RTL. Releases 1.1 to
+1.3 keep the released RTL and layouts and add their change as patches under
 ``eco/`` and an ECO on the released top database (``conv_engine_eco1``), so
 make still rebuilds release 1.0 from the same files. Only SIGNOFF PASS of
 the sign-off command counts as signed off.
 
 Whole runs are named by their folder under ``build/signoff/``.
+
+Release 1.3
+===========
+
+Release 1.3 keeps release 1.2's RTL, gate patch, register map and ``ID``
+(0x5743_4E03), and mends its ECO layout (``runs/2026-12-27-eco3.rst``):
+
+* Each new clock leaf buffer is turned so that its input faces its trunk,
+  and the trunk measurement gives 0 um on the ECO layout, against 1.64 um
+  in one net in release 1.2.
+* The ECO's free routes are bounded by the router's iterations, not by
+  wall time, and the ECO layout repeats byte for byte.
+* The release's whole run follows the partition's own run, and its DRC
+  item passes. The markers of release 1.2's run lay in the kit's SRAMs
+  inside the partitions, which a top reads whole without the partition's
+  run.
+
+The ECO layout passes every check of its whole run but the two goals, which
+stay open in ``signoff/pending`` with every attempt, so the top is not
+signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of the ECO
+     - limit or goal
+     - measured
+     - commit, run
+   * - core clock, setup and hold
+     - slack >= 0
+     - +0.238 ns, +0.112 ns over both modes and corners
+     - 9485527, ``record_conv_engine_eco1`` (whole run, SIGNOFF OPEN)
+   * - ECO stage timing, own extraction
+     - slack >= 0
+     - setup +0.136 ns, hold +0.110 ns
+     - 632de02, ECO stage
+   * - flat timing
+     - slack >= 0
+     - setup +0.136 ns (slow), hold +0.093 ns (fast)
+     - 632de02, ``make checks_eco1``
+   * - clock insertion, skew, result stream pins
+     - 5.1 ns, 0.7 ns, 4.95 to 5.1 ns
+     - 5.095 ns, 0.457 ns, 4.954 to 5.095 ns (slow)
+     - 632de02, ``make checks_eco1``
+   * - trunk wire on Metal1 to Metal3
+     - 0
+     - 0 um in 1,011 trunk nets
+     - 632de02, ``make measure_trunks``
+   * - DRC, LVS, antenna
+     - clean
+     - clean (862 rules, 0 markers)
+     - 9485527, ``record_conv_engine_eco1``
+   * - cells added
+     - goal <= 1,103
+     - 1,187 (pending)
+     - 9485527, ``record_conv_engine_eco1``
+   * - nets rerouted
+     - goal <= 3,350
+     - 10,541 (pending)
+     - 9485527, ``record_conv_engine_eco1``
+   * - IR drop, power on the workload
+     - 2.0%, none
+     - 0.124%, 79.79 mW
+     - 9485527, ``record_conv_engine_eco1``
 
 Release 1.2
 ===========
@@ -121,9 +185,11 @@ and is not signed off.
      - 14 passed, 0 failed
      - 1adfe15
 
-The DRC markers lie on Metal1 pin shapes inside ``u_part1``. Release 1.1's
-whole run, made after the partition's, passed DRC, but we have not shown
-that the partition's run clears them in release 1.2.
+Release 1.2's record placed the DRC markers inside ``u_part1``. Counted
+again for release 1.3, they lie in the kit's SRAMs inside all four
+partitions (1,536 each), which sign-off reads whole when no run of the
+partition's own stands beside the top's. Release 1.3's whole run, made after
+the partition's, passed DRC (``runs/2026-12-27-eco3.rst``, Sign-off).
 
 Release 1.1
 ===========

@@ -267,7 +267,9 @@ alone, without the partition's own run that ``make signoff`` makes first:
 
 Setup +0.120 ns and hold +0.114 ns over both modes and corners. The LVS and
 level items ask for the partition's own run; the off-grid markers lie on
-Metal1 pin shapes inside the instance ``u_part1``, and release 1.1's whole
+Metal1 pin shapes inside the instance ``u_part1`` (corrected in the run
+record of release 1.3's ECO, Sign-off: they lie in the kit's SRAMs inside
+all four partitions, 1,536 in each), and release 1.1's whole
 run, made after the partition's, passed DRC. That the partition's run
 clears them was not shown. The partition's own whole run, made afterwards
 in the same folder, gave SIGNOFF PASS (30 passed), and ``--only

@@ -4,7 +4,7 @@ Runs
 
 One row per layout run that decided something; the whole runs are in
 ``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
-``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, and the worst
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, and the worst
 path of each group in the release runs in ``2026-12-26-path-groups.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
@@ -323,3 +323,13 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - held global route before repairs 310 over; free routes as release 1.1
      - 0
      - 1,147 added
+   * - release 1.3 layout, leaf buffers facing their trunk, routes bounded by iterations
+     - ``conv_engine_eco1``
+     - 632de02
+     - GDS, own checks, whole sign-off (9485527)
+     - +0.136
+     - 0
+     - +0.110
+     - held global route before repairs 310 over; free routes as release 1.2
+     - 0, 9,217 released wires moved in the first route
+     - 1,187 added
