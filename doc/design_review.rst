@@ -591,8 +591,9 @@ sections.
      - medium
      - The release's whole run follows the partition's own whole run, as
        in ``make signoff``. The record states where the shapes lie.
-     - The whole run of release 1.3 with ``--record`` and the fresh-clone
-       ``make signoff`` (run record of release 1.3's ECO, Sign-off).
+     - The whole run of release 1.3 with ``--record`` after the partition's
+       run (DRC 0 markers) and the fresh-clone ``make signoff`` (run record
+       of release 1.3's ECO, Sign-off).
    * - R3
      - The free detailed route ran under a limit of 1,200 s of wall time
        and started again while that gained, so the layout could depend on
@@ -603,8 +604,9 @@ sections.
        (64), and the stage fails where a violation is left.
      - The first route ends by the router's own rule after 9 rounds. A
        second build of the ECO from the same commit gave the same DEF, and
-       the fresh clone compares its ECO layout byte for byte with the
-       recorded run's (run record of release 1.3's ECO, Sign-off).
+       so did the fresh clone's ``make signoff``, whose ECO layout matched
+       the recorded run's byte for byte (run record of release 1.3's ECO,
+       Route bound and Fresh clone).
    * - R4
      - The goals ``cells_added`` (1,103) and ``nets_rerouted`` (3,350) have
        been missed by three attempts of different kinds, and a further

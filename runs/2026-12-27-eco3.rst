@@ -336,3 +336,59 @@ Setup +0.238 ns and hold +0.112 ns over both modes and corners, IR drop
 of lines and 99.37% of branches, mutants 29 of 30 and 18 of 20,
 equivalence with the patched RTL's synthesis, ``[frozen]`` with 0 changes.
 Its figures were written to ``runs/signoff.csv`` (38ffaaa).
+
+Fresh clone
+-----------
+
+``make signoff`` ran on a fresh clone of 38ffaaa in the project's workspace,
+its build folder empty at the start. ``make routed`` and ``make
+LEVEL=conv_engine VARIANT=eco1 synth layout`` built the three layouts
+first (13.7 minutes), while the work tree's whole run was in progress, and
+``make signoff`` then found them current and made every check and sign-off
+run (56.3 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS conv_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS conv_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN conv_engine_eco1 (not signed off): 31 passed; open: goals; not applicable: rebuilt, faults
+   pass every own check and every bad input
+
+Each level's record check compared its figures with ``runs/signoff.csv``
+and passed (19, 21 and 21 items). Every own check of both top layouts
+passed (floorplan, voter and set drivers, clock, trunks, reserved tracks,
+TopMetal2, padding, flat timing, result stream timing, reset X checks,
+scan shift, path groups), and 40 bad inputs were rejected. The final DEFs
+came out byte for byte as in the recorded runs (SHA-256 of
+``final.def``: partition 2c370cb7..., release 1.0's top 71d7d877...,
+ECO layout 72df97cb..., as in the inputs of the work tree's runs
+``conv_partition`` and ``record_conv_engine_eco1``).
+Each GDS differs from the work tree's only in the date fields of its
+library and cell headers: with those zeroed, a short script (not kept)
+read the same SHA-256 for all three.
+
+Release runs
+------------
+
+On the same clone, ``signoff run signoff/NAME.toml --release`` for each
+level, one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - time
+   * - ``release_conv_partition``
+     - SIGNOFF PASS (30 passed)
+     - 5.4 minutes
+   * - ``release_conv_engine`` (release 1.0's top)
+     - SIGNOFF PASS (31 passed)
+     - 10.0 minutes
+   * - ``release_conv_engine_eco1``
+     - SIGNOFF FAIL (31 passed; failed: goals)
+     - 11.7 minutes
+
+The release bars take no open item, so the ECO layout's two goals fail its
+``--release`` run, as they did in release 1.1's. Every other item of it
+passed.

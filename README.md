@@ -77,7 +77,7 @@ row above release 1.3. The [release notes](doc/release_notes.rst) give every run
 
 | release | commit | signed off | `conv_partition` | `conv_engine` | `conv_engine_eco1` | run record |
 |---|---|---|---|---|---|---|
-| 1.3 | 9485527 (record) | no | SIGNOFF PASS (30 passed), 9485527 work tree, `conv_partition` | release 1.0's layout, not run again in the work tree | SIGNOFF OPEN (30 passed, the two goals open), 9485527 work tree, `record_conv_engine_eco1` | `runs/2026-12-27-eco3.rst` |
+| 1.3 | 38ffaaa (fresh clone) | no | SIGNOFF PASS (30 passed), 38ffaaa, `make signoff` on a fresh clone, and `--release` PASS, `release_conv_partition` | SIGNOFF PASS (31 passed, release 1.0's layout), same run, and `--release` PASS, `release_conv_engine` | SIGNOFF OPEN (31 passed, the two goals open), same run (work tree record: OPEN, 30 passed, 9485527, `record_conv_engine_eco1`). `--release` gives SIGNOFF FAIL on the goals, `release_conv_engine_eco1` | `runs/2026-12-27-eco3.rst` |
 | 1.2 | none named, ECO layout of 03d644d | no | SIGNOFF PASS (30 passed), cc8f4c6 work tree, `conv_partition` | no run in release 1.2 (release 1.0 layout) | SIGNOFF FAIL (27 passed, DRC, LVS and levels failed, goals open), 03d644d, `record_conv_engine_eco1`. LVS and levels then passed beside the partition's run (`eco1_lvs_levels`), DRC not run again | `runs/2026-12-26-eco2.rst` |
 | 1.1 | e02d5a7 | no | SIGNOFF PASS (30 passed), e02d5a7, `make signoff` on a fresh clone | SIGNOFF PASS (31 passed), same run | SIGNOFF OPEN (31 passed, the two goals open), same run. `--release` gives SIGNOFF FAIL, e02d5a7, `release_conv_engine_eco1` | `runs/2026-12-26-eco1.rst` |
 | 1.0 | 7dcc2b8 | yes | SIGNOFF PASS (30 passed), 7dcc2b8, `release_conv_partition` | SIGNOFF PASS (31 passed), 7dcc2b8, `release_conv_engine` | does not apply | `runs/2026-12-26-release.rst` |
