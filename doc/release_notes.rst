@@ -74,6 +74,21 @@ signed off.
      - 2.0%, none
      - 0.124%, 79.79 mW
      - 9485527, ``record_conv_engine_eco1``
+   * - ``make signoff``, fresh clone, empty build folder
+     - every level and own check
+     - ``conv_partition`` PASS (30 passed), ``conv_engine`` PASS (31),
+       ``conv_engine_eco1`` OPEN on the goals (31); every own check, 40 bad
+       inputs rejected; the three DEFs byte for byte as recorded
+     - 38ffaaa, fresh clone
+   * - ``--release`` runs
+     - no open item
+     - ``conv_partition`` PASS, ``conv_engine`` PASS, ``conv_engine_eco1``
+       FAIL on the goals (31 passed)
+     - 38ffaaa, same clone
+   * - hand-off
+     - views and manifest
+     - 40 files, 20 view checks passed, manifest of release 1.3 checked
+     - f6efc70, same clone
 
 Release 1.2
 ===========

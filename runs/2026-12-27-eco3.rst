@@ -392,3 +392,71 @@ level, one after the other:
 The release bars take no open item, so the ECO layout's two goals fail its
 ``--release`` run, as they did in release 1.1's. Every other item of it
 passed.
+
+Hand-off
+--------
+
+``make handoff`` on the same clone, pulled to f6efc70 (records and
+documents only, no layout input changed), wrote 40 files and the manifest
+in 4.1 minutes. Its 20 checks of the views passed, among them the trunk,
+reserved-track and TopMetal2 measurements of both levels, the stand-alone
+reads of both modes' constraints and the insertion delay of each timing
+view. The manifest check read the manifest against ``signoff/pending``,
+``runs/signoff.csv`` and the clone's whole runs:
+
+.. code-block:: text
+
+   pass conv_engine_eco1: SIGNOFF OPEN as in build/signoff/conv_engine_eco1/report.json
+   pass conv_partition: SIGNOFF PASS as in build/signoff/conv_partition/report.json
+   pass manifest build/handoff/MANIFEST.rst: release 1.3, conv_engine_eco1 SIGNOFF OPEN, conv_partition SIGNOFF PASS as the record holds
+
+Goals
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - release 1.1 (4929592)
+     - release 1.2 (03d644d)
+     - release 1.3 (9485527)
+   * - cells added, at most 1,103
+     - 1,205
+     - 1,147
+     - 1,187
+   * - cells removed and moved, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - nets rerouted, at most 3,350
+     - 10,837
+     - 10,575
+     - 10,541
+
+No further attempt at the two goals was made. They stay in
+``signoff/pending`` with the best routed figures (1,147 cells, release
+1.2; 10,541 nets, release 1.3) and every attempt. Release 1.3 adds 40 cells
+more than release 1.2: its first route laid the logs' compare nets
+differently, and the timing round needed 41 cells where release 1.2's
+needed one.
+
+What failed or went unchecked
+=============================
+
+* The ECO's two goals, as above. The top of release 1.3 is not signed
+  off; release 1.0 stays the signed-off layout.
+* The ECO still routes with every wire free and moves 9,217 released
+  wires in its first route. Its first route's incremental global route
+  leaves 2,886 tracks over the adjusted capacity on 2,556 gcell edges, all
+  with free tracks (``GRT-9010``), and the timing round's 45, and detailed
+  routing starts from them. The rule of no overflow before detailed
+  routing is therefore not met, as in releases 1.1 and 1.2; both routes
+  closed with 0 violations.
+* Sign-off's check of the ECO layout's netlist against the RTL rests 413 of
+  15,417 compare points (SRAM data inputs) on 20,000 random cycles, not on
+  a proof.
+* The byte-for-byte comparison of the GDS files ignores their date fields;
+  the script that zeroed them was not kept.
+* Release 1.2's padding and reserved-track figures were measured on
+  sign-off's export of its DEF, not on the flow's own DEF, which release
+  1.3's build replaced.

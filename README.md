@@ -1,26 +1,23 @@
 # Convolution engine
 
-The triple-modular-redundant int8 convolution engine of a radiation-tolerant vision
-SoC, in IHP SG13G2 at 120 MHz. Four hardened partitions each hold three voted copies
-of a three-lane MAC array with its own 512x32 activation SRAM. The top level holds the
-camera port, two SEC-DED line buffers, the SEC-DED weight store, the AHB-Lite register
-port, three voted layer sequencers and the result stream. 17 SRAMs, 91,797 cells as
-synthesized (four partitions of 17,386 and 22,253 of the top's own), 118,319 as
-placed. Releases 1.1 to 1.3 add a disagreement log of the top's voted state
-(`TOP_LOG`) as an ECO on the released top layout. The ECO keeps every released cell
-in its place and routes about a third of the top's nets again, so the chip must take
-every view of the top from one release and time and extract the block again
-(integration notes, The ECO layout).
+The triple-modular-redundant int8 convolution engine of a radiation-tolerant vision SoC,
+in IHP SG13G2 at 120 MHz. Four hardened partitions each hold three voted copies of a
+three-lane MAC array with its own 512x32 activation SRAM. The top level holds the camera
+port, two SEC-DED line buffers, the SEC-DED weight store, the AHB-Lite register port,
+three voted layer sequencers and the result stream. 17 SRAMs, 91,797 cells as synthesized
+(four partitions of 17,386 and 22,253 of the top's own), 118,319 as placed. Releases 1.1
+to 1.3 add a disagreement log of the top's voted state (`TOP_LOG`) as an ECO on the
+released top layout. The ECO keeps every released cell in its place and routes about a
+third of the top's nets again, so the chip must take every view of the top from one
+release and time and extract the block again (integration notes, The ECO layout).
 
 ![Top level, routed, release 1.3 ECO layout](runs/conv_engine_eco1_routed.png)
 
 ## Targets and measured results
 
-Whole runs are named by their folder under `build/signoff/`, made from a clean
-worktree of the commit named, with `--record`. `runs/signoff.csv` holds their figures,
-`runs/2026-12-26-three-lanes.rst` (partition) and `runs/2026-12-26-release.rst` (top,
-fresh clone and release) their excerpts. Measurements are the project's own make targets
-on the same layouts.
+Whole runs are named by their folder under `build/signoff/`, made from a clean worktree
+of the commit named, with `--record` (figures in `runs/signoff.csv`, excerpts in the run
+records that `runs/runs.rst` lists). Measurements are the project's own make targets on the same layouts.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -63,21 +60,20 @@ on the same layouts.
 | mutants | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 29/30, 17/20 | 457c99e, 2755ab5, whole runs |
 | coverage | 90% lines and branches | 100% / 100% partition, top 100% / 99.34% | 457c99e, 2755ab5, whole runs |
 
-The IR drop is read with every TopMetal1 strap pin as a supply, which is how the
-chip's TopMetal2 grid reaches the block. The chip's own drop comes on top. Clock
-figures are at the slow corner with each corner's capacitance scale, as sign-off reads
-the extraction, and with the constraints' 5% late derate. The hand-off views give them
-without it (4.820 ns latest at the slow corner). The top's setup slack is a scan path, and
-the [release notes](doc/release_notes.rst) give the worst path of each group.
+The IR drop is read with every TopMetal1 strap pin as a supply, as the chip's TopMetal2
+grid reaches the block, and the chip's own drop comes on top. Clock figures are at the
+slow corner with each corner's capacitance scale and the 5% late derate, which the
+hand-off views leave out (4.820 ns latest at the slow corner). The top's setup slack is a
+scan path, and the [release notes](doc/release_notes.rst) give the worst path of each group.
 
 ## Releases
 
-Only SIGNOFF PASS of the sign-off command counts as signed off. A new release adds its
-row above release 1.3. The [release notes](doc/release_notes.rst) give every run.
+Only SIGNOFF PASS of the sign-off command counts as signed off. The
+[release notes](doc/release_notes.rst) give every run.
 
 | release | commit | signed off | `conv_partition` | `conv_engine` | `conv_engine_eco1` | run record |
 |---|---|---|---|---|---|---|
-| 1.3 | 38ffaaa (fresh clone) | no | SIGNOFF PASS (30 passed), 38ffaaa, `make signoff` on a fresh clone, and `--release` PASS, `release_conv_partition` | SIGNOFF PASS (31 passed, release 1.0's layout), same run, and `--release` PASS, `release_conv_engine` | SIGNOFF OPEN (31 passed, the two goals open), same run (work tree record: OPEN, 30 passed, 9485527, `record_conv_engine_eco1`). `--release` gives SIGNOFF FAIL on the goals, `release_conv_engine_eco1` | `runs/2026-12-27-eco3.rst` |
+| 1.3 | 38ffaaa (`make signoff`), f6efc70 (hand-off) | no | SIGNOFF PASS (30 passed), `make signoff` on a fresh clone of 38ffaaa; `--release` PASS, `release_conv_partition` | SIGNOFF PASS (31 passed, release 1.0's layout), same run; `--release` PASS, `release_conv_engine` | SIGNOFF OPEN (31 passed, the two goals open), same run; work tree record OPEN (30 passed), 9485527, `record_conv_engine_eco1`; `--release` FAIL on the goals, `release_conv_engine_eco1` | `runs/2026-12-27-eco3.rst`; `make handoff` on the clone at f6efc70, manifest of release 1.3 |
 | 1.2 | none named, ECO layout of 03d644d | no | SIGNOFF PASS (30 passed), cc8f4c6 work tree, `conv_partition` | no run in release 1.2 (release 1.0 layout) | SIGNOFF FAIL (27 passed, DRC, LVS and levels failed, goals open), 03d644d, `record_conv_engine_eco1`. LVS and levels then passed beside the partition's run (`eco1_lvs_levels`), DRC not run again | `runs/2026-12-26-eco2.rst` |
 | 1.1 | e02d5a7 | no | SIGNOFF PASS (30 passed), e02d5a7, `make signoff` on a fresh clone | SIGNOFF PASS (31 passed), same run | SIGNOFF OPEN (31 passed, the two goals open), same run. `--release` gives SIGNOFF FAIL, e02d5a7, `release_conv_engine_eco1` | `runs/2026-12-26-eco1.rst` |
 | 1.0 | 7dcc2b8 | yes | SIGNOFF PASS (30 passed), 7dcc2b8, `release_conv_partition` | SIGNOFF PASS (31 passed), 7dcc2b8, `release_conv_engine` | does not apply | `runs/2026-12-26-release.rst` |
@@ -93,9 +89,8 @@ layout. `signoff/pending` holds two rows, with every attempt:
   190 cells, exceed the allowance of 103 beyond the patch's 1,000 cells.
 * `conv_engine_eco1:goals:nets_rerouted`: 10,541 against 3,350. Held routes left
   global overflow in every attempt, since the tapped released nets alone leave 48
-  tracks over in the spine, so the release routes with every wire free.
-
-No further attempt at either goal is made.
+  tracks over in the spine, so the release routes with every wire free. No further
+  attempt at either goal is made.
 
 What was left unchecked or is known to be weak:
 
@@ -120,10 +115,10 @@ What was left unchecked or is known to be weak:
   Verilator's random reset.
 * The neighbours' fast-corner latency is an assumption of the hand-off (integration
   notes, Clocks and resets).
-* The hand-off manifest check holds each verdict to `signoff/pending` and
-  `runs/signoff.csv`, and to a whole run only where one is under `build/signoff`. A
-  level with a recorded run, no pending row and no run at hand passes as SIGNOFF PASS.
-  The release name is not checked.
+* The ECO's free routes start detailed routing with global overflow (2,886 tracks in
+  the first route, all with free tracks), as in releases 1.1 and 1.2.
+* The hand-off manifest check holds a verdict to a whole run only where one is under
+  `build/signoff`, and does not check the release name.
 
 ## Building
 
@@ -145,11 +140,10 @@ each runs.
 | `make unit_cells` | cells of each top-level unit, from a synthesis that keeps the units apart |
 | `make bench` | the testbench at both levels through the sign-off command |
 
-`rtl/` holds the SystemVerilog (one module per file, `conv_pkg` holds `LANES`), `tb/`
-and `model/` the testbench and bit-exact reference model, `constraints/` the SDC by
-level and mode, `flow/` one Tcl script per layout stage with settings under
-`flow/settings/`, `signoff/` and `designs/` the sign-off configuration, `eco/` the
-ECO's patches that make applies to a copy under `build/eco1`, `scripts/` and `tests/`
-the hand-off scripts and bad inputs, `doc/` the documents (the specification is
-`plan.rst`), `runs/` the run records, and `tools/` everything that names a particular
-tool. `build/` holds every result and is rebuilt from committed files.
+`rtl/` holds the SystemVerilog (one module per file, `conv_pkg` holds `LANES`), `tb/` and
+`model/` the testbench and reference model, `constraints/` the SDC by level and mode,
+`flow/` one Tcl script per layout stage (settings in `flow/settings/`), `signoff/` and
+`designs/` the sign-off configuration, `eco/` the ECO's patches (applied to a copy under
+`build/eco1`), `scripts/` and `tests/` the hand-off scripts and bad inputs, `doc/` the
+documents (the specification is `plan.rst`), `runs/` the run records, and `tools/` all
+that names a particular tool. `build/` is rebuilt from committed files.
