@@ -223,54 +223,55 @@ Worst path of each group
 
 From the whole run of release 1.3 (``scripts/path_groups.py`` on
 ``record_conv_engine_eco1``), functional mode, with release 1.2's run read
-the same way:
+the same way and release 1.0's top from its release notes:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - setup slow, 1.2 / 1.3 (ns)
-     - hold fast, 1.2 / 1.3 (ns)
+     - setup slow, 1.0 / 1.2 / 1.3 (ns)
+     - hold fast, 1.0 / 1.2 / 1.3 (ns)
      - worst setup path of release 1.3 (slow)
      - worst hold path of release 1.3 (fast)
    * - registers
-     - +0.120 / +0.238
-     - +0.114 / +0.112
+     - +0.456 / +0.120 / +0.238
+     - +0.113 / +0.114 / +0.112
      - ``u_register_handshake.access_address[0]`` to
        ``u_reg_file.response_rdata[5]``
      - ``u_reg_file.weight_data[62]`` to ``A_DIN[62]`` of
        ``u_weight_store.u_data_low``
    * - inputs
-     - +1.483 / +1.490
-     - +0.124 / +0.124
+     - +1.500 / +1.483 / +1.490
+     - +0.124 / +0.124 / +0.124
      - ``res_ready`` to ``u_result_stream.g_set[1].copy_q[10]``
      - ``haddr[10]`` to ``u_ahb_port.request_address[8]``
    * - outputs
-     - +0.530 / +0.526
-     - +0.198 / +0.198
+     - +0.667 / +0.530 / +0.526
+     - +0.198 / +0.198 / +0.198
      - ``u_result_stream.g_set[2].copy_q[15]`` to ``res_data[5]``
      - ``u_ahb_port.hrdata[29]`` to ``hrdata[29]``
    * - crossings
-     - +4.534 / +4.516
+     - +4.621 / +4.534 / +4.516
      - not checked
      - ``u_ahb_port.request_address[2]`` (``fab_clk``) to
        ``u_register_handshake.access_address[2]``
      - none
    * - asynchronous
-     - +0.254 / +0.261
-     - +0.123 / +0.123
+     - +0.270 / +0.254 / +0.261
+     - +0.123 / +0.123 / +0.123
      - ``core_rst_n`` to ``u_reset_control.u_pix_sync.meta_q``, recovery
      - ``hresetn`` to ``u_ahb_port.hrdata[22]``, removal
    * - scan
-     - +0.237 / +0.243
-     - +0.122 / +0.119
+     - +0.252 / +0.237 / +0.243
+     - +0.118 / +0.122 / +0.119
      - ``scan_in[32]`` to the scan input of ``u_cam_port.data_q[2]``
      - ``u_result_stream.entry_q[14][13]`` to the scan input of
        ``u_result_stream.entry_q[11][8]``
 
 The registers' worst setup path is the register port's read data, as in
-release 1.2, now with 0.118 ns more. Release 1.0's
-groups are in the release notes (Release 1.0, Worst path of each group).
+release 1.2, now with 0.118 ns more. Release 1.0's ran from a partition's
+status flag into the register file with +0.456 ns, and its paths are in the
+release notes (Release 1.0, Worst path of each group).
 
 Sign-off
 ========
