@@ -89,6 +89,10 @@ signed off.
      - views and manifest
      - 40 files, 20 view checks passed, manifest of release 1.3 checked
      - f6efc70, same clone
+   * - CI (``.ci/run``, fresh clone, empty home)
+     - every step
+     - 14 passed, 0 failed (10.7 minutes)
+     - 46e0ef0
 
 Release 1.2
 ===========

@@ -411,6 +411,13 @@ view. The manifest check read the manifest against ``signoff/pending``,
    pass conv_partition: SIGNOFF PASS as in build/signoff/conv_partition/report.json
    pass manifest build/handoff/MANIFEST.rst: release 1.3, conv_engine_eco1 SIGNOFF OPEN, conv_partition SIGNOFF PASS as the record holds
 
+CI
+--
+
+``.ci/run`` on a fresh clone of 46e0ef0 with an empty home: 14 passed, 0
+failed, in 10.7 minutes. Later commits change only this record and the
+release notes.
+
 Goals
 =====
 
