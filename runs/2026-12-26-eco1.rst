@@ -236,5 +236,5 @@ corners, DRC 0 markers of 862 rules, LVS clean, 0 antenna nets, IR drop
 30 and 18 of 20, coverage 100% of lines and 99.37% of branches,
 equivalence with the patched RTL's synthesis proved, ``[frozen]`` with 0
 changes of ports, pins, pin order, outline and placement. The clone outside
-the project's workspace had no ``../shared/lock`` to compare, so its lock
+the project's workspace had no specification lock beside it to compare, so its lock
 check was not applicable; the release commit's clone stands beside it.
