@@ -31,6 +31,8 @@
     "rtl/tile_loader.sv",
     "rtl/broadcast_set.sv",
     "rtl/layer_seq.sv",
+    "rtl/vote_compare.sv",
+    "rtl/vote_log.sv",
     "rtl/conv_engine.sv"
   ],
   "inc": [],

@@ -24,6 +24,7 @@ package conv_model_pkg;
   localparam bit [31:0] REG_PROGRAM = 32'h018;
   localparam bit [31:0] REG_DROPPED = 32'h020;
   localparam bit [31:0] REG_SEC_COUNT = 32'h024;
+  localparam bit [31:0] REG_TOP_LOG = 32'h028;
   localparam bit [31:0] REG_LAYER = 32'h040;
   localparam bit [31:0] REG_WADDR = 32'h080;
   localparam bit [31:0] REG_WDATA = 32'h084;
@@ -32,7 +33,7 @@ package conv_model_pkg;
   localparam bit [31:0] REG_INJ_TOP = 32'h0A8;
   localparam bit [31:0] REG_LOG = 32'h100;
 
-  localparam bit [31:0] ID_VALUE = 32'h5743_4E02;
+  localparam bit [31:0] ID_VALUE = 32'h5743_4E03;
 
   // STATUS BITS
   localparam int ST_BUSY = 0;
@@ -46,6 +47,7 @@ package conv_model_pkg;
   localparam int ST_RELOADED = 8;
   localparam int ST_PARITY = 9;
   localparam int ST_OVERRUN = 10;
+  localparam int ST_TOP_LOG = 11;
 
   function automatic bit [3:0] byte_parity(bit [31:0] word);
     for (int b = 0; b < 4; b++)

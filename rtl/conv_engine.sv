@@ -180,6 +180,7 @@ module conv_engine
   logic [2:0][1:0]    top_inject_target;
   logic [2:0][6:0]    top_inject_bit;
   logic [2:0]         result_inject_valid;
+  logic [2:0]         top_inject_high;
   logic               store_inject_arm;
   logic               store_inject_target;
   logic [6:0]         store_inject_bit_a;
@@ -204,6 +205,8 @@ module conv_engine
   logic [3:0][LANES-1:0] st_wrap;
   logic [3:0][23:0]   st_count;
   logic [3:0][14:0]   st_first;
+  logic [2:0]         top_log_flag;
+  logic [2:0][7:0]    top_log_count;
   logic               irq_core;
 
   reg_file u_reg_file (
@@ -225,6 +228,7 @@ module conv_engine
     .top_inject_target  (top_inject_target),
     .top_inject_bit     (top_inject_bit),
     .result_inject_valid(result_inject_valid),
+    .top_inject_high    (top_inject_high),
     .store_inject_arm   (store_inject_arm),
     .store_inject_target(store_inject_target),
     .store_inject_bit_a (store_inject_bit_a),
@@ -247,6 +251,8 @@ module conv_engine
     .st_count           (st_count),
     .st_first           (st_first),
     .st_wrap            (st_wrap),
+    .top_log_flag       (top_log_flag),
+    .top_log_count      (top_log_count),
     .irq_core           (irq_core)
   );
 
@@ -265,6 +271,7 @@ module conv_engine
 
   // SEQUENCERS
   logic [2:0][SEQ_STATE_W-1:0] seq_state;
+  logic [2:0][SEQ_STATE_W-1:0] seq_voted;
   logic [2:0]         capture_arm;
   logic [2:0][1:0]    buffer_release;
   logic [2:0]         loader_valid;
@@ -298,8 +305,10 @@ module conv_engine
     .configuration (configuration[0]),
     .start         (start[0]),
     .inject_valid  (top_inject_valid[0] && (top_inject_target[0] == 2'd3)),
+    .inject_high_valid(top_inject_high[0]),
     .inject_bit    (top_inject_bit[0]),
     .state         (seq_state[0]),
+    .voted_state   (seq_voted[0]),
     .peer_a        (seq_state[1]),
     .peer_b        (seq_state[2]),
     .buffer_full   (buffer_full),
@@ -338,8 +347,10 @@ module conv_engine
     .configuration (configuration[1]),
     .start         (start[1]),
     .inject_valid  (top_inject_valid[1] && (top_inject_target[1] == 2'd3)),
+    .inject_high_valid(top_inject_high[1]),
     .inject_bit    (top_inject_bit[1]),
     .state         (seq_state[1]),
+    .voted_state   (seq_voted[1]),
     .peer_a        (seq_state[0]),
     .peer_b        (seq_state[2]),
     .buffer_full   (buffer_full),
@@ -378,8 +389,10 @@ module conv_engine
     .configuration (configuration[2]),
     .start         (start[2]),
     .inject_valid  (top_inject_valid[2] && (top_inject_target[2] == 2'd3)),
+    .inject_high_valid(top_inject_high[2]),
     .inject_bit    (top_inject_bit[2]),
     .state         (seq_state[2]),
+    .voted_state   (seq_voted[2]),
     .peer_a        (seq_state[0]),
     .peer_b        (seq_state[1]),
     .buffer_full   (buffer_full),
@@ -853,6 +866,9 @@ module conv_engine
   end
 
   // RESULT STREAM
+  logic [2:0][19:0] control_copy;
+  logic [2:0][19:0] control_vote;
+
   result_stream u_result_stream (
     .clk          (core_clk),
     .rst_n        (core_rst_n_major),
@@ -863,6 +879,8 @@ module conv_engine
     .empty        (stream_empty),
     .inject_valid (result_inject_valid),
     .inject_bit   (top_inject_bit),
+    .control_copy (control_copy),
+    .control_vote (control_vote),
     .arrive_valid (arrive_valid),
     .arrive_data  (arrive_data),
     .arrive_parity(arrive_parity),
@@ -872,6 +890,43 @@ module conv_engine
     .res_parity   (res_parity),
     .res_last     (res_last),
     .res_ready    (res_ready)
+  );
+
+  // DISAGREEMENT LOGS OF THE SETS
+  // The logs are diagnostics and take the majority reset, so that an injected reset of one set
+  // does not clear the log that would show it.
+  logic busy_voted;
+
+  assign busy_voted = (busy[0] & busy[1]) | (busy[0] & busy[2]) | (busy[1] & busy[2]);
+
+  vote_log u_vote_log0 (
+    .clk  (core_clk),
+    .rst_n(core_rst_n_major),
+    .clear(clear[0]),
+    .copy ({busy[0], control_copy[0], seq_state[0]}),
+    .voted({busy_voted, control_vote[0], seq_voted[0]}),
+    .flag (top_log_flag[0]),
+    .count(top_log_count[0])
+  );
+
+  vote_log u_vote_log1 (
+    .clk  (core_clk),
+    .rst_n(core_rst_n_major),
+    .clear(clear[1]),
+    .copy ({busy[1], control_copy[1], seq_state[1]}),
+    .voted({busy_voted, control_vote[1], seq_voted[1]}),
+    .flag (top_log_flag[1]),
+    .count(top_log_count[1])
+  );
+
+  vote_log u_vote_log2 (
+    .clk  (core_clk),
+    .rst_n(core_rst_n_major),
+    .clear(clear[2]),
+    .copy ({busy[2], control_copy[2], seq_state[2]}),
+    .voted({busy_voted, control_vote[2], seq_voted[2]}),
+    .flag (top_log_flag[2]),
+    .count(top_log_count[2])
   );
 
 endmodule

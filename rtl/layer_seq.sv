@@ -12,10 +12,12 @@ module layer_seq
   // verilator lint_on UNUSEDSIGNAL
   input  logic               start,
   input  logic               inject_valid,      // INJ_TOP target 3 for this set
+  input  logic               inject_high_valid, // INJ_TOP target 5 for this set
   input  logic [6:0]         inject_bit,
 
   // VOTE
   output logic [STATE_W-1:0] state,
+  output logic [STATE_W-1:0] voted_state,       // what the next state is computed from
   input  logic [STATE_W-1:0] peer_a,
   input  logic [STATE_W-1:0] peer_b,
 
@@ -60,7 +62,7 @@ module layer_seq
   output logic               reloaded
 );
 
-  // STATE LAYOUT (INJ_TOP target 3 reaches bits 0 to 127)
+  // STATE LAYOUT (INJ_TOP target 3 reaches bits 0 to 127, target 5 bits 128 to 142 and busy)
   //   [3:0]     phase
   //   [7:4]     counter: line base steps, gap, line end and reload end waits
   //   [10:8]    layer
@@ -153,6 +155,7 @@ module layer_seq
   state_t next;
 
   assign state = state_q;
+  assign voted_state = voted;
 
   majority_voter #(
     .WIDTH(STATE_W)
@@ -568,17 +571,20 @@ module layer_seq
   end
 
   // STATE REGISTER
+  // Target 5 takes bit numbers 0 to 14 for state bits 128 to 142 and 15 for busy
   logic [STATE_W-1:0] inject_mask;
+  logic [15:0]        high_mask;
 
   assign inject_mask = inject_valid ? (STATE_W'(1) << inject_bit) : '0;
+  assign high_mask = (inject_high_valid && (inject_bit[6:4] == 3'd0)) ? (16'd1 << inject_bit[3:0]) : 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= '0;
       busy <= 1'b0;
     end else begin
-      state_q <= next ^ inject_mask;
-      busy <= next.phase != PH_IDLE;
+      state_q <= next ^ inject_mask ^ {high_mask[14:0], 128'd0};
+      busy <= (next.phase != PH_IDLE) ^ high_mask[15];
     end
   end
 

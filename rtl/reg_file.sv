@@ -24,6 +24,7 @@ module reg_file
   output logic [2:0][1:0] top_inject_target,
   output logic [2:0][6:0] top_inject_bit,
   output logic [2:0]      result_inject_valid,  // INJ_TOP target 4
+  output logic [2:0]      top_inject_high,      // INJ_TOP target 5
 
   // STORE INJECTION
   output logic            store_inject_arm,
@@ -52,11 +53,13 @@ module reg_file
   input  logic [3:0][23:0] st_count,
   input  logic [3:0][14:0] st_first,
   input  logic [3:0][LANES-1:0] st_wrap,
+  input  logic [2:0]      top_log_flag,         // per set
+  input  logic [2:0][7:0] top_log_count,
 
   output logic            irq_core
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5743_4e02;
+  localparam logic [31:0] ID_VALUE = 32'h5743_4e03;
 
   // Word indexes, byte offset over 4
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -68,6 +71,7 @@ module reg_file
   localparam logic [9:0] ADDR_PROGRAM = 10'h006;
   localparam logic [9:0] ADDR_DROPPED = 10'h008;
   localparam logic [9:0] ADDR_SEC_COUNT = 10'h009;
+  localparam logic [9:0] ADDR_TOP_LOG = 10'h00a;
   localparam logic [9:0] ADDR_WADDR = 10'h020;
   localparam logic [9:0] ADDR_WDATA0 = 10'h021;
   localparam logic [9:0] ADDR_WDATA3 = 10'h024;
@@ -94,6 +98,7 @@ module reg_file
   logic [15:0] ws_count_q;
   logic [8:0] waddr_q;
   logic [2:0][31:0] wdata_q;
+  logic [2:0] log_enable;
 
   logic busy_voted;
   logic wrap;
@@ -107,6 +112,11 @@ module reg_file
   logic guarded;
   logic refused;
   logic accepted_write;
+  logic top_write;
+  logic log_enable_write;
+  logic [2:0] log_enable_voted;
+  logic log_enable_shown;
+  logic top_log_any;
   logic start_now;
   logic clear_now;
   logic write_config;
@@ -133,7 +143,8 @@ module reg_file
       ADDR_ID,
       ADDR_STATUS,
       ADDR_DROPPED,
-      ADDR_SEC_COUNT: read_only = 1'b1;
+      ADDR_SEC_COUNT,
+      ADDR_TOP_LOG: read_only = 1'b1;
       ADDR_CTRL: guarded = access_wdata[0];
       ADDR_CAPTURE,
       ADDR_TILE,
@@ -154,6 +165,8 @@ module reg_file
   // Writes that would change the running strip are refused while it runs
   assign refused = ~mapped | (access_write & (read_only | (guarded & busy_voted)));
   assign accepted_write = access_valid & access_write & ~refused;
+  assign top_write = accepted_write & (access_address == ADDR_INJ_TOP);
+  assign log_enable_write = accepted_write & (access_address == ADDR_IRQ_EN);
   assign start_now = accepted_write & (access_address == ADDR_CTRL) & access_wdata[0];
   assign clear_now = accepted_write & (access_address == ADDR_CTRL) & access_wdata[1];
   assign write_config = accepted_write & (is_layer
@@ -173,12 +186,23 @@ module reg_file
     logic [1:0] top_target_q;
     logic [6:0] top_bit_q;
     logic result_valid_q;
+    logic high_valid_q;
+    logic hold_q;
+    logic log_enable_q;
 
     majority_voter #(.WIDTH($bits(config_t))) u_voter (
       .in_a (config_q[0]),
       .in_b (config_q[1]),
       .in_c (config_q[2]),
       .voted(config_voted[set])
+    );
+
+    // IRQ_EN bit 5 is voted apart from config_t, which reaches the other units
+    majority_voter #(.WIDTH(1)) u_log_enable_voter (
+      .in_a (log_enable[0]),
+      .in_b (log_enable[1]),
+      .in_c (log_enable[2]),
+      .voted(log_enable_voted[set])
     );
 
     always_comb begin
@@ -226,12 +250,19 @@ module reg_file
         top_target_q <= '0;
         top_bit_q <= '0;
         result_valid_q <= 1'b0;
+        high_valid_q <= 1'b0;
+        hold_q <= 1'b0;
+        log_enable_q <= 1'b0;
       end else begin
         start_q <= start_now;
         clear_q <= clear_now;
         copy_inject_q.valid <= 1'b0;
-        top_valid_q <= 1'b0;
-        result_valid_q <= 1'b0;
+        // A held upset keeps its strobe up until the next INJ_TOP write, whatever its value
+        if (!hold_q || top_write) begin
+          top_valid_q <= 1'b0;
+          result_valid_q <= 1'b0;
+          high_valid_q <= 1'b0;
+        end
         if (accepted_write && (access_address == ADDR_INJ_COPY) && access_wdata[0]) begin
           copy_inject_q.valid <= 1'b1;
           copy_inject_q.part <= access_wdata[2:1];
@@ -240,13 +271,18 @@ module reg_file
           copy_inject_q.group <= access_wdata[9:6];
           copy_inject_q.bit_index <= access_wdata[16:10];
         end
-        // Bit 12 is the target's high bit. Targets 5 to 7 do nothing.
-        if (accepted_write && (access_address == ADDR_INJ_TOP) && access_wdata[0]) begin
+        // Bit 12 is the target's high bit. Targets 6 and 7 do nothing.
+        if (top_write && access_wdata[0]) begin
           top_valid_q <= (access_wdata[2:1] == 2'(set)) & ~access_wdata[12];
           result_valid_q <= (access_wdata[2:1] == 2'(set)) & access_wdata[12] & (access_wdata[4:3] == 2'd0);
+          high_valid_q <= (access_wdata[2:1] == 2'(set)) & access_wdata[12] & (access_wdata[4:3] == 2'd1);
           top_target_q <= access_wdata[4:3];
           top_bit_q <= access_wdata[11:5];
         end
+        if (top_write) begin
+          hold_q <= access_wdata[0] & access_wdata[13] & (access_wdata[2:1] == 2'(set));
+        end
+        log_enable_q <= log_enable_write ? access_wdata[5] : log_enable_voted[set];
       end
     end
 
@@ -259,6 +295,8 @@ module reg_file
     assign top_inject_target[set] = top_target_q;
     assign top_inject_bit[set] = top_bit_q;
     assign result_inject_valid[set] = result_valid_q;
+    assign top_inject_high[set] = high_valid_q;
+    assign log_enable[set] = log_enable_q;
   end
 
   // STORE INJECTION
@@ -311,6 +349,7 @@ module reg_file
   // STATUS
   // CLEAR acts before the events of its own cycle, so an event in that cycle stays recorded
   assign wrap = |st_wrap;
+  assign top_log_any = |top_log_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,6 +396,7 @@ module reg_file
 
   // READ DATA
   assign shown = config_voted[0];
+  assign log_enable_shown = log_enable_voted[0];
 
   always_comb begin
     log_value = '0;
@@ -377,14 +417,16 @@ module reg_file
     read_value = '0;
     case (access_address)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_STATUS: read_value = {21'd0, overrun_q, parity_q, reloaded_q, ws_ded_q, ws_sec_q,
-                                 lb_ded_q, lb_sec_q, wrap, uncorr_q, done_q, busy_last_q};
-      ADDR_IRQ_EN: read_value = {27'd0, shown.irq_enable};
+      ADDR_STATUS: read_value = {20'd0, top_log_any, overrun_q, parity_q, reloaded_q, ws_ded_q,
+                                 ws_sec_q, lb_ded_q, lb_sec_q, wrap, uncorr_q, done_q, busy_last_q};
+      ADDR_IRQ_EN: read_value = {26'd0, log_enable_shown, shown.irq_enable};
       ADDR_CAPTURE: read_value = {10'd0, shown.lines, 5'd0, shown.first_line};
       ADDR_TILE: read_value = {2'd0, shown.halo, 3'd0, shown.tile_width, 5'd0, shown.x0};
       ADDR_PROGRAM: read_value = {29'd0, shown.last_layer};
       ADDR_DROPPED: read_value = {16'd0, dropped_count_q};
       ADDR_SEC_COUNT: read_value = {ws_count_q, lb_count_q};
+      ADDR_TOP_LOG: read_value = {top_log_count[2], top_log_count[1], top_log_count[0],
+                                  5'd0, top_log_flag};
       ADDR_WADDR: read_value = {23'd0, waddr_q};
       default: begin
         if (is_layer) begin
@@ -423,7 +465,8 @@ module reg_file
     if (!rst_n) begin
       irq_core <= 1'b0;
     end else begin
-      irq_core <= |(shown.irq_enable & {ws_ded_q, lb_ded_q, wrap, uncorr_q, done_q});
+      irq_core <= |(shown.irq_enable & {ws_ded_q, lb_ded_q, wrap, uncorr_q, done_q})
+                  | (log_enable_shown & top_log_any);
     end
   end
 

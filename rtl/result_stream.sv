@@ -12,6 +12,9 @@ module result_stream (
   input  logic [2:0]  inject_valid,     // per set: invert one bit of its copy for one cycle
   input  logic [2:0][6:0] inject_bit,
 
+  output logic [2:0][19:0] control_copy,  // per set: its own copy, for the top's log
+  output logic [2:0][19:0] control_vote,  // per set: the vote that the copy steps from
+
   input  logic        arrive_valid,
   input  logic [31:0] arrive_data,
   input  logic [3:0]  arrive_parity,
@@ -93,6 +96,8 @@ module result_stream (
     end
 
     assign control_q[set] = copy_q;
+    assign control_copy[set] = copy_q;
+    assign control_vote[set] = state;
 
     // CREDIT
     // Two free entries are asked for, so a sequencer whose issue flag lags its decision by one
