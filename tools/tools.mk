@@ -8,10 +8,10 @@ KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
     $(foreach size,512x16 512x32 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 
 SYNTH_KEEP_conv_partition := mac_copy
-SYNTH_KEEP_conv_engine := layer_seq broadcast_set secded_72_64_decoder secded_30_24_decoder majority_voter
-# A variant keeps its own list where it has one. Release 1.1 keeps the sets' logs apart like the voters.
-SYNTH_KEEP_conv_engine_eco1 := $(SYNTH_KEEP_conv_engine) vote_log
-SYNTH_KEEP = $(or $(SYNTH_KEEP_$(FLOW_NAME)),$(SYNTH_KEEP_$(LEVEL)))
+# The sets' logs are kept apart like the voters, and their compares so that the floorplan can
+# place each group beside the copies that it reads.
+SYNTH_KEEP_conv_engine := layer_seq broadcast_set secded_72_64_decoder secded_30_24_decoder majority_voter vote_log vote_compare
+SYNTH_KEEP = $(SYNTH_KEEP_$(LEVEL))
 SYNTH_BLOCKS_conv_engine := build/flow/conv_partition/abstract
 # Synthesis reads the blocks' views, so a new view makes the netlist again.
 SYNTH_VIEWS_conv_engine := $(addprefix $(SYNTH_BLOCKS_conv_engine)/conv_partition,.lef _slow.lib)
