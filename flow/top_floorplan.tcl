@@ -275,9 +275,11 @@ foreach term [$block getBTerms] {
 proc set_by_name {name} {
     for {set set 0} {$set < $::set_count} {incr set} {
         if {[regexp [format $::result_copy_pattern $set] $name]} { return result$set }
+        if {[regexp [format $::log_compare_pattern $set] $name]} { return result$set }
         foreach pattern $::set_hierarchy {
             if {[regexp [format $pattern $set] $name]} { return $set }
         }
+        if {[regexp [format $::log_pattern $set] $name]} { return log$set }
     }
     return common
 }
@@ -299,6 +301,9 @@ foreach inst [$block getInsts] {
     set kind [cell_kind $master]
     if {$kind eq "register"} {
         set owner [set_by_name [$inst getName]]
+
+        # A log reads its set's copies and votes but owns none of the gates that make them.
+        if {[string match log* $owner]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend stack [list [$iterm getNet] $owner] }
         }
@@ -396,6 +401,21 @@ for {set set 0} {$set < $set_count} {incr set} {
         [expr {$copy_west + $copy_width}] [expr {$spine_bottom + ($row + $copy_rows) * $row_height}]]
 }
 
+# LOG REGIONS
+# Each log's core stands at the east edge of its band, level with the band's middle, in a box
+# sized like the result copies' boxes.
+for {set set 0} {$set < $set_count} {incr set} {
+    if {![dict exists $members log$set]} { error "no cell of log $set matches its pattern" }
+    set area 0.0
+    foreach inst [dict get $members log$set] { set area [expr {$area + [placed_area $inst]}] }
+    set log_rows [expr {round($log_box_height / $row_height)}]
+    set log_width [expr {ceil($area / $log_utilization / ($log_rows * $row_height) / $site_width) * $site_width}]
+    set middle [expr {round((($band_top($set) + $band_bottom($set)) / 2 - $spine_bottom) / $row_height - $log_rows / 2.0)}]
+    set log_box($set) [list $centre_east [expr {$spine_bottom + $middle * $row_height}] \
+        [expr {$centre_east + $log_width}] [expr {$spine_bottom + ($middle + $log_rows) * $row_height}]]
+    if {[lindex $log_box($set) 2] > $copy_west - $separation_height} { error "the common column is too narrow for log $set" }
+}
+
 # REGIONS
 # Cells outside the sets form the common region: the spine west and east of the bands, the rows
 # over the check macro and the strips between the bands, less the result copies' boxes.
@@ -433,6 +453,8 @@ for {set set 0} {$set < $set_count} {incr set} {
     if {$set > 0} { lappend common_boxes [list $centre_west $band_top($set) $centre_east $band_bottom([expr {$set - 1}])] }
     set group(result$set) [make_region result$set [list $copy_box($set)]]
     set common_boxes [cut_boxes $common_boxes $copy_box($set)]
+    set group(log$set) [make_region log$set [list $log_box($set)]]
+    set common_boxes [cut_boxes $common_boxes $log_box($set)]
 }
 set group(common) [make_region common $common_boxes]
 dict for {owner insts} $members {
@@ -468,6 +490,9 @@ foreach name [lsort [array names group]] {
     if {[regexp {^set(\d+)$} $name -> set]} {
         set band_area [expr {($centre_east - $band_west($set)) * ($band_top($set) - $band_bottom($set))}]
         puts $report "set $set band             x [format %.2f $band_west($set)] to [format %.2f $centre_east], y [format %.2f $band_bottom($set)] to [format %.2f $band_top($set)] um, $band_rows($set) rows, $cells, [format %.1f [expr {100 * $area / $band_area}]]% of the band"
+    } elseif {[regexp {^log(\d+)$} $name -> set]} {
+        lassign $log_box($set) x_low y_low x_high y_high
+        puts $report "log $set                  x [format %.2f $x_low] to [format %.2f $x_high], y [format %.2f $y_low] to [format %.2f $y_high] um, $cells, [format %.1f [expr {100 * $area / ($x_high - $x_low) / ($y_high - $y_low)}]]% of the box"
     } elseif {[regexp {^result(\d+)$} $name -> set]} {
         lassign $copy_box($set) x_low y_low x_high y_high
         puts $report "result copy $set          x [format %.2f $x_low] to [format %.2f $x_high], y [format %.2f $y_low] to [format %.2f $y_high] um, $copy_rows rows, $cells, [format %.1f [expr {100 * $area / ($x_high - $x_low) / ($y_high - $y_low)}]]% of the box"

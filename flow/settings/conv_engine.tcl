@@ -53,8 +53,10 @@ set weight_check_pattern {u_weight_store.u_check*}
 set weight_check_master RM_IHPSG13_1P_512x16_c2_bm_bist
 
 # Common logic between the set bands and the weight store: the read registers' fan-out to the
-# three decoders and the drain path.
-set common_column_width 240.0
+# three decoders, the drain path and the logs' cores. The logs' sequencer compares take about
+# 3,300 um2 of each band, so the column gives the bands 34 um of width, which keeps them under half
+# full (about 48.3% where 240 um gave 50.3 to 50.6% with the logs).
+set common_column_width 206.0
 
 # SET REGIONS
 # Set k is its sequencer, its broadcast registers, and the per-set blocks of the configuration,
@@ -64,6 +66,7 @@ set set_count 3
 set separation_height 20.0
 set set_hierarchy {
     {^u_seq%d/}
+    {^u_vote_log%d/u_state/}
     {^u_broadcast%d/}
     {^u_reg_file\.g_set\\?\[%d\\?\]\.}
     {^u_weight_store\.g_set\\?\[%d\\?\]\.}
@@ -78,6 +81,16 @@ set set_pins {cmd_ wgt_ cfg_ copy_rst_n}
 # Each region holds its copy's registers and the gates that only its next state reads.
 set result_copy_pattern {^u_result_stream\.g_set\\?\[%d\\?\]\.}
 set result_copy_utilization 0.5
+
+# DISAGREEMENT LOGS
+# The log of set k compares its sequencer copy in the band, at the votes that it reads, and its
+# result FIFO control copy in the copy's box. Its registers, count and the OR that joins the groups
+# stand in a box of their own in the common column, at the band's east edge and level with its
+# middle. The box is sized like the result copies' boxes.
+set log_compare_pattern {^u_vote_log%d/u_control/}
+set log_pattern {^u_vote_log%d/}
+set log_utilization 0.5
+set log_box_height 60.0
 
 # PINS
 # Edge groups by port name, listed from south to north. The core clock sits alone between the two
@@ -109,7 +122,7 @@ set free_cell_region common
 set scan_chain_count 4
 set scan_port_offset 32
 set scan_column_width 40.0
-set scan_region_order {common result0 result1 result2 set0 set1 set2}
+set scan_region_order {common result0 result1 result2 log0 log1 log2 set0 set1 set2}
 set sync_first_stages {*meta_q*}
 set scan_out_buffer sg13g2_buf_2
 set lockup_latch sg13g2_dllrq_1
