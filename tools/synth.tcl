@@ -45,11 +45,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
 synthesize -effort high -stages $out_dir/stages
-if {[info exists ::env(SYNTH_FLAT)] && $::env(SYNTH_FLAT)} {
-    write_netlist -flat -paths $out_dir/synth.v
-} else {
-    write_netlist $out_dir/synth.v
-}
+write_netlist $out_dir/synth.v
 write_register_record $out_dir/registers.tsv
 
 # REPORTS

@@ -23,26 +23,6 @@ $(FLOW_BUILD)/synth.v:
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|OUT-012|SEQ-011' $(@D)/synth.log
 
-# RELEASE 1.1 PARTS
-# The ECO's parts, each synthesized alone with the top's script: the log of one set and the
-# register file's gate patch. The log is read from the patched RTL. A part is written as one flat
-# module, so the three voters of IRQ_EN bit 5 in the patch are kept as modules and their cells
-# named by the voter's path, since synthesis would otherwise merge the three identical gates.
-ifeq ($(VARIANT),eco1)
-ECO1_LOG_RTL ?= build/eco1/rtl/vote_log.sv
-ECO1_PART_SDC := eco/eco1_parts.sdc
-define eco1_part
-$(call stamped,$(FLOW_BUILD)/parts/$(1)/synth.v,$(2) $(ECO1_PART_SDC) tools/synth.tcl tools/tools.mk)
-$(FLOW_BUILD)/parts/$(1)/synth.v:
-	mkdir -p $$(@D)
-	SYNTH_KEEP='$(3)' SYNTH_BLOCKS='' SYNTH_FLAT=1 $$(SYNTHESIS) tools/synth.tcl $(1) $$(@D) $(ECO1_PART_SDC) $(2) > $$(@D)/synth.log 2>&1 \
-	    || { tail -20 $$(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-040|SEQ-011' $$(@D)/synth.log
-endef
-$(eval $(call eco1_part,vote_log,$(ECO1_LOG_RTL)))
-$(eval $(call eco1_part,eco1_glue,rtl/majority_voter.sv eco/eco1_glue.sv,majority_voter))
-endif
-
 # EQUIVALENCE
 # The checker refuses inputs in its own folder and paths through links, so it runs in the real build
 # folder with the reference, netlist and stages one folder below.
