@@ -4,25 +4,21 @@ SHELL := /bin/bash
 
 LEVEL ?= conv_partition
 include flow.mk
-include eco.mk
 
 SIGNOFF := nice signoff
 SIGNOFF_OUT := build/signoff
-PARTITION_FLOW = $(MAKE) --no-print-directory LEVEL=conv_partition VARIANT=
-TOP_FLOW = $(MAKE) --no-print-directory LEVEL=conv_engine VARIANT=
+PARTITION_FLOW = $(MAKE) --no-print-directory LEVEL=conv_partition
+TOP_FLOW = $(MAKE) --no-print-directory LEVEL=conv_engine
 
-.PHONY: help lock bench early ci docs partition top signoff signoff-partition signoff-top handoff checks_eco1
+.PHONY: help lock bench early ci docs partition top signoff signoff-partition signoff-top handoff
 
 help:
 	@echo "make ci                 checks of every landing (see README)"
 	@echo "make docs               every document under doc/ and runs/ through docutils"
 	@echo "make bench              lock, design and bench checks at both levels"
-	@echo "make eco1_sources       release 1.1 sources: the released ones with the patches of eco/"
-	@echo "make eco1_bench         lock, design and bench checks of release 1.1 at the top"
 	@echo "make partition / top    a level through placement"
 	@echo "make early              constraints and taps of both placed levels"
 	@echo "make signoff            every level from a clean checkout, then the sign-off"
-	@echo "make checks_eco1        own checks, checks and bad inputs of the top's ECO layout"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF, SDC and pin tables of the block"
 	@echo "make pin_tables         pin tables of the final DEFs into doc/integration.rst"
 	@echo "make pin_tables_check   fails where those tables differ from the final DEFs"
@@ -94,60 +90,28 @@ signoff-top: signoff-partition
 	$(TOP_FLOW) -k $(OWN_CHECKS) || echo "conv_engine own checks" >> $(OWN_FAILED)
 	$(SIGNOFF) run signoff/conv_engine.toml --out $(SIGNOFF_OUT)/conv_engine
 
-# RELEASE 1.1
-# The top's ECO layout, a variant of its level, on the released partition. Its synthesized netlist
-# is the resynthesized RTL that the variant's sign-off proves the layout against.
-ECO_VARIANT := eco1
-ECO_NAME := conv_engine_$(ECO_VARIANT)
-ECO_FLOW = $(TOP_FLOW) VARIANT=$(ECO_VARIANT)
-
-# After both levels, the ECO layout is built, checked and run through sign-off. A failure of the
-# variant is listed and does not stop the run, so that release 1.0's checks still follow. Flat
-# timing, the reset X check, the scan shift and each own check on its bad input then run for both
-# top layouts.
+# After both levels, flat timing, the reset X check, the scan shift and each own check on its bad
+# input run on the layouts.
 signoff: signoff-top
-	$(ECO_FLOW) synth layout || echo "$(ECO_NAME) layout" >> $(OWN_FAILED)
-	$(ECO_FLOW) -k $(OWN_CHECKS) || echo "$(ECO_NAME) own checks" >> $(OWN_FAILED)
-	$(SIGNOFF) run signoff/$(ECO_NAME).toml --out $(SIGNOFF_OUT)/$(ECO_NAME) || echo "$(ECO_NAME) sign-off" >> $(OWN_FAILED)
 	$(MAKE) --no-print-directory -k checks || echo "checks" >> $(OWN_FAILED)
 	$(MAKE) --no-print-directory -k checks_bad || echo "bad inputs" >> $(OWN_FAILED)
-	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) -k checks || echo "$(ECO_NAME) checks" >> $(OWN_FAILED)
-	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) -k checks_bad || echo "$(ECO_NAME) bad inputs" >> $(OWN_FAILED)
 	@if [ -s $(OWN_FAILED) ]; then echo "FAIL own checks failed:"; cat $(OWN_FAILED); exit 1; fi
 	@echo "pass every own check and every bad input"
 
-# The same checks of the ECO layout alone, on the layouts and sign-off run at hand. Every part runs,
-# and the target fails at the end if one failed.
-checks_eco1:
-	failed=""; \
-	$(ECO_FLOW) -k $(OWN_CHECKS) || failed="$$failed own checks,"; \
-	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) -k checks || failed="$$failed checks,"; \
-	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) -k checks_bad || failed="$$failed bad inputs,"; \
-	if [ -n "$$failed" ]; then echo "FAIL $(ECO_NAME):$${failed%,}"; exit 1; fi; \
-	echo "pass every own check, check and bad input of $(ECO_NAME)"
-
 # HAND-OFF VIEWS
 # Every view is made from the routed databases by the committed scripts, in a folder made anew.
-# Logs and scratch files of the sessions stay in the work folder.
-# The views are release 1.3's: the top's ECO layout (variant eco1) on the released partition.
-# HANDOFF_TOP_VARIANT= HANDOFF_RELEASE=1.0 gives release 1.0's.
-HANDOFF_TOP_VARIANT ?= eco1
-HANDOFF_RELEASE ?= 1.3
+# Logs and scratch files of the sessions stay in the work folder. Earlier releases' views are built
+# from their own commits (see the release notes).
+HANDOFF_RELEASE ?= 2.0
 HANDOFF := build/handoff
 HANDOFF_WORK := build/flow/handoff
 HANDOFF_LEVELS := conv_engine conv_partition
-handoff_variant = $(if $(filter conv_engine,$(1)),$(HANDOFF_TOP_VARIANT))
-handoff_configuration = $(1)$(if $(call handoff_variant,$(1)),_$(call handoff_variant,$(1)))
-handoff_build = build/flow/$(call handoff_configuration,$(1))
-handoff_stage = $(if $(call handoff_variant,$(1)),12_$(call handoff_variant,$(1)),11_eco)
+handoff_build = build/flow/$(1)
+handoff_stage = 11_eco
 
-# Verdict of the last whole sign-off run of each configuration that a release's views come from.
-# The manifest names it, and the manifest check holds it to the pending list, the sign-off record
-# and any whole run under build/signoff.
-HANDOFF_VERDICTS_1.0 := conv_partition=PASS conv_engine=PASS
-HANDOFF_VERDICTS_1.1 := conv_partition=PASS conv_engine_eco1=OPEN
-HANDOFF_VERDICTS_1.2 := conv_partition=PASS conv_engine_eco1=OPEN
-HANDOFF_VERDICTS_1.3 := conv_partition=PASS conv_engine_eco1=OPEN
+# Verdict of the last whole sign-off run of each level. The manifest names it, and the manifest
+# check holds it to the pending list, the sign-off record and any whole run under build/signoff.
+HANDOFF_VERDICTS_2.0 := conv_partition=PASS conv_engine=PASS
 manifest_check = python3 scripts/check_manifest.py $(1) --pending signoff/pending --record runs/signoff.csv \
     --runs $(SIGNOFF_OUT) --levels $(HANDOFF_LEVELS)
 
@@ -168,7 +132,6 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 
 # The commit is read once and handed down, so that every view names the same one.
 handoff: routed
-	$(if $(HANDOFF_TOP_VARIANT),$(TOP_FLOW) VARIANT=$(HANDOFF_TOP_VARIANT) layout)
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory handoff_views HANDOFF_COMMIT='$(HANDOFF_COMMIT)'
 
@@ -176,7 +139,7 @@ handoff_views: $(HANDOFF_FILES)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --commit '$(HANDOFF_COMMIT)' --release $(HANDOFF_RELEASE) \
 	    --databases $(foreach level,$(HANDOFF_LEVELS),$(call handoff_build,$(level))/$(call handoff_stage,$(level)).odb) \
 	    --builds $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_build,$(level))) \
-	    --configurations $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_configuration,$(level))) \
+	    --configurations $(foreach level,$(HANDOFF_LEVELS),$(level)=$(level)) \
 	    --verdicts $(HANDOFF_VERDICTS_$(HANDOFF_RELEASE))
 	mkdir -p $(HANDOFF_WORK)
 	$(call manifest_check,$(HANDOFF)/MANIFEST.rst) > $(HANDOFF_WORK)/manifest_check.log 2>&1; \
@@ -258,7 +221,6 @@ $(HANDOFF)/conv_engine.lef: $(call handoff_build,conv_engine)/abstract/conv_engi
 $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/pin_plan.txt): build/flow/%/pin_plan.txt: build/flow/%/1_floorplan.odb flow/pin_plan.tcl
 	STAGE_DB=$< PLAN=$@ $(LAYOUT) flow/pin_plan.tcl > build/flow/$*/pin_plan.log 2>&1 || { tail -5 build/flow/$*/pin_plan.log; exit 1; }
 
-# An ECO keeps the pins, so its table is held to the released floorplan's plan.
 define handoff_pins
 $(HANDOFF)/$(1)_pins.rst: $(call handoff_build,$(1))/final.def build/flow/$(1)/pin_plan.txt scripts/pin_table.py
 	mkdir -p $(HANDOFF)
@@ -279,7 +241,7 @@ pin_tables_check: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.de
 define handoff_measure
 $(HANDOFF)/reports/$(1)_$(2).rpt: $(call handoff_build,$(1))/final.def $(HANDOFF)/$(1).gds
 	mkdir -p $(HANDOFF)/reports
-	$(MAKE) -s --no-print-directory LEVEL=$(1) VARIANT=$(call handoff_variant,$(1)) MEASURE_GDS=$(HANDOFF)/$(1).gds measure_$(2) > $$@ || { cat $$@; exit 1; }
+	$(MAKE) -s --no-print-directory LEVEL=$(1) MEASURE_GDS=$(HANDOFF)/$(1).gds measure_$(2) > $$@ || { cat $$@; exit 1; }
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach measure,trunks reserved reserved_gds top_metal,$(eval $(call handoff_measure,$(level),$(measure)))))
 

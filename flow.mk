@@ -1,8 +1,5 @@
 LEVEL ?= conv_partition
-# A variant of a level, such as an ECO of its released layout, has a design description and a
-# build folder of its own. The level's settings and constraints stay the same.
-VARIANT ?=
-FLOW_NAME := $(LEVEL)$(if $(VARIANT),_$(VARIANT))
+FLOW_NAME := $(LEVEL)
 FLOW_BUILD := build/flow/$(FLOW_NAME)
 DESIGN_JSON := designs/$(FLOW_NAME).json
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)), \
@@ -109,68 +106,8 @@ $(FLOW_BUILD)/11_eco.odb:
 	    [ "$$marked" -eq 0 ] && [ "$$trimmed" -eq 0 ] && break; from=11_eco; \
 	done; cp $(FLOW_BUILD)/eco_$$round.log $(FLOW_BUILD)/eco.log
 
-# RELEASE 1.1 ECO
-# The variant eco1 starts from the released top's routed database and adds the disagreement logs
-# and the register file's patch, both synthesized alone, in five stages that each save a database:
-# the netlist patch, its placement, the first route, the timing rounds and the finish. The final
-# views come from the last, and the antenna check of the ECO rounds then runs on its DEF.
-ifeq ($(VARIANT),eco1)
-ROUTED_STAGE := 12_eco1
-ECO1_START := build/flow/$(LEVEL)/11_eco.odb
-ECO1_PARTS := $(FLOW_BUILD)/parts/vote_log/synth.v $(FLOW_BUILD)/parts/eco1_glue/synth.v
-ECO1_COMMON := flow/eco1_common.tcl flow/eco1_parts.tcl flow/settings/$(LEVEL)_eco1.tcl $(SCENES) flow/regions.tcl flow/clock_nets.tcl \
-    $(FLOW_SETTINGS) $(STAGE_HOOKS)
-ECO1_ENV := $(FLOW_ENV) ECO1_START=$(ECO1_START) ECO1_PARTS=$(FLOW_BUILD)/parts ECO1_ROOM=$(FLOW_BUILD)/room.rpt
-.PHONY: eco1 eco1_room eco1_patch eco1_place eco1_route eco1_timing
-eco1: $(FLOW_BUILD)/12_eco1.odb
-eco1_patch: $(FLOW_BUILD)/12_eco1_1_patch.odb
-eco1_place: $(FLOW_BUILD)/12_eco1_2_place.odb
-eco1_route: $(FLOW_BUILD)/12_eco1_3_route.odb
-eco1_timing: $(FLOW_BUILD)/12_eco1_4_timing.odb
-define eco1_stage
-$(call stamped,$(FLOW_BUILD)/$(1).odb,$(2) flow/eco1_$(3).tcl $(ECO1_COMMON))
-$(FLOW_BUILD)/$(1).odb:
-	rm -f $$@
-	$(ECO1_ENV) $(LAYOUT) flow/eco1_$(3).tcl > $(FLOW_BUILD)/eco1_$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/eco1_$(3).log; exit 1; }
-	grep -E '^eco1:' $(FLOW_BUILD)/eco1_$(3).log
-endef
-$(eval $(call eco1_stage,12_eco1_1_patch,$(ECO1_START) $(ECO1_PARTS),patch))
-$(FLOW_BUILD)/eco1_released.tcl $(FLOW_BUILD)/eco1_new.tcl: $(FLOW_BUILD)/12_eco1_1_patch.odb ;
-$(eval $(call eco1_stage,12_eco1_2_place,$(FLOW_BUILD)/12_eco1_1_patch.odb $(FLOW_BUILD)/room.rpt,place))
-$(eval $(call eco1_stage,12_eco1_3_route,$(FLOW_BUILD)/12_eco1_2_place.odb,route))
-$(eval $(call eco1_stage,12_eco1_4_timing,$(FLOW_BUILD)/12_eco1_3_route.odb,timing))
-$(call stamped,$(FLOW_BUILD)/12_eco1.odb,$(FLOW_BUILD)/12_eco1_4_timing.odb flow/eco1_finish.tcl $(ECO1_COMMON) flow/antenna_check.tcl)
-$(FLOW_BUILD)/12_eco1.odb:
-	rm -f $@
-	$(ECO1_ENV) $(LAYOUT) flow/eco1_finish.tcl > $(FLOW_BUILD)/eco1_finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco1_finish.log; exit 1; }
-	grep -E '^(eco1|antennas):' $(FLOW_BUILD)/eco1_finish.log
-	LEVEL=$(LEVEL) DEF=$(FLOW_BUILD)/final.def REPORT=$(FLOW_BUILD)/antenna_eco1.rpt $(OPENROAD) flow/antenna_check.tcl \
-	    > $(FLOW_BUILD)/antenna_check_eco1.log 2>&1 || { tail -20 $(FLOW_BUILD)/antenna_check_eco1.log; exit 1; }
-	marked=$$(grep -c VIOLATED $(FLOW_BUILD)/antenna_eco1.rpt); echo "antenna check: $$marked marks"; \
-	    if [ "$$marked" -ne 0 ]; then rm -f $@; exit 1; fi
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/scan_chains.rpt: $(FLOW_BUILD)/12_eco1.odb ;
-
-# Band use as the floorplan measures it, with the patch's synthesized cells added, and the common
-# column beside each band and result copy as placed.
-eco1_room: $(FLOW_BUILD)/room.rpt
-	cat $<
-$(call stamped,$(FLOW_BUILD)/room.rpt,$(ECO1_PARTS) build/flow/$(LEVEL)/1_floorplan.odb $(ECO1_START) flow/eco1_room.tcl flow/eco1_parts.tcl flow/settings/$(LEVEL)_eco1.tcl)
-$(FLOW_BUILD)/room.rpt:
-	rm -f $@
-	for stage in 1_floorplan 11_eco; do \
-	    LEVEL=$(LEVEL) ROOM_DB=build/flow/$(LEVEL)/$$stage.odb LOG_NETLIST=$(word 1,$(ECO1_PARTS)) GLUE_NETLIST=$(word 2,$(ECO1_PARTS)) \
-	    REPORT=$(FLOW_BUILD)/room.rpt $(LAYOUT) flow/eco1_room.tcl > $(FLOW_BUILD)/room_$$stage.log 2>&1 \
-	        || { rm -f $@; tail -20 $(FLOW_BUILD)/room_$$stage.log; exit 1; }; \
-	done
-else
 ROUTED_STAGE := 11_eco
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/11_eco.odb ;
-endif
-
-# A variant's ECO leaves one routed stage, which its checks read where the level's own read the
-# placed or the routed stage.
-VARIANT_STAGE := $(if $(VARIANT),$(ROUTED_STAGE))
-PLACED_CHECK_STAGE := $(or $(VARIANT_STAGE),6_place)
 
 # GDS
 # The final DEF with the kit's cell and SRAM layouts, and at the top the partition's own GDS.
@@ -194,12 +131,8 @@ $(FLOW_BUILD)/final.gds:
 	    > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
 
 # CHECKS AND VIEWS
-# A variant has no placed stage of its own, so the floorplan rules are checked on its routed one,
-# with its chains held to its stitching report and its new cells to the places that its settings
-# give them.
-VARIANT_SETTINGS := $(if $(VARIANT),flow/settings/$(LEVEL)_$(VARIANT).tcl)
-check_floorplan: $(FLOW_BUILD)/$(PLACED_CHECK_STAGE).odb $(if $(VARIANT),$(FLOW_BUILD)/scan_chains.rpt $(VARIANT_SETTINGS))
-	$(FLOW_ENV) $(if $(VARIANT),CHECK_DB=$< CHAIN_REPORT=$(FLOW_BUILD)/scan_chains.rpt VARIANT_SETTINGS=$(VARIANT_SETTINGS) )$(LAYOUT) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
+check_floorplan: $(FLOW_BUILD)/6_place.odb
+	$(FLOW_ENV) $(LAYOUT) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # The ten worst endpoints of each path group, region use and a global route of the placed design.
@@ -208,8 +141,8 @@ place_report: $(FLOW_BUILD)/6_place.odb
 	cat $(FLOW_BUILD)/place_report.rpt
 
 # Voter drivers in a partition; at the top the set drivers of the partition pins, and the result
-# FIFO's control copies and, with the logs of release 1.1, the copies of IRQ_EN bit 5 (three
-# drivers a vote, own regions, no gate shared between copies). The first runs on the placed design,
+# FIFO's control copies and the copies of IRQ_EN bit 5 (three drivers a vote, own regions, no gate
+# shared between copies). The first runs on the placed design,
 # the second on the synthesized netlist, the third on the routed one.
 check_sets: $(FLOW_BUILD)/6_place.odb
 	$(FLOW_ENV) $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets.log 2>&1; \
@@ -253,10 +186,7 @@ $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).clock): $(ABST
 MEASURE_DEF ?= $(FLOW_BUILD)/final.def
 MEASURE_GDS ?= $(FLOW_BUILD)/final.gds
 
-# The cell growth is measured against the level's own synthesis. A variant's cells come from the
-# released layout and its ECO's parts, whose size the variant's sign-off goals bound, so it leaves
-# that measurement out.
-measure: measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal measure_padding $(if $(VARIANT),,measure_cells)
+measure: measure_clock measure_trunks measure_reserved measure_reserved_gds measure_top_metal measure_padding measure_cells
 
 measure_clock: $(MEASURE_DEF)
 	status=0; for corner in slow typ fast; do \

@@ -40,8 +40,6 @@ step "hand-off manifest check" make --no-print-directory handoff_manifest_bad
 # FUNCTION
 step "partition bench" signoff_step bench_partition signoff/conv_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_partition
 step "top bench" signoff_step bench_top signoff/conv_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_engine
-step "release 1.1 sources" make --no-print-directory eco1_sources
-step "release 1.1 bench" signoff_step bench_top_eco1 signoff/conv_engine_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_engine_eco1
 
 # PARTITION THROUGH PLACEMENT
 step "partition flow" make --no-print-directory LEVEL=conv_partition place
