@@ -56,5 +56,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(globals()["gds_file"])
+# Header dates are written as zeros, so that two runs on the same DEF give the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(globals()["gds_file"], save_options)
 print(f"gds: {globals()['gds_file']} with {len(used)} cells under {top.name}")
