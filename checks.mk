@@ -65,6 +65,7 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: measure_cells_bad
 .PHONY: check_floorplan_variant_bad scan_shift_variant_bad check_sets_enable_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
+.PHONY: gds_compare_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
 ifeq ($(VARIANT),)
@@ -498,7 +499,7 @@ handoff_rejects = status=$$?; grep -E '^(pass|FAIL)' $(1) | head -12; \
     if [ $$status -ne 0 ] && grep -q '^FAIL .*$(2)' $(1); then echo "bad input rejected: $(3)"; \
     else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
 
-handoff_bad: handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
+handoff_bad: handoff_gds_bad gds_compare_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 
 # One SRAM of the top loses its layout, as a reference left empty.
 handoff_gds_bad: $(ENGINE_BUILD)/final.gds
@@ -508,6 +509,17 @@ handoff_gds_bad: $(ENGINE_BUILD)/final.gds
 	    --report $(HANDOFF_BAD_DIR)/cleared_gds.rpt --top conv_engine --macros $(SRAMS_conv_engine) conv_partition \
 	    --blocks conv_partition --map $(STREAM_MAP) > $(HANDOFF_BAD_DIR)/cleared_gds.log 2>&1; \
 	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/cleared_gds.log,holds no layout,an SRAM without its layout)
+
+# The partition's GDS with new header dates must compare equal, and a copy with one Metal2 polygon
+# moved by 5 nm must not.
+gds_compare_bad: $(PARTITION_BUILD)/final.gds
+	mkdir -p $(HANDOFF_BAD_DIR)
+	python3 tests/move_shape.py $< $(HANDOFF_BAD_DIR)/dated.gds --structure conv_partition --shift 0 --dates 2000,1,1,0,0,0
+	python3 scripts/gds_compare.py $< $(HANDOFF_BAD_DIR)/dated.gds > $(HANDOFF_BAD_DIR)/dated_compare.log 2>&1 \
+	    || { cat $(HANDOFF_BAD_DIR)/dated_compare.log; exit 1; }
+	python3 tests/move_shape.py $< $(HANDOFF_BAD_DIR)/moved.gds --structure conv_partition
+	python3 scripts/gds_compare.py $< $(HANDOFF_BAD_DIR)/moved.gds > $(HANDOFF_BAD_DIR)/moved_compare.log 2>&1; \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/moved_compare.log,beyond their header dates,a partition GDS with one Metal2 polygon moved)
 
 # A Metal5 wire 0.15 um beside a reserved track, which leaves the track itself free but takes the
 # spacing that a chip wire on it needs, and a TopMetal1 box between two straps, where the abstract
