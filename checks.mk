@@ -65,7 +65,7 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: measure_cells_bad
 .PHONY: check_floorplan_variant_bad scan_shift_variant_bad check_sets_enable_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
-.PHONY: gds_compare_bad
+.PHONY: gds_compare_bad partition_unchanged
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
 ifeq ($(VARIANT),)
@@ -600,3 +600,21 @@ handoff_manifest_bad:
 	! cmp -s $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/called.rst
 	$(call manifest_check,$(MANIFEST_BAD_DIR)/called.rst) > $(MANIFEST_BAD_DIR)/called.log 2>&1; \
 	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/called.log,is called signed off,the ECO's top called signed off)
+
+# RELEASED PARTITION
+# The partition built here against another build of it, such as that of a release's own checkout:
+# netlist and final DEF byte for byte, and the GDS apart from its header dates, since releases up to
+# 1.3 wrote the date of the run there. RELEASE_BUILD is the other build folder or its partition folder.
+RELEASE_BUILD ?=
+RELEASE_PARTITION = $(if $(wildcard $(RELEASE_BUILD)/flow/conv_partition),$(RELEASE_BUILD)/flow/conv_partition,$(RELEASE_BUILD))
+
+partition_unchanged: $(PARTITION_BUILD)/synth.v $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds
+	@if [ -z "$(RELEASE_BUILD)" ]; then echo "FAIL partition_unchanged: no RELEASE_BUILD given"; exit 1; fi
+	failed=0; \
+	for file in synth.v final.def; do \
+	  if cmp $(PARTITION_BUILD)/$$file $(RELEASE_PARTITION)/$$file; then echo "pass $$file the same byte for byte"; \
+	  else echo "FAIL $$file differs from $(RELEASE_PARTITION)/$$file"; failed=1; fi; \
+	done; \
+	python3 scripts/gds_compare.py $(PARTITION_BUILD)/final.gds $(RELEASE_PARTITION)/final.gds || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "FAIL partition_unchanged: the partition differs from $(RELEASE_PARTITION)"; exit 1; fi; \
+	echo "pass partition_unchanged: the partition is that of $(RELEASE_PARTITION)"
