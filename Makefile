@@ -148,7 +148,7 @@ HANDOFF_VERDICTS_1.0 := conv_partition=PASS conv_engine=PASS
 HANDOFF_VERDICTS_1.1 := conv_partition=PASS conv_engine_eco1=OPEN
 HANDOFF_VERDICTS_1.2 := conv_partition=PASS conv_engine_eco1=OPEN
 HANDOFF_VERDICTS_1.3 := conv_partition=PASS conv_engine_eco1=OPEN
-manifest_check = python3 scripts/check_manifest.py $(1) --pending signoff/pending --record runs/signoff.csv \
+manifest_check = python3 scripts/check_manifest.py $(1) --release $(or $(2),$(HANDOFF_RELEASE)) --pending signoff/pending --record runs/signoff.csv \
     --runs $(SIGNOFF_OUT) --levels $(HANDOFF_LEVELS)
 
 HANDOFF_CORNERS := slow typ fast

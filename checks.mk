@@ -579,10 +579,12 @@ pin_table_bad: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def b
 	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/along.log,differs from,a partition pin moved along its edge)
 
 # Manifests of an empty folder with release 1.1's levels. The one with the Makefile's verdicts must
-# pass. One claims SIGNOFF PASS for the ECO's top, whose two goals stand in the pending list, and a
-# copy of the first calls that top signed off beside its OPEN verdict.
+# pass. One claims SIGNOFF PASS for the ECO's top, whose two goals stand in the pending list, a copy
+# of the first calls that top signed off beside its OPEN verdict, and another copy names release 1.1
+# where make checks release 1.2.
 MANIFEST_BAD_DIR := $(HANDOFF_BAD_DIR)/manifest
-bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release 1.2 \
+MANIFEST_BAD_RELEASE := 1.2
+bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release $(MANIFEST_BAD_RELEASE) \
     --builds conv_engine=build/flow/conv_engine_eco1 conv_partition=build/flow/conv_partition \
     --configurations conv_engine=conv_engine_eco1 conv_partition=conv_partition \
     --verdicts $(1) --output $(MANIFEST_BAD_DIR)/$(2).rst
@@ -591,15 +593,20 @@ handoff_manifest_bad:
 	rm -rf $(MANIFEST_BAD_DIR)
 	mkdir -p $(MANIFEST_BAD_DIR)/views
 	$(call bad_manifest,$(HANDOFF_VERDICTS_1.2),true_claim)
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/true_claim.rst) > $(MANIFEST_BAD_DIR)/true_claim.log 2>&1 \
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/true_claim.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/true_claim.log 2>&1 \
 	    || { cat $(MANIFEST_BAD_DIR)/true_claim.log; exit 1; }
 	$(call bad_manifest,conv_partition=PASS conv_engine_eco1=PASS,pass_claim)
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/pass_claim.rst) > $(MANIFEST_BAD_DIR)/pass_claim.log 2>&1; \
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/pass_claim.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/pass_claim.log 2>&1; \
 	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/pass_claim.log,pending list holds,SIGNOFF PASS claimed for the ECO's top)
 	sed -e 's/SIGNOFF OPEN, not signed off/SIGNOFF OPEN, signed off/' $(MANIFEST_BAD_DIR)/true_claim.rst > $(MANIFEST_BAD_DIR)/called.rst
 	! cmp -s $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/called.rst
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/called.rst) > $(MANIFEST_BAD_DIR)/called.log 2>&1; \
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/called.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/called.log 2>&1; \
 	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/called.log,is called signed off,the ECO's top called signed off)
+	sed -e 's/^The views are those of release $(MANIFEST_BAD_RELEASE)\./The views are those of release 1.1./' \
+	    $(MANIFEST_BAD_DIR)/true_claim.rst > $(MANIFEST_BAD_DIR)/other_release.rst
+	! cmp -s $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/other_release.rst
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/other_release.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/other_release.log 2>&1; \
+	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/other_release.log,names release 1.1,a manifest of another release)
 
 # RELEASED PARTITION
 # The partition built here against another build of it, such as that of a release's own checkout:

@@ -30,6 +30,7 @@ def recorded_names(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("manifest")
+    parser.add_argument("--release", required=True, help="release that the hand-off was made for")
     parser.add_argument("--pending", required=True, help="the sign-off pending list")
     parser.add_argument("--record", required=True, help="the sign-off record of figures")
     parser.add_argument("--runs", help="folder of the whole sign-off runs, each under its configuration's name")
@@ -50,6 +51,8 @@ def main():
     release = re.search(r"^The views are those of release (\S+)\.", text, re.M)
     if not release:
         failures.append("the manifest names no release")
+    elif release.group(1) != arguments.release:
+        failures.append(f"the manifest names release {release.group(1)}, and the hand-off is of release {arguments.release}")
     rows = list(ROW.finditer(text))
     levels = sorted(row["level"] for row in rows)
     if levels != sorted(arguments.levels):
