@@ -112,7 +112,7 @@ handoff_stage = 11_eco
 # Verdict of the last whole sign-off run of each level. The manifest names it, and the manifest
 # check holds it to the pending list, the sign-off record and any whole run under build/signoff.
 HANDOFF_VERDICTS_2.0 := conv_partition=PASS conv_engine=PASS
-manifest_check = python3 scripts/check_manifest.py $(1) --pending signoff/pending --record runs/signoff.csv \
+manifest_check = python3 scripts/check_manifest.py $(1) --release $(or $(2),$(HANDOFF_RELEASE)) --pending signoff/pending --record runs/signoff.csv \
     --runs $(SIGNOFF_OUT) --levels $(HANDOFF_LEVELS)
 
 HANDOFF_CORNERS := slow typ fast

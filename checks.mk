@@ -65,6 +65,7 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: measure_cells_bad
 .PHONY: check_floorplan_variant_bad scan_shift_variant_bad check_sets_enable_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
+.PHONY: gds_compare_bad partition_unchanged
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
 ifeq ($(VARIANT),)
@@ -498,7 +499,7 @@ handoff_rejects = status=$$?; grep -E '^(pass|FAIL)' $(1) | head -12; \
     if [ $$status -ne 0 ] && grep -q '^FAIL .*$(2)' $(1); then echo "bad input rejected: $(3)"; \
     else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
 
-handoff_bad: handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
+handoff_bad: handoff_gds_bad gds_compare_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 
 # One SRAM of the top loses its layout, as a reference left empty.
 handoff_gds_bad: $(ENGINE_BUILD)/final.gds
@@ -508,6 +509,17 @@ handoff_gds_bad: $(ENGINE_BUILD)/final.gds
 	    --report $(HANDOFF_BAD_DIR)/cleared_gds.rpt --top conv_engine --macros $(SRAMS_conv_engine) conv_partition \
 	    --blocks conv_partition --map $(STREAM_MAP) > $(HANDOFF_BAD_DIR)/cleared_gds.log 2>&1; \
 	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/cleared_gds.log,holds no layout,an SRAM without its layout)
+
+# The partition's GDS with new header dates must compare equal, and a copy with one Metal2 polygon
+# moved by 5 nm must not.
+gds_compare_bad: $(PARTITION_BUILD)/final.gds
+	mkdir -p $(HANDOFF_BAD_DIR)
+	python3 tests/move_shape.py $< $(HANDOFF_BAD_DIR)/dated.gds --structure conv_partition --shift 0 --dates 2000,1,1,0,0,0
+	python3 scripts/gds_compare.py $< $(HANDOFF_BAD_DIR)/dated.gds > $(HANDOFF_BAD_DIR)/dated_compare.log 2>&1 \
+	    || { cat $(HANDOFF_BAD_DIR)/dated_compare.log; exit 1; }
+	python3 tests/move_shape.py $< $(HANDOFF_BAD_DIR)/moved.gds --structure conv_partition
+	python3 scripts/gds_compare.py $< $(HANDOFF_BAD_DIR)/moved.gds > $(HANDOFF_BAD_DIR)/moved_compare.log 2>&1; \
+	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/moved_compare.log,beyond their header dates,a partition GDS with one Metal2 polygon moved)
 
 # A Metal5 wire 0.15 um beside a reserved track, which leaves the track itself free but takes the
 # spacing that a chip wire on it needs, and a TopMetal1 box between two straps, where the abstract
@@ -567,10 +579,12 @@ pin_table_bad: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def b
 	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/along.log,differs from,a partition pin moved along its edge)
 
 # Manifests of an empty folder with release 1.1's levels. The one with the Makefile's verdicts must
-# pass. One claims SIGNOFF PASS for the ECO's top, whose two goals stand in the pending list, and a
-# copy of the first calls that top signed off beside its OPEN verdict.
+# pass. One claims SIGNOFF PASS for the ECO's top, whose two goals stand in the pending list, a copy
+# of the first calls that top signed off beside its OPEN verdict, and another copy names release 1.1
+# where make checks release 1.2.
 MANIFEST_BAD_DIR := $(HANDOFF_BAD_DIR)/manifest
-bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release 1.2 \
+MANIFEST_BAD_RELEASE := 1.2
+bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release $(MANIFEST_BAD_RELEASE) \
     --builds conv_engine=build/flow/conv_engine_eco1 conv_partition=build/flow/conv_partition \
     --configurations conv_engine=conv_engine_eco1 conv_partition=conv_partition \
     --verdicts $(1) --output $(MANIFEST_BAD_DIR)/$(2).rst
@@ -579,12 +593,35 @@ handoff_manifest_bad:
 	rm -rf $(MANIFEST_BAD_DIR)
 	mkdir -p $(MANIFEST_BAD_DIR)/views
 	$(call bad_manifest,$(HANDOFF_VERDICTS_1.2),true_claim)
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/true_claim.rst) > $(MANIFEST_BAD_DIR)/true_claim.log 2>&1 \
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/true_claim.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/true_claim.log 2>&1 \
 	    || { cat $(MANIFEST_BAD_DIR)/true_claim.log; exit 1; }
 	$(call bad_manifest,conv_partition=PASS conv_engine_eco1=PASS,pass_claim)
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/pass_claim.rst) > $(MANIFEST_BAD_DIR)/pass_claim.log 2>&1; \
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/pass_claim.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/pass_claim.log 2>&1; \
 	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/pass_claim.log,pending list holds,SIGNOFF PASS claimed for the ECO's top)
 	sed -e 's/SIGNOFF OPEN, not signed off/SIGNOFF OPEN, signed off/' $(MANIFEST_BAD_DIR)/true_claim.rst > $(MANIFEST_BAD_DIR)/called.rst
 	! cmp -s $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/called.rst
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/called.rst) > $(MANIFEST_BAD_DIR)/called.log 2>&1; \
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/called.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/called.log 2>&1; \
 	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/called.log,is called signed off,the ECO's top called signed off)
+	sed -e 's/^The views are those of release $(MANIFEST_BAD_RELEASE)\./The views are those of release 1.1./' \
+	    $(MANIFEST_BAD_DIR)/true_claim.rst > $(MANIFEST_BAD_DIR)/other_release.rst
+	! cmp -s $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/other_release.rst
+	$(call manifest_check,$(MANIFEST_BAD_DIR)/other_release.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/other_release.log 2>&1; \
+	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/other_release.log,names release 1.1,a manifest of another release)
+
+# RELEASED PARTITION
+# The partition built here against another build of it, such as that of a release's own checkout:
+# netlist and final DEF byte for byte, and the GDS apart from its header dates, since releases up to
+# 1.3 wrote the date of the run there. RELEASE_BUILD is the other build folder or its partition folder.
+RELEASE_BUILD ?=
+RELEASE_PARTITION = $(if $(wildcard $(RELEASE_BUILD)/flow/conv_partition),$(RELEASE_BUILD)/flow/conv_partition,$(RELEASE_BUILD))
+
+partition_unchanged: $(PARTITION_BUILD)/synth.v $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds
+	@if [ -z "$(RELEASE_BUILD)" ]; then echo "FAIL partition_unchanged: no RELEASE_BUILD given"; exit 1; fi
+	failed=0; \
+	for file in synth.v final.def; do \
+	  if cmp $(PARTITION_BUILD)/$$file $(RELEASE_PARTITION)/$$file; then echo "pass $$file the same byte for byte"; \
+	  else echo "FAIL $$file differs from $(RELEASE_PARTITION)/$$file"; failed=1; fi; \
+	done; \
+	python3 scripts/gds_compare.py $(PARTITION_BUILD)/final.gds $(RELEASE_PARTITION)/final.gds || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "FAIL partition_unchanged: the partition differs from $(RELEASE_PARTITION)"; exit 1; fi; \
+	echo "pass partition_unchanged: the partition is that of $(RELEASE_PARTITION)"
