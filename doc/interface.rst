@@ -188,8 +188,8 @@ they reset to 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5743_4E03 in releases 1.1 and 1.2, 0x5743_4E02 in release 1.0 (three
-       lanes, weight words of four beats of three bytes)
+     - 0x5743_4E03 (three lanes, weight words of four beats of three
+       bytes, ``TOP_LOG``)
    * - 0x004
      - ``CTRL``
      - WO
@@ -202,7 +202,7 @@ they reset to 0.
      - ``IRQ_EN``
      - RW
      - [4:0] enables for ``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``,
-       ``WS_DED``; [5] enable for ``TOP_LOG`` (release 1.1)
+       ``WS_DED``; [5] enable for ``TOP_LOG``
    * - 0x010
      - ``CAPTURE``
      - RW
@@ -228,9 +228,8 @@ they reset to 0.
    * - 0x028
      - ``TOP_LOG``
      - RO
-     - release 1.1: [0], [1], [2] flag of set 0, 1, 2; [15:8], [23:16],
-       [31:24] count of set 0, 1, 2 (see Disagreement log). Release 1.0
-       answers ``ERROR``
+     - [0], [1], [2] flag of set 0, 1, 2; [15:8], [23:16], [31:24] count
+       of set 0, 1, 2 (see Disagreement log)
    * - 0x040 + 4i
      - ``LAYER0`` to ``LAYER7``
      - RW
@@ -259,7 +258,7 @@ they reset to 0.
      - ``INJ_TOP``
      - WO
      - [0] go, [2:1] set, [4:3] target bits 1 and 0, [11:5] bit, [12] target
-       bit 2, [13] hold (release 1.1)
+       bit 2, [13] hold
    * - 0x100 + 16p + 4k
      - ``LOG`` of partition ``p``, copy ``k``
      - RO
@@ -309,8 +308,8 @@ they reset to 0.
      - sticky: a captured line arrived while both line buffers were busy
    * - 11
      - ``TOP_LOG``
-     - release 1.1: the OR of the three flags of ``TOP_LOG``, with no
-       register of its own
+     - the OR of the three flags of ``TOP_LOG``, with no register of its
+       own
 
 ``irq`` is 0 while ``hresetn`` is asserted. After a release in step with
 ``hclk`` it stays 0 over the first three rising edges of ``hclk`` and shows
@@ -318,8 +317,8 @@ the core's state again from the fourth, since the release passes a two-stage
 reset synchronizer and the level a two-stage synchronizer.
 
 ``CLEAR`` clears bits 1 to 10 of ``STATUS``, ``DROPPED``, ``SEC_COUNT`` and
-every copy's count, first boundary and wrap flags, and in release 1.1 the
-flags and counts of ``TOP_LOG`` two cycles later. ``irq`` is 1 while any of
+every copy's count, first boundary and wrap flags, and the flags and
+counts of ``TOP_LOG`` two cycles later (Disagreement log). ``irq`` is 1 while any of
 ``DONE``, ``UNCORR``, ``WRAP``, ``LB_DED``, ``WS_DED`` and ``TOP_LOG``
 (``STATUS`` bit 11) is set together with its enable.
 
@@ -413,14 +412,12 @@ register's next load, as for the copies' weight register.
 
 Bit 12 is the target's high bit, so the target is ``{[12], [4:3]}``.
 Target 4 inverts bit ``bit`` of copy ``s`` of the result FIFO's control for
-one cycle. In release 1.1, target 5 inverts bit ``128 + bit`` of the set's
-sequencer state for ``bit`` 0 to 14, and the set's sequencer ``busy``
-register for ``bit`` 15; a larger bit number does nothing. Targets 6 and 7
-and set 3 do nothing (in release 1.0, targets 5 to 7).
+one cycle. Target 5 inverts bit ``128 + bit`` of the set's sequencer state
+for ``bit`` 0 to 14, and the set's sequencer ``busy`` register for ``bit``
+15. A larger bit number does nothing. Targets 6 and 7 and set 3 do nothing.
 
-Hold (bit 13, release 1.1): with go and hold set, the chosen bit is
-inverted in every cycle instead of one, until the next write to
-``INJ_TOP`` of any value. The first inversion comes in the same cycle as
+Hold (bit 13): with go and hold set, the chosen bit is inverted in every
+cycle instead of one, until the next write to ``INJ_TOP`` of any value. The first inversion comes in the same cycle as
 without hold, and the last in the acceptance cycle of that next write, so
 the copy takes its last wrong value at the edge that ends it. A write with
 go clear ends a hold and upsets nothing. Target 2 acts once with or without
@@ -454,16 +451,15 @@ bit number above 19 does nothing:
 
 The upset copy takes the inverted next value for one cycle. Every copy
 steps from the vote of all three, so the other two outvote it at the next
-edge, and nothing at the result stream or in the drain changes. In release
-1.0 the control has no disagreement log and no status bit, so the upset is
-logged nowhere. In release 1.1 it is counted in ``TOP_LOG``.
+edge, and nothing at the result stream or in the drain changes. The upset
+is counted in ``TOP_LOG``.
 
 Disagreement log
 ----------------
 
-In release 1.1 the log of set ``k`` in ``TOP_LOG`` covers set ``k``'s copy
-of the sequencer state (143 bits), of the sequencer ``busy`` register, and
-of the result FIFO control (20 bits), each against its vote. A cycle in
+The log of set ``k`` in ``TOP_LOG`` covers set ``k``'s copy of the
+sequencer state (143 bits), of the sequencer ``busy`` register, and of the
+result FIFO control (20 bits), each against its vote. A cycle in
 which any of these bits differs from its vote is a disagreement of set
 ``k``. A disagreement in cycle ``n`` sets the flag and adds 1 to the
 count, which saturates at 255, at the end of cycle ``n+1``. A read of
@@ -489,13 +485,12 @@ upset is outvoted when the copies write their vote of it and is logged
 nowhere.
 
 A disagreement that lasts, such as a held upset or a stuck copy, is loaded
-into the flag again when a ``CLEAR`` reaches the logs, so
-``STATUS`` bit 11 and, with its enable, ``irq`` stay at 1 after the
-``CLEAR``. Software that takes the interrupt clears ``IRQ_EN`` bit 5 when
-the count shows a lasting disagreement. A release 1.0 driver that writes 1
-to the bits of ``IRQ_EN`` that release 1.0 ignores enables this source.
-A held upset counts one per cycle until the hold ends, and saturates at
-255. A held ``busy`` counts whether the sequencers run or not.
+into the flag again when a ``CLEAR`` reaches the logs, so ``STATUS`` bit 11
+and, with its enable, ``irq`` stay at 1 after the ``CLEAR``. Software that
+takes the interrupt clears ``IRQ_EN`` bit 5 when the count shows a lasting
+disagreement. A held upset counts one per cycle until the hold ends, and
+saturates at 255. A held ``busy`` counts whether the sequencers run or
+not.
 
 With one set or one copy upset, the results still equal the reference
 model, and no copy of another index is flagged. A register upset in a copy,
@@ -505,6 +500,23 @@ tile boundary. A set upset that lands on a load word is outvoted when the
 copies write their vote of it and is logged nowhere, since the weight
 register is compared only at beats. A second ``INJ_COPY`` request to a copy
 whose first is still pending replaces it.
+
+Earlier releases
+----------------
+
+Releases 1.1 to 1.3 show exactly this register map and behaviour, and read
+the same ``ID`` ("Convolution engine: design specification", Disagreement
+log of the top). Release 1.0 reads ``ID`` 0x5743_4E02 and differs as
+follows:
+
+* a read of ``TOP_LOG`` answers ``ERROR``;
+* ``STATUS`` bit 11 reads 0, and ``IRQ_EN`` bit 5 is ignored;
+* ``INJ_TOP`` targets 5 to 7 do nothing, and bit 13 is ignored;
+* an upset of target 4 is logged nowhere.
+
+A driver written for release 1.0 that writes 1 to the bits of ``IRQ_EN``
+that release 1.0 ignores enables the ``TOP_LOG`` interrupt on later
+releases.
 
 Partition ports
 ===============
@@ -699,22 +711,20 @@ Where requests meet
    * - ``INJ_TOP`` target 4 with the result FIFO full, under ``res_ready``
        stalls or in the middle of a drain
      - the other two control copies outvote the upset one; the stream is
-       unchanged. Release 1.0 logs nothing; release 1.1 counts 1 in the
-       set's ``TOP_LOG`` count and sets its flag
+       unchanged. The set's ``TOP_LOG`` count goes up by 1 and its flag is
+       set
      - ``test=inject_top``
    * - ``CLEAR`` and a new disagreement of a partition copy in one cycle
      - the disagreement is counted after the clear (count 1)
      - ``test=inject`` clears among disagreements that recur every few
        hundred cycles; the single cycle is not aimed at
    * - ``CLEAR`` and a disagreement of the top in the cycles around it
-       (release 1.1)
      - a disagreement in the ``CLEAR`` write's acceptance cycle is lost; one
        in the next cycle, when the clear reaches the logs, is counted
        (count 1), and so is every later one
      - ``test=inject_top``, with a copy held across the ``CLEAR`` and
        ``TOP_LOG`` read in known cycles before and after it
    * - a held disagreement and ``CLEAR`` with ``IRQ_EN`` bit 5 set
-       (release 1.1)
      - the flag is loaded with the disagreement of the cycle in which the
        clear reaches the logs, so ``STATUS`` bit 11 and ``irq`` stay at 1; software clears
        ``IRQ_EN`` bit 5 to stop the interrupt, for instance once a count

@@ -508,22 +508,26 @@ from its ports:
 * one bit of one copy's next SRAM write word;
 * one or two bits of the next line buffer or weight store write word,
   data or check bits;
-* one bit of one set's weight or command broadcast register or sequencer
-  state, or one cycle of one core reset synchronizer output;
+* one bit of one set's weight or command broadcast register, sequencer
+  state or sequencer ``busy`` register, or one cycle of one core reset
+  synchronizer output;
 * one bit of one copy of the result FIFO's control, for one cycle.
 
-The register groups and bit numbers are in "Convolution engine: interface",
+An upset of the top can also be held. The chosen bit is then inverted in
+every cycle until the next write of the injection register, so that the
+testbench can hold a copy at a wrong value from the ports. The register
+groups, bit numbers and timing are in "Convolution engine: interface",
 section Injection.
 
-Disagreement log of the top (release 1.1)
------------------------------------------
+Disagreement log of the top
+---------------------------
 
-Each partition copy has its own log, but release 1.0 kept no record of a
-top-level copy that left its vote. An upset of a sequencer copy or of a
-result FIFO control copy was outvoted at the next edge and left no trace,
-and a copy held at a wrong value (``u_seq2.busy`` stuck at 1, say) was
-outvoted for ever without software knowing that the top had lost a copy's
-protection. Release 1.1 adds a disagreement log for each set of the top.
+Each partition copy keeps a log of its own. The top's voted state has a
+log for each set as well, so that software learns when a top-level copy
+leaves its vote. Without it, an upset of a sequencer copy or of a result
+FIFO control copy is outvoted at the next edge and leaves no trace, and a
+copy held at a wrong value (``u_seq2.busy`` stuck at 1, say) is outvoted for
+ever while the top runs without that copy's protection.
 
 Set ``k`` compares its own copy of three groups with the vote of that group
 in every core cycle:
@@ -563,14 +567,12 @@ in which the strobe reaches the logs is therefore counted, and one in the
 cycle before is not. ``TOP_LOG`` shows each cycle one cycle after the
 partition logs would.
 
-The compare is registered because the votes settle late in the cycle on
-the released layout: a copy register drives the three voters of its bit
-across all three bands, and a vote drives its copies' next-state logic
-across its band. At the slow corner the votes of the released top settle
-about 3.7 ns after the clock, and the compares, their OR over a band and
-the saturating count behind it did not fit in the rest of the cycle
-(4.7 ns of setup missed in the ECO's first extracted layout, run record of
-release 1.1).
+The compare is registered because the votes settle late in the cycle. A
+copy register drives the three voters of its bit across all three bands,
+and a vote drives its copies' next-state logic across its band. At the slow
+corner the votes of release 1.0's top settle about 3.7 ns after the clock,
+which leaves too little of the cycle for the compares, their OR over a band
+and the saturating count behind it.
 
 The logs are read in ``TOP_LOG``. ``STATUS`` bit 11 is the OR of the three
 flags, formed from the flags with no register of its own, so that it reads
@@ -581,8 +583,8 @@ still at 1 in the cycles between the two clears and read 1 after every
 A single upset of a copy gives its set a count of 1. A copy held at a wrong
 value counts every cycle and saturates, so a count above a few cycles
 points to a stuck copy rather than an upset. A stuck ``busy`` shows only in
-the ``busy`` compare: its sequencer state still equals the vote, since every
-copy steps from the vote.
+the ``busy`` compare, because its sequencer state still equals the vote
+when every copy steps from the vote.
 
 Groups left out:
 
@@ -601,8 +603,8 @@ Groups left out:
   they read (``x0``, ``first_line``), are left out. A stuck copy there gives
   wrong load words or line buffer reads for set ``k``, which are outvoted
   for ever and logged nowhere. Covering them would need about 45 more
-  compares a set, in bands that are at their bound (see Floorplan). This
-  is a known limit of release 1.1.
+  compares a set and would change what ``TOP_LOG`` counts for an upset
+  there against releases 1.1 to 1.3. This is a known limit.
 * The injection strobes, the reset synchronizers and the logs themselves
   are left out. A stuck set reset holds its sequencer copy at 0, which the
   sequencer compare logs once the walk leaves state 0.
@@ -616,161 +618,141 @@ single upset of a copy. An upset of the count's top bits can show a count
 far above the number of disagreements. It never reaches the voted state or
 the results.
 
-Release 1.1 also extends ``INJ_TOP`` so that injection reaches every
-compared bit. Target 5 reaches sequencer state bits 128 to 142 (bit numbers
-0 to 14) and ``busy`` (bit number 15), which target 3 (bits 0 to 127) and
-target 4 (the 20 control bits) leave out. A hold option inverts the chosen
-bit in every cycle until the next ``INJ_TOP`` write, so that the testbench
-can hold a copy at a wrong value from the ports. Fields and timing are in
-"Convolution engine: interface", section Injection. ``ID`` reads
-0x5743_4E03 in release 1.1, against 0x5743_4E02 in release 1.0. Release
-1.2 keeps 0x5743_4E03: its changes lie inside the vote of ``IRQ_EN`` bit 5
-and the gate patch's decode, nothing seen at the ports differs from release
-1.1, and software has no reason to tell the two apart. Release 1.3 keeps it
-too: it changes the ECO's placement and routing only, and no RTL, gate or
-register. The hand-off manifest names the release of each view.
+Injection reaches every compared bit. ``INJ_TOP`` target 5 reaches
+sequencer state bits 128 to 142 (bit numbers 0 to 14) and ``busy`` (bit
+number 15), which target 3 (bits 0 to 127) and target 4 (the 20 control
+bits) leave out. The hold option lets the testbench hold any of them at a
+wrong value.
 
-The change is made as an ECO on the released top layout, so its logic is
-shaped by what can be added to it. Registers whose function changes keep
-their fan-in and get gates at their inputs: the read data and error
-response registers, ``irq``, the injection strobes of each set, and the
-sequencer state bits 128 to 142 and ``busy``. New registers are the three
-logs (11 each: flag, count, the registered compare and the delayed clear),
-a hold and a target 5 strobe for each set, and a copy of the ``IRQ_EN``
-bit 5 for each set, 42 in all. They are scan flops on
-``core_clk`` like every other register of the top, and the ECO splices
-them into the top's own chains (32 to 35) next to where they are placed,
-which lengthens those chains. The scan shift simulation runs again on the
-ECO's netlist with the new lengths.
+``ID`` reads 0x5743_4E03, against 0x5743_4E02 in release 1.0. Release 2.0
+keeps the value of releases 1.1 to 1.3, which carried the same logs as a
+change to release 1.0's layout. Its register map and everything seen at
+the ports equal theirs, so software has nothing to tell apart. The views
+differ, and the hand-off manifest names the release of each.
+
+The logs add 42 registers to the top: three logs of 11 (flag, count, the
+registered compare and the delayed clear), a hold and a target 5 strobe for
+each set, and a copy of ``IRQ_EN`` bit 5 for each set. They are scan flops
+on ``core_clk`` like every other register of the top, and the top's chains
+32 to 35 take them like any other. The chain lengths are those of the scan
+report.
 
 The three copies of ``IRQ_EN`` bit 5 follow the rule of the configuration
 copies. Each set has its own ``majority_voter`` of the three copies, and its
 copy reloads from that vote unless ``IRQ_EN`` is written. The read of
 ``IRQ_EN`` and the ``irq`` term take the vote of set 0, as the configuration
-fields do. In release 1.1 one vote served all three copies, so a transient
-on its output at a clock edge could load the same wrong value into every
-copy, which no later vote corrects. Release 1.2 gives each copy its vote in
-both the RTL patch and the gate patch. The register file's gate patch is
-synthesized alone, so its three voters are kept as modules there too, or
-synthesis would merge them into one gate and one multiplexer.
+fields do. A single vote for all three copies would let a transient on its
+output at a clock edge load the same wrong value into every copy, which no
+later vote corrects. Synthesis keeps these voters as modules like every
+other voter, and keeps ``vote_log`` and ``vote_compare`` as modules too, so
+that the floorplan finds each part of a log by its hierarchy.
 
 Placement of the logs
 ---------------------
 
-Each log compares 164 bits of its set with their votes, and the copies and
-votes of the sequencer state lie across the whole band, about 600 to 840 um
-wide. Before the first ECO run we measured each band as the floorplan
-measures it, the synthesized area of its set over its area (``make
-VARIANT=eco1 eco1_room``):
+Each log compares 164 bits of its set with their votes. The copies and
+votes of the sequencer state lie across the whole band, 638 to 876 um wide.
+Each log is split by its hierarchy into three parts, and each part is
+placed where its inputs lie:
 
 .. list-table::
    :header-rows: 1
 
-   * - band
-     - released
-     - with the whole log and the set's patch
-     - room to half full
-   * - 0
-     - 48.2%
-     - 50.8%
-     - 2,997 um2
-   * - 1
+   * - part
+     - cells
+     - region
+     - place
+   * - sequencer compares
+     - ``u_vote_log<k>/u_state/*``
+     - ``set<k>``, the set's band
+     - by global placement, at the copies and votes that they read
+   * - result FIFO control compares
+     - ``u_vote_log<k>/u_control/*``
+     - ``result<k>``, result copy ``k``'s box
+     - beside the control copy and its vote
+   * - registers, count, ``busy`` compare and the OR that joins the groups
+     - the rest of ``u_vote_log<k>/*``
+     - ``log<k>``, a box of its own
+     - in the common column at the band's east edge, level with the band's
+       middle
+
+The sequencer compares belong in the band. Every copy net there already
+reaches the voters of its bit, so a compare at the vote adds only short
+stubs to the nets that it reads. A compare outside the band would lengthen
+those nets by up to 500 um, and the OR would run out of the band and back.
+Release 1.1's trials with part of the compares in the common column missed
+setup by 4.7 to 5.8 ns at the slow corner (release notes, Release 1.1).
+
+The log box is 16 rows (60.48 um) tall and as wide as its part of the log
+needs at 50% utilization, with the registers counted as the padded scan
+flops that replace them, as for the result copies' boxes. The log is no
+part of the voted state, but its box keeps its cells with their set. It
+abuts its band's east edge and lies within the band's rows, and the strips
+between the bands are 22.68 um, so no cell of one set lies within 20 um of
+another set's band.
+
+The room comes from the common column. The sequencer compares take about
+3,300 um2 of each band, and with a column of 240 um the bands would stand
+at 50.3 to 50.6% by the floorplan measure, past the half full that their
+detailed routing needs. A taller spine cannot give the room: one more
+height step of 15.12 um would take the die to 2292.96 x 2283.12 um,
+5,235,103 um2, over the locked area of 5,200,434 um2. The column is
+therefore 206 um wide (x 1302.24 to 1508.48 um) where it was 240 um, and
+each band gains 34 um. It still holds the read registers' fan-out to the
+three decoders, the drain path, the result copies' boxes and the log boxes.
+
+The floorplan report of the top at commit b8a1929 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - cells
+     - area (um2)
+     - utilization
+   * - set 0 band
+     - 426.72 to 1302.24
+     - 1296.54 to 1496.88
+     - 5,630
+     - 84,768.8
      - 48.3%
-     - 50.9%
-     - 2,868 um2
-   * - 2
+   * - set 1 band
+     - 426.72 to 1302.24
+     - 1073.52 to 1273.86
+     - 5,643
+     - 84,854.0
      - 48.4%
-     - 51.0%
-     - 2,633 um2
+   * - set 2 band
+     - 663.84 to 1302.24
+     - 771.12 to 1050.84
+     - 5,736
+     - 85,530.8
+     - 47.9%
+   * - log 0
+     - 1302.24 to 1337.28
+     - 1368.36 to 1428.84
+     - 44
+     - 851.0
+     - 40.2%
+   * - log 1
+     - 1302.24 to 1337.28
+     - 1145.34 to 1205.82
+     - 44
+     - 851.0
+     - 40.2%
+   * - log 2
+     - 1302.24 to 1337.28
+     - 880.74 to 941.22
+     - 44
+     - 851.0
+     - 40.2%
 
-A log is about 3,700 um2: 2,600 um2 of sequencer compares (164 XNOR gates
-and the OR behind them), 330 um2 of result FIFO compares and 760 um2 of
-registers and count. The set's register file patch adds about 700 um2.
-
-We tried three places for the compares, judged at global route and on the
-extracted layout:
-
-* All sequencer compares in the common column east of the band, level
-  with it (x 1268 to 1422 um). About 290 copy and vote nets of each set
-  then crossed the band's east edge, where global route had 2 to 4 free
-  tracks a gcell. It left 35,000 tracks of overflow, up to 423% at that
-  edge, and detailed routing stopped at 136,000 violations.
-* The compares in the band up to half full, and the rest, the easternmost
-  subtrees of the OR, in the column. The route closed, but a compare in the
-  column lengthened the released copy and vote nets that it read by up to
-  500 um, and the OR ran from the band to the column and back: setup missed
-  by 4.7 ns at the slow corner.
-* Every sequencer compare in the band, at the vote that it reads. The copy
-  net already reaches the voter of its bit, so a compare adds only stubs to
-  the released nets. The bits are handed to the compares in the order of
-  the OR's tree, taken along the band in 50 um columns, which is allowed
-  because the log reads the compares only through their OR. The gates
-  under one OR gate then read bits that lie together.
-
-We take the third. Legalizing in the dense bands moves some compares off
-their vote, and each must stay within 100 um of it, the distance beyond
-which the ECO puts the new loads of a released net behind a buffer beside
-its driver. The log's registers, its count and the OR gates that join the
-sequencer and result compares stand in the common column east of the band,
-level with it. The column is no region of its own, so the ECO starts its
-cells 12 um inside it, and legalizing may leave one up to 10 um past its
-edge. The result compares stand in the copy's own box (48.4 to 49.5% with
-them). The log is no part of the voted state, so its
-registers need no set region. The column keeps each log beside its own set,
-and the strips between the bands keep it 22.68 um from the other sets'
-logic.
-
-The bands then end at 50.2, 50.3 and 50.4% by the floorplan measure, past
-the half full that the floorplan keeps for routing the whole band. The ECO
-routes only the new and tapped nets around the released wires, and its
-route closes with no violation, so we accept the bands past the bound for
-release 1.1. A later floorplan with the logs in it would size the bands
-again.
-
-Routing the change
-------------------
-
-From release 1.2 the ECO runs in five stages, each with its own database
-(``make LEVEL=conv_engine VARIANT=eco1`` with the targets ``eco1_patch``,
-``eco1_place``, ``eco1_route``, ``eco1_timing`` and ``eco1``): the netlist
-patch, its placement, the first route, the timing rounds and the finish
-(antennas, trunks, fill and views). The placement stage times the new nets
-on a global route before its repairs.
-
-Release 1.2 first routed the change with every released wire held: each
-held net made special for the route, so that no router moves it, a tapped
-net keeping its wire while the router adds the branch, and held nets
-released by name only where a new pin or a violation needs them. That
-method is still in the stage (``held_routes``). It did not serve:
-
-* Release 1.1's own placement, routed globally with held wires, left 396
-  tracks of overflow, and the released nets that the ECO taps, routed again
-  alone on the released top with nothing added, left 48. Held wires cannot
-  bring these bands to a global route without overflow.
-* Routed on past that overflow, the detailed router released 4,000 to
-  5,400 held nets near its violations and moved nearly every one, so the
-  nets rerouted came out near release 1.1's. It laid them without global
-  guides, round the congestion, and a released path missed setup by
-  1.57 ns, which no repair of new cells could mend.
-
-The release therefore routes with every wire free, as release 1.1 did: the
-nets whose pins changed lose their wires, the global route updates them and
-the nets round its congestion, and the detailed router may move any wire.
-No route restarts from another seed. The measurements and the attempts are
-in the run record of release 1.2's ECO.
-
-Each detailed route is bounded by its iterations (64, the router's own
-bound) and not by time, so that the layout repeats exactly at the pinned
-thread count on any machine. A route that leaves a violation stops the
-stage.
-
-A new leaf buffer joins a trunk net, which must stay on Metal4 and Metal5
-beyond pin access. Each one is turned to its row's orientation or its
-mirror about the y axis, whichever puts its input nearer the trunk's
-wire, and keeps that place and orientation through the later
-legalizations. In release 1.2 a buffer with its input on the side away
-from the trunk was reached by a Metal3 jog under a supply strap, 1.64 um of
-it beyond pin access.
+The log boxes read 40.2% by the floorplan measure, which counts the
+synthesized flops without their padding. The floorplan is accepted only
+where the top's global route ends with zero overflow before detailed
+routing starts, and the run record gives that figure.
 
 Clocks, resets and crossings
 ============================
@@ -964,6 +946,11 @@ lanes) ended with the sizing rule of Revision 2 of the plan and the two
 pending rows that the reset and upset changes close. The outlines below are
 derived from the frozen netlists and fixed in the flow's settings.
 
+Release 2.0 freezes the top's RTL again at commit d2fb5a5, which adds the
+disagreement logs of the top. The partition's RTL stays that of 5e6dbd6.
+Both outlines stand, because the top's area is locked and the logs fit in
+it (Placement of the logs).
+
 Partition: the netlist holds 219,009 um2 of standard cells and three SRAMs
 of 239,160 um2, 458,169 um2 in all. At 52% that asks for 881,094 um2 of
 core. The outline search takes heights in steps of 15.12 um and widths of
@@ -986,8 +973,11 @@ and stays under 30 um. Two partition heights and a spine of 725.76 um
 
 The first plan's spine of 635.04 um held the set bands at 48 to 49% with
 the wider four-lane partitions. With the die about 100 um narrower the same
-spine put them at 55%, so it takes six more steps, and the bands are at 48.2
-to 48.4%. The east partitions' pin clusters now reach 29 um under the weight
+spine put them at 55%, so it takes six more steps, and the bands were at
+48.2 to 48.4% before the logs. Release 2.0 keeps this spine, since one more
+step would pass the locked die area. The logs' room comes from the common
+column, now 206 um wide, and the bands stand at 47.9 to 48.4% with them
+(Placement of the logs). The east partitions' pin clusters now reach 29 um under the weight
 data macros, whose corners at the spine edges overflowed in global route.
 The macros stand eight rows (30.24 um) in from the spine edges, and global
 route passes with no gcell edge short of tracks.
@@ -1022,8 +1012,12 @@ Top
   buffer, because at the east end it would lie under an east partition's pin
   cluster or close the way from the read registers to the decoders. The
   centre holds the register port, the configuration, the three sequencers,
-  the broadcast registers and the tile loader, in three set regions with
-  20 um strips between them.
+  the broadcast registers and the tile loader, in three set bands with
+  strips of 22.68 um between them.
+* A common column, 206 um wide, lies between the bands and the weight
+  store. It holds the read registers' fan-out to the three decoders, the
+  drain path, the result FIFO's three control boxes beside the result pins,
+  and a box for each set's log at its band's east edge.
 * The clock pin is on the west edge at the spine, with the root delay
   beside it in the common region. The trunk runs along the spine to the
   centre, where short branches reach the four partition clock pins.
@@ -1099,6 +1093,13 @@ against a clock that carries the neighbours' latency: 5.1 ns at the slow
 corner, and at the fast corner 5.1 ns times the block's own tree ratio
 (mean arrival fast over slow). The 5% derates stay on the block's whole
 tree there, since none of it is shared with the neighbours.
+
+The neighbours may have been balanced to release 1.0's tree, whose ratio of
+0.434 puts their fast latency at 2.213 ns, and the worst ``res_*`` hold of
+release 1.0 there was +0.043 ns. A new tree whose ratio is 2% lower would
+pass against its own figure and miss against neighbours built to
+2.213 ns. The fast corner is therefore timed at both latencies, the one
+from the tree's own ratio and 2.213 ns, and the ports must meet both.
 
 In ``shift`` mode one tester clock drives all three clock ports, so the
 ``cam_pclk`` and ``hclk`` trees are delayed at their roots to the core
