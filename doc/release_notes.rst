@@ -2,26 +2,188 @@
 Release notes
 =============
 
-Release 1.0 is the signed-off block, with four partitions (``conv_partition``)
-and the top (``conv_engine``), built from the frozen RTL. Releases 1.1 to
-1.3 keep the released RTL and layouts and add their change as patches under
-``eco/`` and an ECO on the released top database (``conv_engine_eco1``), so
-make still rebuilds release 1.0 from the same files. Only SIGNOFF PASS of
-the sign-off command counts as signed off.
+Release 2.0 is the block at the head of the repository: the partition of
+release 1.0 and a top implemented anew from RTL that holds the disagreement
+logs of the top's voted state. Release 1.0 is the signed-off block.
+Releases 1.1 to 1.3 carried the logs as an ECO on release 1.0's routed top
+and are built from their own commits (Building earlier releases). Only
+SIGNOFF PASS of the sign-off command counts as signed off.
 
 Whole runs are named by their folder under ``build/signoff/``.
+
+Release 2.0
+===========
+
+Release 2.0 freezes the top's RTL again with the disagreement logs in it
+and builds the top through the project's normal flow, from synthesis to
+GDS. The partition's RTL, constraints and layout are those of release 1.0.
+
+Why a new RTL freeze
+--------------------
+
+Releases 1.1 to 1.3 kept release 1.0's top in place and added the logs as
+an ECO with two goals of its own, at most 1,103 cells added and at most
+3,350 nets rerouted. Three attempts of different kinds missed both (run
+record of release 1.3's ECO, Goals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - release 1.1 (4929592)
+     - release 1.2 (03d644d)
+     - release 1.3 (9485527)
+   * - cells added, at most 1,103
+     - 1,205
+     - 1,147
+     - 1,187
+   * - nets rerouted, at most 3,350
+     - 10,837
+     - 10,575
+     - 10,541
+
+Release 1.3's top was therefore never signed off, and its ECO rerouted
+about a third of the top's nets anyway, so the chip had to take every view
+of the top and time and extract it again in any case. An ECO that can
+neither meet its goals nor spare the chip that work gains nothing over a
+new top, which the normal flow can sign off.
+
+Against release 1.3
+-------------------
+
+* The function is the same. The register map, ``ID`` (0x5743_4E03) and
+  everything seen at the ports equal release 1.3's ("Convolution engine:
+  interface").
+* The logs are ordinary RTL: ``rtl/vote_log.sv`` and ``rtl/vote_compare.sv``
+  are new, and ``conv_engine.sv``, ``layer_seq.sv``, ``reg_file.sv`` and
+  ``result_stream.sv`` take the changes that the ECO's patches made
+  (commit d2fb5a5). The model and the testbench hold the ECO's bench
+  changes as ordinary source.
+* Synthesis keeps ``vote_log`` and ``vote_compare`` as modules, like the
+  voters, and the floorplan places each part of a log by its hierarchy: the
+  sequencer compares in the set's band, the result FIFO control compares in
+  the result copy's box, and the rest in a log box of its own. The common
+  column is 206 um wide instead of 240 um, which keeps the bands at 47.9
+  to 48.4% with the logs (design specification, Placement of the logs).
+* The top is synthesized, placed, clocked and routed anew. Its netlist,
+  clock tree, parasitics and GDS are new, and its scan chains 32 to 35 hold
+  the logs' 42 registers where the stitching puts them.
+* The ECO variant is removed from the head, with its stages, patches,
+  settings, sign-off configuration and make targets. Its files stand at
+  release 1.3's commit (Files of the ECO).
+
+Against release 1.0
+-------------------
+
+* The register map gains ``TOP_LOG`` (0x028), ``STATUS`` bit 11, ``IRQ_EN``
+  bit 5, ``INJ_TOP`` target 5 and the hold option, and ``ID`` reads
+  0x5743_4E03 instead of 0x5743_4E02.
+* Every view of the top changes. The outline, the partitions' places and
+  the port budgets stay, and the partition's views are release 1.0's.
+* What the chip must take again is in the integration notes (Taking
+  release 2.0).
+
+Fixes from the review
+---------------------
+
+The review of release 2.0 (design review, Review of release 2.0) adds these
+to the flow and its checks:
+
+* The GDS is written with fixed header dates, and the fresh-clone run
+  compares the GDS files directly.
+* The partition is shown to be release 1.0's by its DEF and netlist byte
+  for byte and its GDS with the header dates set aside (``make
+  partition_unchanged``).
+* The hand-off manifest check holds the release name as well as the
+  verdicts.
+* The top's global route must end with zero overflow before detailed
+  routing starts.
+* The result stream is timed at the fast corner against both the new
+  tree's neighbour latency and release 1.0's 2.213 ns.
+* The set check finds the three copies of ``IRQ_EN`` bit 5 in release 2.0's
+  netlist and layout, and its bad input runs among the top's.
+
+Files of the ECO
+----------------
+
+These files and targets are removed from the head in release 2.0. Each
+stands at release 1.3's commit 38ffaaa, and the sections of releases 1.1
+to 1.3 below and the run records under ``runs/`` name them as they were:
+
+* the variant ``conv_engine_eco1``: ``designs/conv_engine_eco1.json``,
+  ``flow/settings/conv_engine_eco1.tcl`` and
+  ``signoff/conv_engine_eco1.toml``;
+* its stages ``flow/eco1_common.tcl``, ``flow/eco1_parts.tcl``,
+  ``flow/eco1_room.tcl``, ``flow/eco1_patch.tcl``, ``flow/eco1_place.tcl``,
+  ``flow/eco1_route.tcl``, ``flow/eco1_timing.tcl`` and
+  ``flow/eco1_finish.tcl``;
+* its patches under ``eco/`` and their make include ``eco.mk``;
+* the make targets ``eco1``, ``eco1_patch``, ``eco1_place``, ``eco1_route``,
+  ``eco1_timing``, ``eco1_room``, ``eco1_sources``, ``eco1_bench`` and
+  ``checks_eco1``, the option ``VARIANT=eco1``, the hand-off option
+  ``HANDOFF_TOP_VARIANT``, and the variant's bad inputs
+  ``check_floorplan_variant_bad`` and ``scan_shift_variant_bad``.
+
+The normal flow's own ECO stage (``flow/eco.tcl``) is part of every layout
+and stays.
+
+Building earlier releases
+=========================
+
+Each release is built from its own commit in a fresh clone with an empty
+build folder, with the tools that ``tools/README.rst`` of that commit
+names. ``make signoff`` builds every level from the checkout to GDS and
+runs the whole sign-off and the project's own checks, and ``make handoff``
+then writes the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - command
+     - what it gives
+   * - 1.3
+     - 38ffaaa
+     - ``git checkout 38ffaaa && make signoff && make handoff``
+     - release 1.0's partition and top and the ECO layout of release 1.3,
+       as on the fresh clone of release 1.3. Its hand-off ran at f6efc70,
+       which changes records and documents only.
+   * - 1.2
+     - 03d644d
+     - ``git checkout 03d644d && make signoff``
+     - the ECO layout of release 1.2. This command was never run on a
+       fresh clone, and no hand-off of release 1.2 was made.
+   * - 1.1
+     - e02d5a7
+     - ``git checkout e02d5a7 && make signoff && make handoff``
+     - release 1.1 as signed on a fresh clone of e02d5a7 and handed off
+       on the same clone
+   * - 1.0
+     - 7dcc2b8
+     - ``git checkout 7dcc2b8 && make signoff && make handoff``
+     - the signed-off block
 
 Release 1.3
 ===========
 
 Release 1.3 keeps release 1.2's RTL, gate patch, register map and ``ID``
-(0x5743_4E03), and mends its ECO layout (``runs/2026-12-27-eco3.rst``):
+(0x5743_4E03), since it changes the ECO's placement and routing only, and
+mends its ECO layout (``runs/2026-12-27-eco3.rst``). Its files stand at
+38ffaaa (Files of the ECO).
 
-* Each new clock leaf buffer is turned so that its input faces its trunk,
-  and the trunk measurement gives 0 um on the ECO layout, against 1.64 um
-  in one net in release 1.2.
-* The ECO's free routes are bounded by the router's iterations, not by
-  wall time, and the ECO layout repeats byte for byte.
+* Each new clock leaf buffer joins a trunk net, which must stay on Metal4
+  and Metal5 beyond pin access. It is turned to its row's orientation or
+  its mirror about the y axis, whichever puts its input nearer the trunk's
+  wire, and keeps that place and orientation through the later
+  legalizations. In release 1.2 a buffer with its input on the side away
+  from the trunk was reached by a Metal3 jog under a supply strap, 1.64 um
+  of it beyond pin access. The trunk measurement now gives 0 um on the ECO
+  layout.
+* Each detailed route of the ECO is bounded by its iterations (64, the
+  router's own bound) and not by wall time, so that the layout repeats
+  exactly at the pinned thread count on any machine. A route that leaves a
+  violation stops the stage, and the ECO layout repeats byte for byte.
 * The release's whole run follows the partition's own run, and its DRC
   item passes. The markers of release 1.2's run lay in the kit's SRAMs
   inside the partitions, which a top reads whole without the partition's
@@ -108,8 +270,8 @@ the top). The top's own logic synthesizes to 23,379 cells.
 * ``test=inject_top`` checks the ``TOP_LOG`` latency at the ports
   (``runs/2026-12-26-eco2-bench.rst``).
 * The attempts to hold the released wires, and the reason the release
-  routes with every wire free, are in the specification (Routing the
-  change) and ``runs/2026-12-26-eco2.rst``.
+  routes with every wire free, are in Routing the change below and
+  ``runs/2026-12-26-eco2.rst``.
 
 The ECO layout meets timing and every electrical, clock and layout check
 that its whole sign-off run made. It misses both of its own goals again
@@ -210,6 +372,47 @@ partitions (1,536 each), which sign-off reads whole when no run of the
 partition's own stands beside the top's. Release 1.3's whole run, made after
 the partition's, passed DRC (``runs/2026-12-27-eco3.rst``, Sign-off).
 
+Routing the change
+------------------
+
+From release 1.2 the ECO ran in five stages, each with its own database
+(``make LEVEL=conv_engine VARIANT=eco1`` with the targets ``eco1_patch``,
+``eco1_place``, ``eco1_route``, ``eco1_timing`` and ``eco1``, scripts
+``flow/eco1_*.tcl`` at 03d644d): the netlist patch, its placement, the
+first route, the timing rounds and the finish (antennas, trunks, fill and
+views). The placement stage timed the new nets on a global route before its
+repairs.
+
+Release 1.2 first routed the change with every released wire held. Each
+held net was made special for the route, so that no router moved it, a
+tapped net kept its wire while the router added the branch, and held nets
+were released by name only where a new pin or a violation needed them. It
+did not serve:
+
+* Release 1.1's own placement, routed globally with held wires, left 396
+  tracks of overflow, and the released nets that the ECO taps, routed again
+  alone on the released top with nothing added, left 48. Held wires could
+  not bring these bands to a global route without overflow.
+* Routed on past that overflow, the detailed router released 4,000 to
+  5,400 held nets near its violations and moved nearly every one, so the
+  nets rerouted came out near release 1.1's. It laid them without global
+  guides, round the congestion, and a released path missed setup by
+  1.57 ns, which no repair of new cells could mend.
+
+The release therefore routed with every wire free, as release 1.1 did. The
+nets whose pins changed lost their wires, the global route updated them and
+the nets round its congestion, and the detailed router could move any wire.
+No route restarted from another seed. The attempts are in
+``runs/2026-12-26-eco2.rst``.
+
+Each copy of ``IRQ_EN`` bit 5 reloads from a vote of its own in both the
+RTL patch and the gate patch. The gate patch of the register file was
+synthesized alone, so its three voters were kept as modules there too, or
+synthesis would have merged them into one gate and one multiplexer.
+Release 1.2 kept ``ID`` at 0x5743_4E03, because its changes lie inside the
+vote of ``IRQ_EN`` bit 5 and the gate patch's decode, and nothing seen at
+the ports differs from release 1.1.
+
 Release 1.1
 ===========
 
@@ -225,8 +428,8 @@ vote.
 * ``INJ_TOP`` target 5 and a hold option reach every compared bit.
 * ``ID`` reads 0x5743_4E03.
 
-The design is in the specification (Disagreement log of the top, Placement
-of the logs) and the interface.
+The function is in the specification (Disagreement log of the top) and the
+interface, and the ECO's placement of the logs is below.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +519,104 @@ claim differs from ``signoff/pending`` and ``runs/signoff.csv``.
 ``runs/2026-12-26-eco1.rst`` has the ECO, its attempts and its runs, and
 ``runs/2026-12-26-handoff.rst`` gives what changed in the views against
 release 1.0.
+
+The ECO and the placement of the logs
+-------------------------------------
+
+Release 1.1 made the change as an ECO on the released top database
+(``make LEVEL=conv_engine VARIANT=eco1 eco1``, one stage in
+``flow/eco1.tcl`` at e02d5a7), so its logic was shaped by what could be
+added to that layout. Registers whose function changed kept their fan-in
+and got gates at their inputs: the read data and error response registers,
+``irq``, the injection strobes of each set, and the sequencer state bits
+128 to 142 and ``busy``. The 42 new registers were spliced into the top's
+chains 33 to 35 next to where they were placed.
+
+Before the first ECO run each band was measured as the floorplan measures
+it, the synthesized area of its set over its area (``make VARIANT=eco1
+eco1_room`` at e02d5a7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - release 1.0
+     - with the whole log and the set's patch
+     - room to half full
+   * - 0
+     - 48.2%
+     - 50.8%
+     - 2,997 um2
+   * - 1
+     - 48.3%
+     - 50.9%
+     - 2,868 um2
+   * - 2
+     - 48.4%
+     - 51.0%
+     - 2,633 um2
+
+A log was about 3,700 um2: 2,600 um2 of sequencer compares (164 XNOR gates
+and the OR behind them), 330 um2 of result FIFO compares and 760 um2 of
+registers and count. The set's register file patch added about 700 um2.
+
+The places tried for the compares, from the run record of release 1.1's
+ECO (Placement and timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - compares
+     - global route
+     - detailed route
+     - worst setup, slow (ns)
+   * - every sequencer compare in the common column beside its band
+     - 35,237 tracks over, up to 423% at the band's east edge
+     - 136,079 violations, router rested
+     - not extracted
+   * - in the band up to half full, the rest in the column
+     - 3,468 over, 160% at most
+     - 3 violations
+     - -5.768
+   * - at their votes, bits in the OR tree's order, the rest of the band's
+       share in the column
+     - 3,443 over, 132% at most
+     - 847 violations with seed 0, 0 with seed 7
+     - -4.736
+   * - every compare in its band at its vote, compare registered
+     - 3,799 over, 132% at most
+     - 0 violations
+     - -2.069
+   * - the same, far loads behind buffers, repairs on the extracted layout
+     - as above
+     - 0 violations
+     - +0.092
+
+About 290 copy and vote nets of each set crossed the band's east edge
+where every compare stood in the column, with 2 to 4 free tracks a gcell. A
+compare in the column lengthened the released copy and vote nets that it
+read by up to 500 um, and the OR ran from the band to the column and back.
+The release took every sequencer compare in the band, at the vote that it
+reads, with the bits handed to the compares in the order of the OR's tree
+along the band in 50 um columns. Each compare had to stay within 100 um of
+its vote, the distance beyond which the ECO put the new loads of a released
+net behind a buffer beside its driver. The log's registers, count and the
+OR gates that join the groups stood in the common column east of the band,
+level with it. The column was no region of its own, so the ECO started
+those cells 12 um inside it, and legalizing could leave one up to 10 um
+past its edge. The result compares stood in the copy's own box (48.4 to
+49.5% with them).
+
+The bands ended at 50.2, 50.3 and 50.4% by the floorplan measure, past the
+half full that the floorplan keeps for routing the whole band. The ECO
+routed only the new and tapped nets around the released wires and closed
+with no violation, so release 1.1 accepted the bands past the bound.
+Release 2.0 sizes the bands again with the logs in them.
+
+Each set's copy of ``IRQ_EN`` bit 5 reloaded from a single vote of the three
+copies in release 1.1, so a transient on that vote at a clock edge could
+load the same wrong value into every copy. Release 1.2 gave each copy a
+vote of its own.
 
 Release 1.0
 ===========
@@ -465,3 +766,7 @@ fixes are derived in the design specification (Outlines):
 
 * the partition 1133.76 x 771.12 um (core 1133.76 x 763.56 um, 52.93%)
 * the top 2292.96 x 2268.00 um (core = die)
+
+Release 2.0 freezes the top's RTL again at commit d2fb5a5, with the
+disagreement logs of the top. The partition's RTL stays that of 5e6dbd6,
+and both outlines stand.
