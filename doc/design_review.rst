@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and four times later. Each row is a fault that
+requirements and the plan, and again for each later change. Each row is a fault that
 was shown with a concrete case, what it would have cost, and what now covers
 it. Bench runs are named by their plusargs (``test=inject``); runs of the
 flow are under ``runs/``.
@@ -414,7 +414,9 @@ specification and the change (E6 to E11).
      - They join the top's own chains next to where they are placed, and
        the scan shift simulation runs on the ECO netlist with the new
        lengths.
-     - ``make VARIANT=eco1 checks`` (scan shift) on the ECO layout.
+     - The scan shift simulation on the ECO layout (release notes,
+       Release 1.1). In release 2.0 the top's chains take the registers
+       at stitching, and the same simulation covers them.
    * - E8
      - The interface's table of meeting requests still said that a target 4
        upset logs nothing, and gave no outcome for a top disagreement in
@@ -566,9 +568,9 @@ sections.
      - covered by
    * - R1
      - The ECO layout keeps 1.64 um of Metal1 to Metal3 wire more than
-       5 um from a pin in the trunk net ``clknet_10_26__f_core_clk``. The
-       new leaf buffer ``eco1_clock_leaf_5`` had its input on the side away
-       from the trunk, and the router reached it by a 3.5 um Metal3 jog
+       5 um from a pin in the trunk net ``clknet_10_26__f_core_clk``. One
+       of the ECO's new leaf buffers had its input on the side away from
+       the trunk, and the router reached it by a 3.5 um Metal3 jog
        under the VSS Metal4 strap beside the cell. The specification allows
        no trunk wire there beyond pin access, so the row could not stand as
        an open item.
@@ -627,3 +629,99 @@ sections.
        release table, then the open items and the build. The release
        sections move to the release notes.
      - ``make docs``, and the README's length (under 150 lines).
+
+Review of release 2.0
+=====================
+
+Release 2.0 folds the logs into the RTL and implements the top anew, and
+its plan was read for failing cases before the new top was built. S1 to S3
+are faults of release 1.3's runs that the new release must not carry over,
+and G1 to G5 are faults of the plan itself. Each row names the check or
+make target that covers it, and the run records give its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Each GDS differed from run to run in its header dates, so two builds
+       of one commit never gave the same file. Release 1.3's fresh-clone
+       comparison zeroed the dates with a script that was not kept, so its
+       claim for the GDS files cannot be checked again.
+     - medium
+     - The GDS is written with fixed dates, and the fresh-clone run
+       compares the GDS files directly.
+     - The fresh-clone ``make signoff`` of release 2.0.
+   * - S2
+     - The hand-off manifest check held each level's verdict to the
+       records but not the release name, so a manifest that names another
+       release passed, while the top's views differ from release to
+       release.
+     - medium
+     - The check holds the release name as well.
+     - ``make handoff_manifest_bad``, with a bad input that names another
+       release.
+   * - S3
+     - Every ECO route of releases 1.1 to 1.3 started detailed routing with
+       global overflow (2,886 tracks in release 1.3's first route).
+     - high
+     - The new top's global route must end with zero overflow before
+       detailed routing starts.
+     - The top's global route report, and its figure in the run record of
+       release 2.0.
+   * - G1
+     - Release 1.0's GDS carries its build dates, so a partition GDS
+       written with fixed dates (S1) can never equal it byte for byte, and
+       an unchanged partition would fail a byte-for-byte check.
+     - high
+     - The partition is compared with release 1.0's by its DEF and netlist
+       byte for byte, and by its GDS with the header dates set aside.
+     - ``make partition_unchanged``, with ``scripts/gds_compare.py`` for
+       the GDS.
+   * - G2
+     - The result stream's hold check takes the neighbours' fast latency
+       from the block's own tree ratio (0.434 in release 1.0, so
+       2.213 ns), and the worst fast hold was +0.043 ns. A new tree whose
+       ratio falls by 2% passes its own check but fails against neighbours
+       built to 2.213 ns.
+     - high
+     - The ports are timed at the fast corner against both latencies
+       (design specification, Budgets), and the chip confirms the
+       neighbours' latency.
+     - ``make result_stream_timing`` at both latencies, and the
+       integration notes (Taking release 2.0).
+   * - G3
+     - No bench case reaches a copy of ``IRQ_EN`` bit 5. The set check's
+       part for those copies ran only where the log instances had their
+       ECO names, and its bad input only among the variant's targets, so a
+       merge of the three voters would pass everything.
+     - high
+     - The set check finds the copies by release 2.0's names and fails
+       where it finds fewer than three. Its bad input runs among the
+       top's.
+     - ``make check_sets_synth`` and ``check_sets_routed`` on release
+       2.0's netlist and layout, and ``make check_sets_enable_bad``.
+   * - G4
+     - The ECO's bands stood at 50.2 to 51.0% with the log, over the half
+       full that detailed routing needs. One more height step of the spine
+       would take the die to 5,235,103 um2, over its locked area of
+       5,200,434 um2.
+     - medium
+     - The common column narrows from 240 to 206 um, and the bands stand
+       at 47.9 to 48.4% with the logs (design specification, Placement of
+       the logs).
+     - The floorplan report's band figures, zero global overflow (S3) and
+       the die area goal of the top's sign-off.
+   * - G5
+     - Removing the variant leaves run records that name its files, and
+       the records must stay.
+     - medium
+     - Only ``runs/`` and the release notes name removed files, each with
+       the commit where it stands (release 1.3: 38ffaaa).
+     - The release notes (Files of the ECO), and a search of the other
+       documents for the removed names.
