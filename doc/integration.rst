@@ -82,9 +82,11 @@ Clocks and resets
 * ``res_*`` and ``res_ready`` are timed against the neighbours' clock with
   the 5% derates on the block's whole tree. At the fast corner the
   neighbours' latency is taken as 5.1 ns times the ratio of the block's own
-  mean core arrival, fast over slow (about 0.43). This is an assumption of
-  the hand-off, which holds only where the neighbours' tree scales between
-  the corners as the block's does, and the chip team must confirm it.
+  mean core arrival, fast over slow, and also as 2.213 ns, which release
+  1.0's ratio of 0.434 gave. The ports must meet both, so that neighbours
+  balanced to release 1.0's tree still hold. This is an assumption of the
+  hand-off, and the chip team must confirm the neighbours' fast latency
+  against both figures.
 * The timing views carry that insertion delay at their own corner as the
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of pin
   ``core_clk``: the earliest and the latest arrival over every core register
@@ -128,8 +130,9 @@ Scan
 
 * 36 chains: ``scan_in[35:0]`` on the west edge and ``scan_out[35:0]`` on
   the east edge. Partition ``p`` holds chains ``8p`` to ``8p+7`` of 167 flops
-  each, and the top holds chains 32 to 35 of 1,011 flops each, so a shift
-  takes 1,011 scan clock cycles.
+  each, and the top holds chains 32 to 35. A shift takes as many scan clock
+  cycles as the longest chain. The top's chain lengths change from release
+  to release (Taking release 2.0).
 * In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and all three
   clock ports carry the scan clock, at most 25 MHz. ``test_mode`` also makes
   every reset synchronizer pass its raw reset port, so the resets are
@@ -172,12 +175,10 @@ Port timing
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 1.3 from the routed databases
-under ``build/handoff``. The top's views come from its ECO layout (variant
-``eco1``) and the partition's from the layout that release 1.0 released and
-releases 1.1 to 1.3 keep. None of them is committed.
-
-Only the partition's views are signed off:
+``make handoff`` builds the views of release 2.0 from the routed databases
+under ``build/handoff``. The top's views come from its new layout, and the
+partition's from the layout that release 1.0 released and release 2.0
+keeps. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -185,33 +186,22 @@ Only the partition's views are signed off:
    * - level
      - layout
      - sign-off configuration
-     - verdict of its last whole run
    * - ``conv_engine``
-     - release 1.3's ECO layout
-     - ``conv_engine_eco1``
-     - SIGNOFF OPEN, not signed off
+     - release 2.0's top, built from its RTL through the normal flow
+     - ``conv_engine``
    * - ``conv_partition``
      - release 1.0's layout
      - ``conv_partition``
-     - SIGNOFF PASS, signed off
-
-The top's run is open on two of its own goals, the cells added and the nets
-rerouted by the ECO. Every timing, layout and rule check of that run passed,
-DRC and LVS included, but the top's views must not be taken as signed off.
-Release 1.0's top gave SIGNOFF PASS, and its views are built instead with
-this command:
-
-.. code-block:: text
-
-   make handoff HANDOFF_TOP_VARIANT= HANDOFF_RELEASE=1.0
 
 The manifest (``MANIFEST.rst``) names the release, each level's sign-off
-configuration and its verdict, then the commit, the databases and a
-checksum of every file. The verdicts are set in the Makefile beside the
-release. ``make handoff`` fails where the pending list, the sign-off record
+configuration and the verdict of its last whole run, then the commit, the
+databases and a checksum of every file. ``make handoff`` fails where the
+manifest names another release, where the pending list, the sign-off record
 or a whole run of that configuration under ``build/signoff`` does not hold
 the verdict that the manifest claims, or where the manifest calls a level
-signed off without SIGNOFF PASS.
+signed off without SIGNOFF PASS. The views of an earlier release are built
+from its own commit (release notes, Building earlier releases). Release
+1.0's top gave SIGNOFF PASS, and release 1.3's top was not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -243,32 +233,79 @@ signed off without SIGNOFF PASS.
    * - ``reports/``
      - the checks of the views and the rule measurements
 
-The ECO layout
---------------
+Taking release 2.0
+------------------
 
-The ECO keeps every released cell of the top in its place and with its
-cell, and keeps the outline, pins and pin order, the partitions and the
-SRAMs. It adds its cells in the room between them and routes the top's nets
-again wherever the router needs the tracks: about a third of the top's nets
-have wires that differ from release 1.0's. For the chip this means:
+Release 2.0 implements the top anew from RTL that holds the disagreement
+logs, which releases 1.1 to 1.3 added as an ECO on release 1.0's top. The
+outline, the partitions' places, the port budgets and the clock insertion
+limits stay. The partition is release 1.0's: ``make partition_unchanged``
+compares its DEF and netlist byte for byte with release 1.0's, and its GDS
+with the header dates set aside. For the chip, the change is this:
 
-* The floorplan, the abstract's pins and the supply connections of release
-  1.0 still hold, and the partition's views are unchanged.
-* Every view of the top must come from the same release. Its netlist, its
-  parasitics and its timing views differ from release 1.0's on paths that
-  the change does not touch, since their wires changed, so a chip that
-  mixes release 1.0's SPEF or Liberty with release 1.3's netlist times a
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.3
+     - release 2.0
+   * - views of the top
+     - release 1.0's layout
+     - release 1.0's layout with the ECO, about a third of the top's nets
+       routed again
+     - a new layout, every view new
+   * - views of the partition
+     - release 1.0's
+     - release 1.0's
+     - release 1.0's
+   * - register map
+     - without ``TOP_LOG``, ``STATUS`` bit 11, ``IRQ_EN`` bit 5 and
+       ``INJ_TOP`` target 5
+     - with them
+     - as release 1.3
+   * - ``ID``
+     - 0x5743_4E02
+     - 0x5743_4E03
+     - 0x5743_4E03
+   * - top's scan chains 32 to 35
+     - 1,011 flops each, a shift of 1,011 cycles
+     - the 42 registers of the logs spliced in (release 1.1: 1,011, 1,044,
+       1,017 and 1,014 flops, a shift of 1,044 cycles)
+     - stitched anew with the 42 registers, lengths and shift count from
+       the top's scan report
+   * - core clock insertion at the slow corner
+     - at most 5.092 ns, mean 4.755 ns
+     - at most 5.095 ns, release 1.0's tree with five leaf buffers added
+     - a new tree, figures from the release's clock measurement
+   * - fast-to-slow ratio of the core tree
+     - 0.434, neighbours at 2.213 ns at the fast corner
+     - release 1.0's tree
+     - a new tree, figure from the release's clock measurement; the ports
+       are also timed at 2.213 ns
+
+What the chip must do:
+
+* Take every view of the top from release 2.0 together. A chip that mixes
+  the netlist of one release with the SPEF or Liberty of another times a
   layout that does not exist.
-* The chip's timing and its extraction of the block, flat or through the
-  views, must be run again with release 1.3's files, and the slack at the
-  block's ports read again. The port budgets and the clock insertion that
-  the specification gives are met by the ECO layout as by release 1.0's.
+* Run its timing and its extraction of the block again with release 2.0's
+  files, and read the slack at the block's ports again.
+* Confirm its neighbours' fast-corner latency against the new tree's ratio
+  and against 2.213 ns (Clocks and resets), and read the insertion from the
+  new timing views.
+* Update the test program with the top's new chain lengths and shift
+  count.
+* Software that read ``ID`` 0x5743_4E03 on release 1.3 sees the same
+  register map on release 2.0. Software for release 1.0 must take the
+  changes of "Convolution engine: interface", Earlier releases.
 
 Layout and abstract
 -------------------
 
 * The GDS of each level is the final layout that its sign-off run checked.
-  A check confirms that every cell that the level places holds front-end
+  It is written with fixed header dates, so two builds of one commit give
+  the same file. A check confirms that every cell that the level places holds front-end
   layers, so that no partition or SRAM is an empty reference.
 * The kit's cells and SRAMs keep their own names, and the via cells made
   from the DEF are named ``VIA_*`` after the technology's vias. Where the

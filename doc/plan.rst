@@ -977,10 +977,12 @@ spine put them at 55%, so it takes six more steps, and the bands were at
 48.2 to 48.4% before the logs. Release 2.0 keeps this spine, since one more
 step would pass the locked die area. The logs' room comes from the common
 column, now 206 um wide, and the bands stand at 47.9 to 48.4% with them
-(Placement of the logs). The east partitions' pin clusters now reach 29 um under the weight
-data macros, whose corners at the spine edges overflowed in global route.
-The macros stand eight rows (30.24 um) in from the spine edges, and global
-route passes with no gcell edge short of tracks.
+(Placement of the logs).
+
+The east partitions' pin clusters reach 29 um under the weight data
+macros, whose corners at the spine edges overflowed in global route. The
+macros stand eight rows (30.24 um) in from the spine edges, and release
+1.0's global route passed with no gcell edge short of tracks.
 
 Partition
 ---------
