@@ -157,8 +157,8 @@ then writes the views.
    * - 1.1
      - e02d5a7
      - ``git checkout e02d5a7 && make signoff && make handoff``
-     - release 1.1 as signed on a fresh clone of e02d5a7 and handed off
-       on the same clone
+     - release 1.1 as its sign-off ran on a fresh clone of e02d5a7 (the
+       ECO layout OPEN on its goals), and its hand-off on the same clone
    * - 1.0
      - 7dcc2b8
      - ``git checkout 7dcc2b8 && make signoff && make handoff``
@@ -561,7 +561,7 @@ and the OR behind them), 330 um2 of result FIFO compares and 760 um2 of
 registers and count. The set's register file patch added about 700 um2.
 
 The places tried for the compares, from the run record of release 1.1's
-ECO (Placement and timing):
+ECO (Placement and timing, from the runs):
 
 .. list-table::
    :header-rows: 1
