@@ -111,7 +111,10 @@ set result_pins {res_ready res_valid res_last res_data res_parity}
 set east_pins [list $result_pins {scan_out}]
 
 # GLOBAL PLACEMENT
+# With the logs in the bands, a placer that judged congestion against the global route's reduced
+# capacity halved the tracks over that capacity after the route's repairs (5,033 to 2,839).
 set place_density 0.60
+set place_routability 1
 
 # REPAIR
 # Buffers whose loads lie in several regions join the common one, which takes the strips.
