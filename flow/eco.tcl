@@ -166,11 +166,12 @@ if {[llength $repairs]} {
         }
         return [lsort $pins]
     }
+    # Kept by name, since a trim may take out a cell that stands now.
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
             $inst setPlacementStatus LOCKED
-            lappend standing $inst
+            lappend standing [$inst getName]
         }
     }
     set pins_before {}
@@ -191,7 +192,10 @@ if {[llength $repairs]} {
     if {"hold" in $repairs} { repair_timing -hold -hold_margin $eco_hold_margin }
     puts "regions: [assign_new_cells] new cells joined a region"
     detailed_placement
-    foreach inst $standing { $inst setPlacementStatus PLACED }
+    foreach name $standing {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+    }
 
     set changed 0
     foreach net [$block getNets] {

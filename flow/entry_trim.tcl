@@ -118,7 +118,21 @@ proc entry_set_master {insts master} {
     }
 }
 
+# A candidate whose edge at a partition pin lies outside the view's table cannot be judged, so it
+# is not taken.
+proc entry_shift {base label} {
+    estimate_parasitics -placement
+    if {[catch {entry_mean} mean]} {
+        puts "eco: $label: not judged, $mean"
+        return ""
+    }
+    set shift [expr {$mean - $base}]
+    puts [format "eco: %s: %+.3f ns" $label $shift]
+    return $shift
+}
+
 proc entry_better {shift than offset} {
+    if {$shift eq ""} { return 0 }
     expr {abs($offset + $shift) < abs($offset + [lindex $than 1])}
 }
 
@@ -148,17 +162,13 @@ proc trim_entries {} {
     # {change shift}: no change, other sizes, cells ahead of the entries, or one entry cell fewer.
     set best [list "no change" 0.0]
     if {$new_entries} {
-        estimate_parasitics -placement
-        set shift [expr {[entry_mean] - $base}]
-        puts [format "eco: new entry cells as %s: %+.3f ns" $original $shift]
+        set shift [entry_shift $base "new entry cells as $original"]
         if {[entry_better $shift $best $offset]} { set best [list "size $original" $shift] }
     }
     foreach master $::entry_trim_sizes {
         if {$master eq $original} continue
         entry_set_master $entries $master
-        estimate_parasitics -placement
-        set shift [expr {[entry_mean] - $base}]
-        puts [format "eco: entry cells as %s: %+.3f ns" $master $shift]
+        set shift [entry_shift $base "entry cells as $master"]
         if {[entry_better $shift $best $offset]} { set best [list "size $master" $shift] }
     }
     entry_set_master $entries $original
@@ -166,9 +176,7 @@ proc trim_entries {} {
         set ahead [entry_insert_ahead $entries [lindex $::entry_trim_ahead 0]]
         foreach master $::entry_trim_ahead {
             entry_set_master $ahead $master
-            estimate_parasitics -placement
-            set shift [expr {[entry_mean] - $base}]
-            puts [format "eco: %s ahead of the entry cells: %+.3f ns" $master $shift]
+            set shift [entry_shift $base "$master ahead of the entry cells"]
             if {[entry_better $shift $best $offset]} { set best [list "ahead $master" $shift] }
         }
         if {[lindex $best 0 0] eq "ahead"} {
@@ -183,9 +191,7 @@ proc trim_entries {} {
         # One entry cell fewer, judged with it taken out, and put back if another change is better.
         set locations [lmap inst $entries { $inst getLocation }]
         foreach inst $entries { entry_bypass $inst }
-        estimate_parasitics -placement
-        set shift [expr {[entry_mean] - $base}]
-        puts [format "eco: one entry cell fewer: %+.3f ns" $shift]
+        set shift [entry_shift $base "one entry cell fewer"]
         if {[entry_better $shift $best $offset]} {
             set best [list "fewer" $shift]
         } else {
