@@ -180,6 +180,48 @@ if {[info exists result_clock_target]} {
     puts "result stream lift: $lifts cells"
 }
 
+# TOP SINK LIFT
+# The top's own registers must lie within top_sink_budget of the partitions' mean, and routing
+# spreads their arrivals by about 0.1 ns beyond the estimate here, most on the crowded branches. Early
+# branches of the top's own registers therefore get a buffer ahead of them, a round at a time, until
+# every sink lies within top_lift_window of the latest. SRAM clock pins are left where they are,
+# because their read paths bind.
+if {[info exists top_lift_window]} {
+    set result_names {}
+    foreach pin [result_stream_sinks $main_clock] { dict set result_names [get_full_name $pin] 1 }
+    set top_pins {}
+    foreach pin [all_registers -clock $main_clock -rise_clock $main_clock -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock] || [dict exists $result_names [get_full_name $pin]]} continue
+        lappend top_pins $pin
+    }
+    set clock_root [[$block findBTerm $main_clock] getNet]
+    for {set round 0} {$round < $top_lift_limit} {incr round} {
+        set arrivals [sink_arrivals $top_pins]
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set early {}
+        dict for {pin time} $arrivals { if {$time < $latest - $top_lift_window} { dict set early $pin $time } }
+        set lifted 0
+        foreach branch [own_branches $clock_root $early $result_lift_spread] {
+            lassign $branch branch_net loads sinks
+            if {[mean_arrival $sinks $early] + $top_lift_step > $latest} continue
+            set pins [lmap load $loads { get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }]
+            insert_buffer -net [$branch_net getName] -load_pins $pins -buffer_cell $top_lift_cell \
+                -buffer_name top_clock_lift -net_name top_clock_lift
+            incr lifted
+        }
+        set times [dict values $arrivals]
+        puts [format "top sinks: %d from %.3f to %.3f ns, %d early, %d branches lifted" [dict size $arrivals] \
+                  [tcl::mathfunc::min {*}$times] $latest [dict size $early] $lifted]
+        if {!$lifted} break
+    }
+    set arrivals [sink_arrivals $top_pins]
+    set times [dict values $arrivals]
+    set lifts [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] top_clock_lift*]]
+    puts [format "top sinks: %d from %.3f to %.3f ns after %d lift cells" [dict size $arrivals] \
+              [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lifts]
+}
+
 # CLOCK BALANCE
 # In shift mode one tester clock drives every clock port, so the smaller trees are delayed at their
 # root to the main tree's mean arrival. Their functional paths cross asynchronously and do not care,

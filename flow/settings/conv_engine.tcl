@@ -114,7 +114,7 @@ set east_pins [list $result_pins {scan_out}]
 # With the logs in the bands, a placer that judged congestion against the global route's reduced
 # capacity halved the tracks over that capacity after the route's repairs (5,033 to 2,839).
 set place_density 0.60
-set place_routability 1
+set place_routability 0
 
 # REPAIR
 # Buffers whose loads lie in several regions join the common one, which takes the strips.
@@ -190,6 +190,15 @@ set result_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13
 set result_trim_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set result_trim_delay_fanout 2
 set result_trim_levels 4
+
+# TOP SINK LIFT
+# Estimated after the tree, the top's own sinks spread over 0.2 ns, and routed their spread grew to
+# 0.32 ns, past the 0.3 ns that the budget allows around the partitions' mean. Early branches are
+# lifted to within 0.12 ns of the latest, which leaves routing 0.18 ns.
+set top_lift_window 0.12
+set top_lift_cell sg13g2_buf_2
+set top_lift_step 0.115
+set top_lift_limit 3
 
 # The pixel and fabric trees are delayed to the core tree's mean for shift mode, where one tester
 # clock drives all three ports.
