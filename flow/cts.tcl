@@ -184,35 +184,68 @@ if {[info exists result_clock_target]} {
 # The top's own registers must lie within top_sink_budget of the partitions' mean, and routing
 # spreads their arrivals by about 0.1 ns beyond the estimate here, most on the crowded branches. Early
 # branches of the top's own registers therefore get a buffer ahead of them, a round at a time, until
-# every sink lies within top_lift_window of the latest. SRAM clock pins are left where they are,
-# because their read paths bind.
+# every sink lies within top_lift_window of the latest. SRAM clock pins count, as the budget counts
+# them.
 if {[info exists top_lift_window]} {
     set result_names {}
     foreach pin [result_stream_sinks $main_clock] { dict set result_names [get_full_name $pin] 1 }
     set top_pins {}
     foreach pin [all_registers -clock $main_clock -rise_clock $main_clock -edge_triggered -clock_pins] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[[$inst getMaster] isBlock] || [dict exists $result_names [get_full_name $pin]]} continue
+        if {[[$inst getMaster] getName] eq $partition_master || [dict exists $result_names [get_full_name $pin]]} continue
         lappend top_pins $pin
     }
+    # The latest sink before any lift is the ceiling, which no lifted sink may pass.
     set clock_root [[$block findBTerm $main_clock] getNet]
+    set arrivals [sink_arrivals $top_pins]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     for {set round 0} {$round < $top_lift_limit} {incr round} {
-        set arrivals [sink_arrivals $top_pins]
-        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        if {$round} { set arrivals [sink_arrivals $top_pins] }
         set early {}
         dict for {pin time} $arrivals { if {$time < $latest - $top_lift_window} { dict set early $pin $time } }
-        set lifted 0
+        set lifts {}
         foreach branch [own_branches $clock_root $early $result_lift_spread] {
             lassign $branch branch_net loads sinks
-            if {[mean_arrival $sinks $early] + $top_lift_step > $latest} continue
+            if {[tcl::mathfunc::max {*}[lmap sink $sinks { dict get $early $sink }]] + $top_lift_step > $latest} continue
             set pins [lmap load $loads { get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }]
-            insert_buffer -net [$branch_net getName] -load_pins $pins -buffer_cell $top_lift_cell \
+            insert_buffer -net [$branch_net getName] -load_pins $pins -buffer_cell [lindex $top_lift_cells 0] \
                 -buffer_name top_clock_lift -net_name top_clock_lift
-            incr lifted
+            lappend lifts [list [net_driver [[lindex $loads 0] getNet]] $sinks]
+        }
+
+        # A lift that takes a sink past the ceiling is sized up, and taken out where no size keeps
+        # its sinks under it.
+        set lifted [llength $lifts]
+        foreach master [concat [lrange $top_lift_cells 1 end] remove] {
+            set measured [sink_arrivals $top_pins]
+            set over {}
+            foreach lift $lifts {
+                lassign $lift inst sinks
+                if {[tcl::mathfunc::max {*}[lmap sink $sinks { dict get $measured $sink }]] > $latest} { lappend over $lift }
+            }
+            if {![llength $over]} break
+            foreach lift $over {
+                set inst [lindex $lift 0]
+                if {$master eq "remove"} {
+                    set input [[$inst findITerm A] getNet]
+                    set output [[$inst findITerm X] getNet]
+                    foreach iterm [$output getITerms] {
+                        if {[$iterm getInst] eq $inst} continue
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $output
+                    incr lifted -1
+                } else {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                }
+            }
+            set lifts $over
         }
         set times [dict values $arrivals]
         puts [format "top sinks: %d from %.3f to %.3f ns, %d early, %d branches lifted" [dict size $arrivals] \
-                  [tcl::mathfunc::min {*}$times] $latest [dict size $early] $lifted]
+                  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict size $early] $lifted]
         if {!$lifted} break
     }
     set arrivals [sink_arrivals $top_pins]

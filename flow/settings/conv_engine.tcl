@@ -193,11 +193,14 @@ set result_trim_levels 4
 
 # TOP SINK LIFT
 # Estimated after the tree, the top's own sinks spread over 0.2 ns, and routed their spread grew to
-# 0.32 ns, past the 0.3 ns that the budget allows around the partitions' mean. Early branches are
-# lifted to within 0.12 ns of the latest, which leaves routing 0.18 ns.
-set top_lift_window 0.12
-set top_lift_cell sg13g2_buf_2
-set top_lift_step 0.115
+# 0.32 to 0.36 ns, past the 0.3 ns that the budget allows around the partitions' mean. Routing
+# delayed each sink by 0.28 to 0.44 ns against the estimate, so early branches, SRAM clock pins
+# included, are lifted to within 0.08 ns of the latest, which leaves routing 0.22 ns.
+# A branch is tried where the fastest lift, about 0.07 ns, keeps its sinks under the latest. A
+# lift is sized up where it takes a sink past the latest, and taken out where no size keeps it under.
+set top_lift_window 0.08
+set top_lift_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set top_lift_step 0.07
 set top_lift_limit 3
 
 # The pixel and fabric trees are delayed to the core tree's mean for shift mode, where one tester
