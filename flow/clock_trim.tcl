@@ -4,6 +4,28 @@ source $flow_dir/clock_nets.tcl
 # The tree builder's estimate misses the routed arrivals of the result stream's branches by a
 # different amount on each branch, so the window is met here on the routed and extracted design.
 # Every leaf net that reaches result sinks is one branch, behind a clock gate or not.
+# A trim works on the result stream's sinks and window, or on another set of sinks where trim_set
+# names them, with its window, margins and label.
+proc trim_sinks {} {
+    if {[info exists ::trim_set]} { return [dict get $::trim_set sinks] }
+    result_stream_sinks $::main_clock
+}
+
+proc trim_window {} {
+    if {[info exists ::trim_set]} { return [dict get $::trim_set window] }
+    return $::result_clock_window
+}
+
+proc trim_margins {} {
+    if {[info exists ::trim_set]} { return [dict get $::trim_set margins] }
+    return $::result_trim_margins
+}
+
+proc trim_label {} {
+    if {[info exists ::trim_set]} { return [dict get $::trim_set label] }
+    return "result stream sinks"
+}
+
 proc trim_arrivals {pins} {
     set arrivals {}
     foreach pin $pins { dict set arrivals [get_full_name $pin] [expr {[clock_pin_arrival $pin] * 1e9}] }
@@ -55,23 +77,23 @@ proc own_chain {net members} {
 
 proc result_branches {} {
     set branches {}
-    foreach pin [result_stream_sinks $::main_clock] {
+    foreach pin [trim_sinks] {
         dict lappend branches [get_full_name [get_nets -of_objects $pin]] $pin
     }
     return $branches
 }
 
 proc trim_report {label} {
-    set arrivals [trim_arrivals [result_stream_sinks $::main_clock]]
+    set arrivals [trim_arrivals [trim_sinks]]
     set times [lsort -real [dict values $arrivals]]
-    lassign $::result_clock_window low high
+    lassign [trim_window] low high
     set below 0
     set above 0
     foreach time $times {
         if {$time < $low} { incr below }
         if {$time > $high} { incr above }
     }
-    puts [format "eco: result stream sinks %s %.3f to %.3f ns (%d sinks, %d below and %d above the window)" \
+    puts [format "eco: %s %s %.3f to %.3f ns (%d sinks, %d below and %d above the window)" [trim_label] \
               $label [lindex $times 0] [lindex $times end] [llength $times] $below $above]
 }
 
@@ -87,7 +109,7 @@ proc slowest_trim_cell {sinks} {
 
 # Branches whose sinks leave the window, by the routed arrivals.
 proc trim_plan {} {
-    lassign $::result_clock_window low high
+    lassign [trim_window] low high
     set branches [result_branches]
     set arrivals [trim_arrivals [concat {*}[dict values $branches]]]
     set ::trim_routed $arrivals
@@ -212,14 +234,14 @@ proc trim_bypass {inst} {
 }
 
 proc trim_result_clock {plan} {
-    lassign $::result_clock_window low high
-    lassign $::result_trim_margins low_margin high_margin
+    lassign [trim_window] low high
+    lassign [trim_margins] low_margin high_margin
     set ::trim_floor [expr {$low + $low_margin}]
     set ::trim_ceiling [expr {$high - $high_margin}]
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
 
-    set ::trim_pins [result_stream_sinks $::main_clock]
+    set ::trim_pins [trim_sinks]
     set pin_objects {}
     foreach pin $::trim_pins { dict set pin_objects [get_full_name $pin] $pin }
     estimate_parasitics -placement

@@ -137,6 +137,7 @@ if {[info exists result_clock_window]} {
     source $flow_dir/clock_trim.tcl
     trim_report before
     set trim_plan [trim_plan]
+    set result_routed $trim_routed
     if {$trim_stuck} { puts "eco: $trim_stuck result branches late behind a shared driver, left as they are" }
     if {[llength $trim_plan]} { lappend repairs clock }
 }
@@ -148,6 +149,23 @@ if {[info exists partition_master]} {
     source $flow_dir/entry_trim.tcl
     set entry_change [entry_plan]
     if {$entry_change && "clock" ni $repairs} { lappend repairs clock }
+}
+
+# TOP SINK CLOCK
+# Early branches of the top's own sinks are trimmed on the routed arrivals to within top_trim_span of
+# the latest, so that the entries can centre the partitions' mean on all of them.
+set top_plan {}
+if {[info exists top_trim_span] && [info exists partition_master]} {
+    set top_pins [entry_top_sinks]
+    set latest [tcl::mathfunc::max {*}[dict values [trim_arrivals $top_pins]]]
+    set top_set [dict create sinks $top_pins window [list [expr {$latest - $top_trim_span}] $latest] \
+        margins $top_trim_margins label "top sinks"]
+    set trim_set $top_set
+    trim_report before
+    set top_plan [trim_plan]
+    set top_routed $trim_routed
+    unset trim_set
+    if {[llength $top_plan] && "clock" ni $repairs} { lappend repairs clock }
 }
 
 puts "eco: [dict size $flagged] pins flagged by the antenna report"
@@ -183,7 +201,16 @@ if {[llength $repairs]} {
     tool_hook repair
     if {"clock" in $repairs} {
         if {$entry_change && [trim_entries]} { puts "eco: partition clock entries changed, [rule_new_trunks] new trunk nets" }
-        if {[llength $trim_plan]} { puts "eco: clock trim changed [trim_result_clock $trim_plan] cells" }
+        if {[llength $trim_plan]} {
+            set trim_routed $result_routed
+            puts "eco: clock trim changed [trim_result_clock $trim_plan] cells"
+        }
+        if {[llength $top_plan]} {
+            set trim_set $top_set
+            set trim_routed $top_routed
+            puts "eco: clock trim changed [trim_result_clock $top_plan] cells"
+            unset trim_set
+        }
         reread_parasitics
         foreach repair [failing] { if {$repair ni $repairs} { lappend repairs $repair } }
     }
@@ -245,6 +272,11 @@ write_spef $build_dir/final.spef
 read_parasitics 1
 report_scenes after
 if {[info exists result_clock_window]} { trim_report after }
+if {[llength $top_plan]} {
+    set trim_set $top_set
+    trim_report after
+    unset trim_set
+}
 set timing $build_dir/eco_timing.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $timing
 report_checks -path_delay min -group_path_count 10 -format end >> $timing

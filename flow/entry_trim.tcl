@@ -145,6 +145,17 @@ proc entry_plan {} {
     expr {$worst > $::top_sink_budget - $::entry_trim_margin}
 }
 
+# Cells that an earlier round put ahead of the entry cells, one a partition, or none.
+proc entry_lead_cells {entries} {
+    set cells {}
+    foreach inst $entries {
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        if {![string match *_clock_lead* [$driver getName]]} { return {} }
+        lappend cells $driver
+    }
+    return $cells
+}
+
 # Makes the change that the plan asked for. Returns 1 if the entries changed.
 proc trim_entries {} {
     set offset $::entry_routed_offset
@@ -172,6 +183,23 @@ proc trim_entries {} {
         if {[entry_better $shift $best $offset]} { set best [list "size $master" $shift] }
     }
     entry_set_master $entries $original
+
+    # Cells ahead of the entries from an earlier round take another size, or are taken out.
+    set leads [entry_lead_cells $entries]
+    if {[llength $leads]} {
+        set lead_master [[[lindex $leads 0] getMaster] getName]
+        foreach master $::entry_trim_ahead {
+            if {$master eq $lead_master} continue
+            entry_set_master $leads $master
+            set shift [entry_shift $base "cells ahead of the entry cells as $master"]
+            if {[entry_better $shift $best $offset]} { set best [list "lead $master" $shift] }
+        }
+        entry_set_master $leads $lead_master
+        foreach inst $leads { entry_bypass $inst }
+        set shift [entry_shift $base "no cells ahead of the entry cells"]
+        if {[entry_better $shift $best $offset]} { set best [list "lead none" $shift] }
+        set leads [entry_insert_ahead $entries $lead_master]
+    }
     if {$offset < 0} {
         set ahead [entry_insert_ahead $entries [lindex $::entry_trim_ahead 0]]
         foreach master $::entry_trim_ahead {
@@ -200,6 +228,11 @@ proc trim_entries {} {
     }
     lassign $best label shift
     if {[lindex $label 0] eq "size"} { entry_set_master [entry_cells] [lindex $label 1] }
+    if {$label eq "lead none"} {
+        foreach inst $leads { entry_bypass $inst }
+    } elseif {[lindex $label 0] eq "lead"} {
+        entry_set_master $leads [lindex $label 1]
+    }
     puts [format "eco: partition clock entries: %s, %+.3f ns expected, the partitions' mean then %+.3f ns off the middle" \
               $label $shift [expr {$offset + $shift}]]
     expr {$label ne "no change"}
