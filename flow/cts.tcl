@@ -82,6 +82,62 @@ if {[info exists partition_places]} {
     }
 }
 
+# CLOCK GATES OF SEVERAL SETS
+# Synthesis gives one clock gate to each enable, so registers of all three sets that share a write
+# strobe share a gate in the common region. That gate would be one cell whose upset reaches every
+# set, and its tree spans all three bands and came out 0.17 ns later than the rest. Each set's
+# registers get a copy of the gate of their own, in their band beside them.
+proc gate_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    return $sinks
+}
+set cloned 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    set by_set {}
+    foreach iterm [gate_sinks $output] {
+        set group [[$iterm getInst] getGroup]
+        set name [expr {$group eq "NULL" ? "common" : [$group getName]}]
+        dict lappend by_set $name $iterm
+    }
+    if {[llength [lsearch -all -regexp [dict keys $by_set] {^set\d+$}]] < 2} continue
+    set first 1
+    dict for {name iterms} $by_set {
+        if {$first} {
+            set gate $inst
+            set first 0
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$name]
+            foreach pin {CLK GATE SCE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block [$output getName]_$name]
+            [$gate findITerm GCLK] connect $net
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr cloned
+        }
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        $gate setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $gate setPlacementStatus PLACED
+        set group [$block findGroup $name]
+        if {[$gate getGroup] ne "NULL"} { [$gate getGroup] removeInst $gate }
+        if {$group ne "NULL"} { $group addInst $gate }
+    }
+}
+puts "clock gates: $cloned copies for the sets' own registers"
+if {$cloned} { detailed_placement }
+
 # CLOCK TREE
 # Trunk nets get their own rule below, so the builder adds none.
 estimate_parasitics -placement

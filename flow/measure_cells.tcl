@@ -129,7 +129,9 @@ set classes [list \
     balance      "clock balance cells"                 $balance_delays                        $buffers \
     entry        "partition clock entry cells"         {*_clock_entry* *_clock_lead*}         $buffers \
     lift         "result stream lift cells"            {result_clock_lift*}                   $buffers \
-    trim         "result branch trim cells"            {clock_trim*}                          $buffers \
+    top_lift     "top sink lift cells"                 {top_clock_lift*}                      $buffers \
+    trim         "clock branch trim cells"             {clock_trim*}                          $buffers \
+    gate_copy    "clock gate copies for a set"         {*_set[0-9]}                           {sg13g2_slgcp*} \
     hold         "hold buffers"                        {hold*}                                $buffers \
     lockup       "lockup latches"                      {scan_lockup_*}                        [list $lockup_latch] \
     lockup_tie   "lockup latch ties"                   {scan_lockup_*_tie}                    {sg13g2_tie*} \

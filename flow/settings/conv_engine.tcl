@@ -114,7 +114,7 @@ set east_pins [list $result_pins {scan_out}]
 # With the logs in the bands, a placer that judged congestion against the global route's reduced
 # capacity halved the tracks over that capacity after the route's repairs (5,033 to 2,839).
 set place_density 0.60
-set place_routability 0
+set place_routability 1
 
 # REPAIR
 # Buffers whose loads lie in several regions join the common one, which takes the strips.
@@ -189,6 +189,13 @@ set result_trim_margins {0.03 0.05}
 set result_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set result_trim_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set result_trim_delay_fanout 2
+
+# Routed, the top's own sinks still spread over 0.19 to 0.26 ns, since routing delays each by 0.28
+# to 0.44 ns against the estimate, and the partitions' mean must sit within 0.15 ns of all of them
+# at every corner. The ECO lifts early branches to within 0.2 ns of the latest on the routed
+# arrivals, which leaves the entries 0.05 ns to centre the mean.
+set top_trim_span 0.20
+set top_trim_margins {0.02 0.0}
 set result_trim_levels 4
 
 # TOP SINK LIFT
