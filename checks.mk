@@ -1,16 +1,13 @@
 include tools/simulation.mk
 
-# A variant of the top, such as an ECO of its layout, is checked with its own design description,
-# layout and check folder, and the released partition.
-CHECKS_DIR := build/checks$(if $(VARIANT),_$(VARIANT))
+CHECKS_DIR := build/checks
 CHECK_SEED ?= 1
 PARTITION_BUILD := build/flow/conv_partition
-ENGINE_NAME := conv_engine$(if $(VARIANT),_$(VARIANT))
-ENGINE_BUILD := build/flow/$(ENGINE_NAME)
+ENGINE_BUILD := build/flow/conv_engine
 
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
-ENGINE_DESIGN := designs/$(ENGINE_NAME).json
-ENGINE_RTL := $(call design_files,$(ENGINE_NAME))
+ENGINE_DESIGN := designs/conv_engine.json
+ENGINE_RTL := $(call design_files,conv_engine)
 PARTITION_RTL := $(call design_files,conv_partition)
 
 # KIT MODELS
@@ -34,11 +31,11 @@ $(LIBERTY_CELL_MODELS): $(CELL_LIBERTY)
 
 # LAYOUT NETLISTS
 # Each level is taken in its latest stage: the layout after its ECO rounds where there is one, the
-# finished layout, or the placed and stitched one before. A variant's is the stage that its ECO
-# leaves. The top runs with the partition's netlist in its four instances.
+# finished layout, or the placed and stitched one before. The top runs with the partition's netlist
+# in its four instances.
 latest_stage = $(if $(wildcard $(1)/11_eco.odb),11_eco,$(if $(wildcard $(1)/10_finish.odb),10_finish,6_place))
 LAYOUT_STAGE_conv_partition ?= $(call latest_stage,$(PARTITION_BUILD))
-LAYOUT_STAGE_conv_engine ?= $(or $(VARIANT_STAGE),$(call latest_stage,$(ENGINE_BUILD)))
+LAYOUT_STAGE_conv_engine ?= $(call latest_stage,$(ENGINE_BUILD))
 PARTITION_NETLIST := $(CHECKS_DIR)/netlists/conv_partition_$(LAYOUT_STAGE_conv_partition).v
 ENGINE_NETLIST := $(CHECKS_DIR)/netlists/conv_engine_$(LAYOUT_STAGE_conv_engine).v
 
@@ -60,21 +57,15 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
     if grep -q '^$(1) FAIL' $(2); then echo "bad input rejected: $(3)"; else echo "FAIL bad input not rejected: $(3)"; exit 1; fi
 
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
-.PHONY: flat_timing result_stream_timing path_groups path_groups_bad reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
-.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
+.PHONY: flat_timing result_stream_timing path_groups path_groups_bad reset_xcheck_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
+.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: measure_cells_bad
-.PHONY: check_floorplan_variant_bad scan_shift_variant_bad check_sets_enable_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
-ifeq ($(VARIANT),)
-checks_bad: reset_xcheck_bad scan_shift_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad \
+checks_bad: reset_xcheck_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
+    check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad \
     measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad
-else
-# A variant shares the released partition, its RTL checks and its hand-off checks with release
-# 1.0, whose bad inputs cover them. Its own are those of the checks that read its layout.
-checks_bad: check_floorplan_variant_bad scan_shift_variant_bad result_stream_timing_bad measure_clock_top_bad check_sets_enable_bad
-endif
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
@@ -147,29 +138,27 @@ scan_shift_bad: $(PARTITION_NETLIST) $(SHIFT_CELL_MODELS) $(PARTITION_BUILD)/sca
 	    +lengths=$(SCAN_BAD_DIR)/lengths.hex,$(CHECK_SEED),$(SCAN_BAD_DIR)/sim.log); \
 	    $(call check_rejects,SCAN SHIFT,$(SCAN_BAD_DIR)/sim.log,two scan inputs exchanged)
 
-# A copy of a variant's top netlist in which the first new flop of the log of set 1 leaves its
-# chain, the next flop's scan input joined to the net ahead of it. The chain is then one flop
-# shorter than the stitching report gives.
-SCAN_VARIANT_BAD_DIR := $(CHECKS_DIR)/scan_shift_variant_bad
+# A copy of the top's netlist in which the first flop of the log of set 1 leaves its chain, the next
+# flop's scan input joined to the net ahead of it. The chain is then one flop shorter than the
+# stitching report gives.
+SCAN_TOP_BAD_DIR := $(CHECKS_DIR)/scan_shift_top_bad
 
-scan_shift_variant_bad: $(ENGINE_NETLIST) $(PARTITION_NETLIST) $(SHIFT_CELL_MODELS) $(PARTITION_BUILD)/scan_chains.rpt $(ENGINE_BUILD)/scan_chains.rpt
-	mkdir -p $(SCAN_VARIANT_BAD_DIR)
-	python3 tests/bypass_scan_flop.py $(ENGINE_NETLIST) $(SCAN_VARIANT_BAD_DIR)/bypassed.v u_vote_log1/
-	for partition in 0 1 2 3; do $(call chain_lengths,$(PARTITION_BUILD)/scan_chains.rpt); done > $(SCAN_VARIANT_BAD_DIR)/lengths.hex
-	$(call chain_lengths,$(ENGINE_BUILD)/scan_chains.rpt) >> $(SCAN_VARIANT_BAD_DIR)/lengths.hex
-	$(call simulate,scan_engine_tb,$(SCAN_VARIANT_BAD_DIR)/bypassed.v $(PARTITION_NETLIST) tests/scan_shift_checker.sv tests/scan_engine_tb.sv,$(SRAM_MODELS) $(SHIFT_CELL_MODELS), \
-	    +lengths=$(SCAN_VARIANT_BAD_DIR)/lengths.hex,$(CHECK_SEED),$(SCAN_VARIANT_BAD_DIR)/sim.log); \
-	    $(call check_rejects,SCAN SHIFT,$(SCAN_VARIANT_BAD_DIR)/sim.log,a new flop taken out of its chain)
+scan_shift_top_bad: $(ENGINE_NETLIST) $(PARTITION_NETLIST) $(SHIFT_CELL_MODELS) $(PARTITION_BUILD)/scan_chains.rpt $(ENGINE_BUILD)/scan_chains.rpt
+	mkdir -p $(SCAN_TOP_BAD_DIR)
+	python3 tests/bypass_scan_flop.py $(ENGINE_NETLIST) $(SCAN_TOP_BAD_DIR)/bypassed.v u_vote_log1/
+	for partition in 0 1 2 3; do $(call chain_lengths,$(PARTITION_BUILD)/scan_chains.rpt); done > $(SCAN_TOP_BAD_DIR)/lengths.hex
+	$(call chain_lengths,$(ENGINE_BUILD)/scan_chains.rpt) >> $(SCAN_TOP_BAD_DIR)/lengths.hex
+	$(call simulate,scan_engine_tb,$(SCAN_TOP_BAD_DIR)/bypassed.v $(PARTITION_NETLIST) tests/scan_shift_checker.sv tests/scan_engine_tb.sv,$(SRAM_MODELS) $(SHIFT_CELL_MODELS), \
+	    +lengths=$(SCAN_TOP_BAD_DIR)/lengths.hex,$(CHECK_SEED),$(SCAN_TOP_BAD_DIR)/sim.log); \
+	    $(call check_rejects,SCAN SHIFT,$(SCAN_TOP_BAD_DIR)/sim.log,a log flop of the top taken out of its chain)
 
 # FLAT TIMING
-# The script names the routed netlists and parasitics that it lacks and fails. Its defaults are
-# the released files, so a variant names its own top.
+# The script names the routed netlists and parasitics that it lacks and fails.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
-VARIANT_TOP_FILES := $(if $(VARIANT),TOP_NETLIST=$(ENGINE_BUILD)/final.v TOP_SPEF=$(ENGINE_BUILD)/final.spef )
 
 flat_timing:
 	mkdir -p $(FLAT_DIR)
-	$(VARIANT_TOP_FILES)REPORT=$(FLAT_DIR)/flat_timing.rpt $(LAYOUT) flow/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1; \
+	REPORT=$(FLAT_DIR)/flat_timing.rpt $(LAYOUT) flow/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|pass|func|shift|mode|Found) ' $(FLAT_DIR)/flat_timing.log; \
 	    grep -q '^pass flat timing' $(FLAT_DIR)/flat_timing.log && exit $$status; exit 1
 
@@ -214,7 +203,7 @@ result_stream_lines = grep -E '^(FAIL|pass|tree|neighbours|budgets|worst) |^res_
 
 result_stream_timing:
 	mkdir -p $(RESULT_DIR)
-	$(VARIANT_TOP_FILES)REPORT=$(RESULT_DIR)/result_stream.rpt $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_DIR)/result_stream.log 2>&1; \
+	REPORT=$(RESULT_DIR)/result_stream.rpt $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_DIR)/result_stream.log 2>&1; \
 	    status=$$?; $(call result_stream_lines,$(RESULT_DIR)/result_stream.log); \
 	    grep -q '^pass result stream timing' $(RESULT_DIR)/result_stream.log && exit $$status; exit 1
 
@@ -228,14 +217,14 @@ result_stream_timing_bad: $(ENGINE_BUILD)/final.v
 	mkdir -p $(RESULT_BAD_DIR)
 	sed -E 's/^( *)sg13g2_dlygate4sd[0-9]_1( core_clk_delay[0-9]* )/\1sg13g2_buf_2\2/' $< > $(RESULT_BAD_DIR)/early_tree.v
 	! cmp -s $< $(RESULT_BAD_DIR)/early_tree.v
-	$(VARIANT_TOP_FILES)TOP_NETLIST=$(RESULT_BAD_DIR)/early_tree.v REPORT=$(RESULT_BAD_DIR)/early_tree.rpt \
+	TOP_NETLIST=$(RESULT_BAD_DIR)/early_tree.v REPORT=$(RESULT_BAD_DIR)/early_tree.rpt \
 	    $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_BAD_DIR)/early_tree.log 2>&1; \
 	    $(call result_stream_lines,$(RESULT_BAD_DIR)/early_tree.log); \
 	    if grep -q '^FAIL result stream timing: negative slack' $(RESULT_BAD_DIR)/early_tree.log; then \
 	        echo "bad input rejected: core tree without its root delay"; \
 	    else echo "FAIL bad input not rejected: core tree without its root delay"; exit 1; fi
 	{ cat constraints/conv_engine/func.sdc; echo 'set ::sta_crpr_enabled 0'; } > $(RESULT_BAD_DIR)/no_removal.sdc
-	$(VARIANT_TOP_FILES)CONSTRAINTS=$(RESULT_BAD_DIR)/no_removal.sdc REPORT=$(RESULT_BAD_DIR)/no_removal.rpt \
+	CONSTRAINTS=$(RESULT_BAD_DIR)/no_removal.sdc REPORT=$(RESULT_BAD_DIR)/no_removal.rpt \
 	    $(LAYOUT) flow/result_stream_timing.tcl > $(RESULT_BAD_DIR)/no_removal.log 2>&1; \
 	    $(call result_stream_lines,$(RESULT_BAD_DIR)/no_removal.log); \
 	    if grep -q '^FAIL result stream timing: common-path pessimism removal is off' $(RESULT_BAD_DIR)/no_removal.log; then \
@@ -244,20 +233,18 @@ result_stream_timing_bad: $(ENGINE_BUILD)/final.v
 
 # PATH GROUPS
 # The worst path of each group at each level, read from the level's whole sign-off run under
-# PATH_GROUPS_RUNS. Every group named for a mode and check must have a path at every corner. An ECO
-# configuration of a level (NAME_ecoN) expects the level's groups.
+# PATH_GROUPS_RUNS. Every group named for a mode and check must have a path at every corner.
 PATH_GROUPS_DIR := $(CHECKS_DIR)/path_groups
 PATH_GROUPS_RUNS ?= $(SIGNOFF_OUT)
-PATH_GROUPS_LEVELS ?= $(if $(VARIANT),$(ENGINE_NAME),conv_partition conv_engine)
+PATH_GROUPS_LEVELS ?= conv_partition conv_engine
 PATH_GROUPS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PATH_GROUPS_COMMON := registers,inputs,outputs,asynchronous,scan
 PATH_GROUPS_conv_partition := $(foreach mode,func shift,$(foreach check,setup hold,$(mode):$(check):$(PATH_GROUPS_COMMON)))
 # Only the functional mode bounds the crossings, and their hold is not checked.
 PATH_GROUPS_conv_engine := func:setup:$(PATH_GROUPS_COMMON),crossings func:hold:$(PATH_GROUPS_COMMON) \
     shift:setup:$(PATH_GROUPS_COMMON) shift:hold:$(PATH_GROUPS_COMMON)
-path_groups_expected = $(or $(PATH_GROUPS_$(1)),$(PATH_GROUPS_$(firstword $(subst _eco, ,$(1)))))
 path_groups_run = python3 scripts/path_groups.py $(1) --level $(2) --corners $(PATH_GROUPS_CORNERS) \
-    --expect $(call path_groups_expected,$(2)) > $(3) 2>&1
+    --expect $(PATH_GROUPS_$(2)) > $(3) 2>&1
 
 path_groups:
 	mkdir -p $(PATH_GROUPS_DIR)
@@ -323,31 +310,6 @@ check_floorplan_bad: $(PARTITION_BUILD)/6_place.odb
 	    || { tail -5 $(FLOORPLAN_BAD_DIR)/faults.log; exit 1; }
 	$(call layout_check,conv_partition,$(FLOORPLAN_BAD_DIR),-o $(FLOORPLAN_BAD_DIR)/6_place.odb check_floorplan); \
 	    $(call layout_rejects,$(FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'utilization' 'strip between copy 0 and copy 1',three floorplan faults)
-
-# FLOORPLAN OF A VARIANT
-# Run with VARIANT. The floorplan check reads the variant's routed stage, where fill stands in the
-# padding sites and the regions, and holds its chains to its stitching report. A copy of that stage
-# gets nine faults: a scan flop moved against its neighbour, a gate of set 0 put into the common
-# region, the flag of the log of set 1 moved from the common column into its band, the flag of set
-# 0 moved down the column level with its copy's box, a sequencer compare of set 0 moved into the
-# band of set 1, a result compare of set 2 moved out of its copy's box level with its band, a
-# compare of set 2 moved to the far corner of its band from its vote, a patch gate of set 2 put into
-# the common region, and a TopMetal1 signal wire. A copy of the report gives chain 33 one flop more.
-VARIANT_FLOORPLAN_BAD_DIR := $(CHECKS_DIR)/check_floorplan_variant_bad
-
-check_floorplan_variant_bad: $(ENGINE_BUILD)/$(VARIANT_STAGE).odb $(ENGINE_BUILD)/scan_chains.rpt
-	mkdir -p $(VARIANT_FLOORPLAN_BAD_DIR)
-	LEVEL=conv_engine BUILD_DIR=$(VARIANT_FLOORPLAN_BAD_DIR) STAGE_DB=$< BAD_DB=$(VARIANT_FLOORPLAN_BAD_DIR)/$(VARIANT_STAGE).odb \
-	    $(LAYOUT) tests/variant_floorplan_faults.tcl > $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log 2>&1 \
-	    || { tail -5 $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log; exit 1; }
-	grep -E '^(padding|set gate|log register|sequencer compare|result compare|vote compare|patch gate|TopMetal1):' $(VARIANT_FLOORPLAN_BAD_DIR)/faults.log
-	awk '$$1 == "chain" && $$2 == 33 {$$3 = $$3 + 1} {print}' $(ENGINE_BUILD)/scan_chains.rpt > $(VARIANT_FLOORPLAN_BAD_DIR)/scan_chains.rpt
-	! cmp -s $(ENGINE_BUILD)/scan_chains.rpt $(VARIANT_FLOORPLAN_BAD_DIR)/scan_chains.rpt
-	$(call layout_check,conv_engine VARIANT=$(VARIANT),$(VARIANT_FLOORPLAN_BAD_DIR),-o $(VARIANT_FLOORPLAN_BAD_DIR)/$(VARIANT_STAGE).odb check_floorplan); \
-	    $(call layout_rejects,$(VARIANT_FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'of region set0 (by its loads)' \
-	        'log of set 1: .* registers away' 'log of set 0: .* registers away' 'log of set 0: .* sequencer compares away' \
-	        'log of set 2: .* result compares away' 'log of set 2: .* read a vote.* beyond' 'eco1_glue/.* of region set2 (by its loads)' \
-	        'signal shapes above Metal5' 'stitching report gives',ten faults of a routed variant)
 
 # PADDING ON THE FINAL LAYOUT
 # A copy of the routed partition's DEF with one scan flop moved against its neighbour.
@@ -465,16 +427,16 @@ check_sets_voters_bad:
 	    $(call layout_rejects,$(VOTERS_BAD_DIR)/check_sets.log,'combine two result control copies',voters merged by synthesis)
 
 # SHARED VOTE OF IRQ_EN BIT 5
-# Run with VARIANT. In a copy of the variant's routed stage, copies 1 and 2 of IRQ_EN bit 5 take
-# the next state of copy 0 at their D pins, as one vote of the three copies would leave them.
+# In a copy of the routed top, copies 1 and 2 of IRQ_EN bit 5 take the next state of copy 0 at
+# their D pins, as release 1.1's one vote of the three copies left them.
 ENABLE_BAD_DIR := $(CHECKS_DIR)/check_sets_enable_bad
 
-check_sets_enable_bad: $(ENGINE_BUILD)/$(VARIANT_STAGE).odb
+check_sets_enable_bad: $(ENGINE_BUILD)/$(ROUTED_STAGE).odb
 	mkdir -p $(ENABLE_BAD_DIR)
-	STAGE_DB=$< BAD_DB=$(ENABLE_BAD_DIR)/$(VARIANT_STAGE).odb $(LAYOUT) tests/shared_enable_vote.tcl > $(ENABLE_BAD_DIR)/faults.log 2>&1 \
+	STAGE_DB=$< BAD_DB=$(ENABLE_BAD_DIR)/$(ROUTED_STAGE).odb $(LAYOUT) tests/shared_enable_vote.tcl > $(ENABLE_BAD_DIR)/faults.log 2>&1 \
 	    || { tail -5 $(ENABLE_BAD_DIR)/faults.log; exit 1; }
 	grep '^copy' $(ENABLE_BAD_DIR)/faults.log
-	$(call layout_check,conv_engine VARIANT=$(VARIANT),$(ENABLE_BAD_DIR),-o $(ENABLE_BAD_DIR)/$(VARIANT_STAGE).odb check_sets_routed); \
+	$(call layout_check,conv_engine,$(ENABLE_BAD_DIR),-o $(ENABLE_BAD_DIR)/$(ROUTED_STAGE).odb check_sets_routed); \
 	    $(call layout_rejects,$(ENABLE_BAD_DIR)/check_sets_routed.log,'combine two IRQ_EN bit 5 copies',copies of IRQ_EN bit 5 on one vote)
 
 # TOP CLOCK

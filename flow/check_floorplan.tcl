@@ -152,32 +152,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend lengths $length
     incr on_chains $length
 }
-# An ECO splices its new flops into the chains beside where it places them, so a variant's chains
-# are held to the lengths of its stitching report, which the scan shift reads, instead of to one
-# another.
-proc reported_lengths {file} {
-    set input [open $file]
-    set lengths {}
-    foreach line [split [read $input] \n] {
-        if {[regexp {^chain\s+(\d+)\s+(\d+) flops} $line -> port length]} { dict set lengths $port $length }
-    }
-    close $input
-    return $lengths
-}
 if {$on_chains != $scan_flops} {
     fail "$on_chains flops on chains, $scan_flops scan flops in the design"
-} elseif {[info exists ::env(CHAIN_REPORT)]} {
-    set reported [reported_lengths $::env(CHAIN_REPORT)]
-    set differ 0
-    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-        set port [expr {$chain + $port_offset}]
-        set given [expr {[dict exists $reported $port] ? [dict get $reported $port] : "no length"}]
-        if {$given ne [lindex $lengths $chain]} {
-            fail "chain $port has [lindex $lengths $chain] flops, the stitching report gives $given"
-            incr differ
-        }
-    }
-    if {!$differ} { pass "$scan_chain_count chains of $lengths flops, as the stitching report gives" }
 } elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "chain lengths $lengths"
 } else {

@@ -7,25 +7,27 @@ instance = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | r
 scan_input = re.compile(r"\.SCD\(([^)]*)\)")
 output = re.compile(r"\.Q\(([^)]*)\)")
 
-# The first scan flop under the prefix, and the flop whose scan input its output drives.
-flop = None
-for match in instance.finditer(text):
-    name = match.group(2).strip().lstrip("\\")
-    if name.startswith(prefix) and scan_input.search(match.group(3)) and output.search(match.group(3)):
-        flop = match
-        break
-if flop is None:
-    sys.exit(f"{source}: no scan flop under {prefix}")
-ahead = scan_input.search(flop.group(3)).group(1).strip()
-own = output.search(flop.group(3)).group(1).strip()
-successor = None
+# The first scan flop under the prefix whose output goes straight to the next scan input. Repair
+# puts hold buffers between some flops of a chain, and those flops are passed over.
+readers = {}
 for match in instance.finditer(text):
     found = scan_input.search(match.group(3))
-    if found and found.group(1).strip() == own:
-        successor = match
+    if found:
+        readers.setdefault(found.group(1).strip(), match)
+flop = None
+successor = None
+for match in instance.finditer(text):
+    name = match.group(2).strip().lstrip("\\")
+    if not name.startswith(prefix) or not scan_input.search(match.group(3)) or not output.search(match.group(3)):
+        continue
+    own = output.search(match.group(3)).group(1).strip()
+    if own in readers:
+        flop = match
+        successor = readers[own]
         break
-if successor is None:
-    sys.exit(f"{source}: no scan input reads {own}")
+if flop is None:
+    sys.exit(f"{source}: no scan flop under {prefix} drives a scan input directly")
+ahead = scan_input.search(flop.group(3)).group(1).strip()
 
 body = successor.group(0)
 changed = scan_input.sub(lambda _: f".SCD({ahead} )" if ahead.startswith("\\") else f".SCD({ahead})", body, count=1)
