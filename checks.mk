@@ -58,13 +58,13 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
 .PHONY: flat_timing result_stream_timing path_groups path_groups_bad reset_xcheck_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
-.PHONY: check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
+.PHONY: check_floorplan_bad check_logs_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad measure_clock_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: measure_cells_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
 checks_bad: reset_xcheck_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
-    check_floorplan_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad \
+    check_floorplan_bad check_logs_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad \
     measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad
 
 # RESET X CHECK
@@ -310,6 +310,24 @@ check_floorplan_bad: $(PARTITION_BUILD)/6_place.odb
 	    || { tail -5 $(FLOORPLAN_BAD_DIR)/faults.log; exit 1; }
 	$(call layout_check,conv_partition,$(FLOORPLAN_BAD_DIR),-o $(FLOORPLAN_BAD_DIR)/6_place.odb check_floorplan); \
 	    $(call layout_rejects,$(FLOORPLAN_BAD_DIR)/check_floorplan.log,'closer than one site' 'utilization' 'strip between copy 0 and copy 1',three floorplan faults)
+
+# DISAGREEMENT LOG PLACE
+# A register of the log of set 2 outside its compares is moved into the middle of the band of set
+# 1, in a copy of the placed top for the floorplan check and in a copy of the routed top for the
+# set check.
+LOGS_BAD_DIR := $(CHECKS_DIR)/check_logs_bad
+
+check_logs_bad: $(ENGINE_BUILD)/6_place.odb $(ENGINE_BUILD)/$(ROUTED_STAGE).odb
+	mkdir -p $(LOGS_BAD_DIR)
+	for stage in 6_place $(ROUTED_STAGE); do \
+	    STAGE_DB=$(ENGINE_BUILD)/$$stage.odb BAD_DB=$(LOGS_BAD_DIR)/$$stage.odb LOG=u_vote_log2 BAND=set1 $(LAYOUT) tests/move_log_core.tcl \
+	        > $(LOGS_BAD_DIR)/move_$$stage.log 2>&1 || { tail -5 $(LOGS_BAD_DIR)/move_$$stage.log; exit 1; }; \
+	    grep '^moved' $(LOGS_BAD_DIR)/move_$$stage.log; \
+	done
+	$(call layout_check,conv_engine,$(LOGS_BAD_DIR),-o $(LOGS_BAD_DIR)/6_place.odb check_floorplan); \
+	    $(call layout_rejects,$(LOGS_BAD_DIR)/check_floorplan.log,'log of set 2: .* of region log2 lies outside its box' 'from band set1. under the separation',log core in the band of set 1 (placed))
+	$(call layout_check,conv_engine,$(LOGS_BAD_DIR),-o $(LOGS_BAD_DIR)/$(ROUTED_STAGE).odb check_sets_routed); \
+	    $(call layout_rejects,$(LOGS_BAD_DIR)/check_sets_routed.log,'log of set 2: .* of region log2 lies outside it',log core in the band of set 1 (routed))
 
 # PADDING ON THE FINAL LAYOUT
 # A copy of the routed partition's DEF with one scan flop moved against its neighbour.

@@ -253,6 +253,46 @@ if {![info exists partition_places]} {
     if {$logs} {
         copy_votes "IRQ_EN bit 5" {^u_reg_file\.g_set\\?\[(\d+)\\?\]\.(log_enable_q)(?:\$.*)?$} set
     }
+
+    # LOG REGIONS
+    # Every cell of the log of set k lies in the region that the floorplan gives its name: band k
+    # for the sequencer compares, result copy k for the control compares, and box log<k> for the rest.
+    if {[llength [$block getRegions]]} {
+        proc log_region {name} {
+            for {set set 0} {$set < $::set_count} {incr set} {
+                if {![regexp [format $::log_pattern $set] $name]} continue
+                if {[regexp [format $::log_compare_pattern $set] $name]} { return [list $set result$set] }
+                if {[set_by_name $name] eq $set} { return [list $set set$set] }
+                return [list $set log$set]
+            }
+            return ""
+        }
+        set log_cells {}
+        set log_faults 0
+        foreach inst [$block getInsts] {
+            set found [log_region [$inst getName]]
+            if {$found eq ""} continue
+            lassign $found set region
+            dict incr log_cells $set
+            set box [$inst getBBox]
+            set within 0
+            foreach boundary [[$block findRegion $region] getBoundaries] {
+                if {[$box xMin] >= [$boundary xMin] && [$box yMin] >= [$boundary yMin] && [$box xMax] <= [$boundary xMax] && [$box yMax] <= [$boundary yMax]} { set within 1 }
+            }
+            if {![in_region $inst $region] || !$within} {
+                set units [$block getDefUnits]
+                if {[incr log_faults] <= 10} {
+                    fail "log of set $set: [$inst getName] of region $region lies outside it, at [format {%.2f, %.2f} [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] um"
+                }
+            }
+        }
+        for {set set 0} {$set < $set_count} {incr set} {
+            if {![dict exists $log_cells $set]} { fail "log of set $set: no cell found" }
+        }
+        if {!$log_faults && [dict size $log_cells] == $set_count} {
+            pass "log cells in the regions that their names give ([join [lmap {set count} $log_cells {format {set %d %d} $set $count}] {, }])"
+        }
+    }
 }
 
 puts "set check: $failures failures"

@@ -164,10 +164,10 @@ foreach term [$block getBTerms] {
 if {!$pin_faults} { pass "$pin_count signal pins on the west and east edges of the spine" }
 
 # SET REGIONS
-# Each set has two exclusive regions: its band and the box of its copy of the result FIFO's control
-# state. Regions of different sets stand at least the separation apart, so no cell of one set comes
-# nearer than that to a cell of another. Every region's cells lie inside it, and no other cell
-# lies in a set region.
+# Each set has three exclusive regions: its band, the box of its copy of the result FIFO's control
+# state and the box of its log's core. Regions of different sets stand at least the separation
+# apart, so no cell of one set comes nearer than that to a cell of another. Every region's cells lie
+# inside it, and no other cell lies in a set region.
 proc box_gap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -182,7 +182,7 @@ foreach region [$block getRegions] {
 }
 set set_regions {}
 for {set set 0} {$set < $set_count} {incr set} {
-    foreach kind {set result} {
+    foreach kind {set result log} {
         if {[dict exists $region_boxes $kind$set]} { dict lappend set_regions $set $kind$set } else { fail "no region $kind$set" }
     }
 }
@@ -210,10 +210,12 @@ for {set set 0} {$set < $set_count} {incr set} {
 
 # MEMBERSHIP
 # As at the floorplan, registers and named cells go by name, and registers outside the sets are
-# common. An unnamed gate goes by the registers and pins that it feeds through other gates: those
-# of one set or result copy alone put it in that region, and any other mix in the common one.
-# Buffers, inverters and delay cells that repair adds may serve loads in several regions, and
-# diodes stand beside the pin they protect, so these go by their region alone.
+# common. The log of set k goes by name too: its sequencer compares to band k, its result FIFO
+# control compares to result copy k and the rest to its own box. An unnamed gate goes by the
+# registers and pins that it feeds through other gates: those of one set or result copy alone put
+# it in that region, and any other mix in the common one. Buffers, inverters and delay cells that
+# repair adds may serve loads in several regions, and diodes stand beside the pin they protect, so
+# these go by their region alone.
 proc cell_kind {master} {
     if {[$master isBlock]} { return block }
     if {[is_filler $master]} { return filler }
@@ -225,139 +227,13 @@ proc cell_kind {master} {
 proc region_by_name {name} {
     for {set set 0} {$set < $::set_count} {incr set} {
         if {[regexp [format $::result_copy_pattern $set] $name]} { return result$set }
+        if {[regexp [format $::log_compare_pattern $set] $name]} { return result$set }
         foreach pattern $::set_hierarchy {
             if {[regexp [format $pattern $set] $name]} { return set$set }
         }
+        if {[regexp [format $::log_pattern $set] $name]} { return log$set }
     }
     return ""
-}
-
-# DISAGREEMENT LOGS
-# Where a variant's settings name the logs (log_instance), the log of set k is judged by the ECO's
-# placement rule. A compare is a log gate whose inputs reach only the set's own copy and vote of
-# one group: the sequencer's state and busy, or the result FIFO control. Sequencer compares stand in
-# the set's band and result compares in the copy's box. The log's registers and its other gates
-# (the count and the last OR gates) stand in the common region, in the column between the band's
-# east edge and the copy's box, level with the band. Inputs are traced back through the log's gates
-# and through buffers to the registers and voters that they read, and a log that reads another
-# set's copy or vote fails.
-if {[info exists ::env(VARIANT_SETTINGS)]} { source $::env(VARIANT_SETTINGS) }
-# The column is no region, so legalizing can leave a log cell a little past its edge.
-if {![info exists column_tolerance]} { set column_tolerance 0.0 }
-set log_pattern [expr {[info exists log_instance] ? "^[string map {%d {(\d+)}} $log_instance]/" : ""}]
-proc log_set {name} {
-    if {$::log_pattern ne "" && [regexp $::log_pattern $name -> set]} { return $set }
-    return ""
-}
-# Names without the database's escapes and the suffix that synthesis gives a register's cell.
-proc plain {name} { regsub {\$.*$} [string map {\\ {}} $name] {} }
-proc log_input_kind {inst set} {
-    set name [plain [$inst getName]]
-    set result_copy [format $::result_copy_pattern $set]
-    if {[cell_kind [$inst getMaster]] eq "register"} {
-        if {[regexp "^u_seq$set/(state_q\\\[|busy\$)" $name]} { return sequencer }
-        if {[regexp "${result_copy}copy_q\\\[" $name]} { return result }
-        if {[regexp {^u_seq\d+/(state_q\[|busy$)|^u_result_stream\.g_set\[\d+\]\.copy_q\[} $name]} { return foreign }
-        return other
-    }
-    if {[regexp "^u_seq$set/u_voter/" $name]} { return sequencer }
-    if {[regexp "${result_copy}u_voter/" $name]} { return result }
-    if {[regexp {^u_seq\d+/u_voter/|^u_result_stream\.g_set\[\d+\]\.u_voter/} $name]} { return foreign }
-    # The busy vote is formed once for the three sets, from the three busy registers.
-    set registers {}
-    set stack [list $inst]
-    set seen {}
-    while {[llength $stack]} {
-        set gate [lindex $stack end]
-        set stack [lreplace $stack end end]
-        if {[dict exists $seen $gate]} continue
-        dict set seen $gate 1
-        foreach iterm [$gate getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set driver [[$iterm getNet] getFirstOutput]
-            if {$driver eq "NULL"} { return other }
-            set source [$driver getInst]
-            switch [cell_kind [$source getMaster]] {
-                register { lappend registers [plain [$source getName]] }
-                logic { lappend stack $source }
-                default { return other }
-            }
-        }
-    }
-    if {[llength $registers] && [llength [lsearch -all -inline -not -regexp $registers {^u_seq\d+/busy$}]] == 0} { return sequencer }
-    return other
-}
-proc log_class {inst set} {
-    set kinds {}
-    set stack [list $inst]
-    set seen {}
-    while {[llength $stack]} {
-        set gate [lindex $stack end]
-        set stack [lreplace $stack end end]
-        if {[dict exists $seen $gate]} continue
-        dict set seen $gate 1
-        foreach iterm [$gate getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set driver [[$iterm getNet] getFirstOutput]
-            if {$driver eq "NULL"} {
-                dict set kinds other 1
-                continue
-            }
-            set source [$driver getInst]
-            set kind [cell_kind [$source getMaster]]
-            set repair [regexp {^sg13g2_(buf|inv|dlygate)} [[$source getMaster] getName]]
-            if {$kind eq "logic" && ([log_set [$source getName]] eq $set || ($repair && [log_set [$source getName]] eq ""))} {
-                lappend stack $source
-            } elseif {$kind in {register logic}} {
-                dict set kinds [log_input_kind $source $set] 1
-            } else {
-                dict set kinds other 1
-            }
-        }
-    }
-    if {[dict exists $kinds foreign]} { return foreign }
-    if {[dict size $kinds] == 1 && [dict keys $kinds] in {sequencer result}} { return [dict keys $kinds] }
-    return core
-}
-proc region_box {name} {
-    set box [lindex [[$::block findRegion $name] getBoundaries] 0]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-# How far a cell's box reaches out of a box, in database units.
-proc overhang {box region} {
-    lassign $region x_low y_low x_high y_high
-    expr {max(0, $x_low - [$box xMin], [$box xMax] - $x_high, $y_low - [$box yMin], [$box yMax] - $y_high)}
-}
-proc log_place {class set} {
-    switch -- $class {
-        sequencer { return [list set$set {}] }
-        result { return [list result$set {}] }
-    }
-    lassign [region_box set$set] band_west band_low band_east band_high
-    lassign [region_box result$set] copy_west
-    list common [list $band_east $band_low $copy_west $band_high]
-}
-set log_counts {}
-set log_expected {}
-set log_off {}
-set log_out {}
-set log_example {}
-set log_faults 0
-if {$log_pattern ne ""} {
-    foreach inst [$block getInsts] {
-        set set [log_set [$inst getName]]
-        if {$set eq ""} continue
-        set kind [cell_kind [$inst getMaster]]
-        set class [expr {$kind eq "register" ? "register" : [log_class $inst $set]}]
-        dict set log_expected $inst [list $set $class]
-        dict incr log_counts "$set $class"
-        if {$class eq "foreign" && [incr log_faults] <= 5} { fail "[$inst getName] of the log of set $set reads another set's copy or vote" }
-    }
-    for {set set 0} {$set < $set_count} {incr set} {
-        foreach class {register sequencer result} {
-            if {![dict exists $log_counts "$set $class"]} { fail "the log of set $set has no [expr {$class eq "register" ? "register" : "$class compare"}]" }
-        }
-    }
 }
 
 set bus_width {}
@@ -377,6 +253,9 @@ foreach inst [$block getInsts] {
     if {$kind eq "register"} {
         set owner [region_by_name [$inst getName]]
         if {$owner eq ""} { set owner common }
+
+        # A log reads its set's copies and votes but owns none of the gates that make them.
+        if {[string match log* $owner]} continue
     } elseif {$kind eq "block"} {
         set owner [expr {[$master getName] eq $partition_master ? "partition" : "common"}]
     } else {
@@ -423,12 +302,7 @@ foreach inst [$block getInsts] {
     dict incr members [expr {$own eq "" ? "none" : $own}]
     set expected [region_by_name $name]
     set reason "by name"
-    set column {}
-    if {[dict exists $log_expected $inst]} {
-        lassign [dict get $log_expected $inst] set class
-        set reason "log $class"
-        lassign [log_place $class $set] expected column
-    } elseif {$expected eq "" && $kind eq "register"} {
+    if {$expected eq "" && $kind eq "register"} {
         set expected common
     } elseif {$expected eq ""} {
         set found [expr {[dict exists $loads $inst] ? [dict keys [dict get $loads $inst]] : {}}]
@@ -436,18 +310,7 @@ foreach inst [$block getInsts] {
         set reason "by its loads"
     }
     set box [$inst getBBox]
-    if {[dict exists $log_expected $inst]} {
-        # Log cells are reported by set and class below.
-        if {$own ne $expected} { incr strays }
-        if {$own ne $expected || ([llength $column] && [um [overhang $box $column]] > $column_tolerance)} {
-            set out [expr {[llength $column] ? [um [overhang $box $column]] : 0.0}]
-            if {![dict exists $log_off "$set $class"] || $out > [dict get $log_out "$set $class"]} {
-                dict set log_example "$set $class" "$name (region '$own'[expr {$out > 0 ? [format {, %.2f um out} $out] : ""}])"
-                dict set log_out "$set $class" $out
-            }
-            dict incr log_off "$set $class"
-        }
-    } elseif {$own ne $expected && ![regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]} {
+    if {$own ne $expected && ![regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]} {
         if {[incr strays] <= 5} { fail "$name of region $expected ($reason) is in region '$own'" }
     }
     if {$own ne ""} {
@@ -456,39 +319,112 @@ foreach inst [$block getInsts] {
         if {!$within && [incr misplaced] <= 5} { fail "$name of region $own lies outside it" }
     }
     dict for {name_of_region boxes} $region_boxes {
-        if {$name_of_region eq $own || ![regexp {^(set|result)\d+$} $name_of_region]} continue
+        if {$name_of_region eq $own || ![regexp {^(set|result|log)\d+$} $name_of_region]} continue
         foreach region $boxes {
             if {[overlaps $box $region] && [incr intruders] <= 5} { fail "$name (region '$own') lies in region $name_of_region" }
         }
     }
 }
-dict for {key count} $log_off {
-    lassign $key set class
-    set place [dict get {register "the common column level with band" core "the common column level with band" foreign "the common column level with band" sequencer "band" result "box"} $class]
-    set place "$place [expr {$class eq "result" ? "result$set" : "set$set"}]"
-    set kind [expr {$class eq "register" ? "registers" : $class in {core foreign} ? "$class gates" : "$class compares"}]
-    fail "log of set $set: $count of [dict get $log_counts $key] $kind away from $place, farthest [dict get $log_example $key]"
+if {$strays + $misplaced + $intruders == 0} { pass "set cells in their regions, no other cell in a set region ([join [lmap {key value} $members {list $key $value}] {, }])" }
+
+# CELLS NEAR ANOTHER SET
+# The regions keep their distance, but a cell can still be placed outside its own. No cell of a
+# set's regions may come within the separation of another set's band.
+set bands {}
+for {set set 0} {$set < $set_count} {incr set} {
+    if {[dict exists $region_boxes set$set]} { dict set bands $set [dict get $region_boxes set$set] }
 }
-if {[dict size $log_counts] && ![dict size $log_off] && !$log_faults} {
-    set text {}
-    for {set set 0} {$set < $set_count} {incr set} {
-        lappend text "set $set [join [lmap class {register core sequencer result} {format {%d %s} [expr {[dict exists $log_counts "$set $class"] ? [dict get $log_counts "$set $class"] : 0}] $class}] {, }]"
+set near 0
+set nearest 1e12
+foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![regexp {^(set|result|log)(\d+)$} [$group getName] -> kind set]} continue
+    set box [$inst getBBox]
+    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict for {other boxes} $bands {
+        if {$other == $set} continue
+        foreach band $boxes {
+            set gap [box_gap $cell $band]
+            if {$gap < $nearest} {
+                set nearest $gap
+                set nearest_text "[$inst getName] of region [$group getName], [format %.2f [um $gap]] um from band set$other"
+            }
+            if {$gap < [dbu_value $separation_height] && [incr near] <= 5} {
+                fail "[$inst getName] of region [$group getName] lies [format %.2f [um $gap]] um from band set$other, under the separation of $separation_height um"
+            }
+        }
     }
-    pass "log cells at the ECO's places ([join $text {; }])"
+}
+if {!$near && [info exists nearest_text]} { pass "no set cell within $separation_height um of another set's band, nearest $nearest_text" }
+
+# DISAGREEMENT LOGS
+# Every cell of log k in the region that its name gives.
+proc log_set {name} {
+    for {set set 0} {$set < $::set_count} {incr set} {
+        if {[regexp [format $::log_pattern $set] $name]} { return $set }
+    }
+    return ""
+}
+set log_cells {}
+set log_off 0
+foreach inst [$block getInsts] {
+    set set [log_set [$inst getName]]
+    if {$set eq "" || [cell_kind [$inst getMaster]] in {block filler}} continue
+    set expected [region_by_name [$inst getName]]
+    set group [$inst getGroup]
+    set own [expr {$group eq "NULL" ? "" : [$group getName]}]
+    set within 0
+    if {[dict exists $region_boxes $expected]} {
+        foreach region [dict get $region_boxes $expected] { if {[inside [$inst getBBox] $region]} { set within 1 } }
+    }
+    dict incr log_cells "$set $expected"
+    if {$own ne $expected || !$within} {
+        set where [expr {$own ne $expected ? "is in region '$own'" : "lies outside its box"}]
+        if {[incr log_off] <= 5} { fail "log of set $set: [$inst getName] of region $expected $where" }
+    }
+}
+for {set set 0} {$set < $set_count} {incr set} {
+    set counts {}
+    foreach region [list set$set result$set log$set] {
+        set count [expr {[dict exists $log_cells "$set $region"] ? [dict get $log_cells "$set $region"] : 0}]
+        if {!$count} { fail "log of set $set has no cell for region $region" }
+        lappend counts "$count in $region"
+    }
+    if {!$log_off} { pass "log of set $set: [join $counts {, }]" }
 }
 
-# Each sequencer compare that reads a vote stands at that vote's driver, found through the buffers
-# and inverter pairs that carry the vote to it, or at the nearest point of the band where the vote
-# lies outside it (the busy vote). Legalizing in the dense bands moves some of them off that place.
-# The bound is the ECO's isolation distance, beyond which a new load of a released net would go
-# behind a buffer.
-proc vote_root {net} {
+# Each log box lies at the east edge of its band, level with it, and ends before the weight data
+# macros.
+set column_east [tcl::mathfunc::min {*}[lmap inst $weight_data {[$inst getBBox] xMin}]]
+for {set set 0} {$set < $set_count} {incr set} {
+    if {![dict exists $region_boxes log$set] || ![dict exists $region_boxes set$set]} continue
+    lassign [lindex [dict get $region_boxes set$set] 0] band_west band_low band_east band_high
+    foreach box [dict get $region_boxes log$set] {
+        lassign $box x_low y_low x_high y_high
+        set text [format "log box %d x %.2f to %.2f, y %.2f to %.2f um, band %d y %.2f to %.2f um, east edge %.2f um, column to %.2f um" \
+            $set [um $x_low] [um $x_high] [um $y_low] [um $y_high] $set [um $band_low] [um $band_high] [um $band_east] [um $column_east]]
+        if {$y_low < $band_low || $y_high > $band_high} {
+            fail "$text: not level with its band"
+        } elseif {$x_low != $band_east || $x_high > $column_east} {
+            fail "$text: not in the common column at the band's east edge"
+        } else {
+            pass $text
+        }
+    }
+}
+
+# Each sequencer compare reads a copy register and a vote of its set's sequencer. The votes settle
+# late in the cycle and also steer every copy's next state, so a compare far from them adds a long
+# branch to a critical net. We keep release 1.1's bound of 100 um, beyond which its ECO put a new
+# load of such a net behind a buffer.
+set compare_bound 100.0
+proc read_driver {net} {
     while 1 {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             set net [[$inst findITerm A] getNet]
             continue
         }
@@ -503,40 +439,48 @@ proc vote_root {net} {
         return $inst
     }
 }
-set vote_distances {}
-if {[dict size $log_counts]} {
-    if {![info exists isolation_distance]} {
-        fail "the variant's settings give no isolation distance to bound the compares' distance from their votes"
-        set isolation_distance 0.0
+proc centre_distance {a b} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    um [expr {abs(([$box_a xMin] + [$box_a xMax]) / 2 - ([$box_b xMin] + [$box_b xMax]) / 2) \
+            + abs(([$box_a yMin] + [$box_a yMax]) / 2 - ([$box_b yMin] + [$box_b yMax]) / 2)}]
+}
+set reads {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set set [log_set $name]
+    if {$set eq "" || [region_by_name $name] ne "set$set" || [cell_kind [$inst getMaster]] ne "logic"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [read_driver [$iterm getNet]]
+        if {$source eq "" || [log_set [$source getName]] ne ""} continue
+        set kind [expr {[cell_kind [$source getMaster]] eq "register" ? "copy" : "vote"}]
+        dict lappend reads "$set $kind" [list [centre_distance $inst $source] $name [$source getName]]
     }
-    dict for {inst entry} $log_expected {
-        lassign $entry set class
-        if {$class ne "sequencer"} continue
-        lassign [$inst getLocation] x y
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set root [vote_root [$iterm getNet]]
-            if {$root eq "" || [log_set [$root getName]] ne "" || [cell_kind [$root getMaster]] ne "logic"} continue
-            lassign [$root getLocation] root_x root_y
-            lassign [region_box set$set] band_west band_low band_east band_high
-            set root_x [expr {min(max($root_x, $band_west), $band_east)}]
-            set root_y [expr {min(max($root_y, $band_low), $band_high)}]
-            dict lappend vote_distances $set [list [um [expr {abs($x - $root_x) + abs($y - $root_y)}]] [$inst getName] [$root getName]]
+}
+set compare_report [open $build_dir/log_compares.rpt w]
+puts $compare_report [format "%-4s %-5s %9s  %-40s %s" set read um compare source]
+dict for {key entries} $reads {
+    lassign $key set kind
+    foreach entry [lsort -real -decreasing -index 0 $entries] {
+        lassign $entry distance compare source
+        puts $compare_report [format "%-4d %-5s %9.1f  %-40s %s" $set $kind $distance $compare $source]
+    }
+}
+close $compare_report
+puts "sequencer compare distances in $build_dir/log_compares.rpt"
+for {set set 0} {$set < $set_count} {incr set} {
+    foreach kind {copy vote} {
+        if {![dict exists $reads "$set $kind"]} {
+            fail "log of set $set: no sequencer compare reads a $kind"
+            continue
         }
+        set distances [lsort -real -decreasing -index 0 [dict get $reads "$set $kind"]]
+        lassign [lindex $distances 0] worst compare source
+        set far 0
+        foreach entry $distances { if {[lindex $entry 0] > $compare_bound} { incr far } }
+        set text [format "log of set %d: %d sequencer compare inputs from a %s, farthest %.1f um (%s from %s), %s beyond %.1f um" \
+            $set [llength $distances] $kind $worst $compare $source [expr {$far ? $far : "none"}] $compare_bound]
+        if {$far} { fail $text } else { pass $text }
     }
 }
-for {set set 0} {$set < $set_count && [dict size $log_counts]} {incr set} {
-    if {![dict exists $vote_distances $set]} {
-        fail "log of set $set: no sequencer compare reads a vote"
-        continue
-    }
-    set distances [lsort -real -decreasing -index 0 [dict get $vote_distances $set]]
-    lassign [lindex $distances 0] worst name root
-    set far 0
-    foreach entry $distances { if {[lindex $entry 0] > $isolation_distance} { incr far } }
-    set text [format "log of set %d: %d sequencer compares read a vote, farthest %.1f um from it (%s, vote %s), bound %.1f um" \
-        $set [llength $distances] $worst $name $root $isolation_distance]
-    if {$far} { fail "$text, $far beyond" } else { pass $text }
-}
-
-if {$strays + $misplaced + $intruders == 0} { pass "set cells in their regions, no other cell in a set region ([join [lmap {key value} $members {list $key $value}] {, }])" }
