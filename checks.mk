@@ -455,7 +455,7 @@ check_sets_enable_bad: $(ENGINE_BUILD)/$(ROUTED_STAGE).odb
 	    || { tail -5 $(ENABLE_BAD_DIR)/faults.log; exit 1; }
 	grep '^copy' $(ENABLE_BAD_DIR)/faults.log
 	$(call layout_check,conv_engine,$(ENABLE_BAD_DIR),-o $(ENABLE_BAD_DIR)/$(ROUTED_STAGE).odb check_sets_routed); \
-	    $(call layout_rejects,$(ENABLE_BAD_DIR)/check_sets_routed.log,'combine two IRQ_EN bit 5 copies',copies of IRQ_EN bit 5 on one vote)
+	    $(call layout_rejects,$(ENABLE_BAD_DIR)/check_sets_routed.log,'IRQ_EN bit 5: 1 distinct voters' 'combine two IRQ_EN bit 5 copies',copies of IRQ_EN bit 5 on one vote)
 
 # TOP CLOCK
 # The buffer that drives u_part0's clock pin becomes a delay cell in a copy of the top's netlist,

@@ -172,10 +172,11 @@ if {![info exists partition_places]} {
         list $registers $gates
     }
 
-    proc copy_votes {group copy_pattern region_prefix} {
-        set copies {}
-        foreach inst [$::block getInsts] {
-            if {[is_register $inst] && [regexp $copy_pattern [$inst getName] -> copy local]} { dict set copies $copy $local $inst }
+    # Copies are given as copy, register name within the copy, and cell.
+    proc copy_votes {group copies region_prefix} {
+        set copy_of {}
+        dict for {copy registers} $copies {
+            dict for {local inst} $registers { dict set copy_of $inst [list $copy $local] }
         }
         set voted 0
         set faults 0
@@ -186,7 +187,7 @@ if {![info exists partition_places]} {
                 lassign [input_cone [$inst findITerm D]] sources gates
                 set drivers {}
                 foreach source $sources {
-                    if {[regexp $copy_pattern [$source getName] -> driver driver_local] && $driver_local eq $local} { lappend drivers $driver }
+                    if {[dict exists $copy_of $source] && [lindex [dict get $copy_of $source] 1] eq $local} { lappend drivers [lindex [dict get $copy_of $source] 0] }
                 }
                 set drivers [lsort -unique $drivers]
                 incr voted
@@ -208,7 +209,7 @@ if {![info exists partition_places]} {
             foreach input [$gate getITerms] {
                 if {![$input isInputSignal]} continue
                 foreach source [lindex [input_cone $input] 0] {
-                    if {[regexp $copy_pattern [$source getName] -> source_copy]} { dict set read $source_copy 1 }
+                    if {[dict exists $copy_of $source]} { dict set read [lindex [dict get $copy_of $source] 0] 1 }
                 }
             }
             if {[dict size $read] >= 2} { dict set shared [$gate getName] 1 }
@@ -218,12 +219,16 @@ if {![info exists partition_places]} {
         } elseif {$voted} {
             pass "no gate that combines two $group copies serves two copies"
         }
-        return $copies
     }
 
     # RESULT COPY VOTERS
     # Copy k of the result FIFO's control state stands in a region of its own beside the FIFO.
-    set copies [copy_votes "result control" [string map {%d {(\d+)}} $result_copy_pattern](.*)$ result]
+    set copy_pattern [string map {%d {(\d+)}} $result_copy_pattern](.*)$
+    set copies {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] && [regexp $copy_pattern [$inst getName] -> copy local]} { dict set copies $copy $local $inst }
+    }
+    copy_votes "result control" $copies result
 
     # Nearest registers of two copies, on a placed design.
     if {[dict size $copies] == $set_count && [[lindex [dict values [dict get $copies 0]] 0] isPlaced]} {
@@ -247,12 +252,97 @@ if {![info exists partition_places]} {
     }
 
     # IRQ_EN BIT 5
-    # A top with the disagreement logs of release 1.1 holds a copy of IRQ_EN bit 5 in each set of
-    # the register file, in the set's region, and each copy reloads from a vote of its own.
-    set logs [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^u_vote_log\d+\\?/}]]
-    if {$logs} {
-        copy_votes "IRQ_EN bit 5" {^u_reg_file\.g_set\\?\[(\d+)\\?\]\.(log_enable_q)(?:\$.*)?$} set
+    # No bench case upsets a copy of IRQ_EN bit 5, so this check alone holds each set's copy to a
+    # vote of its own. The copies are the registers that both the register file's read data bit 5
+    # and its interrupt term read, and that read two others of them at their own D pins, through the
+    # reload mux and their vote. A copy's voter is the first gate from its D pin that combines two
+    # copies. Each copy goes to the set that the floorplan gives its name.
+    set read_data_pattern {^u_reg_file\.response_rdata\\?\[5\\?\]}
+    set interrupt_pattern {^u_reg_file\.irq_core}
+    set terms {}
+    foreach inst [$block getInsts] {
+        if {![is_register $inst]} continue
+        foreach {term pattern} [list read $read_data_pattern interrupt $interrupt_pattern] {
+            if {[regexp $pattern [$inst getName]]} { dict lappend terms $term $inst }
+        }
     }
+    set candidates {}
+    foreach term {read interrupt} {
+        if {![dict exists $terms $term] || [llength [dict get $terms $term]] != 1} {
+            fail "IRQ_EN bit 5: [expr {[dict exists $terms $term] ? [llength [dict get $terms $term]] : 0}] registers match the $term term"
+            continue
+        }
+        foreach source [lsort -unique [lindex [input_cone [[lindex [dict get $terms $term] 0] findITerm D]] 0]] { dict incr candidates $source }
+    }
+    set shared_reads [dict keys [dict filter $candidates value 2]]
+    set enable_copies {}
+    foreach inst $shared_reads {
+        set others 0
+        foreach source [lindex [input_cone [$inst findITerm D]] 0] {
+            if {$source ne $inst && $source in $shared_reads} { incr others }
+        }
+        if {$others >= 2} { lappend enable_copies $inst }
+    }
+    set copies {}
+    set unassigned 0
+    foreach inst $enable_copies {
+        set set [set_by_name [$inst getName]]
+        if {$set eq "" || [dict exists $copies $set]} {
+            incr unassigned
+            fail "IRQ_EN bit 5: copy [$inst getName] belongs to no set of its own"
+            continue
+        }
+        dict set copies $set log_enable $inst
+    }
+    set names [join [lmap inst $enable_copies {$inst getName}] {, }]
+    if {[llength $enable_copies] < $set_count} {
+        fail "IRQ_EN bit 5: [llength $enable_copies] copies found ($names), $set_count expected"
+    } elseif {!$unassigned} {
+        pass "IRQ_EN bit 5: $set_count copies read by the read data and the interrupt term ($names)"
+    }
+
+    proc first_voter {iterm copies} {
+        set queue [list [$iterm getNet]]
+        set seen {}
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+            set read 0
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal]} continue
+                foreach source [lindex [input_cone $input] 0] {
+                    if {$source in $copies} {
+                        incr read
+                        break
+                    }
+                }
+            }
+            if {$read >= 2} { return $inst }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { lappend queue [$input getNet] }
+            }
+        }
+        return ""
+    }
+    if {[llength $enable_copies] >= 2} {
+        set voters {}
+        foreach inst $enable_copies {
+            set voter [first_voter [$inst findITerm D] $enable_copies]
+            if {$voter eq ""} {
+                fail "IRQ_EN bit 5: no voter found ahead of [$inst getName]"
+                continue
+            }
+            dict lappend voters $voter [$inst getName]
+        }
+        set text "IRQ_EN bit 5: [dict size $voters] distinct voters, [join [lmap {voter users} $voters {format {%s for %s} [$voter getName] [join $users {, }]}] {; }]"
+        if {[dict size $voters] < $set_count} { fail $text } else { pass $text }
+    }
+    copy_votes "IRQ_EN bit 5" $copies set
 
     # LOG REGIONS
     # Every cell of the log of set k lies in the region that the floorplan gives its name: band k
