@@ -73,19 +73,21 @@ set partitions [get_cells -filter "ref_name == $partition_master" *]
 if {[llength $partitions] != 4} { fail "found [llength $partitions] partition instances, 4 expected" }
 
 # CONSTRAINTS
-# The functional constraints are read twice: the func mode holds both corners' scenes, and its slow
-# scene takes the neighbours' slow latency. The fast latency follows from the tree's own ratio, so
-# it goes into a second mode whose scene sees the fast libraries. The port budgets are read without
-# a reference pin here, because they count from the neighbours' clock instead.
+# The functional constraints are read three times: the func mode holds both corners' scenes, and its
+# slow scene takes the neighbours' slow latency. Each fast latency goes into a mode of its own whose
+# scene sees the fast libraries: the one from the tree's own ratio, and release 1.0's. The port
+# budgets are read without a reference pin here, because they count from the neighbours' clock
+# instead.
+set fast_modes {neighbours_fast neighbours_release}
 set clock_tree_built 0
 enable_pessimism_removal
-foreach mode {func neighbours_fast} {
+foreach mode [concat func $fast_modes] {
     with_output_to_variable messages { read_sdc -mode $mode [dict get $inputs constraints] }
     if {[regexp {not found} $messages]} { fail "the constraints name objects that the netlists lack" }
     if {![pessimism_removal_on]} { fail "common-path pessimism removal is off after the constraints" }
 }
-define_scene neighbours_fast -mode neighbours_fast -liberty $flat_libs(fast)
-foreach mode {func neighbours_fast} {
+foreach mode $fast_modes { define_scene $mode -mode $mode -liberty $flat_libs(fast) }
+foreach mode [concat func $fast_modes] {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
@@ -105,7 +107,7 @@ proc scaled_copy {file label corner} {
     close $output
     return $copy
 }
-set scene_corners {slow slow fast fast neighbours_fast fast}
+set scene_corners {slow slow fast fast neighbours_fast fast neighbours_release fast}
 foreach corner $corners {
     set top_copy($corner) [scaled_copy [dict get $inputs top_parasitics] top $corner]
     set partition_copy($corner) [scaled_copy [dict get $inputs partition_parasitics] partition $corner]
@@ -148,8 +150,13 @@ foreach scene {slow fast} {
     set mean($scene) [expr {$total / [llength $sinks]}]
 }
 set ratio [expr {$mean(fast) / $mean(slow)}]
-set latency(slow) $neighbour_latency
-set latency(fast) [expr {$neighbour_latency * $ratio}]
+set latency(func) $neighbour_latency
+set latency(neighbours_fast) [expr {$neighbour_latency * $ratio}]
+
+# Release 1.0 took the fast latency as 2.213 ns, from its own tree's ratio of 0.434. The integration
+# notes (Clocks and resets) ask the chip team to confirm that figure, so the block keeps meeting it
+# until the chip gives another.
+set latency(neighbours_release) 2.213
 
 # NEIGHBOURS' CLOCK
 # A virtual clock with the core period and the neighbours' latency at the corner. No part of the
@@ -157,11 +164,11 @@ set latency(fast) [expr {$neighbour_latency * $ratio}]
 set result_inputs [get_ports -quiet $result_ports -filter "direction == input"]
 set result_outputs [get_ports -quiet $result_ports -filter "direction == output"]
 if {![llength $result_inputs] || ![llength $result_outputs]} { fail "no result stream ports match $result_ports" }
-foreach {mode corner} {func slow neighbours_fast fast} {
+foreach mode [concat func $fast_modes] {
     set_mode $mode
     set period [get_property [get_clocks core_clk] period]
     create_clock -name neighbour_clk -period $period
-    set_clock_latency $latency($corner) [get_clocks neighbour_clk]
+    set_clock_latency $latency($mode) [get_clocks neighbour_clk]
     set_clock_uncertainty -setup $setup_uncertainty [get_clocks neighbour_clk]
     set_clock_uncertainty -hold $hold_uncertainty [get_clocks neighbour_clk]
     set_timing_derate -early -clock -cell_delay 0.95
@@ -187,13 +194,15 @@ set report [open $report_file w]
 puts $report "result stream timing of conv_engine against the neighbours' clock, flat with [llength $partitions] partition netlists"
 dict for {name file} $inputs { puts $report [format "  %-20s %s" $name $file] }
 puts $report [format "tree mean arrival %.3f ns slow, %.3f ns fast, ratio %.4f" $mean(slow) $mean(fast) $ratio]
-puts $report [format "neighbours at %.3f ns slow, %.3f ns fast" $latency(slow) $latency(fast)]
+puts $report [format "neighbours at %.3f ns slow, %.3f ns fast from the tree's ratio, %.3f ns fast as in release 1.0" \
+    $latency(func) $latency(neighbours_fast) $latency(neighbours_release)]
 puts $report [format "budgets input %.2f to %.2f ns, output %.2f to %.2f ns" $input_min $input_max $output_min $output_max]
 puts $report ""
-puts $report [format "%-12s %-6s %9s %9s" group corner setup hold]
+puts $report [format "%-12s %-6s %9s %9s %9s" group corner latency setup hold]
 set failures 0
+set worst_slacks {}
 set paths [open [file rootname $report_file]_paths.rpt w]
-foreach {scene corner} {slow slow neighbours_fast fast} {
+foreach {scene corner mode} {slow slow func neighbours_fast fast neighbours_fast neighbours_release fast neighbours_release} {
     dict for {group ports} $groups {
         set direction [get_property [lindex $ports 0] direction]
         set side [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -208,7 +217,8 @@ foreach {scene corner} {slow slow neighbours_fast fast} {
             puts $paths $text
         }
         lassign $slacks setup hold
-        puts $report [format "%-12s %-6s %9.3f %9.3f" $group $corner $setup $hold]
+        puts $report [format "%-12s %-6s %9.3f %9.3f %9.3f" $group $corner $latency($mode) $setup $hold]
+        dict set worst_slacks $group $scene [list $setup $hold]
         if {$setup < 0 || $hold < 0} { incr failures }
     }
 }
@@ -225,10 +235,16 @@ with_output_to_variable text { report_checks -from [all_registers -clock core_cl
 puts $paths $text
 close $paths
 puts $report ""
+foreach {group check index} {res_data hold 1 res_ready setup 0} {
+    if {![dict exists $worst_slacks $group]} { fail "no $group paths timed" }
+    set figures [lmap scene {slow neighbours_fast neighbours_release} {lindex [dict get $worst_slacks $group $scene] $index}]
+    puts $report [format "worst %s %s: %+.3f ns slow, %+.3f ns fast at %.3f ns (tree ratio), %+.3f ns fast at %.3f ns (release 1.0)" \
+        $group $check {*}[lrange $figures 0 1] $latency(neighbours_fast) [lindex $figures 2] $latency(neighbours_release)]
+}
 puts $report [format "worst core setup path at slow: pessimism removal credit %.3f ns" $credit]
 close $report
 
 puts [exec cat $report_file]
 if {$credit <= 0} { fail "pessimism removal gave no credit on the worst core path" }
-if {$failures} { fail "negative slack in $failures port group and corner pairs" }
+if {$failures} { fail "negative slack in $failures port group and scene pairs" }
 puts "pass result stream timing"
