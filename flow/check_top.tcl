@@ -413,10 +413,11 @@ for {set set 0} {$set < $set_count} {incr set} {
     }
 }
 
-# Each sequencer compare reads a copy register and a vote of its set's sequencer. The votes settle
-# late in the cycle and also steer every copy's next state, so a compare far from them adds a long
-# branch to a critical net. We keep release 1.1's bound of 100 um, beyond which its ECO put a new
-# load of such a net behind a buffer.
+# Each sequencer compare reads a copy register and a vote of its set's sequencer, and stands at the
+# vote, which the copy net already reaches. The votes settle late in the cycle and also steer every
+# copy's next state, so a compare far from its vote adds a long branch to a critical net. We keep
+# release 1.1's bound of 100 um, beyond which its ECO put a new load of such a net behind a buffer.
+# The distance from the copy register is reported only, since a copy can stand 300 um from its vote.
 set compare_bound 100.0
 proc read_driver {net} {
     while 1 {
@@ -481,6 +482,12 @@ for {set set 0} {$set < $set_count} {incr set} {
         foreach entry $distances { if {[lindex $entry 0] > $compare_bound} { incr far } }
         set text [format "log of set %d: %d sequencer compare inputs from a %s, farthest %.1f um (%s from %s), %s beyond %.1f um" \
             $set [llength $distances] $kind $worst $compare $source [expr {$far ? $far : "none"}] $compare_bound]
-        if {$far} { fail $text } else { pass $text }
+        if {$kind eq "copy"} {
+            puts $text
+        } elseif {$far} {
+            fail $text
+        } else {
+            pass $text
+        }
     }
 }

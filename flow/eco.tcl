@@ -49,6 +49,16 @@ proc read_parasitics {{fresh 0}} {
 read_parasitics
 report_scenes before
 
+# RESULT STREAM HOLD
+# The neighbours may be built to release 1.0's fast latency of 2.213 ns, later than this tree's own
+# mean arrival at the fast corner, which the constraints take for them. The repairs here hold the
+# result outputs that much later than the constraints ask.
+if {[info exists result_hold_lead]} {
+    set_mode func
+    set_output_delay {*}[at_mean_arrival $main_clock] -min [expr {-$result_hold_lead}] [get_ports $result_hold_ports]
+    report_scenes "result hold"
+}
+
 # WHAT FAILS
 # Setup and hold below the ECO's margins in any scene, and slew, load or fanout over their limits.
 proc failing {} {

@@ -10,6 +10,32 @@ estimate_parasitics -placement
 repair_design -case_ports
 puts "regions: [assign_new_cells] new cells joined a region"
 
+# LOG COMPARES
+# Each sequencer compare of a log reads one state bit's copy and its vote. Global placement leaves it
+# between the two, and a copy register can stand 300 um from its vote, so the compare is moved onto
+# the vote's driver, which the copy net already reaches, and legalized there.
+if {[info exists log_state_pattern]} {
+    set block [ord::get_db_block]
+    set moved 0
+    for {set set 0} {$set < $set_count} {incr set} {
+        set pattern [format $log_state_pattern $set]
+        foreach inst [$block getInsts] {
+            if {![regexp $pattern [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set source [$driver getInst]
+                if {[regexp $pattern [$source getName]] || [regexp {^sg13g2_(s?df|dl[hl])} [[$source getMaster] getName]]} continue
+                $inst setLocation {*}[$source getLocation]
+                incr moved
+                break
+            }
+        }
+    }
+    puts "log compares: $moved moved onto the votes that they read"
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement

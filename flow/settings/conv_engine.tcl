@@ -88,6 +88,7 @@ set result_copy_utilization 0.5
 # stand in a box of their own in the common column, at the band's east edge and level with its
 # middle. The box is sized like the result copies' boxes.
 set log_compare_pattern {^u_vote_log%d/u_control/}
+set log_state_pattern {^u_vote_log%d/u_state/}
 set log_pattern {^u_vote_log%d/}
 set log_utilization 0.5
 set log_box_height 60.0
@@ -231,6 +232,12 @@ set entry_trim_ahead {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_
 # PARTITION BRANCHES
 set partition_branch_fanout 16
 set partition_branch_cell sg13g2_buf_8
+
+# The chip may build the neighbours to release 1.0's fast latency of 2.213 ns, while this tree's
+# mean arrival at the fast corner came out 2.087 ns (ratio 0.423 against 0.434), and res_data
+# missed hold there by 7 ps. The ECO holds the result outputs 0.15 ns later than the constraints.
+set result_hold_lead 0.15
+set result_hold_ports {res_data[*] res_parity[*] res_last res_valid}
 
 # TIMING REPAIR
 # The weight macros' data inputs missed hold at the fast corner by 0.01 ns after the ECO's repair at
