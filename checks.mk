@@ -558,35 +558,42 @@ pin_table_bad: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def b
 	    --check doc/integration.rst > $(HANDOFF_BAD_DIR)/along.log 2>&1; \
 	    $(call handoff_rejects,$(HANDOFF_BAD_DIR)/along.log,differs from,a partition pin moved along its edge)
 
-# Manifests of an empty folder with release 1.1's levels. The one with the Makefile's verdicts must
-# pass. One claims SIGNOFF PASS for the ECO's top, whose two goals stand in the pending list, a copy
-# of the first calls that top signed off beside its OPEN verdict, and another copy names release 1.1
-# where make checks release 1.2.
+# Manifests of an empty folder with the release's levels, checked against the record and a pending
+# list of their own. The one with both levels at PASS must pass. The same claim fails beside a
+# pending list that holds a row of the top, a manifest that calls an OPEN top signed off fails, and
+# so does one that names another release than the one checked.
 MANIFEST_BAD_DIR := $(HANDOFF_BAD_DIR)/manifest
-MANIFEST_BAD_RELEASE := 1.2
+MANIFEST_BAD_RELEASE := 2.0
 bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release $(MANIFEST_BAD_RELEASE) \
-    --builds conv_engine=build/flow/conv_engine_eco1 conv_partition=build/flow/conv_partition \
-    --configurations conv_engine=conv_engine_eco1 conv_partition=conv_partition \
+    --builds conv_engine=build/flow/conv_engine conv_partition=build/flow/conv_partition \
+    --configurations conv_engine=conv_engine conv_partition=conv_partition \
     --verdicts $(1) --output $(MANIFEST_BAD_DIR)/$(2).rst
+bad_manifest_check = python3 scripts/check_manifest.py $(MANIFEST_BAD_DIR)/$(1).rst --release $(MANIFEST_BAD_RELEASE) \
+    --pending $(2) --record runs/signoff.csv --levels $(HANDOFF_LEVELS) > $(MANIFEST_BAD_DIR)/$(1).log 2>&1
 
 handoff_manifest_bad:
 	rm -rf $(MANIFEST_BAD_DIR)
 	mkdir -p $(MANIFEST_BAD_DIR)/views
-	$(call bad_manifest,$(HANDOFF_VERDICTS_1.2),true_claim)
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/true_claim.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/true_claim.log 2>&1 \
-	    || { cat $(MANIFEST_BAD_DIR)/true_claim.log; exit 1; }
-	$(call bad_manifest,conv_partition=PASS conv_engine_eco1=PASS,pass_claim)
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/pass_claim.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/pass_claim.log 2>&1; \
-	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/pass_claim.log,pending list holds,SIGNOFF PASS claimed for the ECO's top)
-	sed -e 's/SIGNOFF OPEN, not signed off/SIGNOFF OPEN, signed off/' $(MANIFEST_BAD_DIR)/true_claim.rst > $(MANIFEST_BAD_DIR)/called.rst
-	! cmp -s $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/called.rst
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/called.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/called.log 2>&1; \
-	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/called.log,is called signed off,the ECO's top called signed off)
-	sed -e 's/^The views are those of release $(MANIFEST_BAD_RELEASE)\./The views are those of release 1.1./' \
+	grep -v '^#' signoff/pending > $(MANIFEST_BAD_DIR)/pending_none; \
+	    if [ -s $(MANIFEST_BAD_DIR)/pending_none ]; then echo "FAIL the pending list holds rows, so the true claim cannot be built"; exit 1; fi
+	cp signoff/pending $(MANIFEST_BAD_DIR)/pending_top
+	echo "conv_engine:drc  an open row of the top, written only for this bad input" >> $(MANIFEST_BAD_DIR)/pending_top
+	$(call bad_manifest,conv_partition=PASS conv_engine=PASS,true_claim)
+	$(call bad_manifest_check,true_claim,signoff/pending) || { cat $(MANIFEST_BAD_DIR)/true_claim.log; exit 1; }
+	cp $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/pass_claim.rst
+	$(call bad_manifest_check,pass_claim,$(MANIFEST_BAD_DIR)/pending_top); \
+	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/pass_claim.log,pending list holds,SIGNOFF PASS claimed beside an open row of the top)
+	$(call bad_manifest,conv_partition=PASS conv_engine=OPEN,open_claim)
+	$(call bad_manifest_check,open_claim,$(MANIFEST_BAD_DIR)/pending_top) || { cat $(MANIFEST_BAD_DIR)/open_claim.log; exit 1; }
+	sed -e 's/SIGNOFF OPEN, not signed off/SIGNOFF OPEN, signed off/' $(MANIFEST_BAD_DIR)/open_claim.rst > $(MANIFEST_BAD_DIR)/called.rst
+	! cmp -s $(MANIFEST_BAD_DIR)/open_claim.rst $(MANIFEST_BAD_DIR)/called.rst
+	$(call bad_manifest_check,called,$(MANIFEST_BAD_DIR)/pending_top); \
+	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/called.log,is called signed off,an OPEN top called signed off)
+	sed -e 's/^The views are those of release $(MANIFEST_BAD_RELEASE)\./The views are those of release 1.3./' \
 	    $(MANIFEST_BAD_DIR)/true_claim.rst > $(MANIFEST_BAD_DIR)/other_release.rst
 	! cmp -s $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/other_release.rst
-	$(call manifest_check,$(MANIFEST_BAD_DIR)/other_release.rst,$(MANIFEST_BAD_RELEASE)) > $(MANIFEST_BAD_DIR)/other_release.log 2>&1; \
-	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/other_release.log,names release 1.1,a manifest of another release)
+	$(call bad_manifest_check,other_release,signoff/pending); \
+	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/other_release.log,names release 1.3,a manifest of another release)
 
 # RELEASED PARTITION
 # The partition built here against another build of it, such as that of a release's own checkout:
