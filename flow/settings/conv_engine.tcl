@@ -240,6 +240,9 @@ set result_hold_lead 0.15
 set result_hold_ports {res_data[*] res_parity[*] res_last res_valid}
 
 # TIMING REPAIR
+# Die area is fixed and the cell ceiling counts synthesis alone, so repairs may spend area on slack
+# more freely than by default (1% of the period against 10% of area).
+set repair_area_per_period 10
 # The weight macros' data inputs missed hold at the fast corner by 0.01 ns after the ECO's repair at
 # the kit's margin of 0.05 ns, so the top's ECO keeps more.
 set eco_hold_margin 0.08
