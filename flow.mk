@@ -85,11 +85,13 @@ $(FLOW_BUILD)/antenna.rpt: $(FLOW_BUILD)/10_finish.def
 # Rounds on the routed database for what still fails: setup, hold and limits against the ECO's
 # margins (with a sign-off run's parasitics where ECO_SPEF_DIR names its folder), and a diode beside
 # each pin that the antenna check marks. Rerouted nets can break the antenna rule anew, so the
-# check runs again on each round's DEF and another round follows while it marks a pin or the round
-# trimmed the result stream's clock or the partitions' clock entries, up to ECO_ROUNDS. The last round writes the final views.
+# check runs again on each round's DEF and another round follows while it marks a pin, the round
+# trimmed a clock branch or the partitions' clock entries, or a trunk net stayed off its layers, up
+# to ECO_ROUNDS. A trunk net that a round's own route left off its layers was routed onto them again
+# in the fresh session of the next round. The last round writes the final views.
 ECO_SPEF_DIR ?=
 ECO_ANTENNA_REPORT ?= $(FLOW_BUILD)/antenna.rpt
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 5
 eco: $(FLOW_BUILD)/11_eco.odb
 $(call stamped,$(FLOW_BUILD)/11_eco.odb,$(FLOW_BUILD)/10_finish.odb $(ECO_ANTENNA_REPORT) flow/eco.tcl flow/clock_trim.tcl flow/entry_trim.tcl flow/clock_nets.tcl flow/antenna_check.tcl $(SCENES) flow/regions.tcl $(FLOW_SETTINGS) $(STAGE_HOOKS) $(CTS_INPUTS_$(LEVEL)))
 $(FLOW_BUILD)/11_eco.odb:
@@ -103,7 +105,9 @@ $(FLOW_BUILD)/11_eco.odb:
 	        > $(FLOW_BUILD)/antenna_check_eco_$$round.log 2>&1 || { tail -20 $(FLOW_BUILD)/antenna_check_eco_$$round.log; exit 1; }; \
 	    marked=$$(grep -c VIOLATED $$report); echo "round $$round antenna check: $$marked marks"; \
 	    trimmed=$$(grep -cE '^eco: (clock trim changed [1-9]|partition clock entries changed)' $(FLOW_BUILD)/eco_$$round.log); \
-	    [ "$$marked" -eq 0 ] && [ "$$trimmed" -eq 0 ] && break; from=11_eco; \
+	    missed=$$(grep -E '^[0-9]+ of [0-9]+ nets miss' $(FLOW_BUILD)/eco_$$round.log | tail -1 | cut -d' ' -f1); \
+	    echo "round $$round trunk nets off their layers: $${missed:-0}"; \
+	    [ "$$marked" -eq 0 ] && [ "$$trimmed" -eq 0 ] && [ "$${missed:-0}" -eq 0 ] && break; from=11_eco; \
 	done; cp $(FLOW_BUILD)/eco_$$round.log $(FLOW_BUILD)/eco.log
 
 ROUTED_STAGE := 11_eco

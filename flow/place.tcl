@@ -16,7 +16,7 @@ puts "regions: [assign_new_cells] new cells joined a region"
 # the vote's driver, which the copy net already reaches, and legalized there.
 if {[info exists log_state_pattern]} {
     set block [ord::get_db_block]
-    set moved 0
+    set compares {}
     for {set set 0} {$set < $set_count} {incr set} {
         set pattern [format $log_state_pattern $set]
         foreach inst [$block getInsts] {
@@ -28,17 +28,21 @@ if {[info exists log_state_pattern]} {
                 set source [$driver getInst]
                 if {[regexp $pattern [$source getName]] || [regexp {^sg13g2_(s?df|dl[hl])} [[$source getMaster] getName]]} continue
                 $inst setLocation {*}[$source getLocation]
-                incr moved
+                lappend compares $inst
                 break
             }
         }
     }
-    puts "log compares: $moved moved onto the votes that they read"
+    puts "log compares: [llength $compares] moved onto the votes that they read"
 }
 
 # DETAILED PLACEMENT
+# The compares keep their places while the placement is improved for wire length, which would pull
+# them back towards the copy registers.
 detailed_placement
+if {[info exists compares]} { foreach inst $compares { $inst setPlacementStatus FIRM } }
 improve_placement
+if {[info exists compares]} { foreach inst $compares { $inst setPlacementStatus PLACED } }
 check_placement
 save_stage 6_place
 write_def $build_dir/6_place.def
