@@ -665,7 +665,7 @@ placed where its inputs lie:
    * - sequencer compares
      - ``u_vote_log<k>/u_state/*``
      - ``set<k>``, the set's band
-     - by global placement, at the copies and votes that they read
+     - each on the vote that it reads
    * - result FIFO control compares
      - ``u_vote_log<k>/u_control/*``
      - ``result<k>``, result copy ``k``'s box
@@ -678,7 +678,11 @@ placed where its inputs lie:
 
 The sequencer compares belong in the band. Every copy net there already
 reaches the voters of its bit, so a compare at the vote adds only short
-stubs to the nets that it reads. A compare outside the band would lengthen
+stubs to the nets that it reads. Global placement leaves a compare between
+its copy register and its vote, which can stand 300 um apart, so the
+placement step moves each compare onto the driver of its vote and holds it
+there while the placement is improved for wire length. The floorplan check
+fails a compare more than 100 um from its vote. A compare outside the band would lengthen
 those nets by up to 500 um, and the OR would run out of the band and back.
 Release 1.1's trials with part of the compares in the common column missed
 setup by 4.7 to 5.8 ns at the slow corner (release notes, Release 1.1).
@@ -1102,6 +1106,32 @@ release 1.0 there was +0.043 ns. A new tree whose ratio is 2% lower would
 pass against its own figure and miss against neighbours built to
 2.213 ns. The fast corner is therefore timed at both latencies, the one
 from the tree's own ratio and 2.213 ns, and the ports must meet both.
+
+The constraints time the result outputs against the tree's own mean, so the
+ECO holds them 0.15 ns later than the constraints ask, which covers
+neighbours built to 2.213 ns at the fast corner.
+
+The top's own sinks must lie within 0.15 ns of the partitions' mean at
+every corner, so they may spread over 0.3 ns at most. Routing delays each
+sink by 0.28 to 0.44 ns against the tree's estimate, and in the first
+layouts of release 2.0 it spread them from 0.2 ns estimated to 0.32 to
+0.36 ns. Two steps hold them together:
+
+* The tree step lifts early branches of the top's own registers and SRAM
+  clocks to within 0.08 ns of the latest, with a buffer ahead of each
+  branch that is sized up, or taken out, where it would pass the latest.
+* Each ECO round trims early branches on the routed arrivals to within
+  0.2 ns of the latest, with the trim that keeps the result stream in its
+  window.
+
+The partitions' entry cells then centre the partitions' mean on the top's
+sinks. A round can size them, put a cell ahead of them, or size or take out
+a cell that an earlier round put there.
+
+Synthesis gives one clock gate to each enable, and the ``INJ_TOP`` target
+registers of all three sets shared one. The tree step copies such a gate
+for each set, in the set's band beside its registers, so that no clock gate
+serves two sets and no gated tree spans the bands.
 
 In ``shift`` mode one tester clock drives all three clock ports, so the
 ``cam_pclk`` and ``hclk`` trees are delayed at their roots to the core
