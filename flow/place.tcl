@@ -4,16 +4,20 @@ open_stage 5_scan_stitch
 set_placement_padding -masters $padded_masters -left 1 -right 1
 set_routing_layers -signal $route_layers
 
-# REPAIR
-# scan_en and test_mode are held by case analysis in this mode, and still need their buffer trees.
-estimate_parasitics -placement
-repair_design -case_ports
-puts "regions: [assign_new_cells] new cells joined a region"
-
 # LOG COMPARES
 # Each sequencer compare of a log reads one state bit's copy and its vote. Global placement leaves it
 # between the two, and a copy register can stand 300 um from its vote, so the compare is moved onto
-# the vote's driver, which the copy net already reaches, and legalized there.
+# the voter, which the copy net already reaches, before the repairs buffer the nets. A driver is
+# traced through buffers, so that the copy is told from the vote by the register behind it.
+proc traced_driver {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+    }
+}
 if {[info exists log_state_pattern]} {
     set block [ord::get_db_block]
     set compares {}
@@ -23,10 +27,8 @@ if {[info exists log_state_pattern]} {
             if {![regexp $pattern [$inst getName]]} continue
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-                set driver [[$iterm getNet] getFirstOutput]
-                if {$driver eq "NULL"} continue
-                set source [$driver getInst]
-                if {[regexp $pattern [$source getName]] || [regexp {^sg13g2_(s?df|dl[hl])} [[$source getMaster] getName]]} continue
+                set source [traced_driver [$iterm getNet]]
+                if {$source eq "" || [regexp $pattern [$source getName]] || [regexp {^sg13g2_(s?df|dl[hl])} [[$source getMaster] getName]]} continue
                 $inst setLocation {*}[$source getLocation]
                 lappend compares $inst
                 break
@@ -35,6 +37,12 @@ if {[info exists log_state_pattern]} {
     }
     puts "log compares: [llength $compares] moved onto the votes that they read"
 }
+
+# REPAIR
+# scan_en and test_mode are held by case analysis in this mode, and still need their buffer trees.
+estimate_parasitics -placement
+repair_design -case_ports
+puts "regions: [assign_new_cells] new cells joined a region"
 
 # DETAILED PLACEMENT
 # The compares keep their places while the placement is improved for wire length, which would pull

@@ -235,8 +235,10 @@ set partition_branch_cell sg13g2_buf_8
 
 # The chip may build the neighbours to release 1.0's fast latency of 2.213 ns, while this tree's
 # mean arrival at the fast corner came out 2.087 ns (ratio 0.423 against 0.434), and res_data
-# missed hold there by 7 ps. The ECO holds the result outputs 0.15 ns later than the constraints.
-set result_hold_lead 0.15
+# missed hold there by 7 ps. The ECO holds the result outputs 0.20 ns later than the constraints,
+# which count from the mean arrival of the top's own sinks (2.046 ns, 0.167 ns before 2.213 ns, with
+# the ECO's hold margin of 0.08 ns on top; a lead of 0.15 ns left +0.009 ns).
+set result_hold_lead 0.20
 set result_hold_ports {res_data[*] res_parity[*] res_last res_valid}
 
 # TIMING REPAIR
