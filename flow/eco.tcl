@@ -162,13 +162,16 @@ if {[info exists partition_master]} {
 }
 
 # TOP SINK CLOCK
-# Early branches of the top's own sinks are trimmed on the routed arrivals to within top_trim_span of
-# the latest, so that the entries can centre the partitions' mean on all of them.
+# Branches of the top's own sinks that lie outside a window of top_trim_span around their middle are
+# trimmed on the routed arrivals, so that the entries can centre the partitions' mean on all of them.
+# The window follows the middle rather than the latest sink, so that one late branch does not draw
+# every other up behind it.
 set top_plan {}
 if {[info exists top_trim_span] && [info exists partition_master]} {
     set top_pins [entry_top_sinks]
-    set latest [tcl::mathfunc::max {*}[dict values [trim_arrivals $top_pins]]]
-    set top_set [dict create sinks $top_pins window [list [expr {$latest - $top_trim_span}] $latest] \
+    set times [dict values [trim_arrivals $top_pins]]
+    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    set top_set [dict create sinks $top_pins window [list [expr {$middle - $top_trim_span / 2}] [expr {$middle + $top_trim_span / 2}]] \
         margins $top_trim_margins label "top sinks"]
     set trim_set $top_set
     trim_report before

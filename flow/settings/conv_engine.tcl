@@ -191,12 +191,13 @@ set result_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13
 set result_trim_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set result_trim_delay_fanout 2
 
-# Routed, the top's own sinks still spread over 0.19 to 0.26 ns, since routing delays each by 0.28
+# Routed, the top's own sinks still spread over 0.19 to 0.29 ns, since routing delays each by 0.28
 # to 0.44 ns against the estimate, and the partitions' mean must sit within 0.15 ns of all of them
-# at every corner. The ECO lifts early branches to within 0.2 ns of the latest on the routed
-# arrivals, which leaves the entries 0.05 ns to centre the mean.
-set top_trim_span 0.20
-set top_trim_margins {0.02 0.0}
+# at every corner. The ECO trims the branches outside 0.22 ns around their middle on the routed
+# arrivals, which leaves the entries 0.04 ns to centre the mean. A window that followed the latest
+# sink drew 2,045 sinks up behind one late branch in one round.
+set top_trim_span 0.22
+set top_trim_margins {0.01 0.01}
 set result_trim_levels 4
 
 # TOP SINK LIFT
