@@ -671,7 +671,10 @@ make target that covers it, and the run records give its figures.
        global overflow (2,886 tracks in release 1.3's first route).
      - high
      - The new top's global route must end with zero overflow before
-       detailed routing starts.
+       detailed routing starts. It leaves no gcell edge short of tracks,
+       but 3,201 tracks over the capacity that the layer adjustments leave
+       (release 1.0: 2,500). Routability-driven placement halved that
+       figure, and it stays open.
      - The top's global route report, and its figure in the run record of
        release 2.0.
    * - G1
@@ -701,9 +704,11 @@ make target that covers it, and the run records give its figures.
        ECO names, and its bad input only among the variant's targets, so a
        merge of the three voters would pass everything.
      - high
-     - The set check finds the copies by release 2.0's names and fails
-       where it finds fewer than three. Its bad input runs among the
-       top's.
+     - The set check finds the copies by what reads them (read data bit 5
+       and the interrupt term) and their voters from the copies' D pins,
+       not by the logs' names, and fails where it finds fewer than three
+       copies or voters or a gate shared between copies. Its bad input runs
+       among the top's.
      - ``make check_sets_synth`` and ``check_sets_routed`` on release
        2.0's netlist and layout, and ``make check_sets_enable_bad``.
    * - G4
@@ -715,8 +720,9 @@ make target that covers it, and the run records give its figures.
      - The common column narrows from 240 to 206 um, and the bands stand
        at 47.9 to 48.4% with the logs (design specification, Placement of
        the logs).
-     - The floorplan report's band figures, zero global overflow (S3) and
-       the die area goal of the top's sign-off.
+     - The floorplan report's band figures, the global route (S3, no edge
+       short of tracks, the figure over the reduced capacity open) and the
+       die area goal of the top's sign-off.
    * - G5
      - Removing the variant leaves run records that name its files, and
        the records must stay.

@@ -272,17 +272,17 @@ with the header dates set aside. For the chip, the change is this:
      - 1,011 flops each, a shift of 1,011 cycles
      - the 42 registers of the logs spliced in (release 1.1: 1,011, 1,044,
        1,017 and 1,014 flops, a shift of 1,044 cycles)
-     - stitched anew with the 42 registers, lengths and shift count from
-       the top's scan report
+     - stitched anew with the 42 registers: 1,021, 1,022, 1,021 and 1,022
+       flops, a shift of 1,022 cycles
    * - core clock insertion at the slow corner
      - at most 5.092 ns, mean 4.755 ns
      - at most 5.095 ns, release 1.0's tree with five leaf buffers added
-     - a new tree, figures from the release's clock measurement
+     - a new tree: at most 5.073 ns, mean 4.698 ns
    * - fast-to-slow ratio of the core tree
      - 0.434, neighbours at 2.213 ns at the fast corner
      - release 1.0's tree
-     - a new tree, figure from the release's clock measurement; the ports
-       are also timed at 2.213 ns
+     - 0.433, neighbours at 2.210 ns at the fast corner; the ports are also
+       timed at 2.213 ns
 
 What the chip must do:
 

@@ -1073,10 +1073,10 @@ Budgets
    * - static IR drop, 3%
      - partition 1.0%, top 2.0%
    * - cells
-     - partition 17,000 synthesized and 21,800 as placed, top 22,300 from
-       its synthesis (first planned 12,000) and 31,300 as placed, in all
-       about 91,800 synthesized and 118,500 as placed against the first
-       plan's 80,000
+     - partition 17,000 synthesized and 21,800 as placed, top 23,500 from
+       its synthesis (first planned 12,000, ceiling 24,000) and 32,600 as
+       placed, in all about 93,000 synthesized and 119,700 as placed
+       against the first plan's 80,000
 
 Clock figures are late arrivals at the slow corner with the 5% derates,
 over the extracted layout.
@@ -1211,14 +1211,14 @@ As placed
 ~~~~~~~~~
 
 The growth from synthesis to the final layout is measured on the released
-layouts (partition at 457c99e, top at 2755ab5) with ``make
-measure_cells``. It takes every cell of the final DEF that the level's
-synthesized netlist lacks and classes it by the name and master that the
-flow gave it. Synthesis buffers that a repair took out count against the
-growth. The measurement fails when a cell fits no class or the classes do
-not add up to the difference of the two counts. The scan flops replace
-synthesis flops under their own names (1,336 in a partition, 4,044 at the
-top), so the swap adds no cell.
+layouts (partition at 457c99e, release 1.0's; top at 3e76a70, release
+2.0's) with ``make measure_cells``. It takes every cell of the final DEF
+that the level's synthesized netlist lacks and classes it by the name and
+master that the flow gave it. Synthesis buffers that a repair took out
+count against the growth. The measurement fails when a cell fits no class
+or the classes do not add up to the difference of the two counts. The scan
+flops replace synthesis flops under their own names (1,336 in a partition,
+4,086 at the top), so the swap adds no cell.
 
 .. list-table::
    :header-rows: 1
@@ -1230,43 +1230,43 @@ top), so the swap adds no cell.
      - what drives it
    * - fanout buffers
      - 1,433
-     - 1,483
-     - 7,215
+     - 1,581
+     - 7,313
      - the library's fanout limit of 8, and at the top 4 buffers that take
        the partition pins off the core resets' trees
    * - slew, load, capacitance and wire length buffers
      - 1,374
-     - 2,959
-     - 8,455
+     - 2,775
+     - 8,271
      - the repair's slew limit of 0.6 ns (partition) and 1.5 ns (top), and
        the weight broadcast across the spine
    * - setup rebuffering
      - 712
-     - 1,739
-     - 4,587
-     - setup repair to its margin, and at the top the two tie nets of the
-       SRAMs' test pins
+     - 2,301
+     - 5,149
+     - setup repair to its margin, at the top with more area allowed for
+       slack, and the two tie nets of the SRAMs' test pins
    * - port buffers
      - 617
-     - 175
-     - 2,643
+     - 168
+     - 2,636
      - a buffer beside every switching port
    * - scan-out buffers
      - 3
-     - 2
-     - 14
+     - 1
+     - 13
      - the scan stitching's buffers at the scan outputs, those that setup
        repair kept
    * - clock tree buffers and inverters
      - 253
-     - 1,420
-     - 2,432
+     - 1,044
+     - 2,056
      - leaves of at most 8 sinks, clock gates, the balance of the top's own
        sinks to the partitions
    * - root delay cells
      - 0
-     - 6
-     - 6
+     - 5
+     - 5
      - the core tree held just under the neighbours' 5.1 ns
    * - clock balance cells
      - 0
@@ -1275,29 +1275,41 @@ top), so the swap adds no cell.
      - the pixel and fabric trees delayed to the core tree for shift mode
    * - partition clock entry cells
      - 0
-     - 4
-     - 4
+     - 8
+     - 8
      - the partitions' mean held within 0.15 ns of the top's own sinks
    * - result stream lift cells
      - 0
-     - 104
-     - 104
+     - 153
+     - 153
      - the result stream's sinks lifted towards their window at the tree
-   * - result branch trim cells
+   * - top sink lift cells
      - 0
-     - 171
-     - 171
-     - the result branches trimmed into 4.95 to 5.1 ns after routing
+     - 64
+     - 64
+     - early branches of the top's own sinks lifted at the tree
+   * - clock branch trim cells
+     - 0
+     - 73
+     - 73
+     - the result branches and the top's own branches trimmed after
+       routing
+   * - clock gate copies
+     - 0
+     - 2
+     - 2
+     - a gate of the three sets' ``INJ_TOP`` target registers copied for
+       each set
    * - hold buffers
      - 16
-     - 1,075
-     - 1,139
+     - 1,178
+     - 1,242
      - the repairs' hold margins, and at the top the result window, the
        weight SRAMs' data pins and the camera inputs
    * - tie cells
      - 330
-     - 60
-     - 1,380
+     - 61
+     - 1,381
      - a tie of its own for each constant pin, in the partition those of
        the SRAMs' test port
    * - lockup latches and their ties
@@ -1307,19 +1319,19 @@ top), so the swap adds no cell.
      - chains that change clock domain
    * - antenna diodes
      - 0
-     - 66
-     - 66
-     - the antenna rule with the repair's ratio margin, and 2 at partition
-       pins that sign-off's check flags
+     - 75
+     - 75
+     - the antenna rule with the repair's ratio margin, and 2 at pins that
+       sign-off's check flags
    * - synthesis buffers taken out
      - -350
-     - -319
-     - -1,719
+     - -410
+     - -1,810
      - setup repair and the scan-out stitching
    * - growth
      - 4,388
-     - 8,970
-     - 26,522
+     - 9,104
+     - 26,656
      -
 
 The block column is four partitions and the top. A partition grows by a
@@ -1342,17 +1354,21 @@ growth by class, rounded up to the next hundred.
      - 21,774
      - 21,800
    * - top's own cells
-     - 22,253
-     - 8,970
-     - 31,223
-     - 31,300
+     - 23,459
+     - 9,104
+     - 32,563
+     - 32,600
    * - block, four partitions and the top
-     - 91,797
-     - 26,522
-     - 118,319
-     - 118,500
+     - 93,003
+     - 26,656
+     - 119,659
+     - 119,700
 
-The first plan's 80,000 missed the synthesized size by 11,797 cells, most
+The measurement counts 23,459 cells in the top's synthesized netlist, where
+synthesis reports 23,468. Release 1.0's top had 22,253 synthesized and
+31,223 as placed.
+
+The first plan's 80,000 missed the synthesized size by 13,003 cells, most
 of them at the top, and left out the growth.
 
 What drives the growth
@@ -1360,7 +1376,9 @@ What drives the growth
 
 The measurement also follows every repair tree up to the net that
 synthesis gave it, and every chain of hold buffers down to the cell that it
-delays. The figures in parentheses are its counts.
+delays. The figures in parentheses are its counts on release 1.0's layouts
+(partition at 457c99e, top at 2755ab5). Release 2.0's top was not analysed
+again this way; its classes are in the table above.
 
 * Fanout. The library allows 8 loads on a net, so every wider net becomes a
   tree. In the partition the largest trees start at copy registers, which

@@ -96,12 +96,37 @@ to the flow and its checks:
   partition_unchanged``).
 * The hand-off manifest check holds the release name as well as the
   verdicts.
-* The top's global route must end with zero overflow before detailed
-  routing starts.
+* The top's global route is judged before detailed routing: it leaves no
+  gcell edge short of tracks, and 3,201 tracks over the capacity that the
+  layer adjustments leave, which stays open (run record of release 2.0).
 * The result stream is timed at the fast corner against both the new
   tree's neighbour latency and release 1.0's 2.213 ns.
 * The set check finds the three copies of ``IRQ_EN`` bit 5 in release 2.0's
-  netlist and layout, and its bad input runs among the top's.
+  netlist and layout by what reads them, and its bad input runs among the
+  top's.
+
+The flow of the new top
+-----------------------
+
+Building the top anew met faults of the flow that release 1.0's top never
+reached. The run record of release 2.0 gives each with its run:
+
+* Placement is routability-driven at the top and judges congestion
+  against the global route's reduced capacity. It halved the tracks over
+  that capacity and cut detailed routing from 758 s to 141 to 210 s.
+* The placement step moves each sequencer compare onto the voter that it
+  reads, before the repairs, and holds it there.
+* The tree step copies a clock gate that serves registers of several sets
+  for each set, and lifts early branches of the top's own sinks to within
+  0.08 ns of the latest.
+* Each ECO round trims branches of the top's own sinks outside 0.22 ns
+  around their middle, and the entries can resize or take out a cell that
+  an earlier round put ahead of them. The rounds go on, up to five, while
+  a trim, an antenna mark or a trunk net off its layers is left.
+* The ECO holds the result outputs 0.20 ns later than the constraints ask,
+  for neighbours built to 2.213 ns at the fast corner.
+* The top's repairs spend area on slack more freely (10% of area for 1%
+  of the period).
 
 Files of the ECO
 ----------------

@@ -4,7 +4,7 @@ Runs
 
 One row per layout run that decided something; the whole runs are in
 ``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
-``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, and the worst
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, release 2.0 in ``2026-12-27-release20.rst``, and the worst
 path of each group in the release runs in ``2026-12-26-path-groups.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
@@ -333,3 +333,63 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - held global route before repairs 310 over; free routes as release 1.2
      - 0, 9,217 released wires moved in the first route
      - 1,187 added
+   * - release 2.0, first layout of the new top
+     - ``conv_engine``
+     - b8a1929
+     - ECO round 3, stopped on a cell that a trim took out
+     - -0.469
+     - -0.847
+     - +0.244
+     - 0 edges short; 5,033 over the reduced capacity
+     - not read
+     - not read
+   * - release 2.0, routability, gate copies, compares moved after the repairs
+     - ``conv_engine``
+     - 10aa33c
+     - GDS, own checks
+     - -0.015
+     - -0.015
+     - +0.077
+     - 0 edges short; 3,314 over
+     - 0
+     - not read
+   * - release 2.0, compares held, five ECO rounds
+     - ``conv_engine``
+     - dced097
+     - GDS, own checks and bad inputs
+     - +0.124
+     - 0
+     - +0.094
+     - 0 edges short; 3,284 over
+     - 0
+     - not read
+   * - release 2.0, compares before the repairs
+     - ``conv_engine``
+     - f9b1e35
+     - ECO round 4, broken by the trim under the latest sink
+     - -0.040
+     - -0.112
+     - -0.012
+     - not kept
+     - not read
+     - not read
+   * - release 2.0 layout
+     - ``conv_engine``
+     - 3e76a70
+     - GDS, own checks, whole sign-off (3e76a70)
+     - +0.174
+     - 0
+     - +0.089
+     - 0 edges short; 3,201 over
+     - 0
+     - 546,380 (sign-off's cell area)
+   * - release 2.0 partition, release 1.0's layout
+     - ``conv_partition``
+     - 3e76a70
+     - GDS, whole sign-off (3e76a70)
+     - +0.669
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 279,000 (sign-off's cell area)
