@@ -59,6 +59,10 @@ RTL at 38ffaaa, release 2.0 at d2fb5a5 with the keeps of 45c7e44.
      - 23,379
      - 23,468
 
+The change needs no constraint of its own: the logs and their compares
+are ``core_clk`` registers and logic like the rest of the top, and the
+ECO's constraint file served only the synthesis of its parts.
+
 The flat count stays 532 cells under the ceiling of 24,000. Against release
 1.3's patched synthesis it grows by 89 cells, most of them in the result
 stream, whose control copies and votes now leave it as ports to the logs'

@@ -11,6 +11,8 @@ partition of release 1.0, unchanged, and a top built anew from its RTL.
 
 ![Top level, routed, release 2.0](runs/conv_engine_release20_routed.png)
 
+The picture is drawn by `make LEVEL=conv_engine picture_routed` from the final DEF of 3e76a70.
+
 ## Targets and measured results
 
 Whole runs are named by their folder under `build/signoff/`, made from a clean worktree
