@@ -128,6 +128,36 @@ reached. The run record of release 2.0 gives each with its run:
 * The top's repairs spend area on slack more freely (10% of area for 1%
   of the period).
 
+Runs of release 2.0
+-------------------
+
+Release 2.0 is signed off. Its layouts are those of 3e76a70, and 15b7fae
+adds their record (run record of release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``conv_partition``
+     - ``conv_engine``
+   * - whole runs with ``--record`` in the work tree at 3e76a70
+     - SIGNOFF PASS (29 passed), setup +0.669 ns, hold +0.087 ns
+     - SIGNOFF PASS (30 passed), setup +0.174 ns, hold +0.089 ns, IR drop
+       0.109%, 80.36 mW
+   * - ``make signoff`` on a fresh clone of 15b7fae
+     - SIGNOFF PASS (30 passed), record compared
+     - SIGNOFF PASS (31 passed), record compared; every own check and 40
+       bad inputs pass
+   * - ``--release`` on the same clone
+     - SIGNOFF PASS (30 passed)
+     - SIGNOFF PASS (31 passed)
+
+The fresh clone's final DEF and GDS files equal the work tree's byte for
+byte, and ``make handoff`` on it wrote the 40 files of release 2.0 with
+every view check and the manifest check passing. The global route's
+tracks over the capacity that the layer adjustments leave (3,201) stay
+open on finding S3.
+
 Files of the ECO
 ----------------
 

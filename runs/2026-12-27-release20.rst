@@ -474,3 +474,105 @@ and 1.3 (release 1.3's run record, Worst path of each group):
        ``u_result_stream.entry_q[0][25]``
 
 The partition's run gives release 1.0's setup and hold, +0.669 and +0.087 ns.
+
+Fresh clone
+===========
+
+``make signoff`` ran on a fresh clone of 15b7fae with an empty build
+folder. ``make routed`` had built both layouts there first (15.5 minutes,
+at 3e76a70, whose layout inputs 15b7fae keeps), while the work tree's whole
+runs were in progress, and ``make signoff`` then found them current and
+made every own check and sign-off run (35.5 minutes):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS conv_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS conv_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   pass every own check and every bad input
+
+Every own check of both levels passed (floorplan, voter and set drivers,
+clock, trunks, reserved tracks, TopMetal2, padding, cells, flat timing,
+result stream timing, reset X checks, scan shift, path groups), and 40 bad
+inputs were rejected. The final DEF and GDS of each level came out byte for
+byte as in the recorded runs, the GDS compared whole with no date set
+aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, work tree and fresh clone
+   * - ``conv_partition/final.def``
+     - 2c370cb7af04dd39...
+   * - ``conv_partition/final.gds``
+     - 6dc86cb2d2f78841...
+   * - ``conv_engine/final.def``
+     - b806b77d0aaa43d9...
+   * - ``conv_engine/final.gds``
+     - 36cd52876294843f...
+
+Hand-off
+========
+
+``make handoff`` on the same clone at 15b7fae wrote 40 files and the
+manifest in 4.6 minutes, beside the release runs below. Its 17 checks of
+the views passed (each GDS holds every cell it places, the pin tables, both
+modes' constraints read alone, the insertion delay of each timing view, the
+abstract with its reserved tracks open and the router's check across it),
+and so did the trunk, reserved-track and TopMetal2 measurements of both
+levels on the hand-off GDS. The manifest check read the manifest against
+``signoff/pending``, ``runs/signoff.csv`` and the clone's whole runs:
+
+.. code-block:: text
+
+   pass conv_engine: SIGNOFF PASS as in build/signoff/conv_engine/report.json
+   pass conv_partition: SIGNOFF PASS as in build/signoff/conv_partition/report.json
+   pass manifest build/handoff/MANIFEST.rst: release 2.0, conv_engine SIGNOFF PASS, conv_partition SIGNOFF PASS as the record holds
+
+The timing views carry the new tree's insertion: 4.331 to 4.807 ns at the
+slow corner, 2.749 to 3.061 ns typical and 1.861 to 2.105 ns fast, without
+the derates.
+
+Release runs
+============
+
+On the same clone, ``signoff run signoff/NAME.toml --release`` for each
+level, one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - time
+   * - ``release_conv_partition``
+     - SIGNOFF PASS (30 passed)
+     - 5.4 minutes
+   * - ``release_conv_engine``
+     - SIGNOFF PASS (31 passed)
+     - 11.3 minutes
+
+Both release runs note that the kit deck's extra rules were not run, as a
+release of over 10,000 cells skips them. They ran in the whole runs with
+``--record`` and in the fresh clone's ``make signoff``, with no marker.
+
+What failed or went unchecked
+=============================
+
+* Global route is not free of overflow on the capacity that the layer
+  adjustments leave (3,201 tracks), so finding S3 and the target of zero
+  overflow before detailed routing stand open on that measure. No gcell
+  edge is short of tracks.
+* The result stream's earliest clock pin is at 4.950 ns, within 1 ps of
+  the window's floor.
+* Sign-off's RTL check of the top rests 419 of 15,417 compare points on
+  random cycles.
+* The growth of the top's cells was classed by ``make measure_cells`` but
+  not traced to its trees again as for release 1.0 (specification, What
+  drives the growth).
+* Release 1.3's top sinks against the partitions' mean were not read for
+  the comparison above.
+* The layout runs of the bring-up are in the table above; their logs were
+  not kept beyond the build folders.

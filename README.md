@@ -67,7 +67,7 @@ Only SIGNOFF PASS of the sign-off command counts as signed off. The
 
 | release | commit | signed off | `conv_partition` | `conv_engine` | ECO layout of releases 1.1 to 1.3 | run record |
 |---|---|---|---|---|---|---|
-| 2.0 | @REL@ | @SIGNED@ | @REL_P@ | @REL_T@ | removed | `runs/2026-12-27-release20.rst` |
+| 2.0 | 15b7fae (`make signoff`, hand-off), layout inputs of 3e76a70 | yes | SIGNOFF PASS (30 passed), `make signoff` on a fresh clone of 15b7fae; work tree record PASS (29 passed), `record_conv_partition`; `--release` PASS, `release_conv_partition` | SIGNOFF PASS (31 passed), same run; work tree record PASS (30 passed), `record_conv_engine`; `--release` PASS, `release_conv_engine` | removed | `runs/2026-12-27-release20.rst`; `make handoff` on the clone, manifest of release 2.0 |
 | 1.3 | 38ffaaa (`make signoff`), f6efc70 (hand-off) | no | SIGNOFF PASS (30 passed), `make signoff` on a fresh clone of 38ffaaa; `--release` PASS | SIGNOFF PASS (31 passed, release 1.0's layout), same run; `--release` PASS | SIGNOFF OPEN (31 passed, the two ECO goals open), same run; `--release` FAIL on the goals | `runs/2026-12-27-eco3.rst` |
 | 1.2 | none named, ECO layout of 03d644d | no | SIGNOFF PASS (30 passed), cc8f4c6 work tree | no run in release 1.2 (release 1.0 layout) | SIGNOFF FAIL (27 passed, DRC, LVS and levels failed, goals open), 03d644d | `runs/2026-12-26-eco2.rst` |
 | 1.1 | e02d5a7 | no | SIGNOFF PASS (30 passed), e02d5a7, `make signoff` on a fresh clone | SIGNOFF PASS (31 passed), same run | SIGNOFF OPEN (31 passed, the two goals open), same run; `--release` FAIL | `runs/2026-12-26-eco1.rst` |
