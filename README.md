@@ -57,8 +57,8 @@ the same layouts, at 3e76a70 (the layout inputs of the release).
 The IR drop is read with every TopMetal1 strap pin as a supply, as the chip's TopMetal2
 grid reaches the block, and the chip's own drop comes on top. Clock figures are at the
 slow corner with each corner's capacitance scale and the 5% late derate, which the
-hand-off views leave out. The [release notes](doc/release_notes.rst) give the worst path
-of each group.
+hand-off views leave out. The run record of release 2.0 (`runs/2026-12-27-release20.rst`)
+gives the worst path of each group against releases 1.0 and 1.3.
 
 ## Releases
 
