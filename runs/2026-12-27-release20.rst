@@ -558,6 +558,13 @@ Both release runs note that the kit deck's extra rules were not run, as a
 release of over 10,000 cells skips them. They ran in the whole runs with
 ``--record`` and in the fresh clone's ``make signoff``, with no marker.
 
+CI
+==
+
+``.ci/run`` on fresh clones with an empty home: 12 passed, 0 failed, at
+3e76a70 (7.0 minutes) and at 87524f7 (7.0 minutes). Later commits change
+only this record and the closing documents.
+
 What failed or went unchecked
 =============================
 
