@@ -2,6 +2,7 @@
 module copy_log (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic [9:0] mismatch,        // per boundary, masks applied
   input  logic       uncorrectable,   // fresh read with no two words equal
@@ -30,9 +31,21 @@ module copy_log (
     end
   end
 
+  // CLOCK GATE
+  // The log changes only on a clear, a reload start, a mismatch, an uncorrectable read, or while a
+  // boundary is held without a record.
+  logic log_clk;
+
+  clock_gate u_gate (
+    .clk      (clk),
+    .enable   (clear || reload_start || any_mismatch || uncorrectable || (|boundary_q)),
+    .scan_en  (scan_en),
+    .gated_clk(log_clk)
+  );
+
   // STICKY STATE
   // A disagreement in the clearing cycle still counts after the clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge log_clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_q <= 1'b0;
       uncorr_q <= 1'b0;

@@ -107,6 +107,8 @@ module mac_copy
   logic inject_sram_q;
   logic [3:0] inject_group_q;
   logic [6:0] inject_bit_q;
+  logic control_clk;                      // config, clear, reload, settled and injection valid
+  logic result_clk;
 
   // VOTE
   logic [STATE_W-1:0] voted;
@@ -201,17 +203,21 @@ module mac_copy
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inject_valid_q <= 1'b0;
       inject_sram_q <= 1'b0;
       inject_group_q <= 4'd0;
       inject_bit_q <= 7'd0;
     end else if (inject_here) begin
-      inject_valid_q <= 1'b1;
       inject_sram_q <= inject_sram;
       inject_group_q <= inject_target[10:7];
       inject_bit_q <= inject_target[6:0];
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_valid_q <= 1'b0;
     end else begin
-      inject_valid_q <= inject_valid_q && inject_waits;
+      inject_valid_q <= inject_here || (inject_valid_q && inject_waits);
     end
   end
 
@@ -219,10 +225,16 @@ module mac_copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_q <= '0;
+    end else begin
+      cmd_q <= cmd ^ cmd_flip;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
       config_q <= '0;
       clear_q <= 1'b0;
     end else begin
-      cmd_q <= cmd ^ cmd_flip;
       config_q <= {cfg_relu, cfg_shift} ^ config_flip;
       clear_q <= cfg_clear;
     end
@@ -380,7 +392,7 @@ module mac_copy
   end
 
   // RESULT REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_q <= '0;
     end else if (control_voted.result_load) begin
@@ -399,7 +411,7 @@ module mac_copy
   assign reload_start = (cmd_voted.op == OP_RL_MARK) && !cmd_voted.sel[0];
   assign reload_end = (cmd_voted.op == OP_RL_MARK) && cmd_voted.sel[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       reload_q <= '0;
     end else if (reload_start) begin
@@ -414,7 +426,7 @@ module mac_copy
   // COMPARE
   // Compares start one cycle after the reset ends, because the registers still
   // hold their reset values in that cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       settled_q <= 1'b0;
     end else begin
@@ -443,6 +455,32 @@ module mac_copy
     mismatch[9] = |difference[RELOAD_LSB +: COPIES];
   end
 
+  // CLOCK GATES
+  // A holding register is clocked only where its next state can differ from its present one: a
+  // load, an injection, or its copy differing from its vote. The config and clear registers follow
+  // their inputs, so they compare the inputs with their present value instead.
+  logic control_enable;
+  logic result_enable;
+
+  assign control_enable = ({cfg_relu, cfg_shift, cfg_clear} != {config_q, clear_q}) || inject_group[1]
+                          || reload_start || reload_end || mismatch[9]
+                          || inject_here || inject_valid_q || !settled_q;
+  assign result_enable = control_voted.result_load || inject_group[8] || mismatch[8];
+
+  clock_gate u_control_gate (
+    .clk      (clk),
+    .enable   (control_enable),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (result_enable),
+    .scan_en  (scan_en),
+    .gated_clk(result_clk)
+  );
+
   assign peer_a_read = peer_a[READ_LSB +: WORD_W];
   assign peer_b_read = peer_b[READ_LSB +: WORD_W];
   assign uncorrectable = control_voted.read.fresh && (read_q != peer_a_read)
@@ -455,6 +493,7 @@ module mac_copy
   copy_log u_log (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .mismatch     ((settled_q && !reloading) ? mismatch : 10'd0),
     .uncorrectable(uncorrectable),
     .clear        (clear_voted),
