@@ -552,7 +552,7 @@ is cited by its sections.
 Review of release 1.2
 =====================
 
-Release 1.2 was read against the specification after its runs (R1 to R5).
+Release 1.2 was read against the specification after its runs (Q1 to Q5).
 Each row names its failing case, the fix that release 1.3 makes, and the
 run that covers it. The run record of release 1.3's ECO is cited by its
 sections.
@@ -566,7 +566,7 @@ sections.
      - severity
      - fix
      - covered by
-   * - R1
+   * - Q1
      - The ECO layout keeps 1.64 um of Metal1 to Metal3 wire more than
        5 um from a pin in the trunk net ``clknet_10_26__f_core_clk``. One
        of the ECO's new leaf buffers had its input on the side away from
@@ -581,7 +581,7 @@ sections.
      - ``make measure_trunks`` on release 1.3's ECO layout: 0 um in 1,011
        trunk nets. On release 1.2's layout the same check fails with
        1.64 um (run record of release 1.3's ECO, Trunks).
-   * - R2
+   * - Q2
      - Release 1.2's whole run was made without the partition's own run
        beside it. Its DRC then read each partition's GDS whole, and with it
        the kit's SRAMs inside the partitions, which are black boxes only at
@@ -596,7 +596,7 @@ sections.
      - The whole run of release 1.3 with ``--record`` after the partition's
        run (DRC 0 markers) and the fresh-clone ``make signoff`` (run record
        of release 1.3's ECO, Sign-off).
-   * - R3
+   * - Q3
      - The free detailed route ran under a limit of 1,200 s of wall time
        and started again while that gained, so the layout could depend on
        the machine's speed and load, while the flow's runs are meant to
@@ -609,7 +609,7 @@ sections.
        so did the fresh clone's ``make signoff``, whose ECO layout matched
        the recorded run's byte for byte (run record of release 1.3's ECO,
        Route bound and Fresh clone).
-   * - R4
+   * - Q4
      - The goals ``cells_added`` (1,103) and ``nets_rerouted`` (3,350) have
        been missed by three attempts of different kinds, and a further
        attempt would not change what limits them.
@@ -621,7 +621,7 @@ sections.
        and what that means for the chip's timing and extraction.
      - ``signoff/pending``, the README's open items, and the integration
        notes, Hand-off views.
-   * - R5
+   * - Q5
      - The README ran to 293 lines, with three release sections between
        the reader and the build commands.
      - low
@@ -634,7 +634,7 @@ Review of release 2.0
 =====================
 
 Release 2.0 folds the logs into the RTL and implements the top anew, and
-its plan was read for failing cases before the new top was built. S1 to S3
+its plan was read for failing cases before the new top was built. T1 to T3
 are faults of release 1.3's runs that the new release must not carry over,
 and G1 to G5 are faults of the plan itself. Each row names the check or
 make target that covers it, and the run records give its figures.
@@ -648,7 +648,7 @@ make target that covers it, and the run records give its figures.
      - severity
      - fix
      - covered by
-   * - S1
+   * - T1
      - Each GDS differed from run to run in its header dates, so two builds
        of one commit never gave the same file. Release 1.3's fresh-clone
        comparison zeroed the dates with a script that was not kept, so its
@@ -657,7 +657,7 @@ make target that covers it, and the run records give its figures.
      - The GDS is written with fixed dates, and the fresh-clone run
        compares the GDS files directly.
      - The fresh-clone ``make signoff`` of release 2.0.
-   * - S2
+   * - T2
      - The hand-off manifest check held each level's verdict to the
        records but not the release name, so a manifest that names another
        release passed, while the top's views differ from release to
@@ -666,7 +666,7 @@ make target that covers it, and the run records give its figures.
      - The check holds the release name as well.
      - ``make handoff_manifest_bad``, with a bad input that names another
        release.
-   * - S3
+   * - T3
      - Every ECO route of releases 1.1 to 1.3 started detailed routing with
        global overflow (2,886 tracks in release 1.3's first route).
      - high
@@ -679,7 +679,7 @@ make target that covers it, and the run records give its figures.
        release 2.0.
    * - G1
      - Release 1.0's GDS carries its build dates, so a partition GDS
-       written with fixed dates (S1) can never equal it byte for byte, and
+       written with fixed dates (T1) can never equal it byte for byte, and
        an unchanged partition would fail a byte-for-byte check.
      - high
      - The partition is compared with release 1.0's by its DEF and netlist
@@ -720,7 +720,7 @@ make target that covers it, and the run records give its figures.
      - The common column narrows from 240 to 206 um, and the bands stand
        at 47.9 to 48.4% with the logs (design specification, Placement of
        the logs).
-     - The floorplan report's band figures, the global route (S3, no edge
+     - The floorplan report's band figures, the global route (T3, no edge
        short of tracks, the figure over the reduced capacity open) and the
        die area goal of the top's sign-off.
    * - G5

@@ -156,7 +156,7 @@ The fresh clone's final DEF and GDS files equal the work tree's byte for
 byte, and ``make handoff`` on it wrote the 40 files of release 2.0 with
 every view check and the manifest check passing. The global route's
 tracks over the capacity that the layer adjustments leave (3,201) stay
-open on finding S3.
+open on finding T3.
 
 Files of the ECO
 ----------------

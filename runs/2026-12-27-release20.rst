@@ -265,13 +265,13 @@ check SRAM. Detailed routing took 141 s.
    [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill, up to 144% near (676.8, 936.0) um.
      With 2853 tracks over 115% and 0 gcell edges short of free tracks (0.4 tracks a crowded gcell), ...
 
-Finding S3 asked for zero overflow before detailed routing. On the
+Finding T3 asked for zero overflow before detailed routing. On the
 router's capacity no edge is short, as in release 1.0, whose record gave
 its global overflow as 0 on that measure. On the capacity that the
 adjustments leave, release 1.0's top had 2,500 tracks over and release
 1.3's first ECO route 2,886, and release 2.0 has 3,201. The three
 placements above are all that were tried; none reached zero on that
-measure, and S3 stays open on it.
+measure, and T3 stays open on it.
 
 Own checks of the release layout (``make LEVEL=conv_engine measure
 check_floorplan check_sets_routed``, ``make checks``, ``make checks_bad``
@@ -569,7 +569,7 @@ What failed or went unchecked
 =============================
 
 * Global route is not free of overflow on the capacity that the layer
-  adjustments leave (3,201 tracks), so finding S3 and the target of zero
+  adjustments leave (3,201 tracks), so finding T3 and the target of zero
   overflow before detailed routing stand open on that measure. No gcell
   edge is short of tracks.
 * The result stream's earliest clock pin is at 4.950 ns, within 1 ps of
