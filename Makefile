@@ -10,11 +10,12 @@ SIGNOFF_OUT := build/signoff
 PARTITION_FLOW = $(MAKE) --no-print-directory LEVEL=conv_partition
 TOP_FLOW = $(MAKE) --no-print-directory LEVEL=conv_engine
 
-.PHONY: help lock bench early ci docs partition top signoff signoff-partition signoff-top handoff
+.PHONY: help lock bench early ci docs review_ids_bad partition top signoff signoff-partition signoff-top handoff
 
 help:
 	@echo "make ci                 checks of every landing (see README)"
-	@echo "make docs               every document under doc/ and runs/ through docutils"
+	@echo "make docs               every document under doc/ and runs/ through docutils, and the review ids"
+	@echo "make review_ids_bad     the review id check on a copy of the design review with an id twice"
 	@echo "make bench              lock, design and bench checks at both levels"
 	@echo "make partition / top    a level through placement"
 	@echo "make early              constraints and taps of both placed levels"
@@ -64,7 +65,21 @@ docs:
 	  fi; \
 	done; \
 	echo "docs: $$passed passed, $$failed failed"; \
+	python3 scripts/check_review_ids.py doc/design_review.rst || failed=$$((failed + 1)); \
 	[ "$$failed" -eq 0 ]
+
+# A copy of the design review whose second row takes the first row's id.
+REVIEW_IDS_BAD_DIR ?= build/checks/review_ids_bad
+
+review_ids_bad:
+	mkdir -p $(REVIEW_IDS_BAD_DIR)
+	awk '/^ *\* - [A-Z]+[0-9]+$$/ && ++rows == 2 {sub(/- .*/, "- " first)} rows == 1 && !first {first = $$NF} {print}' \
+	    doc/design_review.rst > $(REVIEW_IDS_BAD_DIR)/design_review.rst
+	! cmp -s doc/design_review.rst $(REVIEW_IDS_BAD_DIR)/design_review.rst
+	python3 scripts/check_review_ids.py $(REVIEW_IDS_BAD_DIR)/design_review.rst > $(REVIEW_IDS_BAD_DIR)/check.log; \
+	    status=$$?; cat $(REVIEW_IDS_BAD_DIR)/check.log; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL review ids: .* at line .* and again at line ' $(REVIEW_IDS_BAD_DIR)/check.log; \
+	    then echo "bad input rejected: an id on two rows"; else echo "FAIL bad input not rejected: an id on two rows"; exit 1; fi
 
 # ROUTED LEVELS AND SIGN-OFF
 # The partition is finished and its views written before the top reads them. One whole sign-off

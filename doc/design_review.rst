@@ -8,6 +8,9 @@ was shown with a concrete case, what it would have cost, and what now covers
 it. Bench runs are named by their plusargs (``test=inject``); runs of the
 flow are under ``runs/``.
 
+Every row id is used once in this file, and ``make docs`` fails where an
+id repeats, so a new review takes a letter that no earlier one uses.
+
 First review
 ============
 

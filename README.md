@@ -108,7 +108,7 @@ each runs.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: documents, the hand-off manifest check and its bad inputs, lock, design, bench and mutants at both levels, the partition through placement with equivalence, floorplan and voter checks, the top's synthesis with its set check, and the early constraint checks of both levels |
-| `make docs` | every reStructuredText file under `doc/` and `runs/` through docutils, a warning failing its file |
+| `make docs` | every reStructuredText file under `doc/` and `runs/` through docutils, a warning failing its file, and the design review's row ids, each of which must appear once |
 | `make partition`, `make top` | a level through placement, with its picture |
 | `make routed`, `make signoff` | both levels to GDS. `make signoff` builds them from a clean checkout and runs each level's own checks and whole sign-off, then flat timing, result stream timing, the reset X checks, scan shift, path groups and every check's bad input |
 | `make partition_unchanged RELEASE_BUILD=DIR` | the partition's netlist and final DEF byte for byte against another build of it, and its GDS apart from the header dates |
