@@ -24,6 +24,8 @@ help:
 	@echo "make pin_tables_check   fails where those tables differ from the final DEFs"
 	@echo "make handoff_bad        each check of the hand-off views on its bad input"
 	@echo "make path_groups        worst path of each group from the levels' sign-off runs"
+	@echo "make power_table        workload power of LEVEL's sign-off run by class, register group and net"
+	@echo "make power_table_bad    the power table on its bad inputs"
 
 lock:
 	$(SIGNOFF) lock
@@ -247,3 +249,4 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach measure,trunks reserved reserved_gds
 
 # The checks name hand-off views among their inputs.
 include checks.mk
+include power.mk
