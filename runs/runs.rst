@@ -4,7 +4,7 @@ Runs
 
 One row per layout run that decided something; the whole runs are in
 ``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
-``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, release 2.0 in ``2026-12-27-release20.rst``, and the worst
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, release 2.0 in ``2026-12-27-release20.rst``, release 2.0's workload power in ``2026-12-27-release20-power.rst``, and the worst
 path of each group in the release runs in ``2026-12-26-path-groups.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
@@ -393,3 +393,13 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 0
      - 0
      - 279,000 (sign-off's cell area)
+   * - release 2.0 workload power, sign-off runs of a fresh clone
+     - ``conv_partition``, ``conv_engine``
+     - 15b7fae
+     - whole sign-off, power read by class
+     - +0.669, +0.174
+     - 0
+     - +0.087, +0.089
+     - as the release 2.0 layout
+     - 0
+     - 278,997 and 546,376 (sign-off's cell area)
