@@ -45,3 +45,35 @@ equivalence: $(FLOW_BUILD)/$(EQUIVALENCE_STAGE).odb
 	    -e 's|,\]|]|g' tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep Verdict run.log | cut -c1-240; exit $$status
+
+# RELEASE EQUIVALENCE
+# A level's synthesized netlist is proved against an earlier release's RTL, taken whole from its
+# commit with the file list that its own flow.mk gives. The top's netlist reads the partition as a
+# block, so the reference keeps it as a box.
+# Head of release 2.0
+EQUIVALENCE_RELEASE_COMMIT := da2c9b6
+EQUIVALENCE_BOXES_conv_engine := conv_partition
+# The top runs on three clocks, and with its registers free the checker proves it only with the
+# crossings taken as best effort. The crossings are left to the clock-domain check of sign-off.
+EQUIVALENCE_RELEASE_JOB_conv_engine := crossings: best_effort
+EQUIVALENCE_RELEASE_DIR = $(shell mkdir -p $(FLOW_BUILD) && realpath $(FLOW_BUILD))/eqcheck_release
+EQUIVALENCE_RELEASE_STATUS = $(FLOW_BUILD)/equivalence_release.status
+
+.PHONY: equivalence_release
+equivalence_release: $(FLOW_BUILD)/synth.v
+	rm -rf $(EQUIVALENCE_RELEASE_DIR) $(EQUIVALENCE_RELEASE_STATUS)
+	mkdir -p $(EQUIVALENCE_RELEASE_DIR)/source $(EQUIVALENCE_RELEASE_DIR)/ref $(EQUIVALENCE_RELEASE_DIR)/net
+	git archive $(EQUIVALENCE_RELEASE_COMMIT) | tar -x -C $(EQUIVALENCE_RELEASE_DIR)/source
+	MAKEFLAGS= $(MAKE) -s -C $(EQUIVALENCE_RELEASE_DIR)/source -f flow.mk LEVEL=$(LEVEL) \
+	    --eval 'rtl_files: ; @echo $$(RTL_FILES)' rtl_files > $(EQUIVALENCE_RELEASE_DIR)/rtl_files.txt
+	cd $(EQUIVALENCE_RELEASE_DIR)/source && $(SYNTHESIS) ref --top $(LEVEL) $(addprefix --lib ,$(KIT_LIBS)) \
+	    $(addprefix --blackbox ,$(EQUIVALENCE_BOXES_$(LEVEL))) --findings ../ref/findings.txt -o ../ref/ref.v \
+	    $$(cat ../rtl_files.txt) > ../ref.log 2>&1 || { tail -20 ../ref.log; exit 1; }
+	cp $(FLOW_BUILD)/synth.v $(EQUIVALENCE_RELEASE_DIR)/net/net.v
+	cp -r $(FLOW_BUILD)/stages $(EQUIVALENCE_RELEASE_DIR)/stages
+	sed -e 's|@TOP@|$(LEVEL)|g' -e 's|@LIBS@|$(foreach lib,$(KIT_LIBS),'\''$(lib)'\'',)|' \
+	    -e 's|@CLOCKS@|$(foreach clock,$(EQUIVALENCE_CLOCKS_$(LEVEL)),'\''$(clock)'\'',)|' \
+	    -e 's|,\]|]|g' tools/eqcheck_job.yaml > $(EQUIVALENCE_RELEASE_DIR)/job.yaml
+	$(if $(EQUIVALENCE_RELEASE_JOB_$(LEVEL)),echo '$(EQUIVALENCE_RELEASE_JOB_$(LEVEL))' >> $(EQUIVALENCE_RELEASE_DIR)/job.yaml)
+	(cd $(EQUIVALENCE_RELEASE_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1); \
+	    status=$$?; echo $$status > $(EQUIVALENCE_RELEASE_STATUS); grep Verdict $(EQUIVALENCE_RELEASE_DIR)/run.log; exit $$status
