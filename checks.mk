@@ -62,11 +62,13 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: measure_cells_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 .PHONY: gds_compare_bad partition_unchanged
+.PHONY: equivalence_release_bad equivalence_release_bad_result equivalence_release_bad_control
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
 checks_bad: reset_xcheck_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
     check_floorplan_bad check_logs_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad \
-    measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad
+    measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad \
+    equivalence_release_bad
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
@@ -594,6 +596,31 @@ handoff_manifest_bad:
 	! cmp -s $(MANIFEST_BAD_DIR)/true_claim.rst $(MANIFEST_BAD_DIR)/other_release.rst
 	$(call bad_manifest_check,other_release,signoff/pending); \
 	    $(call handoff_rejects,$(MANIFEST_BAD_DIR)/other_release.log,names release 1.3,a manifest of another release)
+
+# RELEASE EQUIVALENCE
+# Copies of the RTL, each with one term taken out of a clock gate's enable, are synthesized in build
+# folders of their own and proved against release 2.0's RTL. Each must end as not equivalent
+# (status 1). No answer, a pass or a failed synthesis fails the bad input. Arguments: name, level,
+# RTL file that the script under tests/ edits, and what the copy lacks.
+EQUIVALENCE_BAD_DIR := $(CHECKS_DIR)/equivalence_release_bad
+
+define equivalence_bad
+equivalence_release_bad_$(1):
+	rm -rf $(EQUIVALENCE_BAD_DIR)/$(1)
+	mkdir -p $(EQUIVALENCE_BAD_DIR)/$(1)
+	sed -f tests/$(1)_gate_without_compare.sed $(3) > $(EQUIVALENCE_BAD_DIR)/$(1)/$(notdir $(3))
+	! cmp -s $(3) $(EQUIVALENCE_BAD_DIR)/$(1)/$(notdir $(3))
+	$$(MAKE) --no-print-directory LEVEL=$(2) FLOW_BUILD=$(EQUIVALENCE_BAD_DIR)/$(1)/flow \
+	    RTL_FILES='$$(patsubst $(3),$(EQUIVALENCE_BAD_DIR)/$(1)/$(notdir $(3)),$$(call design_files,$(2)))' \
+	    synth equivalence_release; \
+	    status=$$$$(cat $(EQUIVALENCE_BAD_DIR)/$(1)/flow/equivalence_release.status 2>/dev/null || echo none); \
+	    if [ "$$$$status" = 1 ]; then echo "bad input rejected: $(4)"; \
+	    else echo "FAIL bad input not rejected: $(4) (status $$$$status)"; exit 1; fi
+endef
+$(eval $(call equivalence_bad,result,conv_partition,rtl/mac_copy.sv,result gate enable without the result compare))
+$(eval $(call equivalence_bad,control,conv_partition,rtl/mac_copy.sv,configuration gate enable without the input compare))
+
+equivalence_release_bad: equivalence_release_bad_result equivalence_release_bad_control
 
 # RELEASED PARTITION
 # The partition built here against another build of it, such as that of a release's own checkout:

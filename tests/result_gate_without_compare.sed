@@ -1,0 +1,1 @@
+/assign result_enable =/s/ || mismatch\[8\];/;/
