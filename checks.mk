@@ -62,9 +62,10 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: measure_cells_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 .PHONY: gds_compare_bad partition_unchanged
+.PHONY: gated_scrub gated_scrub_partition gated_scrub_engine gated_scrub_verilator gated_scrub_bad
 
-checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift flat_timing result_stream_timing path_groups
-checks_bad: reset_xcheck_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
+checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout gated_scrub scan_shift flat_timing result_stream_timing path_groups
+checks_bad: reset_xcheck_bad gated_scrub_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
     check_floorplan_bad check_logs_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad \
     measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad
 
@@ -97,6 +98,61 @@ reset_xcheck_bad:
 	! cmp -s rtl/ahb_port.sv $(XCHECK_BAD_DIR)/ahb_port.sv
 	$(call simulate,reset_xcheck_tb,$(patsubst rtl/ahb_port.sv,$(XCHECK_BAD_DIR)/ahb_port.sv,$(ENGINE_RTL)) tests/reset_xcheck_tb.sv,$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(XCHECK_BAD_DIR)/rtl.log); \
 	    $(call check_rejects,RESET XCHECK,$(XCHECK_BAD_DIR)/rtl.log,register port state without reset)
+
+# GATED SCRUB
+# Each voted copy that holds its value, and each set's broadcast register, takes a one-bit upset
+# after a falling edge and must agree with the other copies again after the next rising edge. The
+# partition runs alone and in the top.
+SCRUB_DIR := $(CHECKS_DIR)/gated_scrub
+SCRUB_INCLUDE := +incdir+tests/cases
+SCRUB_PARTITION_BENCH := tests/cases/gated_scrub_partition_tb.sv
+SCRUB_ENGINE_BENCH := tests/cases/gated_scrub_engine_tb.sv
+SCRUB_BENCHES := $(SCRUB_PARTITION_BENCH) $(SCRUB_ENGINE_BENCH) tests/cases/gated_scrub_upset.svh
+
+gated_scrub: gated_scrub_partition gated_scrub_engine
+
+gated_scrub_partition: $(PARTITION_RTL) $(SCRUB_BENCHES)
+	mkdir -p $(SCRUB_DIR)
+	$(call simulate,gated_scrub_partition_tb,$(PARTITION_RTL) $(SCRUB_INCLUDE) $(SCRUB_PARTITION_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_DIR)/partition.log); \
+	    $(call check_result,GATED SCRUB,$(SCRUB_DIR)/partition.log)
+
+gated_scrub_engine: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
+	mkdir -p $(SCRUB_DIR)
+	$(call simulate,gated_scrub_engine_tb,$(ENGINE_RTL) $(SCRUB_INCLUDE) $(SCRUB_ENGINE_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_DIR)/engine.log); \
+	    $(call check_result,GATED SCRUB,$(SCRUB_DIR)/engine.log)
+
+# The same benches in Verilator, which the sign-off's bench runs use.
+VERILATOR := nice verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL
+
+# $(call simulate_verilator,bench top,files,library files,build folder,log)
+simulate_verilator = $(VERILATOR) $(2) $(addprefix -v ,$(3)) --top-module $(1) --Mdir $(4) > $(5) 2>&1 \
+    && $(4)/V$(1) >> $(5) 2>&1
+
+gated_scrub_verilator: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
+	mkdir -p $(SCRUB_DIR)/verilator
+	$(call simulate_verilator,gated_scrub_partition_tb,$(PARTITION_RTL) $(SCRUB_INCLUDE) $(SCRUB_PARTITION_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),$(SCRUB_DIR)/verilator/partition,$(SCRUB_DIR)/verilator/partition.log); \
+	    $(call check_result,GATED SCRUB,$(SCRUB_DIR)/verilator/partition.log)
+	$(call simulate_verilator,gated_scrub_engine_tb,$(ENGINE_RTL) $(SCRUB_INCLUDE) $(SCRUB_ENGINE_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),$(SCRUB_DIR)/verilator/engine,$(SCRUB_DIR)/verilator/engine.log); \
+	    $(call check_result,GATED SCRUB,$(SCRUB_DIR)/verilator/engine.log)
+
+# Two copies of the RTL that keep an upset. The partition's result register reloads its own copy
+# instead of the vote. The sequencer state loads only when its next state differs from the vote,
+# an enable that compares the next state with the vote rather than with the copy's own value.
+SCRUB_BAD_DIR := $(CHECKS_DIR)/gated_scrub_bad
+SCRUB_BAD_SEQ := if ((next != voted) || inject_valid || inject_high_valid) state_q <= next ^ inject_mask ^ {high_mask[14:0], 128'd0};
+
+gated_scrub_bad: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
+	mkdir -p $(SCRUB_BAD_DIR)
+	sed 's/result_q <= result_voted ^ result_flip;/result_q <= result_q ^ result_flip;/' rtl/mac_copy.sv > $(SCRUB_BAD_DIR)/mac_copy.sv
+	! cmp -s rtl/mac_copy.sv $(SCRUB_BAD_DIR)/mac_copy.sv
+	$(call simulate,gated_scrub_partition_tb,$(patsubst rtl/mac_copy.sv,$(SCRUB_BAD_DIR)/mac_copy.sv,$(PARTITION_RTL)) $(SCRUB_INCLUDE) $(SCRUB_PARTITION_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_BAD_DIR)/partition.log); \
+	    $(call check_rejects,GATED SCRUB,$(SCRUB_BAD_DIR)/partition.log,result register that reloads its own copy)
+	grep -q '^GATED SCRUB FAIL u_copy\*\.result_q:' $(SCRUB_BAD_DIR)/partition.log
+	sed "s/^\( *\)state_q <= next ^ inject_mask ^ {high_mask\[14:0\], 128'd0};/\1$(SCRUB_BAD_SEQ)/" rtl/layer_seq.sv > $(SCRUB_BAD_DIR)/layer_seq.sv
+	! cmp -s rtl/layer_seq.sv $(SCRUB_BAD_DIR)/layer_seq.sv
+	$(call simulate,gated_scrub_engine_tb,$(patsubst rtl/layer_seq.sv,$(SCRUB_BAD_DIR)/layer_seq.sv,$(ENGINE_RTL)) $(SCRUB_INCLUDE) $(SCRUB_ENGINE_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_BAD_DIR)/engine.log); \
+	    $(call check_rejects,GATED SCRUB,$(SCRUB_BAD_DIR)/engine.log,sequencer state enabled by a compare with the vote)
+	grep -q '^GATED SCRUB FAIL u_seq\*\.state_q:' $(SCRUB_BAD_DIR)/engine.log
 
 # SCAN SHIFT
 # Lengths come from the stitching report, one hexadecimal number a line. The partition's eight
