@@ -45,3 +45,8 @@ reason = "scan flops, chains and lockup latches are put in after the floorplan a
 workload = "test=workload"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
+
+# Workload power of the block, partitions included: 10% below release 2.0's 80.36 mW
+[[goal]]
+figure = "power_mw"
+max = 72.3
