@@ -6,6 +6,7 @@ module layer_seq
 ) (
   input  logic               clk,
   input  logic               rst_n,             // own core reset synchronizer
+  input  logic               scan_en,
 
   // verilator lint_off UNUSEDSIGNAL
   input  config_t            configuration,     // own set
@@ -20,6 +21,7 @@ module layer_seq
   output logic [STATE_W-1:0] voted_state,       // what the next state is computed from
   input  logic [STATE_W-1:0] peer_a,
   input  logic [STATE_W-1:0] peer_b,
+  input  logic [15:0]        range_differ,      // own copy against voted_state, from the set's log
 
   // LINE WRITER
   input  logic [1:0]         buffer_full,
@@ -40,6 +42,7 @@ module layer_seq
 
   // BROADCAST SET
   output cmd_t               command,
+  output logic               command_active,    // command may be nonzero, decoded from the vote
   output logic               weight_valid,      // corrected word goes to the broadcast register
   output logic               load_valid,        // load words go to the broadcast register
   output logic [3:0]         shift,
@@ -92,6 +95,8 @@ module layer_seq
   //   [129:120] drain_pipe: partition of the drains issued 1 to 5 cycles ago
   //   [141:130] uncorr_seen: st_uncorr of the previous cycle
   //   [142]     fetch_request: read the weight word at fetch_address in this cycle
+  // The set's log compares the copy with its vote in 16 ranges, which end at bits 7, 15, 29, 38,
+  // 40, 56, 64, 73, 82, 93, 103, 105, 119, 129, 141 and 142 (range_differ).
   typedef struct packed {
     logic            fetch_request;
     logic [11:0]     uncorr_seen;
@@ -574,17 +579,288 @@ module layer_seq
   // Target 5 takes bit numbers 0 to 14 for state bits 128 to 142 and 15 for busy
   logic [STATE_W-1:0] inject_mask;
   logic [15:0]        high_mask;
+  state_t             state_d;
 
   assign inject_mask = inject_valid ? (STATE_W'(1) << inject_bit) : '0;
   assign high_mask = (inject_high_valid && (inject_bit[6:4] == 3'd0)) ? (16'd1 << inject_bit[3:0]) : 16'd0;
+  assign state_d = next ^ inject_mask ^ {high_mask[14:0], 128'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= '0;
       busy <= 1'b0;
     end else begin
-      state_q <= next ^ inject_mask ^ {high_mask[14:0], 128'd0};
       busy <= (next.phase != PH_IDLE) ^ high_mask[15];
+    end
+  end
+
+  // GATE ENABLES
+  // A field group is clocked when the phases that write it are voted, when its copy differs from
+  // the vote, or on an injection. Fields with no write strobe are clocked unless they and their
+  // inputs are all zero, since their next value is then zero too.
+  logic [15:0] phase_is;
+  logic        inject_any;
+  logic        line_ready;
+  logic        shape_differ;
+  logic        position_differ;
+  logic        walk_differ;
+  logic        delay_differ;
+  logic        phase_enable;
+  logic        shape_enable;
+  logic        position_enable;
+  logic        walk_enable;
+  logic        fetch_enable;
+  logic        write_enable;
+  logic        load_enable;
+  logic        delay_enable;
+  logic        drain_enable;
+  logic        uncorr_enable;
+
+  assign phase_is = 16'd1 << voted.phase;
+  assign inject_any = inject_valid || inject_high_valid;
+  assign line_ready = phase_is[PH_WAIT_LINE] && (|buffer_full);
+
+  assign shape_differ = range_differ[1] || range_differ[6] || range_differ[8];
+  assign position_differ = range_differ[2] || range_differ[4];
+  assign walk_differ = range_differ[3] || range_differ[5] || range_differ[11];
+  assign delay_differ = range_differ[12] || range_differ[15];
+
+  assign phase_enable = range_differ[0] || inject_any || start || (|buffer_full)
+                        || !(phase_is[PH_IDLE] || phase_is[PH_WAIT_LINE]);
+  assign shape_enable = shape_differ || inject_any
+                        || phase_is[PH_LINE_END] || phase_is[PH_GAP] || phase_is[PH_RELOAD_END]
+                        || phase_is[PH_SETUP] || phase_is[PH_SETUP_WEIGHTS];
+  assign position_enable = position_differ || inject_any || line_ready
+                           || phase_is[PH_LINE_BASE] || phase_is[PH_LINE] || phase_is[PH_SETUP]
+                           || phase_is[PH_BEATS] || phase_is[PH_RELOAD]
+                           || phase_is[PH_DRAIN_SETUP] || phase_is[PH_DRAIN];
+  assign walk_enable = walk_differ || inject_any
+                       || phase_is[PH_SETUP] || phase_is[PH_SETUP_WEIGHTS] || phase_is[PH_BEATS]
+                       || phase_is[PH_RELOAD] || phase_is[PH_DRAIN_SETUP] || phase_is[PH_DRAIN];
+  assign fetch_enable = range_differ[7] || inject_any || fetch_now || phase_is[PH_SETUP_WEIGHTS];
+  assign write_enable = range_differ[9] || inject_any || write_now || phase_is[PH_SETUP];
+  assign load_enable = range_differ[10] || inject_any || load_now || line_ready || phase_is[PH_LINE_BASE];
+  assign delay_enable = delay_differ || inject_any
+                        || (|voted.write_delay) || (|voted.fetch_delay) || (|voted.load_delay)
+                        || voted.fetch_request
+                        || phase_is[PH_SETUP_WEIGHTS] || phase_is[PH_BEATS] || phase_is[PH_LINE];
+  assign drain_enable = range_differ[13] || inject_any || (|voted.drain_pipe) || (|voted.part);
+  assign uncorr_enable = range_differ[14] || inject_any || (|st_uncorr) || (|voted.uncorr_seen);
+
+  // PHASE AND COUNTER
+  logic phase_clk;
+
+  clock_gate u_phase_gate (
+    .clk      (clk),
+    .enable   (phase_enable),
+    .scan_en  (scan_en),
+    .gated_clk(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.phase <= '0;
+      state_q.counter <= '0;
+    end else begin
+      state_q.phase <= state_d.phase;
+      state_q.counter <= state_d.counter;
+    end
+  end
+
+  // LAYER SHAPE
+  logic shape_clk;
+
+  clock_gate u_shape_gate (
+    .clk      (clk),
+    .enable   (shape_enable),
+    .scan_en  (scan_en),
+    .gated_clk(shape_clk)
+  );
+
+  always_ff @(posedge shape_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.layer <= '0;
+      state_q.cout_groups <= '0;
+      state_q.cin_groups <= '0;
+      state_q.k3 <= 1'b0;
+      state_q.row_step <= '0;
+      state_q.fetch_last <= '0;
+    end else begin
+      state_q.layer <= state_d.layer;
+      state_q.cout_groups <= state_d.cout_groups;
+      state_q.cin_groups <= state_d.cin_groups;
+      state_q.k3 <= state_d.k3;
+      state_q.row_step <= state_d.row_step;
+      state_q.fetch_last <= state_d.fetch_last;
+    end
+  end
+
+  // LINE, COLUMN AND BEAT
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk      (clk),
+    .enable   (position_enable),
+    .scan_en  (scan_en),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.line <= '0;
+      state_q.column <= '0;
+      state_q.beat <= '0;
+    end else begin
+      state_q.line <= state_d.line;
+      state_q.column <= state_d.column;
+      state_q.beat <= state_d.beat;
+    end
+  end
+
+  // PIXEL WALK AND DRAIN PART
+  logic walk_clk;
+
+  clock_gate u_walk_gate (
+    .clk      (clk),
+    .enable   (walk_enable),
+    .scan_en  (scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.group <= '0;
+      state_q.tap_row <= '0;
+      state_q.tap_col <= '0;
+      state_q.word <= '0;
+      state_q.address <= '0;
+      state_q.pixel_start <= '0;
+      state_q.part <= '0;
+    end else begin
+      state_q.group <= state_d.group;
+      state_q.tap_row <= state_d.tap_row;
+      state_q.tap_col <= state_d.tap_col;
+      state_q.word <= state_d.word;
+      state_q.address <= state_d.address;
+      state_q.pixel_start <= state_d.pixel_start;
+      state_q.part <= state_d.part;
+    end
+  end
+
+  // WEIGHT FETCH ADDRESS
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk      (clk),
+    .enable   (fetch_enable),
+    .scan_en  (scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.fetch_address <= '0;
+    end else begin
+      state_q.fetch_address <= state_d.fetch_address;
+    end
+  end
+
+  // WRITE COUNT
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (write_enable),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.write_count <= '0;
+      state_q.write_word <= '0;
+    end else begin
+      state_q.write_count <= state_d.write_count;
+      state_q.write_word <= state_d.write_word;
+    end
+  end
+
+  // TILE LOAD ADDRESS
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk      (clk),
+    .enable   (load_enable),
+    .scan_en  (scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.load_address <= '0;
+      state_q.buffer <= 1'b0;
+    end else begin
+      state_q.load_address <= state_d.load_address;
+      state_q.buffer <= state_d.buffer;
+    end
+  end
+
+  // DELAY LINES AND FETCH REQUEST
+  logic delay_clk;
+
+  clock_gate u_delay_gate (
+    .clk      (clk),
+    .enable   (delay_enable),
+    .scan_en  (scan_en),
+    .gated_clk(delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.write_delay <= '0;
+      state_q.fetch_delay <= '0;
+      state_q.load_delay <= '0;
+      state_q.fetch_request <= 1'b0;
+    end else begin
+      state_q.write_delay <= state_d.write_delay;
+      state_q.fetch_delay <= state_d.fetch_delay;
+      state_q.load_delay <= state_d.load_delay;
+      state_q.fetch_request <= state_d.fetch_request;
+    end
+  end
+
+  // DRAIN PIPE
+  logic drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk      (clk),
+    .enable   (drain_enable),
+    .scan_en  (scan_en),
+    .gated_clk(drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.drain_pipe <= '0;
+    end else begin
+      state_q.drain_pipe <= state_d.drain_pipe;
+    end
+  end
+
+  // UNCORRECTABLE FLAGS SEEN
+  logic uncorr_clk;
+
+  clock_gate u_uncorr_gate (
+    .clk      (clk),
+    .enable   (uncorr_enable),
+    .scan_en  (scan_en),
+    .gated_clk(uncorr_clk)
+  );
+
+  always_ff @(posedge uncorr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q.uncorr_seen <= '0;
+    end else begin
+      state_q.uncorr_seen <= state_d.uncorr_seen;
     end
   end
 
@@ -658,6 +934,10 @@ module layer_seq
       end
     endcase
   end
+
+  // The broadcast register's gate takes this in place of the command, which settles too late
+  assign command_active = phase_is[PH_BEATS] || phase_is[PH_GAP] || phase_is[PH_RELOAD]
+                          || phase_is[PH_RELOAD_END] || phase_is[PH_DRAIN] || load_now;
 
   // OUTPUTS
   logic line_done;
