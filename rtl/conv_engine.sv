@@ -920,6 +920,7 @@ module conv_engine
   vote_log u_vote_log0 (
     .clk               (core_clk),
     .rst_n             (core_rst_n_major),
+    .scan_en           (scan_en),
     .clear             (clear[0]),
     .copy              ({busy[0], control_copy[0], seq_state[0]}),
     .voted             ({busy_voted, control_vote[0], seq_voted[0]}),
@@ -932,6 +933,7 @@ module conv_engine
   vote_log u_vote_log1 (
     .clk               (core_clk),
     .rst_n             (core_rst_n_major),
+    .scan_en           (scan_en),
     .clear             (clear[1]),
     .copy              ({busy[1], control_copy[1], seq_state[1]}),
     .voted             ({busy_voted, control_vote[1], seq_voted[1]}),
@@ -944,6 +946,7 @@ module conv_engine
   vote_log u_vote_log2 (
     .clk               (core_clk),
     .rst_n             (core_rst_n_major),
+    .scan_en           (scan_en),
     .clear             (clear[2]),
     .copy              ({busy[2], control_copy[2], seq_state[2]}),
     .voted             ({busy_voted, control_vote[2], seq_voted[2]}),

@@ -11,6 +11,7 @@ module vote_log #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,               // core_rst_n_major
+  input  logic                    scan_en,
   input  logic                    clear,               // registered CLEAR strobe of the set
 
   input  logic [WIDTH-1:0]        copy,                // {busy, result FIFO control, sequencer state}
@@ -69,9 +70,21 @@ module vote_log #(
     end
   end
 
+  // CLOCK GATE
+  // The flag and count change only on a registered clear or disagreement. Both are this log's own
+  // state, already a cycle late by design, so the gate reads them and not the unregistered OR.
+  logic sticky_clk;
+
+  clock_gate u_gate (
+    .clk      (clk),
+    .enable   (clear_q || differ_q),
+    .scan_en  (scan_en),
+    .gated_clk(sticky_clk)
+  );
+
   // STICKY STATE
   // A disagreement in the clearing cycle still counts after the clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sticky_clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_q <= 1'b0;
       count_q <= 8'd0;
