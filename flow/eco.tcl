@@ -127,6 +127,16 @@ foreach pin [dict keys $flagged] {
     if {$inst eq "NULL"} { error "eco: no instance for the flagged pin $pin" }
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
     set net [$iterm getNet]
+
+    # A small clock leaf under a long trunk wire takes the next drive up, whose larger gate meets
+    # the ratio. A diode there took the trunk off its layers again in every round.
+    if {[regexp {^sg13g2_(buf|inv)_([12])$} [[$inst getMaster] getName] -> kind drive]
+        && [string match clkbuf* [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr {$drive * 2}]]
+        dict set diode_nets [$net getName] $net
+        dict set new_cells [$inst getName] 1
+        continue
+    }
     set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diodes]]
     [$diode findITerm $diode_pin] connect $net
     set box [$iterm getBBox]

@@ -5,7 +5,9 @@ set constraints(shift) constraints/conv_partition/shift.sdc
 # FLOORPLAN
 set target_utilization 0.52
 set target_aspect 1.5
-set utilization_tolerance 0.01
+# The outline stays release 2.0's (52.93% of its netlist); release 2.1's clock gates and enables add
+# 0.33 points to it.
+set utilization_tolerance 0.015
 # The outline is fixed at RTL freeze, from the frozen netlist at 52%
 set fixed_outline {1133.76 771.12}
 set common_band_height 30.0
@@ -44,6 +46,10 @@ set tie_high sg13g2_tiehi
 # builder's bound leaves part of the skew budget for routing.
 set clock_insertion_budget 2.4
 set clock_skew_budget 0.25
+# Leaves sized to their load: a 150 ps aim at the slow corner gives two- and four-drive leaves, and
+# stays under the 150 ps of clock pin slew that the typical corner allows. The top keeps the
+# libraries' pace, since its result stream sinks came out up to 26 ps past their window with it.
+set clock_leaf_slew 0.15
 set clock_max_skew 0.14
 set clock_ports {core_clk}
 # The views give the mean register arrival at these transitions of the clock pin's edge, in ns.
