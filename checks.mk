@@ -69,7 +69,7 @@ checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout gated_scrub scan_shi
 checks_bad: reset_xcheck_bad gated_scrub_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
     check_floorplan_bad check_logs_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad \
     measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad \
-    equivalence_release_bad
+    equivalence_release_bad power_table_bad
 
 # RESET X CHECK
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck

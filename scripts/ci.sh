@@ -33,6 +33,7 @@ signoff_step() {
 
 # DOCUMENTS
 step "documents" make --no-print-directory docs
+step "review id check" make --no-print-directory review_ids_bad
 
 # HAND-OFF CLAIMS
 step "hand-off manifest check" make --no-print-directory handoff_manifest_bad
@@ -40,10 +41,13 @@ step "hand-off manifest check" make --no-print-directory handoff_manifest_bad
 # FUNCTION
 step "partition bench" signoff_step bench_partition signoff/conv_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_partition
 step "top bench" signoff_step bench_top signoff/conv_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_engine
+step "gated scrub" make --no-print-directory gated_scrub gated_scrub_bad
 
 # PARTITION THROUGH PLACEMENT
 step "partition flow" make --no-print-directory LEVEL=conv_partition place
 step "partition equivalence" make --no-print-directory LEVEL=conv_partition equivalence
+step "partition against release 2.0" make --no-print-directory LEVEL=conv_partition equivalence_release
+step "equivalence bad inputs" make --no-print-directory equivalence_release_bad
 step "partition floorplan rules" make --no-print-directory LEVEL=conv_partition check_floorplan
 step "partition voter drivers" make --no-print-directory LEVEL=conv_partition check_sets
 
@@ -51,6 +55,7 @@ step "partition voter drivers" make --no-print-directory LEVEL=conv_partition ch
 step "partition early" signoff_step early_partition signoff/conv_partition.toml --early build/flow/conv_partition/6_place.def --out build/signoff/ci_early_conv_partition
 step "partition views" make --no-print-directory LEVEL=conv_partition abstract ABSTRACT_STAGE=6_place
 step "top synthesis" make --no-print-directory LEVEL=conv_engine synth check_sets_synth
+step "top against release 2.0" make --no-print-directory LEVEL=conv_engine equivalence_release
 step "top early" signoff_step early_top signoff/conv_engine.toml --early build/flow/conv_engine/synth.v --out build/signoff/ci_early_conv_engine
 
 for name in "${failures[@]}"; do
