@@ -156,6 +156,22 @@ check_sets_routed: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
 	$(FLOW_ENV) CHECK_DB=$< $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets_routed.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_sets_routed.log; exit $$status
 
+# CONGESTION
+# The nets at the worst gcells of a global route, or at every reported gcell in CONGESTION_BOX (um),
+# grouped by the source and loads of their root net, with the layers that they take there.
+CONGESTION_DB ?= $(FLOW_BUILD)/8_route_global.odb
+CONGESTION_REPORT ?= $(FLOW_BUILD)/route_congestion.rpt
+CONGESTION_COUNT ?= 20
+CONGESTION_BOX ?=
+CONGESTION_OUT ?= $(FLOW_BUILD)/congestion_nets.rpt
+
+.PHONY: congestion_nets
+congestion_nets:
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_REPORT=$(CONGESTION_REPORT) CONGESTION_COUNT=$(CONGESTION_COUNT) \
+	    $(if $(CONGESTION_BOX),CONGESTION_BOX='$(CONGESTION_BOX)') $(LAYOUT) flow/congestion_nets.tcl > $(CONGESTION_OUT) 2>&1 \
+	    || { tail -5 $(CONGESTION_OUT); exit 1; }
+	sed -n '/^Net groups/,/^total/p' $(CONGESTION_OUT) | cut -c1-150
+
 check_sets_synth: $(FLOW_BUILD)/synth.v
 	$(FLOW_ENV) CHECK_NETLIST=$(FLOW_BUILD)/synth.v $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets_synth.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)|failures' $(FLOW_BUILD)/check_sets_synth.log; exit $$status
