@@ -4,7 +4,7 @@ Runs
 
 One row per layout run that decided something; the whole runs are in
 ``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
-``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, release 2.0 in ``2026-12-27-release20.rst``, release 2.0's workload power in ``2026-12-27-release20-power.rst``, and the worst
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, release 2.0 in ``2026-12-27-release20.rst``, release 2.0's workload power in ``2026-12-27-release20-power.rst``, the nets at the top's worst global-route spot in ``2026-12-27-release21-congestion.rst``, and the worst
 path of each group in the release runs in ``2026-12-26-path-groups.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
@@ -403,3 +403,13 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - as the release 2.0 layout
      - 0
      - 278,997 and 546,376 (sign-off's cell area)
+   * - nets at the worst global-route spot, release 2.0 and the first release 2.1 top
+     - ``conv_engine``
+     - 15b7fae and an unrecorded release 2.1 commit, read at 89c606a
+     - global route, databases read only
+     - +0.521, +0.178 (global route estimate)
+     - 0
+     - +0.070, +0.100
+     - 0 edges short; 3,201 and 3,211 over
+     - not routed
+     - not measured
