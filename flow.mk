@@ -146,7 +146,8 @@ place_report: $(FLOW_BUILD)/6_place.odb
 
 # Voter drivers in a partition; at the top the set drivers of the partition pins, and the result
 # FIFO's control copies and the copies of IRQ_EN bit 5 (three drivers a vote, own regions, no gate
-# shared between copies). The first runs on the placed design,
+# shared between copies). At both levels every clock gate clocks one copy or set at most, its enable
+# logic serves only that one, and its test input comes from scan_en. The first runs on the placed design,
 # the second on the synthesized netlist, the third on the routed one.
 check_sets: $(FLOW_BUILD)/6_place.odb
 	$(FLOW_ENV) $(LAYOUT) flow/check_sets.tcl > $(FLOW_BUILD)/check_sets.log 2>&1; \

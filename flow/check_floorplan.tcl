@@ -31,6 +31,71 @@ proc overlaps {box region} {
 # LEVEL CHECKS
 source $flow_dir/[expr {[info exists partition_places] ? "check_top.tcl" : "check_partition.tcl"}]
 
+# CLOCK GATES
+# A gate stands in the region of the registers that it clocks, through the tree's buffers and the
+# gates behind it, and a gate of the common part stands outside the copy and set regions. Before the
+# clock tree, a top gate whose enable belongs to no set stands in the common part even where it
+# clocks several sets, because the clock tree step gives each set a copy of it in its band.
+source $flow_dir/clock_gates.tcl
+proc sink_region {inst} {
+    if {[info exists ::partition_places]} { return [region_by_name [$inst getName]] }
+    set copy [unit_of [$inst getName]]
+    expr {$copy eq "" ? "" : "copy$copy"}
+}
+set unit_boxes {}
+foreach region [$block getRegions] {
+    if {![regexp {^(copy|set|result|log)\d+$} [$region getName]]} continue
+    foreach box [$region getBoundaries] { dict lappend unit_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+set tree [has_clock_tree]
+set gate_count 0
+set gate_faults 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    incr gate_count
+    set name [$inst getName]
+    set group [$inst getGroup]
+    set own [expr {$group eq "NULL" ? "" : [$group getName]}]
+    set box [$inst getBBox]
+    set regions {}
+    foreach sink [gate_sinks $inst] {
+        set region [sink_region $sink]
+        if {$region ne ""} { dict incr regions $region }
+    }
+    set units [lsort -unique [lmap region [dict keys $regions] {regsub {^[a-z]+} $region {}}]]
+    set listed [join [lmap region [lsort [dict keys $regions]] {format "%d in %s" [dict get $regions $region] $region}] {, }]
+    if {[llength $units] > 1 && [info exists partition_places] && !$tree && ![llength [enable_units $inst]]} { set units {} }
+    if {[llength $units] > 1} {
+        set text "clock gate $name clocks registers of two or more [expr {[info exists partition_places] ? {sets} : {copies}}] ($listed)"
+    } elseif {[llength $units] == 1} {
+        set within 0
+        if {[dict exists $unit_boxes $own]} {
+            foreach region [dict get $unit_boxes $own] { if {[inside $box $region]} { set within 1 } }
+        }
+        if {![dict exists $regions $own]} {
+            set text "clock gate $name of region [join [dict keys $regions] { or }] is in region '$own'"
+        } elseif {!$within} {
+            set text "clock gate $name of region $own lies outside it"
+        } else {
+            continue
+        }
+    } else {
+        set intruded ""
+        dict for {region boxes} $unit_boxes {
+            foreach area $boxes { if {[overlaps $box $area]} { set intruded $region } }
+        }
+        if {[dict exists $unit_boxes $own]} {
+            set text "clock gate $name of the common part is in region $own"
+        } elseif {$intruded ne ""} {
+            set text "clock gate $name of the common part lies in region $intruded"
+        } else {
+            continue
+        }
+    }
+    if {[incr gate_faults] <= 10} { fail $text }
+}
+if {$gate_count && !$gate_faults} { pass "$gate_count clock gates in the regions of the registers that they clock" }
+
 # PADDING
 # Padded cells keep one free site on each side in their row.
 set rows {}

@@ -49,6 +49,113 @@ proc in_region {inst name} {
     expr {$group ne "NULL" && [$group getName] eq $name}
 }
 
+source [file join [file dirname [info script]] clock_gates.tcl]
+
+# The enable logic of the gates ahead of a register's clock pin, which decides its next state
+# together with the logic at its D pin.
+proc clock_pin {inst} {
+    foreach pin {CLK GATE GATE_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    return NULL
+}
+set enable_cones {}
+proc enable_cells {inst} {
+    set pin [clock_pin $inst]
+    if {$pin eq "NULL"} { return {} }
+    set cells {}
+    foreach gate [clock_pin_gates $pin] {
+        if {![dict exists $::enable_cones $gate]} { dict set ::enable_cones $gate [lindex [logic_cone [$gate findITerm GATE]] 1] }
+        lappend cells {*}[dict get $::enable_cones $gate]
+    }
+    return $cells
+}
+
+# SHARED LOGIC
+# A cell of the next-state or enable logic that serves registers of two copies or sets and reads
+# registers of two of them carries one upset into both. Owners map each register to its copy or set.
+proc shared_cells {owners} {
+    set starts {}
+    dict for {inst unit} $owners { dict lappend starts $unit $inst }
+    set served {}
+    set reads {}
+    dict for {unit registers} $starts {
+        set stack {}
+        set gates {}
+        foreach inst $registers {
+            set data [$inst findITerm D]
+            if {$data ne "NULL"} { lappend stack [$data getNet] }
+            set pin [clock_pin $inst]
+            if {$pin ne "NULL"} { foreach gate [clock_pin_gates $pin] { dict set gates $gate 1 } }
+        }
+        foreach gate [dict keys $gates] { lappend stack [[$gate findITerm GATE] getNet] }
+        set seen {}
+        while {[llength $stack]} {
+            set net [lindex $stack end]
+            set stack [lreplace $stack end end]
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[is_sink $inst]} continue
+            dict set served $inst $unit 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { lappend stack [$input getNet] }
+            }
+        }
+
+        set stack {}
+        foreach inst $registers {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { lappend stack [$iterm getNet] }
+            }
+        }
+        set seen {}
+        while {[llength $stack]} {
+            set net [lindex $stack end]
+            set stack [lreplace $stack end end]
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_sink $inst] || [dict exists $reads $inst $unit]} continue
+                dict set reads $inst $unit 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend stack [$output getNet] }
+                }
+            }
+        }
+    }
+    set shared {}
+    dict for {inst units} $served {
+        if {[dict size $units] < 2 || ![dict exists $reads $inst] || [dict size [dict get $reads $inst]] < 2} continue
+        dict set shared [$inst getName] [lsort [dict keys $units]]
+    }
+    return $shared
+}
+proc plural {kind} { expr {$kind eq "copy" ? "copies" : "${kind}s"} }
+proc report_shared {kind owners} {
+    set shared [shared_cells $owners]
+    if {[dict size $shared]} {
+        set first [lindex [lsort [dict keys $shared]] 0]
+        fail "[dict size $shared] cells of the next-state or enable logic combine two [plural $kind] and serve two or three, such as $first ([plural $kind] [join [dict get $shared $first] {, }])"
+    } else {
+        pass "no cell of the next-state or enable logic of [dict size $owners] $kind registers combines two [plural $kind] and serves two"
+    }
+}
+proc unit_registers {} {
+    set owners {}
+    foreach inst [$::block getInsts] {
+        if {![is_register $inst]} continue
+        set unit [unit_of [$inst getName]]
+        if {$unit ne ""} { dict set owners $inst $unit }
+    }
+    return $owners
+}
+
 if {![info exists partition_places]} {
     # VOTER DRIVERS
     # Each copy reads the voted registers of all three copies: its own, and those of its two peers
@@ -91,6 +198,10 @@ if {![info exists partition_places]} {
     } elseif {$voted && [llength [$block getRegions]]} {
         pass "every voted register in its own copy's region"
     }
+
+    # SHARED NEXT-STATE LOGIC
+    # Each copy's D and clock gate enable logic belongs to that copy, apart from the voters' reads.
+    report_shared copy [unit_registers]
 } else {
     # SET PINS
     # Slice k of every command, weight and configuration pin of every partition comes from a register
@@ -185,6 +296,7 @@ if {![info exists partition_places]} {
         dict for {copy registers} $copies {
             dict for {local inst} $registers {
                 lassign [input_cone [$inst findITerm D]] sources gates
+                lappend gates {*}[enable_cells $inst]
                 set drivers {}
                 foreach source $sources {
                     if {[dict exists $copy_of $source] && [lindex [dict get $copy_of $source] 1] eq $local} { lappend drivers [lindex [dict get $copy_of $source] 0] }
@@ -344,6 +456,29 @@ if {![info exists partition_places]} {
     }
     copy_votes "IRQ_EN bit 5" $copies set
 
+    # SET ENABLES
+    # A cell of one set's own logic in the enable of a gate that clocks another set's registers is a
+    # compare or OR shared between sets. The common part's register writes and the voted busy flag
+    # serve every set and are left to the gates' test below.
+    set crossings 0
+    set set_gates 0
+    foreach gate [$block getInsts] {
+        if {![is_clock_gate $gate]} continue
+        set clocked {}
+        foreach sink [gate_sinks $gate] {
+            set unit [unit_of [$sink getName]]
+            if {$unit ne ""} { dict set clocked $unit 1 }
+        }
+        if {![dict size $clocked]} continue
+        incr set_gates
+        foreach cell [lindex [logic_cone [$gate findITerm GATE]] 1] {
+            set unit [unit_of [$cell getName]]
+            if {$unit eq "" || [dict exists $clocked $unit]} continue
+            if {[incr crossings] <= 10} { fail "[$cell getName] of set $unit is in the enable of clock gate [$gate getName] of set [join [dict keys $clocked] {, }]" }
+        }
+    }
+    if {!$crossings} { pass "$set_gates clock gates of the sets, none with another set's logic in its enable" }
+
     # LOG REGIONS
     # Every cell of the log of set k lies in the region that the floorplan gives its name: band k
     # for the sequencer compares, result copy k for the control compares, and box log<k> for the rest.
@@ -383,6 +518,47 @@ if {![info exists partition_places]} {
             pass "log cells in the regions that their names give ([join [lmap {set count} $log_cells {format {set %d %d} $set $count}] {, }])"
         }
     }
+}
+
+# CLOCK GATES
+# Every gate clocks registers of one copy or set at most, through the tree's buffers and the gates
+# behind it, and takes scan_en at its test input. Before the clock tree, a top gate whose enable
+# belongs to no set may still clock several sets, because the clock tree step gives each set a copy
+# of the gate.
+set tree [has_clock_tree]
+set gate_count 0
+set own_unit 0
+set deferred {}
+set gate_faults 0
+set scan_faults 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    incr gate_count
+    set name [$inst getName]
+    set source [scan_source [$inst findITerm SCE]]
+    if {$source ne "port scan_en" && [incr scan_faults] <= 10} { fail "clock gate $name takes its test input from $source, not scan_en" }
+    set units {}
+    foreach sink [gate_sinks $inst] {
+        set unit [unit_of [$sink getName]]
+        if {$unit ne ""} { dict incr units $unit }
+    }
+    if {[dict size $units] == 1} { incr own_unit }
+    if {[dict size $units] < 2} continue
+    if {[info exists partition_places] && !$tree && ![llength [enable_units $inst]]} {
+        lappend deferred $name
+        continue
+    }
+    set counts [join [lmap unit [lsort [dict keys $units]] {format "%d of %s %d" [dict get $units $unit] $unit_kind $unit}] {, }]
+    if {[incr gate_faults] <= 10} { fail "clock gate $name clocks registers of two or more [plural $unit_kind] ($counts)" }
+}
+if {!$gate_count} {
+    puts "no clock gates"
+} elseif {!$gate_faults} {
+    pass "$gate_count clock gates: $own_unit clock one $unit_kind each, [expr {$gate_count - $own_unit - [llength $deferred]}] only the common part"
+}
+if {$gate_count && !$scan_faults} { pass "$gate_count clock gates take scan_en at their test input" }
+if {[llength $deferred]} {
+    puts "[llength $deferred] gates with a common enable clock several sets until the clock tree step copies them, such as [lindex $deferred 0]"
 }
 
 puts "set check: $failures failures"
