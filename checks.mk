@@ -59,7 +59,7 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
 .PHONY: flat_timing result_stream_timing path_groups path_groups_bad reset_xcheck_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
 .PHONY: check_floorplan_bad check_logs_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad measure_clock_top_bad
-.PHONY: check_sets_gate_bad check_sets_gate_top_bad check_floorplan_gate_bad check_floorplan_gate_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
+.PHONY: check_sets_gate_bad check_sets_gate_test_bad check_sets_gate_top_bad check_floorplan_gate_bad check_floorplan_gate_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: measure_cells_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 .PHONY: gds_compare_bad partition_unchanged
@@ -447,20 +447,21 @@ check_sets_top_bad: $(ENGINE_BUILD)/6_place.odb
 # In copies of a level's placed and routed layouts, one register behind the result gate of copy 1,
 # or behind the broadcast word gate of set 1 at the top, takes its clock from the same gate of copy
 # or set 0. The set check must name that gate on both layouts, and the floorplan check on the placed
-# one. Arguments: level, build folder, bad input folder, gate of copy or set 0, the same gate of copy
-# or set 1.
+# one. In the partition, the enable logic of copy 0's gate then serves a register of copy 1 too.
 gate_move = STAGE_DB=$(2)/$(1).odb BAD_DB=$(3)/$(1).odb GATE='$(4)' PEER='$(5)' $(LAYOUT) tests/gate_two_sets.tcl \
     > $(3)/move_$(1).log 2>&1 || { tail -5 $(3)/move_$(1).log; exit 1; }; grep '^moved' $(3)/move_$(1).log
 
+# Arguments: name suffix, level, build folder, gate of copy or set 0, the same gate of copy or set 1,
+# the fault, and further failure lines of the set check.
 define gate_bad
 check_sets_gate$(1)_bad: $(3)/6_place.odb $(3)/$$(ROUTED_STAGE).odb
 	mkdir -p $(CHECKS_DIR)/check_sets_gate$(1)_bad
 	$$(call gate_move,6_place,$(3),$(CHECKS_DIR)/check_sets_gate$(1)_bad,$(4),$(5))
 	$$(call gate_move,$$(ROUTED_STAGE),$(3),$(CHECKS_DIR)/check_sets_gate$(1)_bad,$(4),$(5))
 	$$(call layout_check,$(2),$(CHECKS_DIR)/check_sets_gate$(1)_bad,-o $(CHECKS_DIR)/check_sets_gate$(1)_bad/6_place.odb check_sets); \
-	    $$(call layout_rejects,$(CHECKS_DIR)/check_sets_gate$(1)_bad/check_sets.log,'clock gate $(4) clocks registers of two',$(6) (placed))
+	    $$(call layout_rejects,$(CHECKS_DIR)/check_sets_gate$(1)_bad/check_sets.log,'clock gate $(4) clocks registers of two' $(7),$(6) (placed))
 	$$(call layout_check,$(2),$(CHECKS_DIR)/check_sets_gate$(1)_bad,-o $(CHECKS_DIR)/check_sets_gate$(1)_bad/$$(ROUTED_STAGE).odb check_sets_routed); \
-	    $$(call layout_rejects,$(CHECKS_DIR)/check_sets_gate$(1)_bad/check_sets_routed.log,'clock gate $(4) clocks registers of two',$(6) (routed))
+	    $$(call layout_rejects,$(CHECKS_DIR)/check_sets_gate$(1)_bad/check_sets_routed.log,'clock gate $(4) clocks registers of two' $(7),$(6) (routed))
 
 check_floorplan_gate$(1)_bad: $(3)/6_place.odb
 	mkdir -p $(CHECKS_DIR)/check_floorplan_gate$(1)_bad
@@ -468,8 +469,20 @@ check_floorplan_gate$(1)_bad: $(3)/6_place.odb
 	$$(call layout_check,$(2),$(CHECKS_DIR)/check_floorplan_gate$(1)_bad,-o $(CHECKS_DIR)/check_floorplan_gate$(1)_bad/6_place.odb check_floorplan); \
 	    $$(call layout_rejects,$(CHECKS_DIR)/check_floorplan_gate$(1)_bad/check_floorplan.log,'clock gate $(4) clocks registers of two',$(6))
 endef
-$(eval $(call gate_bad,,conv_partition,$(PARTITION_BUILD),u_copy0/u_result_gate.u_cell,u_copy1/u_result_gate.u_cell,result gate of copy 0 clocking a register of copy 1))
+$(eval $(call gate_bad,,conv_partition,$(PARTITION_BUILD),u_copy0/u_result_gate.u_cell,u_copy1/u_result_gate.u_cell,result gate of copy 0 clocking a register of copy 1,'enable logic combine two copies'))
 $(eval $(call gate_bad,_top,conv_engine,$(ENGINE_BUILD),u_broadcast0/u_word_gate.u_cell,u_broadcast1/u_word_gate.u_cell,word gate of set 0 clocking a register of set 1))
+
+# The read gate of copy 1 with its test input tied low, in a copy of the placed partition.
+GATE_TEST_BAD_DIR := $(CHECKS_DIR)/check_sets_gate_bad/test_input
+GATE_TEST_BAD_GATE := u_copy1/u_read_gate.u_cell
+
+check_sets_gate_bad: check_sets_gate_test_bad
+check_sets_gate_test_bad: $(PARTITION_BUILD)/6_place.odb
+	mkdir -p $(GATE_TEST_BAD_DIR)
+	STAGE_DB=$< BAD_DB=$(GATE_TEST_BAD_DIR)/6_place.odb GATE='$(GATE_TEST_BAD_GATE)' $(LAYOUT) tests/open_gate_test_input.tcl \
+	    > $(GATE_TEST_BAD_DIR)/tie.log 2>&1 || { tail -5 $(GATE_TEST_BAD_DIR)/tie.log; exit 1; }
+	$(call layout_check,conv_partition,$(GATE_TEST_BAD_DIR),-o $(GATE_TEST_BAD_DIR)/6_place.odb check_sets); \
+	    $(call layout_rejects,$(GATE_TEST_BAD_DIR)/check_sets.log,'clock gate $(GATE_TEST_BAD_GATE) takes its test input from .*tielo',gate test input tied low)
 
 # CLOCK TREE
 # The root buffer and one leaf buffer of the partition's tree become delay cells in a copy of the

@@ -526,6 +526,16 @@ if {![info exists partition_places]} {
 # belongs to no set may still clock several sets, because the clock tree step gives each set a copy
 # of the gate.
 set tree [has_clock_tree]
+
+# Synthesis ties the test input of an inferred gate low and the scan swap joins it to scan_en, so the
+# test inputs are checked only once the design has scan flops.
+set scanned 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set scanned 1
+        break
+    }
+}
 set gate_count 0
 set own_unit 0
 set deferred {}
@@ -535,7 +545,7 @@ foreach inst [$block getInsts] {
     if {![is_clock_gate $inst]} continue
     incr gate_count
     set name [$inst getName]
-    set source [scan_source [$inst findITerm SCE]]
+    set source [expr {$scanned ? [scan_source [$inst findITerm SCE]] : "port scan_en"}]
     if {$source ne "port scan_en" && [incr scan_faults] <= 10} { fail "clock gate $name takes its test input from $source, not scan_en" }
     set units {}
     foreach sink [gate_sinks $inst] {
@@ -556,7 +566,11 @@ if {!$gate_count} {
 } elseif {!$gate_faults} {
     pass "$gate_count clock gates: $own_unit clock one $unit_kind each, [expr {$gate_count - $own_unit - [llength $deferred]}] only the common part"
 }
-if {$gate_count && !$scan_faults} { pass "$gate_count clock gates take scan_en at their test input" }
+if {$gate_count && !$scanned} {
+    puts "clock gate test inputs not checked: no scan flops before the scan swap"
+} elseif {$gate_count && !$scan_faults} {
+    pass "$gate_count clock gates take scan_en at their test input"
+}
 if {[llength $deferred]} {
     puts "[llength $deferred] gates with a common enable clock several sets until the clock tree step copies them, such as [lindex $deferred 0]"
 }
