@@ -59,7 +59,7 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: checks checks_bad reset_xcheck reset_xcheck_synth reset_xcheck_layout scan_shift scan_shift_partition scan_shift_engine
 .PHONY: flat_timing result_stream_timing path_groups path_groups_bad reset_xcheck_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad reserved_gds_bad
 .PHONY: check_floorplan_bad check_logs_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad measure_clock_top_bad
-.PHONY: check_sets_gate_bad check_sets_gate_test_bad check_sets_gate_top_bad check_floorplan_gate_bad check_floorplan_gate_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
+.PHONY: check_sets_gate_bad check_sets_gate_test_bad check_sets_gate_top_bad check_sets_gate_enable_top_bad check_floorplan_gate_bad check_floorplan_gate_top_bad measure_clock_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad
 .PHONY: measure_cells_bad
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 .PHONY: gds_compare_bad partition_unchanged
@@ -471,6 +471,19 @@ check_floorplan_gate$(1)_bad: $(3)/6_place.odb
 endef
 $(eval $(call gate_bad,,conv_partition,$(PARTITION_BUILD),u_copy0/u_result_gate.u_cell,u_copy1/u_result_gate.u_cell,result gate of copy 0 clocking a register of copy 1,'enable logic combine two copies'))
 $(eval $(call gate_bad,_top,conv_engine,$(ENGINE_BUILD),u_broadcast0/u_word_gate.u_cell,u_broadcast1/u_word_gate.u_cell,word gate of set 0 clocking a register of set 1))
+
+# In a copy of the placed top, the load gate of sequencer 1 takes the enable of sequencer 0's.
+ENABLE_TOP_BAD_DIR := $(CHECKS_DIR)/check_sets_gate_top_bad/enable
+ENABLE_TOP_BAD_GATES := GATE=u_seq0/u_load_gate.u_cell PEER=u_seq1/u_load_gate.u_cell
+
+check_sets_gate_top_bad: check_sets_gate_enable_top_bad
+check_sets_gate_enable_top_bad: $(ENGINE_BUILD)/6_place.odb
+	mkdir -p $(ENABLE_TOP_BAD_DIR)
+	STAGE_DB=$< BAD_DB=$(ENABLE_TOP_BAD_DIR)/6_place.odb $(ENABLE_TOP_BAD_GATES) $(LAYOUT) tests/shared_gate_enable.tcl \
+	    > $(ENABLE_TOP_BAD_DIR)/enable.log 2>&1 || { tail -5 $(ENABLE_TOP_BAD_DIR)/enable.log; exit 1; }
+	grep 'takes the enable' $(ENABLE_TOP_BAD_DIR)/enable.log
+	$(call layout_check,conv_engine,$(ENABLE_TOP_BAD_DIR),-o $(ENABLE_TOP_BAD_DIR)/6_place.odb check_sets); \
+	    $(call layout_rejects,$(ENABLE_TOP_BAD_DIR)/check_sets.log,'clock gate u_seq1/u_load_gate.u_cell of set 1 has .* cells of set 0 in its enable',enable of sequencer 0 on the gate of sequencer 1)
 
 # The read gate of copy 1 with its test input tied low, in a copy of the placed partition.
 GATE_TEST_BAD_DIR := $(CHECKS_DIR)/check_sets_gate_bad/test_input

@@ -471,10 +471,15 @@ if {![info exists partition_places]} {
         }
         if {![dict size $clocked]} continue
         incr set_gates
+        set foreign {}
         foreach cell [lindex [logic_cone [$gate findITerm GATE]] 1] {
             set unit [unit_of [$cell getName]]
-            if {$unit eq "" || [dict exists $clocked $unit]} continue
-            if {[incr crossings] <= 10} { fail "[$cell getName] of set $unit is in the enable of clock gate [$gate getName] of set [join [dict keys $clocked] {, }]" }
+            if {$unit ne "" && ![dict exists $clocked $unit]} { dict lappend foreign $unit [$cell getName] }
+        }
+        dict for {unit cells} $foreign {
+            if {[incr crossings] <= 10} {
+                fail "clock gate [$gate getName] of set [join [dict keys $clocked] {, }] has [llength $cells] cells of set $unit in its enable, such as [lindex [lsort $cells] 0]"
+            }
         }
     }
     if {!$crossings} { pass "$set_gates clock gates of the sets, none with another set's logic in its enable" }
