@@ -13,7 +13,8 @@ layer sequencers and the result stream. It has 17 SRAMs.
 
 Ports, registers and what the host sees are in "Convolution engine:
 interface". This document gives the operating model, the
-pipeline, the protection scheme, the clocks and resets, and the floorplan.
+pipeline, the protection scheme, the clocks and resets, the floorplan, the
+budgets and the power goal.
 
 Operating model
 ===============
@@ -1077,6 +1078,8 @@ Budgets
        its synthesis (first planned 12,000, ceiling 24,000) and 32,600 as
        placed, in all about 93,000 synthesized and 119,700 as placed
        against the first plan's 80,000
+   * - workload power, 72.3 mW
+     - partition 12.7 mW, top's own cells 21.5 mW (see Power)
 
 Clock figures are late arrivals at the slow corner with the 5% derates,
 over the extracted layout.
@@ -1459,3 +1462,456 @@ The other classes cannot be cut without giving something up:
 * Antenna diodes keep the antenna rule and its ratio margin, lockup
   latches keep the scan chains shifting across clock domains, and the
   scan-out buffers drive the scan ports.
+
+Power
+=====
+
+Release 2.1 draws less power on the same function, ports, register map,
+outline and timing. The voted registers that hold their value are clocked
+through gates, the partition's clock leaves are sized to their load, and
+the result stream's clock lifts move behind the gates of the registers
+that they delay.
+
+Goal
+----
+
+The figure is the sign-off's workload power. It is computed on the final
+netlist over the extracted parasitics at the typical corner, mode
+``func``, with the activity of the gate-level workload run between the
+times that the testbench prints as ``busy_from_ns`` and ``busy_to_ns``. A register behind
+a closed gate therefore draws no clock power in that figure. The top's
+figure is its own cells plus four times the partition's own run.
+
+Release 2.0 drew 80.36 mW: 13.84 mW a partition (13.838) and 25.01 mW of
+the top's own cells, from the sign-off runs of 15b7fae in the run record
+"2026-12-27: release 2.0 workload power". Release 2.1 must draw at least
+10% less, so the block's goal is at most 72.3 mW. It stands as a goal on
+``power_mw`` in the top's sign-off configuration.
+
+The partition's figure is reported by the partition's runs and is not a
+goal of its sign-off. A partition that misses its share by a little
+therefore leaves neither the partition nor the top open, as long as the
+block stays at or under 72.3 mW.
+
+Budget
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 2.0, mW
+     - budget 2.1, mW
+     - saving, mW
+   * - partition
+     - 13.838
+     - 12.7
+     - 1.14
+   * - four partitions
+     - 55.354
+     - 50.8
+     - 4.55
+   * - top's own cells
+     - 25.009
+     - 21.5
+     - 3.51
+   * - block
+     - 80.363
+     - 72.3
+     - 8.06
+
+The top's saving has three sources:
+
+* The 777 holding flops other than the configuration copies, 3.91 mW in
+  release 2.0 before the gates' own power. A holding flop is one that is
+  clocked in at least 90% of the cycles while its output toggles in under
+  1% of them.
+* The clock leaves behind the new gates, about 0.8 mW. Those flops are
+  19% of the top's 4,086, and its leaves draw 4.614 mW.
+* The result stream's lift cells (153 cells, 1.219 mW). The tree step
+  never lifts a gate's branch whole, so a lift that delays gated registers
+  goes behind their gate and stops with it.
+
+The partition's saving comes from the 198 holding flops behind its new
+gates (0.898 mW), the leaves behind those gates, and the leaf size. The
+198 are 171 of its 210 holding voted flops (144 of them ``result_q``) and
+the copies' logs and injection and settle flags.
+
+Release 2.0's partition leaves aimed at the library's pace of 84 ps and
+came out with 67 eight-drive and 53 four-drive cells among them, 1.700 mW
+for 200 leaves. Release 2.1's leaves aim at 150 ps at the slow corner,
+which stays under the sign-off's 150 ps of clock pin slew at the typical
+corner. The top
+keeps the library's pace, because its result stream sinks ended up to
+26 ps past their window with the 150 ps aim.
+
+The split by class below is the plan's. Only the block's total is a goal,
+and the measured figures of release 2.1 are in its run records.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - class
+     - release 2.0, mW
+     - budget 2.1, mW
+     - release 2.1
+   * - flip-flops
+     - 5.706
+     - 4.90
+     - see the run record
+   * - clock gates
+     - 0.044
+     - 0.08
+     - see the run record
+   * - clock root and trunk
+     - 0.727
+     - 0.73
+     - see the run record
+   * - clock leaves
+     - 1.700
+     - 1.30
+     - see the run record
+   * - repair buffers
+     - 2.586
+     - 2.59
+     - see the run record
+   * - other logic
+     - 2.394
+     - 2.42
+     - see the run record
+   * - SRAM macros
+     - 0.681
+     - 0.68
+     - see the run record
+   * - total
+     - 13.838
+     - 12.70
+     - see the run record
+
+.. list-table:: Top's own cells
+   :header-rows: 1
+
+   * - class
+     - release 2.0, mW
+     - budget 2.1, mW
+     - release 2.1
+   * - flip-flops
+     - 11.830
+     - 9.15
+     - see the run record
+   * - clock gates
+     - 0.368
+     - 0.55
+     - see the run record
+   * - clock root and trunk
+     - 1.526
+     - 1.53
+     - see the run record
+   * - clock leaves
+     - 4.614
+     - 3.85
+     - see the run record
+   * - clock root delays
+     - 0.069
+     - 0.07
+     - see the run record
+   * - partition clock entries and leads
+     - 0.139
+     - 0.14
+     - see the run record
+   * - top sink lifts
+     - 0.243
+     - 0.24
+     - see the run record
+   * - result stream lifts
+     - 1.219
+     - 0.90
+     - see the run record
+   * - clock trims
+     - 0.062
+     - 0.06
+     - see the run record
+   * - repair buffers
+     - 2.632
+     - 2.63
+     - see the run record
+   * - other logic
+     - 1.175
+     - 1.25
+     - see the run record
+   * - SRAM macros
+     - 1.133
+     - 1.13
+     - see the run record
+   * - total
+     - 25.009
+     - 21.50
+     - see the run record
+
+The flip-flop budgets save 0.81 mW in the partition, nine tenths of the
+0.898 mW behind its new gates, and 2.68 mW at the top, about two thirds
+of the 3.91 mW. A gate still opens in the cycles in which its register
+loads, and the sequencer's walk fields load in most cycles of a layer. The gates and the enables add to the
+clock gate and logic classes.
+
+Gating rule
+-----------
+
+A register may be clocked through a gate (``clock_gate``, a
+``sg13g2_slgcp_1`` with ``scan_en`` on its test input, so that every gated
+flop shifts in scan mode). The rule keeps release 2.0's next-state
+function in every state, so an upset is still scrubbed at the next edge:
+
+* The enable must be true in every cycle in which release 2.0's next state
+  differs from the present value. For a voted register that holds its vote
+  this is a load, an injection flip, or its copy differing from its own
+  vote.
+* A field that changes with no strobe and no disagreement (the sequencer's
+  drain pipe, a flag that follows an input, the result FIFO's valid bit
+  computed from its occupancy) needs a compare of its next state with its
+  present value, or stays ungated.
+* An enable that is true more often than needed is always allowed.
+* Each compare belongs to one copy or one set, reads that copy's or set's
+  own vote, and feeds only that copy's or set's gates. No gate or compare
+  serves two copies or two sets.
+* Register names stay as they are.
+* An enable is never registered. A registered enable would open the gate
+  one cycle after the copy left its vote, so an upset would last two
+  cycles and a log would count two where the interface gives one.
+* An enable never takes a log's OR across the band. At the top that OR is
+  registered as ``differ_q``, because the votes settle late and the OR runs
+  over the whole band (see Disagreement log of the top). An enable may
+  share the log's compares of single bits, and ``vote_compare`` gives an OR
+  for each field range of the sequencer state for that purpose.
+
+The log counters' gate at the top reads the log's own registered clear and
+disagreement (``clear_q`` and ``differ_q``). These are the next-state
+inputs of the flag and the count, not another register's enable, so the
+rule against registered enables does not apply to them.
+
+Enable timing. At the slow corner the votes settle about 3.7 ns after the
+clock. An enable must reach its gate's enable pin within the period less
+the setup uncertainty, the gate's setup time and the clock delay from the
+gate to its sinks, since the gate is clocked that much earlier than its
+registers. A gate whose enable is late moves down to leaf level, next to
+its registers.
+
+The configuration copies (``u_reg_file.g_set[*].copy_q``, 597 flops,
+3.07 mW) stay ungated. A compare of their next state with their present
+value would cost about 800 cells, against the 532 that release 2.0 left
+under the top's ceiling of 24,000, and about 4,600 um2 in the bands, where
+about 2% is left under half full. No log compares the configuration
+either, so no compare exists to share.
+
+Gated registers
+---------------
+
+Each ``mac_copy`` copy of the partition has three new gates. The weight
+and read registers were already gated in release 2.0 (``u_weight_gate`` on
+``wgt_valid``, ``u_read_gate`` on the voted read).
+
+.. list-table:: Partition, each copy
+   :header-rows: 1
+
+   * - register group
+     - flops
+     - gate
+     - enable terms
+   * - ``result_q``
+     - 48
+     - ``u_result_gate``
+     - voted result load, injection flip of the result group, result
+       compare with the vote (log boundary 8)
+   * - ``config_q``, ``clear_q``, ``reload_q``, ``settled_q``,
+       ``inject_valid_q``
+     - 11
+     - ``u_control_gate``
+     - ``cfg_relu``, ``cfg_shift`` and ``cfg_clear`` compared with
+       ``config_q`` and ``clear_q``, injection flip of the configuration
+       group, ``RL_MARK`` start or end in the voted command, reload compare
+       with the vote (log boundary 9), ``inject_here``, ``inject_valid_q``,
+       and ``settled_q`` still clear
+   * - copy log (``flag_q``, ``uncorr_q``, ``count_q``, ``recorded_q``,
+       ``boundary_q``)
+     - 15
+     - ``u_log.u_gate``
+     - voted clear, reload start, any boundary mismatch, an uncorrectable
+       read, or a boundary held with no record
+
+The copy's ``cmd_q`` and control delay line (``control_q``) follow their
+inputs in every cycle and stay clocked, and so do the lanes' ``wrap_q``
+flags. Together they are 39 of the 210 holding voted flops (0.209 mW).
+
+At the top each set's sequencer copy ``u_seq<k>`` gates its 143 state bits
+in ten groups. Every enable also takes the set's ``INJ_TOP`` target 3 and 5
+strobes. The compares are those of the set's log, one OR per field range
+(``u_vote_log<k>/u_state``), numbered from the low bits up.
+
+.. list-table:: Top, sequencer state of each set
+   :header-rows: 1
+
+   * - fields
+     - flops
+     - gate
+     - ranges
+     - enable terms besides the ranges
+   * - ``phase``, ``counter``
+     - 8
+     - ``u_phase_gate``
+     - 0
+     - ``start``, a full line buffer, any phase but idle and line wait
+   * - ``layer``, ``cout_groups``, ``cin_groups``, ``k3``, ``row_step``,
+       ``fetch_last``
+     - 25
+     - ``u_shape_gate``
+     - 1, 6, 8
+     - phases line end, gap, reload end, setup and weight setup
+   * - ``line``, ``column``, ``beat``
+     - 16
+     - ``u_position_gate``
+     - 2, 4
+     - line wait with a full buffer, phases line base, line, setup, beats,
+       reload, drain setup and drain
+   * - ``group``, ``tap_row``, ``tap_col``, ``word``, ``address``,
+       ``pixel_start``, ``part``
+     - 27
+     - ``u_walk_gate``
+     - 3, 5, 11
+     - phases setup, weight setup, beats, reload, drain setup and drain
+   * - ``fetch_address``
+     - 9
+     - ``u_fetch_gate``
+     - 7
+     - voted fetch request, weight setup
+   * - ``write_count``, ``write_word``
+     - 11
+     - ``u_write_gate``
+     - 9
+     - write due (``write_delay[5]``), setup
+   * - ``load_address``, ``buffer``
+     - 10
+     - ``u_load_gate``
+     - 10
+     - load due (``load_delay[4]``), line wait with a full buffer, line
+       base
+   * - ``write_delay``, ``fetch_delay``, ``load_delay``,
+       ``fetch_request``
+     - 15
+     - ``u_delay_gate``
+     - 12, 15
+     - any delay bit or the fetch request set, phases weight setup, beats
+       and line
+   * - ``drain_pipe``
+     - 10
+     - ``u_drain_gate``
+     - 13
+     - any ``drain_pipe`` bit set or ``part`` nonzero
+   * - ``uncorr_seen``
+     - 12
+     - ``u_uncorr_gate``
+     - 14
+     - any ``st_uncorr`` or ``uncorr_seen`` bit set
+
+The drain pipe and ``uncorr_seen`` have no write strobe. Their next value
+is zero when they and their inputs are all zero, so the zero test stands
+in for the compare of next with present.
+
+.. list-table:: Top, other gated registers
+   :header-rows: 1
+
+   * - register group
+     - flops
+     - gate
+     - enable terms
+   * - ``u_result_stream.g_set[k].copy_q`` (result FIFO control copy)
+     - 20 a set
+     - ``g_set[k].u_copy_gate``
+     - the control compare of set ``k``'s log (``u_vote_log<k>/u_control``),
+       push, pop of the copy's vote, ``DRAIN`` issue of set ``k``,
+       ``INJ_TOP`` target 4 to set ``k``, and a vote whose valid bit
+       disagrees with its occupancy
+   * - ``u_broadcast<k>`` ``weight_pending_q``, ``weight_bit_q``
+     - 8 a set
+     - ``u_inject_gate``
+     - ``INJ_TOP`` to set ``k``, a weight upset pending
+   * - ``u_broadcast<k>/cmd_q``
+     - 20 a set
+     - ``u_command_gate``
+     - command may be nonzero (phases beats, gap, reload, reload end and
+       drain, or a load due, decoded from the set's sequencer vote), a
+       nonzero ``cmd_q``, ``INJ_TOP`` to set ``k``
+   * - ``u_broadcast<k>`` configuration and injection fields (``cfg_*_q``)
+     - 23 a set
+     - ``u_config_gate``
+     - next value compared with the present one
+   * - ``u_reg_file`` ``dropped_count_q``, ``lb_count_q``, ``ws_count_q``
+     - 16 each
+     - ``u_dropped_gate``, ``u_lb_gate``, ``u_ws_gate``
+     - clear, and the counter's own event (dropped line, corrected line
+       buffer word, corrected weight word)
+   * - ``u_vote_log<k>`` ``flag_q``, ``count_q``
+     - 9 a set
+     - ``u_vote_log<k>/u_gate``
+     - ``clear_q``, ``differ_q``
+
+The broadcast weight word (``u_word_gate``) and the weight store's read
+registers keep their gates of release 2.0.
+
+Holding registers of the top that stay ungated:
+
+* the configuration copies, as above;
+* the tile loader's ``position1_q`` and ``address2_q``, which follow their
+  inputs and would need a 13-bit compare a set for about 0.1 mW;
+* the sequencer's ``busy``, one flop a copy, which is loaded from the next
+  phase in every cycle.
+
+Cells
+-----
+
+The gates and their enables take 320 cells of the top's flat synthesis,
+from 23,468 to 23,788, which leaves 212 under the ceiling of 24,000. The
+sequencer's enables reuse the log's compares, so each group costs an OR of
+its ranges and a phase decode, not a compare of every bit. By unit, in a
+synthesis that keeps every unit apart (the count of ``make unit_cells``),
+release 2.0 at d2fb5a5 against release 2.1 at fc0ff30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 2.0
+     - release 2.1
+     - what was added
+   * - ``layer_seq`` (three)
+     - 6,693
+     - 6,816
+     - ten gates a copy, the ORs of the ranges, the phase decode
+   * - ``broadcast_set`` (three)
+     - 2,223
+     - 2,346
+     - three gates a set and the 23-bit compare of the configuration
+       fields
+   * - glue at the top, ``vote_log`` and ``vote_compare`` included
+     - 1,099
+     - 1,169
+     - the logs' gates and the ORs of the ranges
+   * - ``reg_file``
+     - 4,899
+     - 4,905
+     - three counter gates
+   * - ``result_stream``
+     - 2,069
+     - 2,049
+     - three gates and their enables
+   * - other units
+     - 6,959
+     - 6,962
+     -
+   * - total, units kept apart
+     - 23,942
+     - 24,247
+     -
+   * - flat synthesis (sign-off's count)
+     - 23,468
+     - 23,788
+     -
