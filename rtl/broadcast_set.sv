@@ -8,7 +8,6 @@ module broadcast_set
 
   // FROM THE SET
   input  cmd_t              command,
-  input  logic              command_active,    // command may be nonzero
   input  logic              weight_valid,
   input  logic [WGT_W-1:0]  weight_word,
   input  logic              load_valid,
@@ -100,18 +99,7 @@ module broadcast_set
   end
 
   // COMMAND
-  // The command is zero between operations, so the register is clocked while it may be nonzero
-  // and once more to clear it
-  logic command_clk;
-
-  clock_gate u_command_gate (
-    .clk      (clk),
-    .enable   (command_active || (|cmd_q) || inject_valid),
-    .scan_en  (scan_en),
-    .gated_clk(command_clk)
-  );
-
-  always_ff @(posedge command_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_q <= '0;
     end else begin

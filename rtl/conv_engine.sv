@@ -284,7 +284,6 @@ module conv_engine
   logic [2:0][8:0]    seq_weight_address;
   logic [2:0]         weight_pending;
   cmd_t [2:0]         seq_command;
-  logic [2:0]         seq_command_active;
   logic [2:0]         weight_valid;
   logic [2:0]         load_valid;
   logic [2:0][3:0]    seq_shift;
@@ -328,7 +327,6 @@ module conv_engine
     .weight_address(seq_weight_address[0]),
     .weight_pending(weight_pending[0]),
     .command       (seq_command[0]),
-    .command_active(seq_command_active[0]),
     .weight_valid  (weight_valid[0]),
     .load_valid    (load_valid[0]),
     .shift         (seq_shift[0]),
@@ -373,7 +371,6 @@ module conv_engine
     .weight_address(seq_weight_address[1]),
     .weight_pending(weight_pending[1]),
     .command       (seq_command[1]),
-    .command_active(seq_command_active[1]),
     .weight_valid  (weight_valid[1]),
     .load_valid    (load_valid[1]),
     .shift         (seq_shift[1]),
@@ -418,7 +415,6 @@ module conv_engine
     .weight_address(seq_weight_address[2]),
     .weight_pending(weight_pending[2]),
     .command       (seq_command[2]),
-    .command_active(seq_command_active[2]),
     .weight_valid  (weight_valid[2]),
     .load_valid    (load_valid[2]),
     .shift         (seq_shift[2]),
@@ -589,7 +585,6 @@ module conv_engine
     .rst_n          (core_rst_n_set[0]),
     .scan_en        (scan_en),
     .command        (seq_command[0]),
-    .command_active (seq_command_active[0]),
     .weight_valid   (weight_valid[0]),
     .weight_word    (weight_word[0]),
     .load_valid     (load_valid[0]),
@@ -619,7 +614,6 @@ module conv_engine
     .rst_n          (core_rst_n_set[1]),
     .scan_en        (scan_en),
     .command        (seq_command[1]),
-    .command_active (seq_command_active[1]),
     .weight_valid   (weight_valid[1]),
     .weight_word    (weight_word[1]),
     .load_valid     (load_valid[1]),
@@ -649,7 +643,6 @@ module conv_engine
     .rst_n          (core_rst_n_set[2]),
     .scan_en        (scan_en),
     .command        (seq_command[2]),
-    .command_active (seq_command_active[2]),
     .weight_valid   (weight_valid[2]),
     .weight_word    (weight_word[2]),
     .load_valid     (load_valid[2]),

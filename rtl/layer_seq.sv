@@ -42,7 +42,6 @@ module layer_seq
 
   // BROADCAST SET
   output cmd_t               command,
-  output logic               command_active,    // command may be nonzero, decoded from the vote
   output logic               weight_valid,      // corrected word goes to the broadcast register
   output logic               load_valid,        // load words go to the broadcast register
   output logic [3:0]         shift,
@@ -596,22 +595,16 @@ module layer_seq
   // GATE ENABLES
   // A field group is clocked when the phases that write it are voted, when its copy differs from
   // the vote, or on an injection. Fields with no write strobe are clocked unless they and their
-  // inputs are all zero, since their next value is then zero too.
+  // inputs are all zero, since their next value is then zero too. The phase, position, pixel walk
+  // and delay fields change in nearly every cycle of a layer, so they stay on the free clock.
   logic [15:0] phase_is;
   logic        inject_any;
   logic        line_ready;
   logic        shape_differ;
-  logic        position_differ;
-  logic        walk_differ;
-  logic        delay_differ;
-  logic        phase_enable;
   logic        shape_enable;
-  logic        position_enable;
-  logic        walk_enable;
   logic        fetch_enable;
   logic        write_enable;
   logic        load_enable;
-  logic        delay_enable;
   logic        drain_enable;
   logic        uncorr_enable;
 
@@ -620,49 +613,52 @@ module layer_seq
   assign line_ready = phase_is[PH_WAIT_LINE] && (|buffer_full);
 
   assign shape_differ = range_differ[1] || range_differ[6] || range_differ[8];
-  assign position_differ = range_differ[2] || range_differ[4];
-  assign walk_differ = range_differ[3] || range_differ[5] || range_differ[11];
-  assign delay_differ = range_differ[12] || range_differ[15];
 
-  assign phase_enable = range_differ[0] || inject_any || start || (|buffer_full)
-                        || !(phase_is[PH_IDLE] || phase_is[PH_WAIT_LINE]);
   assign shape_enable = shape_differ || inject_any
                         || phase_is[PH_LINE_END] || phase_is[PH_GAP] || phase_is[PH_RELOAD_END]
                         || phase_is[PH_SETUP] || phase_is[PH_SETUP_WEIGHTS];
-  assign position_enable = position_differ || inject_any || line_ready
-                           || phase_is[PH_LINE_BASE] || phase_is[PH_LINE] || phase_is[PH_SETUP]
-                           || phase_is[PH_BEATS] || phase_is[PH_RELOAD]
-                           || phase_is[PH_DRAIN_SETUP] || phase_is[PH_DRAIN];
-  assign walk_enable = walk_differ || inject_any
-                       || phase_is[PH_SETUP] || phase_is[PH_SETUP_WEIGHTS] || phase_is[PH_BEATS]
-                       || phase_is[PH_RELOAD] || phase_is[PH_DRAIN_SETUP] || phase_is[PH_DRAIN];
   assign fetch_enable = range_differ[7] || inject_any || fetch_now || phase_is[PH_SETUP_WEIGHTS];
   assign write_enable = range_differ[9] || inject_any || write_now || phase_is[PH_SETUP];
   assign load_enable = range_differ[10] || inject_any || load_now || line_ready || phase_is[PH_LINE_BASE];
-  assign delay_enable = delay_differ || inject_any
-                        || (|voted.write_delay) || (|voted.fetch_delay) || (|voted.load_delay)
-                        || voted.fetch_request
-                        || phase_is[PH_SETUP_WEIGHTS] || phase_is[PH_BEATS] || phase_is[PH_LINE];
   assign drain_enable = range_differ[13] || inject_any || (|voted.drain_pipe) || (|voted.part);
   assign uncorr_enable = range_differ[14] || inject_any || (|st_uncorr) || (|voted.uncorr_seen);
 
-  // PHASE AND COUNTER
-  logic phase_clk;
-
-  clock_gate u_phase_gate (
-    .clk      (clk),
-    .enable   (phase_enable),
-    .scan_en  (scan_en),
-    .gated_clk(phase_clk)
-  );
-
-  always_ff @(posedge phase_clk or negedge rst_n) begin
+  // FIELDS ON THE FREE CLOCK
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q.phase <= '0;
       state_q.counter <= '0;
+      state_q.line <= '0;
+      state_q.column <= '0;
+      state_q.beat <= '0;
+      state_q.group <= '0;
+      state_q.tap_row <= '0;
+      state_q.tap_col <= '0;
+      state_q.word <= '0;
+      state_q.address <= '0;
+      state_q.pixel_start <= '0;
+      state_q.part <= '0;
+      state_q.write_delay <= '0;
+      state_q.fetch_delay <= '0;
+      state_q.load_delay <= '0;
+      state_q.fetch_request <= 1'b0;
     end else begin
       state_q.phase <= state_d.phase;
       state_q.counter <= state_d.counter;
+      state_q.line <= state_d.line;
+      state_q.column <= state_d.column;
+      state_q.beat <= state_d.beat;
+      state_q.group <= state_d.group;
+      state_q.tap_row <= state_d.tap_row;
+      state_q.tap_col <= state_d.tap_col;
+      state_q.word <= state_d.word;
+      state_q.address <= state_d.address;
+      state_q.pixel_start <= state_d.pixel_start;
+      state_q.part <= state_d.part;
+      state_q.write_delay <= state_d.write_delay;
+      state_q.fetch_delay <= state_d.fetch_delay;
+      state_q.load_delay <= state_d.load_delay;
+      state_q.fetch_request <= state_d.fetch_request;
     end
   end
 
@@ -691,58 +687,6 @@ module layer_seq
       state_q.k3 <= state_d.k3;
       state_q.row_step <= state_d.row_step;
       state_q.fetch_last <= state_d.fetch_last;
-    end
-  end
-
-  // LINE, COLUMN AND BEAT
-  logic position_clk;
-
-  clock_gate u_position_gate (
-    .clk      (clk),
-    .enable   (position_enable),
-    .scan_en  (scan_en),
-    .gated_clk(position_clk)
-  );
-
-  always_ff @(posedge position_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.line <= '0;
-      state_q.column <= '0;
-      state_q.beat <= '0;
-    end else begin
-      state_q.line <= state_d.line;
-      state_q.column <= state_d.column;
-      state_q.beat <= state_d.beat;
-    end
-  end
-
-  // PIXEL WALK AND DRAIN PART
-  logic walk_clk;
-
-  clock_gate u_walk_gate (
-    .clk      (clk),
-    .enable   (walk_enable),
-    .scan_en  (scan_en),
-    .gated_clk(walk_clk)
-  );
-
-  always_ff @(posedge walk_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.group <= '0;
-      state_q.tap_row <= '0;
-      state_q.tap_col <= '0;
-      state_q.word <= '0;
-      state_q.address <= '0;
-      state_q.pixel_start <= '0;
-      state_q.part <= '0;
-    end else begin
-      state_q.group <= state_d.group;
-      state_q.tap_row <= state_d.tap_row;
-      state_q.tap_col <= state_d.tap_col;
-      state_q.word <= state_d.word;
-      state_q.address <= state_d.address;
-      state_q.pixel_start <= state_d.pixel_start;
-      state_q.part <= state_d.part;
     end
   end
 
@@ -801,30 +745,6 @@ module layer_seq
     end else begin
       state_q.load_address <= state_d.load_address;
       state_q.buffer <= state_d.buffer;
-    end
-  end
-
-  // DELAY LINES AND FETCH REQUEST
-  logic delay_clk;
-
-  clock_gate u_delay_gate (
-    .clk      (clk),
-    .enable   (delay_enable),
-    .scan_en  (scan_en),
-    .gated_clk(delay_clk)
-  );
-
-  always_ff @(posedge delay_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.write_delay <= '0;
-      state_q.fetch_delay <= '0;
-      state_q.load_delay <= '0;
-      state_q.fetch_request <= 1'b0;
-    end else begin
-      state_q.write_delay <= state_d.write_delay;
-      state_q.fetch_delay <= state_d.fetch_delay;
-      state_q.load_delay <= state_d.load_delay;
-      state_q.fetch_request <= state_d.fetch_request;
     end
   end
 
@@ -934,10 +854,6 @@ module layer_seq
       end
     endcase
   end
-
-  // The broadcast register's gate takes this in place of the command, which settles too late
-  assign command_active = phase_is[PH_BEATS] || phase_is[PH_GAP] || phase_is[PH_RELOAD]
-                          || phase_is[PH_RELOAD_END] || phase_is[PH_DRAIN] || load_now;
 
   // OUTPUTS
   logic line_done;
