@@ -8,13 +8,14 @@ set_routing_layers -signal $route_layers
 # Each sequencer compare of a log reads one state bit's copy and its vote. Global placement leaves it
 # between the two, and a copy register can stand 300 um from its vote, so the compare is moved onto
 # the voter, which the copy net already reaches, before the repairs buffer the nets. A driver is
-# traced through buffers, so that the copy is told from the vote by the register behind it.
+# traced through buffers and inverters, as the floorplan check traces it, so that the copy is told
+# from the vote by the register behind it.
 proc traced_driver {net} {
     while 1 {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return $inst }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} { return $inst }
         set net [[$inst findITerm A] getNet]
     }
 }
