@@ -46,20 +46,20 @@ task automatic report_groups(input string level);
   foreach (group_order[index]) begin
     string group = group_order[index];
     if (group_failures[group] == 0) begin
-      $display("GATED SCRUB pass %s: %0d upsets scrubbed", group, group_upsets[group]);
+      $display("GATED SCRUB pass %s: %0d upsets as specified", group, group_upsets[group]);
     end else begin
-      $display("GATED SCRUB FAIL %s: %0d of %0d upsets not scrubbed", group, group_failures[group], group_upsets[group]);
+      $display("GATED SCRUB FAIL %s: %0d of %0d upsets not as specified", group, group_failures[group], group_upsets[group]);
       groups_failed++;
     end
   end
   if (setup_failures != 0)
     $display("GATED SCRUB FAIL setup: %0d steps of the bench failed", setup_failures);
   if (group_order.size() == 0 || total_failures != 0) begin
-    $display("GATED SCRUB FAIL %s: %0d of %0d groups keep an upset past the next edge", level, groups_failed,
+    $display("GATED SCRUB FAIL %s: %0d of %0d groups fail", level, groups_failed,
              group_order.size());
     $fatal(1, "%0d failures", total_failures);
   end else begin
-    $display("GATED SCRUB PASS %s: %0d groups, every upset scrubbed at the next edge", level, group_order.size());
+    $display("GATED SCRUB PASS %s: %0d groups pass", level, group_order.size());
   end
 endtask
 
