@@ -64,10 +64,11 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: handoff_bad handoff_gds_bad handoff_lef_bad handoff_liberty_bad handoff_sdc_bad pin_table_bad handoff_manifest_bad
 .PHONY: gds_compare_bad partition_unchanged
 .PHONY: equivalence_release_bad equivalence_release_bad_result equivalence_release_bad_control
-.PHONY: gated_scrub gated_scrub_partition gated_scrub_engine gated_scrub_verilator gated_scrub_bad
+.PHONY: gated_scrub gated_scrub_partition gated_scrub_engine gated_scrub_verilator gated_scrub_bad gated_scrub_mutants
+.PHONY: gated_scrub_mutant_reload_compare gated_scrub_mutant_settled_inverted gated_scrub_mutant_settled_no_reset gated_scrub_mutant_fresh_stuck
 
 checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout gated_scrub scan_shift flat_timing result_stream_timing path_groups
-checks_bad: reset_xcheck_bad gated_scrub_bad scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
+checks_bad: reset_xcheck_bad gated_scrub_bad gated_scrub_mutants scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
     check_floorplan_bad check_logs_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad \
     check_sets_gate_bad check_sets_gate_top_bad check_floorplan_gate_bad check_floorplan_gate_top_bad \
     measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad \
@@ -156,6 +157,29 @@ gated_scrub_bad: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
 	$(call simulate,gated_scrub_engine_tb,$(patsubst rtl/layer_seq.sv,$(SCRUB_BAD_DIR)/layer_seq.sv,$(ENGINE_RTL)) $(SCRUB_INCLUDE) $(SCRUB_ENGINE_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_BAD_DIR)/engine.log); \
 	    $(call check_rejects,GATED SCRUB,$(SCRUB_BAD_DIR)/engine.log,load address gate without its compare)
 	grep -q '^GATED SCRUB FAIL u_seq\*\.state_q:' $(SCRUB_BAD_DIR)/engine.log
+
+# Copies of the copy RTL, each with one mutant that the sign-off bench of release 2.1 left alive, in
+# the copy that the mutant changed there (the partition bench stands for u_part3 as well). The
+# partition bench must fail on each, in the group named. Arguments: name, group, and the mutant.
+SCRUB_MUTANT_DIR := $(CHECKS_DIR)/gated_scrub_mutants
+
+define scrub_mutant
+gated_scrub_mutant_$(1): $(PARTITION_RTL) $(SCRUB_BENCHES) tests/cases/gated_scrub_mutant_$(1).sed
+	mkdir -p $(SCRUB_MUTANT_DIR)/$(1)
+	sed -f tests/cases/gated_scrub_mutant_$(1).sed rtl/mac_copy.sv > $(SCRUB_MUTANT_DIR)/$(1)/mac_copy.sv
+	! cmp -s rtl/mac_copy.sv $(SCRUB_MUTANT_DIR)/$(1)/mac_copy.sv
+	$$(call simulate,gated_scrub_partition_tb,$$(patsubst rtl/mac_copy.sv,$(SCRUB_MUTANT_DIR)/$(1)/mac_copy.sv,$$(PARTITION_RTL)) $$(SCRUB_INCLUDE) $$(SCRUB_PARTITION_BENCH),$$(SRAM_MODELS) $$(KIT_CELL_MODELS),,$$(CHECK_SEED),$(SCRUB_MUTANT_DIR)/$(1)/partition.log); \
+	    $$(call check_rejects,GATED SCRUB,$(SCRUB_MUTANT_DIR)/$(1)/partition.log,$(3))
+	grep -qF 'GATED SCRUB FAIL $(2):' $(SCRUB_MUTANT_DIR)/$(1)/partition.log \
+	    || { echo "FAIL mutant not caught in its group: $(2)"; exit 1; }
+endef
+$(eval $(call scrub_mutant,reload_compare,u_copy*.reload_q,copy 2 gate enable without its reload compare))
+$(eval $(call scrub_mutant,settled_inverted,u_copy*.u_log before configuration,copy 1 gate enable with the settled term inverted))
+$(eval $(call scrub_mutant,settled_no_reset,u_copy*.u_log after a copy reset,copy 2 settled register without reset))
+$(eval $(call scrub_mutant,fresh_stuck,u_copy*.u_log.uncorr_q outside a fresh read,copy 1 uncorrectable read without the fresh term))
+
+SCRUB_MUTANTS := reload_compare settled_inverted settled_no_reset fresh_stuck
+gated_scrub_mutants: $(addprefix gated_scrub_mutant_,$(SCRUB_MUTANTS))
 
 # SCAN SHIFT
 # Lengths come from the stitching report, one hexadecimal number a line. The partition's eight
