@@ -41,7 +41,7 @@ step "hand-off manifest check" make --no-print-directory handoff_manifest_bad
 # FUNCTION
 step "partition bench" signoff_step bench_partition signoff/conv_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_partition
 step "top bench" signoff_step bench_top signoff/conv_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_conv_engine
-step "gated scrub" make --no-print-directory gated_scrub gated_scrub_bad
+step "gated scrub" make --no-print-directory gated_scrub gated_scrub_bad gated_scrub_mutants
 
 # PARTITION THROUGH PLACEMENT
 step "partition flow" make --no-print-directory LEVEL=conv_partition place
