@@ -99,9 +99,9 @@ proc branch_sinks {iterm arrivals} {
     if {[dict exists $arrivals $name]} { return [list 1 [list $name]] }
     if {![clock_tree_cell $inst]} { return {0 {}} }
     if {[string match *gcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} { return {0 {}} }
-    # A clock gate's branch is never taken whole, so that a cell that moves its sinks goes behind the
-    # gate and stops with it.
-    set own [expr {![string match *gcp* [[$inst getMaster] getName]]}]
+    # Where ::lift_behind_gates is set, a clock gate's branch is never taken whole, so that a cell
+    # that moves its sinks goes behind the gate and stops with it.
+    set own [expr {!([info exists ::lift_behind_gates] && [string match *gcp* [[$inst getMaster] getName]])}]
     set sinks {}
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue

@@ -206,7 +206,11 @@ proc sink_arrivals {pins} {
     foreach pin $pins { dict set arrivals [get_full_name $pin] [expr {[clock_pin_arrival $pin] * 1e9}] }
     return $arrivals
 }
+# The result stream's lifts stand behind the gates of the registers that they delay. The top's
+# own lifts may take a gated branch whole: behind the gates they took three times the cells and
+# trunk nets, and the bands' global route overflowed by a third more.
 if {[info exists result_clock_target]} {
+    set ::lift_behind_gates 1
     set result_pins [result_stream_sinks $main_clock]
     set clock_root [[$block findBTerm $main_clock] getNet]
     for {set round 0} {$round < $result_lift_limit} {incr round} {
@@ -234,6 +238,7 @@ if {[info exists result_clock_target]} {
               [dict size $arrivals] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sized $turns $nested]
     set lifts [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] result_clock_lift*]]
     puts "result stream lift: $lifts cells"
+    unset ::lift_behind_gates
 }
 
 # TOP SINK LIFT
