@@ -141,8 +141,8 @@ gated_scrub_verilator: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
 	    $(call check_result,GATED SCRUB,$(SCRUB_DIR)/verilator/engine.log)
 
 # Two copies of the RTL that keep an upset. The partition's result register reloads its own copy
-# instead of the vote. The sequencer's load address gate leaves out the compare of its copy with
-# the vote, so an upset there stands until the next load.
+# instead of the vote. The sequencer's layer shape gate leaves out the compare of its copy with the
+# vote, so an upset there stands until the next layer or line set-up.
 SCRUB_BAD_DIR := $(CHECKS_DIR)/gated_scrub_bad
 
 gated_scrub_bad: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
@@ -152,10 +152,10 @@ gated_scrub_bad: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
 	$(call simulate,gated_scrub_partition_tb,$(patsubst rtl/mac_copy.sv,$(SCRUB_BAD_DIR)/mac_copy.sv,$(PARTITION_RTL)) $(SCRUB_INCLUDE) $(SCRUB_PARTITION_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_BAD_DIR)/partition.log); \
 	    $(call check_rejects,GATED SCRUB,$(SCRUB_BAD_DIR)/partition.log,result register that reloads its own copy)
 	grep -q '^GATED SCRUB FAIL u_copy\*\.result_q:' $(SCRUB_BAD_DIR)/partition.log
-	sed 's/assign load_enable = range_differ\[10\] || /assign load_enable = /' rtl/layer_seq.sv > $(SCRUB_BAD_DIR)/layer_seq.sv
+	sed 's/assign shape_enable = range_differ\[1\] || range_differ\[6\] || range_differ\[8\] || /assign shape_enable = /' rtl/layer_seq.sv > $(SCRUB_BAD_DIR)/layer_seq.sv
 	! cmp -s rtl/layer_seq.sv $(SCRUB_BAD_DIR)/layer_seq.sv
 	$(call simulate,gated_scrub_engine_tb,$(patsubst rtl/layer_seq.sv,$(SCRUB_BAD_DIR)/layer_seq.sv,$(ENGINE_RTL)) $(SCRUB_INCLUDE) $(SCRUB_ENGINE_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_BAD_DIR)/engine.log); \
-	    $(call check_rejects,GATED SCRUB,$(SCRUB_BAD_DIR)/engine.log,load address gate without its compare)
+	    $(call check_rejects,GATED SCRUB,$(SCRUB_BAD_DIR)/engine.log,layer shape gate without its compare)
 	grep -q '^GATED SCRUB FAIL u_seq\*\.state_q:' $(SCRUB_BAD_DIR)/engine.log
 
 # Copies of the copy RTL, each with one mutant that the sign-off bench of release 2.1 left alive, in

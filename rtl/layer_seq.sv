@@ -592,36 +592,18 @@ module layer_seq
     end
   end
 
-  // GATE ENABLES
-  // A field group is clocked when the phases that write it are voted, when its copy differs from
-  // the vote, or on an injection. Fields with no write strobe are clocked unless they and their
-  // inputs are all zero, since their next value is then zero too. The phase, position, pixel walk
-  // and delay fields change in nearly every cycle of a layer, so they stay on the free clock.
+  // GATE ENABLE
+  // The layer's shape is written only in the phases that set up a layer or a line, so its registers
+  // are clocked in those phases, when the copy differs from the vote, or on an injection. Every
+  // other field changes in nearly every cycle of a layer, or holds too few bits to repay a gate, and
+  // stays on the free clock.
   logic [15:0] phase_is;
-  logic        inject_any;
-  logic        line_ready;
-  logic        shape_differ;
   logic        shape_enable;
-  logic        fetch_enable;
-  logic        write_enable;
-  logic        load_enable;
-  logic        drain_enable;
-  logic        uncorr_enable;
 
   assign phase_is = 16'd1 << voted.phase;
-  assign inject_any = inject_valid || inject_high_valid;
-  assign line_ready = phase_is[PH_WAIT_LINE] && (|buffer_full);
-
-  assign shape_differ = range_differ[1] || range_differ[6] || range_differ[8];
-
-  assign shape_enable = shape_differ || inject_any
+  assign shape_enable = range_differ[1] || range_differ[6] || range_differ[8] || inject_valid || inject_high_valid
                         || phase_is[PH_LINE_END] || phase_is[PH_GAP] || phase_is[PH_RELOAD_END]
                         || phase_is[PH_SETUP] || phase_is[PH_SETUP_WEIGHTS];
-  assign fetch_enable = range_differ[7] || inject_any || fetch_now || phase_is[PH_SETUP_WEIGHTS];
-  assign write_enable = range_differ[9] || inject_any || write_now || phase_is[PH_SETUP];
-  assign load_enable = range_differ[10] || inject_any || load_now || line_ready || phase_is[PH_LINE_BASE];
-  assign drain_enable = range_differ[13] || inject_any || (|voted.drain_pipe) || (|voted.part);
-  assign uncorr_enable = range_differ[14] || inject_any || (|st_uncorr) || (|voted.uncorr_seen);
 
   // FIELDS ON THE FREE CLOCK
   always_ff @(posedge clk or negedge rst_n) begin
@@ -642,6 +624,13 @@ module layer_seq
       state_q.fetch_delay <= '0;
       state_q.load_delay <= '0;
       state_q.fetch_request <= 1'b0;
+      state_q.fetch_address <= '0;
+      state_q.write_count <= '0;
+      state_q.write_word <= '0;
+      state_q.load_address <= '0;
+      state_q.buffer <= 1'b0;
+      state_q.drain_pipe <= '0;
+      state_q.uncorr_seen <= '0;
     end else begin
       state_q.phase <= state_d.phase;
       state_q.counter <= state_d.counter;
@@ -659,6 +648,13 @@ module layer_seq
       state_q.fetch_delay <= state_d.fetch_delay;
       state_q.load_delay <= state_d.load_delay;
       state_q.fetch_request <= state_d.fetch_request;
+      state_q.fetch_address <= state_d.fetch_address;
+      state_q.write_count <= state_d.write_count;
+      state_q.write_word <= state_d.write_word;
+      state_q.load_address <= state_d.load_address;
+      state_q.buffer <= state_d.buffer;
+      state_q.drain_pipe <= state_d.drain_pipe;
+      state_q.uncorr_seen <= state_d.uncorr_seen;
     end
   end
 
@@ -687,100 +683,6 @@ module layer_seq
       state_q.k3 <= state_d.k3;
       state_q.row_step <= state_d.row_step;
       state_q.fetch_last <= state_d.fetch_last;
-    end
-  end
-
-  // WEIGHT FETCH ADDRESS
-  logic fetch_clk;
-
-  clock_gate u_fetch_gate (
-    .clk      (clk),
-    .enable   (fetch_enable),
-    .scan_en  (scan_en),
-    .gated_clk(fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.fetch_address <= '0;
-    end else begin
-      state_q.fetch_address <= state_d.fetch_address;
-    end
-  end
-
-  // WRITE COUNT
-  logic write_clk;
-
-  clock_gate u_write_gate (
-    .clk      (clk),
-    .enable   (write_enable),
-    .scan_en  (scan_en),
-    .gated_clk(write_clk)
-  );
-
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.write_count <= '0;
-      state_q.write_word <= '0;
-    end else begin
-      state_q.write_count <= state_d.write_count;
-      state_q.write_word <= state_d.write_word;
-    end
-  end
-
-  // TILE LOAD ADDRESS
-  logic load_clk;
-
-  clock_gate u_load_gate (
-    .clk      (clk),
-    .enable   (load_enable),
-    .scan_en  (scan_en),
-    .gated_clk(load_clk)
-  );
-
-  always_ff @(posedge load_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.load_address <= '0;
-      state_q.buffer <= 1'b0;
-    end else begin
-      state_q.load_address <= state_d.load_address;
-      state_q.buffer <= state_d.buffer;
-    end
-  end
-
-  // DRAIN PIPE
-  logic drain_clk;
-
-  clock_gate u_drain_gate (
-    .clk      (clk),
-    .enable   (drain_enable),
-    .scan_en  (scan_en),
-    .gated_clk(drain_clk)
-  );
-
-  always_ff @(posedge drain_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.drain_pipe <= '0;
-    end else begin
-      state_q.drain_pipe <= state_d.drain_pipe;
-    end
-  end
-
-  // UNCORRECTABLE FLAGS SEEN
-  logic uncorr_clk;
-
-  clock_gate u_uncorr_gate (
-    .clk      (clk),
-    .enable   (uncorr_enable),
-    .scan_en  (scan_en),
-    .gated_clk(uncorr_clk)
-  );
-
-  always_ff @(posedge uncorr_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.uncorr_seen <= '0;
-    end else begin
-      state_q.uncorr_seen <= state_d.uncorr_seen;
     end
   end
 
