@@ -734,3 +734,112 @@ make target that covers it, and the run records give its figures.
        the commit where it stands (release 1.3: 38ffaaa).
      - The release notes (Files of the ECO), and a search of the other
        documents for the removed names.
+
+Review of release 2.1
+=====================
+
+Release 2.1 clocks the voted registers that hold their value through
+gates, so that the block draws at least 10% less power on the workload.
+Its power plan was read for failing cases (P1 to P5), and release 2.0's
+record and this file were read again (H1 and H2). Each row names the check
+or make target that covers it, and the run records give its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Release 2.0's record gave the top's global route figure (no gcell
+       edge short, 3,201 tracks over the capacity that the layer
+       adjustments leave) but not what limits it. The router finds 8% of
+       the die over what detailed routing can fill, up to 144% at the west
+       end of band 2 beside the check SRAM, and the three placements that
+       were tried differed only in their settings.
+     - medium
+     - ``make congestion_nets`` (``flow/congestion_nets.tcl``) names the
+       nets at the worst gcells, with their sources, loads and layers.
+       Release 2.1's run record gives those nets and what the floorplan or
+       placement does about them.
+     - The report on release 2.1's top and the run record "2026-12-27:
+       congestion at the check SRAM's corner". The run record of release
+       2.1 gives the final figure.
+   * - H2
+     - Two rows of this file were each named S1, S2 and S3, and the rows
+       of the review of release 1.2 took R1 to R5 again from the first
+       review.
+     - low
+     - The later rows are T1 to T3 and Q1 to Q5, with every reference to
+       them. ``scripts/check_review_ids.py`` runs in ``make docs`` and
+       fails where an id repeats.
+     - ``make docs`` and ``make review_ids_bad``, both in CI.
+   * - P1
+     - An enable that reuses a log's compare misses its timing. The log's
+       OR across the band is registered because it leaves too little of
+       the cycle, and a gate samples its enable earlier than its registers'
+       edge, by the clock delay from the gate to its sinks. A registered
+       enable would let an upset last two cycles, and a log would count
+       two where the interface gives one.
+     - high
+     - Each enable ORs compares of its own copy or set and is never
+       registered. The sequencer's gates take the per-range ORs that
+       ``vote_compare`` gives for its state, and those compares are placed
+       beside the voters. No enable takes the log's registered OR. The
+       log's own flag and count are gated on its registered clear and
+       disagreement, which are their next-state inputs.
+     - Setup at the gates' enable pins, timed after the clock tree step
+       and in the whole sign-off runs. ``make equivalence_release``.
+   * - P2
+     - Gating the 597 configuration copy flops does not fit. Their compare
+       would take about 800 cells against the 532 that release 2.0 left
+       under the top's ceiling of 24,000, and about 4,600 um2 of band where
+       about 2% is left under half full. No log compares the
+       configuration, so there is no compare to share either.
+     - medium
+     - The configuration copies stay ungated, and the top's budget by
+       class leaves them out of its saving.
+     - Design specification, Power (Budget and Gating rule), and the top's
+       synthesized cell count in its whole run.
+   * - P3
+     - The plan's partition figures overstated what the gates can save.
+       The 247 holding flops at 1.16 mW take in the copies' logs, their
+       injection and settle flags and the port's read data registers, none
+       of them voted. The copies' voted state holds with 210 flops at
+       0.967 mW, and the partition's tree has 200 leaves.
+     - medium
+     - The budget names the leaf sizing and the gates that the
+       partition's share needs, and the run records give the figures by
+       class.
+     - Design specification, Power (Budget), the run record "2026-12-27:
+       release 2.0 workload power" and the run record of release 2.1,
+       with ``scripts/power_table.py`` (``make power_table`` and
+       ``make power_table_bad``).
+   * - P4
+     - A bounded power goal on the partition that is missed by a little
+       leaves the partition OPEN, and the top with it through the levels
+       check, even with the block under 72.3 mW.
+     - high
+     - The only bounded goal is the block's (``power_mw`` at most 72.3 in
+       the top's sign-off configuration). The partition's runs report its
+       figure without a bound.
+     - The goals check of the top's whole run.
+   * - P5
+     - An enable of load, injection and disagreement alone does not give
+       release 2.0's next state for fields that change with no strobe,
+       such as the result FIFO's valid bit, rebuilt from its occupancy,
+       and the sequencer's drain pipe.
+     - medium
+     - The enable is true in every cycle in which release 2.0's next state
+       differs from the present value. Where a field follows an input or
+       another field, its enable compares the two (the partition's config
+       and clear registers against their inputs, the result FIFO's valid
+       bit against its occupancy). The drain pipe stays on the free clock.
+     - ``make equivalence_release`` at both levels against release 2.0's
+       RTL from its commit, and ``make equivalence_release_bad``, whose
+       second copy leaves the input compare out of the config and clear
+       registers' enable. ``make gated_scrub``, ``gated_scrub_bad`` and
+       ``gated_scrub_mutants``.
