@@ -1077,9 +1077,11 @@ Budgets
      - partition 17,000 synthesized and 21,800 as placed, top 23,500 from
        its synthesis (first planned 12,000, ceiling 24,000) and 32,600 as
        placed, in all about 93,000 synthesized and 119,700 as placed
-       against the first plan's 80,000
+       against the first plan's 80,000 (release 2.0), the top 23,665 from
+       its synthesis at 0b1b268 with the clock gates of release 2.1
    * - workload power, 72.3 mW
-     - partition 12.7 mW, top's own cells 21.5 mW (see Power)
+     - partition 12.7 mW, top's own cells 21.5 mW, against an estimate of
+       23.1 mW from the top's present gates (see Power)
 
 Clock figures are late arrivals at the slow corner with the 5% derates,
 over the extracted layout.
@@ -1467,8 +1469,9 @@ Power
 =====
 
 Release 2.1 draws less power on the same function, ports, register map,
-outline and timing. The voted registers that hold their value are clocked
-through gates, the partition's clock leaves are sized to their load, and
+outline and timing. Voted registers that hold their value are clocked
+through gates where a gate stays closed in most cycles and the top's route
+allows it, the partition's clock leaves are sized to their load, and
 the result stream's clock lifts move behind the gates of the registers
 that they delay.
 
@@ -1520,17 +1523,36 @@ Budget
      - 72.3
      - 8.06
 
-The top's saving has three sources:
+Release 2.0's top has 777 holding flops other than the configuration
+copies, 3.91 mW before any gate's own power. A holding flop is one that is
+clocked in at least 90% of the cycles while its output toggles in under 1%
+of them. The top's saving has three sources:
 
-* The 777 holding flops other than the configuration copies, 3.91 mW in
-  release 2.0 before the gates' own power. A holding flop is one that is
-  clocked in at least 90% of the cycles while its output toggles in under
-  1% of them.
-* The clock leaves behind the new gates, about 0.8 mW. Those flops are
-  19% of the top's 4,086, and its leaves draw 4.614 mW.
-* The result stream's lift cells (153 cells, 1.219 mW). The tree step
-  never lifts a gate's branch whole, so a lift that delays gated registers
-  goes behind their gate and stops with it.
+* The 297 of those flops that the present RTL clocks through a gate,
+  1.51 mW in release 2.0: 93 of the broadcast sets, 75 of the sequencers'
+  layer shape, 54 of the result FIFO control copies, 48 of the event
+  counters and 27 of the logs. The other 480 (2.40 mW) stay on the free
+  clock, 258 of them (1.24 mW) in the sequencer state (see Gated
+  registers).
+* The clock leaves behind the new gates, about 0.3 mW. The 303 flops
+  behind those gates are 7.4% of the top's 4,086, and its leaves draw
+  4.614 mW.
+* The result stream's lift cells (153 cells, 1.219 mW). The result
+  stream's lifts stand behind the gates of the registers that they delay,
+  so they stop with the gate. The top's own lifts may take a gated branch
+  whole, since behind the gates they took 202 cells and trunk nets where
+  release 2.0 took 54, and the top's global route overflowed by a third
+  more (commit 4264849).
+
+The holding flops are counted from the per-instance power and activity of
+release 2.0's sign-off run of 15b7fae, with the thresholds of the run
+record "2026-12-27: release 2.0 workload power".
+
+These sources give the top's own cells an estimate of 23.1 mW (the table
+of the top's own cells below), 1.6 mW above its share of 21.5 mW. With
+four partitions at their budget, the block's estimate is then 73.9 mW
+against the goal of 72.3 mW, and no source in the present RTL covers the
+difference.
 
 The partition's saving comes from the 198 holding flops behind its new
 gates (0.898 mW), the leaves behind those gates, and the leaf size. The
@@ -1545,8 +1567,10 @@ corner. The top
 keeps the library's pace, because its result stream sinks ended up to
 26 ps past their window with the 150 ps aim.
 
-The split by class below is the plan's. Only the block's total is a goal,
-and the measured figures of release 2.1 are in its run records.
+The split by class below is the plan's. The partition's table is its
+budget and the top's is the estimate from its present gates. Only the
+block's total is a goal, and the measured figures of release 2.1 are in
+its run records.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -1593,15 +1617,15 @@ and the measured figures of release 2.1 are in its run records.
 
    * - class
      - release 2.0, mW
-     - budget 2.1, mW
+     - estimate 2.1, mW
      - release 2.1
    * - flip-flops
      - 11.830
-     - 9.15
+     - 10.47
      - see the run record
    * - clock gates
      - 0.368
-     - 0.55
+     - 0.44
      - see the run record
    * - clock root and trunk
      - 1.526
@@ -1609,7 +1633,7 @@ and the measured figures of release 2.1 are in its run records.
      - see the run record
    * - clock leaves
      - 4.614
-     - 3.85
+     - 4.30
      - see the run record
    * - clock root delays
      - 0.069
@@ -1637,7 +1661,7 @@ and the measured figures of release 2.1 are in its run records.
      - see the run record
    * - other logic
      - 1.175
-     - 1.25
+     - 1.21
      - see the run record
    * - SRAM macros
      - 1.133
@@ -1645,14 +1669,16 @@ and the measured figures of release 2.1 are in its run records.
      - see the run record
    * - total
      - 25.009
-     - 21.50
+     - 23.12
      - see the run record
 
-The flip-flop budgets save 0.81 mW in the partition, nine tenths of the
-0.898 mW behind its new gates, and 2.68 mW at the top, about two thirds
-of the 3.91 mW. A gate still opens in the cycles in which its register
-loads, and the sequencer's walk fields load in most cycles of a layer. The gates and the enables add to the
-clock gate and logic classes.
+The flip-flop figures save 0.81 mW in the partition and 1.36 mW at the
+top, nine tenths of the 0.898 mW and the 1.51 mW behind the new gates,
+since a gate still opens in the cycles in which its register loads. The
+gates and the enables add to the clock gate and logic classes. At the top
+they are 18 gates (six a set) where the first estimate took 45, so its
+0.18 mW for gates and 0.075 mW for enables are scaled by 18/45 to 0.07 mW
+and 0.03 mW. The top's leaves save 0.31 mW, 7.4% of 4.614 mW.
 
 Gating rule
 -----------
@@ -1742,79 +1768,49 @@ The copy's ``cmd_q`` and control delay line (``control_q``) follow their
 inputs in every cycle and stay clocked, and so do the lanes' ``wrap_q``
 flags. Together they are 39 of the 210 holding voted flops (0.209 mW).
 
-At the top each set's sequencer copy ``u_seq<k>`` gates its 143 state bits
-in ten groups. Every enable also takes the set's ``INJ_TOP`` target 3 and 5
-strobes. The compares are those of the set's log, one OR per field range
-(``u_vote_log<k>/u_state``), numbered from the low bits up.
+At the top each set's sequencer copy ``u_seq<k>`` clocks the layer shape
+through one gate, ``u_shape_gate``. The shape is written only where a
+layer or a line is set up. The enable takes three field ranges of the
+set's log (``u_vote_log<k>/u_state``, ranges numbered from the low bits
+up), so it adds no compare of its own.
 
 .. list-table:: Top, sequencer state of each set
    :header-rows: 1
 
    * - fields
      - flops
-     - gate
-     - ranges
-     - enable terms besides the ranges
-   * - ``phase``, ``counter``
-     - 8
-     - ``u_phase_gate``
-     - 0
-     - ``start``, a full line buffer, any phase but idle and line wait
+     - clock
+     - enable terms
    * - ``layer``, ``cout_groups``, ``cin_groups``, ``k3``, ``row_step``,
        ``fetch_last``
      - 25
      - ``u_shape_gate``
-     - 1, 6, 8
-     - phases line end, gap, reload end, setup and weight setup
-   * - ``line``, ``column``, ``beat``
-     - 16
-     - ``u_position_gate``
-     - 2, 4
-     - line wait with a full buffer, phases line base, line, setup, beats,
-       reload, drain setup and drain
-   * - ``group``, ``tap_row``, ``tap_col``, ``word``, ``address``,
-       ``pixel_start``, ``part``
-     - 27
-     - ``u_walk_gate``
-     - 3, 5, 11
-     - phases setup, weight setup, beats, reload, drain setup and drain
-   * - ``fetch_address``
-     - 9
-     - ``u_fetch_gate``
-     - 7
-     - voted fetch request, weight setup
-   * - ``write_count``, ``write_word``
-     - 11
-     - ``u_write_gate``
-     - 9
-     - write due (``write_delay[5]``), setup
-   * - ``load_address``, ``buffer``
-     - 10
-     - ``u_load_gate``
-     - 10
-     - load due (``load_delay[4]``), line wait with a full buffer, line
-       base
-   * - ``write_delay``, ``fetch_delay``, ``load_delay``,
+     - ranges 1, 6 and 8, ``INJ_TOP`` target 3 or 5 to the set, voted
+       phase ``LINE_END``, ``GAP``, ``RELOAD_END``, ``SETUP`` or
+       ``SETUP_WEIGHTS``
+   * - ``phase``, ``counter``, ``line``, ``column``, ``beat``, ``group``,
+       ``tap_row``, ``tap_col``, ``word``, ``address``, ``pixel_start``,
+       ``part``, ``write_delay``, ``fetch_delay``, ``load_delay``,
        ``fetch_request``
-     - 15
-     - ``u_delay_gate``
-     - 12, 15
-     - any delay bit or the fetch request set, phases weight setup, beats
-       and line
-   * - ``drain_pipe``
-     - 10
-     - ``u_drain_gate``
-     - 13
-     - any ``drain_pipe`` bit set or ``part`` nonzero
-   * - ``uncorr_seen``
-     - 12
-     - ``u_uncorr_gate``
-     - 14
-     - any ``st_uncorr`` or ``uncorr_seen`` bit set
+     - 66
+     - free clock
+     -
+   * - ``fetch_address``, ``write_count``, ``write_word``,
+       ``load_address``, ``buffer``, ``drain_pipe``, ``uncorr_seen``
+     - 52
+     - free clock
+     -
 
-The drain pipe and ``uncorr_seen`` have no write strobe. Their next value
-is zero when they and their inputs are all zero, so the zero test stands
-in for the compare of next with present.
+The first group on the free clock changes in nearly every cycle of a
+layer. Its four gates (phase, position, walk and delay) were open in 96 to
+98% of the workload's cycles and saved nothing, while each cost a gate, an
+enable cone and a subtree of the tree (commit ca95867). The second group
+had five gates (fetch, write, load, drain and uncorrectable), which were
+taken out for the top's route. In trial runs to global route on the same
+inputs (commit 0b1b268), the top's global route ended 4,347 to 4,593
+tracks over the adjusted capacity with all six gates, and its detailed
+route did not close. It ended 3,421 tracks over with the shape gate alone
+and 3,710 with none, against release 2.0's 3,201.
 
 .. list-table:: Top, other gated registers
    :header-rows: 1
@@ -1834,12 +1830,6 @@ in for the compare of next with present.
      - 8 a set
      - ``u_inject_gate``
      - ``INJ_TOP`` to set ``k``, a weight upset pending
-   * - ``u_broadcast<k>/cmd_q``
-     - 20 a set
-     - ``u_command_gate``
-     - command may be nonzero (phases beats, gap, reload, reload end and
-       drain, or a load due, decoded from the set's sequencer vote), a
-       nonzero ``cmd_q``, ``INJ_TOP`` to set ``k``
    * - ``u_broadcast<k>`` configuration and injection fields (``cfg_*_q``)
      - 23 a set
      - ``u_config_gate``
@@ -1860,6 +1850,11 @@ registers keep their gates of release 2.0.
 Holding registers of the top that stay ungated:
 
 * the configuration copies, as above;
+* the sequencer fields on the free clock, as above;
+* each broadcast set's ``cmd_q``, which follows the sequencer's command.
+  Its gate, on a command strobe decoded from the set's sequencer vote,
+  was open in 97% of the cycles and went with the sequencer's
+  ``command_active`` port (commit ca95867);
 * the tile loader's ``position1_q`` and ``address2_q``, which follow their
   inputs and would need a 13-bit compare a set for about 0.1 mW;
 * the sequencer's ``busy``, one flop a copy, which is loaded from the next
@@ -1868,12 +1863,12 @@ Holding registers of the top that stay ungated:
 Cells
 -----
 
-The gates and their enables take 320 cells of the top's flat synthesis,
-from 23,468 to 23,788, which leaves 212 under the ceiling of 24,000. The
-sequencer's enables reuse the log's compares, so each group costs an OR of
-its ranges and a phase decode, not a compare of every bit. By unit, in a
+The gates and their enables take 197 cells of the top's flat synthesis,
+from 23,468 to 23,665, which leaves 335 under the ceiling of 24,000. The
+shape gate's enable reuses the log's compares, so it costs an OR of three
+ranges and a phase decode, not a compare of every bit. By unit, in a
 synthesis that keeps every unit apart (the count of ``make unit_cells``),
-release 2.0 at d2fb5a5 against release 2.1 at fc0ff30:
+release 2.0 at d2fb5a5 against release 2.1 at 0b1b268:
 
 .. list-table::
    :header-rows: 1
@@ -1884,34 +1879,34 @@ release 2.0 at d2fb5a5 against release 2.1 at fc0ff30:
      - what was added
    * - ``layer_seq`` (three)
      - 6,693
-     - 6,816
-     - ten gates a copy, the ORs of the ranges, the phase decode
+     - 6,696
+     - one gate a copy, the OR of its ranges, the phase decode
    * - ``broadcast_set`` (three)
      - 2,223
-     - 2,346
-     - three gates a set and the 23-bit compare of the configuration
+     - 2,319
+     - two gates a set and the 23-bit compare of the configuration
        fields
    * - glue at the top, ``vote_log`` and ``vote_compare`` included
      - 1,099
-     - 1,169
+     - 1,142
      - the logs' gates and the ORs of the ranges
    * - ``reg_file``
      - 4,899
-     - 4,905
+     - 4,902
      - three counter gates
    * - ``result_stream``
      - 2,069
-     - 2,049
+     - 2,022
      - three gates and their enables
    * - other units
      - 6,959
-     - 6,962
+     - 6,966
      -
    * - total, units kept apart
      - 23,942
-     - 24,247
+     - 24,047
      -
    * - flat synthesis (sign-off's count)
      - 23,468
-     - 23,788
+     - 23,665
      -
