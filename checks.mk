@@ -141,8 +141,8 @@ gated_scrub_verilator: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
 	    $(call check_result,GATED SCRUB,$(SCRUB_DIR)/verilator/engine.log)
 
 # Two copies of the RTL that keep an upset. The partition's result register reloads its own copy
-# instead of the vote. The sequencer's layer shape gate leaves out the compare of its copy with the
-# vote, so an upset there stands until the next layer or line set-up.
+# instead of the vote. In the top's bench the partitions' result gate leaves out the compare of the
+# copy with its vote, so an upset there stands until the next result load.
 SCRUB_BAD_DIR := $(CHECKS_DIR)/gated_scrub_bad
 
 gated_scrub_bad: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
@@ -152,11 +152,11 @@ gated_scrub_bad: $(ENGINE_DESIGN) $(ENGINE_RTL) $(SCRUB_BENCHES)
 	$(call simulate,gated_scrub_partition_tb,$(patsubst rtl/mac_copy.sv,$(SCRUB_BAD_DIR)/mac_copy.sv,$(PARTITION_RTL)) $(SCRUB_INCLUDE) $(SCRUB_PARTITION_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_BAD_DIR)/partition.log); \
 	    $(call check_rejects,GATED SCRUB,$(SCRUB_BAD_DIR)/partition.log,result register that reloads its own copy)
 	grep -q '^GATED SCRUB FAIL u_copy\*\.result_q:' $(SCRUB_BAD_DIR)/partition.log
-	sed 's/assign shape_enable = range_differ\[1\] || range_differ\[6\] || range_differ\[8\] || /assign shape_enable = /' rtl/layer_seq.sv > $(SCRUB_BAD_DIR)/layer_seq.sv
-	! cmp -s rtl/layer_seq.sv $(SCRUB_BAD_DIR)/layer_seq.sv
-	$(call simulate,gated_scrub_engine_tb,$(patsubst rtl/layer_seq.sv,$(SCRUB_BAD_DIR)/layer_seq.sv,$(ENGINE_RTL)) $(SCRUB_INCLUDE) $(SCRUB_ENGINE_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_BAD_DIR)/engine.log); \
-	    $(call check_rejects,GATED SCRUB,$(SCRUB_BAD_DIR)/engine.log,layer shape gate without its compare)
-	grep -q '^GATED SCRUB FAIL u_seq\*\.state_q:' $(SCRUB_BAD_DIR)/engine.log
+	sed 's/assign result_enable = control_voted.result_load || inject_group\[8\] || mismatch\[8\];/assign result_enable = control_voted.result_load || inject_group[8];/' rtl/mac_copy.sv > $(SCRUB_BAD_DIR)/engine_mac_copy.sv
+	! cmp -s rtl/mac_copy.sv $(SCRUB_BAD_DIR)/engine_mac_copy.sv
+	$(call simulate,gated_scrub_engine_tb,$(patsubst rtl/mac_copy.sv,$(SCRUB_BAD_DIR)/engine_mac_copy.sv,$(ENGINE_RTL)) $(SCRUB_INCLUDE) $(SCRUB_ENGINE_BENCH),$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(SCRUB_BAD_DIR)/engine.log); \
+	    $(call check_rejects,GATED SCRUB,$(SCRUB_BAD_DIR)/engine.log,result gate without its compare in the top's partitions)
+	grep -q '^GATED SCRUB FAIL u_part[0-9]\.u_copy\*\.result_q' $(SCRUB_BAD_DIR)/engine.log
 
 # Copies of the copy RTL, each with one mutant that the sign-off bench of release 2.1 left alive, in
 # the copy that the mutant changed there (the partition bench stands for u_part3 as well). The
@@ -497,7 +497,7 @@ $(eval $(call gate_bad,_top,conv_engine,$(ENGINE_BUILD),u_broadcast0/u_word_gate
 
 # In a copy of the placed top, the load gate of sequencer 1 takes the enable of sequencer 0's.
 ENABLE_TOP_BAD_DIR := $(CHECKS_DIR)/check_sets_gate_top_bad/enable
-ENABLE_TOP_BAD_GATES := GATE=u_seq0/u_load_gate.u_cell PEER=u_seq1/u_load_gate.u_cell
+ENABLE_TOP_BAD_GATES := GATE=u_broadcast0/u_word_gate.u_cell PEER=u_broadcast1/u_word_gate.u_cell
 
 check_sets_gate_top_bad: check_sets_gate_enable_top_bad
 check_sets_gate_enable_top_bad: $(ENGINE_BUILD)/6_place.odb
@@ -506,7 +506,7 @@ check_sets_gate_enable_top_bad: $(ENGINE_BUILD)/6_place.odb
 	    > $(ENABLE_TOP_BAD_DIR)/enable.log 2>&1 || { tail -5 $(ENABLE_TOP_BAD_DIR)/enable.log; exit 1; }
 	grep 'takes the enable' $(ENABLE_TOP_BAD_DIR)/enable.log
 	$(call layout_check,conv_engine,$(ENABLE_TOP_BAD_DIR),-o $(ENABLE_TOP_BAD_DIR)/6_place.odb check_sets); \
-	    $(call layout_rejects,$(ENABLE_TOP_BAD_DIR)/check_sets.log,'clock gate u_seq1/u_load_gate.u_cell of set 1 has .* cells of set 0 in its enable',enable of sequencer 0 on the gate of sequencer 1)
+	    $(call layout_rejects,$(ENABLE_TOP_BAD_DIR)/check_sets.log,'clock gate u_broadcast1/u_word_gate.u_cell of set 1 has .* cells of set 0 in its enable',enable of broadcast set 0 on the word gate of set 1)
 
 # The read gate of copy 1 with its test input tied low, in a copy of the placed partition.
 GATE_TEST_BAD_DIR := $(CHECKS_DIR)/check_sets_gate_bad/test_input

@@ -41,18 +41,10 @@ module broadcast_set
   logic             word_load;
   logic [WGT_W-1:0] weight_flip;
   logic [CMD_W-1:0] command_flip;
-  logic             inject_clk;
 
   assign word_load = weight_valid || load_valid;
 
-  clock_gate u_inject_gate (
-    .clk      (clk),
-    .enable   (inject_valid || weight_pending_q),
-    .scan_en  (scan_en),
-    .gated_clk(inject_clk)
-  );
-
-  always_ff @(posedge inject_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_pending_q <= 1'b0;
       weight_bit_q <= 7'd0;
@@ -98,34 +90,10 @@ module broadcast_set
     end
   end
 
-  // COMMAND
+  // COMMAND AND CONFIGURATION
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_q <= '0;
-    end else begin
-      cmd_q <= command ^ command_flip;
-    end
-  end
-
-  // CONFIGURATION
-  logic [22:0] config_next;
-  logic [22:0] config_now;
-  logic        config_clk;
-
-  assign config_next = {shift, relu, clear, copy_inject.valid, copy_inject.part, copy_inject.copy,
-                        copy_inject.sram, copy_inject.group, copy_inject.bit_index};
-  assign config_now = {cfg_shift_q, cfg_relu_q, cfg_clear_q, cfg_inj_valid_q, cfg_inj_part_q,
-                       cfg_inj_copy_q, cfg_inj_sram_q, cfg_inj_bit_q};
-
-  clock_gate u_config_gate (
-    .clk      (clk),
-    .enable   (config_next != config_now),
-    .scan_en  (scan_en),
-    .gated_clk(config_clk)
-  );
-
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
       cfg_shift_q <= 4'd0;
       cfg_relu_q <= 1'b0;
       cfg_clear_q <= 1'b0;
@@ -135,6 +103,7 @@ module broadcast_set
       cfg_inj_sram_q <= 1'b0;
       cfg_inj_bit_q <= 11'd0;
     end else begin
+      cmd_q <= command ^ command_flip;
       cfg_shift_q <= shift;
       cfg_relu_q <= relu;
       cfg_clear_q <= clear;

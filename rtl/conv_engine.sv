@@ -213,7 +213,6 @@ module conv_engine
     .clk                (core_clk),
     .rst_n              (core_rst_n_major),
     .set_rst_n          (core_rst_n_set),
-    .scan_en            (scan_en),
     .access_valid       (access_valid),
     .access_write       (access_write),
     .access_address     (access_address),
@@ -273,7 +272,6 @@ module conv_engine
   // SEQUENCERS
   logic [2:0][SEQ_STATE_W-1:0] seq_state;
   logic [2:0][SEQ_STATE_W-1:0] seq_voted;
-  logic [2:0][15:0]   seq_differ;
   logic [2:0]         capture_arm;
   logic [2:0][1:0]    buffer_release;
   logic [2:0]         loader_valid;
@@ -304,7 +302,6 @@ module conv_engine
   ) u_seq0 (
     .clk           (core_clk),
     .rst_n         (core_rst_n_set[0]),
-    .scan_en       (scan_en),
     .configuration (configuration[0]),
     .start         (start[0]),
     .inject_valid  (top_inject_valid[0] && (top_inject_target[0] == 2'd3)),
@@ -312,7 +309,6 @@ module conv_engine
     .inject_bit    (top_inject_bit[0]),
     .state         (seq_state[0]),
     .voted_state   (seq_voted[0]),
-    .range_differ  (seq_differ[0]),
     .peer_a        (seq_state[1]),
     .peer_b        (seq_state[2]),
     .buffer_full   (buffer_full),
@@ -348,7 +344,6 @@ module conv_engine
   ) u_seq1 (
     .clk           (core_clk),
     .rst_n         (core_rst_n_set[1]),
-    .scan_en       (scan_en),
     .configuration (configuration[1]),
     .start         (start[1]),
     .inject_valid  (top_inject_valid[1] && (top_inject_target[1] == 2'd3)),
@@ -356,7 +351,6 @@ module conv_engine
     .inject_bit    (top_inject_bit[1]),
     .state         (seq_state[1]),
     .voted_state   (seq_voted[1]),
-    .range_differ  (seq_differ[1]),
     .peer_a        (seq_state[0]),
     .peer_b        (seq_state[2]),
     .buffer_full   (buffer_full),
@@ -392,7 +386,6 @@ module conv_engine
   ) u_seq2 (
     .clk           (core_clk),
     .rst_n         (core_rst_n_set[2]),
-    .scan_en       (scan_en),
     .configuration (configuration[2]),
     .start         (start[2]),
     .inject_valid  (top_inject_valid[2] && (top_inject_target[2] == 2'd3)),
@@ -400,7 +393,6 @@ module conv_engine
     .inject_bit    (top_inject_bit[2]),
     .state         (seq_state[2]),
     .voted_state   (seq_voted[2]),
-    .range_differ  (seq_differ[2]),
     .peer_a        (seq_state[0]),
     .peer_b        (seq_state[1]),
     .buffer_full   (buffer_full),
@@ -876,13 +868,11 @@ module conv_engine
   // RESULT STREAM
   logic [2:0][19:0] control_copy;
   logic [2:0][19:0] control_vote;
-  logic [2:0]       control_differ;
 
   result_stream u_result_stream (
     .clk          (core_clk),
     .rst_n        (core_rst_n_major),
     .set_rst_n    (core_rst_n_set),
-    .scan_en      (scan_en),
     .drain_issue  (drain_issue),
     .drain_last   (drain_last),
     .drain_credit (drain_credit),
@@ -891,7 +881,6 @@ module conv_engine
     .inject_bit   (top_inject_bit),
     .control_copy (control_copy),
     .control_vote (control_vote),
-    .control_differ(control_differ),
     .arrive_valid (arrive_valid),
     .arrive_data  (arrive_data),
     .arrive_parity(arrive_parity),
@@ -911,42 +900,33 @@ module conv_engine
   assign busy_voted = (busy[0] & busy[1]) | (busy[0] & busy[2]) | (busy[1] & busy[2]);
 
   vote_log u_vote_log0 (
-    .clk               (core_clk),
-    .rst_n             (core_rst_n_major),
-    .scan_en           (scan_en),
-    .clear             (clear[0]),
-    .copy              ({busy[0], control_copy[0], seq_state[0]}),
-    .voted             ({busy_voted, control_vote[0], seq_voted[0]}),
-    .flag              (top_log_flag[0]),
-    .count             (top_log_count[0]),
-    .state_range_differ(seq_differ[0]),
-    .control_differ    (control_differ[0])
+    .clk  (core_clk),
+    .rst_n(core_rst_n_major),
+    .clear(clear[0]),
+    .copy ({busy[0], control_copy[0], seq_state[0]}),
+    .voted({busy_voted, control_vote[0], seq_voted[0]}),
+    .flag (top_log_flag[0]),
+    .count(top_log_count[0])
   );
 
   vote_log u_vote_log1 (
-    .clk               (core_clk),
-    .rst_n             (core_rst_n_major),
-    .scan_en           (scan_en),
-    .clear             (clear[1]),
-    .copy              ({busy[1], control_copy[1], seq_state[1]}),
-    .voted             ({busy_voted, control_vote[1], seq_voted[1]}),
-    .flag              (top_log_flag[1]),
-    .count             (top_log_count[1]),
-    .state_range_differ(seq_differ[1]),
-    .control_differ    (control_differ[1])
+    .clk  (core_clk),
+    .rst_n(core_rst_n_major),
+    .clear(clear[1]),
+    .copy ({busy[1], control_copy[1], seq_state[1]}),
+    .voted({busy_voted, control_vote[1], seq_voted[1]}),
+    .flag (top_log_flag[1]),
+    .count(top_log_count[1])
   );
 
   vote_log u_vote_log2 (
-    .clk               (core_clk),
-    .rst_n             (core_rst_n_major),
-    .scan_en           (scan_en),
-    .clear             (clear[2]),
-    .copy              ({busy[2], control_copy[2], seq_state[2]}),
-    .voted             ({busy_voted, control_vote[2], seq_voted[2]}),
-    .flag              (top_log_flag[2]),
-    .count             (top_log_count[2]),
-    .state_range_differ(seq_differ[2]),
-    .control_differ    (control_differ[2])
+    .clk  (core_clk),
+    .rst_n(core_rst_n_major),
+    .clear(clear[2]),
+    .copy ({busy[2], control_copy[2], seq_state[2]}),
+    .voted({busy_voted, control_vote[2], seq_voted[2]}),
+    .flag (top_log_flag[2]),
+    .count(top_log_count[2])
   );
 
 endmodule

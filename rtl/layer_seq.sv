@@ -6,7 +6,6 @@ module layer_seq
 ) (
   input  logic               clk,
   input  logic               rst_n,             // own core reset synchronizer
-  input  logic               scan_en,
 
   // verilator lint_off UNUSEDSIGNAL
   input  config_t            configuration,     // own set
@@ -21,7 +20,6 @@ module layer_seq
   output logic [STATE_W-1:0] voted_state,       // what the next state is computed from
   input  logic [STATE_W-1:0] peer_a,
   input  logic [STATE_W-1:0] peer_b,
-  input  logic [15:0]        range_differ,      // own copy against voted_state, from the set's log
 
   // LINE WRITER
   input  logic [1:0]         buffer_full,
@@ -94,8 +92,6 @@ module layer_seq
   //   [129:120] drain_pipe: partition of the drains issued 1 to 5 cycles ago
   //   [141:130] uncorr_seen: st_uncorr of the previous cycle
   //   [142]     fetch_request: read the weight word at fetch_address in this cycle
-  // The set's log compares the copy with its vote in 16 ranges, which end at bits 7, 15, 29, 38,
-  // 40, 56, 64, 73, 82, 93, 103, 105, 119, 129, 141 and 142 (range_differ).
   typedef struct packed {
     logic            fetch_request;
     logic [11:0]     uncorr_seen;
@@ -578,111 +574,17 @@ module layer_seq
   // Target 5 takes bit numbers 0 to 14 for state bits 128 to 142 and 15 for busy
   logic [STATE_W-1:0] inject_mask;
   logic [15:0]        high_mask;
-  state_t             state_d;
 
   assign inject_mask = inject_valid ? (STATE_W'(1) << inject_bit) : '0;
   assign high_mask = (inject_high_valid && (inject_bit[6:4] == 3'd0)) ? (16'd1 << inject_bit[3:0]) : 16'd0;
-  assign state_d = next ^ inject_mask ^ {high_mask[14:0], 128'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state_q <= '0;
       busy <= 1'b0;
     end else begin
+      state_q <= next ^ inject_mask ^ {high_mask[14:0], 128'd0};
       busy <= (next.phase != PH_IDLE) ^ high_mask[15];
-    end
-  end
-
-  // GATE ENABLE
-  // The layer's shape is written only in the phases that set up a layer or a line, so its registers
-  // are clocked in those phases, when the copy differs from the vote, or on an injection. Every
-  // other field changes in nearly every cycle of a layer, or holds too few bits to repay a gate, and
-  // stays on the free clock.
-  logic [15:0] phase_is;
-  logic        shape_enable;
-
-  assign phase_is = 16'd1 << voted.phase;
-  assign shape_enable = range_differ[1] || range_differ[6] || range_differ[8] || inject_valid || inject_high_valid
-                        || phase_is[PH_LINE_END] || phase_is[PH_GAP] || phase_is[PH_RELOAD_END]
-                        || phase_is[PH_SETUP] || phase_is[PH_SETUP_WEIGHTS];
-
-  // FIELDS ON THE FREE CLOCK
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.phase <= '0;
-      state_q.counter <= '0;
-      state_q.line <= '0;
-      state_q.column <= '0;
-      state_q.beat <= '0;
-      state_q.group <= '0;
-      state_q.tap_row <= '0;
-      state_q.tap_col <= '0;
-      state_q.word <= '0;
-      state_q.address <= '0;
-      state_q.pixel_start <= '0;
-      state_q.part <= '0;
-      state_q.write_delay <= '0;
-      state_q.fetch_delay <= '0;
-      state_q.load_delay <= '0;
-      state_q.fetch_request <= 1'b0;
-      state_q.fetch_address <= '0;
-      state_q.write_count <= '0;
-      state_q.write_word <= '0;
-      state_q.load_address <= '0;
-      state_q.buffer <= 1'b0;
-      state_q.drain_pipe <= '0;
-      state_q.uncorr_seen <= '0;
-    end else begin
-      state_q.phase <= state_d.phase;
-      state_q.counter <= state_d.counter;
-      state_q.line <= state_d.line;
-      state_q.column <= state_d.column;
-      state_q.beat <= state_d.beat;
-      state_q.group <= state_d.group;
-      state_q.tap_row <= state_d.tap_row;
-      state_q.tap_col <= state_d.tap_col;
-      state_q.word <= state_d.word;
-      state_q.address <= state_d.address;
-      state_q.pixel_start <= state_d.pixel_start;
-      state_q.part <= state_d.part;
-      state_q.write_delay <= state_d.write_delay;
-      state_q.fetch_delay <= state_d.fetch_delay;
-      state_q.load_delay <= state_d.load_delay;
-      state_q.fetch_request <= state_d.fetch_request;
-      state_q.fetch_address <= state_d.fetch_address;
-      state_q.write_count <= state_d.write_count;
-      state_q.write_word <= state_d.write_word;
-      state_q.load_address <= state_d.load_address;
-      state_q.buffer <= state_d.buffer;
-      state_q.drain_pipe <= state_d.drain_pipe;
-      state_q.uncorr_seen <= state_d.uncorr_seen;
-    end
-  end
-
-  // LAYER SHAPE
-  logic shape_clk;
-
-  clock_gate u_shape_gate (
-    .clk      (clk),
-    .enable   (shape_enable),
-    .scan_en  (scan_en),
-    .gated_clk(shape_clk)
-  );
-
-  always_ff @(posedge shape_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q.layer <= '0;
-      state_q.cout_groups <= '0;
-      state_q.cin_groups <= '0;
-      state_q.k3 <= 1'b0;
-      state_q.row_step <= '0;
-      state_q.fetch_last <= '0;
-    end else begin
-      state_q.layer <= state_d.layer;
-      state_q.cout_groups <= state_d.cout_groups;
-      state_q.cin_groups <= state_d.cin_groups;
-      state_q.k3 <= state_d.k3;
-      state_q.row_step <= state_d.row_step;
-      state_q.fetch_last <= state_d.fetch_last;
     end
   end
 

@@ -5,7 +5,6 @@ module reg_file
   input  logic            clk,
   input  logic            rst_n,                // core_rst_n_major
   input  logic [2:0]      set_rst_n,            // core_rst_n_set, one per configuration copy
-  input  logic            scan_en,
 
   // ACCESS
   input  logic            access_valid,
@@ -379,69 +378,19 @@ module reg_file
   end
 
   // COUNTERS
-  logic dropped_clk;
-  logic lb_clk;
-  logic ws_clk;
+  assign dropped_sum = {1'b0, clear_now ? 16'd0 : dropped_count_q} + {16'd0, line_dropped};
+  assign lb_sum = {1'b0, clear_now ? 16'd0 : lb_count_q} + {16'd0, lb_corrected};
+  assign ws_sum = {1'b0, clear_now ? 16'd0 : ws_count_q} + {15'd0, ws_corrected};
 
-  // The clear selects after the add, which keeps the access decode off the carry chain
-  assign dropped_sum = {1'b0, dropped_count_q} + {16'd0, line_dropped};
-  assign lb_sum = {1'b0, lb_count_q} + {16'd0, lb_corrected};
-  assign ws_sum = {1'b0, ws_count_q} + {15'd0, ws_corrected};
-
-  clock_gate u_dropped_gate (
-    .clk      (clk),
-    .enable   (clear_now || line_dropped),
-    .scan_en  (scan_en),
-    .gated_clk(dropped_clk)
-  );
-
-  clock_gate u_lb_gate (
-    .clk      (clk),
-    .enable   (clear_now || lb_corrected),
-    .scan_en  (scan_en),
-    .gated_clk(lb_clk)
-  );
-
-  clock_gate u_ws_gate (
-    .clk      (clk),
-    .enable   (clear_now || (ws_corrected != 2'd0)),
-    .scan_en  (scan_en),
-    .gated_clk(ws_clk)
-  );
-
-  always_ff @(posedge dropped_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count_q <= '0;
-    end else begin
-      if (clear_now) begin
-        dropped_count_q <= {15'd0, line_dropped};
-      end else begin
-        dropped_count_q <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
-      end
-    end
-  end
-
-  always_ff @(posedge lb_clk or negedge rst_n) begin
-    if (!rst_n) begin
       lb_count_q <= '0;
-    end else begin
-      if (clear_now) begin
-        lb_count_q <= {15'd0, lb_corrected};
-      end else begin
-        lb_count_q <= lb_sum[16] ? 16'hffff : lb_sum[15:0];
-      end
-    end
-  end
-
-  always_ff @(posedge ws_clk or negedge rst_n) begin
-    if (!rst_n) begin
       ws_count_q <= '0;
     end else begin
-      if (clear_now) begin
-        ws_count_q <= {14'd0, ws_corrected};
-      end else begin
-        ws_count_q <= ws_sum[16] ? 16'hffff : ws_sum[15:0];
-      end
+      dropped_count_q <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
+      lb_count_q <= lb_sum[16] ? 16'hffff : lb_sum[15:0];
+      ws_count_q <= ws_sum[16] ? 16'hffff : ws_sum[15:0];
     end
   end
 

@@ -3,7 +3,6 @@ module result_stream (
   input  logic        clk,
   input  logic        rst_n,            // core_rst_n_major
   input  logic [2:0]  set_rst_n,        // core_rst_n_set, one per state copy
-  input  logic        scan_en,
 
   input  logic [2:0]  drain_issue,      // per set: a DRAIN left the sequencer in this cycle
   input  logic [2:0]  drain_last,       // per set: that DRAIN reads the strip's last word
@@ -15,7 +14,6 @@ module result_stream (
 
   output logic [2:0][19:0] control_copy,  // per set: its own copy, for the top's log
   output logic [2:0][19:0] control_vote,  // per set: the vote that the copy steps from
-  input  logic [2:0]  control_differ,   // per set: its copy against its vote, from its log
 
   input  logic        arrive_valid,
   input  logic [31:0] arrive_data,
@@ -63,8 +61,6 @@ module result_stream (
     logic pop;
     logic [5:0] committed;
     logic [CONTROL_W-1:0] flip;
-    logic enable;
-    logic copy_clk;
 
     majority_voter #(.WIDTH($bits(control_t))) u_voter (
       .in_a (control_q[0]),
@@ -91,19 +87,7 @@ module result_stream (
     // A bit number past the control's width shifts the bit out, so nothing is inverted
     assign flip = inject_valid[set] ? (CONTROL_W'(1) << inject_bit[set]) : '0;
 
-    // Valid is rebuilt from the occupancy in every cycle, so a vote in which the two disagree
-    // also opens the gate
-    assign enable = control_differ[set] | push | pop | drain_issue[set] | inject_valid[set]
-                    | (state.valid ^ (state.occupancy != 5'd0));
-
-    clock_gate u_copy_gate (
-      .clk      (clk),
-      .enable   (enable),
-      .scan_en  (scan_en),
-      .gated_clk(copy_clk)
-    );
-
-    always_ff @(posedge copy_clk or negedge set_rst_n[set]) begin
+    always_ff @(posedge clk or negedge set_rst_n[set]) begin
       if (!set_rst_n[set]) begin
         copy_q <= '0;
       end else begin

@@ -1,31 +1,22 @@
 // Disagreement log of one set of the top, kept out of the vote.
 module vote_log #(
-  parameter int                           STATE_W      = 143,
-  parameter int                           STATE_RANGES = 16,
-  // Last bit of each field range of the sequencer state, as the sequencer gates them
-  parameter logic [STATE_RANGES-1:0][7:0] STATE_MSB    = {8'd142, 8'd141, 8'd129, 8'd119, 8'd105, 8'd103,
-                                                          8'd93, 8'd82, 8'd73, 8'd64, 8'd56, 8'd40,
-                                                          8'd38, 8'd29, 8'd15, 8'd7},
-  parameter int                           CONTROL_W    = 20,
-  parameter int                           WIDTH        = STATE_W + CONTROL_W + 1
+  parameter int STATE_W   = 143,
+  parameter int CONTROL_W = 20,
+  parameter int WIDTH     = STATE_W + CONTROL_W + 1
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,               // core_rst_n_major
-  input  logic                    scan_en,
-  input  logic                    clear,               // registered CLEAR strobe of the set
+  input  logic             clk,
+  input  logic             rst_n,           // core_rst_n_major
+  input  logic             clear,           // registered CLEAR strobe of the set
 
-  input  logic [WIDTH-1:0]        copy,                // {busy, result FIFO control, sequencer state}
-  input  logic [WIDTH-1:0]        voted,
+  input  logic [WIDTH-1:0] copy,            // {busy, result FIFO control, sequencer state}
+  input  logic [WIDTH-1:0] voted,
 
-  output logic                    flag,
-  output logic [7:0]              count,
-
-  // OWN COMPARES
-  output logic [STATE_RANGES-1:0] state_range_differ,  // to the set's sequencer gates
-  output logic                    control_differ       // to the set's result FIFO control gate
+  output logic             flag,
+  output logic [7:0]       count
 );
 
   logic state_differ;
+  logic control_differ;
   logic differ;
   logic differ_q;
   logic clear_q;
@@ -36,23 +27,19 @@ module vote_log #(
   // Each group is compared in a module of its own, so that the sequencer compares can stand in
   // the set's band at their votes and the control compares beside the result FIFO copy.
   vote_compare #(
-    .WIDTH    (STATE_W),
-    .RANGES   (STATE_RANGES),
-    .RANGE_MSB(STATE_MSB)
+    .WIDTH(STATE_W)
   ) u_state (
-    .copy        (copy[STATE_W-1:0]),
-    .voted       (voted[STATE_W-1:0]),
-    .range_differ(state_range_differ),
-    .differ      (state_differ)
+    .copy  (copy[STATE_W-1:0]),
+    .voted (voted[STATE_W-1:0]),
+    .differ(state_differ)
   );
 
   vote_compare #(
     .WIDTH(CONTROL_W)
   ) u_control (
-    .copy        (copy[STATE_W +: CONTROL_W]),
-    .voted       (voted[STATE_W +: CONTROL_W]),
-    .range_differ(),
-    .differ      (control_differ)
+    .copy  (copy[STATE_W +: CONTROL_W]),
+    .voted (voted[STATE_W +: CONTROL_W]),
+    .differ(control_differ)
   );
 
   assign differ = state_differ | control_differ | (copy[WIDTH-1] ^ voted[WIDTH-1]);
@@ -70,21 +57,9 @@ module vote_log #(
     end
   end
 
-  // CLOCK GATE
-  // The flag and count change only on a registered clear or disagreement. Both are this log's own
-  // state, already a cycle late by design, so the gate reads them and not the unregistered OR.
-  logic sticky_clk;
-
-  clock_gate u_gate (
-    .clk      (clk),
-    .enable   (clear_q || differ_q),
-    .scan_en  (scan_en),
-    .gated_clk(sticky_clk)
-  );
-
   // STICKY STATE
   // A disagreement in the clearing cycle still counts after the clear
-  always_ff @(posedge sticky_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_q <= 1'b0;
       count_q <= 8'd0;

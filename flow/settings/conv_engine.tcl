@@ -149,9 +149,10 @@ set clock_ports {core_clk cam_pclk hclk}
 # ROOT DELAY
 # Estimated at the clock tree, the top's mean register arrival comes out about 0.15 ns under the
 # routed and extracted one, and the slow corner's capacitance scale adds about 0.09 ns more, so the
-# target keeps that much and half the skew below the limit.
+# target keeps that much and half the skew below the limit. Leaves sized to their load spread the
+# sinks later at the top end: with 4.43 the latest result stream sinks ended 26 ps past the window.
 set main_clock core_clk
-set main_clock_target 4.43
+set main_clock_target 4.39
 set root_delay_cell sg13g2_dlygate4sd3_1
 set root_delay_step 0.59
 set root_trim_cell sg13g2_buf_2

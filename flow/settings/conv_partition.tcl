@@ -46,10 +46,6 @@ set tie_high sg13g2_tiehi
 # builder's bound leaves part of the skew budget for routing.
 set clock_insertion_budget 2.4
 set clock_skew_budget 0.25
-# Leaves sized to their load: a 150 ps aim at the slow corner gives two- and four-drive leaves, and
-# stays under the 150 ps of clock pin slew that the typical corner allows. The top keeps the
-# libraries' pace, since its result stream sinks came out up to 26 ps past their window with it.
-set clock_leaf_slew 0.15
 set clock_max_skew 0.14
 set clock_ports {core_clk}
 # The views give the mean register arrival at these transitions of the clock pin's edge, in ns.

@@ -62,6 +62,10 @@ set thread_count 8
 # The library's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks.
 set clock_cluster_size 8
 set clock_root_buffer sg13g2_buf_16
+# Leaves sized to their load: a 150 ps aim at the slow corner gives two- and four-drive leaves where
+# the libraries' pace (84 ps) took eight-drive ones for eight sinks, and stays under the 150 ps of
+# clock pin slew that the typical corner allows.
+set clock_leaf_slew 0.15
 set trunk_layers Metal4-Metal5
 set trunk_rule clock_trunk
 set trunk_rule_width {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
