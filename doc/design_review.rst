@@ -738,8 +738,10 @@ make target that covers it, and the run records give its figures.
 Review of release 2.1
 =====================
 
-Release 2.1 clocks the voted registers that hold their value through
-gates, so that the block draws at least 10% less power on the workload.
+Release 2.1 clocks the partition's voted registers that hold their value
+through gates and sizes the clock leaves to their load at both levels, so
+that the block draws at least 10% less power on the workload. The top
+keeps release 2.0's RTL.
 Its power plan was read for failing cases (P1 to P5), and release 2.0's
 record and this file were read again (H1 and H2). Each row names the check
 or make target that covers it, and the run records give its figures.
@@ -785,12 +787,11 @@ or make target that covers it, and the run records give its figures.
        enable would let an upset last two cycles, and a log would count
        two where the interface gives one.
      - high
-     - Each enable ORs compares of its own copy or set and is never
-       registered. The sequencer's gates take the per-range ORs that
-       ``vote_compare`` gives for its state, and those compares are placed
-       beside the voters. No enable takes the log's registered OR. The
-       log's own flag and count are gated on its registered clear and
-       disagreement, which are their next-state inputs.
+     - Each enable ORs compares of its own copy and is never registered.
+       The partition's result and control gates take the copy log's
+       unregistered compares of boundaries 8 and 9. The top has no gate
+       of release 2.1, so no enable there reads a log, and the log's
+       registered OR (``differ_q``) feeds no gate.
      - Setup at the gates' enable pins, timed after the clock tree step
        and in the whole sign-off runs. ``make equivalence_release``.
    * - P2
@@ -834,10 +835,11 @@ or make target that covers it, and the run records give its figures.
        and the sequencer's drain pipe.
      - medium
      - The enable is true in every cycle in which release 2.0's next state
-       differs from the present value. Where a field follows an input or
-       another field, its enable compares the two (the partition's config
-       and clear registers against their inputs, the result FIFO's valid
-       bit against its occupancy). The drain pipe stays on the free clock.
+       differs from the present value. The rule is applied in the
+       partition, where the config and clear registers follow their inputs
+       and their enable takes a compare of next with present. The top has
+       no gate, so its result FIFO valid bit and the sequencer's drain pipe
+       stay on the free clock.
      - ``make equivalence_release`` at both levels against release 2.0's
        RTL from its commit, and ``make equivalence_release_bad``, whose
        second copy leaves the input compare out of the config and clear

@@ -1077,11 +1077,11 @@ Budgets
      - partition 17,000 synthesized and 21,800 as placed, top 23,500 from
        its synthesis (first planned 12,000, ceiling 24,000) and 32,600 as
        placed, in all about 93,000 synthesized and 119,700 as placed
-       against the first plan's 80,000 (release 2.0), the top 23,665 from
-       its synthesis at 0b1b268 with the clock gates of release 2.1
+       against the first plan's 80,000 (release 2.0), the top 23,503 from
+       its synthesis at f4ce8d9 in release 2.1
    * - workload power, 72.3 mW
-     - partition 12.7 mW, top's own cells 21.5 mW, against an estimate of
-       23.1 mW from the top's present gates (see Power)
+     - partition about 12.0 mW, top's own cells about 23.0 mW, block about
+       71.0 mW (see Power)
 
 Clock figures are late arrivals at the slow corner with the 5% derates,
 over the extracted layout.
@@ -1373,6 +1373,9 @@ The measurement counts 23,459 cells in the top's synthesized netlist, where
 synthesis reports 23,468. Release 1.0's top had 22,253 synthesized and
 31,223 as placed.
 
+Release 2.1 keeps the top's RTL, and its synthesis reports 23,503 cells at
+f4ce8d9 (see Power, Cells). The table above stays that of release 2.0.
+
 The first plan's 80,000 missed the synthesized size by 13,003 cells, most
 of them at the top, and left out the growth.
 
@@ -1469,11 +1472,10 @@ Power
 =====
 
 Release 2.1 draws less power on the same function, ports, register map,
-outline and timing. Voted registers that hold their value are clocked
-through gates where a gate stays closed in most cycles and the top's route
-allows it, the partition's clock leaves are sized to their load, and
-the result stream's clock lifts move behind the gates of the registers
-that they delay.
+outline and timing. In the partition, the voted registers that hold their
+value are clocked through gates. At both levels the clock leaves are sized
+to their load. The top keeps release 2.0's RTL, because every layout of the
+top with gates of its own failed to route as well as release 2.0's.
 
 Goal
 ----
@@ -1499,78 +1501,48 @@ block stays at or under 72.3 mW.
 Budget
 ------
 
+The partitions carry most of the saving, about 1.9 mW each and 7.5 mW for
+the four, from their gates and leaves. The top's share, about 2.1 mW,
+comes from its leaves alone. Two layouts set the budget, both with
+``signoff run --only`` and its power check:
+
+* The partition's first layout with its gates and 150 ps leaves (RTL of
+  1c7d741, run ``p21_run1``) drew 11.959 mW, with +0.69 ns of setup and
+  +0.065 ns of hold.
+* A layout of the top with release 2.0's RTL and 150 ps leaves (run
+  ``t21_run1``) drew 22.86 mW of its own.
+
+The budget rounds these up. The measured figures of release 2.1 are in its
+run record.
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - release 2.0, mW
      - budget 2.1, mW
-     - saving, mW
+     - release 2.1
    * - partition
      - 13.838
-     - 12.7
-     - 1.14
+     - 12.0
+     - see the run record
    * - four partitions
      - 55.354
-     - 50.8
-     - 4.55
+     - 48.0
+     - see the run record
    * - top's own cells
      - 25.009
-     - 21.5
-     - 3.51
+     - 23.0
+     - see the run record
    * - block
      - 80.363
-     - 72.3
-     - 8.06
+     - 71.0
+     - see the run record
 
-Release 2.0's top has 777 holding flops other than the configuration
-copies, 3.91 mW before any gate's own power. A holding flop is one that is
-clocked in at least 90% of the cycles while its output toggles in under 1%
-of them. The top's saving has three sources:
-
-* The 297 of those flops that the present RTL clocks through a gate,
-  1.51 mW in release 2.0: 93 of the broadcast sets, 75 of the sequencers'
-  layer shape, 54 of the result FIFO control copies, 48 of the event
-  counters and 27 of the logs. The other 480 (2.40 mW) stay on the free
-  clock, 258 of them (1.24 mW) in the sequencer state (see Gated
-  registers).
-* The clock leaves behind the new gates, about 0.3 mW. The 303 flops
-  behind those gates are 7.4% of the top's 4,086, and its leaves draw
-  4.614 mW.
-* The result stream's lift cells (153 cells, 1.219 mW). The result
-  stream's lifts stand behind the gates of the registers that they delay,
-  so they stop with the gate. The top's own lifts may take a gated branch
-  whole, since behind the gates they took 202 cells and trunk nets where
-  release 2.0 took 54, and the top's global route overflowed by a third
-  more (commit 4264849).
-
-The holding flops are counted from the per-instance power and activity of
-release 2.0's sign-off run of 15b7fae, with the thresholds of the run
-record "2026-12-27: release 2.0 workload power".
-
-These sources give the top's own cells an estimate of 23.1 mW (the table
-of the top's own cells below), 1.6 mW above its share of 21.5 mW. With
-four partitions at their budget, the block's estimate is then 73.9 mW
-against the goal of 72.3 mW, and no source in the present RTL covers the
-difference.
-
-The partition's saving comes from the 198 holding flops behind its new
-gates (0.898 mW), the leaves behind those gates, and the leaf size. The
-198 are 171 of its 210 holding voted flops (144 of them ``result_q``) and
-the copies' logs and injection and settle flags.
-
-Release 2.0's partition leaves aimed at the library's pace of 84 ps and
-came out with 67 eight-drive and 53 four-drive cells among them, 1.700 mW
-for 200 leaves. Release 2.1's leaves aim at 150 ps at the slow corner,
-which stays under the sign-off's 150 ps of clock pin slew at the typical
-corner. The top
-keeps the library's pace, because its result stream sinks ended up to
-26 ps past their window with the 150 ps aim.
-
-The split by class below is the plan's. The partition's table is its
-budget and the top's is the estimate from its present gates. Only the
-block's total is a goal, and the measured figures of release 2.1 are in
-its run records.
+The partition's budget by class follows ``p21_run1`` with 0.04 mW to
+spare. Its flip-flops save 0.91 mW, about the 0.898 mW that release 2.0
+spent on the 198 flops now behind the new gates, and its leaves save
+0.57 mW.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -1581,27 +1553,27 @@ its run records.
      - release 2.1
    * - flip-flops
      - 5.706
-     - 4.90
+     - 4.80
      - see the run record
    * - clock gates
      - 0.044
-     - 0.08
+     - 0.06
      - see the run record
    * - clock root and trunk
      - 0.727
-     - 0.73
+     - 0.48
      - see the run record
    * - clock leaves
      - 1.700
-     - 1.30
+     - 1.13
      - see the run record
    * - repair buffers
      - 2.586
-     - 2.59
+     - 2.48
      - see the run record
    * - other logic
      - 2.394
-     - 2.42
+     - 2.37
      - see the run record
    * - SRAM macros
      - 0.681
@@ -1609,23 +1581,28 @@ its run records.
      - see the run record
    * - total
      - 13.838
-     - 12.70
+     - 12.00
      - see the run record
+
+The top's RTL is release 2.0's, so its budget by class keeps release
+2.0's figures and puts the whole saving on the leaves. The split by class
+of ``t21_run1`` was not tabulated, because that run counts the partitions
+by their timing views only and the power table needs their figure.
 
 .. list-table:: Top's own cells
    :header-rows: 1
 
    * - class
      - release 2.0, mW
-     - estimate 2.1, mW
+     - budget 2.1, mW
      - release 2.1
    * - flip-flops
      - 11.830
-     - 10.47
+     - 11.83
      - see the run record
    * - clock gates
      - 0.368
-     - 0.44
+     - 0.37
      - see the run record
    * - clock root and trunk
      - 1.526
@@ -1633,7 +1610,7 @@ its run records.
      - see the run record
    * - clock leaves
      - 4.614
-     - 4.30
+     - 2.60
      - see the run record
    * - clock root delays
      - 0.069
@@ -1649,7 +1626,7 @@ its run records.
      - see the run record
    * - result stream lifts
      - 1.219
-     - 0.90
+     - 1.22
      - see the run record
    * - clock trims
      - 0.062
@@ -1661,7 +1638,7 @@ its run records.
      - see the run record
    * - other logic
      - 1.175
-     - 1.21
+     - 1.18
      - see the run record
    * - SRAM macros
      - 1.133
@@ -1669,21 +1646,14 @@ its run records.
      - see the run record
    * - total
      - 25.009
-     - 23.12
+     - 23.00
      - see the run record
-
-The flip-flop figures save 0.81 mW in the partition and 1.36 mW at the
-top, nine tenths of the 0.898 mW and the 1.51 mW behind the new gates,
-since a gate still opens in the cycles in which its register loads. The
-gates and the enables add to the clock gate and logic classes. At the top
-they are 18 gates (six a set) where the first estimate took 45, so its
-0.18 mW for gates and 0.075 mW for enables are scaled by 18/45 to 0.07 mW
-and 0.03 mW. The top's leaves save 0.31 mW, 7.4% of 4.614 mW.
 
 Gating rule
 -----------
 
-A register may be clocked through a gate (``clock_gate``, a
+The rule stands for the whole design. In release 2.1 it is applied in the
+partition only. A register may be clocked through a gate (``clock_gate``, a
 ``sg13g2_slgcp_1`` with ``scan_en`` on its test input, so that every gated
 flop shifts in scan mode). The rule keeps release 2.0's next-state
 function in every state, so an upset is still scrubbed at the next edge:
@@ -1692,10 +1662,10 @@ function in every state, so an upset is still scrubbed at the next edge:
   differs from the present value. For a voted register that holds its vote
   this is a load, an injection flip, or its copy differing from its own
   vote.
-* A field that changes with no strobe and no disagreement (the sequencer's
-  drain pipe, a flag that follows an input, the result FIFO's valid bit
-  computed from its occupancy) needs a compare of its next state with its
-  present value, or stays ungated.
+* A field that changes with no strobe and no disagreement (a flag or
+  configuration register that follows an input, a pipe that shifts on its
+  own, a valid bit computed from an occupancy) needs a compare of its next
+  state with its present value, or stays ungated.
 * An enable that is true more often than needed is always allowed.
 * Each compare belongs to one copy or one set, reads that copy's or set's
   own vote, and feeds only that copy's or set's gates. No gate or compare
@@ -1707,20 +1677,13 @@ function in every state, so an upset is still scrubbed at the next edge:
 * An enable never takes a log's OR across the band. At the top that OR is
   registered as ``differ_q``, because the votes settle late and the OR runs
   over the whole band (see Disagreement log of the top). An enable may
-  share the log's compares of single bits, and ``vote_compare`` gives an OR
-  for each field range of the sequencer state for that purpose.
+  share a log's compares of single bits or boundaries.
 
-The log counters' gate at the top reads the log's own registered clear and
-disagreement (``clear_q`` and ``differ_q``). These are the next-state
-inputs of the flag and the count, not another register's enable, so the
-rule against registered enables does not apply to them.
-
-Enable timing. At the slow corner the votes settle about 3.7 ns after the
-clock. An enable must reach its gate's enable pin within the period less
-the setup uncertainty, the gate's setup time and the clock delay from the
-gate to its sinks, since the gate is clocked that much earlier than its
-registers. A gate whose enable is late moves down to leaf level, next to
-its registers.
+Enable timing. An enable must reach its gate's enable pin within the
+period less the setup uncertainty, the gate's setup time and the clock
+delay from the gate to its sinks, since the gate is clocked that much
+earlier than its registers. A gate whose enable is late moves down to leaf
+level, next to its registers.
 
 The configuration copies (``u_reg_file.g_set[*].copy_q``, 597 flops,
 3.07 mW) stay ungated. A compare of their next state with their present
@@ -1768,107 +1731,81 @@ The copy's ``cmd_q`` and control delay line (``control_q``) follow their
 inputs in every cycle and stay clocked, and so do the lanes' ``wrap_q``
 flags. Together they are 39 of the 210 holding voted flops (0.209 mW).
 
-At the top each set's sequencer copy ``u_seq<k>`` clocks the layer shape
-through one gate, ``u_shape_gate``. The shape is written only where a
-layer or a line is set up. The enable takes three field ranges of the
-set's log (``u_vote_log<k>/u_state``, ranges numbered from the low bits
-up), so it adds no compare of its own.
+No register of the top is gated in release 2.1 beyond the gates of
+release 2.0 (the broadcast weight word's ``u_word_gate`` and the weight
+store's read registers). Gates were built for the sequencer state, the
+result FIFO control copies, the broadcast sets' configuration and
+injection registers, the register file's event counters and the logs'
+flag and count, and taken out again. Each trial below is a layout of the
+top to global route on the same flow. The overflow is in tracks over the capacity that the
+layer adjustments leave.
 
-.. list-table:: Top, sequencer state of each set
+.. list-table::
    :header-rows: 1
 
-   * - fields
-     - flops
-     - clock
-     - enable terms
-   * - ``layer``, ``cout_groups``, ``cin_groups``, ``k3``, ``row_step``,
-       ``fetch_last``
-     - 25
-     - ``u_shape_gate``
-     - ranges 1, 6 and 8, ``INJ_TOP`` target 3 or 5 to the set, voted
-       phase ``LINE_END``, ``GAP``, ``RELOAD_END``, ``SETUP`` or
-       ``SETUP_WEIGHTS``
-   * - ``phase``, ``counter``, ``line``, ``column``, ``beat``, ``group``,
-       ``tap_row``, ``tap_col``, ``word``, ``address``, ``pixel_start``,
-       ``part``, ``write_delay``, ``fetch_delay``, ``load_delay``,
-       ``fetch_request``
-     - 66
-     - free clock
+   * - top gates in the trial
+     - global route overflow
+     - detailed route
+   * - all ten sequencer gates, then six, with the other top gates
+     - 4,292, 4,347 and 4,593
+     - did not close at 4,347 and 4,593
+   * - sequencer shape gate alone, with the other top gates
+     - 3,421 and 5,256
      -
-   * - ``fetch_address``, ``write_count``, ``write_word``,
-       ``load_address``, ``buffer``, ``drain_pipe``, ``uncorr_seen``
-     - 52
-     - free clock
+   * - no sequencer gate, with the other top gates
+     - 3,710 and 4,722
+     - closed in 4 minutes at 3,710
+   * - none (release 2.0's top RTL)
+     - 3,211 and, in the final configuration, 3,460
      -
+   * - release 2.0
+     - 3,201
+     - closed
 
-The first group on the free clock changes in nearly every cycle of a
-layer. Its four gates (phase, position, walk and delay) were open in 96 to
-98% of the workload's cycles and saved nothing, while each cost a gate, an
-enable cone and a subtree of the tree (commit ca95867). The second group
-had five gates (fetch, write, load, drain and uncorrectable), which were
-taken out for the top's route. In trial runs to global route on the same
-inputs (commit 0b1b268), the top's global route ended 4,347 to 4,593
-tracks over the adjusted capacity with all six gates, and its detailed
-route did not close. It ended 3,421 tracks over with the shape gate alone
-and 3,710 with none, against release 2.0's 3,201.
+From about 4,350 tracks the detailed route did not close, and the top's
+gates also added 140 to 320 trunk nets to the tree. The top's RTL is
+therefore release 2.0's, file for file, and its share of the saving
+comes from its leaves.
 
-.. list-table:: Top, other gated registers
-   :header-rows: 1
+Clock leaves
+------------
 
-   * - register group
-     - flops
-     - gate
-     - enable terms
-   * - ``u_result_stream.g_set[k].copy_q`` (result FIFO control copy)
-     - 20 a set
-     - ``g_set[k].u_copy_gate``
-     - the control compare of set ``k``'s log (``u_vote_log<k>/u_control``),
-       push, pop of the copy's vote, ``DRAIN`` issue of set ``k``,
-       ``INJ_TOP`` target 4 to set ``k``, and a vote whose valid bit
-       disagrees with its occupancy
-   * - ``u_broadcast<k>`` ``weight_pending_q``, ``weight_bit_q``
-     - 8 a set
-     - ``u_inject_gate``
-     - ``INJ_TOP`` to set ``k``, a weight upset pending
-   * - ``u_broadcast<k>`` configuration and injection fields (``cfg_*_q``)
-     - 23 a set
-     - ``u_config_gate``
-     - next value compared with the present one
-   * - ``u_reg_file`` ``dropped_count_q``, ``lb_count_q``, ``ws_count_q``
-     - 16 each
-     - ``u_dropped_gate``, ``u_lb_gate``, ``u_ws_gate``
-     - clear, and the counter's own event (dropped line, corrected line
-       buffer word, corrected weight word)
-   * - ``u_vote_log<k>`` ``flag_q``, ``count_q``
-     - 9 a set
-     - ``u_vote_log<k>/u_gate``
-     - ``clear_q``, ``differ_q``
+The tree builder sizes the leaves to their load at both levels. It aims
+at 150 ps of slew at the slow corner (``clock_leaf_slew`` in the kit
+settings), where the libraries' pace of 84 ps took eight-drive leaves for
+eight sinks. 150 ps at the slow corner stays under the sign-off's 150 ps
+of clock pin slew at the typical corner. Release 2.0's partition leaves
+came out with 67 eight-drive and 53 four-drive cells among its 200
+leaves, 1.700 mW.
 
-The broadcast weight word (``u_word_gate``) and the weight store's read
-registers keep their gates of release 2.0.
+With 150 ps leaves at the top and the root target of 4.43 ns, the latest
+result stream sinks ended 26 ps past their window. The core tree's root
+target at the top is therefore 4.39 ns (commit f4ce8d9).
 
-Holding registers of the top that stay ungated:
+Clock lifts
+-----------
 
-* the configuration copies, as above;
-* the sequencer fields on the free clock, as above;
-* each broadcast set's ``cmd_q``, which follows the sequencer's command.
-  Its gate, on a command strobe decoded from the set's sequencer vote,
-  was open in 97% of the cycles and went with the sequencer's
-  ``command_active`` port (commit ca95867);
-* the tile loader's ``position1_q`` and ``address2_q``, which follow their
-  inputs and would need a 13-bit compare a set for about 0.1 mW;
-* the sequencer's ``busy``, one flop a copy, which is loaded from the next
-  phase in every cycle.
+The result stream's lifts are placed behind the gates of the gated
+registers that they delay, so that they stop with the gate. At the top no
+result stream register is gated in release 2.1, so this has no effect
+there. The top's own sink lifts may take a gated branch whole, because
+behind the gates they took 202 cells and trunk nets where release 2.0 took
+54, and the top's global route went from 3,211 to 4,347 tracks over
+(commit 4264849).
 
 Cells
 -----
 
-The gates and their enables take 197 cells of the top's flat synthesis,
-from 23,468 to 23,665, which leaves 335 under the ceiling of 24,000. The
-shape gate's enable reuses the log's compares, so it costs an OR of three
-ranges and a phase decode, not a compare of every bit. By unit, in a
-synthesis that keeps every unit apart (the count of ``make unit_cells``),
-release 2.0 at d2fb5a5 against release 2.1 at 0b1b268:
+The top's flat synthesis holds 23,503 cells at f4ce8d9, against 23,468
+in release 2.0, which leaves 497 under the ceiling of 24,000. The top's
+RTL is release 2.0's and the partition is a box in it, so the 35 cells
+come from the partition's new timing views, which change the timing at
+its ports.
+
+By unit, in a synthesis that keeps every unit apart (the count of
+``make unit_cells``), the two releases differ by a few dozen cells in
+single units for the same reason. The table gives release 2.0 at d2fb5a5
+and release 2.1 at f4ce8d9.
 
 .. list-table::
    :header-rows: 1
@@ -1876,37 +1813,27 @@ release 2.0 at d2fb5a5 against release 2.1 at 0b1b268:
    * - unit
      - release 2.0
      - release 2.1
-     - what was added
    * - ``layer_seq`` (three)
      - 6,693
-     - 6,696
-     - one gate a copy, the OR of its ranges, the phase decode
+     - 6,771
    * - ``broadcast_set`` (three)
      - 2,223
-     - 2,319
-     - two gates a set and the 23-bit compare of the configuration
-       fields
+     - 2,223
    * - glue at the top, ``vote_log`` and ``vote_compare`` included
      - 1,099
-     - 1,142
-     - the logs' gates and the ORs of the ranges
+     - 1,104
    * - ``reg_file``
      - 4,899
-     - 4,902
-     - three counter gates
+     - 4,896
    * - ``result_stream``
      - 2,069
-     - 2,022
-     - three gates and their enables
+     - 2,057
    * - other units
      - 6,959
-     - 6,966
-     -
+     - 6,959
    * - total, units kept apart
      - 23,942
-     - 24,047
-     -
+     - 24,010
    * - flat synthesis (sign-off's count)
      - 23,468
-     - 23,665
-     -
+     - 23,503
