@@ -700,7 +700,7 @@ pin_table_bad: $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/final.def b
 # pending list that holds a row of the top, a manifest that calls an OPEN top signed off fails, and
 # so does one that names another release than the one checked.
 MANIFEST_BAD_DIR := $(HANDOFF_BAD_DIR)/manifest
-MANIFEST_BAD_RELEASE := 2.0
+MANIFEST_BAD_RELEASE := $(HANDOFF_RELEASE)
 bad_manifest = python3 scripts/handoff_manifest.py $(MANIFEST_BAD_DIR)/views --commit bad --release $(MANIFEST_BAD_RELEASE) \
     --builds conv_engine=build/flow/conv_engine conv_partition=build/flow/conv_partition \
     --configurations conv_engine=conv_engine conv_partition=conv_partition \
