@@ -7,7 +7,8 @@ tracks over the capacity that the layer adjustments leave (release 2.0),
 and the worst gcells lie at the north-east corner of the weight store's
 check SRAM, where band 2 starts. This record names the nets that crowd
 them and the floorplan changes that would relieve them. No layout was run
-for it.
+for it. The final top of release 2.1 was read later in the same way (The
+final top of release 2.1, below).
 
 Two global-route databases were read, each with the congestion report
 that its last global route wrote:
@@ -225,6 +226,145 @@ placement out of that square, but it adds no tracks. The nets that
 cross it are the ones above, and the set 2 voters still stand at its
 south-west edge (x 664 to 721 um, y 919 to 1,028 um).
 
+The final top of release 2.1
+============================
+
+The released top keeps release 2.0's RTL and floorplan. Its leaves are
+sized to their load and its root target is 4.39 ns (layout inputs at
+f4ce8d9). Global route ended with no gcell edge short of tracks and 3,460
+tracks over the adjusted capacity, up from 2,637 after its first pass:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 1960 gcell edges exceed the adjusted capacity by 2637 tracks; all have free tracks.
+   [INFO GRT-9010] 2463 gcell edges exceed the adjusted capacity by 3460 tracks; all have free tracks.
+   [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to 145% near (676.8, 936.0) um.
+
+``make LEVEL=conv_engine congestion_nets`` read the layout's
+``8_route_global.odb`` and ``route_congestion.rpt`` for the 20 worst
+gcells. We ran it once more with the box 640 to 730 um by 920 to 1000 um
+(119 reported gcells), from a second work tree on the same files. Every
+net of the selected entries had a guide of the entry's direction there.
+
+The worst gcells
+----------------
+
+Nineteen of the 20 worst gcells are vertical. They fall in four places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place (um)
+     - gcells
+     - direction
+     - capacity
+     - usage
+   * - the pocket east of the check SRAM's corner, x 655 to 691, y 950 to 972
+     - 8
+     - vertical
+     - 25 and 26
+     - 31 to 33
+   * - band 2's north edge and the strip above it up to band 1, x 677 to
+       713, y 1044 to 1080
+     - 10
+     - vertical
+     - 25 and 26
+     - 32 and 33
+   * - over the check SRAM's rows, x 648, y 1008
+     - 1
+     - horizontal
+     - 25
+     - 31
+   * - the strip between bands 1 and 0, x 871, y 1289
+     - 1
+     - vertical
+     - 25
+     - 32
+
+The pocket's gcells carry what they carried in the first two runs (33
+tracks at x 676.8 um, 32 at x 655.2 um). The new cluster lies straight
+north of the pocket, where the vote nets between band 2's west end and
+band 1 leave band 2.
+
+Summed by region from the two congestion reports, the release's 259
+tracks over release 2.0 sit in band 1 (801 to 1,228 tracks) and in the
+strip between bands 2 and 1 (248 to 327). Band 0 came down from 855 to
+670, band 2 from 1,106 to 1,040, and the box at the pocket from 454 to 404.
+
+Net groups
+----------
+
+The groups are those of the first two runs, with ``scan_en`` in a row of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 20 worst
+     - box
+     - layers (box: Metal2, 3, 4, 5)
+   * - sequencer state ``u_seq<k>/state_q`` to the voters of all three sets
+     - 286 (43%)
+     - 1,259 (40%)
+     - 499, 191, 418, 151
+   * - configuration copies ``u_reg_file.g_set[k].copy_q`` to the voters of all three sets
+     - 136 (20%)
+     - 680 (21%)
+     - 188, 84, 345, 63
+   * - register port write gates (``u_register_handshake`` address, data, valid) to the copies
+     - 65 (10%)
+     - 285 (9%)
+     - 76, 26, 165, 18
+   * - ``scan_en`` to the four partitions
+     - 42 (6%)
+     - 111 (4%)
+     - 12, 28, 67, 4
+   * - line writer ``buffer_length``, ``buffer_line``, ``buffer_full`` to all three sets
+     - 34 (5%)
+     - 219 (7%)
+     - 100, 20, 68, 31
+   * - broadcast registers to the four partitions
+     - 36 (5%)
+     - 161 (5%)
+     - 47, 41, 61, 12
+   * - set 2 voter outputs (``u_seq2/u_voter``, ``u_reg_file.g_set[2].u_voter``)
+     - 7 (1%)
+     - 154 (5%)
+     - 64, 29, 49, 12
+   * - set 2 tile loader address to the line buffers
+     - 15 (2%)
+     - 81 (3%)
+     - 58, 0, 23, 0
+   * - clock nets, resets, scan inputs, weight store and others
+     - 43 (6%)
+     - 218 (7%)
+     - 28, 39, 103, 48
+   * - all
+     - 664
+     - 3,168
+     - 1,072, 458, 1,299, 339
+
+The sequencer state and the configuration copies take 64% of the tracks
+at the 20 worst gcells and 61% in the box, as in the first two runs (61
+to 68%). The cause is the one above. Every sequencer's state and every
+set's configuration copy is read by the voters of all three sets, and the
+nets between sets 0 and 1 and set 2's west end pass the pocket and the
+strip over it in the 60 um east of the check SRAM's corner. The register
+port's write gates and ``scan_en`` come next. At the 20 worst gcells the
+tracks again split about evenly between Metal2 (291) and Metal4 (342).
+
+What release 2.1 does about it
+------------------------------
+
+Nothing new. The top keeps release 2.0's floorplan. The floorplan script
+is unchanged since release 2.0, and of the top's settings only the root
+target changed. With the top's RTL ungated, the bands hold release 2.0's
+cells (5,645, 5,662 and 5,748 cells at 48.4%, 48.5% and 48.0%, against
+5,630, 5,643 and 5,736 at 48.3%, 48.4% and 47.9%). The top's clock gates
+that were tried made the route worse ("2026-12-27: release 2.1, workload
+power", Global route). The proposals below stand for a later release.
+
 Proposed changes
 ================
 
@@ -279,4 +419,8 @@ Not checked
 * No layout was run with any of these changes, and their gains are
   estimates from the groups above.
 * The script reads global route guides. Detailed routes were not compared.
-* The release 2.1 database's commit is not recorded with it.
+* The first release 2.1 database's commit is not recorded with it. The
+  final top's layout inputs are those of f4ce8d9.
+* The regional sums compare one global route of each release. Global route
+  figures vary by several hundred tracks from one netlist to the next, so
+  the shift from bands 0 and 2 to band 1 may not hold in another run.
