@@ -4,7 +4,7 @@ Runs
 
 One row per layout run that decided something; the whole runs are in
 ``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
-``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, release 2.0 in ``2026-12-27-release20.rst``, release 2.0's workload power in ``2026-12-27-release20-power.rst``, the nets at the top's worst global-route spot in ``2026-12-27-release21-congestion.rst``, and the worst
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, release 2.0 in ``2026-12-27-release20.rst``, release 2.0's workload power in ``2026-12-27-release20-power.rst``, the nets at the top's worst global-route spot in ``2026-12-27-release21-congestion.rst``, release 2.1 and its workload power in ``2026-12-27-release21.rst``, and the worst
 path of each group in the release runs in ``2026-12-26-path-groups.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
@@ -412,4 +412,34 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - +0.070, +0.100
      - 0 edges short; 3,201 and 3,211 over
      - not routed
+     - not measured
+   * - release 2.1 partition, gates and 150 ps leaves
+     - ``conv_partition``
+     - f4ce8d9 (layout inputs)
+     - GDS, own checks, whole sign-off (record runs of release 2.1, ``record_conv_partition``, 9ac7b22)
+     - +0.692
+     - 0
+     - +0.065
+     - 0 edges short; 35 over
+     - 0
+     - 281,865 (sign-off's cell area); 11.958 mW
+   * - release 2.1 top, release 2.0's RTL, 150 ps leaves, root target 4.39 ns
+     - ``conv_engine``
+     - f4ce8d9 (layout inputs)
+     - GDS, own checks, whole sign-off (record runs of release 2.1, ``record_conv_engine``, 9ac7b22)
+     - +0.265
+     - 0
+     - +0.123
+     - 0 edges short; 3,460 over
+     - 0
+     - 547,205 (sign-off's cell area); block 70.298 mW
+   * - nets at the worst global-route spot, final release 2.1 top
+     - ``conv_engine``
+     - f4ce8d9 (layout inputs), read at 43066d6
+     - global route, database read only
+     - as the release 2.1 top
+     - 0
+     - as the release 2.1 top
+     - 0 edges short; 3,460 over
+     - as the release 2.1 top
      - not measured
