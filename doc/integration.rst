@@ -131,8 +131,8 @@ Scan
 * 36 chains: ``scan_in[35:0]`` on the west edge and ``scan_out[35:0]`` on
   the east edge. Partition ``p`` holds chains ``8p`` to ``8p+7`` of 167 flops
   each, and the top holds chains 32 to 35. A shift takes as many scan clock
-  cycles as the longest chain. The top's chain lengths change from release
-  to release (Taking release 2.0).
+  cycles as the longest chain. The top's chain lengths can change from
+  release to release (Taking release 2.1).
 * In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and all three
   clock ports carry the scan clock, at most 25 MHz. ``test_mode`` also makes
   every reset synchronizer pass its raw reset port, so the resets are
@@ -175,10 +175,9 @@ Port timing
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 2.0 from the routed databases
-under ``build/handoff``. The top's views come from its new layout, and the
-partition's from the layout that release 1.0 released and release 2.0
-keeps. None of them is committed.
+``make handoff`` builds the views of release 2.1 from the routed databases
+under ``build/handoff``. Both levels are laid out anew in release 2.1, so
+every view is new. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -187,10 +186,12 @@ keeps. None of them is committed.
      - layout
      - sign-off configuration
    * - ``conv_engine``
-     - release 2.0's top, built from its RTL through the normal flow
+     - release 2.1's top: release 2.0's RTL, laid out anew with its clock
+       leaves sized to their load
      - ``conv_engine``
    * - ``conv_partition``
-     - release 1.0's layout
+     - release 2.1's partition, with the clock gates on each copy's holding
+       registers
      - ``conv_partition``
 
 The manifest (``MANIFEST.rst``) names the release, each level's sign-off
@@ -200,8 +201,9 @@ manifest names another release, where the pending list, the sign-off record
 or a whole run of that configuration under ``build/signoff`` does not hold
 the verdict that the manifest claims, or where the manifest calls a level
 signed off without SIGNOFF PASS. The views of an earlier release are built
-from its own commit (release notes, Building earlier releases). Release
-1.0's top gave SIGNOFF PASS, and release 1.3's top was not signed off.
+from its own commit (release notes, Building earlier releases). Releases
+1.0 and 2.0 gave SIGNOFF PASS from a clean checkout, and release 1.3's top
+was not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +234,87 @@ from its own commit (release notes, Building earlier releases). Release
      - the pin tables below
    * - ``reports/``
      - the checks of the views and the rule measurements
+
+Taking release 2.1
+------------------
+
+Release 2.1 draws less power on the workload with the function, ports,
+register map (``ID`` 0x5743_4E03), outline, pins and timing of release
+2.0. The partition clocks each copy's holding registers through gates, and
+both levels size their clock leaves to their load. The top's RTL is
+release 2.0's. Nothing changes at the ports or in the registers, so
+software for release 2.0 runs unchanged. For the chip, the change is this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - views of the top
+     - a new layout of the top's RTL
+     - a new layout of the same RTL, every view new
+   * - views of the partition
+     - release 1.0's
+     - a new layout with clock gates, every view new
+   * - register map, ``ID``, pins
+     - ``ID`` 0x5743_4E03
+     - unchanged, every pin in its place at both levels
+   * - workload power, typical corner
+     - block 80.36 mW (partition 13.84 mW, top's own cells 25.01 mW)
+     - block 70.30 mW (partition 11.96 mW, top's own cells 22.47 mW)
+   * - core clock insertion at the slow corner
+     - at most 5.073 ns, mean 4.698 ns, skew 0.499 ns
+     - at most 5.100 ns, mean 4.758 ns, skew 0.537 ns
+   * - result stream sinks, slow and fast
+     - 4.950 to 5.073 ns slow
+     - 4.966 to 5.100 ns slow, 2.137 to 2.215 ns fast, a ratio of 0.434
+       at the latest sink
+   * - fast-to-slow ratio of the mean core arrival
+     - 0.433, neighbours at 2.210 ns at the fast corner, and the ports
+       also timed at 2.213 ns
+     - 0.427 (2.031 over 4.758 ns), neighbours at 2.177 ns at the fast
+       corner, and the ports also timed at 2.213 ns
+   * - scan chains
+     - partition chains of 167 flops, top chains of 1,021, 1,022, 1,021
+       and 1,022 flops, a shift of 1,022 cycles
+     - the same lengths
+   * - hand-off
+     - manifest of release 2.0, both levels SIGNOFF PASS
+     - ``make handoff`` names release 2.1 and both levels' SIGNOFF PASS in
+       the work tree's whole runs. It has not been run for release 2.1.
+
+The power figures are the sign-off's, on the final netlists over extracted
+parasitics with the activity of the gate-level workload run, from the
+whole runs ``record_conv_partition`` and ``record_conv_engine`` of release
+2.1. The clock figures come from ``make measure_clock`` and ``make
+result_stream_timing`` on the release's layouts. The result stream meets
+the neighbours' clock at both fast latencies, with a worst ``res_data``
+hold of +0.077 ns at 2.177 ns and +0.041 ns at 2.213 ns, and a worst
+``res_ready`` setup of +0.868 ns at the slow corner.
+
+What the chip must do:
+
+* Take every view of both levels from release 2.1 together. The
+  partition's views are new as well as the top's, so a chip that keeps
+  release 2.0's partition views with release 2.1's top times a layout that
+  does not exist.
+* Run its timing and its extraction of the block again with release 2.1's
+  files, and read the slack at the block's ports again.
+* Read the insertion from the new timing views. The latest core sink is at
+  the 5.1 ns limit at the slow corner, where release 2.0's was at
+  5.073 ns, so the neighbours' balance to 5.1 ns has no margin left on the
+  block's side.
+* Confirm the neighbours' fast-corner latency against the new tree's
+  2.177 ns and against 2.213 ns (Clocks and resets).
+* Take the power budget of the block from the figures above.
+* Keep the test program's chain lengths and shift count, which do not
+  change. The gated flops shift like the others, since every clock gate
+  takes ``scan_en`` at its test input.
+
+Release 2.1's whole runs passed in the work tree, but ``make signoff``
+from a clean checkout and the ``--release`` runs have not been made for
+it. Release 2.0 remains the release signed off from a clean checkout.
 
 Taking release 2.0
 ------------------
