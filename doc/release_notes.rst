@@ -2,14 +2,203 @@
 Release notes
 =============
 
-Release 2.0 is the block at the head of the repository: the partition of
-release 1.0 and a top implemented anew from RTL that holds the disagreement
-logs of the top's voted state. Release 1.0 is the signed-off block.
-Releases 1.1 to 1.3 carried the logs as an ECO on release 1.0's routed top
-and are built from their own commits (Building earlier releases). Only
-SIGNOFF PASS of the sign-off command counts as signed off.
+Release 2.1 is the block at the head of the repository: release 2.0's
+function, ports, register map and outlines at less workload power, with
+clock gates in the partition and clock leaves sized to their load at both
+levels. Release 2.0 is the last release signed off from a clean checkout.
+Releases 1.1 to 1.3 carried the top's disagreement logs as an ECO on
+release 1.0's routed top. Every earlier release is built from its own
+commit (Building earlier releases). Only SIGNOFF PASS of the sign-off
+command counts as signed off.
 
 Whole runs are named by their folder under ``build/signoff/``.
+
+Release 2.1
+===========
+
+Release 2.1 must draw at least 10% less workload power than release 2.0
+(80.36 mW), so the top's sign-off configuration holds ``power_mw`` to a
+goal of at most 72.3 mW for the block. The function, the ports, the
+register map (``ID`` 0x5743_4E03), the outlines and the timing targets are
+release 2.0's. The locked testbench files (``tb/conv_engine_tb.sv``,
+``tb/sim.f`` and ``model/conv_model_pkg.sv``) are byte for byte those of
+release 2.0.
+
+What changed
+------------
+
+* Each ``mac_copy`` copy of the partition clocks its holding registers
+  through gates (commit 1c7d741): ``result_q`` through ``u_result_gate``,
+  the configuration, clear, reload, settle and injection flags through
+  ``u_control_gate``, and the copy log through ``u_log.u_gate``. That is
+  59 voted and 15 log flops a copy. Each enable is true in every cycle in
+  which release 2.0's next state differs from the present value, so an
+  upset is still scrubbed at the next edge (design specification, Gating
+  rule). The partition's synthesis gives 17,640 cells in its whole run
+  (17,386 in release 2.0's), and the partition fills 53.26% of the
+  unchanged outline (52.93% in release 2.0).
+* The tree builder sizes the clock leaves to their load at both levels,
+  with a slew aim of 150 ps at the slow corner. A leaf of two drives under
+  a long trunk wire is sized up one step, which keeps the antenna ratio
+  and the trunk on its layers (commit fc0ff30).
+* The top's RTL is release 2.0's, file for file. Gates on the top's
+  sequencer state, result FIFO control, broadcast registers, counters and
+  logs were built and taken out again, because every such top ended its
+  global route 3,421 to 5,256 tracks over the adjusted capacity against
+  release 2.0's 3,201, and from about 4,350 the detailed route did not
+  close (commit f4ce8d9, design specification, Power).
+* With the smaller leaves the top's latest result stream sinks ended 26 ps
+  past their window, so the core tree's root delay target at the top goes
+  from 4.43 to 4.39 ns.
+* The top's synthesis gives 23,494 cells in its whole run, against 23,459 in
+  release 2.0's. The RTL is the same, and the 35 cells come from the
+  partition's new timing views.
+
+New checks and targets:
+
+* ``make equivalence_release`` proves a level's synthesized netlist equal to
+  release 2.0's RTL, which it takes whole from release 2.0's commit.
+  ``make equivalence_release_bad`` gives it two partition copies with an
+  enable term left out, which must prove not equivalent.
+* ``make gated_scrub`` upsets one bit of every holding voted copy, at the
+  partition alone and in the top, and requires it gone after the next
+  rising edge (``tests/cases/``). ``gated_scrub_bad`` and
+  ``gated_scrub_mutants`` give it inputs that must fail, the latter the
+  four mutants that outlived the locked testbench.
+* ``make power_table`` (``scripts/power_table.py``) splits a whole run's
+  power by class, register group, holding flops, repair buffers and clock
+  leaves, and ``power_table_bad`` gives it an unparsed row and a missing
+  activity file.
+* ``make congestion_nets`` (``flow/congestion_nets.tcl``) names the nets at
+  the top's worst global-route gcells with their sources, loads and layers.
+* ``scripts/check_review_ids.py`` runs in ``make docs`` and fails on a
+  design review row id used twice. ``make review_ids_bad`` is its bad
+  input.
+* The set and floorplan checks follow every register's clock back to its
+  gates. Each gate must clock one copy or set, sit in its registers' region
+  and take ``scan_en`` at its test input, and no enable may take logic of
+  another copy or set. Their bad inputs are ``check_sets_gate_bad``,
+  ``check_sets_gate_top_bad``, ``check_floorplan_gate_bad`` and
+  ``check_floorplan_gate_top_bad``.
+* CI runs the review id check, the gated scrub tests and both proofs
+  against release 2.0, with their bad inputs.
+* ``make handoff`` names release 2.1.
+
+The review of release 2.1 (design review, Review of release 2.1) found the
+faults H1, H2 and P1 to P5, and each row names the check above that covers
+it.
+
+What the chip sees
+------------------
+
+Nothing changes at the ports or in the registers. Every pin stays where
+release 2.0 put it, at both levels (``make pin_tables_check``), and the
+outlines, port budgets and clock limits stand. Every view of both levels is
+new, since both are laid out anew. What the chip must take again is in the
+integration notes (Taking release 2.1).
+
+Power
+-----
+
+The figure is the sign-off's workload power at the typical corner. The
+top's figure counts each partition with its own run's 11.958 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 2.0, mW
+     - budget 2.1, mW
+     - release 2.1, mW
+   * - partition
+     - 13.838
+     - 12.0
+     - 11.958
+   * - four partitions
+     - 55.354
+     - 48.0
+     - 47.831
+   * - top's own cells
+     - 25.009
+     - 23.0
+     - 22.467
+   * - block
+     - 80.363
+     - 71.0 (goal 72.3)
+     - 70.298
+
+The release 2.1 figures come from ``record_conv_partition`` and
+``record_conv_engine``, the top's own cells being the block less the four
+partitions in ``scripts/power_table.py``. The block draws 12.5% less than
+release 2.0. In the partition the flip-flops came down from 5.706 to
+4.793 mW and the clock leaves from 1.700 to 1.121 mW. At the top the
+leaves came down from 4.614 to 3.423 mW, above the 2.60 mW of the budget
+by class, and lower figures for the result stream lifts, the root and
+trunk and the repair buffers kept the top's own cells under 23.0 mW. The run record of release 2.1 gives every
+class.
+
+Clock tree and scan
+-------------------
+
+The flat core tree at the slow corner reaches every core register and SRAM
+clock pin in 4.562 to 5.100 ns (mean 4.758 ns, skew 0.537 ns), and the
+result stream's 653 sinks in 4.966 to 5.100 ns. The latest sink stands at
+the limit of 5.1 ns. At the fast corner the result stream's sinks are at
+2.137 to 2.215 ns, a ratio of 0.434 to the slow corner at the latest sink.
+The mean arrival goes from 4.758 to 2.031 ns, a ratio of 0.427 (release
+2.0: 0.433), which puts the neighbours' fast latency at 2.177 ns. The
+result stream is timed there and at release 1.0's 2.213 ns, with a worst
+``res_data`` hold of +0.077 and +0.041 ns. The partition's own tree
+reaches its sinks in at most 1.273 ns with 0.190 ns of skew. These figures come from ``make
+measure_clock`` and ``make result_stream_timing`` on the release's
+layouts.
+
+The scan chains keep their lengths: eight chains of 167 flops in each
+partition and 1,021, 1,022, 1,021 and 1,022 flops at the top, a shift of
+1,022 cycles. Every gated flop shifts, because each gate takes
+``scan_en`` at its test input (``make check_sets_routed``, ``make
+scan_shift``).
+
+Runs of release 2.1
+-------------------
+
+The layouts are built from the inputs of f4ce8d9, which the later commits
+of the release do not change. The whole runs were made with ``--record``
+in the work tree on those layouts, the top's after the partition's, and
+9ac7b22 adds their figures to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``conv_partition``
+     - ``conv_engine``
+   * - whole runs with ``--record`` in the work tree
+     - SIGNOFF PASS (29 passed), setup +0.692 ns, hold +0.065 ns, IR drop
+       0.154%, 11.958 mW
+     - SIGNOFF PASS (30 passed), setup +0.265 ns, hold +0.123 ns, IR drop
+       0.102%, 70.298 mW, the power goal passed
+   * - own checks in the work tree
+     - floorplan, sets, clock, trunks, reserved tracks, TopMetal2,
+       padding and cells pass
+     - the same pass, and flat timing, result stream timing, scan shift,
+       the reset X checks and the gated scrub. Path groups pass on the two
+       whole runs.
+   * - proof against release 2.0's RTL (``make equivalence_release``)
+     - equivalent, on the netlist that the whole run read
+     - equivalent, on the netlist that the whole run read, with clock
+       crossings taken as best effort
+   * - ``make signoff`` on a fresh clone, ``--release``, ``make handoff``
+     - not run
+     - not run
+
+The run record of release 2.1 gives the runs with excerpts of their
+reports. Release 2.1 is therefore not yet signed off from a clean
+checkout, and release 2.0 stays the release that was. The top's global
+route leaves no gcell edge short of tracks but ends 3,460 tracks over the
+adjusted capacity on 2,463 edges, against release 2.0's 3,201, so the aim
+of no worse than release 2.0 is not met. It stays open (design review,
+H1).
 
 Release 2.0
 ===========
@@ -198,6 +387,11 @@ then writes the views.
      - commit
      - command
      - what it gives
+   * - 2.0
+     - 15b7fae
+     - ``git checkout 15b7fae && make signoff && make handoff``
+     - the signed-off release 2.0 (layouts of 3e76a70) and its hand-off,
+       as on the fresh clone of release 2.0
    * - 1.3
      - 38ffaaa
      - ``git checkout 38ffaaa && make signoff && make handoff``
@@ -218,6 +412,11 @@ then writes the views.
      - 7dcc2b8
      - ``git checkout 7dcc2b8 && make signoff && make handoff``
      - the signed-off block
+
+The proof against release 2.0 (``make equivalence_release``) needs no
+checkout. It takes the RTL of da2c9b6, the head of release 2.0, whole with
+``git archive`` into the build folder and synthesizes it there with the
+file list of that commit.
 
 Release 1.3
 ===========
