@@ -264,8 +264,13 @@ cells, 3.423 mW) are 0.82 mW over their share and the top sink lifts (169
 cells, 64 before) 0.35 mW over, while the result stream lifts (212 cells,
 153 before) fell from 1.219 to 0.128 mW and the root and trunk from 1.526
 to 1.120 mW. The clock trims and the other logic are 0.05 and 0.01 mW over
-their shares. We have not traced why the result stream lifts draw so much
-less.
+their shares. The result stream lifts draw less because 193 of the 212
+stand behind the clock gates that synthesis gives the result FIFO's entry
+registers (``entry_q``), as the flow now places a result lift below the
+gate of the registers that it delays, and they stop with those gates. The
+other 19 stand on the free tree (a trace of each lift's input up the tree on
+the top's ``11_eco.odb``; in release 2.0 the lifts stood ahead of the
+gates).
 
 Register groups and holding flops
 ---------------------------------
@@ -852,8 +857,8 @@ What failed or went unchecked
   report's resolution.
 * The top's clock leaves draw 3.423 mW against their budget share of 2.60
   mW, and its sink lifts 0.586 against 0.24. The level stays under its
-  budget through the result stream lifts, whose fall to 0.128 mW was not
-  traced.
+  budget through the result stream lifts, which now stand behind the
+  result FIFO entries' clock gates (193 of 212) and stop with them.
 * The power figures rest on a workload run without cell delays, so glitch
   power is left out, as in release 2.0.
 * Two unloaded buffers on ``scan_en`` in each partition instance were

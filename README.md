@@ -114,8 +114,9 @@ Only SIGNOFF PASS of the sign-off command counts as signed off. The
   (2.19 mW) are clocked in every cycle. Every top with gates of its own ended its global
   route 3,421 to 5,256 tracks over (design specification, Power).
 * The top's clock leaves draw 3.42 mW against 2.60 mW in the budget by class. The top's
-  total stays under its 23.0 mW budget because the result stream lifts, the root and
-  trunk and the repair buffers came in lower (`scripts/power_table.py` on
+  total stays under its 23.0 mW budget because the result stream lifts (193 of 212 now
+  behind the result FIFO entries' clock gates), the root and trunk and the repair buffers came
+  in lower (`scripts/power_table.py` on
   `record_conv_engine`).
 * The latest core sink is at 5.100 ns against the 5.1 ns limit, with no margin left at
   the slow corner. The result stream's earliest pin meets its window by 16 ps.
