@@ -281,8 +281,8 @@ software for release 2.0 runs unchanged. For the chip, the change is this:
      - the same lengths
    * - hand-off
      - manifest of release 2.0, both levels SIGNOFF PASS
-     - ``make handoff`` names release 2.1 and both levels' SIGNOFF PASS in
-       the work tree's whole runs. It has not been run for release 2.1.
+     - ``make handoff`` on a fresh clone of 9ac7b22: 41 files, the
+       manifest of release 2.1 with both levels at SIGNOFF PASS
 
 The power figures are the sign-off's, on the final netlists over extracted
 parasitics with the activity of the gate-level workload run, from the
@@ -312,9 +312,9 @@ What the chip must do:
   change. The gated flops shift like the others, since every clock gate
   takes ``scan_en`` at its test input.
 
-Release 2.1's whole runs passed in the work tree, but ``make signoff``
-from a clean checkout and the ``--release`` runs have not been made for
-it. Release 2.0 remains the release signed off from a clean checkout.
+Release 2.1 is signed off: ``make signoff`` on a fresh clone of 9ac7b22
+gave SIGNOFF PASS at both levels, and ``--release`` did too (release notes,
+Runs of release 2.1).
 
 Taking release 2.0
 ------------------

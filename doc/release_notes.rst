@@ -5,7 +5,7 @@ Release notes
 Release 2.1 is the block at the head of the repository: release 2.0's
 function, ports, register map and outlines at less workload power, with
 clock gates in the partition and clock leaves sized to their load at both
-levels. Release 2.0 is the last release signed off from a clean checkout.
+levels. It is signed off from a clean checkout (Runs of release 2.1).
 Releases 1.1 to 1.3 carried the top's disagreement logs as an ECO on
 release 1.0's routed top. Every earlier release is built from its own
 commit (Building earlier releases). Only SIGNOFF PASS of the sign-off
@@ -188,13 +188,24 @@ in the work tree on those layouts, the top's after the partition's, and
      - equivalent, on the netlist that the whole run read
      - equivalent, on the netlist that the whole run read, with clock
        crossings taken as best effort
-   * - ``make signoff`` on a fresh clone, ``--release``, ``make handoff``
-     - not run
-     - not run
+   * - ``make signoff`` on a fresh clone of 9ac7b22, empty build folder
+     - SIGNOFF PASS (30 passed), the record compared
+     - SIGNOFF PASS (31 passed), the record compared; every own check and
+       58 bad inputs pass (48 minutes for both levels from RTL)
+   * - ``--release`` on the same clone
+     - SIGNOFF PASS (30 passed), ``release_conv_partition``
+     - SIGNOFF PASS (31 passed), ``release_conv_engine``; the kit's extra
+       DRC rules are not run above 10,000 cells
+   * - ``make handoff`` on the same clone
+     - views of release 2.1
+     - 41 files; the manifest check holds release 2.1 and both levels'
+       SIGNOFF PASS to the record
 
-The run record of release 2.1 gives the runs with excerpts of their
-reports. Release 2.1 is therefore not yet signed off from a clean
-checkout, and release 2.0 stays the release that was. The top's global
+The fresh clone's final DEF and GDS files of both levels equal the work
+tree's byte for byte (top DEF MD5 e9f0e0b6, GDS a98d4923; partition DEF
+a7502fcb, GDS 10592aa6). CI (``.ci/run`` on a fresh clone of e6a1e18 with
+an empty home) passed 17 steps. The run record of release 2.1 gives the
+runs with excerpts of their reports. The top's global
 route leaves no gcell edge short of tracks but ends 3,460 tracks over the
 adjusted capacity on 2,463 edges, against release 2.0's 3,201, so the aim
 of no worse than release 2.0 is not met. It stays open (design review,

@@ -844,6 +844,60 @@ Against release 2.0
      - 29 and 20, 29 and 18
      - 28 and 19, 29 and 17
 
+Fresh clone
+===========
+
+``make signoff`` ran on a fresh clone of 9ac7b22 with an empty build
+folder, from 15:09 to 15:57 (48 minutes for both levels from RTL, with
+their own checks, whole runs, the checks and every bad input)::
+
+   SIGNOFF PASS conv_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS conv_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   pass every own check and every bad input
+
+Both runs compared their figures with ``runs/signoff.csv`` (the record
+check passed). The checks gave flat timing, result stream timing and path
+groups of both levels passing, the reset X checks on RTL, synthesis and
+layout, scan shift through 8 and 36 chains, and the gated scrub at both
+levels. 58 bad inputs were rejected, each by its own check. The clone's
+final files equal the work tree's byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - MD5, clone and work tree
+   * - ``conv_partition/final.def``
+     - a7502fcb963046e296701b4d43c3d1e5
+   * - ``conv_partition/final.gds``
+     - 10592aa6a72895f71622470b636434a7
+   * - ``conv_engine/final.def``
+     - e9f0e0b6c4eba99fde6945b2ec15a562
+   * - ``conv_engine/final.gds``
+     - a98d492378deac37b5adaf5ce8f513ea
+
+Release runs and hand-off
+=========================
+
+``signoff run --release`` on the same clone, one level after the other::
+
+   SIGNOFF PASS conv_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS conv_engine: 31 passed; not applicable: frozen, rebuilt, faults
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The partition took 4.4 minutes and the top 8.2. ``make handoff`` on the
+clone then wrote 41 files in 2.8 minutes, and its manifest check passed::
+
+   pass manifest build/handoff/MANIFEST.rst: release 2.1, conv_engine SIGNOFF PASS, conv_partition SIGNOFF PASS as the record holds
+
+CI
+==
+
+``.ci/run`` on a fresh clone of e6a1e18 with an empty home: 17 passed,
+0 failed, among them the review id check, the gated scrub with its bad
+inputs and mutants, and both levels' proofs against release 2.0's RTL
+with their bad inputs.
+
 What failed or went unchecked
 =============================
 
@@ -869,11 +923,5 @@ What failed or went unchecked
   random cycles.
 * The partition's survivors rest on the gated scrub bench, run on one
   seed. Survivors 15, 91 and 102 rest on the arguments of release 2.0.
-* Flat timing, the result stream check, the path groups, the release
-  equivalence, the unit cells, the mutant bench and the pictures were run
-  in a second work tree at 43066d6 on the layouts' files. The other
-  checks of ``make checks`` and ``make checks_bad`` (reset X checks, scan
-  shift, the bad inputs) were not run for this record.
-* No hand-off views or release runs were made for this record, and no
-  fresh clone built the layouts again. Only the partition's layout was
-  built a second time.
+* The top's ``--release`` run leaves out the kit's extra DRC rules above
+  10,000 cells. The whole runs ran them without a marker.

@@ -14,11 +14,14 @@ drew 80.36 mW. Each copy in a partition clocks its holding registers through gat
 levels size their clock leaves to their load. The top's RTL is release 2.0's, because
 every top with gates of its own routed worse (design specification, Power).
 
-Both whole sign-off runs of release 2.1 give SIGNOFF PASS, the top with the power goal
-met. They were made in the work tree. `make signoff` from a clean checkout and the
-`--release` runs have not been made for release 2.1, so release 2.0 remains the release
-signed off from a clean checkout. The top's global route ends further over capacity than
-release 2.0's (open items).
+Release 2.1 is signed off. `make signoff` on a fresh clone of 9ac7b22 with an empty build
+folder gave SIGNOFF PASS for `conv_partition` (30 passed) and `conv_engine` (31 passed, the
+power goal met), compared with the record, with every own check and 58 bad inputs passing
+and both levels' final DEF and GDS byte for byte those of the recorded runs. `--release`
+on that clone gave SIGNOFF PASS at both levels, and `make handoff` there wrote release
+2.1's views with a manifest of both levels at SIGNOFF PASS. One target of the release is
+not met: the top's global route ends further over capacity than release 2.0's (open
+items).
 
 ![Top level, routed, release 2.1](runs/conv_engine_release21_routed.png)
 
@@ -88,7 +91,7 @@ Only SIGNOFF PASS of the sign-off command counts as signed off. The
 
 | release | commit | signed off | `conv_partition` | `conv_engine` | ECO layout of releases 1.1 to 1.3 | run record |
 |---|---|---|---|---|---|---|
-| 2.1 | layout inputs of f4ce8d9; `make handoff` names release 2.1 from 719f11e | not from a clean checkout: whole runs PASS in the work tree, `make signoff` on a fresh clone and `--release` not run | work tree record PASS (29 passed), `record_conv_partition` | work tree record PASS (30 passed, power goal met), `record_conv_engine` | removed | run record of release 2.1 |
+| 2.1 | 9ac7b22 (`make signoff`, hand-off), layout inputs of f4ce8d9 | yes | SIGNOFF PASS (30 passed), `make signoff` on a fresh clone of 9ac7b22; work tree record PASS (29 passed), `record_conv_partition`; `--release` PASS (30 passed), `release_conv_partition` | SIGNOFF PASS (31 passed, power goal met), same run; work tree record PASS (30 passed), `record_conv_engine`; `--release` PASS (31 passed, the kit's extra DRC rules not run above 10,000 cells), `release_conv_engine` | removed | run record of release 2.1; `make handoff` on the clone, manifest of release 2.1 |
 | 2.0 | 15b7fae (`make signoff`, hand-off), layout inputs of 3e76a70 | yes | SIGNOFF PASS (30 passed), `make signoff` on a fresh clone of 15b7fae; work tree record PASS (29 passed), `record_conv_partition`; `--release` PASS, `release_conv_partition` | SIGNOFF PASS (31 passed), same run; work tree record PASS (30 passed), `record_conv_engine`; `--release` PASS, `release_conv_engine` | removed | run record of release 2.0; `make handoff` on the clone, manifest of release 2.0 |
 | 1.3 | 38ffaaa (`make signoff`), f6efc70 (hand-off) | no | SIGNOFF PASS (30 passed), `make signoff` on a fresh clone of 38ffaaa; `--release` PASS | SIGNOFF PASS (31 passed, release 1.0's layout), same run; `--release` PASS | SIGNOFF OPEN (31 passed, the two ECO goals open), same run; `--release` FAIL on the goals | run record of release 1.3's ECO |
 | 1.2 | none named, ECO layout of 03d644d | no | SIGNOFF PASS (30 passed), cc8f4c6 work tree | no run in release 1.2 (release 1.0 layout) | SIGNOFF FAIL (27 passed, DRC, LVS and levels failed, goals open), 03d644d | run record of release 1.2's ECO |
@@ -133,8 +136,8 @@ Only SIGNOFF PASS of the sign-off command counts as signed off. The
   best effort, since the checker gives no answer for free registers on three clocks
   (`tools/README.rst`). The crossings rest on sign-off's crossing check. The partition's
   proof needs no such allowance.
-* `make signoff` from a clean checkout, its bad inputs, the `--release` runs, `make ci`
-  and `make handoff` have not been run for release 2.1.
+* The top's `--release` run leaves out the kit's extra DRC rules, as the sign-off command
+  does above 10,000 cells; the whole runs ran them and found no marker.
 * The cycle of `STATUS` bit 11 and `irq` is not checked at the ports, and the register
   port's acceptance cycle is checked only after ten or more idle `hclk` cycles.
 * The tile loader's per-set copies and the load words are left out of the logs
