@@ -189,6 +189,18 @@ Partition:
      - 12.00
      - 11.958
 
+The partition's repair and port buffers were read by net on release
+2.0's run (run record "2026-12-27: release 2.0 workload power"). Of their
+2.586 mW, 1.72 mW lies on nets from a copy's registers to the voters of
+the other two copies, which stand in their own bands at least 20 um away,
+so each such net takes a fanout or rebuffer cell; 0.32 mW is the 384
+``wgt_data`` port buffers, one for each pin as the sign-off's electrical
+check asks; the rest is spread thinly (the largest single net, the
+``cmd_sel[4]`` port buffered twice, 0.020 mW). None of these groups was
+changed in release 2.1: the first is the voting across separated copies,
+and the second a rule of the sign-off. The class went to 2.479 mW with
+the new netlist and tree alone.
+
 Every class of the partition is within its budget but the SRAM macros,
 which draw release 2.0's 0.681 mW against a budget rounded to 0.68 mW.
 The clock network
@@ -923,5 +935,10 @@ What failed or went unchecked
   random cycles.
 * The partition's survivors rest on the gated scrub bench, run on one
   seed. Survivors 15, 91 and 102 rest on the arguments of release 2.0.
+* The partition's repair and port buffers were traced by net but not
+  changed: the large groups are the copies' nets to each other's voters
+  and the one buffer a port that sign-off asks for. The smaller causes
+  found (a port buffered twice, inverter pairs on paths with slack) were
+  left as they are.
 * The top's ``--release`` run leaves out the kit's extra DRC rules above
   10,000 cells. The whole runs ran them without a marker.

@@ -136,6 +136,9 @@ Only SIGNOFF PASS of the sign-off command counts as signed off. The
   best effort, since the checker gives no answer for free registers on three clocks
   (`tools/README.rst`). The crossings rest on sign-off's crossing check. The partition's
   proof needs no such allowance.
+* The partition's repair and port buffers (2.48 mW) were traced by net but not changed:
+  most of them drive a copy's registers to the other copies' voters, across the 20 um
+  between the copy bands, or buffer a port as sign-off asks (run record of release 2.1).
 * The top's `--release` run leaves out the kit's extra DRC rules, as the sign-off command
   does above 10,000 cells; the whole runs ran them and found no marker.
 * The cycle of `STATUS` bit 11 and `irq` is not checked at the ports, and the register
