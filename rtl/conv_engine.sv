@@ -296,6 +296,7 @@ module conv_engine
   logic [1:0]         buffer_full;
   logic [1:0][4:0]    buffer_line;
   logic [1:0][10:0]   buffer_length;
+  logic               capture_active;
 
   layer_seq #(
     .STATE_W(SEQ_STATE_W)
@@ -313,6 +314,7 @@ module conv_engine
     .peer_b        (seq_state[2]),
     .buffer_full   (buffer_full),
     .buffer_line   (buffer_line),
+    .capture_active(capture_active),
     .capture_arm   (capture_arm[0]),
     .buffer_release(buffer_release[0]),
     .loader_valid  (loader_valid[0]),
@@ -355,6 +357,7 @@ module conv_engine
     .peer_b        (seq_state[2]),
     .buffer_full   (buffer_full),
     .buffer_line   (buffer_line),
+    .capture_active(capture_active),
     .capture_arm   (capture_arm[1]),
     .buffer_release(buffer_release[1]),
     .loader_valid  (loader_valid[1]),
@@ -397,6 +400,7 @@ module conv_engine
     .peer_b        (seq_state[1]),
     .buffer_full   (buffer_full),
     .buffer_line   (buffer_line),
+    .capture_active(capture_active),
     .capture_arm   (capture_arm[2]),
     .buffer_release(buffer_release[2]),
     .loader_valid  (loader_valid[2]),
@@ -467,9 +471,6 @@ module conv_engine
   logic        lb_read_buffer;
   logic [8:0]  lb_read_address;
   logic [31:0] lb_read_word;
-  // verilator lint_off UNUSEDSIGNAL
-  logic        capture_active;
-  // verilator lint_on UNUSEDSIGNAL
 
   line_writer u_line_writer (
     .clk           (core_clk),

@@ -24,6 +24,7 @@ module layer_seq
   // LINE WRITER
   input  logic [1:0]         buffer_full,
   input  logic [1:0][4:0]    buffer_line,
+  input  logic               capture_active,    // low: every stored line of the window is handed over
   output logic               capture_arm,
   output logic [1:0]         buffer_release,
 
@@ -360,6 +361,8 @@ module layer_seq
       end
 
       // LOAD
+      // With no line waiting and the capture ended, the window's last line was not stored, and the
+      // strip runs on the lines that were
       PH_WAIT_LINE: begin
         if (|buffer_full) begin
           next.phase = PH_LINE_BASE;
@@ -367,6 +370,9 @@ module layer_seq
           next.line = chosen_line;
           next.load_address = 9'd0;
           next.counter = 4'd0;
+        end else if (!capture_active) begin
+          next.phase = PH_SETUP;
+          next.layer = 3'd0;
         end
       end
 
@@ -578,14 +584,42 @@ module layer_seq
   assign inject_mask = inject_valid ? (STATE_W'(1) << inject_bit) : '0;
   assign high_mask = (inject_high_valid && (inject_bit[6:4] == 3'd0)) ? (16'd1 << inject_bit[3:0]) : 16'd0;
 
+  // The weight read request and address reach the weight macros' pins through votes alone. They
+  // are cleared at a clock edge by the synchronized reset, so that no pin of a macro whose contents
+  // survive the core reset moves when the reset arrives; the rest of the state clears at once.
+  state_t state_next;
+  // verilator lint_off UNUSEDSIGNAL
+  state_t held_q;                               // its fetch fields are not read
+  // verilator lint_on UNUSEDSIGNAL
+  logic       fetch_request_q;
+  logic [8:0] fetch_address_q;
+
+  assign state_next = next ^ inject_mask ^ {high_mask[14:0], 128'd0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= '0;
+      held_q <= '0;
       busy <= 1'b0;
     end else begin
-      state_q <= next ^ inject_mask ^ {high_mask[14:0], 128'd0};
+      held_q <= state_next;
       busy <= (next.phase != PH_IDLE) ^ high_mask[15];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_request_q <= 1'b0;
+      fetch_address_q <= 9'd0;
+    end else begin
+      fetch_request_q <= state_next.fetch_request;
+      fetch_address_q <= state_next.fetch_address;
+    end
+  end
+
+  always_comb begin
+    state_q = held_q;
+    state_q.fetch_request = fetch_request_q;
+    state_q.fetch_address = fetch_address_q;
   end
 
   // COMMAND

@@ -93,7 +93,8 @@ module line_writer (
   // A first pixel inside a line means that the end marker was lost, so the open line is dropped.
   assign line_whole = (is_end & ~pixel_q[7]) | (is_frame & pixel_q[0]);
   assign line_closes = in_line_q & (is_end | is_frame | is_first | camera_reset);
-  assign store_line = line_closes & line_whole & keep_q;
+  // A line that closes at an arm belongs to a capture that the arm ends, so it is not stored
+  assign store_line = line_closes & line_whole & keep_q & ~arm;
   assign drop_line = line_closes & ~store_line;
 
   // CAPTURE WINDOW
@@ -114,7 +115,8 @@ module line_writer (
         armed_q <= 1'b1;
         capturing_q <= 1'b0;
       end else if (camera_reset) begin
-        armed_q <= armed_q | capturing_q;
+        // A capture whose last line is stored in this cycle has ended and is not armed again
+        armed_q <= armed_q | (capturing_q & ~(store_line & last_line_q));
         capturing_q <= 1'b0;
       end else if (is_frame) begin
         armed_q <= 1'b0;
@@ -145,11 +147,15 @@ module line_writer (
     end else begin
       if (is_first && !camera_reset) begin
         in_line_q <= 1'b1;
-        keep_q <= in_window & ~buffer_full[next_buffer_q];
-        last_line_q <= in_window & (relative_line == {6'd0, window_lines} - 12'd1);
+        keep_q <= in_window & ~buffer_full[next_buffer_q] & ~arm;
+        last_line_q <= in_window & (relative_line == {6'd0, window_lines} - 12'd1) & ~arm;
         relative_q <= relative_line[4:0];
       end else if (line_closes) begin
         in_line_q <= 1'b0;
+        keep_q <= 1'b0;
+        last_line_q <= 1'b0;
+      end else if (arm) begin
+        // A line in progress at an arm started before it, so the new capture does not keep it
         keep_q <= 1'b0;
         last_line_q <= 1'b0;
       end
@@ -229,8 +235,10 @@ module line_writer (
         buffer_length[next_buffer_q] <= pixel_count_q;
       end
 
+      // A line handed over in an arm's cycle belongs to the capture that the arm ends, and the
+      // arm's release frees its buffer
       for (int buffer = 0; buffer < 2; buffer++) begin
-        if (finish_q && (finish_buffer_q == 1'(buffer))) begin
+        if (finish_q && (finish_buffer_q == 1'(buffer)) && !arm) begin
           buffer_full[buffer] <= 1'b1;
         end else if (buffer_release[buffer]) begin
           buffer_full[buffer] <= 1'b0;

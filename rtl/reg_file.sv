@@ -324,18 +324,11 @@ module reg_file
     if (!rst_n) begin
       waddr_q <= '0;
       wdata_q <= '0;
-      weight_write <= 1'b0;
-      weight_address <= '0;
-      weight_data <= '0;
     end else begin
-      weight_write <= 1'b0;
       if (accepted_write && (access_address == ADDR_WADDR)) begin
         waddr_q <= access_wdata[8:0];
       end else if (accepted_write && (access_address == ADDR_WDATA3)) begin
         waddr_q <= waddr_q + 9'd1;
-        weight_write <= 1'b1;
-        weight_address <= waddr_q;
-        weight_data <= {access_wdata, wdata_q[2], wdata_q[1], wdata_q[0]};
       end
 
       for (int index = 0; index < 3; index++) begin
@@ -343,6 +336,25 @@ module reg_file
           wdata_q[index] <= access_wdata;
         end
       end
+    end
+  end
+
+  // The write registers drive the weight macros' pins with no register between. The core reset
+  // clears the write strobe at a clock edge, from the synchronized reset, so that a write in flight
+  // is performed whole and no pin of a macro whose contents survive the reset moves when the reset
+  // arrives. Address and data are read only with the strobe and have no reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_write <= 1'b0;
+    end else begin
+      weight_write <= accepted_write && (access_address == ADDR_WDATA3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted_write && (access_address == ADDR_WDATA3)) begin
+      weight_address <= waddr_q;
+      weight_data <= {access_wdata, wdata_q[2], wdata_q[1], wdata_q[0]};
     end
   end
 

@@ -76,20 +76,24 @@ module weight_store
   assign data_low = code_low[63:0];
   assign data_high = write_data[127:64];
 
-  // A second arm before the write replaces the first, also when it names the line buffers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A second arm before the write replaces the first, also when it names the line buffers.
+  // The arm reaches the macros' data pins, so the core reset clears it at a clock edge, from the
+  // synchronized reset; the bit numbers are read only while it is set and have no reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed_q <= 1'b0;
-      bit_a_q <= 7'd0;
-      bit_b_q <= 7'd0;
-      double_inject_q <= 1'b0;
     end else if (inject_arm) begin
       armed_q <= inject_select;
+    end else if (write) begin
+      armed_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inject_arm) begin
       bit_a_q <= inject_bit_a;
       bit_b_q <= inject_bit_b;
       double_inject_q <= inject_double;
-    end else if (write) begin
-      armed_q <= 1'b0;
     end
   end
 
@@ -211,7 +215,8 @@ module weight_store
   end
 
   // CHECKS
-  no_read_during_write: assert property (@(posedge clk) !(write && read));
+  // The strobes are cleared at the first clock edge of a reset, so the check starts after reset
+  no_read_during_write: assert property (@(posedge clk) disable iff (!rst_n) !(write && read));
 
   // EVENTS
   assign corrected = (single_set[0] & single_set[1]) | (single_set[0] & single_set[2])
