@@ -66,9 +66,10 @@ check_rejects = grep -E '^(ERROR|$(1))' $(2) | head -20; \
 .PHONY: equivalence_release_bad equivalence_release_bad_result equivalence_release_bad_control
 .PHONY: gated_scrub gated_scrub_partition gated_scrub_engine gated_scrub_verilator gated_scrub_bad gated_scrub_mutants
 .PHONY: gated_scrub_mutant_reload_compare gated_scrub_mutant_settled_inverted gated_scrub_mutant_settled_no_reset gated_scrub_mutant_fresh_stuck
+.PHONY: weight_macro_resets weight_macro_resets_synth weight_macro_resets_layout weight_macro_resets_bad weight_macro_resets_release_bad weight_macro_resets_rewired_bad
 
-checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout gated_scrub scan_shift flat_timing result_stream_timing path_groups
-checks_bad: reset_xcheck_bad gated_scrub_bad gated_scrub_mutants scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
+checks: reset_xcheck reset_xcheck_synth reset_xcheck_layout weight_macro_resets gated_scrub scan_shift flat_timing result_stream_timing path_groups
+checks_bad: reset_xcheck_bad weight_macro_resets_bad gated_scrub_bad gated_scrub_mutants scan_shift_bad scan_shift_top_bad flat_timing_bad result_stream_timing_bad path_groups_bad reserved_gds_bad \
     check_floorplan_bad check_logs_bad check_sets_bad check_sets_top_bad check_sets_voters_bad check_sets_enable_bad \
     check_sets_gate_bad check_sets_gate_top_bad check_floorplan_gate_bad check_floorplan_gate_top_bad \
     measure_clock_bad measure_clock_top_bad measure_trunks_bad measure_reserved_bad measure_top_metal_bad measure_padding_bad measure_cells_bad handoff_bad \
@@ -103,6 +104,74 @@ reset_xcheck_bad:
 	! cmp -s rtl/ahb_port.sv $(XCHECK_BAD_DIR)/ahb_port.sv
 	$(call simulate,reset_xcheck_tb,$(patsubst rtl/ahb_port.sv,$(XCHECK_BAD_DIR)/ahb_port.sv,$(ENGINE_RTL)) tests/reset_xcheck_tb.sv,$(SRAM_MODELS) $(KIT_CELL_MODELS),,$(CHECK_SEED),$(XCHECK_BAD_DIR)/rtl.log); \
 	    $(call check_rejects,RESET XCHECK,$(XCHECK_BAD_DIR)/rtl.log,register port state without reset)
+
+# WEIGHT MACRO RESETS
+# The weight macros keep their contents through the core reset, so a reset that arrives near a
+# clock edge must not move their pins. Every input pin of the three macros, but the clock and the
+# tied pins, is traced back through logic to registers and input ports. A register with a clear or
+# preset that is not tied inactive, or an input port other than a clock, fails the check. The
+# asynchronous pins are those that the library's flops and latches name.
+WEIGHT_RESETS_DIR := $(CHECKS_DIR)/weight_macro_resets
+WEIGHT_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+WEIGHT_RESETS_LIBERTY := $(KIT_LIBS) $(PARTITION_BUILD)/abstract/conv_partition_slow.lib
+ENGINE_CLOCKS := $(if $(wildcard $(ENGINE_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(ENGINE_DESIGN)))
+
+# $(call weight_resets,netlist,log)
+# The report goes to the screen and the log. The result line is left to check_result or check_rejects.
+weight_resets = python3 scripts/weight_macro_resets.py $(1) --liberty $(WEIGHT_RESETS_LIBERTY) --macros $(WEIGHT_MACROS) \
+    --under u_weight_store --count 3 --clock-ports $(ENGINE_CLOCKS) 2>&1 | tee $(2) | sed '/^WEIGHT MACRO RESETS /d'
+
+weight_macro_resets: weight_macro_resets_synth weight_macro_resets_layout
+
+weight_macro_resets_synth: $(ENGINE_BUILD)/synth.v $(WEIGHT_RESETS_LIBERTY) scripts/weight_macro_resets.py
+	mkdir -p $(WEIGHT_RESETS_DIR)
+	$(call weight_resets,$<,$(WEIGHT_RESETS_DIR)/synth.log); \
+	    $(call check_result,WEIGHT MACRO RESETS,$(WEIGHT_RESETS_DIR)/synth.log)
+
+weight_macro_resets_layout: $(ENGINE_NETLIST) $(WEIGHT_RESETS_LIBERTY) scripts/weight_macro_resets.py
+	mkdir -p $(WEIGHT_RESETS_DIR)
+	$(call weight_resets,$<,$(WEIGHT_RESETS_DIR)/layout.log); \
+	    $(call check_result,WEIGHT MACRO RESETS,$(WEIGHT_RESETS_DIR)/layout.log)
+
+# Release 2.1's top RTL, taken from its commit and synthesized in a folder of its own with the
+# partition's views, as the top is. It cleared the host write registers, the store's injection arm
+# and the sequencers' fetch registers with the asynchronous core reset, and the check must name
+# each of them.
+# Head of release 2.1
+WEIGHT_RESETS_RELEASE_COMMIT := d360f68
+WEIGHT_RESETS_BAD_DIR := $(CHECKS_DIR)/weight_macro_resets_bad
+WEIGHT_RESETS_RELEASE := $(WEIGHT_RESETS_BAD_DIR)/release
+WEIGHT_RESETS_EXPECTED := u_reg_file.weight_write u_reg_file.weight_address u_reg_file.weight_data u_weight_store.armed_q \
+    u_seq0/state_q u_seq1/state_q u_seq2/state_q
+
+weight_macro_resets_bad: weight_macro_resets_release_bad weight_macro_resets_rewired_bad
+
+weight_macro_resets_release_bad: $(SYNTH_VIEWS_conv_engine) $(WEIGHT_RESETS_LIBERTY) scripts/weight_macro_resets.py
+	rm -rf $(WEIGHT_RESETS_RELEASE)/source
+	mkdir -p $(WEIGHT_RESETS_RELEASE)/source
+	git archive $(WEIGHT_RESETS_RELEASE_COMMIT) rtl designs | tar -x -C $(WEIGHT_RESETS_RELEASE)/source
+	files=$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/designs/conv_engine.json"))["files"]))' \
+	    $(WEIGHT_RESETS_RELEASE)/source) \
+	    && $(MAKE) --no-print-directory LEVEL=conv_engine FLOW_BUILD=$(WEIGHT_RESETS_RELEASE)/flow RTL_FILES="$$files" \
+	    $(WEIGHT_RESETS_RELEASE)/flow/synth.v
+	$(call weight_resets,$(WEIGHT_RESETS_RELEASE)/flow/synth.v,$(WEIGHT_RESETS_RELEASE)/check.log); \
+	    $(call check_rejects,WEIGHT MACRO RESETS,$(WEIGHT_RESETS_RELEASE)/check.log,release 2.1 top with its weight registers on the asynchronous core reset)
+	for group in $(WEIGHT_RESETS_EXPECTED); do \
+	    grep -q "^WEIGHT MACRO RESETS FAIL .* $$group (" $(WEIGHT_RESETS_RELEASE)/check.log \
+	        || { echo "FAIL release 2.1 rejected without naming $$group"; exit 1; }; \
+	done
+
+# A copy of the top's synthesized netlist in which the host write strobe takes the asynchronous
+# core reset of the register beside it.
+WEIGHT_RESETS_REWIRED := $(WEIGHT_RESETS_BAD_DIR)/rewired
+
+weight_macro_resets_rewired_bad: $(ENGINE_BUILD)/synth.v $(WEIGHT_RESETS_LIBERTY) scripts/weight_macro_resets.py
+	mkdir -p $(WEIGHT_RESETS_REWIRED)
+	python3 tests/reset_weight_register.py $< $(WEIGHT_RESETS_REWIRED)/synth.v u_reg_file.weight_write u_reg_file.waddr_q
+	$(call weight_resets,$(WEIGHT_RESETS_REWIRED)/synth.v,$(WEIGHT_RESETS_REWIRED)/check.log); \
+	    $(call check_rejects,WEIGHT MACRO RESETS,$(WEIGHT_RESETS_REWIRED)/check.log,host write strobe on the asynchronous core reset)
+	grep -q '^WEIGHT MACRO RESETS FAIL .* on 1 register: u_reg_file.weight_write (1)$$' $(WEIGHT_RESETS_REWIRED)/check.log \
+	    || { echo "FAIL the rewired netlist rejected for another cause than the write strobe"; exit 1; }
 
 # GATED SCRUB
 # Each voted copy that holds its value, and each set's broadcast register, takes a one-bit upset
