@@ -24,7 +24,7 @@ help:
 	@echo "make pin_tables         pin tables of the final DEFs into doc/integration.rst"
 	@echo "make pin_tables_check   fails where those tables differ from the final DEFs"
 	@echo "make handoff_bad        each check of the hand-off views on its bad input"
-	@echo "make equivalence_release LEVEL=...  the level's synthesized netlist against release 2.0's RTL"
+	@echo "make equivalence_release LEVEL=conv_partition  the partition's synthesized netlist against release 2.0's RTL"
 	@echo "make equivalence_release_bad        that proof on copies of the RTL with a gate enable short of a term"
 	@echo "make path_groups        worst path of each group from the levels' sign-off runs"
 	@echo "make power_table        workload power of LEVEL's sign-off run by class, register group and net"

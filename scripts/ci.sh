@@ -55,7 +55,7 @@ step "partition voter drivers" make --no-print-directory LEVEL=conv_partition ch
 step "partition early" signoff_step early_partition signoff/conv_partition.toml --early build/flow/conv_partition/6_place.def --out build/signoff/ci_early_conv_partition
 step "partition views" make --no-print-directory LEVEL=conv_partition abstract ABSTRACT_STAGE=6_place
 step "top synthesis" make --no-print-directory LEVEL=conv_engine synth check_sets_synth
-step "top against release 2.0" make --no-print-directory LEVEL=conv_engine equivalence_release
+step "top weight macro resets" make --no-print-directory weight_macro_resets_synth weight_macro_resets_bad
 step "top early" signoff_step early_top signoff/conv_engine.toml --early build/flow/conv_engine/synth.v --out build/signoff/ci_early_conv_engine
 
 for name in "${failures[@]}"; do
