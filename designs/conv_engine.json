@@ -91,6 +91,8 @@
       "+test=secded",
       "+test=resets +verilator+rand+reset+2",
       "+test=camera +verilator+rand+reset+2",
+      "+test=last_line",
+      "+test=reset_after_capture +verilator+rand+reset+2",
       "+test=errors"
     ]
   },

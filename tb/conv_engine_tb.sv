@@ -223,6 +223,7 @@ module conv_engine_tb;
   longint last_word_cycle = 0;
   bit held = 1'b0;
   bit [36:0] held_word = 37'h0;
+  int unchecked_line = -1;                      // a strip line whose words are not defined
 
   function automatic string word_place(int index);
     int groups;
@@ -237,6 +238,11 @@ module conv_engine_tb;
                      model.halo + (rest % per_line) / groups, rest % groups);
   endfunction
 
+  function automatic int word_line(int index);
+    int per_line = model.tile_width * (model.cout[model.layer_count - 1] / 4);
+    return (index % (model.strip_height() * per_line)) / per_line;
+  endfunction
+
   task automatic take_word();
     bit [31:0] expected;
     if (!expect_stream)
@@ -246,7 +252,7 @@ module conv_engine_tb;
     expected = expected_words.pop_front();
     if (word_index == 0)
       first_word_cycle = core_cycles;
-    if (check_values && res_data !== expected)
+    if (check_values && res_data !== expected && word_line(word_index) != unchecked_line)
       fail($sformatf("result word %0d is %h, model %h (%s)", word_index, res_data, expected, word_place(word_index)));
     if (res_last !== (expected_words.size() == 0))
       fail($sformatf("res_last is %b on word %0d of %0d", res_last, word_index, strip_words));
@@ -258,6 +264,7 @@ module conv_engine_tb;
   endtask
 
   task automatic watch_result_port();
+    bit undefined;
     if (core_rst_n !== 1'b1) begin
       held = 1'b0;
       if (core_reset_cycles > 1 && res_valid !== 1'b0)
@@ -271,9 +278,12 @@ module conv_engine_tb;
     held = 1'b0;
     if (res_valid === 1'b1) begin
       drain_started = 1'b1;
-      if ($isunknown({res_last, res_parity, res_data}))
+
+      // a word of an undefined line may read a tile word never written, unknown in simulation
+      undefined = unchecked_line >= 0 && word_line(word_index) == unchecked_line;
+      if ($isunknown(res_last) || $isunknown({res_parity, res_data}) && !undefined)
         fail("result word has unknown bits");
-      if (res_parity !== byte_parity(res_data))
+      if (!$isunknown({res_parity, res_data}) && res_parity !== byte_parity(res_data))
         fail($sformatf("res_parity %b does not match word %h", res_parity, res_data));
       if (res_ready === 1'b1)
         take_word();
@@ -1208,16 +1218,21 @@ module conv_engine_tb;
       if (problem != "" && !allow_illegal)
         fail({"the bench built an illegal program: ", problem});
       m.run();
-      expected_words = m.words;
-      strip_words = m.words.size();
+      open_stream(m.words);
+    endtask
+
+    function void open_stream(bit [31:0] words[$]);
+      expected_words = words;
+      strip_words = words.size();
       word_index = 0;
       last_seen = 1'b0;
       check_values = 1'b1;
+      unchecked_line = -1;
       drain_started = 1'b0;
       drain_cycle = 0;
       stall_starts = 0;
       expect_stream = 1'b1;
-    endtask
+    endfunction
 
     task start_strip(input bit clear);
       if (clear)
@@ -3462,6 +3477,185 @@ module conv_engine_tb;
       $display("camera resets: DROPPED short by lines near the reset in %0d of them", dropped_shortfall);
     endtask
 
+    // UNSTORED LAST LINE
+    // Line 5 ends one blank cycle before line 6, a single pixel, and line 7 begins while line 5 is
+    // still being loaded (4*26 + 12 core cycles), so the window's last line meets both buffers busy and
+    // is dropped. Row 7 of every partition reads the missing line and is not checked.
+    task last_line_program();
+      set_geometry(model, 2, 26, 0, 8, 0);
+      model.layer_count = 1;
+      set_layer(model, 0, 1'b0, 4, 4, 4, 1'b0);
+      place_layers(model, 1, 64);
+      layer_weights(model, 0, 1'b0);
+      write_weights(model);
+      write_program(model);
+    endtask
+
+    task last_line_overrun(input bit vsync_end, input string what);
+      int span = model.tile_span();
+      bit [10:0] expected;
+      build_frame(model, vsync_end ? 0 : 2, 0);
+      for (int y = 0; y < 5; y++)
+        set_line(y, $urandom_range(140, 110), span);
+      set_line(5, $urandom_range(112, 108), span);
+      frame_gap[5] = 1;
+      set_line(6, 1, span);
+      frame_gap[6] = 1;
+      set_line(7, $urandom_range(112, 108), span);
+      if (vsync_end)
+        frame_gap[7] = -1;
+      expect_results(model, 1'b0);
+      unchecked_line = 7;
+      start_strip(1'b1);
+      send_frame();
+      lines_dropped++;
+
+      // the frame that line 7's vsync starts is dropped whole while the strip runs
+      if (vsync_end)
+        idle_lines(3);
+      expected = clean_status(model);
+      expected[ST_OVERRUN] = 1'b1;
+      finish_strip(model, 11'h7FF, expected, what);
+      check_dropped(what);
+    endtask
+
+    // A clean strip first leaves every tile word written, so that the undefined row reads known bits in
+    // the four-state simulator and no unknown reaches the flags
+    task test_last_line();
+      last_line_program();
+      run_strip(model, 1'b0, "strip before a dropped last line");
+      last_line_overrun(1'b0, "window's last line meets both buffers busy");
+      run_strip(model, 1'b0, "strip after a dropped last line");
+      last_line_overrun(1'b1, "window's last line meets both buffers busy and ends with vsync");
+      run_strip(model, 1'b0, "strip after a dropped last line ended by vsync");
+    endtask
+
+    // CAMERA RESET AFTER THE CAPTURE
+    // cam_rst_n falls 60 to 100 ns after the last pixel of the window's last line, and the next frame
+    // follows at once. A stored line ends the capture, so that frame is dropped and counted, and a START
+    // written in its last line takes the frame after it. A line that the reset cleared from the pixel
+    // FIFO moves the capture to the next frame instead. The first strip's words, early or late against
+    // the lead of a clean strip, tell which of the two happened.
+    localparam int SHORT_LINE = 60;
+    bit [7:0] kept_pixels[3][4][SHORT_LINE];
+    bit [31:0] kept_words[3][$];
+    int after_capture_outcomes[2];                // stored, taken from the next frame
+
+    function void short_frames(int blank);
+      int last = model.strip_height() - 1;
+      frame_line_count = model.strip_height();
+      frame_vsync = 1;
+      frame_lead = 1;
+      for (int k = 0; k < 3; k++) begin
+        for (int y = 0; y <= last; y++) begin
+          frame_length[y] = SHORT_LINE;
+          frame_gap[y] = (y == last) ? 1 : blank;
+          fill_line(y, SHORT_LINE);
+          for (int x = 0; x < SHORT_LINE; x++)
+            kept_pixels[k][y][x] = frame_pixels[y][x];
+        end
+        take_captured_lines(model);
+        model.run();
+        kept_words[k] = model.words;
+      end
+    endfunction
+
+    function void restore_frame(int k);
+      for (int y = 0; y < model.strip_height(); y++)
+        for (int x = 0; x < SHORT_LINE; x++)
+          frame_pixels[y][x] = kept_pixels[k][y][x];
+    endfunction
+
+    task reset_after_capture(input real delay_ns, input int blank);
+      int last = model.strip_height() - 1;
+      longint end_cycle;
+      bit stored;
+      bit [31:0] value;
+      string what;
+
+      what = $sformatf("camera reset %0.1f ns after the last pixel of line %0d", delay_ns, last);
+      short_frames(blank);
+      restore_frame(0);
+      capture_last_line = last;
+      open_stream(kept_words[0]);
+      start_strip(1'b1);
+      fork
+        send_frame();
+        begin
+          wait_camera(last, frame_length[last] - 1);
+          @(posedge cam_pclk);
+          #(delay_ns * 1ns);
+          pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+        end
+      join
+      end_cycle = capture_end_cycle;
+      camera_idle(6);
+
+      restore_frame(1);
+      capture_last_line = -1;
+      fork
+        send_frame();
+        begin
+          while (!drain_started && core_cycles < end_cycle + camera_lead + 100)
+            @(negedge core_clk);
+          stored = drain_started;
+          if (!stored)
+            expected_words = kept_words[1];
+        end
+        begin
+          wait_strip_end(model);
+          check_status(11'h7FF, clean_status(model), {what, ", first strip"});
+          if (camera_line >= 0 && (camera_line < last || camera_line == last && camera_pixel < 10))
+            wait_camera(last, 10);
+          start_strip(1'b0);
+          open_stream(kept_words[2]);
+          if (camera_line >= 0)
+            $display("%s: second START done at pixel %0d of line %0d", what, camera_pixel, camera_line);
+        end
+      join
+
+      // The next frame was captured, not dropped. The unstored line may be counted or not, as a line
+      // cleared from the pixel FIFO.
+      if (!stored) begin
+        lines_dropped -= model.strip_height();
+        dropped_known = 1'b0;
+      end
+      after_capture_outcomes[stored ? 0 : 1]++;
+
+      restore_frame(2);
+      capture_last_line = last;
+      send_frame();
+      finish_strip(model, 11'h7FF, clean_status(model), what);
+      if (!stored) begin
+        reg_read(REG_DROPPED, value);
+        if (value != dropped_now() && value != dropped_now() + 1)
+          fail($sformatf("%s: DROPPED reads %0d, expected %0d or %0d", what, value, dropped_now(), dropped_now() + 1));
+      end
+    endtask
+
+    task after_capture_sweep(input int lines, input int blank);
+      set_geometry(model, 0, 6, 0, lines, 0);
+      write_program(model);
+      run_strip(model, 1'b0, $sformatf("clean strip of %0d lines", lines));
+      camera_lead = first_word_cycle - capture_end_cycle;
+      foreach (after_capture_outcomes[k])
+        after_capture_outcomes[k] = 0;
+      for (int step = 0; step <= 16; step++)
+        reset_after_capture(60.0 + 2.5 * step, blank);
+      $display("camera resets after a capture of %0d lines: %0d stored the last line, %0d took the next frame", lines,
+               after_capture_outcomes[0], after_capture_outcomes[1]);
+    endtask
+
+    task test_reset_after_capture();
+      model.layer_count = 1;
+      set_layer(model, 0, 1'b0, 4, 4, 4, 1'b0);
+      place_layers(model, 1, 96);
+      layer_weights(model, 0, 1'b0);
+      write_weights(model);
+      after_capture_sweep(2, 25);
+      after_capture_sweep(4, 10);
+    endtask
+
     // Camera resets with the pixel FIFO pointers at each of their 16 positions. A frame of one line of L
     // pixels moves the pointers by L + 2 entries (frame marker, pixels, line end). The port leaves reset
     // within four pixel cycles, and the frame after the second reset has a single blank cycle after its
@@ -4030,6 +4224,14 @@ module conv_engine_tb;
       "camera": begin
         watchdog_us = 4000.0;
         run.test_camera();
+      end
+      "last_line": begin
+        watchdog_us = 2000.0;
+        run.test_last_line();
+      end
+      "reset_after_capture": begin
+        watchdog_us = 3000.0;
+        run.test_reset_after_capture();
       end
       "errors": begin
         watchdog_us = 3000.0;
