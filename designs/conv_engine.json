@@ -91,8 +91,6 @@
       "+test=secded",
       "+test=resets +verilator+rand+reset+2",
       "+test=camera +verilator+rand+reset+2",
-      "+test=last_line",
-      "+test=reset_after_capture +verilator+rand+reset+2",
       "+test=errors"
     ]
   },

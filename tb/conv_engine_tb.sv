@@ -4192,6 +4192,7 @@ module conv_engine_tb;
       "window": begin
         watchdog_us = 2000.0;
         run.test_window();
+        run.test_last_line();
       end
       "wrap": begin
         watchdog_us = 2000.0;
@@ -4224,6 +4225,7 @@ module conv_engine_tb;
       "camera": begin
         watchdog_us = 4000.0;
         run.test_camera();
+        run.test_reset_after_capture();
       end
       "last_line": begin
         watchdog_us = 2000.0;
