@@ -3531,7 +3531,7 @@ module conv_engine_tb;
     endtask
 
     // CAMERA RESET AFTER THE CAPTURE
-    // cam_rst_n falls 60 to 100 ns after the last pixel of the window's last line, and the next frame
+    // cam_rst_n falls 60 to 140 ns after the last pixel of the window's last line, and the next frame
     // follows at once. A stored line ends the capture, so that frame is dropped and counted, and a START
     // written in its last line takes the frame after it. A line that the reset cleared from the pixel
     // FIFO moves the capture to the next frame instead. The first strip's words, early or late against
@@ -3640,7 +3640,7 @@ module conv_engine_tb;
       camera_lead = first_word_cycle - capture_end_cycle;
       foreach (after_capture_outcomes[k])
         after_capture_outcomes[k] = 0;
-      for (int step = 0; step <= 16; step++)
+      for (int step = 0; step <= 32; step++)
         reset_after_capture(60.0 + 2.5 * step, blank);
       $display("camera resets after a capture of %0d lines: %0d stored the last line, %0d took the next frame", lines,
                after_capture_outcomes[0], after_capture_outcomes[1]);
