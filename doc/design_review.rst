@@ -845,3 +845,71 @@ or make target that covers it, and the run records give its figures.
        second copy leaves the input compare out of the config and clear
        registers' enable. ``make gated_scrub``, ``gated_scrub_bad`` and
        ``gated_scrub_mutants``.
+
+Review of release 2.2
+=====================
+
+Release 2.2 mends three faults of release 2.1's top RTL, each with a
+failing case at the ports or at a macro pin (D1 to D3). The rows below
+name the test or check that fails on release 2.1 and passes on release
+2.2. D4 is a case that the mends leave as the interface has it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - ``CAPTURE`` S 8, ``TILE`` Wt 26, a 1x1 layer. Line 7, the window's
+       last, starts while line 5 is loaded and line 6 holds the other
+       buffer, so it is dropped as an overrun. The sequencers leave the
+       line wait only for a full buffer, and none fills again, so
+       ``STATUS`` stays 0x401, no word comes and ``BUSY`` never falls.
+     - high
+     - The sequencers go from the line wait to the layers when no buffer
+       is full and the line writer's ``capture_active`` is low. The strip
+       then drains its 832 words on the lines stored.
+     - Bench ``test=window`` (``test_last_line``), with the last line
+       ended by blanking and by the next frame's start.
+   * - D2
+     - ``CAPTURE`` S 2, ``cam_rst_n`` falls a few pixel cycles after the
+       last pixel of the window's last line. In the cycle that stores
+       the line, the camera reset branch arms the capture again, which
+       then keeps frame B's lines. A later ``START`` loads B's kept line
+       as its own, and the second strip does not run on frame C.
+     - high
+     - A camera reset in the cycle that stores the window's last line
+       does not arm the capture. An arm clears the keep and last-line
+       marks of a line in progress and hands over no line in its own
+       cycle.
+     - Bench ``test=camera`` (``test_reset_after_capture``), a sweep of
+       the reset from 60 to 140 ns after the last pixel with S 2 and S 4.
+   * - D3
+     - ``core_rst_n`` falls within the weight macros' setup and hold
+       window just after a ``WDATA3`` write. The register file's write
+       strobe, address and data, the store's injection arm and the
+       sequencers' read request and address clear at the reset's own
+       arrival, so the macro can write part of a word or at a mixed
+       address. No RTL simulation shows it.
+     - high
+     - Every register that reaches a weight macro's enable, address or
+       data clears at a core clock edge from the synchronized reset, or
+       has no reset where it is read only with its strobe.
+     - ``make weight_macro_resets`` on the top's synthesized and routed
+       netlists, and ``make weight_macro_resets_bad``, which runs it on
+       release 2.1's synthesized top and on a copy with the write strobe
+       on the asynchronous reset.
+   * - D4
+     - A first strip after power-on whose window's last line ends
+       unstored runs its layers on tile rows that no line wrote. The
+       copies' SRAMs power up apart, so the strip's words of those rows
+       are not defined and ``UNCORR`` and copy flags may be set.
+     - low
+     - None. The interface leaves those rows undefined and says that
+       ``UNCORR`` and ``RELOADED`` may be set.
+     - Not run. The bench runs a whole strip first, so the rows hold
+       known words.

@@ -238,7 +238,10 @@ if {[llength $repairs]} {
         foreach repair [failing] { if {$repair ni $repairs} { lappend repairs $repair } }
     }
     if {"limits" in $repairs} { repair_design }
-    if {"setup" in $repairs} { repair_timing -setup -setup_margin $eco_setup_margin }
+    # On the routed layout a setup repair changes a few cells at a time and moves none. A full
+    # repair rebuffered 435 nets for one read path 2 ps inside the margin, legalization then moved
+    # cells up to 660 um, and the top's detailed route no longer closed.
+    if {"setup" in $repairs} { repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves -skip_placing_again }
     if {"hold" in $repairs} { repair_timing -hold -hold_margin $eco_hold_margin }
     puts "regions: [assign_new_cells] new cells joined a region"
     detailed_placement
