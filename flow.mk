@@ -214,7 +214,7 @@ measure_clock: $(MEASURE_DEF)
 	    LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD) CORNER=$$corner DEF=$(MEASURE_DEF) NETLIST=$(FLOW_BUILD)/final.v SPEF=$(FLOW_BUILD)/final.spef \
 	    PARTITION_NETLIST=build/flow/conv_partition/final.v PARTITION_SPEF=build/flow/conv_partition/final.spef \
 	    $(LAYOUT) flow/measure_clock.tcl > $(FLOW_BUILD)/measure_clock_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(clock|earliest|latest|mean|result|trunk|pass|FAIL)' $(FLOW_BUILD)/measure_clock_$$corner.log; \
+	    grep -E '^(clock|earliest|latest|mean|result|trunk|fab_clk|pass|FAIL)' $(FLOW_BUILD)/measure_clock_$$corner.log; \
 	done; exit $$status
 
 measure_trunks: $(MEASURE_DEF)

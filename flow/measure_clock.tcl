@@ -136,6 +136,27 @@ if {[info exists result_clock_window]} {
     foreach pin $result_sinks { dict set result_names [get_full_name $pin] 1 }
 }
 
+# FABRIC CLOCK
+# The register port's budgets count from the mean arrival of the hclk tree's own sinks, and the
+# integration notes give it at each corner.
+if {[info exists partition_master]} {
+    set fabric_sinks [all_registers -clock fab_clk -rise_clock fab_clk -edge_triggered -clock_pins]
+    if {![llength $fabric_sinks]} {
+        puts "FAIL no fab_clk sink found"
+        exit 1
+    }
+    set total 0.0
+    foreach pin $fabric_sinks {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} {
+            puts "FAIL [get_full_name $pin] has no clock arrival"
+            exit 1
+        }
+        set total [expr {$total + [$path arrival] * 1e9}]
+    }
+    puts [format "fab_clk mean arrival %.3f ns after the hclk pin (%d sinks)" [expr {$total / [llength $fabric_sinks]}] [llength $fabric_sinks]]
+}
+
 # TRUNK AND TOP SINKS
 # At the top, the trunk ends at each partition's clock entry, the first cell pin behind its clock
 # port. The top's own sinks are held to the mean arrival of the sinks inside the partitions.
