@@ -102,27 +102,45 @@ after ``cam_vsync`` is line 0, and its first pixel is column 0. Pixels past
 column 1535 are dropped. Blanking between lines and frames may be as short
 as one cycle.
 
-A line that ends with the rising edge of ``cam_vsync`` is whole. A frame
-that starts before the window's last line restarts the capture, and the
-capture ends when the window's last line ends, whether it was stored or
-dropped. Lines cut by a camera reset count in ``DROPPED``, except a line
-whose pixels were still crossing the pixel FIFO when the reset reached the
-core side (a line with a pixel less than eight ``cam_pclk`` cycles before
-``cam_rst_n`` fell): the reset clears those pixels with the FIFO, so the line
-is neither stored nor counted. Lines that arrive while the camera port waits
-for its first frame start after a reset are not seen and not counted. The camera port leaves reset on the second rising
-edge of ``cam_pclk`` after ``cam_rst_n`` rises, so a frame must start at
-least four ``cam_pclk`` cycles after that, or it is not seen.
-
 A line is captured when a capture is armed, its line number lies in
 ``first_line`` to ``first_line + S - 1`` of the first frame that starts after
-``CTRL.START``, and it arrives whole. Every other line that ends is dropped
-and counted in ``DROPPED``. The camera port never stalls the camera.
+``CTRL.START``, and it arrives whole. A frame starts after ``START`` when
+its first ``cam_vsync`` cycle is sampled after the ``START`` write's
+acceptance cycle. A frame whose first ``cam_vsync`` cycle came less than
+five ``cam_pclk`` cycles before that acceptance cycle may count either way.
+Every other line that ends is dropped and counted in ``DROPPED``. The camera
+port never stalls the camera.
+
+A line that ends with the rising edge of ``cam_vsync`` is whole. A frame
+that starts before the window's last line restarts the capture, and the
+lines that the capture had stored are not counted in ``DROPPED``. The
+capture ends when the window's last line ends, whether it was stored or
+dropped, and the strip runs on the lines stored. A strip waits for its
+window without limit. ``CLEAR`` does not end the wait. Only ``core_rst_n``
+does, and it also clears the configuration.
 
 Each captured line must be loaded into the tiles before the line after next
-begins. Loading takes ``4*W + 12`` core cycles, so a line of ``N``
-pixels plus blanking must last longer than that many core cycles; for any
-``W`` up to 256 and lines of at least ``W`` pixels this holds at 50 MHz.
+begins. Loading takes ``4*W + 12`` core cycles, so a line plus its blanking
+must last longer than that. At 50 MHz this is ``(4*W + 12)/2.4``
+``cam_pclk`` cycles, about ``1.67*W + 5``.
+
+A window line that starts while both line buffers are full sets
+``STATUS.OVERRUN``, and it is dropped and counted in ``DROPPED``. The strip
+still runs and drains its full count of words. The output rows that read
+the missing line, and through 3x3 layers their neighbours, are not
+defined, and ``UNCORR`` and ``RELOADED`` may be set by the tile words that
+the line never wrote.
+
+A line cut by a camera reset counts in ``DROPPED`` where its first pixel
+came eight or more ``cam_pclk`` cycles before ``cam_rst_n`` fell, and may or
+may not count where it came later. A line whose last pixel came less than
+eight ``cam_pclk`` cycles before ``cam_rst_n`` fell may be stored or
+dropped, and when dropped it counts as a cut line does. A line whose last
+pixel came earlier ends as it would without the reset. Lines that arrive
+while the camera port waits for its first frame start after a reset are not
+seen and not counted. The camera port leaves reset on the second rising
+edge of ``cam_pclk`` after ``cam_rst_n`` rises, so a frame must start at
+least four ``cam_pclk`` cycles after that, or it may not be seen.
 
 Register port
 -------------
@@ -305,7 +323,8 @@ they reset to 0.
      - sticky: the result stream saw a byte parity error
    * - 10
      - ``OVERRUN``
-     - sticky: a captured line arrived while both line buffers were busy
+     - sticky: a window line started while both line buffers were full
+       (Camera port)
    * - 11
      - ``TOP_LOG``
      - the OR of the three flags of ``TOP_LOG``, with no register of its
@@ -668,18 +687,13 @@ Where requests meet
      - ``test=camera``
    * - camera reset during a capture
      - the line in progress is dropped; the capture restarts at the next
-       frame start with line ``first_line``. A line whose last pixel came
-       less than eight ``cam_pclk`` cycles before ``cam_rst_n`` fell may be
-       stored or dropped.
-     - ``test=camera``, ``test=resets``. ``DROPPED`` does not count a line
-       whose pixels the reset cleared from the FIFO (Camera port). The
-       bench's ``+dropped=exact`` holds the earlier rule that counted every
-       cut line and fails on this; it is not in the sign-off runs.
+       frame start with line ``first_line``. Lines that end near the reset,
+       and the count in ``DROPPED``, follow the Camera port's rule.
+     - ``test=camera``, ``test=resets``
    * - camera reset after the window's last line has ended, while it is
        loaded into the tiles
-     - the strip runs on that frame if the line was stored (always where it
-       ended eight or more ``cam_pclk`` cycles before the reset), and
-       otherwise on the next frame
+     - the strip runs on that frame if the line was stored (Camera port),
+       and otherwise on the next frame
      - ``test=camera``
    * - ``hresetn`` or ``cam_rst_n`` during a drain under ``res_ready``
        stalls
