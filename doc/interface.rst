@@ -164,11 +164,19 @@ setup and hold window of a ``core_clk`` edge can be taken one edge later.
 An access answers with the two-cycle ``ERROR`` response (``hresp`` 1, first
 with ``hreadyout`` 0 and then 1) and changes nothing when:
 
-* the core domain is in reset, or has not yet left it;
+* a core reset comes before the access's acceptance cycle, or the core
+  domain has not yet left reset;
 * ``hsize`` is not 2, or the address is not mapped or not word-aligned;
 * it writes a read-only register;
-* it writes a configuration, layer or weight register, or ``CTRL.START``,
-  while ``STATUS.BUSY`` is 1.
+* it writes ``CAPTURE``, ``TILE``, ``PROGRAM``, ``LAYER0`` to ``LAYER7``,
+  ``WADDR``, ``WDATA0`` to ``WDATA3``, or ``CTRL`` with ``START`` set (a
+  ``CLEAR`` in the same write is refused with it), while ``STATUS.BUSY``
+  is 1.
+
+``IRQ_EN``, ``CTRL`` with ``START`` clear and the injection registers are
+written at any time. An access cut by a core reset after its acceptance
+cycle also answers ``ERROR``, but it may have been performed (Where
+requests meet).
 
 A read of a write-only register returns 0. ``IDLE`` and ``BUSY`` transfers
 get a zero-wait ``OKAY``. ``hresetn`` is released in step with ``hclk``, as
@@ -193,8 +201,9 @@ Registers
 =========
 
 Offsets are from the block's base. Fields not listed read as 0 and are
-ignored on write. Configuration registers are held three times and voted;
-they reset to 0.
+ignored on write. The configuration registers (``IRQ_EN``, ``CAPTURE``,
+``TILE``, ``PROGRAM`` and ``LAYER0`` to ``LAYER7``) are held three times and
+voted, and reset to 0.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +251,10 @@ they reset to 0.
      - ``SEC_COUNT``
      - RO
      - [15:0] corrected line buffer reads, [31:16] corrected weight reads
-       (each 72-bit code counts once per read), saturating
+       (each 72-bit code counts once per read), saturating. The tile loader
+       reads a line buffer word once for each of its pixels that the tiles
+       take, so one corrected word counts up to three times a line, and
+       more where halos overlap.
    * - 0x028
      - ``TOP_LOG``
      - RO
@@ -260,8 +272,9 @@ they reset to 0.
    * - 0x084 to 0x090
      - ``WDATA0`` to ``WDATA3``
      - WO
-     - bytes ``4k`` to ``4k+3`` of the weight word; writing ``WDATA3``
-       writes the word at ``WADDR`` and increments ``WADDR``
+     - bytes ``4k`` to ``4k+3`` of the weight word, byte ``4k+b`` in bits
+       ``8b+7:8b`` of ``WDATAk``; writing ``WDATA3`` writes the word at
+       ``WADDR`` and increments ``WADDR``
    * - 0x0A0
      - ``INJ_COPY``
      - WO
@@ -648,7 +661,7 @@ Where requests meet
    * - case
      - outcome
      - bench run
-   * - configuration, layer or weight write while ``BUSY``
+   * - a write that the Register port refuses while ``BUSY``
      - ``ERROR`` response, nothing changes
      - ``test=errors``
    * - ``START`` while ``BUSY``
@@ -660,13 +673,20 @@ Where requests meet
    * - injection write while ``BUSY``
      - accepted
      - ``test=errors``, ``test=inject``, ``test=inject_top``
+   * - ``IRQ_EN`` write while ``BUSY``
+     - accepted
+     - not aimed at by any run
    * - register access while the core domain is in reset
      - ``ERROR`` response
      - ``test=errors``, ``test=resets``
    * - core reset during a register access
      - ``ERROR`` response, unless the access completed before the reset. A
-       write is never performed in part, and a read that answers ``OKAY``
-       returns the register's value.
+       write that answers ``ERROR`` may have been performed, never in part
+       (a ``WDATA3`` write then leaves the new word in the weight store). A
+       read that answers ``OKAY`` returns the register's value. The reset
+       clears every register, ``WADDR`` and ``WDATA0`` to ``WDATA2``
+       included, and no SRAM, so a retry from ``WADDR`` writes the same
+       word again.
      - ``test=resets``
    * - ``hresetn`` during a register access
      - the access is cut, and has been performed whole or not at all; the
