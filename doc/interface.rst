@@ -422,13 +422,21 @@ weight register and the activation read register load only when they are
 rewritten, so an upset aimed at them is applied at their next load, where
 the compare that follows sees it. With
 bit 5 set, bit ``bit`` (0 to 31) of the copy's next SRAM write word is
-inverted, so the copy's SRAM keeps a wrong word until it is rewritten.
+inverted, so the copy's SRAM keeps a wrong word until it is rewritten. The
+load writes the window's lines in order and each line in column order, so
+a copy's first SRAM write of a strip is tile word 0 (pixel 0 of window
+line 0). A write with go = 0 changes nothing and leaves a pending request
+in place.
 
 ``INJ_STORE`` with arm = 1 inverts bit ``a`` (and bit ``b`` when bit 16 is
 set) of the next word written to the chosen store, once. For the line
 buffer, bits 0 to 23 are data and 24 to 29 check bits; for the weight store,
 bits 0 to 63 are the data of the low code, 64 to 71 its check bits. A bit
-number out of range does nothing.
+number out of range does nothing. A write with arm = 0 changes nothing and
+leaves a pending arm in place. The line buffers are written only with the
+window lines of an armed capture that find a line buffer free, so a line
+buffer arm waits for the next such line and lands on its word 0, whether or
+not the line is then stored.
 
 ``INJ_TOP`` with go = 1 upsets set ``s`` in the cycle after the write's
 acceptance cycle. The upset acts on the value that a register takes at the
@@ -441,6 +449,16 @@ one cycle, and target 3 inverts bit ``bit`` (0 to 127) of the set's
 sequencer state for one cycle (the implementation lists its layout in
 ``rtl/layer_seq.sv``). A weight broadcast upset is applied at the
 register's next load, as for the copies' weight register.
+
+Target 2 also resets copy ``s`` of every partition, which clears that
+copy's log. The set's configuration copy is 0 in the cycle after the
+release, so the copy's configuration register still holds 0 in the first
+two cycles in which it compares again. While the sequencers issue no
+command, copy ``s`` then logs a disagreement at boundary 1 (count 2) where
+the running layer's shift or ReLU is not zero. While they issue commands,
+its command and weight registers can disagree as well, so the count can be
+higher and the first boundary 0. The flagged copy is reloaded at the next
+tile boundary.
 
 Bit 12 is the target's high bit, so the target is ``{[12], [4:3]}``.
 Target 4 inverts bit ``bit`` of copy ``s`` of the result FIFO's control for
