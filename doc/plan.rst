@@ -489,7 +489,8 @@ SEC-DED
 
 * Line buffers: a (30,24) code, 24 data bits (three pixels) and six check
   bits (a Hamming code with an overall parity bit) in bits 29:0 of a 32-bit
-  word; bits 31:30 are written as zero and ignored.
+  word; bits 31:30 are written as zero and ignored. Word ``i`` of a line
+  holds pixels ``3i`` to ``3i+2``, pixel ``3i+k`` in bits ``8k+7:8k``.
 * Weight store: two (72,64) codes per 128-bit word. Data bits 63:0 go to the
   first 512x64 macro, bits 127:64 to the second, and the two 8-bit check
   fields to the 512x16 macro (low half in bits 7:0).
