@@ -26,7 +26,8 @@ the register port, then writes ``CTRL.START``. The engine then:
    lines, starting at line ``first_line`` of the frame;
 #. loads each captured line into the input tiles of all twelve copies while
    the camera delivers the next one;
-#. runs the program's layers, one after the other, on the four tiles;
+#. once the window's last line has ended, stored or dropped, runs the
+   program's layers, one after the other, on the four tiles;
 #. drains the output tiles, partition 0 first, on the result stream;
 #. clears ``STATUS.BUSY`` and sets ``STATUS.DONE``.
 
@@ -805,6 +806,16 @@ may start a transfer in the first cycle after it. The port's registers take
 ``hresetn`` directly, so that transfer is not lost in a synchronizer; the
 rest of the fabric domain uses the synchronized reset.
 
+The registers that drive the weight macros' pins are cleared by the core
+reset at a clock edge instead: the host write strobe, the store injection
+arm, and each sequencer copy's weight read request and address. They take
+the synchronized reset as a clear at its first core clock edge. The write
+address, write data and injection bit numbers are read only with their
+strobe and have no reset. The weight macros keep their contents through a
+core reset, so no pin of theirs moves between clock edges when the reset
+arrives, and a host write that the register file accepted before the reset
+is performed whole.
+
 Pixel FIFO and its resets
 -------------------------
 
@@ -877,14 +888,16 @@ What a reset of one domain alone does
      - all core logic: configuration, sequencers, copies' registers, logs,
        status, the result FIFO, both sides of the pixel FIFO, the camera
        port, the core side of the handshake
-     - SRAM contents (the weights stay, but the configuration must be
+     - SRAM contents, with a weight write accepted before the reset
+       performed whole (the weights stay, but the configuration must be
        written again)
    * - ``cam_rst_n``
      - the camera port and the pixel FIFO's write side at once. Two or three
        core cycles later the line writer drops the line in progress and the
        FIFO's read pointer is cleared.
      - everything else. Words written before the reset may still be taken
-       in those cycles. An armed capture restarts at the next frame start.
+       in those cycles. An armed capture restarts at the next frame start,
+       unless the window's last line ended before the reset.
    * - ``hresetn``
      - AHB port, and the request that it raises
      - everything else; an access cut by the reset may or may not have been
@@ -892,13 +905,15 @@ What a reset of one domain alone does
 
 Every reset must be held asserted for at least 100 ns, five periods of the
 slowest clock (``pix_clk``). Assertion acts at once in the reset's own
-domain, and the core reset also acts at once in the pixel domain. In every
-other domain that a reset reaches through a synchronizer, it acts at the
-second or third clock edge. 100 ns covers two cycles of every clock, the
-handshake's four phases and the 45 ns in which the pixel FIFO settles after
-a camera reset, with room to spare. While the logic behind a port is in reset, the port accepts no
-transfer: the register port answers with an error response, the camera port
-drops pixels and ``res_valid`` stays low.
+domain, except on the weight macros' pins, which the core reset clears at
+its first core clock edge, and the core reset also acts at once in the pixel
+domain. In every other domain that a reset reaches through a synchronizer,
+it acts at the second or third clock edge. 100 ns covers two cycles of every
+clock, the handshake's four phases and the 45 ns in which the pixel FIFO
+settles after a camera reset, with room to spare. While the logic behind a
+port is in reset, the port accepts no transfer: the register port answers
+with an error response, the camera port drops pixels and ``res_valid`` stays
+low.
 
 Scan
 ====
