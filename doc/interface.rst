@@ -102,27 +102,45 @@ after ``cam_vsync`` is line 0, and its first pixel is column 0. Pixels past
 column 1535 are dropped. Blanking between lines and frames may be as short
 as one cycle.
 
-A line that ends with the rising edge of ``cam_vsync`` is whole. A frame
-that starts before the window's last line restarts the capture, and the
-capture ends when the window's last line ends, whether it was stored or
-dropped. Lines cut by a camera reset count in ``DROPPED``, except a line
-whose pixels were still crossing the pixel FIFO when the reset reached the
-core side (a line with a pixel less than eight ``cam_pclk`` cycles before
-``cam_rst_n`` fell): the reset clears those pixels with the FIFO, so the line
-is neither stored nor counted. Lines that arrive while the camera port waits
-for its first frame start after a reset are not seen and not counted. The camera port leaves reset on the second rising
-edge of ``cam_pclk`` after ``cam_rst_n`` rises, so a frame must start at
-least four ``cam_pclk`` cycles after that, or it is not seen.
-
 A line is captured when a capture is armed, its line number lies in
 ``first_line`` to ``first_line + S - 1`` of the first frame that starts after
-``CTRL.START``, and it arrives whole. Every other line that ends is dropped
-and counted in ``DROPPED``. The camera port never stalls the camera.
+``CTRL.START``, and it arrives whole. A frame starts after ``START`` when
+its first ``cam_vsync`` cycle is sampled after the ``START`` write's
+acceptance cycle. A frame whose first ``cam_vsync`` cycle came less than
+five ``cam_pclk`` cycles before that acceptance cycle may count either way.
+Every other line that ends is dropped and counted in ``DROPPED``. The camera
+port never stalls the camera.
+
+A line that ends with the rising edge of ``cam_vsync`` is whole. A frame
+that starts before the window's last line restarts the capture, and the
+lines that the capture had stored are not counted in ``DROPPED``. The
+capture ends when the window's last line ends, whether it was stored or
+dropped, and the strip runs on the lines stored. A strip waits for its
+window without limit. ``CLEAR`` does not end the wait. Only ``core_rst_n``
+does, and it also clears the configuration.
 
 Each captured line must be loaded into the tiles before the line after next
-begins. Loading takes ``4*W + 12`` core cycles, so a line of ``N``
-pixels plus blanking must last longer than that many core cycles; for any
-``W`` up to 256 and lines of at least ``W`` pixels this holds at 50 MHz.
+begins. Loading takes ``4*W + 12`` core cycles, so a line plus its blanking
+must last longer than that. At 50 MHz this is ``(4*W + 12)/2.4``
+``cam_pclk`` cycles, about ``1.67*W + 5``.
+
+A window line that starts while both line buffers are full sets
+``STATUS.OVERRUN``, and it is dropped and counted in ``DROPPED``. The strip
+still runs and drains its full count of words. The output rows that read
+the missing line, and through 3x3 layers their neighbours, are not
+defined, and ``UNCORR`` and ``RELOADED`` may be set by the tile words that
+the line never wrote.
+
+A line cut by a camera reset counts in ``DROPPED`` where its first pixel
+came eight or more ``cam_pclk`` cycles before ``cam_rst_n`` fell, and may or
+may not count where it came later. A line whose last pixel came less than
+eight ``cam_pclk`` cycles before ``cam_rst_n`` fell may be stored or
+dropped, and when dropped it counts as a cut line does. A line whose last
+pixel came earlier ends as it would without the reset. Lines that arrive
+while the camera port waits for its first frame start after a reset are not
+seen and not counted. The camera port leaves reset on the second rising
+edge of ``cam_pclk`` after ``cam_rst_n`` rises, so a frame must start at
+least four ``cam_pclk`` cycles after that, or it may not be seen.
 
 Register port
 -------------
@@ -146,11 +164,19 @@ setup and hold window of a ``core_clk`` edge can be taken one edge later.
 An access answers with the two-cycle ``ERROR`` response (``hresp`` 1, first
 with ``hreadyout`` 0 and then 1) and changes nothing when:
 
-* the core domain is in reset, or has not yet left it;
+* a core reset comes before the access's acceptance cycle, or the core
+  domain has not yet left reset;
 * ``hsize`` is not 2, or the address is not mapped or not word-aligned;
 * it writes a read-only register;
-* it writes a configuration, layer or weight register, or ``CTRL.START``,
-  while ``STATUS.BUSY`` is 1.
+* it writes ``CAPTURE``, ``TILE``, ``PROGRAM``, ``LAYER0`` to ``LAYER7``,
+  ``WADDR``, ``WDATA0`` to ``WDATA3``, or ``CTRL`` with ``START`` set (a
+  ``CLEAR`` in the same write is refused with it), while ``STATUS.BUSY``
+  is 1.
+
+``IRQ_EN``, ``CTRL`` with ``START`` clear and the injection registers are
+written at any time. An access cut by a core reset after its acceptance
+cycle also answers ``ERROR``, but it may have been performed (Where
+requests meet).
 
 A read of a write-only register returns 0. ``IDLE`` and ``BUSY`` transfers
 get a zero-wait ``OKAY``. ``hresetn`` is released in step with ``hclk``, as
@@ -175,8 +201,9 @@ Registers
 =========
 
 Offsets are from the block's base. Fields not listed read as 0 and are
-ignored on write. Configuration registers are held three times and voted;
-they reset to 0.
+ignored on write. The configuration registers (``IRQ_EN``, ``CAPTURE``,
+``TILE``, ``PROGRAM`` and ``LAYER0`` to ``LAYER7``) are held three times and
+voted, and reset to 0.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +251,10 @@ they reset to 0.
      - ``SEC_COUNT``
      - RO
      - [15:0] corrected line buffer reads, [31:16] corrected weight reads
-       (each 72-bit code counts once per read), saturating
+       (each 72-bit code counts once per read), saturating. The tile loader
+       reads a line buffer word once for each of its pixels that the tiles
+       take, so one corrected word counts up to three times a line, and
+       more where halos overlap.
    * - 0x028
      - ``TOP_LOG``
      - RO
@@ -242,8 +272,9 @@ they reset to 0.
    * - 0x084 to 0x090
      - ``WDATA0`` to ``WDATA3``
      - WO
-     - bytes ``4k`` to ``4k+3`` of the weight word; writing ``WDATA3``
-       writes the word at ``WADDR`` and increments ``WADDR``
+     - bytes ``4k`` to ``4k+3`` of the weight word, byte ``4k+b`` in bits
+       ``8b+7:8b`` of ``WDATAk``; writing ``WDATA3`` writes the word at
+       ``WADDR`` and increments ``WADDR``
    * - 0x0A0
      - ``INJ_COPY``
      - WO
@@ -305,7 +336,8 @@ they reset to 0.
      - sticky: the result stream saw a byte parity error
    * - 10
      - ``OVERRUN``
-     - sticky: a captured line arrived while both line buffers were busy
+     - sticky: a window line started while both line buffers were full
+       (Camera port)
    * - 11
      - ``TOP_LOG``
      - the OR of the three flags of ``TOP_LOG``, with no register of its
@@ -390,13 +422,21 @@ weight register and the activation read register load only when they are
 rewritten, so an upset aimed at them is applied at their next load, where
 the compare that follows sees it. With
 bit 5 set, bit ``bit`` (0 to 31) of the copy's next SRAM write word is
-inverted, so the copy's SRAM keeps a wrong word until it is rewritten.
+inverted, so the copy's SRAM keeps a wrong word until it is rewritten. The
+load writes the window's lines in order and each line in column order, so
+a copy's first SRAM write of a strip is tile word 0 (pixel 0 of window
+line 0). A write with go = 0 changes nothing and leaves a pending request
+in place.
 
 ``INJ_STORE`` with arm = 1 inverts bit ``a`` (and bit ``b`` when bit 16 is
 set) of the next word written to the chosen store, once. For the line
 buffer, bits 0 to 23 are data and 24 to 29 check bits; for the weight store,
 bits 0 to 63 are the data of the low code, 64 to 71 its check bits. A bit
-number out of range does nothing.
+number out of range does nothing. A write with arm = 0 changes nothing and
+leaves a pending arm in place. The line buffers are written only with the
+window lines of an armed capture that find a line buffer free, so a line
+buffer arm waits for the next such line and lands on its word 0, whether or
+not the line is then stored.
 
 ``INJ_TOP`` with go = 1 upsets set ``s`` in the cycle after the write's
 acceptance cycle. The upset acts on the value that a register takes at the
@@ -409,6 +449,16 @@ one cycle, and target 3 inverts bit ``bit`` (0 to 127) of the set's
 sequencer state for one cycle (the implementation lists its layout in
 ``rtl/layer_seq.sv``). A weight broadcast upset is applied at the
 register's next load, as for the copies' weight register.
+
+Target 2 also resets copy ``s`` of every partition, which clears that
+copy's log. The set's configuration copy is 0 in the cycle after the
+release, so the copy's configuration register still holds 0 in the first
+two cycles in which it compares again. While the sequencers issue no
+command, copy ``s`` then logs a disagreement at boundary 1 (count 2) where
+the running layer's shift or ReLU is not zero. While they issue commands,
+its command and weight registers can disagree as well, so the count can be
+higher and the first boundary 0. The flagged copy is reloaded at the next
+tile boundary.
 
 Bit 12 is the target's high bit, so the target is ``{[12], [4:3]}``.
 Target 4 inverts bit ``bit`` of copy ``s`` of the result FIFO's control for
@@ -629,7 +679,7 @@ Where requests meet
    * - case
      - outcome
      - bench run
-   * - configuration, layer or weight write while ``BUSY``
+   * - a write that the Register port refuses while ``BUSY``
      - ``ERROR`` response, nothing changes
      - ``test=errors``
    * - ``START`` while ``BUSY``
@@ -641,13 +691,20 @@ Where requests meet
    * - injection write while ``BUSY``
      - accepted
      - ``test=errors``, ``test=inject``, ``test=inject_top``
+   * - ``IRQ_EN`` write while ``BUSY``
+     - accepted
+     - not aimed at by any run
    * - register access while the core domain is in reset
      - ``ERROR`` response
      - ``test=errors``, ``test=resets``
    * - core reset during a register access
      - ``ERROR`` response, unless the access completed before the reset. A
-       write is never performed in part, and a read that answers ``OKAY``
-       returns the register's value.
+       write that answers ``ERROR`` may have been performed, never in part
+       (a ``WDATA3`` write then leaves the new word in the weight store). A
+       read that answers ``OKAY`` returns the register's value. The reset
+       clears every register, ``WADDR`` and ``WDATA0`` to ``WDATA2``
+       included, and no SRAM, so a retry from ``WADDR`` writes the same
+       word again.
      - ``test=resets``
    * - ``hresetn`` during a register access
      - the access is cut, and has been performed whole or not at all; the
@@ -668,18 +725,13 @@ Where requests meet
      - ``test=camera``
    * - camera reset during a capture
      - the line in progress is dropped; the capture restarts at the next
-       frame start with line ``first_line``. A line whose last pixel came
-       less than eight ``cam_pclk`` cycles before ``cam_rst_n`` fell may be
-       stored or dropped.
-     - ``test=camera``, ``test=resets``. ``DROPPED`` does not count a line
-       whose pixels the reset cleared from the FIFO (Camera port). The
-       bench's ``+dropped=exact`` holds the earlier rule that counted every
-       cut line and fails on this; it is not in the sign-off runs.
+       frame start with line ``first_line``. Lines that end near the reset,
+       and the count in ``DROPPED``, follow the Camera port's rule.
+     - ``test=camera``, ``test=resets``
    * - camera reset after the window's last line has ended, while it is
        loaded into the tiles
-     - the strip runs on that frame if the line was stored (always where it
-       ended eight or more ``cam_pclk`` cycles before the reset), and
-       otherwise on the next frame
+     - the strip runs on that frame if the line was stored (Camera port),
+       and otherwise on the next frame
      - ``test=camera``
    * - ``hresetn`` or ``cam_rst_n`` during a drain under ``res_ready``
        stalls
