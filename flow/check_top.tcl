@@ -414,11 +414,8 @@ for {set set 0} {$set < $set_count} {incr set} {
 }
 
 # Each sequencer compare reads a copy register and a vote of its set's sequencer, and stands at the
-# vote, which the copy net already reaches. The votes settle late in the cycle and also steer every
-# copy's next state, so a compare far from its vote adds a long branch to a critical net. We keep
-# release 1.1's bound of 100 um, beyond which its ECO put a new load of such a net behind a buffer.
-# The distance from the copy register is reported only, since a copy can stand 300 um from its vote.
-set compare_bound 100.0
+# vote (compare_bound). The distance from the copy register is reported only, since a copy can stand
+# 300 um from its vote.
 proc read_driver {net} {
     while 1 {
         set driver [$net getFirstOutput]

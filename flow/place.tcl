@@ -22,6 +22,7 @@ proc traced_driver {net} {
 if {[info exists log_state_pattern]} {
     set block [ord::get_db_block]
     set compares {}
+    set votes {}
     for {set set 0} {$set < $set_count} {incr set} {
         set pattern [format $log_state_pattern $set]
         foreach inst [$block getInsts] {
@@ -32,6 +33,7 @@ if {[info exists log_state_pattern]} {
                 if {$source eq "" || [regexp $pattern [$source getName]] || [regexp {^sg13g2_(s?df|dl[hl])} [[$source getMaster] getName]]} continue
                 $inst setLocation {*}[$source getLocation]
                 lappend compares $inst
+                lappend votes $source
                 break
             }
         }
@@ -52,6 +54,36 @@ detailed_placement
 if {[info exists compares]} { foreach inst $compares { $inst setPlacementStatus FIRM } }
 improve_placement
 if {[info exists compares]} { foreach inst $compares { $inst setPlacementStatus PLACED } }
+
+# The improvement can still move a vote with many loads away from its compare. A compare left beyond
+# the floorplan's bound goes back onto its vote and is legalized with every other cell held.
+if {[info exists compares]} {
+    proc centre {inst} {
+        set box [$inst getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set far {}
+    foreach inst $compares vote $votes {
+        lassign [centre $inst] x y
+        lassign [centre $vote] vote_x vote_y
+        if {abs($x - $vote_x) + abs($y - $vote_y) > [ord::microns_to_dbu $compare_bound]} {
+            $inst setLocation {*}[$vote getLocation]
+            lappend far $inst
+        }
+    }
+    if {[llength $far]} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {$inst ni $far && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held { $inst setPlacementStatus PLACED }
+    }
+    puts "log compares: [llength $far] beyond $compare_bound um of their vote placed again"
+}
 check_placement
 save_stage 6_place
 write_def $build_dir/6_place.def

@@ -89,6 +89,11 @@ set result_copy_utilization 0.5
 # middle. The box is sized like the result copies' boxes.
 set log_compare_pattern {^u_vote_log%d/u_control/}
 set log_state_pattern {^u_vote_log%d/u_state/}
+# Each sequencer compare stands at the vote that it reads, which the copy net already reaches. The
+# votes settle late in the cycle and also steer every copy's next state, so a compare far from its
+# vote adds a long branch to a critical net. We keep release 1.1's bound of 100 um, beyond which its
+# ECO put a new load of such a net behind a buffer.
+set compare_bound 100.0
 set log_pattern {^u_vote_log%d/}
 set log_utilization 0.5
 set log_box_height 60.0
