@@ -723,6 +723,11 @@ Where requests meet
    * - a frame that starts before the window's last line
      - the capture restarts with line ``first_line`` of the new frame
      - ``test=camera``
+   * - the window's last line starts while both line buffers are full
+     - ``OVERRUN`` set, the line dropped and counted; the capture ends, and
+       the strip runs on the lines stored and drains its full count of
+       words (Camera port)
+     - ``test=window``
    * - camera reset during a capture
      - the line in progress is dropped; the capture restarts at the next
        frame start with line ``first_line``. Lines that end near the reset,

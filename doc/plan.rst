@@ -630,7 +630,9 @@ wrong value.
 ``ID`` reads 0x5743_4E03, against 0x5743_4E02 in release 1.0. Release 2.0
 keeps the value of releases 1.1 to 1.3, which carried the same logs as a
 change to release 1.0's layout. Its register map and everything seen at
-the ports equal theirs, so software has nothing to tell apart. The views
+the ports equal theirs, so software has nothing to tell apart. Releases
+2.1 and 2.2 keep it too. Release 2.2 mends the capture's end and the weight
+store's reset in the top's RTL, and changes no register or field. The views
 differ, and the hand-off manifest names the release of each.
 
 The logs add 42 registers to the top: three logs of 11 (flag, count, the
