@@ -74,6 +74,39 @@ proc failing {} {
 }
 set repairs [failing]
 
+# ONE-DRIVE STAGES
+# The kit has its complex gates (a221oi, nand4 and the like) in one drive only, so sizing cannot
+# speed one that drives a long wire. On a path still under the setup margin after the repair, each
+# such cell whose output edge is slower than eco_stage_slew gets a buffer beside it that takes the
+# wire to its one load.
+set eco_stage_slew 0.8
+set eco_stage_buffer sg13g2_buf_4
+proc buffer_one_drive_stages {} {
+    set found {}
+    foreach scene [sta::scenes] {
+        foreach end [find_timing_paths -path_delay max -scenes [$scene name] -group_path_count 20 -slack_max $::eco_setup_margin -sort_by_slack] {
+            foreach pin [[$end path] pins] {
+                if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $::eco_stage_slew} continue
+                set master [get_property [get_cells -of_objects $pin] ref_name]
+                set stronger [regsub {_1$} $master _2]
+                if {[regexp {^sg13g2_(buf|inv|dlygate|s?df|dl)} $master] || $stronger eq $master || [[ord::get_db] findMaster $stronger] ne "NULL"} continue
+                set db_pin [sta::sta_to_db_pin $pin]
+                set net [$db_pin getNet]
+                set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]} }]
+                if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+                set box [$db_pin getBBox]
+                set dbu [$::block getDefUnits]
+                dict set found [$net getName] [list $master $loads [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            }
+        }
+    }
+    dict for {net entry} $found {
+        lassign $entry master loads x y
+        insert_buffer -net $net -load_pins $loads -buffer_cell $::eco_stage_buffer -buffer_name eco_stage -net_name eco_stage -location [list $x $y]
+    }
+    puts "eco: [dict size $found] one-drive stages buffered on late paths ([join [lsort -unique [lmap entry [dict values $found] {lindex $entry 0}]] {, }])"
+}
+
 # SIGN-OFF ANTENNAS
 # Sign-off's antenna check flags nets into the partitions' input pins that the router's own check
 # passes. Each pin that its report (ECO_ANTENNA_REPORT) marks gets a diode in the row nearest to
@@ -191,6 +224,48 @@ if {[info exists top_trim_span] && [info exists partition_master]} {
     if {[llength $top_plan] && "clock" ni $repairs} { lappend repairs clock }
 }
 
+# SCAN ORDER
+# A synchronizer's first stage must feed nothing but its second stage. Where a chain's run in one
+# clock domain ends on first stages, so that a lockup latch or the chain's output buffer reads the
+# last, the nearest flop before them that is no first stage moves to the end of the run.
+proc first_stage {inst} {
+    foreach pattern $::sync_first_stages { if {[string match $pattern [$inst getName]]} { return 1 } }
+    return 0
+}
+proc scan_reader {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match scan_lockup_* $name] && $pin eq "D") || ([string match scan_out_buffer_* $name] && $pin eq "A")} { return $iterm }
+    }
+    return ""
+}
+proc scan_before {inst} {
+    set driver [[[$inst findITerm SCD] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q" || [[$driver getInst] findITerm SCD] eq "NULL"} {
+        error "eco: [$inst getName] stands at the start of its scan run"
+    }
+    return [$driver getInst]
+}
+set scan_moves {}
+if {[info exists sync_first_stages]} {
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" || ![first_stage $inst]} continue
+        set reader [scan_reader $inst]
+        if {$reader eq ""} continue
+        set after $inst
+        set before [scan_before $inst]
+        while {[first_stage $before]} {
+            set after $before
+            set before [scan_before $before]
+        }
+        lappend scan_moves [list $before $after $inst $reader]
+    }
+}
+if {[llength $scan_moves]} { lappend repairs scan }
+
 puts "eco: [dict size $flagged] pins flagged by the antenna report"
 puts "eco: repairs for [expr {[llength $repairs] ? [join $repairs {, }] : {nothing}}]"
 
@@ -222,6 +297,19 @@ if {[llength $repairs]} {
     global_route -start_incremental
     foreach net [dict values $diode_nets] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
     tool_hook repair
+    foreach move $scan_moves {
+        lassign $move flop after last reader
+        set earlier [[$flop findITerm SCD] getNet]
+        set flop_out [[$flop findITerm Q] getNet]
+        set last_out [[$last findITerm Q] getNet]
+        [$flop findITerm SCD] disconnect
+        [$after findITerm SCD] disconnect
+        [$after findITerm SCD] connect $earlier
+        [$flop findITerm SCD] connect $last_out
+        $reader disconnect
+        $reader connect $flop_out
+        puts "eco: scan order [$flop getName] moved after [$last getName] to end its run"
+    }
     if {"clock" in $repairs} {
         if {$entry_change && [trim_entries]} { puts "eco: partition clock entries changed, [rule_new_trunks] new trunk nets" }
         if {[llength $trim_plan]} {
@@ -238,11 +326,16 @@ if {[llength $repairs]} {
         foreach repair [failing] { if {$repair ni $repairs} { lappend repairs $repair } }
     }
     if {"limits" in $repairs} { repair_design }
-    # On the routed layout a setup repair changes a few cells at a time and moves none. A full
-    # repair rebuffered 435 nets for one read path 2 ps inside the margin, legalization then moved
-    # cells up to 660 um, and the top's detailed route no longer closed.
-    if {"setup" in $repairs} { repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves -skip_placing_again }
-    if {"hold" in $repairs} { repair_timing -hold -hold_margin $eco_hold_margin }
+    # On the routed layout a setup repair only sizes cells and swaps pins. A full repair rebuffered
+    # 435 nets for one read path 2 ps inside the margin, legalization then moved cells up to 660 um,
+    # and the top's detailed route no longer closed.
+    if {"setup" in $repairs} {
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence size,swap
+        buffer_one_drive_stages
+    }
+    # Hold repair keeps the setup margin too. Without it, delay cells for shift-mode hold at the first
+    # flop of a top chain took its functional path from scan_in to 0.011 ns of setup at sign-off.
+    if {"hold" in $repairs} { repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin }
     puts "regions: [assign_new_cells] new cells joined a region"
     detailed_placement
     foreach name $standing {
