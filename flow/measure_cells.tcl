@@ -133,6 +133,7 @@ set classes [list \
     trim         "clock branch trim cells"             {clock_trim*}                          $buffers \
     gate_copy    "clock gate copies for a set"         {*_set[0-9]}                           {sg13g2_slgcp*} \
     hold         "hold buffers"                        {hold*}                                $buffers \
+    stage        "one-drive stage buffers"             {eco_stage*}                           $buffers \
     lockup       "lockup latches"                      {scan_lockup_*}                        [list $lockup_latch] \
     lockup_tie   "lockup latch ties"                   {scan_lockup_*_tie}                    {sg13g2_tie*} \
     tie          "tie cells"                           {*}                                    {sg13g2_tie*} \
