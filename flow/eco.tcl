@@ -326,15 +326,14 @@ if {[llength $repairs]} {
         foreach repair [failing] { if {$repair ni $repairs} { lappend repairs $repair } }
     }
     if {"limits" in $repairs} { repair_design }
-    # On the routed layout a setup repair only sizes cells and swaps pins. A full repair rebuffered
-    # 435 nets for one read path 2 ps inside the margin, legalization then moved cells up to 660 um,
-    # and the top's detailed route no longer closed.
+    # On the routed layout the setup repair sizes cells and swaps pins, and moves and adds none
+    # (tools hook), since new buffers in a full area are legalized far from their nets.
     if {"setup" in $repairs} {
-        repair_timing -setup -setup_margin $eco_setup_margin -sequence size,swap
+        tool_hook eco_setup_repair
         buffer_one_drive_stages
     }
-    # Hold repair keeps the setup margin too. Without it, delay cells for shift-mode hold at the first
-    # flop of a top chain took its functional path from scan_in to 0.011 ns of setup at sign-off.
+    # Hold repair keeps the setup margin too, so that delay cells for shift-mode hold do not take a
+    # functional path through the same pin below it.
     if {"hold" in $repairs} { repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin }
     puts "regions: [assign_new_cells] new cells joined a region"
     detailed_placement
