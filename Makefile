@@ -121,7 +121,7 @@ signoff: signoff-top
 # Every view is made from the routed databases by the committed scripts, in a folder made anew.
 # Logs and scratch files of the sessions stay in the work folder. Earlier releases' views are built
 # from their own commits (see the release notes).
-HANDOFF_RELEASE ?= 2.1
+HANDOFF_RELEASE ?= 2.2
 HANDOFF := build/handoff
 HANDOFF_WORK := build/flow/handoff
 HANDOFF_LEVELS := conv_engine conv_partition
@@ -130,7 +130,7 @@ handoff_stage = 11_eco
 
 # Verdict of the last whole sign-off run of each level. The manifest names it, and the manifest
 # check holds it to the pending list, the sign-off record and any whole run under build/signoff.
-HANDOFF_VERDICTS_2.1 := conv_partition=PASS conv_engine=PASS
+HANDOFF_VERDICTS_2.2 := conv_partition=PASS conv_engine=PASS
 manifest_check = python3 scripts/check_manifest.py $(1) --release $(or $(2),$(HANDOFF_RELEASE)) --pending signoff/pending --record runs/signoff.csv \
     --runs $(SIGNOFF_OUT) --levels $(HANDOFF_LEVELS)
 

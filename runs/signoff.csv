@@ -4,20 +4,20 @@ conv_engine,bench_busy_to_ns,1.03938e+06
 conv_engine,bench_cycles,124787
 conv_engine,bench_lanes,3
 conv_engine,bench_macs_per_cycle,11.994
-conv_engine,cell_area_um2,547205
+conv_engine,cell_area_um2,549072
 conv_engine,core_area_um2,1.66414e+06
 conv_engine,die_area_um2,5.20043e+06
 conv_engine,excepted_endpoints,213
 conv_engine,exceptions,13
-conv_engine,hold_slack_ns,0.123238
+conv_engine,hold_slack_ns,0.111729
 conv_engine,macs_per_lane,3.998
 conv_engine,max_delays_ns,28.333
 conv_engine,period_ns,8.333
-conv_engine,power_mw,70.2984
-conv_engine,setup_slack_ns,0.265207
-conv_engine,synth_cells,23494
-conv_engine,timed_endpoints,29536
-conv_engine,wire_length_um,4.07716e+06
+conv_engine,power_mw,70.2382
+conv_engine,setup_slack_ns,0.175683
+conv_engine,synth_cells,23615
+conv_engine,timed_endpoints,29168
+conv_engine,wire_length_um,4.11206e+06
 conv_engine_eco1,bench_busy_from_ns,157212
 conv_engine_eco1,bench_busy_to_ns,1.03938e+06
 conv_engine_eco1,bench_cycles,124787
