@@ -110,7 +110,13 @@ module gated_scrub_engine_tb;
   `include "gated_scrub_upset.svh"
 
   // TOP GROUPS
-  `GATED_SCRUB_GROUP(upset_state, SEQ_STATE_W, dut.u_seq0.state_q, dut.u_seq1.state_q, dut.u_seq2.state_q)
+  // The sequencer's state stands in three registers: the weight fetch fields, which clear at a clock
+  // edge, and the rest.
+  `GATED_SCRUB_GROUP(upset_state, SEQ_STATE_W, dut.u_seq0.held_q, dut.u_seq1.held_q, dut.u_seq2.held_q)
+  `GATED_SCRUB_GROUP(upset_fetch_request, 1, dut.u_seq0.fetch_request_q, dut.u_seq1.fetch_request_q,
+                     dut.u_seq2.fetch_request_q)
+  `GATED_SCRUB_GROUP(upset_fetch_address, 9, dut.u_seq0.fetch_address_q, dut.u_seq1.fetch_address_q,
+                     dut.u_seq2.fetch_address_q)
   `GATED_SCRUB_GROUP(upset_fifo, FIFO_CONTROL_W, dut.u_result_stream.g_set[0].copy_q,
                      dut.u_result_stream.g_set[1].copy_q, dut.u_result_stream.g_set[2].copy_q)
   `GATED_SCRUB_GROUP(upset_command, CMD_W, dut.u_broadcast0.cmd_q, dut.u_broadcast1.cmd_q, dut.u_broadcast2.cmd_q)
@@ -132,7 +138,9 @@ module gated_scrub_engine_tb;
                      dut.u_broadcast2.cfg_inj_bit_q)
 
   task automatic sweep_top(input bit holds);
-    `GATED_SCRUB_SWEEP(upset_state, SEQ_STATE_W, "u_seq*.state_q", holds)
+    `GATED_SCRUB_SWEEP(upset_state, SEQ_STATE_W, "u_seq*.held_q", holds)
+    `GATED_SCRUB_SWEEP(upset_fetch_request, 1, "u_seq*.fetch_request_q", holds)
+    `GATED_SCRUB_SWEEP(upset_fetch_address, 9, "u_seq*.fetch_address_q", holds)
     `GATED_SCRUB_SWEEP(upset_fifo, FIFO_CONTROL_W, "u_result_stream.g_set[*].copy_q", holds)
     `GATED_SCRUB_SWEEP(upset_command, CMD_W, "u_broadcast*.cmd_q", holds)
     `GATED_SCRUB_SWEEP(upset_shift, 4, "u_broadcast*.cfg_shift_q", holds)
