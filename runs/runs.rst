@@ -4,7 +4,7 @@ Runs
 
 One row per layout run that decided something; the whole runs are in
 ``2026-12-25-signoff.rst``, ``2026-12-26-signoff.rst``,
-``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, release 2.0 in ``2026-12-27-release20.rst``, release 2.0's workload power in ``2026-12-27-release20-power.rst``, the nets at the top's worst global-route spot in ``2026-12-27-release21-congestion.rst``, release 2.1 and its workload power in ``2026-12-27-release21.rst``, and the worst
+``2026-12-26-three-lanes.rst`` and ``2026-12-26-release.rst``, the release 1.1 ECO in ``2026-12-26-eco1.rst``, the release 1.2 ECO in ``2026-12-26-eco2.rst``, the release 1.3 ECO in ``2026-12-27-eco3.rst``, release 2.0 in ``2026-12-27-release20.rst``, release 2.0's workload power in ``2026-12-27-release20-power.rst``, the nets at the top's worst global-route spot in ``2026-12-27-release21-congestion.rst``, release 2.1 and its workload power in ``2026-12-27-release21.rst``, release 2.2 in ``2026-12-28-release22.rst``, and the worst
 path of each group in the release runs in ``2026-12-26-path-groups.rst``. Slacks are at the slow
 corner with 5% derates and the specification's uncertainties; before the
 clock tree they use ideal clocks and placement parasitics, so they are
@@ -443,3 +443,53 @@ estimates. Area is the standard-cell area as placed, macros excluded.
      - 0 edges short; 3,460 over
      - as the release 2.1 top
      - not measured
+   * - release 2.2 top r1, release 2.1's flow
+     - ``conv_engine``
+     - 619b1a3 (RTL)
+     - ECO round 1: detailed route did not close
+     - +0.098 (before the ECO)
+     - 0
+     - -0.010 (shift, fast)
+     - 0 edges short; 3,880 over
+     - about 4,000 after the ECO's route
+     - not measured
+   * - release 2.2 top r2, log votes held in the placement improvement
+     - ``conv_engine``
+     - a6853e1 with an uncommitted place step
+     - GDS, sign-off slack only
+     - -0.029
+     - -0.029
+     - -0.017
+     - 0 edges short; 4,185 over
+     - 0
+     - not measured
+   * - release 2.2 top C, new stitch and a 0.20 ns margin
+     - ``conv_engine``
+     - 845afbb with uncommitted stitch and margin
+     - global route, stopped
+     - +0.266 (global route estimate)
+     - 0
+     - +0.065
+     - 0 edges short; 9,679 over
+     - not routed
+     - not measured
+   * - release 2.2 top D, new stitch alone
+     - ``conv_engine``
+     - 845afbb with uncommitted stitch
+     - detailed route, stopped
+     - -0.044 (global route estimate)
+     - -0.044
+     - +0.093
+     - 0 edges short; 5,415 over
+     - 19,039 when stopped
+     - not measured
+   * - release 2.2 top B and B3, compare placed again, ECO scan order and stage buffers
+     - ``conv_engine``
+     - 1a09a20 (layout inputs; the same DEF at 92e846f)
+     - GDS, own checks, whole sign-off (``record_conv_engine``, 154af36)
+     - +0.176
+     - 0
+     - +0.112
+     - 0 edges short; 4,041 over
+     - 0
+     - 549,072 (sign-off's cell area); block 70.238 mW
