@@ -94,6 +94,15 @@ Clocks and resets
   at the pin. The entries are without derates. A note at the head of each
   view gives the two figures for an ideal edge, and the hand-off holds them
   to the arrivals measured in the session that wrote the view.
+* The AHB-Lite budgets count from the mean arrival of the block's own
+  ``hclk`` tree, which the shift-mode balance delays to the core tree's
+  mean: 4.70 ns after the ``hclk`` pin at the slow corner, 2.95 ns at the
+  typical and 2.00 ns at the fast corner (87 registers). The fabric's
+  registers must be clocked at that latency, as the neighbours are
+  balanced to ``core_clk``. A fabric clocked at the pin would miss hold at
+  the block's inputs by about 2 ns at the fast corner and keep hardly
+  3.3 ns of its 8 ns at the outputs. The camera inputs are timed against
+  the ``cam_pclk`` pin instead.
 * ``core_rst_n`` and ``cam_rst_n`` may assert and release asynchronously;
   the block synchronizes their release. ``hresetn`` must be released in step
   with ``hclk``, as AHB-Lite provides. Each reset must be held for at least
@@ -133,7 +142,7 @@ Scan
   the east edge. Partition ``p`` holds chains ``8p`` to ``8p+7`` of 167 flops
   each, and the top holds chains 32 to 35. A shift takes as many scan clock
   cycles as the longest chain. The top's chain lengths can change from
-  release to release (Taking release 2.1).
+  release to release (Taking release 2.2).
 * In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and all three
   clock ports carry the scan clock, at most 25 MHz. ``test_mode`` also makes
   every reset synchronizer pass its raw reset port, so the resets are
@@ -165,7 +174,8 @@ Port timing
      - input delay 9 ns of 20 ns, against the clock pin
    * - AHB-Lite inputs / outputs
      - ``hclk``
-     - input delay 7.5 ns, output delay 8 ns
+     - input delay 7.5 ns, output delay 8 ns, against the mean arrival of
+       the block's own ``hclk`` tree (Clocks and resets)
    * - ``res_*`` outputs, ``res_ready``
      - ``core_clk``
      - output delay 3.3 ns, input delay 3.8 ns
@@ -176,9 +186,9 @@ Port timing
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 2.1 from the routed databases
-under ``build/handoff``. Both levels are laid out anew in release 2.1, so
-every view is new. None of them is committed.
+``make handoff`` builds the views of release 2.2 from the routed databases
+under ``build/handoff``. The top is laid out anew in release 2.2, and the
+partition's layout is release 2.1's. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -187,12 +197,12 @@ every view is new. None of them is committed.
      - layout
      - sign-off configuration
    * - ``conv_engine``
-     - release 2.1's top: release 2.0's RTL, laid out anew with its clock
-       leaves sized to their load
+     - release 2.2's top: the mended capture and weight store RTL, laid out
+       anew
      - ``conv_engine``
    * - ``conv_partition``
      - release 2.1's partition, with the clock gates on each copy's holding
-       registers
+       registers, byte for byte
      - ``conv_partition``
 
 The manifest (``MANIFEST.rst``) names the release, each level's sign-off
@@ -203,8 +213,8 @@ or a whole run of that configuration under ``build/signoff`` does not hold
 the verdict that the manifest claims, or where the manifest calls a level
 signed off without SIGNOFF PASS. The views of an earlier release are built
 from its own commit (release notes, Building earlier releases). Releases
-1.0 and 2.0 gave SIGNOFF PASS from a clean checkout, and release 1.3's top
-was not signed off.
+1.0, 2.0 and 2.1 gave SIGNOFF PASS from a clean checkout, and release 1.3's
+top was not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +245,78 @@ was not signed off.
      - the pin tables below
    * - ``reports/``
      - the checks of the views and the rule measurements
+
+Taking release 2.2
+------------------
+
+Release 2.2 mends three faults of the top's RTL with the ports, register
+map (``ID`` 0x5743_4E03), outline, pins, port budgets and clock limits of
+release 2.1. Software for release 2.1 runs unchanged. What changes at the
+ports:
+
+* A strip whose window's last line ends unstored, an overrun line for
+  instance, drains its full count of words and sets ``DONE``, where release
+  2.1 held ``BUSY`` until ``core_rst_n``.
+* A camera reset a few pixel cycles after the window's last line no longer
+  makes a later strip capture a frame that began before its ``START``.
+* A weight write accepted before a core reset is performed whole, and no
+  weight macro pin moves between clock edges when the reset arrives.
+
+For the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 2.2
+   * - views of the top
+     - a new layout of release 2.0's RTL
+     - a new layout of the mended RTL, every view new
+   * - views of the partition
+     - a new layout with clock gates
+     - release 2.1's, byte for byte (final DEF MD5 a7502fcb)
+   * - workload power, typical corner
+     - block 70.30 mW (top's own cells 22.47 mW)
+     - block 70.24 mW (top's own cells 22.41 mW), partition 11.96 mW
+   * - core clock insertion at the slow corner
+     - at most 5.100 ns, mean 4.758 ns, skew 0.537 ns
+     - at most 5.096 ns, mean 4.718 ns, skew 0.558 ns
+   * - result stream sinks, slow and fast
+     - 4.966 to 5.100 ns slow, 2.137 to 2.215 ns fast
+     - 4.963 to 5.096 ns slow, 2.117 to 2.237 ns fast
+   * - mean core arrival, fast over slow
+     - 0.427 (2.031 over 4.758 ns)
+     - 0.435 (2.050 over 4.718 ns)
+   * - ``fab_clk`` mean arrival
+     - not given
+     - 4.698 ns slow, 2.952 ns typical, 1.997 ns fast (Clocks and resets)
+   * - scan chains
+     - top chains of 1,021, 1,022, 1,021 and 1,022 flops
+     - the same lengths; in top chain 32 ``u_pixel_fifo.entry_q[2][1]``
+       moved to the end of its run
+
+The power figures are the sign-off's, from the whole runs
+``record_conv_partition`` and ``record_conv_engine`` of release 2.2. The
+clock figures come from ``make measure_clock`` on the release's layouts.
+The result stream meets the neighbours' clock at both fast latencies, with a
+worst ``res_data`` hold of +0.067 ns at 2.216 ns and +0.071 ns at 2.213 ns,
+and a worst ``res_ready`` setup of +0.675 ns at the slow corner (``make
+result_stream_timing`` on the fresh clone of 73c6ff5).
+
+What the chip must do:
+
+* Take the top's views from release 2.2, with the partition's views of
+  release 2.1 or 2.2, which are the same files.
+* Run its timing and its extraction of the block again with release 2.2's
+  files, and read the slack at the block's ports again.
+* Read the insertion from the new timing views, and confirm the
+  neighbours' fast-corner latency against the new tree's ratio and against
+  2.213 ns (Clocks and resets).
+* Clock the fabric's registers at the ``hclk`` latency given in Clocks and
+  resets.
+* Regenerate the test program's patterns for the top's new scan order.
+  The chain lengths and the shift count stand.
 
 Taking release 2.1
 ------------------

@@ -2,16 +2,140 @@
 Release notes
 =============
 
-Release 2.1 is the block at the head of the repository: release 2.0's
-function, ports, register map and outlines at less workload power, with
-clock gates in the partition and clock leaves sized to their load at both
-levels. It is signed off from a clean checkout (Runs of release 2.1).
+Release 2.2 is the block at the head of the repository: release 2.1 with
+three faults of the top's RTL mended (camera capture and weight store), the
+top laid out anew and the partition unchanged. Release 2.1 brought release
+2.0's function, ports, register map and outlines at less workload power.
 Releases 1.1 to 1.3 carried the top's disagreement logs as an ECO on
 release 1.0's routed top. Every earlier release is built from its own
 commit (Building earlier releases). Only SIGNOFF PASS of the sign-off
 command counts as signed off.
 
 Whole runs are named by their folder under ``build/signoff/``.
+
+Release 2.2
+===========
+
+Release 2.2 mends three faults of release 2.1's top RTL in the line writer,
+the layer sequencer, the register file and the weight store. The partition's
+RTL is not touched. The ports, the register map (``ID`` 0x5743_4E03), the
+outlines, the timing targets and the power goal are release 2.1's.
+
+What changed
+------------
+
+* The window's last line can end unstored: an overrun where both line
+  buffers are full, a broken line, or a frame start. The sequencers waited
+  for a full buffer that never came, ``STATUS`` stayed 0x401 and ``BUSY``
+  never fell. They now leave the line wait for the layers when no buffer is
+  full and the line writer's ``capture_active`` is low, and the strip drains
+  its full count of words on the lines stored (commit 619b1a3, design
+  review D1).
+* A camera reset in the cycle that stores the window's last line armed the
+  ended capture again, which then kept the next frame's lines, and a later
+  ``START`` loaded a kept line of a frame that began before it. The reset
+  no longer arms a capture whose last line it sees stored, and an arm clears
+  the keep and last-line marks of a line in progress, stores no line that
+  closes in its own cycle and hands over none (D2).
+* The register file's weight write strobe, address and data, the weight
+  store's injection arm and the sequencers' weight read request and address
+  reach the weight macros' pins with no register between, and the
+  asynchronous core reset cleared them at its own arrival. A reset in the
+  macros' setup and hold window could write part of a word or at a mixed
+  address. The strobes and the read address now clear at a core clock edge
+  from the synchronized reset, and the write address, data and injection
+  bit numbers, read only with their strobe, have no reset. A write accepted
+  before the reset is performed whole (D3).
+* The top's synthesis gives 23,615 cells in its whole run (release 2.1:
+  23,494).
+
+New checks and targets:
+
+* ``test=window`` and ``test=camera`` take the tests of D1 and D2 (the
+  testbench is the project's own from this release on; the reference model
+  stays locked).
+* ``make weight_macro_resets`` (``scripts/weight_macro_resets.py``) traces
+  every input pin of the weight macros, but the clock and the tied pins,
+  back through logic to registers and ports, and fails on a register with
+  an asynchronous clear or preset that is not tied inactive. It runs on the
+  top's synthesized and routed netlists. ``make weight_macro_resets_bad``
+  runs it on release 2.1's synthesized top, built from d360f68, and on a
+  copy of the netlist with the write strobe on the asynchronous reset.
+* ``make measure_clock`` gives the top's ``fab_clk`` mean arrival at each
+  corner, the reference of the register port's budgets.
+* The top's proof against release 2.0's RTL leaves CI, since the mends
+  change the top's function on purpose. The partition's proof stays.
+
+Flow changes found while laying out the new top (run record
+"2026-12-28: release 2.2, capture and weight store"):
+
+* A log compare that the placement improvement leaves beyond 100 um of its
+  vote goes back onto it.
+* The ECO limits its setup repair on the routed layout to sizing and pin
+  swaps, puts a buffer beside a one-drive cell (``a221oi_1`` and the like)
+  that drives a long wire on a late path, and keeps the setup margin in its
+  hold repair.
+* Where a scan run in one clock domain ends on synchronizer first stages,
+  the ECO moves the nearest other flop of the run to its end.
+
+What the chip sees
+------------------
+
+At the ports, a strip whose window's last line is lost now ends and raises
+``DONE`` instead of holding ``BUSY``, a camera reset just after the last
+line no longer captures a frame that began before a later ``START``, and a
+core reset just after a weight write leaves that word whole. The register
+map and the pins stand (``make pin_tables_check``). The top's views are
+new, and the partition's are release 2.1's. The integration notes (Taking
+release 2.2) give what the chip must take again.
+
+Runs of release 2.2
+-------------------
+
+The layouts are built from the inputs of 1a09a20, which the later commits
+of the release do not change. The whole runs were made with ``--record`` in
+the work tree on the layouts of 92e846f, whose final DEF files are those of
+1a09a20, the top's after the partition's, and 154af36 adds their figures to
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``conv_partition``
+     - ``conv_engine``
+   * - whole runs with ``--record`` in the work tree
+     - SIGNOFF PASS (29 passed), setup +0.692 ns, hold +0.065 ns, IR drop
+       0.154%, 11.958 mW
+     - SIGNOFF PASS (30 passed), setup +0.176 ns, hold +0.112 ns, IR drop
+       0.151%, 70.238 mW, the power goal passed
+   * - own checks in the work tree
+     - floorplan, sets, clock, trunks, reserved tracks, TopMetal2,
+       padding and cells pass
+     - the same pass, and flat timing (+0.173 / +0.065 ns) and the weight
+       macro reset check
+   * - ``make signoff`` on a fresh clone of 73c6ff5, empty build folder
+     - SIGNOFF PASS (30 passed), the record compared
+     - SIGNOFF PASS (31 passed), the record compared; every own check and
+       60 bad inputs pass (61 minutes for both levels from RTL)
+   * - ``--release`` on the same clone
+     - SIGNOFF PASS (30 passed), ``release_conv_partition``
+     - SIGNOFF PASS (31 passed), ``release_conv_engine``; the kit's extra
+       DRC rules are not run above 10,000 cells
+   * - ``make handoff`` on the same clone
+     - views of release 2.2
+     - 41 files; the manifest check holds release 2.2 and both levels'
+       SIGNOFF PASS to the record
+
+The fresh clone's final DEF and GDS files of both levels equal the work
+tree's byte for byte (top DEF MD5 910fa6c1, GDS 087e030b; partition DEF
+a7502fcb, GDS 10592aa6, release 2.1's). CI (``.ci/run`` on a fresh clone
+with an empty home) on 9370c5e passed 16 of 17 steps, the gated scrub failing on the
+bench's register names, which 73c6ff5 mends. The run record of release 2.2 gives the layouts
+tried, the causes that decided the last one, and excerpts of the runs. The
+top's global route leaves no gcell edge short of tracks but ends 4,041
+tracks over the adjusted capacity on 2,842 edges (release 2.1: 3,460), so
+the aim of no overflow stays unmet.
 
 Release 2.1
 ===========
