@@ -130,8 +130,8 @@ the work tree on the layouts of 92e846f, whose final DEF files are those of
 The fresh clone's final DEF and GDS files of both levels equal the work
 tree's byte for byte (top DEF MD5 910fa6c1, GDS 087e030b; partition DEF
 a7502fcb, GDS 10592aa6, release 2.1's). CI (``.ci/run`` on a fresh clone
-with an empty home) on 9370c5e passed 16 of 17 steps, the gated scrub failing on the
-bench's register names, which 73c6ff5 mends. The run record of release 2.2 gives the layouts
+with an empty home) passed 17 steps at 574f032, and 16 of 17 at 9370c5e, where the gated
+scrub failed on the bench's register names that 73c6ff5 mends. The run record of release 2.2 gives the layouts
 tried, the causes that decided the last one, and excerpts of the runs. The
 top's global route leaves no gcell edge short of tracks but ends 4,041
 tracks over the adjusted capacity on 2,842 edges (release 2.1: 3,460), so

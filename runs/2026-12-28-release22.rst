@@ -237,8 +237,9 @@ CI
 ==
 
 ``.ci/run`` on a fresh clone of 9370c5e with an empty home ran 17 steps in
-16 minutes: 16 passed, and the gated scrub failed, as above. The weight
-macro reset step, with release 2.1's synthesis, took 129 s.
+16 minutes: 16 passed, and the gated scrub failed, as above. On a fresh
+clone of 574f032 it passed all 17 steps in 12.3 minutes. The weight macro
+reset step, with release 2.1's synthesis, took 94 s there.
 
 Own checks
 ==========
