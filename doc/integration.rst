@@ -126,7 +126,8 @@ short:
      - the camera port and the pixel FIFO's write side at once, its core side
        through a synchronizer; the line in progress is dropped
      - everything else; an armed capture restarts at the next frame start,
-       unless the window's last line ended before the reset
+       unless it has ended ("Convolution engine: interface", Where requests
+       meet)
    * - ``hresetn``
      - the AHB-Lite port and its request
      - everything else

@@ -417,7 +417,8 @@ group ``group`` takes the inverse of its next value for one cycle:
      - lane ``l`` of the result in [8l+7:8l], of the previous result in
        [8l+31:8l+24]
 
-A bit number beyond a group's width, or a group above 8, does nothing. The
+A bit number beyond a group's width, or a group above 8, upsets nothing,
+but the request still replaces a pending request of that copy. The
 weight register and the activation read register load only when they are
 rewritten, so an upset aimed at them is applied at their next load, where
 the compare that follows sees it. With
@@ -735,9 +736,13 @@ Where requests meet
      - ``test=camera``, ``test=resets``
    * - camera reset after the window's last line has ended, while it is
        loaded into the tiles
-     - the strip runs on that frame if the line was stored (Camera port),
-       and otherwise on the next frame
-     - ``test=camera``
+     - where the line's last pixel came eight or more ``cam_pclk`` cycles
+       before ``cam_rst_n`` fell, the capture has ended and the strip runs
+       on that frame. Where it came later, the strip runs on that frame if
+       the line was stored, on the next frame if it was not, and on either
+       if the line met two full line buffers.
+     - ``test=camera``; a last line that meets two full line buffers near
+       the reset is aimed at by no run
    * - ``hresetn`` or ``cam_rst_n`` during a drain under ``res_ready``
        stalls
      - the drain goes on; no word is lost, repeated or changed
@@ -760,8 +765,10 @@ Where requests meet
        logged and that copy is reloaded at the next boundary
      - ``test=inject``
    * - a second ``INJ_COPY`` to a copy whose first is still pending
-     - the second replaces the first; a request to another copy does not
-     - ``test=inject``
+     - the second replaces the first, even where it upsets nothing; a
+       request to another copy does not
+     - ``test=inject``; a second request that upsets nothing is aimed at
+       by no run
    * - ``res_ready`` low for any number of cycles
      - the drain pauses; no word is lost, repeated or reordered
      - ``test=stalls``

@@ -899,7 +899,8 @@ What a reset of one domain alone does
        FIFO's read pointer is cleared.
      - everything else. Words written before the reset may still be taken
        in those cycles. An armed capture restarts at the next frame start,
-       unless the window's last line ended before the reset.
+       unless it has ended ("Convolution engine: interface", Where
+       requests meet).
    * - ``hresetn``
      - AHB port, and the request that it raises
      - everything else; an access cut by the reset may or may not have been

@@ -148,6 +148,9 @@ Only SIGNOFF PASS of the sign-off command counts as signed off. The
   (specification, groups left out).
 * The camera reset mends rest on zero-delay RTL sweeps. No gate-level run with delays
   was made.
+* No bench run aims a camera reset at a window's last line that met two full line
+  buffers, or a second `INJ_COPY` request that upsets nothing at a copy with one pending
+  (interface, Where requests meet).
 * The neighbours' fast-corner latency is an assumption of the hand-off: the result stream
   is timed at the new tree's ratio and at release 1.0's 2.213 ns (integration notes).
 
